@@ -1,0 +1,285 @@
+Unit interfaces
+===============
+
+This note fixes the ports and the handshakes between the units of the core.
+Shared sizes, entry formats, status codes and counter numbers are in
+``rtl/common/router_pkg.sv`` and are not repeated here. Every core unit runs on
+``core_clk`` with a synchronous, active-high ``core_reset``. A ``valid``/``ready``
+pair transfers in every cycle in which both are high, and ``valid`` never
+waits for ``ready``.
+
+Block diagram
+-------------
+
+.. code-block:: text
+
+   rgmii_rx_mac[p] --RX FIFO--> chunk_writer[p] --head stream--> ipv4_engine[p]
+                                     |  word writes, link writes       | descriptor
+                                     v                                 v
+                               chunk_store  <--reads (9 readers)-- egress_port[e] --TX FIFO--> rgmii_tx_mac[e]
+                                     ^                                 | frees, drops
+                               free_list (admission, allocation, frees, drain = reader 8)
+
+Module list
+-----------
+
+=====================  ==================  =====  ==============================================
+Module                 Folder              Count  Function
+=====================  ==================  =====  ==============================================
+``rgmii_rx_mac``       ``rtl/mac``         8      RGMII receive, preamble, FCS check, RX FIFO write
+``rgmii_tx_mac``       ``rtl/mac``         8      TX FIFO read, preamble, FCS replace, RGMII send
+``async_fifo``         ``rtl/common``      16     Gray-pointer FIFO in one block RAM, 512 x 36
+``port_control``       ``rtl/mac``         8      clock-alive detector, receive reset sequencing
+``chunk_writer``       ``rtl/writer``      8      gathers words, admission, links, head stream
+``free_list``          ``rtl/freelist``    1      free FIFO, reservations, frees, drain reader
+``chunk_store``        ``rtl/store``       1      ECC, 96 blocks, links, scoreboard, arbiters
+``ipv4_engine``        ``rtl/engine``      8      header checks, range search, descriptor
+``table_copy``         ``rtl/engine``      4      two-bank endpoint, next-hop and DSCP tables
+``egress_port``        ``rtl/egress``      8      class queues, reader, rewrite, TX FIFO write
+``nexthop_mac_table``  ``rtl/egress``      1      two-bank next-hop MAC table, shared read port
+``spi_slave``          ``rtl/host``        1      SPI mode 0, command framing
+``host_bus``           ``rtl/host``        1      management registers, crossing into the core
+``core_registers``     ``rtl/host``        1      core register file, table loading
+``counter_bank``       ``rtl/host``        1      64-bit counters in block RAM
+``mdio_master``        ``rtl/host``        2      clause 22, one per side
+``router_core``        ``rtl/top``         1      core-domain wiring of all of the above
+``router_top``         ``rtl/top``         1      pins, PLL, DDR cells, reset synchronizers
+=====================  ==================  =====  ==============================================
+
+Block RAM wrappers
+------------------
+
+Every block RAM is described through one of two wrappers in ``rtl/common``.
+
+``ram_sdp #(WIDTH, DEPTH)`` has one write port and one read port on one clock:
+``write_enable``, ``write_address``, ``write_data``, ``read_enable``,
+``read_address`` and ``read_data``. Read data appears in the cycle after
+``read_enable``, and holds while ``read_enable`` is low.
+
+``ram_tdp #(WIDTH, DEPTH)`` has two ports, A and B, each with ``enable``,
+``write_enable``, ``address``, ``write_data`` and ``read_data``.
+
+In simulation (``SYNTHESIS`` not defined) a read of an address that the other
+port writes in the same cycle returns all ones in Verilator and ``'x`` in
+Icarus, increments the global ``ram_collisions`` count kept by the wrapper,
+and prints an error. The testbench fails when that count is not zero. This is
+how DP16KD behaves: the read data is not defined in that case.
+
+RX and TX FIFOs
+---------------
+
+``async_fifo`` holds 512 entries of ``fifo_entry_t``. The write side reports
+``write_free`` (free entries, up to 5 cycles stale), the read side
+``read_valid``. Both sides have their own reset input, and the FIFO leaves
+reset only when both sides have seen it (see *Resets* below).
+
+The receive MAC writes one ``ENTRY_START`` entry, then ``ENTRY_DATA`` entries,
+then one ``ENTRY_END`` entry with the status. Every data entry but the last
+carries 4 bytes. Entries carry the frame as it arrived from the first byte of
+the destination address to the last byte of the FCS. A frame is cut at 1522
+bytes with ``STATUS_GIANT``. When ``write_free`` is below 2 the MAC writes no
+more data for the frame and ends it with ``STATUS_OVERFLOW`` in the last free
+entry. A frame that finds fewer than 3 free entries at its start is not
+written at all and is counted by the MAC's own overflow pulse.
+
+The egress unit writes the TX FIFO in the same format. The transmit MAC sends
+the preamble when it finds an ``ENTRY_START`` entry, sends the bytes, and
+replaces the last 4 bytes before ``ENTRY_END`` with the FCS it computed, which
+it inverts when the status is not ``STATUS_GOOD``. It therefore holds back 4
+bytes until it knows that more follow. If the FIFO is empty in mid-frame it
+ends the frame at once with an inverted FCS, reports an underrun, and discards
+the frame's remaining entries up to its ``ENTRY_END``. A frame whose
+``ENTRY_END`` reports a bad status before its first byte has been sent is
+discarded. Each outcome is reported to the core through ``tx_event``
+(below).
+
+Chunk writer to free list
+-------------------------
+
+=================  ====  =============================================
+Signal             Dir   Meaning
+=================  ====  =============================================
+``admit_request``  out   pulse at a frame start, held until ``admit_done``
+``admit_done``     in    pulse; ``admit_ok`` is valid with it
+``admit_ok``       in    24 chunks are reserved for the frame
+``alloc_valid``    out   wants one chunk from its reservation
+``alloc_ready``    in    with ``alloc_chunk``; transfer as valid/ready
+``alloc_chunk``    in    chunk number
+``release_valid``  out   pulse at a frame end
+``release_count``  out   unused part of the reservation, 0 to 23
+=================  ====  =============================================
+
+A frame is admitted only if the free count less all open reservations is at
+least 24. The writer asks for a chunk only when the first byte that belongs to
+it is in hand, so no chunk is ever taken and left empty.
+
+Chunk writer to chunk store
+---------------------------
+
+=================  ====  =============================================
+Signal             Dir   Meaning
+=================  ====  =============================================
+``start_valid``    out   pulse: the frame's pointer becomes valid
+``start_chunk``    out   head chunk
+``start_tag``      out   frame tag, counts admitted frames modulo 16
+``write_valid``    out   one buffer word
+``write_ready``    in
+``write_chunk``    out
+``write_word``     out   0 or 1
+``write_data``     out   256 bits, byte n of the word in bits 8n+7:8n
+``write_done``     in    pulse: that word has been written to the RAM
+``link_valid``     out   link entry for ``link_chunk``
+``link_ready``     in    the entry is written in this cycle
+``link_chunk``     out
+``link_entry``     out   ``link_entry_t``
+=================  ====  =============================================
+
+The writer keeps at most one word outstanding. It writes every buffer word
+exactly once, when the word is full or at the end of the frame, and a final
+word is written with its unused bytes zero. It raises ``link_valid`` for a
+chunk only after ``write_done`` for every word of that chunk. A link entry with
+``last = 0`` names the next chunk, and is raised once the next chunk has been
+allocated. A link entry with ``last = 1`` ends the frame.
+
+The chunk store moves the writer's pointer in the cycle in which it writes the
+link entry: to the next chunk with no word committed, or to not valid after a
+last entry. A pointer therefore names a chunk as current before any link that
+leads to it can be read, and a chunk leaves the table only once all its words
+and its link are in the RAMs. The Murphi models check this ordering.
+
+Head stream (writer to engine)
+------------------------------
+
+=================  ====  =============================================
+Signal             Dir   Meaning
+=================  ====  =============================================
+``head_valid``     out   one FIFO entry the writer has consumed
+``head_ready``     in    the engine can take it
+``head_entry``     out   ``fifo_entry_t``
+``head_chunk``     out   head chunk of the open frame
+``head_tag``       out   frame tag of the open frame
+=================  ====  =============================================
+
+Every entry of an admitted frame is passed on, from ``ENTRY_START`` to
+``ENTRY_END``, so the engine sees a frame that ends early. The writer passes
+``ENTRY_START`` only after ``start_valid`` has been given, and ends a frame cut
+by a reset or by a start inside the frame with an ``ENTRY_END`` of its own.
+The engine ignores bytes after the end of the IPv4 header. The writer stalls
+its FIFO reads while ``head_ready`` is low.
+
+Engine to egress and drain
+--------------------------
+
+Each engine has one descriptor output (``desc_valid``, ``desc_ready``,
+``desc`` of type ``descriptor_t``, ``desc_port``) into a crossbar that gives
+each egress port a round-robin arbiter over the eight engines. Each engine also
+has one drop output (``drop_valid``, ``drop_ready``, ``drop_head``) into the
+drain queue. A frame gets exactly one of the two.
+
+Each engine reads its own port of a ``table_copy``. The host writes all four
+copies in the same cycle through port A, which takes that cycle from the
+engine on port A and holds the engine on port B for that cycle too, so that
+no port reads an address written on the other.
+
+Egress queue admission
+----------------------
+
+``egress_port`` takes every descriptor offered. It sends the frame to the
+drain (``drop_valid``, ``drop_ready``, ``drop_head``) and counts it when the
+class queue is full (``CNT_DROP_QUEUE_FULL``) or when the port's queued
+chunks exceed ``(free_count * queue_fraction) / 16``
+(``CNT_DROP_QUEUE_LIMIT``). A queued frame counts as 24 chunks until its last
+link has been read, and then as the chunks it really holds, less those
+already freed.
+
+Readers (egress 0 to 7, drain 8) to chunk store
+-----------------------------------------------
+
+==================  ====  ===================================================
+Signal              Dir   Meaning
+==================  ====  ===================================================
+``read_valid``      out   request, held unchanged until ``read_grant``
+``read_link``       out   1: link of ``read_chunk``; 0: data word
+``read_chunk``      out
+``read_word``       out   data only
+``read_open``       out   data only: the reader does not know the chunk's link
+``read_grant``      in    pulse: the request is taken
+``read_closed``     in    a data request with ``read_open`` names a chunk that is
+                          no current chunk; the reader must read the link first
+``return_valid``    in    pulse, per reader
+``return_data``     in    256 bits, shared by all readers
+``return_link``     in    ``link_entry_t``, shared
+``return_ecc_fail`` in    shared: the word had an uncorrectable error
+==================  ====  ===================================================
+
+The store decides each request from the pointer table:
+
+* A link read of chunk ``c`` is granted only while ``c`` is no valid
+  pointer's current chunk.
+* A data read with ``read_open = 1`` is granted only while ``c`` is a
+  pointer's current chunk with more than ``read_word`` words committed. If ``c``
+  is no current chunk, the store raises ``read_closed`` and never grants it.
+* A data read with ``read_open = 0`` is granted at once. The reader sets it
+  only after it has read the chunk's link and knows the word holds frame data.
+* No read is granted for a word address that is written in the same cycle.
+
+The decision may use pointer values a few cycles old, because pointers move
+only forward, but never a pointer value older than the request itself. A word
+read while its chunk is current was full when it was committed. A word read
+after the link is known holds the bytes that the link's byte count gives.
+The egress and drain readers read the link of a chunk before the chunk is
+freed, and free a chunk only after its last data read has returned.
+
+Data reads give the first word of a frame priority over other data reads,
+then serve readers round robin. Link reads are served round robin.
+
+Writer progress for the start threshold
+---------------------------------------
+
+The store exports for each writer ``progress_valid``, ``progress_tag`` and
+``progress_words`` (words committed in the frame so far, 0 to 48). An egress
+port starts a frame when its writer's pointer no longer holds that frame
+(not valid, or another tag) or when ``progress_words`` is at least
+``START_WORDS`` more than the words it has read.
+
+Frees
+-----
+
+Each egress port frees chunks through ``free_valid``, ``free_ready`` and
+``free_chunk``. The free list serves the eight egress ports and the drain
+round robin, one free per cycle. It exports ``free_count`` (chunks in the free
+FIFO) and ``free_ready_all`` (the rebuild after reset is done).
+
+Drain
+-----
+
+The drain takes heads from sixteen sources (eight engines, eight egress
+ports) into one queue, and follows up to four chains at once, each by link
+reads alone as reader 8. It frees each chunk when its link has returned.
+
+Counter events
+--------------
+
+Each unit reports events to ``counter_bank`` as pulses, one bit per counter
+number in ``router_pkg``. Byte counters take an 11-bit amount with their
+pulse. A counter takes at most one event per cycle.
+
+Transmit events
+---------------
+
+Each ``rgmii_tx_mac`` reports the outcome of each frame (sent good, with its
+byte count, underrun, ended bad, discarded, aborted) through a toggle
+handshake to the core. The MAC holds the outcome stable until the core
+acknowledges it, and a frame takes longer than the round trip.
+
+Resets
+------
+
+``port_control`` sequences every receive reset. The core first asks the writer
+to end the open frame (``abort_request``, ``abort_status``, answered by
+``abort_done``), then asserts the receive reset of the MAC and both sides of
+the RX FIFO, and releases it only when both sides have seen it through their
+own synchronizers and, after a clock loss, the clock has run for 1024 core
+cycles again. The clock-alive toggle runs in the receive domain from a counter
+that no reset stops, and the core declares the clock lost after 64 core cycles
+without an edge.
