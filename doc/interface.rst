@@ -1,6 +1,40 @@
 Interface
 =========
 
+Top-level ports
+---------------
+
+The top level is ``router_top``. Pins, banks and I/O standards are in the pin
+table below. The PHYs run in RGMII-ID mode and add the 2 ns clock delay in both
+directions, so receive data is captured on both edges of ``rgmii_rxc`` as it
+arrives, and transmit data leaves edge-aligned with ``rgmii_txc``.
+
+===================  =====  =====  ====================================================
+Port                 Dir    Width  Function
+===================  =====  =====  ====================================================
+``clk_25m``          in     1      board oscillator, 25 MHz
+``board_reset_n``    in     1      board reset, low active, asynchronous
+``spi_sck``          in     1      host SPI clock, up to 6.25 MHz
+``spi_cs_n``         in     1      host SPI chip select
+``spi_mosi``         in     1      host SPI data in
+``spi_miso``         out    1      host SPI data out, driven while ``spi_cs_n`` is low
+``host_irq_n``       out    1      interrupt to the host, low active
+``rgmii_rxc``        in     8      receive clock per PHY, 125 MHz
+``rgmii_rx_ctl``     in     8      RX_DV on the rising edge, RX_DV xor RX_ER on the falling
+``rgmii_rxd``        in     8x4    receive data, low nibble on the rising edge
+``rgmii_txc``        out    8      transmit clock per PHY, 125 MHz
+``rgmii_tx_ctl``     out    8      TX_EN on the rising edge, TX_EN xor TX_ER on the falling
+``rgmii_txd``        out    8x4    transmit data, low nibble on the rising edge
+``phy_reset_n``      out    8      PHY reset, low active
+``phy_irq_n``        in     8      PHY interrupt, low active
+``mdc``              out    2      MDIO clock per side (0 left, 1 right), 2.5 MHz
+``mdio``             inout  2      MDIO data per side
+===================  =====  =====  ====================================================
+
+The SystemVerilog port types are ``logic [7:0]`` for the per-PHY single pins,
+``logic [7:0][3:0]`` for ``rgmii_rxd`` and ``rgmii_txd``, and ``logic [1:0]``
+for ``mdc`` and ``mdio``.
+
 Host protocol
 -------------
 
