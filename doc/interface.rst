@@ -43,17 +43,15 @@ mode 0, most significant bit first. SCK must stay at or below 6.25 MHz because
 the 25 MHz management clock samples it. Each access is framed by
 ``spi_cs_n`` low.
 
-========  ======================  ==========================================
-Byte      MOSI                    MISO
-========  ======================  ==========================================
-0         command: 0x02 write,    status byte
-          0x03 read
-1, 2      register address,
-          high byte first
-3 to 6    write: data
-3         read: turnaround
-4 to 7    read: data
-========  ======================  ==========================================
+=============  ===================================  ==================================
+Byte           MOSI                                 MISO
+=============  ===================================  ==================================
+0              command: 0x02 write, 0x03 read       status byte
+1, 2           register address, high byte first    0
+3 to 6, write  data, most significant byte first    0
+3, read        turnaround, ignored                  0
+4 to 7, read   ignored                              data, most significant byte first
+=============  ===================================  ==================================
 
 Status byte:
 
@@ -71,6 +69,72 @@ Registers at 0x0000 to 0x00FF live in the management domain and are always
 served. Registers from 0x1000 up live in the core. An access to them while the
 core is not ready is refused: a write is discarded, a read returns zero, and
 the refused flag and ``REFUSED_COUNT`` are set.
+
+The status byte is sampled when ``spi_cs_n`` falls, before the access is
+decided, so a refusal shows in the status byte of a later transaction and in
+``STATUS``. The refused flag stays set until ``STATUS`` is read.
+``REFUSED_COUNT`` wraps at 2^32.
+
+A write is performed after its last data bit, and a read is issued after its
+last address bit. A transaction that ends early does no more than it has
+issued: a write with fewer than 32 data bits is discarded, and a read already
+issued completes in the core (a ``COUNTER_LOW`` read still latches) but its
+data is lost. Bytes after the last data byte are ignored and read as zero. A
+command other than 0x02 and 0x03 makes the rest of the transaction ignored.
+Addresses that no register uses read zero and ignore writes, and they are
+refused like core registers when they lie at 0x1000 or above.
+
+SPI timing
+----------
+
+The management domain samples ``spi_sck``, ``spi_cs_n`` and ``spi_mosi``
+through two-flop synchronizers at 25 MHz. SCK is low whenever ``spi_cs_n``
+changes. Data is sampled on the rising SCK edge. The slave drives the next
+MISO bit after it has seen the rising edge that samples the previous bit,
+which takes two synchronizer samples and one cycle of the output register,
+more than 80 ns and at most 120 ns plus 8 ns of output delay.
+
+=============================================  ==================================
+Parameter                                      Value
+=============================================  ==================================
+SCK frequency                                  at most 6.25 MHz
+SCK high, SCK low                              at least 80 ns each
+``spi_cs_n`` low to the first rising SCK edge  at least 200 ns
+last rising SCK edge to ``spi_cs_n`` high      at least 200 ns
+``spi_cs_n`` high between transactions         at least 200 ns
+MOSI stable around each rising SCK edge        from 40 ns before to 40 ns after
+MISO change after a rising SCK edge            more than 80 ns, at most 128 ns
+MISO driven after ``spi_cs_n`` low             within 128 ns
+MISO released after ``spi_cs_n`` high          within 128 ns
+=============================================  ==================================
+
+Two limits set the 6.25 MHz. An SCK level must last two samples, 80 ns, to be
+seen for certain, and the host samples a MISO bit at the rising edge after the
+one that launched it, which must come after the 128 ns the slave needs. A
+160 ns period leaves the host 32 ns of setup, less board delay. A host that
+changes MOSI on the falling edge meets the MOSI window at any legal SCK rate.
+
+A read of a core register crosses into the core and back with a four-phase
+handshake. Counted from the rising SCK edge of the last address bit:
+
+==============================================================  ========
+Step                                                            ns
+==============================================================  ========
+edge seen and request issued, 3 management cycles               120.0
+request synchronized into the core, 3 core cycles               38.4
+register or counter read, up to 8 core cycles                   102.4
+acknowledge synchronized into the management domain, 3 cycles   120.0
+data loaded into the shift register                             40.0
+total                                                           420.8
+==============================================================  ========
+
+The first data bit goes out after the rising edge of the last turnaround bit,
+8 x 160 = 1280 ns after the last address bit at 6.25 MHz, so a read has more
+than 850 ns of margin. Without the turnaround byte the first data bit would be
+due 160 ns after the last address bit, before any core read could return.
+Management registers need no crossing. A write takes effect in the core within
+the same budget, and the next access cannot reach the core for three bytes
+(3.84 us), so every access sees the writes before it.
 
 Management registers
 --------------------
@@ -142,4 +206,191 @@ DSCP        [0] 1 = high class
 
 A lookup of address ``a`` in bank ``b`` finds the last endpoint ``i`` below
 ``ENDPOINT_COUNT_b`` whose first address is at most ``a``. The endpoints of a
-bank must be written in strictly increasing order of first address.
+bank must be written in strictly increasing order of first address. The frame
+has no route if there is no such endpoint, if its bit 40 is clear, or if its
+next hop is not valid. An ``ENDPOINT_COUNT`` above 1024 acts as 1024.
+
+``TABLE_WRITE`` uses index bits 9:0 for endpoints, bits 7:0 for next hops and
+bits 5:0 for the DSCP map, and ignores the other index bits. Table code 3
+writes nothing. Staged bits that a table does not use are ignored.
+
+Register reset values
+---------------------
+
+The management registers are reset by the board reset alone, so a core reset
+leaves them as they are. The core registers are reset by every core reset
+(board reset, PLL unlock or ``CONTROL`` bit 0), and are read only once the
+core is ready. The contents of the forwarding tables and of the next-hop MAC
+table are never reset. The counters are cleared while the free list is
+rebuilt after every core reset.
+
+===============================  ========  ====================================================
+Register                         Reset by  Value after reset
+===============================  ========  ====================================================
+``ID``                           none      0x57435042
+``STATUS``                       board     [2] 0, [1] and [0] follow the core and the PLL
+``CONTROL``                      board     0
+``PHY_IRQ``                      none      the inputs
+``IRQ_ENABLE``                   board     0
+``REFUSED_COUNT``                board     0
+``MDIO_STATUS``                  board     0
+``CORE_STATUS``                  core      [0] 1 once ready, [1] 0, [2] 0, [15:8] as detected
+``FREE_COUNT``                   core      3072 once ready
+``RESERVED_COUNT``               core      0
+``QUEUE_FRACTION``               core      8
+``BANK_CONTROL``                 core      active bank 0, table valid 0
+``BANK_IN_FLIGHT``               core      0
+``ENDPOINT_COUNT_0``, ``_1``     core      0
+``STAGE_LOW``, ``STAGE_HIGH``    core      0
+``PORT_CONTROL``                 core      0
+``ECC_INJECT``                   core      0
+``PORT_MAC_LOW``, ``_HIGH``      core      0
+counters and the latch           core      0
+===============================  ========  ====================================================
+
+Counters
+--------
+
+Counter N is read at ``COUNTER_LOW`` 0x4000 + 2N and ``COUNTER_HIGH``
+0x4001 + 2N. Counter n of port p is N = 32p + n, so ``CNT_TX_FRAMES`` of port
+3 is N = 119, at 0x40EE and 0x40EF. Every counter has 64 bits and wraps.
+Counter numbers above 257 read zero. The rules behind each counter are in the
+specification.
+
+=======  ==========================  =======  ==========================================================
+Number   Name                        Port     Counts
+=======  ==========================  =======  ==========================================================
+0        ``CNT_RX_FRAMES``           ingress  frames whose end the writer saw, any status
+1        ``CNT_RX_BYTES``            ingress  bytes of those frames, FCS included, at most 1522 each
+2        ``CNT_RX_FCS``              ingress  frames ended with ``STATUS_FCS``
+3        ``CNT_RX_PHY_ERROR``        ingress  frames ended with ``STATUS_PHY_ERROR``
+4        ``CNT_RX_RUNT``             ingress  frames ended with ``STATUS_RUNT``
+5        ``CNT_RX_GIANT``            ingress  frames ended with ``STATUS_GIANT``
+6        ``CNT_RX_OVERFLOW``         ingress  frames ended with ``STATUS_OVERFLOW``, and frames not written
+7        ``CNT_RX_ABORT``            ingress  frames ended with ``STATUS_ABORT``
+8        ``CNT_RX_CLOCK_LOSS``       ingress  frames ended with ``STATUS_CLOCK_LOSS``
+9        ``CNT_RX_START_IN_FRAME``   ingress  frames ended with ``STATUS_START_IN_FRAME``
+10       ``CNT_DROP_NO_BUFFER``      ingress  frames refused at admission
+11       ``CNT_DROP_DA``             ingress  destination address is not the port's
+12       ``CNT_DROP_NOT_IPV4``       ingress  EtherType is not 0x0800
+13       ``CNT_DROP_HEADER``         ingress  IPv4 version, IHL or total length wrong
+14       ``CNT_DROP_CHECKSUM``       ingress  IPv4 header checksum wrong
+15       ``CNT_DROP_TTL``            ingress  TTL 0 or 1
+16       ``CNT_DROP_DEST``           ingress  destination address 0.0.0.0 or not unicast
+17       ``CNT_DROP_NO_ROUTE``       ingress  no route or next hop not valid
+18       ``CNT_DROP_NO_TABLE``       ingress  no bank active
+19       ``CNT_DROP_SHORT``          ingress  frame ended before its header
+20       ``CNT_FORWARDED``           ingress  descriptors sent by the engine
+21       ``CNT_DROP_QUEUE_LIMIT``    egress   port over its chunk limit
+22       ``CNT_DROP_QUEUE_FULL``     egress   class queue full
+23       ``CNT_TX_FRAMES``           egress   frames sent with a good FCS
+24       ``CNT_TX_BYTES``            egress   bytes of those frames, FCS included
+25       ``CNT_TX_UNDERRUN``         egress   frames ended by a TX FIFO underrun
+26       ``CNT_TX_BAD_ENDED``        egress   frames with a bad status ended with an inverted FCS
+27       ``CNT_TX_BAD_DISCARDED``    egress   frames with a bad status discarded before their first byte
+28       ``CNT_TX_ECC``              egress   frames ended or discarded for an uncorrectable word
+29       ``CNT_TX_ABORTED``          egress   frames ended by a transmit reset
+30, 31   none                                 read zero
+256      ``CNT_ECC_CORRECTED``       global   buffer words read with a corrected lane
+257      ``CNT_ECC_UNCORRECTABLE``   global   buffer words read with an uncorrectable lane
+=======  ==========================  =======  ==========================================================
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Table copy port
+     - Host ``TABLE_WRITE`` and an engine read in one cycle
+     - The write takes the cycle on port A of every copy. The engine on port A loses the cycle and the engine on port B is held for it, so no port reads an address written on the other. The lookup goes on a cycle later, within its budget.
+   * - Active bank
+     - ``BANK_CONTROL`` activation while a frame's lookup is in progress
+     - The frame keeps the bank it latched when its lookup started. Lookups that start after the activation use the new bank.
+   * - Endpoint, next-hop or DSCP entry, ``ENDPOINT_COUNT``
+     - Host write to a bank whose ``BANK_IN_FLIGHT`` count is not zero, which is the active bank or the old bank before its count has reached zero
+     - The host's error. Each read of the entry returns the old or the new entry whole, and the engine's read and the egress MAC read of one frame may differ. A write to the inactive bank with a zero count is seen by no frame.
+   * - Next-hop MAC table
+     - Host write and an egress MAC read in one cycle
+     - The write goes first and every MAC read waits that cycle.
+   * - Counter
+     - Event update and a host read of ``COUNTER_LOW``
+     - The read takes one slot of the read-modify-write pipeline and events wait a cycle. Through the bypass the read gets every event that entered the pipeline before it and none after, and all 64 bits are latched together.
+   * - Counter latch
+     - ``COUNTER_LOW`` of one counter, then ``COUNTER_HIGH`` of another
+     - ``COUNTER_HIGH`` returns bits 63:32 of the value latched last, whatever its address.
+   * - Counter
+     - Two events for one counter in one cycle (``CNT_RX_OVERFLOW`` from the MAC and the writer, ``CNT_TX_ECC`` from the egress and the transmit outcome)
+     - Both are counted, one possibly a cycle later.
+   * - Buffer word
+     - Write and read of one word in one cycle
+     - Never granted together. The write goes and the read waits.
+   * - Buffer write port
+     - Several writers
+     - One word per cycle, round robin.
+   * - Buffer read port
+     - Several readers
+     - One word per cycle, first words of frames first, then round robin.
+   * - Link entry
+     - Link write and link read of one chunk
+     - The read is granted only after the cycle of the write, because the chunk stays a writer's current chunk until its link is written.
+   * - Link read port
+     - Several readers
+     - One per cycle, round robin.
+   * - Free list
+     - Two or more frees in one cycle
+     - One is taken, round robin over the eight egress ports and the drain, and the others wait.
+   * - Free list
+     - Allocation when the only chunk for it is being freed in the same cycle
+     - Admission guarantees the allocation. It waits a cycle for the free, because the free FIFO is never read at the entry being written.
+   * - Free list
+     - Several allocations, or several admissions, in one cycle
+     - One of each per cycle, round robin over the writers.
+   * - Admission
+     - Admission and a release, free or allocation in one cycle
+     - The decision uses the counts at the start of the cycle. The others count from the next cycle.
+   * - Egress port
+     - Descriptors from several engines
+     - One per cycle, round robin over the engines.
+   * - Drain queue
+     - Heads from several sources
+     - One per cycle, round robin over the sixteen sources. A source waits while the queue is full.
+   * - Core register
+     - Host access and a core reset
+     - Refused. An access whose request reached the core before the reset may have been performed, and the host repeats it.
+   * - Core register
+     - Host access as the core becomes ready
+     - Decided when the request is issued after the last address bit: served if the management side sees the core ready then, refused otherwise.
+   * - Refused flag
+     - ``STATUS`` read and a refusal in one cycle
+     - The flag stays set, and ``REFUSED_COUNT`` counts the refusal.
+   * - ``ECC_INJECT``
+     - Write while an injection is armed
+     - The new value replaces the armed one.
+   * - ``ECC_INJECT``
+     - Armed injection and the end of the port's frame
+     - The injection waits for the next word the writer writes, in this frame or a later one.
+   * - ``MDIO_COMMAND``
+     - Write while ``MDIO_STATUS`` shows busy
+     - Ignored.
+   * - Receive port
+     - ``PORT_CONTROL`` and a clock loss on one port
+     - Both hold the port. The open frame ends with the status of the cause that came first, ``STATUS_CLOCK_LOSS`` if both came in one cycle. The port is released when both are clear.
+   * - ``PORT_MAC``
+     - Host write while frames arrive
+     - Order free. A frame checked near the write uses the old or the new value, and between the writes of ``PORT_MAC_LOW`` and ``PORT_MAC_HIGH`` the address is mixed.
+   * - ``QUEUE_FRACTION``
+     - Host write while descriptors arrive
+     - Order free. Descriptors checked after the write use the new value.
+   * - Status registers
+     - Host read of ``FREE_COUNT``, ``RESERVED_COUNT``, ``BANK_IN_FLIGHT`` or ``CORE_STATUS`` and an update in one cycle
+     - Order free. The read returns the value of one cycle, with both halves of ``BANK_IN_FLIGHT`` from the same cycle.
+   * - Host accesses
+     - Two accesses
+     - Never meet. Accesses run one at a time, and a write has taken effect before the next access reaches the core, so ``TABLE_WRITE`` never meets a ``STAGE`` or ``BANK_CONTROL`` write.

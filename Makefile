@@ -1,0 +1,84 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+export TMPDIR := /tmp
+
+BUILD := build
+TOP := router_top
+DEVICE := --85k --package CABGA554
+SPEED ?= 8
+SEED ?= 1
+RELEASE_SEEDS := 1 2 3 4
+RTL_FILES := $(shell sed -e 's/\#.*//' flow/rtl_files.f)
+SIM_PRIMITIVES := $(wildcard tb/primitives/*.sv)
+LPF := constraints/router.lpf
+STAGE := flow/stage.sh
+
+.PHONY: all ci lint unit model-unit constraints sim-ci synth pack mutants \
+        release full-sim pnr pnr-seeds crossings coverage netlist-sim fourstate bitstream \
+        model ooc clean
+
+all: ci
+
+# CI
+ci: lint unit model-unit sim-ci synth pack constraints mutants
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timing \
+	  -f flow/rtl_files.f $(SIM_PRIMITIVES) --top-module $(TOP)
+
+unit:
+	@for runner in tb/unit/*/run.sh; do echo "== $$runner"; bash $$runner; done
+
+model-unit:
+	bash tests/unit/run.sh
+
+sim-ci:
+	bash tb/run_case.sh smoke_short --sim verilator --scale ci
+
+# SYNTHESIS AND PLACEMENT
+$(BUILD)/synth/$(TOP).json: $(RTL_FILES) flow/synth.tcl flow/ecp5_blackboxes.sv flow/rtl_files.f
+	mkdir -p $(BUILD)/synth
+	$(STAGE) synth $@ -- $(RTL_FILES) flow/synth.tcl flow/ecp5_blackboxes.sv flow/rtl_files.f -- \
+	  yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+
+synth: $(BUILD)/synth/$(TOP).json
+	grep -A40 "Printing statistics" $(BUILD)/synth/yosys.log | grep -E "LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C" || true
+
+pack: $(BUILD)/synth/$(TOP).json $(LPF)
+	mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --json $< --lpf $(LPF) --pack-only \
+	  --log $(BUILD)/pack/nextpnr.log
+	grep -E "Device utilisation" -A30 $(BUILD)/pack/nextpnr.log | head -40
+
+constraints: $(BUILD)/synth/$(TOP).json
+	python3 tools/check_constraints.py --lpf $(LPF) --pinout constraints/pinout.csv --netlist $<
+
+mutants:
+	python3 mutants/run_mutants.py
+
+# RELEASE
+pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
+
+$(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(LPF)
+	mkdir -p $(dir $@)
+	$(STAGE) pnr_seed$* $@ -- $< $(LPF) -- \
+	  nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --json $< --lpf $(LPF) --seed $* \
+	  --placer static --report $(dir $@)report.json --detailed-timing-report \
+	  --textcfg $@ --log $(dir $@)nextpnr.log
+
+pnr-seeds: $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed)/$(TOP).config)
+	python3 tools/timing_summary.py $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed))
+
+bitstream: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
+	ecppack --compress $< $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
+
+full-sim:
+	bash tb/run_full.sh
+
+release: ci full-sim pnr-seeds crossings coverage netlist-sim fourstate bitstream
+
+# PROTOCOL MODELS
+-include formal/model.mk
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,156 @@
+Design review
+=============
+
+Before design work the architecture plan was checked by working concrete
+cases through it: rates, buffer depths, clock crossings, resets and the host
+path. Every fault below was shown with a failing case, and the plan was fixed
+for each of them without easing a requirement. Rows R1 to R10 come from the
+first review of the plan and rows S1 to S4 from a second reading. The test
+names are the testbench case names, and the figures they rely on are in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Eight ports receive 65-byte frames at line rate, each to its own idle
+       port. Reading every head back from the buffer adds two words to the
+       three egress words of each frame, 40 reads in 53.1 cycles or 75 % of
+       the read slots, above the 70 % the read side can sustain for every
+       length from 65 to 71 bytes.
+     - serious
+     - The writer hands the header bytes to its engine as it gathers them,
+       so heads are never read from the buffer. The worst read load is 24
+       words in 53.1 cycles, 45 %.
+     - linerate_64, linerate_65, linerate_71, linerate_96, linerate_1518
+       and linerate_mix, with the read and write slot occupancy reported
+   * - R2
+     - Word 1 of the head chunk was written twice, early for the head and
+       again when full. A head read granted in the cycle of the second write
+       reads all 32 blocks at the address being written and returns an
+       undefined destination address.
+     - serious
+     - Every buffer word is written exactly once, and no read is granted for
+       the word written in the same cycle.
+     - Block RAM collision count in every case, and the scoreboard pipeline
+       protocol model (``make model``)
+   * - R3
+     - A frame with IHL 15 has its header in bytes 14 to 73, beyond a head of
+       40 or 64 bytes, so its checksum cannot be checked. A good frame with
+       options is dropped or a corrupt one is forwarded.
+     - serious
+     - The engine takes bytes up to the end of the IPv4 header from the
+       writer, sums the checksum as they pass and decides after the last
+       header byte.
+     - ihl_options
+   * - R4
+     - With seven ports at line rate and round-robin reads, the first byte of
+       a frame to an idle port left after 1943 ns, and the pipeline registers
+       added for closure would push it past 2 us.
+     - serious
+     - The head hand-off removes the head read, and the first word of a frame
+       has priority at the read arbiter. The budget is now 1378 ns with IHL 5
+       and 1615 ns with IHL 15.
+     - latency_idle_ihl5, latency_idle_ihl15
+   * - R5
+     - Ports 0, 2 and 3 send 1518-byte frames at line rate to port 1. The
+       buffer gains 48 chunks per frame time, admission closes after about
+       0.75 ms, and from then on a light flow from port 4 to idle port 5
+       loses about three frames in four.
+     - serious
+     - Each egress port counts its chunks, a frame still arriving at 24, and
+       sends a frame to the drain with a count when the port holds more than
+       ``QUEUE_FRACTION`` sixteenths of the free chunks.
+     - congestion_3to1, at least 5 ms, with no drop and the latency bound
+       on the flow to port 5
+   * - R6
+     - A low-class frame looked up to next hop 7 waits behind high-class
+       traffic while the host moves next hop 7 to another port and MAC. The
+       frame leaves on the old port with the new MAC, which matches neither
+       table, or with half of a MAC written as two words.
+     - serious
+     - Endpoints, next hops and the DSCP map are held in two banks. A frame
+       latches its bank, the descriptor carries it to the egress rewrite, and
+       a per-bank in-flight count tells the host when the old bank is free.
+       Wide entries are written in one cycle, and the checksum update moves to
+       egress.
+     - table_update
+   * - R7
+     - The host resets port 2 at byte 700 of a 1500-byte frame. No end entry
+       is written and the clock keeps running, so the frame stays open, its
+       reader waits for ever and the next frame is appended to its chain, up
+       to 48 chunks against 24 reserved.
+     - serious
+     - Every receive reset goes through the port control, which ends the open
+       frame as bad before it resets both FIFO sides. The clock-alive toggle
+       runs outside every reset, and a start entry inside an open frame ends
+       that frame first.
+     - port_reset_midframe, clock_loss_midframe, with the chunk count back to
+       3072 and a frame in the first cycle after release
+   * - R8
+     - A host soft reset in mid-traffic returns the TX FIFO write pointer to
+       0 while the transmit read pointer stays where it was. The transmit side
+       replays about 212 stale entries as old frames with a valid FCS.
+     - serious
+     - A core reset holds every receive domain and the transmit domain in
+       reset as well, so each FIFO is reset as one unit, and a frame on the
+       wire ends with an inverted FCS.
+     - core_reset_midtraffic, with no stale or repeated frame and a frame and
+       a register access in the first cycle after release
+   * - R9
+     - A 120-byte frame with a bad FCS to idle port 5 is started and ended
+       with an inverted FCS when the other ports are quiet, and discarded
+       before it starts when they are busy. A model that predicts one outcome
+       fails one of the two runs.
+     - serious for the proof
+     - Either ending is allowed for a frame with a bad status, never a good
+       FCS. The checker compares the sum of the ending counters per egress
+       port.
+     - bad_frames, to idle and to busy ports
+   * - R10
+     - A core register read takes 360 to 400 ns from the last address bit,
+       but SPI mode 0 at 6.25 MHz needs the first data bit 160 ns after it.
+       Every core read came back shifted.
+     - serious
+     - A read has a turnaround byte between address and data, 1.28 us at
+       6.25 MHz.
+     - spi_read_turnaround
+   * - S1
+     - A buffer word with a double-bit error is sent on with a valid FCS,
+       because the transmit MAC computes a new FCS over whatever it gets.
+     - serious
+     - The uncorrectable flag returns with each word. The egress ends the
+       frame with an inverted FCS, or discards it if it has not started, and
+       counts it.
+     - ecc_double, with ecc_single for the corrected case
+   * - S2
+     - After a core reset the engines forward from whatever a bank holds,
+       which may be stale or half loaded.
+     - serious
+     - A core reset clears ``table_valid``, and every frame is dropped and
+       counted in ``CNT_DROP_NO_TABLE`` until the host activates a bank.
+     - core_reset_table
+   * - S3
+     - Seven ports drop 65-byte frames at line rate, 14 chunks in 53.1
+       cycles. One drain chain frees at most one chunk per link round trip of
+       6 cycles or more and falls behind, so the buffer fills with dropped
+       chains.
+     - serious
+     - The drain follows up to four chains at once and is budgeted at one
+       chunk every three cycles.
+     - drain_short_drops
+   * - S4
+     - A host access to a core register during a core reset is taken by the
+       management side and lost without a trace, so a table write can vanish
+       silently.
+     - moderate
+     - Core register accesses are refused while the core is not ready, and
+       the refusal shows in the status byte, ``STATUS`` and
+       ``REFUSED_COUNT``.
+     - host_access_in_reset

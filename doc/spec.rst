@@ -1,0 +1,731 @@
+Specification
+=============
+
+The router forwards IPv4 unicast frames between eight gigabit RGMII ports.
+Every frame is written into a shared buffer of 64-byte chunks while it
+arrives, FCS included, and its header bytes go from the chunk writer to the
+forwarding engine of its port while the tail is still on the wire. The engine's
+descriptor queues the frame at its egress port, which reads the chain behind
+the writer, rewrites the Ethernet and IPv4 header on the way out and hands the
+bytes to the transmit MAC. The buffer always holds the frame as it arrived.
+
+The units and their handshakes are fixed in *Unit interfaces*, the pins,
+registers, counters and host protocol in *Interface*, and the testbench files
+in *Verification*. Shared sizes, entry formats, status codes and counter
+numbers come from the package ``router_pkg``.
+
+We count time with the nominal clocks. A byte takes 8 ns on the wire and a core
+cycle takes 12.8 ns (78.125 MHz). A frame of L bytes, counted from the first
+byte of the destination address to the last byte of the FCS, occupies L + 20
+bytes of wire time with preamble and gap. A 64-byte frame therefore takes
+672 ns, or 52.5 core cycles.
+
+Frames
+------
+
+Receive
+~~~~~~~
+
+The receive MAC starts a frame at the byte after the SFD and ends it when RX_DV
+falls. Frames separated by the 12-byte minimum gap are received at any receive
+clock within 100 ppm. A frame is good when it has 64 to 1522 bytes, FCS
+included, a correct FCS and no RX_ER. The MAC cuts a longer frame at 1522 bytes
+and ignores the rest of it.
+
+Every frame ends with one status. The receive MAC ends a frame early with
+OVERFLOW or GIANT, whichever comes first. Otherwise it sets the first of
+PHY_ERROR, RUNT and FCS that applies. The chunk writer replaces the status when
+it ends the frame itself.
+
+====  ==========================  ========  ===============================================  =========================
+Code  Status                      Set by    Condition                                        Counted in
+====  ==========================  ========  ===============================================  =========================
+0     ``STATUS_GOOD``             MAC       none of the below                                none
+1     ``STATUS_FCS``              MAC       FCS wrong                                        ``CNT_RX_FCS``
+2     ``STATUS_PHY_ERROR``        MAC       RX_ER asserted on any byte                       ``CNT_RX_PHY_ERROR``
+3     ``STATUS_RUNT``             MAC       fewer than 64 bytes                              ``CNT_RX_RUNT``
+4     ``STATUS_GIANT``            MAC       more than 1522 bytes, cut at 1522                ``CNT_RX_GIANT``
+5     ``STATUS_OVERFLOW``         MAC       RX FIFO full in mid-frame                        ``CNT_RX_OVERFLOW``
+6     ``STATUS_ABORT``            writer    receive reset through ``PORT_CONTROL``           ``CNT_RX_ABORT``
+7     ``STATUS_CLOCK_LOSS``       writer    receive clock declared lost                      ``CNT_RX_CLOCK_LOSS``
+8     ``STATUS_START_IN_FRAME``   writer    start entry while a frame is open                ``CNT_RX_START_IN_FRAME``
+9     ``STATUS_ECC``              egress    uncorrectable buffer word, TX FIFO only          ``CNT_TX_ECC``
+10    ``STATUS_UNDERRUN``         tx MAC    TX FIFO empty in mid-frame, outcome report only  ``CNT_TX_UNDERRUN``
+====  ==========================  ========  ===============================================  =========================
+
+The status counters of the receive side count on the ingress port when the
+writer sees the frame's end. A frame that finds fewer than 3 free RX FIFO
+entries at its start is not written at all and counts only in
+``CNT_RX_OVERFLOW``.
+
+Admission
+~~~~~~~~~
+
+A frame of at most 1522 bytes fills at most 24 chunks (24 x 64 = 1536 bytes).
+At the frame's start entry the writer asks the free list for a reservation of
+24 chunks. The free list grants it only if the free count less all open
+reservations is at least 24, and then adds 24 to the open reservations. Every
+chunk the writer takes lowers its reservation by one, and at the frame's end
+the writer returns the unused part (0 to 23).
+
+Because the free count never falls below the open reservations, every
+allocation of an admitted frame finds a chunk, so an admitted frame is never
+truncated. A refused frame is read out of the RX FIFO and discarded whole. It
+counts in ``CNT_RX_FRAMES``, ``CNT_RX_BYTES`` and ``CNT_DROP_NO_BUFFER`` of its
+ingress port and never reaches the engine.
+
+Forwarding decision
+~~~~~~~~~~~~~~~~~~~
+
+The engine receives every entry of an admitted frame from its writer and
+captures the header fields as they pass. Once the last byte of the IPv4 header
+has arrived, or the frame has ended, it checks the header. The first check of
+the table below that fails decides the frame, which goes to the drain and is
+counted on the ingress port. A frame that passes every header check starts its
+lookup. At that moment the engine samples ``table_valid`` and the active bank.
+If the table is valid, it latches the bank for the frame and adds one to that
+bank's in-flight count. A frame that passes the lookup too gets a descriptor
+and counts in ``CNT_FORWARDED``.
+
+Byte positions count from the first byte of the destination address, and the
+frame length includes the FCS. IHL is bits 3:0 of byte 14, taken as 5 when it
+is below 5 or the frame has fewer than 15 bytes. The checks use the header
+bytes and the length alone, so a frame with a bad status is decided like a
+good one and its status is handled at egress.
+
+=====  =========================================================  =========================
+Order  Check fails when                                           Counter
+=====  =========================================================  =========================
+1      the frame has fewer than 14 + 4 x IHL bytes                ``CNT_DROP_SHORT``
+2      bytes 0 to 5 differ from ``PORT_MAC`` of the ingress port  ``CNT_DROP_DA``
+3      bytes 12 and 13 are not 0x0800                             ``CNT_DROP_NOT_IPV4``
+4      the version (byte 14, bits 7:4) is not 4, IHL is below 5,  ``CNT_DROP_HEADER``
+       or the total length (bytes 16 and 17) is below 4 x IHL
+5      the ones' complement sum of the header words is not        ``CNT_DROP_CHECKSUM``
+       0xFFFF
+6      TTL (byte 22) is 0 or 1                                    ``CNT_DROP_TTL``
+7      the destination address (bytes 30 to 33) is 0.0.0.0, or    ``CNT_DROP_DEST``
+       224.0.0.0 or above
+8      ``table_valid`` is 0 when the lookup starts                ``CNT_DROP_NO_TABLE``
+9      the lookup gives no route (see *Forwarding tables*)        ``CNT_DROP_NO_ROUTE``
+=====  =========================================================  =========================
+
+The identification, flags and fragment fields are not checked, and options are
+forwarded unchanged. A frame dropped for no route takes one off its bank's
+in-flight count.
+
+The egress sends a forwarded frame with these changes, all within its first
+32 bytes:
+
+* the destination address from the next-hop MAC table of the latched bank,
+* the source address from ``PORT_MAC`` of the egress port,
+* the TTL less one,
+* the header checksum (bytes 24 and 25) set to ~(~HC + ~m + m') in 16-bit ones'
+  complement arithmetic (RFC 1624, equation 3), where HC is the received
+  checksum, m the received 16-bit word of bytes 22 and 23, and m' that word
+  with the new TTL.
+
+All other bytes leave as they arrived, and the transmit MAC replaces the last
+four bytes with the FCS of what it sent. A frame leaves with the length it
+arrived with.
+
+Egress queues
+~~~~~~~~~~~~~
+
+Each egress port has a high and a low class queue of 256 descriptors. The class
+is the DSCP map entry of the latched bank for DSCP = bits 7:2 of byte 15. A
+descriptor that reaches its egress port is checked in this order:
+
+1. The class queue already holds 256 descriptors. The frame counts in
+   ``CNT_DROP_QUEUE_FULL``.
+2. The port's chunk count Q is greater than
+   floor(free_count x ``QUEUE_FRACTION`` / 16). The frame counts in
+   ``CNT_DROP_QUEUE_LIMIT``.
+
+Otherwise the descriptor is queued and Q grows by 24. Q covers every frame of
+the port that is queued or being read. A frame counts 24 chunks until its last
+link has been read and from then on the chunks it still holds. The free count
+is the number of chunks in the free FIFO (``FREE_COUNT``) and may be up to 4
+cycles old. A dropped frame goes to the drain and is counted on the egress
+port.
+
+With the default ``QUEUE_FRACTION`` of 8, one congested port holds at most
+F / 2 + 24 chunks when F chunks are free. The open frames of the eight writers
+hold at most 8 x 24 = 192 more. From F + F / 2 + 24 + 192 >= 3072 we get
+F >= 1904, far above the 24 + 192 that admission needs, so a flow to an idle
+port is not refused for lack of buffer while another port is congested.
+
+Scheduling and order
+~~~~~~~~~~~~~~~~~~~~
+
+When a port has copied the last word of a frame into its TX FIFO it picks the
+next frame: the head of the high queue if there is one, otherwise the head of
+the low queue. A picked frame is not overtaken by a high-class frame that
+arrives later.
+
+The picked frame starts when its writer's pointer no longer holds it, or when
+the writer has committed at least ``START_WORDS`` = 3 words more than the port
+has read, which at the start means 3 words or 96 bytes of the frame. The
+margin this gives is derived under *Start threshold and underrun margin*.
+
+Frames from one ingress port to one egress port in one class leave in the
+order in which they arrived. Each engine decides in arrival order, the egress
+takes each engine's descriptors in order and each class queue is a FIFO. A
+high-class frame may overtake a low-class frame, and frames of different
+ingress ports have no order among themselves.
+
+Transmit endings
+~~~~~~~~~~~~~~~~
+
+The egress copies the ingress status from the frame's last link into the
+``ENTRY_END`` entry of the TX FIFO. The transmit MAC reports one outcome per
+frame, and the egress port counts it:
+
+===================================  =================  ==================================
+Outcome                              Status             Counter
+===================================  =================  ==================================
+sent with a good FCS                 good               ``CNT_TX_FRAMES``, ``CNT_TX_BYTES``
+ended with an inverted FCS           ECC                ``CNT_TX_ECC``
+discarded before its first byte      ECC                ``CNT_TX_ECC``
+ended with an inverted FCS           other bad status   ``CNT_TX_BAD_ENDED``
+discarded before its first byte      other bad status   ``CNT_TX_BAD_DISCARDED``
+underrun                             any                ``CNT_TX_UNDERRUN``
+ended by a transmit reset            any                ``CNT_TX_ABORTED``
+===================================  =================  ==================================
+
+The MAC discards a frame whose ``ENTRY_END`` with a bad status is in the TX
+FIFO before its first byte has been sent, and ends it with an inverted FCS
+otherwise. On an underrun it ends the frame at once with an inverted FCS. A
+frame with a bad ingress status is never sent with a good FCS.
+
+Every queued frame with a bad ingress status counts in exactly one of
+``CNT_TX_BAD_DISCARDED``, ``CNT_TX_BAD_ENDED`` and ``CNT_TX_UNDERRUN`` of its
+egress port, and which one depends on timing. The exception is a frame that
+meets an uncorrectable word, which counts in ``CNT_TX_ECC`` whatever its
+status. An underrun needs a writer that
+stops in mid-frame, so a frame with a good status can underrun only if its
+receive clock stopped while it was leaving. For each egress port a checker
+compares the sum of the three counters with the number of queued frames with
+a bad status plus the good frames whose receive clock stopped while they were
+leaving.
+
+Counter identities
+~~~~~~~~~~~~~~~~~~
+
+The counters are cleared by every core reset. From then on, once every queue
+and the drain are empty:
+
+* for each ingress port, ``CNT_RX_FRAMES`` equals ``CNT_DROP_NO_BUFFER`` plus
+  the engine drops (counters 11 to 19) plus ``CNT_FORWARDED``,
+* the sum of ``CNT_FORWARDED`` over all ports equals the sum over all egress
+  ports of ``CNT_DROP_QUEUE_LIMIT``, ``CNT_DROP_QUEUE_FULL`` and the transmit
+  outcomes (counters 23 and 25 to 29).
+
+Forwarding tables
+-----------------
+
+Everything a forwarding decision reads is held in two banks. Each of the four
+table copies holds, for both banks, the 1024-entry endpoint table, the 256-entry
+next-hop table (valid and egress port) and the 64-entry DSCP map. The next-hop
+MAC table at egress holds both banks of the 256 next-hop MAC addresses. The
+entry formats, the lookup rule and ``TABLE_WRITE`` are in *Interface*, *Table
+entries*. A next-hop ``TABLE_WRITE`` writes the valid bit and the port into all
+four copies and the MAC address into the MAC table in the same core cycle.
+
+Endpoint compilation
+~~~~~~~~~~~~~~~~~~~~
+
+The host compiles its prefix list for a bank into sorted range starts. A
+prefix P/len covers the addresses from P to P + 2^(32 - len) - 1, with the
+host bits of P taken as zero. The compilation is:
+
+1. Collect the boundaries 0, the first address of every prefix, and the
+   address after the last address of every prefix when that is below 2^32.
+2. Sort them and remove duplicates.
+3. Give each boundary the next hop of the longest prefix that contains it, or
+   no route when none does. Every address up to the next boundary is covered
+   by the same set of prefixes, so it gets the same result.
+4. Remove each boundary whose result equals that of the boundary before it.
+5. Write boundary i as endpoint i, with bit 40 set and the next-hop index for a
+   route and bit 40 clear for no route, and write the number of endpoints to
+   ``ENDPOINT_COUNT`` of the bank.
+
+A nested prefix splits the range of the prefix that contains it into at most
+three pieces. For example, 10.0.0.0/8 to next hop 1 and 10.1.0.0/16 to next
+hop 2 compile to five endpoints:
+
+===========  ==========
+First        Result
+===========  ==========
+0.0.0.0      no route
+10.0.0.0     1
+10.1.0.0     2
+10.2.0.0     1
+11.0.0.0     no route
+===========  ==========
+
+Each prefix adds at most two boundaries to the boundary 0, so n prefixes give
+at most 2n + 1 endpoints. A bank of 1024 endpoints therefore holds any set of
+511 prefixes, and more when prefixes share boundaries. A prefix list that
+compiles to more than 1024 endpoints cannot be loaded.
+
+Banks and the flip
+~~~~~~~~~~~~~~~~~~
+
+A write of ``BANK_CONTROL`` with bit 31 set makes bank bit 0 active and sets
+``table_valid``. A write with bit 31 clear has no effect. Every lookup latches
+the active bank at its start, the descriptor carries that bank, and the egress
+rewrite reads the next-hop MAC address from it. A frame keeps its bank
+whatever the host activates later.
+
+``BANK_IN_FLIGHT`` counts the frames of each bank. A count goes up by one when a
+frame latches the bank and down by one when the egress has read that frame's
+next-hop MAC address, or when the frame is dropped for no route, by the
+egress queue or by an uncorrectable first word. All frames that latched a bank
+before the ``BANK_CONTROL`` write completed are in its count when the host
+reads it afterwards.
+
+The host changes routes and next hops under traffic as follows:
+
+1. Write the inactive bank: endpoints in strictly increasing order of first
+   address, next hops, DSCP map and its ``ENDPOINT_COUNT``.
+2. Write ``BANK_CONTROL`` to activate it.
+3. Read ``BANK_IN_FLIGHT`` until the old bank's count is zero.
+4. The old bank may now be written.
+
+Each frame then uses either the old or the new tables as a whole, and since
+the lookups of one ingress port start in arrival order, once a port's frames
+use the new bank none later uses the old one. A frame whose first byte arrives
+at the receive pins 1 us or more after the last SCK edge of the
+``BANK_CONTROL`` write uses the new bank. A frame whose first byte arrived
+before the first SCK edge of that write uses the old one, because the write
+takes at least 8.96 us on SPI and a lookup starts within 2 us of its frame's
+first byte. After a core reset ``table_valid`` is 0, and both banks may be
+written before the first activation.
+
+Buffer protection
+-----------------
+
+Each 64-bit lane of a buffer word carries 8 check bits of a SECDED code. The
+chunk store encodes every word as it is written and decodes every data word it
+returns:
+
+* A single-bit error in a lane, data or check bit, is corrected. The word is
+  returned corrected and counts once in ``CNT_ECC_CORRECTED``, however many
+  lanes were corrected.
+* A double-bit error in a lane is detected. The word is returned with
+  ``return_ecc_fail`` set and counts once in ``CNT_ECC_UNCORRECTABLE``.
+
+The stored word is not rewritten. Only data reads are decoded, so a word of a
+dropped frame, which the drain does not read, is never counted.
+
+When an egress port gets a word with ``return_ecc_fail`` it writes no more data
+of that frame. If it has already written entries of the frame into the TX
+FIFO, it writes ``ENTRY_END`` with ``STATUS_ECC`` at once, and the transmit MAC
+ends the frame with an inverted FCS, or discards it if it has not started it.
+If the bad word is the first word, the egress writes nothing of the frame.
+Either way the frame counts once in ``CNT_TX_ECC`` of the egress port, and the
+egress follows the rest of the chain and frees it as usual.
+
+The host tests the code through ``ECC_INJECT``. Writing it with bit 31 set arms
+an injection for the chunk writer of the port in bits 18:16. The next buffer
+word that writer writes is stored with the data bit numbered in bits 7:0
+inverted and, when bit 30 is set, also the one numbered in bits 15:8. Bit n of
+a word is bit n mod 8 of its byte floor(n / 8). Bit 31 clears when the word
+has been written. Two bits in one lane give an uncorrectable word, two bits in
+different lanes give a word with two corrected lanes, and equal bit numbers
+invert one bit. The check bits cannot be injected.
+
+Main sizes
+----------
+
+Buffer
+~~~~~~
+
+The buffer holds 3072 chunks of 64 bytes, 192 KiB, numbered with 12 bits. A
+buffer word is 256 data bits in four lanes of 64, each lane with 8 check bits,
+so 288 bits. A chunk is two words, so the buffer is 6144 words deep with the
+13-bit address {chunk, word}. It is built from DP16KD blocks in 2048 x 9 mode
+with one write port and one read port: 288 / 9 = 32 blocks across and
+6144 / 2048 = 3 deep, 96 blocks in all. Address bits 12:11 select the row of
+blocks, and a 3-to-1 multiplexer selects the read data.
+
+The write side and the read side each move one word per core cycle, which is
+256 bits x 78.125 MHz = 20 Gb/s.
+
+Port occupancy
+~~~~~~~~~~~~~~
+
+Each frame is written as ceil(L / 32) words, each word exactly once, and fills
+ceil(L / 64) chunks. Each chunk takes one link write and one link read. The
+buffer read side serves only the egress readers, because heads reach the
+engines from the writers and the drain reads links alone, and every word of a
+forwarded frame is read exactly once.
+The read load therefore never exceeds the write load. With all eight ports at
+line rate:
+
+============  =====  ======  ===============  =====================  ====================
+Frame bytes   Words  Chunks  Cycles a frame   Buffer write and read  Link write and read
+============  =====  ======  ===============  =====================  ====================
+64            2      1       52.5             30.5 %                 15.2 %
+65            3      2       53.1             45.2 %                 30.1 %
+71            3      2       56.9             42.2 %                 28.1 %
+96            3      2       72.5             33.1 %                 22.1 %
+97            4      2       73.1             43.8 %                 21.9 %
+1518          48     24      961.3            39.9 %                 20.0 %
+1522          48     24      963.8            39.8 %                 19.9 %
+============  =====  ======  ===============  =====================  ====================
+
+The load is 8 x words / cycles a frame. Over every length from 64 to 1522
+bytes, 65 bytes is the worst case for both the buffer and the link table:
+8 x 3 words in 53.1 cycles, 45 % of the slots. 1518-byte frames write
+7.9 Gb/s, 40 % of the slots.
+
+The free FIFO gives one chunk and takes one freed chunk per cycle. Allocations
+equal the chunks written, at most 16 in 53.1 cycles (30 %), and frees equal
+them on average. An egress port frees at most one chunk every 16 cycles, since
+it writes 8 TX FIFO entries per word, and the drain at most one per link read.
+Frees that meet wait their turn, and the free port is never the limit.
+
+Arbitration and waits
+~~~~~~~~~~~~~~~~~~~~~
+
+These are the waits the budgets below use:
+
+* Buffer writes: eight writers round robin, each with at most one word
+  outstanding, so a write waits at most 7 cycles.
+* Buffer data reads: first words of frames first, then round robin over the
+  nine reader interfaces, and no grant for the word written in the same
+  cycle. A read waits at most 8 cycles for the others in turn, 7 cycles for
+  first words of the other ports and 1 cycle for a write, 16 cycles in all. A
+  first word waits at most 8.
+* The read data returns 5 cycles after the grant, and the reader takes it in
+  the next cycle.
+* The scoreboard and the writer progress use pointer values at most 4 cycles
+  old.
+* Link reads: round robin over nine readers, at most 8 cycles. The link of a
+  chunk is written within 10 cycles of the next chunk's first byte reaching
+  the writer (allocation wait 7, free FIFO read 2, link write 1).
+* Allocations, admissions and frees: one per cycle each, round robin.
+
+Forwarding engine
+~~~~~~~~~~~~~~~~~
+
+An engine has a budget of 40 cycles from the last header byte to its
+descriptor, and its steps take 39:
+
+=========================================================  ======
+Step                                                       Cycles
+=========================================================  ======
+checksum, TTL and destination checks                       1
+range search, 10 steps over 1024 endpoints, 3 cycles each  30
+read of the endpoint found (route bit, next-hop index)     3
+next-hop entry read (valid, egress port)                   3
+descriptor                                                 1
+host table write, at most one per lookup                   1
+total                                                      39
+=========================================================  ======
+
+The DSCP map is read in parallel, as soon as byte 15 has arrived. A host table
+write takes at least one SPI transaction of 7 bytes, 8.96 us or 700 cycles, so
+a lookup meets at most one. The descriptor waits in an output register for the
+egress crossbar, up to 7 cycles behind the other engines, while the next
+lookup runs. The engine holds one complete header while a lookup is in
+progress.
+
+The last header bytes of two frames in a row can come as close as 54 bytes
+(33.8 cycles), an IHL 15 frame of 74 bytes followed by an IHL 5 frame. The
+next last header byte after such a pair comes at least 84 bytes (52.5 cycles)
+later, so the held header waits at most 39 - 33.8 = 5.2 cycles and the queue
+of lookups never grows beyond one. At 39 cycles against 52.5 a frame, a lookup
+has 13.5 cycles of margin at minimum frame size.
+
+Start threshold and underrun margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once a copy has started, both the writer and the transmit MAC move 32 bytes
+every 256 ns, so the lead the copy starts with must cover the spread of delays
+between writes and reads. A word can be read only once all of it is committed,
+which costs one word of the lead. The preamble gives 64 ns back, and the
+transmit MAC's hold-back of 4 bytes takes 32 ns. The fixed delays of the read
+pipeline, the rewrite and the crossings apply to the first word and to every
+later one alike, so only their spread counts against the lead.
+
+====================================================================  ========
+Lead at the start                                                     ns
+====================================================================  ========
+``START_WORDS`` = 3 words                                             768
+less one word, read only when complete                                -256
+preamble and SFD sent before byte 0                                   +64
+less the 4-byte hold-back of the transmit MAC                         -32
+available                                                             544
+====================================================================  ========
+
+====================================================================  ========
+Spread between the start and any later word                           ns
+====================================================================  ========
+write grant wait, 7 cycles                                            89.6
+RX FIFO crossing and gathering, 2 cycles                              25.6
+pointer age at the scoreboard, 4 cycles                               51.2
+read grant wait, 16 cycles                                            204.8
+link at a chunk boundary later than the word's own commit, 3 cycles   38.4
+TX FIFO crossing, one core and one transmit cycle                     20.8
+200 ppm between receive and transmit clocks over 1522 bytes           2.4
+total                                                                 432.8
+====================================================================  ========
+
+The margin is 544 - 432.8 = 111.2 ns, 8.7 core cycles. The clock term is
+1522 x 8 ns x 200e-6, since each clock is within 100 ppm. At a chunk boundary
+the link of the previous chunk is ready 10 + 8 + 4 = 22 cycles after the new
+chunk's first byte reaches the writer, while that chunk's first word commits
+no earlier than 31 bytes (19.4 cycles) later. The link can therefore lag the
+word by up to 3 cycles, which the table counts. A frame shorter than 96 bytes
+starts when it is complete.
+
+Drain
+~~~~~
+
+The drain takes the heads of dropped frames from the eight engines and the
+eight egress ports into one queue of 128 heads, follows up to four chains at
+once by link reads, and frees each chunk when its link has returned. It must
+free at least one chunk every three cycles.
+
+The hardest steady case is seven ports receiving 65-byte frames at line rate
+that are all dropped, while the eighth port forwards. That is 7 x 2 = 14
+chunks in 53.1 cycles, one every 3.79 cycles, so the budget of one every 3
+cycles leaves 26 % of margin. A chain's round trip from one link request to
+the next is 6 cycles when the link port is free: grant 1, link read 2, return
+1, free and next request 2. One chain alone would free one chunk every 6
+cycles or more and fall behind. Four chains interleaved need a round trip of
+at most 12 cycles for one chunk every 3 cycles, which allows each link read to
+wait up to 6 cycles. In this case only one egress port competes for link
+reads, so the wait is at most 1 cycle. A 65-byte frame dropped after its
+lookup is complete by then, about 926 ns after its first byte, so its chain
+never waits on the writer.
+
+A chain that follows a frame still arriving moves at the writer's pace, 40
+cycles a chunk, which happens when a frame is dropped early (for its
+destination address, say). While all four followers are tied up this way,
+heads wait in the queue, and every head taken from the queue later belongs to
+a frame that is complete or nearly so and drains at the full rate. The queue
+size covers the longest such wait: four followers tied to 1522-byte frames
+for 963.8 cycles, while the other four ports deliver at most
+4 x 963.8 / 52.5 = 74 heads, plus one more from each tied port. A source that
+finds the queue full waits.
+
+FIFOs and queues
+~~~~~~~~~~~~~~~~
+
+The RX and TX FIFOs are one DP16KD each, 512 entries of 36 bits. An RX FIFO
+holds 2048 bytes, or 1280 core cycles of arrival, which covers every stall of
+its writer. The writer reads one entry (4 bytes) per cycle, 2.5 times the line
+rate, so it catches up at once. A TX FIFO holds a whole 1522-byte frame (381
+data entries and the end entry) with room to spare, so a frame is usually
+taken out of the buffer before it has left the port.
+
+Each egress port keeps its two class queues of 256 descriptors in one DP16KD
+in 512 x 36 mode. A descriptor is 29 bits. While the chunk limit holds, a
+port's queued frames that have not been read count 24 chunks each, and the
+limit is at most floor(3072 x 15 / 16) = 2880 chunks, so a port queues at most
+2880 / 24 + 1 = 121 frames. The class queue is full only if this rule fails,
+so ``CNT_DROP_QUEUE_FULL`` counts nothing in normal operation.
+
+Counters
+~~~~~~~~
+
+The 258 counters of 64 bits are kept in two DP16KD blocks and updated by a
+read-modify-write pipeline, one update per cycle, with a bypass for
+back-to-back updates of one counter. A good forwarded frame causes five events
+(``CNT_RX_FRAMES``, ``CNT_RX_BYTES``, ``CNT_FORWARDED``, ``CNT_TX_FRAMES`` and
+``CNT_TX_BYTES``). A bad frame causes no more, since it adds a status counter
+and replaces the two transmit counters with one outcome. With eight ports
+at minimum frame size that is 8 x 5 / 52.5 = 0.76 updates per cycle, plus
+the rare ECC events and one host read per SPI access. Events that meet wait in
+a pending register per counter until their update, and none is lost.
+
+Block RAM
+~~~~~~~~~
+
+==================================================================  ======
+Use                                                                 Blocks
+==================================================================  ======
+buffer                                                              96
+RX and TX FIFOs                                                     16
+link table, 3072 x 18                                               3
+free FIFO, 3072 x 12                                                3
+table copies, 4 x (6 endpoint blocks, 1 next-hop and DSCP block)    28
+descriptor queues, one per port                                     8
+next-hop MAC table, 512 x 48                                        2
+counters, 258 x 64                                                  2
+total, of 208                                                       158
+==================================================================  ======
+
+First-byte latency
+~~~~~~~~~~~~~~~~~~
+
+The bound is 2 us from the first destination byte at the receive pins to the
+same byte at the transmit pins, for a frame to an idle egress port with the
+other seven ports at line rate. The copy starts at the later of the descriptor
+and the start threshold. With IHL 5 the start threshold decides, with IHL 15
+the descriptor. The next-hop MAC address is read while word 0 is fetched, in at
+most 9 cycles.
+
+====================================================================  ======  =========  =========
+Stage                                                                 Cycles  IHL 5 ns   IHL 15 ns
+====================================================================  ======  =========  =========
+last header entry into the RX FIFO (bytes 32 to 35, or 72 to 75)              312.0      632.0
+pointer synchronization and FIFO read                                 4       363.2      683.2
+writer hands the entry to the engine                                  2       388.8      708.8
+checks, range search and next hop                                     40      900.8      1220.8
+queue check and descriptor write                                      2       926.4      1246.4
+bytes 92 to 95 into the RX FIFO                                               792.0      792.0
+pointer synchronization and FIFO read                                 4       843.2      843.2
+write of word 2, grant wait and write                                 8       945.6      945.6
+writer progress at the egress                                         4       996.8      996.8
+start decision                                                        1       1009.6     1009.6
+copy starts, later of the two paths                                           1009.6     1246.4
+word 0 read, first-word priority, 7 others ahead                      15      1201.6     1438.4
+rewrite and TX FIFO write                                             2       1227.2     1464.0
+TX pointer synchronization, MAC start, ODDR                                   1282.2     1519.0
+4-byte hold-back of the transmit MAC                                          1314.2     1551.0
+preamble and SFD                                                              1378.2     1615.0
+margin to 2000 ns                                                             621.8      385.0
+====================================================================  ======  =========  =========
+
+Clock loss
+----------
+
+Each receive domain toggles a bit every 8 receive cycles (64 ns) from a
+counter that no reset stops. The core synchronizes it and declares the clock
+lost after 64 core cycles (819.2 ns) without an edge. A running clock gives an
+edge every 5 core cycles. A stop of the clock shorter than 740 ns is never
+declared lost, and a stop longer than 850 ns always is, because an observed gap
+in the toggle is the stop plus up to 64 ns of toggle period and 12.8 ns of
+synchronizer jitter.
+
+On a loss the port control ends the open frame with ``STATUS_CLOCK_LOSS`` and
+holds the port in reset as described under *Resets*. ``CORE_STATUS`` shows the
+port's clock lost. The port is released once the clock has run again for 1024
+core cycles (13.1 us) without a gap of 64 cycles. A frame whose first preamble
+byte comes 14 us or more after the clock restarts is received.
+
+Resets
+------
+
+Each domain has its own reset, synchronized by ``reset_sync``, and every
+receive reset is sequenced by the port control in the core.
+
+==============  ===========================  =====================================================
+Domain          Reset by                     While in reset
+==============  ===========================  =====================================================
+rx p            ``PORT_CONTROL`` bit p,      receive MAC and both sides of the RX FIFO idle,
+                clock loss, core reset       nothing written or read
+tx              core reset                   transmit MACs idle after ending a frame on the wire
+                                             with an inverted FCS, both sides of every TX FIFO
+                                             cleared
+core            ``CONTROL`` bit 0, PLL       all core logic and registers cleared, every rx and
+                unlock, board reset          the tx domain held in reset, host accesses to core
+                                             registers refused
+mgmt            board reset                  SPI ignored and ``spi_miso`` not driven, MDIO idle,
+                                             ``host_irq_n`` high
+==============  ===========================  =====================================================
+
+Receive port alone
+~~~~~~~~~~~~~~~~~~
+
+A receive reset asks the writer to end the open frame first. The writer
+writes the words it has gathered, the last one padded with zeros, writes the
+last link with ``STATUS_ABORT`` or ``STATUS_CLOCK_LOSS``, returns the unused
+reservation, clears its pointer and passes an ``ENTRY_END`` to the engine. A
+copy already leaving sees the bad status and ends with an inverted FCS or an
+underrun. Then the receive MAC and both sides of the RX FIFO are reset
+together, and entries still in the FIFO are lost without being counted. The
+other ports, the egress side of the same port and the queued frames go on. The
+chunk count returns to 3072 once the chains have been read.
+
+The port is released when its ``PORT_CONTROL`` bit is clear, both FIFO sides
+have seen the reset through their own synchronizers and, after a clock loss,
+the clock has run for 1024 core cycles. When both a port reset and a clock
+loss hold a port, the status of its open frame is the one of the cause that
+came first, ``STATUS_CLOCK_LOSS`` when both came in one cycle. After release
+the MAC waits for RX_DV low, so a frame already on the wire is ignored whole
+and not counted. A frame whose first preamble byte comes 2 us or more after
+the last SCK edge of the write that clears the port's bit is received.
+
+Transmit domain
+~~~~~~~~~~~~~~~
+
+The tx domain has no reset of its own and is reset exactly when the core is.
+A transmit MAC whose reset asserts in mid-frame ends the frame with four bytes
+of inverted FCS before it goes idle, provided its clock still runs. After a PLL
+unlock the frame may simply stop. Both sides of every TX FIFO are cleared
+together, so no entry of an earlier frame is sent after the release. Because
+every transmit reset also clears the counters, ``CNT_TX_ABORTED`` reads zero.
+
+Core alone
+~~~~~~~~~~
+
+A core reset clears every core register and flop, the free list, the
+reservations, the scoreboard, the queues, the drain and ``table_valid``. All
+frames in flight are lost without being counted. Block RAM contents survive:
+the forwarding tables of both banks, the next-hop MAC table and the buffer.
+The counters are the exception, because the counter bank sets all 258 to zero
+while the free list is rebuilt, so that every counter identity holds from the
+release. The registers of the management domain keep their values. *Interface*
+gives each register's value after each reset.
+
+After the release the free list writes the 3072 chunk numbers into its FIFO in
+3072 cycles (39.3 us). Then the receive ports and the tx domain are released,
+and only then does core ready rise. A frame whose first preamble byte arrives
+after the host has seen core ready is received, and until the host activates a
+bank every such frame counts in ``CNT_DROP_NO_TABLE``. ``PORT_MAC``,
+``ENDPOINT_COUNT`` and ``QUEUE_FRACTION`` are back at their reset values, so the
+host writes them again, and repeats any access that was refused, before it
+activates a bank with ``BANK_CONTROL``.
+
+Management alone
+~~~~~~~~~~~~~~~~
+
+The mgmt domain is reset only by the board reset, which resets every domain.
+Forwarding depends on no management state except ``CONTROL`` bit 0.
+A transaction whose ``spi_cs_n`` falls at least 200 ns after
+``board_reset_n`` rises is decoded. Its status byte shows core ready only once
+the core has finished its rebuild.
+
+Ports in reset
+~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset. A receive
+MAC in reset writes no RX FIFO entry. An RX FIFO read side in reset shows no
+entry to its writer. Core units hold every ``valid`` and ``ready`` low during a
+core reset. The management side refuses core register accesses while the core
+is not ready. Transfers may start in the first cycle after a reset ends, and a
+transfer offered in that cycle follows the usual valid and ready rules.
+
+Host access during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The management side treats the core as not ready while the PLL is unlocked,
+while ``CONTROL`` bit 0 is set, or while the core's ready flag, synchronized
+into the management domain, is low. It decides each core register access when
+it issues the request, after the last address bit. A refused access is a
+discarded write or a read of zero, sets the refused flag of the status byte
+and ``STATUS``, and adds one to ``REFUSED_COUNT``.
+
+A core access crosses with a four-phase handshake. The management side raises
+``request`` with the address and data held stable, the core performs the
+access when it sees the rising edge and raises ``acknowledge`` with the read
+data held stable, the management side takes the data and lowers ``request``,
+and the core lowers ``acknowledge``. Recovery from a core reset follows these
+rules:
+
+* When the core stops being ready during an access, the management side lowers
+  ``request`` at once and abandons the access, which counts as refused.
+* The core leaves reset with ``acknowledge`` low, and takes a request only on a
+  rising edge of ``request`` seen after its reset. Since ``request`` is low
+  long before the 3072-cycle rebuild ends, no request from before the reset is
+  taken.
+* The management side starts a new access only with ``acknowledge`` low.
+* An abandoned access may have been performed before the reset, which matters
+  only for a ``TABLE_WRITE``, since block RAM survives. The host repeats every
+  refused access.
