@@ -58,6 +58,22 @@ Flag           Meaning
 ``hold``       the frame may be dropped by congestion (queue or buffer limit)
 =============  ==============================================================
 
+A MAC address is written as six hexadecimal bytes with colons
+(``02:52:54:00:10:03``). With ``cut=K`` the receive clock stays stopped for
+20 us after byte ``K`` and then runs again. A ``clock`` line stops the clock at
+its ``AT`` whatever is on the wire, and frames due during the stop wait for it.
+
+The table lines of one bank that stand together, with no host, ``boardreset``
+or ``pll`` line between them, give that bank's whole contents. They take effect
+at the next ``BANK_CONTROL`` activation of the bank, and a later group for the
+bank replaces them. A DSCP value without a ``dscp`` line is low class, so the
+generator writes an entry for every DSCP value its frames use.
+
+Every frame of the file is sent. The generator places ``end`` after the last
+frame, and the host lines after ``end`` run once the testbench has seen the
+design drain. They are the final reads: the counters the model needs,
+``RESERVED_COUNT``, ``BANK_IN_FLIGHT`` and ``FREE_COUNT``.
+
 Trace file
 ----------
 
@@ -77,7 +93,19 @@ Line                                           Meaning
 ``collisions N``                               block RAM collisions seen in the run
 ``error TEXT``                                 a check inside the testbench failed
 ``done T``                                     the run finished at ``T``
+``host INDEX START END``                       host operation ``INDEX`` (0-based over the
+                                               ``host`` lines) ran from its first to its last
+                                               rising SCK edge
 =============================================  ==================================================
+
+There is one ``read`` line for each ``host read`` and one ``counter`` line for
+each ``host counter``, in file order. The polls of ``waitready`` give no
+``read`` line. A ``refused`` line is written for every transaction whose status
+byte shows the refused flag. For ``waitready`` the ``host`` line spans the whole
+poll and ends with the last SCK edge of the read that saw core ready, and for
+``counter`` it spans both register reads. The model also works without ``host``
+lines, but then it knows only the earliest time at which each host write can
+start, so a change of configuration bounds the frames before it and not after.
 
 Reference model
 ---------------
@@ -85,3 +113,195 @@ Reference model
 The model is written from the specification alone. It takes the routes from the ``route``
 lines and matches prefixes directly, not through the compiled endpoints. It
 learns when a bank becomes active from the host writes to ``BANK_CONTROL``.
+
+The model (``model/``, built into ``build/model_cc/judge``) runs as
+``judge [--verbose] STIMULUS TRACE``. It prints every failed check, a verdict
+and the line ``N passed, M failed``, and exits non-zero if a check failed. A
+check that cannot run, such as a needed counter that was not read, fails.
+
+Host operations and configuration states
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We replay the host operations in order. Each write that changes what a
+decision reads starts a new configuration state: ``CONTROL`` bit 0 (a core
+reset clears ``table_valid`` and every ``PORT_MAC``), the ``PORT_MAC``
+registers, and a ``BANK_CONTROL`` activation with the bank's table lines.
+Following the specification, a frame whose first byte arrives before the first
+SCK edge of a write does not see it, and one arriving 1 us after its last SCK
+edge does. In between either state is allowed. Without ``host`` lines the
+first SCK edge is bounded from below by ``AT`` and by the bits of the earlier
+operations at 6.25 MHz, and the last edge is unknown.
+
+The frames of one ingress port must use states that never go back. We take
+them in arrival order and give each the earliest allowed state that explains
+what was seen. A failure names the frame and the difference.
+
+Good frames
+~~~~~~~~~~~
+
+For a frame with no ingress error the model applies the checks of the
+specification in order (short, destination address, EtherType, version, IHL
+and total length, checksum, TTL, destination address, table valid, route) and
+gets either a drop reason or a forward. A forward gives the egress port, the
+class from the DSCP map and the expected bytes: the next-hop MAC, the egress
+port's MAC, TTL less one, the checksum by RFC 1624 equation 3, checked against
+a full recomputation, and a new FCS.
+
+A transmitted frame with a good FCS is matched to its stimulus frame by the
+bytes from the EtherType to the FCS, with TTL and checksum masked. It must equal
+the expected bytes on the expected port. A frame that is not delivered must be
+a drop, must be flagged ``hold``, must fall in a reset or clock-loss window, or
+must be the one frame that an armed double-bit ``ECC_INJECT`` may cost its
+port. A frame flagged ``lat`` must be delivered with its ``tx`` time at most
+2 us after its ``rx`` time. Delivered frames of one ingress port, egress port
+and class must leave in arrival order.
+
+Counters
+~~~~~~~~
+
+Each frame adds a range to each counter it may touch: exactly one for what is
+certain, zero to one for what depends on timing. Counters are cleared by every
+core reset, so only frames after the last one count in full. A counter read
+after the end must lie in its range. Drop reasons, receive errors, congestion
+drops and ECC counts whose lower bound is above zero must be read. Where all
+their terms were read, the two counter identities of the specification are
+checked too.
+
+Timing-dependent outcomes are checked by sums:
+
+* the congestion drops (``CNT_DROP_NO_BUFFER``, ``CNT_DROP_QUEUE_LIMIT`` and
+  ``CNT_DROP_QUEUE_FULL``) over all ports against the missing ``hold`` frames,
+* per egress port, ``CNT_TX_BAD_ENDED``, ``CNT_TX_BAD_DISCARDED`` and
+  ``CNT_TX_UNDERRUN`` against the frames with an ingress error that the engine
+  forwarded there,
+* per egress port, the ``tx`` lines with a bad FCS against ``CNT_TX_BAD_ENDED``,
+  ``CNT_TX_UNDERRUN`` and ``CNT_TX_ABORTED``, with ``CNT_TX_ECC`` as the only
+  allowed excess.
+
+A frame with an ingress error that leaves with a good FCS fails at once.
+The transmit counters ``CNT_TX_FRAMES`` and ``CNT_TX_BYTES`` are compared
+with the ``tx`` lines themselves.
+
+Windows
+~~~~~~~
+
+A frame may be lost, without fixed counts, when it overlaps:
+
+* a receive reset of its port, from the first SCK edge of the write that sets
+  the ``PORT_CONTROL`` bit to 2 us after the last edge of the write that clears
+  it,
+* a clock stop of its port, until 14 us after the clock runs again,
+* a core reset, from the first SCK edge of the ``CONTROL`` write to the end of
+  the ``waitready`` after the release, including frames still queued then.
+
+Delivered frames in a window are still judged bit-exactly.
+
+Run checks
+~~~~~~~~~~
+
+A case also fails on an unparsed line in either file, an ``error`` line, a
+missing or nonzero ``collisions`` line, a missing ``done`` line, a ``read`` or
+``counter`` line that answers another address, a read that differs from its
+``EXPECT``, a ``FREE_COUNT`` after the drain other than 3072, a missing
+``refused`` line when an access was made while ``CONTROL`` bit 0 held the core
+in reset, and a ``refused`` line when no access could be refused.
+
+What the model does not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The exact frame that a congestion drop, an uncorrectable word or a reset
+  window costs. Only the counts are checked.
+* The time at which a configuration change takes effect within the window
+  above, and anything inside a window when the trace has no ``host`` lines.
+* MDIO, PHY resets, interrupts and ``PHY_IRQ``. No case uses them.
+* First-byte latency of frames not flagged ``lat``, and any rate figure. The
+  line-rate cases show the rate by having no drop.
+* Counters that were not read. The generator reads what the model needs and,
+  at full scale, the receive and transmit totals too.
+
+Test cases
+----------
+
+``tools/make_stimulus.py CASE SEED [--out FILE] [--scale full|ci]`` writes a
+case. Every case starts with ``waitready``, the port addresses,
+``QUEUE_FRACTION``, the tables compiled by ``tools/route_compiler.py`` into a
+bank and its activation. Frames are Ethernet II to the port's address, IPv4
+with IHL 5 to 15, and a payload that starts with a 32-bit frame id (ingress
+port in bits 31:24, sequence in bits 23:0). The FCS and the header checksum are
+correct unless the case wants them wrong.
+
+The generator places traffic from its own estimate of the SPI time: 10.5 us a
+write, 12 us a read, 24 us a counter, 120 us for the first ``waitready`` and
+60 us after a soft reset, with 50 us to spare. A testbench SPI host slower than
+that makes the first frames meet an unconfigured core, and the case fails with
+the frames and counters named.
+
+=========================  ==================================================  =======  =======
+Case                       Content                                             Full     ci
+=========================  ==================================================  =======  =======
+``smoke_short``            all ports, 64 to 200 bytes, FCS and RX_ER errors,   200 us   200 us
+                           IHL 5 to 15 with bad checksums, TTL 1, no route,
+                           other DA, not IPv4, version 6, multicast and zero
+                           destinations, short headers, port 6 reset under
+                           traffic, drifting clocks
+``linerate_N``             N = 64, 65, 71, 96, 1518 or ``mix``: every port     2 ms     100 us
+                           back to back to its own idle port, all ``lat``
+``latency_idle_ihlN``      port 0 to idle port 7, ``lat``, IHL N, while        2 ms     100 us
+                           ports 1 to 7 send 65-byte frames at line rate
+``congestion_3to1``        ports 0, 2 and 3 send 1518 bytes at line rate to    5.5 ms   400 us
+                           port 1 (``hold``), port 4 to port 5 is ``lat``
+``table_update``           bank 1 loaded and activated under full traffic,     2.7 ms   1.7 ms
+                           bank 0 reloaded with the differences and
+                           activated, low-class frames held behind
+                           high-class traffic
+``port_reset_midframe``    port 3 at 1500 bytes reset for 30 us in             1 ms     150 us
+                           mid-frame
+``core_reset_midtraffic``  soft reset under traffic, a core read right after   1.8 ms   1.1 ms
+                           ready, reconfiguration
+``bad_frames``             bad FCS, RX_ER, runts and giants to idle port 1     1 ms     200 us
+                           and busy port 3
+``spi_read_turnaround``    register reads with known values under traffic,     600 us   250 us
+                           counters compared with the model
+``ihl_options``            IHL 5 to 15, each with a good and a bad checksum    370 us   190 us
+``ecc_single``,            ``ECC_INJECT`` armed for port 2, which alone        200 us   100 us
+``ecc_double``             sends
+``core_reset_table``       bank 1 active, half of bank 0 written, core         1.6 ms   1.2 ms
+                           reset, frames dropped for no table until bank 0
+                           is active
+``drain_short_drops``      seven ports at line rate with 65-byte frames that   2 ms     100 us
+                           have no route, port 7 to idle port 0 ``lat``
+``host_access_in_reset``   refused core accesses during and after a soft       1.3 ms   1.3 ms
+                           reset, ``STATUS`` and ``REFUSED_COUNT`` read back
+``clock_loss_midframe``    port 6 cut at byte 500 of a frame, later a 10 us    500 us   200 us
+                           clock stop
+=========================  ==================================================  =======  =======
+
+The durations run from the first frame to the last, and in the reset and
+table cases they include the reconfiguration. Configuration adds about 0.9 ms
+of SPI writes to every case and the final reads about 21 us per counter. At ci scale a case simulates 1.4 ms
+(``ihl_options``) to 4.3 ms (``core_reset_table``), and ``smoke_short``
+1.6 ms.
+
+Unit tests
+----------
+
+``bash tests/unit/run.sh`` (also ``make -C model test``) builds the model, runs
+its internal tests and the Python tests, and ends with ``N passed, M failed``.
+The Python tests need pytest (``tools/requirements.txt``). They cover:
+
+* the model on the small cases ``tests/cases/judge_*``, listed with the
+  failure each must give in ``tests/cases/judge_cases.txt``: a correct case
+  passes, and one planted fault in each other case must fail,
+* the route compiler on nested prefixes, a default route, ``/0``, ``/32``,
+  merging, overflow and bad input, and against direct longest-prefix match on
+  random addresses,
+* the generator: checksums, FCS, frame ids, and that its compiled table writes
+  give the same answer as its route lines,
+* every case at ci scale judged against ``tests/unit/ideal_trace.py``, an
+  idealized router that decides from the table writes rather than the route
+  lines, with and without ``host`` lines, and sixteen planted design faults in
+  that router, each of which the model must catch.
+
+``tests/unit/make_judge_cases.py`` rewrites the small cases. The idealized
+router writes its trace for a stimulus with
+``tests/unit/ideal_trace.py STIMULUS [--no-host-times] [--mutant NAME]``.

@@ -1,0 +1,157 @@
+#pragma once
+
+#include <cstdint>
+#include <map>
+#include <string>
+#include <vector>
+
+#include "packet.hpp"
+
+using Picoseconds = int64_t;
+constexpr Picoseconds NEVER = INT64_MAX / 4;
+constexpr int NUM_PORTS = 8;
+
+struct LineError {
+  std::string file;
+  int line;
+  std::string text;
+  std::string reason;
+};
+
+// STIMULUS
+struct StimFrame {
+  int port = 0;
+  int index = 0;
+  Picoseconds at = 0;
+  bool lat = false;
+  bool hold = false;
+  int rxer = -1;
+  int cut = -1;
+  Bytes bytes;
+  int line = 0;
+};
+
+enum class HostKind { Write, Read, WaitReady, Counter };
+
+struct HostOp {
+  HostKind kind = HostKind::Write;
+  Picoseconds at = 0;
+  uint32_t address = 0;
+  uint64_t data = 0;  // write data, read expectation or counter number
+  bool expect_any = false;
+  bool after_end = false;
+  int host_index = 0;
+  int line = 0;
+};
+
+struct RouteLine {
+  int bank;
+  uint32_t prefix;
+  int length;
+  int nexthop;
+  int line;
+};
+
+struct NexthopLine {
+  int bank;
+  int index;
+  int port;
+  uint64_t mac;
+  int line;
+};
+
+struct DscpLine {
+  int bank;
+  int dscp;
+  int high;
+  int line;
+};
+
+// Elements whose relative order matters: host operations, timed resets, table lines
+enum class SeqKind { Host, BoardReset, PllUnlock, Route, Nexthop, Dscp };
+
+struct SeqItem {
+  SeqKind kind;
+  int index;  // into hosts, resets, routes, nexthops or dscps
+};
+
+struct TimedReset {
+  Picoseconds at;
+  Picoseconds duration;
+  bool pll;
+  int line;
+};
+
+struct ClockStop {
+  int port;
+  Picoseconds at;
+  Picoseconds duration;
+  int line;
+};
+
+struct Stimulus {
+  std::string case_name;
+  std::string seed;
+  std::vector<StimFrame> frames;
+  std::vector<std::vector<int>> port_frames = std::vector<std::vector<int>>(NUM_PORTS);
+  std::vector<HostOp> hosts;
+  std::vector<TimedReset> resets;
+  std::vector<ClockStop> clock_stops;
+  std::vector<RouteLine> routes;
+  std::vector<NexthopLine> nexthops;
+  std::vector<DscpLine> dscps;
+  std::vector<SeqItem> sequence;
+  uint64_t port_mac[NUM_PORTS] = {};
+  bool port_mac_given[NUM_PORTS] = {};
+  double ppm[NUM_PORTS] = {};
+  bool has_end = false;
+  Picoseconds end_at = 0;
+  int lines = 0;
+};
+
+// TRACE
+struct TraceRx {
+  int port;
+  int index;
+  Picoseconds t;
+  int line;
+};
+
+struct TraceTx {
+  int port;
+  Picoseconds t;
+  bool fcs_flag_good;
+  Bytes bytes;
+  int line;
+};
+
+struct TraceRead {
+  uint32_t address;
+  uint64_t value;
+  int line;
+};
+
+struct TraceHost {
+  int index;
+  Picoseconds start;
+  Picoseconds end;
+  int line;
+};
+
+struct Trace {
+  std::vector<TraceRx> rx;
+  std::vector<TraceTx> tx;
+  std::vector<TraceRead> reads;
+  std::vector<TraceRead> counters;  // address holds the counter number
+  std::vector<TraceHost> host_times;
+  std::vector<std::string> errors;
+  int refused = 0;
+  bool has_collisions = false;
+  uint64_t collisions = 0;
+  bool has_done = false;
+  Picoseconds done = 0;
+  int lines = 0;
+};
+
+bool read_stimulus(const std::string& path, Stimulus& stimulus, std::vector<LineError>& errors);
+bool read_trace(const std::string& path, Trace& trace, std::vector<LineError>& errors);

@@ -1,0 +1,1124 @@
+#include "judge.hpp"
+
+#include <algorithm>
+#include <cstdio>
+#include <map>
+#include <set>
+#include <sstream>
+#include <unordered_map>
+
+#include "forwarding.hpp"
+
+namespace {
+
+// TIMING ALLOWANCES
+constexpr Picoseconds NS = 1000;
+constexpr Picoseconds US = 1000 * NS;
+constexpr Picoseconds BYTE_TIME = 8 * NS;
+constexpr Picoseconds SPI_BIT = 160 * NS;  // 6.25 MHz, the fastest SCK allowed
+constexpr Picoseconds PREAMBLE = 64 * NS;
+constexpr Picoseconds SETTLE = 1 * US;        // a frame this long after a write's last SCK edge sees it
+constexpr Picoseconds RESIDENCE = 200 * US;   // longest stay of a frame that is not flagged hold
+constexpr Picoseconds PORT_RELEASE = 2 * US + PREAMBLE;
+constexpr Picoseconds CLOCK_RECOVERY = 14 * US + PREAMBLE;
+constexpr Picoseconds CUT_STOP = 20 * US;
+constexpr Picoseconds LATENCY_LIMIT = 2 * US;
+
+Picoseconds later(Picoseconds time, Picoseconds delta) {
+  return time >= NEVER || delta >= NEVER ? NEVER : time + delta;
+}
+
+struct Range {
+  int64_t lo = 0;
+  int64_t hi = 0;
+};
+
+using Alternative = std::map<int, Range>;
+
+void put(Alternative& alternative, int tally, int64_t lo, int64_t hi) {
+  Range& range = alternative[tally];
+  range.lo += lo;
+  range.hi += hi;
+}
+
+void put(Alternative& alternative, int tally, int64_t value) { put(alternative, tally, value, value); }
+
+std::vector<Alternative> combine(const std::vector<Alternative>& left, const std::vector<Alternative>& right) {
+  std::vector<Alternative> out;
+  for (const Alternative& a : left)
+    for (const Alternative& b : right) {
+      Alternative sum = a;
+      for (const auto& [tally, range] : b) put(sum, tally, range.lo, range.hi);
+      out.push_back(std::move(sum));
+    }
+  return out;
+}
+
+struct Event {
+  SeqKind kind;
+  int index;
+  Picoseconds start;
+  Picoseconds end;
+};
+
+struct Window {
+  Picoseconds start;
+  Picoseconds end;
+};
+
+struct EccInject {
+  int port;
+  Picoseconds start;
+  int corrected_lo, corrected_hi, uncorrectable;
+};
+
+enum Epoch { OUTSIDE = 0, MAYBE = 1, INSIDE = 2 };
+
+struct FrameState {
+  Picoseconds t_rx = -1;
+  int rx_lines = 0;
+  bool bad = false;
+  int status = -1;  // receive counter of a bad frame
+  Range rx_bytes;
+  bool rx_frame_sure = true;
+  Bytes received;
+  int delivered = -1;
+  bool disrupted = false;
+  bool core_disrupted = false;
+  bool ecc_loss = false;
+  int epoch = INSIDE;
+  int k_lo = 0, k_hi = 0, chosen = -1, chosen_hi = -1;
+  int high_class = 0;
+  bool judged_ok = false;
+};
+
+class Judge {
+ public:
+  Judge(std::ostream& report, bool verbose) : report_(report), verbose_(verbose) {}
+  Verdict run(const std::string& stimulus_path, const std::string& trace_path);
+
+ private:
+  std::ostream& report_;
+  bool verbose_;
+  Verdict verdict_;
+  int shown_ = 0;
+  Stimulus stim_;
+  Trace trace_;
+  PortMacs macs_;
+  std::vector<Table> tables_;
+  std::vector<Event> events_;
+  std::vector<Picoseconds> starts_, prefix_ends_;
+  std::vector<Config> configs_;  // by version
+  std::vector<int> version_;     // by k, the state after k events
+  std::vector<Window> core_windows_;
+  std::vector<std::vector<Window>> port_windows_ = std::vector<std::vector<Window>>(NUM_PORTS);
+  std::vector<EccInject> injects_;
+  int ecc_budget_[NUM_PORTS] = {};
+  Picoseconds ecc_from_[NUM_PORTS] = {NEVER, NEVER, NEVER, NEVER, NEVER, NEVER, NEVER, NEVER};
+  int refused_sure_ = 0, refused_maybe_ = 0;
+  bool host_times_traced_ = false;
+  int last_reset_event_ = -1;
+  Window last_core_window_{NEVER, NEVER};
+  std::vector<FrameState> state_;
+  std::unordered_map<long long, std::vector<Outcome>> decisions_;
+  std::vector<Range> tallies_ = std::vector<Range>(NUM_TALLIES);
+  std::vector<int> tx_epoch_;
+  std::string model_error_;
+
+  void check(bool ok, const std::string& what);
+  void build_sequence();
+  void place_frames();
+  void match_tx();
+  const std::vector<Outcome>& outcomes(int frame, int version);
+  bool consistent(int frame, const Outcome& outcome, bool allow_ecc);
+  void judge_port(int port);
+  void describe_failure(int frame, int from_k, int to_k);
+  void add_contribution(int frame);
+  void check_order_and_latency();
+  void check_counters();
+  void check_reads();
+
+  Picoseconds frame_time(int frame) const {
+    return Picoseconds(stim_.frames[frame].bytes.size()) * BYTE_TIME;
+  }
+  std::string frame_label(int frame) const {
+    const StimFrame& f = stim_.frames[frame];
+    return "frame " + std::to_string(f.port) + "/" + std::to_string(f.index) + " (line " + std::to_string(f.line) +
+           ")";
+  }
+};
+
+void Judge::check(bool ok, const std::string& what) {
+  if (ok) {
+    verdict_.passed++;
+    if (verbose_) report_ << "pass " << what << "\n";
+    return;
+  }
+  verdict_.failed++;
+  if (shown_ < 200) report_ << "FAIL " << what << "\n";
+  else if (shown_ == 200) report_ << "FAIL (further failures not shown)\n";
+  shown_++;
+}
+
+// EVENTS, CONFIGURATION STATES AND WINDOWS
+void Judge::build_sequence() {
+  for (int port = 0; port < NUM_PORTS; port++) {
+    macs_.mac[port] = stim_.port_mac[port];
+    bool used = !stim_.port_frames[port].empty();
+    for (const NexthopLine& nexthop : stim_.nexthops) used = used || nexthop.port == port;
+    if (used) check(stim_.port_mac_given[port], "stimulus: no portmac line for port " + std::to_string(port));
+  }
+
+  // Traced host times, when the testbench gives them
+  std::vector<TraceHost> traced(stim_.hosts.size(), TraceHost{-1, 0, 0, 0});
+  if (!trace_.host_times.empty()) {
+    host_times_traced_ = true;
+    bool ok = trace_.host_times.size() == stim_.hosts.size();
+    for (const TraceHost& host : trace_.host_times) {
+      if (host.index < 0 || host.index >= int(traced.size()) || traced[host.index].index >= 0) ok = false;
+      else traced[host.index] = host;
+    }
+    check(ok, "trace: host lines must cover every host operation once (" + std::to_string(trace_.host_times.size()) +
+                  " lines for " + std::to_string(stim_.hosts.size()) + " operations)");
+  }
+
+  Config config;
+  std::vector<Config> by_k{config};
+  Table pending[2];
+  bool pending_open[2] = {false, false};
+  size_t group_events[2] = {size_t(-1), size_t(-1)};
+  int snapshot[2] = {-1, -1};
+  uint32_t control = 0, port_control = 0;
+  Picoseconds chain_start = 0, chain_duration = 0;
+  Picoseconds port_reset_start[NUM_PORTS];
+  int open_core_window = -1;
+
+  auto close_table = [&](int bank) {
+    if (pending_open[bank]) {
+      tables_.push_back(pending[bank]);
+      snapshot[bank] = int(tables_.size()) - 1;
+      pending_open[bank] = false;
+    }
+    if (snapshot[bank] < 0) {
+      tables_.push_back(Table{});
+      snapshot[bank] = int(tables_.size()) - 1;
+    }
+  };
+  // Table lines that stand together, with no event between them, give a bank's whole contents
+  auto open_table = [&](int bank) {
+    if (!pending_open[bank] || group_events[bank] != events_.size()) {
+      pending[bank] = Table{};
+      pending_open[bank] = true;
+    }
+    group_events[bank] = events_.size();
+  };
+  auto core_down = [&](Picoseconds start) {
+    config.core = Core::Down;
+    config.table_valid = false;
+    for (uint64_t& mac : config.port_mac) mac = 0;
+    core_windows_.push_back({start, NEVER});
+    open_core_window = int(core_windows_.size()) - 1;
+    last_reset_event_ = int(events_.size());
+  };
+
+  for (const SeqItem& item : stim_.sequence) {
+    switch (item.kind) {
+      case SeqKind::Route: {
+        const RouteLine& route = stim_.routes[item.index];
+        open_table(route.bank);
+        check(pending[route.bank].add_route(route.prefix, route.length, route.nexthop),
+              "stimulus line " + std::to_string(route.line) + ": prefix given twice in one bank");
+        continue;
+      }
+      case SeqKind::Nexthop: {
+        const NexthopLine& line = stim_.nexthops[item.index];
+        open_table(line.bank);
+        check(pending[line.bank].nexthops.emplace(line.index, NextHop{line.port, line.mac}).second,
+              "stimulus line " + std::to_string(line.line) + ": next hop given twice in one bank");
+        continue;
+      }
+      case SeqKind::Dscp: {
+        const DscpLine& line = stim_.dscps[item.index];
+        open_table(line.bank);
+        pending[line.bank].high_class[line.dscp] = line.high;
+        continue;
+      }
+      case SeqKind::BoardReset:
+      case SeqKind::PllUnlock: {
+        const TimedReset& reset = stim_.resets[item.index];
+        Picoseconds start = std::max(reset.at, events_.empty() ? 0 : events_.back().start);
+        if (item.kind == SeqKind::BoardReset) control = 0;
+        core_down(start);
+        config.core = Core::Rebuilding;
+        events_.push_back({item.kind, item.index, start, start + reset.duration});
+        chain_start = std::max(chain_start + chain_duration, start + reset.duration);
+        chain_duration = 0;
+        by_k.push_back(config);
+        continue;
+      }
+      case SeqKind::Host:
+        break;
+    }
+
+    // Host operation timing: a lower bound from the SPI bit time, or the traced time
+    const HostOp& op = stim_.hosts[item.index];
+    Picoseconds start = std::max(op.at, chain_start + chain_duration);
+    if (op.after_end) start = std::max(start, stim_.end_at);
+    Picoseconds end = NEVER;
+    const TraceHost& times = traced[op.host_index];
+    if (times.index >= 0) {
+      start = times.start;
+      end = times.end;
+    }
+    chain_start = start;
+    chain_duration = op.kind == HostKind::Write ? 56 * SPI_BIT : op.kind == HostKind::Counter ? 128 * SPI_BIT : 64 * SPI_BIT;
+    events_.push_back({SeqKind::Host, item.index, start, end});
+
+    // Refused accesses
+    bool core_access = op.kind == HostKind::Counter || (op.kind != HostKind::WaitReady && op.address >= REG_CORE_FIRST);
+    if (core_access && config.core == Core::Down) refused_sure_++;
+    else if (core_access && config.core == Core::Rebuilding) refused_maybe_++;
+    bool refused = core_access && config.core == Core::Down;
+
+    if (op.kind == HostKind::WaitReady && config.core == Core::Rebuilding) {
+      config.core = Core::Up;
+      if (open_core_window >= 0) core_windows_[open_core_window].end = later(end, PREAMBLE);
+      open_core_window = -1;
+    }
+    if (op.kind == HostKind::Write && !refused) {
+      uint32_t data = uint32_t(op.data);
+      if (op.address == REG_CONTROL) {
+        if ((data & 1) && !(control & 1)) core_down(start);
+        if (!(data & 1) && (control & 1)) config.core = Core::Rebuilding;
+        control = data;
+      } else if (op.address == REG_BANK_CONTROL && (data >> 31)) {
+        int bank = data & 1;
+        close_table(bank);
+        config.table_valid = true;
+        config.bank = bank;
+        config.table = snapshot[bank];
+      } else if (op.address >= REG_PORT_MAC_LOW && op.address < REG_PORT_MAC_LOW + 2 * NUM_PORTS) {
+        int port = (op.address - REG_PORT_MAC_LOW) / 2;
+        bool high = (op.address - REG_PORT_MAC_LOW) & 1;
+        uint64_t expect = high ? (macs_.mac[port] >> 32) & 0xFFFF : macs_.mac[port] & 0xFFFFFFFFu;
+        check(data == expect, "stimulus line " + std::to_string(op.line) + ": port MAC write differs from portmac " +
+                                  std::to_string(port));
+        uint64_t& value = config.port_mac[port];
+        value = high ? (value & 0xFFFFFFFFull) | uint64_t(data & 0xFFFF) << 32 : (value & ~0xFFFFFFFFull) | data;
+      } else if (op.address == REG_PORT_CONTROL) {
+        for (int port = 0; port < NUM_PORTS; port++) {
+          bool was = (port_control >> port) & 1;
+          bool now = (data >> port) & 1;
+          if (now && !was) port_reset_start[port] = start;
+          if (!now && was) port_windows_[port].push_back({port_reset_start[port], later(end, PORT_RELEASE)});
+        }
+        port_control = data & 0xFF;
+      } else if (op.address == REG_ECC_INJECT && (data >> 31)) {
+        // One count per word read, in one counter or the other
+        EccInject inject{int(data >> 16) & 7, start, 1, 1, 0};
+        int first = data & 0xFF;
+        int second = (data >> 8) & 0xFF;
+        if (((data >> 30) & 1) && first != second && first / 64 == second / 64) inject = {inject.port, start, 0, 0, 1};
+        injects_.push_back(inject);
+        ecc_budget_[inject.port] += inject.uncorrectable;
+        if (inject.uncorrectable) ecc_from_[inject.port] = std::min(ecc_from_[inject.port], start);
+      }
+    }
+    by_k.push_back(config);
+  }
+  for (int port = 0; port < NUM_PORTS; port++)
+    if ((port_control >> port) & 1) port_windows_[port].push_back({port_reset_start[port], NEVER});
+
+  // Versions: runs of equal configuration share one
+  auto same = [](const Config& a, const Config& b) {
+    if (a.core != b.core || a.table_valid != b.table_valid || a.table != b.table) return false;
+    for (int port = 0; port < NUM_PORTS; port++)
+      if (a.port_mac[port] != b.port_mac[port]) return false;
+    return true;
+  };
+  for (size_t k = 0; k < by_k.size(); k++) {
+    if (k == 0 || !same(by_k[k], configs_.back())) configs_.push_back(by_k[k]);
+    version_.push_back(int(configs_.size()) - 1);
+  }
+  Picoseconds running_end = 0;
+  for (const Event& event : events_) {
+    starts_.push_back(event.start);
+    running_end = std::max(running_end, event.end);
+    prefix_ends_.push_back(running_end);
+  }
+  if (!core_windows_.empty()) last_core_window_ = core_windows_.back();
+}
+
+// FRAMES: RECEIVE TIMES, STATUS, WINDOWS
+void Judge::place_frames() {
+  state_.resize(stim_.frames.size());
+  for (const TraceRx& rx : trace_.rx) {
+    const auto& list = stim_.port_frames[rx.port];
+    if (rx.index >= int(list.size())) {
+      check(false, "trace line " + std::to_string(rx.line) + ": rx of a frame the stimulus does not have");
+      continue;
+    }
+    FrameState& state = state_[list[rx.index]];
+    state.rx_lines++;
+    state.t_rx = rx.t;
+  }
+
+  // A cut frame stops its port's clock for CUT_STOP
+  std::vector<std::vector<Window>> clock_windows(NUM_PORTS);
+  for (const ClockStop& stop : stim_.clock_stops)
+    clock_windows[stop.port].push_back({stop.at, stop.at + stop.duration + CLOCK_RECOVERY});
+  for (size_t f = 0; f < stim_.frames.size(); f++) {
+    const StimFrame& frame = stim_.frames[f];
+    if (frame.cut < 0 || state_[f].t_rx < 0) continue;
+    Picoseconds cut_at = state_[f].t_rx + Picoseconds(frame.cut + 1) * BYTE_TIME;
+    clock_windows[frame.port].push_back({cut_at, cut_at + CUT_STOP + CLOCK_RECOVERY});
+  }
+
+  for (size_t f = 0; f < stim_.frames.size(); f++) {
+    const StimFrame& frame = stim_.frames[f];
+    FrameState& state = state_[f];
+    int size = int(frame.bytes.size());
+
+    // Ingress status: a cut frame ends with clock loss, else GIANT, PHY_ERROR, RUNT, FCS in that order
+    state.received = frame.bytes;
+    state.rx_bytes = {size, size};
+    if (frame.cut >= 0 && frame.cut < size) {
+      state.status = CNT_RX_CLOCK_LOSS;
+      state.received.resize(frame.cut + 1);
+      state.rx_bytes = {0, frame.cut + 1};
+      state.rx_frame_sure = frame.cut >= 64;
+    } else if (size > MAX_FRAME) {
+      state.status = CNT_RX_GIANT;
+      state.received.resize(MAX_FRAME);
+      state.rx_bytes = {MAX_FRAME, MAX_FRAME};
+    } else if (frame.rxer >= 0 && frame.rxer < size) {
+      state.status = CNT_RX_PHY_ERROR;
+    } else if (size < MIN_FRAME) {
+      state.status = CNT_RX_RUNT;
+    } else if (!fcs_good(frame.bytes)) {
+      state.status = CNT_RX_FCS;
+    }
+    state.bad = state.status >= 0;
+    if (state.t_rx < 0) continue;
+
+    // Which events may have taken effect by the decision
+    state.k_lo = int(std::upper_bound(prefix_ends_.begin(), prefix_ends_.end(), state.t_rx - SETTLE) -
+                     prefix_ends_.begin());
+    state.k_hi = int(std::upper_bound(starts_.begin(), starts_.end(), state.t_rx) - starts_.begin());
+    if (state.k_lo > state.k_hi) state.k_lo = state.k_hi;
+
+    // Disruption by resets and clock stops
+    Picoseconds rx_end = state.t_rx + frame_time(int(f)) + SETTLE;
+    auto overlaps = [](Picoseconds a0, Picoseconds a1, const Window& w) { return a0 <= w.end && w.start <= a1; };
+    for (const Window& window : port_windows_[frame.port])
+      if (overlaps(state.t_rx, rx_end, window)) state.disrupted = true;
+    for (const Window& window : clock_windows[frame.port])
+      if (overlaps(state.t_rx, rx_end, window) && !(frame.cut >= 0 && window.start > state.t_rx)) state.disrupted = true;
+    Picoseconds lifetime_end = later(rx_end, frame.hold ? NEVER : RESIDENCE);
+    for (const Window& window : core_windows_)
+      if (overlaps(state.t_rx, lifetime_end, window)) state.disrupted = state.core_disrupted = true;
+  }
+}
+
+void Judge::match_tx() {
+  std::unordered_map<std::string, std::vector<int>> by_key;
+  auto key_of = [](const Bytes& bytes) {
+    if (bytes.size() < 16) return std::string();
+    std::string key(bytes.begin() + OFFSET_TYPE, bytes.end() - FCS_BYTES);
+    for (int offset : {OFFSET_TTL, OFFSET_CHECKSUM, OFFSET_CHECKSUM + 1})
+      if (offset - OFFSET_TYPE < int(key.size())) key[offset - OFFSET_TYPE] = 0;
+    return key;
+  };
+  // A second key (addresses, identification and frame id) names altered or truncated copies
+  auto identity_of = [](const Bytes& bytes) {
+    if (bytes.size() < 38 || read_be(bytes, OFFSET_TYPE, 2) != 0x0800) return std::string();
+    size_t payload = size_t(OFFSET_IP + 4 * (bytes[OFFSET_IP] & 15));
+    if (bytes.size() < payload + 4) return std::string();
+    std::string key(bytes.begin() + 18, bytes.begin() + 20);
+    key.append(bytes.begin() + 26, bytes.begin() + 34);
+    key.append(bytes.begin() + payload, bytes.begin() + payload + 4);
+    return key;
+  };
+  std::unordered_map<std::string, int> by_identity;
+  for (size_t f = 0; f < stim_.frames.size(); f++) {
+    by_key[key_of(stim_.frames[f].bytes)].push_back(int(f));
+    std::string identity = identity_of(stim_.frames[f].bytes);
+    if (!identity.empty()) by_identity.emplace(identity, int(f));
+  }
+
+  Picoseconds reset_start = last_core_window_.start, reset_end = last_core_window_.end;
+  for (size_t n = 0; n < trace_.tx.size(); n++) {
+    const TraceTx& tx = trace_.tx[n];
+    bool good = fcs_good(tx.bytes);
+    check(good == tx.fcs_flag_good, "trace line " + std::to_string(tx.line) + ": FCS marked " +
+                                        (tx.fcs_flag_good ? "good" : "bad") + " but the bytes say otherwise");
+    Picoseconds tx_end = tx.t + Picoseconds(tx.bytes.size()) * BYTE_TIME;
+    tx_epoch_.push_back(reset_start >= NEVER ? INSIDE : tx.t > reset_end ? INSIDE : tx_end < reset_start ? OUTSIDE : MAYBE);
+    if (!good) continue;
+
+    auto found = by_key.find(key_of(tx.bytes));
+    int frame = -1;
+    bool duplicate = false;
+    if (found != by_key.end()) {
+      for (int candidate : found->second)
+        if (state_[candidate].delivered < 0) {
+          frame = candidate;
+          break;
+        }
+      duplicate = frame < 0;
+    }
+    if (frame < 0) {
+      std::string what = duplicate ? ": frame delivered twice" : ": matches no frame of the stimulus";
+      auto similar = by_identity.find(identity_of(tx.bytes));
+      if (!duplicate && similar != by_identity.end())
+        what = ": an altered or truncated copy of " + frame_label(similar->second) +
+               (state_[similar->second].bad ? ", which has an ingress error," : "") + " with a good FCS";
+      check(false, "tx line " + std::to_string(tx.line) + " on port " + std::to_string(tx.port) + what);
+      continue;
+    }
+    state_[frame].delivered = int(n);
+    if (state_[frame].bad)
+      check(false, frame_label(frame) + " has an ingress error but left port " + std::to_string(tx.port) +
+                       " with a good FCS (tx line " + std::to_string(tx.line) + ")");
+  }
+}
+
+// DECISIONS
+const std::vector<Outcome>& Judge::outcomes(int frame, int version) {
+  long long key = (long long)frame * (long long)configs_.size() + version;
+  auto found = decisions_.find(key);
+  if (found != decisions_.end()) return found->second;
+  std::string error;
+  std::vector<Outcome> list =
+      decide(state_[frame].received, stim_.frames[frame].port, configs_[version], tables_, macs_, &error);
+  if (!error.empty() && model_error_.empty()) model_error_ = frame_label(frame) + ": " + error;
+  return decisions_.emplace(key, std::move(list)).first->second;
+}
+
+bool Judge::consistent(int frame, const Outcome& outcome, bool allow_ecc) {
+  const FrameState& state = state_[frame];
+  if (state.bad) return true;
+  if (state.delivered >= 0) {
+    const TraceTx& tx = trace_.tx[state.delivered];
+    return outcome.kind == OutcomeKind::Forward && outcome.egress == tx.port && outcome.bytes == tx.bytes;
+  }
+  if (outcome.kind != OutcomeKind::Forward) return true;
+  const StimFrame& f = stim_.frames[frame];
+  if (f.hold || state.disrupted) return true;
+  if (!allow_ecc) return false;
+  return state.ecc_loss || (ecc_budget_[f.port] > 0 && state.t_rx + frame_time(frame) >= ecc_from_[f.port]);
+}
+
+void Judge::describe_failure(int frame, int from_k, int to_k) {
+  const FrameState& state = state_[frame];
+  const StimFrame& f = stim_.frames[frame];
+  std::string label = frame_label(frame);
+
+  // A match with a configuration older than one already used by the port
+  for (int k = state.k_lo; k < from_k; k++)
+    for (const Outcome& outcome : outcomes(frame, version_[k]))
+      if (consistent(frame, outcome, true)) {
+        check(false, label + " matches only a table older than one an earlier frame of port " +
+                         std::to_string(f.port) + " used");
+        return;
+      }
+
+  std::vector<Outcome> expected;
+  for (int k = from_k; k <= to_k; k++)
+    if (k == from_k || version_[k] != version_[k - 1])
+      for (const Outcome& outcome : outcomes(frame, version_[k])) expected.push_back(outcome);
+  std::set<int> reasons;
+  const Outcome* forward = nullptr;
+  for (const Outcome& outcome : expected) {
+    if (outcome.kind == OutcomeKind::Drop) reasons.insert(outcome.reason);
+    if (outcome.kind == OutcomeKind::Forward && (!forward || (state.delivered >= 0 &&
+                                                              outcome.egress == trace_.tx[state.delivered].port)))
+      forward = &outcome;
+  }
+
+  if (state.delivered < 0) {
+    check(false, label + " was not delivered; expected on port " + std::to_string(forward ? forward->egress : -1));
+    return;
+  }
+  const TraceTx& tx = trace_.tx[state.delivered];
+  std::string where = " (tx line " + std::to_string(tx.line) + ")";
+  if (!forward) {
+    std::string drops;
+    for (int reason : reasons) drops += " " + counter_name(counter_number(f.port, reason));
+    check(false, label + " left port " + std::to_string(tx.port) + " but must be dropped:" + drops + where);
+    return;
+  }
+  if (forward->egress != tx.port) {
+    check(false, label + " left port " + std::to_string(tx.port) + ", expected port " + std::to_string(forward->egress) +
+                     where);
+    return;
+  }
+  if (forward->bytes.size() != tx.bytes.size()) {
+    check(false, label + " left with " + std::to_string(tx.bytes.size()) + " bytes, expected " +
+                     std::to_string(forward->bytes.size()) + where);
+    return;
+  }
+  std::ostringstream text;
+  text << label << " rewritten wrongly" << where << ":";
+  int shown = 0;
+  for (size_t n = 0; n < tx.bytes.size() && shown < 4; n++)
+    if (tx.bytes[n] != forward->bytes[n]) {
+      char values[64];
+      std::snprintf(values, sizeof values, " byte %zu (%s) is 0x%02x, expected 0x%02x;", n,
+                    field_name(int(n), int(tx.bytes.size())), tx.bytes[n], forward->bytes[n]);
+      text << values;
+      shown++;
+    }
+  check(false, text.str());
+}
+
+void Judge::judge_port(int port) {
+  const std::vector<int>& list = stim_.port_frames[port];
+  int k_min = 0;
+  for (int frame : list) {
+    FrameState& state = state_[frame];
+    std::string label = frame_label(frame);
+    if (state.rx_lines != 1) {
+      check(false, label + ": " + std::to_string(state.rx_lines) + " rx lines in the trace, expected 1");
+      continue;
+    }
+    int from_k = std::max(k_min, state.k_lo);
+    int to_k = std::max(state.k_hi, from_k);
+    if (from_k > state.k_hi) to_k = from_k;
+
+    int chosen = -1;
+    bool needs_budget = false;
+    int last_version = -1;
+    for (int k = from_k; k <= to_k && chosen < 0; k++) {
+      if (version_[k] == last_version) continue;
+      last_version = version_[k];
+      bool plain = false, with_budget = false;
+      for (const Outcome& outcome : outcomes(frame, version_[k])) {
+        if (consistent(frame, outcome, false)) plain = true;
+        else if (consistent(frame, outcome, true)) with_budget = true;
+      }
+      if (plain || with_budget) {
+        chosen = k;
+        needs_budget = !plain;
+      }
+    }
+    if (chosen < 0) {
+      describe_failure(frame, from_k, to_k);
+      continue;
+    }
+    if (needs_budget) {
+      ecc_budget_[port]--;
+      state.ecc_loss = true;
+    }
+    state.chosen = chosen;
+    state.judged_ok = true;
+    k_min = chosen;
+    if (state.delivered >= 0)
+      for (const Outcome& outcome : outcomes(frame, version_[chosen]))
+        if (consistent(frame, outcome, false)) state.high_class = outcome.high_class;
+    check(true, label);
+  }
+
+  // Latest configuration each frame may have used, for the counter ranges
+  int k_max = int(version_.size()) - 1;
+  for (auto it = list.rbegin(); it != list.rend(); ++it) {
+    FrameState& state = state_[*it];
+    if (!state.judged_ok) continue;
+    int top = std::max(std::min(state.k_hi, k_max), state.chosen);
+    state.chosen_hi = state.chosen;
+    for (int k = top; k > state.chosen; k--) {
+      bool ok = false;
+      for (const Outcome& outcome : outcomes(*it, version_[k]))
+        ok = ok || consistent(*it, outcome, state.ecc_loss || ecc_budget_[port] > 0);
+      if (ok) {
+        state.chosen_hi = k;
+        break;
+      }
+    }
+    k_max = state.chosen_hi;
+  }
+}
+
+// COUNTER CONTRIBUTIONS
+void Judge::add_contribution(int frame) {
+  const FrameState& state = state_[frame];
+  const StimFrame& f = stim_.frames[frame];
+  int port = f.port;
+  int64_t size = int64_t(f.bytes.size());
+  auto at = [port](int kind) { return counter_number(port, kind); };
+
+  bool ecc_allowed = state.ecc_loss || ecc_budget_[port] > 0;
+  std::vector<Outcome> possible;
+  for (int k = state.chosen; k <= state.chosen_hi; k++)
+    for (const Outcome& outcome : outcomes(frame, version_[k]))
+      if (consistent(frame, outcome, ecc_allowed) &&
+          std::find(possible.begin(), possible.end(), outcome) == possible.end())
+        possible.push_back(outcome);
+
+  std::set<int> egresses;
+  std::set<int> reasons;
+  for (const Outcome& outcome : possible) {
+    if (outcome.kind == OutcomeKind::Forward) egresses.insert(outcome.egress);
+    if (outcome.kind == OutcomeKind::Drop) reasons.insert(outcome.reason);
+  }
+  Alternative wildcard;
+  for (int kind : {CNT_RX_FRAMES, CNT_FORWARDED, CNT_RX_ABORT, CNT_RX_CLOCK_LOSS, CNT_RX_START_IN_FRAME,
+                   CNT_RX_OVERFLOW, CNT_DROP_SHORT})
+    put(wildcard, at(kind), 0, 1);
+  if (state.core_disrupted) {
+    put(wildcard, at(CNT_DROP_NO_BUFFER), 0, 1);
+    put(wildcard, SUM_CONGESTION, 0, 1);
+  }
+  put(wildcard, at(CNT_RX_BYTES), 0, size);
+  for (int reason : reasons) put(wildcard, at(reason), 0, 1);
+  for (int egress : egresses) {
+    for (int kind : {CNT_TX_BAD_ENDED, CNT_TX_BAD_DISCARDED, CNT_TX_UNDERRUN})
+      put(wildcard, counter_number(egress, kind), 0, 1);
+    put(wildcard, SUM_BAD_ENDINGS + egress, 0, 1);
+  }
+
+  std::vector<Alternative> alternatives;
+  Alternative received;
+  put(received, at(CNT_RX_FRAMES), state.rx_frame_sure ? 1 : 0, 1);
+  put(received, at(CNT_RX_BYTES), state.rx_bytes.lo, state.rx_bytes.hi);
+  Alternative no_buffer;
+  put(no_buffer, at(CNT_RX_FRAMES), 1);
+  put(no_buffer, at(CNT_RX_BYTES), state.rx_bytes.lo, state.rx_bytes.hi);
+  put(no_buffer, at(CNT_DROP_NO_BUFFER), 1);
+  put(no_buffer, SUM_CONGESTION, 1);
+
+  if (state.bad) {
+    // Ingress status counter, then what the engine and egress did with the frame
+    Alternative with_status = received;
+    put(with_status, at(state.status), state.status != CNT_RX_CLOCK_LOSS || state.rx_frame_sure ? 1 : 0, 1);
+    std::vector<Alternative> status_alternatives{with_status};
+    std::vector<Alternative> engine;
+    for (const Outcome& outcome : possible) {
+      if (outcome.kind == OutcomeKind::Drop) {
+        Alternative alternative;
+        put(alternative, at(outcome.reason), 1);
+        engine.push_back(alternative);
+      } else if (outcome.kind == OutcomeKind::Forward) {
+        for (int ending : {CNT_TX_BAD_ENDED, CNT_TX_BAD_DISCARDED, CNT_TX_UNDERRUN}) {
+          Alternative alternative;
+          put(alternative, at(CNT_FORWARDED), 1);
+          put(alternative, counter_number(outcome.egress, ending), 1);
+          put(alternative, SUM_BAD_ENDINGS + outcome.egress, 1);
+          engine.push_back(alternative);
+        }
+      } else {
+        engine.push_back(Alternative{});
+        engine.push_back(wildcard);
+      }
+    }
+    if (engine.empty()) engine.push_back(Alternative{});
+    alternatives = combine(status_alternatives, engine);
+    if (f.hold) alternatives.push_back(no_buffer);
+    if (state.disrupted) {
+      alternatives.push_back(Alternative{});
+      alternatives.push_back(wildcard);
+    }
+  } else if (state.delivered >= 0) {
+    Alternative alternative = received;
+    put(alternative, at(CNT_FORWARDED), 1);
+    alternatives.push_back(alternative);
+  } else {
+    for (const Outcome& outcome : possible) {
+      if (outcome.kind == OutcomeKind::Drop) {
+        Alternative alternative = received;
+        put(alternative, at(outcome.reason), 1);
+        alternatives.push_back(alternative);
+        if (f.hold) alternatives.push_back(no_buffer);
+      } else if (outcome.kind == OutcomeKind::Forward) {
+        if (f.hold) {
+          alternatives.push_back(no_buffer);
+          for (int kind : {CNT_DROP_QUEUE_LIMIT, CNT_DROP_QUEUE_FULL}) {
+            Alternative alternative = received;
+            put(alternative, at(CNT_FORWARDED), 1);
+            put(alternative, counter_number(outcome.egress, kind), 1);
+            put(alternative, SUM_CONGESTION, 1);
+            alternatives.push_back(alternative);
+          }
+        }
+        if (ecc_allowed && state.t_rx + frame_time(frame) >= ecc_from_[port]) {
+          Alternative alternative = received;
+          put(alternative, at(CNT_FORWARDED), 1);
+          put(alternative, counter_number(outcome.egress, CNT_TX_ECC), 1);
+          alternatives.push_back(alternative);
+        }
+      }
+    }
+    bool lost = std::any_of(possible.begin(), possible.end(),
+                            [](const Outcome& outcome) { return outcome.kind == OutcomeKind::Lost; });
+    if (alternatives.empty() && !state.disrupted && !lost)
+      check(false, "model: " + frame_label(frame) + " is missing but no outcome allows it");
+    if (state.disrupted || lost) {
+      alternatives.push_back(Alternative{});
+      alternatives.push_back(wildcard);
+    }
+  }
+
+  // Lower and upper bounds over the alternatives
+  std::map<int, Range> bounds;
+  std::set<int> touched;
+  for (const Alternative& alternative : alternatives)
+    for (const auto& entry : alternative) touched.insert(entry.first);
+  for (int tally : touched) {
+    int64_t lo = INT64_MAX, hi = 0;
+    for (const Alternative& alternative : alternatives) {
+      auto found = alternative.find(tally);
+      Range range = found == alternative.end() ? Range{} : found->second;
+      lo = std::min(lo, range.lo);
+      hi = std::max(hi, range.hi);
+    }
+    if (state.epoch == MAYBE) lo = 0;
+    if (state.epoch == OUTSIDE) lo = hi = 0;
+    tallies_[tally].lo += lo;
+    tallies_[tally].hi += hi;
+  }
+}
+
+// ORDER AND LATENCY
+void Judge::check_order_and_latency() {
+  for (int egress = 0; egress < NUM_PORTS; egress++) {
+    std::vector<std::pair<Picoseconds, int>> sent;
+    for (size_t f = 0; f < state_.size(); f++)
+      if (state_[f].judged_ok && state_[f].delivered >= 0 && trace_.tx[state_[f].delivered].port == egress)
+        sent.push_back({trace_.tx[state_[f].delivered].t, int(f)});
+    std::sort(sent.begin(), sent.end());
+    std::map<std::pair<int, int>, int> last;  // (ingress, class) to frame
+    std::map<std::pair<int, int>, bool> in_order;
+    for (const auto& [time, frame] : sent) {
+      auto group = std::make_pair(stim_.frames[frame].port, state_[frame].high_class);
+      auto found = last.find(group);
+      if (found != last.end() && stim_.frames[found->second].index > stim_.frames[frame].index) {
+        if (in_order[group])
+          check(false, "order on port " + std::to_string(egress) + ": " + frame_label(frame) + " left after " +
+                           frame_label(found->second) + " (ingress " + std::to_string(group.first) + ", class " +
+                           std::to_string(group.second) + ")");
+        in_order[group] = false;
+      } else if (found == last.end()) {
+        in_order[group] = true;
+      }
+      last[group] = frame;
+    }
+    for (const auto& [group, ok] : in_order)
+      if (ok)
+        check(true, "order on port " + std::to_string(egress) + " from port " + std::to_string(group.first));
+  }
+
+  for (size_t f = 0; f < state_.size(); f++) {
+    const StimFrame& frame = stim_.frames[f];
+    if (!frame.lat || state_[f].t_rx < 0) continue;
+    const FrameState& state = state_[f];
+    if (state.delivered < 0) {
+      check(false, frame_label(int(f)) + " is flagged lat but was not delivered");
+      continue;
+    }
+    Picoseconds latency = trace_.tx[state.delivered].t - state.t_rx;
+    check(latency <= LATENCY_LIMIT, frame_label(int(f)) + " first-byte latency " + std::to_string(latency / NS) +
+                                        " ns, limit " + std::to_string(LATENCY_LIMIT / NS) + " ns");
+  }
+}
+
+// COUNTERS
+void Judge::check_counters() {
+  // Counter values read after the end and after the last core reset
+  std::map<int, uint64_t> final_values;
+  std::vector<std::pair<int, uint64_t>> early_values;
+  size_t next = 0;
+  for (size_t e = 0; e < events_.size(); e++) {
+    if (events_[e].kind != SeqKind::Host) continue;
+    const HostOp& op = stim_.hosts[events_[e].index];
+    if (op.kind != HostKind::Counter) continue;
+    if (next >= trace_.counters.size()) break;
+    const TraceRead& read = trace_.counters[next++];
+    if (read.address != op.data) continue;
+    bool after_reset = last_reset_event_ < 0 || int(e) > last_reset_event_;
+    if (op.after_end && after_reset) final_values[int(op.data)] = read.value;
+    else if (after_reset) early_values.push_back({int(op.data), read.value});
+  }
+
+  // Frame contributions
+  Picoseconds reset_start = last_core_window_.start, reset_end = last_core_window_.end;
+  for (size_t f = 0; f < state_.size(); f++) {
+    FrameState& state = state_[f];
+    if (!state.judged_ok) continue;
+    if (reset_start < NEVER) {
+      Picoseconds finish = state.delivered >= 0
+                               ? trace_.tx[state.delivered].t + frame_time(int(f))
+                               : later(state.t_rx + frame_time(int(f)), stim_.frames[f].hold ? NEVER : RESIDENCE);
+      state.epoch = state.t_rx > reset_end ? INSIDE : finish < reset_start ? OUTSIDE : MAYBE;
+    }
+    add_contribution(int(f));
+  }
+
+  // ECC injections
+  for (const EccInject& inject : injects_) {
+    int epoch = reset_start >= NEVER || inject.start > reset_end ? INSIDE : MAYBE;
+    bool sure = epoch == INSIDE;
+    bool any = false;
+    for (int frame : stim_.port_frames[inject.port]) {
+      const FrameState& state = state_[frame];
+      if (state.t_rx < 0 || state.t_rx + frame_time(frame) < inject.start) continue;
+      any = true;
+      bool forwarded = state.judged_ok && !state.bad && !state.disrupted &&
+                       (state.delivered >= 0 || state.ecc_loss);
+      sure = sure && forwarded;
+    }
+    sure = sure && any;
+    tallies_[CNT_ECC_CORRECTED].lo += sure ? inject.corrected_lo : 0;
+    tallies_[CNT_ECC_CORRECTED].hi += inject.corrected_hi;
+    tallies_[CNT_ECC_UNCORRECTABLE].lo += sure ? inject.uncorrectable : 0;
+    tallies_[CNT_ECC_UNCORRECTABLE].hi += inject.uncorrectable;
+  }
+
+  // Transmit counters come from the trace itself
+  Range tx_frames[NUM_PORTS], tx_bytes[NUM_PORTS], bad_lines[NUM_PORTS];
+  for (size_t n = 0; n < trace_.tx.size(); n++) {
+    const TraceTx& tx = trace_.tx[n];
+    int64_t sure = tx_epoch_[n] == INSIDE ? 1 : 0;
+    int64_t maybe = tx_epoch_[n] == OUTSIDE ? 0 : 1;
+    Range* range = fcs_good(tx.bytes) ? &tx_frames[tx.port] : &bad_lines[tx.port];
+    range->lo += sure;
+    range->hi += maybe;
+    if (fcs_good(tx.bytes)) {
+      tx_bytes[tx.port].lo += sure * int64_t(tx.bytes.size());
+      tx_bytes[tx.port].hi += maybe * int64_t(tx.bytes.size());
+    }
+  }
+  for (int port = 0; port < NUM_PORTS; port++) {
+    tallies_[counter_number(port, CNT_TX_FRAMES)] = tx_frames[port];
+    tallies_[counter_number(port, CNT_TX_BYTES)] = tx_bytes[port];
+  }
+
+  // Single counters
+  auto required = [](int number) {
+    if (number >= NUM_COUNTERS) return false;
+    if (number == CNT_ECC_CORRECTED || number == CNT_ECC_UNCORRECTABLE) return true;
+    int kind = number % PORT_COUNTERS;
+    return (kind >= CNT_RX_FCS && kind <= CNT_RX_START_IN_FRAME) ||
+           (kind >= CNT_DROP_NO_BUFFER && kind <= CNT_DROP_SHORT) || kind == CNT_DROP_QUEUE_LIMIT ||
+           kind == CNT_DROP_QUEUE_FULL || kind == CNT_TX_ECC;
+  };
+  auto value_of = [&](int number, bool& missing) -> int64_t {
+    auto found = final_values.find(number);
+    if (found != final_values.end()) return int64_t(found->second);
+    if (tallies_[number].hi > 0) missing = true;
+    return 0;
+  };
+  for (int number = 0; number < NUM_COUNTERS; number++) {
+    int kind = number % PORT_COUNTERS;
+    bool real = number >= NUM_PORTS * PORT_COUNTERS || kind < NUM_PORT_COUNTER_KINDS;
+    if (!real) continue;
+    const Range& range = tallies_[number];
+    auto found = final_values.find(number);
+    if (found == final_values.end()) {
+      if (required(number) && range.lo > 0)
+        check(false, "counter " + counter_name(number) + " must be read after the end (expected at least " +
+                         std::to_string(range.lo) + ")");
+      continue;
+    }
+    int64_t value = int64_t(found->second);
+    std::string expect = range.lo == range.hi ? std::to_string(range.lo)
+                                              : std::to_string(range.lo) + " to " + std::to_string(range.hi);
+    check(value >= range.lo && value <= range.hi,
+          "counter " + counter_name(number) + " is " + std::to_string(value) + ", expected " + expect);
+  }
+  for (const auto& [number, value] : early_values) {
+    auto found = final_values.find(number);
+    if (found != final_values.end())
+      check(value <= found->second, "counter " + counter_name(number) + " read " + std::to_string(value) +
+                                        " before the end, more than its final " + std::to_string(found->second));
+  }
+
+  // Sums: congestion drops over all ports, bad endings per egress port
+  struct Sum {
+    int tally;
+    std::vector<int> numbers;
+  };
+  std::vector<Sum> sums;
+  Sum congestion{SUM_CONGESTION, {}};
+  for (int port = 0; port < NUM_PORTS; port++) {
+    for (int kind : {CNT_DROP_NO_BUFFER, CNT_DROP_QUEUE_LIMIT, CNT_DROP_QUEUE_FULL})
+      congestion.numbers.push_back(counter_number(port, kind));
+    sums.push_back({SUM_BAD_ENDINGS + port,
+                    {counter_number(port, CNT_TX_BAD_ENDED), counter_number(port, CNT_TX_BAD_DISCARDED),
+                     counter_number(port, CNT_TX_UNDERRUN)}});
+  }
+  sums.insert(sums.begin(), congestion);
+  for (const Sum& sum : sums) {
+    const Range& range = tallies_[sum.tally];
+    bool any_read = false, missing = false;
+    int64_t total = 0;
+    for (int number : sum.numbers) {
+      any_read = any_read || final_values.count(number);
+      total += value_of(number, missing);
+    }
+    if (range.hi == 0 && !any_read) continue;
+    if (missing) {
+      check(false, "the " + counter_name(sum.tally) + " needs every member that may be nonzero read after the end");
+      continue;
+    }
+    check(total >= range.lo && total <= range.hi, "the " + counter_name(sum.tally) + " is " + std::to_string(total) +
+                                                      ", expected " + std::to_string(range.lo) + " to " +
+                                                      std::to_string(range.hi));
+  }
+
+  // Counter identities of the specification, where every term was read
+  for (int port = 0; port < NUM_PORTS; port++) {
+    std::vector<int> terms = {CNT_DROP_NO_BUFFER, CNT_FORWARDED};
+    for (int kind = CNT_DROP_DA; kind <= CNT_DROP_SHORT; kind++) terms.push_back(kind);
+    bool complete = final_values.count(counter_number(port, CNT_RX_FRAMES));
+    uint64_t total = 0;
+    for (int kind : terms) {
+      auto found = final_values.find(counter_number(port, kind));
+      complete = complete && found != final_values.end();
+      if (found != final_values.end()) total += found->second;
+    }
+    if (complete)
+      check(total == final_values[counter_number(port, CNT_RX_FRAMES)],
+            "identity: port " + std::to_string(port) + " RX_FRAMES is " +
+                std::to_string(final_values[counter_number(port, CNT_RX_FRAMES)]) +
+                ", NO_BUFFER, the engine drops and FORWARDED add up to " + std::to_string(total));
+  }
+  {
+    bool complete = true;
+    uint64_t forwarded = 0, outcomes = 0;
+    for (int port = 0; port < NUM_PORTS && complete; port++) {
+      auto found = final_values.find(counter_number(port, CNT_FORWARDED));
+      complete = found != final_values.end();
+      if (complete) forwarded += found->second;
+      for (int kind : {CNT_DROP_QUEUE_LIMIT, CNT_DROP_QUEUE_FULL, CNT_TX_FRAMES, CNT_TX_UNDERRUN, CNT_TX_BAD_ENDED,
+                       CNT_TX_BAD_DISCARDED, CNT_TX_ECC, CNT_TX_ABORTED}) {
+        auto value = final_values.find(counter_number(port, kind));
+        complete = complete && value != final_values.end();
+        if (complete) outcomes += value->second;
+      }
+    }
+    if (complete)
+      check(forwarded == outcomes, "identity: FORWARDED over ports is " + std::to_string(forwarded) +
+                                       ", the egress drops and transmit outcomes add up to " +
+                                       std::to_string(outcomes));
+  }
+
+  // Frames that left with a bad FCS against the transmit counters
+  for (int port = 0; port < NUM_PORTS; port++) {
+    bool missing = false, any_read = false;
+    int64_t ended = 0;
+    for (int kind : {CNT_TX_BAD_ENDED, CNT_TX_UNDERRUN, CNT_TX_ABORTED}) {
+      any_read = any_read || final_values.count(counter_number(port, kind));
+      ended += value_of(counter_number(port, kind), missing);
+    }
+    int64_t ecc = value_of(counter_number(port, CNT_TX_ECC), missing);
+    if (bad_lines[port].hi == 0 && !any_read) continue;
+    if (missing || !any_read) {
+      check(false, "port " + std::to_string(port) + " sent frames with a bad FCS; TX_BAD_ENDED, TX_UNDERRUN and " +
+                       "TX_ABORTED must be read after the end");
+      continue;
+    }
+    check(ended <= bad_lines[port].hi && ended + ecc >= bad_lines[port].lo,
+          "port " + std::to_string(port) + " sent " + std::to_string(bad_lines[port].lo) + " to " +
+              std::to_string(bad_lines[port].hi) + " frames with a bad FCS, its counters give " +
+              std::to_string(ended) + " (and " + std::to_string(ecc) + " ECC)");
+  }
+}
+
+// HOST READS, CHUNK ACCOUNTING, REFUSED ACCESSES
+void Judge::check_reads() {
+  std::vector<const HostOp*> reads, counters;
+  for (const HostOp& op : stim_.hosts) {
+    if (op.kind == HostKind::Read) reads.push_back(&op);
+    if (op.kind == HostKind::Counter) counters.push_back(&op);
+  }
+  check(reads.size() == trace_.reads.size(), "trace has " + std::to_string(trace_.reads.size()) +
+                                                  " read lines for " + std::to_string(reads.size()) + " host reads");
+  check(counters.size() == trace_.counters.size(), "trace has " + std::to_string(trace_.counters.size()) +
+                                                        " counter lines for " + std::to_string(counters.size()) +
+                                                        " counter reads");
+  const HostOp* last_free = nullptr;
+  uint64_t last_free_value = 0;
+  for (size_t n = 0; n < reads.size() && n < trace_.reads.size(); n++) {
+    const HostOp& op = *reads[n];
+    const TraceRead& read = trace_.reads[n];
+    std::string where = "read of 0x" + [](uint32_t a) {
+      char text[16];
+      std::snprintf(text, sizeof text, "%04x", a);
+      return std::string(text);
+    }(op.address) + " (line " + std::to_string(op.line) + ")";
+    if (read.address != op.address) {
+      check(false, where + ": the trace answers another address (trace line " + std::to_string(read.line) + ")");
+      continue;
+    }
+    auto hex = [](uint64_t value) {
+      char text[24];
+      std::snprintf(text, sizeof text, "0x%llx", (unsigned long long)value);
+      return std::string(text);
+    };
+    if (!op.expect_any)
+      check(read.value == op.data, where + " returned " + hex(read.value) + ", expected " + hex(op.data));
+    if (op.address == REG_FREE_COUNT && op.after_end) {
+      last_free = &op;
+      last_free_value = read.value;
+    }
+  }
+  for (size_t n = 0; n < counters.size() && n < trace_.counters.size(); n++)
+    if (trace_.counters[n].address != counters[n]->data)
+      check(false, "counter read at line " + std::to_string(counters[n]->line) +
+                       ": the trace answers another counter (trace line " + std::to_string(trace_.counters[n].line) +
+                       ")");
+
+  if (!last_free) check(false, "chunk accounting: no FREE_COUNT read after the end");
+  else
+    check(last_free_value == NUM_CHUNKS,
+          "chunk accounting: FREE_COUNT after the drain is " + std::to_string(last_free_value) + ", expected " +
+              std::to_string(NUM_CHUNKS));
+
+  if (refused_sure_ > 0)
+    check(trace_.refused > 0, "refused accesses: " + std::to_string(refused_sure_) +
+                                  " core accesses while the core was held in reset, but no refused line");
+  else if (refused_maybe_ == 0)
+    check(trace_.refused == 0, "refused accesses: " + std::to_string(trace_.refused) +
+                                   " refused lines, but no access could be refused");
+}
+
+Verdict Judge::run(const std::string& stimulus_path, const std::string& trace_path) {
+  std::vector<LineError> errors;
+  bool have_stimulus = read_stimulus(stimulus_path, stim_, errors);
+  bool have_trace = read_trace(trace_path, trace_, errors);
+  for (const LineError& error : errors)
+    check(false, "unparsed line " + error.file + ":" + std::to_string(error.line) + ": " + error.reason + ": " +
+                     error.text);
+  if (!have_stimulus || !have_trace) return verdict_;
+  if (errors.empty()) check(true, "every line parsed");
+  report_ << "judge: case " << stim_.case_name << " seed " << stim_.seed << ", " << stim_.frames.size()
+          << " frames, " << trace_.tx.size() << " transmitted\n";
+
+  // Trace health
+  check(trace_.has_done, "trace: no done line");
+  check(trace_.has_collisions, "trace: no collisions line");
+  if (trace_.has_collisions)
+    check(trace_.collisions == 0, "trace: " + std::to_string(trace_.collisions) + " block RAM collisions");
+  for (const std::string& error : trace_.errors) check(false, "trace error: " + error);
+  check(stim_.has_end, "stimulus: no end line");
+
+  build_sequence();
+  if (!host_times_traced_ && !events_.empty())
+    report_ << "note: the trace has no host times; configuration changes are bounded from below only\n";
+  place_frames();
+  match_tx();
+  for (int port = 0; port < NUM_PORTS; port++) judge_port(port);
+  check(model_error_.empty(), "model: " + model_error_);
+  check_order_and_latency();
+  check_counters();
+  check_reads();
+  return verdict_;
+}
+
+}  // namespace
+
+Verdict judge_case(const std::string& stimulus_path, const std::string& trace_path, std::ostream& report,
+                   bool verbose) {
+  Judge judge(report, verbose);
+  return judge.run(stimulus_path, trace_path);
+}

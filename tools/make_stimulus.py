@@ -1,0 +1,872 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import random
+import sys
+import zlib
+from dataclasses import dataclass, field
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import route_compiler as rc  # noqa: E402
+
+NUM_PORTS = 8
+NUM_CHUNKS = 3072
+MIN_FRAME = 64
+MAX_FRAME = 1522
+
+# MANAGEMENT AND CORE REGISTERS
+ID = 0x0000
+STATUS = 0x0001
+CONTROL = 0x0002
+REFUSED_COUNT = 0x0005
+CORE_STATUS = 0x1000
+FREE_COUNT = 0x1001
+RESERVED_COUNT = 0x1002
+QUEUE_FRACTION = 0x1003
+BANK_CONTROL = 0x1004
+BANK_IN_FLIGHT = 0x1005
+PORT_CONTROL = 0x100B
+ECC_INJECT = 0x100C
+PORT_MAC_LOW = 0x1010
+ID_VALUE = 0x57435042
+
+# COUNTERS
+PORT_COUNTERS = 32
+RX_FRAMES, RX_BYTES, RX_FCS, RX_PHY_ERROR, RX_RUNT, RX_GIANT = 0, 1, 2, 3, 4, 5
+RX_ABORT, RX_CLOCK_LOSS = 7, 8
+DROP_NO_BUFFER, DROP_DA, DROP_NOT_IPV4, DROP_HEADER, DROP_CHECKSUM = 10, 11, 12, 13, 14
+DROP_TTL, DROP_DEST, DROP_NO_ROUTE, DROP_NO_TABLE, DROP_SHORT = 15, 16, 17, 18, 19
+FORWARDED, DROP_QUEUE_LIMIT, DROP_QUEUE_FULL, TX_FRAMES, TX_BYTES = 20, 21, 22, 23, 24
+TX_UNDERRUN, TX_BAD_ENDED, TX_BAD_DISCARDED, TX_ECC, TX_ABORTED = 25, 26, 27, 28, 29
+ECC_CORRECTED = NUM_PORTS * PORT_COUNTERS
+ECC_UNCORRECTABLE = NUM_PORTS * PORT_COUNTERS + 1
+BAD_ENDINGS = (TX_BAD_ENDED, TX_BAD_DISCARDED, TX_UNDERRUN, TX_ABORTED, TX_ECC)
+
+# HOST TIMING ESTIMATES (ns)
+# Worst cases of the testbench's SPI host at 6.25 MHz with chip-select gaps, used
+# only to place traffic after the configuration and timed writes inside it.
+WRITE_NS = 10_500
+READ_NS = 12_000
+COUNTER_NS = 2 * READ_NS
+READY_NS = 120_000
+SOFT_READY_NS = 60_000
+SETTLE_NS = 50_000
+CUT_STOP_NS = 20_000
+
+CASES = {}
+
+
+def case(function):
+    CASES[function.__name__[5:]] = function
+    return function
+
+
+def port_mac(port):
+    return 0x025254001000 + port
+
+
+def nexthop_mac(index, variant):
+    return (0x0200 | (index + 32 * variant) & 0xFF) << 32 | 0x4E480001
+
+
+def host_mac(port):
+    return 0x024853540000 + port
+
+
+def mac_text(mac):
+    return ":".join(f"{mac >> shift & 0xFF:02x}" for shift in range(40, -8, -8))
+
+
+def ip(text):
+    return rc.parse_address(text)
+
+
+def ones_sum(data):
+    total = 0
+    for n in range(0, len(data) - 1, 2):
+        total += data[n] << 8 | data[n + 1]
+    if len(data) % 2:
+        total += data[-1] << 8
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    return total
+
+
+def header_checksum(header):
+    copy = bytearray(header)
+    copy[10:12] = b"\0\0"
+    return ~ones_sum(copy) & 0xFFFF
+
+
+def fcs(body):
+    return zlib.crc32(body).to_bytes(4, "little")
+
+
+def fcs_good(frame):
+    return len(frame) >= 4 and fcs(frame[:-4]) == frame[-4:]
+
+
+def wire_ns(length):
+    return (length + 20) * 8
+
+
+@dataclass
+class Table:
+    routes: list
+    nexthops: dict
+    classes: dict
+
+
+def table_a(variant=0):
+    routes = [(ip(f"10.{egress}.0.0"), 16, egress) for egress in range(NUM_PORTS)]
+    routes += [(ip("10.3.7.0"), 24, 9), (ip("10.5.1.42"), 32, 10)]
+    nexthops = {egress: (egress, nexthop_mac(egress, variant)) for egress in range(NUM_PORTS)}
+    nexthops[9] = (2, nexthop_mac(9, variant))
+    nexthops[10] = (6, nexthop_mac(10, variant))
+    return Table(routes, nexthops, {0: 0, 10: 0, 46: 1})
+
+
+def table_b():
+    # Every /16 moves three ports on with new MACs, 10.6/16 is withdrawn, a /17 is added and AF11 turns high
+    routes = [(ip(f"10.{index}.0.0"), 16, index) for index in range(NUM_PORTS) if index != 6]
+    routes += [(ip("10.3.7.0"), 24, 9), (ip("10.5.1.42"), 32, 10), (ip("10.2.128.0"), 17, 11)]
+    nexthops = {index: ((index + 3) % NUM_PORTS, nexthop_mac(index, 1)) for index in range(NUM_PORTS) if index != 6}
+    nexthops[9] = (5, nexthop_mac(9, 1))
+    nexthops[10] = (1, nexthop_mac(10, 1))
+    nexthops[11] = (0, nexthop_mac(11, 1))
+    return Table(routes, nexthops, {0: 0, 10: 1, 46: 1})
+
+
+def table_c():
+    table = table_a(variant=2)
+    table.routes.append((ip("10.2.128.0"), 17, 12))
+    table.nexthops[12] = (3, nexthop_mac(12, 2))
+    return table
+
+
+def table_shifted(shift, variant):
+    routes = [(ip(f"10.{index}.0.0"), 16, index) for index in range(NUM_PORTS)]
+    nexthops = {index: ((index + shift) % NUM_PORTS, nexthop_mac(index, variant)) for index in range(NUM_PORTS)}
+    return Table(routes, nexthops, {0: 0, 10: 0, 46: 1})
+
+
+@dataclass
+class FrameInfo:
+    port: int
+    start: int
+    length: int
+    egress: object
+    flags: list = field(default_factory=list)
+
+
+class Builder:
+    def __init__(self, name, seed, scale):
+        self.name = name
+        self.seed = seed
+        self.scale = scale
+        self.full = scale == "full"
+        self.rng = random.Random(f"{name}/{seed}")
+        self.items = []
+        self.final = []
+        self.host_time = 0
+        self.ended = False
+        self.port_time = [0] * NUM_PORTS
+        self.sequence = [0] * NUM_PORTS
+        self.stage = rc.Stage()
+        self.contents = [None, None]
+        self.active = None
+        self.table = None
+        self.counters = set()
+        self.frames = []
+        self.ppm = [round(self.rng.uniform(-90, 90), 1) for _ in range(NUM_PORTS)]
+        self.drift = [round(self.rng.uniform(-4, 4), 2) for _ in range(NUM_PORTS)]
+
+    # OUTPUT
+    def add(self, time, text):
+        self.items.append((time, len(self.items), text))
+
+    def model(self, text):
+        self.add(self.host_time, text)
+
+    def text(self):
+        lines = [f"case {self.name} {self.seed}"]
+        lines += [f"ppm {port} {self.ppm[port]}" for port in range(NUM_PORTS)]
+        lines += [f"drift {port} {self.drift[port]}" for port in range(NUM_PORTS)]
+        lines += [f"portmac {port} {mac_text(port_mac(port))}" for port in range(NUM_PORTS)]
+        lines += [text for _, _, text in sorted(self.items)]
+        lines += self.final
+        return "\n".join(lines) + "\n"
+
+    # HOST OPERATIONS
+    def host(self, text, at, duration):
+        start = max(at, self.host_time)
+        self.host_time = start + duration
+        line = f"host {int(at)} {text}"
+        if self.ended:
+            self.final.append(line)
+        else:
+            self.add(start, line)
+        return start
+
+    def write(self, address, data, at=0):
+        return self.host(f"write {address:#06x} {data:#x}", at, WRITE_NS)
+
+    def read(self, address, expect="any", at=0):
+        value = expect if isinstance(expect, str) else f"{expect:#x}"
+        return self.host(f"read {address:#06x} {value}", at, READ_NS)
+
+    def waitready(self, at=0, estimate=READY_NS):
+        return self.host("waitready", at, estimate)
+
+    def counter(self, number, at=0):
+        return self.host(f"counter {number}", at, COUNTER_NS)
+
+    def need(self, port, *kinds):
+        for kind in kinds:
+            self.counters.add(port * PORT_COUNTERS + kind)
+
+    # CONFIGURATION
+    def port_macs(self):
+        for port in range(NUM_PORTS):
+            self.write(PORT_MAC_LOW + 2 * port, port_mac(port) & 0xFFFFFFFF)
+            self.write(PORT_MAC_LOW + 2 * port + 1, port_mac(port) >> 32)
+
+    def load(self, bank, table, at=0, part=None):
+        """Model lines for the whole bank, host writes for what differs from its known contents."""
+        if part is None:
+            for prefix, length, nexthop in table.routes:
+                self.model(f"route {bank} {rc.format_address(prefix)}/{length} {nexthop}")
+            for index, (port, mac) in sorted(table.nexthops.items()):
+                self.model(f"nexthop {bank} {index} {port} {mac_text(mac)}")
+            for dscp, high in sorted(table.classes.items()):
+                self.model(f"dscp {bank} {dscp} {high}")
+        endpoints = rc.compile_routes(table.routes)
+        previous = self.contents[bank] or (None, None, None)
+        writes = rc.endpoint_writes(bank, endpoints, self.stage, previous[0])
+        writes += rc.nexthop_writes(bank, table.nexthops, self.stage, previous[1])
+        writes += rc.dscp_writes(bank, table.classes, self.stage, previous[2])
+        if part is not None:
+            writes = writes[: int(len(writes) * part)]
+        for number, (address, data) in enumerate(writes):
+            self.write(address, data, at if number == 0 else 0)
+        self.contents[bank] = None if part is not None else (endpoints, dict(table.nexthops), dict(table.classes))
+
+    def activate(self, bank, table, at=0):
+        self.write(*rc.activate_write(bank), at=at)
+        self.active = bank
+        self.table = table
+
+    def configure(self, table, bank=0, queue_fraction=8, ready_estimate=READY_NS):
+        self.waitready(estimate=ready_estimate)
+        self.port_macs()
+        self.write(QUEUE_FRACTION, queue_fraction)
+        self.load(bank, table)
+        self.activate(bank, table)
+        return self.host_time + SETTLE_NS
+
+    def core_reset(self, at=0):
+        self.write(CONTROL, 1, at)
+        self.write(CONTROL, 0)
+        self.stage.forget()
+        self.contents = [None, None]
+        self.active = None
+
+    # FRAMES
+    def address_for(self, egress, table=None):
+        table = table or self.table
+        index = rc.PrefixIndex(table.routes)
+        candidates = [route for route in table.routes if table.nexthops.get(route[2], (None,))[0] == egress]
+        for _ in range(100):
+            prefix, length, _ = self.rng.choice(candidates)
+            address = prefix | self.rng.getrandbits(32 - length) if length < 32 else prefix
+            nexthop = index.lookup(address)
+            if nexthop is not None and table.nexthops.get(nexthop, (None,))[0] == egress:
+                return address
+        raise RuntimeError(f"no address routes to port {egress}")
+
+    def unrouted_address(self, table=None):
+        index = rc.PrefixIndex((table or self.table).routes)
+        while True:
+            address = ip("11.0.0.0") | self.rng.getrandbits(24)
+            if index.lookup(address) is None:
+                return address
+
+    def ipv4(self, port, destination, length, ihl=5, ttl=64, dscp=0, bad_checksum=False, bad_fcs=False,
+             da=None, version=4, ethertype=0x0800):
+        """A frame of LENGTH bytes with FCS; the payload starts with the frame id (port, sequence)."""
+        if length < 14 + 4 * ihl + 8:
+            raise ValueError(f"{length} bytes cannot hold IHL {ihl} and the frame id")
+        sequence = self.sequence[port]
+        self.sequence[port] += 1
+        header = bytearray(4 * ihl)
+        header[0] = version << 4 | ihl
+        header[1] = dscp << 2
+        header[2:4] = min(length - 18, 0xFFFF).to_bytes(2, "big")
+        header[4:6] = (sequence & 0xFFFF).to_bytes(2, "big")
+        header[6:8] = b"\x40\x00"
+        header[8] = ttl
+        header[9] = 253
+        header[12:16] = (ip("198.18.0.1") | port << 8).to_bytes(4, "big")
+        header[16:20] = destination.to_bytes(4, "big")
+        if ihl > 5:
+            header[20:-1] = b"\x01" * (4 * ihl - 21)
+            header[-1] = 0
+        checksum = header_checksum(header)
+        if bad_checksum:
+            checksum ^= 0x0101
+        header[10:12] = checksum.to_bytes(2, "big")
+        frame_id = (port << 24 | sequence).to_bytes(4, "big")
+        payload = frame_id + self.rng.randbytes(length - 14 - len(header) - 8)
+        ethernet = (da if da is not None else port_mac(port)).to_bytes(6, "big")
+        ethernet += host_mac(port).to_bytes(6, "big") + ethertype.to_bytes(2, "big")
+        body = ethernet + bytes(header) + payload
+        check = bytearray(fcs(body))
+        if bad_fcs:
+            check[0] ^= 0xFF
+        return body + bytes(check)
+
+    def send(self, port, frame, at=None, flags=(), egress=None):
+        """AT None sends back to back after the port's previous frame."""
+        start = max(at or 0, self.port_time[port])
+        self.port_time[port] = start + wire_ns(len(frame))
+        written = int(at) if at is not None else 0
+        self.add(start, f"frame {port} {written} {','.join(flags) or '-'} {frame.hex()}")
+        self.frames.append(FrameInfo(port, start, len(frame), egress, list(flags)))
+        return start
+
+    def line_rate(self, port, start, stop, make, flags=()):
+        first = True
+        while True:
+            frame, egress = make()
+            begin = max(start, self.port_time[port])
+            if begin + wire_ns(len(frame)) > stop:
+                self.sequence[port] -= 1
+                return
+            self.send(port, frame, at=start if first else None, flags=flags, egress=egress)
+            first = False
+
+    def dscp(self, high_share=0.5):
+        return 46 if self.rng.random() < high_share else self.rng.choice((0, 10))
+
+    def flow_frame(self, port, egress, length, **options):
+        return self.ipv4(port, self.address_for(egress), length, dscp=self.dscp(), **options), egress
+
+    # END OF THE CASE
+    def finish(self, basic=True):
+        last = max(max(self.port_time), self.host_time)
+        end_at = last + 20_000
+        self.items.append((end_at, len(self.items), f"end {end_at}"))
+        self.ended = True
+        self.host_time = end_at
+        counters = set(self.counters)
+        if basic or self.full:
+            for info in self.frames:
+                counters.add(info.port * PORT_COUNTERS + FORWARDED)
+                if info.egress is not None:
+                    counters.add(info.egress * PORT_COUNTERS + TX_FRAMES)
+        if self.full:
+            for info in self.frames:
+                counters.update(info.port * PORT_COUNTERS + kind for kind in (RX_FRAMES, RX_BYTES))
+                if info.egress is not None:
+                    counters.add(info.egress * PORT_COUNTERS + TX_BYTES)
+        for number in sorted(counters):
+            self.counter(number)
+        self.read(RESERVED_COUNT, 0)
+        self.read(BANK_IN_FLIGHT, 0)
+        self.read(FREE_COUNT, NUM_CHUNKS)
+        return self.text()
+
+
+def line_rate_all(b, start, stop, lengths, egress_of, flags=("lat",), ports=range(NUM_PORTS)):
+    for port in ports:
+        egress = egress_of(port)
+        b.line_rate(port, start, stop, lambda p=port, e=egress: b.flow_frame(p, e, lengths(p)), flags)
+
+
+def scaled(b, full_us, ci_us):
+    return 1000 * (full_us if b.full else ci_us)
+
+
+# CASES
+@case
+def case_smoke_short(b):
+    start = b.configure(table_a())
+    stop = start + 200_000
+    reset_at = start + 80_000
+    rng = b.rng
+
+    def make(port):
+        length = rng.randint(64, 200)
+        egress = (port + 1) % NUM_PORTS
+        options = {}
+        flags = []
+        roll = rng.random()
+        if port == 0 and roll < 0.08:
+            egress = 7
+            options["bad_fcs"] = True
+            b.need(0, RX_FCS)
+        elif port == 1 and roll < 0.08:
+            egress = 7
+            flags.append(f"rxer={rng.randint(20, length - 5)}")
+            b.need(1, RX_PHY_ERROR)
+        elif port == 2:
+            ihl = rng.randint(5, 15)
+            options["ihl"] = ihl
+            length = max(length, 14 + 4 * ihl + 8)
+            if roll < 0.15:
+                options["bad_checksum"] = True
+                egress = None
+                b.need(2, DROP_CHECKSUM)
+        elif port == 3 and roll < 0.1:
+            options["ttl"] = 1
+            egress = None
+            b.need(3, DROP_TTL)
+        elif port == 4 and roll < 0.1:
+            b.need(4, DROP_NO_ROUTE)
+            return b.ipv4(port, b.unrouted_address(), length, dscp=b.dscp()), None, flags
+        elif port == 5 and roll < 0.1:
+            options["da"] = port_mac((port + 3) % NUM_PORTS)
+            egress = None
+            b.need(5, DROP_DA)
+        elif port == 7 and roll < 0.16:
+            # Not IPv4, version 6, multicast or zero destination, a header longer than the frame
+            kind = int(roll / 0.04)
+            b.need(7, (DROP_NOT_IPV4, DROP_HEADER, DROP_DEST, DROP_SHORT)[kind])
+            if kind == 0:
+                options["ethertype"] = 0x86DD
+            elif kind == 1:
+                options["version"] = 6
+            elif kind == 2:
+                address = rng.choice((ip("224.0.0.5"), 0))
+                return b.ipv4(port, address, length, dscp=b.dscp(), **options), None, flags
+            else:
+                frame = bytearray(b.ipv4(port, b.address_for(0), 82, ihl=15))
+                del frame[64:]
+                frame[-4:] = fcs(bytes(frame[:-4]))
+                return bytes(frame), None, flags
+            egress = None
+        target = egress if egress is not None else (port + 1) % NUM_PORTS
+        frame = b.ipv4(port, b.address_for(target), length, dscp=b.dscp(), **options)
+        return frame, egress, flags
+
+    # Every port at about 60% load; port 6 is reset by the host in mid-traffic
+    for port in range(NUM_PORTS):
+        time = start + rng.randint(0, 2000)
+        while True:
+            frame, egress, flags = make(port)
+            if time + wire_ns(len(frame)) > stop:
+                b.sequence[port] -= 1
+                break
+            b.send(port, frame, at=time, flags=flags, egress=egress)
+            time = b.port_time[port] + rng.randint(0, int(0.7 * wire_ns(len(frame))))
+    b.write(PORT_CONTROL, 1 << 6, at=reset_at)
+    b.write(PORT_CONTROL, 0, at=reset_at + 20_000)
+    b.need(6, RX_ABORT)
+    for egress in (7,):
+        b.need(egress, *BAD_ENDINGS)
+    return b.finish(basic=False)
+
+
+def linerate(b, length_of):
+    start = b.configure(table_a())
+    stop = start + scaled(b, 2000, 100)
+    line_rate_all(b, start, stop, length_of, lambda port: (port + 1) % NUM_PORTS)
+    return b.finish()
+
+
+@case
+def case_linerate_64(b):
+    return linerate(b, lambda port: 64)
+
+
+@case
+def case_linerate_65(b):
+    return linerate(b, lambda port: 65)
+
+
+@case
+def case_linerate_71(b):
+    return linerate(b, lambda port: 71)
+
+
+@case
+def case_linerate_96(b):
+    return linerate(b, lambda port: 96)
+
+
+@case
+def case_linerate_1518(b):
+    return linerate(b, lambda port: 1518)
+
+
+@case
+def case_linerate_mix(b):
+    sizes = (64, 65, 71, 96, 128, 256, 512, 576, 1024, 1280, 1500, 1518)
+    return linerate(b, lambda port: b.rng.choice(sizes) if b.rng.random() < 0.7 else b.rng.randint(64, 1518))
+
+
+def latency_idle(b, ihl):
+    start = b.configure(table_a())
+    stop = start + scaled(b, 2000, 100)
+    # Ports 1 to 7 at line rate with 65-byte frames to ports 0 to 6, port 0 to idle port 7
+    line_rate_all(b, start, stop, lambda port: 65, lambda port: port - 1, flags=(), ports=range(1, NUM_PORTS))
+    time = start + 3000
+    sizes = [74 + 4 * (ihl - 5), 128, 256, 512, 1024, 1518]
+    while True:
+        length = max(b.rng.choice(sizes), 14 + 4 * ihl + 8, MIN_FRAME)
+        if time + wire_ns(length) > stop:
+            break
+        frame = b.ipv4(0, b.address_for(7), length, ihl=ihl, dscp=b.dscp())
+        b.send(0, frame, at=time, flags=("lat",), egress=7)
+        time = b.port_time[0] + b.rng.randint(2000, 15000)
+    return b.finish()
+
+
+@case
+def case_latency_idle_ihl5(b):
+    return latency_idle(b, 5)
+
+
+@case
+def case_latency_idle_ihl15(b):
+    return latency_idle(b, 15)
+
+
+@case
+def case_congestion_3to1(b):
+    start = b.configure(table_a())
+    stop = start + scaled(b, 5500, 400)
+    for port in (0, 2, 3):
+        b.line_rate(port, start, stop, lambda p=port: b.flow_frame(p, 1, 1518), flags=("hold",))
+        b.need(port, DROP_NO_BUFFER)
+    b.need(1, DROP_QUEUE_LIMIT, DROP_QUEUE_FULL)
+    time = start + 1000
+    while True:
+        length = b.rng.choice((64, 128, 256, 512, 1518))
+        if time + wire_ns(length) > stop:
+            break
+        b.send(4, b.ipv4(4, b.address_for(5), length, dscp=b.dscp()), at=time, flags=("lat",), egress=5)
+        time = b.port_time[4] + b.rng.randint(3000, 12000)
+    return b.finish()
+
+
+@case
+def case_table_update(b):
+    start = b.configure(table_a())
+    rng = b.rng
+
+    # Bank 1 is loaded under traffic and activated. Port 1 then pauses, bank 0 is
+    # reloaded with the differences once its frames have left, and activated.
+    b.load(1, table_b(), at=start + 20_000)
+    b.activate(1, table_b())
+    pause = b.host_time + scaled(b, 600, 100)
+    resume = pause + 60_000
+    b.read(BANK_IN_FLIGHT, at=resume)
+    b.load(0, table_c(), at=resume + 20_000)
+    b.activate(0, table_c())
+    stop = b.host_time + scaled(b, 600, 100)
+
+    # Port p sends high-class frames to the lower half of 10.(p+1)/16 at line rate, a
+    # permutation of the ports in every table. Port 0 mixes in 10% of low-class frames to
+    # 10.2.128/17, which each table sends to a port that one of those streams fills.
+    def frame(port):
+        if port == 0 and rng.random() < 0.1:
+            destination, dscp, flags = ip("10.2.128.0") | rng.getrandbits(15), 0, ("hold",)
+        else:
+            destination, dscp, flags = ip(f"10.{(port + 1) % NUM_PORTS}.0.0") | rng.getrandbits(15), 46, ()
+        sizes = (512, 1024, 1518) if port == 1 else (64, 96, 200, 512, 1024, 1518)
+        return b.ipv4(port, destination, rng.choice(sizes), dscp=dscp), flags
+
+    for port in range(NUM_PORTS):
+        windows = [(start, pause), (resume, stop)] if port == 1 else [(start, stop)]
+        for begin, until in windows:
+            first = True
+            while True:
+                data, flags = frame(port)
+                if max(begin, b.port_time[port]) + wire_ns(len(data)) > until:
+                    b.sequence[port] -= 1
+                    break
+                b.send(port, data, at=begin if first else None, flags=flags)
+                first = False
+        b.need(port, FORWARDED, TX_FRAMES, DROP_NO_BUFFER, DROP_QUEUE_LIMIT, DROP_QUEUE_FULL)
+    b.need(5, DROP_NO_ROUTE)
+    return b.finish()
+
+
+@case
+def case_port_reset_midframe(b):
+    start = b.configure(table_a())
+    stop = start + scaled(b, 1000, 150)
+    line_rate_all(b, start, stop, lambda port: 1500 if port == 3 else b.rng.randint(64, 600),
+                  lambda port: (port + 1) % NUM_PORTS, flags=(), ports=[p for p in range(NUM_PORTS) if p != 3])
+    b.line_rate(3, start, stop, lambda: b.flow_frame(3, 4, 1500))
+    reset_at = start + scaled(b, 400, 50)
+    b.write(PORT_CONTROL, 1 << 3, at=reset_at)
+    b.write(PORT_CONTROL, 0, at=reset_at + 30_000)
+    b.need(3, RX_ABORT)
+    b.need(4, *BAD_ENDINGS)
+    return b.finish()
+
+
+@case
+def case_core_reset_midtraffic(b):
+    table = table_a()
+    start = b.configure(table, queue_fraction=6)
+    reset_at = start + scaled(b, 300, 50)
+    b.core_reset(at=reset_at)
+    b.waitready(estimate=SOFT_READY_NS)
+    b.read(QUEUE_FRACTION, 8)
+    b.port_macs()
+    b.load(0, table)
+    b.activate(0, table)
+    stop = b.host_time + scaled(b, 500, 60)
+    line_rate_all(b, start, stop, lambda port: b.rng.choice((64, 128, 300, 700, 1518)),
+                  lambda port: (port + 1) % NUM_PORTS, flags=())
+    for port in range(NUM_PORTS):
+        b.need(port, DROP_NO_TABLE, DROP_DA, DROP_NO_BUFFER, RX_ABORT, *BAD_ENDINGS)
+    return b.finish()
+
+
+@case
+def case_bad_frames(b):
+    start = b.configure(table_a())
+    stop = start + scaled(b, 1000, 200)
+    rng = b.rng
+
+    # Port 4 keeps port 3 about 80% busy with 1518-byte frames
+    time = start
+    while True:
+        if time + wire_ns(1518) > stop:
+            break
+        b.send(4, b.flow_frame(4, 3, 1518)[0], at=time, egress=3)
+        time = b.port_time[4] + rng.randint(0, 5000)
+
+    # Ports 0 (to idle port 1) and 2 (to busy port 3) mix good and bad frames
+    kinds = ("good", "fcs", "rxer", "runt", "giant")
+    for port, egress in ((0, 1), (2, 3)):
+        time = start + rng.randint(0, 3000)
+        while True:
+            kind = rng.choice(kinds)
+            length = {"runt": rng.choice((48, 56, 60, 63)), "giant": rng.choice((1530, 1600, 2000))}.get(
+                kind, rng.randint(64, 1518))
+            if time + wire_ns(length) > stop:
+                break
+            flags = [f"rxer={rng.randint(14, length - 5)}"] if kind == "rxer" else []
+            frame = b.ipv4(port, b.address_for(egress), length, dscp=b.dscp(), bad_fcs=kind == "fcs")
+            b.send(port, frame, at=time, flags=flags, egress=egress)
+            time = b.port_time[port] + rng.randint(200, 20000)
+        b.need(port, RX_FCS, RX_PHY_ERROR, RX_RUNT, RX_GIANT, DROP_SHORT)
+        b.need(egress, *BAD_ENDINGS)
+    return b.finish()
+
+
+@case
+def case_spi_read_turnaround(b):
+    table = table_a()
+    start = b.configure(table, queue_fraction=7)
+    stop = start + scaled(b, 600, 250)
+    for port in range(NUM_PORTS):
+        time = start + b.rng.randint(0, 3000)
+        while True:
+            length = b.rng.randint(64, 1518)
+            if time + wire_ns(length) > stop:
+                break
+            ttl = 1 if b.rng.random() < 0.05 else 64
+            frame = b.ipv4(port, b.address_for((port + 2) % NUM_PORTS), length, ttl=ttl, dscp=b.dscp())
+            b.send(port, frame, at=time, egress=None if ttl == 1 else (port + 2) % NUM_PORTS)
+            time = b.port_time[port] + b.rng.randint(0, 4000)
+        b.need(port, DROP_TTL, RX_FRAMES, RX_BYTES, FORWARDED, TX_FRAMES, TX_BYTES)
+
+    # Every term of the receive identity of ports 0 and 3
+    for port in (0, 3):
+        b.need(port, DROP_NO_BUFFER, *range(DROP_DA, DROP_SHORT + 1))
+
+    # Registers with known values, read under traffic
+    endpoints = len(rc.compile_routes(table.routes))
+    b.read(ID, ID_VALUE, at=start + 10_000)
+    b.read(STATUS, 0x3)
+    b.read(QUEUE_FRACTION, 7)
+    b.read(0x1006, endpoints)
+    b.read(BANK_CONTROL, 0x2)
+    b.read(CORE_STATUS, 0x3)
+    for port in (0, 5, 7):
+        b.read(PORT_MAC_LOW + 2 * port, port_mac(port) & 0xFFFFFFFF)
+        b.read(PORT_MAC_LOW + 2 * port + 1, port_mac(port) >> 32)
+    b.read(0x1008, b.stage.low)
+    b.read(0x1009, b.stage.high)
+    return b.finish()
+
+
+@case
+def case_ihl_options(b):
+    start = b.configure(table_a())
+    time = start
+    for repeat in range(4 if b.full else 2):
+        for ihl in range(5, 16):
+            for bad in (False, True):
+                length = b.rng.choice((max(MIN_FRAME, 14 + 4 * ihl + 8), 200, 600))
+                frame = b.ipv4(0, b.address_for(1), length, ihl=ihl, dscp=b.dscp(), bad_checksum=bad)
+                b.send(0, frame, at=time, flags=() if bad else ("lat",), egress=None if bad else 1)
+                time = b.port_time[0] + b.rng.randint(500, 3000)
+    b.need(0, DROP_CHECKSUM)
+    return b.finish()
+
+
+def ecc(b, inject):
+    start = b.configure(table_a())
+    port, egress = 2, 6
+    b.write(ECC_INJECT, inject, at=start)
+    b.read(ECC_INJECT, inject)
+    begin = b.host_time + 5_000
+    stop = begin + scaled(b, 200, 100)
+    b.line_rate(port, begin, stop, lambda: b.flow_frame(port, egress, b.rng.choice((64, 300, 1518))))
+    b.need(egress, *BAD_ENDINGS)
+    b.counters.update((ECC_CORRECTED, ECC_UNCORRECTABLE))
+    b.finish()
+    b.read(ECC_INJECT, inject & 0x7FFFFFFF)
+    b.read(FREE_COUNT, NUM_CHUNKS)
+    return b.text()
+
+
+@case
+def case_ecc_single(b):
+    return ecc(b, 1 << 31 | 2 << 16 | 130)
+
+
+@case
+def case_ecc_double(b):
+    # Both bits in lane 0, so the error is uncorrectable
+    return ecc(b, 1 << 31 | 1 << 30 | 2 << 16 | 40 << 8 | 5)
+
+
+@case
+def case_core_reset_table(b):
+    start = b.configure(table_a(), bank=1)
+
+    # Half of bank 0 is written, then the core is reset; frames count in
+    # DROP_NO_TABLE until bank 0 is written whole and activated
+    second = table_shifted(5, 3)
+    b.load(0, second, at=start + scaled(b, 100, 30), part=0.5)
+    b.core_reset()
+    b.waitready(estimate=SOFT_READY_NS)
+    b.read(QUEUE_FRACTION, 8)
+    b.read(BANK_CONTROL, 0)
+    b.port_macs()
+    b.read(CORE_STATUS, 0x1, at=b.host_time + 20_000)
+    b.load(0, second)
+    b.activate(0, second)
+    stop = b.host_time + scaled(b, 300, 60)
+    line_rate_all(b, start, stop, lambda port: b.rng.choice((64, 200, 600, 1518)),
+                  lambda port: (port + 1) % NUM_PORTS, flags=())
+    for port in range(NUM_PORTS):
+        b.need(port, DROP_NO_TABLE, DROP_DA, DROP_NO_BUFFER, RX_ABORT, *BAD_ENDINGS)
+    return b.finish()
+
+
+@case
+def case_drain_short_drops(b):
+    start = b.configure(table_a())
+    stop = start + scaled(b, 2000, 100)
+    for port in range(7):
+        b.line_rate(port, start, stop, lambda p=port: (b.ipv4(p, b.unrouted_address(), 65), None))
+        b.need(port, DROP_NO_ROUTE)
+    time = start + 1000
+    while True:
+        length = b.rng.choice((64, 65, 128, 512, 1518))
+        if time + wire_ns(length) > stop:
+            break
+        b.send(7, b.ipv4(7, b.address_for(0), length, dscp=b.dscp()), at=time, flags=("lat",), egress=0)
+        time = b.port_time[7] + b.rng.randint(1000, 8000)
+    return b.finish()
+
+
+@case
+def case_host_access_in_reset(b):
+    table = table_a()
+    start = b.configure(table)
+    stop = start + 60_000
+    line_rate_all(b, start, stop, lambda port: 256, lambda port: (port + 1) % NUM_PORTS, flags=())
+
+    # Held in reset: refused write, refused read, status byte and count
+    b.write(CONTROL, 1, at=stop + 20_000)
+    b.write(QUEUE_FRACTION, 5)
+    b.read(FREE_COUNT, 0)
+    b.read(STATUS, 0x5)
+    b.read(STATUS, 0x1)
+    b.read(REFUSED_COUNT, 2)
+
+    # Released but not ready: refused again; the first access after ready finds the reset value
+    b.write(CONTROL, 0)
+    b.write(QUEUE_FRACTION, 6)
+    b.stage.forget()
+    b.contents = [None, None]
+    b.waitready(estimate=SOFT_READY_NS)
+    b.read(QUEUE_FRACTION, 8)
+    b.read(REFUSED_COUNT, 3)
+    b.port_macs()
+    b.load(0, table)
+    b.activate(0, table)
+    restart = b.host_time + SETTLE_NS
+    line_rate_all(b, restart, restart + 60_000, lambda port: 256, lambda port: (port + 1) % NUM_PORTS, flags=())
+    return b.finish()
+
+
+@case
+def case_clock_loss_midframe(b):
+    start = b.configure(table_a())
+    stop = start + scaled(b, 500, 200)
+    others = [port for port in range(NUM_PORTS) if port != 6]
+    line_rate_all(b, start, stop, lambda port: b.rng.randint(64, 1000), lambda port: (port + 1) % NUM_PORTS,
+                  flags=(), ports=others)
+
+    # Port 6: line rate to port 7, one frame cut at byte 500, later a stop between frames
+    cut_time = start + scaled(b, 150, 50)
+    b.line_rate(6, start, cut_time, lambda: b.flow_frame(6, 7, 1000))
+    frame, _ = b.flow_frame(6, 7, 1000)
+    b.send(6, frame, flags=("cut=500",), egress=7)
+    b.port_time[6] += CUT_STOP_NS
+    stop_at = b.port_time[6] + 60_000
+    b.line_rate(6, b.port_time[6], stop_at, lambda: b.flow_frame(6, 7, 1000))
+    b.add(stop_at, f"clock 6 {stop_at} stop 10000")
+    b.port_time[6] = stop_at + 10_000
+    b.line_rate(6, b.port_time[6], stop, lambda: b.flow_frame(6, 7, 1000))
+    b.need(6, RX_CLOCK_LOSS, RX_ABORT)
+    b.need(7, *BAD_ENDINGS)
+    b.read(CORE_STATUS, 0x3, at=stop + 5_000)
+    return b.finish()
+
+
+def generate(name, seed, scale="full"):
+    if name not in CASES:
+        raise KeyError(f"unknown case {name!r}; cases: {', '.join(sorted(CASES))}")
+    return CASES[name](Builder(name, seed, scale))
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the stimulus file of one testbench case.")
+    parser.add_argument("case", help="case name, or 'list'")
+    parser.add_argument("seed", nargs="?")
+    parser.add_argument("--out", help="output file (default: standard output)")
+    parser.add_argument("--scale", choices=("full", "ci"), default="full")
+    args = parser.parse_args(argv)
+    if args.case == "list":
+        print("\n".join(sorted(CASES)))
+        return 0
+    if args.seed is None:
+        parser.error("a seed is needed")
+    try:
+        text = generate(args.case, args.seed, args.scale)
+    except (KeyError, rc.RouteError, ValueError, RuntimeError) as error:
+        print(f"make_stimulus: error: {error}", file=sys.stderr)
+        return 1
+    if args.out:
+        with open(args.out, "w") as handle:
+            handle.write(text)
+    else:
+        sys.stdout.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
