@@ -1,0 +1,113 @@
+ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD := $(ROOT)/build/tb
+
+# DUT=rtl builds the bench around the design under rtl/. DUT=loopback uses
+# the bring-up stand-in in tb/loopback_dut.sv instead.
+DUT  ?= rtl
+SIM  ?= verilator
+SEED ?= 1
+
+PRIMITIVES := $(ROOT)/tb/primitives/ecp5_sim_pkg.sv \
+              $(ROOT)/tb/primitives/IDDRX1F.sv \
+              $(ROOT)/tb/primitives/ODDRX1F.sv \
+              $(ROOT)/tb/primitives/EHXPLLL.sv \
+              $(ROOT)/tb/primitives/DCCA.sv
+
+BENCH := $(ROOT)/tb/trace_pkg.sv \
+         $(ROOT)/tb/stimulus_pkg.sv \
+         $(ROOT)/tb/rgmii_phy_model.sv \
+         $(ROOT)/tb/rgmii_tx_monitor.sv \
+         $(ROOT)/tb/spi_host_model.sv \
+         $(ROOT)/tb/mdio_phy_model.sv \
+         $(ROOT)/tb/router_tb.sv
+
+# Packages first, then every other RTL file, unless rtl/files.f sets the order.
+ifeq ($(DUT),loopback)
+  DESIGN := $(ROOT)/rtl/common/ram_check_pkg.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/tb/loopback_dut.sv
+else ifneq ($(wildcard $(ROOT)/rtl/files.f),)
+  DESIGN := $(addprefix $(ROOT)/,$(shell grep -v '^\s*#' $(ROOT)/rtl/files.f))
+else
+  RTL_PACKAGES := $(sort $(wildcard $(ROOT)/rtl/*/*_pkg.sv))
+  DESIGN := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(ROOT)/rtl/*/*.sv)))
+endif
+
+SOURCES := $(PRIMITIVES) $(DESIGN) $(BENCH)
+OUT     := $(BUILD)/$(DUT)
+
+VERILATOR_FLAGS := --binary --timing --top-module router_tb --timescale 1ps/1fs \
+                   --x-assign unique --x-initial unique --no-sched-zero-delay -Wno-fatal -Wno-lint -Wno-style \
+                   -j 0 -CFLAGS -O2 -Mdir $(OUT)/verilator -o router_tb
+VERILATOR_RUN   := +verilator+seed+$(SEED) +verilator+rand+reset+2
+
+.PHONY: all verilator icarus run check-dut primitives bringup speed lint clean
+
+all: verilator icarus
+
+check-dut:
+ifneq ($(DUT),loopback)
+	@test -f $(ROOT)/rtl/top/router_top.sv || \
+	  { echo "tb: rtl/top/router_top.sv does not exist yet; DUT=loopback builds the bench around the stand-in"; exit 1; }
+endif
+
+# BUILD
+verilator: check-dut $(OUT)/verilator/router_tb
+
+$(OUT)/verilator/router_tb: $(SOURCES) $(ROOT)/tb/Makefile
+	@mkdir -p $(OUT)/verilator
+	verilator $(VERILATOR_FLAGS) $(SOURCES) > $(OUT)/verilator/build.log 2>&1 || \
+	  { tail -40 $(OUT)/verilator/build.log; exit 1; }
+	@grep -c '%Warning' $(OUT)/verilator/build.log | xargs -I{} echo "tb: verilator build done, {} warnings in $(OUT)/verilator/build.log"
+
+icarus: check-dut $(OUT)/icarus/router_tb.vvp
+
+$(OUT)/icarus/router_tb.vvp: $(SOURCES) $(ROOT)/tb/Makefile
+	@mkdir -p $(OUT)/icarus
+	iverilog -g2012 -s router_tb -o $@ $(SOURCES)
+
+# RUN ONE CASE
+# make run STIM=file.stim TRACE=file.trace [SIM=icarus] [DUT=loopback] [PLUSARGS=...]
+# Relative paths are taken from the repository root.
+STIM_PATH  = $(if $(filter /%,$(STIM)),$(STIM),$(ROOT)/$(STIM))
+TRACE_PATH = $(if $(filter /%,$(TRACE)),$(TRACE),$(ROOT)/$(TRACE))
+
+run: $(SIM)
+	@test -n "$(STIM)" && test -n "$(TRACE)" || { echo "tb: run needs STIM= and TRACE="; exit 1; }
+ifeq ($(SIM),verilator)
+	$(OUT)/verilator/router_tb +stim=$(STIM_PATH) +trace=$(TRACE_PATH) $(VERILATOR_RUN) $(PLUSARGS)
+else
+	vvp -n $(OUT)/icarus/router_tb.vvp +stim=$(STIM_PATH) +trace=$(TRACE_PATH) $(PLUSARGS)
+endif
+
+# PRIMITIVE MODELS
+primitives:
+	@mkdir -p $(BUILD)/primitives
+	verilator --binary --timing --top-module primitives_tb -Wno-fatal -Mdir $(BUILD)/primitives/verilator \
+	  -o primitives_tb $(PRIMITIVES) $(ROOT)/tb/primitives/primitives_tb.sv > $(BUILD)/primitives/verilator.log 2>&1 || \
+	  { tail -20 $(BUILD)/primitives/verilator.log; exit 1; }
+	$(BUILD)/primitives/verilator/primitives_tb $(PLUSARGS)
+	iverilog -g2012 -s primitives_tb -o $(BUILD)/primitives/primitives_tb.vvp $(PRIMITIVES) $(ROOT)/tb/primitives/primitives_tb.sv
+	vvp -n $(BUILD)/primitives/primitives_tb.vvp $(PLUSARGS)
+
+# BRING-UP ON THE STAND-IN
+bringup:
+	$(ROOT)/tb/bringup.sh --sim both
+
+# Line rate on all eight ports through the stand-in for SPEED_US microseconds.
+SPEED_US ?= 5000
+speed:
+	$(MAKE) -C $(ROOT)/tb verilator DUT=loopback
+	python3 $(ROOT)/tb/linerate_stimulus.py $(BUILD)/linerate.stim --microseconds $(SPEED_US)
+	$(BUILD)/loopback/verilator/router_tb +stim=$(BUILD)/linerate.stim +trace=$(BUILD)/linerate.trace
+	python3 $(ROOT)/tb/loopback_check.py $(BUILD)/linerate.stim $(BUILD)/linerate.trace
+
+# BENCH LINT
+# Delays computed at run time, unused primitive ports and parameters and open
+# pins are normal in a testbench, so those warnings are off.
+lint:
+	verilator --lint-only --timing -Wall --top-module router_tb --timescale 1ps/1fs \
+	  -Wno-ZERODLY -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	  $(PRIMITIVES) $(ROOT)/rtl/common/ram_check_pkg.sv $(ROOT)/rtl/common/reset_sync.sv \
+	  $(ROOT)/tb/loopback_dut.sv $(BENCH)
+
+clean:
+	rm -rf $(BUILD)/rtl $(BUILD)/loopback $(BUILD)/primitives
