@@ -21,11 +21,11 @@ BENCH := $(ROOT)/tb/trace_pkg.sv \
          $(ROOT)/tb/mdio_phy_model.sv \
          $(ROOT)/tb/router_tb.sv
 
-# Packages first, then every other RTL file, unless rtl/files.f sets the order.
+# Packages first, then every other RTL file, unless flow/rtl_files.f sets the order.
 ifeq ($(DUT),loopback)
   DESIGN := $(ROOT)/rtl/common/ram_check_pkg.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/tb/loopback_dut.sv
-else ifneq ($(wildcard $(ROOT)/rtl/files.f),)
-  DESIGN := $(addprefix $(ROOT)/,$(shell grep -v '^\s*#' $(ROOT)/rtl/files.f))
+else ifneq ($(wildcard $(ROOT)/flow/rtl_files.f),)
+  DESIGN := $(addprefix $(ROOT)/,$(shell grep -v '^\s*#' $(ROOT)/flow/rtl_files.f))
 else
   RTL_PACKAGES := $(sort $(wildcard $(ROOT)/rtl/*/*_pkg.sv))
   DESIGN := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(ROOT)/rtl/*/*.sv)))

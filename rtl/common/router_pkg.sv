@@ -1,6 +1,8 @@
 // Shared sizes, entry formats and counter numbering of the router core.
 package router_pkg;
 
+  /* verilator lint_off UNUSEDPARAM */
+
   // SIZES
   localparam int NUM_PORTS      = 8;
   localparam int PORT_W         = 3;
@@ -67,11 +69,11 @@ package router_pkg;
   } link_entry_t;
 
   function automatic link_entry_t link_next(input logic [CHUNK_W-1:0] next);
-    link_next = '{last: 1'b0, rest: {5'd0, next}};
+    link_next = {1'b0, 5'd0, next};
   endfunction
 
   function automatic link_entry_t link_last(input logic [3:0] status, input logic [5:0] bytes_minus_one);
-    link_last = '{last: 1'b1, rest: {7'd0, status, bytes_minus_one}};
+    link_last = {1'b1, 7'd0, status, bytes_minus_one};
   endfunction
 
   // DESCRIPTOR (engine to egress)
@@ -125,5 +127,7 @@ package router_pkg;
   localparam int CNT_ECC_UNCORRECTABLE = NUM_PORTS * PORT_COUNTERS + 1;
   localparam int NUM_COUNTERS          = NUM_PORTS * PORT_COUNTERS + 2;
   localparam int COUNTER_INDEX_W       = 9;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -1,0 +1,128 @@
+// Buffer word array of 96 block RAMs in 2048 x 9 mode, 32 across and 3 deep.
+module buffer_array
+  import router_pkg::*;
+#(
+  parameter bit RAM_OUTPUT_REGISTER = 1'b1   // fabric register beside every block
+) (
+  input  logic               clock,
+
+  input  logic               write_enable,
+  input  logic [WADDR_W-1:0] write_address,   // {chunk, word}
+  input  logic [CODE_W-1:0]  write_code,
+  input  logic               inject_valid,
+  input  logic               inject_two_bits,
+  input  logic [7:0]         inject_first_bit,  // data bit of the word, 0 to 255
+  input  logic [7:0]         inject_second_bit,
+
+  input  logic               read_enable,
+  input  logic [WADDR_W-1:0] read_address,
+  output logic [CODE_W-1:0]  read_code
+);
+
+  localparam int ROWS       = 3;
+  localparam int ROW_ADDR_W = 11;
+  localparam int ROW_DEPTH  = 1 << ROW_ADDR_W;
+  localparam int BLOCK_W    = 9;
+  localparam int BLOCKS     = CODE_W / BLOCK_W;
+  localparam int LANE_W     = CODE_W / LANES;
+  localparam int LANE_DATA  = WORD_W / LANES;
+
+  // ERROR INJECTION
+  // Data bit n of the word is code bit 72 * (n / 64) + n mod 64, so check bits
+  // are never flipped. A bit named twice is flipped once.
+  logic [CODE_W-1:0] flip;
+  logic [CODE_W-1:0] stored_code;
+
+  always_comb begin
+    flip = '0;
+    for (int n = 0; n < WORD_W; n++)
+      flip[(n / LANE_DATA) * LANE_W + n % LANE_DATA] = inject_valid
+        && (inject_first_bit == 8'(n) || (inject_two_bits && inject_second_bit == 8'(n)));
+  end
+
+  assign stored_code = write_code ^ flip;
+
+  // ROW ENABLES
+  logic [1:0]      write_row;
+  logic [1:0]      read_row;
+  logic [ROWS-1:0] row_write_enable;
+  logic [ROWS-1:0] row_read_enable;
+
+  assign write_row = write_address[WADDR_W-1 -: 2];
+  assign read_row  = read_address[WADDR_W-1 -: 2];
+
+  always_comb
+    for (int row = 0; row < ROWS; row++) begin
+      row_write_enable[row] = write_enable && write_row == 2'(row);
+      row_read_enable[row]  = read_enable && read_row == 2'(row);
+    end
+
+  // BLOCKS
+  logic [ROWS-1:0][CODE_W-1:0] row_code;
+
+  for (genvar row = 0; row < ROWS; row++) begin : rows
+    for (genvar block = 0; block < BLOCKS; block++) begin : blocks
+      ram_sdp #(
+        .WIDTH (BLOCK_W),
+        .DEPTH (ROW_DEPTH)
+      ) ram (
+        .clock         (clock),
+        .write_enable  (row_write_enable[row]),
+        .write_address (write_address[ROW_ADDR_W-1:0]),
+        .write_data    (stored_code[block*BLOCK_W +: BLOCK_W]),
+        .read_enable   (row_read_enable[row]),
+        .read_address  (read_address[ROW_ADDR_W-1:0]),
+        .read_data     (row_code[row][block*BLOCK_W +: BLOCK_W])
+      );
+    end
+  end
+
+  // READ ROW TRACKING
+  logic       ram_valid;
+  logic [1:0] ram_row;
+
+  always_ff @(posedge clock) begin
+    ram_valid <= read_enable;
+    if (read_enable)
+      ram_row <= read_row;
+  end
+
+  // BLOCK OUTPUT REGISTER AND ROW MULTIPLEXER
+  // With the fabric register, the rows that were not read are cleared, so the
+  // row multiplexer is a plain OR of three bits. Without it the block outputs
+  // of the other rows hold old words and the row must be selected.
+  if (RAM_OUTPUT_REGISTER) begin : output_register
+    logic [ROWS-1:0][CODE_W-1:0] held_code;
+    logic                        held_valid;
+
+    always_ff @(posedge clock) begin
+      held_valid <= ram_valid;
+      if (ram_valid)
+        for (int row = 0; row < ROWS; row++)
+          held_code[row] <= ram_row == 2'(row) ? row_code[row] : '0;
+    end
+
+    always_ff @(posedge clock)
+      if (held_valid)
+        read_code <= held_code[0] | held_code[1] | held_code[2];
+  end else begin : row_select
+    always_ff @(posedge clock)
+      if (ram_valid)
+        case (ram_row)
+          2'd0:    read_code <= row_code[0];
+          2'd1:    read_code <= row_code[1];
+          default: read_code <= row_code[2];
+        endcase
+  end
+
+`ifndef SYNTHESIS
+  // ADDRESS RANGE
+  always_ff @(posedge clock) begin
+    if (write_enable && write_row == 2'd3)
+      $error("buffer_array: write address %0d is beyond the array", write_address);
+    if (read_enable && read_row == 2'd3)
+      $error("buffer_array: read address %0d is beyond the array", read_address);
+  end
+`endif
+
+endmodule
