@@ -127,6 +127,7 @@ Signal             Dir   Meaning
 ``write_chunk``    out
 ``write_word``     out   0 or 1
 ``write_data``     out   256 bits, byte n of the word in bits 8n+7:8n
+``write_partial``  out   the last word of a frame, with fewer than 32 bytes
 ``write_done``     in    pulse: that word has been written to the RAM
 ``link_valid``     out   link entry for ``link_chunk``
 ``link_ready``     in    the entry is written in this cycle
@@ -136,12 +137,18 @@ Signal             Dir   Meaning
 
 The writer keeps at most one word outstanding. It writes every buffer word
 exactly once, when the word is full or at the end of the frame, and a final
-word is written with its unused bytes zero. It raises ``link_valid`` for a
+word is written with its unused bytes zero. A final word of fewer than 32
+bytes is marked ``write_partial``. The store writes it but does not count it
+as committed, because the last link follows it a cycle or more later and a
+reader must not take it for a full word in between. The writer writes no word
+of a chunk before the link that leads to the chunk has been written. It raises ``link_valid`` for a
 chunk only after ``write_done`` for every word of that chunk. A link entry with
 ``last = 0`` names the next chunk, and is raised once the next chunk has been
 allocated. A link entry with ``last = 1`` ends the frame.
 
-The chunk store moves the writer's pointer in the cycle in which it writes the
+The store applies ``start_valid`` to the pointer table in its own cycle, and
+the writer passes ``ENTRY_START`` on the head stream only after that. The
+chunk store moves the writer's pointer in the cycle in which it writes the
 link entry: to the next chunk with no word committed, or to not valid after a
 last entry. A pointer therefore names a chunk as current before any link that
 leads to it can be read, and a chunk leaves the table only once all its words
@@ -165,7 +172,10 @@ Every entry of an admitted frame is passed on, from ``ENTRY_START`` to
 ``ENTRY_START`` only after ``start_valid`` has been given, and ends a frame cut
 by a reset or by a start inside the frame with an ``ENTRY_END`` of its own.
 The engine ignores bytes after the end of the IPv4 header. The writer stalls
-its FIFO reads while ``head_ready`` is low.
+its FIFO reads while ``head_ready`` is low. The engine takes one frame at a
+time: ``head_ready`` stays low from an ``ENTRY_END`` until the frame's
+descriptor or drop has been taken, so a frame that ends before its decision
+never meets the next frame's ``ENTRY_START``.
 
 Engine to egress and drain
 --------------------------
@@ -223,8 +233,17 @@ The store decides each request from the pointer table:
   only after it has read the chunk's link and knows the word holds frame data.
 * No read is granted for a word address that is written in the same cycle.
 
-The decision may use pointer values a few cycles old, because pointers move
-only forward, but never a pointer value older than the request itself. A word
+The store decides each request in three registered stages. In the cycle
+after the reader presents it, the request and the whole pointer table are
+captured together. The next cycle compares them (eligible, hold or closed),
+and the cycle after that grants the read or raises ``read_closed``. A held
+request is captured again every cycle with the pointers of that cycle. A
+grant or ``read_closed`` clears that reader's capture and compare stages, so
+its next request is never decided on the previous request's compare.
+``read_closed`` ends the request, and the reader may present the link read in
+the next cycle. Pointers move only forward within a frame, but a chunk can be
+current again in a later frame, so a compare must never use a pointer value
+older than the request itself. A word
 read while its chunk is current was full when it was committed. A word read
 after the link is known holds the bytes that the link's byte count gives.
 The egress and drain readers read the link of a chunk before the chunk is

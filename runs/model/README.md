@@ -1,0 +1,83 @@
+# Chunk protocol model runs
+
+Command, from a clean checkout (Rumur v2025.02.02 from the Debian package, gcc, 15 hardware threads):
+
+    make -f formal/model.mk model                       # or make model once the top Makefile includes it
+    make -f formal/model.mk model MODEL_PLANT=MOVE_DELAY # planted fault, must fail
+
+The target deletes `build/model/`, generates and compiles both verifiers (`-O2 -mcx16`), runs each under `timeout 300` and fails unless each log says `No error found`. Rumur's verifiers use every hardware thread, so the run times below scale with the machine.
+
+## Results on the protocol as fixed
+
+| Model | States | Rules fired | Run time | Result |
+|---|---|---|---|---|
+| chunk_protocol (messages) | 14,253,628 | 57,093,893 | 135 to 193 s | no error, no deadlock |
+| scoreboard_pipeline (cycles) | 3,942,383 | 14,582,710 | 80 to 168 s | no error, no deadlock |
+
+The whole target takes about 4 to 5.5 minutes with compilation. The range of run times is from separate runs on a shared machine.
+
+```
+chunk_protocol: exit 0, 175 s
+	No error found.
+	14253628 states, 57093893 rules fired in 175s.
+scoreboard_pipeline: exit 0, 124 s
+	No error found.
+	3942383 states, 14582710 rules fired in 124s.
+```
+
+## Planted fault
+
+`MODEL_PLANT=MOVE_DELAY` makes the pointer move one cycle after the link write, overriding any other update of the entry in that cycle. The message model passes as before, and the pipeline model fails at once, so the target exits non-zero:
+
+```
+chunk_protocol: exit 0, 128 s
+	14253628 states, 57093893 rules fired in 127s.
+scoreboard_pipeline: exit 1, 0 s
+	Assertion failed: build/model/scoreboard_pipeline.m:432.7-135: commit to a pointer that does not name the chunk
+	748 states, 1188 rules fired in 0s.
+scoreboard_pipeline: FAIL (log in build/model/scoreboard_pipeline.log)
+make: *** [formal/model.mk:18: model] Error 1
+```
+
+The verifiers search with many threads, so the states counted before an error vary from run to run (1,786 in an earlier run of the same fault), and the trace can shift by a cycle. The counterexample of this run:
+
+| Cycle | Event |
+|---|---|
+| 0 | writer 1 is admitted and gives `start_valid` for chunk 0; the reader takes the head in cycle 1 |
+| 2 | writer 0 gives `start_valid` for chunk 1 |
+| 2 to 4 | writer 1 writes a partial last word into chunk 0 |
+| 5 | writer 1 writes its last link; the pointer clear is delayed by one cycle |
+| 6 | writer 1 gives `start_valid` for its next frame in chunk 2; the delayed clear lands in the same cycle and wipes the new pointer |
+| 7 to 9 | writer 1 writes word 0 of chunk 2, and the commit finds no pointer naming chunk 2 |
+
+A reader of that frame would get `read_closed` for the head and then be granted its stale link. Testbench scenario: back-to-back 64-byte frames from a port whose RX FIFO holds a backlog.
+
+## Option runs
+
+Each protocol option was flipped once, with the rest of the model as committed, to see which check catches it:
+
+| Model, option | Check that failed | States | Steps |
+|---|---|---|---|
+| messages, `HIDE_PARTIAL` off | invariant: committed words are full words | 28 | 5 |
+| same, invariant removed | assertion: read of a partial word as a full one | 904 | 16 |
+| messages, `START_BEFORE_POINTER` on | assertion: drain read of an entry not written for the frame | 678 | 11 |
+| messages, admission at free less reservations of 1 (invariant removed) | deadlock | 2,020,179 | 41 |
+| pipeline, `HIDE_PARTIAL` off | invariant: committed words are the full words in the RAM | 232 | 4 |
+| pipeline, `SQUASH_ON_GRANT` off | assertion: grant decided on an earlier request's compare | 253 | 10 |
+| same, request check off | assertion: data read of a word not written for the frame | 1,260 | 11 |
+| pipeline, `SNAPSHOT_MAY_BE_OLD` on | assertion: link read of an entry not written for the frame | 21,943 | 9 |
+| pipeline, `WRITE_GUARD` off | none: passes with the same 3,942,383 states | | |
+
+The option runs were made by editing a copy of the model in the build area (`sed` on the option line), not through the make target, except `MOVE_DELAY`. `MODEL_PLANT` flips any of these options by name.
+
+## Cause and fix
+
+The first run of the message model stopped on `ENTRY_START` reaching an engine that had not yet decided the frame before it. We made the engine hold `head_ready` low from an `ENTRY_END` until its decision is taken. The next full run explored 65 million states in five minutes without finishing, and a second attempt with the data tagged per word 50 million. We cut the model by tagging ownership per chunk instead of per word, reserving frame numbers only for live frames (three at most), folding the abort into the end-of-frame rules, and bounding arrivals to rounds of two frames per writer.
+
+The `HIDE_PARTIAL` finding (a partial last word read as full by an open read) is a fault in the protocol as written, and the models pass only with the proposed `write_partial` fix. The scenarios and the other decisions are in the protocol models note.
+
+## Not checked
+
+- Rumur's `liveness` property was tried and proved only about 800 states per second, so progress is checked by deadlock detection over bounded rounds. Livelock and arbiter starvation are not checked.
+- The message model at three live frames and the pipeline model without aborts, engine or drain. The full list is in the protocol models note.
+- The message model takes up to about 190 s on 15 threads. On a machine with fewer threads it may pass the 300 s limit, and the target then fails; raise `MODEL_TIMEOUT` only with a note in this record.
