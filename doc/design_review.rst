@@ -154,3 +154,36 @@ specification.
        the refusal shows in the status byte, ``STATUS`` and
        ``REFUSED_COUNT``.
      - host_access_in_reset
+   * - M1
+     - Found by both protocol models. The last word of a frame, written with
+       fewer than 32 bytes, is committed before the last link is written, so
+       a reader waiting on it is granted it as a full word.
+     - serious
+     - ``write_partial`` marks that word, and the store writes it without
+       counting it as committed. The reader gets ``read_closed``, reads the
+       link, then the word.
+     - partial_last_word, and both protocol models (``make model``)
+   * - M2
+     - Found by the message model. A frame that ends before its decision lets
+       the writer pass the next frame's ``ENTRY_START`` to an engine that has
+       not decided the first.
+     - serious
+     - ``head_ready`` stays low from an ``ENTRY_END`` until that frame's
+       descriptor or drop has been taken.
+     - runt_then_frame, and the message model
+   * - M3
+     - Found by the pipeline model. A compare on a pointer snapshot older than
+       the request sees a new head chunk as closed and returns the link it
+       held in its previous frame.
+     - serious
+     - The request and the pointer table are captured in the same cycle, and
+       ``start_valid`` reaches the table before ``ENTRY_START`` is passed on.
+     - linerate_64, and the pipeline model
+   * - M4
+     - Found by the pipeline model. A request presented after a grant is
+       decided on the previous request's compare and reads a word the frame
+       does not have.
+     - serious
+     - A grant or ``read_closed`` clears that reader's capture and compare
+       stages.
+     - linerate_96, and the pipeline model

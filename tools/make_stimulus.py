@@ -782,6 +782,39 @@ def case_drain_short_drops(b):
 
 
 @case
+def case_partial_last_word(b):
+    # Every length whose last word is short, cut through to idle port 1
+    start = b.configure(table_a())
+    time = start
+    for length in range(65, 128):
+        b.send(0, b.ipv4(0, b.address_for(1), length, dscp=b.dscp()), at=time, flags=("lat",), egress=1)
+        time = b.port_time[0] + 1500
+    return b.finish()
+
+
+@case
+def case_runt_then_frame(b):
+    # A 20-byte fragment back to back with a good frame, drain and egress busy
+    start = b.configure(table_a())
+    stop = start + scaled(b, 400, 80)
+    for port in (0, 1):
+        b.line_rate(port, start, stop, lambda p=port: (b.ipv4(p, b.unrouted_address(), 65), None))
+        b.need(port, DROP_NO_ROUTE)
+    b.line_rate(4, start, stop, lambda: b.flow_frame(4, 3, 1518), flags=("hold",))
+    time = start + 2000
+    while True:
+        length = b.rng.choice((64, 96, 128))
+        if time + wire_ns(20) + wire_ns(length) > stop:
+            break
+        body = port_mac(2).to_bytes(6, "big") + host_mac(2).to_bytes(6, "big") + b"\x08\x00\x45\x00"
+        b.send(2, body + fcs(body), at=time)
+        b.send(2, b.ipv4(2, b.address_for(5), length, dscp=b.dscp()), flags=("lat",), egress=5)
+        time = b.port_time[2] + b.rng.randint(200, 2000)
+    b.need(2, RX_RUNT, DROP_SHORT)
+    return b.finish()
+
+
+@case
 def case_host_access_in_reset(b):
     table = table_a()
     start = b.configure(table)

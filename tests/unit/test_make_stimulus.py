@@ -11,7 +11,8 @@ REQUIRED_CASES = {
     "smoke_short", "linerate_64", "linerate_65", "linerate_71", "linerate_96", "linerate_1518", "linerate_mix",
     "latency_idle_ihl5", "latency_idle_ihl15", "congestion_3to1", "table_update", "port_reset_midframe",
     "core_reset_midtraffic", "bad_frames", "spi_read_turnaround", "ihl_options", "ecc_single", "ecc_double",
-    "core_reset_table", "drain_short_drops", "host_access_in_reset", "clock_loss_midframe"}
+    "core_reset_table", "drain_short_drops", "host_access_in_reset", "clock_loss_midframe",
+    "partial_last_word", "runt_then_frame"}
 BAD_FCS_CASES = {"smoke_short", "bad_frames"}
 BAD_CHECKSUM_CASES = {"smoke_short", "ihl_options"}
 OTHER_DA_CASES = {"smoke_short"}
