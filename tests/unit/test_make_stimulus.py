@@ -13,6 +13,7 @@ REQUIRED_CASES = {
     "core_reset_midtraffic", "bad_frames", "spi_read_turnaround", "ihl_options", "ecc_single", "ecc_double",
     "core_reset_table", "drain_short_drops", "host_access_in_reset", "clock_loss_midframe",
     "partial_last_word", "runt_then_frame"}
+MIN_FRAME = 64
 BAD_FCS_CASES = {"smoke_short", "bad_frames"}
 BAD_CHECKSUM_CASES = {"smoke_short", "ihl_options"}
 OTHER_DA_CASES = {"smoke_short"}
@@ -74,7 +75,8 @@ def test_frames_are_built_as_intended(generated, name):
             assert "fcs" not in found, f"line {frame.line}: FCS"
         if name not in BAD_CHECKSUM_CASES:
             assert "checksum" not in found, f"line {frame.line}: checksum"
-        if name != "smoke_short" or frame.port != 7:
+        fragment = name == "runt_then_frame" and len(frame.data) < MIN_FRAME
+        if (name != "smoke_short" or frame.port != 7) and not fragment:
             assert not found & {"not ipv4", "header", "total length"}, f"line {frame.line}: {found}"
         if len(frame.data) >= 14 + 4 * (frame.data[14] & 15) + 8:
             assert frame_id(frame.data) == frame.port << 24 | frame.index, f"line {frame.line}: frame id"
