@@ -808,6 +808,7 @@ def case_runt_then_frame(b):
             break
         body = port_mac(2).to_bytes(6, "big") + host_mac(2).to_bytes(6, "big") + b"\x08\x00\x45\x00"
         b.send(2, body + fcs(body), at=time)
+        b.sequence[2] += 1
         b.send(2, b.ipv4(2, b.address_for(5), length, dscp=b.dscp()), flags=("lat",), egress=5)
         time = b.port_time[2] + b.rng.randint(200, 2000)
     b.need(2, RX_RUNT, DROP_SHORT)
