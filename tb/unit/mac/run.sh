@@ -1,0 +1,182 @@
+#!/bin/bash
+# Lint, unit testbenches (Verilator and Icarus) and planted faults of the MAC units.
+set -u
+cd "$(dirname "$0")/../../.."
+
+out=build/mac/unit
+mkdir -p "$out"
+
+rtl="rtl/common/router_pkg.sv rtl/common/ram_check_pkg.sv rtl/mac/mac_pkg.sv
+  rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/ram_dual_clock.sv
+  rtl/common/async_fifo.sv rtl/common/toggle_handshake.sv rtl/mac/rgmii_rx_mac.sv
+  rtl/mac/rgmii_tx_mac.sv rtl/mac/port_control.sv rtl/mac/tx_event_receiver.sv"
+rtl=$(echo $rtl)
+benches="tb_rgmii_rx_mac tb_rgmii_tx_mac tb_async_fifo tb_port_control"
+
+passed=0
+failed=0
+missed=""
+
+record() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $1"
+  else
+    failed=$((failed + 1))
+    missed="$missed $1"
+    echo "FAIL $1"
+  fi
+}
+
+# LINT
+# Parameters of the shared packages that one unit does not use are left to
+# the lint of the whole design.
+for top in rgmii_rx_mac rgmii_tx_mac async_fifo port_control tx_event_receiver; do
+  for define in "" -DSYNTHESIS; do
+    log=$out/lint_$top${define:+_synthesis}.log
+    verilator --lint-only -Wall $define $rtl --top-module "$top" > "$log" 2>&1
+    grep "%" "$log" | grep -v "Exiting due to" \
+      | grep -v "UNUSEDPARAM: rtl/common/router_pkg.sv\|UNUSEDPARAM: rtl/mac/mac_pkg.sv\|UNUSEDPARAM: rtl/common/ram_check_pkg.sv" \
+      > "$log.left"
+    [ -s "$log.left" ] && cat "$log.left"
+    [ ! -s "$log.left" ]
+    record "lint $top${define:+ synthesis}" $?
+  done
+done
+
+# BUILD
+build_verilator() {
+  local name=$1 top=$2
+  shift 2
+  verilator --binary --timing --timescale 1ns/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module "$top" --Mdir "$out/$name" -o sim "$@" > "$out/$name.build.log" 2>&1
+  [ -x "$out/$name/sim" ] || { grep "%Error" "$out/$name.build.log" | head -5; return 1; }
+}
+
+build_icarus() {
+  local name=$1 top=$2
+  shift 2
+  iverilog -g2012 -o "$out/$name.vvp" -s "$top" "$@" > "$out/$name.build.log" 2>&1
+  [ -f "$out/$name.vvp" ] || { head -5 "$out/$name.build.log"; return 1; }
+}
+
+# A run passes when it ends with the testbench's own pass line.
+check() {
+  local name=$1
+  shift
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  grep -q "^RESULT: PASS" "$out/$name.log" && [ $status -eq 0 ]
+  local verdict=$?
+  [ $verdict -eq 0 ] || grep -E "ERROR|RESULT|Fatal|FATAL" "$out/$name.log" | head -5
+  record "$name" $verdict
+}
+
+# A planted fault passes when the run fails with the expected message.
+expect_failure() {
+  local name=$1 pattern=$2
+  shift 2
+  "$@" > "$out/$name.log" 2>&1
+  ! grep -q "^RESULT: PASS" "$out/$name.log" && grep -q -- "$pattern" "$out/$name.log"
+  local verdict=$?
+  [ $verdict -eq 0 ] || echo "  expected '$pattern' in $out/$name.log"
+  record "$name" $verdict
+}
+
+# The Verilator builds run side by side.
+for bench in $benches; do
+  rm -rf "$out/verilator_$bench" "$out/icarus_$bench.vvp"
+  build_verilator "verilator_$bench" "$bench" $rtl "tb/unit/mac/$bench.sv" &
+done
+wait
+for bench in $benches; do
+  [ -x "$out/verilator_$bench/sim" ] || grep "%Error" "$out/verilator_$bench.build.log" | head -5
+  [ -x "$out/verilator_$bench/sim" ]
+  record "build verilator $bench" $?
+  build_icarus "icarus_$bench" "$bench" $rtl "tb/unit/mac/$bench.sv"
+  record "build icarus $bench" $?
+done
+
+# TESTBENCHES
+for bench in $benches; do
+  check "verilator $bench" "$out/verilator_$bench/sim"
+  check "icarus $bench" vvp -n "$out/icarus_$bench.vvp"
+done
+check "verilator tb_rgmii_tx_mac with the FIFO" "$out/verilator_tb_rgmii_tx_mac/sim" +real_fifo
+check "icarus tb_rgmii_tx_mac with the FIFO" vvp -n "$out/icarus_tb_rgmii_tx_mac.vvp" +real_fifo
+fifo="$out/verilator_tb_async_fifo/sim"
+check "verilator tb_async_fifo transmit direction" "$fifo" +write_period_ps=12800 +read_period_ps=7999.2
+check "verilator tb_async_fifo near clocks" "$fifo" +write_period_ps=8000.8 +read_period_ps=7999.2
+
+# PLANTED EXPECTATIONS AND INPUTS
+rx="$out/verilator_tb_rgmii_rx_mac/sim"
+tx="$out/verilator_tb_rgmii_tx_mac/sim"
+port="$out/verilator_tb_port_control/sim"
+expect_failure "plant rx 1 data" "entry 1 is" "$rx" +plant=1
+expect_failure "plant rx 2 status" "bad FCS length 64: entry 16 is" "$rx" +plant=2
+expect_failure "plant rx 3 overflow count" "frames dropped at their start" "$rx" +plant=3
+expect_failure "plant rx 4 clock alive" "clock alive toggled after" "$rx" +plant=4
+expect_failure "plant rx 5 FIFO room" "write into a full FIFO" "$rx" +plant=5
+expect_failure "plant rx 6 restart" "rest of a frame cut by reset" "$rx" +plant=6
+expect_failure "plant rx 7 unknown" "unknown value on a MAC output" vvp -n "$out/icarus_tb_rgmii_rx_mac.vvp" +plant=7
+expect_failure "plant tx 1 FCS" "FCS [0-9a-f]*, expected" "$tx" +plant=1
+expect_failure "plant tx 2 frame count" "single good frames: events sent" "$tx" +plant=2
+expect_failure "plant tx 3 gap" "gap of 12 bytes before a frame" "$tx" +plant=3
+expect_failure "plant tx 4 underrun" "underrun sent 36 data bytes" "$tx" +plant=4
+expect_failure "plant tx 5 preamble" "bad preamble or SFD" "$tx" +plant=5
+expect_failure "plant tx 6 byte count" "single good frames: events sent" "$tx" +plant=6
+expect_failure "plant tx 7 unknown" "unknown value on a MAC output" vvp -n "$out/icarus_tb_rgmii_tx_mac.vvp" +plant=7
+expect_failure "plant fifo 1 order" "after entry" "$fifo" +plant=1
+expect_failure "plant fifo 2 free count" "write into a full FIFO" "$fifo" +plant=2
+expect_failure "plant fifo 3 drain" "last session" "$fifo" +plant=3
+expect_failure "plant fifo 4 capacity" "FIFO took" "$fifo" +plant=4
+expect_failure "plant fifo 5 collision detector" "RAM collision check counted" "$fifo" +plant=5
+expect_failure "plant fifo 6 restart" "starts at entry" "$fifo" +plant=6
+expect_failure "plant port 1 detection time" "clock loss seen" "$port" +plant=1
+expect_failure "plant port 2 loss count" "clock loss events" "$port" +plant=2
+expect_failure "plant port 3 abort status" "ended with status 7, expected 6" "$port" +plant=3
+expect_failure "plant port 4 release time" "receive reset released" "$port" +plant=4
+expect_failure "plant port 5 frame outcome" "ended with status 7, expected 0" "$port" +plant=5
+expect_failure "plant port 6 overflow count" "overflow events for" "$port" +plant=6
+
+# PLANTED RTL FAULTS
+# Each copies one file with one change and runs, in Icarus, the testbench
+# that must catch it.
+plant_rtl() {
+  local name=$1 file=$2 change=$3 bench=$4 pattern=$5
+  shift 5
+  local dir="$out/plant_$name"
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  sed "$change" "$file" > "$dir/$(basename "$file")"
+  if cmp -s "$file" "$dir/$(basename "$file")"; then
+    echo "  the change did not apply to $file"
+    record "plant rtl $name" 1
+    return
+  fi
+  if ! build_icarus "plant_$name/sim" "$bench" ${rtl/$file/$dir/$(basename "$file")} "tb/unit/mac/$bench.sv"; then
+    record "plant rtl $name" 1
+    return
+  fi
+  expect_failure "plant rtl $name" "$pattern" vvp -n "$out/plant_$name/sim.vvp" "$@"
+}
+
+plant_rtl fifo_unsynchronized_read rtl/common/async_fifo.sv \
+  's/!read_holding \&\& write_gray_synced != read_gray/!read_holding \&\& write_gray != read_gray/' \
+  tb_async_fifo "block RAM read and write of one address"
+plant_rtl fifo_early_read rtl/common/async_fifo.sv \
+  "s/!read_holding \&\& write_gray_synced != read_gray/!read_holding \&\& to_gray(write_binary + PTR_W'(write_accept)) != read_gray/" \
+  tb_async_fifo "which the write side has not written" +write_period_ps=12800 +read_period_ps=7999.2
+plant_rtl fifo_optimistic_free rtl/common/async_fifo.sv \
+  "s/read_binary_seen <= from_gray(read_gray_synced);/read_binary_seen <= from_gray(read_gray_synced) + PTR_W'(3);/" \
+  tb_async_fifo "which the read side has not read"
+plant_rtl tx_event_unchecked rtl/mac/rgmii_tx_mac.sv \
+  's/(!head_start || event_ready \&\& !event_valid)/(!head_start || !event_valid)/' \
+  tb_rgmii_tx_mac "word offered while the previous one is unanswered"
+plant_rtl port_short_restart rtl/mac/port_control.sv \
+  "s/else if (running == '1)/else if (running[5])/" \
+  tb_port_control "receive reset released"
+
+echo "$passed passed, $failed failed"
+[ -z "$missed" ] || echo "failed:$missed"
+[ "$failed" -eq 0 ]
