@@ -9,7 +9,8 @@ SPEED ?= 8
 SEED ?= 1
 RELEASE_SEEDS := 1 2 3 4
 RTL_FILES := $(shell sed -e 's/\#.*//' flow/rtl_files.f)
-SIM_PRIMITIVES := $(wildcard tb/primitives/*.sv)
+SIM_PRIMITIVES := tb/primitives/ecp5_sim_pkg.sv tb/primitives/EHXPLLL.sv tb/primitives/IDDRX1F.sv \
+                  tb/primitives/ODDRX1F.sv tb/primitives/DCCA.sv
 LPF := constraints/router.lpf
 STAGE := flow/stage.sh
 
@@ -23,7 +24,7 @@ all: ci
 ci: lint unit model-unit sim-ci synth pack constraints mutants
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timing \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD --timing \
 	  -f flow/rtl_files.f $(SIM_PRIMITIVES) --top-module $(TOP)
 
 unit:
@@ -76,6 +77,10 @@ full-sim:
 	bash tb/run_full.sh
 
 release: ci full-sim pnr-seeds crossings coverage netlist-sim fourstate bitstream
+
+# UNIT TIMING
+ooc:
+	python3 flow/ooc/run_ooc.py $(OOC_ARGS)
 
 # PROTOCOL MODELS
 -include formal/model.mk

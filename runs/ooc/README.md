@@ -1,0 +1,121 @@
+# Out-of-context unit timing
+
+Every unit of the image is synthesized and placed alone on the LFE5U-85F in CABGA554, speed grade 8, and checked at about a third above the clock it runs on in the design: 104 MHz for `core_clk` (78.125 MHz), 167 MHz for the receive and transmit clocks (125 MHz) and 33 MHz for the management clock (25 MHz). A unit passes when every clock of it meets its target on both seeds.
+
+Command, from the top of a checkout (yosys 0.69 with its built-in `read_slang`, nextpnr-ecp5 0.11.1):
+
+    python3 flow/ooc/run_ooc.py                       # make ooc, once the Makefile has the target
+    python3 flow/ooc/run_ooc.py --only free_list      # one unit again
+
+The units, their top modules, clocks, targets and seeds are listed in `flow/ooc/units.csv`. For each unit the script:
+
+- reads only the files that the top needs, found by name from the file list of the design and `flow/ooc/wrappers/`, so a file broken while it is being edited fails only the units that use it,
+- elaborates the top with `read_slang -D SYNTHESIS` and takes its port list,
+- writes a register shell `ooc_<top>` around it (below),
+- runs `synth_ecp5 -nowidelut -top ooc_<top> -json`,
+- runs `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq F --seed S --report` for seeds 1 and 2 side by side, where F is the highest target of the unit.
+
+At most 8 tool processes run at once, and each yosys or nextpnr run that takes longer than 20 minutes is killed and counts as a failure. A unit that does not elaborate or synthesize, a missing report, or a clock missing from a report is a failure too. The script prints the table below and `N passed, M failed`, writes `build/ooc/summary.md` and `build/ooc/results.json`, and exits non-zero when any unit fails. The whole run takes about 5 minutes on this machine.
+
+## Wrappers
+
+Out of context, nextpnr places no I/O cells and times no path that starts or ends at a top-level port. A test design showed this: its input-to-register multiplier path and its register-to-output logic were missing from the report. Every unit is therefore timed inside a shell that the script writes from the unit's port list, with one register on every input and every output port, on the clock of that port. This makes the logic between the unit's ports and its own registers a timed path, as if every neighbour were registered. The shell's registers are in the FF counts, and their number is given in parentheses. No unit needs its buses reduced through a shift or XOR chain, because out of context the port count takes no pins, and outputs that stay top-level ports keep all of the logic.
+
+Three units are timed with a neighbour, joined by a wrapper in `flow/ooc/wrappers/` before the shell is put around it:
+
+| Unit | Top | Contents |
+|---|---|---|
+| ipv4_engine | `engine_pair` | two engines on one `table_copy`, as each pair of ports is built |
+| egress_port | `egress_with_mac_table` | one egress port with `nexthop_mac_table`, whose other seven request ports are brought out |
+| core_registers | `registers_with_counters` | `core_registers` with `counter_bank` on its read port |
+
+`host_bus` already contains `spi_slave` and both `mdio_master` instances. `async_fifo` has two clocks, and each side is judged against 167 MHz. The same module takes the 125 MHz clock on its write side as an RX FIFO and on its read side as a TX FIFO, so both sides must meet the receive and transmit target.
+
+## Results
+
+Run on the tree as it stood, with free list and chunk writer still being finished:
+
+| Unit | Clock | LUT4 | FF (wrapper) | DP16KD | Target MHz | Fmax seed 1 | Fmax seed 2 | Result | Critical path start | Critical path end |
+|---|---|---|---|---|---|---|---|---|---|---|
+| chunk_store | core_clk | 5897 | 5786 (3143) | 99 | 104 | 124.4 | 117.9 | pass | `core_reset_q_TRELLIS_FF_Q.Q` | `unit.links.blocks[2].ram.memory.0.0.ADA12` |
+| free_list | core_clk | 1176 | 906 (490) | 3 | 104 | 67.0 | 64.0 | fail | `release_count_q_TRELLIS_FF_Q.Q` | `unit.release_total_TRELLIS_FF_Q_7.DI` |
+| chunk_writer | core_clk | 213 | 1094 (453) | 0 | 104 | 156.6 | 161.7 | pass | `read_valid_q_TRELLIS_FF_Q.Q` | `unit.gather_TRELLIS_FF_Q_222.CE` |
+| ipv4_engine | core_clk | 732 | 1152 (426) | 6 | 104 | 147.7 | 134.5 | pass | `unit.g_engine[0].engine.checksum_sum_TRELLIS_FF_Q_19.Q` | `unit.g_engine[0].engine.bank_acquire_TRELLIS_FF_Q_1.LSR` |
+| descriptor_crossbar | core_clk | 1594 | 649 (521) | 0 | 104 | 136.8 | 140.1 | pass | `desc_valid_q_TRELLIS_FF_Q_4.Q` | `unit.g_egress[4].last_TRELLIS_FF_Q_4.CE` |
+| egress_port | core_clk | 812 | 1606 (746) | 3 | 104 | 126.9 | 129.5 | pass | `unit.nexthop_macs.last_TRELLIS_FF_Q.Q` | `unit.nexthop_macs.u_table.memory.0.0.ADB7` |
+| core_registers | core_clk | 1444 | 6270 (1104) | 2 | 104 | 106.1 | 120.4 | pass | `unit.counters.stage2_sample_TRELLIS_FF_Q.Q` | `unit.counters.stage3_delta_TRELLIS_FF_Q_10.DI` |
+| rgmii_rx_mac | rx_clock | 232 | 200 (61) | 0 | 167 | 187.8 | 177.8 | pass | `unit.position_TRELLIS_FF_Q.Q` | `unit.write_entry_TRELLIS_FF_Q_18.LSR` |
+| rgmii_tx_mac | tx_clock | 416 | 287 (64) | 0 | 167 | 200.2 | 187.7 | pass | `unit.state_TRELLIS_FF_Q.Q` | `unit.buffer[1]_TRELLIS_FF_Q_2.CE` |
+| async_fifo | write_clock | 104 | 284 (91) | 1 | 167 | 192.0 | 195.7 | pass | `unit.write_binary_TRELLIS_FF_Q_1.Q` | `unit.write_free_TRELLIS_FF_Q_5.DI` |
+| async_fifo | read_clock | 104 | 284 (91) | 1 | 167 | 195.8 | 192.4 | pass | `unit.u_ram.memory.0.0.DOB16` | `unit.read_entry_TRELLIS_FF_Q_35.M` |
+| port_control | core_clock | 31 | 48 (12) | 0 | 104 | 316.7 | 340.6 | pass | `unit.silence_TRELLIS_FF_Q_4.Q` | `unit.running_TRELLIS_FF_Q_9.LSR` |
+| host_bus | clock | 354 | 617 (117) | 0 | 33 | 173.8 | 172.6 | pass | `unit.u_spi.command_address_TRELLIS_FF_Q_9.Q` | `unit.g_mdio[1].u_master.frame_TRELLIS_FF_Q_63.CE` |
+
+The script ended with `11 passed, 1 failed` and exit status 1. LUT4 counts exclude carry cells (CCU2C). Cells named without `unit.` belong to the shell. The critical path shown is the one of the slower seed.
+
+## Free list miss
+
+The free list reaches 64.0 to 67.0 MHz against 104 MHz. Its critical path runs from the release counts of the writers to `release_total`, through 22 logic levels (names shortened):
+
+```
+Info: Max frequency for clock 'core_clk': 63.99 MHz (FAIL at 104.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source release_count_q_TRELLIS_FF_Q.Q
+Info:      logic  0.18  1.03 Source unit.release_sum_LUT4_Z_7_D_LUT4_Z_D_..._LUT4_Z.F
+Info:      logic  0.35  2.23 Source unit.release_sum_..._CCU2C_CIN_S0_LUT4_Z_D_CCU2C_S...
+  ...
+Info:      logic  0.18 15.51 Source unit.release_sum_LUT4_Z.F
+Info:      setup  0.00 15.63 Source unit.release_total_TRELLIS_FF_Q_7.DI
+Info: 6.48 ns logic, 9.15 ns routing
+```
+
+`release_sum` is built in one `always_comb` loop that adds each valid 5-bit `release_count` to a running total. Synthesis keeps that order, so the eight counts go through seven adders in series, each with its valid select in front of it, and the path takes 15.6 ns against a period of 9.6 ns. In the design the path starts one step earlier, because `release_valid` leaves the chunk writer through an AND with `core_reset`, so the shell's register is if anything kind to it. The sum can be written as a tree of three adder levels, or the masked counts can be registered a cycle before they are added. The unit already takes releases off one cycle late, and one more cycle only keeps admission more careful for that cycle. The change belongs to the free list and is left to it.
+
+## Before and after
+
+The first run of the script failed the chunk writer in synthesis, on the shell and not on the unit:
+
+```
+ooc_chunk_writer.sv:152:20: error: no implicit conversion from 'logic[3:0]' to 'frame_status_t'; explicit conversion exists, are you missing a cast?
+```
+
+`abort_status` is an enum port, and a plain vector does not convert to an enum implicitly. The shell now connects every input through a streaming concatenation (`{>>{abort_status_q}}`), which converts to any packed type. The other units gave the same figures in both runs.
+
+| Run | Passed | Failed |
+|---|---|---|
+| first | 10 | 2 (free_list timing, chunk_writer shell) |
+| after the shell fix | 11 | 1 (free_list timing) |
+
+## The check seen failing
+
+A unit list in the build area with `port_control` at an impossible 1000 MHz and a unit whose top module does not exist:
+
+    unit,top,clock,target_mhz,seeds
+    port_control,port_control,core_clock,1000,1 2
+    scoreboard,scoreboard,core_clk,104,1 2
+
+    python3 flow/ooc/run_ooc.py --units build/ooc/demo/units.csv --build build/ooc/demo/out
+
+```
+| port_control | core_clock | 31 | 48 (12) | 0 | 1000 | 316.7 | 340.6 | fail | `unit.silence_TRELLIS_FF_Q_4.Q` | `unit.running_TRELLIS_FF_Q_9.LSR` |
+| scoreboard | core_clk | - | - | - | 104 | - | - | fail | - | - |
+
+port_control failed:
+- seed 1: core_clock reaches 316.7 MHz against 1000
+- seed 2: core_clock reaches 340.6 MHz against 1000
+scoreboard failed:
+- module scoreboard is declared in no file of flow/rtl_files.f or flow/ooc/wrappers
+
+0 passed, 2 failed
+```
+
+The exit status was 1. The time-out was seen with `--only chunk_store --timeout 20`: synthesis was killed after 20 s, the unit failed with `synthesis timed out after 20 s`, the exit status was 1, and no yosys process was left behind.
+
+## Not checked and weak points
+
+- The shell gives each unit a whole cycle on both sides of its ports. A path that crosses a unit boundary without a register in the design (such as `release_valid` above, or a `ready` that depends on the other unit's inputs) is timed only in part here, and only the full design run times it whole.
+- nextpnr times each clock alone, so no crossing between clocks is timed here. The synchronizer first stages of `async_fifo`, `port_control`, `host_bus` and `core_registers` are outside these figures.
+- Out of context, the clock is not promoted to a global net, so clock skew is not part of these figures.
+- Only seeds 1 and 2 are run. A figure near its target can fall below it on another seed: `core_registers` reaches 106.1 MHz on seed 1, 2 % above 104 MHz, on a path inside the counter bank's read-modify-write pipeline.
+- The chunk writer has 213 LUT4 against an estimate of 700, so it is probably not complete, and its figure will change.
+- `tx_event_receiver` is in no listed unit and is not timed here.
+- The engine pair uses 6 DP16KD for its table copy, against 7 a copy in the block RAM table of the *Specification*. We have not looked into why.
