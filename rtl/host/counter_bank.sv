@@ -1,0 +1,355 @@
+// Event counters in block RAM, fed from per-counter pending accumulators.
+module counter_bank
+  import router_pkg::*;
+(
+  input  logic                         clock,
+  input  logic                         reset,
+  input  logic [NUM_COUNTERS-1:0]      count_event,
+  input  logic [NUM_PORTS-1:0][10:0]   rx_byte_amount,   // with CNT_RX_BYTES of the port
+  input  logic [NUM_PORTS-1:0][10:0]   tx_byte_amount,   // with CNT_TX_BYTES of the port
+  input  logic                         read_request,
+  input  logic [COUNTER_INDEX_W-1:0]   read_index,
+  output logic                         read_valid,
+  output logic [63:0]                  read_value,
+  output logic                         ready
+);
+
+  localparam int SCAN_LENGTH = NUM_PORTS * NUM_PORT_COUNTER_KINDS + 2;
+  localparam int WIDE_COUNT  = NUM_PORTS * 2 + 2;   // byte and ECC counters
+  localparam int SAMPLE_W    = 13;
+  localparam int RAM_W       = 70;    // count and event sample, in 72 bits of RAM
+
+  // ACCUMULATOR KINDS
+  // Event counters count in a 6-bit LFSR (modulo 63), which costs one LUT per
+  // counter. ECC events can come every cycle and use 9-bit binary (modulo
+  // 512). Byte counters add up to 1522 per frame in 13-bit binary.
+  typedef enum logic [1:0] {
+    KIND_EVENT,
+    KIND_ECC,
+    KIND_BYTES,
+    KIND_NONE
+  } accumulator_t;
+
+  function automatic accumulator_t kind_of(input logic global_counter, input logic [4:0] kind);
+    if (global_counter)
+      return KIND_ECC;
+    case (kind)
+      CNT_RX_BYTES, CNT_TX_BYTES: return KIND_BYTES;
+      5'd30, 5'd31:               return KIND_NONE;
+      default:                    return KIND_EVENT;
+    endcase
+  endfunction
+
+  // Position in the scan ring, which skips the unused numbers 30 and 31 of
+  // each port.
+  function automatic int ring_position(input int number);
+    if (number >= NUM_PORTS * PORT_COUNTERS)
+      return NUM_PORTS * NUM_PORT_COUNTER_KINDS + number - NUM_PORTS * PORT_COUNTERS;
+    return (number / PORT_COUNTERS) * NUM_PORT_COUNTER_KINDS + number % PORT_COUNTERS;
+  endfunction
+
+  function automatic logic [COUNTER_INDEX_W-1:0] scan_next(input logic [COUNTER_INDEX_W-1:0] number);
+    if (number == COUNTER_INDEX_W'(NUM_COUNTERS - 1))
+      return '0;
+    if (number[8] || number[4:0] != 5'(NUM_PORT_COUNTER_KINDS - 1))
+      return number + 1'b1;
+    if (number[7:5] == 3'(NUM_PORTS - 1))
+      return COUNTER_INDEX_W'(NUM_PORTS * PORT_COUNTERS);
+    return {1'b0, number[7:5] + 3'd1, 5'd0};
+  endfunction
+
+  function automatic logic [5:0] lfsr_next(input logic [5:0] state);
+    return {state[4:0], ~(state[5] ^ state[4])};
+  endfunction
+
+  // Events counted since reset, modulo 63, from the LFSR state.
+  function automatic logic [5:0] lfsr_count(input logic [5:0] code);
+    logic [5:0] state;
+    logic [5:0] count;
+    state = '0;
+    count = '0;
+    for (int step = 0; step < 63; step++) begin
+      if (state == code)
+        count = 6'(step);
+      state = lfsr_next(state);
+    end
+    return count;
+  endfunction
+
+  // INPUT REGISTERS
+  // Numbers 30 and 31 of each port are never counted.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_COUNTERS-1:0]    event_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [NUM_PORTS-1:0][10:0] rx_amount_q;
+  logic [NUM_PORTS-1:0][10:0] tx_amount_q;
+
+  always_ff @(posedge clock) begin
+    event_q     <= reset ? '0 : count_event;
+    rx_amount_q <= rx_byte_amount;
+    tx_amount_q <= tx_byte_amount;
+  end
+
+  // SCAN RING
+  // One zero walks the ring and marks the counter whose accumulator is
+  // sampled in this cycle. The ring stops while a host read takes the slot.
+  logic [SCAN_LENGTH-1:0]     scan_idle;
+  logic [COUNTER_INDEX_W-1:0] scan_index;
+  logic                       scan_slot;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      scan_idle  <= {{(SCAN_LENGTH - 1){1'b1}}, 1'b0};
+      scan_index <= '0;
+    end else if (scan_slot) begin
+      scan_idle  <= {scan_idle[SCAN_LENGTH-2:0], scan_idle[SCAN_LENGTH-1]};
+      scan_index <= scan_next(scan_index);
+    end
+
+  // ACCUMULATORS
+  // Each accumulator runs freely and wraps. A drain adds the difference from
+  // the sample of the previous drain and never clears anything here. The held
+  // copy is zero except in the sampled counter, so the sample is a plain OR
+  // over all counters.
+  logic [NUM_COUNTERS-1:0][SAMPLE_W-1:0] held;
+
+  for (genvar c = 0; c < NUM_COUNTERS; c++) begin : g_counter
+    localparam accumulator_t KIND = kind_of(c >= NUM_PORTS * PORT_COUNTERS, 5'(c % PORT_COUNTERS));
+    localparam int           RING = ring_position(c);
+    localparam int           PORT = (c / PORT_COUNTERS) % NUM_PORTS;
+
+    if (KIND == KIND_EVENT) begin : g_event
+      logic [5:0] lfsr;
+      logic [5:0] lfsr_held;
+
+      always_ff @(posedge clock)
+        if (reset)           lfsr <= '0;
+        else if (event_q[c]) lfsr <= lfsr_next(lfsr);
+
+      always_ff @(posedge clock)
+        if (scan_idle[RING]) lfsr_held <= '0;
+        else                 lfsr_held <= lfsr;
+
+      assign held[c] = {{(SAMPLE_W - 6){1'b0}}, lfsr_held};
+    end else if (KIND == KIND_ECC) begin : g_ecc
+      logic [8:0] total;
+      logic [8:0] total_held;
+
+      always_ff @(posedge clock)
+        if (reset)           total <= '0;
+        else if (event_q[c]) total <= total + 9'd1;
+
+      always_ff @(posedge clock)
+        if (scan_idle[RING]) total_held <= '0;
+        else                 total_held <= total;
+
+      assign held[c] = {{(SAMPLE_W - 9){1'b0}}, total_held};
+    end else if (KIND == KIND_BYTES) begin : g_bytes
+      logic [10:0]         amount;
+      logic [SAMPLE_W-1:0] total;
+      logic [SAMPLE_W-1:0] total_held;
+
+      assign amount = (c % PORT_COUNTERS == int'(CNT_RX_BYTES)) ? rx_amount_q[PORT] : tx_amount_q[PORT];
+
+      always_ff @(posedge clock)
+        if (reset)           total <= '0;
+        else if (event_q[c]) total <= total + SAMPLE_W'(amount);
+
+      always_ff @(posedge clock)
+        if (scan_idle[RING]) total_held <= '0;
+        else                 total_held <= total;
+
+      assign held[c] = total_held;
+    end else begin : g_none
+      assign held[c] = '0;
+    end
+  end
+
+  logic [SAMPLE_W-1:0] sample_any;
+
+  always_comb begin
+    sample_any = '0;
+    for (int c = 0; c < NUM_COUNTERS; c++)
+      sample_any = sample_any | held[c];
+  end
+
+  // CLEAR AFTER RESET
+  logic                       clearing;
+  logic [COUNTER_INDEX_W-1:0] clear_index;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      clearing    <= 1'b1;
+      clear_index <= '0;
+      ready       <= 1'b0;
+    end else if (clearing) begin
+      clear_index <= clear_index + 1'b1;
+      if (clear_index == COUNTER_INDEX_W'(NUM_COUNTERS - 1)) begin
+        clearing <= 1'b0;
+        ready    <= 1'b1;
+      end
+    end
+
+  // SLOT CHOICE
+  // A host read waits while its counter is anywhere in the pipeline, so it
+  // gets every drain issued before it and the RAM never reads and writes one
+  // address in one cycle.
+  logic                       host_pending;
+  logic [COUNTER_INDEX_W-1:0] host_index;
+  logic                       host_slot;
+  logic                       host_blocked;
+  logic                       stage1_valid;
+  logic [COUNTER_INDEX_W-1:0] stage1_index;
+  logic                       stage2_valid;
+  logic [COUNTER_INDEX_W-1:0] stage2_index;
+  logic                       stage3_valid;
+  logic [COUNTER_INDEX_W-1:0] stage3_index;
+  logic                       write_enable;
+  logic [COUNTER_INDEX_W-1:0] write_address;
+  logic [RAM_W-1:0]           write_data;
+  logic                       ram_read;
+  logic [COUNTER_INDEX_W-1:0] ram_read_address;
+  logic [RAM_W-1:0]           ram_read_data;
+
+  assign host_blocked     = (stage1_valid && stage1_index == host_index)
+                            || (stage2_valid && stage2_index == host_index)
+                            || (stage3_valid && stage3_index == host_index)
+                            || (write_enable && write_address == host_index);
+  assign host_slot        = ready && host_pending && !host_blocked;
+  assign scan_slot        = ready && !host_slot;
+  assign ram_read         = host_slot || scan_slot;
+  assign ram_read_address = host_slot ? host_index : scan_index;
+
+  // HOST READS
+  always_ff @(posedge clock)
+    if (reset) begin
+      host_pending <= 1'b0;
+    end else begin
+      if (host_slot)
+        host_pending <= 1'b0;
+      if (read_request && ready) begin
+        host_pending <= 1'b1;
+        host_index   <= read_index;
+      end
+    end
+
+  // STAGE 1: RAM READ, ACCUMULATOR SAMPLE
+  logic stage1_host;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      stage1_valid <= 1'b0;
+      stage1_host  <= 1'b0;
+    end else begin
+      stage1_valid <= scan_slot;
+      stage1_host  <= host_slot;
+      stage1_index <= scan_index;
+    end
+
+  // STAGE 2: SAMPLE AND RAM WORD
+  logic [SAMPLE_W-1:0] stage2_sample;
+  logic [RAM_W-1:0]    stage2_word;
+  logic                stage2_host;
+  logic                refused_read;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      stage2_valid <= 1'b0;
+      stage2_host  <= 1'b0;
+      refused_read <= 1'b0;
+    end else begin
+      stage2_valid  <= stage1_valid;
+      stage2_host   <= stage1_host;
+      refused_read  <= read_request && !ready;
+      stage2_index  <= stage1_index;
+      stage2_sample <= sample_any;
+      if (stage1_valid || stage1_host)
+        stage2_word <= ram_read_data;
+    end
+
+  // Reads during the clear return zero.
+  assign read_valid = stage2_host || refused_read;
+  assign read_value = stage2_host ? stage2_word[63:0] : '0;
+
+  // WIDE SAMPLES
+  // The last samples of the 18 byte and ECC counters do not fit beside the
+  // count, so they rotate through a shift register in scan order. The scan
+  // passes every one of them through stage 2 once per round, so the head
+  // always belongs to the counter in stage 2.
+  accumulator_t                        stage2_kind;
+  logic                                stage2_wide;
+  logic [WIDE_COUNT-1:0][SAMPLE_W-1:0] wide_last;
+
+  assign stage2_kind = kind_of(stage2_index[8], stage2_index[4:0]);
+  assign stage2_wide = stage2_kind == KIND_ECC || stage2_kind == KIND_BYTES;
+
+  always_ff @(posedge clock)
+    if (reset)
+      wide_last <= '0;
+    else if (stage2_valid && stage2_wide)
+      wide_last <= {stage2_sample, wide_last[WIDE_COUNT-1:1]};
+
+  // STAGE 3: DIFFERENCE
+  logic [5:0]          event_now;
+  logic [6:0]          event_difference;
+  logic [5:0]          event_delta;
+  logic [SAMPLE_W-1:0] wide_difference;
+  logic [SAMPLE_W-1:0] stage3_delta;
+  logic [5:0]          stage3_event_sample;
+  logic [63:0]         stage3_count;
+
+  assign event_now        = lfsr_count(stage2_sample[5:0]);
+  assign event_difference = {1'b0, event_now} - {1'b0, stage2_word[69:64]};
+  assign event_delta      = event_difference[6] ? event_difference[5:0] + 6'd63 : event_difference[5:0];
+  assign wide_difference  = stage2_sample - wide_last[0];
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid        <= stage2_valid;
+      stage3_index        <= stage2_index;
+      stage3_count        <= stage2_word[63:0];
+      stage3_event_sample <= stage2_kind == KIND_EVENT ? event_now : '0;
+      case (stage2_kind)
+        KIND_EVENT: stage3_delta <= {7'd0, event_delta};
+        KIND_ECC:   stage3_delta <= {4'd0, wide_difference[8:0]};
+        KIND_BYTES: stage3_delta <= wide_difference;
+        default:    stage3_delta <= '0;
+      endcase
+    end
+
+  // STAGE 4: ADD AND WRITE
+  always_ff @(posedge clock)
+    if (reset) begin
+      write_enable  <= 1'b0;
+      write_address <= '0;
+      write_data    <= '0;
+    end else if (clearing) begin
+      write_enable  <= 1'b1;
+      write_address <= clear_index;
+      write_data    <= '0;
+    end else begin
+      write_enable  <= stage3_valid;
+      write_address <= stage3_index;
+      write_data    <= {stage3_event_sample, stage3_count + 64'(stage3_delta)};
+    end
+
+  // COUNTER RAM
+  // Two DP16KD in 512 x 36, one write and one read port. Each word holds the
+  // count in bits 63:0 and, for an event counter, the LFSR count of its last
+  // drain in bits 69:64.
+  ram_sdp #(
+    .WIDTH (RAM_W),
+    .DEPTH (NUM_COUNTERS)
+  ) u_ram (
+    .clock         (clock),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .read_enable   (ram_read),
+    .read_address  (ram_read_address),
+    .read_data     (ram_read_data)
+  );
+
+endmodule

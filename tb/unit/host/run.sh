@@ -1,0 +1,124 @@
+#!/usr/bin/env bash
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here="$root/tb/unit/host"
+out="$root/build/host"
+mkdir -p "$out"
+cd "$root"
+
+common="rtl/common/router_pkg.sv rtl/common/ram_check_pkg.sv rtl/common/ram_sdp.sv"
+common+=" rtl/common/sync_bit.sv rtl/common/reset_sync.sv"
+units="rtl/host/spi_slave.sv rtl/host/mdio_master.sv rtl/host/host_bus.sv"
+units+=" rtl/host/core_registers.sv rtl/host/counter_bank.sv"
+tops="spi_slave mdio_master host_bus core_registers counter_bank"
+
+passed=0
+failed=0
+failures=""
+
+record() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $1"
+  else
+    failed=$((failed + 1))
+    failures+=" $1"
+    echo "FAIL $1 (log in $3)"
+  fi
+}
+
+build() {
+  local top=$1
+  shift
+  verilator --binary --timing -O2 -j 0 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module "$top" -Mdir "$out/$top" -o sim \
+    "$here/lint.vlt" $common $units "$here/host_check_pkg.sv" "$@" > "$out/$top.build.log" 2>&1
+}
+
+# LINT AND COMPILE
+for top in $tops; do
+  log="$out/lint_$top.log"
+  verilator --lint-only -Wall "$here/lint.vlt" $common $units --top-module "$top" > "$log" 2>&1
+  record "lint_$top" $? "$log"
+done
+
+management="rtl/common/sync_bit.sv rtl/host/spi_slave.sv rtl/host/mdio_master.sv rtl/host/host_bus.sv"
+core="rtl/common/router_pkg.sv rtl/common/ram_check_pkg.sv rtl/common/ram_sdp.sv rtl/common/sync_bit.sv"
+core+=" rtl/host/core_registers.sv rtl/host/counter_bank.sv"
+for top in host_bus core_registers counter_bank; do
+  log="$out/icarus_$top.log"
+  if [ "$top" = host_bus ]; then sources=$management; else sources=$core; fi
+  iverilog -g2012 -s "$top" -o "$out/icarus_$top.vvp" $sources > "$log" 2>&1
+  record "icarus_$top" $? "$log"
+done
+
+# TESTBENCHES
+build tb_counter_bank "$here/tb_counter_bank.sv" &
+build tb_host "$here/mdio_slow_phy.sv" "$here/tb_host.sv" &
+wait
+
+for top in tb_counter_bank tb_host; do
+  if [ ! -x "$out/$top/sim" ]; then
+    record "$top" 1 "$out/$top.build.log"
+    continue
+  fi
+  log="$out/$top.log"
+  "$out/$top/sim" > "$log" 2>&1
+  status=$?
+  grep -q ' checks passed, 0 failed' "$log" || status=1
+  grep -E '^(round trip|MISO|frames in flight|core reset at)|checks passed' "$log"
+  record "$top" $status "$log"
+done
+
+# CORRUPTED EXPECTATIONS
+# With --demo every named check runs once against a wrong expectation and must fail.
+if [ "${1:-}" = "--demo" ]; then
+  demo() {
+    local top=$1 name=$2
+    local log="$out/demo_${top}_${name}.log"
+    [ -x "$out/$top/sim" ] || { record "demo_${top}_$name" 1 "$out/$top.build.log"; return; }
+    "$out/$top/sim" "+corrupt=$name" > "$log" 2>&1
+    if grep -q "^FAIL $name" "$log"; then
+      record "demo_${top}_$name" 0 "$log"
+    else
+      record "demo_${top}_$name" 1 "$log"
+    fi
+  }
+  for name in counter_window counter_monotonic counter_exact clear_read read_after_write collisions; do
+    demo tb_counter_bank "$name"
+  done
+  for name in $(grep -ohE '(check_value|check_true|expect_register)\("[a-z_]+"' "$here/tb_host.sv" \
+                | sed -E 's/.*\("//; s/"$//' | sort -u) collisions; do
+    demo tb_host "$name"
+  done
+
+  # Event counters driven every 30 cycles overrun their accumulators.
+  log="$out/demo_overload.log"
+  "$out/tb_counter_bank/sim" +overload > "$log" 2>&1
+  grep -q '^FAIL counter_exact' "$log"
+  record demo_overload $? "$log"
+fi
+
+# FOUR-STATE RUNS
+# With --four-state both testbenches also run in Icarus, about ten minutes each.
+if [ "${1:-}" = "--four-state" ]; then
+  iverilog -g2012 -s tb_counter_bank -o "$out/icarus_tb_counter_bank.vvp" $core \
+    "$here/host_check_pkg.sv" "$here/tb_counter_bank.sv" > "$out/icarus_tb_counter_bank.build.log" 2>&1 &
+  iverilog -g2012 -s tb_host -o "$out/icarus_tb_host.vvp" $common $units \
+    "$here/host_check_pkg.sv" "$here/mdio_slow_phy.sv" "$here/tb_host.sv" > "$out/icarus_tb_host.build.log" 2>&1 &
+  wait
+  for top in tb_counter_bank tb_host; do
+    log="$out/icarus_$top.log"
+    vvp -n "$out/icarus_$top.vvp" > "$log" 2>&1 &
+  done
+  wait
+  for top in tb_counter_bank tb_host; do
+    log="$out/icarus_$top.log"
+    grep -q ' checks passed, 0 failed' "$log"
+    record "icarus_$top" $? "$log"
+  done
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] || { echo "failed:$failures"; exit 1; }

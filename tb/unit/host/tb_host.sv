@@ -1,0 +1,850 @@
+// Host bus from the SPI pins to the core registers, counters and MDIO PHYs.
+`timescale 1ns/1ps
+module tb_host;
+  import router_pkg::*;
+  import host_check_pkg::*;
+
+  localparam realtime MGMT_PERIOD    = 40.0;
+  localparam realtime CORE_PERIOD    = 12.8;
+  localparam realtime SCK_HALF       = 80.0;     // 6.25 MHz
+  localparam realtime TURNAROUND     = 1280.0;   // one byte at 6.25 MHz
+  localparam realtime MISO_SETUP_MIN = 40.0;     // 160 ns less 3 management cycles
+  localparam realtime MISO_HOLD_MIN  = 80.0;     // 2 management cycles
+  localparam realtime MISO_ENABLE    = 120.0;    // 3 management cycles, before output delay
+  localparam realtime CS_SPACING     = 200.0;    // chip select lead, lag and high time
+  localparam realtime MOSI_HOLD      = 40.0;     // MOSI changes this long after a rising edge
+  localparam int      FREE_LIST_BUILD = 3072;
+
+  localparam logic [15:0] ID = 16'h0000, STATUS = 16'h0001, CONTROL = 16'h0002, PHY_IRQ = 16'h0003;
+  localparam logic [15:0] IRQ_ENABLE = 16'h0004, REFUSED_COUNT = 16'h0005;
+  localparam logic [15:0] MDIO_COMMAND = 16'h0010, MDIO_STATUS = 16'h0011;
+  localparam logic [15:0] CORE_STATUS = 16'h1000, FREE_COUNT = 16'h1001, RESERVED_COUNT = 16'h1002;
+  localparam logic [15:0] QUEUE_FRACTION = 16'h1003, BANK_CONTROL = 16'h1004, BANK_IN_FLIGHT = 16'h1005;
+  localparam logic [15:0] ENDPOINT_COUNT_0 = 16'h1006, ENDPOINT_COUNT_1 = 16'h1007;
+  localparam logic [15:0] STAGE_LOW = 16'h1008, STAGE_HIGH = 16'h1009, TABLE_WRITE = 16'h100A;
+  localparam logic [15:0] PORT_CONTROL = 16'h100B, ECC_INJECT = 16'h100C, PORT_MAC = 16'h1010;
+  localparam logic [15:0] COUNTER = 16'h4000;
+
+  // CLOCKS AND RESETS
+  logic    mgmt_clk = 1'b0;
+  logic    core_clk = 1'b0;
+  bit      core_clock_run = 1'b1;
+  realtime core_half = CORE_PERIOD / 2;
+  logic    board_reset = 1'b0;
+  logic    pll_locked = 1'b0;
+  logic    core_hold = 1'b1;      // stands for every other core reset source
+
+  always #(MGMT_PERIOD / 2) mgmt_clk = !mgmt_clk;
+
+  initial begin
+    #3.1;
+    forever begin
+      #(core_half);
+      if (core_clock_run) core_clk = !core_clk;
+    end
+  end
+
+  logic mgmt_reset;
+  logic core_reset;
+  logic core_soft_reset;
+
+  reset_sync u_mgmt_reset (
+    .clock     (mgmt_clk),
+    .reset_in  (board_reset),
+    .reset_out (mgmt_reset)
+  );
+
+  reset_sync u_core_reset (
+    .clock     (core_clk),
+    .reset_in  (board_reset || !pll_locked || core_soft_reset || core_hold),
+    .reset_out (core_reset)
+  );
+
+  // FREE LIST BUILD
+  logic free_ready_all = 1'b0;
+  int   build_cycles = 0;
+
+  always @(posedge core_clk)
+    if (core_reset) begin
+      build_cycles   <= 0;
+      free_ready_all <= 1'b0;
+    end else if (build_cycles < FREE_LIST_BUILD) begin
+      build_cycles <= build_cycles + 1;
+    end else begin
+      free_ready_all <= 1'b1;
+    end
+
+  // DEVICES
+  logic        spi_sck = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  logic        spi_miso;
+  logic        spi_miso_oe;
+  logic [7:0]  phy_irq_n = '1;
+  logic [7:0]  phy_reset_n;
+  logic        host_irq_n;
+  logic [1:0]  mdc;
+  logic [1:0]  mdio_out;
+  logic [1:0]  mdio_oe;
+  logic [1:0]  mdio_line;
+  logic        core_request;
+  logic        core_write;
+  logic [15:0] core_address;
+  logic [31:0] core_write_data;
+  logic        core_acknowledge;
+  logic [31:0] core_read_data;
+  logic        core_ready;
+
+  host_bus u_host (
+    .clock            (mgmt_clk),
+    .reset            (mgmt_reset),
+    .spi_sck          (spi_sck),
+    .spi_cs_n         (spi_cs_n),
+    .spi_mosi         (spi_mosi),
+    .spi_miso         (spi_miso),
+    .spi_miso_oe      (spi_miso_oe),
+    .pll_locked       (pll_locked),
+    .phy_irq_n        (phy_irq_n),
+    .phy_reset_n      (phy_reset_n),
+    .host_irq_n       (host_irq_n),
+    .core_soft_reset  (core_soft_reset),
+    .mdc              (mdc),
+    .mdio_out         (mdio_out),
+    .mdio_oe          (mdio_oe),
+    .mdio_in          (mdio_line),
+    .core_request     (core_request),
+    .core_write       (core_write),
+    .core_address     (core_address),
+    .core_write_data  (core_write_data),
+    .core_acknowledge (core_acknowledge),
+    .core_read_data   (core_read_data),
+    .core_ready       (core_ready)
+  );
+
+  logic [CHUNK_W-1:0]         free_count = 12'hBEE;
+  logic [CHUNK_W-1:0]         reserved_count = 12'h123;
+  logic [NUM_PORTS-1:0]       clock_lost = 8'hA5;
+  logic                       counter_read_request;
+  logic [COUNTER_INDEX_W-1:0] counter_read_index;
+  logic                       counter_read_valid;
+  logic [63:0]                counter_read_value;
+  logic                       counters_ready;
+  logic [3:0]                 queue_fraction;
+  logic                       active_bank;
+  logic                       table_valid;
+  logic [1:0][ENDPOINT_W:0]   endpoint_count;
+  logic [NUM_PORTS-1:0]       bank_acquire = '0;
+  logic [NUM_PORTS-1:0]       bank_acquire_bank = '0;
+  logic [2*NUM_PORTS-1:0]     bank_release = '0;
+  logic [2*NUM_PORTS-1:0]     bank_release_bank = '0;
+  logic                       table_write_valid;
+  logic [1:0]                 table_select;
+  logic                       table_bank;
+  logic [ENDPOINT_W-1:0]      table_index;
+  logic [63:0]                table_data;
+  logic [NUM_PORTS-1:0]       port_receive_reset;
+  logic                       ecc_inject_armed;
+  logic                       ecc_inject_double;
+  logic [PORT_W-1:0]          ecc_inject_port;
+  logic [7:0]                 ecc_inject_first;
+  logic [7:0]                 ecc_inject_second;
+  logic                       ecc_inject_used = 1'b0;
+  logic [NUM_PORTS-1:0][47:0] port_mac;
+  logic [NUM_COUNTERS-1:0]    count_event = '0;
+  logic [NUM_PORTS-1:0][10:0] rx_byte_amount = '0;
+  logic [NUM_PORTS-1:0][10:0] tx_byte_amount = '0;
+
+  core_registers u_core (
+    .clock            (core_clk),
+    .reset            (core_reset),
+    .host_request     (core_request),
+    .host_write       (core_write),
+    .host_address     (core_address),
+    .host_write_data  (core_write_data),
+    .host_acknowledge (core_acknowledge),
+    .host_read_data   (core_read_data),
+    .*
+  );
+
+  counter_bank u_counters (
+    .clock          (core_clk),
+    .reset          (core_reset),
+    .count_event    (count_event),
+    .rx_byte_amount (rx_byte_amount),
+    .tx_byte_amount (tx_byte_amount),
+    .read_request   (counter_read_request),
+    .read_index     (counter_read_index),
+    .read_valid     (counter_read_valid),
+    .read_value     (counter_read_value),
+    .ready          (counters_ready)
+  );
+
+  // MDIO BUSES
+  logic [1:0] phy_drive;
+  logic [1:0] phy_value;
+  int         contention = 0;
+
+  for (genvar s = 0; s < 2; s++) begin : g_mdio
+    assign mdio_line[s] = mdio_oe[s] ? mdio_out[s] : phy_drive[s] ? phy_value[s] : 1'b1;
+
+    always @(posedge mgmt_clk)
+      if (mdio_oe[s] && phy_drive[s]) contention++;
+  end
+
+  mdio_slow_phy #(.ADDRESS(5'd1)) u_phy_left (
+    .mdc           (mdc[0]),
+    .mdio          (mdio_line[0]),
+    .master_drives (mdio_oe[0]),
+    .drive         (phy_drive[0]),
+    .drive_value   (phy_value[0])
+  );
+
+  mdio_slow_phy #(.ADDRESS(5'd5)) u_phy_right (
+    .mdc           (mdc[1]),
+    .mdio          (mdio_line[1]),
+    .master_drives (mdio_oe[1]),
+    .drive         (phy_drive[1]),
+    .drive_value   (phy_value[1])
+  );
+
+  // SPI MASTER
+  realtime sck_half = SCK_HALF;
+  realtime miso_changed = 0.0;
+  realtime last_rise = -1.0e6;
+  realtime address_done = 0.0;
+  realtime miso_setup = 1.0e9;
+  realtime miso_hold = 1.0e9;
+
+  always @(spi_miso) begin
+    if (!spi_cs_n && $realtime - last_rise < miso_hold)
+      miso_hold = $realtime - last_rise;
+    miso_changed = $realtime;
+  end
+
+  // MISO ENABLE
+  realtime cs_changed = 0.0;
+  realtime enable_delay = 0.0;
+  int      enable_errors = 0;
+
+  always @(spi_miso_oe) begin
+    if (!mgmt_reset && $realtime - cs_changed > enable_delay) enable_delay = $realtime - cs_changed;
+    if (spi_miso_oe ? spi_cs_n || mgmt_reset : !spi_cs_n && !mgmt_reset) begin
+      enable_errors++;
+      $display("MISO enable %b with chip select %b and reset %b at %0t", spi_miso_oe, spi_cs_n, mgmt_reset, $time);
+    end
+  end
+
+  // Sends the bytes (byte 0 in bits 63:56), or only the first `bits` bits, and
+  // returns what MISO gave.
+  // Chip select spacing and the MOSI change 40 ns after each rising edge are
+  // the worst that the SPI timing allows.
+  task automatic spi_frame(input logic [63:0] send, input int bytes, input int bits,
+                           output logic [63:0] received);
+    #($urandom_range(0, 39999) * 1ps);
+    spi_cs_n = 1'b0;
+    cs_changed = $realtime;
+    spi_mosi = send[63];
+    if (CS_SPACING > sck_half) #(CS_SPACING - sck_half);
+    for (int i = 0; i < bits && i < 8 * bytes; i++) begin
+      #(sck_half);
+      spi_sck = 1'b1;
+      last_rise = $realtime;
+      if (i == 23) address_done = $realtime;
+      if ($realtime - miso_changed < miso_setup)
+        miso_setup = $realtime - miso_changed;
+      if (!spi_miso_oe) enable_errors++;
+      received[63 - i] = spi_miso;
+      #(MOSI_HOLD);
+      if (i + 1 < 8 * bytes)
+        spi_mosi = send[62 - i];
+      #(sck_half - MOSI_HOLD);
+      spi_sck = 1'b0;
+    end
+    if (CS_SPACING > sck_half) #(CS_SPACING - sck_half);
+    spi_cs_n = 1'b1;
+    cs_changed = $realtime;
+    #(CS_SPACING);
+  endtask
+
+  task automatic spi_write(input logic [15:0] address, input logic [31:0] data,
+                           output logic [7:0] status);
+    logic [63:0] send;
+    logic [63:0] received;
+    send = {8'h02, address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0], 8'h00};
+    spi_frame(send, 7, 56, received);
+    status = received[63:56];
+  endtask
+
+  task automatic spi_read(input logic [15:0] address, output logic [31:0] data,
+                          output logic [7:0] status);
+    logic [63:0] send;
+    logic [63:0] received;
+    send = {8'h03, address[15:8], address[7:0], 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    spi_frame(send, 8, 64, received);
+    status = received[63:56];
+    data = received[31:0];
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    logic [7:0] status;
+    spi_write(address, data, status);
+  endtask
+
+  task automatic expect_register(input string name, input logic [15:0] address,
+                                 input logic [31:0] expected);
+    logic [31:0] data;
+    logic [7:0]  status;
+    spi_read(address, data, status);
+    check_value(name, 64'(data), 64'(expected));
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    logic [7:0] status;
+    spi_read(address, data, status);
+  endtask
+
+  task automatic status_byte(output logic [7:0] status);
+    logic [31:0] data;
+    spi_read(ID, data, status);
+  endtask
+
+  task automatic wait_core_ready();
+    logic [7:0] status;
+    do status_byte(status); while (!status[7]);
+  endtask
+
+  // STATUS BYTE AGAINST THE CORE
+  // The status byte may show the core ready only while it is, allowing one
+  // core cycle, the synchronizer's 80 ns and one management cycle after the
+  // core reset begins. A reset begins when its cause does, even while the core
+  // clock has stopped.
+  realtime core_down_since = 0.0;
+  int      false_ready = 0;
+
+  always @(posedge core_reset) core_down_since = $realtime;
+
+  always @(negedge u_host.u_spi.cs_n) begin
+    #1;
+    if (u_host.u_spi.transmit[31] && (core_reset || !free_ready_all)
+        && $realtime - core_down_since > 140.0) begin
+      false_ready++;
+      $display("status byte shows the core ready %0.1f ns after it went down", $realtime - core_down_since);
+    end
+  end
+
+  // ROUND TRIP
+  // From the last address bit at the pins, and from the request leaving the
+  // management domain, to the response being held there.
+  realtime request_rose = 0.0;
+  realtime round_trip_pins = 0.0;
+  realtime round_trip_handshake = 0.0;
+  int      round_trips = 0;
+
+  always @(posedge core_request) request_rose = $realtime;
+
+  always @(posedge u_host.response_valid)
+    if (!core_write && u_host.handshake != 0 && core_read_data === u_host.response_data
+        && u_host.acknowledge_sync) begin
+      round_trips++;
+      if ($realtime - address_done > round_trip_pins) round_trip_pins = $realtime - address_done;
+      if ($realtime - request_rose > round_trip_handshake) round_trip_handshake = $realtime - request_rose;
+    end
+
+  // TABLE WRITE MONITOR
+  int          table_pulses = 0;
+  logic [1:0]  seen_select;
+  logic        seen_bank;
+  logic [9:0]  seen_index;
+  logic [63:0] seen_data;
+  int          long_pulses = 0;
+  logic        table_write_last = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (table_write_valid) begin
+      table_pulses++;
+      seen_select = table_select;
+      seen_bank   = table_bank;
+      seen_index  = table_index;
+      seen_data   = table_data;
+      if (table_write_last) long_pulses++;
+    end
+    table_write_last = table_write_valid;
+  end
+
+  // BANK TRAFFIC
+  bit     bank_traffic = 1'b0;
+  longint in_flight_reference [2] = '{0, 0};
+
+  always @(negedge core_clk) begin
+    logic [NUM_PORTS-1:0]   acquire;
+    logic [NUM_PORTS-1:0]   acquire_bank;
+    logic [2*NUM_PORTS-1:0] release_now;
+    logic [2*NUM_PORTS-1:0] release_bank;
+    acquire = '0;
+    acquire_bank = '0;
+    release_now = '0;
+    release_bank = '0;
+    if (bank_traffic) begin
+      for (int i = 0; i < NUM_PORTS; i++)
+        if ($urandom_range(0, 3) == 0) begin
+          acquire[i]      = 1'b1;
+          acquire_bank[i] = 1'($urandom_range(0, 1));
+          in_flight_reference[acquire_bank[i]]++;
+        end
+      for (int i = 0; i < 2 * NUM_PORTS; i++) begin
+        int b;
+        b = $urandom_range(0, 1);
+        if (in_flight_reference[b] > 40 && $urandom_range(0, 2) == 0) begin
+          release_now[i]  = 1'b1;
+          release_bank[i] = 1'(b);
+          in_flight_reference[b]--;
+        end
+      end
+    end
+    bank_acquire      <= acquire;
+    bank_acquire_bank <= acquire_bank;
+    bank_release      <= release_now;
+    bank_release_bank <= release_bank;
+  end
+
+  // COUNTER TRAFFIC
+  longint counter_reference [NUM_COUNTERS];
+  bit     counter_traffic = 1'b0;
+
+  // Each counter gets events at random, never two within 52 cycles.
+  int last_event [NUM_COUNTERS];
+  int core_cycle = 0;
+
+  always @(negedge core_clk) begin
+    core_cycle++;
+    count_event <= '0;
+    if (counter_traffic)
+      for (int c = 0; c < NUM_COUNTERS; c++)
+        if ((c % PORT_COUNTERS < NUM_PORT_COUNTER_KINDS || c >= NUM_PORTS * PORT_COUNTERS)
+            && core_cycle - last_event[c] >= 52 && $urandom_range(0, 49) == 0) begin
+          count_event[c] <= 1'b1;
+          last_event[c] = core_cycle;
+        end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      rx_byte_amount[p] <= 11'($urandom_range(64, 1522));
+      tx_byte_amount[p] <= 11'($urandom_range(64, 1522));
+    end
+  end
+
+  always @(posedge core_clk)
+    for (int c = 0; c < NUM_COUNTERS; c++)
+      if (core_reset)
+        counter_reference[c] = 0;
+      else if (count_event[c] && (c % PORT_COUNTERS < NUM_PORT_COUNTER_KINDS || c >= NUM_PORTS * PORT_COUNTERS))
+        counter_reference[c] += (c < NUM_PORTS * PORT_COUNTERS && c % PORT_COUNTERS == int'(CNT_RX_BYTES))
+                                ? longint'(rx_byte_amount[c / PORT_COUNTERS])
+                                : (c < NUM_PORTS * PORT_COUNTERS && c % PORT_COUNTERS == int'(CNT_TX_BYTES))
+                                ? longint'(tx_byte_amount[c / PORT_COUNTERS]) : 1;
+
+  task automatic expect_counter(input int c);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_register(COUNTER + 16'(2 * c), low);
+    read_register(COUNTER + 16'(2 * c + 1), high);
+    check_value("counter_read", {high, low}, 64'(counter_reference[c]));
+  endtask
+
+  // PENDING ACCESS AND CORE RESET
+  realtime acknowledge_delay = 100.0;
+
+  // Starts a read of the address, takes the core down at the chosen moment
+  // and checks that the access is refused and both sides return to idle.
+  typedef enum int {AT_REQUEST, AT_COUNTER, AT_ACKNOWLEDGE, AFTER_ACKNOWLEDGE} moment_t;
+
+  function automatic string moment_name(input moment_t moment);
+    case (moment)
+      AT_REQUEST:     return "request";
+      AT_COUNTER:     return "counter read";
+      AT_ACKNOWLEDGE: return "acknowledge";
+      default:        return "acknowledge seen";
+    endcase
+  endfunction
+
+  task automatic reset_during_access(input moment_t moment, input logic [15:0] address,
+                                     input bit write, input bit clock_stops);
+    logic [31:0] refused_before;
+    logic [31:0] refused_after;
+    logic [31:0] data;
+    logic [7:0]  status;
+    bit          answered;
+    read_register(REFUSED_COUNT, refused_before);
+    fork
+      if (write) spi_write(address, 32'd9, status);
+      else       spi_read(address, data, status);
+      begin
+        case (moment)
+          AT_REQUEST:     @(posedge core_request);
+          AT_COUNTER:     @(posedge counter_read_request);
+          AT_ACKNOWLEDGE: @(posedge core_acknowledge);
+          default: begin
+            @(posedge core_acknowledge);
+            #(acknowledge_delay);
+          end
+        endcase
+        if (clock_stops) begin
+          pll_locked = 1'b0;
+          core_clock_run = 1'b0;
+        end else begin
+          core_hold = 1'b1;
+        end
+      end
+    join
+    #(2000);
+    check_true("pending_idle", !core_request && u_host.handshake == 0,
+               $sformatf("management side not idle after a reset at the %s", moment_name(moment)));
+    if (!clock_stops)
+      check_true("pending_idle", !core_acknowledge && u_core.access == 0,
+                 $sformatf("core side not idle after a reset at the %s", moment_name(moment)));
+    read_register(REFUSED_COUNT, refused_after);
+    answered = !write && moment >= AT_ACKNOWLEDGE && refused_after == refused_before;
+    $display("core reset at the %s of a %s: %s", moment_name(moment), write ? "write" : "read",
+             answered ? "answered" : "refused");
+    if (!write && moment >= AT_ACKNOWLEDGE)
+      check_true("pending_refused", answered ? data == 32'hBEE : data == 0 && refused_after == refused_before + 1,
+                 $sformatf("read at the acknowledge gave 0x%0h with %0d refusals", data, refused_after - refused_before));
+    else if (write)
+      check_value("pending_refused", 64'(refused_after), 64'(refused_before + 1));
+    else
+      check_true("pending_refused", data == 0 && refused_after == refused_before + 1,
+                 $sformatf("read after a reset at the %s gave 0x%0h with %0d refusals", moment_name(moment), data,
+                           refused_after - refused_before));
+
+    // Recovery, then the first access once the core is ready.
+    if (clock_stops) begin
+      expect_register("pll_loss", ID, 32'h5743_5042);
+      expect_register("pll_loss", STATUS, 32'h0000_0004);
+      core_clock_run = 1'b1;
+      pll_locked = 1'b1;
+    end else begin
+      core_hold = 1'b0;
+    end
+    wait_core_ready();
+    expect_register("pending_recovery", QUEUE_FRACTION, 32'd8);
+    expect_register("pending_recovery", FREE_COUNT, 32'hBEE);
+  endtask
+
+  // SEQUENCE
+  int exit_status;
+
+  initial begin
+    logic [31:0] data;
+    logic [7:0]  status;
+
+    checks_begin();
+    #(1);
+    board_reset = 1'b1;
+    #(1000);
+    board_reset = 1'b0;
+    #(1000);
+    pll_locked = 1'b1;
+    #(500);
+
+    // MANAGEMENT REGISTERS WITH THE CORE HELD IN RESET
+    spi_read(ID, data, status);
+    check_value("id", 64'(data), 64'h5743_5042);
+    check_value("status_byte", 64'(status), 64'h25);
+    expect_register("status_register", STATUS, 32'h0000_0001);
+    check_true("status_byte", u_host.core_available == 1'b0, "core shown available in reset");
+
+    // REFUSALS WHILE THE CORE IS IN RESET
+    spi_read(QUEUE_FRACTION, data, status);
+    check_value("refused_reset", 64'(data), 64'd0);
+    status_byte(status);
+    check_value("refused_flag", 64'(status), 64'h65);
+    expect_register("refused_flag", STATUS, 32'h0000_0005);
+    expect_register("refused_flag", STATUS, 32'h0000_0001);
+    write_register(QUEUE_FRACTION, 32'd3);
+    expect_register("refused_count", REFUSED_COUNT, 32'd2);
+
+    // REFUSALS DURING THE FREE LIST BUILD
+    core_hold = 1'b0;
+    #(3000);
+    check_true("refused_build", !core_reset && !free_ready_all, "not in the free list build");
+    spi_read(CORE_STATUS, data, status);
+    check_value("refused_build", 64'(data), 64'd0);
+    check_value("refused_build", 64'(status[7]), 64'd0);
+    expect_register("refused_build", REFUSED_COUNT, 32'd3);
+    wait_core_ready();
+    expect_register("status_register", STATUS, 32'h0000_0007);
+    expect_register("status_register", STATUS, 32'h0000_0003);
+
+    // CORE REGISTERS
+    expect_register("core_rw", QUEUE_FRACTION, 32'd8);
+    write_register(QUEUE_FRACTION, 32'd5);
+    expect_register("core_rw", QUEUE_FRACTION, 32'd5);
+    check_value("core_rw", 64'(queue_fraction), 64'd5);
+    expect_register("core_rw", CORE_STATUS, 32'h0000_A501);
+    expect_register("core_rw", FREE_COUNT, 32'h0000_0BEE);
+    expect_register("core_rw", RESERVED_COUNT, 32'h0000_0123);
+    write_register(ENDPOINT_COUNT_0, 32'hFFFF_F400);
+    write_register(ENDPOINT_COUNT_1, 32'd17);
+    expect_register("core_rw", ENDPOINT_COUNT_0, 32'h0000_0400);
+    expect_register("core_rw", ENDPOINT_COUNT_1, 32'd17);
+    check_value("core_rw", 64'(endpoint_count), 64'({11'd17, 11'd1024}));
+    write_register(PORT_CONTROL, 32'h0000_005A);
+    expect_register("core_rw", PORT_CONTROL, 32'h0000_005A);
+    check_value("core_rw", 64'(port_receive_reset), 64'h5A);
+    expect_register("core_rw", 16'h1FFF, 32'd0);
+    expect_register("core_rw", 16'h0800, 32'd0);
+
+    // BANKS
+    expect_register("bank", BANK_CONTROL, 32'd0);
+    write_register(BANK_CONTROL, 32'h0000_0001);
+    expect_register("bank", BANK_CONTROL, 32'd0);
+    write_register(BANK_CONTROL, 32'h8000_0001);
+    expect_register("bank", BANK_CONTROL, 32'd3);
+    check_value("bank", 64'({table_valid, active_bank}), 64'd3);
+    expect_register("bank", CORE_STATUS, 32'h0000_A507);
+    write_register(BANK_CONTROL, 32'h8000_0000);
+    expect_register("bank", BANK_CONTROL, 32'd2);
+
+    // TABLE WRITES
+    write_register(STAGE_LOW, 32'h89AB_CDEF);
+    write_register(STAGE_HIGH, 32'h0123_4567);
+    expect_register("core_rw", STAGE_LOW, 32'h89AB_CDEF);
+    expect_register("core_rw", STAGE_HIGH, 32'h0123_4567);
+    for (int t = 0; t < 4; t++) begin
+      int          pulses_before;
+      logic [31:0] command;
+      pulses_before = table_pulses;
+      command = {2'(t), 13'd0, 1'(t), 6'd0, 10'(10'h2A5 + t)};
+      write_register(TABLE_WRITE, command);
+      #(500);
+      check_value("table_write", 64'(table_pulses - pulses_before), t == 3 ? 64'd0 : 64'd1);
+      if (t != 3)
+        check_value("table_write", {seen_select, seen_bank, seen_index, seen_data[50:0]},
+                    {2'(t), 1'(t), 10'(10'h2A5 + t), 51'h3_4567_89AB_CDEF});
+      if (t != 3)
+        check_value("table_write", seen_data, 64'h0123_4567_89AB_CDEF);
+    end
+    check_value("table_write", 64'(long_pulses), 64'd0);
+    expect_register("table_write", TABLE_WRITE, 32'd0);
+
+    // ECC INJECTION
+    write_register(ECC_INJECT, 32'hC005_3377);
+    expect_register("ecc_inject", ECC_INJECT, 32'hC005_3377);
+    check_value("ecc_inject", {ecc_inject_armed, ecc_inject_double, ecc_inject_port,
+                               ecc_inject_second, ecc_inject_first}, {2'b11, 3'd5, 8'h33, 8'h77});
+    @(negedge core_clk) ecc_inject_used = 1'b1;
+    @(negedge core_clk) ecc_inject_used = 1'b0;
+    expect_register("ecc_inject", ECC_INJECT, 32'h4005_3377);
+    check_value("ecc_inject", 64'(ecc_inject_armed), 64'd0);
+
+    // PORT ADDRESSES
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      write_register(PORT_MAC + 16'(2 * p), 32'h1122_3300 + 32'(p));
+      write_register(PORT_MAC + 16'(2 * p + 1), 32'hFFFF_A000 + 32'(p));
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      check_value("port_mac", 64'(port_mac[p]), {16'd0, 16'hA000 + 16'(p), 32'h1122_3300 + 32'(p)});
+      expect_register("port_mac", PORT_MAC + 16'(2 * p), 32'h1122_3300 + 32'(p));
+      expect_register("port_mac", PORT_MAC + 16'(2 * p + 1), 32'h0000_A000 + 32'(p));
+    end
+
+    // FRAMES IN FLIGHT
+    bank_traffic = 1'b1;
+    #(20000);
+    bank_traffic = 1'b0;
+    #(200);
+    $display("frames in flight: %0d on bank 0, %0d on bank 1", in_flight_reference[0], in_flight_reference[1]);
+    expect_register("in_flight", BANK_IN_FLIGHT,
+                    {16'(in_flight_reference[1]), 16'(in_flight_reference[0])});
+
+    // COUNTERS
+    // Counter 64 starts near 2^32 so that its halves must come from one value.
+    // It is loaded while the scan is far from it.
+    do @(negedge core_clk); while (u_counters.scan_index != 9'd160);
+    u_counters.u_ram.memory[64] = {6'd0, 64'h0_FFFF_FFF0};
+    counter_reference[64] = 64'h0_FFFF_FFF0;
+    counter_traffic = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      // Reads during the traffic, bounded by the reference.
+      logic [31:0] low;
+      logic [31:0] high;
+      longint      expected;
+      read_register(COUNTER + 16'(2 * 64), low);
+      expected = counter_reference[64];
+      read_register(COUNTER + 16'(2 * 64 + 1), high);
+      check_true("counter_read", {high, low} <= 64'(expected) && {high, low} + 64'd40 >= 64'(expected),
+                 $sformatf("counter 64 read 0x%0h against 0x%0h", {high, low}, expected));
+    end
+    counter_traffic = 1'b0;
+    #(10000);
+    for (int c = 0; c < NUM_COUNTERS; c += 7)
+      expect_counter(c);
+    expect_counter(64);
+    expect_counter(NUM_COUNTERS - 1);
+    expect_register("counter_read", COUNTER + 16'(2 * NUM_COUNTERS), 32'd0);
+    expect_register("counter_read", COUNTER + 16'(2 * NUM_COUNTERS + 1), 32'd0);
+
+    // MANAGEMENT CONTROL
+    write_register(CONTROL, 32'h0000_A500);
+    expect_register("control", CONTROL, 32'h0000_A500);
+    check_value("control", 64'(phy_reset_n), 64'h5A);
+    check_value("control", 64'(core_soft_reset), 64'd0);
+    phy_irq_n = ~8'h81;
+    #(200);
+    expect_register("phy_irq", PHY_IRQ, 32'h81);
+    check_value("host_irq", 64'(host_irq_n), 64'd1);
+    write_register(IRQ_ENABLE, 32'h01);
+    expect_register("host_irq", IRQ_ENABLE, 32'h01);
+    check_value("host_irq", 64'(host_irq_n), 64'd0);
+    write_register(IRQ_ENABLE, 32'h02);
+    check_value("host_irq", 64'(host_irq_n), 64'd1);
+    phy_irq_n = ~8'h02;
+    #(200);
+    check_value("host_irq", 64'(host_irq_n), 64'd0);
+    phy_irq_n = '1;
+    #(200);
+    check_value("host_irq", 64'(host_irq_n), 64'd1);
+
+    // PARTIAL FRAMES AND UNKNOWN COMMANDS
+    begin
+      logic [63:0] send;
+      logic [63:0] received;
+      send = {8'h02, 8'h00, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+      spi_frame(send, 7, 55, received);
+      expect_register("partial_frame", CONTROL, 32'h0000_A500);
+      send = {8'h05, 8'h00, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+      spi_frame(send, 7, 56, received);
+      expect_register("partial_frame", CONTROL, 32'h0000_A500);
+    end
+
+    // MDIO
+    write_register(MDIO_COMMAND, {1'b0, 1'b0, 4'd0, 5'd1, 5'd4, 16'h1234});
+    do read_register(MDIO_STATUS, data); while (data[31]);
+    check_value("mdio_write", 64'(u_phy_left.registers[4]), 64'h1234);
+    write_register(MDIO_COMMAND, {1'b1, 1'b1, 4'd0, 5'd5, 5'd2, 16'h0000});
+    do read_register(MDIO_STATUS, data); while (data[31]);
+    check_value("mdio_read", 64'(data), 64'(u_phy_right.registers[2]));
+    write_register(MDIO_COMMAND, {1'b0, 1'b1, 4'd0, 5'd1, 5'd4, 16'h0000});
+    write_register(MDIO_COMMAND, {1'b1, 1'b0, 4'd0, 5'd5, 5'd9, 16'hBEEF});
+    do read_register(MDIO_STATUS, data); while (data[31]);
+    check_value("mdio_read", 64'(data), 64'h1234);
+    check_value("mdio_busy", 64'(u_phy_right.writes_seen), 64'd0);
+    check_value("mdio_timing", 64'(u_phy_left.timing_errors + u_phy_right.timing_errors + contention), 64'd0);
+    check_value("mdio_timing", 64'(u_phy_left.reads_seen + u_phy_right.reads_seen), 64'd2);
+
+    // CORE RESET WHILE AN ACCESS IS PENDING
+    reset_during_access(AT_REQUEST, FREE_COUNT, 1'b0, 1'b0);
+    reset_during_access(AT_COUNTER, COUNTER + 16'd20, 1'b0, 1'b0);
+    reset_during_access(AT_ACKNOWLEDGE, FREE_COUNT, 1'b0, 1'b0);
+    // A reset soon after the acknowledge races the management side's capture
+    // of the read data, which must come out whole or be refused.
+    for (int delay = 0; delay <= 150; delay += 10) begin
+      acknowledge_delay = realtime'(delay);
+      reset_during_access(AFTER_ACKNOWLEDGE, FREE_COUNT, 1'b0, 1'b0);
+    end
+    reset_during_access(AT_REQUEST, QUEUE_FRACTION, 1'b1, 1'b0);
+    // The PLL loss is repeated so that the first status byte after the
+    // relock meets the core's reset at several phases.
+    repeat (6) reset_during_access(AT_REQUEST, FREE_COUNT, 1'b0, 1'b1);
+
+    // SOFT RESET
+    write_register(BANK_CONTROL, 32'h8000_0001);
+    write_register(PORT_MAC, 32'h0102_0304);
+    write_register(QUEUE_FRACTION, 32'd2);
+    write_register(CONTROL, 32'h0000_0001);
+    check_value("soft_reset", 64'(core_soft_reset), 64'd1);
+    status_byte(status);
+    check_value("soft_reset", 64'(status[7]), 64'd0);
+    expect_register("soft_reset", QUEUE_FRACTION, 32'd0);
+    write_register(CONTROL, 32'h0000_0000);
+    wait_core_ready();
+    expect_register("soft_reset", QUEUE_FRACTION, 32'd8);
+    expect_register("soft_reset", BANK_CONTROL, 32'd0);
+    expect_register("soft_reset", PORT_MAC, 32'd0);
+    check_value("soft_reset", 64'(port_mac[0]), 64'd0);
+    expect_counter(64);
+
+    // RESPONSE LATER THAN THE TURNAROUND BYTE
+    // A slow core clock stretches the round trip past the turnaround byte. The
+    // late read counts once, whether its handshake then completes or is
+    // abandoned by a core reset.
+    for (int abandon = 0; abandon < 2; abandon++) begin
+      logic [31:0] refused_before;
+      logic [31:0] refused_after;
+      read_register(REFUSED_COUNT, refused_before);
+      core_half = abandon ? 2000.0 : 400.0;
+      spi_read(FREE_COUNT, data, status);
+      check_value("refused_late", 64'(data), 64'd0);
+      if (abandon) begin
+        check_true("refused_late", u_host.handshake == 1, "the late access is no longer pending");
+        core_hold = 1'b1;
+        #(20000);
+        core_half = CORE_PERIOD / 2;
+        #(100);
+        core_hold = 1'b0;
+        wait_core_ready();
+      end else begin
+        #(20000);
+        core_half = CORE_PERIOD / 2;
+      end
+      read_register(REFUSED_COUNT, refused_after);
+      check_value("refused_late", 64'(refused_after), 64'(refused_before + 1));
+      expect_register("refused_late", FREE_COUNT, 32'hBEE);
+    end
+
+    // SLOW SCK
+    sck_half = 500.0;
+    expect_register("slow_sck", ID, 32'h5743_5042);
+    write_register(STAGE_LOW, 32'hCAFE_F00D);
+    expect_register("slow_sck", STAGE_LOW, 32'hCAFE_F00D);
+    sck_half = SCK_HALF;
+
+    // BOARD RESET WITH THE CHIP SELECT LOW
+    // MISO must not be driven during the management reset, and every
+    // management register returns to its reset value.
+    write_register(CONTROL, 32'h0000_FF00);
+    write_register(IRQ_ENABLE, 32'h0000_00FF);
+    spi_cs_n = 1'b0;
+    cs_changed = $realtime;
+    #(CS_SPACING);
+    check_value("board_reset", 64'(spi_miso_oe), 64'd1);
+    board_reset = 1'b1;
+    #(1000);
+    check_value("board_reset", 64'(spi_miso_oe), 64'd0);
+    spi_cs_n = 1'b1;
+    cs_changed = $realtime;
+    #(1000);
+    board_reset = 1'b0;
+    #(200);
+    expect_register("board_reset", STATUS, 32'd1);
+    expect_register("board_reset", CONTROL, 32'd0);
+    check_value("board_reset", 64'(phy_reset_n), 64'hFF);
+    expect_register("board_reset", IRQ_ENABLE, 32'd0);
+    expect_register("board_reset", REFUSED_COUNT, 32'd0);
+    expect_register("board_reset", MDIO_STATUS, 32'd0);
+    wait_core_ready();
+    expect_register("board_reset", QUEUE_FRACTION, 32'd8);
+
+    check_value("status_ready", 64'(false_ready), 64'd0);
+
+    // TIMING SUMMARY
+    $display("round trip: %0.1f ns from the last address bit, %0.1f ns request to response, %0d reads",
+             round_trip_pins, round_trip_handshake, round_trips);
+    $display("MISO: setup %0.1f ns, hold %0.1f ns at the master", miso_setup, miso_hold);
+    check_true("round_trip", round_trips > 20 && round_trip_pins < TURNAROUND,
+               $sformatf("%0.1f ns over %0d reads", round_trip_pins, round_trips));
+    check_true("miso_timing", miso_setup >= MISO_SETUP_MIN && miso_hold > MISO_HOLD_MIN,
+               $sformatf("setup %0.1f ns, hold %0.1f ns", miso_setup, miso_hold));
+    $display("MISO enable: follows the chip select within %0.1f ns", enable_delay);
+    check_true("miso_enable", enable_errors == 0 && enable_delay <= MISO_ENABLE,
+               $sformatf("%0d enable errors, delay %0.1f ns", enable_errors, enable_delay));
+
+    exit_status = checks_end(int'(ram_check_pkg::collisions));
+    if (exit_status != 0) $fatal(1, "host bus checks failed");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $fatal(1, "time-out");
+  end
+
+endmodule
