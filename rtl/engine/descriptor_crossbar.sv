@@ -1,0 +1,71 @@
+// Descriptor switch from the engines to the egress ports, round robin per port.
+module descriptor_crossbar
+  import router_pkg::*;
+(
+  input  logic                               core_clk,
+  input  logic                               core_reset,
+
+  // ENGINES
+  input  logic [NUM_PORTS-1:0]               desc_valid,
+  output logic [NUM_PORTS-1:0]               desc_ready,
+  input  descriptor_t [NUM_PORTS-1:0]        desc,
+  input  logic [NUM_PORTS-1:0][PORT_W-1:0]   desc_port,
+
+  // EGRESS PORTS
+  output logic [NUM_PORTS-1:0]               in_valid,
+  input  logic [NUM_PORTS-1:0]               in_ready,
+  output descriptor_t [NUM_PORTS-1:0]        in_desc
+);
+
+  // Each egress port registers a one-hot grant, so the descriptor multiplexer
+  // and the ready return are driven from flops and not from the arbiter.
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] grant;     // [egress][engine]
+
+  for (genvar egress = 0; egress < NUM_PORTS; egress++) begin : g_egress
+    logic [NUM_PORTS-1:0] offer;
+    logic [NUM_PORTS-1:0] after_last;
+    logic [NUM_PORTS-1:0] pick;
+    logic [NUM_PORTS-1:0] last;                   // engine granted last, one-hot
+
+    // ROUND ROBIN
+    // The engine granted now is left out of the next choice, because its
+    // offer is taken in this cycle or held by the grant.
+    always_comb
+      for (int engine = 0; engine < NUM_PORTS; engine++)
+        offer[engine] = desc_valid[engine] && desc_port[engine] == PORT_W'(egress) && !grant[egress][engine];
+
+    assign after_last = offer & ~((last << 1) - NUM_PORTS'(1));
+    assign pick = after_last != '0 ? after_last & (~after_last + NUM_PORTS'(1)) : offer & (~offer + NUM_PORTS'(1));
+
+    always_ff @(posedge core_clk)
+      if (core_reset) begin
+        grant[egress] <= '0;
+        in_valid[egress] <= 1'b0;
+        last <= NUM_PORTS'(1) << (NUM_PORTS - 1);
+      end else if (!in_valid[egress] || in_ready[egress]) begin
+        grant[egress] <= pick;
+        in_valid[egress] <= pick != '0;
+        if (pick != '0)
+          last <= pick;
+      end
+
+    // DESCRIPTOR
+    always_comb begin
+      in_desc[egress] = '0;
+      for (int engine = 0; engine < NUM_PORTS; engine++)
+        in_desc[egress] |= desc[engine] & {$bits(descriptor_t){grant[egress][engine]}};
+    end
+  end
+
+  // READY
+  for (genvar engine = 0; engine < NUM_PORTS; engine++) begin : g_engine
+    logic [NUM_PORTS-1:0] granted;                // by each egress port
+
+    for (genvar egress = 0; egress < NUM_PORTS; egress++) begin : g_column
+      assign granted[egress] = grant[egress][engine];
+    end
+
+    assign desc_ready[engine] = (granted & in_ready) != '0;
+  end
+
+endmodule

@@ -1,0 +1,400 @@
+// Per-port IPv4 header check and forwarding decision by range search.
+module ipv4_engine
+  import router_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic                      core_clk,
+  input  logic                      core_reset,
+
+  // HEAD STREAM
+  input  logic                      head_valid,
+  output logic                      head_ready,
+  input  fifo_entry_t               head_entry,
+  input  logic [CHUNK_W-1:0]        head_chunk,
+  input  logic [TAG_W-1:0]          head_tag,
+
+  // CONFIGURATION
+  input  logic [47:0]               port_mac,
+  input  logic                      table_valid,
+  input  logic                      active_bank,
+  input  logic [1:0][ENDPOINT_W:0]  endpoint_count,
+
+  // TABLE COPY PORT
+  input  logic                      table_hold,
+  output logic                      endpoint_read,
+  output logic [ENDPOINT_W:0]       endpoint_address,   // {bank, index}
+  input  logic [40:0]               endpoint_data,      // {routed, next hop, first address}
+  output logic                      hop_class_read,
+  output logic [9:0]                hop_class_address,
+  input  logic [3:0]                hop_class_data,
+
+  // DESCRIPTOR AND DROP
+  output logic                      desc_valid,
+  input  logic                      desc_ready,
+  output descriptor_t               desc,
+  output logic [PORT_W-1:0]         desc_port,
+  output logic                      drop_valid,
+  input  logic                      drop_ready,
+  output logic [CHUNK_W-1:0]        drop_head,
+
+  // EVENTS
+  output logic [1:0]                bank_acquire,       // one bit per bank
+  output logic [1:0]                bank_release,
+  output logic [PORT_COUNTERS-1:0]  counter_pulse
+);
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_PROBE,
+    S_FETCH,
+    S_COMPARE,
+    S_HOP,
+    S_HOP_FETCH,
+    S_DECIDE,
+    S_WAIT
+  } state_t;
+
+  state_t state;
+
+  // HEADER CAPTURE
+  logic               in_frame;
+  logic               capturing;
+  logic               record_full;        // header complete, waiting for the lookup
+  logic [4:0]         entry_index;
+  logic [4:0]         last_entry;         // entry holding the last header byte
+  logic [CHUNK_W-1:0] capture_chunk;
+  logic [TAG_W-1:0]   capture_tag;
+  logic               capture_short;
+  logic               da_match;
+  logic               type_match;
+  logic [3:0]         version;
+  logic [3:0]         ihl;
+  logic               length_ok;
+  logic               ttl_ok;
+  logic [5:0]         capture_dscp;
+  logic [31:0]        capture_destination;
+  logic [20:0]        checksum_sum;       // up to 30 words, folded at the hand-off
+
+  logic        take;
+  logic        accept;
+  logic        capture_step;
+  logic        header_end;
+  logic [31:0] data;
+  logic [15:0] word_low;
+  logic [15:0] word_high;
+  logic [15:0] sum_low;
+  logic [15:0] sum_high;
+
+  assign take = record_full && state == S_IDLE;
+
+  // A new frame waits only while both the capture record and the lookup are occupied.
+  assign head_ready = !core_reset && (in_frame || !record_full || state == S_IDLE);
+  assign accept = head_valid && head_ready;
+
+  assign data = head_entry.data;
+  assign word_low = {data[7:0], data[15:8]};
+  assign word_high = {data[23:16], data[31:24]};
+
+  assign capture_step = accept &&
+                        (head_entry.kind == ENTRY_START || (head_entry.kind == ENTRY_DATA && capturing));
+  assign header_end = head_entry.kind == ENTRY_DATA && entry_index == last_entry && head_entry.count != 2'd0;
+  assign sum_low = entry_index >= 5'd4 ? word_low : 16'd0;
+  assign sum_high = entry_index >= 5'd3 && entry_index != last_entry ? word_high : 16'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      in_frame <= 1'b0;
+      capturing <= 1'b0;
+      record_full <= 1'b0;
+    end else begin
+      if (take)
+        record_full <= 1'b0;
+
+      // FIELDS BY ENTRY
+      if (capture_step) begin
+        if (head_entry.kind == ENTRY_START) begin
+          in_frame <= 1'b1;
+          capturing <= 1'b1;
+          entry_index <= 5'd1;
+          last_entry <= 5'd8;
+          capture_chunk <= head_chunk;
+          capture_tag <= head_tag;
+          capture_short <= 1'b0;
+          checksum_sum <= '0;
+          da_match <= data == {port_mac[23:16], port_mac[31:24], port_mac[39:32], port_mac[47:40]};
+        end else begin
+          entry_index <= entry_index + 5'd1;
+          checksum_sum <= checksum_sum + 21'(sum_low) + 21'(sum_high);
+          case (entry_index)
+            5'd1: da_match <= da_match && data[15:0] == {port_mac[7:0], port_mac[15:8]};
+            5'd3: begin
+              type_match <= data[15:0] == 16'h0008;
+              version <= data[23:20];
+              ihl <= data[19:16];
+              capture_dscp <= data[31:26];
+              last_entry <= data[19:16] < 4'd5 ? 5'd8 : 5'(data[19:16]) + 5'd3;
+            end
+            5'd4: length_ok <= word_low >= {10'd0, ihl, 2'b00};
+            5'd5: ttl_ok <= data[23:16] > 8'd1;
+            5'd7: capture_destination[31:16] <= word_high;
+            5'd8: capture_destination[15:0] <= word_low;
+            default: ;
+          endcase
+        end
+        if (header_end) begin
+          capturing <= 1'b0;
+          record_full <= 1'b1;
+        end
+      end
+
+      // END OF FRAME
+      if (accept && head_entry.kind == ENTRY_END) begin
+        in_frame <= 1'b0;
+        if (capturing) begin
+          capturing <= 1'b0;
+          capture_short <= 1'b1;
+          record_full <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // CHECKS AT THE HAND-OFF
+  logic [16:0]   checksum_folded;
+  port_counter_t take_reason;
+  logic          lookup;
+
+  // The raw sum of at most 30 words folds once to less than 2 * 0xFFFF, so the
+  // ones' complement sum is 0xFFFF exactly when the folded value is 0xFFFF.
+  assign checksum_folded = {1'b0, checksum_sum[15:0]} + {12'd0, checksum_sum[20:16]};
+
+  always_comb begin
+    if (capture_short)
+      take_reason = CNT_DROP_SHORT;
+    else if (!da_match)
+      take_reason = CNT_DROP_DA;
+    else if (!type_match)
+      take_reason = CNT_DROP_NOT_IPV4;
+    else if (version != 4'd4 || ihl < 4'd5 || !length_ok)
+      take_reason = CNT_DROP_HEADER;
+    else if (checksum_folded != 17'h0FFFF)
+      take_reason = CNT_DROP_CHECKSUM;
+    else if (!ttl_ok)
+      take_reason = CNT_DROP_TTL;
+    else if (capture_destination == 32'd0 || capture_destination[31:28] >= 4'hE)
+      take_reason = CNT_DROP_DEST;
+    else if (!table_valid)
+      take_reason = CNT_DROP_NO_TABLE;
+    else
+      take_reason = CNT_FORWARDED;
+  end
+
+  assign lookup = take_reason == CNT_FORWARDED;
+
+  // LOOKUP
+  logic                  bank;
+  logic [ENDPOINT_W:0]   count;
+  logic [CHUNK_W-1:0]    chunk;
+  logic [TAG_W-1:0]      tag;
+  logic [31:0]           destination;
+  logic [5:0]            dscp;
+  port_counter_t         reason;
+  logic                  acquired;
+  logic [ENDPOINT_W-1:0] probe;
+  logic [ENDPOINT_W-1:0] half;              // distance to the next probe, 0 at the last
+  logic                  in_range;          // probe below the endpoint count
+  logic [ENDPOINT_W-1:0] probe_up;
+  logic [ENDPOINT_W-1:0] probe_down;
+  logic                  up_in_range;
+  logic                  down_in_range;
+  logic [40:0]           entry;
+  logic                  found;
+  logic [NEXTHOP_W-1:0]  best_nexthop;
+  logic                  best_routed;
+  logic                  class_pending;
+  logic                  high_class;
+  logic [3:0]            hop;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0]           difference;        // only the borrow is used
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                  hit;
+  logic [ENDPOINT_W-1:0] next_probe;
+  port_counter_t         decision;
+  logic                  handshake;
+  logic                  output_full;
+  logic                  output_free;
+  logic                  output_load;
+
+  // The compare works from registered table data only, because this step is
+  // the loop that limits the clock. It is written as a subtraction so that it
+  // maps to a carry chain and not to a tree of LUTs.
+  assign difference = {1'b0, destination} - {1'b0, entry[31:0]};
+  assign hit = in_range && !difference[32];
+  assign next_probe = hit ? probe_up : probe_down;
+
+  always_comb
+    if (state != S_DECIDE)
+      decision = reason;
+    else if (found && best_routed && hop[3])
+      decision = CNT_FORWARDED;
+    else
+      decision = CNT_DROP_NO_ROUTE;
+
+  assign handshake = (desc_valid && desc_ready) || (drop_valid && drop_ready);
+  assign output_free = !output_full || handshake;
+  assign output_load = (state == S_DECIDE || state == S_WAIT) && output_free;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      state <= S_IDLE;
+      reason <= CNT_FORWARDED;
+    end else begin
+      case (state)
+        S_IDLE:
+          if (record_full) begin
+            chunk <= capture_chunk;
+            tag <= capture_tag;
+            destination <= capture_destination;
+            dscp <= capture_dscp;
+            bank <= active_bank;
+            count <= endpoint_count[active_bank];
+            reason <= take_reason;
+            acquired <= lookup;
+            probe <= 10'd511;
+            half <= 10'd256;
+            in_range <= endpoint_count[active_bank] > 11'd511;
+            found <= 1'b0;
+            if (lookup)
+              state <= S_PROBE;
+            else
+              state <= S_WAIT;
+          end
+
+        S_PROBE:
+          if (!table_hold) begin
+            class_pending <= 1'b1;
+            state <= S_FETCH;
+          end
+
+        S_FETCH: begin
+          entry <= endpoint_data;
+          if (class_pending)
+            high_class <= hop_class_data[0];
+          class_pending <= 1'b0;
+          probe_up <= probe + half;
+          probe_down <= probe - half;
+          up_in_range <= {1'b0, probe + half} < count;
+          down_in_range <= {1'b0, probe - half} < count;
+          state <= S_COMPARE;
+        end
+
+        S_COMPARE:
+          if (!table_hold || half == '0) begin
+            if (hit) begin
+              found <= 1'b1;
+              best_nexthop <= entry[39:32];
+              best_routed <= entry[40];
+            end
+            probe <= next_probe;
+            in_range <= hit ? up_in_range : down_in_range;
+            half <= half >> 1;
+            if (half == '0)
+              state <= S_HOP;
+            else
+              state <= S_FETCH;
+          end
+
+        S_HOP:
+          if (!table_hold)
+            state <= S_HOP_FETCH;
+
+        S_HOP_FETCH: begin
+          hop <= hop_class_data;
+          state <= S_DECIDE;
+        end
+
+        // A result waits here while the output register still holds the
+        // previous frame. A frame dropped at the hand-off passes through.
+        S_DECIDE, S_WAIT: begin
+          reason <= decision;
+          if (output_free)
+            state <= S_IDLE;
+          else
+            state <= S_WAIT;
+        end
+
+        default:
+          state <= S_IDLE;
+      endcase
+    end
+  end
+
+  // TABLE READS
+  always_comb begin
+    endpoint_read = 1'b0;
+    endpoint_address = {bank, probe};
+    hop_class_read = 1'b0;
+    hop_class_address = {1'b0, bank, best_nexthop};
+    case (state)
+      S_PROBE: begin
+        endpoint_read = !table_hold;
+        hop_class_read = !table_hold;
+        hop_class_address = {1'b1, bank, 2'b00, dscp};
+      end
+      S_COMPARE: begin
+        endpoint_read = !table_hold && half != '0;
+        endpoint_address = {bank, next_probe};
+      end
+      S_HOP:
+        hop_class_read = !table_hold;
+      default: ;
+    endcase
+  end
+
+  // OUTPUT REGISTER
+  logic          output_forward;
+  port_counter_t output_reason;
+  logic          output_acquired;
+
+  assign desc_valid = output_full && output_forward;
+  assign drop_valid = output_full && !output_forward;
+  assign drop_head = desc.head;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      output_full <= 1'b0;
+      bank_acquire <= 2'b00;
+      bank_release <= 2'b00;
+      counter_pulse <= '0;
+    end else begin
+      if (output_load) begin
+        output_full <= 1'b1;
+        output_forward <= decision == CNT_FORWARDED;
+        output_reason <= decision;
+        output_acquired <= acquired;
+        desc.head <= chunk;
+        desc.nexthop <= best_nexthop;
+        desc.bank <= bank;
+        desc.high_class <= high_class;
+        desc.ingress <= PORT_W'(PORT);
+        desc.tag <= tag;
+        desc_port <= hop[2:0];
+      end else if (handshake)
+        output_full <= 1'b0;
+
+      // EVENTS
+      bank_acquire <= 2'b00;
+      bank_release <= 2'b00;
+      counter_pulse <= '0;
+      if (take && lookup)
+        bank_acquire[active_bank] <= 1'b1;
+      if (handshake) begin
+        counter_pulse[output_reason] <= 1'b1;
+        if (drop_valid && output_acquired)
+          bank_release[desc.bank] <= 1'b1;
+      end
+    end
+  end
+
+endmodule
