@@ -25,7 +25,7 @@ ci: lint unit model-unit sim-ci synth pack constraints mutants
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD --timing \
-	  -f flow/rtl_files.f $(SIM_PRIMITIVES) --top-module $(TOP)
+	  flow/lint.vlt -f flow/rtl_files.f $(SIM_PRIMITIVES) --top-module $(TOP)
 
 unit:
 	@for runner in tb/unit/*/run.sh; do echo "== $$runner"; bash $$runner; done

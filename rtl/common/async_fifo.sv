@@ -72,10 +72,12 @@ module async_fifo
   logic             write_request_acked, read_request_acked;
   logic [PTR_W-1:0] read_gray_synced, write_gray_synced;
 
-  sync_bit u_write_reset_sync (
-    .clock(write_clock), .reset(1'b0), .data_in(write_reset), .data_out(write_reset_synced));
-  sync_bit u_read_reset_sync (
-    .clock(read_clock), .reset(1'b0), .data_in(read_reset), .data_out(read_reset_synced));
+  // Each side holds as soon as its reset input rises, before its clock runs,
+  // so a side never moves on flop values left from power-up.
+  reset_sync u_write_reset_sync (
+    .clock(write_clock), .reset_in(write_reset), .reset_out(write_reset_synced));
+  reset_sync u_read_reset_sync (
+    .clock(read_clock), .reset_in(read_reset), .reset_out(read_reset_synced));
 
   sync_bit u_read_request_sync (
     .clock(write_clock), .reset(1'b0), .data_in(read_request), .data_out(write_sees_read_request));

@@ -10,6 +10,10 @@ module sync_bit #(
 
   (* async_reg = "true" *) logic [1:0] stages;
 
+  // The configuration value matters where a synchronizer has no reset, as
+  // in the toggle handshake, whose two sides must start equal.
+  initial stages = {2{RESET_VALUE}};
+
   always_ff @(posedge clock)
     if (reset) stages <= {2{RESET_VALUE}};
     else       stages <= {stages[0], data_in};

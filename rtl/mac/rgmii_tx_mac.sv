@@ -260,6 +260,8 @@ module rgmii_tx_mac
   // the frame on the wire end. It starts from its configuration state.
   initial begin
     state      = IDLE;
+    tx_enable  = 1'b0;
+    tx_byte    = '0;
     gap        = '0;
     tx_data    = 1'b0;
     send_at    = '0;

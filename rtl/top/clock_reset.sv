@@ -26,6 +26,8 @@ module clock_reset (
     .CLKOS_DIV   (8),
     .CLKOP_CPHASE(4),
     .CLKOS_CPHASE(7),
+    .CLKOP_ENABLE("ENABLED"),
+    .CLKOS_ENABLE("ENABLED"),
     .FEEDBK_PATH ("CLKOP")
   ) pll (
     .CLKI        (clk_25m),

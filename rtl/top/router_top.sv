@@ -111,6 +111,8 @@ module router_top (
   logic        core_ready;
   logic [1:0]  mdio_out;
   logic [1:0]  mdio_oe;
+  logic        miso;
+  logic        miso_enable;
 
   host_bus management (
     .clock           (clk_25m),
@@ -118,7 +120,8 @@ module router_top (
     .spi_sck,
     .spi_cs_n,
     .spi_mosi,
-    .spi_miso,
+    .spi_miso        (miso),
+    .spi_miso_oe     (miso_enable),
     .pll_locked,
     .phy_irq_n,
     .phy_reset_n,
@@ -136,6 +139,8 @@ module router_top (
     .core_read_data,
     .core_ready
   );
+
+  assign spi_miso = miso_enable ? miso : 1'bz;
 
   for (genvar side = 0; side < 2; side++) begin : g_mdio
     assign mdio[side] = mdio_oe[side] ? mdio_out[side] : 1'bz;
