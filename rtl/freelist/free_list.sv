@@ -1,0 +1,485 @@
+// Free chunk FIFO with admission, allocation, frees and the drain reader.
+module free_list
+  import router_pkg::*;
+(
+  input  logic                                 core_clk,
+  input  logic                                 core_reset,
+
+  // ADMISSION
+  input  logic [NUM_PORTS-1:0]                 admit_request,
+  output logic [NUM_PORTS-1:0]                 admit_done,
+  output logic [NUM_PORTS-1:0]                 admit_ok,
+
+  // ALLOCATION
+  input  logic [NUM_PORTS-1:0]                 alloc_valid,
+  output logic [NUM_PORTS-1:0]                 alloc_ready,
+  output logic [CHUNK_W-1:0]                   alloc_chunk,
+
+  // RELEASE
+  input  logic [NUM_PORTS-1:0]                 release_valid,
+  input  logic [NUM_PORTS-1:0][4:0]            release_count,
+
+  // EGRESS FREES
+  input  logic [NUM_PORTS-1:0]                 free_valid,
+  output logic [NUM_PORTS-1:0]                 free_ready,
+  input  logic [NUM_PORTS-1:0][CHUNK_W-1:0]    free_chunk,
+
+  // DRAIN SOURCES
+  input  logic [2*NUM_PORTS-1:0]               drop_valid,   // engines 0 to 7, egress ports 8 to 15
+  output logic [2*NUM_PORTS-1:0]               drop_ready,
+  input  logic [2*NUM_PORTS-1:0][CHUNK_W-1:0]  drop_head,
+
+  // DRAIN READER
+  output logic                                 read_valid,
+  output logic                                 read_link,
+  output logic [CHUNK_W-1:0]                   read_chunk,
+  input  logic                                 read_grant,
+  input  logic                                 return_valid,
+  input  link_entry_t                          return_link,
+
+  // STATUS
+  output logic [CHUNK_W-1:0]                   free_count,
+  output logic [CHUNK_W-1:0]                   reserved_count,
+  output logic                                 free_ready_all
+);
+
+  localparam int FREE_SOURCES   = NUM_PORTS + 1;          // egress ports, then the drain
+  localparam int DROP_SOURCES   = 2 * NUM_PORTS;
+  localparam int PREFETCH_DEPTH = 3;
+  localparam int POINTER_W      = CHUNK_W + 1;            // FIFO index and lap bit
+  localparam int QUEUE_DEPTH    = 128;
+  localparam int QUEUE_W        = $clog2(QUEUE_DEPTH);
+  localparam int CHAINS         = 4;
+  localparam int CHAIN_W        = $clog2(CHAINS);
+  localparam int RETURN_SLOTS   = 4;                      // link reads in flight plus frees waiting
+  localparam int LIVE_WAIT      = 16;                     // grant wait that marks a chain as live
+  localparam int LIVE_DELAY     = 32;                     // pause before the next link of a live chain
+
+  // ROUND ROBIN HELPERS
+  // Requests are zero-extended to 16 bits, and above marks the positions
+  // after the previous winner, which go first. The picks use carry chains,
+  // because the plain priority logic is mapped into long chains of LUTs.
+  function automatic logic [15:0] lowest_set(input logic [15:0] bits);
+    return bits & (~bits + 16'd1);
+  endfunction
+
+  function automatic logic [15:0] round_robin(input logic [15:0] request, input logic [15:0] above);
+    logic [15:0] later;
+    later = request & above;
+    return later != '0 ? lowest_set(later) : lowest_set(request);
+  endfunction
+
+  function automatic logic [15:0] positions_above(input logic [15:0] grant);
+    return ~((grant << 1) - 16'd1);
+  endfunction
+
+  // REBUILD
+  logic [CHUNK_W-1:0] rebuild_chunk;
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      rebuild_chunk  <= '0;
+      free_ready_all <= 1'b0;
+    end else if (!free_ready_all) begin
+      rebuild_chunk <= rebuild_chunk + 1'b1;
+      if (rebuild_chunk == CHUNK_W'(NUM_CHUNKS - 1))
+        free_ready_all <= 1'b1;
+    end
+
+  // FREE ARBITER
+  logic                     drain_free_valid;
+  logic [CHUNK_W-1:0]       drain_free_chunk;
+  logic [FREE_SOURCES-1:0]  free_request, free_grant, free_above;
+  logic [CHUNK_W-1:0]       freed_chunk;
+
+  assign free_request = {drain_free_valid, free_valid} & {FREE_SOURCES{free_ready_all}};
+  assign free_grant   = FREE_SOURCES'(round_robin(16'(free_request), 16'(free_above)));
+  assign free_ready   = core_reset ? '0 : free_grant[NUM_PORTS-1:0];
+
+  always_comb begin
+    freed_chunk = free_grant[NUM_PORTS] ? drain_free_chunk : '0;
+    for (int i = 0; i < NUM_PORTS; i++)
+      freed_chunk |= free_grant[i] ? free_chunk[i] : '0;
+  end
+
+  always_ff @(posedge core_clk)
+    if (core_reset)
+      free_above <= '0;
+    else if (free_request != '0)
+      free_above <= FREE_SOURCES'(positions_above(16'(free_grant)));
+
+  // LANDING
+  // A freed chunk waits one cycle in a register and lands from there, which
+  // keeps the nine-way pick away from the FIFO. During the rebuild the chunk
+  // numbers land in order.
+  logic                 staged_free;
+  logic [CHUNK_W-1:0]   staged_chunk;
+  logic                 landing;
+  logic [CHUNK_W-1:0]   landing_chunk;
+
+  always_ff @(posedge core_clk) begin
+    staged_chunk <= freed_chunk;
+    if (core_reset)
+      staged_free <= 1'b0;
+    else
+      staged_free <= free_request != '0;
+  end
+
+  assign landing       = !free_ready_all || staged_free;
+  assign landing_chunk = free_ready_all ? staged_chunk : rebuild_chunk;
+
+  // FREE FIFO
+  // Three chunks wait in flops in front of the RAM, so an allocation depends
+  // only on flops. The order of free chunks does not matter, so a chunk that
+  // lands while the prefetch has room goes there and not into the RAM, or
+  // straight out to an allocation when the prefetch is empty. The last free
+  // chunk is therefore handed out in the cycle it lands and is never read
+  // back from the RAM address being written. A RAM read is started only if
+  // the prefetch has room for it and for a chunk landing in the same cycle.
+  logic [POINTER_W-1:0]                         write_pointer, read_pointer;
+  logic                                         ram_empty, direct, ram_write, fetch, fetch_pending;
+  logic [CHUNK_W-1:0]                           fetched_chunk;
+  logic [PREFETCH_DEPTH-1:0][CHUNK_W-1:0]       prefetch;
+  logic [1:0]                                   prefetch_count;
+  logic                                         allocate, prefetch_empty;
+
+  function automatic logic [POINTER_W-1:0] advance(input logic [POINTER_W-1:0] pointer);
+    if (pointer[CHUNK_W-1:0] == CHUNK_W'(NUM_CHUNKS - 1))
+      return {!pointer[CHUNK_W], {CHUNK_W{1'b0}}};
+    return pointer + 1'b1;
+  endfunction
+
+  assign ram_empty      = write_pointer == read_pointer;
+  assign prefetch_empty = prefetch_count == '0;
+  assign direct         = landing && !fetch_pending && prefetch_count != 2'(PREFETCH_DEPTH);
+  assign ram_write      = landing && !direct;
+  assign fetch          = !ram_empty && 32'(prefetch_count) + 32'(fetch_pending) + 32'(landing) < PREFETCH_DEPTH;
+
+  ram_sdp #(.WIDTH(CHUNK_W), .DEPTH(NUM_CHUNKS)) u_free_fifo (
+    .clock        (core_clk),
+    .write_enable (ram_write),
+    .write_address(write_pointer[CHUNK_W-1:0]),
+    .write_data   (landing_chunk),
+    .read_enable  (fetch),
+    .read_address (read_pointer[CHUNK_W-1:0]),
+    .read_data    (fetched_chunk)
+  );
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      fetch_pending <= 1'b0;
+    end else begin
+      if (ram_write)
+        write_pointer <= advance(write_pointer);
+      if (fetch)
+        read_pointer <= advance(read_pointer);
+      fetch_pending <= fetch;
+    end
+
+  // PREFETCH
+  logic                                    insert, shift;
+  logic [CHUNK_W-1:0]                      insert_chunk;
+  logic [1:0]                              insert_position;
+  logic [PREFETCH_DEPTH-1:0][CHUNK_W-1:0]  prefetch_shifted;
+
+  assign shift           = allocate && !prefetch_empty;
+  assign insert          = (direct && !(allocate && prefetch_empty)) || fetch_pending;
+  assign insert_chunk    = fetch_pending ? fetched_chunk : landing_chunk;
+  assign insert_position = prefetch_count - 2'(shift);
+
+  always_comb begin
+    prefetch_shifted = prefetch;
+    if (shift)
+      prefetch_shifted = {{CHUNK_W{1'b0}}, prefetch[PREFETCH_DEPTH-1:1]};
+    if (insert)
+      prefetch_shifted[insert_position] = insert_chunk;
+  end
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      prefetch       <= '0;
+      prefetch_count <= '0;
+    end else begin
+      prefetch       <= prefetch_shifted;
+      prefetch_count <= prefetch_count + 2'(insert) - 2'(shift);
+    end
+
+  // ALLOCATION
+  logic [NUM_PORTS-1:0] alloc_above;
+  logic                 chunk_ready;
+
+  // The allocate flag and the grant are both formed from the requests, side
+  // by side, which keeps the allocate loop short.
+  assign chunk_ready = (!prefetch_empty || direct) && !core_reset;
+  assign allocate    = chunk_ready && alloc_valid != '0;
+  assign alloc_ready = chunk_ready ? NUM_PORTS'(round_robin(16'(alloc_valid), 16'(alloc_above))) : '0;
+  assign alloc_chunk = prefetch_empty ? landing_chunk : prefetch[0];
+
+  always_ff @(posedge core_clk)
+    if (core_reset)
+      alloc_above <= '0;
+    else if (allocate)
+      alloc_above <= NUM_PORTS'(positions_above(16'(alloc_ready)));
+
+  // ADMISSION
+  // A writer is picked in one cycle and decided in the next from the counts
+  // at the start of that cycle. available is free_count less reserved_count,
+  // which an allocation leaves unchanged. A writer's request stays high in
+  // the cycle of its answer, so that writer is left out of the pick.
+  logic [NUM_PORTS-1:0]  admit_candidate, admit_pick, admit_selected, admit_above;
+  logic [NUM_PORTS-1:0]  answered, answered_ok;
+  logic [CHUNK_W:0]      available;
+  logic                  room, admit;
+  logic [7:0]            release_sum, release_total;
+
+  assign admit_candidate = admit_request & ~admit_selected & ~answered & {NUM_PORTS{free_ready_all}};
+  assign admit_pick      = NUM_PORTS'(round_robin(16'(admit_candidate), 16'(admit_above)));
+  assign room            = !available[CHUNK_W] && available >= (CHUNK_W+1)'(RESERVE_CHUNKS);
+  assign admit           = admit_selected != '0 && room;
+  assign admit_done      = core_reset ? '0 : answered;
+  assign admit_ok        = core_reset ? '0 : answered_ok;
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      admit_selected <= '0;
+      answered       <= '0;
+      answered_ok    <= '0;
+      admit_above    <= '0;
+    end else begin
+      admit_selected <= admit_pick;
+      answered       <= admit_selected;
+      answered_ok    <= room ? admit_selected : '0;
+      if (admit_candidate != '0)
+        admit_above <= NUM_PORTS'(positions_above(16'(admit_pick)));
+    end
+
+  // COUNTS
+  // Releases are registered as they come, summed by a tree in the next cycle
+  // and taken off in the one after, which only makes admission more careful
+  // for those cycles. The reserved count is the free count less available, so
+  // it needs no register of its own.
+  logic [CHUNK_W-1:0]          free_base;
+  logic [NUM_PORTS-1:0][4:0]   release_held;
+  logic [3:0][5:0]             release_pairs;
+  logic [1:0][6:0]             release_quads;
+
+  always_ff @(posedge core_clk)
+    for (int i = 0; i < NUM_PORTS; i++)
+      if (core_reset || !release_valid[i])
+        release_held[i] <= '0;
+      else
+        release_held[i] <= release_count[i];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      release_pairs[i] = 6'(release_held[2*i]) + 6'(release_held[2*i+1]);
+    for (int i = 0; i < 2; i++)
+      release_quads[i] = 7'(release_pairs[2*i]) + 7'(release_pairs[2*i+1]);
+    release_sum = 8'(release_quads[0]) + 8'(release_quads[1]);
+  end
+
+  assign free_base      = free_count + CHUNK_W'(landing);
+  assign reserved_count = free_count - available[CHUNK_W-1:0];
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      release_total <= '0;
+      available     <= '0;
+      free_count    <= '0;
+    end else begin
+      release_total <= release_sum;
+      available     <= available + (CHUNK_W+1)'(landing) + (CHUNK_W+1)'(release_total)
+                       - (admit ? (CHUNK_W+1)'(RESERVE_CHUNKS) : '0);
+      free_count    <= allocate ? free_base - 1'b1 : free_base;
+    end
+
+  // DRAIN QUEUE
+  // An accepted head waits one cycle in a register before it enters the
+  // queue, which keeps the sixteen-way pick away from the LUT RAM. A head is
+  // taken while the queue holds fewer than 127, so the queue and the register
+  // never hold more than 128. An entry is read only once its write has
+  // finished, so the asynchronous read never meets the write.
+  (* ram_style = "distributed" *)
+  logic [CHUNK_W-1:0]       queue_memory [QUEUE_DEPTH];
+  logic [QUEUE_W-1:0]       queue_write, queue_read;
+  logic [QUEUE_W:0]         queue_count;
+  logic [DROP_SOURCES-1:0]  drop_above;
+  logic                     queue_room, queue_push, queue_pop;
+  logic                     staged_valid;
+  logic [CHUNK_W-1:0]       staged_head, accepted_head, queue_head;
+
+  assign queue_room = queue_count < (QUEUE_W+1)'(QUEUE_DEPTH - 1);
+  assign queue_push = queue_room && free_ready_all && !core_reset && drop_valid != '0;
+  assign drop_ready = queue_push ? round_robin(drop_valid, drop_above) : '0;
+  assign queue_head = queue_memory[queue_read];
+
+  always_comb begin
+    accepted_head = '0;
+    for (int i = 0; i < DROP_SOURCES; i++)
+      accepted_head |= drop_ready[i] ? drop_head[i] : '0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    staged_head <= accepted_head;
+    if (staged_valid)
+      queue_memory[queue_write] <= staged_head;
+  end
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      staged_valid <= 1'b0;
+      queue_write  <= '0;
+      queue_read   <= '0;
+      queue_count  <= '0;
+      drop_above   <= '0;
+    end else begin
+      staged_valid <= queue_push;
+      if (queue_push)
+        drop_above <= positions_above(drop_ready);
+      if (staged_valid)
+        queue_write <= queue_write + 1'b1;
+      if (queue_pop)
+        queue_read <= queue_read + 1'b1;
+      queue_count <= queue_count + (QUEUE_W+1)'(staged_valid) - (QUEUE_W+1)'(queue_pop);
+    end
+
+  // CHAIN CONTEXTS
+  typedef enum logic [1:0] {
+    CHAIN_IDLE,
+    CHAIN_WANT,       // next link read to be asked for
+    CHAIN_ASKED,      // request held on the read port
+    CHAIN_WAIT        // granted, link on its way back
+  } chain_state_t;
+
+  chain_state_t [CHAINS-1:0]               chain_state;
+  logic [CHAINS-1:0][CHUNK_W-1:0]          chain_chunk;
+  logic [CHAINS-1:0][$clog2(LIVE_DELAY):0] chain_pause;
+  logic [CHAINS-1:0]                       chain_idle, chain_ready, chain_start, chain_ask, chain_live;
+  logic [CHAINS-1:0]                       ask_above;
+  logic [CHAIN_W-1:0]                      asked_chain, returned_chain;
+  logic [$clog2(LIVE_WAIT):0]              grant_wait;
+  logic                                    granted, link_request;
+
+  // Link reads in flight, in grant order
+  logic [RETURN_SLOTS-1:0][CHAIN_W-1:0]    order;
+  logic [$clog2(RETURN_SLOTS)-1:0]         order_write, order_read;
+  logic [$clog2(RETURN_SLOTS):0]           in_flight;
+
+  // Chunks whose link has returned, waiting for the free arbiter
+  logic [RETURN_SLOTS-1:0][CHUNK_W-1:0]    pending_free;
+  logic [$clog2(RETURN_SLOTS)-1:0]         pending_write, pending_read;
+  logic [$clog2(RETURN_SLOTS):0]           pending_count;
+  logic                                    pending_pop, ask_room;
+
+  always_comb
+    for (int c = 0; c < CHAINS; c++) begin
+      chain_idle[c]  = chain_state[c] == CHAIN_IDLE;
+      chain_ready[c] = chain_state[c] == CHAIN_WANT && chain_pause[c] == '0;
+    end
+
+  assign chain_start    = queue_count != '0 ? CHAINS'(lowest_set(16'(chain_idle))) : '0;
+  assign queue_pop      = chain_start != '0;
+  assign granted        = link_request && read_grant;
+  assign returned_chain = order[order_read];
+
+  // A new request needs a slot for its return and for the chunk it will free.
+  assign ask_room  = 32'(in_flight) + 32'(pending_count) + 32'(link_request) < RETURN_SLOTS;
+  assign chain_ask = (!link_request || granted) && ask_room
+                   ? CHAINS'(round_robin(16'(chain_ready), 16'(ask_above))) : '0;
+
+  assign read_link  = 1'b1;
+  assign read_valid = link_request && !core_reset;
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      chain_state  <= {CHAINS{CHAIN_IDLE}};
+      chain_pause  <= '0;
+      ask_above    <= '0;
+      link_request <= 1'b0;
+      grant_wait   <= '0;
+    end else begin
+      for (int c = 0; c < CHAINS; c++)
+        if (chain_pause[c] != '0)
+          chain_pause[c] <= chain_pause[c] - 1'b1;
+
+      // heads from the queue
+      for (int c = 0; c < CHAINS; c++)
+        if (chain_start[c]) begin
+          chain_state[c] <= CHAIN_WANT;
+          chain_chunk[c] <= queue_head;
+        end
+
+      // read port
+      if (granted) begin
+        link_request             <= 1'b0;
+        chain_state[asked_chain] <= CHAIN_WAIT;
+      end else if (link_request && grant_wait != '1)
+        grant_wait <= grant_wait + 1'b1;
+
+      if (chain_ask != '0) begin
+        link_request <= 1'b1;
+        grant_wait   <= '0;
+        ask_above    <= CHAINS'(positions_above(16'(chain_ask)));
+        for (int c = 0; c < CHAINS; c++)
+          if (chain_ask[c]) begin
+            asked_chain    <= CHAIN_W'(c);
+            read_chunk     <= chain_chunk[c];
+            chain_state[c] <= CHAIN_ASKED;
+          end
+      end
+
+      // A chain whose link read waited on its writer follows a frame still
+      // arriving, so its next link is asked for about one chunk time later
+      // to keep the read port free for complete chains meanwhile.
+      if (return_valid) begin
+        if (return_link.last)
+          chain_state[returned_chain] <= CHAIN_IDLE;
+        else begin
+          chain_state[returned_chain] <= CHAIN_WANT;
+          chain_chunk[returned_chain] <= return_link.rest[CHUNK_W-1:0];
+          if (chain_live[returned_chain])
+            chain_pause[returned_chain] <= ($clog2(LIVE_DELAY)+1)'(LIVE_DELAY);
+        end
+      end
+    end
+
+  // Live marks, set at the grant
+  always_ff @(posedge core_clk)
+    if (core_reset)
+      chain_live <= '0;
+    else if (granted)
+      chain_live[asked_chain] <= grant_wait >= ($clog2(LIVE_WAIT)+1)'(LIVE_WAIT);
+
+  // RETURN ORDER AND FREES
+  assign drain_free_valid = pending_count != '0;
+  assign drain_free_chunk = pending_free[pending_read];
+  assign pending_pop      = free_grant[NUM_PORTS];
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      order_write   <= '0;
+      order_read    <= '0;
+      in_flight     <= '0;
+      pending_write <= '0;
+      pending_read  <= '0;
+      pending_count <= '0;
+    end else begin
+      if (granted) begin
+        order[order_write] <= asked_chain;
+        order_write        <= order_write + 1'b1;
+      end
+      if (return_valid) begin
+        order_read                  <= order_read + 1'b1;
+        pending_free[pending_write] <= chain_chunk[returned_chain];
+        pending_write               <= pending_write + 1'b1;
+      end
+      if (pending_pop)
+        pending_read <= pending_read + 1'b1;
+      in_flight     <= in_flight + ($clog2(RETURN_SLOTS)+1)'(granted) - ($clog2(RETURN_SLOTS)+1)'(return_valid);
+      pending_count <= pending_count + ($clog2(RETURN_SLOTS)+1)'(return_valid)
+                                     - ($clog2(RETURN_SLOTS)+1)'(pending_pop);
+    end
+
+endmodule

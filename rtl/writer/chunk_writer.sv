@@ -1,0 +1,394 @@
+// Chunk writer: admission, word gathering, chunk links and the head stream of one port.
+module chunk_writer
+  import router_pkg::*;
+(
+  input  logic                      core_clk,
+  input  logic                      core_reset,
+
+  // RX FIFO
+  input  logic                      read_valid,
+  output logic                      read_ready,
+  input  fifo_entry_t               read_entry,
+
+  // FREE LIST
+  output logic                      admit_request,
+  input  logic                      admit_done,
+  input  logic                      admit_ok,
+  output logic                      alloc_valid,
+  input  logic                      alloc_ready,
+  input  logic [CHUNK_W-1:0]        alloc_chunk,
+  output logic                      release_valid,
+  output logic [4:0]                release_count,
+
+  // CHUNK STORE
+  output logic                      start_valid,
+  output logic [CHUNK_W-1:0]        start_chunk,
+  output logic [TAG_W-1:0]          start_tag,
+  output logic                      write_valid,
+  input  logic                      write_ready,
+  output logic [CHUNK_W-1:0]        write_chunk,
+  output logic                      write_word,
+  output logic [WORD_W-1:0]         write_data,
+  output logic                      write_partial,   // final word of fewer than 32 bytes
+  input  logic                      write_done,
+  output logic                      link_valid,
+  input  logic                      link_ready,
+  output logic [CHUNK_W-1:0]        link_chunk,
+  output link_entry_t               link_entry,
+
+  // HEAD STREAM
+  output logic                      head_valid,
+  input  logic                      head_ready,
+  output fifo_entry_t               head_entry,
+  output logic [CHUNK_W-1:0]        head_chunk,
+  output logic [TAG_W-1:0]          head_tag,
+
+  // PORT CONTROL
+  input  logic                      abort_request,
+  input  frame_status_t             abort_status,
+  output logic                      abort_done,
+
+  // EVENTS
+  output logic [PORT_COUNTERS-1:0]  counter_pulse,
+  output logic [10:0]               counter_bytes
+);
+
+  localparam int LANES_PER_WORD = WORD_BYTES / 4;
+  localparam int CHUNK_BYTES    = WORDS_PER_CHUNK * WORD_BYTES;
+  localparam int LIMIT_BYTES    = RESERVE_CHUNKS * CHUNK_BYTES;
+  // The receive reset follows abort_done and holds the FIFO read side about
+  // three cycles later. The writer reads nothing for eight cycles after
+  // abort_done, so that the entries left of the aborted frame go with the reset.
+  localparam int QUIET_CYCLES   = 8;
+
+  typedef enum logic [3:0] {
+    S_IDLE,
+    S_ADMIT,        // admit_request held
+    S_DISCARD,      // refused frame read out whole
+    S_HEAD,         // head chunk allocation
+    S_START,        // start_valid given
+    S_FRAME,        // entries gathered and passed on
+    S_ENDING,       // END passed or owed, last words and links
+    S_LAST_LINK,
+    S_QUIET         // FIFO left alone while its reset takes hold
+  } state_t;
+
+  typedef enum logic [1:0] {
+    WORD_EMPTY,
+    WORD_REQUEST,
+    WORD_WAIT
+  } word_state_t;
+
+  state_t                 state;
+  word_state_t            word_state;
+
+  logic [10:0]            byte_count;       // bytes of the open frame
+  frame_status_t          status;
+  logic                   end_owed;         // ENTRY_END of our own still to pass
+  logic [4:0]             reserve;
+  logic [TAG_W-1:0]       tag;
+  logic [CHUNK_W-1:0]     current_chunk, next_chunk;
+  logic                   next_valid, need_next;
+  logic                   chunk_wanted;     // head or next chunk asked for, a flop for the allocate loop
+  logic                   chunk_closed;     // both words handed over, link owed
+  logic [$clog2(QUIET_CYCLES)-1:0] quiet;
+
+  logic [LANES_PER_WORD-1:0][31:0] gather;
+  logic                   gather_any, gather_full, gather_word;
+
+  // ENTRY DECODE
+  logic        entry_start, entry_data, entry_end;
+  logic        frame_open, chunk_boundary, at_limit;
+  logic        frame_byte, frame_take, stop_frame, take;
+  logic [2:0]  lane;
+  logic [31:0] entry_bytes;
+  frame_status_t stop_status;
+
+  assign entry_start = read_entry.kind == ENTRY_START;
+  assign entry_end   = read_entry.kind == ENTRY_END;
+  assign entry_data  = read_entry.kind == ENTRY_DATA;
+
+  assign frame_open     = byte_count != '0;
+  assign chunk_boundary = frame_open && byte_count[5:0] == '0;
+  assign at_limit       = byte_count == 11'(LIMIT_BYTES);
+  assign lane           = byte_count[4:2];
+
+  // Bytes past the entry's count are cleared, so a final word leaves with zeros.
+  always_comb begin
+    entry_bytes = read_entry.data;
+    for (int b = 1; b < 4; b++)
+      if (read_entry.count < 2'(b))
+        entry_bytes[8*b +: 8] = '0;
+  end
+
+  // An abort, a second start entry or a frame past 24 chunks ends the open
+  // frame without taking the entry. Data and end entries are taken and passed on.
+  assign stop_frame = state == S_FRAME && frame_open
+                    && (abort_request || (read_valid && (entry_start || (entry_data && at_limit))));
+  assign frame_byte = (entry_data || (entry_start && !frame_open)) && !gather_full;
+  assign frame_take = state == S_FRAME && read_valid && !stop_frame
+                    && (frame_byte || (entry_end && frame_open));
+  assign take       = frame_take && head_ready;
+
+  always_comb
+    if (abort_request)
+      stop_status = abort_status;
+    else if (entry_start)
+      stop_status = STATUS_START_IN_FRAME;
+    else
+      stop_status = STATUS_GIANT;
+
+  // HEAD STREAM
+  assign head_valid = !core_reset && (frame_take || (state == S_ENDING && end_owed));
+  assign head_entry = end_owed ? {ENTRY_END, 2'd0, 28'd0, status} : read_entry;
+  assign head_tag   = tag;
+
+  // FIFO READS
+  always_comb
+    if (core_reset)
+      read_ready = 1'b0;
+    else
+      case (state)
+        S_IDLE:    read_ready = read_valid && !entry_start && !abort_request;
+        S_DISCARD: read_ready = read_valid && !abort_request && !(entry_start && frame_open);
+        S_FRAME:   read_ready = take;
+        default:   read_ready = 1'b0;
+      endcase
+
+  // WORD HAND-OVER
+  // A gathered word goes to the store once the previous word is done and,
+  // in a new chunk, once the link that leads to it is written.
+  logic transfer, link_next_valid;
+
+  assign transfer = gather_any && !chunk_closed && word_state == WORD_EMPTY
+                  && (gather_full || state == S_ENDING);
+  assign link_next_valid = chunk_closed && next_valid && word_state == WORD_EMPTY;
+
+  // STORE AND FREE LIST OUTPUTS
+  assign admit_request = !core_reset && state == S_ADMIT;
+  assign alloc_valid   = !core_reset && chunk_wanted;
+  assign start_chunk   = current_chunk;
+  assign start_tag     = tag;
+  assign write_valid   = !core_reset && word_state == WORD_REQUEST;
+  assign write_chunk   = current_chunk;
+  assign link_valid    = !core_reset && (link_next_valid || state == S_LAST_LINK);
+  assign link_chunk    = current_chunk;
+  assign link_entry    = state == S_LAST_LINK ? link_last(status, 6'(byte_count - 1'b1)) : link_next(next_chunk);
+
+  // GATHER
+  always_ff @(posedge core_clk)
+    for (int k = 0; k < LANES_PER_WORD; k++)
+      if (core_reset || transfer)
+        gather[k] <= '0;
+      else if (take && frame_byte && lane == 3'(k))
+        gather[k] <= entry_bytes;
+
+  always_ff @(posedge core_clk)
+    if (transfer) begin
+      write_data    <= gather;
+      write_word    <= gather_word;
+      write_partial <= !gather_full;
+    end
+
+  // WRITE SIDE
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      word_state   <= WORD_EMPTY;
+      gather_any   <= 1'b0;
+      gather_full  <= 1'b0;
+      gather_word  <= 1'b0;
+      chunk_closed <= 1'b0;
+      next_valid   <= 1'b0;
+      need_next    <= 1'b0;
+      chunk_wanted <= 1'b0;
+    end else begin
+      case (word_state)
+        WORD_REQUEST:
+          if (write_ready && write_done)
+            word_state <= WORD_EMPTY;
+          else if (write_ready)
+            word_state <= WORD_WAIT;
+        WORD_WAIT:
+          if (write_done)
+            word_state <= WORD_EMPTY;
+        default: ;
+      endcase
+
+      if (transfer) begin
+        word_state  <= WORD_REQUEST;
+        gather_any  <= 1'b0;
+        gather_full <= 1'b0;
+        gather_word <= !gather_word;
+        if (gather_word)
+          chunk_closed <= 1'b1;
+      end else if (take && frame_byte) begin
+        gather_any <= 1'b1;
+        if (lane == 3'(LANES_PER_WORD - 1) && read_entry.count == 2'd3)
+          gather_full <= 1'b1;
+      end
+
+      if (take && frame_byte && chunk_boundary)
+        need_next <= 1'b1;
+      if (alloc_ready)
+        chunk_wanted <= 1'b0;
+      else if ((take && frame_byte && chunk_boundary)
+               || (state == S_ADMIT && admit_done && admit_ok && !abort_request))
+        chunk_wanted <= 1'b1;
+      if (alloc_ready && need_next) begin
+        need_next  <= 1'b0;
+        next_valid <= 1'b1;
+        next_chunk <= alloc_chunk;
+      end
+
+      if (link_next_valid && link_ready) begin
+        chunk_closed <= 1'b0;
+        next_valid   <= 1'b0;
+      end
+
+      if (state == S_LAST_LINK) begin
+        gather_word  <= 1'b0;
+        chunk_closed <= 1'b0;
+      end
+    end
+
+  // FRAME CONTROL
+  logic                     close_refused;
+  logic [PORT_COUNTERS-1:0] status_pulse;
+  logic                     start_pulse, release_pulse, abort_answer;
+  logic [PORT_COUNTERS-1:0] event_pulse;
+
+  // Pulses are held low through the first cycle of a reset as well.
+  assign start_valid   = start_pulse && !core_reset;
+  assign release_valid = release_pulse && !core_reset;
+  assign abort_done    = abort_answer && !core_reset;
+  assign counter_pulse = core_reset ? '0 : event_pulse;
+
+  assign close_refused = state == S_DISCARD
+                       && (abort_request || (read_valid && frame_open && (entry_start || entry_end)));
+
+  always_comb begin
+    status_pulse = '0;
+    if (status != STATUS_GOOD && status != STATUS_CLOCK_LOSS && status <= STATUS_START_IN_FRAME)
+      status_pulse[5'(status) + 5'd1] = 1'b1;
+  end
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      state         <= S_IDLE;
+      byte_count    <= '0;
+      end_owed      <= 1'b0;
+      tag           <= '0;
+      reserve       <= '0;
+      quiet         <= '0;
+      start_pulse   <= 1'b0;
+      release_pulse <= 1'b0;
+      abort_answer  <= 1'b0;
+      event_pulse   <= '0;
+      counter_bytes <= '0;
+    end else begin
+      start_pulse   <= 1'b0;
+      release_pulse <= 1'b0;
+      abort_answer  <= 1'b0;
+      event_pulse   <= '0;
+
+      if (alloc_ready)
+        reserve <= reserve - 1'b1;
+
+      if (link_next_valid && link_ready)
+        current_chunk <= next_chunk;
+
+      case (state)
+        S_IDLE:
+          if (abort_request) begin
+            abort_answer <= 1'b1;
+            quiet        <= '1;
+            state        <= S_QUIET;
+          end else if (read_valid && entry_start)
+            state <= S_ADMIT;
+
+        // An abort before the head chunk is asked for gives the whole
+        // reservation back, and the frame is left in the FIFO for the reset.
+        S_ADMIT:
+          if (admit_done) begin
+            byte_count <= '0;
+            reserve    <= admit_ok ? 5'(RESERVE_CHUNKS) : '0;
+            if (admit_ok && abort_request) begin
+              release_pulse <= 1'b1;
+              state         <= S_IDLE;
+            end else if (admit_ok)
+              state <= S_HEAD;
+            else
+              state <= S_DISCARD;
+          end
+
+        // An abort before the start entry is read leaves nothing to count.
+        S_DISCARD:
+          if (close_refused) begin
+            if (frame_open) begin
+              counter_bytes                   <= byte_count;
+              event_pulse[CNT_RX_FRAMES]      <= 1'b1;
+              event_pulse[CNT_RX_BYTES]       <= 1'b1;
+              event_pulse[CNT_DROP_NO_BUFFER] <= 1'b1;
+            end
+            byte_count <= '0;
+            state      <= S_IDLE;
+          end else if (read_ready)
+            byte_count <= byte_count + 11'(read_entry.count) + 11'd1;
+
+        S_HEAD:
+          if (alloc_ready) begin
+            current_chunk <= alloc_chunk;
+            head_chunk    <= alloc_chunk;
+            start_pulse   <= 1'b1;
+            state         <= S_START;
+          end
+
+        S_START:
+          state <= S_FRAME;
+
+        S_FRAME:
+          if (stop_frame) begin
+            status   <= stop_status;
+            end_owed <= 1'b1;
+            state    <= S_ENDING;
+          end else if (take) begin
+            if (entry_end) begin
+              status <= frame_status_t'(read_entry.data[3:0]);
+              state  <= S_ENDING;
+            end else
+              byte_count <= byte_count + 11'(read_entry.count) + 11'd1;
+          end
+
+        S_ENDING: begin
+          if (end_owed && head_ready)
+            end_owed <= 1'b0;
+          if (!end_owed && !gather_any && !need_next && !next_valid && word_state == WORD_EMPTY)
+            state <= S_LAST_LINK;
+        end
+
+        S_LAST_LINK:
+          if (link_ready) begin
+            release_pulse <= 1'b1;
+            counter_bytes <= byte_count;
+            event_pulse   <= status_pulse;
+            event_pulse[CNT_RX_FRAMES] <= 1'b1;
+            event_pulse[CNT_RX_BYTES]  <= 1'b1;
+            tag        <= tag + 1'b1;
+            byte_count <= '0;
+            state      <= S_IDLE;
+          end
+
+        S_QUIET: begin
+          quiet <= quiet - 1'b1;
+          if (quiet == '0)
+            state <= S_IDLE;
+        end
+
+        default:
+          state <= S_IDLE;
+      endcase
+    end
+
+  assign release_count = reserve;
+
+endmodule

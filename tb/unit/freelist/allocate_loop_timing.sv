@@ -1,0 +1,141 @@
+// Free list with eight chunk writers, for out-of-context timing of the allocate loop between them.
+module allocate_loop_timing
+  import router_pkg::*;
+(
+  input  logic                                 core_clk,
+  input  logic                                 core_reset,
+
+  // WRITER INPUTS, one bundle per port
+  input  logic [NUM_PORTS-1:0]                 read_valid,
+  input  fifo_entry_t [NUM_PORTS-1:0]          read_entry,
+  input  logic [NUM_PORTS-1:0]                 write_ready,
+  input  logic [NUM_PORTS-1:0]                 write_done,
+  input  logic [NUM_PORTS-1:0]                 link_ready,
+  input  logic [NUM_PORTS-1:0]                 head_ready,
+  input  logic [NUM_PORTS-1:0]                 abort_request,
+  input  frame_status_t [NUM_PORTS-1:0]        abort_status,
+
+  // FREE LIST INPUTS
+  input  logic [NUM_PORTS-1:0]                 free_valid,
+  input  logic [NUM_PORTS-1:0][CHUNK_W-1:0]    free_chunk,
+  input  logic [2*NUM_PORTS-1:0]               drop_valid,
+  input  logic [2*NUM_PORTS-1:0][CHUNK_W-1:0]  drop_head,
+  input  logic                                 read_grant,
+  input  logic                                 return_valid,
+  input  link_entry_t                          return_link,
+
+  // Every other output is folded into one bit per writer so that none is
+  // removed and the port count stays small.
+  output logic [NUM_PORTS-1:0]                 writer_fold,
+  output logic [NUM_PORTS-1:0]                 free_ready,
+  output logic [2*NUM_PORTS-1:0]               drop_ready,
+  output logic                                 drain_read_valid,
+  output logic [CHUNK_W-1:0]                   drain_read_chunk,
+  output logic [CHUNK_W-1:0]                   free_count,
+  output logic [CHUNK_W-1:0]                   reserved_count,
+  output logic                                 free_ready_all
+);
+
+  logic [NUM_PORTS-1:0]              admit_request, admit_done, admit_ok;
+  logic [NUM_PORTS-1:0]              alloc_valid, alloc_ready;
+  logic [CHUNK_W-1:0]                alloc_chunk;
+  logic [NUM_PORTS-1:0]              release_valid;
+  logic [NUM_PORTS-1:0][4:0]         release_count;
+  logic                              unused_read_link;
+
+  free_list free_chunks (
+    .core_clk,
+    .core_reset,
+    .admit_request,
+    .admit_done,
+    .admit_ok,
+    .alloc_valid,
+    .alloc_ready,
+    .alloc_chunk,
+    .release_valid,
+    .release_count,
+    .free_valid,
+    .free_ready,
+    .free_chunk,
+    .drop_valid,
+    .drop_ready,
+    .drop_head,
+    .read_valid     (drain_read_valid),
+    .read_link      (unused_read_link),
+    .read_chunk     (drain_read_chunk),
+    .read_grant,
+    .return_valid,
+    .return_link,
+    .free_count,
+    .reserved_count,
+    .free_ready_all
+  );
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : writers
+    logic                      read_ready;
+    logic                      start_valid;
+    logic [CHUNK_W-1:0]        start_chunk;
+    logic [TAG_W-1:0]          start_tag;
+    logic                      write_valid;
+    logic [CHUNK_W-1:0]        write_chunk;
+    logic                      write_word;
+    logic [WORD_W-1:0]         write_data;
+    logic                      write_partial;
+    logic                      link_valid;
+    logic [CHUNK_W-1:0]        link_chunk;
+    link_entry_t               link_entry;
+    logic                      head_valid;
+    fifo_entry_t               head_entry;
+    logic [CHUNK_W-1:0]        head_chunk;
+    logic [TAG_W-1:0]          head_tag;
+    logic                      abort_done;
+    logic [PORT_COUNTERS-1:0]  counter_pulse;
+    logic [10:0]               counter_bytes;
+
+    chunk_writer writer (
+      .core_clk,
+      .core_reset,
+      .read_valid    (read_valid[port]),
+      .read_ready,
+      .read_entry    (read_entry[port]),
+      .admit_request (admit_request[port]),
+      .admit_done    (admit_done[port]),
+      .admit_ok      (admit_ok[port]),
+      .alloc_valid   (alloc_valid[port]),
+      .alloc_ready   (alloc_ready[port]),
+      .alloc_chunk,
+      .release_valid (release_valid[port]),
+      .release_count (release_count[port]),
+      .start_valid,
+      .start_chunk,
+      .start_tag,
+      .write_valid,
+      .write_ready   (write_ready[port]),
+      .write_chunk,
+      .write_word,
+      .write_data,
+      .write_partial,
+      .write_done    (write_done[port]),
+      .link_valid,
+      .link_ready    (link_ready[port]),
+      .link_chunk,
+      .link_entry,
+      .head_valid,
+      .head_ready    (head_ready[port]),
+      .head_entry,
+      .head_chunk,
+      .head_tag,
+      .abort_request (abort_request[port]),
+      .abort_status  (abort_status[port]),
+      .abort_done,
+      .counter_pulse,
+      .counter_bytes
+    );
+
+    assign writer_fold[port] = ^{read_ready, start_valid, start_chunk, start_tag, write_valid, write_chunk,
+                                 write_word, write_data, write_partial, link_valid, link_chunk, link_entry,
+                                 head_valid, head_entry, head_chunk, head_tag, abort_done, counter_pulse,
+                                 counter_bytes};
+  end
+
+endmodule

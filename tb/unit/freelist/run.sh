@@ -1,0 +1,109 @@
+#!/usr/bin/env bash
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out="$root/build/freelist/unit"
+mkdir -p "$out"
+cd "$root"
+export TMPDIR=/tmp
+
+rtl="rtl/common/router_pkg.sv rtl/common/ram_check_pkg.sv rtl/common/ram_sdp.sv rtl/freelist/free_list.sv"
+seed=${SEED:-1}
+passed=0
+failed=0
+misses=()
+
+result() {
+  if [ "$1" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS  $2"
+  else
+    failed=$((failed + 1))
+    misses+=("$2")
+    echo "FAIL  $2 (log: $3)"
+  fi
+}
+
+# LINT AND ICARUS
+log="$out/lint.log"
+verilator --lint-only -Wall tb/unit/freelist/lint.vlt $rtl --top-module free_list > "$log" 2>&1
+result $? "verilator -Wall free_list" "$log"
+
+# Icarus 13 does not take the named assignment patterns of the link
+# functions in router_pkg, so the unit is compiled against a copy that writes
+# them as concatenations.
+sed -e "s/'{last: 1'b0, rest: {5'd0, next}}/{1'b0, 5'd0, next}/" \
+    -e "s/'{last: 1'b1, rest: {7'd0, status, bytes_minus_one}}/{1'b1, 7'd0, status, bytes_minus_one}/" \
+    rtl/common/router_pkg.sv > "$out/router_pkg_concatenated.sv"
+log="$out/icarus.log"
+iverilog -g2012 -o "$out/icarus.vvp" "$out/router_pkg_concatenated.sv" rtl/common/ram_check_pkg.sv \
+  rtl/common/ram_sdp.sv rtl/freelist/free_list.sv > "$log" 2>&1
+result $? "iverilog -g2012 free_list, link functions of router_pkg as concatenations" "$log"
+
+log="$out/synth_check.log"
+yosys -q -l "$log" -p "read_slang -D SYNTHESIS $rtl --top free_list; synth_ecp5 -nowidelut -top free_list" \
+  > /dev/null 2>&1
+result $? "yosys read_slang and synth_ecp5 free_list" "$log"
+
+# BUILD
+log="$out/build.log"
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 --top-module tb_free_list \
+     -Mdir "$out/obj" -o tb_free_list tb/unit/freelist/lint.vlt $rtl tb/unit/freelist/tb_free_list.sv \
+     > "$log" 2>&1; then
+  result 1 "testbench build" "$log"
+  echo "$passed passed, $failed failed"
+  exit 1
+fi
+
+run() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  timeout 1800 "$out/obj/tb_free_list" "$@" > "$log" 2>&1
+  local status=$?
+  grep -q '^RESULT .* PASS$' "$log" && [ $status -eq 0 ]
+  result $? "test $name" "$log"
+}
+
+# TESTS
+# drain_rate uses the store latencies the drain budget is derived from:
+# grant one cycle after the request, link back three cycles after the grant.
+for test in rebuild admission last_chunk frees drain_rate queue random reset; do
+  run "$test" +test=$test +seed=$seed
+done
+for extra in 2 3; do
+  run "random_seed$extra" +test=random +seed=$((seed * 100 + extra))
+done
+run "random_grant_delay2" +test=random +grant_delay=2 +seed=$((seed * 100 + 4))
+# The scoreboard pipeline grants two cycles after the request. A single
+# held request then gives at most one link read every three cycles.
+run "drain_rate_grant_delay2" +test=drain_rate +grant_delay=2 +seed=$seed
+
+# PLANTED FAULTS
+# Each bad input must fail its run through the check named with it.
+while read -r test plant check; do
+  log="$out/plant_$plant.log"
+  timeout 1800 "$out/obj/tb_free_list" +test=$test +plant=$plant +seed=$seed > "$log" 2>&1
+  grep -q '^RESULT .* FAIL' "$log" && grep -q "^FAIL check $check:" "$log"
+  result $? "planted $plant fails check $check" "$log"
+done <<'LIST'
+rebuild rebuild rebuild
+rebuild collision collisions
+admission admission admission
+admission headroom admission
+admission counts counts
+random double_free allocation
+random double_free census
+frees frees frees
+random wrong_link drain_read
+drain_rate slow_store drain_rate
+queue queue drain_queue
+random leak no_leak
+last_chunk last_chunk last_chunk
+LIST
+
+echo "$passed passed, $failed failed"
+for miss in "${misses[@]}"; do
+  echo "  missed: $miss"
+done
+[ "$failed" -eq 0 ]
