@@ -23,6 +23,8 @@ Line                                               Meaning
 ``host AT write ADDR DATA``                        SPI register write
 ``host AT read ADDR EXPECT``                       SPI read; ``EXPECT`` is a value or ``any``
 ``host AT waitready``                              poll ``STATUS`` until the core is ready
+``host AT waitbank BANK``                          poll ``BANK_IN_FLIGHT`` until bank ``BANK``
+                                                   has no frame in flight
 ``host AT counter N``                              read 64-bit counter ``N`` into the trace
 ``frame PORT AT FLAGS BYTES``                      one frame, from the destination address
                                                    to the last FCS byte
@@ -99,13 +101,21 @@ Line                                           Meaning
 =============================================  ==================================================
 
 There is one ``read`` line for each ``host read`` and one ``counter`` line for
-each ``host counter``, in file order. The polls of ``waitready`` give no
-``read`` line. A ``refused`` line is written for every transaction whose status
-byte shows the refused flag. For ``waitready`` the ``host`` line spans the whole
-poll and ends with the last SCK edge of the read that saw core ready, and for
-``counter`` it spans both register reads. The model also works without ``host``
-lines, but then it knows only the earliest time at which each host write can
-start, so a change of configuration bounds the frames before it and not after.
+each ``host counter``, in file order. The polls of ``waitready`` and
+``waitbank`` give no ``read`` line. A ``refused`` line is written for every
+transaction whose status byte shows the refused flag. For ``waitready`` and
+``waitbank`` the ``host`` line spans the whole poll and ends with the last SCK
+edge of the read that saw core ready or a zero count, and for ``counter`` it
+spans both register reads. The model also works without ``host`` lines, but
+then it knows only the earliest time at which each host write can start, so a
+change of configuration bounds the frames before it and not after.
+
+A ``waitbank`` that still reads a nonzero count after 5 ms stops and writes an
+``error`` line. A port queues at most 121 frames (*Specification*, *FIFOs and
+queues*), which leave in about 1.5 ms at line rate even at 1522 bytes, so the
+bound is over three times the longest drain. Low-class frames can wait longer
+behind high-class traffic that keeps coming, so a case that waits for such a
+bank must pause that traffic.
 
 Reference model
 ---------------
@@ -204,7 +214,11 @@ missing or nonzero ``collisions`` line, a missing ``done`` line, a ``read`` or
 ``counter`` line that answers another address, a read that differs from its
 ``EXPECT``, a ``FREE_COUNT`` after the drain other than 3072, a missing
 ``refused`` line when an access was made while ``CONTROL`` bit 0 held the core
-in reset, and a ``refused`` line when no access could be refused.
+in reset, a ``refused`` line when no access could be refused, and a
+``TABLE_WRITE`` or ``ENDPOINT_COUNT`` write to a bank that has been active
+since the last core reset with no ``waitbank`` of it since. That write breaks
+the host's rule for a table change (*Specification*, *Banks and the flip*),
+so frames still queued on the bank may leave with its new next-hop MAC.
 
 What the model does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,10 +245,10 @@ port in bits 31:24, sequence in bits 23:0). The FCS and the header checksum are
 correct unless the case wants them wrong.
 
 The generator places traffic from its own estimate of the SPI time: 10.5 us a
-write, 12 us a read, 24 us a counter, 120 us for the first ``waitready`` and
-60 us after a soft reset, with 50 us to spare. A testbench SPI host slower than
-that makes the first frames meet an unconfigured core, and the case fails with
-the frames and counters named.
+write, 12 us a read, 24 us a counter, 120 us for the first ``waitready``, 60 us
+after a soft reset and 150 us for a ``waitbank``, with 50 us to spare. A
+testbench SPI host slower than that makes the first frames meet an unconfigured
+core, and the case fails with the frames and counters named.
 
 =========================  ==================================================  =======  =======
 Case                       Content                                             Full     ci
@@ -250,10 +264,10 @@ Case                       Content                                             F
                            ports 1 to 7 send 65-byte frames at line rate
 ``congestion_3to1``        ports 0, 2 and 3 send 1518 bytes at line rate to    5.5 ms   400 us
                            port 1 (``hold``), port 4 to port 5 is ``lat``
-``table_update``           bank 1 loaded and activated under full traffic,     2.7 ms   1.7 ms
-                           bank 0 reloaded with the differences and
-                           activated, low-class frames held behind
-                           high-class traffic
+``table_update``           bank 1 loaded and activated under full traffic,     2.8 ms   1.8 ms
+                           low-class frames held behind high-class
+                           traffic, bank 0 reloaded with the differences
+                           once its frames have left, and activated
 ``port_reset_midframe``    port 3 at 1500 bytes reset for 30 us in             1 ms     150 us
                            mid-frame
 ``core_reset_midtraffic``  soft reset under traffic, a core read right after   1.8 ms   1.1 ms

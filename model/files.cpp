@@ -5,6 +5,8 @@
 #include <fstream>
 #include <sstream>
 
+#include "forwarding.hpp"
+
 namespace {
 
 std::vector<std::string> split_words(const std::string& line) {
@@ -168,6 +170,12 @@ bool read_stimulus(const std::string& path, Stimulus& stimulus, std::vector<Line
       } else if (verb == "waitready" && w.size() == 3) {
         op.kind = HostKind::WaitReady;
         ok = time_ok;
+      } else if (verb == "waitbank" && w.size() == 4) {
+        int bank;
+        op.kind = HostKind::WaitBank;
+        op.address = REG_BANK_IN_FLIGHT;
+        ok = time_ok && parse_int(w[3], 0, 1, bank);
+        op.data = uint64_t(bank);
       } else if (verb == "counter" && w.size() == 4) {
         int counter;
         op.kind = HostKind::Counter;

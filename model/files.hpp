@@ -31,13 +31,13 @@ struct StimFrame {
   int line = 0;
 };
 
-enum class HostKind { Write, Read, WaitReady, Counter };
+enum class HostKind { Write, Read, WaitReady, Counter, WaitBank };
 
 struct HostOp {
   HostKind kind = HostKind::Write;
   Picoseconds at = 0;
   uint32_t address = 0;
-  uint64_t data = 0;  // write data, read expectation or counter number
+  uint64_t data = 0;  // write data, read expectation, counter number or bank
   bool expect_any = false;
   bool after_end = false;
   int host_index = 0;

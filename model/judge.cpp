@@ -192,6 +192,9 @@ void Judge::build_sequence() {
   Picoseconds chain_start = 0, chain_duration = 0;
   Picoseconds port_reset_start[NUM_PORTS];
   int open_core_window = -1;
+  bool bank_busy[2] = {false, false};  // a bank that may still have frames in flight
+  int table_writes = 0;
+  std::vector<int> busy_lines[2];
 
   auto close_table = [&](int bank) {
     if (pending_open[bank]) {
@@ -215,6 +218,7 @@ void Judge::build_sequence() {
   auto core_down = [&](Picoseconds start) {
     config.core = Core::Down;
     config.table_valid = false;
+    bank_busy[0] = bank_busy[1] = false;
     for (uint64_t& mac : config.port_mac) mac = 0;
     core_windows_.push_back({start, NEVER});
     open_core_window = int(core_windows_.size()) - 1;
@@ -280,6 +284,10 @@ void Judge::build_sequence() {
     else if (core_access && config.core == Core::Rebuilding) refused_maybe_++;
     bool refused = core_access && config.core == Core::Down;
 
+    if (op.kind == HostKind::WaitBank && !refused) {
+      int bank = int(op.data);
+      if (!(config.table_valid && config.bank == bank)) bank_busy[bank] = false;
+    }
     if (op.kind == HostKind::WaitReady && config.core == Core::Rebuilding) {
       config.core = Core::Up;
       if (open_core_window >= 0) core_windows_[open_core_window].end = later(end, PREAMBLE);
@@ -297,6 +305,14 @@ void Judge::build_sequence() {
         config.table_valid = true;
         config.bank = bank;
         config.table = snapshot[bank];
+        bank_busy[bank] = true;
+      } else if (op.address == REG_TABLE_WRITE || op.address == REG_ENDPOINT_COUNT_0 ||
+                 op.address == REG_ENDPOINT_COUNT_0 + 1) {
+        // The host rule of a table change: a bank is written only once the host has
+        // seen its in-flight count at zero after it stopped being the active bank.
+        int bank = op.address == REG_TABLE_WRITE ? (data >> 16) & 1 : int(op.address - REG_ENDPOINT_COUNT_0);
+        table_writes++;
+        if (bank_busy[bank] || (config.table_valid && config.bank == bank)) busy_lines[bank].push_back(op.line);
       } else if (op.address >= REG_PORT_MAC_LOW && op.address < REG_PORT_MAC_LOW + 2 * NUM_PORTS) {
         int port = (op.address - REG_PORT_MAC_LOW) / 2;
         bool high = (op.address - REG_PORT_MAC_LOW) & 1;
@@ -328,6 +344,14 @@ void Judge::build_sequence() {
   }
   for (int port = 0; port < NUM_PORTS; port++)
     if ((port_control >> port) & 1) port_windows_[port].push_back({port_reset_start[port], NEVER});
+  for (int bank = 0; bank < 2; bank++)
+    if (!busy_lines[bank].empty())
+      check(false, "stimulus lines " + std::to_string(busy_lines[bank].front()) + " to " +
+                       std::to_string(busy_lines[bank].back()) + ": " + std::to_string(busy_lines[bank].size()) +
+                       " writes to bank " + std::to_string(bank) + " while frames may be in flight on it (no waitbank " +
+                       std::to_string(bank) + " since it was active)");
+  if (table_writes > 0 && busy_lines[0].empty() && busy_lines[1].empty())
+    check(true, "stimulus: every table write goes to a bank with no frames in flight");
 
   // Versions: runs of equal configuration share one
   auto same = [](const Config& a, const Config& b) {
@@ -807,6 +831,9 @@ void Judge::check_order_and_latency() {
         check(true, "order on port " + std::to_string(egress) + " from port " + std::to_string(group.first));
   }
 
+  Picoseconds worst = 0;
+  Picoseconds total = 0;
+  int measured = 0;
   for (size_t f = 0; f < state_.size(); f++) {
     const StimFrame& frame = stim_.frames[f];
     if (!frame.lat || state_[f].t_rx < 0) continue;
@@ -818,7 +845,13 @@ void Judge::check_order_and_latency() {
     Picoseconds latency = trace_.tx[state.delivered].t - state.t_rx;
     check(latency <= LATENCY_LIMIT, frame_label(int(f)) + " first-byte latency " + std::to_string(latency / NS) +
                                         " ns, limit " + std::to_string(LATENCY_LIMIT / NS) + " ns");
+    worst = std::max(worst, latency);
+    total += latency;
+    measured++;
   }
+  if (measured > 0)
+    report_ << "latency: " << measured << " frames flagged lat, worst " << worst / NS << " ns, mean "
+            << total / measured / NS << " ns\n";
 }
 
 // COUNTERS

@@ -12,9 +12,11 @@ module router_tb;
   localparam realtime DRAIN_IDLE      = 20_000_000.0;      // no transmit activity for 20 us
   localparam realtime DRAIN_POLL      = 1_000_000.0;
   localparam realtime READY_LIMIT     = 2_000_000_000.0;   // waitready gives up after 2 ms
+  localparam realtime BANK_LIMIT      = 5_000_000_000.0;   // waitbank gives up after 5 ms
   localparam realtime TIMEOUT_MARGIN  = 3_000_000_000.0;
   localparam realtime HOST_OP_TIME    = 30_000_000.0;      // allowance per host operation
   localparam logic [15:0] STATUS_ADDRESS       = 16'h0001;
+  localparam logic [15:0] BANK_IN_FLIGHT_ADDRESS = 16'h1005;
   localparam logic [15:0] COUNTER_LOW_ADDRESS  = 16'h4000;
 
   // PINS
@@ -96,6 +98,7 @@ module router_tb;
   bit      host_done = 1'b0;
   bit      finishing = 1'b0;
   realtime timeout;
+  realtime bank_limit = BANK_LIMIT;
 
   task automatic wait_until(input realtime when);
     if (when > $realtime) #(when - $realtime);
@@ -184,6 +187,28 @@ module router_tb;
     end
   endtask
 
+  // Like waitready, the host line of a waitbank spans every poll, and the
+  // polls give no read lines.
+  task automatic wait_bank(input int line, input int bank, output realtime first_rise);
+    logic [31:0] value;
+    logic [15:0] count;
+    logic [7:0]  status;
+    realtime     start;
+    start = $realtime;
+    spi.read_register(BANK_IN_FLIGHT_ADDRESS, value, status);
+    first_rise = spi.first_rise;
+    count = bank == 0 ? value[15:0] : value[31:16];
+    while (count !== 16'd0) begin
+      if ($realtime - start > bank_limit) begin
+        trace_error($sformatf("waitbank of stimulus line %0d: bank %0d still has %0d frames in flight after %0.0f us",
+                              line, bank, count, bank_limit / 1.0e6));
+        break;
+      end
+      spi.read_register(BANK_IN_FLIGHT_ADDRESS, value, status);
+      count = bank == 0 ? value[15:0] : value[31:16];
+    end
+  endtask
+
   task automatic host_operations();
     logic [31:0] value;
     logic [31:0] high;
@@ -211,6 +236,8 @@ module router_tb;
         end
         HOST_WAITREADY:
           wait_ready(host_line[i], first_rise);
+        HOST_WAITBANK:
+          wait_bank(host_line[i], host_address[i], first_rise);
         HOST_COUNTER: begin
           spi.read_register(COUNTER_LOW_ADDRESS + 16'(2 * host_address[i]), value, status);
           first_rise = spi.first_rise;
@@ -272,6 +299,7 @@ module router_tb;
     string stimulus_file;
     string trace_file;
     real   timeout_us;
+    real   limit_us;
     if (!$value$plusargs("stim=%s", stimulus_file)) $fatal(1, "router_tb: +stim=FILE is required");
     if (!$value$plusargs("trace=%s", trace_file))   $fatal(1, "router_tb: +trace=FILE is required");
     trace_open(trace_file);
@@ -285,8 +313,11 @@ module router_tb;
 
     timeout = trace_origin + TIMEOUT_MARGIN + HOST_OP_TIME * host_count() +
               1000.0 * (stim_end_at > stim_last_busy ? stim_end_at : stim_last_busy);
-    for (int i = 0; i < host_count(); i++)
+    if ($value$plusargs("waitbank_limit_us=%f", limit_us)) bank_limit = limit_us * 1.0e6;
+    for (int i = 0; i < host_count(); i++) begin
       if (host_kind[i] == HOST_WAITREADY) timeout += READY_LIMIT;
+      if (host_kind[i] == HOST_WAITBANK) timeout += bank_limit;
+    end
     if ($value$plusargs("timeout_us=%f", timeout_us)) timeout = trace_origin + timeout_us * 1.0e6;
 
     fork

@@ -15,6 +15,7 @@ package stimulus_pkg;
   localparam int HOST_READ      = 1;
   localparam int HOST_WAITREADY = 2;
   localparam int HOST_COUNTER   = 3;
+  localparam int HOST_WAITBANK  = 4;
 
   localparam byte unsigned CHAR_TAB   = 8'h09;
   localparam byte unsigned CHAR_LF    = 8'h0a;
@@ -348,6 +349,11 @@ package stimulus_pkg;
       kind      = HOST_WAITREADY;
       fields_ok = fields_ok && tok_count == 3;
       if (!fields_ok) fail_line(number, "expected host AT waitready");
+    end else if (operation == "waitbank") begin
+      kind      = HOST_WAITBANK;
+      fields_ok = fields_ok && tok_count == 4;
+      if (fields_ok) address = get_register(3, 1);
+      if (!fields_ok) fail_line(number, "expected host AT waitbank BANK with BANK 0 or 1");
     end else if (operation == "counter") begin
       kind      = HOST_COUNTER;
       fields_ok = fields_ok && tok_count == 4;

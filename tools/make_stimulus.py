@@ -51,6 +51,7 @@ READ_NS = 12_000
 COUNTER_NS = 2 * READ_NS
 READY_NS = 120_000
 SOFT_READY_NS = 60_000
+WAITBANK_NS = 150_000
 SETTLE_NS = 50_000
 CUT_STOP_NS = 20_000
 
@@ -176,6 +177,7 @@ class Builder:
         self.stage = rc.Stage()
         self.contents = [None, None]
         self.active = None
+        self.busy = set()  # banks that may still have frames in flight
         self.table = None
         self.counters = set()
         self.frames = []
@@ -210,6 +212,8 @@ class Builder:
         return start
 
     def write(self, address, data, at=0):
+        if address == CONTROL and data & 1:
+            self.busy.clear()
         return self.host(f"write {address:#06x} {data:#x}", at, WRITE_NS)
 
     def read(self, address, expect="any", at=0):
@@ -218,6 +222,11 @@ class Builder:
 
     def waitready(self, at=0, estimate=READY_NS):
         return self.host("waitready", at, estimate)
+
+    def waitbank(self, bank, at=0, estimate=WAITBANK_NS):
+        if bank != self.active:
+            self.busy.discard(bank)
+        return self.host(f"waitbank {bank}", at, estimate)
 
     def counter(self, number, at=0):
         return self.host(f"counter {number}", at, COUNTER_NS)
@@ -234,6 +243,8 @@ class Builder:
 
     def load(self, bank, table, at=0, part=None):
         """Model lines for the whole bank, host writes for what differs from its known contents."""
+        if bank in self.busy:
+            raise RuntimeError(f"bank {bank} is loaded while frames may be in flight on it; wait for it first")
         if part is None:
             for prefix, length, nexthop in table.routes:
                 self.model(f"route {bank} {rc.format_address(prefix)}/{length} {nexthop}")
@@ -255,6 +266,7 @@ class Builder:
     def activate(self, bank, table, at=0):
         self.write(*rc.activate_write(bank), at=at)
         self.active = bank
+        self.busy.add(bank)
         self.table = table
 
     def configure(self, table, bank=0, queue_fraction=8, ready_estimate=READY_NS):
@@ -556,15 +568,18 @@ def case_table_update(b):
     start = b.configure(table_a())
     rng = b.rng
 
-    # Bank 1 is loaded under traffic and activated. Port 1 then pauses, bank 0 is
-    # reloaded with the differences once its frames have left, and activated.
+    # Bank 1 is loaded under traffic and activated. Port 6, whose stream fills port 2
+    # under bank 1, then pauses until bank 0 is active again, because the low-class
+    # frames that bank 0 queued at port 2 leave only while port 2 has no high-class
+    # traffic. Once they have left, bank 0 is reloaded with the differences.
     b.load(1, table_b(), at=start + 20_000)
     b.activate(1, table_b())
     pause = b.host_time + scaled(b, 600, 100)
-    resume = pause + 60_000
-    b.read(BANK_IN_FLIGHT, at=resume)
-    b.load(0, table_c(), at=resume + 20_000)
+    b.read(BANK_IN_FLIGHT, at=pause)
+    b.waitbank(0)
+    b.load(0, table_c())
     b.activate(0, table_c())
+    resume = b.host_time
     stop = b.host_time + scaled(b, 600, 100)
 
     # Port p sends high-class frames to the lower half of 10.(p+1)/16 at line rate, a
@@ -579,7 +594,7 @@ def case_table_update(b):
         return b.ipv4(port, destination, rng.choice(sizes), dscp=dscp), flags
 
     for port in range(NUM_PORTS):
-        windows = [(start, pause), (resume, stop)] if port == 1 else [(start, stop)]
+        windows = [(start, pause), (resume, stop)] if port == 6 else [(start, stop)]
         for begin, until in windows:
             first = True
             while True:

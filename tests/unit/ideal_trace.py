@@ -93,6 +93,10 @@ class Ideal:
         self.s = stimulus
         self.host_times = host_times
         self.mutant = mutant
+        self.bank_polls = {}      # host index of a waitbank to the polls it takes
+        self.clear()
+
+    def clear(self):
         self.lines = []
         self.counter_events = []  # (time, number, amount)
         self.core_resets = []     # effect times of core resets
@@ -101,6 +105,7 @@ class Ideal:
         self.port_resets = [[] for _ in range(PORTS)]
         self.ecc_injects = []     # (time, port, value)
         self.activations = []
+        self.bank_waits = []      # (host index, start, bank) of each waitbank before the end
 
     def emit(self, time_ns, text):
         self.lines.append((time_ns, len(self.lines), text))
@@ -137,7 +142,7 @@ class Ideal:
             start = max(op.at, time)
             if op.after_end:
                 start = max(start, drained + DRAIN_NS)
-            core_access = op.verb == "counter" or (op.verb in ("read", "write") and op.address >= 0x1000)
+            core_access = op.verb in ("counter", "waitbank") or (op.verb in ("read", "write") and op.address >= 0x1000)
             shows_refused = refused_flag
             if op.verb == "waitready":
                 if registers.core == "rebuilding":
@@ -147,6 +152,12 @@ class Ideal:
                     polls = 1
                 end = start + polls * READ_NS
                 refused_flag = False
+            elif op.verb == "waitbank":
+                end = start + self.bank_polls.get(op.index, 1) * READ_NS
+                if not after_end:
+                    self.bank_waits.append((op.index, start, op.value))
+                if registers.core == "rebuilding" and ready_at <= start:
+                    registers.core = "up"
             else:
                 end = start + (WRITE_NS if op.verb == "write" else READ_NS * (2 if op.verb == "counter" else 1))
                 if registers.core == "rebuilding" and ready_at <= start:
@@ -283,7 +294,7 @@ class Ideal:
         out[24:26] = b"\0\0"
         out[24:26] = (~ones_sum(out[14:14 + 4 * ihl]) & 0xFFFF).to_bytes(2, "big")
         out[-4:] = fcs(bytes(out[:-4]))
-        return ("forward", egress, high, bytes(out), found >> 32 & 0xFF)
+        return ("forward", egress, high, bytes(out), found >> 32 & 0xFF, bank)
 
     def port_down(self, port, begin, end):
         """True if a receive reset of the port overlaps the interval."""
@@ -366,8 +377,9 @@ class Ideal:
                     if not (self.mutant == "drop_counter" and result[1] == "DROP_NO_ROUTE"):
                         self.count(t_decide, port, result[1])
                     continue
-                _, egress, high, out, nexthop = result
+                _, egress, high, out, nexthop, bank = result
                 self.count(t_decide, port, "FORWARDED")
+                latched = t_decide
                 ecc = None
                 for time, inject_port, value in injects:
                     if inject_port == port and time <= t_rx and ecc_armed.get(time) is None:
@@ -376,7 +388,8 @@ class Ideal:
                 if self.mutant == "slow":
                     t_decide += 1500
                 departures[egress].append(dict(ready=t_decide, high=high, out=out, ingress=port, bad=bool(status),
-                                               index=frame.index, ecc=ecc, length=len(data), nexthop=nexthop))
+                                               index=frame.index, ecc=ecc, length=len(data), nexthop=nexthop,
+                                               bank=bank, latched=latched, left=None))
         self.departures = departures
 
     def run_egress(self):
@@ -395,6 +408,7 @@ class Ideal:
                     position += 1
                     light = self.mutant == "queue_drop_light" and item["ingress"] == 4 and item["index"] == 5
                     if backlog > QUEUE_LIMIT_BYTES or light:
+                        item["left"] = item["ready"]
                         if self.mutant != "hold_uncounted":
                             self.count(item["ready"], egress, "DROP_QUEUE_LIMIT")
                         continue
@@ -410,9 +424,11 @@ class Ideal:
                         self.reordered = True
                 item = queue.pop(pick)
                 backlog -= len(item["out"])
+                item["left"] = now
                 if any(item["ready"] < reset <= now for reset in self.core_resets):
                     continue
                 t_tx = now + 64
+                item["left"] = t_tx
                 now = t_tx + len(item["out"]) * 8 + 96
                 ecc = item["ecc"]
                 if ecc is not None and ecc >> 30 & 1 and (ecc & 0xFF) // 64 == (ecc >> 8 & 0xFF) // 64:
@@ -483,10 +499,33 @@ class Ideal:
         return any(t <= time for t, number, _ in self.counter_events
                    if number in (ECC_CORRECTED, ECC_UNCORRECTABLE) and t >= inject_time)
 
+    def polls_needed(self):
+        """Polls each waitbank takes until it reads its bank's count at zero."""
+        frames = [item for items in self.departures for item in items]
+        needed = {}
+        for index, start, bank in self.bank_waits:
+            polls = 1
+            while any(item["bank"] == bank and item["latched"] <= start + polls * READ_NS < item["left"]
+                      for item in frames):
+                polls += 1
+            needed[index] = polls
+        return needed
+
     def run(self):
-        self.run_host(after_end=False)
-        self.run_frames()
-        self.run_egress()
+        # A longer wait moves the later host operations, so the traffic is replayed
+        # until every waitbank ends at a poll that reads zero
+        for _ in range(10):
+            self.clear()
+            self.run_host(after_end=False)
+            self.run_frames()
+            self.run_egress()
+            needed = self.polls_needed()
+            if all(polls <= self.bank_polls.get(index, 1) for index, polls in needed.items()):
+                break
+            for index, polls in needed.items():
+                self.bank_polls[index] = max(polls, self.bank_polls.get(index, 1))
+        else:
+            raise RuntimeError("the waitbank polls do not settle")
         self.run_host(after_end=True)
         self.run_reads()
         last = max([time for time, _, _ in self.lines] + [self.host_end])

@@ -52,6 +52,32 @@ def flip_case():
     return b.finish(basic=False)
 
 
+def reload_case(wait=True):
+    """Bank 1 takes over under traffic, then bank 0 is reloaded and made active again."""
+    b = ms.Builder("judge_reload", "1", "ci")
+    start = b.configure(small_table(0))
+    b.load(1, small_table(1), at=start)
+    b.activate(1, small_table(1))
+    if wait:
+        b.waitbank(0, estimate=ms.READ_NS)
+    else:
+        b.busy.discard(0)
+    b.load(0, small_table(2))
+    b.activate(0, small_table(2))
+    stop = b.host_time + 40_000
+    b.line_rate(0, start, stop, lambda: (b.ipv4(0, ms.ip("10.9.0.0") | b.rng.getrandbits(16), 64), 2))
+    return b.finish(basic=False)
+
+
+def waitbank_index(stimulus):
+    hosts = [line for line in stimulus.splitlines() if line.startswith("host ")]
+    return next(n for n, line in enumerate(hosts) if line.split()[2] == "waitbank")
+
+
+def waitbank_line(stimulus):
+    return next(n for n, line in enumerate(stimulus.splitlines(), 1) if line.split()[2:3] == ["waitbank"])
+
+
 # EDITS
 def lines_of(text):
     return text.splitlines()
@@ -249,6 +275,25 @@ def main():
     write_case("flip_old_table", flip, "\n".join(lines) + "\n")
     lines = [line for line in lines_of(flip_trace) if not line.startswith("host ")]
     write_case("flip_no_host_times", flip, "\n".join(lines) + "\n")
+
+    reload = reload_case()
+    reload_trace = ideal_trace(reload)
+    write_case("waitbank_good", reload, reload_trace)
+    index = waitbank_index(reload)
+    lines = [line for line in lines_of(reload_trace) if not line.startswith(f"host {index} ")]
+    write_case("waitbank_no_host_line", reload, "\n".join(lines) + "\n")
+    lines = lines_of(reload_trace)
+    n = next(n for n, line in enumerate(lines) if line.startswith(f"host {index} "))
+    words = lines[n].split()
+    lines[n] = " ".join([words[0], words[1], words[3], words[2]])
+    write_case("waitbank_bad_host_line", reload, "\n".join(lines) + "\n")
+    lines = lines_of(reload_trace)
+    lines.insert(n, f"error waitbank of stimulus line {waitbank_line(reload)}: bank 0 still has 3 frames in flight "
+                    "after 5000 us")
+    write_case("waitbank_timeout", reload, "\n".join(lines) + "\n")
+    write_case("waitbank_bad_bank", reload.replace(" waitbank 0\n", " waitbank 2\n"), reload_trace)
+    unsafe = reload_case(wait=False)
+    write_case("reload_without_wait", unsafe, ideal_trace(unsafe))
 
 
 if __name__ == "__main__":

@@ -88,6 +88,11 @@ def parse(text):
                 host.value = words[4] if words[4] == "any" else number(words[4])
             elif host.verb == "counter":
                 host.address = number(words[3])
+            elif host.verb == "waitbank":
+                if len(words) != 4 or words[3] not in ("0", "1"):
+                    raise ValueError(f"line {line_number}: expected host AT waitbank BANK")
+                host.address = 0x1005
+                host.value = int(words[3])
             elif host.verb != "waitready":
                 raise ValueError(f"line {line_number}: unknown host operation {host.verb}")
             stimulus.hosts.append(host)

@@ -256,3 +256,39 @@ def test_command_line(tmp_path):
     assert result.returncode == 0 and out.read_text().startswith("case ecc_single 4\n")
     result = subprocess.run([sys.executable, ms.__file__, "no_such_case", "1"], capture_output=True, text=True)
     assert result.returncode == 1 and "unknown case" in result.stderr
+
+
+def test_table_update_waits_for_bank_0_before_reloading_it(generated):
+    hosts = generated["table_update"].hosts
+    flip = next(n for n, host in enumerate(hosts) if host.verb == "write" and host.address == ms.BANK_CONTROL
+                and host.value == 0x80000001)
+    wait = next(n for n, host in enumerate(hosts) if host.verb == "waitbank")
+    reload = next(n for n, host in enumerate(hosts[flip:], flip) if host.verb == "write"
+                  and host.address == rc.TABLE_WRITE and not host.value >> 16 & 1)
+    assert flip < wait < reload and hosts[wait].value == 0
+
+
+def test_builder_refuses_to_load_a_bank_that_may_hold_frames():
+    b = ms.Builder("check", "1", "ci")
+    b.configure(ms.table_a())
+    b.load(1, ms.table_b())
+    b.activate(1, ms.table_b())
+    with pytest.raises(RuntimeError, match="bank 0 is loaded while frames may be in flight"):
+        b.load(0, ms.table_c())
+    b.waitbank(1)
+    with pytest.raises(RuntimeError, match="bank 1 is loaded"):
+        b.load(1, ms.table_c())
+    b.waitbank(0)
+    b.load(0, ms.table_c())
+    b.activate(0, ms.table_c())
+    b.core_reset()
+    b.load(0, ms.table_a())
+    assert "host 0 waitbank 0" in b.text().splitlines()
+
+
+def test_waitbank_lines_are_checked():
+    head = "case check 1\n"
+    assert parse(head + "host 0 waitbank 1\n").hosts[0].value == 1
+    for bad in ("host 0 waitbank\n", "host 0 waitbank 2\n", "host 0 waitbank 0 0\n"):
+        with pytest.raises(ValueError):
+            parse(head + bad)
