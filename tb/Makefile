@@ -34,6 +34,14 @@ endif
 SOURCES := $(PRIMITIVES) $(DESIGN) $(BENCH)
 OUT     := $(BUILD)/$(DUT)
 
+# The port-use monitor reaches into the design by name and Icarus has no
+# bind, so it goes into the Verilator build of the real design alone.
+ifeq ($(DUT),loopback)
+  VERILATOR_EXTRA :=
+else
+  VERILATOR_EXTRA := $(ROOT)/tb/occupancy_monitor.sv
+endif
+
 VERILATOR_FLAGS := --binary --timing --top-module router_tb --timescale 1ps/1fs \
                    --x-assign unique --x-initial unique --no-sched-zero-delay -Wno-fatal -Wno-lint -Wno-style \
                    -j 0 -CFLAGS -O2 -Mdir $(OUT)/verilator -o router_tb
@@ -52,9 +60,9 @@ endif
 # BUILD
 verilator: check-dut $(OUT)/verilator/router_tb
 
-$(OUT)/verilator/router_tb: $(SOURCES) $(ROOT)/tb/Makefile
+$(OUT)/verilator/router_tb: $(SOURCES) $(VERILATOR_EXTRA) $(ROOT)/tb/Makefile
 	@mkdir -p $(OUT)/verilator
-	verilator $(VERILATOR_FLAGS) $(SOURCES) > $(OUT)/verilator/build.log 2>&1 || \
+	verilator $(VERILATOR_FLAGS) $(SOURCES) $(VERILATOR_EXTRA) > $(OUT)/verilator/build.log 2>&1 || \
 	  { tail -40 $(OUT)/verilator/build.log; exit 1; }
 	@grep -c '%Warning' $(OUT)/verilator/build.log | xargs -I{} echo "tb: verilator build done, {} warnings in $(OUT)/verilator/build.log"
 
