@@ -268,7 +268,7 @@ Number   Name                        Port     Counts
 5        ``CNT_RX_GIANT``            ingress  frames ended with ``STATUS_GIANT``
 6        ``CNT_RX_OVERFLOW``         ingress  frames ended with ``STATUS_OVERFLOW``, and frames not written
 7        ``CNT_RX_ABORT``            ingress  frames ended with ``STATUS_ABORT``
-8        ``CNT_RX_CLOCK_LOSS``       ingress  frames ended with ``STATUS_CLOCK_LOSS``
+8        ``CNT_RX_CLOCK_LOSS``       ingress  receive clock declared lost
 9        ``CNT_RX_START_IN_FRAME``   ingress  frames ended with ``STATUS_START_IN_FRAME``
 10       ``CNT_DROP_NO_BUFFER``      ingress  frames refused at admission
 11       ``CNT_DROP_DA``             ingress  destination address is not the port's

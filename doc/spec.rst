@@ -56,7 +56,8 @@ Code  Status                      Set by    Condition                           
 The status counters of the receive side count on the ingress port when the
 writer sees the frame's end. A frame that finds fewer than 3 free RX FIFO
 entries at its start is not written at all and counts only in
-``CNT_RX_OVERFLOW``.
+``CNT_RX_OVERFLOW``. ``CNT_RX_CLOCK_LOSS`` is the exception: the port control
+counts each loss of the receive clock once, whether or not a frame was open.
 
 Admission
 ~~~~~~~~~
@@ -675,9 +676,12 @@ release. The registers of the management domain keep their values. *Interface*
 gives each register's value after each reset.
 
 After the release the free list writes the 3072 chunk numbers into its FIFO in
-3072 cycles (39.3 us). Then the receive ports and the tx domain are released,
-and only then does core ready rise. A frame whose first preamble byte arrives
-after the host has seen core ready is received, and until the host activates a
+3072 cycles (39.3 us) while the counter bank clears the counters, and core
+ready rises when both are done. Core ready does not wait for the receive ports,
+because a port without a receive clock stays in reset on its own and must not
+keep the host out. The transmit domain leaves reset a few cycles after the
+core, from the same cause. A frame whose first preamble byte arrives
+after the host has seen core ready is received on a port whose clock runs, and until the host activates a
 bank every such frame counts in ``CNT_DROP_NO_TABLE``. ``PORT_MAC``,
 ``ENDPOINT_COUNT`` and ``QUEUE_FRACTION`` are back at their reset values, so the
 host writes them again, and repeats any access that was refused, before it

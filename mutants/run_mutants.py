@@ -15,11 +15,17 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "mutants", "table.csv")
 WORK = os.path.join(ROOT, "build", "mutants")
 
-# The checks that must catch a fault of each kind, as CI runs them
-CHECKS = {
-    "sim": ["make", "lint", "unit", "sim-ci"],
-    "constraints": ["make", "constraints", "pack"],
-}
+
+def checks(row):
+    # The CI checks that can see a fault of this kind: for RTL the lint, the
+    # unit testbenches of the changed unit and the top-level testbench
+    if row["check"] == "constraints":
+        return [["make", "-o", "build/synth/router_top.json", "constraints", "pack"]]
+    unit = row["file"].split("/")[1]
+    runners = sorted(name for name in os.listdir(os.path.join(ROOT, "tb", "unit"))
+                     if name == unit or name.startswith(unit + "_"))
+    return ([["make", "lint"]] + [["bash", f"tb/unit/{name}/run.sh"] for name in runners]
+            + [["make", "sim-ci"]])
 
 
 def copy_tree(destination):
@@ -66,12 +72,13 @@ def run(row):
         return row, "error", problem
     log_path = os.path.join(destination, "check.log")
     with open(log_path, "w") as log:
-        result = subprocess.run(CHECKS[row["check"]] + ["-o", "build/synth/router_top.json"]
-                                if row["check"] == "constraints" else CHECKS[row["check"]],
-                                cwd=destination, stdout=log, stderr=subprocess.STDOUT)
-    if result.returncode == 0:
-        return row, "survived", f"every check passed, see {log_path}"
-    return row, "caught", f"check failed as it must, see {log_path}"
+        for command in checks(row):
+            log.write(f"== {' '.join(command)}\n")
+            log.flush()
+            result = subprocess.run(command, cwd=destination, stdout=log, stderr=subprocess.STDOUT)
+            if result.returncode != 0:
+                return row, "caught", f"{' '.join(command)} failed as it must, see {log_path}"
+    return row, "survived", f"every check passed, see {log_path}"
 
 
 def main():
