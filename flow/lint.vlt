@@ -5,3 +5,4 @@ lint_off -rule UNUSEDSIGNAL -file "*tb/primitives/*"
 lint_off -rule ZERODLY -file "*tb/primitives/*"
 // The receive reset level feeds both a reset synchronizer and the FIFO's own synchronizers
 lint_off -rule SYNCASYNCNET -file "*rtl/top/router_core.sv"
+lint_off -rule SYNCASYNCNET -file "*rtl/common/async_fifo.sv"

@@ -310,16 +310,36 @@ module free_list
   logic                     staged_valid;
   logic [CHUNK_W-1:0]       staged_head, accepted_head, queue_head;
 
+  // One holding slot per source, so that drop_ready depends on the slot
+  // alone. A ready computed from all sixteen valids made a combinational
+  // path from one engine's output stage to another's across the device.
+  logic [DROP_SOURCES-1:0]              slot_valid;
+  logic [DROP_SOURCES-1:0][CHUNK_W-1:0] slot_head;
+  logic [DROP_SOURCES-1:0]              slot_taken;
+
+  assign drop_ready = ~slot_valid & {DROP_SOURCES{free_ready_all && !core_reset}};
   assign queue_room = queue_count < (QUEUE_W+1)'(QUEUE_DEPTH - 1);
-  assign queue_push = queue_room && free_ready_all && !core_reset && drop_valid != '0;
-  assign drop_ready = queue_push ? round_robin(drop_valid, drop_above) : '0;
+  assign queue_push = queue_room && slot_valid != '0;
+  assign slot_taken = queue_push ? round_robin(slot_valid, drop_above) : '0;
   assign queue_head = queue_memory[queue_read];
 
   always_comb begin
     accepted_head = '0;
     for (int i = 0; i < DROP_SOURCES; i++)
-      accepted_head |= drop_ready[i] ? drop_head[i] : '0;
+      accepted_head |= slot_taken[i] ? slot_head[i] : '0;
   end
+
+  always_ff @(posedge core_clk)
+    for (int i = 0; i < DROP_SOURCES; i++) begin
+      if (drop_valid[i] && drop_ready[i]) begin
+        slot_valid[i] <= 1'b1;
+        slot_head[i]  <= drop_head[i];
+      end else if (slot_taken[i]) begin
+        slot_valid[i] <= 1'b0;
+      end
+      if (core_reset)
+        slot_valid[i] <= 1'b0;
+    end
 
   always_ff @(posedge core_clk) begin
     staged_head <= accepted_head;
@@ -337,7 +357,7 @@ module free_list
     end else begin
       staged_valid <= queue_push;
       if (queue_push)
-        drop_above <= positions_above(drop_ready);
+        drop_above <= positions_above(slot_taken);
       if (staged_valid)
         queue_write <= queue_write + 1'b1;
       if (queue_pop)

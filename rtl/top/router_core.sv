@@ -549,6 +549,14 @@ module router_core
     );
 
     // TX FIFO AND TRANSMIT MAC
+    // Each port takes its own copy of the transmit reset, so that one flop
+    // does not drive all eight MACs across the device. The keep stops
+    // synthesis from merging the eight copies again.
+    logic tx_reset_local;
+
+    (* keep *) always_ff @(posedge tx_clk)
+      tx_reset_local <= tx_reset;
+
     logic                    tx_read_valid;
     logic                    tx_read_ready;
     fifo_entry_t             tx_read_entry;
@@ -566,7 +574,7 @@ module router_core
       .write_active    (),
       .write_reset_seen(),
       .read_clock      (tx_clk),
-      .read_reset      (tx_reset),
+      .read_reset      (tx_reset_local),
       .read_ready      (tx_read_ready),
       .read_valid      (tx_read_valid),
       .read_entry      (tx_read_entry),
@@ -576,7 +584,7 @@ module router_core
 
     rgmii_tx_mac tx_mac (
       .tx_clock     (tx_clk),
-      .tx_reset,
+      .tx_reset     (tx_reset_local),
       .read_valid   (tx_read_valid),
       .read_entry   (tx_read_entry),
       .read_ready   (tx_read_ready),

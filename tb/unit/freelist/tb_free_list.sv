@@ -280,8 +280,9 @@ module tb_free_list;
       end
 
       // DRAIN SOURCES
-      check("drain_queue", $onehot0(drop_ready), "two heads taken in one cycle");
-      check("drain_queue", (drop_ready & ~drop_valid) == '0, "drop_ready without drop_valid");
+      // Each source has its own holding slot, so several heads can be taken
+      // in one cycle and ready may rise without valid.
+      check("drain_queue", drop_ready == '0 || free_ready_all, "drop_ready before the rebuild is done");
       for (int s = 0; s < SOURCES; s++)
         if (drop_valid[s] && drop_ready[s]) begin
           void'(drop_queue[s].pop_front());
@@ -799,7 +800,7 @@ module tb_free_list;
       short_freed++;
 
   // The queue takes 128 heads while the drain port is held, besides the
-  // four chains already taken.
+  // four chains already taken and one head in each of the sixteen source slots.
   task automatic test_queue();
     int taken;
     reset_and_rebuild(4);
@@ -810,7 +811,7 @@ module tb_free_list;
     cycles(100);
     taken = drops_taken;
     $display("heads taken with the drain port held: %0d", taken);
-    check("drain_queue", taken - 4 >= (plant == "queue" ? 140 : 128) && taken <= 128 + 4 + 1,
+    check("drain_queue", taken - 4 >= (plant == "queue" ? 160 : 128) && taken <= 128 + 4 + 16 + 1,
           $sformatf("the drain took %0d heads with its read port held", taken));
     grants_enabled = 1;
     wait_quiet(20000, "full drain queue");
