@@ -65,10 +65,20 @@ $(BUILD)/pnr/seed%/$(TOP).config: $(BUILD)/synth/$(TOP).json $(LPF)
 	$(STAGE) pnr_seed$* $@ -- $< $(LPF) -- \
 	  nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --json $< --lpf $(LPF) --seed $* \
 	  --placer static --report $(dir $@)report.json --detailed-timing-report \
-	  --textcfg $@ --log $(dir $@)nextpnr.log
+	  --textcfg $@ --write $(dir $@)routed.json --sdf $(dir $@)routed.sdf --log $(dir $@)nextpnr.log
 
-pnr-seeds: $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed)/$(TOP).config)
-	python3 tools/timing_summary.py $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed))
+# nextpnr exits 1 on a missed clock after writing its reports, so the seeds
+# are routed with -k and the summary judges them.
+pnr-seeds:
+	-$(MAKE) -k $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed)/$(TOP).config)
+	python3 tools/timing_summary.py --clocks flow/clocks.csv --markdown $(BUILD)/pnr/timing_summary.md \
+	  $(foreach seed,$(SEED) $(filter-out $(SEED),$(RELEASE_SEEDS)),$(BUILD)/pnr/seed$(seed))
+
+crossings:
+	-$(MAKE) $(BUILD)/pnr/seed$(SEED)/$(TOP).config
+	python3 tools/crossing_report.py $(BUILD)/pnr/seed$(SEED)/routed.json \
+	  --sdf $(BUILD)/pnr/seed$(SEED)/routed.sdf --list flow/crossings.csv --clocks flow/clocks.csv
+	python3 tools/placement_picture.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
 
 bitstream: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 	ecppack --compress $< $(BUILD)/pnr/seed$(SEED)/$(TOP).bit

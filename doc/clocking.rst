@@ -1,0 +1,298 @@
+Clocks and resets
+=================
+
+The image runs on eleven clocks: one receive clock per PHY, a transmit clock
+and a core clock from one PLL, and the 25 MHz management clock. We treat every
+pair of them as asynchronous, including the transmit and core clocks, which
+share a VCO. nextpnr times each clock alone and times no path between two
+clocks, so every crossing goes through one of the synchronizers below and is
+bounded afterwards from the routed delays.
+
+Clocks
+------
+
+======  =================  ===========================  ===========  ========  ==================================================
+Clock   Net                Source                       Frequency    Period    Logic
+======  =================  ===========================  ===========  ========  ==================================================
+rx0-7   ``rgmii_rxc[p]``   RXC of PHY p, PCLKT pin      125 MHz      8.0 ns    IDDR capture, receive MAC, clock-alive counter,
+                                                                               RX FIFO write side, receive reset synchronizer
+tx      ``tx_clk``         PLL CLKOP                    125 MHz      8.0 ns    ODDR outputs, the eight transmit MACs, TX FIFO read
+                                                                               sides, transmit outcome source
+core    ``core_clk``       PLL CLKOS                    78.125 MHz   12.8 ns   writers, free list, chunk store, engines, egress,
+                                                                               port control, core registers, counters, RX FIFO
+                                                                               read sides, TX FIFO write sides
+mgmt    ``clk_25m``        board oscillator, pin A12    25 MHz       40.0 ns   SPI slave, management registers, MDIO masters,
+                                                                               host side of the core handshake
+======  =================  ===========================  ===========  ========  ==================================================
+
+The receive clocks are within 100 ppm of 125 MHz. We assume the oscillator is
+within 100 ppm as well, since the transmit clock must be for Ethernet, and the
+PLL outputs inherit its tolerance. Every bound below uses the shortest period
+in the tolerance: 7.9992 ns for rx and tx, 12.7987 ns for core and 39.996 ns
+for mgmt. The machine-readable form of this table is ``flow/clocks.csv``.
+
+PLL
+~~~
+
+The EHXPLLL in ``clock_reset`` takes the oscillator on CLKI and feeds CLKOP
+back.
+
+=================  =======  ======================================
+Setting            Value    Result
+=================  =======  ======================================
+``CLKI_DIV``       1        25 MHz at the phase detector
+``FEEDBK_PATH``    CLKOP
+``CLKFB_DIV``      5        CLKOP / 5 = 25 MHz, so CLKOP = 125 MHz
+VCO                         125 MHz x ``CLKOP_DIV`` = 625 MHz
+``CLKOP_DIV``      5        625 / 5 = 125 MHz, ``tx_clk``
+``CLKOS_DIV``      8        625 / 8 = 78.125 MHz, ``core_clk``
+``CLKOP_CPHASE``   4        ``CLKOP_DIV`` - 1, no phase offset
+``CLKOS_CPHASE``   7        ``CLKOS_DIV`` - 1, no phase offset
+=================  =======  ======================================
+
+The VCO stays inside the 400 to 800 MHz range of the device. The board reset
+holds the PLL in reset. Its lock output is asynchronous: it joins the reset
+cause of the core and transmit domains and reaches the management domain
+through a two-flop synchronizer.
+
+The transmit and core edges line up every 64 ns (8 transmit and 5 core
+cycles). No logic relies on that, and no path between the two clocks is timed.
+
+Global clocks
+~~~~~~~~~~~~~
+
+The design uses 11 of the 16 primary clocks, one DCCA each. The eight receive
+clocks enter on the PCLKT inputs of the four side banks, two per bank (bank 7:
+N6 and K4, bank 6: H2 and H3, bank 2: N21 and K23, bank 3: H25 and H24), so
+each reaches the primary network without fabric routing. ``tx_clk`` and
+``core_clk`` leave the PLL on its dedicated outputs, and ``clk_25m`` enters
+on A12 in bank 0. The five primary clocks left over are spare. Each receive
+domain is small and is placed next to its bank.
+
+Resets
+------
+
+Each domain has its own reset, asserted at once and released on its own clock
+through ``reset_sync`` (three flops).
+
+======  ===================  =========================================  ===================================================
+Domain  Reset                Asserted by                                Released
+======  ===================  =========================================  ===================================================
+mgmt    ``mgmt_reset``       ``board_reset_n`` low                      third ``clk_25m`` edge after ``board_reset_n``
+                                                                        rises
+core    ``core_reset``       board reset, PLL unlock, ``CONTROL``       third ``core_clk`` edge after every cause has
+                             bit 0                                      cleared
+tx      ``tx_reset``         the same cause as core                     third ``tx_clk`` edge after every cause has
+                                                                        cleared
+rx p    ``rx_reset`` of the  port control p: core reset, clock loss,    see below
+        MAC, both RX FIFO    ``PORT_CONTROL`` bit p
+        sides
+======  ===================  =========================================  ===================================================
+
+Each port takes its own registered copy of ``tx_reset`` for its transmit MAC
+and TX FIFO read side, one transmit cycle later, so that one flop does not
+drive all eight ports across the device.
+
+``CONTROL`` bit 0 (``soft_reset``) is a management register. It is ORed with
+the board reset and the inverted lock in ``clock_reset`` and goes to the
+asynchronous set of the core and transmit reset synchronizers. A glitch of
+that OR could release the synchronizer for an instant at most, which is too
+short for the three flops to let the reset go.
+
+The receive reset of port p is the ``rx_reset`` register of ``port_control``
+in the core domain. Port control sets it in the first core cycle of a core
+reset, and after ending the open frame through the writer when a clock loss or
+a ``PORT_CONTROL`` bit asks for a reset. The register goes to a ``reset_sync``
+on ``rgmii_rxc[p]`` for the receive MAC, to the ``reset_sync`` of the RX FIFO
+write side on the same clock, and to the one of the read side on
+``core_clk``. The two receive-clock synchronizers are identical, and synthesis
+merges them into one chain. Port control clears the register when all of
+these hold:
+
+* at least 16 core cycles have passed since it was asserted,
+* the RX FIFO read side reports that both sides have seen the reset through
+  their own synchronizers,
+* the ``PORT_CONTROL`` bit is clear,
+* the receive clock has not been lost, or has run again for 1024 core cycles.
+
+After a board reset the domains therefore come up in this order:
+
+1. mgmt, three ``clk_25m`` cycles after ``board_reset_n`` rises. The PLL
+   leaves reset at the same time and starts to lock.
+2. core and tx, three cycles of their own clocks after lock rises. Their
+   order within a few nanoseconds is not fixed, and nothing depends on it.
+3. rx p, once port control has seen the FIFO reset handshake of port p
+   complete, at least 16 core cycles after the core release. The MAC then
+   waits for RX_DV low before it takes a frame.
+4. Core ready, once the free list has been rebuilt (3072 cycles), the
+   counters cleared and the port address copies cleared.
+
+Core ready does not wait for the receive ports, so a port without a clock
+stays in reset on its own. Note that port control sets its ``rx_reset``
+register on a core clock edge, so after a PLL unlock that stops ``core_clk``
+the receive domains stay out of reset until the clock returns.
+
+Clock-domain crossings
+----------------------
+
+Every crossing ends in one of five structures:
+
+* ``sync_bit``, two flops, for a level or a toggle that may be sampled late
+  by a cycle.
+* A Gray pointer of ``async_fifo``, ten bits each through its own
+  ``sync_bit``. The pointer register is loaded from a registered successor, so
+  exactly one bit changes per step.
+* Held data of a handshake, sampled by a plain register while the protocol
+  keeps it stable: the transmit outcome word of ``toggle_handshake``, and the
+  address, data and read data of the four-phase host handshake.
+* ``reset_sync``, whose flops are set at once by the reset input and release
+  on their own clock.
+* The block RAM of each FIFO, written on one clock and read on the other, and
+  kept in order by the Gray pointers. It is not a fabric path.
+
+The list below is read off the RTL. p runs over the eight ports, and a count
+is the number of destination flops (RAMs for the FIFO entries) in the whole
+design after synthesis. Two counts differ from the RTL: the merged receive
+reset synchronizers count once, and address bits 3:0 of a host access are
+captured twice, once more as the registered read address of the port address
+copy in LUT RAM, so 49 flops in the RTL become 53. The same list is kept in ``flow/crossings.csv``, which the crossing
+check reads.
+
+=============================================  ====  ====  ============  =====  =============================
+Signal or bus                                  From  To    Synchronizer  Count  Bound
+=============================================  ====  ====  ============  =====  =============================
+RX FIFO write pointer, ``write_gray``          rx p  core  Gray          80     skew < 7.999 ns
+RX FIFO write side reset request               rx p  core  sync_bit      8      delay < 12.799 ns
+RX FIFO write side hold answer                 rx p  core  sync_bit      8      delay < 12.799 ns
+RX FIFO entries                                rx p  core  block RAM     8      none, ordered by the pointers
+clock alive, bit 3 of a never-reset counter    rx p  core  sync_bit      8      delay < 12.799 ns
+overflow toggle of the receive MAC             rx p  core  sync_bit      8      delay < 12.799 ns
+RX FIFO read pointer, ``read_gray``            core  rx p  Gray          80     skew < 7.999 ns
+RX FIFO read side reset request                core  rx p  sync_bit      8      delay < 7.999 ns
+RX FIFO read side hold answer                  core  rx p  sync_bit      8      delay < 7.999 ns
+receive reset to MAC and RX FIFO write side    core  rx p  reset_sync    24     reported
+TX FIFO write pointer                          core  tx    Gray          80     skew < 7.999 ns
+TX FIFO write side reset request               core  tx    sync_bit      8      delay < 7.999 ns
+TX FIFO write side hold answer                 core  tx    sync_bit      8      delay < 7.999 ns
+TX FIFO entries                                core  tx    block RAM     8      none, ordered by the pointers
+transmit outcome acknowledge                   core  tx    sync_bit      8      delay < 7.999 ns
+TX FIFO read pointer                           tx    core  Gray          80     skew < 7.999 ns
+TX FIFO read side reset request                tx    core  sync_bit      8      delay < 12.799 ns
+TX FIFO read side hold answer                  tx    core  sync_bit      8      delay < 12.799 ns
+transmit outcome request (toggle)              tx    core  sync_bit      8      delay < 12.799 ns
+transmit outcome word, 3 + 11 bits             tx    core  held          112    delay < 25.597 ns
+host request                                   mgmt  core  sync_bit      1      delay < 12.799 ns
+host write flag, address and write data        mgmt  core  held          53     delay < 25.597 ns
+soft reset to the core reset synchronizer      mgmt  core  reset_sync    3      reported
+soft reset to the transmit reset synchronizer  mgmt  tx    reset_sync    3      reported
+host acknowledge                               core  mgmt  sync_bit      1      delay < 39.996 ns
+core ready                                     core  mgmt  sync_bit      1      delay < 39.996 ns
+host read data                                 core  mgmt  held          32     delay < 92.791 ns
+=============================================  ====  ====  ============  =====  =============================
+
+Inputs from pins are synchronized as well but are not crossings between our
+clocks: ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``phy_irq_n``, both ``mdio``
+inputs and the PLL lock reach the management domain through ``sync_bit``, and
+``board_reset_n`` and the lock reach the reset synchronizers. Their timing is
+part of the interface budgets. The RGMII inputs are captured by IDDR cells on
+their own receive clock.
+
+Bounds
+~~~~~~
+
+A delay below is the latest arrival at the destination flop input: clock to
+output of the launching register, routing and any logic, as nextpnr computes
+it. Setup is that of the destination input in the same timing model.
+
+* Gray pointer. The skew of a pointer, the latest arrival over its ten bits
+  less the earliest, must stay under the shorter of the two periods less
+  setup. The pointer can step once every source cycle, so with a skew under
+  the source period at most one bit is in flight when the destination samples,
+  and the sample is the old or the new pointer. The destination period is in
+  the minimum as well, as the usual constraint has it. For every FIFO here
+  the bound is 7.999 ns.
+* Two-flop synchronizer. The input must come straight from one register of
+  the other clock, with no logic between, since logic could glitch. Its delay
+  is reported and must stay under the destination period less setup, so that
+  the latency the protocols count on holds.
+* Held data. In ``toggle_handshake`` the data register and the request toggle
+  change on the same source edge, and the destination samples the data on the
+  edge after the request has passed both synchronizer flops, at least two
+  destination periods after the request was first captured. In
+  ``core_registers`` the access is taken on the edge that sees the
+  synchronized request high, again two core periods after it was first
+  captured. The host read data is loaded one core cycle before
+  ``host_acknowledge`` rises, and ``host_bus`` takes it two management cycles
+  after capturing the acknowledge. The bound is hold x destination period +
+  lead x source period less setup, with (hold, lead) = (2, 0), (2, 0) and
+  (2, 1): 25.597, 25.597 and 92.791 ns.
+* Reset synchronizer. The assertion is asynchronous and the release is
+  synchronized by the chain itself, so its delay is reported with no bound.
+* Block RAM. No fabric path crosses. A written entry becomes visible only
+  through the write pointer, two destination cycles later at least, and the
+  DP16KD write-to-read time is far below that.
+
+Checking
+~~~~~~~~
+
+``tools/crossing_report.py`` reads the routed netlist (nextpnr ``--write``)
+and the SDF that the same run writes (``--sdf``), since nextpnr 0.11.1 puts
+the routing but no delays into the JSON. Cell timing comes from the SDF as
+well: a checked input is a register input of its clock, an output with an arc
+from a clock pin is a register output, and every other arc is combinational.
+The tool follows every register input back through logic to the registers
+that launch into it, and keeps the paths from another clock. It names each by
+its destination: a reset input of a ``reset_sync`` flop, a ``sync_bit`` flop
+inside a FIFO's pointer loop (Gray), another ``sync_bit`` flop, a block RAM,
+or a plain register, which must be listed as held data. It fails on:
+
+* a crossing that no row of the list matches, or a row that matches nothing,
+* a destination count other than the listed one, or a Gray bus of another
+  width,
+* a crossing that ends in another synchronizer than the listed one,
+* logic, or more than one register, before a two-flop or Gray synchronizer,
+* a bound exceeded,
+* a clock net missing from the clock list, and any input it cannot read.
+
+The latest arrivals are those of nextpnr's own timing analysis. On the test
+block they agree with its detailed net timing report to the picosecond for
+every direct crossing. For the earliest arrival we take the minimum of each
+SDF arc, which nextpnr itself does not use, so the skews are pessimistic.
+
+``make crossings`` routes the committed seed with ``--write`` and ``--sdf``
+and runs the check, and ``tools/placement_picture.py`` draws the placement of
+the same run.
+
+Limits of the check:
+
+* nextpnr gives no clock network delay (clock arcs are zero in its SDF), so a
+  difference in clock arrival between the flops of one bus is not in the skew.
+* Its slice flops have zero setup on DI and M, and 0.287 ns on LSR, at
+  speed grade 8.
+* One timing corner is checked, the speed grade of the run.
+
+What has been run
+~~~~~~~~~~~~~~~~~
+
+The check has been run on the two-clock test block in ``tests/cases``, which
+holds one port's MACs, FIFOs, port control and transmit outcome crossing, the
+host bus and a cut-down core register file. On four seeds its 27 rows passed,
+with the largest Gray skew 0.57 ns against 7.999 ns and the slowest held data
+1.38 ns against 25.597 ns.
+
+The full design has been placed and routed once, on seed 1, from RTL that was
+still being written. It missed two clocks, so it is no timing result, but its
+crossings are those of the RTL described here:
+
+=====================================  ====================================
+Result                                 Value
+=====================================  ====================================
+crossing paths found                   662, none unlisted
+list rows passing                      27 of 27
+largest Gray skew                      2.123 ns (RX FIFO read pointer), bound 7.999 ns
+slowest two-flop synchronizer input    1.221 ns
+slowest held data                      1.409 ns (host write), bound 25.597 ns
+=====================================  ====================================
+
+The release runs are still to come: every seed of the release, from the
+committed RTL, with ``make crossings`` on the committed seed.

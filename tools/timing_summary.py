@@ -1,0 +1,229 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import json
+import os
+import re
+import sys
+
+FMAX_LINE = re.compile(r"^(Info|Warning|ERROR): Max frequency for clock\s+'([^']+)': ([\d.]+) MHz "
+                       r"\((PASS|FAIL) at ([\d.]+) MHz\)")
+HOLD_LINE = re.compile(r"(\d+) Hold/min time violations")
+
+
+def clock_net_name(net):
+    name = net[len("$glbnet$"):] if net.startswith("$glbnet$") else net
+    return name[:-len("$TRELLIS_IO_IN")] if name.endswith("$TRELLIS_IO_IN") else name
+
+
+def read_clocks(path):
+    if not os.path.isfile(path):
+        raise ValueError(f"{path}: clock list not found")
+    expected = {}
+    with open(path, newline="") as handle:
+        for number, row in enumerate(csv.DictReader(handle), start=2):
+            try:
+                frequency = float(row["frequency_mhz"])
+                nets = row["net"].split("|")
+            except (KeyError, TypeError, ValueError):
+                raise ValueError(f"{path}:{number}: needs clock, net and frequency_mhz")
+            for net in nets:
+                expected[net.strip()] = (row["clock"].strip(), frequency)
+    if not expected:
+        raise ValueError(f"{path}: no clocks")
+    return expected
+
+
+# ONE SEED
+def read_seed(directory):
+    seed = {"name": os.path.basename(os.path.normpath(directory)), "clocks": {}, "hold": None,
+            "problems": []}
+    problems = seed["problems"]
+
+    # Report
+    report_path = os.path.join(directory, "report.json")
+    report = None
+    if not os.path.isfile(report_path):
+        problems.append("report.json missing")
+    else:
+        try:
+            with open(report_path) as handle:
+                report = json.load(handle)
+        except (OSError, json.JSONDecodeError) as error:
+            problems.append(f"report.json unreadable ({error})")
+    if report is not None:
+        fmax = report.get("fmax")
+        if not isinstance(fmax, dict) or not fmax:
+            problems.append("report.json has no fmax section")
+        else:
+            for net, entry in fmax.items():
+                try:
+                    achieved = float(entry["achieved"])
+                    target = float(entry["constraint"])
+                except (KeyError, TypeError, ValueError):
+                    problems.append(f"report.json fmax entry for {net} unparsed")
+                    continue
+                if achieved <= 0 or target <= 0:
+                    problems.append(f"report.json fmax entry for {net} is not positive")
+                    continue
+                seed["clocks"][clock_net_name(net)] = {
+                    "achieved": achieved, "target": target,
+                    "slack": 1000.0 / target - 1000.0 / achieved,
+                    "pass": achieved >= target,
+                }
+        if not isinstance(report.get("critical_paths"), list):
+            problems.append("report.json has no critical_paths section")
+        elif report.get("fmax"):
+            same_clock = {path.get("from") for path in report["critical_paths"]
+                          if isinstance(path, dict) and path.get("from") == path.get("to")}
+            for net in report["fmax"]:
+                if f"posedge {net}" not in same_clock and f"negedge {net}" not in same_clock:
+                    problems.append(f"report.json has no critical path for {net}")
+
+    # Log
+    log_path = os.path.join(directory, "nextpnr.log")
+    if not os.path.isfile(log_path):
+        problems.append("nextpnr.log missing")
+        return seed
+    with open(log_path, errors="replace") as handle:
+        lines = handle.read().splitlines()
+    routed = [index for index, line in enumerate(lines) if line.strip() == "Info: Routing complete."]
+    if not routed:
+        problems.append("nextpnr.log has no completed routing")
+        return seed
+    after = lines[routed[-1]:]
+    logged = {}
+    for line in after:
+        match = FMAX_LINE.match(line)
+        if match:
+            logged[clock_net_name(match.group(2))] = (float(match.group(3)), float(match.group(5)))
+        elif line.startswith("ERROR:"):
+            problems.append("nextpnr error: " + line[len("ERROR:"):].strip())
+        match = HOLD_LINE.search(line)
+        if match:
+            seed["hold"] = (seed["hold"] or 0) + int(match.group(1))
+    if not any(line.startswith("Info: Program finished normally.") for line in after):
+        problems.append("nextpnr.log does not end normally")
+    if not logged:
+        problems.append("nextpnr.log has no routed Fmax lines")
+    elif seed["clocks"]:
+        if set(logged) != set(seed["clocks"]):
+            problems.append("log and report name different clocks")
+        for name, (achieved, target) in logged.items():
+            entry = seed["clocks"].get(name)
+            if entry and (abs(entry["achieved"] - achieved) > 0.006 or abs(entry["target"] - target) > 0.006):
+                problems.append(f"log and report disagree for {name}")
+    return seed
+
+
+def seed_passes(seed):
+    return not seed["problems"] and seed["clocks"] and not seed["hold"] \
+        and all(entry["pass"] for entry in seed["clocks"].values())
+
+
+# CHECKS
+def judge(seeds, expected):
+    failures = []
+    for seed in seeds:
+        for problem in seed["problems"]:
+            failures.append(f"{seed['name']}: {problem}")
+        if expected is not None and seed["clocks"]:
+            for net, entry in seed["clocks"].items():
+                if net not in expected:
+                    failures.append(f"{seed['name']}: clock {net} is not in the clock list")
+                elif abs(entry["target"] - expected[net][1]) > 1e-3 * expected[net][1]:
+                    failures.append(f"{seed['name']}: {net} constrained at {entry['target']:.3f} MHz, "
+                                    f"listed at {expected[net][1]:.3f} MHz")
+            for clock in sorted({value[0] for value in expected.values()}):
+                aliases = [net for net, value in expected.items() if value[0] == clock]
+                if not any(alias in seed["clocks"] for alias in aliases):
+                    failures.append(f"{seed['name']}: clock {clock} ({'|'.join(aliases)}) not reported")
+
+    committed = seeds[0]
+    for net, entry in sorted(committed["clocks"].items()):
+        if not entry["pass"]:
+            failures.append(f"committed seed {committed['name']} misses {net}: "
+                            f"{entry['achieved']:.2f} MHz against {entry['target']:.2f} MHz")
+    if committed["hold"]:
+        failures.append(f"committed seed {committed['name']} has {committed['hold']} hold violations")
+    if not any(seed_passes(seed) for seed in seeds[1:]):
+        failures.append("no other seed meets every clock")
+    return sorted(set(failures), key=failures.index)
+
+
+# OUTPUT
+def hold_text(seed):
+    if seed["hold"]:
+        return f"{seed['hold']} violations"
+    return "none logged"
+
+
+def table(seeds, expected):
+    rows = []
+    for seed in seeds:
+        for net, entry in sorted(seed["clocks"].items()):
+            label = net if expected is None or net not in expected else f"{expected[net][0]} ({net})"
+            rows.append((seed["name"], label, f"{entry['target']:.3f}", f"{entry['achieved']:.2f}",
+                         f"{entry['slack']:+.3f}", "pass" if entry["pass"] else "FAIL", hold_text(seed)))
+        if not seed["clocks"]:
+            rows.append((seed["name"], "(no report)", "", "", "", "FAIL", ""))
+    return rows
+
+
+def print_table(rows):
+    header = ("seed", "clock", "target MHz", "achieved MHz", "slack ns", "result", "hold")
+    widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
+    print("  ".join(text.ljust(width) for text, width in zip(header, widths)))
+    print("  ".join("-" * width for width in widths))
+    for row in rows:
+        print("  ".join(str(text).ljust(width) for text, width in zip(row, widths)))
+
+
+def markdown(rows, seeds, failures):
+    lines = ["| seed | clock | target MHz | achieved MHz | slack ns | result | hold |",
+             "|---|---|---|---|---|---|---|"]
+    lines += ["| " + " | ".join(row) + " |" for row in rows]
+    lines.append("")
+    passing = [seed["name"] for seed in seeds[1:] if seed_passes(seed)]
+    lines.append(f"Committed seed {seeds[0]['name']}: {'meets every clock' if seed_passes(seeds[0]) else 'FAILS'}. "
+                 f"Other seeds meeting every clock: {', '.join(passing) if passing else 'none'}.")
+    lines.append("Hold is judged from the log, where nextpnr prints a count of hold violations only when "
+                 "there are some; 'none logged' means no such line after routing.")
+    if failures:
+        lines.append("")
+        lines += [f"- FAIL: {failure}" for failure in failures]
+    return "\n".join(lines) + "\n"
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Summarize nextpnr timing over seed directories; "
+                                                 "the first directory is the committed seed.")
+    parser.add_argument("directories", nargs="+", help="seed directories with report.json and nextpnr.log")
+    parser.add_argument("--clocks", help="clock list to check the constraints against (default flow/clocks.csv)")
+    parser.add_argument("--markdown", help="write a markdown excerpt to this file")
+    args = parser.parse_args(argv)
+
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    try:
+        expected = read_clocks(args.clocks or os.path.join(root, "flow", "clocks.csv"))
+    except ValueError as error:
+        print(f"timing_summary: {error}", file=sys.stderr)
+        return 2
+
+    seeds = [read_seed(directory) for directory in args.directories]
+    failures = judge(seeds, expected)
+    rows = table(seeds, expected)
+    print_table(rows)
+    print()
+    for failure in failures:
+        print("FAIL: " + failure)
+    if not failures:
+        print(f"pass: committed seed {seeds[0]['name']} meets every clock, and so does at least one other seed")
+    if args.markdown:
+        with open(args.markdown, "w") as handle:
+            handle.write(markdown(rows, seeds, failures))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
