@@ -1,0 +1,235 @@
+// Chunk store: buffer words with SECDED, link table, write pointers and read arbiters.
+module chunk_store
+  import router_pkg::*;
+(
+  input  logic                                  core_clk,
+  input  logic                                  core_reset,
+
+  // WRITERS
+  input  logic [NUM_PORTS-1:0]                  start_valid,
+  input  logic [NUM_PORTS-1:0][CHUNK_W-1:0]     start_chunk,
+  input  logic [NUM_PORTS-1:0][TAG_W-1:0]       start_tag,
+  input  logic [NUM_PORTS-1:0]                  write_valid,
+  output logic [NUM_PORTS-1:0]                  write_ready,
+  input  logic [NUM_PORTS-1:0][CHUNK_W-1:0]     write_chunk,
+  input  logic [NUM_PORTS-1:0]                  write_word,
+  input  logic [NUM_PORTS-1:0][WORD_W-1:0]      write_data,
+  input  logic [NUM_PORTS-1:0]                  write_partial,   // fewer than 32 bytes of the frame
+  output logic [NUM_PORTS-1:0]                  write_done,
+  input  logic [NUM_PORTS-1:0]                  link_valid,
+  output logic [NUM_PORTS-1:0]                  link_ready,
+  input  logic [NUM_PORTS-1:0][CHUNK_W-1:0]     link_chunk,
+  input  link_entry_t [NUM_PORTS-1:0]           link_entry,
+
+  // READERS
+  input  logic [NUM_READERS-1:0]                read_valid,
+  input  logic [NUM_READERS-1:0]                read_link,
+  input  logic [NUM_READERS-1:0]                read_open,
+  input  logic [NUM_READERS-1:0]                read_first,
+  input  logic [NUM_READERS-1:0][CHUNK_W-1:0]   read_chunk,
+  input  logic [NUM_READERS-1:0]                read_word,
+  output logic [NUM_READERS-1:0]                read_grant,
+  output logic [NUM_READERS-1:0]                read_closed,
+  output logic [NUM_READERS-1:0]                return_valid,
+  output logic [WORD_W-1:0]                     return_data,
+  output link_entry_t                           return_link,
+  output logic                                  return_ecc_fail,
+
+  // WRITER PROGRESS
+  output logic [NUM_PORTS-1:0]                  progress_valid,
+  output logic [NUM_PORTS-1:0][TAG_W-1:0]       progress_tag,
+  output logic [NUM_PORTS-1:0][5:0]             progress_words,
+
+  // ECC INJECTION
+  input  logic                                  ecc_inject_armed,
+  input  logic                                  ecc_inject_double,
+  input  logic [PORT_W-1:0]                     ecc_inject_port,
+  input  logic [7:0]                            ecc_inject_first,
+  input  logic [7:0]                            ecc_inject_second,
+  output logic                                  ecc_inject_used,
+
+  // EVENTS
+  output logic                                  ecc_corrected,
+  output logic                                  ecc_uncorrectable
+);
+
+  // The RAMs are read in the cycle after read_grant. A data word then takes
+  // two cycles in the array and two in the decoder, a link one in its RAM
+  // and one in the block multiplexer.
+  localparam int DATA_TRACK = 3;
+
+  // WRITE PATH
+  logic                 accepted_valid;
+  logic [WADDR_W-1:0]   accepted_address;
+  logic [NUM_PORTS-1:0] commit;
+  logic                 commit_word;
+  logic                 ram_write_enable;
+  logic [WADDR_W-1:0]   ram_write_address;
+  logic [CODE_W-1:0]    ram_write_code;
+  logic                 ram_inject_valid;
+  logic                 ram_inject_two_bits;
+  logic [7:0]           ram_inject_first_bit;
+  logic [7:0]           ram_inject_second_bit;
+
+  store_write_path write_path (
+    .core_clk              (core_clk),
+    .core_reset            (core_reset),
+    .write_valid           (write_valid),
+    .write_ready           (write_ready),
+    .write_chunk           (write_chunk),
+    .write_word            (write_word),
+    .write_data            (write_data),
+    .write_partial         (write_partial),
+    .write_done            (write_done),
+    .ecc_inject_armed      (ecc_inject_armed),
+    .ecc_inject_double     (ecc_inject_double),
+    .ecc_inject_port       (ecc_inject_port),
+    .ecc_inject_first      (ecc_inject_first),
+    .ecc_inject_second     (ecc_inject_second),
+    .ecc_inject_used       (ecc_inject_used),
+    .accepted_valid        (accepted_valid),
+    .accepted_address      (accepted_address),
+    .commit                (commit),
+    .commit_word           (commit_word),
+    .ram_write_enable      (ram_write_enable),
+    .ram_write_address     (ram_write_address),
+    .ram_write_code        (ram_write_code),
+    .ram_inject_valid      (ram_inject_valid),
+    .ram_inject_two_bits   (ram_inject_two_bits),
+    .ram_inject_first_bit  (ram_inject_first_bit),
+    .ram_inject_second_bit (ram_inject_second_bit)
+  );
+
+  // POINTER TABLE
+  logic [NUM_PORTS-1:0]              pointer_valid;
+  logic [NUM_PORTS-1:0][CHUNK_W-1:0] pointer_chunk;
+  logic [NUM_PORTS-1:0][1:0]         pointer_committed;
+
+  store_pointer_table pointers (
+    .core_clk          (core_clk),
+    .core_reset        (core_reset),
+    .start_valid       (start_valid),
+    .start_chunk       (start_chunk),
+    .start_tag         (start_tag),
+    .commit            (commit),
+    .commit_word       (commit_word),
+    .move              (link_ready),
+    .move_entry        (link_entry),
+    .pointer_valid     (pointer_valid),
+    .pointer_chunk     (pointer_chunk),
+    .pointer_committed (pointer_committed),
+    .progress_valid    (progress_valid),
+    .progress_tag      (progress_tag),
+    .progress_words    (progress_words)
+  );
+
+  // READ SCHEDULER
+  logic                   data_read_enable;
+  logic [WADDR_W-1:0]     data_read_address;
+  logic [NUM_READERS-1:0] data_reader;
+  logic                   link_read_enable;
+  logic [CHUNK_W-1:0]     link_read_chunk;
+  logic [NUM_READERS-1:0] link_reader;
+
+  store_read_scheduler scheduler (
+    .core_clk          (core_clk),
+    .core_reset        (core_reset),
+    .read_valid        (read_valid),
+    .read_link         (read_link),
+    .read_open         (read_open),
+    .read_first        (read_first),
+    .read_chunk        (read_chunk),
+    .read_word         (read_word),
+    .read_grant        (read_grant),
+    .read_closed       (read_closed),
+    .pointer_valid     (pointer_valid),
+    .pointer_chunk     (pointer_chunk),
+    .pointer_committed (pointer_committed),
+    .accepted_valid    (accepted_valid),
+    .accepted_address  (accepted_address),
+    .data_read_enable  (data_read_enable),
+    .data_read_address (data_read_address),
+    .data_reader       (data_reader),
+    .link_read_enable  (link_read_enable),
+    .link_read_chunk   (link_read_chunk),
+    .link_reader       (link_reader)
+  );
+
+  // LINK TABLE
+  store_link_table links (
+    .core_clk    (core_clk),
+    .core_reset  (core_reset),
+    .link_valid  (link_valid),
+    .link_ready  (link_ready),
+    .link_chunk  (link_chunk),
+    .link_entry  (link_entry),
+    .read_enable (link_read_enable),
+    .read_chunk  (link_read_chunk),
+    .read_entry  (return_link)
+  );
+
+  // BUFFER ARRAY AND DECODER
+  logic [CODE_W-1:0] read_code;
+  logic              corrected;
+  logic              uncorrectable;
+  logic [LANES-1:0]  unused_lane_corrected;
+  logic [LANES-1:0]  unused_lane_uncorrectable;
+
+  buffer_array #(
+    .RAM_OUTPUT_REGISTER (1'b0)
+  ) array (
+    .clock             (core_clk),
+    .write_enable      (ram_write_enable),
+    .write_address     (ram_write_address),
+    .write_code        (ram_write_code),
+    .inject_valid      (ram_inject_valid),
+    .inject_two_bits   (ram_inject_two_bits),
+    .inject_first_bit  (ram_inject_first_bit),
+    .inject_second_bit (ram_inject_second_bit),
+    .read_enable       (data_read_enable),
+    .read_address      (data_read_address),
+    .read_code         (read_code)
+  );
+
+  secded_decode #(
+    .STAGES (2)
+  ) decoder (
+    .clock              (core_clk),
+    .code               (read_code),
+    .data               (return_data),
+    .lane_corrected     (unused_lane_corrected),
+    .lane_uncorrectable (unused_lane_uncorrectable),
+    .corrected          (corrected),
+    .uncorrectable      (uncorrectable)
+  );
+
+  assign return_ecc_fail = uncorrectable;
+
+  // RETURN TRACKING
+  // Reader bits follow each read to its return, five cycles after the grant
+  // for a data word and three for a link.
+  logic [DATA_TRACK-1:0][NUM_READERS-1:0] data_track;
+  logic [NUM_READERS-1:0]                 link_track;
+  logic [NUM_READERS-1:0]                 returned;
+  logic                                   data_returned;
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      data_track    <= '0;
+      link_track    <= '0;
+      returned      <= '0;
+      data_returned <= 1'b0;
+    end else begin
+      data_track    <= {data_track[DATA_TRACK-2:0], data_reader};
+      link_track    <= link_reader;
+      returned      <= data_track[DATA_TRACK-1] | link_track;
+      data_returned <= |data_track[DATA_TRACK-1];
+    end
+
+  // OUTPUTS
+  // Held low through the first cycle of a reset as well.
+  assign return_valid      = returned & {NUM_READERS{!core_reset}};
+  assign ecc_corrected     = data_returned && corrected && !core_reset;
+  assign ecc_uncorrectable = data_returned && uncorrectable && !core_reset;
+
+endmodule

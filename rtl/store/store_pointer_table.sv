@@ -1,0 +1,70 @@
+// Write pointer of every writer: current chunk, words committed, frame progress.
+module store_pointer_table
+  import router_pkg::*;
+(
+  input  logic                                core_clk,
+  input  logic                                core_reset,
+
+  // FRAME START
+  input  logic [NUM_PORTS-1:0]                start_valid,
+  input  logic [NUM_PORTS-1:0][CHUNK_W-1:0]   start_chunk,
+  input  logic [NUM_PORTS-1:0][TAG_W-1:0]     start_tag,
+
+  // COMMIT, in the cycle of the buffer RAM write
+  input  logic [NUM_PORTS-1:0]                commit,
+  input  logic                                commit_word,
+
+  // MOVE, in the cycle of the link RAM write
+  input  logic [NUM_PORTS-1:0]                move,
+  input  link_entry_t [NUM_PORTS-1:0]         move_entry,
+
+  // TABLE
+  output logic [NUM_PORTS-1:0]                pointer_valid,
+  output logic [NUM_PORTS-1:0][CHUNK_W-1:0]   pointer_chunk,
+  output logic [NUM_PORTS-1:0][1:0]           pointer_committed,
+
+  // WRITER PROGRESS
+  output logic [NUM_PORTS-1:0]                progress_valid,
+  output logic [NUM_PORTS-1:0][TAG_W-1:0]     progress_tag,
+  output logic [NUM_PORTS-1:0][5:0]           progress_words
+);
+
+  logic [NUM_PORTS-1:0][TAG_W-1:0] pointer_tag;
+  logic [NUM_PORTS-1:0][5:0]       pointer_words;
+
+  // POINTERS
+  // A start wins over a move and a move over a commit. The writer never asks
+  // for two of them in one cycle, so the order only matters after a fault.
+  always_ff @(posedge core_clk)
+    for (int w = 0; w < NUM_PORTS; w++)
+      if (core_reset) begin
+        pointer_valid[w] <= 1'b0;
+      end else if (start_valid[w]) begin
+        pointer_valid[w]     <= 1'b1;
+        pointer_chunk[w]     <= start_chunk[w];
+        pointer_tag[w]       <= start_tag[w];
+        pointer_committed[w] <= 2'd0;
+        pointer_words[w]     <= 6'd0;
+      end else if (move[w]) begin
+        if (move_entry[w].last)
+          pointer_valid[w] <= 1'b0;
+        pointer_chunk[w]     <= move_entry[w].rest[CHUNK_W-1:0];
+        pointer_committed[w] <= 2'd0;
+      end else if (commit[w]) begin
+        pointer_committed[w] <= {commit_word, !commit_word};
+        pointer_words[w]     <= pointer_words[w] + 1'b1;
+      end
+
+  // PROGRESS OUTPUT
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      progress_valid <= '0;
+      progress_tag   <= '0;
+      progress_words <= '0;
+    end else begin
+      progress_valid <= pointer_valid;
+      progress_tag   <= pointer_tag;
+      progress_words <= pointer_words;
+    end
+
+endmodule

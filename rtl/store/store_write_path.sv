@@ -1,0 +1,173 @@
+// Buffer write arbiter, SECDED encoder and write pipeline up to the RAM.
+module store_write_path
+  import router_pkg::*;
+(
+  input  logic                                core_clk,
+  input  logic                                core_reset,
+
+  // WRITERS
+  input  logic [NUM_PORTS-1:0]                write_valid,
+  output logic [NUM_PORTS-1:0]                write_ready,
+  input  logic [NUM_PORTS-1:0][CHUNK_W-1:0]   write_chunk,
+  input  logic [NUM_PORTS-1:0]                write_word,
+  input  logic [NUM_PORTS-1:0][WORD_W-1:0]    write_data,
+  input  logic [NUM_PORTS-1:0]                write_partial,
+  output logic [NUM_PORTS-1:0]                write_done,
+
+  // ECC INJECTION
+  input  logic                                ecc_inject_armed,
+  input  logic                                ecc_inject_double,
+  input  logic [PORT_W-1:0]                   ecc_inject_port,
+  input  logic [7:0]                          ecc_inject_first,
+  input  logic [7:0]                          ecc_inject_second,
+  output logic                                ecc_inject_used,
+
+  // ACCEPTED WORD, written two cycles later
+  output logic                                accepted_valid,
+  output logic [WADDR_W-1:0]                  accepted_address,
+
+  // COMMIT, in the cycle of the RAM write
+  output logic [NUM_PORTS-1:0]                commit,
+  output logic                                commit_word,
+
+  // BUFFER ARRAY
+  output logic                                ram_write_enable,
+  output logic [WADDR_W-1:0]                  ram_write_address,
+  output logic [CODE_W-1:0]                   ram_write_code,
+  output logic                                ram_inject_valid,
+  output logic                                ram_inject_two_bits,
+  output logic [7:0]                          ram_inject_first_bit,
+  output logic [7:0]                          ram_inject_second_bit
+);
+
+  // ARBITER
+  // Writers hold write_valid low in reset, so only the outputs are gated,
+  // which keeps the reset out of the arbiter and the data multiplexer.
+  logic [NUM_PORTS-1:0] grant;
+  logic [NUM_PORTS-1:0] inject_port;
+
+  store_round_robin #(
+    .N          (NUM_PORTS),
+    .WIDE_GRANT (1'b1)
+  ) arbiter (
+    .clock   (core_clk),
+    .reset   (core_reset),
+    .request (write_valid),
+    .high    ('0),
+    .grant   (grant)
+  );
+
+  assign write_ready     = grant & {NUM_PORTS{!core_reset}};
+  assign inject_port     = NUM_PORTS'(1) << ecc_inject_port;
+  assign ecc_inject_used = ecc_inject_armed && |(write_ready & inject_port);
+
+  // ACCEPT STAGE
+  logic [WORD_W-1:0]    accepted_data;
+  logic [NUM_PORTS-1:0] accepted_writer;
+  logic                 accepted_partial;
+  logic                 accepted_inject;
+  logic                 accepted_two_bits;
+  logic [7:0]           accepted_first_bit;
+  logic [7:0]           accepted_second_bit;
+
+  logic [WADDR_W-1:0]   chosen_address;
+  logic [WORD_W-1:0]    chosen_data;
+  logic                 chosen_partial;
+
+  always_comb begin
+    chosen_address = '0;
+    chosen_data    = '0;
+    chosen_partial = 1'b0;
+    for (int w = 0; w < NUM_PORTS; w++)
+      if (grant[w]) begin
+        chosen_address = chosen_address | {write_chunk[w], write_word[w]};
+        chosen_data    = chosen_data | write_data[w];
+        chosen_partial = chosen_partial | write_partial[w];
+      end
+  end
+
+  always_ff @(posedge core_clk) begin
+    accepted_address    <= chosen_address;
+    accepted_data       <= chosen_data;
+    accepted_partial    <= chosen_partial;
+    accepted_inject     <= ecc_inject_used;
+    accepted_two_bits   <= ecc_inject_double;
+    accepted_first_bit  <= ecc_inject_first;
+    accepted_second_bit <= ecc_inject_second;
+  end
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      accepted_valid  <= 1'b0;
+      accepted_writer <= '0;
+    end else begin
+      accepted_valid  <= |grant;
+      accepted_writer <= grant;
+    end
+
+  // ENCODE STAGE
+  logic [CODE_W-1:0]    encoded;
+  logic                 coded_valid;
+  logic [NUM_PORTS-1:0] coded_writer;
+  logic [WADDR_W-1:0]   coded_address;
+  logic [CODE_W-1:0]    coded;
+  logic                 coded_partial;
+  logic                 coded_inject;
+  logic                 coded_two_bits;
+  logic [7:0]           coded_first_bit;
+  logic [7:0]           coded_second_bit;
+
+  secded_encode encoder (
+    .data (accepted_data),
+    .code (encoded)
+  );
+
+  always_ff @(posedge core_clk) begin
+    coded_address    <= accepted_address;
+    coded            <= encoded;
+    coded_partial    <= accepted_partial;
+    coded_inject     <= accepted_inject;
+    coded_two_bits   <= accepted_two_bits;
+    coded_first_bit  <= accepted_first_bit;
+    coded_second_bit <= accepted_second_bit;
+  end
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      coded_valid  <= 1'b0;
+      coded_writer <= '0;
+    end else begin
+      coded_valid  <= accepted_valid;
+      coded_writer <= accepted_writer;
+    end
+
+  // RAM WRITE STAGE
+  // This register is here only so that the read scheduler sees every write
+  // address two cycles before the RAM writes it.
+  logic [NUM_PORTS-1:0] ram_writer;
+  logic                 ram_partial;
+
+  always_ff @(posedge core_clk) begin
+    ram_write_address     <= coded_address;
+    ram_write_code        <= coded;
+    ram_partial           <= coded_partial;
+    ram_inject_valid      <= coded_inject;
+    ram_inject_two_bits   <= coded_two_bits;
+    ram_inject_first_bit  <= coded_first_bit;
+    ram_inject_second_bit <= coded_second_bit;
+  end
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      ram_write_enable <= 1'b0;
+      ram_writer       <= '0;
+    end else begin
+      ram_write_enable <= coded_valid;
+      ram_writer       <= coded_writer;
+    end
+
+  assign write_done  = ram_writer & {NUM_PORTS{!core_reset}};
+  assign commit      = ram_partial ? '0 : ram_writer;
+  assign commit_word = ram_write_address[0];
+
+endmodule

@@ -1,0 +1,115 @@
+"""Planted RTL faults of the chunk store, each one replacement in a copy of rtl/store."""
+import sys
+from pathlib import Path
+
+# name: (file, text, replacement, test that runs it, check that must fail)
+FAULTS = {
+    "stale_compare": (
+        "store_read_scheduler.sv",
+        "        live              = capture_valid[r] && !decided[r];",
+        "        live              = capture_valid[r];",
+        "stress", "answer"),
+    "old_snapshot": (
+        "store_read_scheduler.sv",
+        "      snapshot_valid <= pointer_valid;",
+        "      snapshot_valid <= pointer_valid & late_valid;\n      late_valid     <= pointer_valid;",
+        "stress", "closed"),
+    "no_guard": (
+        "store_read_scheduler.sv",
+        "      guarded[r] = accepted_valid && accepted_address == {capture_chunk[r], capture_word[r]};",
+        "      guarded[r] = 1'b0;",
+        "guard", "same_cycle_write"),
+    "open_ignored": (
+        "store_read_scheduler.sv",
+        "                            && (!capture_open[r] || committed[r]);",
+        ";",
+        "random", "word_written"),
+    "no_closed": (
+        "store_read_scheduler.sv",
+        "        closed[r]         <= live && !capture_link[r] && capture_open[r] && !current[r];",
+        "        closed[r]         <= 1'b0;",
+        "random", "timeout"),
+    "no_first_priority": (
+        "store_read_scheduler.sv",
+        "    .high    (first_eligible),",
+        "    .high    ('0),",
+        "stress", "first_priority"),
+    "no_arbiter": (
+        "store_read_scheduler.sv",
+        "  assign read_grant  = (data_grant | link_grant) & {R{!core_reset}};",
+        "  assign read_grant  = (data_eligible | link_grant) & {R{!core_reset}};",
+        "random", "one_read_each"),
+    "commit_partial": (
+        "store_write_path.sv",
+        "  assign commit      = ram_partial ? '0 : ram_writer;",
+        "  assign commit      = ram_writer;",
+        "linerate", "open_full"),
+    "early_done": (
+        "store_write_path.sv",
+        "  assign write_done  = ram_writer & {NUM_PORTS{!core_reset}};",
+        "  assign write_done  = coded_writer & {NUM_PORTS{!core_reset}};",
+        "random", "write_done"),
+    "idle_ready": (
+        "store_write_path.sv",
+        "    .request (write_valid),",
+        "    .request ('1),",
+        "random", "handshake"),
+    "any_port_inject": (
+        "store_write_path.sv",
+        "  assign ecc_inject_used = ecc_inject_armed && |(write_ready & inject_port);",
+        "  assign ecc_inject_used = ecc_inject_armed && |write_ready;",
+        "ecc", "ecc_inject_used"),
+    "lowest_first": (
+        "store_round_robin.sv",
+        "      ahead <= ahead_next;",
+        "      ahead <= ahead;",
+        "stress", "write_order"),
+    "wrong_link": (
+        "store_link_table.sv",
+        "      .write_data    (write_entry),",
+        "      .write_data    (write_entry ^ LINK_W'(1)),",
+        "random", "link_data"),
+    "stale_progress": (
+        "store_pointer_table.sv",
+        "      progress_words <= pointer_words;",
+        "      progress_words <= pointer_words - 1'b1;",
+        "random", "progress"),
+    "no_fail_flag": (
+        "chunk_store.sv",
+        "  assign return_ecc_fail = uncorrectable;",
+        "  assign return_ecc_fail = 1'b0;",
+        "ecc", "ecc_flags"),
+    "reset_ungated": (
+        "chunk_store.sv",
+        "  assign return_valid      = returned & {NUM_READERS{!core_reset}};",
+        "  assign return_valid      = returned;",
+        "reset", "reset_quiet"),
+}
+
+# Declarations some faults need.
+EXTRA = {
+    "old_snapshot": ("store_read_scheduler.sv",
+                     "  logic [W-1:0]              snapshot_valid;\n",
+                     "  logic [W-1:0]              snapshot_valid;\n  logic [W-1:0]              late_valid;\n"),
+}
+
+
+def apply(name, directory):
+    file, text, replacement, _, _ = FAULTS[name]
+    edits = [(file, text, replacement)]
+    if name in EXTRA:
+        edits.append(EXTRA[name])
+    for file, text, replacement in edits:
+        path = Path(directory) / file
+        source = path.read_text()
+        if source.count(text) != 1:
+            sys.exit(f"{name}: the text to replace occurs {source.count(text)} times in {file}")
+        path.write_text(source.replace(text, replacement))
+
+
+if __name__ == "__main__":
+    if sys.argv[1] == "list":
+        for name, (_, _, _, test, check) in FAULTS.items():
+            print(name, test, check)
+    else:
+        apply(sys.argv[2], sys.argv[3])

@@ -1,0 +1,160 @@
+#!/usr/bin/env bash
+# Lints the chunk store, runs its unit testbench and shows every check failing on a planted fault.
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out="$root/build/store_control"
+mkdir -p "$out"
+cd "$root"
+export TMPDIR=/tmp
+
+passed=0
+failed=0
+misses=()
+
+result() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $1"
+  else
+    failed=$((failed + 1))
+    misses+=("$1")
+    echo "FAIL $1 (log: $3)"
+  fi
+}
+
+store="rtl/store/secded_pkg.sv rtl/store/secded_encode.sv rtl/store/secded_decode.sv rtl/store/buffer_array.sv"
+store+=" rtl/store/store_round_robin.sv rtl/store/store_pointer_table.sv rtl/store/store_write_path.sv"
+store+=" rtl/store/store_link_table.sv rtl/store/store_read_scheduler.sv rtl/store/chunk_store.sv"
+common="rtl/common/ram_check_pkg.sv rtl/common/ram_sdp.sv"
+
+# LINT
+log="$out/lint.log"
+verilator --lint-only -Wall tb/unit/store_control/lint.vlt rtl/common/router_pkg.sv $common $store \
+  --top-module chunk_store > "$log" 2>&1
+result "verilator -Wall chunk_store" $? "$log"
+
+log="$out/lint_synthesis.log"
+verilator --lint-only -Wall -DSYNTHESIS tb/unit/store_control/lint.vlt rtl/common/router_pkg.sv rtl/common/ram_sdp.sv \
+  $store --top-module chunk_store > "$log" 2>&1
+result "verilator -Wall chunk_store with SYNTHESIS" $? "$log"
+
+# ICARUS
+# Icarus 13 does not take the named assignment patterns of the link
+# functions in router_pkg, so the store is compiled against a copy that
+# writes them as concatenations.
+sed -e "s/'{last: 1'b0, rest: {5'd0, next}}/{1'b0, 5'd0, next}/" \
+    -e "s/'{last: 1'b1, rest: {7'd0, status, bytes_minus_one}}/{1'b1, 7'd0, status, bytes_minus_one}/" \
+    rtl/common/router_pkg.sv > "$out/router_pkg_concatenated.sv"
+log="$out/icarus.log"
+iverilog -g2012 -s chunk_store -o "$out/icarus.vvp" "$out/router_pkg_concatenated.sv" $common $store > "$log" 2>&1
+result "iverilog -g2012 chunk_store" $? "$log"
+
+# BUILDS
+# The clean design and one copy per planted RTL fault are built in parallel.
+build() {
+  local name=$1 sources=$2
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$out/$name" -o tb_chunk_store \
+    --top-module tb_chunk_store rtl/common/router_pkg.sv $common $sources tb/unit/store_control/tb_chunk_store.sv \
+    > "$out/$name.build.log" 2>&1
+}
+
+rm -rf "$out/faults"
+build clean "$store" &
+while read -r name test check; do
+  dir="$out/faults/$name"
+  mkdir -p "$dir"
+  cp rtl/store/*.sv "$dir/"
+  if python3 tb/unit/store_control/faults.py apply "$name" "$dir" > "$dir/apply.log" 2>&1; then
+    sources=""
+    for source in $store; do sources+=" $dir/$(basename "$source")"; done
+    build "faults/$name" "$sources" &
+  fi
+  while [ "$(jobs -rp | wc -l)" -ge 7 ]; do sleep 2; done
+done < <(python3 tb/unit/store_control/faults.py list)
+wait
+
+if [ ! -x "$out/clean/tb_chunk_store" ]; then
+  result "testbench build" 1 "$out/clean.build.log"
+  echo "$passed passed, $failed failed"
+  exit 1
+fi
+
+# TESTS
+# A run passes only when it exits cleanly with its RESULT line.
+run() {
+  local binary=$1 log=$2
+  shift 2
+  timeout 900 "$binary" "$@" > "$log" 2>&1
+  local status=$?
+  [ $status -eq 0 ] && grep -q '^RESULT .* PASS' "$log"
+}
+
+seed=${SEED:-1}
+rm -f "$out"/test_*.log
+for test in random stress linerate contention ecc guard reset; do
+  log="$out/test_$test.log"
+  run "$out/clean/tb_chunk_store" "$log" +test=$test +verilator+seed+$seed
+  result "test $test" $? "$log"
+  grep '^STATS' "$log" | sed 's/^/    /'
+done
+for extra in 2 3 4; do
+  log="$out/test_random_$extra.log"
+  run "$out/clean/tb_chunk_store" "$log" +test=random +frames=100 +verilator+seed+$((seed * 100 + extra))
+  result "test random, seed $((seed * 100 + extra))" $? "$log"
+done
+
+# WAIT FIGURES
+# Worst values over all clean runs, to compare with the budgets.
+python3 - "$out" <<'PYTHON' | tee "$out/waits.txt"
+import glob
+import re
+import sys
+worst = {}
+for path in sorted(glob.glob(sys.argv[1] + "/test_*.log")):
+    for line in open(path):
+        if line.startswith("STATS"):
+            for key, value in re.findall(r"(\w+) (-?\d+)", line):
+                worst[key] = max(worst.get(key, -1), int(value))
+for key in ("write_wait", "link_write_wait", "read_wait", "first_wait", "link_read_wait", "min_read_latency",
+            "closed_latency", "progress_age", "guard_holds", "corrected", "uncorrectable"):
+    print(f"worst {key}: {worst.get(key, 'missing')}")
+PYTHON
+
+# PLANTED TESTBENCH FAULTS
+# A deliberately wrong expectation must fail its own check.
+plant() {
+  local name=$1 test=$2 check=$3
+  local log="$out/plant_${name}_$check.log"
+  timeout 900 "$out/clean/tb_chunk_store" +test=$test +plant=$name +verilator+seed+$seed > "$log" 2>&1
+  [ $? -ne 0 ] && grep -q "^FAIL check $check:" "$log"
+  result "planted testbench fault $name fails $check" $? "$log"
+}
+
+for item in data:random:data link:random:link_data chain:random:chain ecc_flags:ecc:ecc_flags \
+    ecc_used:ecc:ecc_inject_used progress:random:progress write_budget:stress:write_wait \
+    read_budget:stress:read_wait read_budget:random:link_read_wait first_budget:linerate:first_read_wait \
+    link_budget:stress:link_write_wait return_timing:random:return_timing leak:random:leak \
+    frame_complete:random:frame_complete no_injection:ecc:ecc_coverage guard_off:guard:guard_coverage; do
+  IFS=: read -r name test check <<< "$item"
+  plant "$name" "$test" "$check"
+done
+
+# PLANTED RTL FAULTS
+while read -r name test check; do
+  dir="$out/faults/$name"
+  log="$dir/run.log"
+  if [ ! -x "$dir/tb_chunk_store" ]; then
+    result "planted RTL fault $name (not applied or not built)" 1 "$dir/apply.log"
+    continue
+  fi
+  timeout 900 "$dir/tb_chunk_store" +test=$test +verilator+seed+$seed > "$log" 2>&1
+  [ $? -ne 0 ] && grep -q "^FAIL check $check:" "$log"
+  result "planted RTL fault $name fails $check" $? "$log"
+done < <(python3 tb/unit/store_control/faults.py list)
+
+echo "$passed passed, $failed failed"
+for miss in "${misses[@]}"; do
+  echo "  missed: $miss"
+done
+[ "$failed" -eq 0 ]

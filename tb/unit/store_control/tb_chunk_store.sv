@@ -1,0 +1,1189 @@
+// Unit testbench of the chunk store with behavioural writers and readers.
+module tb_chunk_store;
+  import router_pkg::*;
+  import ram_check_pkg::*;
+
+  localparam int W = NUM_PORTS;
+  localparam int R = NUM_READERS;
+  localparam int EGRESS = NUM_PORTS;
+  localparam int CHAINS = 4;
+
+  // LATENCIES AND BUDGETS
+  localparam int DONE_LATENCY     = 3;   // write_ready to write_done
+  localparam int DATA_RETURN      = 5;   // grant to return_valid
+  localparam int LINK_RETURN      = 3;
+  localparam int PIPELINE         = 2;   // pointers seen eligible to the earliest grant
+  localparam int READ_DELAY       = 1;   // grant to the RAM read
+  localparam int WRITE_BUDGET     = 7;
+  localparam int READ_BUDGET      = 16;
+  localparam int FIRST_BUDGET     = 8;
+  localparam int LINK_READ_BUDGET = 8;
+  localparam int LINK_WRITE_BOUND = 7;   // round robin over eight writers
+  localparam int POINTER_AGE      = 4;
+  localparam int HISTORY          = 8;
+
+  // CLOCK
+  logic core_clk = 1'b0;
+  logic core_reset = 1'b1;
+  int   cycle = 0;
+
+  always #5 core_clk = ~core_clk;
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // DESIGN
+  logic [W-1:0]                start_valid = '0;
+  logic [W-1:0][CHUNK_W-1:0]   start_chunk = '0;
+  logic [W-1:0][TAG_W-1:0]     start_tag = '0;
+  logic [W-1:0]                write_valid = '0;
+  logic [W-1:0]                write_ready;
+  logic [W-1:0][CHUNK_W-1:0]   write_chunk = '0;
+  logic [W-1:0]                write_word = '0;
+  logic [W-1:0][WORD_W-1:0]    write_data = '0;
+  logic [W-1:0]                write_partial = '0;
+  logic [W-1:0]                write_done;
+  logic [W-1:0]                link_valid = '0;
+  logic [W-1:0]                link_ready;
+  logic [W-1:0][CHUNK_W-1:0]   link_chunk = '0;
+  link_entry_t [W-1:0]         link_entry = '0;
+  logic [R-1:0]                read_valid = '0;
+  logic [R-1:0]                read_link = '0;
+  logic [R-1:0]                read_open = '0;
+  logic [R-1:0]                read_first = '0;
+  logic [R-1:0][CHUNK_W-1:0]   read_chunk = '0;
+  logic [R-1:0]                read_word = '0;
+  logic [R-1:0]                read_grant;
+  logic [R-1:0]                read_closed;
+  logic [R-1:0]                return_valid;
+  logic [WORD_W-1:0]           return_data;
+  link_entry_t                 return_link;
+  logic                        return_ecc_fail;
+  logic [W-1:0]                progress_valid;
+  logic [W-1:0][TAG_W-1:0]     progress_tag;
+  logic [W-1:0][5:0]           progress_words;
+  logic                        ecc_inject_armed = 1'b0;
+  logic                        ecc_inject_double = 1'b0;
+  logic [PORT_W-1:0]           ecc_inject_port = '0;
+  logic [7:0]                  ecc_inject_first = '0;
+  logic [7:0]                  ecc_inject_second = '0;
+  logic                        ecc_inject_used;
+  logic                        ecc_corrected;
+  logic                        ecc_uncorrectable;
+
+  chunk_store dut (.*);
+
+  // CHECK RECORD
+  string plant;
+  string test;
+  int    failures = 0;
+  int    checked[string];
+  int    failed[string];
+
+  function automatic void check(input string name, input bit condition, input string message);
+    checked[name]++;
+    if (!condition) begin
+      failed[name]++;
+      failures++;
+      if (failed[name] <= 5)
+        $display("FAIL check %s: %s (cycle %0d)", name, message, cycle);
+    end
+  endfunction
+
+  // FRAMES
+  class Frame;
+    int                id;
+    int                writer;
+    int                reader;
+    int                length;
+    int                status;
+    int                tag;
+    int                words;
+    logic [WORD_W-1:0] data[$];
+    int                chunks[$];
+    int                ecc_kind[int];   // word index: 1 corrected, 2 uncorrectable
+    int                handoff;        // cycle its reader may take it
+    int                words_read;
+    int                links_read;
+    bit                delivered;
+  endclass
+
+  Frame all_frames[$];
+  int   frame_count = 0;
+
+  function automatic int words_in_last_chunk(input int length);
+    int bytes = (length - 1) % 64 + 1;
+    return bytes > 32 ? 2 : 1;
+  endfunction
+
+  function automatic Frame new_frame(input int writer, input int length);
+    Frame frame = new;
+    frame.id     = frame_count++;
+    frame.writer = writer;
+    frame.length = length;
+    frame.status = $urandom_range(0, 9) == 0 ? $urandom_range(1, 8) : 0;
+    frame.words  = (length + 31) / 32;
+    for (int k = 0; k < frame.words; k++) begin
+      logic [WORD_W-1:0] word;
+      for (int b = 0; b < WORD_BYTES; b++)
+        word[8*b +: 8] = 32 * k + b < length ? 8'($urandom) : 8'd0;
+      frame.data.push_back(word);
+    end
+    all_frames.push_back(frame);
+    return frame;
+  endfunction
+
+  // TEST SETTINGS
+  int frames_per_writer = 60;
+  int length_mode       = 0;    // 0 mixed, 1 short, 2 minimum frames
+  int write_gap_max     = 3;
+  int link_delay_max    = 0;
+  bit line_rate         = 0;
+  int read_delay_max    = 2;
+  int handoff_delay_max = 30;
+  int drain_percent     = 15;
+  int reuse_percent     = 60;   // freed chunks taken again first
+  int ecc_percent       = 0;
+  int reset_count       = 0;
+  int timeout_cycles    = 400000;
+
+  function automatic int random_length();
+    int pick = $urandom_range(0, 99);
+    case (length_mode)
+      2: return pick < 50 ? 64 : 65;
+      1: return $urandom_range(1, 200);
+      default:
+        if (pick < 30) begin
+          int edges[12] = '{1, 31, 32, 33, 63, 64, 65, 96, 97, 128, 1518, 1522};
+          return edges[$urandom_range(0, 11)];
+        end else if (pick < 80)
+          return $urandom_range(64, 300);
+        else
+          return $urandom_range(64, MAX_FRAME_BYTES);
+    endcase
+  endfunction
+
+  // CHUNK RECORD
+  Frame        chunk_frame    [NUM_CHUNKS];
+  int          chunk_position [NUM_CHUNKS];
+  int          word_cycle     [NUM_CHUNKS][2];   // cycle of the RAM write for the owner, -1 none
+  bit          word_full      [NUM_CHUNKS][2];
+  int          link_cycle     [NUM_CHUNKS];
+  link_entry_t link_value     [NUM_CHUNKS];
+  int          free_pool[$];
+  bit          chunk_free     [NUM_CHUNKS];
+
+  function automatic void rebuild_pool();
+    free_pool.delete();
+    for (int c = 0; c < NUM_CHUNKS; c++) begin
+      free_pool.push_back(c);
+      chunk_free[c]  = 1;
+      chunk_frame[c] = null;
+      word_cycle[c]  = '{-1, -1};
+      word_full[c]   = '{0, 0};
+      link_cycle[c]  = -1;
+    end
+    free_pool.shuffle();
+  endfunction
+
+  function automatic int allocate(input Frame frame);
+    int c = free_pool.pop_front();
+    if (!chunk_free[c])
+      $fatal(1, "testbench allocated chunk %0d twice", c);
+    chunk_free[c]     = 0;
+    chunk_frame[c]    = frame;
+    chunk_position[c] = frame.chunks.size();
+    word_cycle[c]     = '{-1, -1};
+    word_full[c]      = '{0, 0};
+    link_cycle[c]     = -1;
+    frame.chunks.push_back(c);
+    return c;
+  endfunction
+
+  function automatic void release_chunk(input int c);
+    check("double_free", !chunk_free[c], $sformatf("chunk %0d freed twice", c));
+    chunk_free[c]  = 1;
+    chunk_frame[c] = null;
+    if (plant == "leak" && $urandom_range(0, 999) == 0)
+      return;
+    if ($urandom_range(0, 99) < reuse_percent)
+      free_pool.push_front(c);
+    else
+      free_pool.push_back(c);
+  endfunction
+
+  // REFERENCE POINTERS
+  // state[w] holds the pointer as the store holds it during the current
+  // cycle; history[k] is the state k cycles ago.
+  typedef struct {
+    bit valid;
+    int chunk;
+    int committed;
+    int words;
+    int tag;
+  } pointer_t;
+
+  pointer_t state   [W];
+  pointer_t history [HISTORY][W];
+
+  function automatic bit is_current(input int c, output int committed);
+    committed = 0;
+    foreach (state[w])
+      if (state[w].valid && state[w].chunk == c) begin
+        committed = state[w].committed;
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  // ROUND-ROBIN ORDER
+  // The winner must be the first requester after the previous winner.
+  int last_write = -1;
+  int last_link  = -1;
+
+  function automatic int check_order(input string name, input logic [W-1:0] valid, input logic [W-1:0] ready,
+                                     input int last);
+    int expected;
+    expected = -1;
+    for (int k = 1; k <= W && expected < 0; k++)
+      if (valid[(last + k + W) % W])
+        expected = (last + k + W) % W;
+    if (ready == '0)
+      return last;
+    check(name, expected >= 0 && ready == W'(1) << expected,
+          $sformatf("ready %b for valid %b after winner %0d", ready, valid, last));
+    for (int w = 0; w < W; w++)
+      if (ready[w])
+        last = w;
+    return last;
+  endfunction
+
+  // WAIT STATISTICS
+  int max_write_wait      = 0;
+  int max_link_write_wait = 0;
+  int max_read_wait       = 0;
+  int max_first_wait      = 0;
+  int max_link_read_wait  = 0;
+  int min_read_latency    = 1000;
+  int max_closed_latency  = 0;
+  int max_progress_age    = 0;
+  int data_reads          = 0;
+  int link_reads          = 0;
+  int closed_answers      = 0;
+  int guard_holds         = 0;
+  int corrected_reads     = 0;
+  int uncorrectable_reads = 0;
+  int injections          = 0;
+
+  // WRITERS
+  typedef enum {W_IDLE, W_START, W_GAP, W_WRITE, W_DONE, W_HOLD, W_LINK} writer_phase_t;
+
+  Frame          pending_frames[$];    // frames not yet started, in order
+  Frame          writer_frame [W];
+  writer_phase_t writer_phase [W];
+  int            writer_word  [W];
+  int            writer_chunk [W];
+  int            writer_next  [W];
+  int            writer_until [W];
+  int            writer_since [W];
+  int            writer_ready_at [W];
+  int            writer_tag   [W];
+  bit            writer_last  [W];
+
+  // READERS
+  typedef struct {
+    bit active;
+    bit link;
+    bit open;
+    bit first;
+    int chunk;
+    int word;
+    int since;
+    int eligible;
+  } request_t;
+
+  typedef struct {
+    int   reader;
+    int   due;
+    bit   link;
+    Frame frame;
+    int   chunk;
+    int   index;    // word of the frame
+    int   chain;
+  } return_t;
+
+  // RAM reads, one cycle after their grant
+  typedef struct {
+    int  due;
+    int  reader;
+    bit  link;
+    bit  open;
+    int  chunk;
+    int  word;
+    int  latency;
+  } ram_read_t;
+
+  ram_read_t ram_reads[$];
+
+  request_t request      [R];
+
+  // A data request that the pointers of k cycles ago let the store grant.
+  function automatic bit data_ready(input request_t item, input int k);
+    if (!item.open)
+      return 1;
+    for (int w = 0; w < W; w++)
+      if (history[k][w].valid && history[k][w].chunk == item.chunk)
+        return history[k][w].committed > item.word;
+    return 0;
+  endfunction
+  return_t  returns[$];
+  Frame     handoffs[$];               // started frames not yet taken by their reader
+
+  Frame reader_frame    [EGRESS];
+  int   reader_chunk    [EGRESS];
+  int   reader_position [EGRESS];
+  int   reader_word     [EGRESS];
+  bit   reader_open     [EGRESS];
+  bit   reader_need_link[EGRESS];
+  bit   reader_link_wait[EGRESS];
+  int   reader_words    [EGRESS];
+  bit   reader_last     [EGRESS];
+  int   reader_next     [EGRESS];
+  int   reader_pending  [EGRESS];
+  int   reader_ready_at [EGRESS];
+
+  Frame chain_frame    [CHAINS];
+  int   chain_chunk    [CHAINS];
+  int   chain_position [CHAINS];
+  int   chain_state    [CHAINS];   // 0 idle, 1 wants its link, 2 asked, 3 waiting for the return
+
+  // Guard test: reader 0 asks for a word that the writer is about to write.
+  bit guard_armed = 0;
+
+  function automatic void issue(input int r, input bit link, input bit open, input bit first,
+                                input int chunk, input int word);
+    request[r] = '{active: 1, link: link, open: open, first: first, chunk: chunk, word: word,
+                   since: cycle + 1, eligible: -1};
+  endfunction
+
+  // ECC HOST
+  int   inject_first, inject_second;
+  bit   inject_double;
+
+  function automatic int injection_kind();
+    if (!inject_double || inject_first == inject_second)
+      return 1;
+    return inject_first / 64 == inject_second / 64 ? 2 : 1;
+  endfunction
+
+  // RESET OF THE BEHAVIOURAL SIDE
+  function automatic void clear_all();
+    foreach (all_frames[i])
+      if (!all_frames[i].delivered)
+        all_frames[i].delivered = 1;   // lost in the reset
+    for (int w = 0; w < W; w++) begin
+      writer_frame[w] = null;
+      writer_phase[w] = W_IDLE;
+      state[w] = '{valid: 0, chunk: 0, committed: 0, words: 0, tag: 0};
+      for (int k = 0; k < HISTORY; k++)
+        history[k][w] = state[w];
+    end
+    for (int r = 0; r < R; r++) begin
+      request[r].active = 0;
+    end
+    for (int e = 0; e < EGRESS; e++) begin
+      reader_frame[e]     = null;
+      reader_link_wait[e] = 0;
+    end
+    last_write = -1;
+    last_link  = -1;
+    pending_frames.delete();
+    handoffs.delete();
+    returns.delete();
+    ram_reads.delete();
+    for (int c = 0; c < CHAINS; c++) begin
+      chain_frame[c] = null;
+      chain_state[c] = 0;
+    end
+    rebuild_pool();
+    start_valid       <= '0;
+    write_valid       <= '0;
+    link_valid        <= '0;
+    read_valid        <= '0;
+    ecc_inject_armed  <= 1'b0;
+  endfunction
+
+  // ONE CYCLE
+  // Runs at the end of each cycle: it sees the outputs of the cycle, checks
+  // them, and drives the inputs of the next one.
+  task automatic step();
+    int data_grants = 0;
+    int link_grants = 0;
+    pointer_t next_state [W];
+
+    for (int k = HISTORY - 1; k > 0; k--)
+      history[k] = history[k - 1];
+    history[0] = state;
+    next_state = state;
+
+    // Progress, at most POINTER_AGE cycles old
+    for (int w = 0; w < W; w++) begin
+      int age;
+      age = -1;
+      for (int k = POINTER_AGE; k >= 1; k--)
+        if (progress_valid[w] == history[k][w].valid
+            && (!progress_valid[w] || (int'(progress_tag[w]) == history[k][w].tag
+                                       && int'(progress_words[w]) == history[k][w].words)))
+          age = k;
+      if (plant == "progress" && cycle % 97 == 0 && history[1][w].valid)
+        age = -1;
+      check("progress", age > 0, $sformatf("writer %0d progress %0d/%0d/%0d matches no pointer of the last %0d cycles",
+                                            w, progress_valid[w], progress_tag[w], progress_words[w], POINTER_AGE));
+      if (age > max_progress_age)
+        max_progress_age = age;
+    end
+
+    // WRITE SIDE OF THIS CYCLE
+    begin
+      int port;
+      bit used;
+      port = int'(ecc_inject_port);
+      used = ecc_inject_armed && write_valid[port] && write_ready[port];
+      if (plant == "ecc_used" && used && $urandom_range(0, 1) == 0)
+        used = 0;
+      check("ecc_inject_used", ecc_inject_used == used,
+            $sformatf("ecc_inject_used %0d, expected %0d", ecc_inject_used, used));
+    end
+    last_write = check_order("write_order", write_valid, write_ready & write_valid, last_write);
+    last_link  = check_order("link_order", link_valid, link_ready & link_valid, last_link);
+    for (int w = 0; w < W; w++) begin
+      check("handshake", !write_ready[w] || write_valid[w], $sformatf("write_ready to idle writer %0d", w));
+      check("handshake", !link_ready[w] || link_valid[w], $sformatf("link_ready to idle writer %0d", w));
+
+      if (write_ready[w] && write_valid[w]) begin
+        int wait_cycles;
+        Frame frame;
+        int budget;
+        wait_cycles = cycle - writer_since[w];
+        frame = writer_frame[w];
+        budget = plant == "write_budget" ? 2 : WRITE_BUDGET;
+        check("write_wait", wait_cycles <= budget, $sformatf("writer %0d waited %0d cycles for write_ready", w, wait_cycles));
+        if (wait_cycles > max_write_wait)
+          max_write_wait = wait_cycles;
+        write_valid[w] <= 1'b0;
+        writer_phase[w] = W_DONE;
+        writer_until[w] = cycle + DONE_LATENCY;
+        if (ecc_inject_used && int'(ecc_inject_port) == w) begin
+          frame.ecc_kind[writer_word[w]] = injection_kind();
+          injections++;
+        end
+      end
+
+      if (write_done[w]) begin
+        Frame frame;
+        int c;
+        int i;
+        frame = writer_frame[w];
+        c = writer_chunk[w];
+        i = writer_word[w] % 2;
+        check("write_done", writer_phase[w] == W_DONE && cycle == writer_until[w],
+              $sformatf("writer %0d write_done at the wrong time", w));
+        if (frame != null) begin
+          check("write_done", word_cycle[c][i] < 0, $sformatf("chunk %0d word %0d reported written twice", c, i));
+          word_cycle[c][i] = cycle;
+          word_full[c][i]  = 32 * (writer_word[w] + 1) <= frame.length;
+          if (word_full[c][i]) begin
+            next_state[w].committed = i + 1;
+            next_state[w].words++;
+          end
+        end
+      end
+
+      if (link_ready[w] && link_valid[w]) begin
+        int c;
+        int wait_cycles;
+        c = int'(link_chunk[w]);
+        wait_cycles = cycle - writer_since[w];
+        if (wait_cycles > max_link_write_wait)
+          max_link_write_wait = wait_cycles;
+        check("link_write_wait", wait_cycles <= (plant == "link_budget" ? 0 : LINK_WRITE_BOUND),
+              $sformatf("writer %0d waited %0d cycles for link_ready", w, wait_cycles));
+        check("handshake", link_cycle[c] < 0, $sformatf("link of chunk %0d taken twice", c));
+        link_cycle[c] = cycle;
+        link_value[c] = link_entry[w];
+        if (link_entry[w].last)
+          next_state[w].valid = 0;
+        else begin
+          next_state[w].chunk     = int'(link_entry[w].rest[CHUNK_W-1:0]);
+          next_state[w].committed = 0;
+        end
+      end
+
+      if (start_valid[w])
+        next_state[w] = '{valid: 1, chunk: int'(start_chunk[w]), committed: 0, words: 0, tag: int'(start_tag[w])};
+    end
+
+    // RAM READS OF THIS CYCLE
+    // Each must find its word or link written in an earlier cycle.
+    for (int n = ram_reads.size() - 1; n >= 0; n--)
+      if (ram_reads[n].due == cycle) begin
+        ram_read_t access;
+        int c;
+        int i;
+        access = ram_reads[n];
+        ram_reads.delete(n);
+        c = access.chunk;
+        i = access.word;
+        if (access.link)
+          check("link_written", link_cycle[c] >= 0 && link_cycle[c] < cycle,
+                $sformatf("reader %0d link read of chunk %0d before its link was written (%0d)", access.reader, c, link_cycle[c]));
+        else begin
+          check("word_written", word_cycle[c][i] >= 0 && word_cycle[c][i] < cycle,
+                $sformatf("reader %0d read of chunk %0d word %0d before it was written (%0d)",
+                          access.reader, c, i, word_cycle[c][i]));
+          check("same_cycle_write", word_cycle[c][i] != cycle,
+                $sformatf("reader %0d read of chunk %0d word %0d in the cycle of its write", access.reader, c, i));
+          if (access.open)
+            check("open_full", word_full[c][i],
+                  $sformatf("reader %0d open read of partial word, chunk %0d word %0d", access.reader, c, i));
+          if (!access.open && access.latency == PIPELINE + 1 && word_cycle[c][i] == cycle - 1)
+            guard_holds++;
+        end
+      end
+
+    // READ ANSWERS
+    for (int r = 0; r < R; r++) begin
+      check("answer", !(read_grant[r] && read_closed[r]), $sformatf("reader %0d granted and closed at once", r));
+      check("answer", !(read_grant[r] || read_closed[r]) || request[r].active,
+            $sformatf("reader %0d answered without a request", r));
+      if (!request[r].active)
+        continue;
+
+      if (read_grant[r]) begin
+        int c;
+        Frame frame;
+        return_t item;
+        int latency;
+        int wait_cycles;
+        c = request[r].chunk;
+        frame = chunk_frame[c];
+        latency = request[r].eligible < 0 ? -1 : cycle - request[r].eligible;
+        wait_cycles = latency - PIPELINE;
+        if (latency >= 0 && latency < min_read_latency)
+          min_read_latency = latency;
+        item.chunk = c;
+        item.frame = frame;
+        item.link  = request[r].link;
+        item.chain = -1;
+        check("grant_eligible", latency >= 0, $sformatf("reader %0d granted on chunk %0d before the pointers allowed it", r, c));
+        if (request[r].link) begin
+          int budget;
+          budget = plant == "read_budget" ? 1 : LINK_READ_BUDGET;
+          link_grants++;
+          link_reads++;
+          check("link_read_wait", wait_cycles <= budget, $sformatf("reader %0d link read waited %0d cycles", r, wait_cycles));
+          if (wait_cycles > max_link_read_wait)
+            max_link_read_wait = wait_cycles;
+          item.due = cycle + (plant == "return_timing" ? LINK_RETURN + 1 : LINK_RETURN);
+        end else begin
+          int i;
+          int budget;
+          i = request[r].word;
+          budget = request[r].first ? (plant == "first_budget" ? 1 : FIRST_BUDGET)
+                                    : (plant == "read_budget" ? 1 : READ_BUDGET);
+          data_grants++;
+          data_reads++;
+          check(request[r].first ? "first_read_wait" : "read_wait", wait_cycles <= budget,
+                $sformatf("reader %0d data read (first %0d) waited %0d cycles", r, request[r].first, wait_cycles));
+          if (!request[r].first) begin
+            int passed_over;
+            passed_over = -1;
+            foreach (request[q])
+              if (q != r && request[q].active && !request[q].link && request[q].first
+                  && request[q].since <= cycle - PIPELINE && data_ready(request[q], PIPELINE))
+                passed_over = q;
+            check("first_priority", passed_over < 0,
+                  $sformatf("reader %0d data read granted while the first word of reader %0d waited", r, passed_over));
+          end
+          if (request[r].first && wait_cycles > max_first_wait)
+            max_first_wait = wait_cycles;
+          if (!request[r].first && wait_cycles > max_read_wait)
+            max_read_wait = wait_cycles;
+          item.due   = cycle + (plant == "return_timing" ? DATA_RETURN + 1 : DATA_RETURN);
+          item.index = frame == null ? -1 : 2 * chunk_position[c] + i;
+        end
+        item.reader = r;
+        returns.push_back(item);
+        ram_reads.push_back('{due: cycle + READ_DELAY, reader: r, link: request[r].link, open: request[r].open,
+                              chunk: c, word: request[r].word, latency: latency});
+        request[r].active = 0;
+        on_grant(r, item);
+      end else if (read_closed[r]) begin
+        int c;
+        int committed;
+        c = request[r].chunk;
+        check("closed", !request[r].link && request[r].open && !is_current(c, committed)
+                        && link_cycle[c] >= 0 && link_cycle[c] < cycle,
+              $sformatf("reader %0d read_closed on chunk %0d that is current or not open", r, c));
+        if (request[r].eligible >= 0 && cycle - request[r].eligible > max_closed_latency)
+          max_closed_latency = cycle - request[r].eligible;
+        closed_answers++;
+        request[r].active = 0;
+        if (r < EGRESS)
+          reader_need_link[r] = 1;
+      end
+    end
+    check("one_read_each", data_grants <= 1 && link_grants <= 1,
+          $sformatf("%0d data and %0d link grants in one cycle", data_grants, link_grants));
+
+    // RETURNS
+    begin
+      int data_returns;
+      data_returns = 0;
+      for (int r = 0; r < R; r++) begin
+        bit due;
+        int index;
+        index = -1;
+        foreach (returns[i])
+          if (index < 0 && returns[i].reader == r)
+            index = i;
+        due = index >= 0 && returns[index].due == cycle;
+        check("return_timing", return_valid[r] == due,
+              $sformatf("reader %0d return_valid %0d, expected %0d", r, return_valid[r], due));
+        if (return_valid[r] && due) begin
+          return_t item;
+          item = returns[index];
+          returns.delete(index);
+          if (item.link) begin
+            link_entry_t expected;
+            expected = link_value[item.chunk];
+            if (plant == "link" && $urandom_range(0, 49) == 0)
+              expected.rest ^= 17'd1;
+            check("link_data", return_link == expected,
+                  $sformatf("reader %0d link of chunk %0d returned %h, expected %h", r, item.chunk, return_link, expected));
+            on_link_return(r, item);
+          end else begin
+            int kind;
+            logic [WORD_W-1:0] expected;
+            kind = 0;
+            data_returns++;
+            check("data", item.frame != null && item.index >= 0, $sformatf("reader %0d data of a free chunk", r));
+            if (item.frame != null && item.index >= 0) begin
+              expected = item.frame.data[item.index];
+              if (item.frame.ecc_kind.exists(item.index))
+                kind = item.frame.ecc_kind[item.index];
+              if (plant == "data" && $urandom_range(0, 49) == 0)
+                expected[7:0] ^= 8'h01;
+              // The data of an uncorrectable word is not defined.
+              if (kind == 2)
+                uncorrectable_reads++;
+              else begin
+                check("data", return_data == expected,
+                      $sformatf("reader %0d frame %0d word %0d (chunk %0d) returned wrong data",
+                                r, item.frame.id, item.index, item.chunk));
+                if (kind == 1)
+                  corrected_reads++;
+              end
+              if (plant == "ecc_flags" && kind != 0)
+                kind = 3 - kind;
+              check("ecc_flags", return_ecc_fail == (kind == 2) && ecc_corrected == (kind == 1)
+                                 && ecc_uncorrectable == (kind == 2),
+                    $sformatf("reader %0d frame %0d word %0d ecc_fail %0d corrected %0d uncorrectable %0d, injected %0d",
+                              r, item.frame.id, item.index, return_ecc_fail, ecc_corrected, ecc_uncorrectable, kind));
+              item.frame.words_read++;
+            end
+            on_data_return(r);
+          end
+        end
+      end
+      check("return_timing", data_returns <= 1, "two data returns in one cycle");
+      if (data_returns == 0)
+        check("ecc_flags", !ecc_corrected && !ecc_uncorrectable, "ecc event without a data return");
+    end
+
+    // ELIGIBILITY OF THE REQUESTS STILL WAITING
+    for (int r = 0; r < R; r++)
+      if (request[r].active && request[r].since <= cycle && request[r].eligible < 0) begin
+        int committed;
+        bit current;
+        bit ready;
+        current = is_current(request[r].chunk, committed);
+        if (request[r].link)
+          ready = !current;
+        else if (!request[r].open)
+          ready = 1;
+        else
+          ready = !current || committed > request[r].word;
+        if (ready)
+          request[r].eligible = cycle;
+      end
+
+    state = next_state;
+  endtask
+
+  // READER EVENTS
+  function automatic void on_grant(input int r, input return_t item);
+    if (r < EGRESS) begin
+      if (item.link)
+        reader_link_wait[r] = 1;
+      else begin
+        reader_word[r]++;
+        reader_pending[r]++;
+      end
+      reader_ready_at[r] = cycle + 1 + $urandom_range(0, read_delay_max);
+    end else
+      foreach (chain_state[k])
+        if (chain_state[k] == 2 && chain_chunk[k] == item.chunk)
+          chain_state[k] = 3;
+  endfunction
+
+  function automatic void on_data_return(input int r);
+    reader_pending[r]--;
+  endfunction
+
+  function automatic void check_link(input int r, input int chunk, input link_entry_t entry, input Frame frame);
+    link_entry_t expected;
+    int position = chunk_position[chunk];
+    if (position == (frame.length - 1) / 64)
+      expected = link_last(4'(frame.status), 6'((frame.length - 1) % 64));
+    else
+      expected = link_next(12'(frame.chunks[position + 1]));
+    if (plant == "chain" && $urandom_range(0, 49) == 0)
+      expected.last = !expected.last;
+    check("chain", entry == expected, $sformatf("reader %0d chunk %0d of frame %0d has link %h, expected %h",
+                                                 r, chunk, frame.id, entry, expected));
+    frame.links_read++;
+  endfunction
+
+  function automatic void on_link_return(input int r, input return_t item);
+    link_entry_t entry = return_link;
+    Frame frame = item.frame;
+    check("link_data", frame != null, $sformatf("reader %0d link of free chunk %0d", r, item.chunk));
+    if (frame == null)
+      return;
+    check_link(r, item.chunk, entry, frame);
+    if (r < EGRESS) begin
+      reader_link_wait[r] = 0;
+      reader_open[r]      = 0;
+      reader_last[r]      = entry.last;
+      reader_words[r]     = entry.last ? words_in_last_chunk(frame.length) : 2;
+      reader_next[r]      = int'(entry.rest[CHUNK_W-1:0]);
+      check("open_words", reader_word[r] <= reader_words[r],
+            $sformatf("reader %0d read %0d words of chunk %0d that holds %0d", r, reader_word[r], item.chunk, reader_words[r]));
+    end else
+      foreach (chain_state[k])
+        if (chain_state[k] == 3 && chain_chunk[k] == item.chunk) begin
+          release_chunk(item.chunk);
+          if (entry.last) begin
+            finish_frame(frame, "drain");
+            chain_frame[k] = null;
+            chain_state[k] = 0;
+          end else begin
+            chain_chunk[k] = int'(entry.rest[CHUNK_W-1:0]);
+            chain_position[k]++;
+            chain_state[k] = 1;
+          end
+        end
+  endfunction
+
+  function automatic void finish_frame(input Frame frame, input string who);
+    check("frame_complete", frame.links_read == frame.chunks.size()
+                            && (who == "drain" || frame.words_read == frame.words + (plant == "frame_complete")),
+          $sformatf("%s finished frame %0d with %0d of %0d links and %0d of %0d words", who, frame.id,
+                    frame.links_read, frame.chunks.size(), frame.words_read, frame.words));
+    frame.delivered = 1;
+  endfunction
+
+  // WRITER STEP
+  task automatic step_writers();
+    for (int w = 0; w < W; w++) begin
+      Frame frame;
+      frame = writer_frame[w];
+      start_valid[w] <= 1'b0;
+      case (writer_phase[w])
+        W_IDLE:
+          if (next_pending(w) >= 0 && cycle >= writer_ready_at[w]
+              && free_pool.size() - reserved_chunks() >= RESERVE_CHUNKS) begin
+            int r;
+            int index;
+            index = next_pending(w);
+            frame = pending_frames[index];
+            pending_frames.delete(index);
+            writer_frame[w] = frame;
+            frame.tag = writer_tag[w];
+            writer_tag[w] = (writer_tag[w] + 1) % 16;
+            writer_chunk[w] = allocate(frame);
+            writer_word[w]  = 0;
+            start_valid[w] <= 1'b1;
+            start_chunk[w] <= 12'(writer_chunk[w]);
+            start_tag[w]   <= 4'(frame.tag);
+            writer_phase[w] = W_START;
+            r = $urandom_range(0, 99) < drain_percent ? DRAIN_READER : $urandom_range(0, EGRESS - 1);
+            if (test == "guard")
+              r = 0;
+            frame.reader = r;
+            frame.handoff = cycle + 1 + $urandom_range(0, handoff_delay_max);
+            handoffs.push_back(frame);
+          end
+        W_START: begin
+          writer_phase[w] = W_GAP;
+          writer_until[w] = cycle + word_gap();
+        end
+        W_GAP:
+          if (cycle >= writer_until[w] && !guard_wait(w)) begin
+            int k;
+            k = writer_word[w];
+            write_valid[w]   <= 1'b1;
+            write_chunk[w]   <= 12'(writer_chunk[w]);
+            write_word[w]    <= 1'(k % 2);
+            write_data[w]    <= frame.data[k];
+            write_partial[w] <= 32 * (k + 1) > frame.length;
+            writer_since[w]  = cycle + 1;
+            writer_phase[w]  = W_WRITE;
+            if (test == "guard" && plant != "guard_off" && k % 2 == 1 && reader_waits(w))
+              guard_armed = 1;
+          end
+        W_DONE:
+          if (write_done[w]) begin
+            writer_word[w]++;
+            if (writer_word[w] == frame.words || writer_word[w] % 2 == 0) begin
+              writer_last[w] = writer_word[w] == frame.words;
+              if (!writer_last[w]) begin
+                if (free_pool.size() == 0)
+                  $fatal(1, "testbench admission let the free pool run dry");
+                writer_next[w] = allocate(frame);
+              end
+              writer_phase[w] = W_HOLD;
+              writer_until[w] = cycle + $urandom_range(0, link_delay_max);
+            end else begin
+              writer_phase[w] = W_GAP;
+              writer_until[w] = cycle + word_gap();
+            end
+          end
+        W_HOLD:
+          if (cycle >= writer_until[w]) begin
+            link_valid[w] <= 1'b1;
+            link_chunk[w] <= 12'(writer_chunk[w]);
+            link_entry[w] <= writer_last[w] ? link_last(4'(frame.status), 6'((frame.length - 1) % 64))
+                                            : link_next(12'(writer_next[w]));
+            writer_since[w] = cycle + 1;
+            writer_phase[w] = W_LINK;
+          end
+        W_LINK:
+          if (link_ready[w] && link_valid[w]) begin
+            link_valid[w] <= 1'b0;
+            if (writer_last[w]) begin
+              writer_frame[w] = null;
+              writer_phase[w] = W_IDLE;
+              writer_ready_at[w] = cycle + 1 + (line_rate ? 20 : $urandom_range(0, 4) * $urandom_range(0, 1));
+            end else begin
+              writer_chunk[w] = writer_next[w];
+              writer_phase[w] = W_GAP;
+              writer_until[w] = cycle + (line_rate ? 2 : word_gap());
+            end
+          end
+        default: ;
+      endcase
+    end
+  endtask
+
+  // In the guard test the writer holds word 1 of a chunk, for a while, until
+  // the reader following the frame waits for exactly that word.
+  function automatic bit reader_waits(input int w);
+    return reader_frame[0] == writer_frame[w] && reader_chunk[0] == writer_chunk[w] && reader_open[0]
+           && reader_word[0] == 1 && !reader_need_link[0] && !request[0].active && cycle >= reader_ready_at[0];
+  endfunction
+
+  function automatic bit guard_wait(input int w);
+    if (test != "guard" || plant == "guard_off" || writer_word[w] % 2 != 1 || cycle > writer_until[w] + 60)
+      return 0;
+    return !reader_waits(w);
+  endfunction
+
+  function automatic int reserved_chunks();
+    int total = 0;
+    for (int w = 0; w < W; w++)
+      if (writer_frame[w] != null)
+        total += RESERVE_CHUNKS - writer_frame[w].chunks.size();
+    return total;
+  endfunction
+
+  function automatic int word_gap();
+    if (line_rate)
+      return $urandom_range(17, 21);
+    return $urandom_range(0, write_gap_max);
+  endfunction
+
+  function automatic int next_pending(input int w);
+    foreach (pending_frames[i])
+      if (pending_frames[i].writer == w)
+        return i;
+    return -1;
+  endfunction
+
+  // The oldest frame handed to the reader, taken once its hand-off is due.
+  function automatic Frame take_handoff(input int r);
+    foreach (handoffs[i])
+      if (handoffs[i].reader == r) begin
+        Frame frame;
+        if (cycle < handoffs[i].handoff)
+          return null;
+        frame = handoffs[i];
+        handoffs.delete(i);
+        return frame;
+      end
+    return null;
+  endfunction
+
+  // READER STEP
+  task automatic step_readers();
+    for (int e = 0; e < EGRESS; e++) begin
+      Frame frame;
+      frame = reader_frame[e] == null ? take_handoff(e) : null;
+      if (frame != null) begin
+        reader_frame[e]     = frame;
+        reader_chunk[e]     = frame.chunks[0];
+        reader_position[e]  = 0;
+        reader_word[e]      = 0;
+        reader_open[e]      = 1;
+        reader_need_link[e] = 0;
+        reader_link_wait[e] = 0;
+        reader_pending[e]   = 0;
+        reader_ready_at[e]  = cycle;
+      end
+      if (reader_frame[e] == null || request[e].active || reader_link_wait[e] || cycle < reader_ready_at[e])
+        continue;
+      // The guard test holds word 1 of a chunk still being written until the
+      // writer offers it, then asks for it without read_open in that cycle.
+      if (test == "guard" && e == 0 && reader_open[e] && !reader_need_link[e] && reader_word[e] == 1
+          && word_cycle[reader_chunk[e]][1] < 0 && writer_frame[0] == reader_frame[e]
+          && writer_chunk[0] == reader_chunk[e]) begin
+        if (guard_armed)
+          issue(e, 0, 0, 0, reader_chunk[e], 1);
+        continue;
+      end
+      if (reader_open[e]) begin
+        if (reader_need_link[e] || reader_word[e] == WORDS_PER_CHUNK)
+          issue(e, 1, 0, 0, reader_chunk[e], 0);
+        else
+          issue(e, 0, 1, reader_position[e] == 0 && reader_word[e] == 0, reader_chunk[e], reader_word[e]);
+      end else if (reader_word[e] < reader_words[e])
+        issue(e, 0, 0, reader_position[e] == 0 && reader_word[e] == 0, reader_chunk[e], reader_word[e]);
+      else if (reader_pending[e] == 0) begin
+        release_chunk(reader_chunk[e]);
+        if (reader_last[e]) begin
+          finish_frame(reader_frame[e], "egress");
+          reader_frame[e] = null;
+        end else begin
+          reader_chunk[e]     = reader_next[e];
+          reader_position[e]++;
+          reader_word[e]      = 0;
+          reader_open[e]      = 1;
+          reader_need_link[e] = 0;
+        end
+      end
+    end
+
+    guard_armed = 0;
+
+    // Drain
+    for (int k = 0; k < CHAINS; k++)
+      if (chain_state[k] == 0) begin
+        Frame frame;
+        frame = take_handoff(DRAIN_READER);
+        if (frame == null)
+          break;
+        chain_frame[k]    = frame;
+        chain_chunk[k]    = frame.chunks[0];
+        chain_position[k] = 0;
+        chain_state[k]    = 1;
+      end
+    if (!request[DRAIN_READER].active) begin
+      int wanting[$];
+      foreach (chain_state[k])
+        if (chain_state[k] == 1)
+          wanting.push_back(k);
+      if (wanting.size() > 0) begin
+        int k;
+        k = wanting[$urandom_range(0, wanting.size() - 1)];
+        issue(DRAIN_READER, 1, 0, 0, chain_chunk[k], 0);
+        chain_state[k] = 2;
+      end
+    end
+
+    for (int r = 0; r < R; r++) begin
+      read_valid[r] <= request[r].active;
+      read_link[r]  <= request[r].link;
+      read_open[r]  <= request[r].open;
+      read_first[r] <= request[r].first;
+      read_chunk[r] <= 12'(request[r].chunk);
+      read_word[r]  <= 1'(request[r].word);
+    end
+  endtask
+
+  // ECC HOST STEP
+  // The host register clears its armed bit in the cycle after the store
+  // reports the injection used, as the core registers do.
+  task automatic step_host();
+    if (ecc_inject_armed && ecc_inject_used)
+      ecc_inject_armed <= 1'b0;
+    else if (!ecc_inject_armed && ecc_percent > 0 && $urandom_range(0, 999) < ecc_percent) begin
+      int pick;
+      pick = $urandom_range(0, 3);
+      inject_first  = $urandom_range(0, 255);
+      case (pick)
+        0: begin inject_double = 0; inject_second = inject_first; end
+        1: begin inject_double = 1; inject_second = (inject_first / 64) * 64 + (inject_first + 1 + $urandom_range(0, 62)) % 64; end
+        2: begin inject_double = 1; inject_second = (inject_first + 64 * $urandom_range(1, 3)) % 256; end
+        default: begin inject_double = 1; inject_second = inject_first; end
+      endcase
+      ecc_inject_armed  <= 1'b1;
+      ecc_inject_double <= inject_double;
+      ecc_inject_port   <= 3'($urandom_range(0, W - 1));
+      ecc_inject_first  <= 8'(inject_first);
+      ecc_inject_second <= 8'(inject_second);
+    end
+  endtask
+
+  // QUIET OUTPUTS IN RESET
+  always @(posedge core_clk)
+    if (core_reset)
+      check("reset_quiet", write_ready == '0 && link_ready == '0 && read_grant == '0 && read_closed == '0
+                           && return_valid == '0 && write_done == '0 && !ecc_inject_used,
+            "an output handshake is active in reset");
+
+  // MAIN
+  function automatic bit all_delivered();
+    foreach (all_frames[i])
+      if (!all_frames[i].delivered)
+        return 0;
+    for (int w = 0; w < W; w++)
+      if (writer_frame[w] != null)
+        return 0;
+    return pending_frames.size() == 0;
+  endfunction
+
+  // SEQUENCE
+  // Every step runs in this clocked block, so that the inputs it drives
+  // change after the edge like flip-flop outputs.
+  int  reset_at[$];
+  int  resets_done = 0;
+  int  reset_left = 0;
+  int  start_left = 5;
+  bit  running = 0;
+  bit  finished = 0;
+
+  always @(posedge core_clk)
+    if (start_left > 0) begin
+      start_left--;
+      if (start_left == 0) begin
+        core_reset <= 1'b0;
+        running = 1;
+      end
+    end else if (running && reset_left > 0) begin
+      reset_left--;
+      if (reset_left == 0) begin
+        core_reset <= 1'b0;
+        queue_frames(frames_per_writer / 4);
+        // Traffic starts in the first cycle after the reset.
+        step_writers();
+        step_readers();
+      end
+    end else if (running) begin
+      step();
+      if (resets_done < reset_count && cycle >= reset_at[resets_done]) begin
+        resets_done++;
+        core_reset <= 1'b1;
+        clear_all();
+        reset_left = 4;
+      end else begin
+        step_writers();
+        step_readers();
+        step_host();
+        if ((all_delivered() && resets_done == reset_count) || cycle > timeout_cycles) begin
+          check("timeout", cycle <= timeout_cycles, "traffic did not finish");
+          running = 0;
+          finished = 1;
+        end
+      end
+    end
+
+  function automatic void queue_frames(input int count);
+    for (int w = 0; w < W; w++) begin
+      if (test == "guard" && w != 0)
+        continue;
+      for (int n = 0; n < count; n++)
+        pending_frames.push_back(new_frame(w, random_length()));
+    end
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "random";
+    if (!$value$plusargs("plant=%s", plant))
+      plant = "";
+    void'($value$plusargs("frames=%d", frames_per_writer));
+
+    case (test)
+      "stress": begin
+        length_mode = 1; write_gap_max = 0; read_delay_max = 0; handoff_delay_max = 0; drain_percent = 10;
+        link_delay_max = 6;
+      end
+      "linerate": begin
+        length_mode = 2; line_rate = 1; read_delay_max = 0; handoff_delay_max = 10; drain_percent = 0;
+      end
+      "ecc": begin
+        ecc_percent = plant == "no_injection" ? 0 : 40; drain_percent = 5;
+      end
+      "guard": begin
+        frames_per_writer = 40; write_gap_max = 4; read_delay_max = 0; handoff_delay_max = 0; drain_percent = 0;
+      end
+      "contention": begin
+        length_mode = 1; write_gap_max = 0; read_delay_max = 0; handoff_delay_max = 3000; drain_percent = 5;
+        link_delay_max = 6;
+        timeout_cycles = 800000;
+      end
+      "reset": begin
+        reset_count = 10; ecc_percent = 5;
+      end
+      default: ;
+    endcase
+
+    for (int w = 0; w < W; w++) begin
+      writer_tag[w] = $urandom_range(0, 15);
+      writer_ready_at[w] = 0;
+    end
+    rebuild_pool();
+    queue_frames(frames_per_writer);
+    for (int n = 0; n < reset_count; n++)
+      reset_at.push_back(1500 + n * 1500 + $urandom_range(0, 700));
+
+    wait (finished);
+    repeat (10) @(posedge core_clk);
+    check("leak", free_pool.size() == NUM_CHUNKS, $sformatf("%0d of %0d chunks free at the end", free_pool.size(), NUM_CHUNKS));
+    check("collisions", collisions == 0, $sformatf("%0d block RAM collisions", collisions));
+    if (test == "ecc")
+      check("ecc_coverage", corrected_reads > 0 && uncorrectable_reads > 0,
+            $sformatf("%0d corrected and %0d uncorrectable reads", corrected_reads, uncorrectable_reads));
+    if (test == "guard")
+      check("guard_coverage", guard_holds > 0, "no read was held by the write guard");
+
+    $display("STATS frames %0d data_reads %0d link_reads %0d closed %0d injections %0d corrected %0d uncorrectable %0d",
+             frame_count, data_reads, link_reads, closed_answers, injections, corrected_reads, uncorrectable_reads);
+    $display("STATS write_wait %0d (budget %0d) link_write_wait %0d read_wait %0d (budget %0d) first_wait %0d (budget %0d) link_read_wait %0d (budget %0d)",
+             max_write_wait, WRITE_BUDGET, max_link_write_wait, max_read_wait, READ_BUDGET, max_first_wait, FIRST_BUDGET,
+             max_link_read_wait, LINK_READ_BUDGET);
+    $display("STATS min_read_latency %0d closed_latency %0d progress_age %0d guard_holds %0d cycles %0d",
+             min_read_latency, max_closed_latency, max_progress_age, guard_holds, cycle);
+    foreach (checked[name])
+      $display("CHECK %-18s %8d checked %6d failed", name, checked[name], failed.exists(name) ? failed[name] : 0);
+    if (failures == 0)
+      $display("RESULT %s PASS", test);
+    else begin
+      $display("RESULT %s FAIL (%0d failures)", test, failures);
+      $fatal(1, "test failed");
+    end
+    $finish;
+  end
+
+endmodule
