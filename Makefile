@@ -21,14 +21,23 @@ STAGE := flow/stage.sh
 all: ci
 
 # CI
+# make -j runs the independent checks side by side; each unit testbench writes
+# its own log under build/unit and prints its closing line.
+UNIT_NAMES := $(patsubst tb/unit/%/run.sh,%,$(wildcard tb/unit/*/run.sh))
+
 ci: lint unit model-unit sim-ci synth pack constraints mutants
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD --timing \
 	  flow/lint.vlt -f flow/rtl_files.f $(SIM_PRIMITIVES) --top-module $(TOP)
 
-unit:
-	@for runner in tb/unit/*/run.sh; do echo "== $$runner"; bash $$runner; done
+unit: $(addprefix unit-,$(UNIT_NAMES))
+
+unit-%:
+	@mkdir -p $(BUILD)/unit
+	@bash tb/unit/$*/run.sh > $(BUILD)/unit/$*.log 2>&1; status=$$?; \
+	  python3 tools/unit_result.py $* $(BUILD)/unit/$*.log $$status || \
+	  { tail -30 $(BUILD)/unit/$*.log; echo "log in $(BUILD)/unit/$*.log"; exit 1; }
 
 model-unit:
 	bash tests/unit/run.sh
@@ -54,7 +63,7 @@ pack: $(BUILD)/synth/$(TOP).json $(LPF)
 constraints: $(BUILD)/synth/$(TOP).json
 	python3 tools/check_constraints.py --lpf $(LPF) --pinout constraints/pinout.csv --netlist $<
 
-mutants:
+mutants: $(BUILD)/synth/$(TOP).json
 	python3 mutants/run_mutants.py
 
 # RELEASE
