@@ -1,0 +1,576 @@
+// Egress port: class queues, chain reader, header rewrite and TX FIFO writes.
+module egress_port
+  import router_pkg::*;
+(
+  input  logic                             core_clk,
+  input  logic                             core_reset,
+
+  // DESCRIPTORS
+  input  logic                             in_valid,
+  output logic                             in_ready,
+  input  descriptor_t                      in_desc,
+
+  // DRAIN
+  output logic                             drop_valid,
+  input  logic                             drop_ready,
+  output logic [CHUNK_W-1:0]               drop_head,
+
+  // QUEUE LIMIT
+  input  logic [CHUNK_W-1:0]               free_count,
+  input  logic [3:0]                       queue_fraction,
+
+  // WRITER PROGRESS
+  input  logic [NUM_PORTS-1:0]             progress_valid,
+  input  logic [NUM_PORTS-1:0][TAG_W-1:0]  progress_tag,
+  input  logic [NUM_PORTS-1:0][5:0]        progress_words,
+
+  // CHUNK STORE
+  output logic                             read_valid,
+  output logic                             read_link,
+  output logic [CHUNK_W-1:0]               read_chunk,
+  output logic                             read_word,
+  output logic                             read_open,
+  output logic                             read_first,      // word 0 of a frame
+  input  logic                             read_grant,
+  input  logic                             read_closed,
+  input  logic                             return_valid,
+  input  logic [WORD_W-1:0]                return_data,
+  input  link_entry_t                      return_link,
+  input  logic                             return_ecc_fail,
+
+  // FREES
+  output logic                             free_valid,
+  input  logic                             free_ready,
+  output logic [CHUNK_W-1:0]               free_chunk,
+
+  // NEXT-HOP MAC
+  output logic                             mac_request,     // held until mac_grant
+  output logic                             mac_bank,
+  output logic [NEXTHOP_W-1:0]             mac_index,
+  input  logic                             mac_grant,
+  input  logic                             mac_valid,
+  input  logic [47:0]                      mac_data,
+  input  logic [47:0]                      port_mac,
+
+  // TX FIFO
+  input  logic [9:0]                       tx_free,         // write_free of the FIFO
+  output logic                             tx_valid,        // write enable
+  output fifo_entry_t                      tx_entry,
+
+  // EVENTS
+  output logic                             bank_release,
+  output logic                             bank_release_bank,
+  output logic [PORT_COUNTERS-1:0]         counter_pulse
+);
+
+  localparam int QUEUE_W  = 8;                 // 256 descriptors per class
+  localparam int STORED_W = $bits(descriptor_t) - 1;
+
+  typedef enum logic [2:0] {
+    F_IDLE,
+    F_FETCH,      // queue RAM read
+    F_START,      // start threshold
+    F_CHAIN,      // chain reader busy
+    F_CLOSE       // END entry, MAC read and last free
+  } frame_state_t;
+
+  frame_state_t        frame_state;
+
+  // INTAKE
+  logic                take;
+  logic                take_class;
+  logic                queue_full;
+  logic                over_limit;
+  logic                enqueue;
+  logic                drop;
+  logic                drop_waiting;       // head not yet taken by the drain
+  logic                drop_unreleased;    // bank not yet released
+  logic                drop_bank;
+
+  // QUEUES
+  // Pointers carry one bit more than the address, so that a full queue and
+  // an empty one differ.
+  logic [QUEUE_W:0]    high_write, low_write;
+  logic [QUEUE_W:0]    high_read, low_read;
+  logic                high_empty, low_empty;
+  logic                high_full, low_full;
+  logic                pick;
+  logic                pick_class;
+  logic [STORED_W-1:0] queue_write_data;
+  logic [STORED_W-1:0] queue_read_data;
+  logic [CHUNK_W-1:0]  queued_chunks;
+  logic [CHUNK_W-1:0]  chunk_limit;
+  logic [CHUNK_W+3:0]  limit_product;
+  logic [4:0]          chunk_return;       // chunks leaving the count this cycle
+  logic [5:0]          chunk_change;
+
+  // CURRENT FRAME
+  logic [NEXTHOP_W-1:0] frame_nexthop;
+  logic                frame_bank;
+  logic [PORT_W-1:0]   frame_ingress;
+  logic [TAG_W-1:0]    frame_tag;
+  logic                writer_holds;
+  logic [5:0]          writer_words;
+  logic                start_ok;
+  logic [47:0]         next_mac;
+  logic                mac_known;
+  logic                frame_ecc;          // an uncorrectable word was read
+  logic                frame_written;      // START entry written
+  logic                frame_ended;        // END written, or nothing to end
+  logic [3:0]          link_status;
+
+  // CHAIN READER
+  logic [CHUNK_W-1:0]  chunk;
+  logic [4:0]          chunk_index;        // place in the chain
+  logic                chunk_open;         // link not read yet
+  logic                chunk_last;
+  logic [5:0]          chunk_bytes;        // last chunk: bytes minus one
+  logic [CHUNK_W-1:0]  chunk_next;
+  logic [1:0]          chunk_words;
+  logic                link_first;         // read_closed seen for the chunk
+  logic [1:0]          issue_word;         // next data word to ask for
+  logic [1:0]          return_word;        // next data word to return
+  logic [1:0]          data_pending;       // data reads asked for and not returned
+  logic                link_pending;
+  logic                advance;            // on to the next chunk this cycle
+  logic                finish;             // last chunk done this cycle
+  logic [4:0]          ask_index;          // chunk state the next request sees
+  logic                ask_open;
+  logic [1:0]          ask_word;
+  logic                ask_closed;
+  logic                want_data;
+  logic                want_link;
+  logic                slot_free;
+  logic                may_ask;
+  logic                ask_link;
+  logic                ask_data;
+  logic                chunk_done;
+  logic                link_return;
+  logic                data_return;
+  logic                ecc_event;
+  logic                free_take;
+  logic [4:0]          held;               // links read less chunks freed
+  logic                frame_tail;         // last link read
+
+  // WORD REGISTERS
+  logic [WORD_W-1:0]   land_data;
+  logic                land_full;
+  logic                land_load;
+  logic [2:0]          land_last_entry;
+  logic [1:0]          land_last_count;
+  logic                land_head;
+  logic                load_final;
+  logic                load_head;
+  logic [WORD_W-1:0]   word_data;
+  logic                word_full;
+  logic [2:0]          word_entry;         // next entry to write
+  logic [2:0]          word_last_entry;
+  logic [1:0]          word_last_count;
+  logic                word_head;          // word 0 of the frame
+  logic                move;
+
+  // TX FIFO WRITES
+  logic                tx_room;
+  logic                emit;
+  logic                word_done;
+  logic                end_due;
+  logic                emit_end;
+  logic                data_done;
+
+  // INTAKE
+  assign in_ready   = !core_reset && !drop_waiting && !drop_unreleased;
+  assign take       = in_valid && in_ready;
+  assign take_class = in_desc.high_class;
+  assign queue_full = take_class ? high_full : low_full;
+  assign enqueue    = take && !queue_full && !over_limit;
+  assign drop       = take && (queue_full || over_limit);
+
+  // QUEUE LIMIT
+  // The limit is registered, so the free count it uses is one cycle older
+  // than the value on free_count.
+  assign limit_product = free_count * queue_fraction;
+  assign chunk_change  = (enqueue ? 6'(RESERVE_CHUNKS) : 6'd0) - {1'b0, chunk_return};
+  assign over_limit    = queued_chunks > chunk_limit;
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      chunk_limit   <= '0;
+      queued_chunks <= '0;
+    end else begin
+      chunk_limit   <= CHUNK_W'(limit_product >> 4);
+      queued_chunks <= queued_chunks + CHUNK_W'($signed(chunk_change));
+    end
+
+  // CLASS QUEUES
+  // Both classes share one block RAM, high class in the upper half. An entry
+  // is read only once the write pointer has passed it, which is the cycle
+  // after its write, so the RAM never reads the address it writes.
+  assign high_empty = high_write == high_read;
+  assign low_empty  = low_write == low_read;
+  assign high_full  = high_write == {!high_read[QUEUE_W], high_read[QUEUE_W-1:0]};
+  assign low_full   = low_write == {!low_read[QUEUE_W], low_read[QUEUE_W-1:0]};
+
+  assign pick_class       = !high_empty;
+  assign pick             = frame_state == F_IDLE && !(high_empty && low_empty);
+  assign queue_write_data = {in_desc.head, in_desc.nexthop, in_desc.bank, in_desc.ingress, in_desc.tag};
+
+  ram_sdp #(
+    .WIDTH(STORED_W),
+    .DEPTH(2 << QUEUE_W)
+  ) u_queues (
+    .clock        (core_clk),
+    .write_enable (enqueue),
+    .write_address({take_class, take_class ? high_write[QUEUE_W-1:0] : low_write[QUEUE_W-1:0]}),
+    .write_data   (queue_write_data),
+    .read_enable  (pick),
+    .read_address ({pick_class, pick_class ? high_read[QUEUE_W-1:0] : low_read[QUEUE_W-1:0]}),
+    .read_data    (queue_read_data)
+  );
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      high_write <= '0;
+      low_write  <= '0;
+      high_read  <= '0;
+      low_read   <= '0;
+    end else begin
+      if (enqueue && take_class)  high_write <= high_write + 1'b1;
+      if (enqueue && !take_class) low_write  <= low_write + 1'b1;
+      if (pick && pick_class)     high_read  <= high_read + 1'b1;
+      if (pick && !pick_class)    low_read   <= low_read + 1'b1;
+    end
+
+  // DROPS
+  // A drop holds the intake until the drain has the head and the bank has
+  // been released, which waits for a cycle without a MAC release.
+  assign drop_valid = drop_waiting;
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      drop_waiting    <= 1'b0;
+      drop_unreleased <= 1'b0;
+    end else if (drop) begin
+      drop_waiting    <= 1'b1;
+      drop_unreleased <= 1'b1;
+      drop_head       <= in_desc.head;
+      drop_bank       <= in_desc.bank;
+    end else begin
+      if (drop_ready)
+        drop_waiting <= 1'b0;
+      if (!mac_valid)
+        drop_unreleased <= 1'b0;
+    end
+
+  // CURRENT FRAME
+  always_ff @(posedge core_clk)
+    if (frame_state == F_FETCH)
+      {frame_nexthop, frame_bank, frame_ingress, frame_tag} <= queue_read_data[STORED_W-CHUNK_W-1:0];
+
+  // START THRESHOLD
+  // Decided before the first read of the frame, when the port has read no
+  // word of it.
+  assign writer_holds = progress_valid[frame_ingress] && progress_tag[frame_ingress] == frame_tag;
+  assign writer_words = progress_words[frame_ingress];
+  assign start_ok     = !writer_holds || writer_words >= 6'(START_WORDS);
+
+  // NEXT-HOP MAC AND BANK RELEASE
+  assign mac_bank  = frame_bank;
+  assign mac_index = frame_nexthop;
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      mac_request  <= 1'b0;
+      mac_known    <= 1'b0;
+      bank_release <= 1'b0;
+    end else begin
+      if (frame_state == F_FETCH) begin
+        mac_request <= 1'b1;
+        mac_known   <= 1'b0;
+      end else if (mac_grant)
+        mac_request <= 1'b0;
+      if (mac_valid) begin
+        mac_known <= 1'b1;
+        next_mac  <= mac_data;
+      end
+      bank_release      <= mac_valid || drop_unreleased;
+      bank_release_bank <= mac_valid ? frame_bank : drop_bank;
+    end
+
+  // CHAIN READER
+  // Data reads follow one another without waiting for their returns, as long
+  // as the landing and output registers have room for every word asked for.
+  // A link read goes out alone, so a return is a link exactly when a link
+  // read is pending, whatever the latencies of the two read paths.
+  assign chunk_words = chunk_last && !chunk_bytes[5] ? 2'd1 : 2'd2;
+  assign data_done   = frame_state == F_CLOSE;
+
+  // A chunk is done once its link is known and its last data word has
+  // returned. It is freed then, and the first request for the next chunk goes
+  // out in the same cycle.
+  assign chunk_done = frame_state == F_CHAIN && !chunk_open && (frame_ecc || issue_word >= chunk_words)
+                      && data_pending == '0 && !link_pending && !read_valid;
+  assign advance    = chunk_done && !free_valid && !chunk_last;
+  assign finish     = chunk_done && !free_valid && chunk_last;
+  assign ask_index  = advance ? chunk_index + 1'b1 : chunk_index;
+  assign ask_open   = advance || chunk_open;
+  assign ask_word   = advance ? 2'd0 : issue_word;
+
+  // Once both words of a chunk are committed its link follows within a few
+  // cycles, so the link is read first and the words follow with
+  // read_open = 0. This saves the read_closed round trip when the reader is
+  // more than a chunk behind the writer.
+  assign ask_closed = !writer_holds || writer_words[5:1] > ask_index;
+
+  assign want_data = !frame_ecc && ask_word < (ask_open ? 2'd2 : chunk_words);
+  assign want_link = ask_open && ((link_first && !advance) || ask_closed || !want_data);
+  assign slot_free = 2'(land_full) + 2'(word_full && !word_done) + data_pending < 2'd2;
+  assign may_ask   = frame_state == F_CHAIN && (!read_valid || read_grant) && !link_pending && !finish;
+  assign ask_link  = may_ask && want_link && data_pending == '0;
+  assign ask_data  = may_ask && !want_link && want_data && slot_free;
+
+  assign link_return = return_valid && link_pending;
+  assign data_return = return_valid && !link_pending;
+  assign land_load   = data_return && !return_ecc_fail && !frame_ecc;
+  assign ecc_event   = data_return && return_ecc_fail && !frame_ecc;
+  assign free_take   = free_valid && free_ready;
+  assign read_chunk  = chunk;
+
+  assign load_final = chunk_last && !chunk_open && return_word == chunk_words - 2'd1;
+  assign load_head  = chunk_index == '0 && return_word == 2'd0;
+
+  // QUEUED CHUNKS
+  // Until its last link is read a frame counts 24 chunks, then the chunks
+  // whose links were read less those freed.
+  always_comb begin
+    chunk_return = '0;
+    if (frame_tail)
+      chunk_return = 5'(free_take);
+    else if (link_return && return_link.last)
+      chunk_return = 5'(RESERVE_CHUNKS - 1) - held + 5'(free_take);
+  end
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      frame_state  <= F_IDLE;
+      read_valid   <= 1'b0;
+      free_valid   <= 1'b0;
+      frame_ecc    <= 1'b0;
+      data_pending <= '0;
+      link_pending <= 1'b0;
+    end else begin
+      case (frame_state)
+        F_IDLE:
+          if (pick)
+            frame_state <= F_FETCH;
+        F_FETCH:
+          frame_state <= F_START;
+        F_START:
+          if (start_ok)
+            frame_state <= F_CHAIN;
+        F_CHAIN:
+          if (finish)
+            frame_state <= F_CLOSE;
+        default:
+          if (frame_ended && mac_known && !free_valid)
+            frame_state <= F_IDLE;
+      endcase
+
+      // FREES AND THE NEXT CHUNK
+      if (free_take)
+        free_valid <= 1'b0;
+      if (advance || finish) begin
+        free_valid  <= 1'b1;
+        free_chunk  <= chunk;
+        chunk       <= chunk_next;
+        chunk_index <= ask_index;
+        chunk_open  <= 1'b1;
+        link_first  <= 1'b0;
+        issue_word  <= '0;
+        return_word <= '0;
+      end
+
+      // REQUESTS
+      // A data word is counted as pending from the cycle it is asked for,
+      // and given back if the store answers read_closed.
+      if (read_grant)
+        read_valid <= 1'b0;
+      if (read_closed) begin
+        read_valid <= 1'b0;
+        link_first <= 1'b1;
+        issue_word <= 2'(read_word);
+      end
+      if (ask_link) begin
+        read_valid   <= 1'b1;
+        read_link    <= 1'b1;
+        read_first   <= 1'b0;
+        link_pending <= 1'b1;
+      end else if (ask_data) begin
+        read_valid <= 1'b1;
+        read_link  <= 1'b0;
+        read_word  <= ask_word[0];
+        read_open  <= ask_open;
+        read_first <= ask_index == '0 && ask_word == '0;
+        issue_word <= ask_word + 1'b1;
+      end
+      data_pending <= data_pending + 2'(ask_data) - 2'(data_return) - 2'(read_closed);
+
+      // RETURNS
+      if (ecc_event)
+        frame_ecc <= 1'b1;
+      if (data_return)
+        return_word <= return_word + 1'b1;
+      if (link_return) begin
+        link_pending <= 1'b0;
+        chunk_open   <= 1'b0;
+        chunk_last   <= return_link.last;
+        chunk_bytes  <= return_link.rest[5:0];
+        chunk_next   <= return_link.rest[CHUNK_W-1:0];
+        if (return_link.last)
+          link_status <= return_link.rest[9:6];
+      end
+
+      held <= held + {{4{free_take && !link_return}}, free_take ^ link_return};
+      if (link_return && return_link.last)
+        frame_tail <= 1'b1;
+
+      // NEW FRAME
+      if (frame_state == F_FETCH) begin
+        frame_ecc   <= 1'b0;
+        frame_tail  <= 1'b0;
+        held        <= '0;
+        chunk       <= queue_read_data[STORED_W-1 -: CHUNK_W];
+        chunk_index <= '0;
+        chunk_open  <= 1'b1;
+        chunk_last  <= 1'b0;
+        link_first  <= 1'b0;
+        issue_word  <= '0;
+        return_word <= '0;
+      end
+    end
+
+  // WORD REGISTERS
+  // A returned word lands in the landing register and moves to the output
+  // register when that one writes its last entry. Neither register has a
+  // data multiplexer in front of it.
+  assign tx_room   = tx_free[9:1] != '0 || (tx_free[0] && !tx_valid);
+  assign emit      = word_full && tx_room && (mac_known || !word_head) && !frame_ecc;
+  assign word_done = emit && word_entry == word_last_entry;
+  assign move      = land_full && (!word_full || word_done) && !frame_ecc;
+
+  always_ff @(posedge core_clk) begin
+    if (land_load)
+      land_data <= return_data;
+    if (move)
+      word_data <= land_data;
+  end
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      land_full <= 1'b0;
+      word_full <= 1'b0;
+    end else begin
+      if (land_load) begin
+        land_full       <= 1'b1;
+        land_last_entry <= load_final ? chunk_bytes[4:2] : 3'd7;
+        land_last_count <= load_final ? chunk_bytes[1:0] : 2'd3;
+        land_head       <= load_head;
+      end else if (move || frame_ecc)
+        land_full <= 1'b0;
+
+      if (move) begin
+        word_full       <= 1'b1;
+        word_entry      <= '0;
+        word_last_entry <= land_last_entry;
+        word_last_count <= land_last_count;
+        word_head       <= land_head;
+      end else if (word_done || frame_ecc)
+        word_full <= 1'b0;
+      else if (emit)
+        word_entry <= word_entry + 1'b1;
+    end
+
+  // REWRITE
+  // With m' = m - 0x0100, equation 3 reduces to HC' = HC + 0x0100, or
+  // HC + 0x0101 where the ones' complement sum wraps (HC above 0xFEFE). This
+  // holds for a TTL of 1 or more, and the engine forwards no frame with a TTL
+  // below 2. The results are registered, and entry 6 of word 0 is written at
+  // least six cycles after the word reaches the output register.
+  logic [7:0]  ttl_new;
+  logic [15:0] checksum_old;
+  logic [15:0] checksum_new;
+  logic        checksum_wraps;
+  logic [31:0] entry_stored;
+  logic [31:0] entry_header;
+  logic [31:0] entry_data;
+
+  // Byte n of a word or entry sits in bits 8n+7:8n, so a 16-bit field in
+  // network order has its high byte in the lower bits.
+  assign checksum_old   = {word_data[199:192], word_data[207:200]};
+  assign checksum_wraps = checksum_old[15:8] == 8'hFF || checksum_old == 16'hFEFF;
+
+  always_ff @(posedge core_clk) begin
+    ttl_new      <= word_data[183:176] - 8'd1;
+    checksum_new <= checksum_old + {7'd0, 1'b1, 7'd0, checksum_wraps};
+  end
+
+  assign entry_stored = word_data[32*word_entry +: 32];
+
+  // Entries 0 to 2 of word 0 carry both addresses and nothing else.
+  always_comb begin
+    case (word_entry[1:0])
+      2'd0:    entry_header = {next_mac[23:16], next_mac[31:24], next_mac[39:32], next_mac[47:40]};
+      2'd1:    entry_header = {port_mac[39:32], port_mac[47:40], next_mac[7:0], next_mac[15:8]};
+      default: entry_header = {port_mac[7:0], port_mac[15:8], port_mac[23:16], port_mac[31:24]};
+    endcase
+    entry_data = entry_stored;
+    if (word_head && word_entry == 3'd5)
+      entry_data[23:16] = ttl_new;
+    if (word_head && word_entry == 3'd6)
+      entry_data[15:0] = {checksum_new[7:0], checksum_new[15:8]};
+    if (word_head && word_entry < 3'd3)
+      entry_data = entry_header;
+  end
+
+  // TX FIFO WRITES
+  // An uncorrectable word stops the data at once. The frame then ends with
+  // STATUS_ECC, or leaves nothing in the FIFO if none of it was written.
+  assign end_due  = !frame_ended && (frame_ecc || (data_done && !land_full && !word_full));
+  assign emit_end = end_due && frame_written && tx_room;
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      tx_valid      <= 1'b0;
+      frame_written <= 1'b0;
+      frame_ended   <= 1'b0;
+    end else begin
+      tx_valid <= emit || emit_end;
+      if (emit) begin
+        tx_entry.kind  <= entry_kind_t'(frame_written ? ENTRY_DATA : ENTRY_START);
+        tx_entry.count <= word_done ? word_last_count : 2'd3;
+        tx_entry.data  <= entry_data;
+        frame_written  <= 1'b1;
+      end else if (emit_end) begin
+        tx_entry.kind  <= ENTRY_END;
+        tx_entry.count <= 2'd0;
+        tx_entry.data  <= {28'd0, frame_ecc ? STATUS_ECC : link_status};
+      end
+
+      if (frame_state == F_FETCH) begin
+        frame_written <= 1'b0;
+        frame_ended   <= 1'b0;
+      end else if (end_due && (emit_end || !frame_written))
+        frame_ended <= 1'b1;
+    end
+
+  // COUNTERS
+  always_ff @(posedge core_clk)
+    if (core_reset)
+      counter_pulse <= '0;
+    else begin
+      counter_pulse                       <= '0;
+      counter_pulse[CNT_DROP_QUEUE_FULL]  <= drop && queue_full;
+      counter_pulse[CNT_DROP_QUEUE_LIMIT] <= drop && !queue_full;
+      counter_pulse[CNT_TX_ECC]           <= ecc_event;
+    end
+
+endmodule
