@@ -35,7 +35,7 @@ unit: $(addprefix unit-,$(UNIT_NAMES))
 
 unit-%:
 	@mkdir -p $(BUILD)/unit
-	@bash tb/unit/$*/run.sh > $(BUILD)/unit/$*.log 2>&1; status=$$?; \
+	@status=0; bash tb/unit/$*/run.sh > $(BUILD)/unit/$*.log 2>&1 || status=$$?; \
 	  python3 tools/unit_result.py $* $(BUILD)/unit/$*.log $$status || \
 	  { tail -30 $(BUILD)/unit/$*.log; echo "log in $(BUILD)/unit/$*.log"; exit 1; }
 
