@@ -15,8 +15,7 @@ LPF := constraints/router.lpf
 STAGE := flow/stage.sh
 
 .PHONY: all ci lint unit model-unit constraints sim-ci synth pack mutants \
-        release full-sim pnr pnr-seeds crossings coverage netlist-sim fourstate bitstream \
-        model ooc clean
+        release full-sim pnr pnr-seeds crossings bitstream model ooc clean
 
 all: ci
 
@@ -95,7 +94,9 @@ bitstream: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 full-sim:
 	bash tb/run_full.sh
 
-release: ci full-sim pnr-seeds crossings coverage netlist-sim fourstate bitstream
+# Coverage, the netlist smoke test and the four-state run are not built yet;
+# the README lists them as open.
+release: ci full-sim pnr-seeds crossings bitstream
 
 # UNIT TIMING
 ooc:
