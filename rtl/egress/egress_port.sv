@@ -452,6 +452,8 @@ module egress_port
   // A returned word lands in the landing register and moves to the output
   // register when that one writes its last entry. Neither register has a
   // data multiplexer in front of it.
+  // write_free counts every write up to the cycle before, so the entry on
+  // tx_valid now is the only one it misses.
   assign tx_room   = tx_free[9:1] != '0 || (tx_free[0] && !tx_valid);
   assign emit      = word_full && tx_room && (mac_known || !word_head) && !frame_ecc;
   assign word_done = emit && word_entry == word_last_entry;
