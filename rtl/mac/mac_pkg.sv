@@ -9,7 +9,8 @@ package mac_pkg;
     TX_UNDERRUN      = 3'd1,
     TX_BAD_ENDED     = 3'd2,  // inverted FCS for a bad status
     TX_BAD_DISCARDED = 3'd3,  // nothing sent
-    TX_ABORTED       = 3'd4   // ended by a transmit reset
+    TX_ABORTED       = 3'd4,  // ended by a transmit reset
+    TX_ECC_ENDED     = 3'd5   // ended or discarded for STATUS_ECC, counted by the egress
   } tx_outcome_t;
 
   localparam int BYTE_COUNT_W = 11;

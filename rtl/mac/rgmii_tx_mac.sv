@@ -60,7 +60,7 @@ module rgmii_tx_mac
   // the cycle after it is used, which keeps read_ready a flop output. One
   // entry every two cycles is ample, because a data entry lasts four. A
   // reset empties it, because the FIFO behind it is reset too.
-  logic        head_valid, head_data, head_start, head_end, head_good;
+  logic        head_valid, head_data, head_start, head_end, head_good, head_ecc;
   logic [2:0]  head_bytes;
   logic [31:0] head_word;
   logic        pop, load, refill;
@@ -80,6 +80,7 @@ module rgmii_tx_mac
       head_start <= read_valid && read_entry.kind == ENTRY_START;
       head_end   <= read_valid && read_entry.kind[1];
       head_good  <= read_entry.kind == ENTRY_END && read_entry.data[3:0] == STATUS_GOOD;
+      head_ecc   <= read_entry.kind == ENTRY_END && read_entry.data[3:0] == STATUS_ECC;
       head_bytes <= 3'(read_entry.count) + 3'd1;
       head_word  <= read_entry.data;
     end
@@ -178,7 +179,7 @@ module rgmii_tx_mac
           state <= IDLE;
         else if (head_start || pop) begin
           event_valid   <= 1'b1;
-          event_outcome <= TX_BAD_DISCARDED;
+          event_outcome <= tx_outcome_t'(head_end && head_ecc ? TX_ECC_ENDED : TX_BAD_DISCARDED);
           state         <= IDLE;
         end else if (head_valid && gap_done) begin
           preamble_count <= '0;
@@ -208,7 +209,7 @@ module rgmii_tx_mac
         end else if (head_end && head_good)
           start_fcs(1'b0, TX_SENT, 1'b0);
         else if (head_end)
-          start_fcs(1'b1, TX_BAD_ENDED, 1'b0);
+          start_fcs(1'b1, tx_outcome_t'(head_ecc ? TX_ECC_ENDED : TX_BAD_ENDED), 1'b0);
         else if (head_start)
           start_fcs(1'b1, TX_BAD_ENDED, 1'b0);
         else

@@ -42,6 +42,8 @@ module tx_event_receiver
     tx_bad_ended     <= received && outcome == TX_BAD_ENDED;
     tx_bad_discarded <= received && outcome == TX_BAD_DISCARDED;
     tx_aborted       <= received && outcome == TX_ABORTED;
+    // TX_ECC_ENDED gives no pulse here, because the egress port has counted
+    // the frame in CNT_TX_ECC already.
     tx_bytes         <= bytes;
   end
 
