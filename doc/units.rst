@@ -205,22 +205,23 @@ already freed.
 Readers (egress 0 to 7, drain 8) to chunk store
 -----------------------------------------------
 
-==================  ====  ===================================================
-Signal              Dir   Meaning
-==================  ====  ===================================================
-``read_valid``      out   request, held unchanged until ``read_grant``
-``read_link``       out   1: link of ``read_chunk``; 0: data word
-``read_chunk``      out
-``read_word``       out   data only
-``read_open``       out   data only: the reader does not know the chunk's link
-``read_grant``      in    pulse: the request is taken
-``read_closed``     in    a data request with ``read_open`` names a chunk that is
-                          no current chunk; the reader must read the link first
-``return_valid``    in    pulse, per reader
-``return_data``     in    256 bits, shared by all readers
-``return_link``     in    ``link_entry_t``, shared
-``return_ecc_fail`` in    shared: the word had an uncorrectable error
-==================  ====  ===================================================
+====================  ====  ===================================================
+Signal                Dir   Meaning
+====================  ====  ===================================================
+``read_valid``        out   request, held unchanged until ``read_grant``
+``read_link``         out   1: link of ``read_chunk``; 0: data word
+``read_chunk``        out
+``read_word``         out   data only
+``read_open``         out   data only: the reader does not know the chunk's link
+``read_first``        out   data only: word 0 of a frame, served first
+``read_grant``        in    pulse: the request is taken
+``read_closed``       in    a data request with ``read_open`` names a chunk that is
+                            no current chunk; the reader must read the link first
+``return_valid``      in    pulse, per reader
+``return_data``       in    256 bits, shared by all readers
+``return_link``       in    ``link_entry_t``, shared
+``return_ecc_fail``   in    shared: the word had an uncorrectable error
+====================  ====  ===================================================
 
 The store decides each request from the pointer table:
 
@@ -251,6 +252,17 @@ freed, and free a chunk only after its last data read has returned.
 
 Data reads give the first word of a frame priority over other data reads,
 then serve readers round robin. Link reads are served round robin.
+
+Egress port to next-hop MAC table and TX FIFO
+---------------------------------------------
+
+Each egress port asks the shared next-hop MAC table for the entry of its
+frame with ``mac_request``, ``mac_bank`` and ``mac_index``, held until
+``mac_grant``. The table serves the eight ports round robin, one read per
+cycle, and grants no read in the cycle of a host write of a next hop. The
+entry follows with ``mac_valid`` and ``mac_data``. The egress port writes the
+TX FIFO only while ``tx_free``, the FIFO's ``write_free``, shows room, so
+``tx_valid`` is the FIFO's write enable.
 
 Writer progress for the start threshold
 ---------------------------------------
