@@ -5,7 +5,7 @@ Top-level ports
 ---------------
 
 The top level is ``router_top``. Pins, banks and I/O standards are in the pin
-table below. The PHYs run in RGMII-ID mode and add the 2 ns clock delay in both
+table at the end of this note. The PHYs run in RGMII-ID mode and add the 2 ns clock delay in both
 directions, so receive data is captured on both edges of ``rgmii_rxc`` as it
 arrives, and transmit data leaves edge-aligned with ``rgmii_txc``.
 
@@ -394,3 +394,13 @@ Where two requests can meet on one address or resource, the outcome is:
    * - Host accesses
      - Two accesses
      - Never meet. Accesses run one at a time, and a write has taken effect before the next access reaches the core, so ``TABLE_WRITE`` never meets a ``STAGE`` or ``BANK_CONTROL`` write.
+
+Pin table
+---------
+
+Each PHY's receive clock is on a PCLKT pin of its bank, two PHYs to a side
+bank. Banks 2, 3, 6 and 7 run at 2.5 V (LVCMOS25) and bank 0 at 3.3 V
+(LVCMOS33). The table is generated with the pin constraints from the Trellis
+database, and CI checks the constraints against the top level.
+
+.. include:: pin_table.rst
