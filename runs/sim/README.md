@@ -47,3 +47,9 @@ where the specification's budget is 45% of the slots on average (24 reads in
 After this run the transmit MAC's count of frames that met an uncorrectable
 word was changed (commit b7fa0f4), and `ecc_double`, `ecc_single` and
 `smoke_short` were run again at full size on that commit; see below.
+
+| Case, on b7fa0f4 | Result |
+|---|---|
+| ecc_double (full) | pass |
+| ecc_single (full) | pass |
+| smoke_short (full) | pass |
