@@ -71,7 +71,7 @@ commit each record was made on.
 | First-byte latency at most 2 us on an idle port | met in simulation | worst 1557 ns (1518-byte frames), 1509 ns with IHL 15 (`runs/sim`) |
 | Oversubscribed egress, drifting clocks, links dropped mid-frame, table updates, resets | met in simulation | `congestion_3to1`, `clock_loss_midframe`, `port_reset_midframe`, `table_update`, `core_reset_*`, `host_access_in_reset` pass at full size |
 | Block RAM model that returns unknowns on a same-address collision | met | `ram_sdp`, `ram_tdp`; zero collisions in every case |
-| Every unit alone at a third above its clock (grade 8) | see `runs/ooc` | `make ooc` |
+| Every unit alone at a third above its clock (grade 8) | met | `make ooc`: 12 of 12 units pass on two seeds (`runs/ooc`) |
 | Whole design placed and routed on grade 8 | done once, timing not met | `runs/pnr`: core_clk 74.2 MHz against 78.125, tx_clk 100.0 MHz against 125, every other clock met |
 | Every crossing listed, synchronized and bounded in routed delays | tool and list built, not yet run on a closed route | `doc/clocking.rst`, `flow/crossings.csv`, `make crossings` |
 | Every port with its pin and I/O standard | met | `constraints/router.lpf` from the Trellis database, checked in CI by `tools/check_constraints.py` |
@@ -108,6 +108,11 @@ commit each record was made on.
   the core, and a core reset clears the counters.
 * **Protocol models are cut down.** Two writers, four chunks, frames of two
   chunks, one egress reader; no liveness check (`doc/protocol_models.rst`).
+* **No RGMII I/O timing budget yet.** The SPI turnaround margin is derived in
+  `doc/interface.rst`, but the RGMII receive and transmit budgets against the
+  PHYs' RGMII-ID delays, with their assumed figures, are not written. The pin
+  plan places each PHY's pins by their order along the bank from its PCLKT
+  pin, which puts PHY 1's data pins some way from its clock pin.
 * **Release items not built:** line coverage, the netlist smoke test, the
   Icarus four-state run of the top level, hold timing (nextpnr 0.11.1 reports
   no hold section), grade 7, and the bitstream from a closed route.
