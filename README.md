@@ -75,7 +75,7 @@ commit each record was made on.
 | Whole design placed and routed on grade 8 | done once, timing not met | `runs/pnr`: core_clk 74.2 MHz against 78.125, tx_clk 100.0 MHz against 125, every other clock met |
 | Every crossing listed, synchronized and bounded in routed delays | tool and list built, not yet run on a closed route | `doc/clocking.rst`, `flow/crossings.csv`, `make crossings` |
 | Every port with its pin and I/O standard | met | `constraints/router.lpf` from the Trellis database, checked in CI by `tools/check_constraints.py` |
-| CI: lint, unit and top-level testbenches, synthesis, packing, planted faults | met | `make -j6 ci`, 880 s on a clean clone; all three planted faults caught |
+| CI: lint, unit and top-level testbenches, synthesis, packing, planted faults | met | `make -j6 ci` passed in 731 s on a clean clone of 1c1c14d; all three planted faults caught |
 | Timing closure on grade 8, four seeds | open | see known issues |
 | Grade 7 | not started | |
 | 90% line coverage, netlist smoke test, four-state top-level run, bitstream | not built | |
