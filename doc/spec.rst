@@ -410,19 +410,23 @@ Forwarding engine
 ~~~~~~~~~~~~~~~~~
 
 An engine has a budget of 40 cycles from the last header byte to its
-descriptor, and its steps take 39:
+descriptor, and its steps take 26:
 
 =========================================================  ======
 Step                                                       Cycles
 =========================================================  ======
-checksum, TTL and destination checks                       1
-range search, 10 steps over 1024 endpoints, 3 cycles each  30
-read of the endpoint found (route bit, next-hop index)     3
-next-hop entry read (valid, egress port)                   3
-descriptor                                                 1
+checksum, TTL and destination checks, lookup start         1
+probe read of endpoint 511                                 1
+range search, 10 steps over 1024 endpoints, 2 cycles each  20
+next-hop entry read (valid, egress port)                   2
+decision into the output register                          1
 host table write, at most one per lookup                   1
-total                                                      39
+total                                                      26
 =========================================================  ======
+
+A search step reads one endpoint (route bit, next-hop index) in one cycle and
+compares it in the next, and the endpoint it lands on is the one found, so no
+read follows the last step.
 
 The DSCP map is read in parallel, as soon as byte 15 has arrived. A host table
 write takes at least one SPI transaction of 7 bytes, 8.96 us or 700 cycles, so
@@ -435,9 +439,10 @@ progress.
 The last header bytes of two frames in a row can come as close as 54 bytes
 (33.8 cycles), an IHL 15 frame of 74 bytes followed by an IHL 5 frame. The
 next last header byte after such a pair comes at least 84 bytes (52.5 cycles)
-later, so the held header waits at most 39 - 33.8 = 5.2 cycles and the queue
-of lookups never grows beyond one. At 39 cycles against 52.5 a frame, a lookup
-has 13.5 cycles of margin at minimum frame size.
+later. A lookup of 26 cycles ends before the next last header byte even in
+the closest pair, so the held header does not wait and the queue of lookups
+never grows beyond one. At 26 cycles against 52.5 a frame, a lookup has 26.5
+cycles of margin at minimum frame size.
 
 Start threshold and underrun margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -925,8 +930,10 @@ Transmit domain
 
 The tx domain has no reset of its own and is reset exactly when the core is.
 A transmit MAC whose reset asserts in mid-frame ends the frame with four bytes
-of inverted FCS before it goes idle, provided its clock still runs. After a PLL
-unlock the frame may simply stop. Both sides of every TX FIFO are cleared
+of inverted FCS before it goes idle, provided its clock still runs. A reset
+that finds the MAC in the preamble drops TX_CTL at once, before the SFD, so the
+link partner sees no frame. After a PLL unlock the frame may simply stop, and
+the MAC ends it in one of these two ways when the clock returns. Both sides of every TX FIFO are cleared
 together, so no entry of an earlier frame is sent after the release. A frame
 ended by a transmit reset is not counted, because the core reset that comes
 with every transmit reset clears the counters.

@@ -183,10 +183,13 @@ module rgmii_tx_mac
         end else if (head_valid && gap_done)
           state <= PREAMBLE;
 
+      // A reset in the preamble drops TX_EN before the SFD, so the link
+      // partner sees no frame at all.
       PREAMBLE:
-        if (tx_reset)
-          start_fcs(1'b1, TX_ABORTED, 1'b0);
-        else begin
+        if (tx_reset) begin
+          event_valid <= 1'b1;
+          state       <= IDLE;
+        end else begin
           tx_enable      <= 1'b1;
           tx_byte        <= preamble_count == 3'd7 ? SFD_BYTE : PREAMBLE_BYTE;
           if (preamble_count == 3'd7)
@@ -252,11 +255,13 @@ module rgmii_tx_mac
   // EVENT WORD AND PREAMBLE COUNT
   // These are written every cycle without an enable, which keeps them off
   // the end of the state decode. The event word is read only with
-  // event_valid, which is set in the same cycle, and the count runs only in
-  // PREAMBLE.
+  // event_valid, which is set in the same cycle (in PREAMBLE only by a
+  // reset), and the count runs only in PREAMBLE.
   always_ff @(posedge tx_clock) begin
     if (state == FCS)
       event_outcome <= tx_outcome_t'(tx_reset ? TX_ABORTED : outcome);
+    else if (state == PREAMBLE)
+      event_outcome <= TX_ABORTED;
     else
       event_outcome <= tx_outcome_t'(head_end && head_ecc ? TX_ECC_ENDED : TX_BAD_DISCARDED);
     event_bytes    <= sent > BYTE_COUNT_W'(2043) ? '1 : sent + BYTE_COUNT_W'(4);

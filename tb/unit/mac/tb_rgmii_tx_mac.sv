@@ -143,7 +143,7 @@ module tb_rgmii_tx_mac;
     EXACT_INVERTED,  // the same with an inverted FCS
     PREFIX_INVERTED, // a prefix of the bytes, then an inverted FCS
     SPOILED,         // all bytes, then a wrong FCS
-    NO_SFD           // a cut preamble and 4 more bytes
+    NO_SFD           // a cut preamble and nothing more
   } wire_kind_t;
 
   logic [7:0] expected_bytes [$];
@@ -239,11 +239,11 @@ module tb_rgmii_tx_mac;
     if (kind == NO_SFD) begin
       for (int i = 0; i < length; i++)
         void'(expected_bytes.pop_front());
-      if (line_bytes.size() < 4 || line_bytes.size() > 11)
+      if (line_bytes.size() < 1 || line_bytes.size() > 7)
         fail($sformatf("frame cut in its preamble is %0d bytes long", line_bytes.size()));
-      for (int i = 0; i < line_bytes.size() - 4; i++)
-        if (line_bytes[i] == 8'hD5)
-          fail("frame cut in its preamble has an SFD");
+      for (int i = 0; i < line_bytes.size(); i++)
+        if (line_bytes[i] != 8'h55)
+          fail($sformatf("byte %0d of a frame cut in its preamble is %02x", i, line_bytes[i]));
       return;
     end
 
