@@ -103,6 +103,9 @@ Line                                           Meaning
 ``tx PORT T FCS BYTES``                        a frame left ``PORT``; its first destination byte
                                                at ``T``; ``FCS`` is ``good`` or ``bad``; bytes
                                                from the destination address to the FCS
+``cut PORT T``                                 a frame on ``PORT`` ended before its SFD, or
+                                               lost a byte to a TXC runt, at ``T``; the model
+                                               accepts it only within a core reset
 ``read ADDR VALUE``                            result of a host read
 ``counter N VALUE``                            result of a counter read
 ``refused``                                    the status byte showed a refused access
@@ -246,10 +249,9 @@ What the model does not check
 * The time at which a configuration change takes effect within the window
   above, and anything inside a window when the trace has no ``host`` lines.
 * MDIO, PHY resets, interrupts and ``PHY_IRQ``. No case uses them.
-* The transmit pins while the PLL is unlocked or held in reset, beyond the
-  frame on the wire ending with a bad FCS. Such a frame stops with ``TXC``
-  and, as the design stands, goes on with four inverted FCS bytes once the
-  clock returns.
+* The transmit pins while the PLL is unlocked or held in reset. A frame that
+  loses a byte to the TXC runt of an unlock is skipped, and only the time of
+  its cut is checked, so its ending (bad FCS, or none) is not.
 * First-byte latency of frames not flagged ``lat``, and any rate figure. The
   line-rate cases show the rate by having no drop.
 * Counters that were not read. The generator reads what the model needs and,
@@ -519,7 +521,7 @@ receive clock loss          ``clock_loss_midframe``      ``clock_loss_first_fram
                                                          14 us after the clock restarts
 core, ``CONTROL`` bit 0     ``core_reset_midtraffic``,   core read right after ready; refused and        pass    pass
                             ``core_reset_table``         served accesses of ``host_access_in_reset``
-PLL unlock                  ``pll_unlock_midtraffic``    core read right after ready;                    pass    fail
+PLL unlock                  ``pll_unlock_midtraffic``    core read right after ready;                    pass    pass
                                                          ``pll_glitch_host_access``: ``request`` still
                                                          high in the first core cycle after 4 of 6
                                                          resets
@@ -537,13 +539,14 @@ the engine) and the engines (``desc_valid``) were seen high in the first cycle
 of a core reset. No transfer came of it, because the unit on the other side
 was in reset as well.
 
-``pll_unlock_midtraffic`` fails at full scale. The unlock stops the transmit
-clock after the seventh preamble byte of a frame on port 2, and when the clock
-returns the transmit MAC, now in reset, sends its four inverted FCS bytes in
-place of the SFD, which the transmit monitor rejects (``preamble byte 7 is
-02`` at 1404013.8 ns). The specification says how a reset in mid-frame ends
-a frame, but not how one in the preamble does, and a soft reset in the
-preamble would end it the same way.
+As the PLL loses lock its model leaves a TXC pulse shorter than the
+transmit monitor's 2 ns sample delay. The flops of the transmit MACs see that
+edge, but the monitor, like a PHY, cannot sample it, so every frame on the
+wire loses a byte there. In ``pll_unlock_midtraffic`` at full scale this was
+the SFD of a frame on port 2, and the monitor reported the next byte as a bad
+preamble byte. The monitor now ends such a frame with a ``cut`` line and skips
+the rest of it, and the model accepts a ``cut`` line only within a core reset.
+A planted ``cut`` line after the traffic of ``smoke_short`` fails the model.
 
 Unit tests
 ----------

@@ -312,6 +312,11 @@ bool read_trace(const std::string& path, Trace& trace, std::vector<LineError>& e
            parse_hex(w[4], tx.bytes) && !tx.bytes.empty();
       tx.fcs_flag_good = w[3] == "good";
       if (ok) trace.tx.push_back(std::move(tx));
+    } else if (key == "cut" && w.size() == 3) {
+      TraceCut cut{};
+      cut.line = number;
+      ok = parse_int(w[1], 0, NUM_PORTS - 1, cut.port) && parse_ps(w[2], cut.t);
+      if (ok) trace.cuts.push_back(cut);
     } else if ((key == "read" || key == "counter") && w.size() == 3) {
       TraceRead read{};
       read.line = number;

@@ -126,6 +126,12 @@ struct TraceTx {
   int line;
 };
 
+struct TraceCut {
+  int port;
+  Picoseconds t;
+  int line;
+};
+
 struct TraceRead {
   uint32_t address;
   uint64_t value;
@@ -142,6 +148,7 @@ struct TraceHost {
 struct Trace {
   std::vector<TraceRx> rx;
   std::vector<TraceTx> tx;
+  std::vector<TraceCut> cuts;  // preambles ended before the SFD
   std::vector<TraceRead> reads;
   std::vector<TraceRead> counters;  // address holds the counter number
   std::vector<TraceHost> host_times;

@@ -128,6 +128,7 @@ class Judge {
   std::string model_error_;
 
   void check(bool ok, const std::string& what);
+  void check_cuts();
   void build_sequence();
   void place_frames();
   void match_tx();
@@ -380,6 +381,19 @@ void Judge::build_sequence() {
     prefix_ends_.push_back(running_end);
   }
   if (!core_windows_.empty()) last_core_window_ = core_windows_.back();
+}
+
+// CUT FRAMES
+// Only a transmit reset ends a frame before its SFD, and only a PLL unlock
+// leaves a TXC runt. Both come with a core reset.
+void Judge::check_cuts() {
+  for (const TraceCut& cut : trace_.cuts) {
+    bool inside = false;
+    for (const Window& window : core_windows_)
+      if (window.start <= cut.t && cut.t <= window.end) inside = true;
+    check(inside, "trace line " + std::to_string(cut.line) + ": port " + std::to_string(cut.port) +
+                      " cut a frame outside a core reset");
+  }
 }
 
 // FRAMES: RECEIVE TIMES, STATUS, WINDOWS
@@ -1155,6 +1169,7 @@ Verdict Judge::run(const std::string& stimulus_path, const std::string& trace_pa
   check(stim_.has_end, "stimulus: no end line");
 
   build_sequence();
+  check_cuts();
   if (!host_times_traced_ && !events_.empty())
     report_ << "note: the trace has no host times; configuration changes are bounded from below only\n";
   place_frames();

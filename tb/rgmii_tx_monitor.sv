@@ -24,7 +24,7 @@ module rgmii_tx_monitor #(
   localparam int STATE_IDLE     = 0;
   localparam int STATE_PREAMBLE = 1;
   localparam int STATE_DATA     = 2;
-  localparam int STATE_SKIP     = 3;   // rest of a frame with a broken preamble
+  localparam int STATE_SKIP     = 3;   // rest of a frame with a broken preamble or a runt
 
   byte unsigned data [MAX_BYTES];
   logic [31:0]  crc_table [256];
@@ -90,7 +90,7 @@ module rgmii_tx_monitor #(
     $fwrite(trace_fd, "\n");
   endfunction
 
-  function automatic void end_frame();
+  function automatic void end_frame(input realtime edge_time);
     if (state == STATE_DATA) begin
       if (length == 0) fail("frame ended after its SFD");
       else begin
@@ -100,7 +100,7 @@ module rgmii_tx_monitor #(
         write_frame(length >= 4 && crc == CRC_RESIDUE);
       end
     end else if (state == STATE_PREAMBLE) begin
-      fail("frame ended inside its preamble");
+      $fwrite(trace_fd, "cut %0d %0d\n", PORT, trace_stamp(edge_time));
     end
     state                = STATE_IDLE;
     trace_tx_busy[PORT]  = 1'b0;
@@ -112,7 +112,7 @@ module rgmii_tx_monitor #(
                                 input realtime edge_time);
     int gap;
     if (!enable) begin
-      if (state != STATE_IDLE) end_frame();
+      if (state != STATE_IDLE) end_frame(edge_time);
       if (error) fail("TX_CTL high in a falling half without TX_EN (TX_ER or an odd nibble count)");
       return;
     end
@@ -177,7 +177,8 @@ module rgmii_tx_monitor #(
   // from a change of TX_CTL until the port is idle again.
   // A TXC pulse that has ended before its sample is a runt. The PLL model
   // leaves one as it loses lock, so it is passed over once the bench has
-  // asked for an unlock, and the frame on the wire goes on at the next edge.
+  // asked for an unlock. A frame on the wire loses a byte to it, so the rest
+  // of that frame is skipped and reported as cut.
   initial begin
     realtime edge_time;
     bit awake;
@@ -191,7 +192,12 @@ module rgmii_tx_monitor #(
       while (awake) begin
         #(SAMPLE_DELAY);
         if (rising && txc !== 1'b1) begin
-          if (pll_unlock_requests == 0) fail("TXC pulse shorter than the 2 ns sample delay");
+          if (pll_unlock_requests == 0) begin
+            fail("TXC pulse shorter than the 2 ns sample delay");
+          end else if (state == STATE_PREAMBLE || state == STATE_DATA) begin
+            $fwrite(trace_fd, "cut %0d %0d\n", PORT, trace_stamp(edge_time));
+            state = STATE_SKIP;
+          end
         end else begin
           sample(txc === 1'b1, tx_ctl, txd, edge_time);
         end

@@ -51,6 +51,7 @@ MUTANTS = {
     "queue_drop_light": "a frame of port 4 is dropped by the queue limit",
     "hold_uncounted": "queue-limit drops are not counted",
     "bad_uncounted": "discarded bad frames are not counted",
+    "cut_outside_reset": "a frame is cut with no reset",
 }
 
 
@@ -579,7 +580,13 @@ class Ideal:
             raise RuntimeError("the waitbank polls do not settle")
         self.run_host(after_end=True)
         self.run_reads()
+        # A transmit reset may cut a frame
+        for reset in self.core_resets:
+            self.emit(reset + 1, f"cut {len(self.lines) % PORTS} {(reset + 1) * 1000}")
         last = max([time for time, _, _ in self.lines] + [self.host_end])
+        if self.mutant == "cut_outside_reset":
+            self.emit(last + 1, f"cut 0 {(last + 1) * 1000}")
+            last += 1
         self.emit(last + 1, "collisions 0")
         self.emit(last + 2, f"done {(last + 2) * 1000}")
         return "\n".join(text for _, _, text in sorted(self.lines)) + "\n"
