@@ -16,6 +16,12 @@ run_part() {
   echo "release: $part ended with status $status after $((SECONDS - start)) s"
 }
 
+# SYNTHESIS
+# The netlist and the reference model are built once before the parallel
+# parts, which would otherwise each write them at the same time.
+run_part synth
+make --no-print-directory -s -C model > "$out/model.log" 2>&1
+
 # PLACE AND ROUTE
 # The four seeds run on four cores beside the simulations.
 (
@@ -25,20 +31,27 @@ run_part() {
 ) &
 layout=$!
 
+# NETLIST AND FOUR-STATE RUNS
+# The netlist case has a folder of its own, because the CI checks play
+# smoke_short too.
+(
+  CASE_DIR=$PWD/build/tb_netlist run_part netlist-sim
+  run_part four-state
+) &
+gates=$!
+
 # SIMULATION AND CI
 run_part ci -j6
 JOBS=6 run_part full-sim
 JOBS=4 run_part coverage
-run_part netlist-sim
-run_part four-state
-wait "$layout"
+wait "$layout" "$gates"
 
 # SUMMARY
 failed=0
 summary=$out/summary.txt
 echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ', with uncommitted changes')" > "$summary"
 printf '%-12s %-6s %8s\n' part result seconds >> "$summary"
-for part in ci full-sim coverage netlist-sim four-state pnr-seeds crossings bitstream; do
+for part in synth ci full-sim coverage netlist-sim four-state pnr-seeds crossings bitstream; do
   if [ -f "$out/$part.status" ]; then
     read -r status seconds < "$out/$part.status"
   else

@@ -6,7 +6,7 @@ export TMPDIR=/tmp
 
 out=build/mac/timing
 mkdir -p "$out"
-sources="rtl/common/router_pkg.sv rtl/mac/mac_pkg.sv rtl/common/sync_bit.sv
+sources="rtl/common/router_pkg.sv rtl/mac/mac_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv
   rtl/common/ram_dual_clock.sv rtl/common/async_fifo.sv rtl/common/toggle_handshake.sv
   rtl/mac/rgmii_rx_mac.sv rtl/mac/rgmii_tx_mac.sv rtl/mac/port_control.sv
   rtl/mac/tx_event_receiver.sv tb/unit/mac/ooc_wrappers.sv"
