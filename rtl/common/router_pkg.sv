@@ -99,7 +99,6 @@ package router_pkg;
     CNT_RX_OVERFLOW      = 5'd6,
     CNT_RX_ABORT         = 5'd7,
     CNT_RX_CLOCK_LOSS    = 5'd8,
-    CNT_RX_START_IN_FRAME = 5'd9,
     CNT_DROP_NO_BUFFER   = 5'd10,
     CNT_DROP_DA          = 5'd11,
     CNT_DROP_NOT_IPV4    = 5'd12,
@@ -116,14 +115,14 @@ package router_pkg;
     CNT_TX_BYTES         = 5'd24,
     CNT_TX_UNDERRUN      = 5'd25,
     CNT_TX_BAD_ENDED     = 5'd26,  // sent with an inverted FCS for a bad status
-    CNT_TX_BAD_DISCARDED = 5'd27,  // bad status known before the start
     CNT_TX_ECC           = 5'd28   // frames that met an uncorrectable word
   } port_counter_t;
-  localparam int NUM_PORT_COUNTER_KINDS = 29;   // numbers 22 and 29 to 31 unused
-  localparam int PORT_COUNTER_RESERVED  = 22;   // reads zero
+  localparam int NUM_PORT_COUNTER_KINDS = 29;   // numbers 29 to 31 unused
+  // Reserved numbers below NUM_PORT_COUNTER_KINDS, which read zero
+  localparam logic [PORT_COUNTERS-1:0] PORT_COUNTER_RESERVED = (32'd1 << 9) | (32'd1 << 22) | (32'd1 << 27);
 
   function automatic bit port_counter_used(input int kind);
-    return kind < NUM_PORT_COUNTER_KINDS && kind != PORT_COUNTER_RESERVED;
+    return kind >= 0 && kind < NUM_PORT_COUNTER_KINDS && !PORT_COUNTER_RESERVED[kind[4:0]];
   endfunction
 
   localparam int CNT_ECC_CORRECTED     = NUM_PORTS * PORT_COUNTERS + 0;

@@ -14,7 +14,7 @@ module counter_bank
   output logic                         ready
 );
 
-  localparam int SCAN_KINDS  = NUM_PORT_COUNTER_KINDS - 1;   // used numbers of a port
+  localparam int SCAN_KINDS  = NUM_PORT_COUNTER_KINDS - $countones(PORT_COUNTER_RESERVED);   // used per port
   localparam int SCAN_LENGTH = NUM_PORTS * SCAN_KINDS + 2;
   localparam int WIDE_COUNT  = NUM_PORTS * 2 + 2;   // byte and ECC counters
   localparam int SAMPLE_W    = 13;
@@ -42,20 +42,25 @@ module counter_bank
     endcase
   endfunction
 
-  // Position in the scan ring, which skips the unused numbers 22 and 29 to 31
-  // of each port.
+  // Position in the scan ring, which skips the unused numbers 9, 22, 27 and
+  // 29 to 31 of each port.
   function automatic int ring_position(input int number);
-    int kind;
+    int position;
     if (number >= NUM_PORTS * PORT_COUNTERS)
       return NUM_PORTS * SCAN_KINDS + number - NUM_PORTS * PORT_COUNTERS;
-    kind = number % PORT_COUNTERS;
-    return (number / PORT_COUNTERS) * SCAN_KINDS + kind - (kind > PORT_COUNTER_RESERVED ? 1 : 0);
+    position = (number / PORT_COUNTERS) * SCAN_KINDS;
+    for (int kind = 0; kind < number % PORT_COUNTERS; kind++)
+      if (port_counter_used(kind))
+        position++;
+    return position;
   endfunction
 
+  // No two reserved numbers are adjacent, so one step of two passes any of
+  // them.
   function automatic logic [COUNTER_INDEX_W-1:0] scan_next(input logic [COUNTER_INDEX_W-1:0] number);
     if (number == COUNTER_INDEX_W'(NUM_COUNTERS - 1))
       return '0;
-    if (!number[8] && number[4:0] == 5'(PORT_COUNTER_RESERVED - 1))
+    if (!number[8] && PORT_COUNTER_RESERVED[number[4:0] + 5'd1])
       return number + COUNTER_INDEX_W'(2);
     if (number[8] || number[4:0] != 5'(NUM_PORT_COUNTER_KINDS - 1))
       return number + 1'b1;
@@ -83,7 +88,7 @@ module counter_bank
   endfunction
 
   // INPUT REGISTERS
-  // Numbers 22 and 29 to 31 of each port are never counted.
+  // Numbers 9, 22, 27 and 29 to 31 of each port are never counted.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [NUM_COUNTERS-1:0]    event_q;
   /* verilator lint_on UNUSEDSIGNAL */

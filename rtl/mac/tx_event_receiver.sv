@@ -16,8 +16,7 @@ module tx_event_receiver
   output logic                    tx_frame,          // CNT_TX_FRAMES, with tx_bytes
   output logic [BYTE_COUNT_W-1:0] tx_bytes,          // CNT_TX_BYTES amount
   output logic                    tx_underrun,
-  output logic                    tx_bad_ended,
-  output logic                    tx_bad_discarded
+  output logic                    tx_bad_ended
 );
 
   logic                    received;
@@ -39,11 +38,12 @@ module tx_event_receiver
     tx_frame         <= received && outcome == TX_SENT;
     tx_underrun      <= received && outcome == TX_UNDERRUN;
     tx_bad_ended     <= received && outcome == TX_BAD_ENDED;
-    tx_bad_discarded <= received && outcome == TX_BAD_DISCARDED;
     // TX_ECC_ENDED gives no pulse here, because the egress port has counted
     // the frame in CNT_TX_ECC already. TX_ABORTED gives none either, because
     // the transmit domain is reset only with the core, whose reset clears
-    // every counter.
+    // every counter. TX_BAD_DISCARDED has no counter. The MAC discards only a
+    // frame whose end directly follows its start, and the egress writes all
+    // of word 0 first unless the end carries STATUS_ECC.
     tx_bytes         <= bytes;
   end
 

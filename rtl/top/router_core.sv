@@ -653,7 +653,6 @@ module router_core
     logic [BYTE_COUNT_W-1:0] tx_bytes;
     logic                    tx_underrun;
     logic                    tx_bad_ended;
-    logic                    tx_bad_discarded;
 
     tx_event_receiver tx_events (
       .tx_clock        (tx_clk),
@@ -666,8 +665,7 @@ module router_core
       .tx_frame,
       .tx_bytes,
       .tx_underrun,
-      .tx_bad_ended,
-      .tx_bad_discarded
+      .tx_bad_ended
     );
 
     // PORT COUNTERS
@@ -684,7 +682,6 @@ module router_core
       transmit_events = '0;
       transmit_events[CNT_TX_UNDERRUN]      = tx_underrun;
       transmit_events[CNT_TX_BAD_ENDED]     = tx_bad_ended;
-      transmit_events[CNT_TX_BAD_DISCARDED] = tx_bad_discarded;
     end
 
     counter_merge #(.SOURCES(5), .WIDTH(PORT_COUNTERS)) merge (

@@ -265,7 +265,6 @@ module flowtools_two_clock
   logic [BYTE_COUNT_W-1:0] tx_bytes;
   logic                    tx_underrun;
   logic                    tx_bad_ended;
-  logic                    tx_bad_discarded;
 
   tx_event_receiver tx_events (
     .tx_clock        (tx_clk),
@@ -278,8 +277,7 @@ module flowtools_two_clock
     .tx_frame,
     .tx_bytes,
     .tx_underrun,
-    .tx_bad_ended,
-    .tx_bad_discarded
+    .tx_bad_ended
   );
 
   // CORE REGISTERS
@@ -352,7 +350,7 @@ module flowtools_two_clock
         frame_count <= frame_count + 1'b1;
         byte_count  <= byte_count + 32'(tx_bytes);
       end
-      event_count <= event_count + 32'(tx_underrun) + 32'(tx_bad_ended) + 32'(tx_bad_discarded)
+      event_count <= event_count + 32'(tx_underrun) + 32'(tx_bad_ended)
                    + 32'(clock_loss_event) + 32'(overflow_event)
                    + 32'(clock_lost) + 32'(abort_request && abort_status == STATUS_CLOCK_LOSS);
     end

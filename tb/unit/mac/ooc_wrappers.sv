@@ -53,8 +53,7 @@ module tx_path_timing
   output logic                    tx_frame,
   output logic [BYTE_COUNT_W-1:0] tx_bytes,
   output logic                    tx_underrun,
-  output logic                    tx_bad_ended,
-  output logic                    tx_bad_discarded
+  output logic                    tx_bad_ended
 );
 
   logic                    read_valid, read_ready;
@@ -80,6 +79,6 @@ module tx_path_timing
     .tx_clock(clock), .event_valid(event_valid), .event_ready(event_ready),
     .event_outcome(event_outcome), .event_bytes(event_bytes), .core_clock(clock),
     .core_reset(reset), .tx_frame(tx_frame), .tx_bytes(tx_bytes), .tx_underrun(tx_underrun),
-    .tx_bad_ended(tx_bad_ended), .tx_bad_discarded(tx_bad_discarded));
+    .tx_bad_ended(tx_bad_ended));
 
 endmodule

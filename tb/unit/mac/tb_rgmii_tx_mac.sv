@@ -19,7 +19,7 @@ module tb_rgmii_tx_mac;
   logic                    event_valid, event_ready;
   tx_outcome_t             event_outcome;
   logic [BYTE_COUNT_W-1:0] event_bytes;
-  logic                    tx_frame, tx_underrun, tx_bad_ended, tx_bad_discarded;
+  logic                    tx_frame, tx_underrun, tx_bad_ended;
   logic [BYTE_COUNT_W-1:0] tx_bytes;
 
   rgmii_tx_mac dut (.*);
@@ -172,13 +172,15 @@ module tb_rgmii_tx_mac;
     end
     got_underrun   += int'(tx_underrun);
     got_bad_ended  += int'(tx_bad_ended);
-    got_discarded  += int'(tx_bad_discarded);
   end
 
-  // An aborted frame has no counter, so its outcome is taken from the MAC.
+  // Aborted and discarded frames have no counter, so their outcomes are taken
+  // from the MAC.
   always @(posedge tx_clock)
-    if (event_valid && event_outcome == TX_ABORTED)
-      got_aborted++;
+    if (event_valid) begin
+      got_aborted   += int'(event_outcome == TX_ABORTED);
+      got_discarded += int'(event_outcome == TX_BAD_DISCARDED);
+    end
 
   task automatic check_events();
     repeat (40) @(posedge core_clock);
@@ -325,7 +327,7 @@ module tb_rgmii_tx_mac;
       fail("unknown value on a MAC output");
 
   always @(posedge core_clock)
-    if (reset_done && unknown({tx_frame, tx_underrun, tx_bad_ended, tx_bad_discarded}))
+    if (reset_done && unknown({tx_frame, tx_underrun, tx_bad_ended}))
       fail("unknown value on a counter pulse");
 
   task automatic wait_idle();
