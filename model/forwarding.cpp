@@ -6,11 +6,11 @@ namespace {
 
 const char* const kind_names[NUM_PORT_COUNTER_KINDS] = {
     "RX_FRAMES",     "RX_BYTES",      "RX_FCS",           "RX_PHY_ERROR",  "RX_RUNT",
-    "RX_GIANT",      "RX_OVERFLOW",   "RX_ABORT",         "RX_CLOCK_LOSS", "RX_START_IN_FRAME",
+    "RX_GIANT",      "RX_OVERFLOW",   "RX_ABORT",         "RX_CLOCK_LOSS", "unused",
     "DROP_NO_BUFFER", "DROP_DA",      "DROP_NOT_IPV4",    "DROP_HEADER",   "DROP_CHECKSUM",
     "DROP_TTL",      "DROP_DEST",     "DROP_NO_ROUTE",    "DROP_NO_TABLE", "DROP_SHORT",
     "FORWARDED",     "DROP_QUEUE_LIMIT", "unused",        "TX_FRAMES",     "TX_BYTES",
-    "TX_UNDERRUN",   "TX_BAD_ENDED",  "TX_BAD_DISCARDED", "TX_ECC"};
+    "TX_UNDERRUN",   "TX_BAD_ENDED",  "unused",           "TX_ECC"};
 
 uint32_t prefix_mask(int length) { return length == 0 ? 0 : 0xFFFFFFFFu << (32 - length); }
 
@@ -28,7 +28,7 @@ std::string counter_name(int number) {
   if (number == CNT_ECC_UNCORRECTABLE) return "ECC_UNCORRECTABLE (" + std::to_string(number) + ")";
   if (number == SUM_CONGESTION) return "sum of DROP_NO_BUFFER and DROP_QUEUE_LIMIT over ports";
   if (number >= SUM_BAD_ENDINGS)
-    return "sum of TX_BAD_ENDED, TX_BAD_DISCARDED and TX_UNDERRUN of port " + std::to_string(number - SUM_BAD_ENDINGS);
+    return "sum of TX_BAD_ENDED and TX_UNDERRUN of port " + std::to_string(number - SUM_BAD_ENDINGS);
   int port = number / PORT_COUNTERS;
   int kind = number % PORT_COUNTERS;
   std::string name = port_counter_used(kind) ? kind_names[kind] : "unused";

@@ -21,7 +21,6 @@ enum CounterKind {
   CNT_RX_OVERFLOW = 6,
   CNT_RX_ABORT = 7,
   CNT_RX_CLOCK_LOSS = 8,
-  CNT_RX_START_IN_FRAME = 9,
   CNT_DROP_NO_BUFFER = 10,
   CNT_DROP_DA = 11,
   CNT_DROP_NOT_IPV4 = 12,
@@ -38,13 +37,15 @@ enum CounterKind {
   CNT_TX_BYTES = 24,
   CNT_TX_UNDERRUN = 25,
   CNT_TX_BAD_ENDED = 26,
-  CNT_TX_BAD_DISCARDED = 27,
   CNT_TX_ECC = 28,
   NUM_PORT_COUNTER_KINDS = 29
 };
-constexpr int PORT_COUNTER_RESERVED = 22;  // reads zero, like 29 to 31
+// Reserved numbers below NUM_PORT_COUNTER_KINDS, which read zero like 29 to 31
+constexpr uint32_t PORT_COUNTER_RESERVED = 1u << 9 | 1u << 22 | 1u << 27;
 
-inline bool port_counter_used(int kind) { return kind < NUM_PORT_COUNTER_KINDS && kind != PORT_COUNTER_RESERVED; }
+inline bool port_counter_used(int kind) {
+  return kind >= 0 && kind < NUM_PORT_COUNTER_KINDS && !(PORT_COUNTER_RESERVED >> kind & 1);
+}
 
 constexpr int PORT_COUNTERS = 32;
 constexpr int CNT_ECC_CORRECTED = NUM_PORTS * PORT_COUNTERS + 0;
@@ -52,7 +53,7 @@ constexpr int CNT_ECC_UNCORRECTABLE = NUM_PORTS * PORT_COUNTERS + 1;
 constexpr int NUM_COUNTERS = NUM_PORTS * PORT_COUNTERS + 2;
 // Sums kept beside the real counters
 constexpr int SUM_CONGESTION = NUM_COUNTERS + 0;   // no buffer + queue limit, all ports
-constexpr int SUM_BAD_ENDINGS = NUM_COUNTERS + 1;  // bad ended + bad discarded + underrun, per egress port
+constexpr int SUM_BAD_ENDINGS = NUM_COUNTERS + 1;  // bad ended + underrun, per egress port
 constexpr int NUM_TALLIES = SUM_BAD_ENDINGS + NUM_PORTS;
 
 inline int counter_number(int port, int kind) { return port * PORT_COUNTERS + kind; }

@@ -695,8 +695,7 @@ void Judge::add_contribution(int frame) {
     if (outcome.kind == OutcomeKind::Drop) reasons.insert(outcome.reason);
   }
   Alternative wildcard;
-  for (int kind : {CNT_RX_FRAMES, CNT_FORWARDED, CNT_RX_ABORT, CNT_RX_CLOCK_LOSS, CNT_RX_START_IN_FRAME,
-                   CNT_RX_OVERFLOW, CNT_DROP_SHORT})
+  for (int kind : {CNT_RX_FRAMES, CNT_FORWARDED, CNT_RX_ABORT, CNT_RX_CLOCK_LOSS, CNT_RX_OVERFLOW, CNT_DROP_SHORT})
     put(wildcard, at(kind), 0, 1);
   if (state.core_disrupted) {
     put(wildcard, at(CNT_DROP_NO_BUFFER), 0, 1);
@@ -705,7 +704,7 @@ void Judge::add_contribution(int frame) {
   put(wildcard, at(CNT_RX_BYTES), 0, size);
   for (int reason : reasons) put(wildcard, at(reason), 0, 1);
   for (int egress : egresses) {
-    for (int kind : {CNT_TX_BAD_ENDED, CNT_TX_BAD_DISCARDED, CNT_TX_UNDERRUN})
+    for (int kind : {CNT_TX_BAD_ENDED, CNT_TX_UNDERRUN})
       put(wildcard, counter_number(egress, kind), 0, 1);
     put(wildcard, SUM_BAD_ENDINGS + egress, 0, 1);
   }
@@ -732,7 +731,7 @@ void Judge::add_contribution(int frame) {
         put(alternative, at(outcome.reason), 1);
         engine.push_back(alternative);
       } else if (outcome.kind == OutcomeKind::Forward) {
-        for (int ending : {CNT_TX_BAD_ENDED, CNT_TX_BAD_DISCARDED, CNT_TX_UNDERRUN}) {
+        for (int ending : {CNT_TX_BAD_ENDED, CNT_TX_UNDERRUN}) {
           Alternative alternative;
           put(alternative, at(CNT_FORWARDED), 1);
           put(alternative, counter_number(outcome.egress, ending), 1);
@@ -949,7 +948,7 @@ void Judge::check_counters() {
     if (number >= NUM_COUNTERS) return false;
     if (number == CNT_ECC_CORRECTED || number == CNT_ECC_UNCORRECTABLE) return true;
     int kind = number % PORT_COUNTERS;
-    return (kind >= CNT_RX_FCS && kind <= CNT_RX_START_IN_FRAME) ||
+    return (kind >= CNT_RX_FCS && kind <= CNT_RX_CLOCK_LOSS) ||
            (kind >= CNT_DROP_NO_BUFFER && kind <= CNT_DROP_SHORT) || kind == CNT_DROP_QUEUE_LIMIT ||
            kind == CNT_TX_ECC;
   };
@@ -962,9 +961,14 @@ void Judge::check_counters() {
   for (int number = 0; number < NUM_COUNTERS; number++) {
     int kind = number % PORT_COUNTERS;
     bool real = number >= NUM_PORTS * PORT_COUNTERS || port_counter_used(kind);
-    if (!real) continue;
-    const Range& range = tallies_[number];
     auto found = final_values.find(number);
+    if (!real) {
+      if (found != final_values.end())
+        check(found->second == 0, "counter " + counter_name(number) + " is reserved but read " +
+                                      std::to_string(found->second) + ", expected 0");
+      continue;
+    }
+    const Range& range = tallies_[number];
     if (found == final_values.end()) {
       if (required(number) && range.lo > 0)
         check(false, "counter " + counter_name(number) + " must be read after the end (expected at least " +
@@ -995,8 +999,7 @@ void Judge::check_counters() {
     for (int kind : {CNT_DROP_NO_BUFFER, CNT_DROP_QUEUE_LIMIT})
       congestion.numbers.push_back(counter_number(port, kind));
     sums.push_back({SUM_BAD_ENDINGS + port,
-                    {counter_number(port, CNT_TX_BAD_ENDED), counter_number(port, CNT_TX_BAD_DISCARDED),
-                     counter_number(port, CNT_TX_UNDERRUN)}});
+                    {counter_number(port, CNT_TX_BAD_ENDED), counter_number(port, CNT_TX_UNDERRUN)}});
   }
   sums.insert(sums.begin(), congestion);
   for (const Sum& sum : sums) {
@@ -1041,8 +1044,7 @@ void Judge::check_counters() {
       auto found = final_values.find(counter_number(port, CNT_FORWARDED));
       complete = found != final_values.end();
       if (complete) forwarded += found->second;
-      for (int kind : {CNT_DROP_QUEUE_LIMIT, CNT_TX_FRAMES, CNT_TX_UNDERRUN, CNT_TX_BAD_ENDED, CNT_TX_BAD_DISCARDED,
-                       CNT_TX_ECC}) {
+      for (int kind : {CNT_DROP_QUEUE_LIMIT, CNT_TX_FRAMES, CNT_TX_UNDERRUN, CNT_TX_BAD_ENDED, CNT_TX_ECC}) {
         auto value = final_values.find(counter_number(port, kind));
         complete = complete && value != final_values.end();
         if (complete) outcomes += value->second;

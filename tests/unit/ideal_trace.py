@@ -17,7 +17,7 @@ ECC_UNCORRECTABLE = ECC_CORRECTED + 1
 COUNTER = dict(RX_FRAMES=0, RX_BYTES=1, RX_FCS=2, RX_PHY_ERROR=3, RX_RUNT=4, RX_GIANT=5, RX_ABORT=7,
                RX_CLOCK_LOSS=8, DROP_DA=11, DROP_NOT_IPV4=12, DROP_HEADER=13, DROP_CHECKSUM=14, DROP_TTL=15,
                DROP_DEST=16, DROP_NO_ROUTE=17, DROP_NO_TABLE=18, DROP_SHORT=19, FORWARDED=20,
-               DROP_QUEUE_LIMIT=21, TX_FRAMES=23, TX_BYTES=24, TX_BAD_ENDED=26, TX_BAD_DISCARDED=27, TX_ECC=28)
+               DROP_QUEUE_LIMIT=21, TX_FRAMES=23, TX_BYTES=24, TX_BAD_ENDED=26, TX_ECC=28)
 
 # TIMING (ns)
 WRITE_NS, READ_NS = 9_300, 10_600
@@ -50,7 +50,7 @@ MUTANTS = {
     "reorder": "two frames of one ingress and class leave out of order",
     "queue_drop_light": "a frame of port 4 is dropped by the queue limit",
     "hold_uncounted": "queue-limit drops are not counted",
-    "bad_uncounted": "discarded bad frames are not counted",
+    "bad_uncounted": "every other bad frame is discarded without a count",
 }
 
 
@@ -488,9 +488,7 @@ class Ideal:
                 if ecc is not None:
                     self.count(t_tx, ECC_CORRECTED, ECC_CORRECTED)
                 if item["bad"]:
-                    if item["index"] % 2:
-                        if self.mutant != "bad_uncounted":
-                            self.count(t_tx, egress, "TX_BAD_DISCARDED")
+                    if self.mutant == "bad_uncounted" and item["index"] % 2:
                         continue
                     out = bytearray(item["out"])
                     if self.mutant != "good_fcs_bad_frame":

@@ -270,6 +270,11 @@ def main():
     write_case("unparsed_stim", "\n".join(stimulus_lines) + "\n", basic_trace)
     short = without_counter(basic, 32 + ms.RX_FCS)
     write_case("missing_counter", short, ideal_trace(short))
+    reserved = 32 + 9
+    extra = basic.replace(f"host 0 counter {32 + ms.RX_FCS}\n",
+                          f"host 0 counter {32 + ms.RX_FCS}\nhost 0 counter {reserved}\n")
+    lines = [f"counter {reserved} 1" if line == f"counter {reserved} 0" else line for line in lines_of(ideal_trace(extra))]
+    write_case("reserved_counter", extra, "\n".join(lines) + "\n")
     lines = lines_of(flip_trace)
     edit_old_table(lines)
     write_case("flip_old_table", flip, "\n".join(lines) + "\n")

@@ -30,7 +30,7 @@ MUTANTS = [
     ("reorder", "congestion_3to1", "order on port 1"),
     ("queue_drop_light", "congestion_3to1", "frame 4/5"),
     ("hold_uncounted", "congestion_3to1", "sum of DROP_NO_BUFFER and DROP_QUEUE_LIMIT"),
-    ("bad_uncounted", "bad_frames", "sum of TX_BAD_ENDED, TX_BAD_DISCARDED and TX_UNDERRUN of port"),
+    ("bad_uncounted", "bad_frames", "sum of TX_BAD_ENDED and TX_UNDERRUN of port"),
 ]
 
 
