@@ -254,13 +254,15 @@ Counters
 Counter N is read at ``COUNTER_LOW`` 0x4000 + 2N and ``COUNTER_HIGH``
 0x4001 + 2N. Counter n of port p is N = 32p + n, so ``CNT_TX_FRAMES`` of port
 3 is N = 119, at 0x40EE and 0x40EF. Every counter has 64 bits and wraps.
-Numbers 22 and 29 to 31 of every port and numbers above 257 are reserved and
-read zero. A frame that a transmit reset ends has no counter, because the
-transmit domain is reset only with the core and a core reset clears every
-counter. A descriptor that meets a full class queue has no counter of its own
-either. The chunk limit keeps every class queue below full, and the guard that
-remains counts in ``CNT_DROP_QUEUE_LIMIT``. The rules behind each counter are
-in the specification.
+Numbers 9, 22, 27 and 29 to 31 of every port and numbers above 257 are
+reserved and read zero. A frame that a transmit reset ends has no counter,
+because the transmit domain is reset only with the core and a core reset clears
+every counter. A descriptor that meets a full class queue has no counter of its
+own either. The chunk limit keeps every class queue below full, and the guard
+that remains counts in ``CNT_DROP_QUEUE_LIMIT``. Frames ended with
+``STATUS_START_IN_FRAME`` and frames with a bad status discarded before their
+first byte have no counter, because neither can occur at the top level. The
+rules behind each counter are in the specification.
 
 =======  ==========================  =======  ==========================================================
 Number   Name                        Port     Counts
@@ -274,7 +276,7 @@ Number   Name                        Port     Counts
 6        ``CNT_RX_OVERFLOW``         ingress  frames ended with ``STATUS_OVERFLOW``, and frames not written
 7        ``CNT_RX_ABORT``            ingress  frames ended with ``STATUS_ABORT``
 8        ``CNT_RX_CLOCK_LOSS``       ingress  receive clock declared lost
-9        ``CNT_RX_START_IN_FRAME``   ingress  frames ended with ``STATUS_START_IN_FRAME``
+9        reserved                             reads zero
 10       ``CNT_DROP_NO_BUFFER``      ingress  frames refused at admission
 11       ``CNT_DROP_DA``             ingress  destination address is not the port's
 12       ``CNT_DROP_NOT_IPV4``       ingress  EtherType is not 0x0800
@@ -292,7 +294,7 @@ Number   Name                        Port     Counts
 24       ``CNT_TX_BYTES``            egress   bytes of those frames, FCS included
 25       ``CNT_TX_UNDERRUN``         egress   frames ended by a TX FIFO underrun
 26       ``CNT_TX_BAD_ENDED``        egress   frames with a bad status ended with an inverted FCS
-27       ``CNT_TX_BAD_DISCARDED``    egress   frames with a bad status discarded before their first byte
+27       reserved                             reads zero
 28       ``CNT_TX_ECC``              egress   frames ended or discarded for an uncorrectable word
 29-31    reserved                             read zero
 256      ``CNT_ECC_CORRECTED``       global   buffer words read with a corrected lane

@@ -48,7 +48,7 @@ Code  Status                      Set by    Condition                           
 5     ``STATUS_OVERFLOW``         MAC       RX FIFO full in mid-frame                        ``CNT_RX_OVERFLOW``
 6     ``STATUS_ABORT``            writer    receive reset through ``PORT_CONTROL``           ``CNT_RX_ABORT``
 7     ``STATUS_CLOCK_LOSS``       writer    receive clock declared lost                      ``CNT_RX_CLOCK_LOSS``
-8     ``STATUS_START_IN_FRAME``   writer    start entry while a frame is open                ``CNT_RX_START_IN_FRAME``
+8     ``STATUS_START_IN_FRAME``   writer    start entry while a frame is open                none (see below)
 9     ``STATUS_ECC``              egress    uncorrectable buffer word, TX FIFO only          ``CNT_TX_ECC``
 10    ``STATUS_UNDERRUN``         tx MAC    TX FIFO empty in mid-frame, outcome report only  ``CNT_TX_UNDERRUN``
 ====  ==========================  ========  ===============================================  =========================
@@ -58,6 +58,12 @@ writer sees the frame's end. A frame that finds fewer than 3 free RX FIFO
 entries at its start is not written at all and counts only in
 ``CNT_RX_OVERFLOW``. ``CNT_RX_CLOCK_LOSS`` is the exception: the port control
 counts each loss of the receive clock once, whether or not a frame was open.
+
+``STATUS_START_IN_FRAME`` has no counter of its own, because it cannot occur
+at the top level. The receive MAC writes an ``ENTRY_END`` after every
+``ENTRY_START`` and its room checks keep a place for it, and every receive
+reset starts with the writer ending the open frame. The writer still ends a
+frame with this status when it meets a start entry inside it, as a guard.
 
 Admission
 ~~~~~~~~~
@@ -184,24 +190,32 @@ sent with a good FCS                 good               ``CNT_TX_FRAMES``, ``CNT
 ended with an inverted FCS           ECC                ``CNT_TX_ECC``
 discarded before its first byte      ECC                ``CNT_TX_ECC``
 ended with an inverted FCS           other bad status   ``CNT_TX_BAD_ENDED``
-discarded before its first byte      other bad status   ``CNT_TX_BAD_DISCARDED``
 underrun                             any                ``CNT_TX_UNDERRUN``
 ===================================  =================  ==================================
 
-The MAC discards a frame whose ``ENTRY_END`` with a bad status is in the TX
-FIFO before its first byte has been sent, and ends it with an inverted FCS
-otherwise. On an underrun it ends the frame at once with an inverted FCS. A
-frame with a bad ingress status is never sent with a good FCS.
+The MAC decides from the entry after ``ENTRY_START`` alone. A frame whose
+``ENTRY_END`` directly follows its ``ENTRY_START`` is discarded before its
+first byte. Only an uncorrectable word can end a frame there, since the egress
+otherwise writes the eight entries of word 0 before any ``ENTRY_END`` and every
+forwarded frame has at least 34 bytes. Such a frame carries ``STATUS_ECC`` and
+counts in ``CNT_TX_ECC``. Every other frame is sent, and the MAC inverts its
+FCS when the ``ENTRY_END`` carries a bad status. On an underrun it ends the
+frame at once with an inverted FCS. A frame with a bad ingress status is
+therefore never sent with a good FCS.
+
+The architecture plan discarded a frame known to be bad before it starts. That
+would need the MAC to see the frame's end before its first byte, which the
+single read port of the TX FIFO does not give. Such a frame is ended with an
+inverted FCS instead, and the link partner drops it by its FCS.
 
 Every queued frame with a bad ingress status counts in exactly one of
-``CNT_TX_BAD_DISCARDED``, ``CNT_TX_BAD_ENDED`` and ``CNT_TX_UNDERRUN`` of its
-egress port, and which one depends on timing. The exception is a frame that
-meets an uncorrectable word, which counts in ``CNT_TX_ECC`` whatever its
-status. An underrun needs a writer that
-stops in mid-frame, so a frame with a good status can underrun only if its
-receive clock stopped while it was leaving. For each egress port a checker
-compares the sum of the three counters with the number of queued frames with
-a bad status plus the good frames whose receive clock stopped while they were
+``CNT_TX_BAD_ENDED`` and ``CNT_TX_UNDERRUN`` of its egress port, and which one
+depends on timing. The exception is a frame that meets an uncorrectable word,
+which counts in ``CNT_TX_ECC`` whatever its status. An underrun needs a writer
+that stops in mid-frame, so a frame with a good status can underrun only if
+its receive clock stopped while it was leaving. For each egress port a checker
+compares the sum of the two counters with the number of queued frames with a
+bad status plus the good frames whose receive clock stopped while they were
 leaving.
 
 Counter identities
@@ -213,8 +227,8 @@ and the drain are empty:
 * for each ingress port, ``CNT_RX_FRAMES`` equals ``CNT_DROP_NO_BUFFER`` plus
   the engine drops (counters 11 to 19) plus ``CNT_FORWARDED``,
 * the sum of ``CNT_FORWARDED`` over all ports equals the sum over all egress
-  ports of ``CNT_DROP_QUEUE_LIMIT`` and the transmit outcomes (counters 23 and
-  25 to 28).
+  ports of ``CNT_DROP_QUEUE_LIMIT`` and the transmit outcomes (counters 23, 25,
+  26 and 28).
 
 Forwarding tables
 -----------------
@@ -317,7 +331,8 @@ dropped frame, which the drain does not read, is never counted.
 When an egress port gets a word with ``return_ecc_fail`` it writes no more data
 of that frame. If it has already written entries of the frame into the TX
 FIFO, it writes ``ENTRY_END`` with ``STATUS_ECC`` at once, and the transmit MAC
-ends the frame with an inverted FCS, or discards it if it has not started it.
+ends the frame with an inverted FCS, or discards it if the end directly
+follows its ``ENTRY_START``.
 If the bad word is the first word, the egress writes nothing of the frame.
 Either way the frame counts once in ``CNT_TX_ECC`` of the egress port, and the
 egress follows the rest of the chain and frees it as usual.

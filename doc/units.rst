@@ -89,7 +89,7 @@ it inverts when the status is not ``STATUS_GOOD``. It therefore holds back 4
 bytes until it knows that more follow. If the FIFO is empty in mid-frame it
 ends the frame at once with an inverted FCS, reports an underrun, and discards
 the frame's remaining entries up to its ``ENTRY_END``. A frame whose
-``ENTRY_END`` reports a bad status before its first byte has been sent is
+``ENTRY_END`` with a bad status directly follows its ``ENTRY_START`` is
 discarded. Each outcome is reported to the core through ``tx_event``
 (below).
 

@@ -186,18 +186,17 @@ Counters
 Each frame adds a range to each counter it may touch: exactly one for what is
 certain, zero to one for what depends on timing. Counters are cleared by every
 core reset, so only frames after the last one count in full. A counter read
-after the end must lie in its range. Drop reasons, receive errors, congestion
-drops and ECC counts whose lower bound is above zero must be read. Where all
-their terms were read, the two counter identities of the specification are
-checked too.
+after the end must lie in its range, and a reserved number must read zero. Drop
+reasons, receive errors, congestion drops and ECC counts whose lower bound is
+above zero must be read. Where all their terms were read, the two counter
+identities of the specification are checked too.
 
 Timing-dependent outcomes are checked by sums:
 
 * the congestion drops (``CNT_DROP_NO_BUFFER`` and ``CNT_DROP_QUEUE_LIMIT``)
   over all ports against the missing ``hold`` frames,
-* per egress port, ``CNT_TX_BAD_ENDED``, ``CNT_TX_BAD_DISCARDED`` and
-  ``CNT_TX_UNDERRUN`` against the frames with an ingress error that the engine
-  forwarded there,
+* per egress port, ``CNT_TX_BAD_ENDED`` and ``CNT_TX_UNDERRUN`` against the
+  frames with an ingress error that the engine forwarded there,
 * per egress port, the ``tx`` lines with a bad FCS against ``CNT_TX_BAD_ENDED``
   and ``CNT_TX_UNDERRUN``, with ``CNT_TX_ECC`` as the only allowed excess.
 

@@ -76,7 +76,7 @@ made on.
 |---|---|---|
 | Specification, interface, review table | written | `doc/`; the review table keeps the review findings (R1 to R10, S1 to S4) and the four protocol-model findings, each with its test or run |
 | Chunk protocol model-checked before its RTL | met | `make model`: message model 14.3 M states, pipeline model 3.9 M states, planted fault caught (`runs/model`, earlier RTL-independent run) |
-| Reference model judging the testbench, with unit tests | met | `model/`, 376 unit checks in `make ci`, each negative case seen to fail |
+| Reference model judging the testbench, with unit tests | met | `model/`, 377 unit checks in `make ci`, each negative case seen to fail |
 | All eight ports at line rate, 64, 65, 71, 96, 1518 bytes and a mix, no drop, no leak | met in simulation | `runs/sim`: every line-rate case passes at full size in the release run, 35 of the 36 cases pass (`pll_unlock_midtraffic` fails, known issues) |
 | First-byte latency at most 2 us on an idle port | met in simulation | worst measured 1589 ns (`linerate_1518`, frames that found their port busy), 1521 ns from an idle ingress with IHL 15 (`runs/sim`); the stage-by-stage budget gives at most 1698 ns from an idle ingress, but a corner behind the previous frame of the same port is open (known issues) |
 | Oversubscribed egress, drifting clocks, links dropped mid-frame, table updates | met in simulation | `congestion_3to1`, `clock_loss_midframe`, `port_reset_midframe`, `table_update`, `table_writes_under_load` at full size |
@@ -141,12 +141,9 @@ made on.
   load of seven ports dropping 65-byte frames needs one every 3.79 cycles, and
   `drain_short_drops` and `drain_all_ports` pass at full size. Listed in
   `tests/known_misses.txt`; one attempt (four chains followed at once).
-* **Counters that no case moves.** `CNT_TX_BAD_DISCARDED` and
-  `CNT_RX_START_IN_FRAME` cannot move at the top level, as shown from the RTL
-  in `runs/sim`, and `CNT_DROP_NO_BUFFER` was not reached by any schedule we
-  tried. They stay in the register map for now. The transmit MAC ends a frame
-  whose bad end is already in the TX FIFO with an inverted FCS, where the
-  specification asks for a discard; the model accepts both.
+* **A counter that no case moves.** `CNT_DROP_NO_BUFFER` was not reached by
+  any schedule we tried (`runs/sim`), and we have no proof that it cannot be.
+  It stays in the register map.
 * **Hold and skew rest on assumed figures.** nextpnr gives global clock nets
   no delay. The crossing report bounds the hold margin of the IDDRX1F and
   ODDRX1F paths and of every synchronizer's first flop against an assumed

@@ -133,3 +133,7 @@ The model failed the third run because a clock stop shorter than the loss
 threshold cuts the frame on the wire, which then ends with `STATUS_FCS`, and
 the model allows no receive error for a frame in a clock-stop window. No kept
 case has such a stop.
+
+Both `CNT_TX_BAD_DISCARDED` and `CNT_RX_START_IN_FRAME` were then removed
+from the register map, so numbers 27 and 9 of each port are reserved and read
+zero.
