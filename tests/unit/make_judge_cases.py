@@ -273,7 +273,9 @@ def main():
     reserved = 32 + 9
     extra = basic.replace(f"host 0 counter {32 + ms.RX_FCS}\n",
                           f"host 0 counter {32 + ms.RX_FCS}\nhost 0 counter {reserved}\n")
-    lines = [f"counter {reserved} 1" if line == f"counter {reserved} 0" else line for line in lines_of(ideal_trace(extra))]
+    lines = lines_of(ideal_trace(extra))
+    n = lines.index(f"counter {reserved} 0")
+    lines[n] = f"counter {reserved} 1"
     write_case("reserved_counter", extra, "\n".join(lines) + "\n")
     lines = lines_of(flip_trace)
     edit_old_table(lines)
