@@ -31,7 +31,7 @@ MUTANTS = [
     ("queue_drop_light", "congestion_3to1", "frame 4/5"),
     ("hold_uncounted", "congestion_3to1", "sum of DROP_NO_BUFFER and DROP_QUEUE_LIMIT"),
     ("cut_outside_reset", "smoke_short", "cut a frame outside a core reset"),
-    ("bad_uncounted", "bad_frames", "sum of TX_BAD_ENDED, TX_BAD_DISCARDED and TX_UNDERRUN of port"),
+    ("bad_uncounted", "bad_frames", "sum of TX_BAD_ENDED and TX_UNDERRUN of port"),
 ]
 
 
