@@ -65,58 +65,36 @@ Stages rerun when the content of their inputs changes, not their dates, so
 
 ## Status
 
-Release 1.0 of the grade-8 image is commit c168a2f. Its figures come from
-one run of `make release` on a clean clone of that commit (`runs/release`),
-unless a row names another run. That run ended with four of its eight parts
-failing: `full-sim` and `coverage` (one reset case), `netlist-sim` (not yet in the repository)
-and `pnr-seeds` (grade-8 closure); the known issues give each cause. `runs/` says which commit each record was
-made on.
+Release 1.0 of the grade-8 image is commit 19057d3. Its figures come from one
+run of `make release` on a clean clone of that commit (`runs/release`),
+unless a row names another run. Every part of that run passed, from 23:35 to
+00:34. `runs/` says which commit each record was made on.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Specification, interface, review table | written | `doc/`; the review table keeps the review findings (R1 to R10, S1 to S4) and the four protocol-model findings, each with its test or run |
 | Chunk protocol model-checked before its RTL | met | `make model`: message model 14.3 M states, pipeline model 3.9 M states, planted fault caught (`runs/model`, earlier RTL-independent run) |
-| Reference model judging the testbench, with unit tests | met | `model/`, 377 unit checks in `make ci`, each negative case seen to fail |
-| All eight ports at line rate, 64, 65, 71, 96, 1518 bytes and a mix, no drop, no leak | met in simulation | `runs/sim`: every line-rate case passes at full size in the release run, 35 of the 36 cases pass (`pll_unlock_midtraffic` fails, known issues) |
-| First-byte latency at most 2 us on an idle port | met in simulation | worst measured 1589 ns (`linerate_1518`, frames that found their port busy), 1521 ns from an idle ingress with IHL 15 (`runs/sim`); the stage-by-stage budget gives at most 1698 ns from an idle ingress, but a corner behind the previous frame of the same port is open (known issues) |
-| Oversubscribed egress, drifting clocks, links dropped mid-frame, table updates | met in simulation | `congestion_3to1`, `clock_loss_midframe`, `port_reset_midframe`, `table_update`, `table_writes_under_load` at full size |
-| Each reset alone in mid-traffic, and the first transfer after it | four of five met in simulation | each reset has its case and a first-transfer case, with boundary assertions in every case (`doc/verification.rst`, *Resets*); all pass at ci scale, and at full size `pll_unlock_midtraffic` fails (known issues) |
+| Reference model judging the testbench, with unit tests | met | `model/`, 378 unit checks in `make ci` of the release run, each negative case seen to fail |
+| All eight ports at line rate, 64, 65, 71, 96, 1518 bytes and a mix, no drop, no leak | met in simulation | `runs/sim`: all 36 cases pass at full size in the release run, every line-rate case among them |
+| First-byte latency at most 2 us on an idle port | met in simulation | worst measured 1589 ns (`linerate_1518`, frames that found their port busy), 1521 ns from an idle ingress with IHL 15 (`runs/sim`, release run); the stage-by-stage budget gives at most 1698 ns from an idle ingress, but a corner behind the previous frame of the same port is open (known issues) |
+| Oversubscribed egress, drifting clocks, links dropped mid-frame, table updates | met in simulation | `congestion_3to1`, `clock_loss_midframe`, `port_reset_midframe`, `table_update`, `table_writes_under_load` at full size in the release run |
+| Each reset alone in mid-traffic, and the first transfer after it | met in simulation | each of the five resets has its case and a first-transfer case, with boundary assertions in every case (`doc/verification.rst`, *Resets*); all pass at full size in the release run |
 | Block RAM model that returns unknowns on a same-address collision | met | `ram_sdp`, `ram_tdp`; zero collisions in every case |
-| Every unit alone at a third above its clock | met | `make ooc`: 12 of 12 units on two seeds, commit 9480836 (`runs/ooc`) |
-| Every clock met on grade 8, committed seed and one of three others, no allow-fail | met on 8fec71e, not on the release commit | `make pnr-seeds` on a clean clone of 8fec71e: seeds 1, 2 and 3 meet every clock (core_clk 79.88 to 83.14 MHz, tx_clk 131.63 to 136.95 MHz), seed 4 misses tx_clk at 121.46 MHz (`runs/pnr`, sixth run); the release run on c168a2f missed core_clk on all four seeds (75.60 to 77.27 MHz) |
-| Hold read on every seed | read on every seed | no hold violation listed on any seed of 8fec71e or of the release run (`tools/timing_summary.py`); `make hold-check` shows nextpnr's check failing on a small case; global clock skew is outside it and bounded with an assumed 0.30 ns (`doc/clocking.rst`) |
-| Every crossing listed, synchronized and bounded in routed delays | met on 8fec71e | `make crossings` on the closed seed 1 of 8fec71e: 662 crossing paths, none unlisted, all 27 rows of `flow/crossings.csv` bounded against `doc/clocking.rst` (also on release seed 1) |
+| Every unit alone at a third above its clock | met on 9480836 | `make ooc`: 12 of 12 units on two seeds, commit 9480836 (`runs/ooc`); the transmit MAC of the release alone reaches 182.5 MHz and its path wrapper 178.9 MHz against 167 (`tb/unit/mac/timing.sh` on 245ae29, whose MAC is that of the release) |
+| Every clock met on grade 8, committed seed and one of three others, no allow-fail | met | release run: all four seeds meet every clock, core_clk 81.03 to 83.69 MHz, tx_clk 138.27 to 145.48 MHz (`runs/pnr`) |
+| Hold read on every seed | read on every seed | no hold violation on any seed of the release run (`tools/timing_summary.py`); `make hold-check` shows nextpnr's check failing on a small case; global clock skew is outside it and bounded with an assumed 0.30 ns (`doc/clocking.rst`) |
+| Every crossing listed, synchronized and bounded in routed delays | met | `make crossings` on release seed 1: 662 crossing paths, none unlisted, all 27 rows of `flow/crossings.csv` bounded against `doc/clocking.rst` |
 | Each external interface with a timing budget, assumed figures marked | written | `doc/io_timing.rst`: RGMII receive and transmit against RGMII-ID PHYs, MDIO, SPI; routed-design figures are placeholders with the command that fills them |
 | Every port with its pin and I/O standard, PHY pins grouped at their clock pin | met | `constraints/router.lpf` from the Trellis database, checked in CI by `tools/check_constraints.py` |
-| 90% line coverage | met | 94.7% of 2077 lines in the release run, every unit above 86% (`runs/coverage`); the part itself failed because one case fails |
-| Smoke test on the synthesized netlist | passed outside the release run | `make netlist-sim` (`tb/run_netlist.sh`) writes the netlist from the synthesis JSON and runs `smoke_short` at ci scale on it with the ECP5 cell models of the installed yosys and the bench's DP16KD model: 1936 checks pass, no block RAM collision, on the RTL of 8fec71e with the DP16KD output-register model of 383ca72 (47 min, 36 of them the Verilator build). On c7b8d31 the run stopped at the first buffer block, because the model then lacked the output register; the release run on c168a2f failed this part because the target did not exist yet |
+| 90% line coverage | met | 94.5% of 2088 lines in the release run, every unit above 86% (`runs/coverage`) |
+| Smoke test on the synthesized netlist | met | release run: `make netlist-sim` (`tb/run_netlist.sh`) writes the netlist from the synthesis JSON and runs `smoke_short` at ci scale on it with the ECP5 cell models of the installed yosys and the bench's DP16KD model: 1935 checks pass, no block RAM collision (2591 s, most of it the Verilator build, which needs `-fno-gate` with Verilator 5.046) |
 | Four-state top-level run, no unknown control output after reset | met | release run: 206,163 changes of TXC, TX_CTL, MDC, the MDIO and MISO enables and the interrupt judged from the board reset through traffic, resets and a PLL unlock, none unknown; a copy with `host_irq_n` undriven fails (`runs/release`) |
-| Bitstream packs | met on 8fec71e | `make bitstream` (ecppack) on the closed seed 1 of 8fec71e, and on release seed 1; not committed |
-| CI: lint, unit and top-level testbenches, synthesis, packing, planted faults | met | `make -j6 ci` passed in the release run on c168a2f in 1068 s beside the four routes; `.ci/run` with an empty environment passed in 1077 s on a clean clone of 6c18ada; all three planted faults caught |
-| Grade 7 | not started | |
+| Bitstream packs | met | `make bitstream` (ecppack) on release seed 1; not committed |
+| CI: lint, unit and top-level testbenches, synthesis, packing, planted faults | met | `make -j6 ci` passed in the release run in 808 s beside the four routes; all three planted faults caught |
+| Grade 7 | not closed | not worked on; a first route of the netlist of 245ae29 on grade 7 reaches core_clk 71.65 and 69.60 MHz and tx_clk 114.21 and 118.79 MHz on seeds 1 and 2 (`runs/pnr`) |
 
 ## Known issues
 
-* **Grade-8 closure came after the release run.** The release run on c168a2f
-  missed core_clk on all four seeds (best 77.27 MHz against 78.125) and
-  tx_clk on two. Every core miss ran from an egress port's ready through the
-  crossbar into the engines' bank-release and counter resets. 8fec71e moves
-  those a cycle after the handshake, and its four seeds from a clean clone
-  pass `make pnr-seeds`: seeds 1, 2 and 3 meet every clock, seed 4 misses
-  tx_clk at 121.46 MHz. The RTL of the current head is that of 8fec71e, but
-  no full `make release` has run on it yet, so the simulation figures above
-  are those of c168a2f, whose RTL differs only in the engine's pulses.
-* **A reset in a transmit preamble.** `pll_unlock_midtraffic` fails at full
-  size. The unlock stops the transmit clock after the seventh preamble byte of
-  a frame on port 2, and when the clock returns the MAC, now in reset, sends
-  its four inverted FCS bytes in place of the SFD (`preamble byte 7 is 02` at
-  1404013.8 ns). The specification does not say how a reset in the preamble
-  may end a frame, and a soft reset there would end it the same way.
-* **The netlist smoke test came after the release run.** Its target did not
-  exist on c168a2f, so the release run failed that part. It passes on the
-  RTL of 8fec71e once the bench's DP16KD model has the output register
-  (383ca72), outside a release run; its Verilator build of the netlist takes
-  36 to 56 minutes and needs `-fno-gate` with Verilator 5.046.
 * **Latency corner above 2 us.** The stage-by-stage budget (specification,
   *First-byte latency*) bounds every measured frame, 1698 ns at most from an
   idle ingress. A frame that follows another on the same ingress port at the
@@ -130,10 +108,15 @@ made on.
   latency of the next frame that finds the port busy, grow by up to 200 ppm of
   the burst; past about 2.8 ms it would exceed 2 us. Such a frame does not
   find its port idle, and the cases run 2 ms.
-* **Thin timing margins on grade 8.** Where the clocks close, core_clk has
-  0.1 to 1.1 ns of slack and tx_clk 0.2 to 0.8 ns (`runs/pnr`), so a small
-  change to the netlist can move a seed from pass to fail, as the release run
-  showed. The transmit MAC's longest path is ten LUT levels inside one MAC.
+* **Thin timing margins on grade 8.** In the release run core_clk has 0.46
+  to 0.85 ns of slack and tx_clk 0.77 to 1.13 ns (`runs/pnr`). Earlier, a
+  small change to the netlist moved every seed from pass to fail, so any RTL
+  change needs the four seeds routed again.
+* **Frames cut by a PLL unlock are checked only for their time.** The PLL
+  model leaves a TXC pulse too short to sample as it loses lock, and every
+  frame on the wire loses a byte there. The transmit monitor reports such a
+  frame as cut and skips the rest of it, and the model checks only that the
+  cut falls within a core reset, not how the frame ends.
 * **Drain rate budget.** The free-list testbench misses `drain_rate_grant_delay2`:
   at the chunk store's grant latency the drain frees one chunk every 3.12
   cycles against the specification's budget of 3, because each reader holds
@@ -149,7 +132,7 @@ made on.
   ODDRX1F paths and of every synchronizer's first flop against an assumed
   0.30 ns of skew. On release seed 1 the input and output DDR paths keep
   0.600 ns and the synchronizer flops 0.359 ns, 0.059 ns above it; the other
-  same-clock paths, reported but not judged, keep 0.317 ns at least. The receive capture window holds only for an assumed clock
+  same-clock paths, reported but not judged, keep 0.359 ns at least. The receive capture window holds only for an assumed clock
   insertion delay of 1.0 to 2.0 ns, with 58 taps of DELAYG on RXD and RX_CTL
   (`doc/io_timing.rst`).
 * **Underrun margin under extra read load.** The egress testbench underruns a
@@ -164,4 +147,5 @@ made on.
   measures each unit (specification, *Logic per unit*).
 * **Protocol models are cut down.** Two writers, four chunks, frames of two
   chunks, one egress reader; no liveness check (`doc/protocol_models.rst`).
-* **Grade 7 not started.**
+* **Grade 7 not closed.** A first route on grade 7 misses core_clk by about
+  10 % and tx_clk by 5 to 9 % (`runs/pnr`).

@@ -1,5 +1,48 @@
 # Line coverage of the RTL under the top-level testbench
 
+## Release 1.0 run on 19057d3
+
+The release run (`make release`, its `coverage` part, `JOBS=4 bash
+tb/run_coverage.sh`, 836 s) ran all 36 cases at full size in the coverage
+build, and all 36 pass the judge. The RTL has 94.5 % line coverage, 1973 of
+2088 lines, against the release target of 90 %
+(`verilator_coverage --annotate-min 1` counts the same lines and prints its
+total as 94.00 %).
+
+| Unit | Lines | Covered | Coverage |
+|---|---|---|---|
+| common | 177 | 153 | 86.4% |
+| mac | 316 | 280 | 88.6% |
+| store | 259 | 257 | 99.2% |
+| writer | 183 | 164 | 89.6% |
+| freelist | 206 | 204 | 99.0% |
+| engine | 215 | 211 | 98.1% |
+| egress | 233 | 233 | 100.0% |
+| host | 453 | 425 | 93.8% |
+| top | 46 | 46 | 100.0% |
+| **total** | **2088** | **1973** | **94.5%** |
+
+We read the unreached lines of the annotated sources of this run. They fall
+in the groups of the table under *Lines not reached*, which was drawn up on
+4a40bc7; the line numbers there are those of 4a40bc7. The lines new since
+then are these:
+
+* `register_slice` 34 and 41, the spare entry of the head stream slice
+  between a writer and its engine. It fills only when the engine stops taking
+  the stream while an entry arrives. The engine holds one header during a
+  lookup of 26 cycles, and the last header bytes of two frames come at least
+  33.8 cycles apart (specification, *Forwarding engine*), so no case stalls
+  the stream. No unit testbench covers the slice alone either.
+* `rgmii_tx_mac` 190-192, a transmit reset in the preamble, which now drops
+  TX_CTL. It joins the timing windows group: no reset of the cases falls in a
+  preamble (the PLL unlocks cut frames through the TXC runt instead). The MAC
+  unit testbench resets the MAC in a preamble.
+* `counter_bank` 37-69 and 330 are the lines of `kind_of`, `ring_position`
+  and the scan ring's step, and the `KIND_NONE` arm. They stay in the groups
+  of branches that end in `return`, the elaboration-time function and the
+  unused counter kind, which now takes numbers 9, 22, 27, 29, 30 and 31 of
+  each port.
+
 ## Release run on c168a2f
 
 The release run (`make release`, its `coverage` part, `JOBS=4 bash

@@ -230,7 +230,74 @@ any other                          74369     0.359    0.300  report
 that adds this record is that of 8fec71e; the later commits change only the
 testbench, the documents and the make targets.
 
-![placement](placement_8fec71e_seed1.png)
+
+## Seventh run: 245ae29, four seeds
+
+This commit changes the transmit MAC alone: a reset in the preamble now drops
+TX_CTL at once instead of sending four FCS bytes. Because small netlist
+changes have moved seeds from pass to fail before, the four seeds were routed
+again from a clean clone of 245ae29 with `make pnr-seeds`.
+
+| Seed | core_clk (78.125) | tx_clk (125) | rx clocks (125), lowest | clk_25m (25) | Hold | Router1 |
+|---|---|---|---|---|---|---|
+| 1 | 80.25 | 134.41 | 156.81 (rx3) | 121.95 | none | 726 s |
+| 2 | 81.42 | 137.95 | 147.82 (rx7) | 127.37 | none | 690 s |
+| 3 | 81.25 | 129.82 | 154.92 (rx7) | 112.92 | none | 831 s |
+| 4 | 83.33 | 132.47 | 151.22 (rx1) | 123.84 | none | 748 s |
+
+All four seeds meet every clock, seed 4 for the first time. The core slack is
+0.34 to 0.80 ns and the tx slack 0.30 to 0.75 ns, still thin.
+
+## Release 1.0 run: 19057d3, four seeds
+
+The release commit adds the removal of two counters (numbers 9 and 27 no
+longer counted, their event wiring gone) to the transmit MAC change of the
+seventh run. Its four seeds were routed by `make release` on a clean clone
+(`runs/release`), side by side with the simulations.
+
+| Seed | core_clk (78.125) | tx_clk (125) | rx clocks (125), lowest | clk_25m (25) | Hold | Router1 |
+|---|---|---|---|---|---|---|
+| 1 | 81.03 | 139.10 | 135.76 (rx0) | 132.94 | none | 775 s |
+| 2 | 82.13 | 140.61 | 157.83 (rx5) | 118.78 | none | 770 s |
+| 3 | 82.62 | 138.27 | 146.97 (rx5) | 139.47 | none | 715 s |
+| 4 | 83.69 | 145.48 | 157.38 (rx1) | 116.14 | none | 876 s |
+
+`tools/timing_summary.py`: "pass: committed seed seed1 meets every clock, and
+so does at least one other seed; no seed has a hold violation". All four seeds
+meet every clock. The core slack is 0.46 to 0.85 ns and the tx slack 0.77 to
+1.13 ns.
+
+`make crossings` on seed 1 matched 662 crossing paths, none unlisted, with
+0 of 27 list rows failing. The hold bound at the assumed 0.30 ns of skew:
+
+```
+hold at zero clock skew            paths margin ns  skew ns  result
+input DDR to fabric                  112     0.600    0.300  pass
+fabric to output DDR                 120     0.600    0.300  pass
+out of a synchronizer flop           745     0.359    0.300  pass
+any other                          73618     0.359    0.300  report
+```
+
+`make bitstream` packed seed 1; the bitstream is not committed.
+
+![placement](placement_19057d3_seed1.png)
 
 The picture shows seed 1 of this run, one colour per unit, with the floorplan
 region of the buffer blocks outlined.
+
+## First look at grade 7: 245ae29, seeds 1 and 2
+
+To see how far grade 7 is, the synthesized netlist of the seventh run was
+placed and routed with `--speed 7` on seeds 1 and 2, otherwise with the
+commands of `make pnr`. Grade 7 has not been worked on.
+
+| Seed | core_clk (78.125) | tx_clk (125) | rx clocks (125), lowest | clk_25m (25) | Router1 |
+|---|---|---|---|---|---|
+| 1 | 71.65 FAIL | 114.21 FAIL | 131.25 | 114.25 | 816 s |
+| 2 | 69.60 FAIL | 118.79 FAIL | 136.18 | 108.83 | 731 s |
+
+The core path of seed 1 runs from one egress port's `free_valid` through the
+free list's count of pending frees into another port's `queued_chunks`,
+13.96 ns with 10.01 ns of routing. The tx path of seed 1 is the transmit
+reset copy of port 3 into the MAC's state register, 8.76 ns with 6.07 ns of
+routing. Grade 7 needs about 10 % more on core_clk and 5 to 9 % on tx_clk.

@@ -1,35 +1,49 @@
 # Release run
 
-`make release` ran once on a clean clone of commit c168a2f, from 19:28 to
-20:29 (61 minutes of wall time), with `build/` a plain folder of the clone. `flow/release.sh` routes the
-four seeds on four cores while the simulations run on the others, and ends with
-the summary below.
+Release 1.0 is commit 19057d3. `make release` ran once on a clean clone of
+that commit, from 23:35 to 00:34 (59 minutes of wall time), with `build/` a
+plain folder of the clone. `flow/release.sh` synthesizes the design and
+builds the reference model first, then runs three chains side by side: the
+four seeds with the crossing report and ecppack, the netlist case followed by
+the four-state run, and CI followed by the full-size cases and coverage. It
+ends with the summary below.
 
 ```
-commit c168a2f
+commit 19057d3
 part         result  seconds
-ci           pass       1068
-full-sim     FAIL        699
-coverage     FAIL       1058
-netlist-sim  FAIL          0
-four-state   pass        852
-pnr-seeds    FAIL       2307
-crossings    pass         48
-bitstream    pass          9
-release: 4 part(s) failed or did not run; logs in build/release
+synth        pass        364
+ci           pass        808
+full-sim     pass        540
+coverage     pass        836
+netlist-sim  pass       2591
+four-state   pass        560
+pnr-seeds    pass       1603
+crossings    pass         34
+bitstream    pass          3
+release: every part passed
 ```
 
 | Part | Result | What it showed |
 |---|---|---|
-| `ci` | pass, 1068 s | lint, eight unit testbenches (the free list with its one listed miss), 376 model and tool unit checks, `smoke_short`, synthesis, packing, 656 constraint checks, three planted faults caught, the hold case |
-| `full-sim` | FAIL, 699 s | 35 of 36 cases pass at full size; `pll_unlock_midtraffic` fails (`runs/sim`) |
-| `coverage` | FAIL, 1058 s | 94.7 % of 2077 RTL lines over all 36 cases; the part fails because `pll_unlock_midtraffic` fails (`runs/coverage`) |
-| `netlist-sim` | FAIL | the target does not exist yet, so this part could not run |
-| `four-state` | pass, 852 s | Icarus, 832 us of the top level through traffic, a soft reset, MDIO reads, a PLL unlock and a second board reset: 206,163 changes of the control outputs judged, none unknown after the board reset; the copy with `host_irq_n` undriven failed as it must |
-| `pnr-seeds` | FAIL, 2307 s | no seed met every clock: core_clk 75.60 to 77.27 MHz, tx_clk missed on seeds 2 and 3; no hold violation on any seed (`runs/pnr`) |
-| `crossings` | pass, 48 s | seed 1: 662 crossing paths, none unlisted, 27 of 27 rows bounded, on a route that misses core_clk |
-| `bitstream` | pass, 9 s | ecppack packed seed 1; the bitstream is not committed |
+| `synth` | pass, 364 s | yosys with `read_slang` and `synth_ecp5` on the whole design |
+| `ci` | pass, 808 s | lint, eight unit testbenches (the free list with its one listed miss), 378 model and tool unit checks, `smoke_short`, packing, the constraint checks, three planted faults caught, the hold case |
+| `full-sim` | pass, 540 s | all 36 cases pass at full size, worst first-byte latency 1589 ns (`runs/sim`) |
+| `coverage` | pass, 836 s | 94.5 % of 2088 RTL lines over all 36 cases, which all pass (`runs/coverage`) |
+| `netlist-sim` | pass, 2591 s | `smoke_short` at ci scale on the synthesized netlist with the ECP5 cell models of the installed yosys: 1935 checks pass, no block RAM collision |
+| `four-state` | pass, 560 s | Icarus, 832 us of the top level through traffic, a soft reset, MDIO reads, a PLL unlock and a second board reset: 206,163 changes of the control outputs judged, none unknown after the board reset; the copy with `host_irq_n` undriven failed as it must |
+| `pnr-seeds` | pass, 1603 s | all four seeds meet every clock on grade 8, core_clk 81.03 to 83.69 MHz, tx_clk 138.27 to 145.48 MHz, no hold violation (`runs/pnr`) |
+| `crossings` | pass, 34 s | seed 1: 662 crossing paths, none unlisted, 27 of 27 rows bounded |
+| `bitstream` | pass, 3 s | ecppack packed seed 1; the bitstream is not committed |
 
-The summary script was seen to fail: this run ends with a non-zero status, and
-a part whose target is missing (`netlist-sim`) is counted as a failure, not
-skipped.
+The summary counts a part whose status file is missing as a failure. The
+earlier release run on c168a2f ended with a non-zero status and four failing
+parts, one of them a part whose target did not exist yet.
+
+## Earlier release run on c168a2f
+
+`make release` on a clean clone of c168a2f (61 minutes) passed ci,
+four-state, crossings and bitstream. `full-sim` and `coverage` failed on
+`pll_unlock_midtraffic` (`runs/sim`), `netlist-sim` failed because its target
+came later, and `pnr-seeds` missed core_clk on all four seeds (75.60 to 77.27
+MHz). The closure fixes of 8fec71e, the monitor's handling of the TXC runt
+and the netlist target came after it.

@@ -1,9 +1,9 @@
 # Top-level testbench at full size
 
 Every case of `tools/make_stimulus.py` was run at full scale in Verilator by
-the release run on commit c168a2f (`make release`, its `full-sim` part, six
-cases side by side, 699 s), each judged by the reference model. 35 of the 36
-cases pass; `pll_unlock_midtraffic` fails (below). The line-rate cases drive
+the release run on commit 19057d3 (`make release`, its `full-sim` part, six
+cases side by side, 540 s), each judged by the reference model. All 36 cases
+pass. The line-rate cases drive
 all eight ports back to back for 2 ms, each ingress to its own idle egress
 port, with no drop allowed and every frame flagged for the 2 us latency bound;
 `congestion_3to1` runs 5 ms.
@@ -15,42 +15,42 @@ the busiest window.
 
 | Case | Result | Checks passed / failed | Latency worst / mean (ns) | Write port mean / peak (%) | Read port mean / peak (%) | Wall time (s) |
 |---|---|---|---|---|---|---|
-| bad_frames | pass | 464 / 0 | - | 7.8 / 13.0 | 6.9 / 9.7 | 53 |
-| board_reset_midtraffic | pass | 5248 / 0 | - | 38.9 / 57.0 | 20.4 / 39.8 | 131 |
-| clock_loss_first_frame | pass | 1015 / 0 | 1356 / 1352 | 32.4 / 35.1 | 32.4 / 35.3 | 46 |
-| clock_loss_midframe | pass | 1800 / 0 | - | 37.9 / 40.1 | 37.9 / 40.3 | 60 |
-| congestion_3to1 | pass | 3368 / 0 | 1376 / 1313 | 16.7 / 19.7 | 6.7 / 9.8 | 184 |
-| core_reset_midtraffic | pass | 4999 / 0 | - | 38.8 / 72.3 | 19.4 / 39.9 | 131 |
-| core_reset_table | pass | 3775 / 0 | - | 39.1 / 68.6 | 18.1 / 40.2 | 123 |
-| drain_all_ports | pass | 23619 / 0 | - | 45.1 / 46.0 | 0.0 / 0.0 | 96 |
-| drain_short_drops | pass | 21416 / 0 | 1424 / 1293 | 41.6 / 44.1 | 2.1 / 4.7 | 105 |
-| ecc_double | pass | 170 / 0 | - | 4.6 / 5.1 | 4.5 / 5.2 | 33 |
-| ecc_single | pass | 157 / 0 | - | 4.7 / 5.0 | 4.7 / 5.2 | 34 |
-| ecc_single_weight5 | pass | 137 / 0 | - | 4.8 / 5.1 | 4.8 / 5.1 | 31 |
-| header_checks_every_port | pass | 779 / 0 | 1383 / 1331 | 14.1 / 16.1 | 3.4 / 4.8 | 85 |
-| host_access_in_reset | pass | 1021 / 0 | - | 33.8 / 37.5 | 33.8 / 37.5 | 75 |
-| host_registers | pass | 195 / 0 | 1357 / 1296 | 2.1 / 4.5 | 2.1 / 4.7 | 36 |
-| ihl_options | pass | 243 / 0 | 1490 / 1367 | 2.8 / 3.8 | 1.3 / 3.3 | 38 |
-| latency_idle_ihl15 | pass | 41736 / 0 | 1521 / 1484 | 41.2 / 44.5 | 41.2 / 44.5 | 126 |
-| latency_idle_ihl5 | pass | 41721 / 0 | 1466 / 1340 | 41.2 / 44.3 | 41.2 / 44.7 | 125 |
-| linerate_1518 | pass | 4003 / 0 | 1589 / 1432 | 39.7 / 40.5 | 39.7 / 42.0 | 140 |
-| linerate_64 | pass | 71539 / 0 | 1420 / 1237 | 30.4 / 31.0 | 30.4 / 31.2 | 135 |
-| linerate_65 | pass | 70699 / 0 | 1469 / 1343 | 45.1 / 45.9 | 45.1 / 46.0 | 130 |
-| linerate_71 | pass | 66043 / 0 | 1423 / 1310 | 42.1 / 42.3 | 42.1 / 42.4 | 130 |
-| linerate_96 | pass | 51835 / 0 | 1515 / 1419 | 33.0 / 33.4 | 33.0 / 33.7 | 125 |
-| linerate_mix | pass | 9199 / 0 | 1558 / 1418 | 39.2 / 39.8 | 39.2 / 40.3 | 129 |
-| partial_last_word | pass | 255 / 0 | 1381 / 1314 | 1.8 / 2.1 | 1.8 / 2.3 | 32 |
-| pll_glitch_host_access | pass | 3661 / 0 | - | 38.8 / 63.9 | 10.0 / 40.0 | 138 |
-| pll_unlock_midtraffic | FAIL | 5385 / 1 | - | - | - | 149 |
-| port_reset_all_repeated | pass | 13485 / 0 | - | 35.5 / 46.0 | 35.4 / 46.1 | 84 |
-| port_reset_first_frame | pass | 1066 / 0 | 1367 / 1358 | 32.5 / 35.0 | 32.5 / 35.2 | 56 |
-| port_reset_midframe | pass | 5267 / 0 | - | 38.9 / 39.8 | 38.9 / 40.4 | 80 |
-| runt_then_frame | pass | 2003 / 0 | 1363 / 1282 | 18.1 / 18.8 | 6.4 / 6.9 | 47 |
-| rx_overflow_after_reset | pass | 9731 / 0 | 1422 / 1246 | 33.6 / 48.7 | 30.3 / 36.3 | 116 |
-| smoke_short | pass | 1976 / 0 | - | 26.9 / 29.7 | 25.0 / 28.1 | 60 |
-| spi_read_turnaround | pass | 1260 / 0 | - | 29.6 / 33.8 | 27.9 / 33.6 | 72 |
-| table_update | pass | 8488 / 0 | - | 37.6 / 39.7 | 35.1 / 40.8 | 145 |
-| table_writes_under_load | pass | 113703 / 0 | 1467 / 1240 | 30.4 / 31.2 | 30.4 / 31.2 | 186 |
+| bad_frames | pass | 462 / 0 | - | 7.8 / 13.0 | 6.9 / 9.7 | 52 |
+| board_reset_midtraffic | pass | 5240 / 0 | - | 38.9 / 57.0 | 20.4 / 39.8 | 111 |
+| clock_loss_first_frame | pass | 1014 / 0 | 1356 / 1352 | 32.4 / 35.1 | 32.4 / 35.3 | 39 |
+| clock_loss_midframe | pass | 1799 / 0 | - | 37.9 / 40.1 | 37.9 / 40.3 | 45 |
+| congestion_3to1 | pass | 3368 / 0 | 1376 / 1313 | 16.7 / 19.7 | 6.7 / 9.8 | 156 |
+| core_reset_midtraffic | pass | 4991 / 0 | - | 38.8 / 72.3 | 19.4 / 39.9 | 105 |
+| core_reset_table | pass | 3767 / 0 | - | 39.1 / 68.6 | 18.1 / 40.2 | 103 |
+| drain_all_ports | pass | 23619 / 0 | - | 45.1 / 46.0 | 0.0 / 0.0 | 85 |
+| drain_short_drops | pass | 21416 / 0 | 1424 / 1293 | 41.6 / 44.1 | 2.1 / 4.7 | 92 |
+| ecc_double | pass | 169 / 0 | - | 4.6 / 5.1 | 4.5 / 5.2 | 29 |
+| ecc_single | pass | 156 / 0 | - | 4.7 / 5.0 | 4.7 / 5.2 | 25 |
+| ecc_single_weight5 | pass | 136 / 0 | - | 4.8 / 5.1 | 4.8 / 5.1 | 25 |
+| header_checks_every_port | pass | 779 / 0 | 1383 / 1331 | 14.1 / 16.1 | 3.4 / 4.8 | 54 |
+| host_access_in_reset | pass | 1021 / 0 | - | 33.8 / 37.5 | 33.8 / 37.5 | 51 |
+| host_registers | pass | 195 / 0 | 1357 / 1296 | 2.1 / 4.5 | 2.1 / 4.7 | 25 |
+| ihl_options | pass | 243 / 0 | 1490 / 1367 | 2.8 / 3.8 | 1.3 / 3.3 | 25 |
+| latency_idle_ihl15 | pass | 41736 / 0 | 1521 / 1484 | 41.2 / 44.5 | 41.2 / 44.5 | 97 |
+| latency_idle_ihl5 | pass | 41721 / 0 | 1466 / 1340 | 41.2 / 44.3 | 41.2 / 44.7 | 95 |
+| linerate_1518 | pass | 4003 / 0 | 1589 / 1432 | 39.7 / 40.5 | 39.7 / 42.0 | 98 |
+| linerate_64 | pass | 71539 / 0 | 1420 / 1237 | 30.4 / 31.0 | 30.4 / 31.2 | 97 |
+| linerate_65 | pass | 70699 / 0 | 1469 / 1343 | 45.1 / 45.9 | 45.1 / 46.0 | 97 |
+| linerate_71 | pass | 66043 / 0 | 1423 / 1310 | 42.1 / 42.3 | 42.1 / 42.4 | 92 |
+| linerate_96 | pass | 51835 / 0 | 1515 / 1419 | 33.0 / 33.4 | 33.0 / 33.7 | 91 |
+| linerate_mix | pass | 9199 / 0 | 1558 / 1418 | 39.2 / 39.8 | 39.2 / 40.3 | 97 |
+| partial_last_word | pass | 255 / 0 | 1381 / 1314 | 1.8 / 2.1 | 1.8 / 2.3 | 21 |
+| pll_glitch_host_access | pass | 3653 / 0 | - | 38.8 / 63.9 | 10.0 / 40.0 | 105 |
+| pll_unlock_midtraffic | pass | 5378 / 0 | - | 38.9 / 55.8 | 20.3 / 39.8 | 122 |
+| port_reset_all_repeated | pass | 13477 / 0 | - | 35.5 / 46.0 | 35.4 / 46.1 | 66 |
+| port_reset_first_frame | pass | 1065 / 0 | 1367 / 1358 | 32.5 / 35.0 | 32.5 / 35.2 | 38 |
+| port_reset_midframe | pass | 5266 / 0 | - | 38.9 / 39.8 | 38.9 / 40.4 | 78 |
+| runt_then_frame | pass | 2003 / 0 | 1363 / 1282 | 18.1 / 18.8 | 6.4 / 6.9 | 43 |
+| rx_overflow_after_reset | pass | 9723 / 0 | 1422 / 1246 | 33.6 / 48.7 | 30.3 / 36.3 | 107 |
+| smoke_short | pass | 1975 / 0 | - | 26.9 / 29.7 | 25.0 / 28.1 | 49 |
+| spi_read_turnaround | pass | 1260 / 0 | - | 29.6 / 33.8 | 27.9 / 33.6 | 75 |
+| table_update | pass | 8488 / 0 | - | 37.6 / 39.7 | 35.1 / 40.8 | 132 |
+| table_writes_under_load | pass | 113703 / 0 | 1467 / 1240 | 30.4 / 31.2 | 30.4 / 31.2 | 140 |
 
 The worst first-byte latency is 1589 ns, with 1518-byte frames on all ports,
 against the bound of 2000 ns. Most line-rate frames find their egress port
@@ -60,25 +60,27 @@ clock's gain on the transmit clock over the burst; the specification's
 apart. The read port peaks at 46.0% with 65-byte frames, against the
 specification's budget of 45% of the slots on average; the mean is 45.1%.
 
-## Closing commit
+## Earlier runs on the closing RTL
 
 `JOBS=7 make full-sim` on a clean clone of 660ff1f, whose RTL is that of the
-closed route 8fec71e, gave the same result: 35 of 36 cases pass and
-`pll_unlock_midtraffic` fails. The worst latencies are unchanged: 1589 ns
-(`linerate_1518`), 1558 ns (`linerate_mix`), 1521 ns (`latency_idle_ihl15`)
-and 1466 ns (`latency_idle_ihl5`).
+closed route 8fec71e, gave 35 of 36 passing cases with the same worst
+latencies as above, and the release run on c168a2f the same. The one failure
+was `pll_unlock_midtraffic`, below.
 
-## pll_unlock_midtraffic fails at full size
+## pll_unlock_midtraffic and the TXC runt
 
-The PLL unlock at 1394000 ns stops the transmit clock after the seventh
-preamble byte of a frame on port 2. When the clock returns at 1404000 ns the
-transmit MAC, now in reset, ends the frame with its four inverted FCS bytes in
-place of the SFD, and the transmit monitor reports `tx 2 preamble byte 7 is 02`
-at 1404013.765 ns. The specification does not say how a reset in the preamble
-may end a frame, and a soft reset there would end it the same way; the other
-reset cases never hit a preamble. The case passed at full size on the branch
-where it was written, whose RTL had the reset one cycle earlier. It stays in
-and fails.
+In those runs the PLL unlock at 1394000 ns came while port 2 was in the
+preamble of a frame, and the transmit monitor reported `tx 2 preamble byte 7
+is 02` at 1404013.765 ns. We first read this as a reset in the preamble, and
+the transmit MAC now drops TX_CTL at once when a reset finds it there
+(75c64e9). The case still failed with the same line. The byte 0x02 is the
+first destination byte of that frame: as the PLL model loses lock it leaves a
+TXC pulse shorter than the monitor's 2 ns sample delay, the MAC sends its SFD
+on that edge, and the monitor, which passes over the runt, never sees it. The
+monitor now reports every frame that loses a byte to the runt with a `cut`
+line and skips the rest of it, and the model accepts a `cut` line only within
+a core reset (cc6c416). At full scale the unlock cuts a frame on all eight
+ports at 1394004 ns, and the case passes.
 
 ## Earlier runs
 
