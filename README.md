@@ -124,6 +124,13 @@ unless a row names another run. Every part of that run passed, from 23:35 to
   load of seven ports dropping 65-byte frames needs one every 3.79 cycles, and
   `drain_short_drops` and `drain_all_ports` pass at full size. Listed in
   `tests/known_misses.txt`; one attempt (four chains followed at once).
+* **Bad frames are ended, not discarded.** A frame whose bad `ENTRY_END` is
+  already in the TX FIFO when the frame starts is sent with an inverted FCS,
+  because the transmit MAC sees only the entry after `ENTRY_START`. Only a
+  frame whose first word is uncorrectable is discarded. The link partner
+  drops the others by their FCS, at the cost of their wire time.
+  `CNT_TX_BAD_DISCARDED` and `CNT_RX_START_IN_FRAME`, which no case could
+  move, are removed (specification, *Transmit endings*).
 * **A counter that no case moves.** `CNT_DROP_NO_BUFFER` was not reached by
   any schedule we tried (`runs/sim`), and we have no proof that it cannot be.
   It stays in the register map.
