@@ -19,8 +19,9 @@ and every figure carries one of these marks:
 * **interface**: a limit of this design's own specification, given in the
   interface note (section SPI timing).
 * **design**: a cycle count of the RTL at its clock.
-* **routed**: taken from the routed design. These are placeholders until a
-  route of the current netlist is read, with the command in the last section.
+* **routed**: taken from the routed design of seed 1 of release 1.0
+  (19057d3) with the command in the last section, plus the I/O buffer delays
+  of the Trellis database given there.
 * **assumed**: our estimate, with its basis. Figures taken from the Trellis
   speed-8 timing database are marked assumed, because nextpnr does not apply
   them to the I/O cells concerned and no data sheet backs them here.
@@ -159,17 +160,16 @@ Oscillator tolerance                                         ±100 ppm          
 MDC period, high and low                                     440, 200, 240 ns     design
 MDIO change after MDC falls                                  40 ns                design
 Pin sampled after the previous MDC rise                      400 ns               design
-MDC against MDIO, register to pin, skew                      10 ns                routed (placeholder)
-MDC register to pin plus MDIO pin to synchronizer            20 ns                routed (placeholder), plus the buffer
-                                                                                  rows of the Trellis database
+MDC against MDIO, register to pin, skew                      1.3 ns               routed, with the output buffer spread
+MDC register to pin plus MDIO pin to synchronizer            12.2 ns              routed, with both buffers
 Board delay, each way                                        1 ns                 assumed
 ===========================================================  ===================  ===========================================
 
 * MDC period: 440 × (1 − 100 ppm) − 400 = 39.96 ns of slack. High and low
   keep 40 and 80 ns over their 160 ns minimum.
-* Write setup at the PHY: 200 − 10 − 1 − 10 = 179 ns of slack.
-* Write hold at the PHY: 240 − 10 − 1 − 10 = 219 ns of slack.
-* Read setup at the synchronizer: 400 − (20 + 1 + 300 + 1) = 78 ns of slack.
+* Write setup at the PHY: 200 − 1.3 − 1 − 10 = 187.7 ns of slack.
+* Write hold at the PHY: 240 − 1.3 − 1 − 10 = 227.7 ns of slack.
+* Read setup at the synchronizer: 400 − (12.2 + 1 + 300 + 1) = 85.8 ns of slack.
 * Read hold: the PHY holds the bit until the next MDC rise, which comes 40 ns
   after the sample plus the MDC output delay, so at least 40 ns of slack.
 
@@ -190,10 +190,9 @@ Figure                                                       Value              
 SCK frequency                                                at most 6.25 MHz     interface
 SCK high and low                                             at least 80 ns       interface
 MISO change after a rising SCK edge, at the registers        80 to 120 ns         design
-SCK pin to synchronizer plus MISO register to pin            8 ns                 routed (placeholder), plus the buffer
-                                                                                  rows of the Trellis database
-SCK against MOSI, pin to synchronizer, skew                  2 ns                 routed (placeholder)
-Synchronizer register setup plus hold                        0.3 ns               routed (placeholder)
+SCK pin to synchronizer plus MISO register to pin            9.9 ns               routed, with both buffers
+SCK against MOSI, pin to synchronizer, skew                  0.6 ns               routed, with the input buffer spread
+Synchronizer register setup plus hold                        0.231 ns             routed
 Host MISO setup and hold                                     10 ns, 5 ns          assumed
 Host MOSI change after the falling SCK edge                  at most 20 ns        assumed
 Board delay, each way                                        1 ns                 assumed
@@ -202,7 +201,7 @@ Core read, last address bit to data loaded                   420.8 ns           
 
 The host samples MISO on the rising edge after the one that launched it.
 
-* MISO setup at the host: 160 − (1 + 120 + 8 + 1) − 10 = 20 ns of slack.
+* MISO setup at the host: 160 − (1 + 120 + 9.9 + 1) − 10 = 18.1 ns of slack.
 * MISO hold at the host: 80 − 5 = 75 ns of slack.
 * Core read turnaround: 1280 − 420.8 = 859.2 ns of slack at 6.25 MHz.
 
@@ -212,18 +211,18 @@ the register aperture when the sample before it went metastable and resolved
 low. A mode 0 host that changes MOSI on the falling edge holds it for the SCK
 high time:
 
-* MOSI setup: 80 − 20 − 1 − 2 − 0.3 = 56.7 ns of slack.
-* MOSI hold: 80 − (40 + 2 + 0.3) = 37.7 ns of slack.
+* MOSI setup: 80 − 20 − 1 − 0.6 − 0.231 = 58.2 ns of slack.
+* MOSI hold: 80 − (40 + 0.6 + 0.231) = 39.2 ns of slack.
 
 The interface note asks MOSI to be stable up to 40 ns after the rising edge.
 That figure is short by the SCK to MOSI skew and the register aperture, up to
-2.3 ns with the placeholder figures, for a host that changes MOSI earlier than
+0.9 ns with the routed figures, for a host that changes MOSI earlier than
 the falling edge.
 
 Routed figures
 --------------
 
-The placeholders come from a place and route of the current netlist:
+The routed figures come from seed 1 of the release run of 19057d3:
 
 .. code-block:: sh
 
@@ -239,8 +238,34 @@ bank 0 input and output, 0.826 to 0.876 ns and 1.736 to 1.766 ns for the side
 banks. The RGMII paths are inside the I/O tiles and do not change with the
 route.
 
-No route of the current netlist has been read for this note, so every routed
-figure above is still the placeholder budget.
+The report of that route, in ns (global clock nets carry no delay):
+
+.. code-block:: text
+
+   port       kind    min ns  max ns  setup   hold
+   spi_sck    in       2.450   2.866  0.000  0.231
+   spi_cs_n   in       1.167   1.332  0.000  0.231
+   spi_mosi   in       2.416   2.804  0.000  0.231
+   spi_miso   out      3.199   3.822
+   spi_miso   enable   1.853   2.309
+   mdc[0]     out      2.460   2.830
+   mdio[0]    in       3.238   3.645  0.000  0.231
+   mdio[0]    out      2.472   2.841
+   mdio[0]    enable   3.034   3.526
+   mdc[1]     out      4.518   5.094
+   mdio[1]    in       3.507   3.867  0.000  0.231
+   mdio[1]    out      4.681   5.287
+   mdio[1]    enable   5.080   5.804
+
+The table rows take the worse MDIO bus and the bank 0 buffers, the slower
+ones, for every pin. A sum adds the largest fabric delays and the largest
+buffer delays, for example 5.094 + 3.867 + 2.193 + 0.970 = 12.12 ns for
+MDC out and MDIO in on bus 1, rounded up to 12.2 ns. A skew takes the largest difference of
+the two fabric paths and adds the whole spread of the buffer rows, because
+the pins may sit in different banks: 0.769 + 0.457 = 1.23 ns for MDC against
+MDIO, 0.450 + 0.144 = 0.59 ns for SCK against MOSI. Another route of the
+same netlist moves these figures by a few tenths of a nanosecond, against
+slacks of tens of nanoseconds.
 
 What was run
 ------------
@@ -251,11 +276,13 @@ What was run
   model's tap count, a named mode and a pulse shorter than the delay.
 * The short top-level case ``smoke_short`` with the delayed receive data.
 * The unit tests of ``io_paths.py`` on ``tests/cases/io_paths.sdf``.
+* ``io_paths.py`` on the routed SDF of seed 1 of the release run, which
+  found a path for all 13 SPI and MDIO pin bits.
 * The host unit testbench, whose PHY model checks the MDC period, high and
   low times scaled to an oscillator 100 ppm fast, answers reads with the
   300 ns output delay and holds each bit only up to the next MDC rise.
   With ten cycles per period it reported the period as 399.96 ns.
 
-Nothing here was measured on a board, and no placed and routed netlist was
-read. The insertion delay, the tap tolerance and the ``tx_clk`` duty cycle
+Nothing here was measured on a board. Of the routed design, only the SPI
+and MDIO paths were read. The insertion delay, the tap tolerance and the ``tx_clk`` duty cycle
 remain the assumptions that the receive and transmit margins depend on.

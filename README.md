@@ -84,7 +84,7 @@ unless a row names another run. Every part of that run passed, from 23:35 to
 | Every clock met on grade 8, committed seed and one of three others, no allow-fail | met | release run: all four seeds meet every clock, core_clk 81.03 to 83.69 MHz, tx_clk 138.27 to 145.48 MHz (`runs/pnr`) |
 | Hold read on every seed | read on every seed | no hold violation on any seed of the release run (`tools/timing_summary.py`); `make hold-check` shows nextpnr's check failing on a small case; global clock skew is outside it and bounded with an assumed 0.30 ns (`doc/clocking.rst`) |
 | Every crossing listed, synchronized and bounded in routed delays | met | `make crossings` on release seed 1: 662 crossing paths, none unlisted, all 27 rows of `flow/crossings.csv` bounded against `doc/clocking.rst` |
-| Each external interface with a timing budget, assumed figures marked | written | `doc/io_timing.rst`: RGMII receive and transmit against RGMII-ID PHYs, MDIO, SPI; routed-design figures are placeholders with the command that fills them |
+| Each external interface with a timing budget, assumed figures marked | written | `doc/io_timing.rst`: RGMII receive and transmit against RGMII-ID PHYs, MDIO, SPI; the MDIO and SPI pin paths from release seed 1 (`tools/io_paths.py`), least slack 18.1 ns (MISO setup at the host) |
 | Every port with its pin and I/O standard, PHY pins grouped at their clock pin | met | `constraints/router.lpf` from the Trellis database, checked in CI by `tools/check_constraints.py` |
 | 90% line coverage | met | 94.5% of 2088 lines in the release run, every unit above 86% (`runs/coverage`) |
 | Smoke test on the synthesized netlist | met | release run: `make netlist-sim` (`tb/run_netlist.sh`) writes the netlist from the synthesis JSON and runs `smoke_short` at ci scale on it with the ECP5 cell models of the installed yosys and the bench's DP16KD model: 1935 checks pass, no block RAM collision (2591 s, most of it the Verilator build, which needs `-fno-gate` with Verilator 5.046) |
