@@ -18,9 +18,10 @@ fi
 # One line per run; a run without its line fails the sweep.
 sweep() {
   local previous=$1 length=$2 ihl=$3 step=$4 phase line
+  shift 4
   for phase in $(seq 0 "$step" 12799); do
-    line=$("$out/obj/bound" +previous="$previous" +length="$length" +ihl="$ihl" +phase="$phase" | grep '^bound ') || {
-      echo "latency_bound: FAIL, no result for previous=$previous length=$length ihl=$ihl phase=$phase" >&2
+    line=$("$out/obj/bound" +previous="$previous" +length="$length" +ihl="$ihl" +phase="$phase" "$@" | grep '^bound ') || {
+      echo "latency_bound: FAIL, no result for previous=$previous length=$length ihl=$ihl phase=$phase $*" >&2
       return 1
     }
     echo "$line"
@@ -62,6 +63,29 @@ for frame in 82:15 96:15; do
   done
   echo "behind a frame, $length bytes: start point $(worst start_ns < "$file")" | tee -a "$results"
   echo "behind a frame, $length bytes, IHL $ihl: last header entry taken $(worst header_ns < "$file")" | tee -a "$results"
+done
+
+# ADMISSION AND HEAD CHUNK SHARING SEVEN WAITS
+# A writer that waits a cycles for admission waits at most 7 - a for its head
+# chunk (specification, *Frames behind other frames*).
+for frame in 82:15 96:15; do
+  length=${frame%:*}
+  ihl=${frame#*:}
+  file="$out/shared_${length}_$ihl.txt"
+  : > "$file"
+  for previous in 64 65 66 96 97 128 129 1518; do
+    for admit in $(seq 0 7); do
+      sweep "$previous" "$length" "$ihl" 400 +admit_wait="$admit" +head_wait=$((7 - admit)) >> "$file" || status=1
+    done
+  done
+  for field in start_ns header_ns; do
+    previous=$(worst "$field" < "$file" | sed -E 's/.*previous=([0-9]+).*/\1/')
+    for admit in $(seq 0 7); do
+      sweep "$previous" "$length" "$ihl" 100 +admit_wait="$admit" +head_wait=$((7 - admit)) >> "$file" || status=1
+    done
+  done
+  echo "behind a frame, shared admission and head chunk wait, $length bytes: start point $(worst start_ns < "$file")" | tee -a "$results"
+  echo "behind a frame, shared admission and head chunk wait, $length bytes, IHL $ihl: last header entry taken $(worst header_ns < "$file")" | tee -a "$results"
 done
 
 exit $status

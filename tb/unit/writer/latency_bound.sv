@@ -7,6 +7,8 @@ module tb_writer_latency_bound;
   int length = 96;
   int phase_ps = 0;      // core clock edges against the first byte
   int wait_cycles = 7;   // seven other writers ahead at every arbiter
+  int admit_wait = -1;   // admission and head chunk alone, the common wait if negative
+  int head_wait = -1;
   int ihl = 5;           // the last header byte is in entry 3 + IHL
   longint cycle = -1;
 
@@ -19,6 +21,12 @@ module tb_writer_latency_bound;
     void'($value$plusargs("phase=%d", phase_ps));
     void'($value$plusargs("wait=%d", wait_cycles));
     void'($value$plusargs("ihl=%d", ihl));
+    void'($value$plusargs("admit_wait=%d", admit_wait));
+    void'($value$plusargs("head_wait=%d", head_wait));
+    if (admit_wait < 0)
+      admit_wait = wait_cycles;
+    if (head_wait < 0)
+      head_wait = wait_cycles;
   end
 
   // CORE CLOCK
@@ -111,6 +119,7 @@ module tb_writer_latency_bound;
   int                   admit_age, alloc_age, write_age, link_age;
   logic [2:0]           done_pipe;
   logic [CHUNK_W-1:0]   next_chunk;
+  logic                 head_pending;
 
   always_ff @(posedge clock) begin
     admit_age <= admit_request && !admit_done ? admit_age + 1 : 0;
@@ -118,14 +127,18 @@ module tb_writer_latency_bound;
     write_age <= write_valid && !write_ready ? write_age + 1 : 0;
     link_age  <= link_valid && !link_ready ? link_age + 1 : 0;
     done_pipe <= {done_pipe[1:0], write_ready};
+    if (reset || alloc_ready)
+      head_pending <= 1'b0;
+    else if (admit_done)
+      head_pending <= 1'b1;
     if (reset)
       next_chunk <= CHUNK_W'(100);
     else if (alloc_ready)
       next_chunk <= next_chunk + 1'b1;
   end
 
-  assign admit_done  = admit_request && admit_age == 2 + wait_cycles;
-  assign alloc_ready = alloc_valid && alloc_age == wait_cycles;
+  assign admit_done  = admit_request && admit_age == 2 + admit_wait;
+  assign alloc_ready = alloc_valid && alloc_age == (head_pending ? head_wait : wait_cycles);
   assign write_ready = write_valid && write_age == wait_cycles;
   assign write_done  = done_pipe[2];
   assign link_ready  = link_valid && link_age == 1 + wait_cycles;
@@ -216,8 +229,9 @@ module tb_writer_latency_bound;
       $fatal(1, "latency_bound: the frame never reached its start point");
     if (!take_of.exists(3 + ihl))
       $fatal(1, "latency_bound: a frame of %0d bytes has no IHL %0d header", length, ihl);
-    $display("bound previous=%0d length=%0d ihl=%0d phase=%0d start_ns=%0.1f header_ns=%0.1f",
-             previous, length, ihl, phase_ps, since_first_byte(start_event), since_first_byte(take_of[3 + ihl]));
+    $display("bound previous=%0d length=%0d ihl=%0d phase=%0d admit_wait=%0d head_wait=%0d start_ns=%0.1f header_ns=%0.1f",
+             previous, length, ihl, phase_ps, admit_wait, head_wait, since_first_byte(start_event),
+             since_first_byte(take_of[3 + ihl]));
     $finish;
   end
 
