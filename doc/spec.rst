@@ -819,20 +819,101 @@ Frames behind other frames
 
 A frame that follows another at the minimum gap on its own ingress port finds
 the writer still ending that frame, because its admission waits for the last
-link of the previous one. After a 65-byte frame, with all seven other writers
-ahead at every arbiter the writer meets in turn, the start point moves by up
-to 395.2 ns and the last header entry of an IHL 15 frame by 382.4 ns. That
-gives 2067.2 ns for 96 bytes or more with IHL 5, 2080.0 ns with IHL 15 and
-2195.2 ns for 65 to 95 bytes, which exceeds the specification's bound by up to
-195.2 ns. We have not shown that ten requests of the writer in a row can each
-find all seven others ahead, and no testbench case builds that alignment, so
-this is open.
-``tb/unit/writer/latency_bound.sh`` gives these start points and those of the
-tables above. It runs the chunk writer against arbiters that always answer
-after their longest wait, over the phases of the core clock and over previous
-frames of 64 to 1522 bytes. It puts word 2 of a long frame at 1041.6 ns, 6.4 ns
-below the table, because the worst phase of the FIFO crossing and the longest
-hold by the link of chunk 0 never come together, and the table adds both.
+link of the previous one. From the last full word of the previous frame on,
+each request of the writer waits for the one before it:
+
+================================  ============  ===================
+Request                           Arbiter       Cycles to the grant
+                                                at the longest wait
+================================  ============  ===================
+word 1 of the previous frame      buffer write  7
+link of its chunk 0               link table    1 + 7
+its last, partial word            buffer write  7
+its last link                     link table    1 + 7
+admission                         free list     2 + 7
+head chunk                        free list     7
+word 0                            buffer write  7
+word 1                            buffer write  7
+link of chunk 0                   link table    1 + 7
+word 2, or the last word          buffer write  7
+last link, 65 to 95 bytes only    link table    1 + 7
+================================  ============  ===================
+
+After a 65-byte frame, with seven writers ahead at every one of these
+requests, the start point moves by up to 395.2 ns and the last header entry of
+an IHL 15 frame by 382.4 ns. That gives 2067.2 ns for 96 bytes or more with
+IHL 5, 2080.0 ns with IHL 15 and 2195.2 ns for 65 to 95 bytes.
+
+The admission and the head chunk cannot both wait seven cycles. Let the writer
+W ask for admission in cycle r, be picked in cycle r + a and wait b cycles for
+its head chunk:
+
+* The admission arbiter picks a candidate in every cycle in which it has one,
+  and W is a candidate from cycle r on. The picks of cycles r to r + a - 1
+  therefore go to a set S of a other writers, one a cycle. A writer of S that
+  is admitted asks for its head chunk three cycles after its pick, so these
+  requests arrive one a cycle in cycles r + 3 to r + a + 2.
+* W asks for its head chunk in cycle r + a + 3, and in each of the b cycles
+  that it waits, another writer gets a chunk.
+* In the window of cycles r + 3 to r + a + b + 2, the allocator therefore
+  grants a chunk in every cycle in which an admitted writer of S arrives and
+  in each of the b cycles, and no cycle is counted twice.
+* A writer of S gets at most one chunk in the window, its head chunk, because
+  its next request needs 16 entries taken after it. A writer outside S gets at
+  most one as well, because two chunks of one writer are at least 15 cycles
+  apart and the window has at most 14 cycles. The second word of a new chunk
+  can be gathered only once the link to that chunk is written, and the next
+  chunk is asked for with the entry after that word.
+* The grants therefore number at most the admitted writers of S plus 7 - a,
+  and at least those writers plus b, so a + b is at most 7.
+
+Like the longest waits above, this assumes that the allocator grants a chunk
+in every cycle in which a writer asks. The free FIFO refills its prefetch by
+one chunk a cycle, but we have not shown that a freed chunk landing in the
+cycle of an allocation can never leave the prefetch empty for a cycle.
+
+With the seven cycles shared between the admission and the head chunk in every
+split (``+admit_wait`` and ``+head_wait``), ``latency_bound.sh`` gives these
+figures on commit 0131fe4, the worst behind a 65-byte frame:
+
+======================================  =============  ===========  ===========
+Frame                                   Start point    Copy starts  First byte
+                                        or header ns   ns           out ns
+======================================  =============  ===========  ===========
+96 bytes or more, IHL 5                 1328.0         1366.4       1958.4
+96 bytes or more, IHL 15, descriptor    956.8          1379.2       1971.2
+65 to 95 bytes                          1456.0         1494.4       2086.4
+======================================  =============  ===========  ===========
+
+From 96 bytes on the bound holds with 28.8 ns to spare. For 65 to 95 bytes it
+would still be missed by 86.4 ns, if the other seven writers were ahead at the
+remaining nine requests in all but about 6 of their 63 cycles of longest wait. We
+have no argument that rules this out. Note that a writer never asks for a
+buffer write and a link at once, but a short frame of another writer can bring
+its next and its last link into a window of 14 cycles, so the count used for
+the admission does not close for the write and link arbiters.
+
+``tb/unit/writer/latency_alignment.sh`` runs the eight chunk writers against
+the free list, the write path and the link table of the RTL, with every port
+in step (0 to 13 ns apart) and with hill climbs over the lengths, gaps and
+offsets of the frames on the other seven ports. It fails when a start point or
+an IHL 15 header would put the first byte out after 2 us. On commit 0131fe4
+every alignment passed, and the latest start point found was 1009.6 ns behind
+a 65-byte frame (1640.0 ns out), with every port in step. In that alignment
+the frame behind waited 7 cycles for its words 1 and 2 but none for its
+admission, head chunk or links. The admission of the first frame spaces the
+writers a cycle apart, and they reach the later arbiters in that order, while
+the writer had caught up with its entries by word 1, so only the wait of
+word 2 reached the start point. The search is not exhaustive, so the corner
+for 65 to 95 bytes stays open.
+
+``tb/unit/writer/latency_bound.sh`` gives the start points of this section and
+of the tables above. It runs the chunk writer against arbiters that always
+answer after their longest wait, over the phases of the core clock and over
+previous frames of 64 to 1522 bytes. It puts word 2 of a long frame at
+1041.6 ns, 6.4 ns below the table, because the worst phase of the FIFO
+crossing and the longest hold by the link of chunk 0 never come together, and
+the table adds both.
 
 In the line-rate cases every port sends back to back to one egress port, so
 most frames find the transmit MAC still sending the frame before and leave one

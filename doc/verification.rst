@@ -402,7 +402,11 @@ its own and on one that was not delivered, and its tests run with the unit
 tests. ``tb/unit/writer/latency_bound.sh`` runs the chunk writer alone against
 arbiters that always answer after their longest wait and prints the start
 points that *Specification*, *First-byte latency*, takes from it. It runs in
-about 90 s and is not part of CI.
+about 4 minutes and is not part of CI. ``tb/unit/writer/latency_alignment.sh``
+runs eight writers against the free list, write path and link table of the RTL
+with frames on the other seven ports in step or found by a search, and fails
+when a timed frame would leave after 2 us. It runs in about 7 minutes with
+four jobs and is not part of CI either.
 
 Line coverage
 -------------

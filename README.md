@@ -76,7 +76,7 @@ unless a row names another run. Every part of that run passed, from 23:35 to
 | Chunk protocol model-checked before its RTL | met | `make model`: message model 14.3 M states, pipeline model 3.9 M states, planted fault caught (`runs/model`, earlier RTL-independent run) |
 | Reference model judging the testbench, with unit tests | met | `model/`, 378 unit checks in `make ci` of the release run, each negative case seen to fail |
 | All eight ports at line rate, 64, 65, 71, 96, 1518 bytes and a mix, no drop, no leak | met in simulation | `runs/sim`: all 36 cases pass at full size in the release run, every line-rate case among them |
-| First-byte latency at most 2 us on an idle port | met in simulation | worst measured 1589 ns (`linerate_1518`, frames that found their port busy), 1521 ns from an idle ingress with IHL 15 (`runs/sim`, release run); the stage-by-stage budget gives at most 1698 ns from an idle ingress, but a corner behind the previous frame of the same port is open (known issues) |
+| First-byte latency at most 2 us on an idle port | met in simulation | worst measured 1589 ns (`linerate_1518`, frames that found their port busy), 1521 ns from an idle ingress with IHL 15 (`runs/sim`, release run); the stage-by-stage budget gives at most 1698 ns from an idle ingress and 1971.2 ns behind a frame of the same port from 96 bytes on, but 65 to 95 bytes behind a frame is open (known issues) |
 | Oversubscribed egress, drifting clocks, links dropped mid-frame, table updates | met in simulation | `congestion_3to1`, `clock_loss_midframe`, `port_reset_midframe`, `table_update`, `table_writes_under_load` at full size in the release run |
 | Each reset alone in mid-traffic, and the first transfer after it | met in simulation | each of the five resets has its case and a first-transfer case, with boundary assertions in every case (`doc/verification.rst`, *Resets*); all pass at full size in the release run |
 | Block RAM model that returns unknowns on a same-address collision | met | `ram_sdp`, `ram_tdp`; zero collisions in every case |
@@ -98,11 +98,16 @@ unless a row names another run. Every part of that run passed, from 23:35 to
 * **Latency corner above 2 us.** The stage-by-stage budget (specification,
   *First-byte latency*) bounds every measured frame, 1698 ns at most from an
   idle ingress. A frame that follows another on the same ingress port at the
-  minimum gap waits for the writer to close the previous frame; with every
-  arbiter at its longest wait on ten requests in a row, the derivation gives
-  2067 ns (IHL 5), 2080 ns (IHL 15) and 2195 ns (65 to 95 bytes). We have not
-  shown that this sequence of waits is reachable, and no case builds it; a
-  lockstep stimulus of seven ports reached 1565 ns at most.
+  minimum gap waits for the writer to close the previous frame. The admission
+  and the head chunk of a frame share at most seven cycles of wait, which the
+  specification derives from the two free-list arbiters. With that, the
+  single-writer bound on 0131fe4 (`tb/unit/writer/latency_bound.sh`) gives
+  1958.4 ns (IHL 5) and 1971.2 ns (IHL 15) from 96 bytes on, within 2 us, but
+  2086.4 ns for 65 to 95 bytes, which stays open. It needs seven writers
+  ahead at the nine write and link requests in a row in all but about 6 of
+  their 63 cycles. Eight writers against the real arbiters on 0131fe4
+  (`tb/unit/writer/latency_alignment.sh`), with every port in step and with
+  searched alignments, reached 1640.0 ns at most.
 * **Latency under long bursts.** A continuous burst into an egress port whose
   transmit clock is slower than the receive clock makes the queue, and so the
   latency of the next frame that finds the port busy, grow by up to 200 ppm of
