@@ -91,7 +91,7 @@ unless a row names another run. Every part of that run passed, from 23:35 to
 | Four-state top-level run, no unknown control output after reset | met | release run: 206,163 changes of TXC, TX_CTL, MDC, the MDIO and MISO enables and the interrupt judged from the board reset through traffic, resets and a PLL unlock, none unknown; a copy with `host_irq_n` undriven fails (`runs/release`) |
 | Bitstream packs | met | `make bitstream` (ecppack) on release seed 1; not committed |
 | CI: lint, unit and top-level testbenches, synthesis, packing, planted faults | met | `make -j6 ci` passed in the release run in 808 s beside the four routes; all three planted faults caught |
-| Grade 7 | not closed | not worked on; a first route of the netlist of 245ae29 on grade 7 reaches core_clk 71.65 and 69.60 MHz and tx_clk 114.21 and 118.79 MHz on seeds 1 and 2 (`runs/pnr`) |
+| Grade 7 | not closed | not worked on; the release netlist routed on grade 7 reaches core_clk 69.60 to 72.25 MHz and tx_clk 118.48 to 125.16 MHz on seeds 1 to 3 (`runs/pnr`) |
 
 ## Known issues
 
@@ -159,5 +159,5 @@ unless a row names another run. Every part of that run passed, from 23:35 to
   measures each unit (specification, *Logic per unit*).
 * **Protocol models are cut down.** Two writers, four chunks, frames of two
   chunks, one egress reader; no liveness check (`doc/protocol_models.rst`).
-* **Grade 7 not closed.** A first route on grade 7 misses core_clk by about
-  10 % and tx_clk by 5 to 9 % (`runs/pnr`).
+* **Grade 7 not closed.** Routes of the release netlist on grade 7 miss
+  core_clk by 8 to 12 % and tx_clk by up to 5 % (`runs/pnr`).

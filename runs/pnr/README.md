@@ -285,19 +285,25 @@ any other                          73618     0.359    0.300  report
 The picture shows seed 1 of this run, one colour per unit, with the floorplan
 region of the buffer blocks outlined.
 
-## First look at grade 7: 245ae29, seeds 1 and 2
+## First look at grade 7
 
-To see how far grade 7 is, the synthesized netlist of the seventh run was
-placed and routed with `--speed 7` on seeds 1 and 2, otherwise with the
-commands of `make pnr`. Grade 7 has not been worked on.
+To see how far grade 7 is, the synthesized netlists of the seventh run
+(245ae29) and of the release (19057d3) were placed and routed with
+`--speed 7`, otherwise with the commands of `make pnr`. Grade 7 has not been
+worked on.
 
-| Seed | core_clk (78.125) | tx_clk (125) | rx clocks (125), lowest | clk_25m (25) | Router1 |
-|---|---|---|---|---|---|
-| 1 | 71.65 FAIL | 114.21 FAIL | 131.25 | 114.25 | 816 s |
-| 2 | 69.60 FAIL | 118.79 FAIL | 136.18 | 108.83 | 731 s |
+| Netlist | Seed | core_clk (78.125) | tx_clk (125) | rx clocks (125), lowest | clk_25m (25) | Router1 |
+|---|---|---|---|---|---|---|
+| 245ae29 | 1 | 71.65 FAIL | 114.21 FAIL | 131.25 | 114.25 | 816 s |
+| 245ae29 | 2 | 69.60 FAIL | 118.79 FAIL | 136.18 | 108.83 | 731 s |
+| 19057d3 | 1 | 69.60 FAIL | 118.48 FAIL | 135.87 | 100.15 | 953 s |
+| 19057d3 | 2 | 71.44 FAIL | 118.58 FAIL | 135.14 | 105.55 | 834 s |
+| 19057d3 | 3 | 72.25 FAIL | 125.16 | 126.01 | 96.96 | 757 s |
 
-The core path of seed 1 runs from one egress port's `free_valid` through the
-free list's count of pending frees into another port's `queued_chunks`,
-13.96 ns with 10.01 ns of routing. The tx path of seed 1 is the transmit
-reset copy of port 3 into the MAC's state register, 8.76 ns with 6.07 ns of
-routing. Grade 7 needs about 10 % more on core_clk and 5 to 9 % on tx_clk.
+On all five routes the core path runs from an egress port's `free_valid`
+through the free list's count of pending frees into an egress port's
+`queued_chunks`, 13.8 to 14.4 ns with 9.3 to 10.4 ns of routing. The tx paths
+end on the set or reset input of the transmit MAC's state register, from the
+MAC's `held` count or from the transmit reset copy, 8.0 to 8.8 ns with 5.3
+to 6.1 ns of routing. Grade 7 needs 8 to 12 % more on core_clk and up to 9 %
+on tx_clk.
