@@ -112,8 +112,10 @@ specification.
        before it starts when they are busy. A model that predicts one outcome
        fails one of the two runs.
      - serious for the proof
-     - Either ending is allowed for a frame with a bad status, never a good
-       FCS. The checker compares the sum of the ending counters per egress
+     - Either ending was allowed for a frame with a bad status, never a good
+       FCS. The design now ends every such frame with an inverted FCS unless
+       its first word is uncorrectable (*Specification*, *Transmit endings*),
+       and the checker compares the sum of the ending counters per egress
        port.
      - bad_frames, to idle and to busy ports
    * - R10
