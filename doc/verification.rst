@@ -502,7 +502,8 @@ Each check has been seen to fail. ``tb/assertions/faults.tsv`` lists a
 planted fault for every check, with the case that reaches it, and
 ``tb/assertions/run_faults.sh`` plants each in its own copy of the committed
 tree, runs the case at ci scale and passes only if the named checks fail.
-It is not part of ``make ci``.
+It is not part of ``make ci``. On the release commit 19057d3 it caught all 26
+faults (``run_faults: 0 of 26 faults missed``, three at a time, 47 minutes).
 
 Resets
 ------

@@ -39,6 +39,15 @@ The summary counts a part whose status file is missing as a failure. The
 earlier release run on c168a2f ended with a non-zero status and four failing
 parts, one of them a part whose target did not exist yet.
 
+## Checks run beside the release
+
+On clean clones of the release commit, outside `make release`:
+
+* `.ci/run` with an empty environment (`env -i PATH=...`) passed on d68626a,
+  whose code is that of 19057d3, in 12 min 13 s.
+* `tb/assertions/run_faults.sh` planted its 26 faults in 19057d3 and every one
+  was caught by the checks it names: `run_faults: 0 of 26 faults missed`.
+
 ## Earlier release run on c168a2f
 
 `make release` on a clean clone of c168a2f (61 minutes) passed ci,
