@@ -147,10 +147,16 @@ unless a row names another run. Every part of that run passed, from 23:35 to
   same-clock paths, reported but not judged, keep 0.359 ns at least. The receive capture window holds only for an assumed clock
   insertion delay of 1.0 to 2.0 ns, with 58 taps of DELAYG on RXD and RX_CTL
   (`doc/io_timing.rst`).
-* **Underrun margin under extra read load.** The egress testbench underruns a
-  copy started on the threshold in 2 of 30 seeds when 40% of the read slots
-  are taken by other traffic, beyond the 45% that the specification allows
-  (measured before the closure changes).
+* **Underrun margin under extra read load.** The egress testbench's `cut`
+  scenario starts every copy on the threshold on all eight ports at once,
+  with random cycles without a grant standing for the drain and the write
+  guard. On the egress testbench of 19057d3 (`tb_egress +test=cut +busy=N`,
+  30 seeds each) it passes every seed at its default of 10 % busy cycles, and
+  underruns in 1, 2 and 6 of 30 seeds at 30, 40 and 45 %. In the failing seed
+  at 30 % one word waited 19 cycles for its read grant, beyond the 16 that the
+  specification's margin allows (*Start threshold and underrun margin*). The
+  random busy cycles do not bound the wait, so these runs neither confirm nor
+  break the margin.
 * **Sizes against the estimates.** The host bus is 2,334 LUT4 against the
   1,800 estimated, mostly the counter accumulators. The descriptor crossbar,
   1,773 LUT4 alone, has no line in the estimates. The whole design is about
