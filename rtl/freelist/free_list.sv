@@ -49,7 +49,7 @@ module free_list
   localparam int POINTER_W      = CHUNK_W + 1;            // FIFO index and lap bit
   localparam int QUEUE_DEPTH    = 128;
   localparam int QUEUE_W        = $clog2(QUEUE_DEPTH);
-  localparam int CHAINS         = 8;
+  localparam int CHAINS         = 4;
   localparam int CHAIN_W        = $clog2(CHAINS);
   localparam int RETURN_SLOTS   = 4;                      // link reads in flight plus frees waiting
   localparam int LIVE_WAIT      = 16;                     // grant wait that marks a chain as live
