@@ -538,12 +538,13 @@ Drain rate at the store's latency
 
 The round trip above takes the link grant one cycle after the request. The
 chunk store decides a request in three registered stages (Unit interfaces,
-*Readers to chunk store*), so a link read is granted two cycles after the
-drain presents it, and the drain's next request can only follow in the cycle
-after that grant. As reader 8 the drain has one request on the store at a
-time, so it gets at most one link read every three cycles. That is the budget
-itself, and every grant lost to another reader puts the drain above it. The
-line-rate load of one chunk every 3.79 cycles is still met.
+*Readers (egress 0 to 7, drain 8) to chunk store*), so a link read is granted
+two cycles after the drain presents it, and the drain's next request can only
+follow in the cycle after that grant. As reader 8 the drain has one request
+on the store at a time, so it gets at most one link read every three cycles.
+That is the budget itself, and every grant lost to another reader puts the
+drain above it. The line-rate load of one chunk every 3.79 cycles is still
+met.
 
 We measured this with the free-list testbench at the store's latency
 (``drain_rate_grant_delay2``, seed 1, one grant in ten refused at random).
@@ -559,19 +560,22 @@ eight chains (not kept)        3.11     3.39                 fails
 The backlog is 560 link reads of two-chunk frames. With no grant refused the
 four chains take 1686 cycles (3.01 a chunk, from a copy of the testbench with
 the refusals turned off), and the drain's request is on the store in all but 7
-of them. Beside a live chain the 720 chunks of short frames
-share the port with 72 link reads of the live chain, so 3 x 792 / 720 = 3.3
-cycles a chunk is the floor there. Eight chains only shorten the start and
-the end of each run. They also let the drain take 152 heads while its read
-port is held, where the queue test allows 149 (the queue, one head in each of
-four followers, the sixteen source slots and the staging register). Out
-of context they take 1,545 LUT4 against 1,348 and lower fmax from 130.0 and
-128.3 MHz to 116.6 and 108.7 MHz (seeds 1 and 2), because the eight-way pick
-of the next link request becomes the longest path. More chains or more
-requests per chain cannot reach the budget while the drain holds one request
-on the store. That needs either a second drain reader on the link arbiter or
-a store that takes a reader's next request while the previous one is still
-being decided.
+of them. Beside a live chain the 720 chunks of short frames share the port
+with the 72 link reads of the live chain, which makes 3 x 792 / 720 = 3.3
+cycles a chunk while all of them fall inside the run.
+
+Eight chains only shorten the start and end of a run and leave a few of the
+live chain's reads until after the short frames. They also let the drain take
+152 heads while its read port is held, where the queue test allows 149 (the
+queue, one head in each of four followers, the sixteen source slots and the
+staging register). Out of context they take 1,545 LUT4 against 1,348 and
+lower fmax from 130.0 and 128.3 MHz to 116.6 and 108.7 MHz (seeds 1 and 2),
+because the eight-way pick of the next link request becomes the longest path.
+
+More chains or more requests per chain cannot reach the budget while the
+drain holds one request on the store. That needs either a second drain reader
+on the link arbiter or a store that takes a reader's next request while the
+previous one is still being decided.
 
 FIFOs and queues
 ~~~~~~~~~~~~~~~~
