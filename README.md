@@ -68,7 +68,9 @@ Stages rerun when the content of their inputs changes, not their dates, so
 Release 1.0 of the grade-8 image is commit 19057d3. Its figures come from one
 run of `make release` on a clean clone of that commit (`runs/release`),
 unless a row names another run. Every part of that run passed, from 23:35 to
-00:34. `runs/` says which commit each record was made on.
+00:34. The later commits change documents, records and unit-level benches,
+not the RTL, the flow or the top-level testbench. `runs/` says which commit
+each record was made on.
 
 | Requirement | State | Evidence |
 |---|---|---|
