@@ -82,7 +82,7 @@ each record was made on.
 | Oversubscribed egress, drifting clocks, links dropped mid-frame, table updates | met in simulation | `congestion_3to1`, `clock_loss_midframe`, `port_reset_midframe`, `table_update`, `table_writes_under_load` at full size in the release run |
 | Each reset alone in mid-traffic, and the first transfer after it | met in simulation | each of the five resets has its case and a first-transfer case, with boundary assertions in every case (`doc/verification.rst`, *Resets*); all pass at full size in the release run |
 | Block RAM model that returns unknowns on a same-address collision | met | `ram_sdp`, `ram_tdp`; zero collisions in every case |
-| Every unit alone at a third above its clock | met on 9480836 | `make ooc`: 12 of 12 units on two seeds, commit 9480836 (`runs/ooc`); the transmit MAC of the release alone reaches 182.5 MHz and its path wrapper 178.9 MHz against 167 (`tb/unit/mac/timing.sh` on 245ae29, whose MAC is that of the release) |
+| Every unit alone at a third above its clock | met | `make ooc` on a clean clone of 19057d3: 12 of 12 units on two seeds, least margin the core registers with the counter bank at 112.4 MHz against 104 (`runs/ooc`) |
 | Every clock met on grade 8, committed seed and one of three others, no allow-fail | met | release run: all four seeds meet every clock, core_clk 81.03 to 83.69 MHz, tx_clk 138.27 to 145.48 MHz (`runs/pnr`) |
 | Hold read on every seed | read on every seed | no hold violation on any seed of the release run (`tools/timing_summary.py`); `make hold-check` shows nextpnr's check failing on a small case; global clock skew is outside it and bounded with an assumed 0.30 ns (`doc/clocking.rst`) |
 | Every crossing listed, synchronized and bounded in routed delays | met | `make crossings` on release seed 1: 662 crossing paths, none unlisted, all 27 rows of `flow/crossings.csv` bounded against `doc/clocking.rst` |

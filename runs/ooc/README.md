@@ -33,6 +33,32 @@ Three units are timed with a neighbour, joined by a wrapper in `flow/ooc/wrapper
 
 ## Results
 
+Latest run, on the release commit 19057d3 (`make ooc`, 8 jobs, 7 minutes): `12 passed, 0 failed`.
+
+| Unit | Clock | LUT4 | FF (wrapper) | DP16KD | Target MHz | Fmax seed 1 | Fmax seed 2 | Result | Critical path start | Critical path end |
+|---|---|---|---|---|---|---|---|---|---|---|
+| chunk_store | core_clk | 6193 | 6076 (3143) | 99 | 104 | 117.9 | 118.8 | pass | `write_valid_q_TRELLIS_FF_Q_6.Q` | `unit.write_path.arbiter.ahead_TRELLIS_FF_Q_55.DI` |
+| free_list | core_clk | 1348 | 1142 (490) | 3 | 104 | 130.0 | 128.3 | pass | `unit.slot_valid_TRELLIS_FF_Q_8.Q` | `unit.drop_above_TRELLIS_FF_Q_9.DI` |
+| chunk_writer | core_clk | 197 | 1132 (453) | 0 | 104 | 170.9 | 178.4 | pass | `unit.chunk_closed_TRELLIS_FF_Q.Q` | `unit.gather_TRELLIS_FF_Q_167.LSR` |
+| ipv4_engine | core_clk | 731 | 1156 (426) | 6 | 104 | 152.3 | 140.8 | pass | `unit.g_engine[0].engine.checksum_sum_TRELLIS_FF_Q_2.Q` | `unit.g_engine[0].engine.decision_LUT4_Z_1_B_TRELLIS_FF_Q.DI` |
+| descriptor_crossbar | core_clk | 1594 | 649 (521) | 0 | 104 | 136.8 | 140.1 | pass | `desc_valid_q_TRELLIS_FF_Q_4.Q` | `unit.g_egress[4].last_TRELLIS_FF_Q_4.CE` |
+| egress_port | core_clk | 783 | 1592 (745) | 3 | 104 | 124.7 | 120.5 | pass | `other_mac_request_q_TRELLIS_FF_Q_3.Q` | `unit.nexthop_macs.u_table.memory.0.1.ADB8` |
+| core_registers | core_clk | 1355 | 5791 (1072) | 2 | 104 | 118.6 | 112.4 | pass | `unit.counters.stage2_sample_TRELLIS_FF_Q_3.Q` | `unit.counters.stage3_delta_TRELLIS_FF_Q_10.DI` |
+| rgmii_rx_mac | rx_clock | 232 | 200 (61) | 0 | 167 | 187.8 | 177.8 | pass | `unit.position_TRELLIS_FF_Q.Q` | `unit.write_entry_TRELLIS_FF_Q_18.LSR` |
+| rgmii_tx_mac | tx_clock | 405 | 291 (64) | 0 | 167 | 198.3 | 184.0 | pass | `tx_reset_q_TRELLIS_FF_Q.Q` | `unit.head_word_TRELLIS_FF_Q_7.CE` |
+| async_fifo | write_clock | 103 | 286 (91) | 1 | 167 | 186.1 | 187.0 | pass | `unit.write_binary_TRELLIS_FF_Q_7.Q` | `unit.write_free_TRELLIS_FF_Q_9.DI` |
+| async_fifo | read_clock | 103 | 286 (91) | 1 | 167 | 189.3 | 194.9 | pass | `unit.u_ram.memory.0.0.DOB16` | `unit.read_entry_TRELLIS_FF_Q_35.M` |
+| port_control | core_clock | 31 | 48 (12) | 0 | 104 | 316.7 | 340.6 | pass | `unit.silence_TRELLIS_FF_Q_4.Q` | `unit.running_TRELLIS_FF_Q_9.LSR` |
+| host_bus | clock | 355 | 617 (117) | 0 | 33 | 176.5 | 178.9 | pass | `unit.u_spi.command_address_TRELLIS_FF_Q_10.Q` | `unit.g_mdio[1].u_master.frame_TRELLIS_FF_Q_7.CE` |
+
+Against the run on 9480836 below, the engine, egress port, core registers and
+transmit MAC changed. The egress port's slack shrank (120.5 to 124.7 MHz
+against 129.7 to 131.5) with its critical path now from another port's MAC
+table request into the table's address, and the transmit MAC reached 184.0 to
+198.3 MHz.
+
+### Run on 9480836
+
 Latest run, on commit 9480836 (the block RAM output registers of the buffer, the link arbiter on captured requests, the writer stage, the egress and engine changes for the full-design route), 3 jobs, 7 minutes: `12 passed, 0 failed`.
 
 | Unit | Clock | LUT4 | FF (wrapper) | DP16KD | Target MHz | Fmax seed 1 | Fmax seed 2 | Result | Critical path start | Critical path end |
