@@ -105,7 +105,18 @@ module rgmii_rx_mac
   logic run, sfd_seen, take, full, finish, empty_end, room;
   logic hunt_stays, hunt_gives_up;
 
-  assign run  = !rx_reset && write_active;
+  // The FIFO's write side may sit far from the MAC, so its active flag is
+  // registered here once more and the MAC runs one cycle after it. A write in
+  // the cycle after the flag drops is refused by the FIFO, which is holding
+  // and clears its pointer, and the MAC then waits for the line to go idle.
+  logic run_enabled;
+
+  initial run_enabled = 1'b0;
+
+  always_ff @(posedge rx_clock)
+    run_enabled <= !rx_reset && write_active;
+
+  assign run  = !rx_reset && run_enabled;
   assign room = started ? room_for_data : room_for_start;
 
   assign hunt_stays    = !data_valid || !data_error && data_preamble;
