@@ -77,7 +77,10 @@ package router_pkg;
   endfunction
 
   // DESCRIPTOR (engine to egress)
+  // A raw descriptor comes from the host writer. Its chain is complete and is
+  // sent as written, with no next-hop MAC, rewrite or bank.
   typedef struct packed {
+    logic                 raw;
     logic [CHUNK_W-1:0]   head;
     logic [NEXTHOP_W-1:0] nexthop;
     logic                 bank;
@@ -85,6 +88,22 @@ package router_pkg;
     logic [PORT_W-1:0]    ingress;
     logic [TAG_W-1:0]     tag;
   } descriptor_t;
+
+  // HOST PACKET PATH
+  typedef enum logic [2:0] {
+    PUNT_ARP        = 3'd0,
+    PUNT_LINK_LOCAL = 3'd1,
+    PUNT_LOCAL      = 3'd2,   // route with a host next hop
+    PUNT_TTL        = 3'd3,
+    PUNT_NO_ROUTE   = 3'd4
+  } punt_reason_t;
+  localparam int PUNT_REASONS     = 5;
+  localparam int PUNT_QUEUE_DEPTH = 8;
+  localparam int PUNT_ARP_PLACES  = 2;    // queue places only ARP may take
+  localparam int PUNT_RING_LINES  = 512;  // 128 bits each, 8 KiB
+  localparam int INJECT_RING_WORDS = 1024; // 32 bits each, 4 KiB
+  localparam int INJECT_MIN_BYTES = 60;   // FCS excluded
+  localparam int INJECT_MAX_BYTES = 1518;
 
   // COUNTERS
   // counter n of port p is number p * PORT_COUNTERS + n; global counters follow

@@ -8,7 +8,9 @@ module egress_port
   // DESCRIPTORS
   input  logic                             in_valid,
   output logic                             in_ready,
-  input  descriptor_t                      in_desc,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  descriptor_t                      in_desc,         // raw is not used yet
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // DRAIN
   output logic                             drop_valid,
@@ -69,7 +71,7 @@ module egress_port
 );
 
   localparam int QUEUE_W  = 8;                 // 256 descriptors per class
-  localparam int STORED_W = $bits(descriptor_t) - 1;
+  localparam int STORED_W = $bits(descriptor_t) - 2;   // class and raw not stored
 
   typedef enum logic [2:0] {
     F_IDLE,

@@ -421,6 +421,7 @@ module ipv4_engine
         drop_valid <= decision != CNT_FORWARDED;
         output_reason <= decision;
         output_acquired <= acquired;
+        desc.raw <= 1'b0;
         desc.head <= chunk;
         desc.nexthop <= best_nexthop;
         desc.bank <= bank;
