@@ -1,7 +1,7 @@
 Chunk protocol models
 =====================
 
-The chunk protocol of the shared buffer is checked in three Murphi models.
+The chunk protocol of the shared buffer is checked in four Murphi models.
 ``formal/chunk_protocol.m`` holds the messages between the writers, the free
 list, the chunk store, the engines and the readers.
 ``formal/scoreboard_pipeline.m`` holds the scoreboard of the chunk store cycle
@@ -583,3 +583,60 @@ What the fetch model leaves out
 * Progress is checked as freedom from deadlock with bounded rounds, as in the
   other models. A request that waits for ever while other parts move is not
   found.
+
+Host path model
+---------------
+
+``formal/host_path.m`` adds the two new users of the chunk protocol to the
+message model: the punt follower, a reader that copies a frame and frees it,
+and the host writer, a writer whose chain no reader sees before its
+descriptor. It was written from the plan of the host packet path before the
+RTL of that path. To stay within the five minutes it has one port writer
+beside the host writer, four chunks of two words and frames of at most two
+chunks, and each round has two port frames and one injected frame.
+
+The model adds to the message model:
+
+* an engine result "to the punt queue", which has one place, and a punted
+  head that finds the place taken or is policed goes to the drain
+* the punt follower, which takes a head only while the ring has room for a
+  frame and otherwise sends it to the drain as ring full. For each chunk it
+  reads the link first, which is held while the chunk is a writer's current
+  chunk, then the chunk's words with closed reads, and frees the chunk
+* the punt ring as room for one frame, taken when a copy ends and given back
+  when the host releases the frame. In each round the host either reads or
+  is stopped for the whole round
+* the host writer, which asks admission for exactly the chunks of its frame
+  (one or two, with one or two words in the last) and waits while refused,
+  then allocates, writes its words and links without a pointer-table entry,
+  and sends its descriptor to the egress queue after its last link
+* the egress reader for an injected frame as for any other, whose first
+  open read is closed at once because no writer holds the chunk
+
+It checks the invariants of the message model, the new reader's and writer's
+ownership, that no read returns a stale word or link, and freedom from
+deadlock, which a head waiting on a stopped host would break.
+
+=============================  ============================================================  ===========
+Planted fault                  Check that fails                                              States
+=============================  ============================================================  ===========
+``HOST_DESCRIPTOR_EARLY``      link read of an entry not written for the frame (egress)      254
+``FOLLOWER_DATA_FIRST``        follower read of a word not written for the frame             561
+``FOLLOWER_WAITS_FOR_RING``    deadlock, a punted frame holds its chunks for a stopped host  1,646,069
+=============================  ============================================================  ===========
+
+The model itself passes with 10,855,901 states and 41,400,606 rules fired in
+174 s. These figures are from single runs of the model and its three plants
+on a loaded machine with two threads, before the model was added to
+``make model``.
+
+What the host path model leaves out:
+
+* the policers, the ring's size in bytes, the header word and the window,
+  which only choose between the follower and the drain
+* frame status, so a withdrawn frame looks like a delivered one (both free
+  every chunk)
+* a second port writer, the scoreboard pipeline and the arbiters, which the
+  other models cover
+* an abort of the injected frame, since the host writer's copy is ended only
+  by a core reset, which clears everything

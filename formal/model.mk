@@ -1,5 +1,5 @@
 MODEL_DIR := build/model
-MODEL_NAMES := chunk_protocol scoreboard_pipeline fetch_pipeline
+MODEL_NAMES := chunk_protocol scoreboard_pipeline fetch_pipeline host_path
 MODEL_TIMEOUT := 300
 MODEL_THREADS := 0
 MODEL_JOBS := 1
@@ -13,7 +13,10 @@ MODEL_PLANTS := scoreboard_pipeline:MOVE_DELAY \
                 fetch_pipeline:PASSED_NO_COUNT \
                 fetch_pipeline:PARTIAL_UNCOMMITTED \
                 fetch_pipeline:PASSED_DUPLICATE \
-                fetch_pipeline:CLOSING_UNPASSED
+                fetch_pipeline:CLOSING_UNPASSED \
+                host_path:HOST_DESCRIPTOR_EARLY \
+                host_path:FOLLOWER_DATA_FIRST \
+                host_path:FOLLOWER_WAITS_FOR_RING
 
 # MODEL_PLANT names one option (for example MOVE_DELAY) to flip in every
 # model that has it, so that the models themselves can be seen to fail.
