@@ -86,19 +86,46 @@ Forwarding decision
 
 The engine receives every entry of an admitted frame from its writer and
 captures the header fields as they pass. Once the last byte of the IPv4 header
-has arrived, or the frame has ended, it checks the header. The first check of
-the table below that fails decides the frame, which goes to the drain and is
-counted on the ingress port. A frame that passes every header check starts its
-lookup. At that moment the engine samples ``table_valid`` and the active bank.
+has arrived, or the frame has ended, it checks the header. The first check
+that fails, in the order given below, decides the frame, which goes to the
+drain and is counted on the ingress port. A frame that passes every header
+check starts its lookup. At that moment the engine samples ``table_valid`` and the active bank.
 If the table is valid, it latches the bank for the frame and adds one to that
-bank's in-flight count. A frame that passes the lookup too gets a descriptor
-and counts in ``CNT_FORWARDED``.
+bank's in-flight count. The lookup result then forwards the frame, drops it
+or sends it to the host (a punt).
+
+A punt has one of five reasons, and each reason is enabled by its bit of
+``PUNT_CONTROL``:
+
+====  ====================  ==========  ================================================
+Code  Reason                Enable bit  Frame
+====  ====================  ==========  ================================================
+0     ARP                   0           EtherType 0x0806 whose target address (bytes 38
+                                        to 41) finds a host route
+1     link-local multicast  1           IPv4 to 224.0.0.0/24 with destination address
+                                        01:00:5E:00:00:xx
+2     local                 2           unicast IPv4 whose route is a host route
+3     TTL                   3           unicast IPv4 with TTL 0 or 1 and a route that is
+                                        not a host route
+4     no route              4           unicast IPv4 without a route, whatever its TTL
+====  ====================  ==========  ================================================
+
+The router's own addresses are host routes. The host installs a /32 for each
+of them whose next hop has the host bit set (*Interface*, *Table entries*). A
+lookup finds a host route when it lands on an endpoint with bit 40 set whose
+next hop is valid and has the host bit set. The egress port of such a next
+hop is not used. A lookup that lands on no endpoint, on one with bit 40
+clear, or on an invalid next hop finds no route, and every other lookup finds
+a route.
 
 Byte positions count from the first byte of the destination address, and the
 frame length includes the FCS. IHL is bits 3:0 of byte 14, taken as 5 when it
 is below 5 or the frame has fewer than 15 bytes. The checks use the header
 bytes and the length alone, so a frame with a bad status is decided like a
-good one and its status is handled at egress.
+good one and its status is handled at egress or in the punt copy.
+
+Every frame that is not an enabled ARP or link-local frame (below) is checked
+in this order:
 
 =====  =========================================================  =========================
 Order  Check fails when                                           Counter
@@ -110,16 +137,66 @@ Order  Check fails when                                           Counter
        or the total length (bytes 16 and 17) is below 4 x IHL
 5      the ones' complement sum of the header words is not        ``CNT_DROP_CHECKSUM``
        0xFFFF
-6      TTL (byte 22) is 0 or 1                                    ``CNT_DROP_TTL``
+6      TTL (byte 22) is 0 or 1, checked here only while the       ``CNT_DROP_TTL``
+       local, TTL and no-route reasons are all disabled
 7      the destination address (bytes 30 to 33) is 0.0.0.0, or    ``CNT_DROP_DEST``
        224.0.0.0 or above
 8      ``table_valid`` is 0 when the lookup starts                ``CNT_DROP_NO_TABLE``
-9      the lookup gives no route (see *Forwarding tables*)        ``CNT_DROP_NO_ROUTE``
+9      the lookup, with the outcomes below                        see below
 =====  =========================================================  =========================
 
+=============  ==========  ======================================================
+Lookup result  TTL         Outcome
+=============  ==========  ======================================================
+route          above 1     descriptor, ``CNT_FORWARDED``
+route          0 or 1      punt TTL if enabled, else ``CNT_DROP_TTL``
+host route     any         punt local if enabled, else ``CNT_DROP_TTL`` for TTL 0
+                           or 1 and ``CNT_DROP_NO_ROUTE`` above
+no route       any         punt no route if enabled, else ``CNT_DROP_TTL`` for
+                           TTL 0 or 1 and ``CNT_DROP_NO_ROUTE`` above
+=============  ==========  ======================================================
+
+The TTL check moves behind the lookup as soon as one of the local, TTL and
+no-route reasons is enabled, because a frame to the router itself with TTL 1
+must reach the host. With all three disabled it keeps its place, so with
+every reason disabled the decision is the one of the router without a host
+path, except that a host route is dropped for no route instead of forwarded.
+
+An ARP frame (bytes 12 and 13 are 0x0806) takes its own order while the ARP
+reason is enabled, whatever its destination address:
+
+=====  =========================================================  =========================
+Order  Check fails when                                           Outcome
+=====  =========================================================  =========================
+1      the frame has fewer than 42 bytes                          ``CNT_DROP_SHORT``
+2      bytes 0 to 5 are neither ``PORT_MAC`` nor                  ``CNT_DROP_DA``
+       ff:ff:ff:ff:ff:ff
+8      ``table_valid`` is 0 when the lookup starts                ``CNT_DROP_NO_TABLE``
+9      the lookup of the target address (bytes 38 to 41) finds    ``CNT_DROP_NOT_IPV4``
+       no host route
+=====  =========================================================  =========================
+
+An ARP frame that passes all four is punted with the ARP reason. Its lookup
+latches a bank like any other. With the ARP reason disabled, an ARP frame is
+checked in the first order and dropped at check 2 or 3 as before.
+
+A frame whose destination address is 01:00:5E:00:00:xx (any xx) meets check
+1 as usual and passes check 2 while the link-local reason is enabled. It then
+meets checks 3, 4 and 5, and in place of checks 6 to 9 its destination address must lie in
+224.0.0.0/24, or it counts in ``CNT_DROP_DEST``. A frame that passes is
+punted with the link-local reason. It has no TTL check, no lookup and no
+bank. With the reason disabled such a frame counts in ``CNT_DROP_DA``.
+
 The identification, flags and fragment fields are not checked, and options are
-forwarded unchanged. A frame dropped for no route takes one off its bank's
-in-flight count.
+forwarded unchanged. A frame that latched a bank and leaves the engine without
+a descriptor, because it is dropped after its lookup or punted, takes one off
+that bank's in-flight count when the drain or the punt path takes it.
+
+A punt leaves the engine on its punt output with the head chunk, the reason
+and a policer cost. The cost of an IPv4 punt is the total length (bytes 16 and
+17) plus 18, at most 1522, which is the frame length of a frame without
+padding. An ARP punt costs 1. The engine counts no event for a punt, because
+the punt path counts its outcome (*Host packet path*).
 
 The egress sends a forwarded frame with these changes, all within its first
 32 bytes:
@@ -415,14 +492,20 @@ leaving.
 Counter identities
 ~~~~~~~~~~~~~~~~~~
 
-The counters are cleared by every core reset. From then on, once every queue
-and the drain are empty:
+The counters are cleared by every core reset. From then on, once every queue,
+the drain, the punt queue, the punt follower and the host writer are empty:
 
 * for each ingress port, ``CNT_RX_FRAMES`` equals ``CNT_DROP_NO_BUFFER`` plus
-  the engine drops (counters 11 to 19) plus ``CNT_FORWARDED``,
-* the sum of ``CNT_FORWARDED`` over all ports equals the sum over all egress
-  ports of ``CNT_DROP_QUEUE_LIMIT`` and the transmit outcomes (counters 23, 25,
-  26 and 28).
+  the engine drops (counters 11 to 19) plus ``CNT_FORWARDED`` plus the punt
+  outcomes ``CNT_PUNTED``, ``CNT_PUNT_POLICED``, ``CNT_PUNT_FULL`` and
+  ``CNT_PUNT_WITHDRAWN`` (counters 9, 22, 27 and 31),
+* the sum of ``CNT_FORWARDED`` over all ports plus the sum of
+  ``CNT_INJECTED`` over all egress ports equals the sum over all egress ports
+  of ``CNT_DROP_QUEUE_LIMIT`` and the transmit outcomes (counters 23, 25, 26
+  and 28).
+
+A refused inject counts in ``CNT_INJECT_REFUSED`` of its egress port and in
+neither identity, and a punt counts in exactly one of the four punt outcomes.
 
 Forwarding tables
 -----------------
@@ -483,8 +566,10 @@ whatever the host activates later.
 
 ``BANK_IN_FLIGHT`` counts the frames of each bank. A count goes up by one when a
 frame latches the bank and down by one when the egress has read that frame's
-next-hop MAC address, or when the frame is dropped for no route, by the
-egress queue or by an uncorrectable first word. All frames that latched a bank
+next-hop MAC address, when the frame leaves the engine without a descriptor
+after its lookup (dropped or punted), or when it is dropped by the egress
+queue or by an uncorrectable first word. A raw descriptor of the host writer
+carries no bank and changes no count. All frames that latched a bank
 before the ``BANK_CONTROL`` write completed are in its count when the host
 reads it afterwards.
 
@@ -539,6 +624,248 @@ a word is bit n mod 8 of its byte floor(n / 8). Bit 31 clears when the word
 has been written. Two bits in one lane give an uncorrectable word, two bits in
 different lanes give a word with two corrected lanes, and equal bit numbers
 invert one bit. The check bits cannot be injected.
+
+Host packet path
+----------------
+
+The control plane (ARP, ICMP, routing protocols) runs on the management
+controller. The host packet path hands it frames from the ports (punt) and
+sends its frames out of the ports (inject), both through register windows on
+the SPI bus. At a few Mb/s that path carries control traffic only. Every punt
+passes a policer, and nothing on the path makes forwarding wait on the host.
+The registers, windows and counters are in *Interface*, and the units in
+*Unit interfaces*.
+
+Punt intake
+~~~~~~~~~~~
+
+The punt path takes one punt per cycle from the eight engines, in round robin,
+so an engine waits at most one round of the arbiter. The policer of the punt's
+reason then passes it or turns it away (*Policers*). A punt that passes takes
+its tokens and goes to the punt queue, which has 8 places. A non-ARP punt
+needs at least 3 free places and an ARP punt one, so 2 places are kept for
+ARP. Every punt turned away goes to the drain and counts on its ingress port:
+
+============================================  =======================
+Cause                                         Counter
+============================================  =======================
+bucket of the reason below the punt's cost    ``CNT_PUNT_POLICED``
+no queue place for the punt                   ``CNT_PUNT_FULL``
+less ring room than a copy needs              ``CNT_PUNT_FULL``
+============================================  =======================
+
+A punt that the policer passes keeps its tokens spent when the queue then has
+no place for it.
+
+Policers
+~~~~~~~~
+
+Each reason r has a token bucket with a rate (``POLICER_RATE`` r) and a burst
+(``POLICER_BURST`` r). A token is one byte for reasons 1 to 4 and one frame
+for ARP. The rate is in tokens per 1024 core cycles (13.1 us), with 8 integer
+and 16 fraction bits, so a rate of 1.0 is 76,294 tokens/s and the step is
+1.16 tokens/s. The burst is the bucket's ceiling in whole tokens. Every
+bucket is empty after a core reset and gains its rate once every 1024 cycles,
+capped at its burst. A punt passes when the whole tokens of its bucket are at
+least its cost (*Forwarding decision*), and the cost is then taken from the
+bucket. A burst below a frame's cost never passes that frame, so a byte
+reason in use needs a burst of at least 1522. A rate or burst of 0 polices
+every punt of its reason, which is the state after a core reset.
+
+The policers keep the punts within what the host can read over SPI. To read
+one frame the host reads ``PUNT_HEAD``, reads the frame's words in one window
+burst and writes ``PUNT_RELEASE`` (*Interface*, *Host packet path for the
+driver*). At 6.25 MHz with the shortest chip-select times of *Interface*,
+*SPI timing*, a transaction of n bits takes 160n + 440 ns from one falling
+edge of ``spi_cs_n`` to the next. A frame of L bytes with its FCS has
+w = ceil(L / 4) window words:
+
+======================  ==========  =================  ===================
+Transaction             Bits        64 bytes, w = 16   1518 bytes, w = 380
+                                    us                 us
+======================  ==========  =================  ===================
+``PUNT_HEAD`` read      64          10.68              10.68
+window burst            32 + 32w    87.48              1951.16
+``PUNT_RELEASE`` write  56          9.40               9.40
+total                   152 + 32w   107.56             1971.24
+======================  ==========  =================  ===================
+
+The host therefore reads at most 9,297 frames of 64 bytes a second (595 kB/s)
+or 507 frames of 1518 bytes (770 kB/s), and nothing else in that time. Each
+window word crosses into the core in under 0.5 us, well inside the 5.12 us
+that its 32 bits take, so the burst runs at the full SCK rate. The figures
+assume that the interrupt tells the host of a frame. A host that polls
+``HOST_PATH_STATUS`` instead spends 10.68 us on every poll.
+
+A byte reason charges a frame its total length plus 18, which is the frame's
+length when it is 64 bytes or more and carries nothing after its IPv4 packet.
+Such a frame costs the host at most 1.68 us of SPI time a token (107.56 us
+for 64 bytes). A shorter packet is padded to 64 bytes by its sender but
+charged as little as 38 tokens (total length 20, the least that passes check
+4), which is 2.83 us a token. An ARP frame of 64 bytes costs 107.56 us, 38
+times the worst byte. With R_r the value of ``POLICER_RATE`` r, the punts stay
+within a share s of the SPI time (s at most 1, less whatever else the host
+reads and writes) when
+
+    R_1 + R_2 + R_3 + R_4 + 38 x R_0 <= 4.63 x s
+
+This is the limit for the sum of the rates. With no padded packets the byte
+reasons could go to 7.80 x s.
+
+The limit does not hold for a sender that pads further. The charge comes from
+the total length, because the punt is decided at the header, before the
+frame's length is known. A frame that carries bytes after its IPv4 packet, or
+an ARP frame longer than 64 bytes, can cost up to 1.97 ms of SPI time for a
+charge of 38 tokens or one ARP token, and nothing charges the difference
+later. Such a sender can keep the ring fuller than the rates allow, and heads
+that then find no ring room go to the drain as ring full, ARP heads among
+them.
+
+The burst decides how much the ring must hold after an idle time. A copy
+starts only with 97 free lines (*Punt ring*), so the ring holds 84 records of
+64-byte frames or 5 of 1518 bytes. A frame charged 38 tokens takes 5 lines,
+so the bursts of a full set of buckets fit the ring when
+
+    B_1 + B_2 + B_3 + B_4 + 38 x B_0 <= 84 x 38 = 3192
+
+with B_r the value of ``POLICER_BURST`` r. Two byte reasons at a burst of 1522
+and an ARP burst of 3 meet it. Larger bursts are allowed, and a burst that the
+ring cannot hold loses its last frames as ring full, counted. A burst that
+arrives at line rate also meets the 8 queue places before the ring, so up to
+6 non-ARP heads and 2 ARP heads wait for the follower and the rest count as
+punt full.
+
+Punt copy
+~~~~~~~~~
+
+The punt follower takes the heads of the punt queue one at a time. It starts a
+copy only when the ring has room for a header line and 96 data lines (1552
+bytes). A head that finds less room goes to the drain and counts in
+``CNT_PUNT_FULL``, so a punted frame never holds chunks while the host is slow
+or stopped (review row H6).
+
+The follower reads each chunk's link first, then the chunk's data words with
+closed reads (``read_open`` 0), writes the words into the ring and frees the
+chunk once its link and words are read. The store holds the link read while
+the chunk is its writer's current or closing chunk, and the writer writes a
+chunk's link only after every word of the chunk, so the follower keeps pace
+with a frame still arriving and none of its data reads waits on a word
+commit. It reads only the words that hold frame bytes, the last chunk's byte
+count coming from the last link.
+
+At the last link the follower knows the frame's length and status:
+
+* A good frame gets its header line, becomes visible behind the frames
+  before it and counts in ``CNT_PUNTED`` on its ingress port.
+* A frame with a bad status, or one in which the follower met an
+  uncorrectable word, is withdrawn: the ring's write pointer goes back to the
+  frame's first line and the frame counts in ``CNT_PUNT_WITHDRAWN``.
+
+The room that the record does not use returns at the end of either. The host
+therefore sees only good frames of 64 to 1522 bytes. The words that the
+follower reads are decoded and counted in ``CNT_ECC_CORRECTED`` and
+``CNT_ECC_UNCORRECTABLE`` as any data read is.
+
+The follower shares reader place 8 of the chunk store with the drain, and the
+drain keeps priority. The follower's request is taken only in a cycle in which
+the drain presents none on reader 8, and once captured it keeps the place
+until it is decided. Its data reads go at place 8 of the data round robin,
+which the drain does not use for data, and never take first-word priority.
+Its link reads take the drain's place of the link round robin. Its frees go to
+the free list as a tenth source at the lowest priority, and the heads that the
+punt path turns away reach the drain as a seventeenth source.
+
+Punt ring
+~~~~~~~~~
+
+The ring has 512 lines of 128 bits (8 KiB). A frame of L bytes is stored as a
+record of a header line and ceil(L / 16) data lines, in ring order, wrapping
+from line 511 to line 0. Byte b of the frame is in data line floor(b / 16),
+bits 127 - 8 x (b mod 16) down to 120 - 8 x (b mod 16), so the first byte of a
+line is in bits 127:120 and each 32-bit window word has its first byte in
+bits 31:24. The header line holds the header word that ``PUNT_HEAD`` shows. A
+record takes 5 lines at 64 bytes, 96 at 1518 bytes and 97 at 1522 bytes.
+
+The host reads the oldest visible frame through ``PUNT_WINDOW`` and removes it
+with ``PUNT_RELEASE``, which frees its lines. A read of window word i returns
+bytes 4i to 4i + 3 of that frame, byte 4i in bits 31:24, with zeros for bytes
+past its length. With no visible frame, or for a word past the frame's last
+(i at least ceil(L / 4)), the read returns 0 without reading the ring, so a
+burst that runs on never reads a line that the follower is writing (review
+row H8). The follower writes only behind the newest record and starts only
+with 97 free lines, so it never writes a line of a visible frame. A frame
+leaves the ring only when the host releases it, so an access that the host
+cuts short repeats the frame and never skips one.
+
+Inject
+~~~~~~
+
+The host writes a frame of 60 to 1518 bytes, without its FCS, into the inject
+ring (1024 words of 32 bits, 4 KiB) through ``INJECT_WINDOW``, padding a
+shorter frame itself, and commits it by writing ``INJECT_DESCRIPTOR`` with the
+length, the egress port and the class. Window word i lands in ring word
+(write pointer + i) mod 1024 with byte 4i in bits 31:24. A window write of a
+word at or past the room that ``INJECT_ROOM`` shows, or of word 380 or above,
+is discarded. The descriptor is refused when
+
+* its length is outside 60 to 1518 bytes,
+* the core-reset bit of ``HOST_PATH_STATUS`` is set (review row H7),
+* the frame needs more words, ceil(L / 4), than the room, or
+* the descriptor FIFO already holds 4 descriptors.
+
+A refused descriptor counts in ``CNT_INJECT_REFUSED`` of its egress port and
+sets the refused bit of ``HOST_PATH_STATUS``. An accepted one commits the
+frame's words and moves the write pointer on by ceil(L / 4) words. The
+length range keeps every injected frame within 64 to 1522 bytes on the wire
+and within 24 chunks, the count that the egress queue gives a frame (review
+row H2).
+
+The host writer copies the committed frames into the chunk buffer one at a
+time, in the order of their descriptors:
+
+#. It asks the free list to admit exactly n = ceil((L + 4) / 64) chunks, and
+   asks again while it is refused.
+#. It allocates the n chunks and writes the frame into buffer words, followed
+   by four zero bytes in place of the FCS. The last word is partial with its
+   byte count when it holds fewer than 32 bytes.
+#. It writes the links, the last one with ``STATUS_GOOD`` and the byte count.
+#. It sends a raw descriptor (head chunk, raw set, the class, next hop, bank,
+   ingress and tag 0) through the descriptor crossbar to the egress port, and
+   counts ``CNT_INJECTED`` of that port when the crossbar takes it.
+#. It frees the frame's ring words.
+
+Every request of the host writer is granted only where no port asks:
+admission in a cycle with no port admission candidate, allocation in a cycle
+with no port allocation request, buffer words in a cycle with no captured
+port write, link entries at the lowest priority of the link table, and the
+descriptor in a cycle in which no engine offers one to the same egress port.
+The writer has no entry in the pointer table, since its chain is read only
+after its last link.
+
+The egress port queues a raw descriptor under the queue limit like any other,
+counting it 24 chunks until its last link is read, and drops it to the drain
+with ``CNT_DROP_QUEUE_LIMIT`` over the limit. A raw frame is complete when it
+is queued, so it starts as soon as it is picked and leaves the writer records
+of *Scheduling and order* as they are. It is sent as written, with no
+next-hop MAC read, no rewrite and no change of an in-flight count, and the
+transmit MAC replaces its last four bytes with the FCS, so it leaves with
+L + 4 bytes. Injects for one egress port and class leave in the order of
+their descriptors.
+
+Budgets with the host path
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sizes and margins of *Main sizes* are derived again with the punt
+follower and the host writer in place, each in its own section:
+
+* The first-byte latency bound holds as it stands (*First-byte latency*).
+* The underrun margin holds as it stands (*Start threshold and underrun
+  margin*).
+* The drain's budget of one chunk every three cycles does not hold while the
+  follower keeps reader 8 on a frame still arriving (*Drain*).
+* The refusal floors fall by 266 chunks, and a refusal is ruled out only for
+  ``QUEUE_FRACTION`` 0 and 1 while the host path is in use (*Refusal at
+  admission*).
 
 Main sizes
 ----------
