@@ -363,6 +363,59 @@ counted no refusal (top-level run record, *Counters that no case moved*). The
 counter stays as a guard, and the refusal path is checked on the RTL by the
 exhaustion testbench (*Verification*, *Buffer exhaustion*).
 
+The host packet path holds chunks outside the egress queues, which the floors
+above do not count:
+
+* the punt queue and the punt follower, at most 9 frames of 24 chunks, 216
+  chunks (a punted frame still arriving is already counted as its writer's
+  open frame),
+* the host writer's frame, admitted for at most 24 chunks and held until the
+  crossbar takes its descriptor,
+* chunks that the follower has freed and the free list has not taken yet, at
+  most 2,
+* an injected frame dropped at the queue limit. The host needs more than
+  80 us of SPI time for the shortest inject, so at most one such frame falls
+  in the drain's window of 963.8 cycles, and D <= 290 + 24 = 314.
+
+A head that a full ring sends from the punt queue to the drain leaves the
+queue as it joins the drain, and we count the two bounds side by side on that
+ground, which is as unproved as D itself. Together these lower every floor
+by 266 chunks, to 2280 - H1 and 2280 - H8, with
+2280 = 3072 - 24 - 314 - 23 - 168 - 23 - 24 - 216. The model does not know
+the host path, so its least V is taken less the same 266 chunks:
+
+=====  ===============  ===============  ================  ==================
+k      floor of V,      floor of V,      least V in the    refusal with the
+       one count        any order        model, less 266   host path
+=====  ===============  ===============  ================  ==================
+0      2088             2088             2564              cannot happen
+1      1064             809              1839              cannot happen
+2      552              10               1280              not ruled out
+3      242              none             963               not reached, open
+4      38               none             704               not reached, open
+5      none             none             554               not reached, open
+6      none             none             410               not reached, open
+7      none             none             288               not reached, open
+8      none             none             168               not reached, open
+9      none             none             75                not reached, open
+10     none             none             17                model below 24
+11     none             none             none              model below 24
+12     none             none             none              model below 24
+13     none             none             none              model below 24
+14     none             none             none              model below 24
+15     none             none             none              model below 24
+=====  ===============  ===============  ================  ==================
+
+The refusal bound therefore does not hold as it stands. For k = 0 and 1 the
+floors stay more than 23 chunks above 24, so ``CNT_DROP_NO_BUFFER`` still
+cannot count. At k = 2 the floor over any schedule falls to 10 chunks, so a
+refusal there is no longer ruled out. From k = 10 on, the schedules of the
+model come below 24 once the punt path and the host writer hold their most
+at the same time, which needs the punt queue full of 1522-byte frames. With
+every punt reason disabled and no inject, the host path holds no chunk and
+the table above without it stands. The default ``QUEUE_FRACTION`` of 8 keeps
+168 chunks in the model.
+
 Scheduling and order
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1019,6 +1072,18 @@ These are the waits the budgets below use:
   link round robin, so a drain link read waits at most 8 + 1 + 8 = 17 cycles
   when the other drain reader goes first.
 * Allocations, admissions and frees: one per cycle each, round robin.
+* Punt follower: its requests go on reader 8 in cycles in which the drain
+  presents none there. Its data reads take place 8 of the data round robin,
+  which no other reader uses for data and which the 8 cycles in turn above
+  already count, and never take first-word priority. Its link reads share the
+  drain's place of the link round robin and wait at most 17 cycles as the
+  drain's do. No egress read waits longer for them.
+* Host writer: admission, allocation, buffer word, link entry and descriptor
+  are each granted only in a cycle in which no port request of the same kind
+  is present (captured, for the write path and the link table), and it never
+  writes a word that a reader reads, since no reader follows its chain before
+  its descriptor. No port wait grows, and the host writer's own waits have no
+  bound while the ports keep an arbiter busy.
 
 Forwarding engine
 ~~~~~~~~~~~~~~~~~
@@ -1250,11 +1315,23 @@ threshold fetches word 1 after the head link, at most 14 cycles into the copy
 covers that. The clock term is 1522 x 8 ns x 200e-6, since each clock is
 within 100 ppm. A frame shorter than 96 bytes starts when it is complete.
 
+The margin holds as it stands with the host path. Every term of the spread
+comes from a port writer's commits and links and from an egress reader's
+waits, and the host path lengthens none of them (*Arbitration and waits*).
+The host writer is granted a buffer word or a link entry only in a cycle with
+no port request, so a port's words and links are written as before, and the
+follower's reads take only place 8 of the data round robin, already counted
+in the read grant wait of 16 cycles, and the drain's place of the link round
+robin, already counted in the link grant wait of 8. An injected frame is
+complete when its descriptor is queued, so it never starts on the threshold
+and cannot underrun.
+
 Drain
 ~~~~~
 
 The drain takes the heads of dropped frames from the eight engines and the
-eight egress ports into one queue of 128 heads, follows up to four chains at
+eight egress ports, and with the host path from the punt path too, into one
+queue of 128 heads, follows up to four chains at
 once by link reads on two readers of the chunk store, and frees each chunk
 when its link has returned. It must free at least one chunk every three
 cycles.
@@ -1364,6 +1441,49 @@ backlog off faster than four free ports add to it, one chunk every 6.6
 cycles. At 2.99 cycles a chunk beside two live chains that still holds, so
 D <= 290 and the floors of V stand as derived there.
 
+Drain with the punt follower
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The punt path adds a seventeenth source, the heads that the policers, the
+punt queue or the ring turn away. They are frames of the eight ports, which
+the drain would otherwise have taken from the engines, except for the heads
+that a full ring sends on from the punt queue, at most 8 at a time. With them
+the queue of 128 heads still covers the 74 heads of the four free ports, the
+one from each tied port and the 8 of the punt queue.
+
+The follower takes reader 8 only in a cycle in which the drain presents no
+request on it, but a request of the follower that the store has captured
+keeps the place until it is decided, so the drain's next request on reader 8
+waits for one read of the follower. A data read of the follower is decided
+within 2 + 16 cycles and a link read of a complete chunk within 2 + 17. A link
+read of a chunk that its writer is still filling is one read too, but it
+lasts until the writer writes that link, up to the chunk's 40 cycles of
+arrival and its 20 cycles of link wait (*Arbitration and waits*). A punted
+frame is decided at its header, so the follower usually copies it while it
+arrives, and for most of that frame's arrival, up to 963.8 cycles at 1522
+bytes, the drain has only its second reader.
+
+The built drain has not been measured on one reader. With one reader and four
+chains, before the second reader was added, it freed a chunk every 3.12
+cycles from a backlog and every 3.44 beside a live chain. That is above the
+budget of 3 cycles and below the 3.79 cycles of the hardest steady case, so
+while the follower holds reader 8 on an arriving frame the drain keeps up
+with seven ports of dropped 65-byte frames with 9 % of margin instead of
+26 %, and the budget of one chunk every three cycles does not hold as it
+stands. If a live chain of the drain holds the second reader in the same
+time, the drain frees nothing until one of the two links is written. This is
+the case of three live chains that the measurements above leave out.
+
+Over time the follower's share is small. It copies only into ring room, which
+only the host's releases and the withdrawn frames give back, so at the read
+rates of *Policers* it holds reader 8 on arriving frames for at most
+507 x 12.3 us = 6.2 ms a second with 1518-byte frames. The one-reader rate,
+3.44 cycles a chunk, still takes a backlog off faster than four free ports add
+to it (one chunk every 6.6 cycles), so D <= 314 of *Refusal at admission*
+stands. To keep the budget itself, the follower would have to give reader 8
+back while its link read is held, for example by asking for a chunk's link
+only once its writer's progress shows the next chunk begun.
+
 FIFOs and queues
 ~~~~~~~~~~~~~~~~
 
@@ -1389,10 +1509,10 @@ counts in ``CNT_DROP_QUEUE_LIMIT``, so no counter is kept for it.
 Counters
 ~~~~~~~~
 
-The 258 counters of 64 bits are kept in two DP16KD blocks. Each counter has a
+The 274 counters of 64 bits are kept in two DP16KD blocks. Each counter has a
 small accumulator in flip-flops that takes its events (a 6-bit LFSR for an
-event counter, 9 bits for an ECC, preamble error or SFD error counter, 13 bits
-for a byte counter). A scan visits the 226 used counters in turn, one per cycle, and a read-modify-write
+event counter, 9 bits for an ECC, preamble error or SFD error counter, 14 bits
+for a byte counter). A scan visits all 274 counters in turn, one per cycle, and a read-modify-write
 pipeline adds each accumulator's change since its last visit to the count in
 block RAM. One counter passes through it in seven cycles:
 
@@ -1408,7 +1528,7 @@ Cycle  Work
 6      RAM write
 =====  ==========================================================
 
-A counter is visited once per round of 226 cycles, so two updates of one
+A counter is visited once per round of 274 cycles, so two updates of one
 counter never overlap and no bypass is needed. A host read takes a scan slot
 only when its counter is in none of cycles 1 to 6, so it returns every change
 drained before it, and the RAM never reads and writes one address in one
@@ -1416,14 +1536,16 @@ cycle. The read takes the slot's cycles 0 to 2 and returns its value in
 cycle 3. A good forwarded frame causes five events
 (``CNT_RX_FRAMES``, ``CNT_RX_BYTES``, ``CNT_FORWARDED``, ``CNT_TX_FRAMES`` and
 ``CNT_TX_BYTES``). A bad frame causes no more, since it adds a status counter
-and replaces the two transmit counters with one outcome. With eight ports
-at minimum frame size that is 8 x 5 / 52.5 = 0.76 updates per cycle, plus
-the rare ECC events and one host read per SPI access. Events between two
-visits add up in the accumulator. A round takes 2.9 us, in which a port at
-line rate brings at most 5 frames and 362 bytes, against the 62 events and
-8191 bytes that an accumulator holds, so none is lost. A preamble or SFD
-error can come every second receive cycle, at most 181 in a round against
-the 511 of a 9-bit accumulator.
+and replaces the two transmit counters with one outcome. A punted frame
+causes three (received frames and bytes and one punt outcome), and an
+injected frame at most three (``CNT_INJECTED`` and the transmit counters).
+With eight ports at minimum frame size that is 8 x 5 / 52.5 = 0.76 updates
+per cycle, plus the rare ECC events and one host read per SPI access. Events
+between two visits add up in the accumulator. A round takes 3.5 us, in which
+a port at line rate brings at most 6 frames and 439 bytes, against the 62
+events and 16,383 bytes that an accumulator holds, so none is lost. A
+preamble or SFD error can come every second receive cycle, at most 220 in a
+round against the 511 of a 9-bit accumulator.
 
 Block RAM
 ~~~~~~~~~
@@ -1438,13 +1560,16 @@ free FIFO, 3072 x 12                                                3
 table copies, 4 x (5 endpoint blocks, 1 next-hop and DSCP block)    24
 descriptor queues, one per port                                     8
 next-hop MAC table, 512 x 48                                        2
-counters, 258 x 64                                                  2
-total, of 208                                                       154
+counters, 274 x 64                                                  2
+punt ring, 512 x 128                                                4
+inject ring, 1024 x 32                                              2
+total, of 208                                                       160
 ==================================================================  ======
 
 An endpoint entry has 41 bits, so the 2048 entries of both banks fill five
-blocks in 2048 x 9 mode (45 bits). The total is the DP16KD count of the
-synthesized design.
+blocks in 2048 x 9 mode (45 bits). Without the host path the total, 154, is
+the DP16KD count of the synthesized design. The six blocks of the two rings
+are the host path's own and have not been through synthesis yet.
 
 Logic per unit
 ~~~~~~~~~~~~~~
@@ -1454,7 +1579,8 @@ We measure every unit by synthesizing it alone with the settings of the flow
 ``synth_ecp5 -nowidelut``), and take the whole design from ``make synth``.
 The tables below are the output of
 ``TMPDIR=/tmp python3 tools/unit_sizes.py --jobs 2`` on commit 5d1b824. They
-should be generated again whenever the RTL changes.
+should be generated again whenever the RTL changes, and they do not yet
+contain the punt and inject paths or the units they changed.
 
 LUT4 counts each CCU2C carry cell as its two LUT4 halves. Line is the line of
 the requirement's estimates that the unit belongs to. The chunk store holds
@@ -1833,6 +1959,29 @@ after the start with 592.0 ns to the pins, as that commit did, gave 2028.7 ns
 behind a frame of 65 to 95 bytes. The head link asked in ``F_START`` and the
 TX FIFO cycle together took 132.8 ns off that case, and the later receive
 crossing added 12.8 ns.
+
+The bound holds as it stands with the host path, at 1705.6 ns behind one frame
+and 1705.7 ns behind a train. Every stage above belongs to a port's writer,
+its engine, the crossbar, the store or the egress port, and the host path
+lengthens no wait of the table of longest waits:
+
+* The host writer's admission, allocation, word writes and link writes are
+  granted only in cycles in which no port asks, and its descriptor only in a
+  cycle in which no engine offers one to that egress port. Refused
+  allocation cycles stay at least three cycles apart whoever allocates
+  (*Allocation waits*), so the chunk wait of 11 stands.
+* The follower's data reads are never first words, so the first-word wait of
+  7 stands, and its link reads sit in the drain's place of the link round
+  robin, which the head link wait of 3 + 8 already counts.
+* The engine chooses a punt in the cycles that chose the drop reason and
+  hands it on through its own output, so its 26 steps are unchanged. The
+  engine unit testbench must show this for the engine as built. A punt waits
+  in the output register for one round of the punt arbiter, or for the drain
+  as a drop does when the drain's queue is full, and the next decision comes
+  at least 26 cycles after it.
+
+A frame queued behind an injected frame does not find its egress port idle
+and is outside the bound, as behind any other frame.
 
 Allocation waits
 ^^^^^^^^^^^^^^^^
@@ -2298,7 +2447,7 @@ A core reset clears every core register and flop, the free list, the
 reservations, the scoreboard, the queues, the drain and ``table_valid``. All
 frames in flight are lost without being counted. Block RAM contents survive:
 the forwarding tables of both banks, the next-hop MAC table and the buffer.
-The counters are the exception, because the counter bank sets all 258 to zero
+The counters are the exception, because the counter bank sets all 274 to zero
 while the free list is rebuilt, so that every counter identity holds from the
 release. The registers of the management domain keep their values. *Interface*
 gives each register's value after each reset.
