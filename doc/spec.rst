@@ -2510,3 +2510,43 @@ rules:
 * An abandoned access may have been performed before the reset, which matters
   only for a ``TABLE_WRITE``, since block RAM survives. The host repeats every
   refused access.
+
+Host packet path in resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each domain's reset acts on the host path as follows:
+
+* A receive reset or clock loss of port p ends its open frame with a bad
+  status. A punted frame of that port, whether the follower is copying it or
+  its head waits in the punt queue, is copied to its last link and withdrawn
+  (``CNT_PUNT_WITHDRAWN``), and its chunks are freed as usual. Frames of
+  other ports and injects to port p go on.
+* The transmit domain is reset only with the core. An injected frame on the
+  wire ends as any frame does (*Transmit endings*).
+* A core reset (``CONTROL`` bit 0, PLL unlock or board reset) empties the
+  punt queue, the follower, the ring, the inject ring, the descriptor FIFO
+  and the host writer. Visible frames and committed injects are lost without
+  being counted. Every bucket is empty, ``PUNT_CONTROL`` and the policer
+  registers are 0, so no frame is punted until the host writes them again,
+  and bit 0 of ``HOST_PATH_STATUS`` is set.
+* The management domain is reset only by the board reset, with every other
+  domain.
+
+During a core reset every window word is a refused core access, a read of 0
+or a discarded write (*Host access during a core reset*). A burst that
+outlives the reset goes on at its next address once the core is ready again.
+The host path is built so that such an access does no harm:
+
+* A punt read cut by the reset reads the rest of the frame as zeros, and the
+  frame itself is gone. ``PUNT_HEAD`` reads 0. A ``PUNT_RELEASE`` that the
+  host writes afterwards finds no visible frame and is ignored, because no
+  frame can be punted before the host enables a reason again.
+* An inject burst cut by the reset can leave later words in the new ring
+  behind missing ones. The descriptor that follows is refused, because bit 0
+  of ``HOST_PATH_STATUS`` is set until the host writes it, so the frame never
+  leaves with stale words (review row H7). The host clears the bit once it
+  has written its settings again and then writes the whole frame again.
+
+The first access after a core reset finds bit 0 of ``HOST_PATH_STATUS`` set,
+``PUNT_HEAD`` 0, ``INJECT_ROOM`` with 1024 words and no descriptor waiting,
+and every window word reading 0.
