@@ -109,6 +109,48 @@ command other than 0x02 and 0x03 makes the rest of the transaction ignored.
 Addresses that no register uses read zero and ignore writes, and they are
 refused like core registers when they lie at 0x1000 or above.
 
+Window bursts
+~~~~~~~~~~~~~
+
+A read or write whose address lies in ``PUNT_WINDOW`` (0x1400 to 0x15FF) or
+``INJECT_WINDOW`` (0x1800 to 0x1BFF) goes on for as long as ``spi_cs_n``
+stays low. Every further 4 bytes move the next word, at the address one
+higher:
+
+============================  ===================================  ================================
+Byte                          MOSI                                 MISO
+============================  ===================================  ================================
+0                             command: 0x02 write, 0x03 read       status byte
+1, 2                          address a, high byte first           0
+3 + 4n to 6 + 4n, write       word n for address a + n             0
+3, read                       turnaround, ignored                  0
+4 + 4n to 7 + 4n, read        ignored                              word n from address a + n
+============================  ===================================  ================================
+
+A read burst issues the read of word n + 1 as soon as word n is loaded into
+the shift register, so each read has the 32 bits of the word before it to
+cross into the core and back (5.12 us at 6.25 MHz against the 497.6 ns of
+*SPI timing*), and only the first word needs the turnaround byte. A write
+burst performs each word after its last data bit, like a single write. Each
+word is a core access of its own, decided when it is issued and refused like
+any other while the core is not ready. A burst that ends inside a word
+discards a write's partial word and loses a read's issued word. A burst
+stops at the last word of its window (0x15FF or 0x1BFF). Bytes after that
+word, like the bytes after the data of any other access, are ignored and read
+as zero.
+
+Interrupt
+~~~~~~~~~
+
+``host_irq_n`` is low while a PHY interrupt enabled in ``IRQ_ENABLE`` is
+asserted, or while a punted frame is visible and bit 8 of ``PUNT_CONTROL`` is
+set. The punt level is formed in the core and reaches the pin through two
+synchronizer flops and the output register of the management domain, so it
+follows the core within four management cycles (160 ns). A release that
+leaves no frame visible has therefore raised the line before the host's next
+access begins. The punt part is masked while the core is not ready, and the
+whole line is high during the board reset.
+
 SPI timing
 ----------
 
@@ -264,36 +306,60 @@ at commissioning does not remove the drift that follows it.
 Core registers
 --------------
 
-=============  ==================  ====  ==============================================
-Address        Name                Type  Fields
-=============  ==================  ====  ==============================================
-0x1000         CORE_STATUS         R     [0] free list built, [1] table valid,
-                                         [2] active bank, [15:8] receive clock lost
-0x1001         FREE_COUNT          R     [11:0] chunks in the free FIFO
-0x1002         RESERVED_COUNT      R     [11:0] chunks reserved by open frames
-0x1003         QUEUE_FRACTION      RW    [3:0] queue limit, sixteenths of the free
-                                         chunks; reset 8
-0x1004         BANK_CONTROL        RW    write [31] activate, [0] bank; read [0] active
-                                         bank, [1] table valid
-0x1005         BANK_IN_FLIGHT      R     [15:0] frames in flight on bank 0, [31:16]
-                                         on bank 1
-0x1006         ENDPOINT_COUNT_0    RW    [10:0] endpoints in use in bank 0
-0x1007         ENDPOINT_COUNT_1    RW    [10:0] endpoints in use in bank 1
-0x1008         STAGE_LOW           RW    staged entry bits 31:0
-0x1009         STAGE_HIGH          RW    staged entry bits 63:32
-0x100A         TABLE_WRITE         W     [31:30] table (0 endpoint, 1 next hop,
-                                         2 DSCP), [16] bank, [9:0] index
-0x100B         PORT_CONTROL        RW    [7:0] receive reset per port, held while 1
-0x100C         ECC_INJECT          RW    [31] armed, cleared when used; [30] two bits;
-                                         [18:16] port; [15:8] second bit;
-                                         [7:0] first bit
-0x1010 + 2p    PORT_MAC_LOW p      RW    port p address bits 31:0
-0x1011 + 2p    PORT_MAC_HIGH p     RW    [15:0] port p address bits 47:32
-0x4000 + 2n    COUNTER_LOW n       R     bits 31:0; latches all 64 bits of counter n
-0x4001 + 2n    COUNTER_HIGH n      R     bits 63:32 of the value latched last
-=============  ==================  ====  ==============================================
+=============  ==================  =======  ==================================================
+Address        Name                Type     Fields
+=============  ==================  =======  ==================================================
+0x1000         CORE_STATUS         R        [0] free list built, [1] table valid,
+                                            [2] active bank, [15:8] receive clock lost
+0x1001         FREE_COUNT          R        [11:0] chunks in the free FIFO
+0x1002         RESERVED_COUNT      R        [11:0] chunks reserved by open frames
+0x1003         QUEUE_FRACTION      RW       [3:0] queue limit, sixteenths of the free
+                                            chunks; reset 8
+0x1004         BANK_CONTROL        RW       write [31] activate, [0] bank; read [0] active
+                                            bank, [1] table valid
+0x1005         BANK_IN_FLIGHT      R        [15:0] frames in flight on bank 0, [31:16]
+                                            on bank 1
+0x1006         ENDPOINT_COUNT_0    RW       [10:0] endpoints in use in bank 0
+0x1007         ENDPOINT_COUNT_1    RW       [10:0] endpoints in use in bank 1
+0x1008         STAGE_LOW           RW       staged entry bits 31:0
+0x1009         STAGE_HIGH          RW       staged entry bits 63:32
+0x100A         TABLE_WRITE         W        [31:30] table (0 endpoint, 1 next hop,
+                                            2 DSCP), [16] bank, [9:0] index
+0x100B         PORT_CONTROL        RW       [7:0] receive reset per port, held while 1
+0x100C         ECC_INJECT          RW       [31] armed, cleared when used; [30] two bits;
+                                            [18:16] port; [15:8] second bit;
+                                            [7:0] first bit
+0x1010 + 2p    PORT_MAC_LOW p      RW       port p address bits 31:0
+0x1011 + 2p    PORT_MAC_HIGH p     RW       [15:0] port p address bits 47:32
+0x1020         PUNT_CONTROL        RW       [4:0] punt reason enables, bit r for reason r;
+                                            [8] punt interrupt enable; reset 0
+0x1021         HOST_PATH_STATUS    R, W1C   [0] core reset seen, set by every core reset,
+                                            cleared by writing 1; [1] a punted frame is
+                                            visible; [2] an inject descriptor was refused,
+                                            cleared by a read of this register
+0x1022         PUNT_HEAD           R        header word of the oldest visible frame: [10:0]
+                                            length with FCS, [14:12] ingress port, [18:16]
+                                            reason, [31] 1; 0 when no frame is visible
+0x1023         PUNT_RELEASE        W        any value releases the oldest visible frame
+0x1024         INJECT_ROOM         R        [10:0] free inject ring words, 0 to 1024;
+                                            [18:16] descriptors waiting, 0 to 4
+0x1025         INJECT_DESCRIPTOR   W        [10:0] frame length without FCS, [14:12] egress
+                                            port, [16] 1 = high class
+0x1030 + 2r    POLICER_RATE r      RW       [23:0] tokens per 1024 core cycles, 8 integer
+                                            and 16 fraction bits, reason r = 0 to 4
+0x1031 + 2r    POLICER_BURST r     RW       [15:0] bucket ceiling in tokens
+0x1400 + i     PUNT_WINDOW         R        i = 0 to 511: word i of the oldest visible frame
+0x1800 + i     INJECT_WINDOW       W        i = 0 to 1023: word i of the frame being
+                                            written, discarded from i = 380 on
+0x4000 + 2n    COUNTER_LOW n       R        bits 31:0; latches all 64 bits of counter n
+0x4001 + 2n    COUNTER_HIGH n      R        bits 63:32 of the value latched last
+=============  ==================  =======  ==================================================
 
-A MAC address a:b:c:d:e:f has ``a`` in bits 47:40.
+A MAC address a:b:c:d:e:f has ``a`` in bits 47:40. The punt reason codes
+are those of the specification (*Forwarding decision*): 0 ARP, 1 link-local
+multicast, 2 local, 3 TTL and 4 no route. A token of ``POLICER_RATE`` and
+``POLICER_BURST`` is a byte for reasons 1 to 4 and a frame for ARP. The use of
+the host path registers is given under *Host packet path for the driver*.
 
 Table entries
 -------------
@@ -306,7 +372,8 @@ Table       Staged bits
 ==========  ===============================================================
 endpoint    [31:0] first address of the range, [39:32] next-hop index,
             [40] 1 = routed, 0 = no route
-next hop    [47:0] next-hop MAC address, [50:48] egress port, [51] valid
+next hop    [47:0] next-hop MAC address, [50:48] egress port, [51] valid,
+            [52] host: the router's own address, punted as local
 DSCP        [0] 1 = high class
 ==========  ===============================================================
 
@@ -314,7 +381,9 @@ A lookup of address ``a`` in bank ``b`` finds the last endpoint ``i`` below
 ``ENDPOINT_COUNT_b`` whose first address is at most ``a``. The endpoints of a
 bank must be written in strictly increasing order of first address. The frame
 has no route if there is no such endpoint, if its bit 40 is clear, or if its
-next hop is not valid. An ``ENDPOINT_COUNT`` above 1024 acts as 1024.
+next hop is not valid. It has a host route if the next hop is valid and has
+bit 52 set, and the egress port of such a next hop is not used. An
+``ENDPOINT_COUNT`` above 1024 acts as 1024.
 
 ``TABLE_WRITE`` uses index bits 9:0 for endpoints, bits 7:0 for next hops and
 bits 5:0 for the DSCP map, and ignores the other index bits. Table code 3
@@ -352,6 +421,12 @@ Register                         Reset by  Value after reset
 ``PORT_CONTROL``                 core      0
 ``ECC_INJECT``                   core      0
 ``PORT_MAC_LOW``, ``_HIGH``      core      0
+``PUNT_CONTROL``                 core      0
+``HOST_PATH_STATUS``             core      [0] 1, [1] 0, [2] 0
+``PUNT_HEAD``                    core      0, the punt ring is empty
+``INJECT_ROOM``                  core      1024 words, no descriptor waiting
+``POLICER_RATE``, ``_BURST``     core      0, and every bucket empty
+``PUNT_WINDOW``                  core      every word reads 0
 counters and the latch           core      0
 ===============================  ========  ====================================================
 
