@@ -146,10 +146,13 @@ Interrupt
 asserted, or while a punted frame is visible and bit 8 of ``PUNT_CONTROL`` is
 set. The punt level is formed in the core and reaches the pin through two
 synchronizer flops and the output register of the management domain, so it
-follows the core within four management cycles (160 ns). A release that
-leaves no frame visible has therefore raised the line before the host's next
-access begins. The punt part is masked while the core is not ready, and the
-whole line is high during the board reset.
+follows the core within four management cycles (160 ns). A release reaches
+the core about 0.2 us after its last data bit, so the line can still be low
+for a moment after the transaction, and it may rise for a few cycles between
+two frames while the next header word is loaded. The host therefore learns
+from ``PUNT_HEAD``, not from the line, whether another frame waits. The punt
+part is masked while the core is not ready, and the whole line is high during
+the board reset.
 
 SPI timing
 ----------
@@ -435,23 +438,24 @@ Counters
 
 Counter N is read at ``COUNTER_LOW`` 0x4000 + 2N and ``COUNTER_HIGH``
 0x4001 + 2N. Counter n of port p is N = 32p + n, so ``CNT_TX_FRAMES`` of port
-3 is N = 119, at 0x40EE and 0x40EF. Every counter has 64 bits and wraps.
-Numbers 9, 22, 27 and 31 of every port and numbers above 257 are
-reserved and read zero. A frame that a transmit reset ends has no counter,
+3 is N = 119, at 0x40EE and 0x40EF. The global counters follow at 256 to
+273, and ``CNT_INJECTED`` of egress port p is N = 258 + p. Every counter has
+64 bits and wraps. Numbers above 273 read zero. A frame that a transmit reset ends has no counter,
 because the transmit domain is reset only with the core and a core reset clears
 every counter. A descriptor that meets a full class queue has no counter of its
 own either. The chunk limit keeps every class queue below full, and the guard
 that remains counts in ``CNT_DROP_QUEUE_LIMIT``. Frames ended with
 ``STATUS_START_IN_FRAME`` and frames with a bad status discarded before their
 first byte have no counter, because neither can occur at the top level.
-``CNT_DROP_NO_BUFFER`` cannot count while ``QUEUE_FRACTION`` is 0, 1 or 2. From
-3 up the queue limit does not rule a refusal out, but no schedule tried has
-made one, and the counter is kept as a guard (specification, *Refusal at
-admission*). The rules behind each counter are in the specification.
+``CNT_DROP_NO_BUFFER`` cannot count while ``QUEUE_FRACTION`` is 0 or 1, nor
+at 2 while every punt reason is disabled and no frame is injected. Above that
+the queue limit does not rule a refusal out, no schedule tried without the
+host path has made one, and the counter is kept as a guard (specification,
+*Refusal at admission*). The rules behind each counter are in the specification.
 
-=======  ==========================  =======  ==========================================================
+=======  ==========================  =======  ==================================================================
 Number   Name                        Port     Counts
-=======  ==========================  =======  ==========================================================
+=======  ==========================  =======  ==================================================================
 0        ``CNT_RX_FRAMES``           ingress  frames whose end the writer saw, any status
 1        ``CNT_RX_BYTES``            ingress  bytes of those frames, FCS included, at most 1522 each
 2        ``CNT_RX_FCS``              ingress  frames ended with ``STATUS_FCS``
@@ -461,7 +465,7 @@ Number   Name                        Port     Counts
 6        ``CNT_RX_OVERFLOW``         ingress  frames ended with ``STATUS_OVERFLOW``, and frames not written
 7        ``CNT_RX_ABORT``            ingress  frames ended with ``STATUS_ABORT``
 8        ``CNT_RX_CLOCK_LOSS``       ingress  receive clock declared lost
-9        reserved                             reads zero
+9        ``CNT_PUNTED``              ingress  frames made visible in the punt ring
 10       ``CNT_DROP_NO_BUFFER``      ingress  frames refused at admission
 11       ``CNT_DROP_DA``             ingress  destination address is not the port's
 12       ``CNT_DROP_NOT_IPV4``       ingress  EtherType is not 0x0800
@@ -474,19 +478,21 @@ Number   Name                        Port     Counts
 19       ``CNT_DROP_SHORT``          ingress  frame ended before its header
 20       ``CNT_FORWARDED``           ingress  descriptors sent by the engine
 21       ``CNT_DROP_QUEUE_LIMIT``    egress   port over its chunk limit, or class queue full
-22       reserved                             reads zero
+22       ``CNT_PUNT_POLICED``        ingress  punts over the policer of their reason
 23       ``CNT_TX_FRAMES``           egress   frames sent with a good FCS
 24       ``CNT_TX_BYTES``            egress   bytes of those frames, FCS included
 25       ``CNT_TX_UNDERRUN``         egress   frames ended by a TX FIFO underrun
 26       ``CNT_TX_BAD_ENDED``        egress   frames with a bad status ended with an inverted FCS
-27       reserved                             reads zero
+27       ``CNT_PUNT_FULL``           ingress  punts that found no punt queue place or no ring room
 28       ``CNT_TX_ECC``              egress   frames ended or discarded for an uncorrectable word
 29       ``CNT_RX_PREAMBLE_ERROR``   ingress  bursts given up before their SFD, see below
 30       ``CNT_RX_SFD_ERROR``        ingress  bursts that ended without an SFD, see below
-31       reserved                             reads zero
+31       ``CNT_PUNT_WITHDRAWN``      ingress  punted frames withdrawn for a bad status or an uncorrectable word
 256      ``CNT_ECC_CORRECTED``       global   buffer words read with a corrected lane
 257      ``CNT_ECC_UNCORRECTABLE``   global   buffer words read with an uncorrectable lane
-=======  ==========================  =======  ==========================================================
+258 + p  ``CNT_INJECTED``            egress   raw descriptors of egress port p taken by the crossbar
+266 + p  ``CNT_INJECT_REFUSED``      egress   inject descriptors for egress port p that were refused
+=======  ==========================  =======  ==================================================================
 
 Preamble and SFD errors
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -512,6 +518,102 @@ RX_DV low and not counted. A stream shifted by one nibble reads the byte
 that holds the SFD nibble as 0x?D and counts as a preamble error. The two
 counts can grow by one every second receive cycle, and a burst that is
 counted here writes nothing into the RX FIFO, so it is in no other counter.
+
+Host packet path for the driver
+-------------------------------
+
+The rules behind this section are in the specification (*Forwarding
+decision*, *Host packet path*).
+
+Setting up
+~~~~~~~~~~
+
+After every core reset, once the status byte shows core ready:
+
+#. Load the tables as before, with a /32 host route for each of the router's
+   own addresses whose next hop has bit 52 set.
+#. Write ``POLICER_RATE`` r and ``POLICER_BURST`` r for every reason in use,
+   keeping the rates within the SPI read rate (specification, *Policers*). A
+   byte reason needs a burst of at least 1522.
+#. Write ``PUNT_CONTROL`` with the reasons and, for the interrupt, bit 8.
+#. Write 1 to bit 0 of ``HOST_PATH_STATUS``. Injects are refused until then.
+
+Reading a punted frame
+~~~~~~~~~~~~~~~~~~~~~~
+
+#. When ``host_irq_n`` is low, or when polling, read ``PUNT_HEAD``. With bit
+   31 clear no frame is visible.
+#. Take the length L from bits 10:0 and read the ceil(L / 4) words of the
+   frame from ``PUNT_WINDOW`` (0x1400) in one burst. Word i holds bytes 4i to
+   4i + 3, the first in bits 31:24, and the last four bytes of the frame are
+   its FCS. Bytes past L read zero.
+#. Write any value to ``PUNT_RELEASE``.
+
+A frame stays in the ring until it is released, so a read that is cut short
+can be repeated. Release once per frame read, because a second release
+drops the next frame unread. The frames come oldest first, in the order in
+which their copies ended, which keeps the arrival order of each ingress port.
+Only good frames of 64 to 1522 bytes are shown.
+
+Injecting a frame
+~~~~~~~~~~~~~~~~~
+
+#. Read ``INJECT_ROOM``. The frame of L bytes needs ceil(L / 4) free words,
+   and bits 18:16 must be below 4.
+#. Write the frame without its FCS, 60 to 1518 bytes, padded by the host when
+   shorter, in one burst from ``INJECT_WINDOW`` (0x1800): word i holds bytes 4i
+   to 4i + 3, the first in bits 31:24.
+#. Write ``INJECT_DESCRIPTOR`` with L, the egress port and the class.
+#. Read ``HOST_PATH_STATUS``. Bit 2 set means that the descriptor was
+   refused, and the read clears it.
+
+The frame leaves exactly as written, with its FCS appended, so the host sets
+both addresses and every checksum of the frame itself. An accepted frame can
+still be dropped at the egress queue limit (``CNT_DROP_QUEUE_LIMIT``) or end
+with an inverted FCS on an uncorrectable buffer word (``CNT_TX_ECC``). Frames
+injected for one egress port and class leave in the order of their
+descriptors.
+
+Status and counters
+~~~~~~~~~~~~~~~~~~~
+
+==================================  ===========================================================
+Source                              Tells the host
+==================================  ===========================================================
+``HOST_PATH_STATUS`` bit 0          a core reset came since the host last cleared the bit
+``HOST_PATH_STATUS`` bit 1          a punted frame is visible
+``HOST_PATH_STATUS`` bit 2          a descriptor was refused since the last read
+``INJECT_ROOM``                     room in the inject ring and descriptors not yet copied
+``CNT_PUNTED`` p                    frames of ingress port p that reached the ring
+``CNT_PUNT_POLICED`` p              punts of port p over their policer
+``CNT_PUNT_FULL`` p                 punts of port p lost for queue places or ring room
+``CNT_PUNT_WITHDRAWN`` p            punts of port p that ended bad in the copy
+``CNT_INJECTED`` p                  injects handed to egress port p
+``CNT_INJECT_REFUSED`` p            refused descriptors for egress port p
+==================================  ===========================================================
+
+``CNT_PUNT_FULL`` growing while the host keeps up means that the bursts are
+larger than the ring, and while it does not, that the host reads too slowly.
+
+Resets
+~~~~~~
+
+===========================  ===========================================  ==========================================
+Reset                        The driver sees                              The driver does
+===========================  ===========================================  ==========================================
+core (``CONTROL`` bit 0,     refused accesses until core ready, then      sets up again and clears bit 0, then
+PLL unlock)                  ``HOST_PATH_STATUS`` bit 0 set, both rings   injects again any frame it still wants
+                             empty, ``PUNT_CONTROL`` and the policers 0,  sent, since one accepted before the
+                             counters 0                                   reset may or may not have left
+receive reset or clock loss  the frame of that port in the copy is        nothing
+of port p                    withdrawn and counted
+board                        as a core reset, with the management         sets up the management registers too
+                             registers at their reset values
+===========================  ===========================================  ==========================================
+
+Frames that were visible in the ring, or committed for inject and not yet
+sent, are lost in a core reset, and an injected frame on the wire ends with
+an inverted FCS. The management domain is reset only with the board.
 
 Requests that meet
 ------------------
@@ -551,7 +653,7 @@ Where two requests can meet on one address or resource, the outcome is:
      - Never granted together. The write goes and the read waits.
    * - Buffer write port
      - Several writers
-     - One word per cycle, round robin.
+     - One word per cycle, round robin over the port writers. The host writer is granted only in a cycle in which no port write request is captured.
    * - Buffer read port
      - Several readers
      - One word per cycle, first words of frames first, then round robin.
@@ -560,25 +662,82 @@ Where two requests can meet on one address or resource, the outcome is:
      - The read is granted only after the cycle of the write, because the chunk stays a writer's current chunk until its link is written.
    * - Link read port
      - Several readers
-     - One per cycle, round robin.
+     - One per cycle, round robin. The two drain readers and the punt follower share one place, in which the follower goes last.
    * - Free list
      - Two or more frees in one cycle
-     - One is taken, round robin over the eight egress ports and the drain, and the others wait.
+     - One is taken, round robin over the eight egress ports and the drain, and the others wait. The punt follower's free is taken only when no other source has one.
    * - Free list
      - Allocation when the only chunk for it is being freed in the same cycle
      - Admission guarantees the allocation. It waits a cycle for the free, because the free FIFO is never read at the entry being written.
    * - Free list
      - Several allocations, or several admissions, in one cycle
      - One of each per cycle, round robin over the writers.
+   * - Free list
+     - Host writer and a port writer asking for admission or allocation in one cycle
+     - The port writer is served. The host writer is admitted only in a cycle with no port admission candidate and given a chunk only in a cycle with no port allocation request. Its admission is of exactly the chunks of its frame.
    * - Admission
      - Admission and a release, free or allocation in one cycle
      - The decision uses the counts at the start of the cycle. The others count from the next cycle.
    * - Egress port
      - Descriptors from several engines
      - One per cycle, round robin over the engines.
+   * - Egress port
+     - A raw descriptor of the host writer and an engine's descriptor for one port in one cycle
+     - The engine's descriptor is taken. The raw descriptor is offered only in a cycle in which no engine offers one to that port, and ``CNT_INJECTED`` counts when it is taken.
    * - Drain queue
      - Heads from several sources
-     - One per cycle, round robin over the sixteen sources. A source waits while the queue is full.
+     - One per cycle, round robin over the seventeen sources (eight engines, eight egress ports and the punt path). A source waits while the queue is full.
+   * - Punt path
+     - Punts of two or more engines in one cycle
+     - One is taken per cycle, round robin over the engines. The others wait, at most one round of the arbiter unless a full drain queue holds back the punt path's drops.
+   * - Punt queue
+     - An ARP punt and other punts when 2 or fewer places are free
+     - An ARP punt is queued while one place is free, any other punt only while 3 are. A punt without a place goes to the drain and counts in ``CNT_PUNT_FULL``, and the tokens it took stay spent.
+   * - Policer bucket
+     - A punt decision and the bucket's fill in one cycle
+     - Order free. The decision sees the bucket before or after the fill.
+   * - ``POLICER_RATE``, ``POLICER_BURST``
+     - Host write while punts arrive
+     - Order free. The new rate counts from the next fill, and a new burst caps the bucket at the next fill, so a bucket above a lowered burst keeps its tokens until then.
+   * - ``PUNT_CONTROL``
+     - Host write while frames are decided
+     - Order free. A frame decided near the write may take each enable bit from the old or the new value.
+   * - Chunk store reader 8
+     - Punt follower and drain requests in one cycle
+     - The drain's request is taken. The follower's request is taken only in a cycle with no drain request on reader 8, and once captured it keeps the place until it is granted, so the drain's next request waits for it.
+   * - Punt ring line
+     - Window read and the follower's write in one cycle
+     - Never of one line. A window read reads only lines of the oldest visible frame, which the follower never writes, and a word past that frame is answered with 0 without a ring read.
+   * - ``PUNT_WINDOW``
+     - Read while a frame is being copied
+     - Returns the oldest visible frame. A frame being copied is not visible until its header line is written, and a withdrawn one never is.
+   * - ``PUNT_WINDOW``
+     - Read with no visible frame, or of a word past the frame's last
+     - 0, without reading the ring.
+   * - ``PUNT_RELEASE``
+     - Write with no visible frame
+     - Ignored, also when a frame becomes visible in the same cycle.
+   * - ``PUNT_HEAD``, ``HOST_PATH_STATUS``
+     - Host read as a frame becomes visible
+     - Order free. The read shows the frame or not, and a read after it shows the frame.
+   * - ``INJECT_DESCRIPTOR``
+     - Write while bit 0 of ``HOST_PATH_STATUS`` is set, with a length outside 60 to 1518, with more words than ``INJECT_ROOM``, or with 4 descriptors waiting
+     - Refused. ``CNT_INJECT_REFUSED`` of the descriptor's egress port counts, and bit 2 of ``HOST_PATH_STATUS`` is set before the next access.
+   * - ``INJECT_DESCRIPTOR``
+     - Write as the host writer frees ring words
+     - Order free. The room is taken before or after the frees of that cycle.
+   * - ``INJECT_WINDOW``
+     - Write of a word at or past the room, or of word 380 or above
+     - Discarded.
+   * - Inject ring word
+     - Window write and the host writer's read
+     - Never of one word. The room leaves out the words of committed frames, which are the only words that the host writer reads.
+   * - Chunk store write port, link table
+     - Host writer and a port writer in one cycle
+     - The port writer is served. The host writer's word is granted only in a cycle with no captured port write request, and its link entry at the lowest priority.
+   * - ``HOST_PATH_STATUS``
+     - Write of 1 to bit 0 and a core reset
+     - The write is refused and the bit is set by the reset.
    * - Core register
      - Host access and a core reset
      - Refused. An access whose request reached the core before the reset may have been performed, and the host repeats it.
