@@ -752,11 +752,10 @@ testbench case names, and the figures they rely on are in the specification.
        ``QUEUE_FRACTION`` 0 and 1 and no longer for 2
    * - H3
      - 1518-byte pings at 300 frames/s need 1.18 s of SPI time each second.
-       The ring stays full, the
-       punt queue fills and ARP requests for the router are dropped, so
-       neighbours lose the router and routed traffic stops. Frame-counting
-       policers cannot prevent it, and every broadcast ARP on the segment is
-       punted whatever its target.
+       The ring stays full, the punt queue fills and ARP requests for the
+       router are dropped, so neighbours lose the router and routed traffic
+       stops. Frame-counting policers cannot prevent it, and every broadcast
+       ARP on the segment is punted whatever its target.
      - serious
      - The IPv4 policers count bytes, and the sum of the rates is bounded by
        the ring's read rate over SPI with the window burst, 107.56 us for a
