@@ -20,6 +20,20 @@ Block diagram
                                      ^                                 | frees, drops
                                free_list (admission, allocation, frees, drain = reader 8 and a link reader)
 
+The host packet path adds two units beside them:
+
+.. code-block:: text
+
+   ipv4_engine[p] --punts--> punt_path --window, head--> core_registers
+                                 |  reads on reader 8 beside the drain, frees, drops
+                                 v
+                           chunk_store, free_list
+
+   core_registers --window, descriptor--> inject_path --admission, chunks, words, links--> free_list, chunk_store
+                                              |  raw descriptor
+                                              v
+                                     descriptor_crossbar --> egress_port[e]
+
 Module list
 -----------
 
@@ -36,6 +50,9 @@ Module                 Folder              Count  Function
 ``ipv4_engine``        ``rtl/engine``      8      header checks, range search, descriptor
 ``table_copy``         ``rtl/engine``      4      two-bank endpoint, next-hop and DSCP tables
 ``egress_port``        ``rtl/egress``      8      class queues, reader, rewrite, TX FIFO write
+``punt_path``          ``rtl/host``        1      punt intake, policers, punt queue, drops
+``punt_ring``          ``rtl/host``        1      punt follower, punt ring, host window
+``inject_path``        ``rtl/host``        1      inject ring, descriptor FIFO, host writer
 ``nexthop_mac_table``  ``rtl/egress``      1      two-bank next-hop MAC table, shared read port
 ``spi_slave``          ``rtl/host``        1      SPI mode 0, command framing
 ``host_bus``           ``rtl/host``        1      management registers, crossing into the core
@@ -313,8 +330,10 @@ Each engine has one descriptor output (``desc_valid``, ``desc_ready``,
 ``desc`` of type ``descriptor_t``, ``desc_port``) into a crossbar that gives
 each egress port a round-robin arbiter over the eight engines. Each engine also
 has one drop output (``drop_valid``, ``drop_ready``, ``drop_head``) into the
-drain queue. A frame gets exactly one of the two. Both valid outputs come
-straight from flops, so the crossbar's round robin starts at an engine flop.
+drain queue and one punt output into the punt path (*Punt path*). A frame
+gets exactly one of the three. The valid outputs come straight from flops,
+so the crossbar's round robin starts at an engine flop. Each engine takes
+the punt reason enables ``punt_enable[4:0]`` from ``PUNT_CONTROL``.
 
 Each engine reads its own port of a ``table_copy``. The host writes all four
 copies in the same cycle through port A, which takes that cycle from the
@@ -339,7 +358,8 @@ Each reader has two requests on the store, the read request and the fetch
 request. The egress ports send their link reads on the read request and their
 data reads on the fetch request, so that a link read and a data read of one
 port can wait at the same time. The drain sends its link reads on the read
-request and makes no fetch.
+request and makes no fetch. The punt follower shares the read request of
+reader 8 with the drain (*Punt path*).
 
 =====================  ====  ===================================================
 Signal                 Dir   Meaning
@@ -503,18 +523,165 @@ Each egress port frees chunks through ``free_valid``, ``free_ready`` and
 ``free_chunk``. The free list takes each port's free into a holding slot of
 that port, so ``free_ready`` is the slot's empty flag, a flop, and may be high
 without ``free_valid``. Several ports can hand over a free in one cycle. The
-slots and the drain are served round robin, one free per cycle, and a freed
+slots and the drain are served round robin, one free per cycle, the punt
+follower's free only in a cycle in which no other source has one, and a freed
 chunk can be allocated two cycles after it was handed over. It exports ``free_count`` (chunks in the free
 FIFO) and ``free_ready_all`` (the rebuild after reset is done).
 
 Drain
 -----
 
-The drain takes heads from sixteen sources (eight engines, eight egress
-ports) into one queue, and follows up to four chains at once by link reads
+The drain takes heads from seventeen sources (eight engines, eight egress
+ports and the punt path) into one queue, and follows up to four chains at once by link reads
 alone. It holds up to two link requests on the store, one as reader 8 and one
 on the second drain reader below, and frees each chunk when its link has
 returned.
+
+Punt path
+---------
+
+``punt_path`` takes the engines' punts, polices them, queues them and hands
+the queue's heads to its follower and ring (``punt_ring``), which copy the
+frames out of the chunk store and serve the host's window. Directions in the
+tables are those of ``punt_path``.
+
+===========================  ====  ==========================================================
+Signal                       Dir   Meaning
+===========================  ====  ==========================================================
+``punt_valid[p]``            in    engine p offers a punt, from a flop
+``punt_ready[p]``            out   the punt is taken in this cycle
+``punt_head[p]``             in    head chunk of the frame
+``punt_reason[p]``           in    ``punt_reason_t``
+``punt_cost[p]``             in    11 bits: total length + 18 up to 1522, 1 for ARP
+``policer_rate[r]``          in    ``POLICER_RATE`` r, 24 bits
+``policer_burst[r]``         in    ``POLICER_BURST`` r, 16 bits
+``punt_window_read``         in    pulse: read of window word ``punt_window_index``
+``punt_window_index``        in    9 bits
+``punt_window_valid``        out   pulse, at most 4 cycles after ``punt_window_read``, with
+                                   ``punt_window_data``
+``punt_window_data``         out   32 bits, 0 for a word past the frame or with none visible
+``punt_release``             in    pulse: release of the oldest visible frame
+``punt_head``                out   level: header word of the oldest visible frame, 0 with none
+``punt_available``           out   level: a frame is visible
+``punted``                   out   8 bits, pulse per ingress port: ``CNT_PUNTED``
+``punt_policed``             out   8 bits, pulse per ingress port: ``CNT_PUNT_POLICED``
+``punt_full``                out   8 bits, pulse per ingress port: ``CNT_PUNT_FULL``
+``punt_withdrawn``           out   8 bits, pulse per ingress port: ``CNT_PUNT_WITHDRAWN``
+===========================  ====  ==========================================================
+
+An engine holds its punt until it is taken, like a drop, and takes one off
+its bank's in-flight count in the cycle after. A frame gets exactly one of a
+descriptor, a drop and a punt. The punt path takes one punt per cycle, round
+robin over the engines, and decides its policer and queue place in the next
+cycle. The window answers each read with exactly one ``punt_window_valid``,
+and answers without a ring read when the word lies past the oldest visible
+frame or no frame is visible. A release with no frame visible is ignored.
+
+To the free list the punt path is a seventeenth drain source and a tenth free
+source:
+
+===========================  ====  ==========================================================
+Signal                       Dir   Meaning
+===========================  ====  ==========================================================
+``punt_drop_valid``          out   head of a policed or full punt for the drain
+``punt_drop_ready``          in    taken in this cycle
+``punt_drop_head``           out   head chunk
+``punt_free_valid``          out   a chunk that the follower has read
+``punt_free_ready``          in    taken in this cycle, only when no other source frees
+``punt_free_chunk``          out   chunk number
+===========================  ====  ==========================================================
+
+The follower reads the chunk store on reader place 8, which it shares with
+the drain:
+
+===========================  ====  ==========================================================
+Signal                       Dir   Meaning
+===========================  ====  ==========================================================
+``punt_read_valid``          out   request, held unchanged until ``punt_read_grant``
+``punt_read_link``           out   1: link of ``punt_read_chunk``; 0: data word, read closed
+``punt_read_chunk``          out
+``punt_read_word``           out   data only
+``punt_read_grant``          in    pulse: the request is taken
+``punt_return_data_valid``   in    pulse: a data word on ``return_data``, ``return_bytes`` and
+                                   ``return_ecc_fail``, 6 cycles after the grant
+``punt_return_link_valid``   in    pulse: a link on ``return_link``, 3 cycles after the grant
+===========================  ====  ==========================================================
+
+The store keeps place 8 with the drain and gives it to the follower in the
+cycle after one in which the drain does not ask. A follower request then
+keeps the place until its grant, and the drain has it back in the next cycle.
+The place changes owner only when the store holds no undecided request of
+the old owner in its capture or compare stage, so every grant and return of
+the place belongs to the owner of the cycle of its grant. A data read of the
+follower never has ``read_open`` or ``read_first`` set, because the follower
+reads a chunk's words only after its link. Its link reads go at the lowest
+priority of the drain's place in the link round robin.
+
+Inject path
+-----------
+
+``inject_path`` holds the inject ring and a FIFO of 4 descriptors, and its
+host writer copies each committed frame into the chunk store and queues a raw
+descriptor for it. Directions are those of ``inject_path``.
+
+=============================  ====  ==========================================================
+Signal                         Dir   Meaning
+=============================  ====  ==========================================================
+``inject_window_write``        in    pulse: write of window word ``inject_window_index``
+``inject_window_index``        in    10 bits
+``inject_window_data``         in    32 bits, frame byte 4i in bits 31:24
+``inject_descriptor_write``    in    pulse: write of ``INJECT_DESCRIPTOR``
+``inject_descriptor``          in    17 bits: [10:0] length, [14:12] egress port, [16] class
+``host_path_reset_seen``       in    level: bit 0 of ``HOST_PATH_STATUS``
+``inject_refused``             out   pulse, 1 or 2 cycles after ``inject_descriptor_write``
+                                     when the descriptor is refused
+``inject_room``                out   11 bits: free ring words, 0 to 1024
+``inject_waiting``             out   3 bits: descriptors in the FIFO, 0 to 4
+``injected``                   out   8 bits, pulse per egress port: ``CNT_INJECTED``
+``inject_refused_port``        out   8 bits, pulse per egress port: ``CNT_INJECT_REFUSED``
+=============================  ====  ==========================================================
+
+Each descriptor write gives exactly one outcome, a pulse of ``inject_refused``
+or none for an accepted descriptor. The host writer uses the free list, the
+chunk store and the crossbar as follows:
+
+=============================  ====  ==========================================================
+Signal                         Dir   Meaning
+=============================  ====  ==========================================================
+``host_admit_request``         out   admission of the next frame, held until ``host_admit_done``
+``host_admit_count``           out   5 bits: the frame's chunks, ceil((L + 4) / 64)
+``host_admit_done``            in    pulse; ``host_admit_ok`` is valid with it
+``host_admit_ok``              in    exactly ``host_admit_count`` chunks are reserved
+``host_alloc_valid``           out   wants one chunk of the reservation
+``host_alloc_ready``           in    with the chunk on the shared ``alloc_chunk``
+``host_write_valid``           out   one buffer word, handshakes as ``write_valid``
+``host_write_ready``           in
+``host_write_chunk``           out
+``host_write_word``            out   0 or 1
+``host_write_data``            out   256 bits, byte n in bits 8n+7:8n
+``host_write_partial``         out   the last word, with fewer than 32 bytes
+``host_write_bytes``           out   with ``host_write_partial``: its bytes less one
+``host_write_done``            in    pulse: that word is in the RAM
+``host_link_valid``            out   link entry for ``host_link_chunk``
+``host_link_ready``            in    the entry is written in this cycle
+``host_link_chunk``            out
+``host_link_entry``            out   ``link_entry_t``, the last one good with the byte count
+``host_desc_valid``            out   raw descriptor for the crossbar
+``host_desc_ready``            in    taken in this cycle
+``host_desc``                  out   ``descriptor_t`` with ``raw`` set, bank, next hop,
+                                     ingress and tag 0
+``host_desc_port``             out   3 bits: egress port
+=============================  ====  ==========================================================
+
+The free list admits the host writer only in a cycle with no port admission
+candidate and allocates to it only in a cycle with no port allocation
+request. The chunk store grants its word writes only in a cycle in which no
+port write request is captured, and its link writes at the lowest priority.
+The crossbar offers its descriptor to an egress port only in a cycle in which
+no engine offers one to that port. The host writer has no pointer-table
+entry and gives no ``start_valid``, because nothing reads its chain before its
+descriptor, which it raises only after its last link is written. It keeps the
+frame's ring words until the copy is done.
 
 Counter events
 --------------
