@@ -784,9 +784,9 @@ so the bursts of a full set of buckets fit the ring when
 with B_r the value of ``POLICER_BURST`` r. Two byte reasons at a burst of 1522
 and an ARP burst of 3 meet it. Larger bursts are allowed, and a burst that the
 ring cannot hold loses its last frames as ring full, counted. A burst that
-arrives at line rate also meets the 8 queue places before the ring, so up to
-6 non-ARP heads and 2 ARP heads wait for the follower and the rest count as
-punt full.
+arrives at line rate also meets the 8 queue places before the ring, which
+hold at most 6 heads other than ARP while the follower copies, and the rest
+count as punt full.
 
 Punt copy
 ~~~~~~~~~
@@ -1447,9 +1447,10 @@ Drain with the punt follower
 The punt path adds a seventeenth source, the heads that the policers, the
 punt queue or the ring turn away. They are frames of the eight ports, which
 the drain would otherwise have taken from the engines, except for the heads
-that a full ring sends on from the punt queue, at most 8 at a time. With them
-the queue of 128 heads still covers the 74 heads of the four free ports, the
-one from each tied port and the 8 of the punt queue.
+that a full ring sends on from the punt queue, at most 8 at a time. The
+queue of 128 heads still covers the longest wait with them, 74 heads of the
+four free ports, one from each tied port and 8 from the punt queue, 86 in
+all.
 
 The follower takes reader 8 only in a cycle in which the drain presents no
 request on it, but a request of the follower that the store has captured
@@ -1499,7 +1500,7 @@ data entries and the end entry) with room to spare, so a frame is usually
 taken out of the buffer before it has left the port.
 
 Each egress port keeps its two class queues of 256 descriptors in one DP16KD
-in 512 x 36 mode. A descriptor is 29 bits. While the chunk limit holds, a
+in 512 x 36 mode. A descriptor is 30 bits with the raw bit. While the chunk limit holds, a
 port's queued frames that have not been read count 24 chunks each, and the
 limit is at most floor(3072 x 15 / 16) = 2880 chunks, so a port queues at most
 2880 / 24 + 1 = 121 frames. The full-queue guard therefore cannot fire while
