@@ -722,50 +722,49 @@ testbench case names, and the figures they rely on are in the specification.
    * - H1
      - A ping to a host route latches bank 0 at its lookup and goes to the
        host. Nothing lowers bank 0's in-flight count, so after a flip the host
-       waits for zero for ever, and after 65,536 such frames the count wraps
-       to zero while bank 0 is still in use. A raw inject that read a
-       next-hop MAC would lower a count it never raised.
+       waits for zero for ever, and after 65,536 such frames the count wraps to
+       zero while bank 0 is still in use. A raw inject that read a next-hop MAC
+       would lower a count it never raised.
      - serious
-     - A frame that latched a bank and leaves the engine without a
-       descriptor (punted, dropped after its lookup, and so policed or turned
-       away by a full punt path as well) takes one off the count when the
-       drain or the punt path takes it. A raw descriptor carries no bank, reads
-       no next-hop MAC and changes no count (specification, *Banks and the
-       flip*).
-     - open, not yet run: a top-level case with pings, traceroute probes and
-       no-route frames beside a table flip, in which the old bank's count
-       reaches zero and the bank is reloaded, with an injected frame on every
-       port during the flip
+     - A frame that latched a bank and leaves the engine without a descriptor
+       (punted, dropped after its lookup, and so policed or turned away by a
+       full punt path as well) takes one off the count when the drain or the
+       punt path takes it. A raw descriptor carries no bank, reads no next-hop
+       MAC and changes no count (specification, *Banks and the flip*).
+     - A top-level case with pings, traceroute probes and no-route frames
+       beside a table flip, in which the old bank's count reaches zero and the
+       bank is reloaded, with an injected frame on every port during the flip.
+       Open, not yet run.
    * - H2
-     - A 4,000-byte inject fills 63 chunks while its egress queue counts 24,
-       so the refusal bound at ``QUEUE_FRACTION`` 2 goes negative and the
-       frame leaves as a giant with a good FCS. A 42-byte ARP reply leaves as
-       a 46-byte runt that the neighbour drops.
+     - A 4,000-byte inject fills 63 chunks while its egress queue counts 24, so
+       the refusal bound at ``QUEUE_FRACTION`` 2 goes negative and the frame
+       leaves as a giant with a good FCS. A 42-byte ARP reply leaves as a
+       46-byte runt that the neighbour drops.
      - serious
      - The host writes 60 to 1518 bytes and pads a shorter frame itself. A
        descriptor outside that range is refused and counted in
-       ``CNT_INJECT_REFUSED``, and the host writer admits exactly the
-       frame's chunks, at most 24.
-     - open, not yet run: injects of 59, 60, 1518 and 1519 bytes at the top
-       level. The refusal bound is derived again with the host path
-       (specification, *Refusal at admission*): a refusal is ruled out for
-       ``QUEUE_FRACTION`` 0 and 1 and no longer for 2
+       ``CNT_INJECT_REFUSED``, and the host writer admits exactly the frame's
+       chunks, at most 24.
+     - Injects of 59, 60, 1518 and 1519 bytes at the top level, open, not yet
+       run. The refusal bound is derived again with the host path
+       (specification, *Refusal at admission*), and it rules a refusal out for
+       ``QUEUE_FRACTION`` 0 and 1 and no longer for 2.
    * - H3
-     - 1518-byte pings at 300 frames/s need 1.18 s of SPI time each second.
-       The ring stays full, the punt queue fills and ARP requests for the
-       router are dropped, so neighbours lose the router and routed traffic
-       stops. Frame-counting policers cannot prevent it, and every broadcast
-       ARP on the segment is punted whatever its target.
+     - 1518-byte pings at 300 frames/s need 1.18 s of SPI time each second. The
+       ring stays full, the punt queue fills and ARP requests for the router
+       are dropped, so neighbours lose the router and routed traffic stops.
+       Frame-counting policers cannot prevent it, and every broadcast ARP on
+       the segment is punted whatever its target.
      - serious
      - The IPv4 policers count bytes, and the sum of the rates is bounded by
        the ring's read rate over SPI with the window burst, 107.56 us for a
        64-byte frame and 1.97 ms for a 1518-byte frame (specification,
        *Policers*). Two punt queue places are kept for ARP, and ARP is punted
        only when its target address finds a host route.
-     - open, not yet run: a case with long pings above their policer and ARP
-       requests for the router on every port, in which every ARP request
-       within its policer reaches the host and ARP for other targets is
-       dropped and counted
+     - A case with long pings above their policer and ARP requests for the
+       router on every port, in which every ARP request within its policer
+       reaches the host and ARP for other targets is dropped and counted. Open,
+       not yet run.
    * - H4
      - A punted ARP counts in its port's received frames but in no per-port
        outcome, and an injected frame counts in transmitted frames but not in
@@ -773,37 +772,37 @@ testbench case names, and the figures they rely on are in the specification.
        cycle.
      - minor
      - Punted, policed, punt full and withdrawn frames count per ingress port
-       in numbers 9, 22, 27 and 31, injected and refused frames per egress
-       port in 258 to 273, and both counter identities include them
-       (specification, *Counter identities*).
-     - open, not yet run: the counter identities checked at the end of every
-       case with punt and inject traffic
+       in numbers 9, 22, 27 and 31, injected and refused frames per egress port
+       in 258 to 273, and both counter identities include them (specification,
+       *Counter identities*).
+     - The counter identities checked at the end of every case with punt and
+       inject traffic. Open, not yet run.
    * - H5
      - An ARP frame fails the version and checksum checks and is always
        dropped. An OSPF hello with TTL 1 matches both the link-local and the
        TTL reason, and a link-local frame fails the destination MAC check
        first.
      - minor
-     - The order places each reason: ARP after check 1 alone with its own
-       length of 42 bytes, link-local multicast in place of checks 2 and 7
+     - The order gives each reason its place, ARP after check 1 alone with its
+       own length of 42 bytes, link-local multicast in place of checks 2 and 7
        and exempt from the TTL check, the TTL check behind the lookup for
        unicast frames once a reason that needs it is enabled, and no route
        whatever the TTL (specification, *Forwarding decision*).
-     - open, not yet run: reference model unit tests of each reason against
-       each earlier check, and a top-level case with every reason and every
-       overlap above
+     - Reference model unit tests of each reason against each earlier check,
+       and a top-level case with every reason and every overlap above. Open,
+       not yet run.
    * - H6
      - While the host loads 1024 endpoints (27.5 ms of SPI) or is stopped, the
        punt queue holds 8 frames and up to 192 chunks, and forwarding depends
        on the management controller.
      - minor
-     - A head that finds less ring room than 1522 bytes and a header line
-       (97 lines) goes to the drain and counts in ``CNT_PUNT_FULL``. The
-       follower frees every chunk that it has read, so no punted frame holds
-       chunks while the host does not read.
-     - open, not yet run: a case with the host not reading the ring under a
-       punt flood, with no chunk held past the copy and the flow to an idle
-       port unaffected
+     - A head that finds less ring room than 1522 bytes and a header line (97
+       lines) goes to the drain and counts in ``CNT_PUNT_FULL``. The follower
+       frees every chunk that it has read, so no punted frame holds chunks
+       while the host does not read.
+     - A case with the host not reading the ring under a punt flood, with no
+       chunk held past the copy and the flow to an idle port unaffected. Open,
+       not yet run.
    * - H7
      - A PLL unlock during an inject burst refuses some of its words, the
        descriptor written after the rebuild is accepted, and the frame leaves
@@ -812,23 +811,22 @@ testbench case names, and the figures they rely on are in the specification.
        across a reset cannot hold.
      - minor
      - Every core reset sets bit 0 of ``HOST_PATH_STATUS``, and a descriptor
-       written while it is set is refused and counted. The frame that stays
-       in the ring is the one whose read the host cuts short itself
+       written while it is set is refused and counted. The frame that stays in
+       the ring is the one whose read the host cuts short itself
        (specification, *Host packet path in resets*).
-     - open, not yet run: a core reset and a PLL unlock in the middle of an
-       inject burst and of a punt read, and the first access after each
-       reset
+     - A core reset and a PLL unlock in the middle of an inject burst and of a
+       punt read, and the first access after each reset. Open, not yet run.
    * - H8
      - A burst read issues the read of word n + 1 before the host has clocked
        in word n. At the end of a frame it lands on the ring line that the
        follower writes in the same cycle, and the block RAM model returns
        unknowns.
      - minor
-     - A window read of a word past the oldest visible frame, or with no
-       frame visible, answers 0 without reading the ring, and the follower
-       never writes a line of a visible frame (specification, *Punt ring*).
-     - open, not yet run: burst reads that run past the last frame while a
-       copy is writing, with the block RAM collision check of every case
+     - A window read of a word past the oldest visible frame, or with no frame
+       visible, answers 0 without reading the ring, and the follower never
+       writes a line of a visible frame (specification, *Punt ring*).
+     - Burst reads that run past the last frame while a copy is writing, with
+       the block RAM collision check of every case. Open, not yet run.
 
 The plan of the host packet path decides more than its architecture did, and
 these decisions were not part of the review that gave rows H1 to H8:

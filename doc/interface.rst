@@ -376,7 +376,7 @@ Table       Staged bits
 endpoint    [31:0] first address of the range, [39:32] next-hop index,
             [40] 1 = routed, 0 = no route
 next hop    [47:0] next-hop MAC address, [50:48] egress port, [51] valid,
-            [52] host: the router's own address, punted as local
+            [52] host, the router's own address (punted as local)
 DSCP        [0] 1 = high class
 ==========  ===============================================================
 
@@ -561,8 +561,8 @@ Injecting a frame
 #. Read ``INJECT_ROOM``. The frame of L bytes needs ceil(L / 4) free words,
    and bits 18:16 must be below 4.
 #. Write the frame without its FCS, 60 to 1518 bytes, padded by the host when
-   shorter, in one burst from ``INJECT_WINDOW`` (0x1800): word i holds bytes 4i
-   to 4i + 3, the first in bits 31:24.
+   shorter, in one burst from ``INJECT_WINDOW`` (0x1800). Word i holds bytes
+   4i to 4i + 3, the first in bits 31:24.
 #. Write ``INJECT_DESCRIPTOR`` with L, the egress port and the class.
 #. Read ``HOST_PATH_STATUS``. Bit 2 set means that the descriptor was
    refused, and the read clears it.

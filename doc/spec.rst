@@ -811,8 +811,8 @@ At the last link the follower knows the frame's length and status:
 * A good frame gets its header line, becomes visible behind the frames
   before it and counts in ``CNT_PUNTED`` on its ingress port.
 * A frame with a bad status, or one in which the follower met an
-  uncorrectable word, is withdrawn: the ring's write pointer goes back to the
-  frame's first line and the frame counts in ``CNT_PUNT_WITHDRAWN``.
+  uncorrectable word, is withdrawn. The ring's write pointer goes back to the
+  frame's first line, and the frame counts in ``CNT_PUNT_WITHDRAWN``.
 
 The room that the record does not use returns at the end of either. The host
 therefore sees only good frames of 64 to 1522 bytes. The words that the
