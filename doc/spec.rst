@@ -8,6 +8,9 @@ forwarding engine of its port while the tail is still on the wire. The engine's
 descriptor queues the frame at its egress port, which reads the chain behind
 the writer, rewrites the Ethernet and IPv4 header on the way out and hands the
 bytes to the transmit MAC. The buffer always holds the frame as it arrived.
+Frames for the router itself, and those that the control plane must see,
+reach the management controller through the host packet path, which also
+sends the controller's own frames out of the ports.
 
 The units and their handshakes are fixed in *Unit interfaces*, the pins,
 registers, counters and host protocol in *Interface*, and the testbench files
@@ -89,10 +92,10 @@ captures the header fields as they pass. Once the last byte of the IPv4 header
 has arrived, or the frame has ended, it checks the header. The first check
 that fails, in the order given below, decides the frame, which goes to the
 drain and is counted on the ingress port. A frame that passes every header
-check starts its lookup. At that moment the engine samples ``table_valid`` and the active bank.
-If the table is valid, it latches the bank for the frame and adds one to that
-bank's in-flight count. The lookup result then forwards the frame, drops it
-or sends it to the host (a punt).
+check starts its lookup. At that moment the engine samples ``table_valid`` and
+the active bank. If the table is valid, it latches the bank for the frame and
+adds one to that bank's in-flight count. The lookup result then forwards the
+frame, drops it or sends it to the host (a punt).
 
 A punt has one of five reasons, and each reason is enabled by its bit of
 ``PUNT_CONTROL``:
@@ -180,12 +183,12 @@ An ARP frame that passes all four is punted with the ARP reason. Its lookup
 latches a bank like any other. With the ARP reason disabled, an ARP frame is
 checked in the first order and dropped at check 2 or 3 as before.
 
-A frame whose destination address is 01:00:5E:00:00:xx (any xx) meets check
-1 as usual and passes check 2 while the link-local reason is enabled. It then
-meets checks 3, 4 and 5, and in place of checks 6 to 9 its destination address must lie in
-224.0.0.0/24, or it counts in ``CNT_DROP_DEST``. A frame that passes is
-punted with the link-local reason. It has no TTL check, no lookup and no
-bank. With the reason disabled such a frame counts in ``CNT_DROP_DA``.
+A frame whose destination address is 01:00:5E:00:00:xx (any xx) meets check 1
+as usual and passes check 2 while the link-local reason is enabled. It then
+meets checks 3, 4 and 5, and in place of checks 6 to 9 its destination address
+must lie in 224.0.0.0/24, or it counts in ``CNT_DROP_DEST``. A frame that
+passes is punted with the link-local reason. It has no TTL check, no lookup
+and no bank. With the reason disabled such a frame counts in ``CNT_DROP_DA``.
 
 The identification, flags and fragment fields are not checked, and options are
 forwarded unchanged. A frame that latched a bank and leaves the engine without
