@@ -696,7 +696,9 @@ Punt intake
 ~~~~~~~~~~~
 
 The punt path takes one punt per cycle from the eight engines, in round robin,
-so an engine waits at most one round of the arbiter. The policer of the punt's
+so a punt waits for one round of the arbiter and the two cycles before each
+bucket fill, and longer only while a full drain queue holds back the punt
+path's drops. The policer of the punt's
 reason then passes it or turns it away (*Policers*). A punt that passes takes
 its tokens and goes to the punt queue, which has 8 places. A non-ARP punt
 needs at least 3 free places and an ARP punt one, so 2 places are kept for

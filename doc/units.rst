@@ -576,6 +576,9 @@ robin over the engines, and decides its policer and queue place in the next
 cycle. The window answers each read with exactly one ``punt_window_valid``,
 and answers without a ring read when the word lies past the oldest visible
 frame or no frame is visible. A release with no frame visible is ignored.
+``core_registers`` forms ``punt_interrupt`` from ``punt_available`` and bit 8
+of ``PUNT_CONTROL``, and ``host_bus`` takes it into the management domain
+through ``sync_bit``.
 
 To the free list the punt path is a seventeenth drain source and a tenth free
 source:
