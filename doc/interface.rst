@@ -282,7 +282,7 @@ is a single step up:
 #. Wait at least 16 us. A frame that was arriving during the step ends at
    most one maximum frame time (1522 bytes with preamble and SFD, 12.3 us)
    after it, and its count reaches the counter bank within one scan round
-   (2.9 us) and the pipeline.
+   (3.5 us) and the pipeline.
 #. Read ``CNT_RX_FRAMES``, ``CNT_RX_FCS``, ``CNT_RX_PHY_ERROR``,
    ``CNT_RX_RUNT``, ``CNT_RX_GIANT``, ``CNT_RX_PREAMBLE_ERROR`` and
    ``CNT_RX_SFD_ERROR`` of the port, wait 1 ms, and read them again.
@@ -641,7 +641,7 @@ Where two requests can meet on one address or resource, the outcome is:
      - The write goes first and every MAC read waits that cycle.
    * - Counter
      - Event update and a host read of ``COUNTER_LOW``
-     - The read takes one slot of the counter scan, which waits a cycle, and events wait in the counter's accumulator. The read returns every change drained before it and none after, at most one scan round (2.7 us) behind the events, and all 64 bits are latched together.
+     - The read takes one slot of the counter scan, which waits a cycle, and events wait in the counter's accumulator. The read returns every change drained before it and none after, at most one scan round (3.5 us) behind the events, and all 64 bits are latched together.
    * - Counter latch
      - ``COUNTER_LOW`` of one counter, then ``COUNTER_HIGH`` of another
      - ``COUNTER_HIGH`` returns bits 63:32 of the value latched last, whatever its address.
