@@ -1474,16 +1474,17 @@ chains, before the second reader was added, it freed a chunk every 3.12
 cycles from a backlog and every 3.44 beside a live chain. That is above the
 budget of 3 cycles and below the 3.79 cycles of the hardest steady case, so
 while the follower holds reader 8 on an arriving frame the drain keeps up
-with seven ports of dropped 65-byte frames with 9 % of margin instead of
+with seven ports of dropped 65-byte frames with 10 % of margin instead of
 26 %, and the budget of one chunk every three cycles does not hold as it
 stands. If a live chain of the drain holds the second reader in the same
 time, the drain frees nothing until one of the two links is written. This is
 the case of three live chains that the measurements above leave out.
 
 Over time the follower's share is small. It copies only into ring room, which
-only the host's releases and the withdrawn frames give back, so at the read
-rates of *Policers* it holds reader 8 on arriving frames for at most
-507 x 12.3 us = 6.2 ms a second with 1518-byte frames. The one-reader rate,
+only the host's releases and the withdrawn frames give back. At the read
+rates of *Policers* it holds reader 8 on arriving frames for about
+507 x 12.3 us = 6.2 ms a second with 1518-byte frames, and more while
+punted frames end bad and are withdrawn. The one-reader rate,
 3.44 cycles a chunk, still takes a backlog off faster than four free ports add
 to it (one chunk every 6.6 cycles), so D <= 314 of *Refusal at admission*
 stands. To keep the budget itself, the follower would have to give reader 8
