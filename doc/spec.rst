@@ -2456,7 +2456,8 @@ frames in flight are lost without being counted. Block RAM contents survive:
 the forwarding tables of both banks, the next-hop MAC table and the buffer.
 The counters are the exception, because the counter bank sets all 274 to zero
 while the free list is rebuilt, so that every counter identity holds from the
-release. The registers of the management domain keep their values. *Interface*
+release. The host packet path is emptied as well (*Host packet path in
+resets*). The registers of the management domain keep their values. *Interface*
 gives each register's value after each reset.
 
 After the release the free list writes the 3072 chunk numbers into its FIFO in
