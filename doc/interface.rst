@@ -109,6 +109,51 @@ command other than 0x02 and 0x03 makes the rest of the transaction ignored.
 Addresses that no register uses read zero and ignore writes, and they are
 refused like core registers when they lie at 0x1000 or above.
 
+Window bursts
+~~~~~~~~~~~~~
+
+A read or write whose address lies in ``PUNT_WINDOW`` (0x1400 to 0x15FF) or
+``INJECT_WINDOW`` (0x1800 to 0x1BFF) goes on for as long as ``spi_cs_n``
+stays low. Every further 4 bytes move the next word, at the address one
+higher:
+
+============================  ===================================  ================================
+Byte                          MOSI                                 MISO
+============================  ===================================  ================================
+0                             command: 0x02 write, 0x03 read       status byte
+1, 2                          address a, high byte first           0
+3 + 4n to 6 + 4n, write       word n for address a + n             0
+3, read                       turnaround, ignored                  0
+4 + 4n to 7 + 4n, read        ignored                              word n from address a + n
+============================  ===================================  ================================
+
+A read burst issues the read of word n + 1 as soon as word n is loaded into
+the shift register, so each read has the 32 bits of the word before it to
+cross into the core and back (5.12 us at 6.25 MHz against the 497.6 ns of
+*SPI timing*), and only the first word needs the turnaround byte. A write
+burst performs each word after its last data bit, like a single write. Each
+word is a core access of its own, decided when it is issued and refused like
+any other while the core is not ready. A burst that ends inside a word
+discards a write's partial word and loses a read's issued word. A burst
+stops at the last word of its window (0x15FF or 0x1BFF). Bytes after that
+word, like the bytes after the data of any other access, are ignored and read
+as zero.
+
+Interrupt
+~~~~~~~~~
+
+``host_irq_n`` is low while a PHY interrupt enabled in ``IRQ_ENABLE`` is
+asserted, or while a punted frame is visible and bit 8 of ``PUNT_CONTROL`` is
+set. The punt level is formed in the core and reaches the pin through two
+synchronizer flops and the output register of the management domain, so it
+follows the core within four management cycles (160 ns). A release reaches
+the core about 0.2 us after its last data bit, so the line can still be low
+for a moment after the transaction, and it may rise for a few cycles between
+two frames while the next header word is loaded. The host therefore learns
+from ``PUNT_HEAD``, not from the line, whether another frame waits. The punt
+part is masked while the core is not ready, and the whole line is high during
+the board reset.
+
 SPI timing
 ----------
 
@@ -237,7 +282,7 @@ is a single step up:
 #. Wait at least 16 us. A frame that was arriving during the step ends at
    most one maximum frame time (1522 bytes with preamble and SFD, 12.3 us)
    after it, and its count reaches the counter bank within one scan round
-   (2.9 us) and the pipeline.
+   (3.5 us) and the pipeline.
 #. Read ``CNT_RX_FRAMES``, ``CNT_RX_FCS``, ``CNT_RX_PHY_ERROR``,
    ``CNT_RX_RUNT``, ``CNT_RX_GIANT``, ``CNT_RX_PREAMBLE_ERROR`` and
    ``CNT_RX_SFD_ERROR`` of the port, wait 1 ms, and read them again.
@@ -264,36 +309,60 @@ at commissioning does not remove the drift that follows it.
 Core registers
 --------------
 
-=============  ==================  ====  ==============================================
-Address        Name                Type  Fields
-=============  ==================  ====  ==============================================
-0x1000         CORE_STATUS         R     [0] free list built, [1] table valid,
-                                         [2] active bank, [15:8] receive clock lost
-0x1001         FREE_COUNT          R     [11:0] chunks in the free FIFO
-0x1002         RESERVED_COUNT      R     [11:0] chunks reserved by open frames
-0x1003         QUEUE_FRACTION      RW    [3:0] queue limit, sixteenths of the free
-                                         chunks; reset 8
-0x1004         BANK_CONTROL        RW    write [31] activate, [0] bank; read [0] active
-                                         bank, [1] table valid
-0x1005         BANK_IN_FLIGHT      R     [15:0] frames in flight on bank 0, [31:16]
-                                         on bank 1
-0x1006         ENDPOINT_COUNT_0    RW    [10:0] endpoints in use in bank 0
-0x1007         ENDPOINT_COUNT_1    RW    [10:0] endpoints in use in bank 1
-0x1008         STAGE_LOW           RW    staged entry bits 31:0
-0x1009         STAGE_HIGH          RW    staged entry bits 63:32
-0x100A         TABLE_WRITE         W     [31:30] table (0 endpoint, 1 next hop,
-                                         2 DSCP), [16] bank, [9:0] index
-0x100B         PORT_CONTROL        RW    [7:0] receive reset per port, held while 1
-0x100C         ECC_INJECT          RW    [31] armed, cleared when used; [30] two bits;
-                                         [18:16] port; [15:8] second bit;
-                                         [7:0] first bit
-0x1010 + 2p    PORT_MAC_LOW p      RW    port p address bits 31:0
-0x1011 + 2p    PORT_MAC_HIGH p     RW    [15:0] port p address bits 47:32
-0x4000 + 2n    COUNTER_LOW n       R     bits 31:0; latches all 64 bits of counter n
-0x4001 + 2n    COUNTER_HIGH n      R     bits 63:32 of the value latched last
-=============  ==================  ====  ==============================================
+=============  ==================  =======  ==================================================
+Address        Name                Type     Fields
+=============  ==================  =======  ==================================================
+0x1000         CORE_STATUS         R        [0] free list built, [1] table valid,
+                                            [2] active bank, [15:8] receive clock lost
+0x1001         FREE_COUNT          R        [11:0] chunks in the free FIFO
+0x1002         RESERVED_COUNT      R        [11:0] chunks reserved by open frames
+0x1003         QUEUE_FRACTION      RW       [3:0] queue limit, sixteenths of the free
+                                            chunks; reset 8
+0x1004         BANK_CONTROL        RW       write [31] activate, [0] bank; read [0] active
+                                            bank, [1] table valid
+0x1005         BANK_IN_FLIGHT      R        [15:0] frames in flight on bank 0, [31:16]
+                                            on bank 1
+0x1006         ENDPOINT_COUNT_0    RW       [10:0] endpoints in use in bank 0
+0x1007         ENDPOINT_COUNT_1    RW       [10:0] endpoints in use in bank 1
+0x1008         STAGE_LOW           RW       staged entry bits 31:0
+0x1009         STAGE_HIGH          RW       staged entry bits 63:32
+0x100A         TABLE_WRITE         W        [31:30] table (0 endpoint, 1 next hop,
+                                            2 DSCP), [16] bank, [9:0] index
+0x100B         PORT_CONTROL        RW       [7:0] receive reset per port, held while 1
+0x100C         ECC_INJECT          RW       [31] armed, cleared when used; [30] two bits;
+                                            [18:16] port; [15:8] second bit;
+                                            [7:0] first bit
+0x1010 + 2p    PORT_MAC_LOW p      RW       port p address bits 31:0
+0x1011 + 2p    PORT_MAC_HIGH p     RW       [15:0] port p address bits 47:32
+0x1020         PUNT_CONTROL        RW       [4:0] punt reason enables, bit r for reason r;
+                                            [8] punt interrupt enable; reset 0
+0x1021         HOST_PATH_STATUS    R, W1C   [0] core reset seen, set by every core reset,
+                                            cleared by writing 1; [1] a punted frame is
+                                            visible; [2] an inject descriptor was refused,
+                                            cleared by a read of this register
+0x1022         PUNT_HEAD           R        header word of the oldest visible frame: [10:0]
+                                            length with FCS, [14:12] ingress port, [18:16]
+                                            reason, [31] 1; 0 when no frame is visible
+0x1023         PUNT_RELEASE        W        any value releases the oldest visible frame
+0x1024         INJECT_ROOM         R        [10:0] free inject ring words, 0 to 1024;
+                                            [18:16] descriptors waiting, 0 to 4
+0x1025         INJECT_DESCRIPTOR   W        [10:0] frame length without FCS, [14:12] egress
+                                            port, [16] 1 = high class
+0x1030 + 2r    POLICER_RATE r      RW       [23:0] tokens per 1024 core cycles, 8 integer
+                                            and 16 fraction bits, reason r = 0 to 4
+0x1031 + 2r    POLICER_BURST r     RW       [15:0] bucket ceiling in tokens
+0x1400 + i     PUNT_WINDOW         R        i = 0 to 511: word i of the oldest visible frame
+0x1800 + i     INJECT_WINDOW       W        i = 0 to 1023: word i of the frame being
+                                            written, discarded from i = 380 on
+0x4000 + 2n    COUNTER_LOW n       R        bits 31:0; latches all 64 bits of counter n
+0x4001 + 2n    COUNTER_HIGH n      R        bits 63:32 of the value latched last
+=============  ==================  =======  ==================================================
 
-A MAC address a:b:c:d:e:f has ``a`` in bits 47:40.
+A MAC address a:b:c:d:e:f has ``a`` in bits 47:40. The punt reason codes
+are those of the specification (*Forwarding decision*): 0 ARP, 1 link-local
+multicast, 2 local, 3 TTL and 4 no route. A token of ``POLICER_RATE`` and
+``POLICER_BURST`` is a byte for reasons 1 to 4 and a frame for ARP. The use of
+the host path registers is given under *Host packet path for the driver*.
 
 Table entries
 -------------
@@ -306,7 +375,8 @@ Table       Staged bits
 ==========  ===============================================================
 endpoint    [31:0] first address of the range, [39:32] next-hop index,
             [40] 1 = routed, 0 = no route
-next hop    [47:0] next-hop MAC address, [50:48] egress port, [51] valid
+next hop    [47:0] next-hop MAC address, [50:48] egress port, [51] valid,
+            [52] host, the router's own address (punted as local)
 DSCP        [0] 1 = high class
 ==========  ===============================================================
 
@@ -314,7 +384,9 @@ A lookup of address ``a`` in bank ``b`` finds the last endpoint ``i`` below
 ``ENDPOINT_COUNT_b`` whose first address is at most ``a``. The endpoints of a
 bank must be written in strictly increasing order of first address. The frame
 has no route if there is no such endpoint, if its bit 40 is clear, or if its
-next hop is not valid. An ``ENDPOINT_COUNT`` above 1024 acts as 1024.
+next hop is not valid. It has a host route if the next hop is valid and has
+bit 52 set, and the egress port of such a next hop is not used. An
+``ENDPOINT_COUNT`` above 1024 acts as 1024.
 
 ``TABLE_WRITE`` uses index bits 9:0 for endpoints, bits 7:0 for next hops and
 bits 5:0 for the DSCP map, and ignores the other index bits. Table code 3
@@ -352,6 +424,12 @@ Register                         Reset by  Value after reset
 ``PORT_CONTROL``                 core      0
 ``ECC_INJECT``                   core      0
 ``PORT_MAC_LOW``, ``_HIGH``      core      0
+``PUNT_CONTROL``                 core      0
+``HOST_PATH_STATUS``             core      [0] 1, [1] 0, [2] 0
+``PUNT_HEAD``                    core      0, the punt ring is empty
+``INJECT_ROOM``                  core      1024 words, no descriptor waiting
+``POLICER_RATE``, ``_BURST``     core      0, and every bucket empty
+``PUNT_WINDOW``                  core      every word reads 0
 counters and the latch           core      0
 ===============================  ========  ====================================================
 
@@ -360,23 +438,24 @@ Counters
 
 Counter N is read at ``COUNTER_LOW`` 0x4000 + 2N and ``COUNTER_HIGH``
 0x4001 + 2N. Counter n of port p is N = 32p + n, so ``CNT_TX_FRAMES`` of port
-3 is N = 119, at 0x40EE and 0x40EF. Every counter has 64 bits and wraps.
-Numbers 9, 22, 27 and 31 of every port and numbers above 257 are
-reserved and read zero. A frame that a transmit reset ends has no counter,
+3 is N = 119, at 0x40EE and 0x40EF. The global counters follow at 256 to
+273, and ``CNT_INJECTED`` of egress port p is N = 258 + p. Every counter has
+64 bits and wraps. Numbers above 273 read zero. A frame that a transmit reset ends has no counter,
 because the transmit domain is reset only with the core and a core reset clears
 every counter. A descriptor that meets a full class queue has no counter of its
 own either. The chunk limit keeps every class queue below full, and the guard
 that remains counts in ``CNT_DROP_QUEUE_LIMIT``. Frames ended with
 ``STATUS_START_IN_FRAME`` and frames with a bad status discarded before their
 first byte have no counter, because neither can occur at the top level.
-``CNT_DROP_NO_BUFFER`` cannot count while ``QUEUE_FRACTION`` is 0, 1 or 2. From
-3 up the queue limit does not rule a refusal out, but no schedule tried has
-made one, and the counter is kept as a guard (specification, *Refusal at
-admission*). The rules behind each counter are in the specification.
+``CNT_DROP_NO_BUFFER`` cannot count while ``QUEUE_FRACTION`` is 0 or 1, nor
+at 2 while every punt reason is disabled and no frame is injected. Above that
+the queue limit does not rule a refusal out, no schedule tried without the
+host path has made one, and the counter is kept as a guard (specification,
+*Refusal at admission*). The rules behind each counter are in the specification.
 
-=======  ==========================  =======  ==========================================================
+=======  ==========================  =======  ==================================================================
 Number   Name                        Port     Counts
-=======  ==========================  =======  ==========================================================
+=======  ==========================  =======  ==================================================================
 0        ``CNT_RX_FRAMES``           ingress  frames whose end the writer saw, any status
 1        ``CNT_RX_BYTES``            ingress  bytes of those frames, FCS included, at most 1522 each
 2        ``CNT_RX_FCS``              ingress  frames ended with ``STATUS_FCS``
@@ -386,7 +465,7 @@ Number   Name                        Port     Counts
 6        ``CNT_RX_OVERFLOW``         ingress  frames ended with ``STATUS_OVERFLOW``, and frames not written
 7        ``CNT_RX_ABORT``            ingress  frames ended with ``STATUS_ABORT``
 8        ``CNT_RX_CLOCK_LOSS``       ingress  receive clock declared lost
-9        reserved                             reads zero
+9        ``CNT_PUNTED``              ingress  frames made visible in the punt ring
 10       ``CNT_DROP_NO_BUFFER``      ingress  frames refused at admission
 11       ``CNT_DROP_DA``             ingress  destination address is not the port's
 12       ``CNT_DROP_NOT_IPV4``       ingress  EtherType is not 0x0800
@@ -399,19 +478,21 @@ Number   Name                        Port     Counts
 19       ``CNT_DROP_SHORT``          ingress  frame ended before its header
 20       ``CNT_FORWARDED``           ingress  descriptors sent by the engine
 21       ``CNT_DROP_QUEUE_LIMIT``    egress   port over its chunk limit, or class queue full
-22       reserved                             reads zero
+22       ``CNT_PUNT_POLICED``        ingress  punts over the policer of their reason
 23       ``CNT_TX_FRAMES``           egress   frames sent with a good FCS
 24       ``CNT_TX_BYTES``            egress   bytes of those frames, FCS included
 25       ``CNT_TX_UNDERRUN``         egress   frames ended by a TX FIFO underrun
 26       ``CNT_TX_BAD_ENDED``        egress   frames with a bad status ended with an inverted FCS
-27       reserved                             reads zero
+27       ``CNT_PUNT_FULL``           ingress  punts that found no punt queue place or no ring room
 28       ``CNT_TX_ECC``              egress   frames ended or discarded for an uncorrectable word
 29       ``CNT_RX_PREAMBLE_ERROR``   ingress  bursts given up before their SFD, see below
 30       ``CNT_RX_SFD_ERROR``        ingress  bursts that ended without an SFD, see below
-31       reserved                             reads zero
+31       ``CNT_PUNT_WITHDRAWN``      ingress  punted frames withdrawn for a bad status or an uncorrectable word
 256      ``CNT_ECC_CORRECTED``       global   buffer words read with a corrected lane
 257      ``CNT_ECC_UNCORRECTABLE``   global   buffer words read with an uncorrectable lane
-=======  ==========================  =======  ==========================================================
+258 + p  ``CNT_INJECTED``            egress   raw descriptors of egress port p taken by the crossbar
+266 + p  ``CNT_INJECT_REFUSED``      egress   inject descriptors for egress port p that were refused
+=======  ==========================  =======  ==================================================================
 
 Preamble and SFD errors
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,6 +518,102 @@ RX_DV low and not counted. A stream shifted by one nibble reads the byte
 that holds the SFD nibble as 0x?D and counts as a preamble error. The two
 counts can grow by one every second receive cycle, and a burst that is
 counted here writes nothing into the RX FIFO, so it is in no other counter.
+
+Host packet path for the driver
+-------------------------------
+
+The rules behind this section are in the specification (*Forwarding
+decision*, *Host packet path*).
+
+Setting up
+~~~~~~~~~~
+
+After every core reset, once the status byte shows core ready:
+
+#. Load the tables as before, with a /32 host route for each of the router's
+   own addresses whose next hop has bit 52 set.
+#. Write ``POLICER_RATE`` r and ``POLICER_BURST`` r for every reason in use,
+   keeping the rates within the SPI read rate (specification, *Policers*). A
+   byte reason needs a burst of at least 1522.
+#. Write ``PUNT_CONTROL`` with the reasons and, for the interrupt, bit 8.
+#. Write 1 to bit 0 of ``HOST_PATH_STATUS``. Injects are refused until then.
+
+Reading a punted frame
+~~~~~~~~~~~~~~~~~~~~~~
+
+#. When ``host_irq_n`` is low, or when polling, read ``PUNT_HEAD``. With bit
+   31 clear no frame is visible.
+#. Take the length L from bits 10:0 and read the ceil(L / 4) words of the
+   frame from ``PUNT_WINDOW`` (0x1400) in one burst. Word i holds bytes 4i to
+   4i + 3, the first in bits 31:24, and the last four bytes of the frame are
+   its FCS. Bytes past L read zero.
+#. Write any value to ``PUNT_RELEASE``.
+
+A frame stays in the ring until it is released, so a read that is cut short
+can be repeated. Release once per frame read, because a second release
+drops the next frame unread. The frames come oldest first, in the order in
+which their copies ended, which keeps the arrival order of each ingress port.
+Only good frames of 64 to 1522 bytes are shown.
+
+Injecting a frame
+~~~~~~~~~~~~~~~~~
+
+#. Read ``INJECT_ROOM``. The frame of L bytes needs ceil(L / 4) free words,
+   and bits 18:16 must be below 4.
+#. Write the frame without its FCS, 60 to 1518 bytes, padded by the host when
+   shorter, in one burst from ``INJECT_WINDOW`` (0x1800). Word i holds bytes
+   4i to 4i + 3, the first in bits 31:24.
+#. Write ``INJECT_DESCRIPTOR`` with L, the egress port and the class.
+#. Read ``HOST_PATH_STATUS``. Bit 2 set means that the descriptor was
+   refused, and the read clears it.
+
+The frame leaves exactly as written, with its FCS appended, so the host sets
+both addresses and every checksum of the frame itself. An accepted frame can
+still be dropped at the egress queue limit (``CNT_DROP_QUEUE_LIMIT``) or end
+with an inverted FCS on an uncorrectable buffer word (``CNT_TX_ECC``). Frames
+injected for one egress port and class leave in the order of their
+descriptors.
+
+Status and counters
+~~~~~~~~~~~~~~~~~~~
+
+==================================  ===========================================================
+Source                              Tells the host
+==================================  ===========================================================
+``HOST_PATH_STATUS`` bit 0          a core reset came since the host last cleared the bit
+``HOST_PATH_STATUS`` bit 1          a punted frame is visible
+``HOST_PATH_STATUS`` bit 2          a descriptor was refused since the last read
+``INJECT_ROOM``                     room in the inject ring and descriptors not yet copied
+``CNT_PUNTED`` p                    frames of ingress port p that reached the ring
+``CNT_PUNT_POLICED`` p              punts of port p over their policer
+``CNT_PUNT_FULL`` p                 punts of port p lost for queue places or ring room
+``CNT_PUNT_WITHDRAWN`` p            punts of port p that ended bad in the copy
+``CNT_INJECTED`` p                  injects handed to egress port p
+``CNT_INJECT_REFUSED`` p            refused descriptors for egress port p
+==================================  ===========================================================
+
+``CNT_PUNT_FULL`` growing while the host keeps up means that the bursts are
+larger than the ring, and while it does not, that the host reads too slowly.
+
+Resets
+~~~~~~
+
+===========================  ===========================================  ==========================================
+Reset                        The driver sees                              The driver does
+===========================  ===========================================  ==========================================
+core (``CONTROL`` bit 0,     refused accesses until core ready, then      sets up again and clears bit 0, then
+PLL unlock)                  ``HOST_PATH_STATUS`` bit 0 set, both rings   injects again any frame it still wants
+                             empty, ``PUNT_CONTROL`` and the policers 0,  sent, since one accepted before the
+                             counters 0                                   reset may or may not have left
+receive reset or clock loss  the frame of that port in the copy is        nothing
+of port p                    withdrawn and counted
+board                        as a core reset, with the management         sets up the management registers too
+                             registers at their reset values
+===========================  ===========================================  ==========================================
+
+Frames that were visible in the ring, or committed for inject and not yet
+sent, are lost in a core reset, and an injected frame on the wire ends with
+an inverted FCS. The management domain is reset only with the board.
 
 Requests that meet
 ------------------
@@ -464,7 +641,7 @@ Where two requests can meet on one address or resource, the outcome is:
      - The write goes first and every MAC read waits that cycle.
    * - Counter
      - Event update and a host read of ``COUNTER_LOW``
-     - The read takes one slot of the counter scan, which waits a cycle, and events wait in the counter's accumulator. The read returns every change drained before it and none after, at most one scan round (2.7 us) behind the events, and all 64 bits are latched together.
+     - The read takes one slot of the counter scan, which waits a cycle, and events wait in the counter's accumulator. The read returns every change drained before it and none after, at most one scan round (3.5 us) behind the events, and all 64 bits are latched together.
    * - Counter latch
      - ``COUNTER_LOW`` of one counter, then ``COUNTER_HIGH`` of another
      - ``COUNTER_HIGH`` returns bits 63:32 of the value latched last, whatever its address.
@@ -476,7 +653,7 @@ Where two requests can meet on one address or resource, the outcome is:
      - Never granted together. The write goes and the read waits.
    * - Buffer write port
      - Several writers
-     - One word per cycle, round robin.
+     - One word per cycle, round robin over the port writers. The host writer is granted only in a cycle in which no port write request is captured.
    * - Buffer read port
      - Several readers
      - One word per cycle, first words of frames first, then round robin.
@@ -485,25 +662,82 @@ Where two requests can meet on one address or resource, the outcome is:
      - The read is granted only after the cycle of the write, because the chunk stays a writer's current chunk until its link is written.
    * - Link read port
      - Several readers
-     - One per cycle, round robin.
+     - One per cycle, round robin. The two drain readers and the punt follower share one place, in which the follower goes last.
    * - Free list
      - Two or more frees in one cycle
-     - One is taken, round robin over the eight egress ports and the drain, and the others wait.
+     - One is taken, round robin over the eight egress ports and the drain, and the others wait. The punt follower's free is taken only when no other source has one.
    * - Free list
      - Allocation when the only chunk for it is being freed in the same cycle
      - Admission guarantees the allocation. It waits a cycle for the free, because the free FIFO is never read at the entry being written.
    * - Free list
      - Several allocations, or several admissions, in one cycle
      - One of each per cycle, round robin over the writers.
+   * - Free list
+     - Host writer and a port writer asking for admission or allocation in one cycle
+     - The port writer is served. The host writer is admitted only in a cycle with no port admission candidate and given a chunk only in a cycle with no port allocation request. Its admission is of exactly the chunks of its frame.
    * - Admission
      - Admission and a release, free or allocation in one cycle
      - The decision uses the counts at the start of the cycle. The others count from the next cycle.
    * - Egress port
      - Descriptors from several engines
      - One per cycle, round robin over the engines.
+   * - Egress port
+     - A raw descriptor of the host writer and an engine's descriptor for one port in one cycle
+     - The engine's descriptor is taken. The raw descriptor is offered only in a cycle in which no engine offers one to that port, and ``CNT_INJECTED`` counts when it is taken.
    * - Drain queue
      - Heads from several sources
-     - One per cycle, round robin over the sixteen sources. A source waits while the queue is full.
+     - One per cycle, round robin over the seventeen sources (eight engines, eight egress ports and the punt path). A source waits while the queue is full.
+   * - Punt path
+     - Punts of two or more engines in one cycle
+     - One is taken per cycle, round robin over the engines. The others wait, at most one round of the arbiter unless a full drain queue holds back the punt path's drops.
+   * - Punt queue
+     - An ARP punt and other punts when 2 or fewer places are free
+     - An ARP punt is queued while one place is free, any other punt only while 3 are. A punt without a place goes to the drain and counts in ``CNT_PUNT_FULL``, and the tokens it took stay spent.
+   * - Policer bucket
+     - A punt decision and the bucket's fill in one cycle
+     - Order free. The decision sees the bucket before or after the fill.
+   * - ``POLICER_RATE``, ``POLICER_BURST``
+     - Host write while punts arrive
+     - Order free. The new rate counts from the next fill, and a new burst caps the bucket at the next fill, so a bucket above a lowered burst keeps its tokens until then.
+   * - ``PUNT_CONTROL``
+     - Host write while frames are decided
+     - Order free. A frame decided near the write may take each enable bit from the old or the new value.
+   * - Chunk store reader 8
+     - Punt follower and drain requests in one cycle
+     - The drain's request is taken. The follower's request is taken only in a cycle with no drain request on reader 8, and once captured it keeps the place until it is granted, so the drain's next request waits for it.
+   * - Punt ring line
+     - Window read and the follower's write in one cycle
+     - Never of one line. A window read reads only lines of the oldest visible frame, which the follower never writes, and a word past that frame is answered with 0 without a ring read.
+   * - ``PUNT_WINDOW``
+     - Read while a frame is being copied
+     - Returns the oldest visible frame. A frame being copied is not visible until its header line is written, and a withdrawn one never is.
+   * - ``PUNT_WINDOW``
+     - Read with no visible frame, or of a word past the frame's last
+     - 0, without reading the ring.
+   * - ``PUNT_RELEASE``
+     - Write with no visible frame
+     - Ignored, also when a frame becomes visible in the same cycle.
+   * - ``PUNT_HEAD``, ``HOST_PATH_STATUS``
+     - Host read as a frame becomes visible
+     - Order free. The read shows the frame or not, and a read after it shows the frame.
+   * - ``INJECT_DESCRIPTOR``
+     - Write while bit 0 of ``HOST_PATH_STATUS`` is set, with a length outside 60 to 1518, with more words than ``INJECT_ROOM``, or with 4 descriptors waiting
+     - Refused. ``CNT_INJECT_REFUSED`` of the descriptor's egress port counts, and bit 2 of ``HOST_PATH_STATUS`` is set before the next access.
+   * - ``INJECT_DESCRIPTOR``
+     - Write as the host writer frees ring words
+     - Order free. The room is taken before or after the frees of that cycle.
+   * - ``INJECT_WINDOW``
+     - Write of a word at or past the room, or of word 380 or above
+     - Discarded.
+   * - Inject ring word
+     - Window write and the host writer's read
+     - Never of one word. The room leaves out the words of committed frames, which are the only words that the host writer reads.
+   * - Chunk store write port, link table
+     - Host writer and a port writer in one cycle
+     - The port writer is served. The host writer's word is granted only in a cycle with no captured port write request, and its link entry at the lowest priority.
+   * - ``HOST_PATH_STATUS``
+     - Write of 1 to bit 0 and a core reset
+     - The write is refused and the bit is set by the reset.
    * - Core register
      - Host access and a core reset
      - Refused. An access whose request reached the core before the reset may have been performed, and the host repeats it.

@@ -8,6 +8,9 @@ forwarding engine of its port while the tail is still on the wire. The engine's
 descriptor queues the frame at its egress port, which reads the chain behind
 the writer, rewrites the Ethernet and IPv4 header on the way out and hands the
 bytes to the transmit MAC. The buffer always holds the frame as it arrived.
+Frames for the router itself, and those that the control plane must see,
+reach the management controller through the host packet path, which also
+sends the controller's own frames out of the ports.
 
 The units and their handshakes are fixed in *Unit interfaces*, the pins,
 registers, counters and host protocol in *Interface*, and the testbench files
@@ -86,19 +89,46 @@ Forwarding decision
 
 The engine receives every entry of an admitted frame from its writer and
 captures the header fields as they pass. Once the last byte of the IPv4 header
-has arrived, or the frame has ended, it checks the header. The first check of
-the table below that fails decides the frame, which goes to the drain and is
-counted on the ingress port. A frame that passes every header check starts its
-lookup. At that moment the engine samples ``table_valid`` and the active bank.
-If the table is valid, it latches the bank for the frame and adds one to that
-bank's in-flight count. A frame that passes the lookup too gets a descriptor
-and counts in ``CNT_FORWARDED``.
+has arrived, or the frame has ended, it checks the header. The first check
+that fails, in the order given below, decides the frame, which goes to the
+drain and is counted on the ingress port. A frame that passes every header
+check starts its lookup. At that moment the engine samples ``table_valid`` and
+the active bank. If the table is valid, it latches the bank for the frame and
+adds one to that bank's in-flight count. The lookup result then forwards the
+frame, drops it or sends it to the host (a punt).
+
+A punt has one of five reasons, and each reason is enabled by its bit of
+``PUNT_CONTROL``:
+
+====  ====================  ==========  ================================================
+Code  Reason                Enable bit  Frame
+====  ====================  ==========  ================================================
+0     ARP                   0           EtherType 0x0806 whose target address (bytes 38
+                                        to 41) finds a host route
+1     link-local multicast  1           IPv4 to 224.0.0.0/24 with destination address
+                                        01:00:5E:00:00:xx
+2     local                 2           unicast IPv4 whose route is a host route
+3     TTL                   3           unicast IPv4 with TTL 0 or 1 and a route that is
+                                        not a host route
+4     no route              4           unicast IPv4 without a route, whatever its TTL
+====  ====================  ==========  ================================================
+
+The router's own addresses are host routes. The host installs a /32 for each
+of them whose next hop has the host bit set (*Interface*, *Table entries*). A
+lookup finds a host route when it lands on an endpoint with bit 40 set whose
+next hop is valid and has the host bit set. The egress port of such a next
+hop is not used. A lookup that lands on no endpoint, on one with bit 40
+clear, or on an invalid next hop finds no route, and every other lookup finds
+a route.
 
 Byte positions count from the first byte of the destination address, and the
 frame length includes the FCS. IHL is bits 3:0 of byte 14, taken as 5 when it
 is below 5 or the frame has fewer than 15 bytes. The checks use the header
 bytes and the length alone, so a frame with a bad status is decided like a
-good one and its status is handled at egress.
+good one and its status is handled at egress or in the punt copy.
+
+Every frame that is not an enabled ARP or link-local frame (below) is checked
+in this order:
 
 =====  =========================================================  =========================
 Order  Check fails when                                           Counter
@@ -110,16 +140,66 @@ Order  Check fails when                                           Counter
        or the total length (bytes 16 and 17) is below 4 x IHL
 5      the ones' complement sum of the header words is not        ``CNT_DROP_CHECKSUM``
        0xFFFF
-6      TTL (byte 22) is 0 or 1                                    ``CNT_DROP_TTL``
+6      TTL (byte 22) is 0 or 1, checked here only while the       ``CNT_DROP_TTL``
+       local, TTL and no-route reasons are all disabled
 7      the destination address (bytes 30 to 33) is 0.0.0.0, or    ``CNT_DROP_DEST``
        224.0.0.0 or above
 8      ``table_valid`` is 0 when the lookup starts                ``CNT_DROP_NO_TABLE``
-9      the lookup gives no route (see *Forwarding tables*)        ``CNT_DROP_NO_ROUTE``
+9      the lookup, with the outcomes below                        see below
 =====  =========================================================  =========================
 
+=============  ==========  ======================================================
+Lookup result  TTL         Outcome
+=============  ==========  ======================================================
+route          above 1     descriptor, ``CNT_FORWARDED``
+route          0 or 1      punt TTL if enabled, else ``CNT_DROP_TTL``
+host route     any         punt local if enabled, else ``CNT_DROP_TTL`` for TTL 0
+                           or 1 and ``CNT_DROP_NO_ROUTE`` above
+no route       any         punt no route if enabled, else ``CNT_DROP_TTL`` for
+                           TTL 0 or 1 and ``CNT_DROP_NO_ROUTE`` above
+=============  ==========  ======================================================
+
+The TTL check moves behind the lookup as soon as one of the local, TTL and
+no-route reasons is enabled, because a frame to the router itself with TTL 1
+must reach the host. With all three disabled it keeps its place, so with
+every reason disabled the decision is the one of the router without a host
+path, except that a host route is dropped for no route instead of forwarded.
+
+An ARP frame (bytes 12 and 13 are 0x0806) takes its own order while the ARP
+reason is enabled, whatever its destination address:
+
+=====  =========================================================  =========================
+Order  Check fails when                                           Outcome
+=====  =========================================================  =========================
+1      the frame has fewer than 42 bytes                          ``CNT_DROP_SHORT``
+2      bytes 0 to 5 are neither ``PORT_MAC`` nor                  ``CNT_DROP_DA``
+       ff:ff:ff:ff:ff:ff
+8      ``table_valid`` is 0 when the lookup starts                ``CNT_DROP_NO_TABLE``
+9      the lookup of the target address (bytes 38 to 41) finds    ``CNT_DROP_NOT_IPV4``
+       no host route
+=====  =========================================================  =========================
+
+An ARP frame that passes all four is punted with the ARP reason. Its lookup
+latches a bank like any other. With the ARP reason disabled, an ARP frame is
+checked in the first order and dropped at check 2 or 3 as before.
+
+A frame whose destination address is 01:00:5E:00:00:xx (any xx) meets check 1
+as usual and passes check 2 while the link-local reason is enabled. It then
+meets checks 3, 4 and 5, and in place of checks 6 to 9 its destination address
+must lie in 224.0.0.0/24, or it counts in ``CNT_DROP_DEST``. A frame that
+passes is punted with the link-local reason. It has no TTL check, no lookup
+and no bank. With the reason disabled such a frame counts in ``CNT_DROP_DA``.
+
 The identification, flags and fragment fields are not checked, and options are
-forwarded unchanged. A frame dropped for no route takes one off its bank's
-in-flight count.
+forwarded unchanged. A frame that latched a bank and leaves the engine without
+a descriptor, because it is dropped after its lookup or punted, takes one off
+that bank's in-flight count when the drain or the punt path takes it.
+
+A punt leaves the engine on its punt output with the head chunk, the reason
+and a policer cost. The cost of an IPv4 punt is the total length (bytes 16 and
+17) plus 18, at most 1522, which is the frame length of a frame without
+padding. An ARP punt costs 1. The engine counts no event for a punt, because
+the punt path counts its outcome (*Host packet path*).
 
 The egress sends a forwarded frame with these changes, all within its first
 32 bytes:
@@ -286,6 +366,59 @@ counted no refusal (top-level run record, *Counters that no case moved*). The
 counter stays as a guard, and the refusal path is checked on the RTL by the
 exhaustion testbench (*Verification*, *Buffer exhaustion*).
 
+The host packet path holds chunks outside the egress queues, which the floors
+above do not count:
+
+* the punt queue and the punt follower, at most 9 frames of 24 chunks, 216
+  chunks (a punted frame still arriving is already counted as its writer's
+  open frame),
+* the host writer's frame, admitted for at most 24 chunks and held until the
+  crossbar takes its descriptor,
+* chunks that the follower has freed and the free list has not taken yet, at
+  most 2,
+* an injected frame dropped at the queue limit. The host needs more than
+  80 us of SPI time for the shortest inject, so at most one such frame falls
+  in the drain's window of 963.8 cycles, and D <= 290 + 24 = 314.
+
+A head that a full ring sends from the punt queue to the drain leaves the
+queue as it joins the drain, and we count the two bounds side by side on that
+ground, which is as unproved as D itself. Together these lower every floor
+by 266 chunks, to 2280 - H1 and 2280 - H8, with
+2280 = 3072 - 24 - 314 - 23 - 168 - 23 - 24 - 216. The model does not know
+the host path, so its least V is taken less the same 266 chunks:
+
+=====  ===============  ===============  ================  ==================
+k      floor of V,      floor of V,      least V in the    refusal with the
+       one count        any order        model, less 266   host path
+=====  ===============  ===============  ================  ==================
+0      2088             2088             2564              cannot happen
+1      1064             809              1839              cannot happen
+2      552              10               1280              not ruled out
+3      242              none             963               not reached, open
+4      38               none             704               not reached, open
+5      none             none             554               not reached, open
+6      none             none             410               not reached, open
+7      none             none             288               not reached, open
+8      none             none             168               not reached, open
+9      none             none             75                not reached, open
+10     none             none             17                model below 24
+11     none             none             none              model below 24
+12     none             none             none              model below 24
+13     none             none             none              model below 24
+14     none             none             none              model below 24
+15     none             none             none              model below 24
+=====  ===============  ===============  ================  ==================
+
+The refusal bound therefore does not hold as it stands. For k = 0 and 1 the
+floors stay more than 23 chunks above 24, so ``CNT_DROP_NO_BUFFER`` still
+cannot count. At k = 2 the floor over any schedule falls to 10 chunks, so a
+refusal there is no longer ruled out. From k = 10 on, the schedules of the
+model come below 24 once the punt path and the host writer hold their most
+at the same time, which needs the punt queue full of 1522-byte frames. With
+every punt reason disabled and no inject, the host path holds no chunk and
+the table above without it stands. The default ``QUEUE_FRACTION`` of 8 keeps
+168 chunks in the model.
+
 Scheduling and order
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -415,14 +548,20 @@ leaving.
 Counter identities
 ~~~~~~~~~~~~~~~~~~
 
-The counters are cleared by every core reset. From then on, once every queue
-and the drain are empty:
+The counters are cleared by every core reset. From then on, once every queue,
+the drain, the punt queue, the punt follower and the host writer are empty:
 
 * for each ingress port, ``CNT_RX_FRAMES`` equals ``CNT_DROP_NO_BUFFER`` plus
-  the engine drops (counters 11 to 19) plus ``CNT_FORWARDED``,
-* the sum of ``CNT_FORWARDED`` over all ports equals the sum over all egress
-  ports of ``CNT_DROP_QUEUE_LIMIT`` and the transmit outcomes (counters 23, 25,
-  26 and 28).
+  the engine drops (counters 11 to 19) plus ``CNT_FORWARDED`` plus the punt
+  outcomes ``CNT_PUNTED``, ``CNT_PUNT_POLICED``, ``CNT_PUNT_FULL`` and
+  ``CNT_PUNT_WITHDRAWN`` (counters 9, 22, 27 and 31),
+* the sum of ``CNT_FORWARDED`` over all ports plus the sum of
+  ``CNT_INJECTED`` over all egress ports equals the sum over all egress ports
+  of ``CNT_DROP_QUEUE_LIMIT`` and the transmit outcomes (counters 23, 25, 26
+  and 28).
+
+A refused inject counts in ``CNT_INJECT_REFUSED`` of its egress port and in
+neither identity, and a punt counts in exactly one of the four punt outcomes.
 
 Forwarding tables
 -----------------
@@ -483,8 +622,10 @@ whatever the host activates later.
 
 ``BANK_IN_FLIGHT`` counts the frames of each bank. A count goes up by one when a
 frame latches the bank and down by one when the egress has read that frame's
-next-hop MAC address, or when the frame is dropped for no route, by the
-egress queue or by an uncorrectable first word. All frames that latched a bank
+next-hop MAC address, when the frame leaves the engine without a descriptor
+after its lookup (dropped or punted), or when it is dropped by the egress
+queue or by an uncorrectable first word. A raw descriptor of the host writer
+carries no bank and changes no count. All frames that latched a bank
 before the ``BANK_CONTROL`` write completed are in its count when the host
 reads it afterwards.
 
@@ -539,6 +680,250 @@ a word is bit n mod 8 of its byte floor(n / 8). Bit 31 clears when the word
 has been written. Two bits in one lane give an uncorrectable word, two bits in
 different lanes give a word with two corrected lanes, and equal bit numbers
 invert one bit. The check bits cannot be injected.
+
+Host packet path
+----------------
+
+The control plane (ARP, ICMP, routing protocols) runs on the management
+controller. The host packet path hands it frames from the ports (punt) and
+sends its frames out of the ports (inject), both through register windows on
+the SPI bus. At a few Mb/s that path carries control traffic only. Every punt
+passes a policer, and nothing on the path makes forwarding wait on the host.
+The registers, windows and counters are in *Interface*, and the units in
+*Unit interfaces*.
+
+Punt intake
+~~~~~~~~~~~
+
+The punt path takes one punt per cycle from the eight engines, in round robin,
+so a punt waits for one round of the arbiter and the two cycles before each
+bucket fill, and longer only while a full drain queue holds back the punt
+path's drops. The policer of the punt's
+reason then passes it or turns it away (*Policers*). A punt that passes takes
+its tokens and goes to the punt queue, which has 8 places. A non-ARP punt
+needs at least 3 free places and an ARP punt one, so 2 places are kept for
+ARP. Every punt turned away goes to the drain and counts on its ingress port:
+
+============================================  =======================
+Cause                                         Counter
+============================================  =======================
+bucket of the reason below the punt's cost    ``CNT_PUNT_POLICED``
+no queue place for the punt                   ``CNT_PUNT_FULL``
+less ring room than a copy needs              ``CNT_PUNT_FULL``
+============================================  =======================
+
+A punt that the policer passes keeps its tokens spent when the queue then has
+no place for it.
+
+Policers
+~~~~~~~~
+
+Each reason r has a token bucket with a rate (``POLICER_RATE`` r) and a burst
+(``POLICER_BURST`` r). A token is one byte for reasons 1 to 4 and one frame
+for ARP. The rate is in tokens per 1024 core cycles (13.1 us), with 8 integer
+and 16 fraction bits, so a rate of 1.0 is 76,294 tokens/s and the step is
+1.16 tokens/s. The burst is the bucket's ceiling in whole tokens. Every
+bucket is empty after a core reset and gains its rate once every 1024 cycles,
+capped at its burst. A punt passes when the whole tokens of its bucket are at
+least its cost (*Forwarding decision*), and the cost is then taken from the
+bucket. A burst below a frame's cost never passes that frame, so a byte
+reason in use needs a burst of at least 1522. A rate or burst of 0 polices
+every punt of its reason, which is the state after a core reset.
+
+The policers keep the punts within what the host can read over SPI. To read
+one frame the host reads ``PUNT_HEAD``, reads the frame's words in one window
+burst and writes ``PUNT_RELEASE`` (*Interface*, *Host packet path for the
+driver*). At 6.25 MHz with the shortest chip-select times of *Interface*,
+*SPI timing*, a transaction of n bits takes 160n + 440 ns from one falling
+edge of ``spi_cs_n`` to the next. A frame of L bytes with its FCS has
+w = ceil(L / 4) window words:
+
+======================  ==========  =================  ===================
+Transaction             Bits        64 bytes, w = 16   1518 bytes, w = 380
+                                    us                 us
+======================  ==========  =================  ===================
+``PUNT_HEAD`` read      64          10.68              10.68
+window burst            32 + 32w    87.48              1951.16
+``PUNT_RELEASE`` write  56          9.40               9.40
+total                   152 + 32w   107.56             1971.24
+======================  ==========  =================  ===================
+
+The host therefore reads at most 9,297 frames of 64 bytes a second (595 kB/s)
+or 507 frames of 1518 bytes (770 kB/s), and nothing else in that time. Each
+window word crosses into the core in under 0.5 us, well inside the 5.12 us
+that its 32 bits take, so the burst runs at the full SCK rate. The figures
+assume that the interrupt tells the host of a frame. A host that polls
+``HOST_PATH_STATUS`` instead spends 10.68 us on every poll.
+
+A byte reason charges a frame its total length plus 18, which is the frame's
+length when it is 64 bytes or more and carries nothing after its IPv4 packet.
+Such a frame costs the host at most 1.68 us of SPI time a token (107.56 us
+for 64 bytes). A shorter packet is padded to 64 bytes by its sender but
+charged as little as 38 tokens (total length 20, the least that passes check
+4), which is 2.83 us a token. An ARP frame of 64 bytes costs 107.56 us, 38
+times the worst byte. With R_r the value of ``POLICER_RATE`` r, the punts stay
+within a share s of the SPI time (s at most 1, less whatever else the host
+reads and writes) when
+
+    R_1 + R_2 + R_3 + R_4 + 38 x R_0 <= 4.63 x s
+
+This is the limit for the sum of the rates. With no padded packets the byte
+reasons could go to 7.80 x s.
+
+The limit does not hold for a sender that pads further. The charge comes from
+the total length, because the punt is decided at the header, before the
+frame's length is known. A frame that carries bytes after its IPv4 packet, or
+an ARP frame longer than 64 bytes, can cost up to 1.97 ms of SPI time for a
+charge of 38 tokens or one ARP token, and nothing charges the difference
+later. Such a sender can keep the ring fuller than the rates allow, and heads
+that then find no ring room go to the drain as ring full, ARP heads among
+them.
+
+The burst decides how much the ring must hold after an idle time. A copy
+starts only with 97 free lines (*Punt ring*), so the ring holds 84 records of
+64-byte frames or 5 of 1518 bytes. A frame charged 38 tokens takes 5 lines,
+so the bursts of a full set of buckets fit the ring when
+
+    B_1 + B_2 + B_3 + B_4 + 38 x B_0 <= 84 x 38 = 3192
+
+with B_r the value of ``POLICER_BURST`` r. Two byte reasons at a burst of 1522
+and an ARP burst of 3 meet it. Larger bursts are allowed, and a burst that the
+ring cannot hold loses its last frames as ring full, counted. A burst that
+arrives at line rate also meets the 8 queue places before the ring, which
+hold at most 6 heads other than ARP while the follower copies, and the rest
+count as punt full.
+
+Punt copy
+~~~~~~~~~
+
+The punt follower takes the heads of the punt queue one at a time. It starts a
+copy only when the ring has room for a header line and 96 data lines (1552
+bytes). A head that finds less room goes to the drain and counts in
+``CNT_PUNT_FULL``, so a punted frame never holds chunks while the host is slow
+or stopped (review row H6).
+
+The follower reads each chunk's link first, then the chunk's data words with
+closed reads (``read_open`` 0), writes the words into the ring and frees the
+chunk once its link and words are read. The store holds the link read while
+the chunk is its writer's current or closing chunk, and the writer writes a
+chunk's link only after every word of the chunk, so the follower keeps pace
+with a frame still arriving and none of its data reads waits on a word
+commit. It reads only the words that hold frame bytes, the last chunk's byte
+count coming from the last link.
+
+At the last link the follower knows the frame's length and status:
+
+* A good frame gets its header line, becomes visible behind the frames
+  before it and counts in ``CNT_PUNTED`` on its ingress port.
+* A frame with a bad status, or one in which the follower met an
+  uncorrectable word, is withdrawn. The ring's write pointer goes back to the
+  frame's first line, and the frame counts in ``CNT_PUNT_WITHDRAWN``.
+
+The room that the record does not use returns at the end of either. The host
+therefore sees only good frames of 64 to 1522 bytes. The words that the
+follower reads are decoded and counted in ``CNT_ECC_CORRECTED`` and
+``CNT_ECC_UNCORRECTABLE`` as any data read is.
+
+The follower shares reader place 8 of the chunk store with the drain, and the
+drain keeps priority. The follower's request is taken only in a cycle in which
+the drain presents none on reader 8, and once captured it keeps the place
+until it is decided. Its data reads go at place 8 of the data round robin,
+which the drain does not use for data, and never take first-word priority.
+Its link reads take the drain's place of the link round robin. Its frees go to
+the free list as a tenth source at the lowest priority, and the heads that the
+punt path turns away reach the drain as a seventeenth source.
+
+Punt ring
+~~~~~~~~~
+
+The ring has 512 lines of 128 bits (8 KiB). A frame of L bytes is stored as a
+record of a header line and ceil(L / 16) data lines, in ring order, wrapping
+from line 511 to line 0. Byte b of the frame is in data line floor(b / 16),
+bits 127 - 8 x (b mod 16) down to 120 - 8 x (b mod 16), so the first byte of a
+line is in bits 127:120 and each 32-bit window word has its first byte in
+bits 31:24. The header line holds the header word that ``PUNT_HEAD`` shows. A
+record takes 5 lines at 64 bytes, 96 at 1518 bytes and 97 at 1522 bytes.
+
+The host reads the oldest visible frame through ``PUNT_WINDOW`` and removes it
+with ``PUNT_RELEASE``, which frees its lines. A read of window word i returns
+bytes 4i to 4i + 3 of that frame, byte 4i in bits 31:24, with zeros for bytes
+past its length. With no visible frame, or for a word past the frame's last
+(i at least ceil(L / 4)), the read returns 0 without reading the ring, so a
+burst that runs on never reads a line that the follower is writing (review
+row H8). The follower writes only behind the newest record and starts only
+with 97 free lines, so it never writes a line of a visible frame. A frame
+leaves the ring only when the host releases it, so an access that the host
+cuts short repeats the frame and never skips one.
+
+Inject
+~~~~~~
+
+The host writes a frame of 60 to 1518 bytes, without its FCS, into the inject
+ring (1024 words of 32 bits, 4 KiB) through ``INJECT_WINDOW``, padding a
+shorter frame itself, and commits it by writing ``INJECT_DESCRIPTOR`` with the
+length, the egress port and the class. Window word i lands in ring word
+(write pointer + i) mod 1024 with byte 4i in bits 31:24. A window write of a
+word at or past the room that ``INJECT_ROOM`` shows, or of word 380 or above,
+is discarded. The descriptor is refused when
+
+* its length is outside 60 to 1518 bytes,
+* the core-reset bit of ``HOST_PATH_STATUS`` is set (review row H7),
+* the frame needs more words, ceil(L / 4), than the room, or
+* the descriptor FIFO already holds 4 descriptors.
+
+A refused descriptor counts in ``CNT_INJECT_REFUSED`` of its egress port and
+sets the refused bit of ``HOST_PATH_STATUS``. An accepted one commits the
+frame's words and moves the write pointer on by ceil(L / 4) words. The
+length range keeps every injected frame within 64 to 1522 bytes on the wire
+and within 24 chunks, the count that the egress queue gives a frame (review
+row H2).
+
+The host writer copies the committed frames into the chunk buffer one at a
+time, in the order of their descriptors:
+
+#. It asks the free list to admit exactly n = ceil((L + 4) / 64) chunks, and
+   asks again while it is refused.
+#. It allocates the n chunks and writes the frame into buffer words, followed
+   by four zero bytes in place of the FCS. The last word is partial with its
+   byte count when it holds fewer than 32 bytes.
+#. It writes the links, the last one with ``STATUS_GOOD`` and the byte count.
+#. It sends a raw descriptor (head chunk, raw set, the class, next hop, bank,
+   ingress and tag 0) through the descriptor crossbar to the egress port, and
+   counts ``CNT_INJECTED`` of that port when the crossbar takes it.
+#. It frees the frame's ring words.
+
+Every request of the host writer is granted only where no port asks:
+admission in a cycle with no port admission candidate, allocation in a cycle
+with no port allocation request, buffer words in a cycle with no captured
+port write, link entries at the lowest priority of the link table, and the
+descriptor in a cycle in which no engine offers one to the same egress port.
+The writer has no entry in the pointer table, since its chain is read only
+after its last link.
+
+The egress port queues a raw descriptor under the queue limit like any other,
+counting it 24 chunks until its last link is read, and drops it to the drain
+with ``CNT_DROP_QUEUE_LIMIT`` over the limit. A raw frame is complete when it
+is queued, so it starts as soon as it is picked and leaves the writer records
+of *Scheduling and order* as they are. It is sent as written, with no
+next-hop MAC read, no rewrite and no change of an in-flight count, and the
+transmit MAC replaces its last four bytes with the FCS, so it leaves with
+L + 4 bytes. Injects for one egress port and class leave in the order of
+their descriptors.
+
+Budgets with the host path
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sizes and margins of *Main sizes* are derived again with the punt
+follower and the host writer in place, each in its own section:
+
+* The first-byte latency bound holds as it stands (*First-byte latency*).
+* The underrun margin holds as it stands (*Start threshold and underrun
+  margin*).
+* The drain's budget of one chunk every three cycles does not hold while the
+  follower keeps reader 8 on a frame still arriving (*Drain*).
+* The refusal floors fall by 266 chunks, and a refusal is ruled out only for
+  ``QUEUE_FRACTION`` 0 and 1 while the host path is in use (*Refusal at
+  admission*).
 
 Main sizes
 ----------
@@ -692,6 +1077,18 @@ These are the waits the budgets below use:
   link round robin, so a drain link read waits at most 8 + 1 + 8 = 17 cycles
   when the other drain reader goes first.
 * Allocations, admissions and frees: one per cycle each, round robin.
+* Punt follower: its requests go on reader 8 in cycles in which the drain
+  presents none there. Its data reads take place 8 of the data round robin,
+  which no other reader uses for data and which the 8 cycles in turn above
+  already count, and never take first-word priority. Its link reads share the
+  drain's place of the link round robin and wait at most 17 cycles as the
+  drain's do. No egress read waits longer for them.
+* Host writer: admission, allocation, buffer word, link entry and descriptor
+  are each granted only in a cycle in which no port request of the same kind
+  is present (captured, for the write path and the link table), and it never
+  writes a word that a reader reads, since no reader follows its chain before
+  its descriptor. No port wait grows, and the host writer's own waits have no
+  bound while the ports keep an arbiter busy.
 
 Forwarding engine
 ~~~~~~~~~~~~~~~~~
@@ -923,11 +1320,23 @@ threshold fetches word 1 after the head link, at most 14 cycles into the copy
 covers that. The clock term is 1522 x 8 ns x 200e-6, since each clock is
 within 100 ppm. A frame shorter than 96 bytes starts when it is complete.
 
+The margin holds as it stands with the host path. Every term of the spread
+comes from a port writer's commits and links and from an egress reader's
+waits, and the host path lengthens none of them (*Arbitration and waits*).
+The host writer is granted a buffer word or a link entry only in a cycle with
+no port request, so a port's words and links are written as before, and the
+follower's reads take only place 8 of the data round robin, already counted
+in the read grant wait of 16 cycles, and the drain's place of the link round
+robin, already counted in the link grant wait of 8. An injected frame is
+complete when its descriptor is queued, so it never starts on the threshold
+and cannot underrun.
+
 Drain
 ~~~~~
 
 The drain takes the heads of dropped frames from the eight engines and the
-eight egress ports into one queue of 128 heads, follows up to four chains at
+eight egress ports, and with the host path from the punt path too, into one
+queue of 128 heads, follows up to four chains at
 once by link reads on two readers of the chunk store, and frees each chunk
 when its link has returned. It must free at least one chunk every three
 cycles.
@@ -1037,6 +1446,51 @@ backlog off faster than four free ports add to it, one chunk every 6.6
 cycles. At 2.99 cycles a chunk beside two live chains that still holds, so
 D <= 290 and the floors of V stand as derived there.
 
+Drain with the punt follower
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The punt path adds a seventeenth source, the heads that the policers, the
+punt queue or the ring turn away. They are frames of the eight ports, which
+the drain would otherwise have taken from the engines, except for the heads
+that a full ring sends on from the punt queue, at most 8 at a time. The
+queue of 128 heads still covers the longest wait with them, 74 heads of the
+four free ports, one from each tied port and 8 from the punt queue, 86 in
+all.
+
+The follower takes reader 8 only in a cycle in which the drain presents no
+request on it, but a request of the follower that the store has captured
+keeps the place until it is decided, so the drain's next request on reader 8
+waits for one read of the follower. A data read of the follower is decided
+within 2 + 16 cycles and a link read of a complete chunk within 2 + 17. A link
+read of a chunk that its writer is still filling is one read too, but it
+lasts until the writer writes that link, up to the chunk's 40 cycles of
+arrival and its 20 cycles of link wait (*Arbitration and waits*). A punted
+frame is decided at its header, so the follower usually copies it while it
+arrives, and for most of that frame's arrival, up to 963.8 cycles at 1522
+bytes, the drain has only its second reader.
+
+The built drain has not been measured on one reader. With one reader and four
+chains, before the second reader was added, it freed a chunk every 3.12
+cycles from a backlog and every 3.44 beside a live chain. That is above the
+budget of 3 cycles and below the 3.79 cycles of the hardest steady case, so
+while the follower holds reader 8 on an arriving frame the drain keeps up
+with seven ports of dropped 65-byte frames with 10 % of margin instead of
+26 %, and the budget of one chunk every three cycles does not hold as it
+stands. If a live chain of the drain holds the second reader in the same
+time, the drain frees nothing until one of the two links is written. This is
+the case of three live chains that the measurements above leave out.
+
+Over time the follower's share is small. It copies only into ring room, which
+only the host's releases and the withdrawn frames give back. At the read
+rates of *Policers* it holds reader 8 on arriving frames for about
+507 x 12.3 us = 6.2 ms a second with 1518-byte frames, and more while
+punted frames end bad and are withdrawn. The one-reader rate,
+3.44 cycles a chunk, still takes a backlog off faster than four free ports add
+to it (one chunk every 6.6 cycles), so D <= 314 of *Refusal at admission*
+stands. To keep the budget itself, the follower would have to give reader 8
+back while its link read is held, for example by asking for a chunk's link
+only once its writer's progress shows the next chunk begun.
+
 FIFOs and queues
 ~~~~~~~~~~~~~~~~
 
@@ -1052,7 +1506,7 @@ data entries and the end entry) with room to spare, so a frame is usually
 taken out of the buffer before it has left the port.
 
 Each egress port keeps its two class queues of 256 descriptors in one DP16KD
-in 512 x 36 mode. A descriptor is 29 bits. While the chunk limit holds, a
+in 512 x 36 mode. A descriptor is 30 bits with the raw bit. While the chunk limit holds, a
 port's queued frames that have not been read count 24 chunks each, and the
 limit is at most floor(3072 x 15 / 16) = 2880 chunks, so a port queues at most
 2880 / 24 + 1 = 121 frames. The full-queue guard therefore cannot fire while
@@ -1062,10 +1516,10 @@ counts in ``CNT_DROP_QUEUE_LIMIT``, so no counter is kept for it.
 Counters
 ~~~~~~~~
 
-The 258 counters of 64 bits are kept in two DP16KD blocks. Each counter has a
+The 274 counters of 64 bits are kept in two DP16KD blocks. Each counter has a
 small accumulator in flip-flops that takes its events (a 6-bit LFSR for an
-event counter, 9 bits for an ECC, preamble error or SFD error counter, 13 bits
-for a byte counter). A scan visits the 226 used counters in turn, one per cycle, and a read-modify-write
+event counter, 9 bits for an ECC, preamble error or SFD error counter, 14 bits
+for a byte counter). A scan visits all 274 counters in turn, one per cycle, and a read-modify-write
 pipeline adds each accumulator's change since its last visit to the count in
 block RAM. One counter passes through it in seven cycles:
 
@@ -1081,7 +1535,7 @@ Cycle  Work
 6      RAM write
 =====  ==========================================================
 
-A counter is visited once per round of 226 cycles, so two updates of one
+A counter is visited once per round of 274 cycles, so two updates of one
 counter never overlap and no bypass is needed. A host read takes a scan slot
 only when its counter is in none of cycles 1 to 6, so it returns every change
 drained before it, and the RAM never reads and writes one address in one
@@ -1089,14 +1543,16 @@ cycle. The read takes the slot's cycles 0 to 2 and returns its value in
 cycle 3. A good forwarded frame causes five events
 (``CNT_RX_FRAMES``, ``CNT_RX_BYTES``, ``CNT_FORWARDED``, ``CNT_TX_FRAMES`` and
 ``CNT_TX_BYTES``). A bad frame causes no more, since it adds a status counter
-and replaces the two transmit counters with one outcome. With eight ports
-at minimum frame size that is 8 x 5 / 52.5 = 0.76 updates per cycle, plus
-the rare ECC events and one host read per SPI access. Events between two
-visits add up in the accumulator. A round takes 2.9 us, in which a port at
-line rate brings at most 5 frames and 362 bytes, against the 62 events and
-8191 bytes that an accumulator holds, so none is lost. A preamble or SFD
-error can come every second receive cycle, at most 181 in a round against
-the 511 of a 9-bit accumulator.
+and replaces the two transmit counters with one outcome. A punted frame
+causes three (received frames and bytes and one punt outcome), and an
+injected frame at most three (``CNT_INJECTED`` and the transmit counters).
+With eight ports at minimum frame size that is 8 x 5 / 52.5 = 0.76 updates
+per cycle, plus the rare ECC events and one host read per SPI access. Events
+between two visits add up in the accumulator. A round takes 3.5 us, in which
+a port at line rate brings at most 6 frames and 439 bytes, against the 62
+events and 16,383 bytes that an accumulator holds, so none is lost. A
+preamble or SFD error can come every second receive cycle, at most 220 in a
+round against the 511 of a 9-bit accumulator.
 
 Block RAM
 ~~~~~~~~~
@@ -1111,13 +1567,16 @@ free FIFO, 3072 x 12                                                3
 table copies, 4 x (5 endpoint blocks, 1 next-hop and DSCP block)    24
 descriptor queues, one per port                                     8
 next-hop MAC table, 512 x 48                                        2
-counters, 258 x 64                                                  2
-total, of 208                                                       154
+counters, 274 x 64                                                  2
+punt ring, 512 x 128                                                4
+inject ring, 1024 x 32                                              2
+total, of 208                                                       160
 ==================================================================  ======
 
 An endpoint entry has 41 bits, so the 2048 entries of both banks fill five
-blocks in 2048 x 9 mode (45 bits). The total is the DP16KD count of the
-synthesized design.
+blocks in 2048 x 9 mode (45 bits). Without the host path the total, 154, is
+the DP16KD count of the synthesized design. The six blocks of the two rings
+are the host path's own and have not been through synthesis yet.
 
 Logic per unit
 ~~~~~~~~~~~~~~
@@ -1127,7 +1586,8 @@ We measure every unit by synthesizing it alone with the settings of the flow
 ``synth_ecp5 -nowidelut``), and take the whole design from ``make synth``.
 The tables below are the output of
 ``TMPDIR=/tmp python3 tools/unit_sizes.py --jobs 2`` on commit 5d1b824. They
-should be generated again whenever the RTL changes.
+should be generated again whenever the RTL changes, and they do not yet
+contain the punt and inject paths or the units they changed.
 
 LUT4 counts each CCU2C carry cell as its two LUT4 halves. Line is the line of
 the requirement's estimates that the unit belongs to. The chunk store holds
@@ -1506,6 +1966,29 @@ after the start with 592.0 ns to the pins, as that commit did, gave 2028.7 ns
 behind a frame of 65 to 95 bytes. The head link asked in ``F_START`` and the
 TX FIFO cycle together took 132.8 ns off that case, and the later receive
 crossing added 12.8 ns.
+
+The bound holds as it stands with the host path, at 1705.6 ns behind one frame
+and 1705.7 ns behind a train. Every stage above belongs to a port's writer,
+its engine, the crossbar, the store or the egress port, and the host path
+lengthens no wait of the table of longest waits:
+
+* The host writer's admission, allocation, word writes and link writes are
+  granted only in cycles in which no port asks, and its descriptor only in a
+  cycle in which no engine offers one to that egress port. Refused
+  allocation cycles stay at least three cycles apart whoever allocates
+  (*Allocation waits*), so the chunk wait of 11 stands.
+* The follower's data reads are never first words, so the first-word wait of
+  7 stands, and its link reads sit in the drain's place of the link round
+  robin, which the head link wait of 3 + 8 already counts.
+* The engine chooses a punt in the cycles that chose the drop reason and
+  hands it on through its own output, so its 26 steps are unchanged. The
+  engine unit testbench must show this for the engine as built. A punt waits
+  in the output register for one round of the punt arbiter, or for the drain
+  as a drop does when the drain's queue is full, and the next decision comes
+  at least 26 cycles after it.
+
+A frame queued behind an injected frame does not find its egress port idle
+and is outside the bound, as behind any other frame.
 
 Allocation waits
 ^^^^^^^^^^^^^^^^
@@ -1971,9 +2454,10 @@ A core reset clears every core register and flop, the free list, the
 reservations, the scoreboard, the queues, the drain and ``table_valid``. All
 frames in flight are lost without being counted. Block RAM contents survive:
 the forwarding tables of both banks, the next-hop MAC table and the buffer.
-The counters are the exception, because the counter bank sets all 258 to zero
+The counters are the exception, because the counter bank sets all 274 to zero
 while the free list is rebuilt, so that every counter identity holds from the
-release. The registers of the management domain keep their values. *Interface*
+release. The host packet path is emptied as well (*Host packet path in
+resets*). The registers of the management domain keep their values. *Interface*
 gives each register's value after each reset.
 
 After the release the free list writes the 3072 chunk numbers into its FIFO in
@@ -2034,3 +2518,43 @@ rules:
 * An abandoned access may have been performed before the reset, which matters
   only for a ``TABLE_WRITE``, since block RAM survives. The host repeats every
   refused access.
+
+Host packet path in resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each domain's reset acts on the host path as follows:
+
+* A receive reset or clock loss of port p ends its open frame with a bad
+  status. A punted frame of that port, whether the follower is copying it or
+  its head waits in the punt queue, is copied to its last link and withdrawn
+  (``CNT_PUNT_WITHDRAWN``), and its chunks are freed as usual. Frames of
+  other ports and injects to port p go on.
+* The transmit domain is reset only with the core. An injected frame on the
+  wire ends as any frame does (*Transmit endings*).
+* A core reset (``CONTROL`` bit 0, PLL unlock or board reset) empties the
+  punt queue, the follower, the ring, the inject ring, the descriptor FIFO
+  and the host writer. Visible frames and committed injects are lost without
+  being counted. Every bucket is empty, ``PUNT_CONTROL`` and the policer
+  registers are 0, so no frame is punted until the host writes them again,
+  and bit 0 of ``HOST_PATH_STATUS`` is set.
+* The management domain is reset only by the board reset, with every other
+  domain.
+
+During a core reset every window word is a refused core access, a read of 0
+or a discarded write (*Host access during a core reset*). A burst that
+outlives the reset goes on at its next address once the core is ready again.
+The host path is built so that such an access does no harm:
+
+* A punt read cut by the reset reads the rest of the frame as zeros, and the
+  frame itself is gone. ``PUNT_HEAD`` reads 0. A ``PUNT_RELEASE`` that the
+  host writes afterwards finds no visible frame and is ignored, because no
+  frame can be punted before the host enables a reason again.
+* An inject burst cut by the reset can leave later words in the new ring
+  behind missing ones. The descriptor that follows is refused, because bit 0
+  of ``HOST_PATH_STATUS`` is set until the host writes it, so the frame never
+  leaves with stale words (review row H7). The host clears the bit once it
+  has written its settings again and then writes the whole frame again.
+
+The first access after a core reset finds bit 0 of ``HOST_PATH_STATUS`` set,
+``PUNT_HEAD`` 0, ``INJECT_ROOM`` with 1024 words and no descriptor waiting,
+and every window word reading 0.
