@@ -192,6 +192,18 @@ bool read_stimulus(const std::string& path, Stimulus& stimulus, std::vector<Line
              parse_int(w[5], low, 127, high);
         op.address = REG_RX_DELAY + uint32_t(port);
         op.data = uint64_t(low) | uint64_t(high) << 8;
+      } else if (verb == "inject" && w.size() == 6) {
+        InjectLine inject{};
+        inject.line = number;
+        inject.host = int(stimulus.hosts.size());
+        op.kind = HostKind::Inject;
+        ok = time_ok && parse_int(w[3], 0, NUM_PORTS - 1, inject.port) && parse_int(w[4], 0, 1, inject.high) &&
+             parse_hex(w[5], inject.bytes) && !inject.bytes.empty() && inject.bytes.size() <= 1520;
+        if (!ok) reason = "host T inject PORT CLASS BYTES, 1 to 1520 bytes without FCS";
+        if (ok) {
+          op.inject = int(stimulus.injects.size());
+          stimulus.injects.push_back(std::move(inject));
+        }
       } else if (verb == "counter" && w.size() == 4) {
         int counter;
         op.kind = HostKind::Counter;
@@ -268,9 +280,10 @@ bool read_stimulus(const std::string& path, Stimulus& stimulus, std::vector<Line
         stimulus.sequence.push_back({SeqKind::Route, int(stimulus.routes.size())});
         stimulus.routes.push_back(route);
       }
-    } else if (key == "nexthop" && w.size() == 5) {
+    } else if (key == "nexthop" && (w.size() == 5 || (w.size() == 6 && w[5] == "host"))) {
       NexthopLine nexthop{};
       nexthop.line = number;
+      nexthop.host = w.size() == 6;
       ok = parse_int(w[1], 0, 1, nexthop.bank) && parse_int(w[2], 0, 255, nexthop.index) &&
            parse_int(w[3], 0, NUM_PORTS - 1, nexthop.port) && parse_mac(w[4], nexthop.mac);
       if (ok) {
@@ -285,6 +298,21 @@ bool read_stimulus(const std::string& path, Stimulus& stimulus, std::vector<Line
         stimulus.sequence.push_back({SeqKind::Dscp, int(stimulus.dscps.size())});
         stimulus.dscps.push_back(dscp);
       }
+    } else if (key == "controlplane" && w.size() == 3) {
+      int answer = 0;
+      ok = !stimulus.has_controlplane && parse_ns(w[1], stimulus.poll) && stimulus.poll > 0 &&
+           parse_int(w[2], 0, 1, answer);
+      if (stimulus.has_controlplane) reason = "second controlplane line";
+      stimulus.has_controlplane = true;
+      stimulus.answer = answer == 1;
+      stimulus.controlplane_line = number;
+    } else if (key == "routeraddr" && w.size() == 3) {
+      RouterAddress router{};
+      router.line = number;
+      int length;
+      ok = w[1].find('/') == std::string::npos && parse_prefix(w[1] + "/32", router.address, length) &&
+           parse_int(w[2], 0, NUM_PORTS - 1, router.port);
+      if (ok) stimulus.router_addresses.push_back(router);
     } else if (key == "portmac" && w.size() == 3) {
       int port;
       uint64_t mac;
@@ -342,6 +370,20 @@ bool read_trace(const std::string& path, Trace& trace, std::vector<LineError>& e
            (w[4] == "good" || w[4] == "bad" || w[4] == "none") &&
            (w[5] == "-" || (cut.has_frame && parse_hex(w[5], cut.bytes)));
       if (ok) trace.cuts.push_back(std::move(cut));
+    } else if (key == "punt" && w.size() == 5) {
+      TracePunt punt{};
+      punt.line = number;
+      ok = parse_int(w[1], 0, NUM_PORTS - 1, punt.ingress) && parse_int(w[2], 0, 7, punt.reason) &&
+           parse_ps(w[3], punt.t) && parse_hex(w[4], punt.bytes) && !punt.bytes.empty();
+      if (ok) trace.punts.push_back(std::move(punt));
+    } else if (key == "inject" && w.size() == 6) {
+      TraceInject inject{};
+      inject.line = number;
+      inject.accepted = w[4] == "accepted";
+      ok = parse_int(w[1], 0, NUM_PORTS - 1, inject.port) && parse_int(w[2], 0, 1, inject.high) &&
+           parse_ps(w[3], inject.t) && (w[4] == "accepted" || w[4] == "refused") && parse_hex(w[5], inject.bytes) &&
+           !inject.bytes.empty();
+      if (ok) trace.injects.push_back(std::move(inject));
     } else if ((key == "read" || key == "counter") && w.size() == 3) {
       TraceRead read{};
       read.line = number;

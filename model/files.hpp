@@ -34,7 +34,7 @@ struct StimFrame {
   int line = 0;
 };
 
-enum class HostKind { Write, Read, WaitReady, Counter, WaitBank, WaitDelay, RxCentre };
+enum class HostKind { Write, Read, WaitReady, Counter, WaitBank, WaitDelay, RxCentre, Inject };
 
 struct HostOp {
   HostKind kind = HostKind::Write;
@@ -45,7 +45,23 @@ struct HostOp {
   bool after_end = false;
   bool exact = false;  // chip select falls at exactly AT
   int host_index = 0;
+  int inject = -1;  // index into the injects of an Inject
   int line = 0;
+};
+
+// A frame that the host writes through the inject window, FCS excluded
+struct InjectLine {
+  int port;
+  int high;
+  Bytes bytes;
+  int host;  // index into the host operations
+  int line;
+};
+
+struct RouterAddress {
+  uint32_t address;
+  int port;
+  int line;
 };
 
 struct RouteLine {
@@ -61,6 +77,7 @@ struct NexthopLine {
   int index;
   int port;
   uint64_t mac;
+  bool host;
   int line;
 };
 
@@ -105,6 +122,12 @@ struct Stimulus {
   std::vector<NexthopLine> nexthops;
   std::vector<DscpLine> dscps;
   std::vector<SeqItem> sequence;
+  std::vector<InjectLine> injects;
+  std::vector<RouterAddress> router_addresses;
+  bool has_controlplane = false;
+  Picoseconds poll = 0;
+  bool answer = false;
+  int controlplane_line = 0;
   uint64_t port_mac[NUM_PORTS] = {};
   bool port_mac_given[NUM_PORTS] = {};
   double ppm[NUM_PORTS] = {};
@@ -154,8 +177,27 @@ struct TraceHost {
   int line;
 };
 
+struct TracePunt {
+  int ingress;
+  int reason;
+  Picoseconds t;
+  Bytes bytes;  // FCS included
+  int line;
+};
+
+struct TraceInject {
+  int port;
+  int high;
+  Picoseconds t;
+  bool accepted;
+  Bytes bytes;  // FCS excluded
+  int line;
+};
+
 struct Trace {
   std::vector<TraceRx> rx;
+  std::vector<TracePunt> punts;
+  std::vector<TraceInject> injects;
   std::vector<TraceTx> tx;
   std::vector<TraceCut> cuts;
   std::vector<TraceRead> reads;

@@ -6,12 +6,19 @@ namespace {
 
 const char* const kind_names[NUM_PORT_COUNTER_KINDS] = {
     "RX_FRAMES",     "RX_BYTES",      "RX_FCS",           "RX_PHY_ERROR",  "RX_RUNT",
-    "RX_GIANT",      "RX_OVERFLOW",   "RX_ABORT",         "RX_CLOCK_LOSS", "unused",
+    "RX_GIANT",      "RX_OVERFLOW",   "RX_ABORT",         "RX_CLOCK_LOSS", "PUNTED",
     "DROP_NO_BUFFER", "DROP_DA",      "DROP_NOT_IPV4",    "DROP_HEADER",   "DROP_CHECKSUM",
     "DROP_TTL",      "DROP_DEST",     "DROP_NO_ROUTE",    "DROP_NO_TABLE", "DROP_SHORT",
-    "FORWARDED",     "DROP_QUEUE_LIMIT", "unused",        "TX_FRAMES",     "TX_BYTES",
-    "TX_UNDERRUN",   "TX_BAD_ENDED",  "unused",           "TX_ECC",        "RX_PREAMBLE_ERROR",
-    "RX_SFD_ERROR"};
+    "FORWARDED",     "DROP_QUEUE_LIMIT", "PUNT_POLICED",  "TX_FRAMES",     "TX_BYTES",
+    "TX_UNDERRUN",   "TX_BAD_ENDED",  "PUNT_FULL",        "TX_ECC",        "RX_PREAMBLE_ERROR",
+    "RX_SFD_ERROR",  "PUNT_WITHDRAWN"};
+
+const char* const punt_names[PUNT_REASONS] = {"ARP", "link-local multicast", "local", "TTL", "no route"};
+
+constexpr uint64_t BROADCAST = 0xFFFFFFFFFFFFull;
+constexpr uint64_t LINK_LOCAL_MAC = 0x01005E000000ull;  // bits 7:0 free
+constexpr int ARP_END = 42;                             // target address ends at byte 41
+constexpr int OFFSET_ARP_TARGET = 38;
 
 uint32_t prefix_mask(int length) { return length == 0 ? 0 : 0xFFFFFFFFu << (32 - length); }
 
@@ -22,9 +29,27 @@ Outcome drop(int reason) {
   return outcome;
 }
 
+Outcome punt(int reason) {
+  Outcome outcome;
+  outcome.kind = OutcomeKind::Punt;
+  outcome.reason = reason;
+  return outcome;
+}
+
 }  // namespace
 
+const char* punt_reason_name(int reason) {
+  return reason >= 0 && reason < PUNT_REASONS ? punt_names[reason] : "unknown";
+}
+
 std::string counter_name(int number) {
+  if (number >= CNT_INJECTED && number < CNT_INJECT_REFUSED)
+    return "INJECTED of port " + std::to_string(number - CNT_INJECTED) + " (" + std::to_string(number) + ")";
+  if (number >= CNT_INJECT_REFUSED && number < NUM_COUNTERS)
+    return "INJECT_REFUSED of port " + std::to_string(number - CNT_INJECT_REFUSED) + " (" + std::to_string(number) +
+           ")";
+  if (number >= SUM_PUNT)
+    return "sum of PUNTED, PUNT_POLICED, PUNT_FULL and PUNT_WITHDRAWN of port " + std::to_string(number - SUM_PUNT);
   if (number == CNT_ECC_CORRECTED) return "ECC_CORRECTED (" + std::to_string(number) + ")";
   if (number == CNT_ECC_UNCORRECTABLE) return "ECC_UNCORRECTABLE (" + std::to_string(number) + ")";
   if (number == SUM_CONGESTION) return "sum of DROP_NO_BUFFER and DROP_QUEUE_LIMIT over ports";
@@ -48,6 +73,13 @@ int Table::lookup(uint32_t address) const {
     if (found != prefixes[length].end()) return found->second;
   }
   return -1;
+}
+
+const NextHop* Table::route(uint32_t address, int* index) const {
+  int found = lookup(address);
+  if (index) *index = found;
+  auto entry = found < 0 ? nexthops.end() : nexthops.find(found);
+  return entry == nexthops.end() ? nullptr : &entry->second;
 }
 
 Bytes rewrite(const Bytes& frame, uint64_t nexthop_mac, uint64_t egress_mac, std::string* model_error) {
@@ -78,37 +110,57 @@ std::vector<Outcome> decide(const Bytes& frame, int port, const Config& config, 
   std::vector<Outcome> out;
   if (config.core == Core::Down) return {Outcome{}};
   if (config.core == Core::Rebuilding) out.push_back(Outcome{});
+  auto finish = [&out](Outcome outcome) {
+    out.push_back(std::move(outcome));
+    return out;
+  };
   size_t size = frame.size();
+  auto enabled = [&config](int reason) { return (config.punt_control >> reason & 1) != 0; };
+  uint64_t da = size >= 6 ? read_be(frame, OFFSET_DA, 6) : 0;
+  bool arp = enabled(PUNT_ARP) && size >= 14 && read_be(frame, OFFSET_TYPE, 2) == 0x0806;
+  bool link_local = enabled(PUNT_LINK_LOCAL) && (da & ~0xFFull) == LINK_LOCAL_MAC;
 
-  // Header checks, the first that fails decides
+  // Checks 1 and 2. ARP is captured to its target address, whatever byte 14 says.
   int ihl = size < 15 ? 5 : std::max(frame[OFFSET_IP] & 15, 5);
-  size_t header_end = size_t(OFFSET_IP + 4 * ihl);
-  int reason = -1;
-  if (size < header_end) reason = CNT_DROP_SHORT;
-  else if (read_be(frame, OFFSET_DA, 6) != config.port_mac[port]) reason = CNT_DROP_DA;
-  else if (read_be(frame, OFFSET_TYPE, 2) != 0x0800) reason = CNT_DROP_NOT_IPV4;
-  else if (frame[OFFSET_IP] >> 4 != 4 || (frame[OFFSET_IP] & 15) < 5 || read_be(frame, 16, 2) < uint64_t(4 * ihl))
-    reason = CNT_DROP_HEADER;
-  else if (ones_sum(frame.data() + OFFSET_IP, 4 * ihl) != 0xFFFF) reason = CNT_DROP_CHECKSUM;
-  else if (frame[OFFSET_TTL] <= 1) reason = CNT_DROP_TTL;
-  uint32_t destination = size >= header_end ? uint32_t(read_be(frame, OFFSET_DEST_IP, 4)) : 0;
-  if (reason < 0 && (destination == 0 || destination >= 0xE0000000u)) reason = CNT_DROP_DEST;
-  if (reason < 0 && !config.table_valid) reason = CNT_DROP_NO_TABLE;
+  size_t header_end = arp ? size_t(ARP_END) : size_t(OFFSET_IP + 4 * ihl);
+  if (size < header_end) return finish(drop(CNT_DROP_SHORT));
+  bool da_ok = da == config.port_mac[port] || (arp && da == BROADCAST) || link_local;
+  if (!da_ok) return finish(drop(CNT_DROP_DA));
+
+  // ARP: the target address is the lookup key
+  if (arp) {
+    if (!config.table_valid) return finish(drop(CNT_DROP_NO_TABLE));
+    const NextHop* nexthop = tables[config.table].route(uint32_t(read_be(frame, OFFSET_ARP_TARGET, 4)), nullptr);
+    return finish(nexthop && nexthop->host ? punt(PUNT_ARP) : drop(CNT_DROP_NOT_IPV4));
+  }
+
+  // Checks 3 to 5
+  if (read_be(frame, OFFSET_TYPE, 2) != 0x0800) return finish(drop(CNT_DROP_NOT_IPV4));
+  if (frame[OFFSET_IP] >> 4 != 4 || (frame[OFFSET_IP] & 15) < 5 || read_be(frame, 16, 2) < uint64_t(4 * ihl))
+    return finish(drop(CNT_DROP_HEADER));
+  if (ones_sum(frame.data() + OFFSET_IP, 4 * ihl) != 0xFFFF) return finish(drop(CNT_DROP_CHECKSUM));
+  uint32_t destination = uint32_t(read_be(frame, OFFSET_DEST_IP, 4));
+
+  // Link-local multicast: no TTL check and no lookup
+  if (link_local) {
+    bool local_group = (destination & 0xFFFFFF00u) == 0xE0000000u;
+    return finish(local_group ? punt(PUNT_LINK_LOCAL) : drop(CNT_DROP_DEST));
+  }
+
+  // Unicast. The TTL check stays in its place only while no reason after the lookup is enabled.
+  bool expired = frame[OFFSET_TTL] <= 1;
+  bool late_ttl = enabled(PUNT_LOCAL) || enabled(PUNT_TTL) || enabled(PUNT_NO_ROUTE);
+  if (expired && !late_ttl) return finish(drop(CNT_DROP_TTL));
+  if (destination == 0 || destination >= 0xE0000000u) return finish(drop(CNT_DROP_DEST));
+  if (!config.table_valid) return finish(drop(CNT_DROP_NO_TABLE));
 
   // Lookup
-  const NextHop* nexthop = nullptr;
   int index = -1;
-  if (reason < 0) {
-    const Table& table = tables[config.table];
-    index = table.lookup(destination);
-    auto found = index < 0 ? table.nexthops.end() : table.nexthops.find(index);
-    if (found == table.nexthops.end()) reason = CNT_DROP_NO_ROUTE;
-    else nexthop = &found->second;
-  }
-  if (reason >= 0) {
-    out.push_back(drop(reason));
-    return out;
-  }
+  const NextHop* nexthop = tables[config.table].route(destination, &index);
+  int refusal = expired ? CNT_DROP_TTL : CNT_DROP_NO_ROUTE;
+  if (nexthop && nexthop->host) return finish(enabled(PUNT_LOCAL) ? punt(PUNT_LOCAL) : drop(refusal));
+  if (!nexthop) return finish(enabled(PUNT_NO_ROUTE) ? punt(PUNT_NO_ROUTE) : drop(refusal));
+  if (expired) return finish(enabled(PUNT_TTL) ? punt(PUNT_TTL) : drop(CNT_DROP_TTL));
 
   Outcome forward;
   forward.kind = OutcomeKind::Forward;
@@ -116,6 +168,5 @@ std::vector<Outcome> decide(const Bytes& frame, int port, const Config& config, 
   forward.nexthop = index;
   forward.high_class = tables[config.table].high_class[frame[OFFSET_TOS] >> 2];
   forward.bytes = rewrite(frame, nexthop->mac, macs.mac[forward.egress], model_error);
-  out.push_back(std::move(forward));
-  return out;
+  return finish(std::move(forward));
 }

@@ -268,7 +268,7 @@ void Judge::build_sequence() {
       case SeqKind::Nexthop: {
         const NexthopLine& line = stim_.nexthops[item.index];
         open_table(line.bank);
-        check(pending[line.bank].nexthops.emplace(line.index, NextHop{line.port, line.mac}).second,
+        check(pending[line.bank].nexthops.emplace(line.index, NextHop{line.port, line.mac, line.host}).second,
               "stimulus line " + std::to_string(line.line) + ": next hop given twice in one bank");
         continue;
       }
