@@ -197,6 +197,7 @@ bool read_stimulus(const std::string& path, Stimulus& stimulus, std::vector<Line
         inject.line = number;
         inject.host = int(stimulus.hosts.size());
         op.kind = HostKind::Inject;
+        op.address = REG_INJECT_WINDOW;
         ok = time_ok && parse_int(w[3], 0, NUM_PORTS - 1, inject.port) && parse_int(w[4], 0, 1, inject.high) &&
              parse_hex(w[5], inject.bytes) && !inject.bytes.empty() && inject.bytes.size() <= 1520;
         if (!ok) reason = "host T inject PORT CLASS BYTES, 1 to 1520 bytes without FCS";

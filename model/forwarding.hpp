@@ -91,6 +91,7 @@ constexpr uint32_t REG_ECC_INJECT = 0x100C;
 constexpr uint32_t REG_PORT_MAC_LOW = 0x1010;
 constexpr uint32_t REG_PUNT_CONTROL = 0x1020;
 constexpr uint32_t REG_HOST_PATH_STATUS = 0x1021;
+constexpr uint32_t REG_INJECT_WINDOW = 0x1800;
 constexpr uint32_t REG_COUNTER_LOW = 0x4000;
 constexpr int NUM_CHUNKS = 3072;
 

@@ -97,6 +97,29 @@ struct EccInject {
 
 enum Epoch { OUTSIDE = 0, MAYBE = 1, INSIDE = 2 };
 
+// HOST PATH
+struct StatusChange {
+  Picoseconds start;
+  Picoseconds end;
+  bool set;  // the reset status bit of HOST_PATH_STATUS
+};
+
+struct InjectContext {
+  bool status_set = true;  // the reset status bit when the descriptor is written
+  bool refused_access = false;
+  Picoseconds start = 0;
+  Picoseconds end = NEVER;
+};
+
+struct InjectCheck {
+  int stimulus = -1;  // stimulus inject, or -1 for a reply
+  int reply_to = -1;  // punt line answered
+  int tx = -1;
+  bool altered = false;
+};
+
+constexpr uint64_t LINK_BROADCAST = 0xFFFFFFFFFFFFull;
+
 struct FrameState {
   Picoseconds t_rx = -1;
   int rx_lines = 0;
@@ -107,6 +130,7 @@ struct FrameState {
   bool rx_frame_sure = true;
   Bytes received;
   int delivered = -1;
+  int punted = -1;  // punt line
   bool disrupted = false;
   bool core_disrupted = false;
   bool ecc_loss = false;
@@ -145,6 +169,13 @@ class Judge {
   int last_reset_event_ = -1;
   Window last_core_window_{NEVER, NEVER};
   std::vector<FrameState> state_;
+  std::vector<int> punt_frame_;            // by punt line
+  std::vector<InjectContext> inject_contexts_;  // by stimulus inject
+  std::vector<int> stimulus_inject_line_;  // by stimulus inject, its trace inject line
+  std::vector<InjectCheck> inject_checks_;  // by trace inject line
+  std::vector<bool> tx_inject_;            // tx lines that carry an inject
+  std::vector<StatusChange> status_changes_;
+  bool congested_ = false;                 // some frame may wait on buffer space
   std::unordered_map<long long, std::vector<Outcome>> decisions_;
   std::vector<Range> tallies_ = std::vector<Range>(NUM_TALLIES);
   std::vector<int> tx_epoch_;
@@ -158,6 +189,14 @@ class Judge {
   void place_frames();
   void match_tx();
   void settle_captures();
+  void match_punts();
+  void match_injects();
+  std::string reply_fault(int punt, const Bytes& reply);
+  bool answerable(int punt) const;
+  int status_at(Picoseconds time) const;
+  bool in_core_window(Picoseconds from, Picoseconds to) const;
+  void check_injects();
+  int altered_inject(int tx) const;
   void judge_cut_frames();
   const std::vector<Outcome>& outcomes(int frame, int version);
   bool consistent(int frame, const Outcome& outcome, bool allow_ecc);
@@ -219,6 +258,8 @@ void Judge::build_sequence() {
   size_t group_events[2] = {size_t(-1), size_t(-1)};
   int snapshot[2] = {-1, -1};
   uint32_t control = 0, port_control = 0;
+  bool reset_status = true;  // set by the power-up reset of the core
+  inject_contexts_.resize(stim_.injects.size());
   Picoseconds chain_start = 0, chain_duration = 0;
   Picoseconds port_reset_start[NUM_PORTS];
   int open_core_window = -1;
@@ -249,6 +290,11 @@ void Judge::build_sequence() {
   auto core_down = [&](Picoseconds start) {
     config.core = Core::Down;
     config.table_valid = false;
+    config.punt_control = 0;
+    reset_status = true;
+    status_changes_.push_back({start, start, true});
+    // Control-plane polls meet the reset too
+    if (stim_.has_controlplane) refused_maybe_++;
     bank_busy[0] = bank_busy[1] = false;
     for (uint64_t& mac : config.port_mac) mac = 0;
     core_windows_.push_back({start, NEVER});
@@ -312,6 +358,11 @@ void Judge::build_sequence() {
     }
     chain_start = start;
     chain_duration = op.kind == HostKind::Write ? 56 * SPI_BIT : op.kind == HostKind::Counter ? 128 * SPI_BIT : 64 * SPI_BIT;
+    if (op.kind == HostKind::Inject) {
+      // Window burst, descriptor write and status read
+      Picoseconds words = Picoseconds(stim_.injects[op.inject].bytes.size() + 3) / 4;
+      chain_duration = (24 + 32 * words + 56 + 64) * SPI_BIT;
+    }
     events_.push_back({SeqKind::Host, item.index, start, end});
 
     // Refused accesses
@@ -320,6 +371,8 @@ void Judge::build_sequence() {
     else if (core_access && config.core == Core::Rebuilding) refused_maybe_++;
     bool refused = core_access && config.core == Core::Down;
     if (core_access) core_access_end = end >= NEVER ? NEVER : std::max(end, start + chain_duration);
+    if (op.kind == HostKind::Inject)
+      inject_contexts_[op.inject] = {reset_status, config.core != Core::Up, start, later(start, chain_duration)};
 
     if (op.kind == HostKind::WaitBank && !refused) {
       int bank = int(op.data);
@@ -358,6 +411,11 @@ void Judge::build_sequence() {
                                   std::to_string(port));
         uint64_t& value = config.port_mac[port];
         value = high ? (value & 0xFFFFFFFFull) | uint64_t(data & 0xFFFF) << 32 : (value & ~0xFFFFFFFFull) | data;
+      } else if (op.address == REG_PUNT_CONTROL) {
+        config.punt_control = data & 0x1F;
+      } else if (op.address == REG_HOST_PATH_STATUS && (data & 1)) {
+        reset_status = false;
+        status_changes_.push_back({start, end >= NEVER ? start + chain_duration : end, false});
       } else if (op.address == REG_PORT_CONTROL) {
         for (int port = 0; port < NUM_PORTS; port++) {
           bool was = (port_control >> port) & 1;
@@ -392,7 +450,8 @@ void Judge::build_sequence() {
 
   // Versions: runs of equal configuration share one
   auto same = [](const Config& a, const Config& b) {
-    if (a.core != b.core || a.table_valid != b.table_valid || a.table != b.table) return false;
+    if (a.core != b.core || a.table_valid != b.table_valid || a.table != b.table || a.punt_control != b.punt_control)
+      return false;
     for (int port = 0; port < NUM_PORTS; port++)
       if (a.port_mac[port] != b.port_mac[port]) return false;
     return true;
@@ -408,6 +467,8 @@ void Judge::build_sequence() {
     prefix_ends_.push_back(running_end);
   }
   if (!core_windows_.empty()) last_core_window_ = core_windows_.back();
+  std::stable_sort(status_changes_.begin(), status_changes_.end(),
+                   [](const StatusChange& a, const StatusChange& b) { return a.start < b.start; });
 }
 
 // CUT FRAMES
@@ -559,7 +620,7 @@ void Judge::match_tx() {
                                         (tx.fcs_flag_good ? "good" : "bad") + " but the bytes say otherwise");
     Picoseconds tx_end = tx.t + Picoseconds(tx.bytes.size()) * BYTE_TIME;
     tx_epoch_.push_back(reset_start >= NEVER ? INSIDE : tx.t > reset_end ? INSIDE : tx_end < reset_start ? OUTSIDE : MAYBE);
-    if (!good) continue;
+    if (!good || tx_inject_[n]) continue;
 
     auto found = by_key_.find(transmit_key(tx.bytes));
     int frame = -1;
@@ -578,10 +639,30 @@ void Judge::match_tx() {
       if (!duplicate && similar != by_identity_.end())
         what = ": an altered or truncated copy of " + frame_label(similar->second) +
                (state_[similar->second].bad ? ", which has an ingress error," : "") + " with a good FCS";
+      int inject = duplicate ? -1 : altered_inject(int(n));
+      if (inject >= 0) {
+        const Bytes& sent = trace_.injects[inject].bytes;
+        std::ostringstream text;
+        text << ": an altered copy of inject line " << trace_.injects[inject].line << ":";
+        int shown = 0;
+        for (size_t b = 0; b < sent.size() && shown < 4; b++)
+          if (sent[b] != tx.bytes[b]) {
+            char values[64];
+            std::snprintf(values, sizeof values, " byte %zu is 0x%02x, expected 0x%02x;", b, tx.bytes[b], sent[b]);
+            text << values;
+            shown++;
+          }
+        what = text.str();
+        inject_checks_[inject].altered = true;
+      }
       check(false, "tx line " + std::to_string(tx.line) + " on port " + std::to_string(tx.port) + what);
       continue;
     }
     state_[frame].delivered = int(n);
+    if (state_[frame].punted >= 0)
+      check(false, frame_label(frame) + " left port " + std::to_string(tx.port) + " (tx line " +
+                       std::to_string(tx.line) + ") and was punted too (punt line " +
+                       std::to_string(trace_.punts[state_[frame].punted].line) + ")");
     if (state_[frame].bad)
       check(false, frame_label(frame) + " has an ingress error but left port " + std::to_string(tx.port) +
                        " with a good FCS (tx line " + std::to_string(tx.line) + ")");
@@ -592,7 +673,339 @@ void Judge::match_tx() {
 // was delivered whole
 void Judge::settle_captures() {
   for (size_t f = 0; f < stim_.frames.size(); f++)
-    if (stim_.frames[f].garble == 1 && state_[f].delivered < 0) state_[f].garbled = state_[f].bad = true;
+    if (stim_.frames[f].garble == 1 && state_[f].delivered < 0 && state_[f].punted < 0)
+      state_[f].garbled = state_[f].bad = true;
+}
+
+// PUNT LINES
+// Each punt line takes the next frame of its ingress with the same bytes, so
+// a line that finds its frame only behind the last one taken is out of order.
+void Judge::match_punts() {
+  punt_frame_.assign(trace_.punts.size(), -1);
+  if (!trace_.punts.empty())
+    check(stim_.has_controlplane, "trace has " + std::to_string(trace_.punts.size()) +
+                                      " punt lines but the stimulus has no controlplane line to read the ring");
+  for (int port = 0; port < NUM_PORTS; port++) {
+    std::vector<int> lines;
+    for (size_t n = 0; n < trace_.punts.size(); n++)
+      if (trace_.punts[n].ingress == port) lines.push_back(int(n));
+    std::stable_sort(lines.begin(), lines.end(),
+                     [this](int a, int b) { return trace_.punts[a].t < trace_.punts[b].t; });
+    const std::vector<int>& list = stim_.port_frames[port];
+    size_t cursor = 0;
+    int previous = -1;
+    for (int n : lines) {
+      const TracePunt& punt = trace_.punts[n];
+      std::string where = "punt line " + std::to_string(punt.line) + " (ingress " + std::to_string(port) + ", " +
+                          punt_reason_name(punt.reason) + ")";
+      size_t found = list.size();
+      for (size_t i = cursor; i < list.size() && found == list.size(); i++)
+        if (state_[list[i]].punted < 0 && state_[list[i]].t_rx >= 0 && state_[list[i]].received == punt.bytes)
+          found = i;
+      if (found < list.size()) {
+        int frame = list[found];
+        state_[frame].punted = n;
+        punt_frame_[n] = frame;
+        cursor = found + 1;
+        previous = n;
+        if (state_[frame].bad)
+          check(false, frame_label(frame) + " has an ingress error but was punted (" + where + ")");
+        continue;
+      }
+
+      int earlier = -1;
+      for (size_t i = 0; i < cursor && i < list.size(); i++)
+        if (state_[list[i]].received == punt.bytes) earlier = list[i];
+      if (earlier >= 0) {
+        if (state_[earlier].punted >= 0)
+          check(false, where + ": " + frame_label(earlier) + " punted twice (also punt line " +
+                           std::to_string(trace_.punts[state_[earlier].punted].line) + ")");
+        else
+          check(false, where + ": out of order, " + frame_label(earlier) + " was read after " +
+                           frame_label(punt_frame_[previous]) + " (punt line " +
+                           std::to_string(trace_.punts[previous].line) + ")");
+        continue;
+      }
+
+      // Nearest frame of the same length, for a readable report
+      int nearest = -1;
+      size_t nearest_differences = 17;
+      for (int frame : list) {
+        const Bytes& bytes = state_[frame].received;
+        if (bytes.size() != punt.bytes.size() || state_[frame].punted >= 0) continue;
+        size_t differences = 0;
+        for (size_t b = 0; b < bytes.size(); b++) differences += bytes[b] != punt.bytes[b];
+        if (differences < nearest_differences) {
+          nearest = frame;
+          nearest_differences = differences;
+        }
+      }
+      if (nearest < 0) {
+        check(false, where + ": matches no frame received on port " + std::to_string(port));
+        continue;
+      }
+      std::ostringstream text;
+      text << where << ": an altered copy of " << frame_label(nearest) << ":";
+      const Bytes& expected = state_[nearest].received;
+      int shown = 0;
+      for (size_t b = 0; b < expected.size() && shown < 4; b++)
+        if (expected[b] != punt.bytes[b]) {
+          char values[64];
+          std::snprintf(values, sizeof values, " byte %zu is 0x%02x, expected 0x%02x;", b, punt.bytes[b], expected[b]);
+          text << values;
+          shown++;
+        }
+      check(false, text.str());
+    }
+  }
+}
+
+// A punted ARP request or echo request for a router address, which the
+// control plane answers when the stimulus asks it to
+bool Judge::answerable(int punt) const {
+  const TracePunt& line = trace_.punts[punt];
+  const Bytes& bytes = line.bytes;
+  auto router = [this](uint32_t address) {
+    for (const RouterAddress& entry : stim_.router_addresses)
+      if (entry.address == address) return true;
+    return false;
+  };
+  if (bytes.size() < 42) return false;
+  uint64_t type = read_be(bytes, OFFSET_TYPE, 2);
+  if (line.reason == PUNT_ARP)
+    return type == 0x0806 && read_be(bytes, 20, 2) == 1 && router(uint32_t(read_be(bytes, 38, 4)));
+  if (line.reason != PUNT_LOCAL || type != 0x0800 || bytes[OFFSET_PROTOCOL] != 1) return false;
+  size_t icmp = size_t(OFFSET_IP + 4 * (bytes[OFFSET_IP] & 15));
+  return bytes.size() >= icmp + 8 + FCS_BYTES && read_be(bytes, 16, 2) >= icmp - OFFSET_IP + 8 && bytes[icmp] == 8 &&
+         bytes[icmp + 1] == 0 &&
+         router(uint32_t(read_be(bytes, OFFSET_DEST_IP, 4)));
+}
+
+// Empty when REPLY answers punt line PUNT; the fields that the host may choose
+// freely (IPv4 identification, TTL, options, padding) are not compared
+std::string Judge::reply_fault(int punt, const Bytes& reply) {
+  const TracePunt& line = trace_.punts[punt];
+  const Bytes& request = line.bytes;
+  uint64_t own = macs_.mac[line.ingress];
+  if (reply.size() < size_t(INJECT_MIN_BYTES)) return "shorter than 60 bytes";
+  if (read_be(reply, OFFSET_DA, 6) != read_be(request, OFFSET_SA, 6)) return "destination MAC is not the requester";
+  if (read_be(reply, OFFSET_SA, 6) != own) return "source MAC is not PORT_MAC of the ingress port";
+  if (line.reason == PUNT_ARP) {
+    Bytes expected(42);
+    write_be(expected, OFFSET_DA, 6, read_be(request, OFFSET_SA, 6));
+    write_be(expected, OFFSET_SA, 6, own);
+    write_be(expected, OFFSET_TYPE, 2, 0x0806);
+    write_be(expected, 14, 8, 0x0001080006040002ull);
+    write_be(expected, 22, 6, own);
+    write_be(expected, 28, 4, read_be(request, 38, 4));
+    write_be(expected, 32, 6, read_be(request, 22, 6));
+    write_be(expected, 38, 4, read_be(request, 28, 4));
+    for (size_t b = 0; b < expected.size(); b++)
+      if (reply[b] != expected[b]) return "ARP reply byte " + std::to_string(b) + " is wrong";
+    return "";
+  }
+
+  // Echo reply
+  size_t request_ihl = 4 * (request[OFFSET_IP] & 15);
+  size_t icmp_length = size_t(read_be(request, 16, 2)) - request_ihl;
+  const uint8_t* echo = request.data() + OFFSET_IP + request_ihl;
+  if (read_be(reply, OFFSET_TYPE, 2) != 0x0800 || reply[OFFSET_IP] >> 4 != 4) return "not IPv4";
+  size_t ihl = 4 * (reply[OFFSET_IP] & 15);
+  if (ihl < 20 || reply.size() < OFFSET_IP + ihl + icmp_length) return "too short for the echo data";
+  if (ones_sum(reply.data() + OFFSET_IP, ihl) != 0xFFFF) return "bad IPv4 header checksum";
+  if (read_be(reply, 16, 2) != ihl + icmp_length) return "IPv4 total length differs from the request's echo data";
+  if (reply[OFFSET_PROTOCOL] != 1) return "not ICMP";
+  if (read_be(reply, 26, 4) != read_be(request, OFFSET_DEST_IP, 4) ||
+      read_be(reply, OFFSET_DEST_IP, 4) != read_be(request, 26, 4))
+    return "addresses are not those of the request swapped";
+  const uint8_t* answer = reply.data() + OFFSET_IP + ihl;
+  if (answer[0] != 0 || answer[1] != 0) return "not an echo reply";
+  if (ones_sum(answer, icmp_length) != 0xFFFF) return "bad ICMP checksum";
+  if (!std::equal(echo + 4, echo + icmp_length, answer + 4)) return "identifier, sequence or data differ";
+  return "";
+}
+
+// The reset status bit at TIME: 0 clear, 1 set, 2 either
+int Judge::status_at(Picoseconds time) const {
+  int value = 1;
+  for (const StatusChange& change : status_changes_) {
+    if (change.start > time) break;
+    value = change.end < time ? (change.set ? 1 : 0) : 2;
+  }
+  return value;
+}
+
+bool Judge::in_core_window(Picoseconds from, Picoseconds to) const {
+  for (const Window& window : core_windows_)
+    if (from <= window.end && window.start <= to) return true;
+  return false;
+}
+
+// INJECTS
+// Inject lines take the host injects of the stimulus in order; any other line
+// must answer a punted request. Accepted injects then take their tx lines.
+void Judge::match_injects() {
+  for (const StimFrame& frame : stim_.frames) congested_ = congested_ || frame.hold;
+  inject_checks_.assign(trace_.injects.size(), InjectCheck{});
+  stimulus_inject_line_.assign(stim_.injects.size(), -1);
+  tx_inject_.assign(trace_.tx.size(), false);
+  std::vector<int> order(trace_.injects.size());
+  for (size_t n = 0; n < order.size(); n++) order[n] = int(n);
+  std::stable_sort(order.begin(), order.end(),
+                   [this](int a, int b) { return trace_.injects[a].t < trace_.injects[b].t; });
+
+  size_t next = 0;
+  std::vector<bool> answered(trace_.punts.size(), false);
+  for (int n : order) {
+    const TraceInject& line = trace_.injects[n];
+    std::string where = "inject line " + std::to_string(line.line);
+    if (next < stim_.injects.size()) {
+      const InjectLine& wanted = stim_.injects[next];
+      if (wanted.port == line.port && wanted.high == line.high && wanted.bytes == line.bytes) {
+        inject_checks_[n].stimulus = int(next);
+        stimulus_inject_line_[next++] = n;
+        continue;
+      }
+      if (wanted.port == line.port && wanted.high == line.high && wanted.bytes.size() == line.bytes.size()) {
+        check(false, where + ": bytes differ from the host inject of stimulus line " + std::to_string(wanted.line));
+        inject_checks_[n].stimulus = int(next);
+        stimulus_inject_line_[next++] = n;
+        continue;
+      }
+    }
+
+    // Replies of the control plane, on the request's ingress port in the low class
+    std::string fault = "no punted request of port " + std::to_string(line.port) + " waits for an answer";
+    for (size_t p = 0; p < trace_.punts.size() && stim_.answer && inject_checks_[n].reply_to < 0; p++) {
+      if (answered[p] || trace_.punts[p].ingress != line.port || trace_.punts[p].t > line.t || !answerable(int(p)))
+        continue;
+      std::string reason = line.high ? "in the high class" : reply_fault(int(p), line.bytes);
+      if (reason.empty()) {
+        answered[p] = true;
+        inject_checks_[n].reply_to = int(p);
+        check(true, where + " answers punt line " + std::to_string(trace_.punts[p].line));
+      } else if (fault.rfind("no punted", 0) == 0) {
+        fault = "as the answer to punt line " + std::to_string(trace_.punts[p].line) + ": " + reason;
+      }
+    }
+    if (inject_checks_[n].reply_to < 0)
+      check(false, where + " is no host inject of the stimulus (" +
+                       (next < stim_.injects.size() ? "next is line " + std::to_string(stim_.injects[next].line)
+                                                    : std::string("none left")) +
+                       ") and no reply (" + (stim_.answer ? fault : std::string("the control plane does not answer")) +
+                       ")");
+  }
+  for (size_t i = next; i < stim_.injects.size(); i++)
+    check(false, "host inject of stimulus line " + std::to_string(stim_.injects[i].line) + " has no inject line");
+  if (stim_.answer)
+    for (size_t p = 0; p < trace_.punts.size(); p++)
+      if (answerable(int(p)) && !answered[p])
+        check(false, "punt line " + std::to_string(trace_.punts[p].line) + " asks for a router address but got no reply");
+
+  // Transmitted copies: the inject's bytes and a good FCS
+  for (int n : order) {
+    const TraceInject& line = trace_.injects[n];
+    if (!line.accepted) continue;
+    int bad_copy = -1;
+    for (size_t t = 0; t < trace_.tx.size() && inject_checks_[n].tx < 0; t++) {
+      const TraceTx& tx = trace_.tx[t];
+      if (tx_inject_[t] || tx.port != line.port || tx.bytes.size() != line.bytes.size() + FCS_BYTES) continue;
+      if (!std::equal(line.bytes.begin(), line.bytes.end(), tx.bytes.begin())) continue;
+      if (!fcs_good(tx.bytes)) {
+        if (bad_copy < 0) bad_copy = int(t);
+        continue;
+      }
+      tx_inject_[t] = true;
+      inject_checks_[n].tx = int(t);
+    }
+    if (inject_checks_[n].tx < 0 && bad_copy >= 0) {
+      const TraceTx& tx = trace_.tx[bad_copy];
+      tx_inject_[bad_copy] = true;
+      inject_checks_[n].altered = true;
+      check(in_core_window(tx.t, tx.t + Picoseconds(tx.bytes.size()) * BYTE_TIME),
+            "inject line " + std::to_string(line.line) + " left port " + std::to_string(tx.port) +
+                " with a bad FCS outside a core reset (tx line " + std::to_string(tx.line) + ")");
+    }
+  }
+}
+
+// An accepted inject that did not leave, of the tx line's port and length
+// and differing from it in a few bytes
+int Judge::altered_inject(int tx) const {
+  const TraceTx& line = trace_.tx[tx];
+  for (size_t n = 0; n < trace_.injects.size(); n++) {
+    const TraceInject& inject = trace_.injects[n];
+    if (!inject.accepted || inject_checks_[n].tx >= 0 || inject_checks_[n].altered || inject.port != line.port ||
+        inject.bytes.size() + FCS_BYTES != line.bytes.size())
+      continue;
+    size_t differences = 0;
+    for (size_t b = 0; b < inject.bytes.size(); b++) differences += inject.bytes[b] != line.bytes[b];
+    if (differences <= 16) return int(n);
+  }
+  return -1;
+}
+
+void Judge::check_injects() {
+  std::map<std::pair<int, int>, std::pair<Picoseconds, int>> last;  // (port, class) to tx time and inject line
+  std::vector<int> order(trace_.injects.size());
+  for (size_t n = 0; n < order.size(); n++) order[n] = int(n);
+  std::stable_sort(order.begin(), order.end(),
+                   [this](int a, int b) { return trace_.injects[a].t < trace_.injects[b].t; });
+  for (int n : order) {
+    const TraceInject& line = trace_.injects[n];
+    const InjectCheck& inject = inject_checks_[n];
+    if (inject.stimulus < 0 && inject.reply_to < 0) continue;
+    std::string where = "inject line " + std::to_string(line.line);
+    if (inject.stimulus >= 0) where += " (stimulus line " + std::to_string(stim_.injects[inject.stimulus].line) + ")";
+    int length = int(line.bytes.size());
+    bool legal = length >= INJECT_MIN_BYTES && length <= INJECT_MAX_BYTES;
+
+    // Status and access refusals
+    int status;
+    bool uncertain;
+    if (inject.stimulus >= 0) {
+      const InjectContext& context = inject_contexts_[inject.stimulus];
+      status = context.status_set ? 1 : 0;
+      uncertain = context.refused_access || in_core_window(context.start, context.end);
+    } else {
+      status = status_at(line.t);
+      uncertain = in_core_window(line.t - 1 * US, line.t);
+    }
+    if (!line.accepted) {
+      bool reason = !legal || status != 0 || uncertain || congested_;
+      check(reason, where + ": refused, but its " + std::to_string(length) +
+                        " bytes are legal, the reset status bit is clear and nothing holds the inject ring");
+      continue;
+    }
+    check(legal, where + ": accepted with " + std::to_string(length) + " bytes, outside " +
+                     std::to_string(INJECT_MIN_BYTES) + " to " + std::to_string(INJECT_MAX_BYTES));
+    check(status != 1 || uncertain, where + ": accepted while the reset status bit was set");
+
+    // Delivery and order per port and class
+    if (inject.altered) continue;
+    if (inject.tx < 0) {
+      bool excused = congested_ || in_core_window(line.t - 1 * US, later(line.t, RESIDENCE));
+      check(excused, where + ": accepted, but never left port " + std::to_string(line.port));
+      continue;
+    }
+    const TraceTx& tx = trace_.tx[inject.tx];
+    auto group = std::make_pair(line.port, line.high);
+    auto found = last.find(group);
+    if (found != last.end() && found->second.first > tx.t)
+      check(false, "order of injects on port " + std::to_string(line.port) + " class " + std::to_string(line.high) +
+                       ": " + where + " left before inject line " + std::to_string(found->second.second));
+    else
+      check(true, where + " left port " + std::to_string(line.port));
+    last[group] = {tx.t, line.line};
+  }
+
+  // Router addresses need their host routes
+  if (!configs_.empty() && configs_.back().table_valid)
+    for (const RouterAddress& router : stim_.router_addresses) {
+      const NextHop* nexthop = tables_[configs_.back().table].route(router.address, nullptr);
+      check(nexthop && nexthop->host, "stimulus line " + std::to_string(router.line) + ": router address " +
+                                          ip_text(router.address) + " has no host route in the active table");
+    }
 }
 
 // DECISIONS
@@ -614,6 +1027,8 @@ bool Judge::consistent(int frame, const Outcome& outcome, bool allow_ecc) {
     const TraceTx& tx = trace_.tx[state.delivered];
     return outcome.kind == OutcomeKind::Forward && outcome.egress == tx.port && outcome.bytes == tx.bytes;
   }
+  if (state.punted >= 0) return outcome.kind == OutcomeKind::Punt && outcome.reason == trace_.punts[state.punted].reason;
+  // A punt that no line shows is left to the punt counters
   if (outcome.kind != OutcomeKind::Forward) return true;
   const StimFrame& f = stim_.frames[frame];
   if (f.hold || state.disrupted) return true;
@@ -639,15 +1054,29 @@ void Judge::describe_failure(int frame, int from_k, int to_k) {
   for (int k = from_k; k <= to_k; k++)
     if (k == from_k || version_[k] != version_[k - 1])
       for (const Outcome& outcome : outcomes(frame, version_[k])) expected.push_back(outcome);
-  std::set<int> reasons;
+  std::set<int> reasons, punt_reasons;
   const Outcome* forward = nullptr;
   for (const Outcome& outcome : expected) {
     if (outcome.kind == OutcomeKind::Drop) reasons.insert(outcome.reason);
+    if (outcome.kind == OutcomeKind::Punt) punt_reasons.insert(outcome.reason);
     if (outcome.kind == OutcomeKind::Forward && (!forward || (state.delivered >= 0 &&
                                                               outcome.egress == trace_.tx[state.delivered].port)))
       forward = &outcome;
   }
 
+  std::string drops;
+  for (int reason : reasons) drops += " " + counter_name(counter_number(f.port, reason));
+  std::string punts;
+  for (int reason : punt_reasons) punts += std::string(punts.empty() ? "" : " or ") + punt_reason_name(reason);
+  if (state.punted >= 0) {
+    const TracePunt& punt = trace_.punts[state.punted];
+    std::string what = label + " was punted for " + punt_reason_name(punt.reason) + " (punt line " +
+                       std::to_string(punt.line) + ")";
+    if (!punt_reasons.empty()) check(false, what + ", expected reason " + punts);
+    else if (forward) check(false, what + " but must leave port " + std::to_string(forward->egress));
+    else check(false, what + " but must be dropped:" + drops);
+    return;
+  }
   if (state.delivered < 0) {
     check(false, label + " was not delivered; expected on port " + std::to_string(forward ? forward->egress : -1));
     return;
@@ -655,9 +1084,10 @@ void Judge::describe_failure(int frame, int from_k, int to_k) {
   const TraceTx& tx = trace_.tx[state.delivered];
   std::string where = " (tx line " + std::to_string(tx.line) + ")";
   if (!forward) {
-    std::string drops;
-    for (int reason : reasons) drops += " " + counter_name(counter_number(f.port, reason));
-    check(false, label + " left port " + std::to_string(tx.port) + " but must be dropped:" + drops + where);
+    if (!punt_reasons.empty())
+      check(false, label + " left port " + std::to_string(tx.port) + " but must be punted for " + punts + where);
+    else
+      check(false, label + " left port " + std::to_string(tx.port) + " but must be dropped:" + drops + where);
     return;
   }
   if (forward->egress != tx.port) {
@@ -769,10 +1199,22 @@ void Judge::add_contribution(int frame) {
 
   std::set<int> egresses;
   std::set<int> reasons;
+  bool punts = false;
   for (const Outcome& outcome : possible) {
     if (outcome.kind == OutcomeKind::Forward) egresses.insert(outcome.egress);
     if (outcome.kind == OutcomeKind::Drop) reasons.insert(outcome.reason);
+    if (outcome.kind == OutcomeKind::Punt) punts = true;
   }
+  // One of the punt counters, with the sum of the four
+  auto punt_counted = [&](Alternative base, int kind) {
+    put(base, at(kind), 1);
+    put(base, SUM_PUNT + port, 1);
+    return base;
+  };
+  auto any_punt_count = [&](Alternative& alternative) {
+    for (int kind : PUNT_KINDS) put(alternative, at(kind), 0, 1);
+    put(alternative, SUM_PUNT + port, 0, 1);
+  };
   Alternative wildcard;
   for (int kind : {CNT_RX_FRAMES, CNT_FORWARDED, CNT_RX_ABORT, CNT_RX_CLOCK_LOSS, CNT_RX_OVERFLOW, CNT_DROP_SHORT})
     put(wildcard, at(kind), 0, 1);
@@ -782,6 +1224,7 @@ void Judge::add_contribution(int frame) {
   }
   put(wildcard, at(CNT_RX_BYTES), 0, size);
   for (int reason : reasons) put(wildcard, at(reason), 0, 1);
+  if (punts) any_punt_count(wildcard);
   for (int egress : egresses) {
     for (int kind : {CNT_TX_BAD_ENDED, CNT_TX_UNDERRUN})
       put(wildcard, counter_number(egress, kind), 0, 1);
@@ -806,6 +1249,9 @@ void Judge::add_contribution(int frame) {
     for (int kind : CAPTURE_KINDS) put(alternative, at(kind), 0, 1);
     put(alternative, SUM_CAPTURE + port, f.counted ? 1 : 0, 1);
     for (int kind = CNT_DROP_DA; kind <= CNT_FORWARDED; kind++) put(alternative, at(kind), 0, 1);
+    bool punt_enabled = false;
+    for (int k = state.chosen; k <= state.chosen_hi; k++) punt_enabled = punt_enabled || configs_[version_[k]].punt_control;
+    if (punt_enabled) any_punt_count(alternative);
     for (int egress = 0; egress < NUM_PORTS; egress++) {
       for (int kind : {CNT_TX_BAD_ENDED, CNT_TX_UNDERRUN}) put(alternative, counter_number(egress, kind), 0, 1);
       put(alternative, SUM_BAD_ENDINGS + egress, 0, 1);
@@ -822,6 +1268,10 @@ void Judge::add_contribution(int frame) {
         Alternative alternative;
         put(alternative, at(outcome.reason), 1);
         engine.push_back(alternative);
+      } else if (outcome.kind == OutcomeKind::Punt) {
+        // A bad frame is withdrawn from the ring unless it never got there
+        for (int kind : {CNT_PUNT_WITHDRAWN, CNT_PUNT_POLICED, CNT_PUNT_FULL})
+          engine.push_back(punt_counted(Alternative{}, kind));
       } else if (outcome.kind == OutcomeKind::Forward) {
         for (int ending : {CNT_TX_BAD_ENDED, CNT_TX_UNDERRUN}) {
           Alternative alternative;
@@ -846,9 +1296,17 @@ void Judge::add_contribution(int frame) {
     Alternative alternative = received;
     put(alternative, at(CNT_FORWARDED), 1);
     alternatives.push_back(alternative);
+  } else if (state.punted >= 0) {
+    alternatives.push_back(punt_counted(received, CNT_PUNTED));
   } else {
     for (const Outcome& outcome : possible) {
-      if (outcome.kind == OutcomeKind::Drop) {
+      if (outcome.kind == OutcomeKind::Punt) {
+        // Without a reader a punted frame stays in the ring
+        alternatives.push_back(punt_counted(received, CNT_PUNT_POLICED));
+        alternatives.push_back(punt_counted(received, CNT_PUNT_FULL));
+        if (!stim_.has_controlplane) alternatives.push_back(punt_counted(received, CNT_PUNTED));
+        if (f.hold) alternatives.push_back(no_buffer);
+      } else if (outcome.kind == OutcomeKind::Drop) {
         Alternative alternative = received;
         put(alternative, at(outcome.reason), 1);
         alternatives.push_back(alternative);
@@ -989,9 +1447,9 @@ void Judge::check_counters() {
     FrameState& state = state_[f];
     if (!state.judged_ok) continue;
     if (reset_start < NEVER) {
-      Picoseconds finish = state.delivered >= 0
-                               ? trace_.tx[state.delivered].t + frame_time(int(f))
-                               : later(state.t_rx + frame_time(int(f)), stim_.frames[f].hold ? NEVER : RESIDENCE);
+      Picoseconds finish = state.delivered >= 0 ? trace_.tx[state.delivered].t + frame_time(int(f))
+                           : state.punted >= 0 ? trace_.punts[state.punted].t
+                           : later(state.t_rx + frame_time(int(f)), stim_.frames[f].hold ? NEVER : RESIDENCE);
       state.epoch = state.t_rx > reset_end ? INSIDE : finish < reset_start ? OUTSIDE : MAYBE;
     }
     add_contribution(int(f));
@@ -1015,6 +1473,30 @@ void Judge::check_counters() {
     tallies_[CNT_ECC_CORRECTED].hi += inject.corrected_hi;
     tallies_[CNT_ECC_UNCORRECTABLE].lo += sure ? inject.uncorrectable : 0;
     tallies_[CNT_ECC_UNCORRECTABLE].hi += inject.uncorrectable;
+  }
+
+  // Injects: accepted ones count on their egress port when the crossbar takes them
+  for (size_t n = 0; n < trace_.injects.size(); n++) {
+    const TraceInject& line = trace_.injects[n];
+    const InjectCheck& inject = inject_checks_[n];
+    if (inject.stimulus < 0 && inject.reply_to < 0) continue;
+    Picoseconds finish = inject.tx >= 0 ? trace_.tx[inject.tx].t : later(line.t, RESIDENCE);
+    int epoch = reset_start >= NEVER || line.t > reset_end ? INSIDE : finish < reset_start ? OUTSIDE : MAYBE;
+    bool access_refused = inject.stimulus >= 0 && inject_contexts_[inject.stimulus].refused_access;
+    int64_t lo = epoch == INSIDE ? 1 : 0;
+    int64_t hi = epoch == OUTSIDE ? 0 : 1;
+    if (!line.accepted) {
+      tallies_[CNT_INJECT_REFUSED + line.port].lo += access_refused ? 0 : lo;
+      tallies_[CNT_INJECT_REFUSED + line.port].hi += hi;
+      continue;
+    }
+    bool sent = inject.tx >= 0 || inject.altered;
+    tallies_[CNT_INJECTED + line.port].lo += sent ? lo : 0;
+    tallies_[CNT_INJECTED + line.port].hi += hi;
+    if (!sent) {
+      tallies_[counter_number(line.port, CNT_DROP_QUEUE_LIMIT)].hi += hi;
+      tallies_[SUM_CONGESTION].hi += hi;
+    }
   }
 
   // Receive clock stops: each one declared lost counts once on its port
@@ -1057,9 +1539,11 @@ void Judge::check_counters() {
     if (number >= NUM_COUNTERS) return false;
     if (number == CNT_ECC_CORRECTED || number == CNT_ECC_UNCORRECTABLE) return true;
     int kind = number % PORT_COUNTERS;
+    if (number >= CNT_INJECTED) return true;
     return (kind >= CNT_RX_FCS && kind <= CNT_RX_CLOCK_LOSS) ||
            (kind >= CNT_DROP_NO_BUFFER && kind <= CNT_DROP_SHORT) || kind == CNT_DROP_QUEUE_LIMIT ||
-           kind == CNT_TX_ECC || kind == CNT_RX_PREAMBLE_ERROR || kind == CNT_RX_SFD_ERROR;
+           kind == CNT_TX_ECC || kind == CNT_RX_PREAMBLE_ERROR || kind == CNT_RX_SFD_ERROR || kind == CNT_PUNTED ||
+           kind == CNT_PUNT_POLICED || kind == CNT_PUNT_FULL || kind == CNT_PUNT_WITHDRAWN;
   };
   auto value_of = [&](int number, bool& missing) -> int64_t {
     auto found = final_values.find(number);
@@ -1117,6 +1601,11 @@ void Judge::check_counters() {
     for (int kind : CAPTURE_KINDS) capture.numbers.push_back(counter_number(port, kind));
     sums.push_back(capture);
   }
+  for (int port = 0; port < NUM_PORTS; port++) {
+    Sum punted{SUM_PUNT + port, {}};
+    for (int kind : PUNT_KINDS) punted.numbers.push_back(counter_number(port, kind));
+    sums.push_back(punted);
+  }
   for (const Sum& sum : sums) {
     const Range& range = tallies_[sum.tally];
     bool any_read = false, missing = false;
@@ -1135,22 +1624,28 @@ void Judge::check_counters() {
                                                       std::to_string(range.hi));
   }
 
-  // Counter identities of the specification, where every term was read
+  // Counter identities of the specification, where every term was read. A
+  // host path counter that no event can have moved may stay unread.
+  auto term = [&](int number, bool& complete) -> uint64_t {
+    auto found = final_values.find(number);
+    if (found != final_values.end()) return found->second;
+    bool host_path = number >= CNT_INJECTED || std::find(std::begin(PUNT_KINDS), std::end(PUNT_KINDS),
+                                                         number % PORT_COUNTERS) != std::end(PUNT_KINDS);
+    if (!host_path || tallies_[number].hi > 0) complete = false;
+    return 0;
+  };
   for (int port = 0; port < NUM_PORTS; port++) {
     std::vector<int> terms = {CNT_DROP_NO_BUFFER, CNT_FORWARDED};
     for (int kind = CNT_DROP_DA; kind <= CNT_DROP_SHORT; kind++) terms.push_back(kind);
+    for (int kind : PUNT_KINDS) terms.push_back(kind);
     bool complete = final_values.count(counter_number(port, CNT_RX_FRAMES));
     uint64_t total = 0;
-    for (int kind : terms) {
-      auto found = final_values.find(counter_number(port, kind));
-      complete = complete && found != final_values.end();
-      if (found != final_values.end()) total += found->second;
-    }
+    for (int kind : terms) total += term(counter_number(port, kind), complete);
     if (complete)
       check(total == final_values[counter_number(port, CNT_RX_FRAMES)],
             "identity: port " + std::to_string(port) + " RX_FRAMES is " +
                 std::to_string(final_values[counter_number(port, CNT_RX_FRAMES)]) +
-                ", NO_BUFFER, the engine drops and FORWARDED add up to " + std::to_string(total));
+                ", NO_BUFFER, the engine drops, FORWARDED and the punt counters add up to " + std::to_string(total));
   }
   {
     bool complete = true;
@@ -1159,6 +1654,7 @@ void Judge::check_counters() {
       auto found = final_values.find(counter_number(port, CNT_FORWARDED));
       complete = found != final_values.end();
       if (complete) forwarded += found->second;
+      forwarded += term(CNT_INJECTED + port, complete);
       for (int kind : {CNT_DROP_QUEUE_LIMIT, CNT_TX_FRAMES, CNT_TX_UNDERRUN, CNT_TX_BAD_ENDED, CNT_TX_ECC}) {
         auto value = final_values.find(counter_number(port, kind));
         complete = complete && value != final_values.end();
@@ -1166,7 +1662,7 @@ void Judge::check_counters() {
       }
     }
     if (complete)
-      check(forwarded == outcomes, "identity: FORWARDED over ports is " + std::to_string(forwarded) +
+      check(forwarded == outcomes, "identity: FORWARDED and INJECTED over ports is " + std::to_string(forwarded) +
                                        ", the egress drops and transmit outcomes add up to " +
                                        std::to_string(outcomes));
   }
@@ -1276,12 +1772,15 @@ Verdict Judge::run(const std::string& stimulus_path, const std::string& trace_pa
   if (!host_times_traced_ && !events_.empty())
     report_ << "note: the trace has no host times; configuration changes are bounded from below only\n";
   place_frames();
+  match_punts();
+  match_injects();
   match_tx();
   settle_captures();
   for (int port = 0; port < NUM_PORTS; port++) judge_port(port);
   judge_cut_frames();
   check(model_error_.empty(), "model: " + model_error_);
   check_order_and_latency();
+  check_injects();
   check_counters();
   check_reads();
   return verdict_;

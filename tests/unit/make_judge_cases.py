@@ -9,6 +9,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "tools"))
 sys.path.insert(0, HERE)
 import make_stimulus as ms  # noqa: E402
+import route_compiler as rc  # noqa: E402
 from ideal_trace import ideal_trace  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -244,7 +245,320 @@ def write_case(name, stimulus, trace):
         handle.write(trace)
 
 
+# HOST PACKET PATH
+# These cases carry their own trace, written from the outcome planned for each
+# frame and inject, because the ideal trace has no punt or inject path.
+PUNTED, PUNT_POLICED, PUNT_FULL, PUNT_WITHDRAWN = 9, 22, 27, 31
+INJECTED, INJECT_REFUSED = 258, 266
+PUNT_CONTROL, HOST_PATH_STATUS = 0x1020, 0x1021
+PUNT_ARP, PUNT_LINK_LOCAL, PUNT_LOCAL, PUNT_TTL, PUNT_NO_ROUTE = range(5)
+HOST_NEXTHOPS = {4: 0, 5: 1}  # next hop index to the port whose router address it serves
+ROUTER_ADDRESSES = {0: "10.0.0.1", 1: "10.1.0.1"}
+POLL_NS = 20_000
+HOST_NS = {"write": ms.WRITE_NS, "read": ms.READ_NS, "counter": ms.COUNTER_NS, "waitready": ms.READY_NS}
+
+
+def inject_ns(length):
+    return (24 + 32 * ((length + 3) // 4) + 56 + 64) * ms.SPI_BIT_NS + 2_000
+
+
+def host_table():
+    table = small_table()
+    for index, port in HOST_NEXTHOPS.items():
+        table.routes.append((ms.ip(ROUTER_ADDRESSES[port]), 32, index))
+        table.nexthops[index] = (port, ms.port_mac(port))
+    return table
+
+
+def with_fcs(body):
+    return bytes(body) + ms.fcs(bytes(body))
+
+
+def arp_request(port, target, da=0xFFFFFFFFFFFF):
+    body = bytearray(60)
+    body[0:6] = da.to_bytes(6, "big")
+    body[6:12] = ms.host_mac(port).to_bytes(6, "big")
+    body[12:14] = b"\x08\x06"
+    body[14:22] = bytes.fromhex("0001080006040001")
+    body[22:28] = ms.host_mac(port).to_bytes(6, "big")
+    body[28:32] = (ms.ip("198.18.0.1") | port << 8).to_bytes(4, "big")
+    body[38:42] = ms.ip(target).to_bytes(4, "big")
+    return with_fcs(body)
+
+
+def icmp_echo(b, port, destination, ttl=64, length=98):
+    frame = bytearray(b.ipv4(port, ms.ip(destination), length, ttl=ttl))
+    frame[23] = 1
+    fix_checksum(frame)
+    icmp_end = 14 + int.from_bytes(frame[16:18], "big")
+    frame[34:42] = bytes([8, 0, 0, 0]) + (0x4000 | port).to_bytes(2, "big") + bytes(frame[18:20])
+    frame[36:38] = (~ms.ones_sum(bytes(frame[34:icmp_end])) & 0xFFFF).to_bytes(2, "big")
+    return with_fcs(frame[:-4])
+
+
+def link_local(b, port, group, ttl=1):
+    frame = bytearray(b.ipv4(port, ms.ip(group), 90, ttl=ttl, da=0x01005E000000 | ms.ip(group) & 0xFF))
+    return bytes(frame)
+
+
+def arp_reply(request, port):
+    own = ms.port_mac(port).to_bytes(6, "big")
+    body = bytearray(60)
+    body[0:6] = request[6:12]
+    body[6:12] = own
+    body[12:22] = bytes.fromhex("08060001080006040002")
+    body[22:28] = own
+    body[28:32] = request[38:42]
+    body[32:38] = request[22:28]
+    body[38:42] = request[28:32]
+    return bytes(body)
+
+
+def echo_reply(request, port):
+    body = bytearray(request[:-4])
+    body[0:6] = request[6:12]
+    body[6:12] = ms.port_mac(port).to_bytes(6, "big")
+    body[26:30], body[30:34] = request[30:34], request[26:30]
+    body[22] = 64
+    fix_checksum(body)
+    icmp_end = 14 + int.from_bytes(body[16:18], "big")
+    body[34] = 0
+    body[36:38] = b"\0\0"
+    body[36:38] = (~ms.ones_sum(bytes(body[34:icmp_end])) & 0xFFFF).to_bytes(2, "big")
+    return bytes(body)
+
+
+def forward(frame, egress, nexthop_index):
+    out = bytearray(frame)
+    out[0:6] = ms.nexthop_mac(nexthop_index, 0).to_bytes(6, "big")
+    out[6:12] = ms.port_mac(egress).to_bytes(6, "big")
+    out[22] -= 1
+    fix_checksum(out)
+    return with_fcs(out[:-4])
+
+
+def host_case():
+    """Every punt reason, control-plane replies, and injects of 59, 60, 200 and 1518 bytes."""
+    b = ms.Builder("judge_host", "1", "ci")
+    table = host_table()
+    b.waitready()
+    b.port_macs()
+    b.write(ms.QUEUE_FRACTION, 8)
+    b.load(0, table)
+    b.items = [(time, order, text + " host" if any(text.startswith(f"nexthop 0 {index} ") for index in HOST_NEXTHOPS)
+                else text) for time, order, text in b.items]
+    for index, port in HOST_NEXTHOPS.items():
+        low, high = rc.nexthop_entry(port, ms.port_mac(port))
+        for address, data in b.stage.entry(low, high | 1 << 20, rc.TABLE_NEXTHOP, 0, index):
+            b.write(address, data)
+    b.activate(0, table)
+    b.write(PUNT_CONTROL, 0x1F)
+    b.write(HOST_PATH_STATUS, 1)
+    b.add(0, f"controlplane {POLL_NS} 1")
+    for port, address in ROUTER_ADDRESSES.items():
+        b.add(0, f"routeraddr {address} {port}")
+    start = b.host_time + ms.SETTLE_NS
+
+    plan = [
+        (0, b.ipv4(0, ms.ip("10.9.0.1"), 100), ("forward", 2, 1)),
+        (0, arp_request(0, "10.0.0.1"), ("punt", PUNT_ARP)),
+        (0, icmp_echo(b, 0, "10.0.0.1"), ("punt", PUNT_LOCAL)),
+        (0, b.ipv4(0, ms.ip("10.9.0.2"), 100, ttl=1), ("punt", PUNT_TTL)),
+        (0, b.ipv4(0, ms.ip("11.0.0.1"), 100), ("punt", PUNT_NO_ROUTE)),
+        (0, arp_request(0, "10.9.9.9"), ("drop", ms.DROP_NOT_IPV4)),
+        (1, link_local(b, 1, "224.0.0.5"), ("punt", PUNT_LINK_LOCAL)),
+        (1, icmp_echo(b, 1, "10.1.0.1", ttl=1), ("punt", PUNT_LOCAL)),
+        (1, b.ipv4(1, ms.ip("10.1.7.7"), 100), ("forward", 3, 2)),
+        (1, b.ipv4(1, ms.ip("10.1.0.1"), 100, bad_fcs=True), ("withdrawn", PUNT_LOCAL)),
+    ]
+    time = start
+    frames = []
+    for port, frame, outcome in plan:
+        b.send(port, frame, at=time)
+        frames.append((port, time, frame, outcome))
+        time += 3000
+
+    injects = []
+    b.host_time = max(b.host_time, time)
+    for port, high, length in ((3, 0, 60), (3, 1, 200), (5, 0, 59), (5, 0, 1518)):
+        data = bytearray(b.rng.randbytes(length))
+        data[0:6] = ms.nexthop_mac(port, 3).to_bytes(6, "big")
+        data[6:12] = ms.port_mac(port).to_bytes(6, "big")
+        data[12:14] = b"\x88\xb5"
+        begin = b.host(f"inject {port} {high} {bytes(data).hex()}", 0, inject_ns(length))
+        injects.append((port, high, bytes(data), begin + inject_ns(length)))
+
+    for port in range(ms.NUM_PORTS):
+        b.need(port, ms.RX_FRAMES, *range(ms.DROP_NO_BUFFER, ms.DROP_SHORT + 1), ms.FORWARDED, PUNTED, PUNT_POLICED,
+               PUNT_FULL, PUNT_WITHDRAWN, ms.DROP_QUEUE_LIMIT, ms.TX_FRAMES, ms.TX_UNDERRUN, ms.TX_BAD_ENDED,
+               ms.TX_ECC, ms.RX_FCS)
+        b.counters.update((INJECTED + port, INJECT_REFUSED + port))
+    return b.finish(basic=False), frames, injects
+
+
+def host_trace(stimulus, frames, injects):
+    """Trace lines of a router that does what the plan of host_case says."""
+    events = []
+    counters = {}
+
+    def count(number, amount=1):
+        counters[number] = counters.get(number, 0) + amount
+
+    def emit(time_ps, text):
+        events.append((time_ps, len(events), text))
+
+    index = [0] * ms.NUM_PORTS
+    punts = []
+    for port, at, frame, outcome in frames:
+        rx = at * 1000 + 64_000
+        emit(rx, f"rx {port} {index[port]} {rx}")
+        index[port] += 1
+        count(port * 32 + ms.RX_FRAMES)
+        if outcome[0] == "forward":
+            egress, nexthop_index = outcome[1:]
+            emit(rx + 836_000, f"tx {egress} {rx + 836_000} good {forward(frame, egress, nexthop_index).hex()}")
+            count(port * 32 + ms.FORWARDED)
+            count(egress * 32 + ms.TX_FRAMES)
+        elif outcome[0] == "drop":
+            count(port * 32 + outcome[1])
+        elif outcome[0] == "withdrawn":
+            count(port * 32 + ms.RX_FCS)
+            count(port * 32 + PUNT_WITHDRAWN)
+        else:
+            punt_at = rx + len(frame) * 8_000 + POLL_NS * 1000
+            punts.append((punt_at, port, outcome[1], frame))
+            count(port * 32 + PUNTED)
+
+    replies = []
+    for punt_at, port, reason, frame in punts:
+        emit(punt_at, f"punt {port} {reason} {punt_at} {frame.hex()}")
+        router = ms.ip(ROUTER_ADDRESSES[port]).to_bytes(4, "big")
+        if reason == PUNT_ARP and frame[38:42] == router:
+            replies.append((port, 0, arp_reply(frame, port), punt_at + 40_000_000))
+        if reason == PUNT_LOCAL and frame[23] == 1:
+            replies.append((port, 0, echo_reply(frame, port), punt_at + 40_000_000))
+
+    for port, high, data, written in [(p, h, d, t * 1000) for p, h, d, t in injects] + replies:
+        accepted = 60 <= len(data) <= 1518
+        emit(written, f"inject {port} {high} {written} {'accepted' if accepted else 'refused'} {data.hex()}")
+        if accepted:
+            sent = written + 3_000_000
+            emit(sent, f"tx {port} {sent} good {with_fcs(data).hex()}")
+            count(INJECTED + port)
+            count(port * 32 + ms.TX_FRAMES)
+        else:
+            count(INJECT_REFUSED + port)
+
+    # Host operations in order, with the same estimates as the builder
+    host_end = 0
+    number = 0
+    for line in stimulus.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "end":
+            host_end = max(host_end, int(words[1]))
+        if words[0] != "host":
+            continue
+        verb = words[2]
+        length = inject_ns(len(words[5]) // 2) if verb == "inject" else HOST_NS[verb]
+        begin = max(int(words[1]), host_end)
+        host_end = begin + length
+        emit(begin * 1000, f"host {number} {begin * 1000} {host_end * 1000}")
+        if verb == "counter":
+            emit(begin * 1000 + 1, f"counter {words[3]} {counters.get(int(words[3]), 0)}")
+        elif verb == "read":
+            emit(begin * 1000 + 1, f"read {words[3]} {int(words[4], 0)}")
+        number += 1
+    emit(host_end * 1000, "collisions 0")
+    emit(host_end * 1000 + 2000, f"done {host_end * 1000 + 2000}")
+    return "".join(text + "\n" for _, _, text in sorted(events))
+
+
+def trace_lines(trace, key):
+    return [n for n, line in enumerate(trace) if line.startswith(key + " ")]
+
+
+def edit_punt_bytes(lines):
+    n = [n for n in trace_lines(lines, "punt") if lines[n].split()[2] == str(PUNT_NO_ROUTE)][0]
+    words = lines[n].split()
+    data = bytearray.fromhex(words[4])
+    data[60] ^= 0x20
+    words[4] = with_fcs(data[:-4]).hex()
+    lines[n] = " ".join(words)
+
+
+def edit_punt_reason(lines):
+    n = [n for n in trace_lines(lines, "punt") if lines[n].split()[2] == str(PUNT_TTL)][0]
+    words = lines[n].split()
+    words[2] = str(PUNT_NO_ROUTE)
+    lines[n] = " ".join(words)
+
+
+def edit_punt_order(lines):
+    ttl, no_route = [[n for n in trace_lines(lines, "punt") if lines[n].split()[2] == str(reason)][0]
+                     for reason in (PUNT_TTL, PUNT_NO_ROUTE)]
+    a, b = lines[ttl].split(), lines[no_route].split()
+    a[3], b[3] = b[3], a[3]
+    lines[ttl], lines[no_route] = " ".join(b), " ".join(a)
+
+
+def inject_tx(lines, port, high):
+    inject = next(n for n in trace_lines(lines, "inject")
+                  if lines[n].split()[1:3] == [str(port), str(high)] and " accepted " in lines[n])
+    body = lines[inject].split()[5]
+    return inject, next(n for n in trace_lines(lines, "tx") if lines[n].split()[4].startswith(body))
+
+
+def edit_inject_missing(lines):
+    del lines[inject_tx(lines, 3, 1)[1]]
+
+
+def edit_inject_bytes(lines):
+    n = inject_tx(lines, 5, 0)[1]
+    words = lines[n].split()
+    data = bytearray.fromhex(words[4])
+    data[700] ^= 0x01
+    words[4] = with_fcs(data[:-4]).hex()
+    lines[n] = " ".join(words)
+
+
+def edit_inject_refused(lines):
+    # Refused with its counters moved to match, so that only the refusal rule can see it
+    inject, tx = inject_tx(lines, 3, 0)
+    lines[inject] = lines[inject].replace(" accepted ", " refused ")
+    del lines[tx]
+    for number, change in ((INJECTED + 3, -1), (INJECT_REFUSED + 3, 1), (3 * 32 + ms.TX_FRAMES, -1)):
+        n = next(n for n in trace_lines(lines, "counter") if lines[n].split()[1] == str(number))
+        lines[n] = f"counter {number} {int(lines[n].split()[2]) + change}"
+
+
+def edit_identity(lines):
+    number = 1 * 32 + PUNT_POLICED
+    n = next(n for n in trace_lines(lines, "counter") if lines[n].split()[1] == str(number))
+    lines[n] = f"counter {number} 1"
+
+
+def write_host_cases():
+    stimulus, frames, injects = host_case()
+    trace = host_trace(stimulus, frames, injects)
+    write_case("host_good", stimulus, trace)
+    edits = {
+        "host_punt_bytes": edit_punt_bytes, "host_punt_reason": edit_punt_reason,
+        "host_punt_order": edit_punt_order, "host_inject_missing": edit_inject_missing,
+        "host_inject_bytes": edit_inject_bytes, "host_inject_refused": edit_inject_refused,
+        "host_identity": edit_identity,
+    }
+    for name, edit in edits.items():
+        lines = lines_of(trace)
+        edit(lines)
+        write_case(name, stimulus, "\n".join(lines) + "\n")
+
+
 def main():
+    if sys.argv[1:] == ["host"]:
+        write_host_cases()
+        return
     basic = basic_case()
     basic_trace = ideal_trace(basic)
     flip = flip_case()
@@ -301,6 +615,7 @@ def main():
     write_case("waitbank_bad_bank", reload.replace(" waitbank 0\n", " waitbank 2\n"), reload_trace)
     unsafe = reload_case(wait=False)
     write_case("reload_without_wait", unsafe, ideal_trace(unsafe))
+    write_host_cases()
 
 
 if __name__ == "__main__":
