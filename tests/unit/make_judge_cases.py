@@ -396,6 +396,24 @@ def host_case():
     return b.finish(basic=False), frames, injects
 
 
+def host_control_case():
+    """Unrouted frames around a write that enables the no-route reason."""
+    b = ms.Builder("judge_host_control", "1", "ci")
+    start = b.configure(small_table())
+    b.add(0, f"controlplane {POLL_NS} 0")
+    write_start = b.write(PUNT_CONTROL, 1 << PUNT_NO_ROUTE, at=start + 30_000)
+    write_end = write_start + ms.WRITE_NS
+    frames = []
+    for number in range(20):
+        at = start + 3000 * number
+        frame = b.ipv4(0, ms.ip("11.0.0.0") | number, 100)
+        b.send(0, frame, at=at)
+        new = at > write_end + 1000
+        frames.append((0, at, frame, ("punt", PUNT_NO_ROUTE) if new else ("drop", ms.DROP_NO_ROUTE)))
+    b.need(0, ms.RX_FRAMES, ms.DROP_NO_ROUTE, ms.FORWARDED, PUNTED, PUNT_POLICED, PUNT_FULL, PUNT_WITHDRAWN)
+    return b.finish(basic=False), frames, []
+
+
 def host_trace(stimulus, frames, injects):
     """Trace lines of a router that does what the plan of host_case says."""
     events = []
@@ -539,6 +557,27 @@ def edit_identity(lines):
     lines[n] = f"counter {number} 1"
 
 
+def edit_counter_by(lines, number, change):
+    n = next(n for n in trace_lines(lines, "counter") if lines[n].split()[1] == str(number))
+    lines[n] = f"counter {number} {int(lines[n].split()[2]) + change}"
+
+
+def edit_control_early(lines, frames):
+    # The first frame, long before the write, is punted as if the write had taken effect
+    port, at, frame, _ = frames[0]
+    lines.append(f"punt {port} {PUNT_NO_ROUTE} {(at + 100) * 1000} {frame.hex()}")
+    edit_counter_by(lines, ms.DROP_NO_ROUTE, -1)
+    edit_counter_by(lines, PUNTED, 1)
+
+
+def edit_control_skipped(lines, frames):
+    # The last frame, long after the write, is dropped as if the write had not taken effect
+    n = trace_lines(lines, "punt")[-1]
+    del lines[n]
+    edit_counter_by(lines, ms.DROP_NO_ROUTE, 1)
+    edit_counter_by(lines, PUNTED, -1)
+
+
 def write_host_cases():
     stimulus, frames, injects = host_case()
     trace = host_trace(stimulus, frames, injects)
@@ -552,6 +591,14 @@ def write_host_cases():
     for name, edit in edits.items():
         lines = lines_of(trace)
         edit(lines)
+        write_case(name, stimulus, "\n".join(lines) + "\n")
+
+    stimulus, frames, injects = host_control_case()
+    trace = host_trace(stimulus, frames, injects)
+    write_case("host_control_good", stimulus, trace)
+    for name, edit in (("host_control_early", edit_control_early), ("host_control_skipped", edit_control_skipped)):
+        lines = lines_of(trace)
+        edit(lines, frames)
         write_case(name, stimulus, "\n".join(lines) + "\n")
 
 
