@@ -118,8 +118,6 @@ struct InjectCheck {
   bool altered = false;
 };
 
-constexpr uint64_t LINK_BROADCAST = 0xFFFFFFFFFFFFull;
-
 struct FrameState {
   Picoseconds t_rx = -1;
   int rx_lines = 0;
@@ -171,7 +169,6 @@ class Judge {
   std::vector<FrameState> state_;
   std::vector<int> punt_frame_;            // by punt line
   std::vector<InjectContext> inject_contexts_;  // by stimulus inject
-  std::vector<int> stimulus_inject_line_;  // by stimulus inject, its trace inject line
   std::vector<InjectCheck> inject_checks_;  // by trace inject line
   std::vector<bool> tx_inject_;            // tx lines that carry an inject
   std::vector<StatusChange> status_changes_;
@@ -776,9 +773,9 @@ bool Judge::answerable(int punt) const {
     return type == 0x0806 && read_be(bytes, 20, 2) == 1 && router(uint32_t(read_be(bytes, 38, 4)));
   if (line.reason != PUNT_LOCAL || type != 0x0800 || bytes[OFFSET_PROTOCOL] != 1) return false;
   size_t icmp = size_t(OFFSET_IP + 4 * (bytes[OFFSET_IP] & 15));
-  return bytes.size() >= icmp + 8 + FCS_BYTES && read_be(bytes, 16, 2) >= icmp - OFFSET_IP + 8 && bytes[icmp] == 8 &&
-         bytes[icmp + 1] == 0 &&
-         router(uint32_t(read_be(bytes, OFFSET_DEST_IP, 4)));
+  size_t total = size_t(read_be(bytes, 16, 2));
+  if (total < icmp - OFFSET_IP + 8 || bytes.size() < OFFSET_IP + total + FCS_BYTES) return false;
+  return bytes[icmp] == 8 && bytes[icmp + 1] == 0 && router(uint32_t(read_be(bytes, OFFSET_DEST_IP, 4)));
 }
 
 // Empty when REPLY answers punt line PUNT; the fields that the host may choose
@@ -847,7 +844,6 @@ bool Judge::in_core_window(Picoseconds from, Picoseconds to) const {
 void Judge::match_injects() {
   for (const StimFrame& frame : stim_.frames) congested_ = congested_ || frame.hold;
   inject_checks_.assign(trace_.injects.size(), InjectCheck{});
-  stimulus_inject_line_.assign(stim_.injects.size(), -1);
   tx_inject_.assign(trace_.tx.size(), false);
   std::vector<int> order(trace_.injects.size());
   for (size_t n = 0; n < order.size(); n++) order[n] = int(n);
@@ -862,14 +858,12 @@ void Judge::match_injects() {
     if (next < stim_.injects.size()) {
       const InjectLine& wanted = stim_.injects[next];
       if (wanted.port == line.port && wanted.high == line.high && wanted.bytes == line.bytes) {
-        inject_checks_[n].stimulus = int(next);
-        stimulus_inject_line_[next++] = n;
+        inject_checks_[n].stimulus = int(next++);
         continue;
       }
       if (wanted.port == line.port && wanted.high == line.high && wanted.bytes.size() == line.bytes.size()) {
         check(false, where + ": bytes differ from the host inject of stimulus line " + std::to_string(wanted.line));
-        inject_checks_[n].stimulus = int(next);
-        stimulus_inject_line_[next++] = n;
+        inject_checks_[n].stimulus = int(next++);
         continue;
       }
     }
