@@ -260,6 +260,13 @@ int main() {
   expect(decision(arp_request, ALL & ~1u) == dropped(CNT_DROP_DA), "ARP disabled: broadcast ARP is DROP_DA");
   expect(decision(arp_frame(port_mac, 0x0A010203), ALL & ~1u) == dropped(CNT_DROP_NOT_IPV4),
          "ARP disabled: unicast ARP is DROP_NOT_IPV4");
+  // A link-local MAC passes check 2 for ARP too, and the EtherType then decides
+  expect(decision(arp_frame(0x01005E000005ull, 0x0A010203), ALL) == punted(PUNT_ARP),
+         "ARP to a link-local MAC with both enabled is looked up");
+  expect(decision(arp_frame(0x01005E000005ull, 0x0A010203), ALL & ~1u) == dropped(CNT_DROP_NOT_IPV4),
+         "ARP to a link-local MAC with ARP disabled is DROP_NOT_IPV4");
+  expect(decision(arp_frame(0x01005E000005ull, 0x0A010203), ALL & ~2u) == dropped(CNT_DROP_DA),
+         "ARP to a link-local MAC with link-local disabled is DROP_DA");
   {
     Bytes broadcast_ip = sample_frame(random, 5, 64, 0x0A010203);
     write_be(broadcast_ip, OFFSET_DA, 6, broadcast);
