@@ -20,6 +20,15 @@ module router_tb;
   localparam logic [15:0] COUNTER_LOW_ADDRESS  = 16'h4000;
   localparam logic [15:0] RX_DELAY_ADDRESS     = 16'h0020;
   localparam realtime DELAY_LIMIT = 400_000_000.0;        // waitdelay gives up after 400 us
+  localparam logic [15:0] HOST_PATH_STATUS_ADDRESS  = 16'h1021;
+  localparam logic [15:0] PUNT_HEAD_ADDRESS         = 16'h1022;
+  localparam logic [15:0] PUNT_RELEASE_ADDRESS      = 16'h1023;
+  localparam logic [15:0] INJECT_DESCRIPTOR_ADDRESS = 16'h1025;
+  localparam logic [15:0] PUNT_WINDOW_ADDRESS       = 16'h1400;
+  localparam logic [15:0] INJECT_WINDOW_ADDRESS     = 16'h1800;
+  localparam realtime CONTROLPLANE_TIME = 100_000_000_000.0; // time-out allowance of the control plane
+  localparam realtime EXACT_GUARD       = 5_000_000_000.0;   // no control plane access this close to an exact one
+  localparam realtime POLL_STEP         = 1_000_000.0;
 
   // PINS
   logic           clk_25m;
@@ -96,8 +105,16 @@ module router_tb;
   );
 
   // RUN STATE
+  byte unsigned punt_data   [2048];
+  byte unsigned inject_data [2048];
+  int           inject_length;
   bit      drained   = 1'b0;
   bit      host_done = 1'b0;
+  bit      host_timed_done = 1'b0;   // every host line before the end has run
+  bit      core_seen_ready = 1'b0;
+  bit      controlplane_finish = 1'b0;
+  bit      controlplane_done   = 1'b0;
+  realtime exact_next = 0.0;         // chip select of the next exact access, 0 for none
   bit      finishing = 1'b0;
   realtime timeout;
   realtime bank_limit = BANK_LIMIT;
@@ -172,6 +189,22 @@ module router_tb;
     end
   endtask
 
+  // SPI BUS
+  // Host lines and the control plane take turns. A host line that is due
+  // takes the bus back before the control plane can, because it asks again
+  // without waiting once the previous line ends.
+  bit spi_busy  = 1'b0;
+  bit host_want = 1'b0;
+
+  task automatic bus_take();
+    while (spi_busy) @(spi_busy);
+    spi_busy = 1'b1;
+  endtask
+
+  task automatic bus_give();
+    spi_busy = 1'b0;
+  endtask
+
   // HOST OPERATIONS
   // The host line of a waitready spans every poll.
   task automatic wait_ready(input int line, output realtime first_rise);
@@ -189,6 +222,7 @@ module router_tb;
       end
       spi.read_register(STATUS_ADDRESS, value, status);
     end
+    if (value[1] === 1'b1) core_seen_ready = 1'b1;
   endtask
 
   // Like waitready, the host line of a waitbank spans every poll, and the
@@ -331,11 +365,22 @@ module router_tb;
     logic [31:0] expected;
     realtime     first_rise;
     for (int i = 0; i < host_count(); i++) begin
-      if (host_final[i]) wait (drained);
+      if (host_final[i]) begin
+        host_timed_done = 1'b1;
+        wait (drained);
+      end
+      exact_next = 0.0;
+      for (int k = i; k < host_count(); k++)
+        if (host_exact[k]) begin
+          exact_next = trace_origin + host_at[k] * 1000.0;
+          break;
+        end
       if (host_exact[i] && $realtime > trace_origin + host_at[i] * 1000.0)
         trace_error($sformatf("stimulus line %0d: the host is still busy at %0.3f ns, where the access is placed",
                               host_line[i], host_at[i]));
       wait_until(trace_origin + host_at[i] * 1000.0);
+      host_want = 1'b1;
+      bus_take();
       address = 16'(host_address[i]);
       expected = 32'(host_value[i]);
       case (host_kind[i])
@@ -372,11 +417,241 @@ module router_tb;
         HOST_RXCENTRE:
           centre_delay(host_line[i], host_address[i], int'(host_value[i] & 127), int'(host_value[i] >> 8),
                        first_rise);
+        HOST_INJECT: begin
+          inject_length = hex_to_bytes(host_bytes[i]);
+          for (int k = 0; k < inject_length; k++) inject_data[k] = hex_data[k];
+          inject_frame(host_address[i], int'(host_value[i]), first_rise);
+        end
         default: ;
       endcase
       trace_line($sformatf("host %0d %0d %0d", i, trace_stamp(first_rise), trace_stamp(spi.last_rise)));
+      bus_give();
+      host_want = 1'b0;
     end
-    host_done = 1'b1;
+    exact_next      = 0.0;
+    host_timed_done = 1'b1;
+    host_done       = 1'b1;
+  endtask
+
+  // FRAME CHECKS
+  function automatic logic [31:0] crc32(input int length);
+    logic [31:0] crc;
+    crc = 32'hffffffff;
+    for (int k = 0; k < length; k++) begin
+      crc = crc ^ 32'(punt_data[k]);
+      for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hedb88320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  // Ones' complement sum of inject_data[first +: length], folded
+  function automatic logic [15:0] ones_sum(input int first, input int length);
+    logic [31:0] sum;
+    sum = 0;
+    for (int k = 0; k < length; k += 2)
+      sum += {16'h0, inject_data[first + k], k + 1 < length ? inject_data[first + k + 1] : 8'h00};
+    while (sum[31:16] != 0) sum = {16'h0, sum[15:0]} + {16'h0, sum[31:16]};
+    return sum[15:0];
+  endfunction
+
+  // INJECT
+  // The frame is inject_data[0 +: inject_length], without FCS. STATUS is read
+  // before and after, so that a refusal of any word by a core reset shows
+  // and an older one does not.
+
+  task automatic inject_frame(input int egress, input int high_class, output realtime first_rise);
+    logic [31:0] value;
+    logic [31:0] path_status;
+    logic [7:0]  status;
+    int          words;
+    bit          refused;
+    realtime     written;
+    spi.read_register(STATUS_ADDRESS, value, status);
+    first_rise = spi.first_rise;
+
+    words = (inject_length + 3) / 4;
+    for (int k = 0; k < words; k++)
+      spi.burst_words[k] = {inject_data[4*k],
+                            4*k + 1 < inject_length ? inject_data[4*k + 1] : 8'h00,
+                            4*k + 2 < inject_length ? inject_data[4*k + 2] : 8'h00,
+                            4*k + 3 < inject_length ? inject_data[4*k + 3] : 8'h00};
+    spi.write_burst(INJECT_WINDOW_ADDRESS, words, status);
+
+    spi.write_register(INJECT_DESCRIPTOR_ADDRESS,
+                       {15'h0, high_class[0], 1'b0, egress[2:0], 1'b0, inject_length[10:0]}, status);
+    written = spi.last_rise;
+    spi.read_register(HOST_PATH_STATUS_ADDRESS, path_status, status);
+    spi.read_register(STATUS_ADDRESS, value, status);
+    refused = path_status[2] === 1'b1 || value[2] === 1'b1;
+
+    trace_part($sformatf("inject %0d %0d %0d %s ", egress, high_class, trace_stamp(written),
+                         refused ? "refused" : "accepted"));
+    for (int k = 0; k < inject_length; k++) trace_byte(inject_data[k]);
+    trace_part("\n");
+  endtask
+
+  // CONTROL PLANE
+  // Builds the answer to an ARP request or an echo request for a router
+  // address into inject_data and returns its length, or 0 for none.
+  function automatic bit router_owns(input logic [31:0] address);
+    foreach (router_address[k])
+      if (router_address[k] == address) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int build_answer(input int ingress, input int length);
+    logic [31:0] target;
+    logic [15:0] sum;
+    int          header;
+    int          total;
+    int          message;
+    for (int k = 0; k < 60; k++) inject_data[k] = 8'h00;
+
+    // ARP request
+    if (length >= 64 && punt_data[12] == 8'h08 && punt_data[13] == 8'h06 &&
+        {punt_data[14], punt_data[15], punt_data[16], punt_data[17]} == 32'h0001_0800 &&
+        {punt_data[18], punt_data[19], punt_data[20], punt_data[21]} == 32'h0604_0001) begin
+      target = {punt_data[38], punt_data[39], punt_data[40], punt_data[41]};
+      if (!router_owns(target)) return 0;
+      for (int k = 0; k < 6; k++) begin
+        inject_data[k]      = punt_data[6 + k];
+        inject_data[6 + k]  = stim_port_mac[ingress][47 - 8*k -: 8];
+        inject_data[22 + k] = stim_port_mac[ingress][47 - 8*k -: 8];
+        inject_data[32 + k] = punt_data[22 + k];
+      end
+      for (int k = 12; k < 21; k++) inject_data[k] = punt_data[k];
+      inject_data[21] = 8'h02;
+      for (int k = 0; k < 4; k++) begin
+        inject_data[28 + k] = punt_data[38 + k];
+        inject_data[38 + k] = punt_data[28 + k];
+      end
+      return 60;
+    end
+
+    // ICMP echo request
+    if (length < 64 || punt_data[12] != 8'h08 || punt_data[13] != 8'h00 || punt_data[14][7:4] != 4'd4 ||
+        punt_data[23] != 8'd1)
+      return 0;
+    header = 4 * int'(punt_data[14][3:0]);
+    total  = int'({punt_data[16], punt_data[17]});
+    target = {punt_data[30], punt_data[31], punt_data[32], punt_data[33]};
+    if (header < 20 || total < header + 8 || 14 + total > length - 4 || !router_owns(target)) return 0;
+    if (punt_data[14 + header] != 8'd8 || punt_data[15 + header] != 8'd0) return 0;
+    message = total - header;
+    for (int k = 0; k < 6; k++) begin
+      inject_data[k]     = punt_data[6 + k];
+      inject_data[6 + k] = stim_port_mac[ingress][47 - 8*k -: 8];
+    end
+    inject_data[12] = 8'h08;
+    inject_data[13] = 8'h00;
+    inject_data[14] = 8'h45;
+    inject_data[15] = punt_data[15];
+    {inject_data[16], inject_data[17]} = 16'(20 + message);
+    inject_data[18] = punt_data[18];
+    inject_data[19] = punt_data[19];
+    inject_data[22] = 8'd64;
+    inject_data[23] = 8'd1;
+    for (int k = 0; k < 4; k++) begin
+      inject_data[26 + k] = punt_data[30 + k];
+      inject_data[30 + k] = punt_data[26 + k];
+    end
+    sum = ones_sum(14, 20);
+    {inject_data[24], inject_data[25]} = ~sum;
+    for (int k = 0; k < message; k++) inject_data[34 + k] = punt_data[14 + header + k];
+    inject_data[34] = 8'd0;
+    inject_data[36] = 8'h00;
+    inject_data[37] = 8'h00;
+    sum = ones_sum(34, message);
+    {inject_data[36], inject_data[37]} = ~sum;
+    return 34 + message < 60 ? 60 : 34 + message;
+  endfunction
+
+  // One poll of HOST_PATH_STATUS and, when a frame is visible, its read,
+  // release and answer. A read cut short by a core reset is dropped and the
+  // frame read again, since only a release takes it out of the ring.
+  task automatic punt_once(output bit visible);
+    logic [31:0] value;
+    logic [31:0] head;
+    logic [7:0]  status;
+    realtime     seen;
+    int          length;
+    int          ingress;
+    int          reason;
+    int          words;
+    logic [31:0] check;
+    spi.read_register(HOST_PATH_STATUS_ADDRESS, value, status);
+    visible = value[1] === 1'b1;
+    if (!visible) return;
+
+    spi.read_register(PUNT_HEAD_ADDRESS, head, status);
+    seen    = spi.first_rise;
+    length  = int'(head[10:0]);
+    ingress = int'(head[14:12]);
+    reason  = int'(head[18:16]);
+    if (head[31] !== 1'b1) begin
+      visible = 1'b0;
+      return;
+    end
+    if (length < 64 || length > 1522) begin
+      trace_error($sformatf("PUNT_HEAD 0x%08x gives a length outside 64 to 1522 bytes", head));
+      visible = 1'b0;
+      return;
+    end
+
+    // Four words past the frame reach the ring line after it
+    words = (length + 3) / 4 + 4;
+    spi.read_burst(PUNT_WINDOW_ADDRESS, words, status);
+    spi.read_register(STATUS_ADDRESS, value, status);
+    if (value[2] === 1'b1) begin
+      $display("router_tb: a punt window read was refused at %0.3f ns, the frame is read again",
+               ($realtime - trace_origin) / 1000.0);
+      return;
+    end
+    for (int k = 0; k < 4 * words; k++) punt_data[k] = spi.burst_words[k / 4][31 - 8 * (k % 4) -: 8];
+    for (int k = length; k < 4 * words; k++)
+      if (punt_data[k] != 8'h00) begin
+        trace_error($sformatf("PUNT_WINDOW byte %0d past the %0d-byte frame reads 0x%02x", k, length, punt_data[k]));
+        break;
+      end
+    check = crc32(length - 4);
+    if ({punt_data[length - 1], punt_data[length - 2], punt_data[length - 3], punt_data[length - 4]} != check)
+      trace_error($sformatf("punted frame of %0d bytes from port %0d has a bad FCS", length, ingress));
+
+    trace_part($sformatf("punt %0d %0d %0d ", ingress, reason, trace_stamp(seen)));
+    for (int k = 0; k < length; k++) trace_byte(punt_data[k]);
+    trace_part("\n");
+    spi.write_register(PUNT_RELEASE_ADDRESS, 32'h0, status);
+
+    if (stim_answer) begin
+      inject_length = build_answer(ingress, length);
+      if (inject_length > 0) inject_frame(ingress, 0, seen);
+    end
+  endtask
+
+  // From the first time the core is seen ready until the end of the run,
+  // with the ring read empty at the end.
+  task automatic control_plane();
+    realtime next_poll;
+    bit      visible;
+    bit      have_waitready;
+    have_waitready = 1'b0;
+    for (int i = 0; i < host_count(); i++)
+      if (host_kind[i] == HOST_WAITREADY) have_waitready = 1'b1;
+    if (have_waitready) wait (core_seen_ready);
+    next_poll = $realtime;
+    forever begin
+      while ($realtime < next_poll && !controlplane_finish)
+        #(next_poll - $realtime < POLL_STEP ? next_poll - $realtime : POLL_STEP);
+      while (host_want || spi_busy || (exact_next > 0.0 && exact_next - $realtime < EXACT_GUARD))
+        #(POLL_STEP);
+      next_poll = $realtime + stim_poll_ns * 1000.0;
+      bus_take();
+      punt_once(visible);
+      bus_give();
+      if (visible) next_poll = $realtime;
+      else if (controlplane_finish) break;
+    end
+    controlplane_done = 1'b1;
   endtask
 
   // UNKNOWN OUTPUTS
@@ -408,15 +683,27 @@ module router_tb;
   endtask
 
   // END OF RUN
-  task automatic end_of_run();
+  task automatic wait_idle();
     bit idle;
-    wait_until(trace_origin + stim_end_at * 1000.0);
-    for (int p = 0; p < 8; p++) wait (stim_port_done[p]);
     forever begin
       idle = $realtime - trace_tx_last >= DRAIN_IDLE;
       for (int p = 0; p < 8; p++) if (trace_tx_busy[p]) idle = 1'b0;
       if (idle) break;
       #(DRAIN_POLL);
+    end
+  endtask
+
+  // The control plane empties the ring once the ports are quiet, and its
+  // answers must leave before the final reads.
+  task automatic end_of_run();
+    wait_until(trace_origin + stim_end_at * 1000.0);
+    for (int p = 0; p < 8; p++) wait (stim_port_done[p]);
+    wait (host_timed_done);
+    wait_idle();
+    if (stim_controlplane) begin
+      controlplane_finish = 1'b1;
+      wait (controlplane_done);
+      wait_idle();
     end
     drained = 1'b1;
     wait (host_done);
@@ -447,12 +734,14 @@ module router_tb;
       if (host_kind[i] == HOST_WAITBANK) timeout += bank_limit;
       if (host_kind[i] == HOST_WAITDELAY || host_kind[i] == HOST_RXCENTRE) timeout += DELAY_LIMIT;
     end
+    if (stim_controlplane) timeout += CONTROLPLANE_TIME;
     if ($value$plusargs("timeout_us=%f", timeout_us)) timeout = trace_origin + timeout_us * 1.0e6;
 
     fork
       board_resets();
       pll_unlocks();
       host_operations();
+      if (stim_controlplane) control_plane();
       end_of_run();
       watch_outputs();
       begin

@@ -18,6 +18,8 @@ package stimulus_pkg;
   localparam int HOST_WAITBANK  = 4;
   localparam int HOST_WAITDELAY = 5;
   localparam int HOST_RXCENTRE  = 6;
+  localparam int HOST_INJECT    = 7;
+  localparam int STIM_INJECT_MAX = 1520;      // bytes, 380 words of INJECT_WINDOW
   localparam int STIM_MAX_SKEW  = 4000;        // ps, either sign
 
   localparam byte unsigned CHAR_TAB   = 8'h09;
@@ -27,6 +29,7 @@ package stimulus_pkg;
   localparam byte unsigned CHAR_HASH  = 8'h23;
   localparam byte unsigned CHAR_PLUS  = 8'h2b;
   localparam byte unsigned CHAR_COMMA = 8'h2c;
+  localparam byte unsigned CHAR_COLON = 8'h3a;
   localparam byte unsigned CHAR_MINUS = 8'h2d;
   localparam byte unsigned CHAR_DOT   = 8'h2e;
   localparam byte unsigned CHAR_ZERO  = 8'h30;
@@ -69,6 +72,15 @@ package stimulus_pkg;
   bit     host_final   [$];
   bit     host_exact   [$];
   int     host_line    [$];
+  string  host_bytes   [$];    // frame of an inject, hexadecimal
+
+  // CONTROL PLANE
+  bit     stim_controlplane = 1'b0;
+  real    stim_poll_ns      = 0.0;
+  bit     stim_answer       = 1'b0;
+  logic [47:0] stim_port_mac [STIM_PORTS];
+  int unsigned router_address [$];
+  int     router_port    [$];
 
   // FRAME READERS
   bit           stim_port_done [STIM_PORTS];   // every frame and clock stop has been played
@@ -233,6 +245,52 @@ package stimulus_pkg;
     return count / 2;
   endfunction
 
+  // Six hexadecimal bytes with colons, into mac_value.
+  logic [47:0] mac_value;
+
+  function automatic bit decode_mac(input string text);
+    int high;
+    int low;
+    mac_value = '0;
+    if (text.len() != 17) return 1'b0;
+    for (int k = 0; k < 6; k++) begin
+      if (k > 0 && text[3*k - 1] != CHAR_COLON) return 1'b0;
+      high = hex_digit(text[3*k]);
+      low  = hex_digit(text[3*k + 1]);
+      if (high < 0 || low < 0) return 1'b0;
+      mac_value = {mac_value[39:0], 4'(high), 4'(low)};
+    end
+    return 1'b1;
+  endfunction
+
+  // Dotted IPv4 address, into address_value.
+  int unsigned address_value;
+
+  function automatic bit decode_address(input string text);
+    int part;
+    int parts;
+    int digits;
+    address_value = 0;
+    part   = 0;
+    parts  = 0;
+    digits = 0;
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text[k] == CHAR_DOT) begin
+        if (digits == 0 || part > 255) return 1'b0;
+        address_value = address_value << 8 | part;
+        parts++;
+        part   = 0;
+        digits = 0;
+      end else if (text[k] >= CHAR_ZERO && text[k] <= CHAR_NINE && digits < 3) begin
+        part = part * 10 + int'(text[k]) - int'(CHAR_ZERO);
+        digits++;
+      end else begin
+        return 1'b0;
+      end
+    end
+    return parts == 4;
+  endfunction
+
   // Frame flags: "-" or a comma-separated list, decoded into flag_rxer,
   // flag_cut and flag_skew. Returns an empty string or the complaint.
   int flag_rxer;
@@ -334,7 +392,10 @@ package stimulus_pkg;
     bit     any;
     bit     exact;
     int     first;   // token of the operation
+    int     length;
     string  operation;
+    string  bytes;
+    bytes     = "";
     address   = 0;
     value     = 0;
     any       = 1'b0;
@@ -390,6 +451,21 @@ package stimulus_pkg;
         value   = get_register(4, 127) | get_register(5, 127) << 8;
       end
       if (!fields_ok) fail_line(number, "expected host AT rxcentre PORT LOW HIGH with taps 0 to 127");
+    end else if (operation == "inject") begin
+      kind      = HOST_INJECT;
+      fields_ok = fields_ok && tok_count == 6;
+      if (fields_ok) begin
+        address = longint'(get_port(3));
+        value   = get_register(4, 1);
+        length  = decode_bytes(5, -1);
+        fields_ok = fields_ok && length > 0 && length <= STIM_INJECT_MAX;
+      end
+      if (!fields_ok) begin
+        fail_line(number, $sformatf("expected host AT inject PORT CLASS BYTES with 1 to %0d bytes",
+                                    STIM_INJECT_MAX));
+        return;
+      end
+      bytes = token(5);
     end else if (operation == "counter") begin
       kind      = HOST_COUNTER;
       fields_ok = fields_ok && tok_count == 4;
@@ -407,6 +483,7 @@ package stimulus_pkg;
     host_final.push_back(end_seen);
     host_exact.push_back(exact);
     host_line.push_back(number);
+    host_bytes.push_back(bytes);
   endfunction
 
   function automatic void check_frame(input int number);
@@ -463,6 +540,7 @@ package stimulus_pkg;
       stim_busy[p]        = 0.0;
       stim_latest[p]      = 0.0;
       stim_port_done[p]   = 1'b0;
+      stim_port_mac[p]    = '0;
       frame_fd[p]         = 0;
       frame_done[p]       = 1'b0;
       frame_index[p]      = -1;
@@ -583,9 +661,37 @@ package stimulus_pkg;
       end else if (keyword == "route" || keyword == "dscp") begin
         if (tok_count != 4) fail_line(number, {"expected four fields on a ", keyword, " line"});
       end else if (keyword == "nexthop") begin
-        if (tok_count != 5) fail_line(number, "expected nexthop BANK INDEX PORT MAC");
+        if (tok_count != 5 && !(tok_count == 6 && token(5) == "host"))
+          fail_line(number, "expected nexthop BANK INDEX PORT MAC [host]");
       end else if (keyword == "portmac") begin
-        if (tok_count != 3) fail_line(number, "expected portmac PORT MAC");
+        fields_ok = tok_count == 3;
+        if (fields_ok) port = get_port(1);
+        if (!fields_ok || !decode_mac(token(2))) fail_line(number, "expected portmac PORT MAC");
+        else stim_port_mac[port] = mac_value;
+
+      end else if (keyword == "routeraddr") begin
+        fields_ok = tok_count == 3;
+        if (fields_ok) port = get_port(2);
+        if (!fields_ok || !decode_address(token(1))) begin
+          fail_line(number, "expected routeraddr A.B.C.D PORT");
+        end else begin
+          router_address.push_back(address_value);
+          router_port.push_back(port);
+        end
+
+      end else if (keyword == "controlplane") begin
+        fields_ok = tok_count == 3;
+        if (fields_ok) begin
+          length = get_length(1);
+          value  = real'(get_register(2, 1));
+        end
+        if (stim_controlplane) fail_line(number, "a second controlplane line");
+        else if (!fields_ok) fail_line(number, "expected controlplane POLL_NS ANSWER with ANSWER 0 or 1");
+        else begin
+          stim_controlplane = 1'b1;
+          stim_poll_ns      = length;
+          stim_answer       = value != 0.0;
+        end
 
       end else begin
         fail_line(number, {"unknown line ", keyword});
@@ -622,6 +728,22 @@ package stimulus_pkg;
 
   function automatic int pll_count();
     return stim_pll_at.size();
+  endfunction
+
+  // Hexadecimal byte string into hex_data; returns the length, or -1.
+  byte unsigned hex_data [STIM_MAX_BYTES];
+
+  function automatic int hex_to_bytes(input string text);
+    int high;
+    int low;
+    if (text.len() % 2 != 0 || text.len() / 2 > STIM_MAX_BYTES) return -1;
+    for (int k = 0; k < text.len() / 2; k++) begin
+      high = hex_digit(text[2*k]);
+      low  = hex_digit(text[2*k + 1]);
+      if (high < 0 || low < 0) return -1;
+      hex_data[k] = byte'(high * 16 + low);
+    end
+    return text.len() / 2;
   endfunction
 
   // PORT READER

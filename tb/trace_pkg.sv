@@ -46,6 +46,15 @@ package trace_pkg;
     $fwrite(trace_fd, "%s\n", text);
   endfunction
 
+  // A line written in parts, for the byte strings of punt and inject lines
+  function automatic void trace_part(input string text);
+    $fwrite(trace_fd, "%s", text);
+  endfunction
+
+  function automatic void trace_byte(input byte unsigned value);
+    $fwrite(trace_fd, "%02x", value);
+  endfunction
+
   function automatic void trace_error(input string text);
     trace_errors++;
     $display("ERROR %s (at %0.3f ns)", text, ($realtime - trace_origin) / 1000.0);
