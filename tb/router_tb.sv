@@ -465,6 +465,7 @@ module router_tb;
     logic [7:0]  status;
     int          words;
     bit          refused;
+    string       verdict;
     realtime     written;
     spi.read_register(STATUS_ADDRESS, value, status);
     first_rise = spi.first_rise;
@@ -483,9 +484,10 @@ module router_tb;
     spi.read_register(HOST_PATH_STATUS_ADDRESS, path_status, status);
     spi.read_register(STATUS_ADDRESS, value, status);
     refused = path_status[2] === 1'b1 || value[2] === 1'b1;
+    verdict = "accepted";
+    if (refused) verdict = "refused";
 
-    trace_part($sformatf("inject %0d %0d %0d %s ", egress, high_class, trace_stamp(written),
-                         refused ? "refused" : "accepted"));
+    trace_part($sformatf("inject %0d %0d %0d %s ", egress, high_class, trace_stamp(written), verdict));
     for (int k = 0; k < inject_length; k++) trace_byte(inject_data[k]);
     trace_part("\n");
   endtask
