@@ -25,11 +25,15 @@ case $sim in verilator|icarus) ;; *) echo "run_case: --sim must be verilator or 
 case $scale in ci|full) ;; *) echo "run_case: --scale must be ci or full" >&2; exit 2 ;; esac
 
 generator=$root/tools/make_stimulus.py
+host_generator=$root/tb/linerate_stimulus.py
 judge=${JUDGE:-$root/build/model_cc/judge}
-if [ ! -f "$generator" ]; then
-  echo "run_case: FAIL, $generator does not exist, so there is no stimulus" >&2
-  exit 2
-fi
+for file in "$generator" "$host_generator"; do
+  if [ ! -f "$file" ]; then
+    echo "run_case: FAIL, $file does not exist, so there is no stimulus" >&2
+    exit 2
+  fi
+done
+host_cases=$(python3 "$host_generator" --list) || { echo "run_case: FAIL, linerate_stimulus.py cannot list its cases" >&2; exit 2; }
 if [ -z "${JUDGE:-}" ] && [ -f "$root/model/Makefile" ]; then
   make -C "$root/model" --no-print-directory "$judge" > /dev/null || { echo "run_case: FAIL, the model build failed" >&2; exit 2; }
 fi
@@ -46,7 +50,23 @@ trace=$build/$case_name.trace
 log=$build/$case_name.$sim.log
 rm -f "$stimulus" "$trace"
 
-if ! python3 "$generator" "$case_name" "$seed" --scale "$scale" --out "$stimulus"; then
+# The host path cases come from tb/linerate_stimulus.py. A case committed
+# under tests/cases runs from that file, which must still be what the
+# generator writes for seed 1 at ci scale.
+committed=$root/tests/cases/$case_name.stim
+if grep -qx "$case_name" <<< "$host_cases"; then
+  if [ -f "$committed" ]; then
+    python3 "$host_generator" "$stimulus.generated" --case "$case_name" --seed 1 --scale ci || exit 1
+    if ! cmp -s "$stimulus.generated" "$committed"; then
+      echo "run_case: FAIL, $committed is not what tb/linerate_stimulus.py writes for it now" >&2
+      exit 1
+    fi
+    cp "$committed" "$stimulus"
+  elif ! python3 "$host_generator" "$stimulus" --case "$case_name" --seed "$seed" --scale "$scale"; then
+    echo "run_case: FAIL, linerate_stimulus.py failed for $case_name" >&2
+    exit 1
+  fi
+elif ! python3 "$generator" "$case_name" "$seed" --scale "$scale" --out "$stimulus"; then
   echo "run_case: FAIL, make_stimulus.py failed for $case_name" >&2
   exit 1
 fi

@@ -9,7 +9,8 @@ jobs=${JOBS:-8}
 # BUILD ONCE
 make -C tb --no-print-directory verilator DUT=rtl || { echo "run_full: the verilator build failed"; exit 1; }
 make -C model --no-print-directory -s || { echo "run_full: the model build failed"; exit 1; }
-cases=$(python3 -c "import sys; sys.path.insert(0, 'tools'); import make_stimulus; print(' '.join(sorted(make_stimulus.CASES)))")
+cases=$( (python3 -c "import sys; sys.path.insert(0, 'tools'); import make_stimulus; print('\n'.join(make_stimulus.CASES))" &&
+         python3 tb/linerate_stimulus.py --list) | sort | tr '\n' ' ')
 [ -n "$cases" ] || { echo "run_full: no cases"; exit 1; }
 
 # CASES SIDE BY SIDE
