@@ -53,6 +53,7 @@ model-unit:
 
 sim-ci:
 	bash tb/run_case.sh smoke_short --sim verilator --scale ci
+	bash tb/run_case.sh tb_host_path --sim verilator --scale ci
 
 # SYNTHESIS AND PLACEMENT
 $(SYNTH_DIR)/$(TOP).json: $(RTL_FILES) flow/synth.tcl flow/ecp5_blackboxes.sv flow/rtl_files.f

@@ -40,7 +40,15 @@ Line                                               Meaning
 ``pll AT unlock NS``                               PLL model loses lock for ``NS``
 ``end AT``                                         stop sending; drain, final reads, finish
 ``route BANK A.B.C.D/LEN NEXTHOP``                 model only: a prefix of bank ``BANK``
-``nexthop BANK INDEX PORT MAC``                    model only: a valid next hop
+``nexthop BANK INDEX PORT MAC [host]``             model only: a valid next hop, with ``host``
+                                                   a host next hop (staged bit 52)
+``host AT inject PORT CLASS BYTES``                the host writes the frame (1 to 1520 bytes
+                                                   without FCS) and its ``INJECT_DESCRIPTOR``
+                                                   for egress ``PORT``, class 1 high
+``controlplane POLL_NS ANSWER``                    the control plane of *Host packet path
+                                                   cases* runs, answering with ``ANSWER`` 1
+``routeraddr A.B.C.D PORT``                        a router address on ``PORT``, whose host
+                                                   route the tables hold
 ``dscp BANK DSCP CLASS``                           model only: class 1 is high
 ``portmac PORT MAC``                               model only: the port's own address
 =================================================  ==========================================
@@ -131,6 +139,13 @@ Line                                           Meaning
 ``host INDEX START END``                       host operation ``INDEX`` (0-based over the
                                                ``host`` lines) ran from its first to its last
                                                rising SCK edge
+``punt PORT REASON T BYTES``                   the control plane read a frame of ingress
+                                               ``PORT`` with punt reason ``REASON`` from the
+                                               ring; ``T`` is the first SCK edge of its
+                                               ``PUNT_HEAD`` read; bytes with the FCS
+``inject PORT CLASS T VERDICT BYTES``          an inject descriptor for ``PORT`` was written
+                                               at ``T`` (its last SCK edge); ``VERDICT`` is
+                                               ``accepted`` or ``refused``; bytes without FCS
 =============================================  ==================================================
 
 The transmit monitor samples the pins 2 ns after each TXC edge, as a PHY with
@@ -513,7 +528,107 @@ queues, so seven ports cannot be placed to the cycle, and an egress port
 that writes 8 TX FIFO entries per word asks for a data word about once in
 8 cycles. The case is kept for the path it does cover, a partial last word
 copied on the threshold beside traffic on every port.
-=======
+
+Host packet path cases
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/linerate_stimulus.py FILE --case CASE [--seed N] [--scale full|ci]``
+writes the cases below, and ``tb/run_case.sh`` takes a case from it when the
+name is one of its own. Each case adds to the usual configuration a /32
+host route for 192.168.p.1 on every port p (next hop 100 + p, host bit
+set), the five policers, ``PUNT_CONTROL`` and a write of 1 to
+``HOST_PATH_STATUS``. The short case ``tb_host_path`` runs in CI from
+``tests/cases/tb_host_path.stim``, which ``run_case.sh`` first compares with
+what the generator writes for seed 1 at ci scale.
+
+An ``inject`` line is one sequence on the bus: a ``STATUS`` read, a burst
+write of the frame to ``INJECT_WINDOW`` padded with zeros to whole words,
+the ``INJECT_DESCRIPTOR`` write, a ``HOST_PATH_STATUS`` read and a
+``STATUS`` read. Its trace line says ``refused`` when bit 2 of
+``HOST_PATH_STATUS`` or the refused bit of the second ``STATUS`` read is
+set. The first ``STATUS`` read clears a refusal left by earlier accesses.
+
+The control plane starts when a ``waitready`` sees the core ready. It reads
+``HOST_PATH_STATUS`` every ``POLL_NS``, and at once again after each frame.
+For a visible frame it reads ``PUNT_HEAD``, then the frame and four more
+words in one burst, so that the read runs into the ring line after the
+frame. It then reads ``STATUS``. A refused access means that a core reset cut
+the read short, and the frame is neither traced nor released, so it is read
+again if it is still in the ring. Otherwise the control plane writes the
+``punt`` line and ``PUNT_RELEASE``. With ``ANSWER`` 1 it answers an ARP
+request and an ICMP echo request whose target is a router address, on the
+ingress port in class 0:
+
+* the ARP reply is padded to 60 bytes and has the port's ``portmac`` address
+  as its source and sender,
+* the echo reply has IHL 5, TTL 64, the request's identification and
+  payload, and new IPv4 and ICMP checksums.
+
+A host line that is due takes the bus before the control plane does, and
+the control plane starts no access within 5 ms of an ``exact`` one. Once
+the ports are quiet and every host line before ``end`` has run, it reads the
+ring empty, and the final reads wait until its answers have left. The
+testbench fails a case on a ``PUNT_HEAD`` length outside 64 to 1522 bytes,
+a nonzero byte past the frame in the window or a punted frame with a bad
+FCS.
+
+==========================  ==============================================  =======  =======
+Case                        Content                                         Full     ci
+==========================  ==============================================  =======  =======
+``tb_host_path``            ARP requests and pings answered on ports 0      300 us   300 us
+                            and 1, ARP for another address, one TTL,
+                            one no-route and one link-local punt, injects
+                            of 59, 60 and 1518 bytes, ports 2 and 3 to
+                            idle ports ``lat``
+``host_answer_linerate``    every port at line rate to the next, with one   5 ms     500 us
+                            ARP request and one ping for its router
+                            address among its frames
+``host_punt_reasons``       every reason and its overlaps with the          9.1 ms   4.6 ms
+                            earlier checks (TTL 0 and 1, no route with
+                            TTL 1, link-local with TTL 1 and 255, a group
+                            outside 224.0.0.0/24, another multicast
+                            address, a ping to the router with TTL 1 or a
+                            bad checksum, ARP for other addresses), with
+                            every reason enabled, then ARP and local
+                            alone, then none, beside ``lat`` flows
+``host_punt_flood``         every port at line rate, half punts of every    2 ms     200 us
+                            reason far over its policer, half ``lat``
+                            frames to the next port; the host reads the
+                            ring only after the ports are quiet
+``host_arp_policer``        long pings to the router from every port over   6 ms     800 us
+                            the local policer, ARP requests for the router
+                            within the ARP policer, ARP for other
+                            addresses
+``host_inject_lengths``     injects of 59 to 64 and 1515 to 1519 bytes      11 ms    4.3 ms
+                            (ci: 59, 60, 1518 and 1519) in both classes on
+                            ports 0 to 3, ports 4 to 7 sending to them
+``host_inject_linerate``    injects on every port under line rate to the    7.6 ms   4.5 ms
+                            next port (``hold``), then to port 1 while
+                            ports 0, 2 and 3 hold its queue at the limit,
+                            port 4 to port 5 ``lat``
+``host_table_flip``         bank 1 activated, an inject on every port,      4.5 ms   4.3 ms
+                            ``waitbank`` 0, bank 0 reloaded and activated,
+                            ``waitbank`` 1, while pings, traceroute probes
+                            with TTL 1 to 3 and no-route frames are punted
+``host_core_reset``         soft reset while ports 0 to 3 punt at line      3.4 ms   2.6 ms
+                            rate, an inject and a ``HOST_PATH_STATUS``
+                            read before the configuration again
+``host_pll_unlock``         PLL unlock in the window write of a 1518-byte   12.6 ms  12.6 ms
+                            inject and in the window read of a 1518-byte
+                            ping, each followed by an inject while the
+                            reset-seen bit is set and the configuration
+``host_burst_past_end``     no-route frames from ports 0 to 3 at random     6 ms     850 us
+                            gaps, polled every 2 us, so that a copy often
+                            writes behind the frame being read past its
+                            end, ports 4 to 7 at line rate
+==========================  ==============================================  =======  =======
+
+An SPI byte takes 1.28 us, so a 1518-byte inject or punt read holds the bus
+for about 2 ms and ``tb_host_path`` simulates about 10 ms in all. An inject
+whose descriptor write is refused on the host bus, because the core is not
+ready, never reaches the core and is not counted in ``CNT_INJECT_REFUSED``,
+although its trace line says ``refused``.
+
 Receive capture window
 ----------------------
 
