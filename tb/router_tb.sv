@@ -590,7 +590,12 @@ module router_tb;
     length  = int'(head[10:0]);
     ingress = int'(head[14:12]);
     reason  = int'(head[18:16]);
+    // A frame leaves the ring only by a release or a core reset, and a core
+    // reset between the two reads refuses the second.
     if (head[31] !== 1'b1) begin
+      spi.read_register(STATUS_ADDRESS, value, status);
+      if (value[2] !== 1'b1)
+        trace_error($sformatf("HOST_PATH_STATUS shows a punted frame but PUNT_HEAD reads 0x%08x", head));
       visible = 1'b0;
       return;
     end
