@@ -433,7 +433,7 @@ module router_tb;
     host_done       = 1'b1;
   endtask
 
-  // FRAME CHECKS
+  // FRAME SUMS
   function automatic logic [31:0] crc32(input int length);
     logic [31:0] crc;
     crc = 32'hffffffff;
@@ -493,14 +493,14 @@ module router_tb;
   endtask
 
   // CONTROL PLANE
-  // Builds the answer to an ARP request or an echo request for a router
-  // address into inject_data and returns its length, or 0 for none.
   function automatic bit router_owns(input logic [31:0] address);
     foreach (router_address[k])
       if (router_address[k] == address) return 1'b1;
     return 1'b0;
   endfunction
 
+  // The answer to an ARP request or an echo request for a router address
+  // goes into inject_data. Returns its length, or 0 for none.
   function automatic int build_answer(input int ingress, input int length);
     logic [31:0] target;
     logic [15:0] sum;
