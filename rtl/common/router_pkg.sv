@@ -118,6 +118,7 @@ package router_pkg;
     CNT_RX_OVERFLOW      = 5'd6,
     CNT_RX_ABORT         = 5'd7,
     CNT_RX_CLOCK_LOSS    = 5'd8,
+    CNT_PUNTED           = 5'd9,   // frames placed in the punt ring
     CNT_DROP_NO_BUFFER   = 5'd10,
     CNT_DROP_DA          = 5'd11,
     CNT_DROP_NOT_IPV4    = 5'd12,
@@ -130,25 +131,25 @@ package router_pkg;
     CNT_DROP_SHORT       = 5'd19,
     CNT_FORWARDED        = 5'd20,  // descriptors sent by the engine
     CNT_DROP_QUEUE_LIMIT = 5'd21,  // egress port, full class included
+    CNT_PUNT_POLICED     = 5'd22,  // over the policer of the punt reason
     CNT_TX_FRAMES        = 5'd23,  // sent with a good FCS
     CNT_TX_BYTES         = 5'd24,
     CNT_TX_UNDERRUN      = 5'd25,
     CNT_TX_BAD_ENDED     = 5'd26,  // sent with an inverted FCS for a bad status
+    CNT_PUNT_FULL        = 5'd27,  // no punt queue place or ring room
     CNT_TX_ECC           = 5'd28,  // frames that met an uncorrectable word
     CNT_RX_PREAMBLE_ERROR = 5'd29, // bursts given up before their SFD
-    CNT_RX_SFD_ERROR     = 5'd30   // bursts that ended without an SFD
+    CNT_RX_SFD_ERROR     = 5'd30,  // bursts that ended without an SFD
+    CNT_PUNT_WITHDRAWN   = 5'd31   // punted frames that ended bad in the copy
   } port_counter_t;
-  localparam int NUM_PORT_COUNTER_KINDS = 31;   // number 31 unused
-  // Reserved numbers below NUM_PORT_COUNTER_KINDS, which read zero
-  localparam logic [PORT_COUNTERS-1:0] PORT_COUNTER_RESERVED = (32'd1 << 9) | (32'd1 << 22) | (32'd1 << 27);
 
-  function automatic bit port_counter_used(input int kind);
-    return kind >= 0 && kind < NUM_PORT_COUNTER_KINDS && !PORT_COUNTER_RESERVED[kind[4:0]];
-  endfunction
-
+  // Global counters: the two ECC counts, then one per egress port p at
+  // CNT_INJECTED + p and CNT_INJECT_REFUSED + p
   localparam int CNT_ECC_CORRECTED     = NUM_PORTS * PORT_COUNTERS + 0;
   localparam int CNT_ECC_UNCORRECTABLE = NUM_PORTS * PORT_COUNTERS + 1;
-  localparam int NUM_COUNTERS          = NUM_PORTS * PORT_COUNTERS + 2;
+  localparam int CNT_INJECTED          = NUM_PORTS * PORT_COUNTERS + 2;
+  localparam int CNT_INJECT_REFUSED    = CNT_INJECTED + NUM_PORTS;
+  localparam int NUM_COUNTERS          = CNT_INJECT_REFUSED + NUM_PORTS;
   localparam int COUNTER_INDEX_W       = 9;
 
   /* verilator lint_on UNUSEDPARAM */

@@ -14,62 +14,32 @@ module counter_bank
   output logic                         ready
 );
 
-  localparam int SCAN_KINDS  = NUM_PORT_COUNTER_KINDS - $countones(PORT_COUNTER_RESERVED);   // used per port
-  localparam int SCAN_LENGTH = NUM_PORTS * SCAN_KINDS + 2;
   localparam int WIDE_COUNT  = NUM_PORTS * 4 + 2;   // byte, preamble, SFD and ECC counters
-  localparam int SAMPLE_W    = 13;
-  localparam int GROUPS      = (NUM_COUNTERS + PORT_COUNTERS - 1) / PORT_COUNTERS;   // ports, then the global pair
+  localparam int SAMPLE_W    = 14;
+  localparam int GROUPS      = (NUM_COUNTERS + PORT_COUNTERS - 1) / PORT_COUNTERS;   // ports, then the globals
   localparam int RAM_W       = 70;    // count and event sample, in 72 bits of RAM
 
   // ACCUMULATOR KINDS
   // Event counters count in a 6-bit LFSR (modulo 63), which costs one LUT per
   // counter. ECC events can come every cycle and preamble and SFD errors every
   // 1.25 cycles, so they use 9-bit binary (modulo 512). Byte counters add up
-  // to 1522 per frame in 13-bit binary.
+  // to 1522 per frame in 14-bit binary.
   typedef enum logic [1:0] {
     KIND_EVENT,
     KIND_ECC,
-    KIND_BYTES,
-    KIND_NONE
+    KIND_BYTES
   } accumulator_t;
 
-  function automatic accumulator_t kind_of(input logic global_counter, input logic [4:0] kind);
-    if (global_counter)
+  function automatic accumulator_t kind_of(input logic [COUNTER_INDEX_W-1:0] number);
+    if (number >= COUNTER_INDEX_W'(CNT_INJECTED))
+      return KIND_EVENT;
+    if (number >= COUNTER_INDEX_W'(NUM_PORTS * PORT_COUNTERS))
       return KIND_ECC;
-    if (!port_counter_used(int'(kind)))
-      return KIND_NONE;
-    case (kind)
+    case (number[4:0])
       CNT_RX_BYTES, CNT_TX_BYTES:               return KIND_BYTES;
       CNT_RX_PREAMBLE_ERROR, CNT_RX_SFD_ERROR: return KIND_ECC;
       default:                                  return KIND_EVENT;
     endcase
-  endfunction
-
-  // Position in the scan ring, which skips the unused numbers 9, 22, 27 and
-  // 31 of each port.
-  function automatic int ring_position(input int number);
-    int position;
-    if (number >= NUM_PORTS * PORT_COUNTERS)
-      return NUM_PORTS * SCAN_KINDS + number - NUM_PORTS * PORT_COUNTERS;
-    position = (number / PORT_COUNTERS) * SCAN_KINDS;
-    for (int kind = 0; kind < number % PORT_COUNTERS; kind++)
-      if (port_counter_used(kind))
-        position++;
-    return position;
-  endfunction
-
-  // No two reserved numbers are adjacent, so one step of two passes any of
-  // them.
-  function automatic logic [COUNTER_INDEX_W-1:0] scan_next(input logic [COUNTER_INDEX_W-1:0] number);
-    if (number == COUNTER_INDEX_W'(NUM_COUNTERS - 1))
-      return '0;
-    if (!number[8] && PORT_COUNTER_RESERVED[number[4:0] + 5'd1])
-      return number + COUNTER_INDEX_W'(2);
-    if (number[8] || number[4:0] != 5'(NUM_PORT_COUNTER_KINDS - 1))
-      return number + 1'b1;
-    if (number[7:5] == 3'(NUM_PORTS - 1))
-      return COUNTER_INDEX_W'(NUM_PORTS * PORT_COUNTERS);
-    return {1'b0, number[7:5] + 3'd1, 5'd0};
   endfunction
 
   function automatic logic [5:0] lfsr_next(input logic [5:0] state);
@@ -91,10 +61,7 @@ module counter_bank
   endfunction
 
   // INPUT REGISTERS
-  // Numbers 9, 22, 27 and 31 of each port are never counted.
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [NUM_COUNTERS-1:0]    event_q;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [NUM_PORTS-1:0][10:0] rx_amount_q;
   logic [NUM_PORTS-1:0][10:0] tx_amount_q;
 
@@ -107,17 +74,17 @@ module counter_bank
   // SCAN RING
   // One zero walks the ring and marks the counter whose accumulator is
   // sampled in this cycle. The ring stops while a host read takes the slot.
-  logic [SCAN_LENGTH-1:0]     scan_idle;
+  logic [NUM_COUNTERS-1:0]    scan_idle;
   logic [COUNTER_INDEX_W-1:0] scan_index;
   logic                       scan_slot;
 
   always_ff @(posedge clock)
     if (reset) begin
-      scan_idle  <= {{(SCAN_LENGTH - 1){1'b1}}, 1'b0};
+      scan_idle  <= {{(NUM_COUNTERS - 1){1'b1}}, 1'b0};
       scan_index <= '0;
     end else if (scan_slot) begin
-      scan_idle  <= {scan_idle[SCAN_LENGTH-2:0], scan_idle[SCAN_LENGTH-1]};
-      scan_index <= scan_next(scan_index);
+      scan_idle  <= {scan_idle[NUM_COUNTERS-2:0], scan_idle[NUM_COUNTERS-1]};
+      scan_index <= scan_index == COUNTER_INDEX_W'(NUM_COUNTERS - 1) ? '0 : scan_index + 1'b1;
     end
 
   // ACCUMULATORS
@@ -128,8 +95,7 @@ module counter_bank
   logic [NUM_COUNTERS-1:0][SAMPLE_W-1:0] held;
 
   for (genvar c = 0; c < NUM_COUNTERS; c++) begin : g_counter
-    localparam accumulator_t KIND = kind_of(c >= NUM_PORTS * PORT_COUNTERS, 5'(c % PORT_COUNTERS));
-    localparam int           RING = ring_position(c);
+    localparam accumulator_t KIND = kind_of(COUNTER_INDEX_W'(c));
     localparam int           PORT = (c / PORT_COUNTERS) % NUM_PORTS;
 
     if (KIND == KIND_EVENT) begin : g_event
@@ -141,7 +107,7 @@ module counter_bank
         else if (event_q[c]) lfsr <= lfsr_next(lfsr);
 
       always_ff @(posedge clock)
-        if (scan_idle[RING]) lfsr_held <= '0;
+        if (scan_idle[c]) lfsr_held <= '0;
         else                 lfsr_held <= lfsr;
 
       assign held[c] = {{(SAMPLE_W - 6){1'b0}}, lfsr_held};
@@ -154,11 +120,11 @@ module counter_bank
         else if (event_q[c]) total <= total + 9'd1;
 
       always_ff @(posedge clock)
-        if (scan_idle[RING]) total_held <= '0;
+        if (scan_idle[c]) total_held <= '0;
         else                 total_held <= total;
 
       assign held[c] = {{(SAMPLE_W - 9){1'b0}}, total_held};
-    end else if (KIND == KIND_BYTES) begin : g_bytes
+    end else begin : g_bytes
       logic [10:0]         amount;
       logic [SAMPLE_W-1:0] total;
       logic [SAMPLE_W-1:0] total_held;
@@ -170,12 +136,10 @@ module counter_bank
         else if (event_q[c]) total <= total + SAMPLE_W'(amount);
 
       always_ff @(posedge clock)
-        if (scan_idle[RING]) total_held <= '0;
+        if (scan_idle[c]) total_held <= '0;
         else                 total_held <= total;
 
       assign held[c] = total_held;
-    end else begin : g_none
-      assign held[c] = '0;
     end
   end
 
@@ -340,7 +304,7 @@ module counter_bank
   logic                                stage2_wide;
   logic [WIDE_COUNT-1:0][SAMPLE_W-1:0] wide_last;
 
-  assign stage2_kind = kind_of(stage2_index[8], stage2_index[4:0]);
+  assign stage2_kind = kind_of(stage2_index);
   assign stage2_wide = stage2_kind == KIND_ECC || stage2_kind == KIND_BYTES;
 
   always_ff @(posedge clock)
@@ -388,8 +352,8 @@ module counter_bank
       stage4_count        <= stage3_count;
       stage4_event_sample <= stage3_kind == KIND_EVENT ? stage3_event_now : '0;
       case (stage3_kind)
-        KIND_EVENT: stage4_delta <= {7'd0, event_delta};
-        KIND_ECC:   stage4_delta <= {4'd0, stage3_wide_difference[8:0]};
+        KIND_EVENT: stage4_delta <= SAMPLE_W'(event_delta);
+        KIND_ECC:   stage4_delta <= SAMPLE_W'(stage3_wide_difference[8:0]);
         KIND_BYTES: stage4_delta <= stage3_wide_difference;
         default:    stage4_delta <= '0;
       endcase

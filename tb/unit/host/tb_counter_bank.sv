@@ -6,7 +6,7 @@ module tb_counter_bank;
 
   localparam realtime CORE_PERIOD = 12.8;
   localparam int      HISTORY     = 1024;     // cycles of reference history kept
-  localparam int      LAG         = 300;      // scan period plus pipeline, with margin
+  localparam int      LAG         = 370;      // scan period plus pipeline, with margin
   localparam longint unsigned NEAR_HALF = 64'h0000_0000_FFFF_FF00;   // below 2^32
   localparam longint unsigned NEAR_WRAP = 64'hFFFF_FFFF_FFFF_FF00;   // below 2^64
 
@@ -26,10 +26,6 @@ module tb_counter_bank;
   counter_bank u_dut (.*);
 
   // COUNTER CLASSES
-  function automatic bit is_used(input int c);
-    return c >= NUM_PORTS * PORT_COUNTERS || port_counter_used(c % PORT_COUNTERS);
-  endfunction
-
   function automatic bit is_bytes(input int c);
     return c < NUM_PORTS * PORT_COUNTERS
            && (c % PORT_COUNTERS == int'(CNT_RX_BYTES) || c % PORT_COUNTERS == int'(CNT_TX_BYTES));
@@ -37,8 +33,9 @@ module tb_counter_bank;
 
   // Nine-bit accumulators: ECC, preamble and SFD errors, driven at the ECC rate
   function automatic bit is_ecc(input int c);
-    return c >= NUM_PORTS * PORT_COUNTERS || c % PORT_COUNTERS == int'(CNT_RX_PREAMBLE_ERROR)
-           || c % PORT_COUNTERS == int'(CNT_RX_SFD_ERROR);
+    if (c >= NUM_PORTS * PORT_COUNTERS)
+      return c < CNT_INJECTED;
+    return c % PORT_COUNTERS == int'(CNT_RX_PREAMBLE_ERROR) || c % PORT_COUNTERS == int'(CNT_RX_SFD_ERROR);
   endfunction
 
   // REFERENCE
@@ -53,7 +50,7 @@ module tb_counter_bank;
       if (reset) begin
         reference[c] = 0;
         for (int h = 0; h < HISTORY; h++) history[c][h] = 0;
-      end else if (count_event[c] && is_used(c)) begin
+      end else if (count_event[c]) begin
         if (is_bytes(c))
           reference[c] += (c % PORT_COUNTERS == int'(CNT_RX_BYTES))
                           ? longint'(rx_byte_amount[c / PORT_COUNTERS])
@@ -97,7 +94,7 @@ module tb_counter_bank;
 
   task automatic set_rates(input int event_gap, input int ecc_gap, input int byte_gap);
     for (int c = 0; c < NUM_COUNTERS; c++) begin
-      gap[c] = !is_used(c) ? 0 : is_bytes(c) ? byte_gap : is_ecc(c) ? ecc_gap : event_gap;
+      gap[c] = is_bytes(c) ? byte_gap : is_ecc(c) ? ecc_gap : event_gap;
       next_event[c] = int'(cycle) + gap[c] + (gap[c] > 1 ? $urandom_range(0, gap[c] - 1) : 0);
     end
   endtask
@@ -149,9 +146,7 @@ module tb_counter_bank;
   task automatic reader(input int cycles, input int spacing);
     longint stop = cycle + cycles;
     while (cycle < stop) begin
-      int c;
-      do c = $urandom_range(0, NUM_COUNTERS - 1); while (!is_used(c));
-      checked_read(c);
+      checked_read($urandom_range(0, NUM_COUNTERS - 1));
       repeat ($urandom_range(spacing / 2, spacing)) @(negedge clock);
     end
   endtask
@@ -232,11 +227,10 @@ module tb_counter_bank;
     // Counters of port 2 start below 2^32 and those of port 3 below 2^64,
     // loaded behind the scan. A torn read would be 2^32 off.
     @(negedge clock);
-    for (int c = 64; c < 128; c++)
-      if (is_used(c)) begin
-        u_dut.u_ram.memory[c] = {6'd0, c < 96 ? NEAR_HALF : NEAR_WRAP};
-        reference[c] = c < 96 ? NEAR_HALF : NEAR_WRAP;
-      end
+    for (int c = 64; c < 128; c++) begin
+      u_dut.u_ram.memory[c] = {6'd0, c < 96 ? NEAR_HALF : NEAR_WRAP};
+      reference[c] = c < 96 ? NEAR_HALF : NEAR_WRAP;
+    end
     for (int c = 0; c < NUM_COUNTERS; c++) begin
       window_floor[c] = reference[c];
       last_read[c] = reference[c];
@@ -264,9 +258,9 @@ module tb_counter_bank;
       full_amounts = 1'b0;
       repeat (LAG) @(negedge clock);
 
-      // The accumulators' limit: event counters every 4 cycles with one host
-      // read per SPI frame.
-      set_rates(4, 1, 52);
+      // The accumulators' limit: event counters every 5 cycles with one host
+      // read per SPI frame, 55 events in a scan round of 274 cycles.
+      set_rates(5, 1, 52);
       reader(20000, 300);
       events_on = 1'b0;
       check_all_exact("counter_exact");

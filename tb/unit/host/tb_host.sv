@@ -527,8 +527,7 @@ module tb_host;
     count_event <= '0;
     if (counter_traffic)
       for (int c = 0; c < NUM_COUNTERS; c++)
-        if ((port_counter_used(c % PORT_COUNTERS) || c >= NUM_PORTS * PORT_COUNTERS)
-            && core_cycle - last_event[c] >= 52 && $urandom_range(0, 49) == 0) begin
+        if (core_cycle - last_event[c] >= 52 && $urandom_range(0, 49) == 0) begin
           count_event[c] <= 1'b1;
           last_event[c] = core_cycle;
         end
@@ -542,7 +541,7 @@ module tb_host;
     for (int c = 0; c < NUM_COUNTERS; c++)
       if (core_reset)
         counter_reference[c] = 0;
-      else if (count_event[c] && (port_counter_used(c % PORT_COUNTERS) || c >= NUM_PORTS * PORT_COUNTERS))
+      else if (count_event[c])
         counter_reference[c] += (c < NUM_PORTS * PORT_COUNTERS && c % PORT_COUNTERS == int'(CNT_RX_BYTES))
                                 ? longint'(rx_byte_amount[c / PORT_COUNTERS])
                                 : (c < NUM_PORTS * PORT_COUNTERS && c % PORT_COUNTERS == int'(CNT_TX_BYTES))
