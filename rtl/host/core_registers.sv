@@ -40,7 +40,27 @@ module core_registers
   output logic [7:0]                         ecc_inject_first,
   output logic [7:0]                         ecc_inject_second,
   input  logic                               ecc_inject_used,
-  output logic [NUM_PORTS-1:0][47:0]         port_mac
+  output logic [NUM_PORTS-1:0][47:0]         port_mac,
+  output logic [PUNT_REASONS-1:0]            punt_enable,
+  output logic [PUNT_REASONS-1:0][23:0]      policer_rate,
+  output logic [PUNT_REASONS-1:0][15:0]      policer_burst,
+  output logic                               punt_window_read,
+  output logic [8:0]                         punt_window_index,
+  input  logic                               punt_window_valid,
+  input  logic [31:0]                        punt_window_data,
+  output logic                               punt_release,
+  input  logic [31:0]                        punt_head,
+  input  logic                               punt_available,
+  output logic                               punt_interrupt,     // to the management domain
+  output logic                               inject_window_write,
+  output logic [9:0]                         inject_window_index,
+  output logic [31:0]                        inject_window_data,
+  output logic                               inject_descriptor_write,
+  output logic [16:0]                        inject_descriptor,
+  input  logic                               inject_refused,
+  input  logic [10:0]                        inject_room,
+  input  logic [2:0]                         inject_waiting,
+  output logic                               host_path_reset_seen
 );
 
   localparam logic [15:0] ADDRESS_CORE_STATUS      = 16'h1000;
@@ -56,7 +76,16 @@ module core_registers
   localparam logic [15:0] ADDRESS_TABLE_WRITE      = 16'h100A;
   localparam logic [15:0] ADDRESS_PORT_CONTROL     = 16'h100B;
   localparam logic [15:0] ADDRESS_ECC_INJECT       = 16'h100C;
+  localparam logic [15:0] ADDRESS_PUNT_CONTROL     = 16'h1020;
+  localparam logic [15:0] ADDRESS_HOST_PATH_STATUS = 16'h1021;
+  localparam logic [15:0] ADDRESS_PUNT_HEAD        = 16'h1022;
+  localparam logic [15:0] ADDRESS_PUNT_RELEASE     = 16'h1023;
+  localparam logic [15:0] ADDRESS_INJECT_ROOM      = 16'h1024;
+  localparam logic [15:0] ADDRESS_INJECT_DESCRIPTOR = 16'h1025;
   localparam logic [11:0] PAGE_PORT_MAC            = 12'h101;    // 0x1010 to 0x101F
+  localparam logic [11:0] PAGE_POLICER             = 12'h103;    // 0x1030 to 0x1039 used
+  localparam logic [6:0]  PAGE_PUNT_WINDOW         = 7'b0001_010;  // 0x1400 to 0x15FF
+  localparam logic [5:0]  PAGE_INJECT_WINDOW       = 6'b0001_10;   // 0x1800 to 0x1BFF
   localparam logic [5:0]  PAGE_COUNTER             = 6'b0100_00; // 0x4000 to 0x43FF
 
   // READY
@@ -83,6 +112,7 @@ module core_registers
     ACCESS_IDLE,
     ACCESS_DECODE,
     ACCESS_COUNTER,
+    ACCESS_WINDOW,      // waiting for the punt ring
     ACCESS_ANSWER,
     ACCESS_HOLD
   } access_t;
@@ -96,11 +126,17 @@ module core_registers
   logic in_port_mac;
   logic in_counter;
   logic counter_exists;
+  logic in_policer;
+  logic in_punt_window;
+  logic in_inject_window;
 
-  assign in_port_mac    = address[15:4] == PAGE_PORT_MAC;
-  assign in_counter     = address[15:10] == PAGE_COUNTER;
-  assign counter_exists = address[9:1] < COUNTER_INDEX_W'(NUM_COUNTERS);
-  assign access_write   = access == ACCESS_DECODE && write;
+  assign in_port_mac      = address[15:4] == PAGE_PORT_MAC;
+  assign in_counter       = address[15:10] == PAGE_COUNTER;
+  assign counter_exists   = address[9:1] < COUNTER_INDEX_W'(NUM_COUNTERS);
+  assign in_policer       = address[15:4] == PAGE_POLICER && address[3:1] < 3'(PUNT_REASONS);
+  assign in_punt_window   = address[15:9] == PAGE_PUNT_WINDOW;
+  assign in_inject_window = address[15:10] == PAGE_INJECT_WINDOW;
+  assign access_write     = access == ACCESS_DECODE && write;
 
   logic [31:0] read_value;
   logic [31:0] counter_high;   // upper half of the counter latched last
@@ -118,10 +154,12 @@ module core_registers
       request_armed        <= 1'b0;
       host_acknowledge     <= 1'b0;
       counter_read_request <= 1'b0;
+      punt_window_read     <= 1'b0;
       counter_high         <= '0;
       data                 <= '0;
     end else begin
       counter_read_request <= 1'b0;
+      punt_window_read     <= 1'b0;
       if (!request)
         request_armed <= 1'b1;
       case (access)
@@ -138,6 +176,10 @@ module core_registers
             access               <= ACCESS_COUNTER;
             counter_read_request <= 1'b1;
             counter_read_index   <= address[9:1];
+          end else if (!write && in_punt_window) begin
+            access            <= ACCESS_WINDOW;
+            punt_window_read  <= 1'b1;
+            punt_window_index <= address[8:0];
           end else begin
             access         <= ACCESS_ANSWER;
             host_read_data <= write ? '0 : read_value;
@@ -149,6 +191,11 @@ module core_registers
             access         <= ACCESS_ANSWER;
             counter_high   <= counter_read_value[63:32];
             host_read_data <= counter_read_value[31:0];
+          end
+        ACCESS_WINDOW:
+          if (punt_window_valid) begin
+            access         <= ACCESS_ANSWER;
+            host_read_data <= punt_window_data;
           end
         ACCESS_ANSWER: begin
           access           <= ACCESS_HOLD;
@@ -236,6 +283,69 @@ module core_registers
       ecc_inject_armed <= 1'b0;
     end
 
+  // PUNT CONTROL AND POLICERS
+  logic punt_interrupt_enable;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      punt_enable           <= '0;
+      punt_interrupt_enable <= 1'b0;
+    end else if (access_write && address == ADDRESS_PUNT_CONTROL) begin
+      punt_enable           <= data[PUNT_REASONS-1:0];
+      punt_interrupt_enable <= data[8];
+    end
+
+  for (genvar r = 0; r < PUNT_REASONS; r++) begin : g_policer
+    always_ff @(posedge clock)
+      if (reset) begin
+        policer_rate[r]  <= '0;
+        policer_burst[r] <= '0;
+      end else if (access_write && in_policer && address[3:1] == 3'(r)) begin
+        if (address[0]) policer_burst[r] <= data[15:0];
+        else            policer_rate[r]  <= data[23:0];
+      end
+  end
+
+  always_ff @(posedge clock)
+    if (reset) punt_interrupt <= 1'b0;
+    else       punt_interrupt <= punt_available && punt_interrupt_enable;
+
+  // HOST PATH STROBES
+  // Index and data are those of the access, which stay until the next one is
+  // taken.
+  always_ff @(posedge clock)
+    if (reset) begin
+      punt_release            <= 1'b0;
+      inject_window_write     <= 1'b0;
+      inject_descriptor_write <= 1'b0;
+    end else begin
+      punt_release            <= access_write && address == ADDRESS_PUNT_RELEASE;
+      inject_window_write     <= access_write && in_inject_window;
+      inject_descriptor_write <= access_write && address == ADDRESS_INJECT_DESCRIPTOR;
+    end
+
+  assign inject_window_index = address[9:0];
+  assign inject_window_data  = data;
+  assign inject_descriptor   = data[16:0];
+
+  // HOST PATH STATUS
+  // Every core reset sets the reset bit, and only the host clears it. A
+  // refusal in the cycle of a status read stays set for the next read.
+  logic inject_refused_seen;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      host_path_reset_seen <= 1'b1;
+      inject_refused_seen  <= 1'b0;
+    end else begin
+      if (access_write && address == ADDRESS_HOST_PATH_STATUS && data[0])
+        host_path_reset_seen <= 1'b0;
+      if (access == ACCESS_DECODE && !write && address == ADDRESS_HOST_PATH_STATUS)
+        inject_refused_seen <= 1'b0;
+      if (inject_refused)
+        inject_refused_seen <= 1'b1;
+    end
+
   // FRAMES IN FLIGHT PER BANK
   logic [NUM_PORTS-1:0]   acquire_q;
   logic [NUM_PORTS-1:0]   acquire_bank_q;
@@ -309,7 +419,11 @@ module core_registers
       read_value = address[0] ? {16'd0, mac_read[15:0]} : mac_read;
     else if (in_counter)
       read_value = address[0] ? counter_high : '0;
-    else
+    else if (in_policer) begin
+      for (int r = 0; r < PUNT_REASONS; r++)
+        if (address[3:1] == 3'(r))
+          read_value = address[0] ? 32'(policer_burst[r]) : 32'(policer_rate[r]);
+    end else
       case (address)
         ADDRESS_CORE_STATUS:      read_value = {16'd0, clock_lost, 5'd0, active_bank, table_valid, free_ready_all};
         ADDRESS_FREE_COUNT:       read_value = 32'(free_count);
@@ -324,6 +438,10 @@ module core_registers
         ADDRESS_PORT_CONTROL:     read_value = 32'(port_receive_reset);
         ADDRESS_ECC_INJECT:       read_value = {ecc_inject_armed, ecc_inject_double, 10'd0, 1'b0,
                                                 ecc_inject_port, ecc_inject_second, ecc_inject_first};
+        ADDRESS_PUNT_CONTROL:     read_value = {23'd0, punt_interrupt_enable, 3'd0, punt_enable};
+        ADDRESS_HOST_PATH_STATUS: read_value = {29'd0, inject_refused_seen, punt_available, host_path_reset_seen};
+        ADDRESS_PUNT_HEAD:        read_value = punt_head;
+        ADDRESS_INJECT_ROOM:      read_value = {13'd0, inject_waiting, 5'd0, inject_room};
         default:                  read_value = '0;
       endcase
   end

@@ -25,6 +25,7 @@ module host_bus #(
   input  logic        core_acknowledge,  // asynchronous
   input  logic [31:0] core_read_data,    // stable while core_acknowledge is high
   input  logic        core_ready,        // asynchronous
+  input  logic        punt_interrupt,    // asynchronous
   output logic [7:0]  rx_delay_load_n,   // DELAYF controls of RXD and RX_CTL
   output logic [7:0]  rx_delay_move,
   output logic [7:0]  rx_delay_direction
@@ -41,11 +42,14 @@ module host_bus #(
   localparam logic [15:0] ADDRESS_MDIO_COMMAND  = 16'h0010;
   localparam logic [15:0] ADDRESS_MDIO_STATUS   = 16'h0011;
   localparam logic [15:0] ADDRESS_RX_DELAY      = 16'h0020;   // one per port, 0x0020 to 0x0027
+  localparam logic [15:0] ADDRESS_PUNT_WINDOW   = 16'h1400;   // 512 words
+  localparam logic [15:0] ADDRESS_INJECT_WINDOW = 16'h1800;   // 1024 words
 
   // SYNCHRONIZERS
   logic       pll_locked_sync;
   logic       core_ready_sync;
   logic       acknowledge_sync;
+  logic       punt_irq;
   logic [7:0] phy_irq;
 
   sync_bit u_pll_sync (
@@ -67,6 +71,13 @@ module host_bus #(
     .reset    (reset),
     .data_in  (core_acknowledge),
     .data_out (acknowledge_sync)
+  );
+
+  sync_bit u_punt_sync (
+    .clock    (clock),
+    .reset    (reset),
+    .data_in  (punt_interrupt),
+    .data_out (punt_irq)
   );
 
   for (genvar p = 0; p < 8; p++) begin : g_irq_sync
@@ -103,6 +114,7 @@ module host_bus #(
   logic        read_load;
   logic [31:0] read_data;
   logic [7:0]  status_byte;
+  logic        burst_next;
 
   assign status_byte = {core_available, refused_flag, pll_locked_sync, 5'b0_0101};
 
@@ -120,8 +132,14 @@ module host_bus #(
     .command_address (command_address),
     .command_data    (command_data),
     .read_load       (read_load),
-    .read_data       (read_data)
+    .read_data       (read_data),
+    .burst_next      (burst_next)
   );
+
+  // BURST WINDOWS
+  // A burst stops at the last word of its window.
+  assign burst_next = (command_address[15:9] == ADDRESS_PUNT_WINDOW[15:9] && command_address[8:0] != '1)
+                      || (command_address[15:10] == ADDRESS_INJECT_WINDOW[15:10] && command_address[9:0] != '1);
 
   logic command_core;
   assign command_core = command_address[15:12] != 4'd0;
@@ -178,7 +196,8 @@ module host_bus #(
   // Refused: a core access that finds the core unavailable or the previous
   // handshake unfinished, a pending access whose core becomes unavailable, and
   // a read whose response misses the end of the turnaround byte. Each access
-  // is counted once.
+  // is counted once, and every word of a burst is an access of its own, the
+  // read-ahead of a read burst included.
   assign refuse_command = command_valid && command_core
                           && (handshake != HANDSHAKE_IDLE || !core_available);
   assign refuse_pending = handshake == HANDSHAKE_WAIT && !acknowledge_sync && !core_available
@@ -375,13 +394,15 @@ module host_bus #(
   end
 
   // BOARD OUTPUTS
+  // The punt level is masked while the core is unavailable, because a core
+  // that lost its clock holds the level it had.
   always_ff @(posedge clock)
     if (reset) begin
       phy_reset_n <= '1;
       host_irq_n  <= 1'b1;
     end else begin
       phy_reset_n <= ~phy_reset;
-      host_irq_n  <= !(|(phy_irq & irq_enable));
+      host_irq_n  <= !(|(phy_irq & irq_enable) || (punt_irq && core_available));
     end
 
 endmodule

@@ -13,7 +13,8 @@ module spi_slave (
   output logic [15:0] command_address,
   output logic [31:0] command_data,
   output logic        read_load,        // read_data is taken in this cycle
-  input  logic [31:0] read_data
+  input  logic [31:0] read_data,
+  input  logic        burst_next        // command_address + 1 continues a burst
 );
 
   localparam logic [7:0] COMMAND_WRITE = 8'h02;
@@ -56,22 +57,39 @@ module spi_slave (
   assign sample = sck && !sck_last && !cs_n;
 
   // RECEIVE
+  // In a burst the count steps back 32 after each word, so every further
+  // word meets the same counts as the first: a write's data ends at 55 and a
+  // read's next word is loaded at 63. A read issues the next word on the
+  // first bit of the current one, which leaves the core handshake a word
+  // time less one bit. Issued at the load itself, one edge earlier, a burst
+  // would read two words past its end. A write moves to the next address on
+  // the word's first bit, after the access before it has been taken.
   logic [6:0]  bit_count;   // rising edges in this frame, held at 64
   logic [30:0] receive;
   logic [7:0]  command;
   logic [31:0] received;
+  logic        read_ahead;  // the next word of a read burst has been issued
+  logic        write_step;  // the write address moves on at the next word's first bit
+  logic        word_wrap;
 
   assign received  = {receive, mosi};
-  assign read_load = sample && bit_count == 7'd31 && command == COMMAND_READ;
+  assign read_load = sample && command == COMMAND_READ
+                     && (bit_count == 7'd31 || (bit_count == 7'd63 && read_ahead));
+  assign word_wrap = command == COMMAND_WRITE ? bit_count == 7'd55 && burst_next
+                                              : bit_count == 7'd63 && read_ahead;
 
   always_ff @(posedge clock) begin
     command_valid <= 1'b0;
     if (reset || cs_n) begin
-      bit_count <= '0;
-      command   <= '0;
+      bit_count  <= '0;
+      command    <= '0;
+      read_ahead <= 1'b0;
+      write_step <= 1'b0;
     end else if (sample) begin
       receive <= received[30:0];
-      if (!bit_count[6])
+      if (word_wrap)
+        bit_count <= bit_count - 7'd31;
+      else if (!bit_count[6])
         bit_count <= bit_count + 7'd1;
 
       case (bit_count)
@@ -83,13 +101,28 @@ module spi_slave (
             command_write <= 1'b0;
           end
         end
+        7'd24: if (write_step) begin
+          command_address <= command_address + 16'd1;
+          write_step      <= 1'b0;
+        end
         7'd55: if (command == COMMAND_WRITE) begin
           command_data  <= received;
           command_valid <= 1'b1;
           command_write <= 1'b1;
+          write_step    <= burst_next;
         end
         default: ;
       endcase
+
+      // Read ahead
+      if (command == COMMAND_READ && bit_count == 7'd32) begin
+        read_ahead <= burst_next;
+        if (burst_next) begin
+          command_address <= command_address + 16'd1;
+          command_valid   <= 1'b1;
+          command_write   <= 1'b0;
+        end
+      end
     end
   end
 

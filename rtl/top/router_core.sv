@@ -24,7 +24,8 @@ module router_core
   input  logic [31:0]               host_write_data,
   output logic                      host_acknowledge,
   output logic [31:0]               host_read_data,
-  output logic                      core_ready
+  output logic                      core_ready,
+  output logic                      punt_interrupt
 );
 
   localparam int W = NUM_PORTS;
@@ -120,7 +121,12 @@ module router_core
     .ecc_inject_first,
     .ecc_inject_second,
     .ecc_inject_used,
-    .port_mac
+    .port_mac,
+    .punt_enable (), .policer_rate (), .policer_burst (), .punt_window_read (), .punt_window_index (),
+    .punt_window_valid (1'b0), .punt_window_data ('0), .punt_release (), .punt_head ('0), .punt_available (1'b0),
+    .punt_interrupt, .inject_window_write (), .inject_window_index (), .inject_window_data (),
+    .inject_descriptor_write (), .inject_descriptor (), .inject_refused (1'b0), .inject_room ('0),
+    .inject_waiting ('0), .host_path_reset_seen ()
   );
 
   // COUNTERS

@@ -147,6 +147,7 @@ module router_top #(
   logic        core_acknowledge;
   logic [31:0] core_read_data;
   logic        core_ready;
+  logic        punt_interrupt;
   logic [1:0]  mdio_out;
   logic [1:0]  mdio_oe;
   logic        miso;
@@ -178,6 +179,7 @@ module router_top #(
     .core_acknowledge,
     .core_read_data,
     .core_ready,
+    .punt_interrupt,
     .rx_delay_load_n,
     .rx_delay_move,
     .rx_delay_direction
@@ -210,7 +212,8 @@ module router_top #(
     .host_write_data (core_write_data),
     .host_acknowledge(core_acknowledge),
     .host_read_data  (core_read_data),
-    .core_ready
+    .core_ready,
+    .punt_interrupt
   );
 
 endmodule

@@ -38,7 +38,27 @@ module host_core_timing
   output logic [7:0]                   ecc_inject_first,
   output logic [7:0]                   ecc_inject_second,
   input  logic                         ecc_inject_used,
-  output logic [NUM_PORTS-1:0][47:0]   port_mac
+  output logic [NUM_PORTS-1:0][47:0]   port_mac,
+  output logic [PUNT_REASONS-1:0]      punt_enable,
+  output logic [PUNT_REASONS-1:0][23:0] policer_rate,
+  output logic [PUNT_REASONS-1:0][15:0] policer_burst,
+  output logic                         punt_window_read,
+  output logic [8:0]                   punt_window_index,
+  input  logic                         punt_window_valid,
+  input  logic [31:0]                  punt_window_data,
+  output logic                         punt_release,
+  input  logic [31:0]                  punt_head,
+  input  logic                         punt_available,
+  output logic                         punt_interrupt,
+  output logic                         inject_window_write,
+  output logic [9:0]                   inject_window_index,
+  output logic [31:0]                  inject_window_data,
+  output logic                         inject_descriptor_write,
+  output logic [16:0]                  inject_descriptor,
+  input  logic                         inject_refused,
+  input  logic [10:0]                  inject_room,
+  input  logic [2:0]                   inject_waiting,
+  output logic                         host_path_reset_seen
 );
 
   logic                       counter_read_request;

@@ -23,6 +23,9 @@ module tb_host;
   localparam logic [15:0] ENDPOINT_COUNT_0 = 16'h1006, ENDPOINT_COUNT_1 = 16'h1007;
   localparam logic [15:0] STAGE_LOW = 16'h1008, STAGE_HIGH = 16'h1009, TABLE_WRITE = 16'h100A;
   localparam logic [15:0] PORT_CONTROL = 16'h100B, ECC_INJECT = 16'h100C, PORT_MAC = 16'h1010;
+  localparam logic [15:0] PUNT_CONTROL = 16'h1020, HOST_PATH_STATUS = 16'h1021, PUNT_HEAD = 16'h1022;
+  localparam logic [15:0] PUNT_RELEASE = 16'h1023, INJECT_ROOM = 16'h1024, INJECT_DESCRIPTOR = 16'h1025;
+  localparam logic [15:0] POLICER = 16'h1030;
   localparam logic [15:0] COUNTER = 16'h4000;
   localparam logic [15:0] RX_DELAY = 16'h0020;
   localparam int          DELAY_RESET = 67;      // the grade-7 start value
@@ -127,6 +130,7 @@ module tb_host;
     .core_acknowledge (core_acknowledge),
     .core_read_data   (core_read_data),
     .core_ready       (core_ready),
+    .punt_interrupt   (punt_interrupt),
     .rx_delay_load_n  (rx_delay_load_n),
     .rx_delay_move    (rx_delay_move),
     .rx_delay_direction(rx_delay_direction)
@@ -260,6 +264,26 @@ module tb_host;
   logic [NUM_COUNTERS-1:0]    count_event = '0;
   logic [NUM_PORTS-1:0][10:0] rx_byte_amount = '0;
   logic [NUM_PORTS-1:0][10:0] tx_byte_amount = '0;
+  logic [PUNT_REASONS-1:0]    punt_enable;
+  logic [PUNT_REASONS-1:0][23:0] policer_rate;
+  logic [PUNT_REASONS-1:0][15:0] policer_burst;
+  logic                       punt_window_read;
+  logic [8:0]                 punt_window_index;
+  logic                       punt_window_valid = 1'b0;
+  logic [31:0]                punt_window_data = '0;
+  logic                       punt_release;
+  logic [31:0]                punt_head = 32'h8003_5040;
+  logic                       punt_available = 1'b0;
+  logic                       punt_interrupt;
+  logic                       inject_window_write;
+  logic [9:0]                 inject_window_index;
+  logic [31:0]                inject_window_data;
+  logic                       inject_descriptor_write;
+  logic [16:0]                inject_descriptor;
+  logic                       inject_refused = 1'b0;
+  logic [10:0]                inject_room = 11'd1024;
+  logic [2:0]                 inject_waiting = 3'd0;
+  logic                       host_path_reset_seen;
 
   core_registers u_core (
     .clock            (core_clk),
@@ -285,6 +309,121 @@ module tb_host;
     .read_value     (counter_read_value),
     .ready          (counters_ready)
   );
+
+  // PUNT RING
+  // Answers each window read 1 to 4 cycles later with a word made from its
+  // index, and records the indices read.
+  int          punt_reads [$];
+  int          punt_overlaps = 0;
+  int          punt_countdown = -1;
+  int          punt_index = 0;
+  int          punt_releases = 0;
+
+  function automatic logic [31:0] punt_word(input int index);
+    return {7'(index), 9'(index) ^ 9'h1A5, 16'hC0DE ^ 16'(index * 16'd40503)};
+  endfunction
+
+  always @(posedge core_clk) begin
+    punt_window_valid <= 1'b0;
+    if (punt_countdown == 0) begin
+      punt_window_valid <= 1'b1;
+      punt_window_data  <= punt_word(punt_index);
+    end
+    if (punt_countdown >= 0)
+      punt_countdown--;
+    if (punt_window_read) begin
+      if (punt_countdown >= 0)
+        punt_overlaps++;
+      punt_index     = int'(punt_window_index);
+      punt_countdown = $urandom_range(0, 3);
+      punt_reads.push_back(punt_index);
+    end
+    if (punt_release)
+      punt_releases++;
+  end
+
+  // INJECT RING
+  // Records every window write and descriptor, and refuses a descriptor 1 or
+  // 2 cycles after its write while inject_refuse_next is set.
+  int          inject_indices [$];
+  logic [31:0] inject_data [$];
+  logic [16:0] inject_descriptors [$];
+  bit          inject_refuse_next = 1'b0;
+  int          inject_countdown = -1;
+
+  always @(posedge core_clk) begin
+    inject_refused <= 1'b0;
+    if (inject_countdown == 0)
+      inject_refused <= 1'b1;
+    if (inject_countdown >= 0)
+      inject_countdown--;
+    if (inject_window_write) begin
+      inject_indices.push_back(int'(inject_window_index));
+      inject_data.push_back(inject_window_data);
+    end
+    if (inject_descriptor_write) begin
+      inject_descriptors.push_back(inject_descriptor);
+      if (inject_refuse_next)
+        inject_countdown = $urandom_range(0, 1);
+    end
+  end
+
+  // Window words of a burst, and the words the inject model must have seen.
+  function automatic logic [31:0] inject_word(input int burst, input int index);
+    return 32'(burst * 32'h0101_0101) ^ {10'(index), 22'h2A_5A5A} ^ 32'(index * 32'h9E37);
+  endfunction
+
+  task automatic check_inject(input string name, input int burst, input int first, input int count);
+    bit same;
+    same = inject_indices.size() == count;
+    for (int w = 0; same && w < count; w++)
+      same = inject_indices[w] == first + w && inject_data[w] == inject_word(burst, first + w);
+    check_true(name, same, $sformatf("%0d window writes seen from %0d words at %0d", inject_indices.size(),
+                                     count, first));
+    inject_indices.delete();
+    inject_data.delete();
+  endtask
+
+  task automatic write_inject_burst(input string name, input int burst, input int first, input int count,
+                                    input int expected);
+    logic [31:0] words [];
+    logic [7:0]  status;
+    words = new[count];
+    foreach (words[w]) words[w] = inject_word(burst, first + w);
+    inject_indices.delete();
+    inject_data.delete();
+    burst_write(16'h1800 + 16'(first), words, status);
+    #(500);
+    check_inject(name, burst, first, expected);
+  endtask
+
+  // Reads count words from the window at first and checks them, and the
+  // window reads that the core made: one per word and the read-ahead, which
+  // stops after the window's last word.
+  task automatic read_punt_burst(input string name, input int first, input int count);
+    logic [31:0] words [];
+    logic [7:0]  status;
+    int          issued;
+    bit          same;
+    punt_reads.delete();
+    burst_read(16'h1400 + 16'(first), count, words, status);
+    #(1000);
+    same = 1'b1;
+    foreach (words[w])
+      if (words[w] !== (first + w < 512 ? punt_word(first + w) : 32'd0)) begin
+        if (same)
+          $display("word %0d read 0x%08h, expected 0x%08h", w, words[w], punt_word(first + w));
+        same = 1'b0;
+      end
+    check_true(name, same, $sformatf("burst of %0d words at %0d", count, first));
+    issued = first + count + 1 > 512 ? 512 - first : count + 1;
+    same = punt_reads.size() == issued;
+    for (int r = 0; same && r < issued; r++)
+      same = punt_reads[r] == first + r;
+    check_true("burst_read_ahead", same,
+               $sformatf("%0d window reads for %0d words at %0d, %0d expected", punt_reads.size(), count, first,
+                         issued));
+  endtask
 
   // MDIO BUSES
   logic [1:0] phy_drive;
@@ -341,16 +480,18 @@ module tb_host;
     end
   end
 
-  // Sends the bytes (byte 0 in bits 63:56), or only the first `bits` bits, and
-  // returns what MISO gave.
-  // Chip select spacing and the MOSI change 40 ns after each rising edge are
-  // the worst that the SPI timing allows.
-  task automatic spi_frame(input logic [63:0] send, input int bytes, input int bits,
-                           output logic [63:0] received);
+  // Sends the bytes, or only the first `bits` bits, and returns what MISO
+  // gave. Chip select spacing and the MOSI change 40 ns after each rising
+  // edge are the worst that the SPI timing allows.
+  task automatic spi_transfer(input logic [7:0] send [], input int bits, output logic [7:0] received []);
+    int bytes;
+    bytes = send.size();
+    received = new[bytes];
+    foreach (received[b]) received[b] = '0;
     #($urandom_range(0, 39999) * 1ps);
     spi_cs_n = 1'b0;
     cs_changed = $realtime;
-    spi_mosi = send[63];
+    spi_mosi = send[0][7];
     if (CS_SPACING > sck_half) #(CS_SPACING - sck_half);
     for (int i = 0; i < bits && i < 8 * bytes; i++) begin
       #(sck_half);
@@ -360,10 +501,10 @@ module tb_host;
       if ($realtime - miso_changed < miso_setup)
         miso_setup = $realtime - miso_changed;
       if (!spi_miso_oe) enable_errors++;
-      received[63 - i] = spi_miso;
+      received[i / 8][7 - i % 8] = spi_miso;
       #(MOSI_HOLD);
       if (i + 1 < 8 * bytes)
-        spi_mosi = send[62 - i];
+        spi_mosi = send[(i + 1) / 8][7 - (i + 1) % 8];
       #(sck_half - MOSI_HOLD);
       spi_sck = 1'b0;
     end
@@ -371,6 +512,50 @@ module tb_host;
     spi_cs_n = 1'b1;
     cs_changed = $realtime;
     #(CS_SPACING);
+  endtask
+
+  // The same for up to eight bytes, byte 0 in bits 63:56.
+  task automatic spi_frame(input logic [63:0] send, input int bytes, input int bits,
+                           output logic [63:0] received);
+    logic [7:0] send_bytes [];
+    logic [7:0] received_bytes [];
+    send_bytes = new[bytes];
+    foreach (send_bytes[b]) send_bytes[b] = send[63 - 8 * b -: 8];
+    spi_transfer(send_bytes, bits, received_bytes);
+    received = '0;
+    foreach (received_bytes[b]) received[63 - 8 * b -: 8] = received_bytes[b];
+  endtask
+
+  // BURSTS
+  task automatic burst_write(input logic [15:0] address, input logic [31:0] words [],
+                             output logic [7:0] status);
+    logic [7:0] send [];
+    logic [7:0] received [];
+    send = new[3 + 4 * words.size()];
+    send[0] = 8'h02;
+    send[1] = address[15:8];
+    send[2] = address[7:0];
+    foreach (words[w])
+      for (int b = 0; b < 4; b++)
+        send[3 + 4 * w + b] = words[w][31 - 8 * b -: 8];
+    spi_transfer(send, 8 * send.size(), received);
+    status = received[0];
+  endtask
+
+  task automatic burst_read(input logic [15:0] address, input int count, output logic [31:0] words [],
+                            output logic [7:0] status);
+    logic [7:0] send [];
+    logic [7:0] received [];
+    send = new[4 + 4 * count];
+    foreach (send[b]) send[b] = '0;
+    send[0] = 8'h03;
+    send[1] = address[15:8];
+    send[2] = address[7:0];
+    spi_transfer(send, 8 * send.size(), received);
+    status = received[0];
+    words = new[count];
+    foreach (words[w])
+      words[w] = {received[4 + 4 * w], received[5 + 4 * w], received[6 + 4 * w], received[7 + 4 * w]};
   endtask
 
   task automatic spi_write(input logic [15:0] address, input logic [31:0] data,
@@ -451,7 +636,7 @@ module tb_host;
 
   always @(posedge u_host.response_valid)
     if (!core_write && u_host.handshake != 0 && core_read_data === u_host.response_data
-        && u_host.acknowledge_sync) begin
+        && u_host.acknowledge_sync && !u_host.u_spi.read_ahead) begin
       round_trips++;
       if ($realtime - address_done > round_trip_pins) round_trip_pins = $realtime - address_done;
       if ($realtime - request_rose > round_trip_handshake) round_trip_handshake = $realtime - request_rose;
@@ -547,13 +732,15 @@ module tb_host;
                                 : (c < NUM_PORTS * PORT_COUNTERS && c % PORT_COUNTERS == int'(CNT_TX_BYTES))
                                 ? longint'(tx_byte_amount[c / PORT_COUNTERS]) : 1;
 
-  task automatic expect_counter(input int c);
+  task automatic expect_counter(input int c, input string name = "counter_read");
     logic [31:0] low;
     logic [31:0] high;
     read_register(COUNTER + 16'(2 * c), low);
     read_register(COUNTER + 16'(2 * c + 1), high);
-    check_value("counter_read", {high, low}, 64'(counter_reference[c]));
+    check_value(name, {high, low}, 64'(counter_reference[c]));
   endtask
+
+  port_counter_t host_path_numbers [4] = '{CNT_PUNTED, CNT_PUNT_POLICED, CNT_PUNT_FULL, CNT_PUNT_WITHDRAWN};
 
   // PENDING ACCESS AND CORE RESET
   realtime acknowledge_delay = 100.0;
@@ -814,6 +1001,145 @@ module tb_host;
       expect_register("port_mac", PORT_MAC + 16'(2 * p + 1), 32'h0000_A000 + 32'(p));
     end
 
+    // HOST PATH STATUS
+    expect_register("host_path_status", HOST_PATH_STATUS, 32'd1);
+    check_value("host_path_status", 64'(host_path_reset_seen), 64'd1);
+    write_register(HOST_PATH_STATUS, 32'hFFFF_FFFE);
+    expect_register("host_path_status", HOST_PATH_STATUS, 32'd1);
+    write_register(HOST_PATH_STATUS, 32'h0000_0001);
+    expect_register("host_path_status", HOST_PATH_STATUS, 32'd0);
+    check_value("host_path_status", 64'(host_path_reset_seen), 64'd0);
+    punt_available = 1'b1;
+    expect_register("host_path_status", HOST_PATH_STATUS, 32'd2);
+    punt_available = 1'b0;
+    expect_register("host_path_status", HOST_PATH_STATUS, 32'd0);
+
+    // PUNT CONTROL AND POLICERS
+    expect_register("punt_control", PUNT_CONTROL, 32'd0);
+    write_register(PUNT_CONTROL, 32'hFFFF_FFFF);
+    expect_register("punt_control", PUNT_CONTROL, 32'h0000_011F);
+    check_value("punt_control", 64'(punt_enable), 64'h1F);
+    write_register(PUNT_CONTROL, 32'h0000_0015);
+    expect_register("punt_control", PUNT_CONTROL, 32'h0000_0015);
+    check_value("punt_control", 64'(punt_enable), 64'h15);
+    for (int r = 0; r < PUNT_REASONS; r++) begin
+      write_register(POLICER + 16'(2 * r), 32'hA500_0000 | 32'(r * 32'h0012_3457 + 1));
+      write_register(POLICER + 16'(2 * r + 1), 32'hFFFF_0000 | 32'(16'h1111 * 16'(r + 1)));
+    end
+    for (int r = 0; r < PUNT_REASONS; r++) begin
+      expect_register("policer", POLICER + 16'(2 * r), 32'(24'(r * 32'h0012_3457 + 1)));
+      expect_register("policer", POLICER + 16'(2 * r + 1), 32'(16'h1111 * 16'(r + 1)));
+      check_value("policer", 64'(policer_rate[r]), 64'(24'(r * 32'h0012_3457 + 1)));
+      check_value("policer", 64'(policer_burst[r]), 64'(16'h1111 * 16'(r + 1)));
+    end
+    write_register(POLICER + 16'(2 * PUNT_REASONS), 32'hFFFF_FFFF);
+    expect_register("policer", POLICER + 16'(2 * PUNT_REASONS), 32'd0);
+    expect_register("policer", POLICER + 16'hF, 32'd0);
+    check_value("policer", 64'(policer_rate[0]), 64'h1);
+
+    // PUNT HEAD AND RELEASE
+    expect_register("punt_head", PUNT_HEAD, 32'h8003_5040);
+    punt_head = 32'h0001_25EE;
+    expect_register("punt_head", PUNT_HEAD, 32'h0001_25EE);
+    begin
+      int releases_before;
+      releases_before = punt_releases;
+      write_register(PUNT_RELEASE, 32'd0);
+      #(500);
+      check_value("punt_release", 64'(punt_releases - releases_before), 64'd1);
+      expect_register("punt_release", PUNT_RELEASE, 32'd0);
+      #(500);
+      check_value("punt_release", 64'(punt_releases - releases_before), 64'd1);
+    end
+
+    // INJECT ROOM AND DESCRIPTORS
+    inject_waiting = 3'd4;
+    expect_register("inject_room", INJECT_ROOM, 32'h0004_0400);
+    inject_room = 11'd37;
+    inject_waiting = 3'd0;
+    expect_register("inject_room", INJECT_ROOM, 32'h0000_0025);
+    inject_descriptors.delete();
+    write_register(INJECT_DESCRIPTOR, 32'hFFFD_C5EE);
+    #(500);
+    check_true("inject_descriptor", inject_descriptors.size() == 1 && inject_descriptors[0] == 17'h1_C5EE,
+               $sformatf("%0d descriptors written", inject_descriptors.size()));
+    expect_register("inject_refused", HOST_PATH_STATUS, 32'd0);
+    inject_refuse_next = 1'b1;
+    write_register(INJECT_DESCRIPTOR, 32'h0000_603B);
+    inject_refuse_next = 1'b0;
+    expect_register("inject_refused", HOST_PATH_STATUS, 32'd4);
+    expect_register("inject_refused", HOST_PATH_STATUS, 32'd0);
+    write_register(INJECT_DESCRIPTOR, 32'h0000_603C);
+    expect_register("inject_refused", HOST_PATH_STATUS, 32'd0);
+    check_value("inject_descriptor", 64'(inject_descriptors.size()), 64'd3);
+    expect_register("inject_descriptor", INJECT_DESCRIPTOR, 32'd0);
+
+    // PUNT INTERRUPT
+    // The PHY interrupts are all masked here.
+    punt_available = 1'b1;
+    #(300);
+    check_value("punt_interrupt", 64'(host_irq_n), 64'd1);
+    write_register(PUNT_CONTROL, 32'h0000_0115);
+    #(300);
+    check_value("punt_interrupt", 64'(host_irq_n), 64'd0);
+    check_value("punt_interrupt", 64'(punt_enable), 64'h15);
+    punt_available = 1'b0;
+    #(300);
+    check_value("punt_interrupt", 64'(host_irq_n), 64'd1);
+    punt_available = 1'b1;
+    #(300);
+    check_value("punt_interrupt", 64'(host_irq_n), 64'd0);
+    write_register(PUNT_CONTROL, 32'h0000_0015);
+    #(300);
+    check_value("punt_interrupt", 64'(host_irq_n), 64'd1);
+    punt_available = 1'b0;
+
+    // BURSTS
+    begin
+      logic [31:0] refused_before;
+      logic [31:0] refused_after;
+      logic [31:0] words [];
+      read_register(REFUSED_COUNT, refused_before);
+
+      // Inject window writes, one window write per word
+      write_inject_burst("burst_write", 1, 0, 1, 1);
+      write_inject_burst("burst_write", 2, 0, 2, 2);
+      write_inject_burst("burst_write", 3, 17, 3, 3);
+      write_inject_burst("burst_write", 4, 100, 64, 64);
+      write_inject_burst("burst_write", 5, 0, 381, 381);
+      write_inject_burst("burst_write", 6, 643, 381, 381);
+      write_inject_burst("burst_window_end", 7, 1022, 4, 2);
+
+      // Punt window reads
+      read_punt_burst("burst_read", 0, 1);
+      read_punt_burst("burst_read", 0, 2);
+      read_punt_burst("burst_read", 5, 3);
+      read_punt_burst("burst_read", 200, 97);
+      read_punt_burst("burst_read", 0, 381);
+      read_punt_burst("burst_read", 131, 381);
+      read_punt_burst("burst_window_end", 509, 5);
+      check_value("burst_read_ahead", 64'(punt_overlaps), 64'd0);
+
+      // Other addresses take one word
+      write_register(STAGE_HIGH, 32'h1357_9BDF);
+      words = new[3];
+      words[0] = 32'h0BAD_CAFE;
+      words[1] = 32'hDEAD_BEEF;
+      words[2] = 32'h1111_2222;
+      inject_indices.delete();
+      burst_write(STAGE_LOW, words, status);
+      expect_register("burst_other", STAGE_LOW, 32'h0BAD_CAFE);
+      expect_register("burst_other", STAGE_HIGH, 32'h1357_9BDF);
+      punt_reads.delete();
+      burst_read(STAGE_LOW, 3, words, status);
+      check_true("burst_other", words[0] == 32'h0BAD_CAFE && words[1] == 0 && words[2] == 0
+                 && punt_reads.size() == 0 && inject_indices.size() == 0,
+                 $sformatf("read 0x%08h 0x%08h 0x%08h", words[0], words[1], words[2]));
+
+      read_register(REFUSED_COUNT, refused_after);
+      check_value("burst_refused", 64'(refused_after), 64'(refused_before));
+    end
+
     // FRAMES IN FLIGHT
     bank_traffic = 1'b1;
     #(20000);
@@ -847,6 +1173,21 @@ module tb_host;
       expect_counter(c);
     expect_counter(64);
     expect_counter(NUM_COUNTERS - 1);
+    for (int p = 0; p < NUM_PORTS; p++)
+      foreach (host_path_numbers[n])
+        expect_counter(p * PORT_COUNTERS + int'(host_path_numbers[n]), "host_counters");
+    for (int c = CNT_INJECTED; c < NUM_COUNTERS; c++)
+      expect_counter(c, "host_counters");
+    begin
+      bit all_counted;
+      all_counted = 1'b1;
+      for (int p = 0; p < NUM_PORTS; p++)
+        foreach (host_path_numbers[n])
+          all_counted &= counter_reference[p * PORT_COUNTERS + int'(host_path_numbers[n])] > 0;
+      for (int c = CNT_INJECTED; c < NUM_COUNTERS; c++)
+        all_counted &= counter_reference[c] > 0;
+      check_true("host_counters", all_counted, "a host path counter saw no event");
+    end
     expect_register("counter_read", COUNTER + 16'(2 * NUM_COUNTERS), 32'd0);
     expect_register("counter_read", COUNTER + 16'(2 * NUM_COUNTERS + 1), 32'd0);
 
@@ -917,8 +1258,32 @@ module tb_host;
     write_register(BANK_CONTROL, 32'h8000_0001);
     write_register(PORT_MAC, 32'h0102_0304);
     write_register(QUEUE_FRACTION, 32'd2);
+    write_register(HOST_PATH_STATUS, 32'd1);
+    write_register(PUNT_CONTROL, 32'h0000_0100);
+    punt_available = 1'b1;
+    #(300);
+    check_value("punt_interrupt", 64'(host_irq_n), 64'd0);
     write_register(CONTROL, 32'h0000_0001);
     check_value("soft_reset", 64'(core_soft_reset), 64'd1);
+    check_value("punt_interrupt", 64'(host_irq_n), 64'd1);
+
+    // Refused bursts count every word, and a read burst its read-ahead too.
+    begin
+      logic [31:0] refused_before;
+      logic [31:0] refused_after;
+      logic [31:0] words [];
+      read_register(REFUSED_COUNT, refused_before);
+      write_inject_burst("burst_refused", 8, 5, 3, 0);
+      punt_reads.delete();
+      burst_read(16'h1400 + 16'd7, 3, words, status);
+      check_true("burst_refused", words[0] == 0 && words[1] == 0 && words[2] == 0 && punt_reads.size() == 0,
+                 $sformatf("read 0x%08h 0x%08h 0x%08h with %0d window reads", words[0], words[1], words[2],
+                           punt_reads.size()));
+      read_register(REFUSED_COUNT, refused_after);
+      check_value("burst_refused", 64'(refused_after), 64'(refused_before + 7));
+      status_byte(status);
+      check_value("burst_refused", 64'(status[6]), 64'd1);
+    end
     write_register(RX_DELAY + 16'd2, 32'd10);
     settle_delay("rx_delay_core_reset", 2, 10);
     status_byte(status);
@@ -930,6 +1295,12 @@ module tb_host;
     expect_register("soft_reset", BANK_CONTROL, 32'd0);
     expect_register("soft_reset", PORT_MAC, 32'd0);
     check_value("soft_reset", 64'(port_mac[0]), 64'd0);
+    expect_register("host_path_status", HOST_PATH_STATUS, 32'd3);
+    check_value("host_path_status", 64'(host_path_reset_seen), 64'd1);
+    expect_register("soft_reset", PUNT_CONTROL, 32'd0);
+    expect_register("soft_reset", POLICER + 16'd8, 32'd0);
+    check_value("punt_interrupt", 64'(host_irq_n), 64'd1);
+    punt_available = 1'b0;
     expect_counter(64);
     expect_register("rx_delay_core_reset", RX_DELAY + 16'd2, delay_word(1'b0, 10, 10));
 
@@ -1020,7 +1391,7 @@ module tb_host;
   end
 
   initial begin
-    #20ms;
+    #60ms;
     $fatal(1, "time-out");
   end
 
