@@ -101,22 +101,22 @@ if [ "${1:-}" = "--demo" ]; then
 fi
 
 # PLANTED RTL FAULTS
-# With --plants each copy of host_bus.sv carries one fault in the receive
-# delay stepping, and tb_host must fail on the named check.
+# With --plants each copy of a host unit carries one fault, and tb_host must
+# fail on the named check. The file is host_bus.sv unless a plant names it.
 if [ "${1:-}" = "--plants" ]; then
   plant() {
-    local name=$1 change=$2 check=$3
+    local name=$1 change=$2 check=$3 file=${4:-host_bus.sv}
     local dir="$out/plant_$name"
     rm -rf "$dir"
     mkdir -p "$dir"
-    sed "$change" rtl/host/host_bus.sv > "$dir/host_bus.sv"
-    if cmp -s rtl/host/host_bus.sv "$dir/host_bus.sv"; then
-      record "plant_$name" 1 "$dir/host_bus.sv"
+    sed "$change" "rtl/host/$file" > "$dir/$file"
+    if cmp -s "rtl/host/$file" "$dir/$file"; then
+      record "plant_$name" 1 "$dir/$file"
       return
     fi
     verilator --binary --timing -O2 -j "${VERILATOR_JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style \
       --top-module tb_host -Mdir "$dir/obj" -o sim "$here/lint.vlt" $common \
-      ${units/rtl\/host\/host_bus.sv/$dir/host_bus.sv} "$here/host_check_pkg.sv" \
+      ${units/rtl\/host\/$file/$dir/$file} "$here/host_check_pkg.sv" \
       "$root/tb/primitives/DELAYF.sv" "$here/mdio_slow_phy.sv" "$here/tb_host.sv" > "$dir/build.log" 2>&1
     "$dir/obj/sim" > "$dir/run.log" 2>&1
     grep -q "^FAIL $check" "$dir/run.log"
@@ -135,6 +135,43 @@ if [ "${1:-}" = "--plants" ]; then
      s/delay_applied\[p\] <= delay_applied\[p\] + 7'd1;/delay_applied[p] <= rx_delay_direction[p] ? delay_applied[p] - 7'd1 : delay_applied[p] + 7'd1;/;
      s/assign rx_delay_direction\[p\] = 1'b0;/assign rx_delay_direction[p] = delay_requested[p] < delay_applied[p];/" \
     rx_delay_reversal
+
+  # Bursts
+  plant write_address_stays "s/write_step    <= burst_next;/write_step    <= 1'b0;/" burst_write spi_slave.sv
+  plant no_read_ahead "s/read_ahead <= burst_next;/read_ahead <= 1'b0;/" burst_read spi_slave.sv
+  plant read_ahead_at_load "s/if (command == COMMAND_READ \&\& bit_count == 7'd32) begin/if (read_load) begin/" \
+    burst_read_ahead spi_slave.sv
+  plant read_ahead_refusals "s/if (command == COMMAND_READ \&\& bit_count == 7'd32) begin/if (read_load) begin/" \
+    burst_refused spi_slave.sv
+  plant window_end_passed "s/ \&\& command_address\[8:0\] != '1//; s/ \&\& command_address\[9:0\] != '1//" \
+    burst_window_end
+  plant every_address_bursts "s/assign burst_next = (/assign burst_next = 1'b1 || (/" burst_other
+  plant window_answer_early "s/if (punt_window_valid) begin/if (1'b1) begin/" burst_read core_registers.sv
+  plant inject_index_short "s/assign inject_window_index = address\[9:0\];/assign inject_window_index = {1'b0, address[8:0]};/" \
+    burst_write core_registers.sv
+
+  # Host path registers
+  plant status_clear_any "s/address == ADDRESS_HOST_PATH_STATUS \&\& data\[0\])/address == ADDRESS_HOST_PATH_STATUS)/" \
+    host_path_status core_registers.sv
+  plant refused_kept "s/if (access == ACCESS_DECODE \&\& !write \&\& address == ADDRESS_HOST_PATH_STATUS)/if (1'b0)/" \
+    inject_refused core_registers.sv
+  plant enable_shifted "s/punt_enable           <= data\[PUNT_REASONS-1:0\];/punt_enable <= data[PUNT_REASONS:1];/" \
+    punt_control core_registers.sv
+  plant policer_halves "s/if (address\[0\]) policer_burst\[r\]/if (!address[0]) policer_burst[r]/" policer core_registers.sv
+  plant head_bit_lost "s/read_value = punt_head;/read_value = {1'b0, punt_head[30:0]};/" punt_head core_registers.sv
+  plant release_on_read "s/punt_release            <= access_write \&\&/punt_release <= access == ACCESS_DECODE \&\&/" \
+    punt_release core_registers.sv
+  plant room_waiting_lost "s/{13'd0, inject_waiting, 5'd0, inject_room}/{21'd0, inject_room}/" inject_room core_registers.sv
+  plant descriptor_class_lost "s/assign inject_descriptor   = data\[16:0\];/assign inject_descriptor = {1'b0, data[15:0]};/" \
+    inject_descriptor core_registers.sv
+
+  # Interrupt
+  plant interrupt_unmasked "s/punt_interrupt <= punt_available \&\& punt_interrupt_enable;/punt_interrupt <= punt_available;/" \
+    punt_interrupt core_registers.sv
+  plant interrupt_without_core "s/(punt_irq \&\& core_available)/punt_irq/" punt_interrupt
+
+  # Counters: the inject counters taken as ECC counters
+  plant inject_counters_wide "s/^      return KIND_EVENT;$/      return KIND_ECC;/" host_counters counter_bank.sv
 fi
 
 # FOUR-STATE RUNS

@@ -388,13 +388,16 @@ module tb_host;
                                     input int expected);
     logic [31:0] words [];
     logic [7:0]  status;
+    int          requests_before;
     words = new[count];
     foreach (words[w]) words[w] = inject_word(burst, first + w);
     inject_indices.delete();
     inject_data.delete();
+    requests_before = core_requests;
     burst_write(16'h1800 + 16'(first), words, status);
     #(500);
     check_inject(name, burst, first, expected);
+    check_value(name, 64'(core_requests - requests_before), 64'(expected));
   endtask
 
   // Reads count words from the window at first and checks them, and the
@@ -405,7 +408,9 @@ module tb_host;
     logic [7:0]  status;
     int          issued;
     bit          same;
+    int          requests_before;
     punt_reads.delete();
+    requests_before = core_requests;
     burst_read(16'h1400 + 16'(first), count, words, status);
     #(1000);
     same = 1'b1;
@@ -423,6 +428,7 @@ module tb_host;
     check_true("burst_read_ahead", same,
                $sformatf("%0d window reads for %0d words at %0d, %0d expected", punt_reads.size(), count, first,
                          issued));
+    check_value(name, 64'(core_requests - requests_before), 64'(issued));
   endtask
 
   // MDIO BUSES
@@ -632,7 +638,12 @@ module tb_host;
   realtime round_trip_handshake = 0.0;
   int      round_trips = 0;
 
-  always @(posedge core_request) request_rose = $realtime;
+  int core_requests = 0;
+
+  always @(posedge core_request) begin
+    request_rose = $realtime;
+    core_requests++;
+  end
 
   always @(posedge u_host.response_valid)
     if (!core_write && u_host.handshake != 0 && core_read_data === u_host.response_data
@@ -1253,6 +1264,25 @@ module tb_host;
     // The PLL loss is repeated so that the first status byte after the
     // relock meets the core's reset at several phases.
     repeat (6) reset_during_access(AT_REQUEST, FREE_COUNT, 1'b0, 1'b1);
+
+    // PUNT INTERRUPT WITHOUT A CORE CLOCK
+    // A stopped core holds its interrupt level, which the management side
+    // must mask.
+    write_register(PUNT_CONTROL, 32'h0000_0100);
+    punt_available = 1'b1;
+    #(300);
+    check_value("punt_interrupt", 64'(host_irq_n), 64'd0);
+    pll_locked = 1'b0;
+    core_clock_run = 1'b0;
+    #(300);
+    check_value("punt_interrupt", 64'(punt_interrupt), 64'd1);
+    check_value("punt_interrupt", 64'(host_irq_n), 64'd1);
+    core_clock_run = 1'b1;
+    pll_locked = 1'b1;
+    wait_core_ready();
+    check_value("punt_interrupt", 64'(host_irq_n), 64'd1);
+    expect_register("host_path_status", HOST_PATH_STATUS, 32'd3);
+    punt_available = 1'b0;
 
     // SOFT RESET
     write_register(BANK_CONTROL, 32'h8000_0001);
