@@ -165,6 +165,10 @@ if [ "${1:-}" = "--plants" ]; then
   plant descriptor_class_lost "s/assign inject_descriptor   = data\[16:0\];/assign inject_descriptor = {1'b0, data[15:0]};/" \
     inject_descriptor core_registers.sv
 
+  plant reset_not_seen "s/host_path_reset_seen <= 1'b1;/host_path_reset_seen <= 1'b0;/" burst_reset core_registers.sv
+  plant stale_refused_data "s/^      response_data  <= '0;/      response_data  <= response_data;/" burst_refused
+  plant stale_pending_data "s/^        response_data  <= '0;/        response_data  <= core_read_data;/" burst_reset
+
   # Interrupt
   plant interrupt_unmasked "s/punt_interrupt <= punt_available \&\& punt_interrupt_enable;/punt_interrupt <= punt_available;/" \
     punt_interrupt core_registers.sv

@@ -1293,6 +1293,7 @@ module tb_host;
     punt_available = 1'b1;
     #(300);
     check_value("punt_interrupt", 64'(host_irq_n), 64'd0);
+    expect_register("soft_reset", FREE_COUNT, 32'hBEE);
     write_register(CONTROL, 32'h0000_0001);
     check_value("soft_reset", 64'(core_soft_reset), 64'd1);
     check_value("punt_interrupt", 64'(host_irq_n), 64'd1);
@@ -1333,6 +1334,58 @@ module tb_host;
     punt_available = 1'b0;
     expect_counter(64);
     expect_register("rx_delay_core_reset", RX_DELAY + 16'd2, delay_word(1'b0, 10, 10));
+
+    // CORE RESET IN THE MIDDLE OF BURSTS
+    // Words after the reset are refused, so the inject ring sees exactly the
+    // words before it, and the read returns zeros from the word in flight on.
+    write_register(HOST_PATH_STATUS, 32'd1);
+    begin
+      logic [31:0] words [];
+      bit          same;
+      words = new[40];
+      foreach (words[w]) words[w] = inject_word(9, w);
+      inject_indices.delete();
+      inject_data.delete();
+      fork
+        burst_write(16'h1800, words, status);
+        begin
+          wait (inject_indices.size() == 10);
+          core_hold = 1'b1;
+        end
+      join
+      same = inject_indices.size() == 10;
+      foreach (inject_indices[w])
+        same &= inject_indices[w] == w && inject_data[w] == inject_word(9, w);
+      check_true("burst_reset", same, $sformatf("%0d window writes kept of 40", inject_indices.size()));
+      core_hold = 1'b0;
+      wait_core_ready();
+      expect_register("burst_reset", HOST_PATH_STATUS, 32'd1);
+      write_register(HOST_PATH_STATUS, 32'd1);
+
+      punt_reads.delete();
+      fork
+        burst_read(16'h1400, 40, words, status);
+        begin
+          wait (punt_reads.size() == 10);
+          core_hold = 1'b1;
+        end
+      join
+      same = 1'b1;
+      foreach (words[w])
+        if (w < 9)
+          same &= words[w] == punt_word(w);
+        else if (w == 9)
+          same &= words[w] == punt_word(w) || words[w] == 0;
+        else
+          same &= words[w] == 0;
+      check_true("burst_reset", same && punt_reads.size() == 10,
+                 $sformatf("read words 8 to 10 as 0x%08h 0x%08h 0x%08h with %0d window reads", words[8], words[9],
+                           words[10], punt_reads.size()));
+      core_hold = 1'b0;
+      wait_core_ready();
+      expect_register("burst_reset", HOST_PATH_STATUS, 32'd1);
+      read_punt_burst("burst_reset", 3, 2);
+    end
 
     // RESPONSE LATER THAN THE TURNAROUND BYTE
     // A slow core clock stretches the round trip past the turnaround byte. The
