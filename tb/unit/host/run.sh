@@ -88,8 +88,8 @@ if [ "${1:-}" = "--demo" ]; then
   for name in counter_window counter_monotonic counter_exact clear_read read_after_write collisions; do
     demo tb_counter_bank "$name"
   done
-  for name in $(grep -ohE '(check_value|check_true|expect_register)\("[a-z_]+"' "$here/tb_host.sv" \
-                | sed -E 's/.*\("//; s/"$//' | sort -u) collisions; do
+  for name in $(grep -ohE '(check_value|check_true|expect_register|read_punt_burst|write_inject_burst)\("[a-z_]+"|expect_counter\([^"]*"[a-z_]+"' \
+                  "$here/tb_host.sv" | grep -oE '"[a-z_]+"' | tr -d '"' | sort -u) collisions; do
     demo tb_host "$name"
   done
 
