@@ -123,7 +123,7 @@ module router_core
     .ecc_inject_used,
     .port_mac,
     .punt_enable (), .policer_rate (), .policer_burst (), .punt_window_read (), .punt_window_index (),
-    .punt_window_valid (1'b0), .punt_window_data ('0), .punt_release (), .punt_head ('0), .punt_available (1'b0),
+    .punt_window_valid (1'b1), .punt_window_data ('0), .punt_release (), .punt_head ('0), .punt_available (1'b0),
     .punt_interrupt, .inject_window_write (), .inject_window_index (), .inject_window_data (),
     .inject_descriptor_write (), .inject_descriptor (), .inject_refused (1'b0), .inject_room ('0),
     .inject_waiting ('0), .host_path_reset_seen ()
