@@ -19,6 +19,7 @@ module ipv4_engine
   input  logic                      table_valid,
   input  logic                      active_bank,
   input  logic [1:0][ENDPOINT_W:0]  endpoint_count,
+  input  logic [PUNT_REASONS-1:0]   punt_enable,        // one bit per punt_reason_t
 
   // TABLE COPY PORT
   input  logic                      table_hold,
@@ -27,9 +28,9 @@ module ipv4_engine
   input  logic [40:0]               endpoint_data,      // {routed, next hop, first address}
   output logic                      hop_class_read,
   output logic [9:0]                hop_class_address,
-  input  logic [3:0]                hop_class_data,
+  input  logic [4:0]                hop_class_data,     // {host, valid, port}
 
-  // DESCRIPTOR AND DROP
+  // DESCRIPTOR, DROP AND PUNT
   output logic                      desc_valid,
   input  logic                      desc_ready,
   output descriptor_t               desc,
@@ -37,6 +38,11 @@ module ipv4_engine
   output logic                      drop_valid,
   input  logic                      drop_ready,
   output logic [CHUNK_W-1:0]        drop_head,
+  output logic                      punt_valid,
+  input  logic                      punt_ready,
+  output logic [CHUNK_W-1:0]        punt_head,
+  output punt_reason_t              punt_reason,
+  output logic [10:0]               punt_cost,          // policer tokens
 
   // EVENTS
   output logic [1:0]                bank_acquire,       // one bit per bank
@@ -67,10 +73,14 @@ module ipv4_engine
   logic [TAG_W-1:0]   capture_tag;
   logic               capture_short;
   logic               da_match;
+  logic               da_broadcast;
+  logic               da_link_local;      // 01:00:5E:00:00:xx
   logic               type_match;
+  logic               arp_mode;           // ARP frame with its punt enabled
   logic [3:0]         version;
   logic [3:0]         ihl;
   logic               length_ok;
+  logic [10:0]        capture_cost;
   logic               ttl_ok;
   logic [5:0]         capture_dscp;
   logic [31:0]        capture_destination;
@@ -85,6 +95,7 @@ module ipv4_engine
   logic [15:0] word_high;
   logic [15:0] sum_low;
   logic [15:0] sum_high;
+  logic        arp_type;
 
   assign take = record_full && state == S_IDLE;
 
@@ -101,6 +112,7 @@ module ipv4_engine
   assign header_end = head_entry.kind == ENTRY_DATA && entry_index == last_entry && head_entry.count != 2'd0;
   assign sum_low = entry_index >= 5'd4 ? word_low : 16'd0;
   assign sum_high = entry_index >= 5'd3 && entry_index != last_entry ? word_high : 16'd0;
+  assign arp_type = data[15:0] == 16'h0608;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -120,26 +132,46 @@ module ipv4_engine
           last_entry <= 5'd8;
           capture_tag <= head_tag;
           capture_short <= 1'b0;
+          arp_mode <= 1'b0;
           checksum_sum <= '0;
           da_match <= data == {port_mac[23:16], port_mac[31:24], port_mac[39:32], port_mac[47:40]};
+          da_broadcast <= data == 32'hFFFF_FFFF;
+          da_link_local <= data == 32'h005E_0001;
         end else begin
           entry_index <= entry_index + 5'd1;
           checksum_sum <= checksum_sum + 21'(sum_low) + 21'(sum_high);
           case (entry_index)
-            5'd1: da_match <= da_match && data[15:0] == {port_mac[7:0], port_mac[15:8]};
+            5'd1: begin
+              da_match <= da_match && data[15:0] == {port_mac[7:0], port_mac[15:8]};
+              da_broadcast <= da_broadcast && data[15:0] == 16'hFFFF;
+              da_link_local <= da_link_local && data[7:0] == 8'h00;
+            end
             5'd3: begin
               type_match <= data[15:0] == 16'h0008;
+              arp_mode <= arp_type && punt_enable[PUNT_ARP];
               version <= data[23:20];
               ihl <= data[19:16];
               capture_dscp <= data[31:26];
-              last_entry <= data[19:16] < 4'd5 ? 5'd8 : 5'(data[19:16]) + 5'd3;
+              if (arp_type && punt_enable[PUNT_ARP])
+                last_entry <= 5'd10;
+              else
+                last_entry <= data[19:16] < 4'd5 ? 5'd8 : 5'(data[19:16]) + 5'd3;
             end
-            5'd4: length_ok <= word_low >= {10'd0, ihl, 2'b00};
+            5'd4: begin
+              length_ok <= word_low >= {10'd0, ihl, 2'b00};
+              capture_cost <= word_low > 16'd1504 ? 11'd1522 : word_low[10:0] + 11'd18;
+            end
             5'd5: ttl_ok <= data[23:16] > 8'd1;
             5'd7: capture_destination[31:16] <= word_high;
             5'd8: capture_destination[15:0] <= word_low;
             default: ;
           endcase
+
+          // An ARP lookup key is the target protocol address, bytes 38 to 41.
+          if (arp_mode && entry_index == 5'd9)
+            capture_destination[31:16] <= word_high;
+          if (arp_mode && entry_index == 5'd10)
+            capture_destination[15:0] <= word_low;
         end
         // The writer may pass the first word of a frame before its head
         // chunk is granted, so the chunk is taken with the last header entry.
@@ -163,23 +195,57 @@ module ipv4_engine
     end
   end
 
+  // OUTCOMES
+  // An outcome before the lookup with forward set means that the frame goes
+  // on to the lookup. The counter of a punt is not used.
+  typedef struct packed {
+    logic          forward;
+    logic          punt;
+    punt_reason_t  code;
+    port_counter_t counter;
+  } outcome_t;
+
+  localparam outcome_t PASS = {1'b1, 1'b0, PUNT_ARP, CNT_FORWARDED};
+
+  function automatic outcome_t drop_for(port_counter_t counter);
+    return {1'b0, 1'b0, PUNT_ARP, counter};
+  endfunction
+
+  function automatic outcome_t punt_for(punt_reason_t code);
+    return {1'b0, 1'b1, code, CNT_FORWARDED};
+  endfunction
+
   // CHECKS AT THE HAND-OFF
   // The checks before and after the checksum are taken into two reasons with
   // the record, beside the checksum result, and only their priority is left
   // for the next cycle (S_CHECK), where it decides the state and the bank.
+  // The outcomes of the three lookup results are taken with the record too,
+  // so that S_DECIDE only selects one of them.
   logic [16:0]   checksum_folded;
+  logic          link_local;
+  logic          tables_off;
+  logic          ttl_late;              // TTL decided after the lookup
   port_counter_t front_reason;
-  port_counter_t back_reason;
+  outcome_t      back_outcome;
+  outcome_t      host_outcome;
+  outcome_t      none_outcome;
+  outcome_t      routed_outcome;
 
   // The raw sum of at most 30 words folds once to less than 2 * 0xFFFF, so the
   // ones' complement sum is 0xFFFF exactly when the folded value is 0xFFFF.
   assign checksum_folded = {1'b0, checksum_sum[15:0]} + {12'd0, checksum_sum[20:16]};
 
+  assign link_local = !da_match && da_link_local && punt_enable[PUNT_LINK_LOCAL];
+  assign tables_off = !table_valid;
+  assign ttl_late = punt_enable[PUNT_LOCAL] || punt_enable[PUNT_TTL] || punt_enable[PUNT_NO_ROUTE];
+
   always_comb begin
     if (capture_short)
       front_reason = CNT_DROP_SHORT;
-    else if (!da_match)
+    else if (arp_mode ? !(da_match || da_broadcast) : !(da_match || link_local))
       front_reason = CNT_DROP_DA;
+    else if (arp_mode)
+      front_reason = CNT_FORWARDED;
     else if (!type_match)
       front_reason = CNT_DROP_NOT_IPV4;
     else if (version != 4'd4 || ihl < 4'd5 || !length_ok)
@@ -189,14 +255,48 @@ module ipv4_engine
   end
 
   always_comb begin
-    if (!ttl_ok)
-      back_reason = CNT_DROP_TTL;
+    if (arp_mode)
+      back_outcome = tables_off ? drop_for(CNT_DROP_NO_TABLE) : PASS;
+    else if (link_local)
+      back_outcome = capture_destination[31:8] == 24'hE0_0000 ? punt_for(PUNT_LINK_LOCAL) : drop_for(CNT_DROP_DEST);
+    else if (!ttl_ok && !ttl_late)
+      back_outcome = drop_for(CNT_DROP_TTL);
     else if (capture_destination == 32'd0 || capture_destination[31:28] >= 4'hE)
-      back_reason = CNT_DROP_DEST;
-    else if (!table_valid)
-      back_reason = CNT_DROP_NO_TABLE;
+      back_outcome = drop_for(CNT_DROP_DEST);
+    else if (tables_off)
+      back_outcome = drop_for(CNT_DROP_NO_TABLE);
     else
-      back_reason = CNT_FORWARDED;
+      back_outcome = PASS;
+  end
+
+  // LOOKUP RESULTS
+  always_comb begin
+    if (arp_mode)
+      host_outcome = punt_for(PUNT_ARP);
+    else if (punt_enable[PUNT_LOCAL])
+      host_outcome = punt_for(PUNT_LOCAL);
+    else if (ttl_ok)
+      host_outcome = drop_for(CNT_DROP_NO_ROUTE);
+    else
+      host_outcome = drop_for(CNT_DROP_TTL);
+
+    if (arp_mode)
+      none_outcome = drop_for(CNT_DROP_NOT_IPV4);
+    else if (punt_enable[PUNT_NO_ROUTE])
+      none_outcome = punt_for(PUNT_NO_ROUTE);
+    else if (ttl_ok)
+      none_outcome = drop_for(CNT_DROP_NO_ROUTE);
+    else
+      none_outcome = drop_for(CNT_DROP_TTL);
+
+    if (arp_mode)
+      routed_outcome = drop_for(CNT_DROP_NOT_IPV4);
+    else if (ttl_ok)
+      routed_outcome = PASS;
+    else if (punt_enable[PUNT_TTL])
+      routed_outcome = punt_for(PUNT_TTL);
+    else
+      routed_outcome = drop_for(CNT_DROP_TTL);
   end
 
   // LOOKUP
@@ -206,11 +306,15 @@ module ipv4_engine
   logic [TAG_W-1:0]      tag;
   logic [31:0]           destination;
   logic [5:0]            dscp;
-  port_counter_t         reason;
+  logic [10:0]           cost;
+  outcome_t              reason;
   port_counter_t         checked_front;
-  port_counter_t         checked_back;
+  outcome_t              checked_back;
+  outcome_t              checked_host;
+  outcome_t              checked_none;
+  outcome_t              checked_routed;
   logic                  checksum_good;
-  port_counter_t         check_reason;
+  outcome_t              check_reason;
   logic                  lookup;
   logic                  acquired;
   logic [ENDPOINT_W-1:0] probe;
@@ -227,13 +331,13 @@ module ipv4_engine
   logic                  best_routed;
   logic                  class_pending;
   logic                  high_class;
-  logic [3:0]            hop;
+  logic [4:0]            hop;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [32:0]           difference;        // only the borrow is used
   /* verilator lint_on UNUSEDSIGNAL */
   logic                  hit;
   logic [ENDPOINT_W-1:0] next_probe;
-  port_counter_t         decision;
+  outcome_t              decision;
   logic                  handshake;
   logic                  output_full;
   logic                  output_free;
@@ -241,13 +345,13 @@ module ipv4_engine
 
   always_comb
     if (checked_front != CNT_FORWARDED)
-      check_reason = checked_front;
+      check_reason = drop_for(checked_front);
     else if (!checksum_good)
-      check_reason = CNT_DROP_CHECKSUM;
+      check_reason = drop_for(CNT_DROP_CHECKSUM);
     else
       check_reason = checked_back;
 
-  assign lookup = check_reason == CNT_FORWARDED;
+  assign lookup = check_reason.forward;
 
   // The compare works from registered table data only, because this step is
   // the loop that limits the clock. It is written as a subtraction so that it
@@ -256,22 +360,23 @@ module ipv4_engine
   assign hit = in_range && !difference[32];
   assign next_probe = hit ? probe_up : probe_down;
 
+  // The egress port of a host next hop is not used.
   always_comb
     if (state != S_DECIDE)
       decision = reason;
     else if (found && best_routed && hop[3])
-      decision = CNT_FORWARDED;
+      decision = hop[4] ? checked_host : checked_routed;
     else
-      decision = CNT_DROP_NO_ROUTE;
+      decision = checked_none;
 
-  assign handshake = (desc_valid && desc_ready) || (drop_valid && drop_ready);
+  assign handshake = (desc_valid && desc_ready) || (drop_valid && drop_ready) || (punt_valid && punt_ready);
   assign output_free = !output_full;
   assign output_load = (state == S_DECIDE || state == S_WAIT) && output_free;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       state <= S_IDLE;
-      reason <= CNT_FORWARDED;
+      reason <= PASS;
     end else begin
       case (state)
         S_IDLE:
@@ -282,9 +387,13 @@ module ipv4_engine
             dscp <= capture_dscp;
             bank <= active_bank;
             count <= endpoint_count[active_bank];
+            cost <= arp_mode ? 11'd1 : capture_cost;
             checked_front <= front_reason;
-            checked_back <= back_reason;
-            checksum_good <= checksum_folded == 17'h0FFFF;
+            checked_back <= back_outcome;
+            checked_host <= host_outcome;
+            checked_none <= none_outcome;
+            checked_routed <= routed_outcome;
+            checksum_good <= arp_mode || checksum_folded == 17'h0FFFF;
             probe <= 10'd511;
             half <= 10'd256;
             last_step <= 1'b0;
@@ -384,16 +493,17 @@ module ipv4_engine
 
   // OUTPUT REGISTER
   port_counter_t output_reason;
+  logic          output_punt;
   logic          output_acquired;
 
   // TAKEN
   // The count and the bank release follow the handshake a cycle later, so
   // the crossbar's ready reaches only output_full in its own cycle. The
-  // output register holds its values through that cycle. desc_valid and
-  // drop_valid are flops of their own, because desc_valid starts the
-  // crossbar's round robin.
+  // output register holds its values through that cycle. desc_valid,
+  // drop_valid and punt_valid are flops of their own, because desc_valid
+  // starts the crossbar's round robin.
   logic taken;
-  logic taken_drop;
+  logic taken_drop;                     // drop or punt, which releases the bank
 
   always_ff @(posedge core_clk)
     if (core_reset) begin
@@ -401,25 +511,31 @@ module ipv4_engine
       taken_drop <= 1'b0;
     end else begin
       taken      <= handshake;
-      taken_drop <= drop_valid && drop_ready;
+      taken_drop <= (drop_valid && drop_ready) || (punt_valid && punt_ready);
     end
 
   assign drop_head = desc.head;
+  assign punt_head = desc.head;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       output_full <= 1'b0;
       desc_valid <= 1'b0;
       drop_valid <= 1'b0;
+      punt_valid <= 1'b0;
       bank_acquire <= 2'b00;
       bank_release <= 2'b00;
       counter_pulse <= '0;
     end else begin
       if (output_load) begin
         output_full <= 1'b1;
-        desc_valid <= decision == CNT_FORWARDED;
-        drop_valid <= decision != CNT_FORWARDED;
-        output_reason <= decision;
+        desc_valid <= decision.forward;
+        drop_valid <= !decision.forward && !decision.punt;
+        punt_valid <= decision.punt;
+        output_reason <= decision.counter;
+        output_punt <= decision.punt;
+        punt_reason <= decision.code;
+        punt_cost <= cost;
         output_acquired <= acquired;
         desc.raw <= 1'b0;
         desc.head <= chunk;
@@ -433,6 +549,7 @@ module ipv4_engine
         output_full <= 1'b0;
         desc_valid <= 1'b0;
         drop_valid <= 1'b0;
+        punt_valid <= 1'b0;
       end
 
       // EVENTS
@@ -442,7 +559,8 @@ module ipv4_engine
       if (state == S_CHECK && lookup && !table_hold)
         bank_acquire[bank] <= 1'b1;
       if (taken) begin
-        counter_pulse[output_reason] <= 1'b1;
+        if (!output_punt)
+          counter_pulse[output_reason] <= 1'b1;
         if (taken_drop && output_acquired)
           bank_release[desc.bank] <= 1'b1;
       end

@@ -21,7 +21,7 @@ module table_copy
   output logic [1:0][40:0]          endpoint_data,
   input  logic [1:0]                hop_class_read,
   input  logic [1:0][9:0]           hop_class_address,
-  output logic [1:0][3:0]           hop_class_data
+  output logic [1:0][4:0]           hop_class_data
 );
 
   // A host write takes port A from engine 0 and stalls engine 1 as well, so
@@ -32,22 +32,23 @@ module table_copy
   logic [ENDPOINT_W:0] endpoint_write_address;
   logic                hop_class_write;
   logic [9:0]          hop_class_write_address;
-  logic [3:0]          hop_class_write_data;
+  logic [4:0]          hop_class_write_data;
 
   assign endpoint_write = table_write_valid && table_select == 2'd0;
   assign endpoint_write_address = {table_write_bank, table_write_index};
 
   // NEXT HOPS BELOW, CLASS MAP ABOVE
+  // A next hop is {host, valid, port}, a class entry {0, 0, 0, 0, high}.
   always_comb begin
     hop_class_write = 1'b0;
     hop_class_write_address = {1'b0, table_write_bank, table_write_index[7:0]};
-    hop_class_write_data = {table_write_data[51], table_write_data[50:48]};
+    hop_class_write_data = {table_write_data[52:51], table_write_data[50:48]};
     if (table_write_valid && table_select == 2'd1 && table_write_index[9:8] == 2'd0)
       hop_class_write = 1'b1;
     if (table_write_valid && table_select == 2'd2 && table_write_index[9:6] == 4'd0) begin
       hop_class_write = 1'b1;
       hop_class_write_address = {1'b1, table_write_bank, 2'b00, table_write_index[5:0]};
-      hop_class_write_data = {3'b000, table_write_data[0]};
+      hop_class_write_data = {4'b0000, table_write_data[0]};
     end
   end
 
@@ -71,7 +72,7 @@ module table_copy
 
   // NEXT HOPS AND CLASSES
   ram_tdp #(
-    .WIDTH(4),
+    .WIDTH(5),
     .DEPTH(1024)
   ) hop_classes (
     .clock         (core_clk),
@@ -83,7 +84,7 @@ module table_copy
     .b_enable      (hop_class_read[1]),
     .b_write_enable(1'b0),
     .b_address     (hop_class_address[1]),
-    .b_write_data  (4'd0),
+    .b_write_data  (5'd0),
     .b_read_data   (hop_class_data[1])
   );
 

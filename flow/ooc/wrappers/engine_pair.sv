@@ -17,6 +17,7 @@ module engine_pair
   input  logic                           table_valid,
   input  logic                           active_bank,
   input  logic [1:0][ENDPOINT_W:0]       endpoint_count,
+  input  logic [PUNT_REASONS-1:0]        punt_enable,
 
   // HOST TABLE WRITE
   input  logic                           table_write_valid,
@@ -25,7 +26,7 @@ module engine_pair
   input  logic [ENDPOINT_W-1:0]          table_write_index,
   input  logic [63:0]                    table_write_data,
 
-  // DESCRIPTORS AND DROPS
+  // DESCRIPTORS, DROPS AND PUNTS
   output logic [1:0]                     desc_valid,
   input  logic [1:0]                     desc_ready,
   output descriptor_t [1:0]              desc,
@@ -33,6 +34,11 @@ module engine_pair
   output logic [1:0]                     drop_valid,
   input  logic [1:0]                     drop_ready,
   output logic [1:0][CHUNK_W-1:0]        drop_head,
+  output logic [1:0]                     punt_valid,
+  input  logic [1:0]                     punt_ready,
+  output logic [1:0][CHUNK_W-1:0]        punt_head,
+  output logic [1:0][2:0]                punt_reason,
+  output logic [1:0][10:0]               punt_cost,
 
   // EVENTS
   output logic [1:0][1:0]                bank_acquire,
@@ -47,7 +53,7 @@ module engine_pair
   logic [1:0][40:0]          endpoint_data;
   logic [1:0]                hop_class_read;
   logic [1:0][9:0]           hop_class_address;
-  logic [1:0][3:0]           hop_class_data;
+  logic [1:0][4:0]           hop_class_data;
 
   table_copy tables (
     .core_clk,
@@ -79,6 +85,7 @@ module engine_pair
       .table_valid,
       .active_bank,
       .endpoint_count,
+      .punt_enable,
       .table_hold,
       .endpoint_read     (endpoint_read[side]),
       .endpoint_address  (endpoint_address[side]),
@@ -93,6 +100,11 @@ module engine_pair
       .drop_valid        (drop_valid[side]),
       .drop_ready        (drop_ready[side]),
       .drop_head         (drop_head[side]),
+      .punt_valid        (punt_valid[side]),
+      .punt_ready        (punt_ready[side]),
+      .punt_head         (punt_head[side]),
+      .punt_reason       (punt_reason[side]),
+      .punt_cost         (punt_cost[side]),
       .bank_acquire      (bank_acquire[side]),
       .bank_release      (bank_release[side]),
       .counter_pulse     (counter_pulse[side])

@@ -15,6 +15,7 @@ module engine_pair_timing
   input  logic                           table_valid,
   input  logic                           active_bank,
   input  logic [1:0][ENDPOINT_W:0]       endpoint_count,
+  input  logic [PUNT_REASONS-1:0]        punt_enable,
 
   input  logic                           table_write_valid,
   input  logic [1:0]                     table_select,
@@ -29,6 +30,11 @@ module engine_pair_timing
   output logic [1:0]                     drop_valid,
   input  logic [1:0]                     drop_ready,
   output logic [1:0][CHUNK_W-1:0]        drop_head,
+  output logic [1:0]                     punt_valid,
+  input  logic [1:0]                     punt_ready,
+  output logic [1:0][CHUNK_W-1:0]        punt_head,
+  output logic [1:0][2:0]                punt_reason,
+  output logic [1:0][10:0]               punt_cost,
   output logic [1:0][1:0]                bank_acquire,
   output logic [1:0][1:0]                bank_release,
   output logic [1:0][PORT_COUNTERS-1:0]  counter_pulse
@@ -44,6 +50,7 @@ module engine_pair_timing
   logic                      table_valid_in;
   logic                      active_bank_in;
   logic [1:0][ENDPOINT_W:0]  endpoint_count_in;
+  logic [PUNT_REASONS-1:0]   punt_enable_in;
   logic                      table_write_valid_in;
   logic [1:0]                table_select_in;
   logic                      table_write_bank_in;
@@ -51,6 +58,7 @@ module engine_pair_timing
   logic [63:0]               table_write_data_in;
   logic [1:0]                desc_ready_in;
   logic [1:0]                drop_ready_in;
+  logic [1:0]                punt_ready_in;
 
   always_ff @(posedge clock) begin
     reset_in             <= reset;
@@ -62,6 +70,7 @@ module engine_pair_timing
     table_valid_in       <= table_valid;
     active_bank_in       <= active_bank;
     endpoint_count_in    <= endpoint_count;
+    punt_enable_in       <= punt_enable;
     table_write_valid_in <= table_write_valid;
     table_select_in      <= table_select;
     table_write_bank_in  <= table_write_bank;
@@ -69,6 +78,7 @@ module engine_pair_timing
     table_write_data_in  <= table_write_data;
     desc_ready_in        <= desc_ready;
     drop_ready_in        <= drop_ready;
+    punt_ready_in        <= punt_ready;
   end
 
   // ENGINES AND TABLE COPY
@@ -78,7 +88,7 @@ module engine_pair_timing
   logic [1:0][40:0]          endpoint_data;
   logic [1:0]                hop_class_read;
   logic [1:0][9:0]           hop_class_address;
-  logic [1:0][3:0]           hop_class_data;
+  logic [1:0][4:0]           hop_class_data;
 
   logic [1:0]                head_ready_out;
   logic [1:0]                desc_valid_out;
@@ -86,6 +96,10 @@ module engine_pair_timing
   logic [1:0][PORT_W-1:0]    desc_port_out;
   logic [1:0]                drop_valid_out;
   logic [1:0][CHUNK_W-1:0]   drop_head_out;
+  logic [1:0]                punt_valid_out;
+  logic [1:0][CHUNK_W-1:0]   punt_head_out;
+  punt_reason_t [1:0]        punt_reason_out;
+  logic [1:0][10:0]          punt_cost_out;
   logic [1:0][1:0]           bank_acquire_out;
   logic [1:0][1:0]           bank_release_out;
   logic [1:0][PORT_COUNTERS-1:0] counter_pulse_out;
@@ -103,6 +117,7 @@ module engine_pair_timing
       .table_valid      (table_valid_in),
       .active_bank      (active_bank_in),
       .endpoint_count   (endpoint_count_in),
+      .punt_enable      (punt_enable_in),
       .table_hold       (table_hold),
       .endpoint_read    (endpoint_read[side]),
       .endpoint_address (endpoint_address[side]),
@@ -117,6 +132,11 @@ module engine_pair_timing
       .drop_valid       (drop_valid_out[side]),
       .drop_ready       (drop_ready_in[side]),
       .drop_head        (drop_head_out[side]),
+      .punt_valid       (punt_valid_out[side]),
+      .punt_ready       (punt_ready_in[side]),
+      .punt_head        (punt_head_out[side]),
+      .punt_reason      (punt_reason_out[side]),
+      .punt_cost        (punt_cost_out[side]),
       .bank_acquire     (bank_acquire_out[side]),
       .bank_release     (bank_release_out[side]),
       .counter_pulse    (counter_pulse_out[side])
@@ -147,6 +167,10 @@ module engine_pair_timing
     desc_port     <= desc_port_out;
     drop_valid    <= drop_valid_out;
     drop_head     <= drop_head_out;
+    punt_valid    <= punt_valid_out;
+    punt_head     <= punt_head_out;
+    punt_reason   <= punt_reason_out;
+    punt_cost     <= punt_cost_out;
     bank_acquire  <= bank_acquire_out;
     bank_release  <= bank_release_out;
     counter_pulse <= counter_pulse_out;

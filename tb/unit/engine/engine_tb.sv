@@ -51,6 +51,7 @@ module engine_tb;
   logic                  table_write_bank = 1'b0;
   logic [ENDPOINT_W-1:0] table_write_index = '0;
   logic [63:0]           table_write_data = '0;
+  logic [PUNT_REASONS-1:0] punt_enable = '0;
 
   logic                  head_valid [ENGINES];
   logic                  head_ready [ENGINES];
@@ -65,6 +66,11 @@ module engine_tb;
   logic                  drop_valid [ENGINES];
   logic                  drop_ready [ENGINES];
   logic [CHUNK_W-1:0]    drop_head [ENGINES];
+  logic                  punt_valid [ENGINES];
+  logic                  punt_ready [ENGINES];
+  logic [CHUNK_W-1:0]    punt_head [ENGINES];
+  punt_reason_t          punt_reason [ENGINES];
+  logic [10:0]           punt_cost [ENGINES];
   logic [1:0]            bank_acquire [ENGINES];
   logic [1:0]            bank_release [ENGINES];
   logic [PORT_COUNTERS-1:0] counter_pulse [ENGINES];
@@ -77,7 +83,7 @@ module engine_tb;
     logic [1:0][40:0]         endpoint_data;
     logic [1:0]               hop_class_read;
     logic [1:0][9:0]          hop_class_address;
-    logic [1:0][3:0]          hop_class_data;
+    logic [1:0][4:0]          hop_class_data;
 
     table_copy tables (
       .core_clk         (clk),
@@ -109,6 +115,7 @@ module engine_tb;
         .table_valid      (table_valid),
         .active_bank      (active_bank),
         .endpoint_count   (endpoint_count),
+        .punt_enable      (punt_enable),
         .table_hold       (table_hold),
         .endpoint_read    (endpoint_read[side]),
         .endpoint_address (endpoint_address[side]),
@@ -123,6 +130,11 @@ module engine_tb;
         .drop_valid       (drop_valid[E]),
         .drop_ready       (drop_ready[E]),
         .drop_head        (drop_head[E]),
+        .punt_valid       (punt_valid[E]),
+        .punt_ready       (punt_ready[E]),
+        .punt_head        (punt_head[E]),
+        .punt_reason      (punt_reason[E]),
+        .punt_cost        (punt_cost[E]),
         .bank_acquire     (bank_acquire[E]),
         .bank_release     (bank_release[E]),
         .counter_pulse    (counter_pulse[E])
@@ -182,7 +194,7 @@ module engine_tb;
   } prefix_t;
 
   logic [40:0] endpoint_table [2][NUM_ENDPOINTS];
-  logic [3:0]  hop_table [2][NUM_NEXTHOPS];       // {valid, port}
+  logic [4:0]  hop_table [2][NUM_NEXTHOPS];       // {host, valid, port}
   logic        class_table [2][NUM_DSCP];
   prefix_t     prefixes [2][$];
   bit          by_prefix [2];                      // judge the bank by its prefixes
@@ -625,6 +637,7 @@ module engine_tb;
       for (int e = 0; e < ENGINES; e++) begin
         sink_ready[e] = int'($urandom % 100) < ready_percent;
         drop_ready[e] = int'($urandom % 100) < ready_percent;
+        punt_ready[e] = int'($urandom % 100) < ready_percent;
       end
       next_cycle();
     end
@@ -648,7 +661,7 @@ module engine_tb;
 
   task automatic write_hop(logic bank, int index);
     logic [47:0] mac = {16'h0200, 32'($urandom)};
-    table_write(1, bank, index, {12'd0, hop_table[bank][index], mac});
+    table_write(1, bank, index, {11'd0, hop_table[bank][index], mac});
   endtask
 
   task automatic write_class(logic bank, int index);
