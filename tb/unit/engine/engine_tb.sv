@@ -198,6 +198,7 @@ module engine_tb;
   logic        class_table [2][NUM_DSCP];
   prefix_t     prefixes [2][$];
   bit          by_prefix [2];                      // judge the bank by its prefixes
+  logic [31:0] host_addresses [2][$];              // /32 routes with a host next hop
 
   longint flip_cycle [$];
   logic   flip_bank [$];
@@ -231,6 +232,8 @@ module engine_tb;
   bit     no_stall = 0;                        // head_ready must stay high
   int     ready_percent = 100;
   bit     background = 0;                      // host rewrites during traffic
+  bit     host_hops = 0;                       // next hops may have the host bit
+  bit     punt_traffic = 0;                    // ARP, link-local and low TTL frames
   bit     traffic_pause = 0;
   int     background_spacing = 16;
 
@@ -248,6 +251,9 @@ module engine_tb;
   longint        last_handshake [ENGINES];
   bit            waiting [ENGINES];            // valid and not ready in the previous cycle
   logic          waiting_forward [ENGINES];
+  logic          waiting_punt [ENGINES];
+  punt_reason_t  waiting_reason [ENGINES];
+  logic [10:0]   waiting_cost [ENGINES];
   descriptor_t   waiting_desc [ENGINES];
   logic [PORT_W-1:0]  waiting_port [ENGINES];
   logic [CHUNK_W-1:0] waiting_head [ENGINES];
@@ -255,6 +261,8 @@ module engine_tb;
   longint        holds_total = 0;
   int            decided_total = 0;
   int            reason_total [PORT_COUNTERS];
+  int            punt_total [PUNT_REASONS];
+  int            disabled_checked = 0;
   int            latency_max = 0;
   int            latency_histogram [LATENCY_LIMIT + 1];
   int            latency_samples = 0;
@@ -273,14 +281,26 @@ module engine_tb;
   // REFERENCE MODEL
   typedef struct {
     port_counter_t reason;
+    bit            punt;
+    punt_reason_t  code;
+    int            cost;
     bit            lookup;
+    bit            host_route;
     logic [7:0]    nexthop;
     logic [2:0]    port;
     logic          high_class;
   } decision_t;
 
-  function automatic int header_last_byte(Frame f);
+  function automatic bit arp_frame(Frame f, logic [PUNT_REASONS-1:0] mask);
+    return mask[PUNT_ARP] && f.bytes.size() >= 14 && f.bytes[12] == 8'h08 && f.bytes[13] == 8'h06;
+  endfunction
+
+  // An ARP frame under its enable bit is decided once its target address has
+  // arrived (byte 41).
+  function automatic int header_last_byte(Frame f, logic [PUNT_REASONS-1:0] mask = punt_enable);
     int ihl = f.bytes.size() > 14 ? int'(f.bytes[14] & 8'h0F) : 0;
+    if (arp_frame(f, mask))
+      return 41;
     return 13 + 4 * (ihl < 5 ? 5 : ihl);
   endfunction
 
@@ -321,7 +341,129 @@ module engine_tb;
     nexthop = last >= 0 ? endpoint_table[bank][last][39:32] : 8'd0;
   endfunction
 
-  function automatic decision_t reference(Frame f, logic bank, logic tables_on);
+  function automatic void route(logic bank, logic [31:0] address, output bit routed, output logic [7:0] nexthop);
+    if (by_prefix[bank])
+      route_by_prefix(bank, address, routed, nexthop);
+    else
+      route_by_endpoint(bank, int'(endpoint_count[bank]), address, routed, nexthop);
+  endfunction
+
+  function automatic void punt(ref decision_t d, input punt_reason_t code, input int cost);
+    d.punt = 1;
+    d.code = code;
+    d.cost = cost;
+    d.reason = CNT_FORWARDED;
+  endfunction
+
+  // The decision with the punt reasons of mask enabled. A host route is a
+  // route whose next hop is valid and has the host bit.
+  function automatic decision_t reference(Frame f, logic bank, logic tables_on,
+                                          logic [PUNT_REASONS-1:0] mask = punt_enable);
+    decision_t d;
+    int length = f.bytes.size();
+    int ihl;
+    int total;
+    int cost;
+    logic [47:0] address;
+    logic [31:0] destination;
+    bit link_local;
+    bit ttl_low;
+    bit routed;
+    bit valid_route;
+    logic [7:0] nexthop;
+    logic [47:0] mac = port_mac[f.engine];
+
+    d.punt = 0;
+    d.code = PUNT_ARP;
+    d.cost = 0;
+    d.lookup = 0;
+    d.host_route = 0;
+    d.nexthop = 8'd0;
+    d.port = 3'd0;
+    d.high_class = 1'b0;
+    if (length <= header_last_byte(f, mask)) begin
+      d.reason = CNT_DROP_SHORT;
+      return d;
+    end
+    address = {f.bytes[0], f.bytes[1], f.bytes[2], f.bytes[3], f.bytes[4], f.bytes[5]};
+
+    // ARP
+    if (arp_frame(f, mask)) begin
+      if (address != mac && address != 48'hFFFF_FFFF_FFFF)
+        d.reason = CNT_DROP_DA;
+      else if (!tables_on)
+        d.reason = CNT_DROP_NO_TABLE;
+      else begin
+        d.lookup = 1;
+        route(bank, {f.bytes[38], f.bytes[39], f.bytes[40], f.bytes[41]}, routed, nexthop);
+        d.host_route = routed && hop_table[bank][nexthop][4:3] == 2'b11;
+        if (d.host_route)
+          punt(d, PUNT_ARP, 1);
+        else
+          d.reason = CNT_DROP_NOT_IPV4;
+      end
+      return d;
+    end
+
+    // IPV4
+    ihl = int'(f.bytes[14] & 8'h0F);
+    total = {f.bytes[16], f.bytes[17]};
+    cost = total > 1504 ? 1522 : total + 18;
+    destination = {f.bytes[30], f.bytes[31], f.bytes[32], f.bytes[33]};
+    link_local = mask[PUNT_LINK_LOCAL] && address != mac && address[47:8] == 40'h01_00_5E_00_00;
+    ttl_low = f.bytes[22] <= 1;
+    if (address != mac && !link_local)
+      d.reason = CNT_DROP_DA;
+    else if (f.bytes[12] != 8'h08 || f.bytes[13] != 8'h00)
+      d.reason = CNT_DROP_NOT_IPV4;
+    else if (f.bytes[14] >> 4 != 4 || ihl < 5 || total < 4 * ihl)
+      d.reason = CNT_DROP_HEADER;
+    else if (!checksum_good(f, ihl))
+      d.reason = CNT_DROP_CHECKSUM;
+    else if (link_local) begin
+      if (destination[31:8] == 24'hE0_0000)
+        punt(d, PUNT_LINK_LOCAL, cost);
+      else
+        d.reason = CNT_DROP_DEST;
+    end else if (ttl_low && mask[PUNT_NO_ROUTE:PUNT_LOCAL] == 3'b000)
+      d.reason = CNT_DROP_TTL;
+    else if (destination == 32'd0 || destination >= 32'hE000_0000)
+      d.reason = CNT_DROP_DEST;
+    else if (!tables_on)
+      d.reason = CNT_DROP_NO_TABLE;
+    else begin
+      d.lookup = 1;
+      route(bank, destination, routed, nexthop);
+      valid_route = routed && hop_table[bank][nexthop][3];
+      d.host_route = valid_route && hop_table[bank][nexthop][4];
+      if (d.host_route) begin
+        if (mask[PUNT_LOCAL])
+          punt(d, PUNT_LOCAL, cost);
+        else
+          d.reason = ttl_low ? CNT_DROP_TTL : CNT_DROP_NO_ROUTE;
+      end else if (!valid_route) begin
+        if (mask[PUNT_NO_ROUTE])
+          punt(d, PUNT_NO_ROUTE, cost);
+        else
+          d.reason = ttl_low ? CNT_DROP_TTL : CNT_DROP_NO_ROUTE;
+      end else if (ttl_low) begin
+        if (mask[PUNT_TTL])
+          punt(d, PUNT_TTL, cost);
+        else
+          d.reason = CNT_DROP_TTL;
+      end else begin
+        d.reason = CNT_FORWARDED;
+        d.nexthop = nexthop;
+        d.port = hop_table[bank][nexthop][2:0];
+        d.high_class = class_table[bank][f.bytes[15] >> 2];
+      end
+    end
+    return d;
+  endfunction
+
+  // The decision before the host packet path, kept as it was to judge the
+  // engine with every punt reason disabled. It knows no host bit.
+  function automatic decision_t reference_today(Frame f, logic bank, logic tables_on);
     decision_t d;
     int length = f.bytes.size();
     int ihl;
@@ -331,11 +473,12 @@ module engine_tb;
     logic [7:0] nexthop;
     logic [47:0] mac = port_mac[f.engine];
 
+    d.punt = 0;
     d.lookup = 0;
     d.nexthop = 8'd0;
     d.port = 3'd0;
     d.high_class = 1'b0;
-    if (length <= header_last_byte(f)) begin
+    if (length <= header_last_byte(f, '0)) begin
       d.reason = CNT_DROP_SHORT;
       return d;
     end
@@ -358,10 +501,7 @@ module engine_tb;
       d.reason = CNT_DROP_NO_TABLE;
     else begin
       d.lookup = 1;
-      if (by_prefix[bank])
-        route_by_prefix(bank, destination, routed, nexthop);
-      else
-        route_by_endpoint(bank, int'(endpoint_count[bank]), destination, routed, nexthop);
+      route(bank, destination, routed, nexthop);
       if (routed && hop_table[bank][nexthop][3]) begin
         d.reason = CNT_FORWARDED;
         d.nexthop = nexthop;
@@ -448,6 +588,8 @@ module engine_tb;
     int count = int'(endpoint_count[bank]);
     if (count > NUM_ENDPOINTS)
       count = NUM_ENDPOINTS;
+    if (punt_traffic && host_addresses[bank].size() > 0 && $urandom % 4 == 0)
+      return host_addresses[bank][$urandom % host_addresses[bank].size()];
     if (choice < 35 && count > 0) begin
       logic [31:0] start = endpoint_table[bank][$urandom % count][31:0];
       case ($urandom % 3)
@@ -468,11 +610,86 @@ module engine_tb;
     return $urandom % 10 == 0 ? $urandom : random_unicast();
   endfunction
 
+  // PUNT FRAMES
+  typedef enum {TO_PORT, TO_BROADCAST, TO_OTHER, TO_LINK_LOCAL} address_kind_t;
+
+  function automatic void set_address(Frame f, address_kind_t kind);
+    logic [47:0] address;
+    case (kind)
+      TO_PORT:       address = port_mac[f.engine];
+      TO_BROADCAST:  address = 48'hFFFF_FFFF_FFFF;
+      TO_OTHER:      address = port_mac[f.engine] ^ (48'd1 << ($urandom % 40));
+      TO_LINK_LOCAL: address = {40'h01_00_5E_00_00, 8'($urandom)};
+    endcase
+    for (int i = 0; i < 6; i++)
+      f.bytes[i] = address[47 - 8 * i -: 8];
+  endfunction
+
+  // An ARP request of 64 bytes, FCS included.
+  function automatic Frame new_arp(int engine, address_kind_t kind, logic [31:0] target);
+    Frame f = new();
+    logic [7:0] fields [8] = '{8'h00, 8'h01, 8'h08, 8'h00, 8'h06, 8'h04, 8'h00, 8'h01};
+    f.engine = engine;
+    repeat (12) f.bytes.push_back(8'($urandom));
+    set_address(f, kind);
+    f.bytes.push_back(8'h08);
+    f.bytes.push_back(8'h06);
+    foreach (fields[i])
+      f.bytes.push_back(fields[i]);
+    repeat (10) f.bytes.push_back(8'($urandom));      // sender addresses
+    repeat (6) f.bytes.push_back(8'h00);
+    for (int i = 0; i < 4; i++)
+      f.bytes.push_back(target[31 - 8 * i -: 8]);
+    while (f.bytes.size() < 64)
+      f.bytes.push_back(8'($urandom));
+    f.chunk = CHUNK_W'($urandom % NUM_CHUNKS);
+    return f;
+  endfunction
+
+  function automatic Frame new_ipv4(int engine, address_kind_t kind, logic [31:0] destination, int ttl);
+    Frame f = new_frame(engine, 5, destination);
+    set_address(f, kind);
+    f.bytes[22] = 8'(ttl);
+    seal(f);
+    return f;
+  endfunction
+
+  function automatic logic [31:0] random_target(logic bank);
+    case ($urandom % 4)
+      0: return pick_destination(bank);
+      1: return $urandom;
+      default: return host_addresses[bank].size() > 0 ? host_addresses[bank][$urandom % host_addresses[bank].size()]
+                                                      : $urandom;
+    endcase
+  endfunction
+
+  function automatic Frame random_punt_frame(int engine, int ihl);
+    address_kind_t kinds [8] = '{TO_PORT, TO_PORT, TO_PORT, TO_BROADCAST, TO_BROADCAST, TO_OTHER, TO_LINK_LOCAL,
+                                 TO_LINK_LOCAL};
+    int ttls [6] = '{0, 1, 1, 2, 64, 255};
+    Frame f;
+    case ($urandom % 10)
+      0, 1: f = new_arp(engine, kinds[$urandom % 8], random_target(active_bank));
+      2, 3: begin
+        logic [31:0] destination = $urandom % 4 == 0 ? pick_destination(active_bank)
+                                                     : 32'hE000_0000 | ($urandom % ($urandom % 2 == 0 ? 256 : 1024));
+        f = new_frame(engine, ihl, destination);
+        set_address(f, $urandom % 6 == 0 ? TO_PORT : TO_LINK_LOCAL);
+      end
+      default: f = new_frame(engine, ihl, pick_destination(active_bank));
+    endcase
+    if (f.bytes[13] == 8'h00 && $urandom % 2 == 0) begin
+      f.bytes[22] = 8'(ttls[$urandom % 6]);
+      seal(f);
+    end
+    return f;
+  endfunction
+
   // One random frame, good or with one fault; the model judges the bytes,
   // whatever fault was meant.
   function automatic Frame random_frame(int engine, int good_percent, bit minimum);
     int ihl = minimum || $urandom % 3 != 0 ? 5 : 5 + int'($urandom % 11);
-    Frame f = new_frame(engine, ihl, pick_destination(active_bank));
+    Frame f = punt_traffic ? random_punt_frame(engine, ihl) : new_frame(engine, ihl, pick_destination(active_bank));
     int header = 4 * ihl;
     if (minimum)
       truncate(f, 64);
@@ -708,7 +925,7 @@ module engine_tb;
         if (inflight[idle_bank] == 0 && cycle - last_flip > 4) begin
           if ($urandom % 2 == 0) begin
             int index = int'($urandom % NUM_NEXTHOPS);
-            hop_table[idle_bank][index] = {1'($urandom % 5 != 0), 3'($urandom)};
+            hop_table[idle_bank][index] = {host_hops && $urandom % 8 == 0, 1'($urandom % 5 != 0), 3'($urandom)};
             write_hop(idle_bank, index);
           end else begin
             int index = int'($urandom % NUM_DSCP);
@@ -809,7 +1026,7 @@ module engine_tb;
 
   function automatic void random_hops(logic bank);
     for (int i = 0; i < NUM_NEXTHOPS; i++)
-      hop_table[bank][i] = {1'($urandom % 6 != 0), 3'($urandom)};
+      hop_table[bank][i] = {host_hops && $urandom % 8 == 0, 1'($urandom % 6 != 0), 3'($urandom)};
     for (int i = 0; i < NUM_DSCP; i++)
       class_table[bank][i] = 1'($urandom);
   endfunction
@@ -881,8 +1098,15 @@ module engine_tb;
   endtask
 
   // CHECKER
-  function automatic void outcome(int e, bit forward);
+  typedef enum {OUT_DROP, OUT_FORWARD, OUT_PUNT} out_kind_t;
+
+  function automatic string kind_name(decision_t d);
+    return d.punt ? $sformatf("punt %s", d.code.name()) : d.reason.name();
+  endfunction
+
+  function automatic void outcome(int e, out_kind_t kind);
     Frame f;
+    bit forward = kind == OUT_FORWARD;
     decision_t expected;
     logic bank;
     bit acquired;
@@ -929,10 +1153,19 @@ module engine_tb;
                                     expected.reason.name()));
 
     // DECISION
-    if (forward != (expected.reason == CNT_FORWARDED))
-      fail("decision", $sformatf("engine %0d: %s, expected %s (frame of %0d bytes, tag %0d)", e,
-                                 forward ? "forwarded" : "dropped", expected.reason.name(), f.bytes.size(), f.tag));
-    else if (forward) begin
+    if (kind != (expected.punt ? OUT_PUNT : expected.reason == CNT_FORWARDED ? OUT_FORWARD : OUT_DROP))
+      fail("decision", $sformatf("engine %0d: %s, expected %s (frame of %0d bytes, tag %0d, enables %b)", e,
+                                 kind.name(), kind_name(expected), f.bytes.size(), f.tag, punt_enable));
+    else if (kind == OUT_PUNT) begin
+      if (punt_head[e] != f.chunk)
+        fail("descriptor", $sformatf("engine %0d: punt head %0d, expected %0d", e, punt_head[e], f.chunk));
+      if (punt_reason[e] != expected.code)
+        fail("punt", $sformatf("engine %0d: punt reason %s, expected %s (tag %0d, enables %b)", e,
+                               punt_reason[e].name(), expected.code.name(), f.tag, punt_enable));
+      if (int'(punt_cost[e]) != expected.cost)
+        fail("cost", $sformatf("engine %0d: punt cost %0d, expected %0d", e, punt_cost[e], expected.cost));
+      punt_total[expected.code]++;
+    end else if (forward) begin
       descriptor_t d = desc[e];
       if (d.head != f.chunk || d.tag != f.tag || d.ingress != PORT_W'(FIRST_PORT + e) || d.bank != bank)
         fail("descriptor", $sformatf("engine %0d: head %0d tag %0d ingress %0d bank %0d, expected %0d %0d %0d %0d",
@@ -946,12 +1179,35 @@ module engine_tb;
     end else if (drop_head[e] != f.chunk)
       fail("descriptor", $sformatf("engine %0d: drop head %0d, expected %0d", e, drop_head[e], f.chunk));
 
-    reasons[e].push_back(expected.reason);
+    // DISABLED REASONS
+    // With every reason disabled the engine decides as before the host
+    // packet path, apart from a host route, which is never forwarded. A frame
+    // that all five reasons would punt gets the counter of all five disabled
+    // once its own reason is disabled.
+    if (punt_enable == '0 && !expected.host_route) begin
+      decision_t today = reference_today(f, bank, table_valid);
+      if (kind != (today.reason == CNT_FORWARDED ? OUT_FORWARD : OUT_DROP) || expected.reason != today.reason)
+        fail("today", $sformatf("engine %0d: %s, before the host path %s (tag %0d)", e, kind.name(),
+                                today.reason.name(), f.tag));
+    end else begin
+      decision_t full = reference(f, bank, table_valid, '1);
+      if (full.punt && !punt_enable[full.code]) begin
+        decision_t none = reference(f, bank, table_valid, '0);
+        disabled_checked++;
+        if (kind == OUT_PUNT || forward != (none.reason == CNT_FORWARDED) || expected.reason != none.reason)
+          fail("disabled", $sformatf("engine %0d: %s with %s disabled, expected %s (tag %0d, enables %b)", e,
+                                     kind.name(), full.code.name(), none.reason.name(), f.tag, punt_enable));
+      end
+    end
+
+    if (!expected.punt) begin
+      reasons[e].push_back(expected.reason);
+      reason_total[expected.reason]++;
+    end
     if (!forward && acquired)
       releases[e].push_back(bank);
     if (forward && acquired)
       inflight[bank]--;
-    reason_total[expected.reason]++;
 
     // LATENCY
     if (last_handshake[e] <= f.header_cycle && first_valid[e] >= 0) begin
@@ -998,16 +1254,18 @@ module engine_tb;
         end
 
         // OUTPUT PROTOCOL
-        if (desc_valid[e] && drop_valid[e])
-          fail("one_outcome", $sformatf("engine %0d: descriptor and drop at once", e));
+        if (int'(desc_valid[e]) + int'(drop_valid[e]) + int'(punt_valid[e]) > 1)
+          fail("one_outcome", $sformatf("engine %0d: two of descriptor, drop and punt at once", e));
         if (waiting[e]) begin
-          if (waiting_forward[e] ? !desc_valid[e] : !drop_valid[e])
+          if (waiting_forward[e] ? !desc_valid[e] : waiting_punt[e] ? !punt_valid[e] : !drop_valid[e])
             fail("stable", $sformatf("engine %0d: valid withdrawn before ready", e));
           else if (waiting_forward[e] ? (desc[e] != waiting_desc[e] || desc_port[e] != waiting_port[e])
-                                      : drop_head[e] != waiting_head[e])
+                   : waiting_punt[e] ? (punt_head[e] != waiting_head[e] || punt_reason[e] != waiting_reason[e] ||
+                                        punt_cost[e] != waiting_cost[e])
+                   : drop_head[e] != waiting_head[e])
             fail("stable", $sformatf("engine %0d: output changed before ready", e));
         end
-        if ((desc_valid[e] || drop_valid[e]) && first_valid[e] < 0) begin
+        if ((desc_valid[e] || drop_valid[e] || punt_valid[e]) && first_valid[e] < 0) begin
           first_valid[e] = cycle;
           holds_at_valid[e] = holds_total;
         end
@@ -1048,20 +1306,25 @@ module engine_tb;
         end
 
         // OUTCOME
-        handshake = (desc_valid[e] && desc_ready[e]) || (drop_valid[e] && drop_ready[e]);
+        handshake = (desc_valid[e] && desc_ready[e]) || (drop_valid[e] && drop_ready[e]) ||
+                    (punt_valid[e] && punt_ready[e]);
         if (handshake) begin
-          outcome(e, desc_valid[e]);
+          outcome(e, desc_valid[e] ? OUT_FORWARD : punt_valid[e] ? OUT_PUNT : OUT_DROP);
           last_handshake[e] = cycle;
           progress_at = cycle;
           first_valid[e] = -1;
           if (desc_valid[e])
             engine_transfers++;
         end
-        waiting[e] = (desc_valid[e] && !desc_ready[e]) || (drop_valid[e] && !drop_ready[e]);
+        waiting[e] = (desc_valid[e] && !desc_ready[e]) || (drop_valid[e] && !drop_ready[e]) ||
+                     (punt_valid[e] && !punt_ready[e]);
         waiting_forward[e] = desc_valid[e];
+        waiting_punt[e] = punt_valid[e];
         waiting_desc[e] = desc[e];
         waiting_port[e] = desc_port[e];
-        waiting_head[e] = drop_head[e];
+        waiting_head[e] = punt_valid[e] ? punt_head[e] : drop_head[e];
+        waiting_reason[e] = punt_reason[e];
+        waiting_cost[e] = punt_cost[e];
       end
 
       // CROSSBAR
@@ -1125,6 +1388,9 @@ module engine_tb;
                                   ram_check_pkg::collisions - collisions_seen));
       collisions_seen = ram_check_pkg::collisions;
     end
+    if (inflight[0] != 0 || inflight[1] != 0)
+      fail("inflight", $sformatf("%s: %0d and %0d frames in flight on banks 0 and 1 with every frame decided", phase,
+                                 inflight[0], inflight[1]));
     for (int e = 0; e < ENGINES; e++)
       if (reasons[e].size() != 0 || releases[e].size() != 0 || acquires[e].size() != 0)
         fail("drain", $sformatf("%s: engine %0d owes %0d counter, %0d release and %0d acquire events", phase, e,
@@ -1400,6 +1666,188 @@ module engine_tb;
     drain("reset");
   endtask
 
+  // PUNT TABLES
+  // Both banks get the known routes and three host routes, 198.51.101.1 and
+  // 10.1.2.1 with host next hops and 198.51.101.2 with a host next hop that
+  // is not valid. The random tables add host routes and host next hops.
+  localparam logic [31:0] HOST_A = 32'hC633_6501;
+  localparam logic [31:0] HOST_B = 32'h0A01_0201;
+  localparam logic [31:0] HOST_DEAD = 32'hC633_6502;
+  localparam logic [31:0] ROUTED = 32'h0A01_0282;
+  localparam logic [31:0] NO_ROUTE = 32'h0500_0001;
+
+  task automatic load_punt_tables(bit random_routes);
+    for (int b = 0; b < 2; b++) begin
+      int count;
+      prefixes[b].delete();
+      host_addresses[b].delete();
+      by_prefix[b] = 1;
+      host_hops = random_routes;
+      random_hops(1'(b));
+      fixed_prefixes(1'(b));
+      add_prefix(1'(b), HOST_A, 32, 40);
+      add_prefix(1'(b), HOST_B, 32, 41);
+      add_prefix(1'(b), HOST_DEAD, 32, 42);
+      hop_table[b][40] = {2'b11, 3'(b)};
+      hop_table[b][41] = {2'b11, 3'(b + 3)};
+      hop_table[b][42] = {2'b10, 3'(b)};
+      host_addresses[b].push_back(HOST_A);
+      host_addresses[b].push_back(HOST_B);
+      host_addresses[b].push_back(HOST_DEAD);
+      if (random_routes) begin
+        random_prefixes(1'(b), 120);
+        for (int k = 0; k < 16; k++) begin
+          logic [31:0] address = random_unicast();
+          add_prefix(1'(b), address, 32, 200 + k);
+          hop_table[b][200 + k] = {1'b1, k != 15, 3'($urandom)};
+          host_addresses[b].push_back(address);
+        end
+      end
+      count = compile(1'(b));
+      if (count < 0)
+        fail("setup", "punt prefixes compile to more than 1024 endpoints");
+      write_bank(1'(b), count, 0);
+    end
+  endtask
+
+  // DIRECTED PUNTS
+  // Each case meets one reason with one of the checks before it. The model
+  // decides every frame under the enables of the run.
+  task automatic directed_punts(string phase);
+    Frame cases [$];
+    Frame f;
+    int totals [4] = '{1503, 1504, 1505, 1600};
+    int ttls [3] = '{0, 1, 64};
+
+    // ARP
+    cases.push_back(new_arp(0, TO_BROADCAST, HOST_A));
+    cases.push_back(new_arp(0, TO_PORT, HOST_B));
+    cases.push_back(new_arp(0, TO_OTHER, HOST_A));
+    cases.push_back(new_arp(0, TO_LINK_LOCAL, HOST_A));
+    for (int length = 33; length <= 43; length++) begin
+      f = new_arp(0, length % 2 == 0 ? TO_BROADCAST : TO_PORT, HOST_A);
+      truncate(f, length);
+      cases.push_back(f);
+    end
+    cases.push_back(new_arp(0, TO_BROADCAST, ROUTED));
+    cases.push_back(new_arp(0, TO_PORT, NO_ROUTE));
+    cases.push_back(new_arp(0, TO_BROADCAST, HOST_DEAD));
+    f = new_arp(0, TO_PORT, HOST_A);
+    f.bytes[14] = 8'h4F;                      // an IPv4 header would be 60 bytes
+    cases.push_back(f);
+    f = new_arp(0, TO_BROADCAST, HOST_B);
+    f.bytes[14] = 8'h45;
+    f.bytes[22] = 8'h01;
+    cases.push_back(f);
+
+    // LINK-LOCAL MULTICAST
+    cases.push_back(new_ipv4(0, TO_LINK_LOCAL, 32'hE000_0005, 1));
+    cases.push_back(new_ipv4(0, TO_LINK_LOCAL, 32'hE000_00FB, 255));
+    cases.push_back(new_ipv4(0, TO_LINK_LOCAL, 32'hE000_0006, 0));
+    f = new_ipv4(0, TO_LINK_LOCAL, 32'hE000_0005, 1);
+    f.bytes[25] ^= 8'h01;
+    cases.push_back(f);
+    f = new_ipv4(0, TO_LINK_LOCAL, 32'hE000_0005, 1);
+    f.bytes[14] = 8'h65;
+    seal(f);
+    cases.push_back(f);
+    f = new_ipv4(0, TO_LINK_LOCAL, 32'hE000_0005, 1);
+    f.bytes[14] = 8'h44;
+    seal(f);
+    cases.push_back(f);
+    f = new_ipv4(0, TO_LINK_LOCAL, 32'hE000_0005, 1);
+    f.bytes[12] = 8'h86;
+    f.bytes[13] = 8'hDD;
+    cases.push_back(f);
+    foreach (totals[i]) begin
+      f = new_ipv4(0, TO_LINK_LOCAL, 32'hE000_0009, 1);
+      f.bytes[16] = 8'(totals[i] >> 8);
+      f.bytes[17] = 8'(totals[i]);
+      seal(f);
+      cases.push_back(f);
+    end
+    cases.push_back(new_ipv4(0, TO_LINK_LOCAL, 32'hE000_0105, 1));
+    cases.push_back(new_ipv4(0, TO_LINK_LOCAL, 32'hE100_0005, 64));
+    cases.push_back(new_ipv4(0, TO_LINK_LOCAL, 32'hEFFF_FFFF, 64));
+    cases.push_back(new_ipv4(0, TO_LINK_LOCAL, 32'hDFFF_FFFF, 64));
+    cases.push_back(new_ipv4(0, TO_LINK_LOCAL, HOST_A, 1));
+    cases.push_back(new_ipv4(0, TO_PORT, 32'hE000_0005, 1));
+    f = new_ipv4(0, TO_LINK_LOCAL, 32'hE000_0005, 1);
+    f.bytes[4] = 8'h01;
+    cases.push_back(f);
+    f = new_ipv4(0, TO_LINK_LOCAL, 32'hE000_0005, 1);
+    f.bytes[3] = 8'h80;
+    cases.push_back(f);
+    f = new_ipv4(0, TO_LINK_LOCAL, 32'hE000_0005, 1);
+    truncate(f, 33);
+    cases.push_back(f);
+
+    // UNICAST
+    foreach (ttls[i]) begin
+      cases.push_back(new_ipv4(0, TO_PORT, HOST_A, ttls[i]));
+      cases.push_back(new_ipv4(0, TO_PORT, HOST_B, ttls[i]));
+      cases.push_back(new_ipv4(0, TO_PORT, HOST_DEAD, ttls[i]));
+      cases.push_back(new_ipv4(0, TO_PORT, NO_ROUTE, ttls[i]));
+      cases.push_back(new_ipv4(0, TO_PORT, ROUTED, ttls[i]));
+      cases.push_back(new_ipv4(0, TO_PORT, 32'h0A01_0300, ttls[i]));   // next hop 6 is not valid
+      cases.push_back(new_ipv4(0, TO_PORT, 32'd0, ttls[i]));
+      cases.push_back(new_ipv4(0, TO_PORT, 32'hF000_0001, ttls[i]));
+      cases.push_back(new_ipv4(0, TO_BROADCAST, HOST_A, ttls[i]));
+      f = new_ipv4(0, TO_PORT, ROUTED, ttls[i]);
+      f.bytes[24] ^= 8'h10;
+      cases.push_back(f);
+    end
+    foreach (totals[i]) begin
+      f = new_ipv4(0, TO_PORT, HOST_A, 1 + i % 2);
+      f.bytes[16] = 8'(totals[i] >> 8);
+      f.bytes[17] = 8'(totals[i]);
+      seal(f);
+      cases.push_back(f);
+    end
+
+    foreach (cases[i]) begin
+      cases[i].engine = i % ENGINES;
+      if (cases[i].bytes.size() >= 6 && {cases[i].bytes[0], cases[i].bytes[1], cases[i].bytes[2], cases[i].bytes[3],
+                                         cases[i].bytes[4], cases[i].bytes[5]} == port_mac[0])
+        for (int b = 0; b < 6; b++)
+          cases[i].bytes[b] = port_mac[i % ENGINES][47 - 8 * b -: 8];
+      queue_frame(cases[i]);
+    end
+    drain(phase);
+  endtask
+
+  task automatic punt_masks();
+    logic [PUNT_REASONS-1:0] masks [$];
+    masks.push_back('1);
+    for (int r = 0; r < PUNT_REASONS; r++)
+      masks.push_back(~(PUNT_REASONS'(1) << r));
+    for (int r = 0; r < PUNT_REASONS; r++)
+      masks.push_back(PUNT_REASONS'(1) << r);
+    masks.push_back('0);
+    foreach (masks[m]) begin
+      punt_enable = masks[m];
+      directed_punts($sformatf("punts %b", masks[m]));
+    end
+
+    table_valid = 1'b0;
+    foreach (masks[m])
+      if (m < 2 || m == 6 || m == masks.size() - 1) begin
+        punt_enable = masks[m];
+        directed_punts($sformatf("off %b", masks[m]));
+      end
+    table_valid = 1'b1;
+  endtask
+
+  task automatic random_punts(int rounds);
+    punt_traffic = 1;
+    for (int round = 0; round < rounds; round++) begin
+      punt_enable = $urandom % 2 == 0 ? '1 : PUNT_REASONS'($urandom);
+      traffic(150, 65, 0);
+      drain("");
+    end
+    drain("punt mix");
+  endtask
+
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed))
@@ -1492,6 +1940,24 @@ module engine_tb;
     traffic(200, 70, 0);
     drain("after reset");
 
+    // HOST PACKET PATH
+    // Punts release their bank like drops after the lookup, so every drain
+    // also finds both in-flight counts back at zero.
+    load_punt_tables(0);
+    punt_masks();
+    load_punt_tables(1);
+    gap_percent = 10;
+    frame_gap = 10;
+    ready_percent = 70;
+    background = 1;
+    background_spacing = 12;
+    random_punts(12);
+    punt_enable = '1;
+    random_flips(800);
+    stop_background();
+    punt_traffic = 0;
+    punt_enable = '0;
+
     // SUMMARY
     if (ENGINES == NUM_PORTS && egress_transfers != engine_transfers)
       fail("crossbar", $sformatf("%0d descriptors sent, %0d received", engine_transfers, egress_transfers));
@@ -1503,6 +1969,16 @@ module engine_tb;
         kind = port_counter_t'(r);
         $display("  %-20s %0d", kind.name(), reason_total[r]);
       end
+    for (int r = 0; r < PUNT_REASONS; r++) begin
+      punt_reason_t code;
+      code = punt_reason_t'(r);
+      $display("  punt %-16s %0d", code.name(), punt_total[r]);
+      if (punt_total[r] == 0)
+        fail("coverage", $sformatf("no frame punted for %s", code.name()));
+    end
+    $display("%0d frames checked with their own punt reason disabled", disabled_checked);
+    if (disabled_checked == 0)
+      fail("coverage", "no frame checked with its punt reason disabled");
     $display("latency: %0d samples without table writes, max %0d cycles; %0d samples with writes", latency_samples,
              latency_max, hold_samples);
     for (int l = 0; l <= LATENCY_LIMIT; l++)
