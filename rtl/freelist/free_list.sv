@@ -29,6 +29,22 @@ module free_list
   output logic [2*NUM_PORTS-1:0]               drop_ready,
   input  logic [2*NUM_PORTS-1:0][CHUNK_W-1:0]  drop_head,
 
+  // HOST WRITER
+  input  logic                                 host_admit_request,
+  input  logic [4:0]                           host_admit_count,
+  output logic                                 host_admit_done,
+  output logic                                 host_admit_ok,
+  input  logic                                 host_alloc_valid,     // chunk on alloc_chunk
+  output logic                                 host_alloc_ready,
+
+  // PUNT FOLLOWER
+  input  logic                                 punt_free_valid,
+  output logic                                 punt_free_ready,
+  input  logic [CHUNK_W-1:0]                   punt_free_chunk,
+  input  logic                                 punt_drop_valid,      // policed and full heads
+  output logic                                 punt_drop_ready,
+  input  logic [CHUNK_W-1:0]                   punt_drop_head,
+
   // DRAIN READER
   output logic                                 read_valid,
   output logic                                 read_link,
@@ -105,6 +121,9 @@ module free_list
   logic [CHUNK_W-1:0]       drain_free_chunk;
   logic [FREE_SOURCES-1:0]  free_request, free_grant, free_above;
   logic [CHUNK_W-1:0]       freed_chunk;
+  logic                     punt_slot_free;    // the punt follower's free, served last
+  logic [CHUNK_W-1:0]       punt_slot_chunk;
+  logic                     punt_free_grant;
 
   assign free_request = {drain_free_valid, slot_free} & {FREE_SOURCES{free_ready_all}};
   assign free_grant   = FREE_SOURCES'(round_robin(16'(free_request), 16'(free_above)));
@@ -122,6 +141,7 @@ module free_list
 
   always_comb begin
     freed_chunk = free_grant[NUM_PORTS] ? drain_free_chunk : '0;
+    freed_chunk |= punt_free_grant ? punt_slot_chunk : '0;
     for (int i = 0; i < NUM_PORTS; i++)
       freed_chunk |= free_grant[i] ? slot_chunk[i] : '0;
   end
@@ -131,6 +151,22 @@ module free_list
       free_above <= '0;
     else if (free_request != '0)
       free_above <= FREE_SOURCES'(positions_above(16'(free_grant)));
+
+  // PUNT FREES
+  // The follower's slot is served only in a cycle in which no other free
+  // source asks, so it stays out of the round robin and its order.
+  assign punt_free_ready = !punt_slot_free && free_ready_all && !core_reset;
+  assign punt_free_grant = punt_slot_free && free_ready_all && free_request == '0;
+
+  always_ff @(posedge core_clk) begin
+    if (punt_free_valid && punt_free_ready) begin
+      punt_slot_free  <= 1'b1;
+      punt_slot_chunk <= punt_free_chunk;
+    end else if (punt_free_grant)
+      punt_slot_free <= 1'b0;
+    if (core_reset)
+      punt_slot_free <= 1'b0;
+  end
 
   // LANDING
   // A freed chunk waits one cycle in a register and lands from there, which
@@ -146,7 +182,7 @@ module free_list
     if (core_reset)
       staged_free <= 1'b0;
     else
-      staged_free <= free_request != '0;
+      staged_free <= free_request != '0 || punt_free_grant;
   end
 
   assign landing       = !free_ready_all || staged_free;
@@ -253,10 +289,22 @@ module free_list
   order_t               alloc_ahead;
   logic [NUM_PORTS-1:0] alloc_pick;
   logic                 chunk_ready;
+  logic                 port_allocate;
+  logic                 host_alloc_asked;
 
-  assign chunk_ready = (!prefetch_empty || direct) && !core_reset;
-  assign allocate    = chunk_ready && alloc_valid != '0;
-  assign alloc_ready = chunk_ready ? alloc_pick : '0;
+  // The host writer's request is registered first and served only in a
+  // cycle with no writer request, so it never reaches a writer's grant.
+  always_ff @(posedge core_clk)
+    if (core_reset)
+      host_alloc_asked <= 1'b0;
+    else
+      host_alloc_asked <= host_alloc_valid && !host_alloc_ready;
+
+  assign chunk_ready      = (!prefetch_empty || direct) && !core_reset;
+  assign port_allocate    = chunk_ready && alloc_valid != '0;
+  assign allocate         = chunk_ready && (alloc_valid != '0 || host_alloc_asked);
+  assign alloc_ready      = chunk_ready ? alloc_pick : '0;
+  assign host_alloc_ready = chunk_ready && host_alloc_asked && alloc_valid == '0;
   assign alloc_chunk = prefetch_empty ? landing_chunk : prefetch[0];
 
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_pick
@@ -267,7 +315,7 @@ module free_list
   always_ff @(posedge core_clk)
     if (core_reset)
       alloc_ahead <= order_after(NUM_PORTS'(1) << (NUM_PORTS - 1));
-    else if (allocate)
+    else if (port_allocate)
       alloc_ahead <= order_after(alloc_pick);
 
   // ADMISSION
@@ -280,6 +328,10 @@ module free_list
   logic [CHUNK_W:0]      available;
   logic                  room, admit;
   logic [7:0]            release_sum, release_total;
+  logic                  host_candidate, host_selected, host_answered, host_answered_ok;
+  logic                  host_room, host_admit;
+  logic [4:0]            host_amount;
+  logic [4:0]            admitted_chunks;
 
   assign admit_candidate = admit_request & ~admit_selected & ~answered & {NUM_PORTS{free_ready_all}};
   assign admit_pick      = NUM_PORTS'(round_robin(16'(admit_candidate), 16'(admit_above)));
@@ -287,6 +339,31 @@ module free_list
   assign admit           = admit_selected != '0 && room;
   assign admit_done      = core_reset ? '0 : answered;
   assign admit_ok        = core_reset ? '0 : answered_ok;
+
+  // The host writer reserves exactly its frame's chunks. It is picked only
+  // in a cycle with no writer candidate, so it is never decided beside a
+  // writer and the two subtractions below never meet.
+  assign host_candidate  = host_admit_request && !host_selected && !host_answered && free_ready_all
+                           && admit_candidate == '0;
+  assign host_room       = !available[CHUNK_W] && available >= (CHUNK_W+1)'(host_amount);
+  assign host_admit      = host_selected && host_room;
+  assign host_admit_done = host_answered && !core_reset;
+  assign host_admit_ok   = host_answered_ok && !core_reset;
+  assign admitted_chunks = (admit ? 5'(RESERVE_CHUNKS) : 5'd0) | (host_admit ? host_amount : 5'd0);
+
+  always_ff @(posedge core_clk) begin
+    if (host_candidate)
+      host_amount <= host_admit_count;
+    if (core_reset) begin
+      host_selected    <= 1'b0;
+      host_answered    <= 1'b0;
+      host_answered_ok <= 1'b0;
+    end else begin
+      host_selected    <= host_candidate;
+      host_answered    <= host_selected;
+      host_answered_ok <= host_admit;
+    end
+  end
 
   always_ff @(posedge core_clk)
     if (core_reset) begin
@@ -338,7 +415,7 @@ module free_list
     end else begin
       release_total <= release_sum;
       available     <= available + (CHUNK_W+1)'(landing) + (CHUNK_W+1)'(release_total)
-                       - (admit ? (CHUNK_W+1)'(RESERVE_CHUNKS) : '0);
+                       - (CHUNK_W+1)'(admitted_chunks);
       free_count    <= allocate ? free_base - 1'b1 : free_base;
     end
 
@@ -370,16 +447,37 @@ module free_list
   // pick leaves out the slot taken now and still uses the pointer of the
   // take before, which only lets a slot between the two go first.
   logic [DROP_SOURCES-1:0] drop_pick;
+  logic                    port_push;
 
-  assign drop_ready = ~slot_valid & {DROP_SOURCES{free_ready_all && !core_reset}};
-  assign queue_push = queue_room && drop_pick != '0;
-  assign slot_taken = queue_room ? drop_pick : '0;
-  assign queue_head = queue_memory[queue_read];
+  // The punt unit's slot is picked only when no other slot waits, so it
+  // stays out of the sixteen-way round robin.
+  logic                punt_slot_valid;
+  logic [CHUNK_W-1:0]  punt_slot_head;
+  logic                punt_pick;
+  logic                punt_taken;
+
+  assign drop_ready      = ~slot_valid & {DROP_SOURCES{free_ready_all && !core_reset}};
+  assign punt_drop_ready = !punt_slot_valid && free_ready_all && !core_reset;
+  assign port_push       = queue_room && drop_pick != '0;
+  assign punt_taken      = queue_room && punt_pick;
+  assign queue_push      = port_push || punt_taken;
+  assign slot_taken      = queue_room ? drop_pick : '0;
+  assign queue_head      = queue_memory[queue_read];
 
   always_comb begin
-    accepted_head = '0;
+    accepted_head = punt_taken ? punt_slot_head : '0;
     for (int i = 0; i < DROP_SOURCES; i++)
       accepted_head |= slot_taken[i] ? slot_head[i] : '0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (punt_drop_valid && punt_drop_ready) begin
+      punt_slot_valid <= 1'b1;
+      punt_slot_head  <= punt_drop_head;
+    end else if (punt_taken)
+      punt_slot_valid <= 1'b0;
+    if (core_reset)
+      punt_slot_valid <= 1'b0;
   end
 
   always_ff @(posedge core_clk)
@@ -411,10 +509,12 @@ module free_list
       queue_room   <= 1'b1;
       drop_above   <= '0;
       drop_pick    <= '0;
+      punt_pick    <= 1'b0;
     end else begin
       staged_valid <= queue_push;
       drop_pick    <= round_robin(slot_valid & ~slot_taken, drop_above);
-      if (queue_push)
+      punt_pick    <= punt_slot_valid && !punt_taken && (slot_valid & ~slot_taken) == '0;
+      if (port_push)
         drop_above <= positions_above(slot_taken);
       if (staged_valid)
         queue_write <= queue_write + 1'b1;

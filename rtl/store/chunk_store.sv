@@ -22,6 +22,20 @@ module chunk_store
   input  logic [NUM_PORTS-1:0][CHUNK_W-1:0]     link_chunk,
   input  link_entry_t [NUM_PORTS-1:0]           link_entry,
 
+  // HOST WRITER
+  input  logic                                  host_write_valid,
+  output logic                                  host_write_ready,
+  input  logic [CHUNK_W-1:0]                    host_write_chunk,
+  input  logic                                  host_write_word,
+  input  logic [WORD_W-1:0]                     host_write_data,
+  input  logic                                  host_write_partial,
+  input  logic [4:0]                            host_write_bytes,
+  output logic                                  host_write_done,
+  input  logic                                  host_link_valid,
+  output logic                                  host_link_ready,
+  input  logic [CHUNK_W-1:0]                    host_link_chunk,
+  input  link_entry_t                           host_link_entry,
+
   // READERS
   input  logic [NUM_READERS-1:0]                read_valid,
   input  logic [NUM_READERS-1:0]                read_link,
@@ -52,6 +66,16 @@ module chunk_store
   input  logic [CHUNK_W-1:0]                    drain_chunk,
   output logic                                  drain_grant,
   output logic                                  drain_return,
+
+  // PUNT FOLLOWER, reader place 8 when the drain leaves it
+  input  logic                                  punt_read_valid,
+  input  logic                                  punt_read_link,
+  input  logic [CHUNK_W-1:0]                    punt_read_chunk,
+  input  logic                                  punt_read_word,
+  output logic                                  punt_read_grant,
+  output logic                                  punt_return_valid,
+  output logic                                  punt_return_data_valid,
+  output logic                                  punt_return_link_valid,
 
   // WRITER PROGRESS
   output logic [NUM_PORTS-1:0]                  progress_valid,
@@ -101,6 +125,14 @@ module chunk_store
     .write_partial         (write_partial),
     .write_bytes           (write_bytes),
     .write_done            (write_done),
+    .host_write_valid      (host_write_valid),
+    .host_write_ready      (host_write_ready),
+    .host_write_chunk      (host_write_chunk),
+    .host_write_word       (host_write_word),
+    .host_write_data       (host_write_data),
+    .host_write_partial    (host_write_partial),
+    .host_write_bytes      (host_write_bytes),
+    .host_write_done       (host_write_done),
     .ecc_inject_armed      (ecc_inject_armed),
     .ecc_inject_double     (ecc_inject_double),
     .ecc_inject_port       (ecc_inject_port),
@@ -153,6 +185,53 @@ module chunk_store
     .progress_words    (progress_words)
   );
 
+  // READER PLACE 8
+  // The drain keeps the place, and the punt follower takes it in the cycle
+  // after one in which the drain does not ask. A follower request then keeps
+  // it until its grant, and the drain has it back in the next cycle. The
+  // place changes owner only when the scheduler holds no undecided request
+  // of the old owner in its capture or compare stage, so every grant and
+  // return of the place belongs to the owner of the cycle of the grant.
+  // The follower reads closed and never with first-word priority.
+  logic                          punt_place;
+  logic [NUM_READERS-1:0]        place_valid;
+  logic [NUM_READERS-1:0]        place_link;
+  logic [NUM_READERS-1:0]        place_open;
+  logic [NUM_READERS-1:0]        place_first;
+  logic [NUM_READERS-1:0][CHUNK_W-1:0] place_chunk;
+  logic [NUM_READERS-1:0]        place_word;
+  logic [NUM_READERS-1:0]        place_grant;
+  logic [NUM_READERS-1:0]        place_closed;
+
+  always_comb begin
+    place_valid = read_valid;
+    place_link  = read_link;
+    place_open  = read_open;
+    place_first = read_first;
+    place_chunk = read_chunk;
+    place_word  = read_word;
+    if (punt_place) begin
+      place_valid[DRAIN_READER] = punt_read_valid;
+      place_link[DRAIN_READER]  = punt_read_link;
+      place_open[DRAIN_READER]  = 1'b0;
+      place_first[DRAIN_READER] = 1'b0;
+      place_chunk[DRAIN_READER] = punt_read_chunk;
+      place_word[DRAIN_READER]  = punt_read_word;
+    end
+  end
+
+  always_ff @(posedge core_clk)
+    if (core_reset)
+      punt_place <= 1'b0;
+    else if (punt_place)
+      punt_place <= !place_grant[DRAIN_READER];
+    else
+      punt_place <= punt_read_valid && !read_valid[DRAIN_READER];
+
+  assign read_grant      = punt_place ? {1'b0, place_grant[DRAIN_READER-1:0]} : place_grant;
+  assign read_closed     = punt_place ? {1'b0, place_closed[DRAIN_READER-1:0]} : place_closed;
+  assign punt_read_grant = punt_place && place_grant[DRAIN_READER];
+
   // READ SCHEDULER
   logic                   data_read_enable;
   logic [WADDR_W-1:0]     data_read_address;
@@ -166,14 +245,14 @@ module chunk_store
   store_read_scheduler scheduler (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
-    .read_valid        (read_valid),
-    .read_link         (read_link),
-    .read_open         (read_open),
-    .read_first        (read_first),
-    .read_chunk        (read_chunk),
-    .read_word         (read_word),
-    .read_grant        (read_grant),
-    .read_closed       (read_closed),
+    .read_valid        (place_valid),
+    .read_link         (place_link),
+    .read_open         (place_open),
+    .read_first        (place_first),
+    .read_chunk        (place_chunk),
+    .read_word         (place_word),
+    .read_grant        (place_grant),
+    .read_closed       (place_closed),
     .fetch_valid       (fetch_valid),
     .fetch_open        (fetch_open),
     .fetch_first       (fetch_first),
@@ -213,6 +292,10 @@ module chunk_store
     .link_ready  (link_ready),
     .link_chunk  (link_chunk),
     .link_entry  (link_entry),
+    .host_link_valid (host_link_valid),
+    .host_link_ready (host_link_ready),
+    .host_link_chunk (host_link_chunk),
+    .host_link_entry (host_link_entry),
     .read_enable (link_read_enable),
     .read_chunk  (link_read_chunk),
     .read_entry  (return_link)
@@ -257,12 +340,26 @@ module chunk_store
 
   // RETURN TRACKING
   // Reader bits follow each read to its return, six cycles after the grant
-  // for a data word and three for a link.
-  logic [DATA_TRACK-1:0][NUM_READERS-1:0] data_track;
-  logic [NUM_READERS-1:0]                 link_track;
-  logic [NUM_READERS-1:0]                 returned_data;
-  logic [NUM_READERS-1:0]                 returned_link;
+  // for a data word and three for a link. Bit NUM_READERS is place 8 when
+  // the punt follower held it at the grant.
+  localparam int OWNERS = NUM_READERS + 1;
+
+  logic                                   punt_granted;
+  logic [OWNERS-1:0]                      data_owner;
+  logic [OWNERS-1:0]                      link_owner;
+  logic [DATA_TRACK-1:0][OWNERS-1:0]      data_track;
+  logic [OWNERS-1:0]                      link_track;
+  logic [OWNERS-1:0]                      returned_data;
+  logic [OWNERS-1:0]                      returned_link;
   logic [NUM_READERS-1:0]                 returned;
+
+  always_ff @(posedge core_clk)
+    punt_granted <= punt_place;
+
+  assign data_owner = {data_reader[DRAIN_READER] && punt_granted,
+                       data_reader[DRAIN_READER] && !punt_granted, data_reader[DRAIN_READER-1:0]};
+  assign link_owner = {link_reader[DRAIN_READER] && punt_granted,
+                       link_reader[DRAIN_READER] && !punt_granted, link_reader[DRAIN_READER-1:0]};
   logic                                   data_returned;
   logic [DATA_TRACK-1:0][4:0]             bytes_track;
   logic                                   drain_track;
@@ -278,8 +375,8 @@ module chunk_store
       drain_track    <= 1'b0;
       drain_returned <= 1'b0;
     end else begin
-      data_track    <= {data_track[DATA_TRACK-2:0], data_reader};
-      link_track    <= link_reader;
+      data_track    <= {data_track[DATA_TRACK-2:0], data_owner};
+      link_track    <= link_owner;
       returned_data <= data_track[DATA_TRACK-1];
       returned_link <= link_track;
       data_returned <= |data_track[DATA_TRACK-1];
@@ -295,10 +392,14 @@ module chunk_store
   // OUTPUTS
   // Held low through the first cycle of a reset as well. A reader with a
   // fetch and a link read on the store can get both returns in one cycle.
-  assign returned          = returned_data | returned_link;
+  assign returned          = returned_data[NUM_READERS-1:0] | returned_link[NUM_READERS-1:0];
   assign return_valid      = returned & {NUM_READERS{!core_reset}};
-  assign return_data_valid = returned_data & {NUM_READERS{!core_reset}};
-  assign return_link_valid = returned_link & {NUM_READERS{!core_reset}};
+  assign return_data_valid = returned_data[NUM_READERS-1:0] & {NUM_READERS{!core_reset}};
+  assign return_link_valid = returned_link[NUM_READERS-1:0] & {NUM_READERS{!core_reset}};
+
+  assign punt_return_data_valid = returned_data[NUM_READERS] && !core_reset;
+  assign punt_return_link_valid = returned_link[NUM_READERS] && !core_reset;
+  assign punt_return_valid      = punt_return_data_valid || punt_return_link_valid;
 
   assign drain_return      = drain_returned && !core_reset;
   assign ecc_corrected     = data_returned && corrected && !core_reset;

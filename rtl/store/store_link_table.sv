@@ -11,6 +11,12 @@ module store_link_table
   input  logic [NUM_PORTS-1:0][CHUNK_W-1:0]   link_chunk,
   input  link_entry_t [NUM_PORTS-1:0]         link_entry,
 
+  // HOST WRITER, served last
+  input  logic                                host_link_valid,
+  output logic                                host_link_ready,
+  input  logic [CHUNK_W-1:0]                  host_link_chunk,
+  input  link_entry_t                         host_link_entry,
+
   // READ
   input  logic                                read_enable,
   input  logic [CHUNK_W-1:0]                  read_chunk,
@@ -52,9 +58,26 @@ module store_link_table
 
   assign link_ready = grant & {NUM_PORTS{!core_reset}};
 
+  // HOST WRITER
+  // Its grant is a flop, set for a cycle in which no writer request is
+  // captured, so the writers' arbiter never sees it.
+  logic host_asked;
+  logic host_grant;
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      host_asked <= 1'b0;
+      host_grant <= 1'b0;
+    end else begin
+      host_asked <= host_link_valid && !host_grant;
+      host_grant <= host_asked && !host_grant && (link_valid & ~grant) == '0;
+    end
+
+  assign host_link_ready = host_grant && !core_reset;
+
   always_comb begin
-    write_chunk = '0;
-    write_entry = '0;
+    write_chunk = host_grant ? host_link_chunk : '0;
+    write_entry = host_grant ? host_link_entry : '0;
     for (int w = 0; w < NUM_PORTS; w++)
       if (grant[w]) begin
         write_chunk = write_chunk | link_chunk[w];
@@ -72,7 +95,7 @@ module store_link_table
       .DEPTH (BLOCK_DEPTH)
     ) ram (
       .clock         (core_clk),
-      .write_enable  (|link_ready && write_chunk[CHUNK_W-1 -: 2] == 2'(b)),
+      .write_enable  ((|link_ready || host_link_ready) && write_chunk[CHUNK_W-1 -: 2] == 2'(b)),
       .write_address (write_chunk[BLOCK_ADDR_W-1:0]),
       .write_data    (write_entry),
       .read_enable   (read_enable && read_chunk[CHUNK_W-1 -: 2] == 2'(b)),

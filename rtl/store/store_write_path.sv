@@ -15,6 +15,16 @@ module store_write_path
   input  logic [NUM_PORTS-1:0][4:0]           write_bytes,     // bytes less one, with write_partial
   output logic [NUM_PORTS-1:0]                write_done,
 
+  // HOST WRITER, no pointer table entry
+  input  logic                                host_write_valid,
+  output logic                                host_write_ready,
+  input  logic [CHUNK_W-1:0]                  host_write_chunk,
+  input  logic                                host_write_word,
+  input  logic [WORD_W-1:0]                   host_write_data,
+  input  logic                                host_write_partial,
+  input  logic [4:0]                          host_write_bytes,
+  output logic                                host_write_done,
+
   // ECC INJECTION
   input  logic                                ecc_inject_armed,
   input  logic                                ecc_inject_double,
@@ -23,7 +33,7 @@ module store_write_path
   input  logic [7:0]                          ecc_inject_second,
   output logic                                ecc_inject_used,
 
-  // ACCEPTED WORD, written two cycles later
+  // ACCEPTED WRITER WORD, written two cycles later
   output logic                                accepted_valid,
   output logic [WADDR_W-1:0]                  accepted_address,
 
@@ -66,6 +76,43 @@ module store_write_path
   );
 
   assign write_ready     = grant & {NUM_PORTS{!core_reset}};
+
+  // HOST WRITER
+  // The host's request is registered, and its grant is a flop set only
+  // after a cycle in which no writer asked. No writer is captured or granted
+  // in the cycle of a host grant, and a writer that asks in that cycle is
+  // granted in the next as it would have been without the host. The host
+  // word has accept registers of its own, zero in every other cycle, and
+  // joins the writers' word in front of the encoder, off the grant
+  // multiplexer. Its address is not offered to the read guard, because no
+  // reader names a chunk of the host writer before its last link.
+  logic                 host_asked;
+  logic                 host_grant;
+  logic                 host_accepted;
+  logic [WADDR_W-1:0]   host_accepted_address;
+  logic [WORD_W-1:0]    host_accepted_data;
+  logic [4:0]           host_accepted_bytes;
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      host_asked <= 1'b0;
+      host_grant <= 1'b0;
+    end else begin
+      host_asked <= host_write_valid && !host_grant;
+      host_grant <= host_asked && !host_grant && (write_valid & ~grant) == '0;
+    end
+
+  assign host_write_ready = host_grant && !core_reset;
+
+  always_ff @(posedge core_clk) begin
+    host_accepted_address <= host_grant ? {host_write_chunk, host_write_word} : '0;
+    host_accepted_data    <= host_grant ? host_write_data : '0;
+    host_accepted_bytes   <= host_grant ? (host_write_partial ? host_write_bytes : 5'd31) : '0;
+    if (core_reset)
+      host_accepted <= 1'b0;
+    else
+      host_accepted <= host_grant;
+  end
   assign inject_port     = NUM_PORTS'(1) << ecc_inject_port;
   assign ecc_inject_used = ecc_inject_armed && |(write_ready & inject_port);
 
@@ -116,7 +163,7 @@ module store_write_path
   // ENCODE STAGE
   logic [CODE_W-1:0]    encoded;
   logic                 coded_valid;
-  logic [NUM_PORTS-1:0] coded_writer;
+  logic [NUM_PORTS:0]   coded_writer;     // the host writer last
   logic [WADDR_W-1:0]   coded_address;
   logic [CODE_W-1:0]    coded;
   logic [4:0]           coded_bytes;
@@ -126,14 +173,14 @@ module store_write_path
   logic [7:0]           coded_second_bit;
 
   secded_encode encoder (
-    .data (accepted_data),
+    .data (accepted_data | host_accepted_data),
     .code (encoded)
   );
 
   always_ff @(posedge core_clk) begin
-    coded_address    <= accepted_address;
+    coded_address    <= accepted_address | host_accepted_address;
     coded            <= encoded;
-    coded_bytes      <= accepted_bytes;
+    coded_bytes      <= accepted_bytes | host_accepted_bytes;
     coded_inject     <= accepted_inject;
     coded_two_bits   <= accepted_two_bits;
     coded_first_bit  <= accepted_first_bit;
@@ -145,14 +192,14 @@ module store_write_path
       coded_valid  <= 1'b0;
       coded_writer <= '0;
     end else begin
-      coded_valid  <= accepted_valid;
-      coded_writer <= accepted_writer;
+      coded_valid  <= accepted_valid || host_accepted;
+      coded_writer <= {host_accepted, accepted_writer};
     end
 
   // RAM WRITE STAGE
   // This register is here only so that the read scheduler sees every write
   // address two cycles before the RAM writes it.
-  logic [NUM_PORTS-1:0] ram_writer;
+  logic [NUM_PORTS:0]   ram_writer;
   logic [4:0]           ram_bytes;
 
   always_ff @(posedge core_clk) begin
@@ -174,10 +221,11 @@ module store_write_path
       ram_writer       <= coded_writer;
     end
 
-  assign write_done  = ram_writer & {NUM_PORTS{!core_reset}};
+  assign write_done      = ram_writer[NUM_PORTS-1:0] & {NUM_PORTS{!core_reset}};
+  assign host_write_done = ram_writer[NUM_PORTS] && !core_reset;
   // A partial word commits like a full one, with its byte count, so that an
   // open fetch of the last word does not wait for the last link.
-  assign commit      = ram_writer;
+  assign commit      = ram_writer[NUM_PORTS-1:0];
   assign commit_word = ram_write_address[0];
   assign commit_bytes = ram_bytes;
 

@@ -25,6 +25,13 @@ module allocate_loop_timing
   input  link_entry_t                          return_link,
   input  logic                                 drain_grant,
   input  logic                                 drain_return,
+  input  logic                                 host_admit_request,
+  input  logic [4:0]                           host_admit_count,
+  input  logic                                 host_alloc_valid,
+  input  logic                                 punt_free_valid,
+  input  logic [CHUNK_W-1:0]                   punt_free_chunk,
+  input  logic                                 punt_drop_valid,
+  input  logic [CHUNK_W-1:0]                   punt_drop_head,
 
   // Every other output is folded into one bit per writer so that none is
   // removed and the port count stays small.
@@ -37,12 +44,20 @@ module allocate_loop_timing
   output logic [CHUNK_W-1:0]                   drain_chunk,
   output logic [CHUNK_W-1:0]                   free_count,
   output logic [CHUNK_W-1:0]                   reserved_count,
-  output logic                                 free_ready_all
+  output logic                                 free_ready_all,
+  output logic                                 host_admit_done,
+  output logic                                 host_admit_ok,
+  output logic                                 host_alloc_ready,
+  output logic [CHUNK_W-1:0]                   host_alloc_chunk,
+  output logic                                 punt_free_ready,
+  output logic                                 punt_drop_ready
 );
 
   logic [NUM_PORTS-1:0]              admit_request, admit_done, admit_ok;
   logic [NUM_PORTS-1:0]              alloc_valid, alloc_ready;
   logic [CHUNK_W-1:0]                alloc_chunk;
+
+  assign host_alloc_chunk = alloc_chunk;
   logic [NUM_PORTS-1:0]              release_valid;
   logic [NUM_PORTS-1:0][4:0]         release_count;
   logic                              unused_read_link;
@@ -65,6 +80,18 @@ module allocate_loop_timing
     .alloc_chunk,
     .release_valid,
     .release_count,
+    .host_admit_request,
+    .host_admit_count,
+    .host_admit_done,
+    .host_admit_ok,
+    .host_alloc_valid,
+    .host_alloc_ready,
+    .punt_free_valid,
+    .punt_free_ready,
+    .punt_free_chunk,
+    .punt_drop_valid,
+    .punt_drop_ready,
+    .punt_drop_head,
     .free_valid,
     .free_ready,
     .free_chunk,

@@ -41,6 +41,18 @@ module tb_free_list;
   logic [CHUNK_W-1:0]                free_count;
   logic [CHUNK_W-1:0]                reserved_count;
   logic                              free_ready_all;
+  logic                              host_admit_request = 1'b0;
+  logic [4:0]                        host_admit_count = '0;
+  logic                              host_admit_done;
+  logic                              host_admit_ok;
+  logic                              host_alloc_valid = 1'b0;
+  logic                              host_alloc_ready;
+  logic                              punt_free_valid = 1'b0;
+  logic                              punt_free_ready;
+  logic [CHUNK_W-1:0]                punt_free_chunk = '0;
+  logic                              punt_drop_valid = 1'b0;
+  logic                              punt_drop_ready;
+  logic [CHUNK_W-1:0]                punt_drop_head = '0;
 
   free_list dut (.*);
 

@@ -89,6 +89,26 @@ module tb_chunk_store;
   logic                        ecc_inject_used;
   logic                        ecc_corrected;
   logic                        ecc_uncorrectable;
+  logic                        host_write_valid = 1'b0;
+  logic                        host_write_ready;
+  logic [CHUNK_W-1:0]          host_write_chunk = '0;
+  logic                        host_write_word = 1'b0;
+  logic [WORD_W-1:0]           host_write_data = '0;
+  logic                        host_write_partial = 1'b0;
+  logic [4:0]                  host_write_bytes = '0;
+  logic                        host_write_done;
+  logic                        host_link_valid = 1'b0;
+  logic                        host_link_ready;
+  logic [CHUNK_W-1:0]          host_link_chunk = '0;
+  link_entry_t                 host_link_entry = '0;
+  logic                        punt_read_valid = 1'b0;
+  logic                        punt_read_link = 1'b0;
+  logic [CHUNK_W-1:0]          punt_read_chunk = '0;
+  logic                        punt_read_word = 1'b0;
+  logic                        punt_read_grant;
+  logic                        punt_return_valid;
+  logic                        punt_return_data_valid;
+  logic                        punt_return_link_valid;
 
   chunk_store dut (.*);
 
