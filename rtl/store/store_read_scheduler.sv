@@ -69,7 +69,7 @@ module store_read_scheduler
   logic [R-1:0][CHUNK_W-1:0] capture_chunk;
   logic [R-1:0]              capture_word;
   logic [W-1:0]              snapshot_valid;
-  logic [W-1:0][CHUNK_W-1:0] snapshot_chunk;
+  logic [R-1:0][W-1:0]       capture_match;     // request chunk equal to the writer's snapshot chunk
   logic [W-1:0]              snapshot_first;    // word 0 committed and full
   logic [W-1:0]              snapshot_second;   // word 1 committed and full
 
@@ -79,8 +79,16 @@ module store_read_scheduler
     capture_first      <= read_first;
     capture_chunk      <= read_chunk;
     capture_word       <= read_word;
-    snapshot_chunk     <= pointer_chunk;
   end
+
+  // The chunk of each request is compared with every writer's pointer on
+  // the inputs, beside the capture, against the pointers that the snapshot
+  // takes in the same cycle. The compare stage then only combines
+  // registered matches, which takes the 12-bit compares off its loop.
+  always_ff @(posedge core_clk)
+    for (int r = 0; r < R; r++)
+      for (int w = 0; w < W; w++)
+        capture_match[r][w] <= read_chunk[r] == pointer_chunk[w];
 
   // The read request has no byte count, so an open data read on it takes
   // full words only. A partial word waits there for the last link.
@@ -227,7 +235,7 @@ module store_read_scheduler
       current[r]   = 1'b0;
       committed[r] = 1'b0;
       for (int w = 0; w < W; w++)
-        if (snapshot_valid[w] && snapshot_chunk[w] == capture_chunk[r]) begin
+        if (snapshot_valid[w] && capture_match[r][w]) begin
           current[r]   = 1'b1;
           committed[r] = committed[r] | (capture_word[r] ? snapshot_second[w] : snapshot_first[w]);
         end
@@ -358,18 +366,16 @@ module store_read_scheduler
   logic               drain_current;
   logic               drain_eligible;
   logic [CHUNK_W-1:0] drain_compare_chunk;
+  logic [W-1:0]       drain_capture_match;
 
   always_ff @(posedge core_clk) begin
     drain_capture_chunk <= drain_chunk;
     drain_compare_chunk <= drain_capture_chunk;
+    for (int w = 0; w < W; w++)
+      drain_capture_match[w] <= drain_chunk == pointer_chunk[w];
   end
 
-  always_comb begin
-    drain_current = 1'b0;
-    for (int w = 0; w < W; w++)
-      if (snapshot_valid[w] && snapshot_chunk[w] == drain_capture_chunk)
-        drain_current = 1'b1;
-  end
+  assign drain_current = (snapshot_valid & drain_capture_match) != '0;
 
   always_ff @(posedge core_clk)
     if (core_reset) begin
@@ -471,13 +477,22 @@ module store_read_scheduler
                        | (paired_grant[2*p+1] ? paired_address[2*p+1] : '0);
 
   // BYTE COUNT OF THE GRANTED WORD
-  always_ff @(posedge core_clk) begin
-    logic [4:0] bytes;
-    bytes = 5'd31;
+  // The granted fetch is registered and its count selected in the cycle of
+  // the RAM read. fetch_bytes still holds it then, because it is reloaded
+  // only after fetch_found has dropped with the grant.
+  logic [W-1:0] fetch_granted;
+
+  always_ff @(posedge core_clk)
+    if (core_reset)
+      fetch_granted <= '0;
+    else
+      fetch_granted <= word_grant[W-1:0] & fetch_eligible;
+
+  always_comb begin
+    data_read_bytes = 5'd31;
     for (int r = 0; r < W; r++)
-      if (word_grant[r] && fetch_eligible[r])
-        bytes = bytes & fetch_bytes[r];
-    data_read_bytes <= bytes;
+      if (fetch_granted[r])
+        data_read_bytes = data_read_bytes & fetch_bytes[r];
   end
 
   always_comb begin

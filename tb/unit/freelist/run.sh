@@ -68,7 +68,7 @@ run() {
 # TESTS
 # drain_rate uses the store latencies the drain budget is derived from:
 # grant one cycle after the request, link back three cycles after the grant.
-for test in rebuild admission last_chunk frees drain_rate queue random reset; do
+for test in rebuild admission last_chunk frees drain_rate queue random reset host_admission host; do
   run "$test" +test=$test +seed=$seed
 done
 for extra in 2 3; do
@@ -102,6 +102,8 @@ drain_two_live slow_store drain_rate
 queue queue drain_queue
 random leak no_leak
 last_chunk last_chunk last_chunk
+host admit_bound port_admit_wait
+host_admission host_count counts
 LIST
 
 # PLANTED RTL FAULT
@@ -128,6 +130,42 @@ if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module
 else
   result 1 "planted RTL fault second_reader_same_chunk (not built)" "$fault/build.log"
 fi
+
+# PLANTED RTL FAULTS OF THE HOST WRITER AND PUNT REQUESTERS
+# Each lets a new requester in beside a port request, or reserves the
+# wrong count, and must fail the named check.
+while IFS='|' read -r name test check line replacement; do
+  fault="$out/$name"
+  mkdir -p "$fault"
+  if ! python3 - rtl/freelist/free_list.sv "$fault/free_list.sv" "$line" "$replacement" <<'PYTHON'
+import sys
+source = open(sys.argv[1]).read()
+if source.count(sys.argv[3]) != 1:
+    sys.exit("the line of the fault is not in the free list exactly once")
+open(sys.argv[2], "w").write(source.replace(sys.argv[3], sys.argv[4]))
+PYTHON
+  then
+    result 1 "planted RTL fault $name (not applied)" "$fault"
+    continue
+  fi
+  log="$fault/run.log"
+  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_free_list \
+       -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+       -Mdir "$fault/obj" -o tb_free_list tb/unit/freelist/lint.vlt rtl/common/router_pkg.sv rtl/common/ram_check_pkg.sv \
+       rtl/common/ram_sdp.sv "$fault/free_list.sv" tb/unit/freelist/tb_free_list.sv > "$fault/build.log" 2>&1; then
+    timeout 1800 "$fault/obj/tb_free_list" +test=$test +seed=$seed > "$log" 2>&1
+    grep -q '^RESULT .* FAIL' "$log" && grep -q "^FAIL check $check:" "$log"
+    result $? "planted RTL fault $name fails check $check" "$log"
+  else
+    result 1 "planted RTL fault $name (not built)" "$fault/build.log"
+  fi
+done <<'LIST'
+host_alloc_beside_writer|host|host_allocation|  assign host_alloc_ready = chunk_ready && host_alloc_asked && alloc_valid == '0;|  assign host_alloc_ready = chunk_ready && host_alloc_asked;
+host_admit_beside_writer|host|host_priority|                           && admit_candidate == '0;|                           ;
+host_reserves_full|host_admission|counts|(host_admit ? host_amount : 5'd0)|(host_admit ? 5'(RESERVE_CHUNKS) : 5'd0)
+punt_free_beside_others|host|frees|  assign punt_free_grant = punt_slot_free && free_ready_all && free_request == '0;|  assign punt_free_grant = punt_slot_free && free_ready_all;
+punt_drop_beside_others|host|drain_read|      punt_pick    <= punt_slot_valid && !punt_taken && (slot_valid & ~slot_taken) == '0;|      punt_pick    <= punt_slot_valid && !punt_taken;
+LIST
 
 echo "$passed passed, $failed failed"
 for miss in "${misses[@]}"; do

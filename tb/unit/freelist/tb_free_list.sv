@@ -150,6 +150,37 @@ module tb_free_list;
   // admission reference, the counts seen after the previous cycle
   int  previous_headroom = 0;
 
+  // HOST WRITER AND PUNT FOLLOWER
+  // Destinations past the drain sources: the punt unit's drop source, and
+  // the punt follower, which frees every chunk of a complete frame itself.
+  localparam int PUNT_DROP   = NUM_PORTS + SOURCES;
+  localparam int PUNT_FOLLOW = NUM_PORTS + SOURCES + 1;
+  localparam int HOST        = WRITERS;           // writer number of host frames
+  localparam int PORT_ADMIT_BOUND = 9;            // request to answer, seven writers picked first
+
+  typedef enum int {H_IDLE, H_ADMIT, H_ALLOC, H_DONE} host_phase_t;
+  host_phase_t host_phase = H_IDLE;
+  bit  host_enabled = 1;
+  job_t host_jobs[$];
+  int  host_frame = -1;
+  int  host_reserve = 0;
+  int  host_due = 0;
+  int  host_admitted = 0;
+  int  host_refused = 0;
+  int  host_chunks = 0;
+  int  punt_free_queue[$];
+  int  punt_free_due[$];
+  int  punt_freed = 0;
+  int  punt_free_longest = 0;
+  int  punt_free_wait = 0;
+  int  punt_drop_queue[$];
+  int  punt_drops_taken = 0;
+  int  port_admit_since [WRITERS] = '{default: -1};
+  int  port_admit_longest = 0;
+  int  drop_wait [SOURCES] = '{default: 0};
+  int  drop_wait_longest = 0;
+  bit  port_candidate_history [$];                // newest last, from the free list's own pick
+
   function automatic void new_frame(int w, job_t plan);
     int id = frame_count++;
     frames[id].writer      = w;
@@ -178,6 +209,13 @@ module tb_free_list;
         egress_queue[d].push_back(frames[id].chain[i]);
         egress_due[d].push_back(cycle + $urandom_range(0, 30));
       end
+    end else if (d == PUNT_FOLLOW) begin
+      foreach (frames[id].chain[i]) begin
+        punt_free_queue.push_back(frames[id].chain[i]);
+        punt_free_due.push_back(cycle + $urandom_range(0, 10));
+      end
+    end else if (d == PUNT_DROP) begin
+      punt_drop_queue.push_back(id);
     end else begin
       drop_queue[d - NUM_PORTS].push_back(id);
       drop_due[d - NUM_PORTS].push_back(cycle);
@@ -277,7 +315,7 @@ module tb_free_list;
           links[c] = '{last: 1'b1, rest: '0};
           link_ready_at[c] = 1 << 30;
           frames[id].chain.push_back(c);
-          if (frames[id].destination >= NUM_PORTS && !frames[id].dispatched
+          if (frames[id].destination >= NUM_PORTS && frames[id].destination != PUNT_FOLLOW && !frames[id].dispatched
               && frames[id].chain.size() == frames[id].drop_after)
             dispatch(id);
           if (frames[id].chain.size() == frames[id].wanted) begin
@@ -342,7 +380,8 @@ module tb_free_list;
             request_since[p] = cycle;
             request_chunk[p] = chunk;
             check("drain_read", owner[chunk] >= 0 && frames.exists(owner[chunk])
-                                && frames[owner[chunk]].destination >= NUM_PORTS && frames[owner[chunk]].dispatched,
+                                && frames[owner[chunk]].destination >= NUM_PORTS
+                                && frames[owner[chunk]].destination != PUNT_FOLLOW && frames[owner[chunk]].dispatched,
                   $sformatf("link read of chunk %0d, which no dropped frame holds", chunk));
             if (owner[chunk] >= 0 && frames.exists(id))
               check("drain_read", frames[id].next_read < frames[id].chain.size()
@@ -376,6 +415,115 @@ module tb_free_list;
         void'(return_chunk.pop_front());
       end
 
+      // PORT ADMISSION WAIT
+      for (int w = 0; w < WRITERS; w++)
+        if (admit_request[w] && free_ready_all) begin
+          if (port_admit_since[w] < 0) port_admit_since[w] = cycle;
+          if (admit_done[w]) begin
+            automatic int waited = cycle - port_admit_since[w];
+            if (waited > port_admit_longest) port_admit_longest = waited;
+            check("port_admit_wait", waited <= PORT_ADMIT_BOUND - (plant == "admit_bound" ? 1 : 0),
+                  $sformatf("writer %0d answered %0d cycles after its request", w, waited));
+            port_admit_since[w] = -1;
+          end
+        end else
+          port_admit_since[w] = -1;
+
+      // HOST ADMISSION
+      // The host is picked only in a cycle with no writer candidate, two
+      // cycles before its answer, so it is never answered beside a writer.
+      port_candidate_history.push_back(dut.admit_candidate != '0);
+      if (port_candidate_history.size() > 4) void'(port_candidate_history.pop_front());
+      if (host_admit_done) begin
+        automatic int wanted = host_jobs.size() > 0 ? host_jobs[0].chunks : -1;
+        check("host_admission", host_admit_request && host_phase == H_ADMIT, "host answered without a request");
+        check("host_admission", admit_done == '0, "host and a writer answered in one cycle");
+        check("host_priority", port_candidate_history.size() >= 3
+                               && !port_candidate_history[port_candidate_history.size() - 3],
+              "host picked in a cycle with a writer candidate");
+        if (host_admit_ok) begin
+          check("host_admission", previous_headroom >= wanted,
+                $sformatf("host admitted for %0d chunks with %0d to spare", wanted, previous_headroom));
+          host_phase   = H_ALLOC;
+          host_reserve = plant == "host_count" ? wanted + 1 : wanted;
+          host_due     = cycle + 1;
+          shadow_reserved += host_reserve;
+          host_admitted++;
+          begin
+            // new_frame records the frame as writer 0's, which it is not
+            automatic int kept = writer_frame[0];
+            new_frame(0, host_jobs[0]);
+            writer_frame[0] = kept;
+          end
+          host_frame = frame_count - 1;
+          frames[host_frame].writer = HOST;
+          void'(host_jobs.pop_front());
+        end else begin
+          host_phase = H_IDLE;
+          host_refused++;
+          if (!host_jobs[0].retry) void'(host_jobs.pop_front());
+        end
+      end
+
+      // HOST ALLOCATION
+      if (host_alloc_ready) begin
+        check("host_allocation", host_alloc_valid && host_phase == H_ALLOC, "host_alloc_ready without a request");
+        check("host_allocation", alloc_valid == '0 && alloc_ready == '0,
+              $sformatf("host granted a chunk beside writer requests %b", alloc_valid));
+      end
+      if (host_alloc_valid && host_alloc_ready) begin
+        automatic int id = host_frame;
+        automatic int c  = int'(alloc_chunk);
+        check("allocation", owner[c] < 0, $sformatf("chunk %0d allocated to the host while held by frame %0d", c, owner[c]));
+        check("host_allocation", host_reserve > 0, "host allocates past its reservation");
+        owner[c] = id;
+        chunk_frame[c] = id;
+        shadow_free--;
+        shadow_reserved--;
+        host_reserve--;
+        host_chunks++;
+        if (frames[id].chain.size() > 0) begin
+          automatic int previous = frames[id].chain[frames[id].chain.size() - 1];
+          links[previous] = link_next(CHUNK_W'(c));
+          link_ready_at[previous] = cycle + 2;
+        end
+        links[c] = '{last: 1'b1, rest: '0};
+        link_ready_at[c] = 1 << 30;
+        frames[id].chain.push_back(c);
+        if (frames[id].chain.size() == frames[id].wanted) begin
+          link_ready_at[c] = cycle + 2;
+          frames[id].complete = 1;
+          host_phase = H_DONE;
+        end else
+          host_due = cycle + 1 + frames[id].pace;
+      end
+
+      // PUNT FOLLOWER FREES
+      if (punt_free_valid && !punt_free_ready) begin
+        punt_free_wait++;
+        if (punt_free_wait > punt_free_longest) punt_free_longest = punt_free_wait;
+      end
+      if (punt_free_valid && punt_free_ready) begin
+        mark_free(int'(punt_free_chunk), "the punt follower");
+        void'(punt_free_queue.pop_front());
+        void'(punt_free_due.pop_front());
+        punt_freed++;
+        punt_free_wait = 0;
+      end
+      check("frees", !(punt_free_ready && !free_ready_all), "punt_free_ready during the rebuild");
+
+      // PUNT DROPS AND THE WAIT OF THE OTHER SOURCES, for the record
+      if (punt_drop_valid && punt_drop_ready) begin
+        void'(punt_drop_queue.pop_front());
+        punt_drops_taken++;
+      end
+      for (int s = 0; s < SOURCES; s++)
+        if (drop_valid[s] && !drop_ready[s]) begin
+          drop_wait[s]++;
+          if (drop_wait[s] > drop_wait_longest) drop_wait_longest = drop_wait[s];
+        end else
+          drop_wait[s] = 0;
+
       // COUNTS WHEN QUIET
       previous_headroom = shadow_free - shadow_reserved - (plant == "headroom" ? 1 : 0);
     end
@@ -398,6 +546,10 @@ module tb_free_list;
       return_valid  <= 1'b0;
       drain_grant   <= 1'b0;
       drain_return  <= 1'b0;
+      host_admit_request <= 1'b0;
+      host_alloc_valid   <= 1'b0;
+      punt_free_valid    <= 1'b0;
+      punt_drop_valid    <= 1'b0;
     end else begin
       // WRITERS
       release_valid <= '0;
@@ -426,6 +578,40 @@ module tb_free_list;
         if (writer_phase[w] != W_ADMIT)
           admit_request[w] <= 1'b0;
       end
+
+      // HOST WRITER
+      case (host_phase)
+        H_IDLE:
+          if (host_enabled && host_jobs.size() > 0) begin
+            host_phase = H_ADMIT;
+            host_admit_request <= 1'b1;
+            host_admit_count   <= 5'(host_jobs[0].chunks);
+          end
+        H_ALLOC:
+          host_alloc_valid <= cycle >= host_due;
+        H_DONE: begin
+          host_alloc_valid <= 1'b0;
+          host_phase = H_IDLE;
+          dispatch(host_frame);
+        end
+        default: ;
+      endcase
+      if (host_phase != H_ADMIT)
+        host_admit_request <= 1'b0;
+      if (host_phase != H_ALLOC)
+        host_alloc_valid <= 1'b0;
+
+      // PUNT FOLLOWER AND PUNT DROPS
+      if (punt_free_queue.size() > 0 && cycle >= punt_free_due[0]) begin
+        punt_free_valid <= 1'b1;
+        punt_free_chunk <= CHUNK_W'(punt_free_queue[0]);
+      end else
+        punt_free_valid <= 1'b0;
+      if (punt_drop_queue.size() > 0) begin
+        punt_drop_valid <= 1'b1;
+        punt_drop_head  <= CHUNK_W'(frames[punt_drop_queue[0]].chain[0]);
+      end else
+        punt_drop_valid <= 1'b0;
 
       // EGRESS FREES
       // With a budget, one port at a time offers a free so the count is exact.
@@ -493,7 +679,7 @@ module tb_free_list;
   function automatic bit quiet_writers();
     for (int w = 0; w < WRITERS; w++)
       if (writer_phase[w] != W_IDLE || jobs[w].size() > 0) return 0;
-    return 1;
+    return host_phase == H_IDLE && (host_jobs.size() == 0 || !host_enabled);
   endfunction
 
   function automatic bit quiet();
@@ -502,6 +688,7 @@ module tb_free_list;
       if (egress_queue[e].size() > 0) busy = 1;
     for (int s = 0; s < SOURCES; s++)
       if (drop_queue[s].size() > 0) busy = 1;
+    if (punt_free_queue.size() > 0 || punt_drop_queue.size() > 0) busy = 1;
     return !busy && shadow_free == NUM_CHUNKS && return_due.size() == 0 && request_since[0] < 0 && request_since[1] < 0;
   endfunction
 
@@ -553,6 +740,14 @@ module tb_free_list;
     return_due.delete();
     return_chunk.delete();
     return_port.delete();
+    host_phase = H_IDLE;
+    host_jobs.delete();
+    host_reserve = 0;
+    punt_free_queue.delete();
+    punt_free_due.delete();
+    punt_drop_queue.delete();
+    punt_free_wait = 0;
+    for (int w = 0; w < WRITERS; w++) port_admit_since[w] = -1;
     request_since = '{-1, -1};
     free_budget = -1;
   endtask
@@ -959,6 +1154,78 @@ module tb_free_list;
     census("after random traffic");
   endtask
 
+  // One host admission with the counts quiet. A granted frame takes all it asked for.
+  task automatic host_case(int count, bit wanted, string what);
+    int admitted_earlier = host_admitted;
+    int refused_earlier = host_refused;
+    int headroom = shadow_free - shadow_reserved;
+    check("testbench", (headroom >= count) == wanted, $sformatf("%s: headroom %0d", what, headroom));
+    free_budget = 0;
+    host_jobs.push_back(job(count, 0, 0, 0, 0));
+    while ((host_phase != H_IDLE || host_jobs.size() > 0) && host_refused == refused_earlier) cycles(1);
+    cycles(5);
+    check("host_admission", (host_admitted > admitted_earlier) == wanted,
+          $sformatf("%s: host admitted %0d for %0d chunks at headroom %0d", what, host_admitted > admitted_earlier,
+                    count, headroom));
+    check_counts(what);
+  endtask
+
+  // Host admission of exactly its count, at the limit and beside writers.
+  task automatic test_host_admission();
+    reset_and_rebuild(4);
+    free_budget = 0;
+    for (int i = 0; i < 127; i++)
+      jobs[i % WRITERS].push_back(job(24, 0, i % NUM_PORTS, 0, 1));
+    wait_writers(20000);
+    check_counts("3048 chunks held");
+    host_case(24, 1, "host asks for 24 of 24");
+    host_case(1, 0, "host asks for 1 of 0");
+    allow_frees(5);
+    host_case(6, 0, "host asks for 6 of 5");
+    host_case(5, 1, "host asks for 5 of 5");
+    allow_frees(17);
+    host_case(18, 0, "host asks for 18 of 17");
+    host_case(1, 1, "host asks for 1 of 17");
+    host_case(16, 1, "host asks for 16 of 16");
+    wait_quiet(40000, "host admission test");
+    check_counts("after the host admission test");
+  endtask
+
+  // Writers, the host writer, the punt follower's frees and the punt unit's
+  // drops all at once. The checks above bound every writer's admission, every
+  // egress port's free and every drain source's head while the new requesters
+  // ask in every cycle they can.
+  task automatic test_host(int frames_per_writer);
+    int start;
+    reset_and_rebuild(4);
+    for (int w = 0; w < WRITERS; w++)
+      for (int i = 0; i < frames_per_writer; i++) begin
+        automatic int pick = $urandom_range(0, 9);
+        automatic int destination = pick < 2 ? PUNT_FOLLOW : pick < 3 ? PUNT_DROP
+                                    : $urandom_range(0, NUM_PORTS + SOURCES - 1);
+        jobs[w].push_back(job($urandom_range(0, 3) == 0 ? $urandom_range(20, 24) : $urandom_range(1, 4),
+                              $urandom_range(0, 2), destination, 1 + $urandom_range(0, 1), 1));
+      end
+    for (int i = 0; i < 4 * frames_per_writer; i++)
+      host_jobs.push_back(job($urandom_range(1, 24), $urandom_range(0, 1),
+                              $urandom_range(0, 3) == 0 ? NUM_PORTS + NUM_PORTS + $urandom_range(0, NUM_PORTS - 1)
+                                                        : $urandom_range(0, NUM_PORTS - 1), 1, 1));
+    start = cycle;
+    while (!quiet() && cycle - start < 400000) cycles(1);
+    cycles(50);
+    $display("host: writers admitted %0d refused %0d, host admitted %0d refused %0d, host chunks %0d",
+             writer_admitted, writer_refused, host_admitted, host_refused, host_chunks);
+    $display("host: punt frees %0d (longest wait %0d), punt drops %0d, drain reads %0d", punt_freed,
+             punt_free_longest, punt_drops_taken, drain_reads);
+    $display("host: longest writer admission %0d, egress free wait %0d, drain source wait %0d cycles",
+             port_admit_longest, egress_longest, drop_wait_longest);
+    check("host_traffic", host_admitted >= frames_per_writer && host_chunks > 0 && punt_freed > 0
+                          && punt_drops_taken > 0, "a new requester was never served");
+    check("no_leak", int'(free_count) == NUM_CHUNKS && reserved_count == '0,
+          $sformatf("after the traffic: free_count %0d, reserved_count %0d", free_count, reserved_count));
+    census("after host traffic");
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -978,6 +1245,8 @@ module tb_free_list;
       "drain_two_live": test_drain_two_live();
       "queue":      test_queue();
       "random":     test_random(150);
+      "host_admission": test_host_admission();
+      "host":       test_host(100);
       "reset": begin
         test_random(30);
         for (int w = 0; w < WRITERS; w++)
