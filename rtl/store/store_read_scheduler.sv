@@ -247,11 +247,9 @@ module store_read_scheduler
   logic [R-1:0]              link_eligible;
   logic [R-1:0]              closed;
   logic [R-1:0][CHUNK_W-1:0] compare_chunk;
-  logic [R-1:0]              compare_word;
 
   always_ff @(posedge core_clk) begin
     compare_chunk <= capture_chunk;
-    compare_word  <= capture_word;
   end
 
   always_ff @(posedge core_clk)
@@ -289,8 +287,6 @@ module store_read_scheduler
   logic [W-1:0]              fetch_closing;
   logic [R-1:0]              fetch_request;     // fetch_eligible of every reader
   logic [R-1:0]              fetch_high;
-  logic [W-1:0][CHUNK_W-1:0] fetch_compare_chunk;
-  logic [W-1:0]              fetch_compare_word;
 
   // The byte count of a chunk belongs to its newest committed word. Word 0
   // of a chunk whose word 1 is committed is full.
@@ -323,11 +319,6 @@ module store_read_scheduler
       fetch_guarded[r]    = accepted_valid && accepted_address == {fetch_capture_chunk[r], fetch_capture_word[r]};
       fetch_seen_bytes[r] = !fetch_capture_open[r] ? 5'd31 : fetch_current[r] ? current_count : settled_count;
     end
-  end
-
-  always_ff @(posedge core_clk) begin
-    fetch_compare_chunk <= fetch_capture_chunk;
-    fetch_compare_word  <= fetch_capture_word;
   end
 
   // A word once seen committed stays committed until it is granted: it is
@@ -461,14 +452,23 @@ module store_read_scheduler
   logic [2*PAIRS-1:0][WADDR_W-1:0] paired_address;
   logic [PAIRS-1:0][WADDR_W-1:0]   pair_address;
 
+  // The address of each reader's data read is chosen a stage early. A
+  // reader with a fetch in the compare stage has no data read on its read
+  // request, so a grant of its data read is the fetch's.
+  logic [R-1:0][WADDR_W-1:0] data_address;
+
+  always_ff @(posedge core_clk)
+    for (int r = 0; r < R; r++)
+      if (r < W && fetch_capture_valid[r])
+        data_address[r] <= {fetch_capture_chunk[r], fetch_capture_word[r]};
+      else
+        data_address[r] <= {capture_chunk[r], capture_word[r]};
+
   always_comb begin
     paired_grant   = (2 * PAIRS)'(word_grant);
     paired_address = '0;
     for (int r = 0; r < R; r++)
-      paired_address[r] = {compare_chunk[r], compare_word[r]};
-    for (int r = 0; r < W; r++)
-      if (fetch_eligible[r])
-        paired_address[r] = {fetch_compare_chunk[r], fetch_compare_word[r]};
+      paired_address[r] = data_address[r];
   end
 
   always_ff @(posedge core_clk)

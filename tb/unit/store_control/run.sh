@@ -199,6 +199,74 @@ while read -r name test check; do
   result "planted RTL fault $name fails $check" $? "$dir/run.log"
 done < <(python3 tb/unit/store_control/faults.py list)
 
+# HOST WRITER AND PUNT FOLLOWER
+# A testbench of its own drives the ninth buffer and link writer and the
+# follower on reader place 8 beside busy port writers, the drain's two
+# link readers and egress reads. Each planted RTL fault lets a new
+# requester in beside a port or the drain, or misroutes a return.
+host_out="$out/host"
+rm -rf "$host_out"
+mkdir -p "$host_out"
+build_host() {
+  local name=$1 sources=$2
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir "$host_out/$name" -o tb_store_host \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+    --top-module tb_store_host rtl/common/router_pkg.sv $common $sources tb/unit/store_control/tb_store_host.sv \
+    > "$host_out/$name.build.log" 2>&1
+}
+build_host clean "$store"
+for test in mixed busy_ports host_only; do
+  log="$host_out/test_$test.log"
+  run "$host_out/clean/tb_store_host" "$log" +test=$test +verilator+seed+$seed
+  result "host test $test" $? "$log"
+  grep '^STATS' "$log" | sed 's/^/    /'
+done
+for item in write_bound:busy_ports:port_write_wait link_bound:mixed:port_link_wait; do
+  IFS=: read -r name test check <<< "$item"
+  log="$host_out/plant_$name.log"
+  timeout 900 "$host_out/clean/tb_store_host" +test=$test +plant=$name +verilator+seed+$seed > "$log" 2>&1
+  echo $? > "$log.status"
+  caught "$log" "$check"
+  result "planted testbench fault $name fails $check" $? "$log"
+done
+while IFS='|' read -r name file test check line replacement; do
+  dir="$host_out/faults/$name"
+  mkdir -p "$dir"
+  cp rtl/store/*.sv "$dir/"
+  if ! python3 - "$dir/$file" "$line" "$replacement" <<'PYTHON'
+import sys
+path, line, replacement = sys.argv[1:4]
+source = open(path).read()
+if source.count(line) != 1:
+    sys.exit("the line of the fault is not in the file exactly once")
+open(path, "w").write(source.replace(line, replacement))
+PYTHON
+  then
+    result 1 "planted RTL fault $name (not applied)" "$dir"
+    continue
+  fi
+  sources=""
+  for source in $store; do sources+=" $dir/$(basename "$source")"; done
+  if ! build_host "faults/$name" "$sources"; then
+    result 1 "planted RTL fault $name (not built)" "$host_out/faults/$name.build.log"
+    continue
+  fi
+  log="$dir/run.log"
+  timeout 900 "$host_out/faults/$name/tb_store_host" +test=$test +verilator+seed+$seed > "$log" 2>&1
+  echo $? > "$log.status"
+  caught "$log" "$check"
+  result "planted RTL fault $name fails $check" $? "$log"
+done <<'LIST'
+host_write_beside_writer|store_write_path.sv|busy_ports|host_write_slot|      host_grant <= host_asked && !host_grant && (write_valid & ~grant) == '0;|      host_grant <= host_asked && !host_grant;
+host_link_beside_writer|store_link_table.sv|busy_ports|host_link_slot|      host_grant <= host_asked && !host_grant && (link_valid & ~grant) == '0;|      host_grant <= host_asked && !host_grant;
+follower_takes_place|chunk_store.sv|mixed|place_share|      punt_place <= punt_read_valid && !read_valid[DRAIN_READER];|      punt_place <= punt_read_valid;
+follower_keeps_place|chunk_store.sv|mixed|place_return|      punt_place <= !place_grant[DRAIN_READER];|      punt_place <= !place_grant[DRAIN_READER] || punt_read_valid;
+returns_to_drain|chunk_store.sv|mixed|return_owner|    punt_granted <= punt_place;|    punt_granted <= 1'b0;
+follower_first|chunk_store.sv|mixed|follower_first|      place_first[DRAIN_READER] = 1'b0;|      place_first[DRAIN_READER] = punt_read_valid;
+host_done_early|store_write_path.sv|host_only|host_done|  assign host_write_done = ram_writer[NUM_PORTS] && !core_reset;|  assign host_write_done = coded_writer[NUM_PORTS] && !core_reset;
+host_word_lost|store_write_path.sv|host_only|data|    host_accepted_data    <= host_grant ? host_write_data : '0;|    host_accepted_data    <= '0;
+LIST
+
 echo "$passed passed, $failed failed"
 for miss in "${misses[@]}"; do
   echo "  missed: $miss"

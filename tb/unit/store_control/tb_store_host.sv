@@ -309,7 +309,7 @@ module tb_store_host;
           automatic int waited = cycle - agent_since[a];
           if (a < W) begin
             if (waited > max_link_wait) max_link_wait = waited;
-            check("port_link_wait", waited <= LINK_WRITE_BOUND - (plant == "link_bound" ? 1 : 0),
+            check("port_link_wait", waited <= (plant == "link_bound" ? 3 : LINK_WRITE_BOUND),
                   $sformatf("writer %0d waited %0d cycles for link_ready", a, waited));
           end else
             host_links++;
@@ -647,7 +647,9 @@ module tb_store_host;
       $display("RESULT test %s plant %s: PASS", test, plant);
     else
       $display("RESULT test %s plant %s: FAIL (%0d)", test, plant, failures);
-    $finish(failures == 0 ? 0 : 1);
+    if (failures != 0)
+      $fatal(1, "test failed");
+    $finish;
   end
 
 endmodule
