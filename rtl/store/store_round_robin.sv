@@ -1,7 +1,7 @@
 // Round-robin arbiter whose high class goes ahead of the other requests.
 module store_round_robin #(
   parameter int N          = 8,
-  parameter bit WIDE_GRANT = 1'b0   // registered grant for a wide multiplexer, request captured inside
+  parameter bit WIDE_GRANT = 1'b0   // grant registered a cycle ahead, for a wide multiplexer
 ) (
   input  logic         clock,
   input  logic         reset,
@@ -33,39 +33,31 @@ module store_round_robin #(
   endfunction
 
   if (WIDE_GRANT) begin : registered
-    // The request is captured here, and the grant is a flop, picked a cycle
-    // ahead from the capture and the order that the next cycle will hold.
-    // The grant then drives the wide multiplexer straight from its flop,
-    // and the pick and the order stay among a few local flops. The choice
-    // is made again on a carry chain: in the doubled vector the masked copy
-    // comes first, and x ^ -x sets the bits above the lowest set bit of x;
-    // bit N of that is set when the winner was in the masked copy.
-    logic [N-1:0]   captured;       // requests of the cycle before
-    logic [N-1:0]   captured_high;
-    logic [N-1:0]   capture_next;
-    logic [N-1:0]   capture_high_next;
+    // The grant is a flop, picked a cycle ahead from the requests and the
+    // order that the next cycle will hold, so it drives the wide multiplexer
+    // straight from its flop. The grant of a cycle is the winner among the
+    // requests of the cycle before, so the positions after the winner, which
+    // go first next, are decoded from the one-hot grant flop. An earlier form
+    // found the winner again from captured requests on a carry chain, and
+    // that chain was the longest path of the write arbiter on grade 7.
     logic [N-1:0]   above;          // positions after the last grant
     logic [N-1:0]   above_next;
     logic [N-1:0]   order_next;     // above in the next cycle
-    logic [N-1:0]   candidates;
     logic [N-1:0]   next_candidates;
-    logic [2*N-1:0] doubled;
-    logic [2*N-1:0] beyond;
 
-    assign capture_next      = reset ? '0 : request;
-    assign capture_high_next = reset ? '0 : high;
-    assign candidates        = |captured_high ? captured_high : captured;
-    assign doubled           = {candidates, candidates & above};
-    assign beyond            = doubled ^ (~doubled + 1'b1);
-    assign above_next        = beyond[N] ? beyond[N-1:0] : beyond[2*N-1:N];
-    assign order_next        = reset ? '1 : |candidates ? above_next : above;
-    assign next_candidates   = |capture_high_next ? capture_high_next : capture_next;
+    always_comb
+      for (int j = 0; j < N; j++) begin
+        above_next[j] = 1'b0;
+        for (int i = 0; i < j; i++)
+          above_next[j] = above_next[j] | grant[i];
+      end
+
+    assign order_next      = reset ? '1 : |grant ? above_next : above;
+    assign next_candidates = reset ? '0 : |high ? high : request;
 
     always_ff @(posedge clock) begin
-      captured      <= capture_next;
-      captured_high <= capture_high_next;
-      above         <= order_next;
-      grant         <= first_in(next_candidates, order_of(order_next));
+      above <= order_next;
+      grant <= first_in(next_candidates, order_of(order_next));
     end
   end else begin : from_grant
     // Each bit of the next order is an OR of the grant bits after which j
