@@ -16,6 +16,7 @@ module buffer_array
 
   input  logic               read_enable,
   input  logic [WADDR_W-1:0] read_address,
+  input  logic [2:0]         read_rows,        // row of read_address, one-hot with read_enable
   output logic [CODE_W-1:0]  read_code
 );
 
@@ -51,10 +52,12 @@ module buffer_array
   assign write_row = write_address[WADDR_W-1 -: 2];
   assign read_row  = read_address[WADDR_W-1 -: 2];
 
+  // The read rows come decoded by the read scheduler, so the block enables
+  // of a row follow the pair registers through one OR and no compare.
   always_comb
     for (int row = 0; row < ROWS; row++) begin
       row_write_enable[row] = write_enable && write_row == 2'(row);
-      row_read_enable[row]  = read_enable && read_row == 2'(row);
+      row_read_enable[row]  = read_rows[row];
     end
 
   // BLOCKS

@@ -235,6 +235,7 @@ module chunk_store
   // READ SCHEDULER
   logic                   data_read_enable;
   logic [WADDR_W-1:0]     data_read_address;
+  logic [2:0]             data_read_rows;
   logic [NUM_READERS-1:0] data_reader;
   logic [4:0]             data_read_bytes;
   logic                   link_read_enable;
@@ -276,6 +277,7 @@ module chunk_store
     .accepted_address  (accepted_address),
     .data_read_enable  (data_read_enable),
     .data_read_address (data_read_address),
+    .data_read_rows    (data_read_rows),
     .data_reader       (data_reader),
     .data_read_bytes   (data_read_bytes),
     .link_read_enable  (link_read_enable),
@@ -321,6 +323,7 @@ module chunk_store
     .inject_second_bit (ram_inject_second_bit),
     .read_enable       (data_read_enable),
     .read_address      (data_read_address),
+    .read_rows         (data_read_rows),
     .read_code         (read_code)
   );
 

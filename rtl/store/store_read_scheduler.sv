@@ -46,6 +46,7 @@ module store_read_scheduler
   // READS, in the cycle after read_grant
   output logic                                  data_read_enable,
   output logic [WADDR_W-1:0]                    data_read_address,
+  output logic [2:0]                            data_read_rows,   // buffer row of the address, one-hot
   output logic [NUM_READERS-1:0]                data_reader,
   output logic [4:0]                            data_read_bytes,  // 31 unless a committed partial word
   output logic                                  link_read_enable,
@@ -451,18 +452,21 @@ module store_read_scheduler
   logic [2*PAIRS-1:0]              paired_grant;
   logic [2*PAIRS-1:0][WADDR_W-1:0] paired_address;
   logic [PAIRS-1:0][WADDR_W-1:0]   pair_address;
+  logic [PAIRS-1:0][2:0]           pair_rows;
 
   // The address of each reader's data read is chosen a stage early. A
   // reader with a fetch in the compare stage has no data read on its read
   // request, so a grant of its data read is the fetch's.
   logic [R-1:0][WADDR_W-1:0] data_address;
+  logic [R-1:0][2:0]         data_row;
 
   always_ff @(posedge core_clk)
-    for (int r = 0; r < R; r++)
-      if (r < W && fetch_capture_valid[r])
-        data_address[r] <= {fetch_capture_chunk[r], fetch_capture_word[r]};
-      else
-        data_address[r] <= {capture_chunk[r], capture_word[r]};
+    for (int r = 0; r < R; r++) begin
+      logic [CHUNK_W-1:0] chunk;
+      chunk = r < W && fetch_capture_valid[r] ? fetch_capture_chunk[r] : capture_chunk[r];
+      data_address[r] <= {chunk, r < W && fetch_capture_valid[r] ? fetch_capture_word[r] : capture_word[r]};
+      data_row[r]     <= 3'b001 << chunk[CHUNK_W-1 -: 2];
+    end
 
   always_comb begin
     paired_grant   = (2 * PAIRS)'(word_grant);
@@ -473,8 +477,12 @@ module store_read_scheduler
 
   always_ff @(posedge core_clk)
     for (int p = 0; p < PAIRS; p++)
+    begin
       pair_address[p] <= (paired_grant[2*p] ? paired_address[2*p] : '0)
                        | (paired_grant[2*p+1] ? paired_address[2*p+1] : '0);
+      pair_rows[p]    <= (paired_grant[2*p] ? data_row[2*p] : '0)
+                       | (2*p+1 < R && paired_grant[2*p+1] ? data_row[(2*p+1) % R] : '0);
+    end
 
   // BYTE COUNT OF THE GRANTED WORD
   // The granted fetch is registered and its count selected in the cycle of
@@ -497,9 +505,12 @@ module store_read_scheduler
 
   always_comb begin
     data_read_address = '0;
+    data_read_rows    = '0;
     link_read_chunk   = '0;
-    for (int p = 0; p < PAIRS; p++)
+    for (int p = 0; p < PAIRS; p++) begin
       data_read_address = data_read_address | pair_address[p];
+      data_read_rows    = data_read_rows | pair_rows[p];
+    end
     for (int r = 0; r < R; r++)
       if (link_reader[r])
         link_read_chunk = link_read_chunk | compare_chunk[r];

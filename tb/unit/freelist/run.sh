@@ -68,7 +68,7 @@ run() {
 # TESTS
 # drain_rate uses the store latencies the drain budget is derived from:
 # grant one cycle after the request, link back three cycles after the grant.
-for test in rebuild admission last_chunk frees drain_rate queue random reset host_admission host; do
+for test in rebuild admission last_chunk frees drain_rate queue random reset host_admission host punt_drops; do
   run "$test" +test=$test +seed=$seed
 done
 for extra in 2 3; do
@@ -164,7 +164,7 @@ host_alloc_beside_writer|host|host_allocation|  assign host_alloc_ready = chunk_
 host_admit_beside_writer|host|host_priority|                           && admit_candidate == '0;|                           ;
 host_reserves_full|host_admission|counts|(host_admit ? host_amount : 5'd0)|(host_admit ? 5'(RESERVE_CHUNKS) : 5'd0)
 punt_free_beside_others|host|frees|  assign punt_free_grant = punt_slot_free && free_ready_all && free_request == '0;|  assign punt_free_grant = punt_slot_free && free_ready_all;
-punt_drop_beside_others|host|drain_read|      punt_pick    <= punt_slot_valid && !punt_taken && (slot_valid & ~slot_taken) == '0;|      punt_pick    <= punt_slot_valid && !punt_taken;
+punt_drop_beside_others|punt_drops|drain_read|      punt_pick    <= punt_slot_valid && !punt_taken && (slot_valid & ~slot_taken) == '0;|      punt_pick    <= punt_slot_valid && !punt_taken;
 LIST
 
 echo "$passed passed, $failed failed"

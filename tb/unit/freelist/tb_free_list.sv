@@ -1226,6 +1226,26 @@ module tb_free_list;
     census("after host traffic");
   endtask
 
+  // Heads from all sixteen sources and the punt unit pile up while the
+  // drain's reader is held, so the punt slot waits beside full source slots
+  // when the queue takes heads again.
+  task automatic test_punt_drops();
+    int punted = 0;
+    reset_and_rebuild(4);
+    grants_enabled = 0;
+    for (int i = 0; i < 200; i++) begin
+      jobs[i % WRITERS].push_back(job(1 + i % 2, 0, i % 5 == 0 ? PUNT_DROP : NUM_PORTS + i % SOURCES, 1, 1));
+      if (i % 5 == 0) punted++;
+    end
+    wait_writers(5000);
+    cycles(100);
+    grants_enabled = 1;
+    wait_quiet(40000, "punt drops beside full drain slots");
+    check("host_traffic", punt_drops_taken == punted,
+          $sformatf("%0d punt heads taken of %0d", punt_drops_taken, punted));
+    check_counts("after the punt drops");
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1247,6 +1267,7 @@ module tb_free_list;
       "random":     test_random(150);
       "host_admission": test_host_admission();
       "host":       test_host(100);
+      "punt_drops": test_punt_drops();
       "reset": begin
         test_random(30);
         for (int w = 0; w < WRITERS; w++)

@@ -32,6 +32,7 @@ module store_datapath_timing
   logic [7:0]         inject_second_bit_in;
   logic               read_enable_in;
   logic [WADDR_W-1:0] read_address_in;
+  logic [2:0]         read_rows_in;
 
   always_ff @(posedge clock) begin
     write_enable_in      <= write_enable;
@@ -43,6 +44,7 @@ module store_datapath_timing
     inject_second_bit_in <= inject_second_bit;
     read_enable_in       <= read_enable;
     read_address_in      <= read_address;
+    read_rows_in         <= read_enable ? 3'b001 << read_address[WADDR_W-1 -: 2] : 3'b000;
   end
 
   // ENCODE
@@ -86,6 +88,7 @@ module store_datapath_timing
     .inject_second_bit (inject_second_bit_code),
     .read_enable       (read_enable_in),
     .read_address      (read_address_in),
+    .read_rows         (read_rows_in),
     .read_code         (read_code)
   );
 

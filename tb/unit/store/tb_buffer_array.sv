@@ -58,6 +58,7 @@ module tb_buffer_array;
     .inject_two_bits   (inject_two_bits),
     .inject_first_bit  (inject_first_bit),
     .inject_second_bit (inject_second_bit),
+    .read_rows         (read_enable ? 3'b001 << read_address[WADDR_W-1 -: 2] : 3'b000),
     .read_enable       (read_enable),
     .read_address      (read_address),
     .read_code         (read_code)
