@@ -70,7 +70,7 @@ module store_read_scheduler
   logic [R-1:0][CHUNK_W-1:0] capture_chunk;
   logic [R-1:0]              capture_word;
   logic [W-1:0]              snapshot_valid;
-  logic [R-1:0][W-1:0]       capture_match;     // request chunk equal to the writer's snapshot chunk
+  logic [R*W-1:0]            capture_match;     // bit r * W + w: request chunk equal to writer w's snapshot chunk
   logic [W-1:0]              snapshot_first;    // word 0 committed and full
   logic [W-1:0]              snapshot_second;   // word 1 committed and full
 
@@ -86,10 +86,12 @@ module store_read_scheduler
   // the inputs, beside the capture, against the pointers that the snapshot
   // takes in the same cycle. The compare stage then only combines
   // registered matches, which takes the 12-bit compares off its loop.
+  // The matches are one flat vector because Icarus takes no variable index
+  // into a two-dimensional packed array.
   always_ff @(posedge core_clk)
     for (int r = 0; r < R; r++)
       for (int w = 0; w < W; w++)
-        capture_match[r][w] <= read_chunk[r] == pointer_chunk[w];
+        capture_match[r*W + w] <= read_chunk[r] == pointer_chunk[w];
 
   // The read request has no byte count, so an open data read on it takes
   // full words only. A partial word waits there for the last link.
@@ -236,7 +238,7 @@ module store_read_scheduler
       current[r]   = 1'b0;
       committed[r] = 1'b0;
       for (int w = 0; w < W; w++)
-        if (snapshot_valid[w] && capture_match[r][w]) begin
+        if (snapshot_valid[w] && capture_match[r*W + w]) begin
           current[r]   = 1'b1;
           committed[r] = committed[r] | (capture_word[r] ? snapshot_second[w] : snapshot_first[w]);
         end
