@@ -432,6 +432,7 @@ module free_list
   logic [DROP_SOURCES-1:0]  drop_above;
   logic                     queue_room, queue_push, queue_pop;
   logic [QUEUE_W:0]         queue_count_next;
+  logic [QUEUE_W:0]         queue_level;      // count with the staged head, before the pop
   logic                     staged_valid;
   logic [CHUNK_W-1:0]       staged_head, accepted_head, queue_head;
 
@@ -492,7 +493,8 @@ module free_list
         slot_valid[i] <= 1'b0;
     end
 
-  assign queue_count_next = queue_count + (QUEUE_W+1)'(staged_valid) - (QUEUE_W+1)'(queue_pop);
+  assign queue_level      = queue_count + (QUEUE_W+1)'(staged_valid);
+  assign queue_count_next = queue_level - (QUEUE_W+1)'(queue_pop);
 
   always_ff @(posedge core_clk) begin
     staged_head <= accepted_head;
@@ -521,7 +523,9 @@ module free_list
       if (queue_pop)
         queue_read <= queue_read + 1'b1;
       queue_count <= queue_count_next;
-      queue_room  <= queue_count_next < (QUEUE_W+1)'(QUEUE_DEPTH - 1);
+      // Both outcomes of the pop are compared from flops, so the pop, which
+      // follows the chain states, reaches the room flag through one multiplexer.
+      queue_room  <= queue_pop ? queue_level < (QUEUE_W+1)'(QUEUE_DEPTH) : queue_level < (QUEUE_W+1)'(QUEUE_DEPTH - 1);
     end
 
   // CHAIN CONTEXTS

@@ -869,6 +869,89 @@ the cost of one cycle of allocation wait in every latency figure, and is not
 made in this release. The whole design's routes of the release run give the
 figure that counts for the clock (`runs/pnr`).
 
+## Host packet path requesters on grade 7
+
+The free list and the chunk store gained the host writer and the punt
+follower as requesters (specification, *Host packet path*): host admission
+and allocation, a tenth free source and a seventeenth drain source in the
+free list, and a ninth buffer writer, a ninth link writer and the follower
+on reader place 8 in the store. Each is decided into a flop or from its own
+registered request, and is served only in a cycle that no port request uses,
+so none of them adds logic to a port's grant. The host word joins the writers' word in front of the
+encoder from accept registers of its own, and the host link joins the link
+RAM input.
+
+The first version left the logic of the store's loops as it was, but moved
+the placement enough that the store missed 104 MHz on both seeds, each time
+on a path the change did not touch. We took a level out of each path that
+came up, with the grants unchanged, until the store passed:
+
+| Commit | Chunk store MHz, seeds 1 / 2 | Worst path of the slower seed | Change |
+|---|---|---|---|
+| 5a9422b | 104.6 / 106.2 | `write_path.arbiter.captured` to `grant` | before |
+| cbf6054 | 103.4 / 103.8 | `scheduler.snapshot_chunk` to `first_eligible` | new requesters |
+| 83e406e | 99.4 / 103.5 | `scheduler.fetch_eligible` through the data grant to `pair_address` | chunk compares beside the capture, byte count after the grant |
+| 29e4f1f | 101.7 / 107.3 | `write_path.arbiter.captured` through its carry chain to `grant` | data address chosen a stage early |
+| 2ea2e39 | 102.2 / 106.1 | `scheduler.pair_address` to the block `CEB` | write arbiter order from the grant flop |
+| 637074d | 117.1 / 111.4 | `links.captured` to `scheduler.passed_bytes` (CE) | buffer rows decoded beside the pair addresses |
+
+The changes are these:
+
+- Each read request's chunk is compared with every writer's pointer on the
+  inputs, beside the capture, against the pointers the snapshot takes in the
+  same cycle. The compare stage only combines the 72 registered matches, so
+  the 12-bit compares left the scoreboard loop.
+- The granted fetch is registered, and its byte count is selected in the
+  cycle of the RAM read, while `fetch_bytes` still holds it.
+- Each reader's data address is chosen one stage before the grant, fetch or
+  read request, because a reader with a fetch in the compare stage has no
+  data read on its read request. The grant then reaches the pair address
+  registers through one LUT.
+- The write arbiter's grant of a cycle is the winner among the requests of
+  the cycle before, so its next order is decoded from the one-hot grant flop
+  and no longer found again on a carry chain from captured requests.
+- The read scheduler registers the buffer row of each pair beside its
+  address, so the 96 block enables follow the pair registers through an OR.
+
+The store's unit testbenches print the same statistics before and after the
+arbiter and scheduler changes (`tb_store_host` on `mixed` and `busy_ports`).
+
+Commands: `make ooc SPEED=7 OOC_ARGS="--only chunk_store,free_list,allocate_loop --jobs 3"`
+on 5a9422b and cbf6054, `python3 flow/ooc/run_ooc.py --speed 7 --only chunk_store --jobs 2`
+(or `--jobs 1`) on the later commits, and `--only queue_accounting --jobs 1` on
+5a9422b and 9886b77. The free list did not change after cbf6054, and 9886b77
+only writes the scheduler's match register as a flat vector. Fmax in MHz,
+seeds 1 / 2, target 104:
+
+| Unit or loop | Before (5a9422b) | After | After on |
+|---|---|---|---|
+| chunk_store | 104.6 / 106.2 | 117.1 / 111.4 | 637074d |
+| free_list | 109.4 / 117.2 | 121.5 / 119.4 | cbf6054 |
+| allocate_loop | 109.9 / 112.9 | 113.8 / 120.6 | cbf6054 |
+| queue_accounting | 105.9 / 113.1 | QA_AFTER | 9886b77 |
+| scoreboard compare | 104.7 / 106.2 | 118.9 / 116.0 | 637074d |
+| read address multiplexer | 113.5 / 122.0 | 150.1 / 122.9 | 637074d |
+| read data multiplexer | 212.4 / 226.2 | 213.7 / 228.4 | 637074d |
+| read data decode | 120.8 / 119.4 | 127.7 / 119.6 | 637074d |
+| free list allocate loop | 135.4 / 132.5 | 117.7 / 130.4 | cbf6054 |
+| queue accounting | 105.9 / 113.1 | QA_LOOP | 9886b77 |
+| free handshake | 113.9 / 126.5 | QA_FREE | 9886b77 |
+
+The store takes 12,694 LUT4 and 8,581 FF (3,718 of them the shell's) against
+12,600 and 7,949, the free list 1,368 LUT4 and 1,421 FF against 1,317 and
+1,347.
+
+What is left:
+
+- The free list's allocate loop lost 13 % on seed 1 (117.7 MHz). The host
+  writer's registered request is one more input of `allocate`, which shifts
+  the prefetch, and the loop still keeps 13 % over the target.
+- Out of context the new ports come from shell registers, so the paths from
+  the host writer and the punt unit into the store and free list are timed
+  only in part here.
+- The whole design was not routed with the new requesters, since the core
+  does not wire them yet.
+
 ## Free list miss
 
 The free list reaches 64.0 to 67.0 MHz against 104 MHz. Its critical path runs from the release counts of the writers to `release_total`, through 22 logic levels (names shortened):
