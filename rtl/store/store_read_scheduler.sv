@@ -46,6 +46,7 @@ module store_read_scheduler
   // READS, in the cycle after read_grant
   output logic                                  data_read_enable,
   output logic [WADDR_W-1:0]                    data_read_address,
+  output logic [2:0]                            data_read_rows,   // buffer row of the address, one-hot
   output logic [NUM_READERS-1:0]                data_reader,
   output logic [4:0]                            data_read_bytes,  // 31 unless a committed partial word
   output logic                                  link_read_enable,
@@ -69,7 +70,7 @@ module store_read_scheduler
   logic [R-1:0][CHUNK_W-1:0] capture_chunk;
   logic [R-1:0]              capture_word;
   logic [W-1:0]              snapshot_valid;
-  logic [W-1:0][CHUNK_W-1:0] snapshot_chunk;
+  logic [R*W-1:0]            capture_match;     // bit r * W + w: request chunk equal to writer w's snapshot chunk
   logic [W-1:0]              snapshot_first;    // word 0 committed and full
   logic [W-1:0]              snapshot_second;   // word 1 committed and full
 
@@ -79,8 +80,18 @@ module store_read_scheduler
     capture_first      <= read_first;
     capture_chunk      <= read_chunk;
     capture_word       <= read_word;
-    snapshot_chunk     <= pointer_chunk;
   end
+
+  // The chunk of each request is compared with every writer's pointer on
+  // the inputs, beside the capture, against the pointers that the snapshot
+  // takes in the same cycle. The compare stage then only combines
+  // registered matches, which takes the 12-bit compares off its loop.
+  // The matches are one flat vector because Icarus takes no variable index
+  // into a two-dimensional packed array.
+  always_ff @(posedge core_clk)
+    for (int r = 0; r < R; r++)
+      for (int w = 0; w < W; w++)
+        capture_match[r*W + w] <= read_chunk[r] == pointer_chunk[w];
 
   // The read request has no byte count, so an open data read on it takes
   // full words only. A partial word waits there for the last link.
@@ -227,7 +238,7 @@ module store_read_scheduler
       current[r]   = 1'b0;
       committed[r] = 1'b0;
       for (int w = 0; w < W; w++)
-        if (snapshot_valid[w] && snapshot_chunk[w] == capture_chunk[r]) begin
+        if (snapshot_valid[w] && capture_match[r*W + w]) begin
           current[r]   = 1'b1;
           committed[r] = committed[r] | (capture_word[r] ? snapshot_second[w] : snapshot_first[w]);
         end
@@ -239,11 +250,9 @@ module store_read_scheduler
   logic [R-1:0]              link_eligible;
   logic [R-1:0]              closed;
   logic [R-1:0][CHUNK_W-1:0] compare_chunk;
-  logic [R-1:0]              compare_word;
 
   always_ff @(posedge core_clk) begin
     compare_chunk <= capture_chunk;
-    compare_word  <= capture_word;
   end
 
   always_ff @(posedge core_clk)
@@ -281,8 +290,6 @@ module store_read_scheduler
   logic [W-1:0]              fetch_closing;
   logic [R-1:0]              fetch_request;     // fetch_eligible of every reader
   logic [R-1:0]              fetch_high;
-  logic [W-1:0][CHUNK_W-1:0] fetch_compare_chunk;
-  logic [W-1:0]              fetch_compare_word;
 
   // The byte count of a chunk belongs to its newest committed word. Word 0
   // of a chunk whose word 1 is committed is full.
@@ -315,11 +322,6 @@ module store_read_scheduler
       fetch_guarded[r]    = accepted_valid && accepted_address == {fetch_capture_chunk[r], fetch_capture_word[r]};
       fetch_seen_bytes[r] = !fetch_capture_open[r] ? 5'd31 : fetch_current[r] ? current_count : settled_count;
     end
-  end
-
-  always_ff @(posedge core_clk) begin
-    fetch_compare_chunk <= fetch_capture_chunk;
-    fetch_compare_word  <= fetch_capture_word;
   end
 
   // A word once seen committed stays committed until it is granted: it is
@@ -358,18 +360,16 @@ module store_read_scheduler
   logic               drain_current;
   logic               drain_eligible;
   logic [CHUNK_W-1:0] drain_compare_chunk;
+  logic [W-1:0]       drain_capture_match;
 
   always_ff @(posedge core_clk) begin
     drain_capture_chunk <= drain_chunk;
     drain_compare_chunk <= drain_capture_chunk;
+    for (int w = 0; w < W; w++)
+      drain_capture_match[w] <= drain_chunk == pointer_chunk[w];
   end
 
-  always_comb begin
-    drain_current = 1'b0;
-    for (int w = 0; w < W; w++)
-      if (snapshot_valid[w] && snapshot_chunk[w] == drain_capture_chunk)
-        drain_current = 1'b1;
-  end
+  assign drain_current = (snapshot_valid & drain_capture_match) != '0;
 
   always_ff @(posedge core_clk)
     if (core_reset) begin
@@ -454,37 +454,65 @@ module store_read_scheduler
   logic [2*PAIRS-1:0]              paired_grant;
   logic [2*PAIRS-1:0][WADDR_W-1:0] paired_address;
   logic [PAIRS-1:0][WADDR_W-1:0]   pair_address;
+  logic [PAIRS-1:0][2:0]           pair_rows;
+
+  // The address of each reader's data read is chosen a stage early. A
+  // reader with a fetch in the compare stage has no data read on its read
+  // request, so a grant of its data read is the fetch's.
+  logic [R-1:0][WADDR_W-1:0] data_address;
+  logic [R-1:0][2:0]         data_row;
+
+  always_ff @(posedge core_clk)
+    for (int r = 0; r < R; r++) begin
+      logic [CHUNK_W-1:0] chunk;
+      chunk = r < W && fetch_capture_valid[r] ? fetch_capture_chunk[r] : capture_chunk[r];
+      data_address[r] <= {chunk, r < W && fetch_capture_valid[r] ? fetch_capture_word[r] : capture_word[r]};
+      data_row[r]     <= 3'b001 << chunk[CHUNK_W-1 -: 2];
+    end
 
   always_comb begin
     paired_grant   = (2 * PAIRS)'(word_grant);
     paired_address = '0;
     for (int r = 0; r < R; r++)
-      paired_address[r] = {compare_chunk[r], compare_word[r]};
-    for (int r = 0; r < W; r++)
-      if (fetch_eligible[r])
-        paired_address[r] = {fetch_compare_chunk[r], fetch_compare_word[r]};
+      paired_address[r] = data_address[r];
   end
 
   always_ff @(posedge core_clk)
     for (int p = 0; p < PAIRS; p++)
+    begin
       pair_address[p] <= (paired_grant[2*p] ? paired_address[2*p] : '0)
                        | (paired_grant[2*p+1] ? paired_address[2*p+1] : '0);
+      pair_rows[p]    <= (paired_grant[2*p] ? data_row[2*p] : '0)
+                       | (2*p+1 < R && paired_grant[2*p+1] ? data_row[(2*p+1) % R] : '0);
+    end
 
   // BYTE COUNT OF THE GRANTED WORD
-  always_ff @(posedge core_clk) begin
-    logic [4:0] bytes;
-    bytes = 5'd31;
+  // The granted fetch is registered and its count selected in the cycle of
+  // the RAM read. fetch_bytes still holds it then, because it is reloaded
+  // only after fetch_found has dropped with the grant.
+  logic [W-1:0] fetch_granted;
+
+  always_ff @(posedge core_clk)
+    if (core_reset)
+      fetch_granted <= '0;
+    else
+      fetch_granted <= word_grant[W-1:0] & fetch_eligible;
+
+  always_comb begin
+    data_read_bytes = 5'd31;
     for (int r = 0; r < W; r++)
-      if (word_grant[r] && fetch_eligible[r])
-        bytes = bytes & fetch_bytes[r];
-    data_read_bytes <= bytes;
+      if (fetch_granted[r])
+        data_read_bytes = data_read_bytes & fetch_bytes[r];
   end
 
   always_comb begin
     data_read_address = '0;
+    data_read_rows    = '0;
     link_read_chunk   = '0;
-    for (int p = 0; p < PAIRS; p++)
+    for (int p = 0; p < PAIRS; p++) begin
       data_read_address = data_read_address | pair_address[p];
+      data_read_rows    = data_read_rows | pair_rows[p];
+    end
     for (int r = 0; r < R; r++)
       if (link_reader[r])
         link_read_chunk = link_read_chunk | compare_chunk[r];
