@@ -36,6 +36,8 @@ rtl/host/mdio_master.sv
 rtl/host/host_bus.sv
 rtl/host/core_registers.sv
 rtl/host/counter_bank.sv
+rtl/host/punt_ring.sv
+rtl/host/punt_path.sv
 rtl/top/counter_merge.sv
 rtl/top/clock_reset.sv
 rtl/top/router_core.sv
