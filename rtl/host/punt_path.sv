@@ -67,7 +67,7 @@ module punt_path
   // flop and the round robin below is no path between engines.
   logic [NUM_PORTS-1:0]                slot_valid;
   logic [NUM_PORTS-1:0][CHUNK_W-1:0]   slot_head;
-  punt_reason_t [NUM_PORTS-1:0]        slot_reason;
+  logic [NUM_PORTS-1:0][REASON_W-1:0]  slot_reason;
   logic [NUM_PORTS-1:0][10:0]          slot_cost;
   logic [NUM_PORTS-1:0]                slot_taken;
 
@@ -137,7 +137,7 @@ module punt_path
     for (int p = 0; p < NUM_PORTS; p++)
       if (pick[p]) begin
         decide_head   <= slot_head[p];
-        decide_reason <= slot_reason[p];
+        decide_reason <= punt_reason_t'(slot_reason[p]);
         decide_cost   <= slot_reason[p] == PUNT_ARP ? 16'd1 : 16'(slot_cost[p]);
         decide_port   <= PORT_W'(p);
       end
@@ -151,39 +151,42 @@ module punt_path
   // A bucket holds 16 integer and 16 fraction bits of tokens and starts empty.
   // A punt that finds enough tokens takes them, whatever the queue does next.
   logic [PUNT_REASONS-1:0][31:0] bucket;
-  logic [PUNT_REASONS-1:0][32:0] bucket_sum;
+  logic [PUNT_REASONS-1:0][15:0] bucket_tokens;
   logic [15:0]                   tokens;
   logic                          pass;
 
   always_comb begin
     tokens = '0;
     for (int r = 0; r < PUNT_REASONS; r++)
-      if (decide_reason == REASON_W'(r))
-        tokens = bucket[r][31:16];
+      tokens |= decide_reason == REASON_W'(r) ? bucket_tokens[r] : '0;
   end
 
   assign pass = tokens >= decide_cost;
 
-  always_ff @(posedge core_clk)
-    for (int r = 0; r < PUNT_REASONS; r++)
-      bucket_sum[r] <= {1'b0, bucket[r]} + 33'(policer_rate[r]);
+  for (genvar r = 0; r < PUNT_REASONS; r++) begin : policers
+    logic [32:0] sum;
+    logic        spend;
 
-  always_ff @(posedge core_clk)
-    if (core_reset)
-      bucket <= '0;
-    else
-      for (int r = 0; r < PUNT_REASONS; r++)
-        if (fill)
-          bucket[r] <= bucket_sum[r][32:16] >= {1'b0, policer_burst[r]} ? {policer_burst[r], 16'd0}
-                                                                        : bucket_sum[r][31:0];
-        else if (decide_valid && pass && decide_reason == REASON_W'(r))
-          bucket[r] <= bucket[r] - {decide_cost, 16'd0};
+    assign bucket_tokens[r] = bucket[r][31:16];
+    assign spend            = decide_valid && pass && decide_reason == REASON_W'(r);
+
+    always_ff @(posedge core_clk)
+      sum <= {1'b0, bucket[r]} + 33'(policer_rate[r]);
+
+    always_ff @(posedge core_clk)
+      if (core_reset)
+        bucket[r] <= '0;
+      else if (fill)
+        bucket[r] <= sum[32:16] >= {1'b0, policer_burst[r]} ? {policer_burst[r], 16'd0} : sum[31:0];
+      else if (spend)
+        bucket[r] <= bucket[r] - {decide_cost, 16'd0};
+  end
 
   // PUNT QUEUE
   // The last PUNT_ARP_PLACES places are kept for ARP.
   logic [PUNT_QUEUE_DEPTH-1:0][CHUNK_W-1:0] queue_head;
   logic [PUNT_QUEUE_DEPTH-1:0][PORT_W-1:0]  queue_port;
-  punt_reason_t [PUNT_QUEUE_DEPTH-1:0]      queue_reason;
+  logic [PUNT_QUEUE_DEPTH-1:0][REASON_W-1:0] queue_reason;
   logic [QUEUE_W-1:0]                       queue_write, queue_read;
   logic [QUEUE_W:0]                         queue_count;
   logic                                     queue_place, queue_push, queue_pop;
@@ -256,7 +259,7 @@ module punt_path
     .queue_valid            (queue_count != '0),
     .queue_head             (queue_head[queue_read]),
     .queue_port             (queue_port[queue_read]),
-    .queue_reason           (queue_reason[queue_read]),
+    .queue_reason           (punt_reason_t'(queue_reason[queue_read])),
     .queue_pop              (queue_pop),
     .drop_allowed           (ring_drop_allowed),
     .drop_valid             (ring_drop),

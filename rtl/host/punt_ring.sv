@@ -118,7 +118,7 @@ module punt_ring
   logic [PORT_W-1:0]  frame_port;
   punt_reason_t       frame_reason;
   logic [10:0]        frame_length;
-  logic [6:0]         frame_lines;
+  logic [6:0]         frame_record;       // header and data lines
   logic               commit;
   logic               withdraw;
 
@@ -128,8 +128,12 @@ module punt_ring
   logic [LINE_W-1:0]  line_second;
   logic [6:0]         line_index;
 
-  assign frame_length = {chunk_index[4:0], 6'd0} + 11'(last_bytes) + 11'd1;
-  assign frame_lines  = 7'((frame_length + 11'(LINE_BYTES - 1)) >> 4);
+  // The length and record size settle at the last link and are taken a
+  // cycle later, at the finish, from registers.
+  always_ff @(posedge core_clk) begin
+    frame_length <= {chunk_index, 6'd0} + 11'(last_bytes) + 11'd1;
+    frame_record <= {chunk_index, 2'b00} + 7'((7'(last_bytes) + 7'd16) >> 4) + 7'd1;
+  end
 
   assign queue_pop  = state == F_IDLE && queue_valid && (room || drop_allowed);
   assign drop_valid = state == F_IDLE && queue_valid && !room && drop_allowed;
@@ -179,14 +183,18 @@ module punt_ring
             spoiled    <= bad;
             read_word  <= 1'b0;
             last_word  <= return_link.last && !return_link.rest[5];
-            state      <= bad ? F_FREE : F_WORD;
+            if (bad)
+              state <= F_FREE;
+            else
+              state <= F_WORD;
           end
 
         F_WORD:
           if (punt_read_grant) begin
             read_word <= 1'b1;
             last_word <= 1'b1;
-            state     <= last_word ? F_DATA_WAIT : F_WORD;
+            if (last_word)
+              state <= F_DATA_WAIT;
           end
 
         F_DATA_WAIT:
@@ -196,9 +204,12 @@ module punt_ring
         F_FREE:
           if (punt_free_ready) begin
             chunk <= next_chunk;
-            if (!last_chunk)
+            if (last_chunk) begin
+              state <= F_FINISH;
+            end else begin
               chunk_index <= chunk_index + 1'b1;
-            state <= last_chunk ? F_FINISH : F_LINK;
+              state       <= F_LINK;
+            end
           end
 
         F_FINISH:
@@ -283,12 +294,11 @@ module punt_ring
   logic              head_loaded;
   logic              head_fetch, head_fetched;
   logic [31:0]       head_word;
-  logic [6:0]        head_lines;
+  logic [6:0]        head_record;
   logic              released;
 
   assign head_fetch = !head_loaded && !head_fetched && visible != '0;
   assign released   = punt_release && head_loaded;
-  assign head_lines = 7'((head_word[10:0] + 11'(LINE_BYTES - 1)) >> 4);
 
   always_ff @(posedge core_clk)
     if (core_reset) begin
@@ -300,6 +310,7 @@ module punt_ring
       if (head_fetched) begin
         head_loaded <= 1'b1;
         head_word   <= ring_read_line[LINE_W-1 -: 32];
+        head_record <= 7'((ring_read_line[LINE_W-32 +: 11] + 11'(LINE_BYTES - 1)) >> 4) + 7'd1;
       end else if (released) begin
         head_loaded <= 1'b0;
         head_word   <= '0;
@@ -318,11 +329,10 @@ module punt_ring
       visible       <= '0;
     end else begin
       if (commit)
-        write_pointer <= frame_start + RING_W'(frame_lines) + 1'b1;
+        write_pointer <= frame_start + RING_W'(frame_record);
       if (released)
-        read_pointer <= read_pointer + RING_W'(head_lines) + 1'b1;
-      used    <= used + (commit ? (RING_W+1)'(frame_lines) + 1'b1 : '0)
-                      - (released ? (RING_W+1)'(head_lines) + 1'b1 : '0);
+        read_pointer <= read_pointer + RING_W'(head_record);
+      used    <= used + (commit ? (RING_W+1)'(frame_record) : '0) - (released ? (RING_W+1)'(head_record) : '0);
       visible <= visible + 8'(commit) - 8'(released);
     end
 

@@ -118,7 +118,7 @@ plant window_reads_ring rtl/host/punt_ring.sv random window_no_ring_read \
   "  assign ring_read         = head_fetch || (window_pending && window_inside);" \
   "  assign ring_read         = head_fetch || window_pending;"
 plant burst_uncapped rtl/host/punt_path.sv policer policed_pulse \
-  "bucket_sum[r][32:16] >= {1'b0, policer_burst[r]}" "1'b0"
+  "sum[32:16] >= {1'b0, policer_burst[r]}" "1'b0"
 plant arp_places_closed rtl/host/punt_path.sv queue full_pulse \
   "                       ? queue_count < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH)" \
   "                       ? queue_count < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES)"
