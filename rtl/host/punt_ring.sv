@@ -290,27 +290,33 @@ module punt_ring
 
   // OLDEST FRAME
   // Its header line is read back once it is visible, in a cycle after the
-  // one that wrote it.
+  // one that wrote it. The word is staged for a cycle after the RAM, so that
+  // the record size is not taken from the RAM output.
   logic              head_loaded;
-  logic              head_fetch, head_fetched;
+  logic              head_fetch, head_fetched, head_staged;
+  logic [31:0]       staged_word;
   logic [31:0]       head_word;
   logic [6:0]        head_record;
   logic              released;
 
-  assign head_fetch = !head_loaded && !head_fetched && visible != '0;
+  assign head_fetch = !head_loaded && !head_fetched && !head_staged && visible != '0;
   assign released   = punt_release && head_loaded;
 
   always_ff @(posedge core_clk)
     if (core_reset) begin
       head_loaded  <= 1'b0;
       head_fetched <= 1'b0;
+      head_staged  <= 1'b0;
       head_word    <= '0;
     end else begin
       head_fetched <= head_fetch;
-      if (head_fetched) begin
+      head_staged  <= head_fetched;
+      if (head_fetched)
+        staged_word <= ring_read_line[LINE_W-1 -: 32];
+      if (head_staged) begin
         head_loaded <= 1'b1;
-        head_word   <= ring_read_line[LINE_W-1 -: 32];
-        head_record <= 7'((ring_read_line[LINE_W-32 +: 11] + 11'(LINE_BYTES - 1)) >> 4) + 7'd1;
+        head_word   <= staged_word;
+        head_record <= 7'((staged_word[10:0] + 11'(LINE_BYTES - 1)) >> 4) + 7'd1;
       end else if (released) begin
         head_loaded <= 1'b0;
         head_word   <= '0;

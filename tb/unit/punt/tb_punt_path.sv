@@ -1000,6 +1000,10 @@ module tb_punt_path;
 
       if (cycle > prefill_cycles + 1000 && quiet_models() && resets_done >= resets_wanted)
         break;
+
+      // A run with many failed checks stops here rather than at the time-out.
+      if (failures >= 50)
+        break;
     end
 
     // FINAL CHECKS
