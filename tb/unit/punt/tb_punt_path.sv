@@ -205,7 +205,6 @@ module tb_punt_path;
   // UNIT MODELS
   longint bucket [PUNT_REASONS];
   int     bench_timer;
-  bit     reset_last;
   int     queue_model[$];
   int     drop_expect[$];
   int     visible_fifo[$];
@@ -939,7 +938,7 @@ module tb_punt_path;
         // the host stops reading until the ring has turned frames away
         frames_per_port = 40; min_length = 1000; bad_percent = 0; ecc_percent = 0;
         set_policers(24'hff_ffff, 16'hffff, 24'hff_ffff, 16'hffff);
-        host_reading = 1'b0; prefill_cycles = 70000;
+        host_reading = 1'b0; prefill_cycles = 70000; grant_delay = 4;
       end
       "reset": begin
         frames_per_port = 80; resets_wanted = 4;
