@@ -183,17 +183,21 @@ module punt_path
   end
 
   // PUNT QUEUE
-  // The last PUNT_ARP_PLACES places are kept for ARP.
+  // A frame holds its place until its copy ends or its head goes to the
+  // drain, so the frame being copied counts against the queue's depth. The
+  // last PUNT_ARP_PLACES places are kept for ARP.
   logic [PUNT_QUEUE_DEPTH-1:0][CHUNK_W-1:0] queue_head;
   logic [PUNT_QUEUE_DEPTH-1:0][PORT_W-1:0]  queue_port;
   logic [PUNT_QUEUE_DEPTH-1:0][REASON_W-1:0] queue_reason;
   logic [QUEUE_W-1:0]                       queue_write, queue_read;
   logic [QUEUE_W:0]                         queue_count;
+  logic [QUEUE_W:0]                         places;      // queued or being copied
   logic                                     queue_place, queue_push, queue_pop;
+  logic                                     copy_done, ring_drop;
 
   assign queue_place = decide_reason == PUNT_ARP
-                       ? queue_count < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH)
-                       : queue_count < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES);
+                       ? places < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH)
+                       : places < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES);
   assign queue_push  = decide_valid && pass && queue_place;
 
   always_ff @(posedge core_clk)
@@ -208,12 +212,14 @@ module punt_path
       queue_write <= '0;
       queue_read  <= '0;
       queue_count <= '0;
+      places      <= '0;
     end else begin
       if (queue_push)
         queue_write <= queue_write + 1'b1;
       if (queue_pop)
         queue_read <= queue_read + 1'b1;
       queue_count <= queue_count + (QUEUE_W+1)'(queue_push) - (QUEUE_W+1)'(queue_pop);
+      places      <= places + (QUEUE_W+1)'(queue_push) - (QUEUE_W+1)'(copy_done || ring_drop);
     end
 
   // DROPS
@@ -221,7 +227,7 @@ module punt_path
   // a cycle has one push at most and one counter event per kind.
   logic [DROP_DEPTH-1:0][CHUNK_W-1:0] drop_memory;
   logic [DROP_W-1:0]                  drop_write, drop_read;
-  logic                               decide_drop, ring_drop, ring_drop_allowed, drop_push, drop_pop;
+  logic                               decide_drop, ring_drop_allowed, drop_push, drop_pop;
   logic [CHUNK_W-1:0]                 ring_drop_head, drop_push_head;
   logic [PORT_W-1:0]                  ring_drop_port;
 
@@ -267,6 +273,7 @@ module punt_path
     .drop_port              (ring_drop_port),
     .frame_punted           (ring_punted),
     .frame_withdrawn        (ring_withdrawn),
+    .frame_done             (copy_done),
     .punt_window_read       (punt_window_read),
     .punt_window_index      (punt_window_index),
     .punt_window_valid      (punt_window_valid),

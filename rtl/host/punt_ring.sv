@@ -21,6 +21,7 @@ module punt_ring
   // FRAME EVENTS, per ingress port
   output logic [NUM_PORTS-1:0]  frame_punted,
   output logic [NUM_PORTS-1:0]  frame_withdrawn,
+  output logic                  frame_done,
 
   // HOST WINDOW
   input  logic                  punt_window_read,
@@ -141,6 +142,7 @@ module punt_ring
   assign drop_port  = queue_port;
   assign commit     = state == F_FINISH && !spoiled;
   assign withdraw   = state == F_FINISH && spoiled;
+  assign frame_done = state == F_FINISH;
 
   assign punt_read_valid = (state == F_LINK || state == F_WORD) && !core_reset;
   assign punt_read_link  = state == F_LINK;

@@ -120,8 +120,13 @@ plant window_reads_ring rtl/host/punt_ring.sv random window_no_ring_read \
 plant burst_uncapped rtl/host/punt_path.sv policer policed_pulse \
   "sum[32:16] >= {1'b0, policer_burst[r]}" "1'b0"
 plant arp_places_closed rtl/host/punt_path.sv queue full_pulse \
-  "                       ? queue_count < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH)" \
-  "                       ? queue_count < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES)"
+  "                       ? places < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH)" \
+  "                       ? places < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES)"
+plant place_back_at_pop rtl/host/punt_path.sv queue frames_held \
+  "(QUEUE_W+1)'(copy_done || ring_drop)" "(QUEUE_W+1)'(queue_pop)"
+plant copy_without_place rtl/host/punt_path.sv queue queue_place \
+  "                       : places < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES);" \
+  "                       : queue_count < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES);"
 
 echo "$passed passed, $failed failed"
 for miss in "${misses[@]}"; do

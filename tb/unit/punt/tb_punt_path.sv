@@ -218,7 +218,9 @@ module tb_punt_path;
   int     pulse_count [4][NUM_PORTS];
   int     outcome_count [4][NUM_PORTS];
   int     taken_count [NUM_PORTS];
-  int     ring_drops, queue_full_drops, arp_place_takes, policed_total, withdrawn_total, visible_total;
+  int     ring_drops, queue_full_drops, arp_place_takes, last_place_takes, policed_total, withdrawn_total;
+  int     visible_total;
+  int     held_frames;
   int     resets_done;
 
   // HOST MODEL
@@ -412,6 +414,8 @@ module tb_punt_path;
       if (queue_model.size() != 0)
         front_port = frames[queue_model[0]].port;
       ring_pulse = punt_full & ~full_expected;
+      if (ring_pulse != '0)
+        held_frames--;
       check("full_pulse", !decided_last && queue_model.size() != 0 && (punt_full & full_expected) == full_expected
             && ring_pulse == NUM_PORTS'(1) << front_port,
             $sformatf("punt_full %b, expected %b or a ring drop", punt_full, full_expected));
@@ -437,7 +441,7 @@ module tb_punt_path;
       int       head   = int'(dut.decide_head);
       int       port   = int'(dut.decide_port);
       int       reason = int'(dut.decide_reason);
-      int       count  = int'(dut.queue_count);
+      int       held   = queue_model.size() + (copying >= 0 ? 1 : 0);
       frame_c   f;
       bit       pass, place;
       if (owner[head] < 0 || taken_queue[port].size() == 0 || taken_queue[port][0] != owner[head]) begin
@@ -448,11 +452,17 @@ module tb_punt_path;
         check("decision_fields", reason == f.reason && int'(dut.decide_cost) == f.cost,
               $sformatf("frame %0d decided with reason %0d cost %0d", f.id, reason, dut.decide_cost));
         pass  = (bucket[f.reason] >>> 16) >= longint'(f.cost);
-        place = f.reason == 0 ? count < PUNT_QUEUE_DEPTH : count < PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES;
+        // The frame being copied keeps its place until its copy ends.
+        place = f.reason == 0 ? held < PUNT_QUEUE_DEPTH : held < PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES;
         if (pass)
           bucket[f.reason] -= longint'(f.cost) << 16;
-        check("queue_count", count == queue_model.size() || count + 1 == queue_model.size(),
-              $sformatf("queue holds %0d, model %0d", count, queue_model.size()));
+        check("queue_place", dut.queue_push == (pass && place),
+              $sformatf("frame %0d (reason %0d) %s the queue with %0d frames queued or copied", f.id, f.reason,
+                        dut.queue_push ? "entered" : "was refused", held));
+        if (dut.queue_push)
+          held_frames++;
+        check("queue_count", int'(dut.queue_count) <= held && held <= int'(dut.queue_count) + 1,
+              $sformatf("queue holds %0d, model %0d queued or copied", dut.queue_count, held));
         decided_last        = 1'b1;
         decided_port_last   = f.port;
         expect_policed_last = !pass;
@@ -470,11 +480,17 @@ module tb_punt_path;
         end else begin
           f.state = QUEUED;
           queue_model.push_back(f.id);
-          if (f.reason == 0 && count >= PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES)
+          if (f.reason == 0 && held >= PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES)
             arp_place_takes++;
+          if (held == PUNT_QUEUE_DEPTH - 1)
+            last_place_takes++;
         end
       end
     end
+
+    // frames held by the unit, counted from its own pushes and endings
+    check("frames_held", held_frames <= PUNT_QUEUE_DEPTH,
+          $sformatf("%0d frames queued or copied", held_frames));
 
     // fill
     check("fill_timer", int'(dut.timer) == bench_timer,
@@ -489,6 +505,8 @@ module tb_punt_path;
   // FOLLOWER EVENTS
   task automatic follower_events_step();
     // commits and withdrawals of the frame being copied
+    if (punted != '0 || punt_withdrawn != '0)
+      held_frames--;
     if (punted != '0 || punt_withdrawn != '0) begin
       if (copying < 0) begin
         check("commit_outcome", 1'b0, $sformatf("punted %b withdrawn %b with no copy", punted, punt_withdrawn));
@@ -826,6 +844,7 @@ module tb_punt_path;
     visible_fifo.delete();
     epoch_frames.delete();
     copying       = -1;
+    held_frames   = 0;
     used_now      = 0;
     used_prev     = 0;
     release_lines = 0;
@@ -1040,8 +1059,9 @@ module tb_punt_path;
                          && window_copying > 0 && window_past_copying > 0,
                          "a withdrawn, ECC, policed or window case is missing");
       "policer":   check("exercised", policed_total > 20, "fewer than 20 frames policed");
-      "queue":     check("exercised", queue_full_drops > 0 && arp_place_takes > 0,
-                         $sformatf("queue full %0d, ARP places taken %0d", queue_full_drops, arp_place_takes));
+      "queue":     check("exercised", queue_full_drops > 0 && arp_place_takes > 0 && last_place_takes > 0,
+                         $sformatf("queue full %0d, ARP places taken %0d, last place taken %0d",
+                                   queue_full_drops, arp_place_takes, last_place_takes));
       "ring_full": check("exercised", ring_drops >= 20, "no ring-full drops");
       "reset":     check("exercised", resets_done == resets_wanted, "not every reset was applied");
       default: ;
