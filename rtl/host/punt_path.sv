@@ -57,6 +57,7 @@ module punt_path
   localparam int DROP_DEPTH = 4;
   localparam int DROP_W     = $clog2(DROP_DEPTH);
   localparam int REASON_W   = $bits(punt_reason_t);
+  localparam int RECORD_BYTES = 1552;   // largest ring record, 97 lines of 16 bytes
 
   function automatic logic [NUM_PORTS-1:0] lowest_set(input logic [NUM_PORTS-1:0] bits);
     return bits & (~bits + 1'b1);
@@ -68,8 +69,11 @@ module punt_path
   logic [NUM_PORTS-1:0]                slot_valid;
   logic [NUM_PORTS-1:0][CHUNK_W-1:0]   slot_head;
   logic [NUM_PORTS-1:0][REASON_W-1:0]  slot_reason;
-  logic [NUM_PORTS-1:0][10:0]          slot_cost;
   logic [NUM_PORTS-1:0]                slot_taken;
+
+  // The policers charge ring bytes, which the engine's cost does not give.
+  logic unused_engine_cost;
+  assign unused_engine_cost = ^engine_punt_cost;
 
   assign engine_punt_ready = ~slot_valid & {NUM_PORTS{!core_reset}};
 
@@ -79,7 +83,6 @@ module punt_path
         slot_valid[p]  <= 1'b1;
         slot_head[p]   <= engine_punt_head[p];
         slot_reason[p] <= engine_punt_reason[p];
-        slot_cost[p]   <= engine_punt_cost[p];
       end else if (slot_taken[p]) begin
         slot_valid[p] <= 1'b0;
       end
@@ -89,8 +92,9 @@ module punt_path
 
   // FILL TIMER
   // The buckets are filled in the last cycle of every 1024, from sums taken
-  // a cycle before. No punt is taken in the two cycles ahead of them, so that
-  // no decision changes a bucket between its sum and its fill.
+  // a cycle before. No punt is taken and the follower ends no frame in the
+  // two cycles ahead of them, so that no charge or refund changes a bucket
+  // between its sum and its fill.
   logic [9:0] timer;
   logic       fill, quiet;
 
@@ -126,7 +130,7 @@ module punt_path
   // DECISION STAGE
   logic [CHUNK_W-1:0] decide_head;
   punt_reason_t       decide_reason;
-  logic [15:0]        decide_cost;
+  logic [10:0]        decide_cost;
   logic [PORT_W-1:0]  decide_port;
 
   always_ff @(posedge core_clk) begin
@@ -138,7 +142,7 @@ module punt_path
       if (pick[p]) begin
         decide_head   <= slot_head[p];
         decide_reason <= punt_reason_t'(slot_reason[p]);
-        decide_cost   <= slot_reason[p] == PUNT_ARP ? 16'd1 : 16'(slot_cost[p]);
+        decide_cost   <= slot_reason[p] == PUNT_ARP ? 11'd1 : 11'(RECORD_BYTES);
         decide_port   <= PORT_W'(p);
       end
     if (core_reset)
@@ -154,6 +158,9 @@ module punt_path
   logic [PUNT_REASONS-1:0][15:0] bucket_tokens;
   logic [15:0]                   tokens;
   logic                          pass;
+  logic                          refund_valid;
+  logic [REASON_W-1:0]           refund_reason;
+  logic [10:0]                   refund_amount;
 
   always_comb begin
     tokens = '0;
@@ -161,25 +168,39 @@ module punt_path
       tokens |= decide_reason == REASON_W'(r) ? bucket_tokens[r] : '0;
   end
 
-  assign pass = tokens >= decide_cost;
+  assign pass = tokens >= 16'(decide_cost);
 
   for (genvar r = 0; r < PUNT_REASONS; r++) begin : policers
     logic [32:0] sum;
-    logic        spend;
+    logic        spend, refund;
+    logic [16:0] refunded, refunded_spent;
+    logic [31:0] capped, capped_spent;
 
     assign bucket_tokens[r] = bucket[r][31:16];
     assign spend            = decide_valid && pass && decide_reason == REASON_W'(r);
+    assign refund           = refund_valid && refund_reason == REASON_W'(r);
 
     always_ff @(posedge core_clk)
       sum <= {1'b0, bucket[r]} + 33'(policer_rate[r]);
+
+    // A refund is capped at the burst. Both outcomes of the charge are formed
+    // ahead of the policer's verdict, which only selects between them.
+    assign refunded       = 17'(bucket_tokens[r]) + 17'(refund_amount);
+    assign refunded_spent = refunded - 17'(decide_cost);
+    assign capped         = refunded >= 17'(policer_burst[r]) ? {policer_burst[r], 16'd0}
+                                                             : {refunded[15:0], bucket[r][15:0]};
+    assign capped_spent   = refunded_spent >= 17'(policer_burst[r]) ? {policer_burst[r], 16'd0}
+                                                                   : {refunded_spent[15:0], bucket[r][15:0]};
 
     always_ff @(posedge core_clk)
       if (core_reset)
         bucket[r] <= '0;
       else if (fill)
         bucket[r] <= sum[32:16] >= {1'b0, policer_burst[r]} ? {policer_burst[r], 16'd0} : sum[31:0];
+      else if (refund)
+        bucket[r] <= spend ? capped_spent : capped;
       else if (spend)
-        bucket[r] <= bucket[r] - {decide_cost, 16'd0};
+        bucket[r] <= bucket[r] - {5'd0, decide_cost, 16'd0};
   end
 
   // PUNT QUEUE
@@ -232,7 +253,7 @@ module punt_path
   logic [PORT_W-1:0]                  ring_drop_port;
 
   assign decide_drop       = decide_valid && !queue_push;
-  assign ring_drop_allowed = !decide_valid && drop_count < (DROP_W+1)'(DROP_DEPTH);
+  assign ring_drop_allowed = !decide_valid && !quiet && drop_count < (DROP_W+1)'(DROP_DEPTH);
   assign drop_push         = decide_drop || ring_drop;
   assign drop_push_head    = decide_valid ? decide_head : ring_drop_head;
   assign drop_pop          = punt_drop_valid && punt_drop_ready;
@@ -256,6 +277,24 @@ module punt_path
       drop_count <= drop_count + (DROP_W+1)'(drop_push) - (DROP_W+1)'(drop_pop);
     end
 
+  // REFUNDS
+  // An IPv4 punt is charged the largest record at the head. The follower
+  // gives back what its record left unused, or all of it when the frame is
+  // withdrawn or turned away for ring room. ARP is charged a frame and keeps
+  // no refund.
+  punt_reason_t copy_reason;
+  logic [6:0]   copy_lines;     // record lines, 0 when withdrawn
+
+  always_ff @(posedge core_clk) begin
+    refund_reason <= ring_drop ? queue_reason[queue_read] : copy_reason;
+    refund_amount <= 11'(RECORD_BYTES) - (ring_drop ? 11'd0 : {copy_lines, 4'd0});
+    if (core_reset)
+      refund_valid <= 1'b0;
+    else
+      refund_valid <= ring_drop ? queue_reason[queue_read] != PUNT_ARP
+                    : copy_done && copy_reason != PUNT_ARP;
+  end
+
   // FOLLOWER AND RING
   logic [NUM_PORTS-1:0] ring_punted, ring_withdrawn;
 
@@ -273,7 +312,10 @@ module punt_path
     .drop_port              (ring_drop_port),
     .frame_punted           (ring_punted),
     .frame_withdrawn        (ring_withdrawn),
+    .finish_allowed         (!quiet),
     .frame_done             (copy_done),
+    .frame_done_reason      (copy_reason),
+    .frame_done_lines       (copy_lines),
     .punt_window_read       (punt_window_read),
     .punt_window_index      (punt_window_index),
     .punt_window_valid      (punt_window_valid),

@@ -21,7 +21,10 @@ module punt_ring
   // FRAME EVENTS, per ingress port
   output logic [NUM_PORTS-1:0]  frame_punted,
   output logic [NUM_PORTS-1:0]  frame_withdrawn,
+  input  logic                  finish_allowed,
   output logic                  frame_done,
+  output punt_reason_t          frame_done_reason,
+  output logic [6:0]            frame_done_lines,
 
   // HOST WINDOW
   input  logic                  punt_window_read,
@@ -140,9 +143,11 @@ module punt_ring
   assign drop_valid = state == F_IDLE && queue_valid && !room && drop_allowed;
   assign drop_head  = queue_head;
   assign drop_port  = queue_port;
-  assign commit     = state == F_FINISH && !spoiled;
-  assign withdraw   = state == F_FINISH && spoiled;
-  assign frame_done = state == F_FINISH;
+  assign frame_done        = state == F_FINISH && finish_allowed;
+  assign frame_done_reason = frame_reason;
+  assign frame_done_lines  = spoiled ? 7'd0 : frame_record;
+  assign commit            = frame_done && !spoiled;
+  assign withdraw          = frame_done && spoiled;
 
   assign punt_read_valid = (state == F_LINK || state == F_WORD) && !core_reset;
   assign punt_read_link  = state == F_LINK;
@@ -215,7 +220,8 @@ module punt_ring
           end
 
         F_FINISH:
-          state <= F_IDLE;
+          if (finish_allowed)
+            state <= F_IDLE;
 
         default:
           state <= F_IDLE;

@@ -122,6 +122,14 @@ plant burst_uncapped rtl/host/punt_path.sv policer policed_pulse \
 plant arp_places_closed rtl/host/punt_path.sv queue full_pulse \
   "                       ? places < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH)" \
   "                       ? places < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES)"
+plant refund_uncapped rtl/host/punt_path.sv policer bucket_tokens \
+  "    assign capped         = refunded >= 17'(policer_burst[r]) ? {policer_burst[r], 16'd0}" \
+  "    assign capped         = 1'b0 ? {policer_burst[r], 16'd0}"
+plant refund_whole_record rtl/host/punt_path.sv random bucket_tokens \
+  "    refund_amount <= 11'(RECORD_BYTES) - (ring_drop ? 11'd0 : {copy_lines, 4'd0});" \
+  "    refund_amount <= 11'(RECORD_BYTES);"
+plant refund_before_fill rtl/host/punt_path.sv random bucket_tokens \
+  "!decide_valid && !quiet && drop_count" "!decide_valid && drop_count"
 plant place_back_at_pop rtl/host/punt_path.sv queue frames_held \
   "(QUEUE_W+1)'(copy_done || ring_drop)" "(QUEUE_W+1)'(queue_pop)"
 plant copy_without_place rtl/host/punt_path.sv queue queue_place \

@@ -5,6 +5,7 @@ module tb_punt_path;
   localparam int RING_LINES   = PUNT_RING_LINES;
   localparam int RECORD_LINES = 97;
   localparam int HISTORY      = 16;
+  localparam int RECORD_BYTES = 16 * RECORD_LINES;
 
   // CLOCK AND RESET
   logic core_clk = 1'b0;
@@ -93,7 +94,8 @@ module tb_punt_path;
     int           port;
     int           reason;
     int           length;
-    int           cost;
+    int           cost;         // policer charge at the head
+    int           engine_cost;
     int           status;
     int           ecc_chunk = -1;
     frame_state_t state = WAITING;
@@ -204,6 +206,9 @@ module tb_punt_path;
 
   // UNIT MODELS
   longint bucket [PUNT_REASONS];
+  int     refund_reason = -1;         // refund the unit applies in this cycle
+  int     refund_amount;
+  int     refunds_capped, refunds_partial, refunds_whole;
   int     bench_timer;
   int     queue_model[$];
   int     drop_expect[$];
@@ -250,7 +255,8 @@ module tb_punt_path;
       f.status = $urandom_range(0, 1) ? STATUS_FCS : STATUS_ABORT;
       f.length = $urandom_range(42, max_length);
     end
-    f.cost  = f.reason == 0 ? 1 : f.length;
+    f.cost  = f.reason == 0 ? 1 : RECORD_BYTES;
+    f.engine_cost = f.reason == 0 ? 1 : f.length;
     f.bytes = new[f.length];
     foreach (f.bytes[b])
       f.bytes[b] = 8'($urandom);
@@ -379,7 +385,7 @@ module tb_punt_path;
         engine_punt_valid[p]  = 1'b1;
         engine_punt_head[p]   = CHUNK_W'(f.chunks[0]);
         engine_punt_reason[p] = punt_reason_t'(f.reason);
-        engine_punt_cost[p]   = 11'(f.reason == 0 ? 1 : f.cost);
+        engine_punt_cost[p]   = 11'(f.engine_cost);
         offer_since[p] = cycle;
       end
       if (engine_punt_valid[p] && engine_punt_ready[p] && !core_reset) begin
@@ -402,6 +408,13 @@ module tb_punt_path;
   task automatic decisions_step();
     // outcome of the previous cycle's decision and of a ring-full drop
     logic [NUM_PORTS-1:0] policed_expected, full_expected;
+    bit spent;
+    int spent_reason, spent_cost;
+
+    for (int r = 0; r < PUNT_REASONS; r++)
+      check("bucket_tokens", longint'(dut.bucket[r]) == bucket[r],
+            $sformatf("bucket %0d holds %h, model %h", r, dut.bucket[r], bucket[r]));
+    spent = 1'b0;
     policed_expected = decided_last && expect_policed_last ? NUM_PORTS'(1) << decided_port_last : '0;
     full_expected    = decided_last && expect_full_last ? NUM_PORTS'(1) << decided_port_last : '0;
     check("policed_pulse", punt_policed == policed_expected,
@@ -427,6 +440,7 @@ module tb_punt_path;
         drop_expect.push_back(f.id);
         outcome_count[2][f.port]++;
         ring_drops++;
+        note_refund(f, 1'b0);
       end
     end
     for (int p = 0; p < NUM_PORTS; p++)
@@ -454,7 +468,10 @@ module tb_punt_path;
         pass  = (bucket[f.reason] >>> 16) >= longint'(f.cost);
         // The frame being copied keeps its place until its copy ends.
         place = f.reason == 0 ? held < PUNT_QUEUE_DEPTH : held < PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES;
-        if (pass)
+        spent        = pass;
+        spent_reason = f.reason;
+        spent_cost   = f.cost;
+        if (pass && !(refund_reason == f.reason))
           bucket[f.reason] -= longint'(f.cost) << 16;
         check("queue_place", dut.queue_push == (pass && place),
               $sformatf("frame %0d (reason %0d) %s the queue with %0d frames queued or copied", f.id, f.reason,
@@ -488,6 +505,8 @@ module tb_punt_path;
       end
     end
 
+    apply_refund(spent, spent_reason, spent_cost);
+
     // frames held by the unit, counted from its own pushes and endings
     check("frames_held", held_frames <= PUNT_QUEUE_DEPTH,
           $sformatf("%0d frames queued or copied", held_frames));
@@ -501,6 +520,35 @@ module tb_punt_path;
         bucket[r] = (sum >>> 16) >= longint'(policer_burst[r]) ? longint'(policer_burst[r]) << 16 : sum;
       end
   endtask
+
+  // REFUNDS
+  // The follower's event shows on its counter pulse in the cycle in which the
+  // unit adds the refund, after that cycle's policer verdict.
+  function automatic void note_refund(frame_c f, bit visible);
+    if (f.reason == 0)
+      return;
+    check("refund_single", refund_reason < 0, $sformatf("two refunds in one cycle, frame %0d", f.id));
+    refund_reason = f.reason;
+    refund_amount = visible ? RECORD_BYTES - 16 * (1 + lines_of(f.length)) : RECORD_BYTES;
+    if (visible)
+      refunds_partial++;
+    else
+      refunds_whole++;
+  endfunction
+
+  function automatic void apply_refund(bit spent, int spent_reason, int cost);
+    longint tokens;
+    if (refund_reason < 0)
+      return;
+    tokens = (bucket[refund_reason] >>> 16) + refund_amount - (spent && spent_reason == refund_reason ? cost : 0);
+    if (tokens >= longint'(policer_burst[refund_reason])) begin
+      bucket[refund_reason] = longint'(policer_burst[refund_reason]) << 16;
+      refunds_capped++;
+    end else begin
+      bucket[refund_reason] = (tokens << 16) | (bucket[refund_reason] & 64'hffff);
+    end
+    refund_reason = -1;
+  endfunction
 
   // FOLLOWER EVENTS
   task automatic follower_events_step();
@@ -520,6 +568,7 @@ module tb_punt_path;
                         f.id, f.status, f.ecc_chunk, punted, punt_withdrawn));
         check("chain_free", f.freed == f.chunks.size(),
               $sformatf("frame %0d ended with %0d of %0d chunks freed", f.id, f.freed, f.chunks.size()));
+        note_refund(f, punted != '0);
         if (punted != '0) begin
           f.state = VISIBLE;
           visible_fifo.push_back(f.id);
@@ -839,6 +888,7 @@ module tb_punt_path;
     request_active = 1'b0;
     for (int r = 0; r < PUNT_REASONS; r++)
       bucket[r] = 0;
+    refund_reason = -1;
     queue_model.delete();
     drop_expect.delete();
     visible_fifo.delete();
@@ -942,8 +992,8 @@ module tb_punt_path;
         frames_per_port = 60; arp_percent = 30; bad_percent = 0; ecc_percent = 0;
         word_period_min = 1; word_period_max = 2; frame_gap_max = 1500; max_length = 300;
         host_pause_max = 0; drop_ready_percent = 100; check_engine_wait = 1'b1;
-        policer_rate  = {24'h00_4000, 24'h00_0000, 24'h10_0000, 24'hff_ffff, 24'h01_8000};
-        policer_burst = {16'd1600,    16'hffff,    16'hffff,    16'd100,     16'd3};
+        policer_rate  = {24'h20_4000, 24'h00_0000, 24'hff_ffff, 24'hff_ffff, 24'h01_8000};
+        policer_burst = {16'd1700,    16'hffff,    16'hffff,    16'd1600,    16'd3};
         prefill_cycles = 3000;
       end
       "queue": begin
@@ -998,9 +1048,13 @@ module tb_punt_path;
       if (test == "ring_full" && !host_reading && ring_drops >= 20)
         host_reading = 1'b1;
 
-      // the policer test lowers a burst below its bucket on the way
-      if (test == "policer" && !burst_lowered && cycle > 30000 && bench_timer inside {[100:900]}) begin
-        policer_burst[2] = 16'd150;
+      // The policer test lowers a burst below its bucket just after a charge
+      // of that reason, so that the frame's refund meets the lower ceiling.
+      // The unit takes the new burst in this cycle, so no refund may be in it.
+      if (test == "policer" && !burst_lowered && cycle > 10000 && bench_timer inside {[100:600]}
+          && dut.decide_valid && dut.pass && dut.decide_reason == PUNT_LOCAL && !dut.refund_valid
+          && (bucket[2] >>> 16) >= 2) begin
+        policer_burst[2] = 16'(bucket[2] >>> 17);
         burst_lowered = 1'b1;
       end
 
@@ -1056,9 +1110,11 @@ module tb_punt_path;
     check("exercised", visible_total > 0, "no frame became visible");
     case (test)
       "random":    check("exercised", withdrawn_total > ecc_withdrawn && ecc_withdrawn > 0 && policed_total > 0
-                         && window_copying > 0 && window_past_copying > 0,
-                         "a withdrawn, ECC, policed or window case is missing");
-      "policer":   check("exercised", policed_total > 20, "fewer than 20 frames policed");
+                         && window_copying > 0 && window_past_copying > 0 && refunds_whole > 0,
+                         "a withdrawn, ECC, policed, whole refund or window case is missing");
+      "policer":   check("exercised", policed_total > 20 && refunds_capped > 0 && refunds_partial > 0,
+                         $sformatf("policed %0d, refunds capped %0d, partial %0d", policed_total, refunds_capped,
+                                   refunds_partial));
       "queue":     check("exercised", queue_full_drops > 0 && arp_place_takes > 0 && last_place_takes > 0,
                          $sformatf("queue full %0d, ARP places taken %0d, last place taken %0d",
                                    queue_full_drops, arp_place_takes, last_place_takes));
@@ -1070,6 +1126,7 @@ module tb_punt_path;
     $display("frames %0d, visible %0d, withdrawn %0d (ECC %0d), policed %0d, queue full %0d, ring full %0d, ARP places %0d",
              frames.size(), visible_total, withdrawn_total, ecc_withdrawn, policed_total, queue_full_drops,
              ring_drops, arp_place_takes);
+    $display("refunds: partial %0d, whole %0d, capped %0d", refunds_partial, refunds_whole, refunds_capped);
     $display("window reads %0d (during a copy %0d, past the end %0d, past the end during a copy %0d, none visible %0d), resets %0d, cycles %0d",
              window_reads, window_copying, window_past, window_past_copying, window_none, resets_done, cycle);
     foreach (check_count[name])
