@@ -88,14 +88,16 @@ module punt_ring
   // RING STATE
   // used counts the lines of visible frames. A copy starts only with room
   // for a whole record past them, so its writes never reach a line that the
-  // host side reads.
+  // host side reads. Any other copy than ARP also leaves a record's room
+  // for ARP, so that ARP still reaches the host while long frames wait.
   logic [RING_W-1:0] write_pointer;     // next record
   logic [RING_W-1:0] read_pointer;      // oldest visible record
   logic [RING_W:0]   used;
   logic [7:0]        visible;
   logic              room;
 
-  assign room = used <= (RING_W+1)'(PUNT_RING_LINES - RECORD_LINES);
+  assign room = queue_reason == PUNT_ARP ? used <= (RING_W+1)'(PUNT_RING_LINES - RECORD_LINES)
+                                         : used <= (RING_W+1)'(PUNT_RING_LINES - 2 * RECORD_LINES);
 
   // FOLLOWER
   typedef enum logic [2:0] {

@@ -111,7 +111,9 @@ PYTHON
 plant window_mask rtl/host/punt_ring.sv random window_bytes \
   "      if (!window_keep[3-b])" "      if (1'b0)"
 plant no_ring_room rtl/host/punt_ring.sv ring_full ring_room \
-  "  assign room = used <= (RING_W+1)'(PUNT_RING_LINES - RECORD_LINES);" "  assign room = 1'b1;"
+  "  assign room = queue_reason == PUNT_ARP" "  assign room = 1'b1 || queue_reason == PUNT_ARP"
+plant no_arp_reserve rtl/host/punt_ring.sv ring_full arp_reserve \
+  ": used <= (RING_W+1)'(PUNT_RING_LINES - 2 * RECORD_LINES);" ": used <= (RING_W+1)'(PUNT_RING_LINES - RECORD_LINES);"
 plant free_before_data rtl/host/punt_ring.sv random free_after_read \
   "          if (outstanding == '0 && !line_pending)" "          if (1'b1)"
 plant window_reads_ring rtl/host/punt_ring.sv random window_no_ring_read \

@@ -136,6 +136,11 @@ module tb_punt_path;
     return frames[id].freed;
   endfunction
 
+  // A copy other than ARP leaves a record's room for ARP.
+  function automatic int room_wanted(int reason);
+    return reason == 0 ? RECORD_LINES : 2 * RECORD_LINES;
+  endfunction
+
   function automatic int lines_of(int length);
     return (length + 15) / 16;
   endfunction
@@ -226,6 +231,7 @@ module tb_punt_path;
   int     ring_drops, queue_full_drops, arp_place_takes, last_place_takes, policed_total, withdrawn_total;
   int     visible_total;
   int     held_frames;
+  int     arp_reserve_takes;
   int     resets_done;
 
   // HOST MODEL
@@ -434,8 +440,9 @@ module tb_punt_path;
             $sformatf("punt_full %b, expected %b or a ring drop", punt_full, full_expected));
       if (queue_model.size() != 0 && !decided_last) begin
         frame_c f = frames[queue_model.pop_front()];
-        check("ring_room", used_prev > RING_LINES - RECORD_LINES,
-              $sformatf("frame %0d went to the drain with %0d ring lines in use", f.id, used_prev));
+        check("ring_room", used_prev > RING_LINES - room_wanted(f.reason),
+              $sformatf("frame %0d (reason %0d) went to the drain with %0d ring lines in use", f.id, f.reason,
+                        used_prev));
         f.state = FULL;
         drop_expect.push_back(f.id);
         outcome_count[2][f.port]++;
@@ -633,6 +640,11 @@ module tb_punt_path;
           void'(queue_model.pop_front());
           check("ring_room", used_prev <= RING_LINES - RECORD_LINES,
                 $sformatf("copy of frame %0d started with %0d ring lines in use", id, used_prev));
+          check("arp_reserve", used_prev <= RING_LINES - room_wanted(frames[id].reason),
+                $sformatf("copy of frame %0d (reason %0d) started with %0d ring lines in use", id,
+                          frames[id].reason, used_prev));
+          if (frames[id].reason == 0 && used_prev > RING_LINES - 2 * RECORD_LINES)
+            arp_reserve_takes++;
           frames[id].state = COPYING;
           copying = id;
         end
@@ -1118,7 +1130,9 @@ module tb_punt_path;
       "queue":     check("exercised", queue_full_drops > 0 && arp_place_takes > 0 && last_place_takes > 0,
                          $sformatf("queue full %0d, ARP places taken %0d, last place taken %0d",
                                    queue_full_drops, arp_place_takes, last_place_takes));
-      "ring_full": check("exercised", ring_drops >= 20, "no ring-full drops");
+      "ring_full": check("exercised", ring_drops >= 20 && arp_reserve_takes > 0,
+                         $sformatf("ring-full drops %0d, ARP copies into the reserve %0d", ring_drops,
+                                   arp_reserve_takes));
       "reset":     check("exercised", resets_done == resets_wanted, "not every reset was applied");
       default: ;
     endcase
@@ -1126,6 +1140,7 @@ module tb_punt_path;
     $display("frames %0d, visible %0d, withdrawn %0d (ECC %0d), policed %0d, queue full %0d, ring full %0d, ARP places %0d",
              frames.size(), visible_total, withdrawn_total, ecc_withdrawn, policed_total, queue_full_drops,
              ring_drops, arp_place_takes);
+    $display("ARP copies into the ring's reserve %0d", arp_reserve_takes);
     $display("refunds: partial %0d, whole %0d, capped %0d", refunds_partial, refunds_whole, refunds_capped);
     $display("window reads %0d (during a copy %0d, past the end %0d, past the end during a copy %0d, none visible %0d), resets %0d, cycles %0d",
              window_reads, window_copying, window_past, window_past_copying, window_none, resets_done, cycle);
