@@ -92,20 +92,25 @@ module punt_path
 
   // FILL TIMER
   // The buckets are filled in the last cycle of every 1024, from sums taken
-  // a cycle before. No punt is taken and the follower ends no frame in the
-  // two cycles ahead of them, so that no charge or refund changes a bucket
-  // between its sum and its fill.
+  // a cycle before. No punt is taken in the two cycles ahead of them, so that
+  // no charge changes a bucket between its sum and its fill. A refund lands
+  // two cycles after the follower's event, so the follower ends no frame in
+  // the three cycles ahead of a fill.
   logic [9:0] timer;
-  logic       fill, quiet;
+  logic       fill, quiet, refund_quiet;
 
   always_ff @(posedge core_clk)
-    if (core_reset)
-      timer <= '0;
-    else
-      timer <= timer + 1'b1;
+    if (core_reset) begin
+      timer        <= '0;
+      quiet        <= 1'b0;
+      refund_quiet <= 1'b0;
+    end else begin
+      timer        <= timer + 1'b1;
+      quiet        <= timer == 10'd1020 || timer == 10'd1021;
+      refund_quiet <= timer >= 10'd1019 && timer <= 10'd1021;
+    end
 
-  assign fill  = timer == 10'd1023;
-  assign quiet = timer == 10'd1021 || timer == 10'd1022;
+  assign fill = timer == 10'd1023;
 
   // ROUND ROBIN
   logic [NUM_PORTS-1:0] above, later, pick;
@@ -130,19 +135,16 @@ module punt_path
   // DECISION STAGE
   logic [CHUNK_W-1:0] decide_head;
   punt_reason_t       decide_reason;
-  logic [10:0]        decide_cost;
   logic [PORT_W-1:0]  decide_port;
 
   always_ff @(posedge core_clk) begin
     decide_head   <= '0;
     decide_reason <= PUNT_ARP;
-    decide_cost   <= '0;
     decide_port   <= '0;
     for (int p = 0; p < NUM_PORTS; p++)
       if (pick[p]) begin
         decide_head   <= slot_head[p];
         decide_reason <= punt_reason_t'(slot_reason[p]);
-        decide_cost   <= slot_reason[p] == PUNT_ARP ? 11'd1 : 11'(RECORD_BYTES);
         decide_port   <= PORT_W'(p);
       end
     if (core_reset)
@@ -154,43 +156,82 @@ module punt_path
   // POLICERS
   // A bucket holds 16 integer and 16 fraction bits of tokens and starts empty.
   // A punt that finds enough tokens takes them, whatever the queue does next.
+  // The charge is fixed by the reason, so each bucket compares itself with
+  // its own charge and the decision only selects the result.
   logic [PUNT_REASONS-1:0][31:0] bucket;
   logic [PUNT_REASONS-1:0][15:0] bucket_tokens;
-  logic [15:0]                   tokens;
+  logic [PUNT_REASONS-1:0]       enough;
   logic                          pass;
-  logic                          refund_valid;
-  logic [REASON_W-1:0]           refund_reason;
-  logic [10:0]                   refund_amount;
+  logic                          refund_valid, refund_apply;
+  logic [REASON_W-1:0]           refund_reason, apply_reason;
+  logic [10:0]                   refund_amount, apply_amount;
+  logic signed [11:0]            refund_net, apply_net;   // refund less a record's charge
+  logic signed [17:0]            refund_limit;            // tokens that a refund takes to the burst
+  logic [15:0]                   refund_base;
+  logic                          refund_charged;
+  logic [2:0]                    apply_full;              // refund reaches the burst after 0, 1, 2 charges
+  logic                          apply_charged;
 
   always_comb begin
-    tokens = '0;
+    pass = 1'b0;
     for (int r = 0; r < PUNT_REASONS; r++)
-      tokens |= decide_reason == REASON_W'(r) ? bucket_tokens[r] : '0;
+      pass |= decide_reason == REASON_W'(r) && enough[r];
   end
 
-  assign pass = tokens >= 16'(decide_cost);
+  // REFUND STAGE
+  // A refund is checked against the burst a cycle ahead of the bucket write,
+  // so that no compare sits in front of the bucket's multiplexer. The bucket
+  // can still lose a charge in that cycle and in the write cycle, so the
+  // check is made for none, one and two charges, and the write picks one.
+  always_comb begin
+    refund_base    = '0;
+    refund_charged = 1'b0;
+    for (int r = 0; r < PUNT_REASONS; r++)
+      if (refund_reason == REASON_W'(r)) begin
+        refund_base    = bucket_tokens[r];
+        refund_charged = decide_valid && enough[r] && decide_reason == REASON_W'(r);
+      end
+  end
+
+  always_ff @(posedge core_clk) begin
+    apply_reason  <= refund_reason;
+    apply_amount  <= refund_amount;
+    apply_net     <= refund_net;
+    apply_charged <= refund_charged;
+    apply_full[0] <= $signed({2'b00, refund_base}) >= refund_limit;
+    apply_full[1] <= $signed({2'b00, refund_base}) >= refund_limit + 18'sd1552;
+    apply_full[2] <= $signed({2'b00, refund_base}) >= refund_limit + 18'sd3104;
+    if (core_reset)
+      refund_apply <= 1'b0;
+    else
+      refund_apply <= refund_valid;
+  end
 
   for (genvar r = 0; r < PUNT_REASONS; r++) begin : policers
+    localparam logic [15:0] CHARGE = r == int'(PUNT_ARP) ? 16'd1 : 16'(RECORD_BYTES);
+
     logic [32:0] sum;
-    logic        spend, refund;
-    logic [16:0] refunded, refunded_spent;
+    logic        spend, refund, full, full_spent;
+    logic [15:0] refunded, refunded_spent;
     logic [31:0] capped, capped_spent;
 
     assign bucket_tokens[r] = bucket[r][31:16];
+    assign enough[r]        = bucket_tokens[r] >= CHARGE;
     assign spend            = decide_valid && pass && decide_reason == REASON_W'(r);
-    assign refund           = refund_valid && refund_reason == REASON_W'(r);
+    assign refund           = r != int'(PUNT_ARP) && refund_apply && apply_reason == REASON_W'(r);
 
     always_ff @(posedge core_clk)
       sum <= {1'b0, bucket[r]} + 33'(policer_rate[r]);
 
-    // A refund is capped at the burst. Both outcomes of the charge are formed
-    // ahead of the policer's verdict, which only selects between them.
-    assign refunded       = 17'(bucket_tokens[r]) + 17'(refund_amount);
-    assign refunded_spent = refunded - 17'(decide_cost);
-    assign capped         = refunded >= 17'(policer_burst[r]) ? {policer_burst[r], 16'd0}
-                                                             : {refunded[15:0], bucket[r][15:0]};
-    assign capped_spent   = refunded_spent >= 17'(policer_burst[r]) ? {policer_burst[r], 16'd0}
-                                                                   : {refunded_spent[15:0], bucket[r][15:0]};
+    // A refund is capped at the burst. Both outcomes of a charge in the
+    // same cycle are formed ahead of the policer's verdict, which only
+    // selects between them.
+    assign full           = apply_charged ? apply_full[1] : apply_full[0];
+    assign full_spent     = apply_charged ? apply_full[2] : apply_full[1];
+    assign refunded       = bucket_tokens[r] + 16'(apply_amount);
+    assign refunded_spent = bucket_tokens[r] + 16'(apply_net);
+    assign capped         = full ? {policer_burst[r], 16'd0} : {refunded, bucket[r][15:0]};
+    assign capped_spent   = full_spent ? {policer_burst[r], 16'd0} : {refunded_spent, bucket[r][15:0]};
 
     always_ff @(posedge core_clk)
       if (core_reset)
@@ -200,7 +241,7 @@ module punt_path
       else if (refund)
         bucket[r] <= spend ? capped_spent : capped;
       else if (spend)
-        bucket[r] <= bucket[r] - {5'd0, decide_cost, 16'd0};
+        bucket[r] <= bucket[r] - {CHARGE, 16'd0};
   end
 
   // PUNT QUEUE
@@ -253,7 +294,7 @@ module punt_path
   logic [PORT_W-1:0]                  ring_drop_port;
 
   assign decide_drop       = decide_valid && !queue_push;
-  assign ring_drop_allowed = !decide_valid && !quiet && drop_count < (DROP_W+1)'(DROP_DEPTH);
+  assign ring_drop_allowed = !decide_valid && !refund_quiet && !refund_valid && drop_count < (DROP_W+1)'(DROP_DEPTH);
   assign drop_push         = decide_drop || ring_drop;
   assign drop_push_head    = decide_valid ? decide_head : ring_drop_head;
   assign drop_pop          = punt_drop_valid && punt_drop_ready;
@@ -282,17 +323,30 @@ module punt_path
   // gives back what its record left unused, or all of it when the frame is
   // withdrawn or turned away for ring room. ARP is charged a frame and keeps
   // no refund.
-  punt_reason_t copy_reason;
-  logic [6:0]   copy_lines;     // record lines, 0 when withdrawn
+  // The limits are the burst less the refund, and less the refund net of a
+  // charge. Only IPv4 buckets take refunds, and their charge is always a
+  // record.
+  punt_reason_t       copy_reason;
+  logic [6:0]         copy_lines;       // record lines, 0 when withdrawn
+  punt_reason_t       drop_reason;
+  logic [15:0]        copy_burst, drop_burst;
+  logic signed [17:0] copy_limit, drop_limit;
+
+  assign drop_reason = punt_reason_t'(queue_reason[queue_read]);
+  assign copy_burst  = policer_burst[copy_reason];
+  assign drop_burst  = policer_burst[drop_reason];
+  assign copy_limit  = $signed({2'b00, copy_burst}) - 18'sd1552 + $signed({7'd0, copy_lines, 4'd0});
+  assign drop_limit  = $signed({2'b00, drop_burst}) - 18'sd1552;
 
   always_ff @(posedge core_clk) begin
-    refund_reason <= ring_drop ? queue_reason[queue_read] : copy_reason;
-    refund_amount <= 11'(RECORD_BYTES) - (ring_drop ? 11'd0 : {copy_lines, 4'd0});
+    refund_reason      <= ring_drop ? drop_reason : copy_reason;
+    refund_amount      <= 11'(RECORD_BYTES) - (ring_drop ? 11'd0 : {copy_lines, 4'd0});
+    refund_net         <= ring_drop ? 12'sd0 : -$signed({1'b0, copy_lines, 4'd0});
+    refund_limit       <= ring_drop ? drop_limit : copy_limit;
     if (core_reset)
       refund_valid <= 1'b0;
     else
-      refund_valid <= ring_drop ? queue_reason[queue_read] != PUNT_ARP
-                    : copy_done && copy_reason != PUNT_ARP;
+      refund_valid <= ring_drop ? drop_reason != PUNT_ARP : copy_done && copy_reason != PUNT_ARP;
   end
 
   // FOLLOWER AND RING
@@ -312,7 +366,7 @@ module punt_path
     .drop_port              (ring_drop_port),
     .frame_punted           (ring_punted),
     .frame_withdrawn        (ring_withdrawn),
-    .finish_allowed         (!quiet),
+    .finish_allowed         (!refund_quiet && !refund_valid),
     .frame_done             (copy_done),
     .frame_done_reason      (copy_reason),
     .frame_done_lines       (copy_lines),

@@ -111,7 +111,7 @@ PYTHON
 plant window_mask rtl/host/punt_ring.sv random window_bytes \
   "      if (!window_keep[3-b])" "      if (1'b0)"
 plant no_ring_room rtl/host/punt_ring.sv ring_full ring_room \
-  "  assign room = queue_reason == PUNT_ARP" "  assign room = 1'b1 || queue_reason == PUNT_ARP"
+  "  assign room = queue_reason == PUNT_ARP" "  assign room = 1'b1 ? 1'b1 : queue_reason == PUNT_ARP"
 plant no_arp_reserve rtl/host/punt_ring.sv ring_full arp_reserve \
   ": used <= (RING_W+1)'(PUNT_RING_LINES - 2 * RECORD_LINES);" ": used <= (RING_W+1)'(PUNT_RING_LINES - RECORD_LINES);"
 plant free_before_data rtl/host/punt_ring.sv random free_after_read \
@@ -125,13 +125,17 @@ plant arp_places_closed rtl/host/punt_path.sv queue full_pulse \
   "                       ? places < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH)" \
   "                       ? places < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES)"
 plant refund_uncapped rtl/host/punt_path.sv policer bucket_tokens \
-  "    assign capped         = refunded >= 17'(policer_burst[r]) ? {policer_burst[r], 16'd0}" \
-  "    assign capped         = 1'b0 ? {policer_burst[r], 16'd0}"
+  "    assign capped         = full ?" "    assign capped         = 1'b0 ?"
+plant refund_charge_ahead rtl/host/punt_path.sv random bucket_tokens \
+  "    assign full           = apply_charged ? apply_full[1] : apply_full[0];" \
+  "    assign full           = apply_full[0];"
+plant refunds_back_to_back rtl/host/punt_path.sv random bucket_tokens \
+  "!decide_valid && !refund_quiet && !refund_valid && drop_count" "!decide_valid && !refund_quiet && drop_count"
 plant refund_whole_record rtl/host/punt_path.sv random bucket_tokens \
-  "    refund_amount <= 11'(RECORD_BYTES) - (ring_drop ? 11'd0 : {copy_lines, 4'd0});" \
-  "    refund_amount <= 11'(RECORD_BYTES);"
+  "    refund_amount      <= 11'(RECORD_BYTES) - (ring_drop ? 11'd0 : {copy_lines, 4'd0});" \
+  "    refund_amount      <= 11'(RECORD_BYTES);"
 plant refund_before_fill rtl/host/punt_path.sv random bucket_tokens \
-  "!decide_valid && !quiet && drop_count" "!decide_valid && drop_count"
+  "!decide_valid && !refund_quiet && !refund_valid && drop_count" "!decide_valid && !refund_valid && drop_count"
 plant place_back_at_pop rtl/host/punt_path.sv queue frames_held \
   "(QUEUE_W+1)'(copy_done || ring_drop)" "(QUEUE_W+1)'(queue_pop)"
 plant copy_without_place rtl/host/punt_path.sv queue queue_place \
