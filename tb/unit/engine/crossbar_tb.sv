@@ -35,6 +35,10 @@ module crossbar_tb;
   logic [NUM_PORTS-1:0]             in_valid;
   logic [NUM_PORTS-1:0]             in_ready = '0;
   descriptor_t [NUM_PORTS-1:0]      in_desc;
+  logic                             host_desc_valid = 1'b0;
+  logic                             host_desc_ready;
+  descriptor_t                      host_desc = '0;
+  logic [PORT_W-1:0]                host_desc_port = '0;
 
   descriptor_crossbar crossbar (
     .core_clk  (clk),
@@ -43,6 +47,10 @@ module crossbar_tb;
     .desc_ready(desc_ready),
     .desc      (desc),
     .desc_port (desc_port),
+    .host_desc_valid(host_desc_valid),
+    .host_desc_ready(host_desc_ready),
+    .host_desc      (host_desc),
+    .host_desc_port (host_desc_port),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
     .in_desc   (in_desc)
@@ -62,12 +70,36 @@ module crossbar_tb;
   bit  idle_offer [NUM_PORTS];
   descriptor_t held_desc [NUM_PORTS];
 
+  // HOST SOURCE
+  // Host descriptors carry raw 1 and the engines' raw 0, so an offer tells
+  // its source. The host is judged at every update of a port's register: an
+  // engine offer then keeps the host out, and without one the host must go.
+  int  host_percent = 0;
+  int  host_port = -1;                         // every host offer to this port when set
+  int  host_sent = 0;
+  int  host_received = 0;
+  int  host_sequence = 0;
+  bit  host_taken = 0;
+  bit  engine_offered [NUM_PORTS];             // at the last register update
+  bit  host_offered [NUM_PORTS];
+  descriptor_t host_offer_desc [NUM_PORTS];
+
   function automatic descriptor_t make_desc(int engine);
     descriptor_t d;
     d = descriptor_t'({$urandom, $urandom});
     d.ingress = PORT_W'(engine);
     d.head = CHUNK_W'(sequence_number[engine]);
+    d.raw = 1'b0;
     sequence_number[engine]++;
+    return d;
+  endfunction
+
+  function automatic descriptor_t make_host_desc();
+    descriptor_t d;
+    d = descriptor_t'({$urandom, $urandom});
+    d.raw = 1'b1;
+    d.head = CHUNK_W'(host_sequence);
+    host_sequence++;
     return d;
   endfunction
 
@@ -86,6 +118,14 @@ module crossbar_tb;
           desc_port[e] = hot_port >= 0 ? PORT_W'(hot_port) : PORT_W'($urandom);
         end
       end
+      if (host_taken)
+        host_desc_valid = 1'b0;
+      host_taken = 0;
+      if (!host_desc_valid && !core_reset && int'($urandom % 100) < host_percent) begin
+        host_desc_valid = 1'b1;
+        host_desc = make_host_desc();
+        host_desc_port = host_port >= 0 ? PORT_W'(host_port) : PORT_W'($urandom);
+      end
       for (int p = 0; p < NUM_PORTS; p++)
         in_ready[p] = int'($urandom % 100) < ready_percent;
     end
@@ -97,13 +137,25 @@ module crossbar_tb;
         bit offered;
         int senders;
         int owners;
+        bit engine_offer;
+        bit host_offer;
         offered = 0;
         senders = 0;
         owners = 0;
         transfers[p] = 0;
+        engine_offer = 0;
+        host_offer = host_desc_valid && host_desc_port == PORT_W'(p)
+                     && !(in_valid[p] && in_ready[p] && in_desc[p] == host_desc);
+        if (host_desc_valid && host_desc_port == PORT_W'(p) && in_desc[p] == host_desc)
+          owners++;
+        if (host_desc_valid && host_desc_ready && host_desc_port == PORT_W'(p)) begin
+          senders++;
+          if (in_desc[p] != host_desc)
+            fail("host_route", $sformatf("egress %0d took a descriptor other than the host offered", p));
+        end
         for (int e = 0; e < NUM_PORTS; e++) begin
           if (desc_valid[e] && desc_port[e] == PORT_W'(p) && !(in_valid[p] && in_ready[p] && in_desc[p] == desc[e]))
-            offered = 1;
+            engine_offer = 1;
           if (desc_valid[e] && desc_port[e] == PORT_W'(p) && in_desc[p] == desc[e])
             owners++;
           if (desc_valid[e] && desc_ready[e] && desc_port[e] == PORT_W'(p)) begin
@@ -112,8 +164,23 @@ module crossbar_tb;
               fail("route", $sformatf("egress %0d took a descriptor other than engine %0d offered", p, e));
           end
         end
+        offered = engine_offer || host_offer;
         if (in_valid[p] && owners != 1)
-          fail("route", $sformatf("egress %0d: offer matches %0d engines", p, owners));
+          fail("route", $sformatf("egress %0d: offer matches %0d sources", p, owners));
+        // The register that was updated in the last edge shows its choice.
+        if (engine_offered[p] && in_valid[p] && in_desc[p].raw)
+          fail("host_last", $sformatf("egress %0d: host descriptor %0d chosen over an engine offer", p,
+                                      in_desc[p].head));
+        if (host_offered[p] && !engine_offered[p] && !(in_valid[p] && in_desc[p] == host_offer_desc[p]))
+          fail("host_starved", $sformatf("egress %0d: host descriptor %0d not chosen with no engine offer", p,
+                                         host_offer_desc[p].head));
+        engine_offered[p] = 0;
+        host_offered[p] = 0;
+        if (!in_valid[p] || in_ready[p]) begin
+          engine_offered[p] = engine_offer;
+          host_offered[p] = host_offer;
+          host_offer_desc[p] = host_desc;
+        end
         if (idle_offer[p] && !in_valid[p])
           fail("route", $sformatf("egress %0d: an offer was not passed on", p));
         if (senders != (in_valid[p] && in_ready[p] ? 1 : 0))
@@ -125,12 +192,26 @@ module crossbar_tb;
         idle_offer[p] = offered && (!in_valid[p] || in_ready[p]);
         held_desc[p] = in_desc[p];
         if (in_valid[p] && in_ready[p]) begin
-          transfers[p] = 1;
-          received[p]++;
+          transfers[p] = in_desc[p].raw ? 0 : 1;
+          if (in_desc[p].raw)
+            host_received++;
+          else
+            received[p]++;
         end
       end
 
+      if (host_desc_ready && !host_desc_valid)
+        fail("host_route", "host ready without valid");
+      if (host_desc_valid && host_desc_ready) begin
+        if (in_desc[host_desc_port].head != host_desc.head || !in_desc[host_desc_port].raw)
+          fail("host_route", $sformatf("host descriptor %0d not delivered", host_desc.head));
+        host_sent++;
+        host_taken = 1;
+      end
+
       // FAIRNESS
+      // Host transfers pass no engine over, as the host is chosen only
+      // without an engine offer.
       for (int e = 0; e < NUM_PORTS; e++) begin
         if (desc_ready[e] && !desc_valid[e])
           fail("route", $sformatf("engine %0d: ready without valid", e));
@@ -152,12 +233,14 @@ module crossbar_tb;
     end
   end
 
-  task automatic run(string name, int cycles, int offer, int ready, int port);
+  task automatic run(string name, int cycles, int offer, int ready, int port, int host = 0, int to_host = -1);
     offer_percent = offer;
     ready_percent = ready;
     hot_port = port;
+    host_percent = host;
+    host_port = to_host;
     repeat (cycles) next_cycle();
-    $display("%-10s cycle %7d  errors %0d  worst wait %0d", name, cycle, errors, worst_wait);
+    $display("%-10s cycle %7d  errors %0d  worst wait %0d  host %0d", name, cycle, errors, worst_wait, host_sent);
   endtask
 
   initial begin
@@ -174,6 +257,8 @@ module crossbar_tb;
       held[e] = 0;
       taken[e] = 0;
       idle_offer[e] = 0;
+      engine_offered[e] = 0;
+      host_offered[e] = 0;
     end
     repeat (4) next_cycle();
     core_reset = 1'b0;
@@ -183,6 +268,11 @@ module crossbar_tb;
     run("hot", 20000, 100, 100, 3);
     run("hot slow", 20000, 100, 20, 6);
     run("mixed", 20000, 80, 70, -1);
+    run("host idle", 20000, 0, 70, -1, 60);
+    run("host", 20000, 40, 70, -1, 60);
+    run("host free", 20000, 100, 100, 5, 100, 2);
+    run("host hot", 20000, 100, 100, 5, 100, 5);
+    run("host end", 200, 0, 100, -1, 0);
 
     total_sent = 0;
     total_received = 0;
@@ -192,6 +282,11 @@ module crossbar_tb;
     end
     if (total_sent != total_received)
       fail("route", $sformatf("%0d sent, %0d received", total_sent, total_received));
+    if (host_sent != host_received || host_desc_valid)
+      fail("host_route", $sformatf("host %0d sent, %0d received, %0d waiting", host_sent, host_received,
+                                   host_desc_valid));
+    if (host_sent < 10000)
+      fail("host_starved", $sformatf("only %0d host descriptors passed", host_sent));
     if (worst_wait != NUM_PORTS - 1)
       fail("fair", $sformatf("worst wait %0d, a saturated port should reach %0d", worst_wait, NUM_PORTS - 1));
     $display("%0d descriptors", total_sent);

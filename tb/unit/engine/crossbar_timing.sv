@@ -8,6 +8,10 @@ module crossbar_timing
   output logic [NUM_PORTS-1:0]             desc_ready,
   input  descriptor_t [NUM_PORTS-1:0]      desc,
   input  logic [NUM_PORTS-1:0][PORT_W-1:0] desc_port,
+  input  logic                             host_desc_valid,
+  output logic                             host_desc_ready,
+  input  descriptor_t                      host_desc,
+  input  logic [PORT_W-1:0]                host_desc_port,
   output logic [NUM_PORTS-1:0]             in_valid,
   input  logic [NUM_PORTS-1:0]             in_ready,
   output descriptor_t [NUM_PORTS-1:0]      in_desc
@@ -18,6 +22,10 @@ module crossbar_timing
   descriptor_t [NUM_PORTS-1:0]      desc_in;
   logic [NUM_PORTS-1:0][PORT_W-1:0] desc_port_in;
   logic [NUM_PORTS-1:0]             in_ready_in;
+  logic                             host_desc_valid_in;
+  descriptor_t                      host_desc_in;
+  logic [PORT_W-1:0]                host_desc_port_in;
+  logic                             host_desc_ready_out;
   logic [NUM_PORTS-1:0]             desc_ready_out;
   logic [NUM_PORTS-1:0]             in_valid_out;
   descriptor_t [NUM_PORTS-1:0]      in_desc_out;
@@ -28,6 +36,10 @@ module crossbar_timing
     desc_in       <= desc;
     desc_port_in  <= desc_port;
     in_ready_in   <= in_ready;
+    host_desc_valid_in <= host_desc_valid;
+    host_desc_in       <= host_desc;
+    host_desc_port_in  <= host_desc_port;
+    host_desc_ready    <= host_desc_ready_out;
     desc_ready    <= desc_ready_out;
     in_valid      <= in_valid_out;
     in_desc       <= in_desc_out;
@@ -40,6 +52,10 @@ module crossbar_timing
     .desc_ready(desc_ready_out),
     .desc      (desc_in),
     .desc_port (desc_port_in),
+    .host_desc_valid(host_desc_valid_in),
+    .host_desc_ready(host_desc_ready_out),
+    .host_desc      (host_desc_in),
+    .host_desc_port (host_desc_port_in),
     .in_valid  (in_valid_out),
     .in_ready  (in_ready_in),
     .in_desc   (in_desc_out)
