@@ -8,9 +8,7 @@ module egress_port
   // DESCRIPTORS
   input  logic                             in_valid,
   output logic                             in_ready,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  descriptor_t                      in_desc,         // raw is not used yet
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  descriptor_t                      in_desc,
 
   // DRAIN
   output logic                             drop_valid,
@@ -71,7 +69,7 @@ module egress_port
 );
 
   localparam int QUEUE_W  = 8;                 // 256 descriptors per class
-  localparam int STORED_W = $bits(descriptor_t) - 2;   // class and raw not stored
+  localparam int STORED_W = $bits(descriptor_t) - 1;   // class not stored
 
   typedef enum logic [2:0] {
     F_IDLE,
@@ -117,6 +115,7 @@ module egress_port
   logic [CHUNK_W-1:0]  queued_grown;       // the same with a frame enqueued
 
   // CURRENT FRAME
+  logic                frame_raw;          // from the host writer, sent as written
   logic [NEXTHOP_W-1:0] frame_nexthop;
   logic                frame_bank;
   logic [PORT_W-1:0]   frame_ingress;
@@ -276,7 +275,7 @@ module egress_port
 
   assign pick_class       = !high_empty;
   assign pick             = frame_state == F_IDLE && !(high_empty && low_empty);
-  assign queue_write_data = {in_desc.head, in_desc.nexthop, in_desc.bank, in_desc.ingress, in_desc.tag};
+  assign queue_write_data = {in_desc.raw, in_desc.head, in_desc.nexthop, in_desc.bank, in_desc.ingress, in_desc.tag};
 
   ram_sdp #(
     .WIDTH(STORED_W),
@@ -306,7 +305,8 @@ module egress_port
 
   // DROPS
   // A drop holds the intake until the drain has the head and the bank has
-  // been released, which waits for a cycle without a MAC release.
+  // been released, which waits for a cycle without a MAC release. A raw
+  // frame holds no bank and releases none.
   assign drop_valid = drop_waiting;
 
   always_ff @(posedge core_clk)
@@ -315,7 +315,7 @@ module egress_port
       drop_unreleased <= 1'b0;
     end else if (drop) begin
       drop_waiting    <= 1'b1;
-      drop_unreleased <= 1'b1;
+      drop_unreleased <= !in_desc.raw;
       drop_head       <= in_desc.head;
       drop_bank       <= in_desc.bank;
     end else begin
@@ -327,8 +327,10 @@ module egress_port
 
   // CURRENT FRAME
   always_ff @(posedge core_clk)
-    if (frame_state == F_FETCH)
-      {frame_nexthop, frame_bank, frame_ingress, frame_tag} <= queue_read_data[STORED_W-CHUNK_W-1:0];
+    if (frame_state == F_FETCH) begin
+      frame_raw <= queue_read_data[STORED_W-1];
+      {frame_nexthop, frame_bank, frame_ingress, frame_tag} <= queue_read_data[STORED_W-CHUNK_W-2:0];
+    end
 
   // WRITER RECORDS
   // Tags wrap after 16 frames, so the tag alone cannot tell a queued frame
@@ -338,11 +340,17 @@ module egress_port
   // frames behind its writer, so a bit set for a frame already left drops in
   // the next cycle.
   // The places are read only at frame_ingress, so they sit in LUT RAM.
+  // A raw descriptor carries ingress 0 and tag 0 but belongs to no writer,
+  // so it must not take writer 0's record.
+  logic record_enqueue;
+
+  assign record_enqueue = enqueue && !in_desc.raw;
+
   always_ff @(posedge core_clk) begin
     for (int w = 0; w < NUM_PORTS; w++)
-      if (enqueue && in_desc.ingress == PORT_W'(w))
+      if (record_enqueue && in_desc.ingress == PORT_W'(w))
         record_tag[w] <= in_desc.tag;
-    if (enqueue)
+    if (record_enqueue)
       record_place[in_desc.ingress] <= {take_class, take_class ? high_write : low_write};
   end
 
@@ -351,7 +359,7 @@ module egress_port
       record_live <= '0;
     else
       for (int w = 0; w < NUM_PORTS; w++)
-        if (enqueue && in_desc.ingress == PORT_W'(w))
+        if (record_enqueue && in_desc.ingress == PORT_W'(w))
           record_live[w] <= 1'b1;
         else if (!progress_valid[w] || progress_tag[w] != record_tag[w])
           record_live[w] <= 1'b0;
@@ -363,8 +371,9 @@ module egress_port
   // START THRESHOLD
   // Decided before the first read of the frame, when the port has read no
   // word of it. A frame that is not its writer's recorded frame with the
-  // live bit set is complete, whatever tag the writer shows.
-  assign frame_recorded = record_live[frame_ingress] && record_place[frame_ingress] == frame_place;
+  // live bit set is complete, whatever tag the writer shows. A raw frame is
+  // complete when it is queued.
+  assign frame_recorded = record_live[frame_ingress] && record_place[frame_ingress] == frame_place && !frame_raw;
 
   assign writer_holds = frame_recorded && progress_valid[frame_ingress] && progress_tag[frame_ingress] == frame_tag;
   assign writer_words = progress_words[frame_ingress];
@@ -381,8 +390,8 @@ module egress_port
       bank_release <= 1'b0;
     end else begin
       if (frame_state == F_FETCH) begin
-        mac_request <= 1'b1;
-        mac_known   <= 1'b0;
+        mac_request <= !queue_read_data[STORED_W-1];
+        mac_known   <= queue_read_data[STORED_W-1];
       end else if (mac_grant)
         mac_request <= 1'b0;
       if (mac_valid) begin
@@ -619,7 +628,7 @@ module egress_port
         frame_ecc     <= 1'b0;
         frame_tail    <= 1'b0;
         held          <= '0;
-        chunk         <= queue_read_data[STORED_W-1 -: CHUNK_W];
+        chunk         <= queue_read_data[STORED_W-2 -: CHUNK_W];
         chunk_index   <= '0;
         chunk_known   <= 1'b0;
         chunk_last    <= 1'b0;
@@ -713,11 +722,11 @@ module egress_port
       default: entry_header = {port_mac[7:0], port_mac[15:8], port_mac[23:16], port_mac[31:24]};
     endcase
     entry_data = entry_stored;
-    if (word_head && word_entry == 3'd5)
+    if (word_head && !frame_raw && word_entry == 3'd5)
       entry_data[23:16] = ttl_new;
-    if (word_head && word_entry == 3'd6)
+    if (word_head && !frame_raw && word_entry == 3'd6)
       entry_data[15:0] = {checksum_new[7:0], checksum_new[15:8]};
-    if (word_head && word_entry < 3'd3)
+    if (word_head && !frame_raw && word_entry < 3'd3)
       entry_data = entry_header;
   end
 

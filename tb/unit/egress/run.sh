@@ -65,6 +65,11 @@ rtl_plants=(
   "finish_with_fetch basic copy_end s/issue_done \&\& !fetch_busy \&\& (!retire_valid/issue_done \&\& (!retire_valid/"
   "record_never_cleared tags word0_after_left s/else if (!progress_valid\[w\] || progress_tag\[w\] != record_tag\[w\])/else if (1'b0)/"
   "record_place_ignored tags word0_after_left s/record_place\[frame_ingress\] == frame_place/1'b1/"
+  "raw_recorded raw start_threshold s/assign record_enqueue = enqueue \&\& !in_desc.raw;/assign record_enqueue = enqueue;/"
+  "raw_rewritten raw tx_bytes s/if (word_head \&\& !frame_raw \&\& word_entry < 3'd3)/if (word_head \&\& word_entry < 3'd3)/"
+  "raw_mac_read raw raw_mac s/mac_request <= !queue_read_data\[STORED_W-1\];/mac_request <= 1'b1;/"
+  "raw_drop_release raw bank_release s/drop_unreleased <= !in_desc.raw;/drop_unreleased <= 1'b1;/"
+  "raw_held raw raw_start s/head_early <= writer_holds;/head_early <= writer_holds || frame_raw;/"
 )
 started=0
 for line in "${rtl_plants[@]}"; do
@@ -86,7 +91,7 @@ wait
 # One line per run: log name, build, then the simulator arguments. A planted
 # fault names the check that must catch it.
 tests=(basic complete status priority queue_limit queue_full start partial minimum cut bound bound_short idle early
-       checksum full ecc mac reset tags)
+       checksum full ecc mac reset tags raw)
 plants=(
   "basic rewrite tx_bytes"
   "priority priority strict_priority"

@@ -62,6 +62,8 @@ module tb_egress;
     bit           tag_reused;            // its writer showed a later frame of the same tag before the start
     bit           shown;                 // the progress inputs have shown the writer on it
     int           left_cycle = -1;       // first cycle after that in which they did not
+    bit           raw;                   // written whole by the host writer, sent as written
+    int           mac_slot = -1;         // place among the MAC reads of its port
   endclass
 
   // TEST CONTROL
@@ -86,6 +88,8 @@ module tb_egress;
   int           seen_bound_grants;
   int           seen_idle_copies, seen_held_heads, seen_taken_in_head, seen_tag_reuse;
   int           seen_reused_starts [2];  // by class
+  int           seen_raw_starts, seen_raw_drops;
+  int           mac_starts [PORTS];      // frames started that read a MAC
   // Worst cycles to the word 0 fetch, by length (64, 65 to 95, 96 and more),
   // by a complete start and by a descriptor that waited for the start point
   // with its head link asked.
@@ -331,6 +335,8 @@ module tb_egress;
     int          ihl = frame.bytes[14][3:0];
     logic [15:0] incremental;
     bytes = frame.bytes;
+    if (frame.raw)
+      return;
     for (int i = 0; i < 6; i++) begin
       bytes[i]     = next_mac[47 - 8 * i -: 8];
       bytes[6 + i] = port_mac[frame.egress][47 - 8 * i -: 8];
@@ -365,7 +371,8 @@ module tb_egress;
   function automatic int untaken(input int w);
     int count = 0;
     foreach (all_frames[i])
-      if (all_frames[i].ingress == w && all_frames[i].tag >= 0 && all_frames[i].decision == PENDING)
+      if (all_frames[i].ingress == w && all_frames[i].tag >= 0 && all_frames[i].decision == PENDING
+          && !all_frames[i].raw)
         count++;
     return count;
   endfunction
@@ -687,6 +694,8 @@ module tb_egress;
     foreach (all_frames[i]) begin
       Frame frame = all_frames[i];
       bit   holds;
+      if (frame.raw)
+        continue;
       if (frame.tag >= 0 && frame.chunks.size() > 0 && frame.left_cycle < 0) begin
         holds = progress_valid[frame.ingress] && int'(progress_tag[frame.ingress]) == frame.tag;
         if (holds)
@@ -724,7 +733,7 @@ module tb_egress;
   // decides there in the cycle of the start point, or at once when that has
   // passed, so on an idle port the decision itself is known.
   task automatic time_first_fetch(input int p, input Frame frame);
-    bit complete_start = frame.start_complete
+    bit complete_start = frame.start_complete || frame.raw
                          || (frame.release_cycle >= 0 && frame.release_cycle <= frame.take_cycle);
     int copy_start = frame.start_point > frame.take_cycle ? frame.start_point : frame.take_cycle;
     int decision = frame.start_point > frame.take_cycle + 3 ? frame.start_point : frame.take_cycle + 3;
@@ -743,6 +752,12 @@ module tb_egress;
     // A frame whose writer had left it when the port asked its head link, in
     // the first cycle of F_START, starts complete and fetches word 0 in the
     // second cycle after the link returns, whatever the writer shows since.
+    // A raw frame is complete when queued, whatever writer 0 shows, so it
+    // starts the same way.
+    if (frame.raw)
+      check("raw_start", frame.head_return >= 0 && int'(cycle) == frame.head_return + 2,
+            $sformatf("port %0d raw frame %0d fetches word 0 in cycle %0d, head link back in %0d",
+                      p, frame.id, cycle, frame.head_return));
     if (frame.left_cycle >= 0 && frame.left_cycle < frame.head_ask)
       check("word0_after_left", frame.head_return >= 0 && int'(cycle) == frame.head_return + 2,
             $sformatf("port %0d frame %0d, left by its writer in cycle %0d, fetches word 0 in cycle %0d, head link back in %0d",
@@ -776,6 +791,10 @@ module tb_egress;
     frame.start_cycle = int'(cycle);
     time_first_fetch(p, frame);
     frame.start_index = started[p].size();
+    if (frame.raw)
+      seen_raw_starts++;
+    else
+      frame.mac_slot = mac_starts[p]++;
     started[p].push_back(frame);
     queued_class[p][frame.high]--;
     if (frame.complete) seen_complete_starts++;
@@ -1278,10 +1297,13 @@ module tb_egress;
       previous_finish[p] = cycle;
     begin
       byte unsigned want[];
-      logic [47:0]  next_mac = mac_read[p][frame.start_index];
-      check("mac_read", mac_read_index[p][frame.start_index] == 256 * int'(frame.bank) + frame.nexthop
-                        + (plant == "mac_read" ? 1 : 0),
-            $sformatf("port %0d frame %0d read MAC entry %0h", p, frame.id, mac_read_index[p][frame.start_index]));
+      logic [47:0]  next_mac = '0;
+      if (!frame.raw) begin
+        next_mac = mac_read[p][frame.mac_slot];
+        check("mac_read", mac_read_index[p][frame.mac_slot] == 256 * int'(frame.bank) + frame.nexthop
+                          + (plant == "mac_read" ? 1 : 0),
+              $sformatf("port %0d frame %0d read MAC entry %0h", p, frame.id, mac_read_index[p][frame.mac_slot]));
+      end
       expected_bytes(frame, next_mac, want);
       if (frame.first_ecc < 0) begin
         bit same = got.size() == want.size();
@@ -1492,6 +1514,7 @@ module tb_egress;
         desc.high_class = plant == "priority" ? !offered[p].high : offered[p].high;
         desc.ingress    = 3'(offered[p].ingress);
         desc.tag        = 4'(offered[p].tag);
+        desc.raw        = offered[p].raw;
         in_desc[p] <= desc;
       end
     end
@@ -1609,6 +1632,7 @@ module tb_egress;
       drops_expected[p].delete();
       mac_read[p].delete();
       mac_read_index[p].delete();
+      mac_starts[p] = 0;
       writer_queue[p].delete();
       writer_frame[p]   = null;
       writer_phase[p]   = W_IDLE;
@@ -1701,7 +1725,8 @@ module tb_egress;
         Frame frame = all_frames[i];
         if (frame.egress != p || frame.decision == PENDING)
           continue;
-        taken[frame.bank]++;
+        if (!frame.raw)
+          taken[frame.bank]++;
         if (frame.decision == QUEUED && frame.first_ecc >= 0)
           ecc_frames++;
         if (frame.decision == QUEUED && frame.first_ecc == 0)
@@ -1711,6 +1736,9 @@ module tb_egress;
         ecc_frames--;
       if (plant == "bank_release" && p == 0)
         taken[0]++;
+      check("raw_mac", mac_read[p].size() == mac_starts[p],
+            $sformatf("port %0d made %0d MAC reads for %0d frames that need one", p, mac_read[p].size(),
+                      mac_starts[p]));
       check("ecc_count", ecc_pulses[p] == ecc_frames,
             $sformatf("port %0d counted %0d ECC frames, want %0d", p, ecc_pulses[p], ecc_frames));
       for (int b = 0; b < 2; b++)
@@ -2267,6 +2295,98 @@ module tb_egress;
     run_until_done(200000);
   endtask
 
+  // RAW FRAMES
+  // The host writer's frame is whole in the buffer before its descriptor is
+  // due, and the descriptor names ingress 0, tag 0, next hop 0 and bank 0.
+  function automatic Frame add_raw_frame(input int egress, input int length, input bit high,
+                                         input int descriptor_delay = 10);
+    Frame frame = make_frame(0, egress, length, high);
+    int   chunk;
+    frame.raw              = 1;
+    frame.tag              = 0;
+    frame.nexthop          = 0;
+    frame.bank             = 0;
+    frame.descriptor_delay = descriptor_delay;
+    chunk = allocate(frame);
+    for (int k = 0; 32 * k < length; k++) begin
+      int address;
+      logic [WORD_W-1:0] data = '0;
+      if (k > 0 && k % 2 == 0) begin
+        int next = allocate(frame);
+        links[chunk]        = link_next(12'(next));
+        link_written[chunk] = 1;
+        chunk = next;
+      end
+      address = 2 * chunk + k % 2;
+      for (int b = 0; b < WORD_BYTES && 32 * k + b < length; b++)
+        data[8 * b +: 8] = frame.bytes[32 * k + b];
+      buffer[address]     = data;
+      word_bad[address]   = 0;
+      word_kind[address]  = 32 * k + 32 <= length ? WORD_FULL : WORD_PARTIAL;
+      word_bytes[address] = 32 * k + 32 <= length ? 32 : length - 32 * k;
+      frame.committed++;
+    end
+    links[chunk]        = link_last(4'(STATUS_GOOD), 6'((length - 1) % 64));
+    link_written[chunk] = 1;
+    frame.complete = 1;
+    offers[egress].push_back(frame);
+    return frame;
+  endfunction
+
+  // Raw frames among forwarded ones. First writer 0 holds a slow frame of
+  // tag 0 on its threshold while a raw frame, which carries the same ingress
+  // and tag, is queued behind it. Then a raw frame is dropped at the queue
+  // limit, and last raw frames go out among random traffic.
+  task automatic scenario_raw();
+    Frame held;
+    Frame raw;
+    Frame blocker;
+    quiet_underrun = 1;
+    held = add_frame(0, 3, 600, 0, 300, 1, 5);
+    while (held.take_cycle < 0)
+      @(posedge core_clk);
+    raw = add_raw_frame(3, 200, 0, 1);
+    while (raw.take_cycle < 0)
+      @(posedge core_clk);
+    check("tb_coverage", held.tag == 0 && held.start_cycle < 0 && held.committed < START_WORDS,
+          $sformatf("frame %0d of tag %0d with %0d words, started in %0d, when the raw frame was queued",
+                    held.id, held.tag, held.committed, held.start_cycle));
+    run_until_done(200000);
+
+    // A long frame stalls on the closed FIFO before its last link, so it
+    // counts 24 chunks against a limit of zero.
+    sink_mode[5] = SINK_CLOSED;
+    blocker = add_frame(1, 5, 1522, 0, 1, 2, 10);
+    while (blocker.start_cycle < 0)
+      @(posedge core_clk);
+    raw = add_raw_frame(5, 64, 1, 1000000);
+    free_count_override = 0;
+    repeat (8) @(posedge core_clk);
+    raw.descriptor_cycle = int'(cycle) + 1;
+    while (raw.decision == PENDING)
+      @(posedge core_clk);
+    free_count_override = -1;
+    check("tb_coverage", raw.decision == DROPPED, $sformatf("raw frame %0d not dropped", raw.id));
+    if (raw.decision == DROPPED)
+      seen_raw_drops++;
+    sink_mode[5] = SINK_FAST;
+    run_until_done(200000);
+    sink_mode[5] = SINK_LINE;
+    quiet_underrun = 0;
+
+    for (int n = 0; n < 30; n++) begin
+      for (int ingress = 0; ingress < PORTS; ingress++)
+        void'(add_frame(ingress, $urandom_range(0, PORTS - 1), random_length(), 1'($urandom_range(0, 1))));
+      for (int k = 0; k < 3; k++)
+        void'(add_raw_frame($urandom_range(0, PORTS - 1), $urandom_range(0, 3) == 0 ? 64 : random_length(),
+                            1'($urandom_range(0, 1)), $urandom_range(1, 100)));
+      repeat ($urandom_range(100, 600)) @(posedge core_clk);
+    end
+    run_until_done(400000);
+    check("tb_coverage", seen_raw_starts >= 90 && seen_raw_drops == 1,
+          $sformatf("%0d raw frames started, %0d dropped", seen_raw_starts, seen_raw_drops));
+  endtask
+
   // MAIN
   initial begin
     int length = 0;
@@ -2335,6 +2455,7 @@ module tb_egress;
       "checksum":    scenario_checksum();
       "full":        scenario_full();
       "tags":        scenario_tags();
+      "raw":         scenario_raw();
       "reset":       scenario_reset();
       default:       check("test_name", 0, {"unknown test ", test_name});
     endcase
