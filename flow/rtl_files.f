@@ -34,6 +34,7 @@ rtl/egress/egress_port.sv
 rtl/host/spi_slave.sv
 rtl/host/mdio_master.sv
 rtl/host/host_bus.sv
+rtl/host/inject_path.sv
 rtl/host/core_registers.sv
 rtl/host/counter_bank.sv
 rtl/top/counter_merge.sv
