@@ -64,16 +64,61 @@ module inject_path
     logic               high_class;
   } inject_entry_t;
 
-  // RING POINTERS
-  // Both pointers carry a lap bit, so the words in use run from 0 to 1024.
-  logic [RING_W:0]     write_pointer;      // first word of the next frame
-  logic [RING_W:0]     free_pointer;       // first word still held by a frame
-  logic [RING_W:0]     ring_used;
-  logic [RING_W:0]     ring_room;
+  // HOST ACCESSES
+  // Window writes and descriptors are registered before they act, so the
+  // two keep their order and the checks start from flops. A descriptor is
+  // decided in the cycle after its write and refused in the one after that.
+  logic                window_valid;
+  logic [9:0]          window_index;
+  logic [31:0]         window_data;
+  logic                offered;
+  logic [10:0]         offered_length;
+  logic [9:0]          offered_words;
+  logic [PORT_W-1:0]   offered_port;
+  logic                offered_high;
+  logic                length_ok;
 
-  assign ring_used   = write_pointer - free_pointer;
-  assign ring_room   = (RING_W+1)'(INJECT_RING_WORDS) - ring_used;
+  always_ff @(posedge core_clk) begin
+    window_index   <= inject_window_index;
+    window_data    <= inject_window_data;
+    offered_length <= inject_descriptor[10:0];
+    offered_port   <= inject_descriptor[14:12];
+    offered_high   <= inject_descriptor[16];
+    offered_words  <= 10'((12'(inject_descriptor[10:0]) + 12'd3) >> 2);
+    length_ok      <= inject_descriptor[10:0] >= 11'(INJECT_MIN_BYTES)
+                      && inject_descriptor[10:0] <= 11'(INJECT_MAX_BYTES);
+  end
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      window_valid <= 1'b0;
+      offered      <= 1'b0;
+    end else begin
+      window_valid <= inject_window_write;
+      offered      <= inject_descriptor_write;
+    end
+
+  // RING ROOM
+  // The room is counted in a register of its own rather than taken from the
+  // pointers, which keeps a subtraction out of the descriptor decision.
+  logic [RING_W:0]     write_pointer;      // first word of the next frame, with a lap bit
+  logic [RING_W:0]     ring_room;          // 0 to 1024
+  logic                ring_free;          // the host writer returns its frame's words
+  logic [9:0]          ring_words;         // ring words of the frame being copied
+  logic                accept;
+
   assign inject_room = ring_room;
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      write_pointer <= '0;
+      ring_room     <= (RING_W+1)'(INJECT_RING_WORDS);
+    end else begin
+      if (accept)
+        write_pointer <= write_pointer + (RING_W+1)'(offered_words);
+      ring_room <= ring_room + (ring_free ? (RING_W+1)'(ring_words) : '0)
+                   - (accept ? (RING_W+1)'(offered_words) : '0);
+    end
 
   // WINDOW WRITES
   // Words go past the write pointer, into ring words no frame holds, so a
@@ -84,9 +129,9 @@ module inject_path
   logic [RING_W-1:0]   ring_read_address;
   logic [31:0]         ring_read_data;
 
-  assign ring_write         = inject_window_write && inject_window_index < 10'(WINDOW_WORDS)
-                              && (RING_W+1)'(inject_window_index) < ring_room;
-  assign ring_write_address = write_pointer[RING_W-1:0] + inject_window_index;
+  assign ring_write         = window_valid && window_index < 10'(WINDOW_WORDS)
+                              && (RING_W+1)'(window_index) < ring_room;
+  assign ring_write_address = write_pointer[RING_W-1:0] + window_index;
 
   ram_sdp #(
     .WIDTH(32),
@@ -95,35 +140,26 @@ module inject_path
     .clock        (core_clk),
     .write_enable (ring_write),
     .write_address(ring_write_address),
-    .write_data   (inject_window_data),
+    .write_data   (window_data),
     .read_enable  (ring_read),
     .read_address (ring_read_address),
     .read_data    (ring_read_data)
   );
 
   // DESCRIPTOR CHECKS
-  logic [10:0]         offered_length;
-  logic [9:0]          offered_words;
-  logic [PORT_W-1:0]   offered_port;
-  logic                length_ok;
   logic                fifo_full;
   logic                refuse;
-  logic                accept;
 
-  assign offered_length = inject_descriptor[10:0];
-  assign offered_port   = inject_descriptor[14:12];
-  assign offered_words  = 10'((12'(offered_length) + 12'd3) >> 2);
-  assign length_ok      = offered_length >= 11'(INJECT_MIN_BYTES) && offered_length <= 11'(INJECT_MAX_BYTES);
-  assign refuse         = !length_ok || host_path_reset_seen || (RING_W+1)'(offered_words) > ring_room || fifo_full;
-  assign accept         = inject_descriptor_write && !refuse;
+  assign refuse = !length_ok || host_path_reset_seen || (RING_W+1)'(offered_words) > ring_room || fifo_full;
+  assign accept = offered && !refuse;
 
   always_ff @(posedge core_clk)
     if (core_reset) begin
       inject_refused      <= 1'b0;
       inject_refused_port <= '0;
     end else begin
-      inject_refused      <= inject_descriptor_write && refuse;
-      inject_refused_port <= inject_descriptor_write && refuse ? NUM_PORTS'(1) << offered_port : '0;
+      inject_refused      <= offered && refuse;
+      inject_refused_port <= offered && refuse ? NUM_PORTS'(1) << offered_port : '0;
     end
 
   // DESCRIPTOR FIFO
@@ -138,19 +174,16 @@ module inject_path
 
   always_ff @(posedge core_clk)
     if (accept)
-      fifo[fifo_write] <= {write_pointer[RING_W-1:0], offered_length, offered_port, inject_descriptor[16]};
+      fifo[fifo_write] <= {write_pointer[RING_W-1:0], offered_length, offered_port, offered_high};
 
   always_ff @(posedge core_clk)
     if (core_reset) begin
       fifo_write    <= '0;
       fifo_read     <= '0;
       fifo_count    <= '0;
-      write_pointer <= '0;
     end else begin
-      if (accept) begin
-        fifo_write    <= fifo_write + 1'b1;
-        write_pointer <= write_pointer + (RING_W+1)'(offered_words);
-      end
+      if (accept)
+        fifo_write <= fifo_write + 1'b1;
       if (pop)
         fifo_read <= fifo_read + 1'b1;
       fifo_count <= fifo_count + (FIFO_W+1)'(accept) - (FIFO_W+1)'(pop);
@@ -178,7 +211,6 @@ module inject_path
   logic [CHUNK_W-1:0]  new_chunk;
   logic [5:0]          word_index;         // buffer word of the frame
   logic [5:0]          last_word;          // index of the frame's last buffer word
-  logic [9:0]          ring_words;         // ring words of the frame
   logic [3:0]          lane;               // next ring read of the word
   logic                lane_valid;         // the read of lane still holds frame bytes
   logic                capture;            // a ring word returns this cycle
@@ -250,7 +282,6 @@ module inject_path
       host_write_valid   <= 1'b0;
       host_link_valid    <= 1'b0;
       host_desc_valid    <= 1'b0;
-      free_pointer       <= '0;
       injected           <= '0;
     end else begin
       state              <= state_next;
@@ -260,8 +291,6 @@ module inject_path
       host_link_valid    <= state_next == H_LINK_NEXT || state_next == H_LINK_LAST;
       host_desc_valid    <= state_next == H_DESCRIPTOR;
       injected           <= host_desc_valid && host_desc_ready ? NUM_PORTS'(1) << frame.port : '0;
-      if (state == H_LINK_LAST && host_link_ready)
-        free_pointer <= free_pointer + (RING_W+1)'(ring_words);
     end
 
   // FRAME AND CHAIN
@@ -289,6 +318,7 @@ module inject_path
   end
 
   assign host_admit_count = 5'((chain_bytes + 12'd63) >> 6);
+  assign ring_free        = state == H_LINK_LAST && host_link_ready;
 
   // WORD GATHER
   // Ring word byte 0 sits in bits 31:24 and buffer word byte 0 in bits 7:0,
