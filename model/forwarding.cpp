@@ -117,7 +117,9 @@ std::vector<Outcome> decide(const Bytes& frame, int port, const Config& config, 
   size_t size = frame.size();
   auto enabled = [&config](int reason) { return (config.punt_control >> reason & 1) != 0; };
   uint64_t da = size >= 6 ? read_be(frame, OFFSET_DA, 6) : 0;
-  bool arp = enabled(PUNT_ARP) && size >= 14 && read_be(frame, OFFSET_TYPE, 2) == 0x0806;
+  // ARP takes its own checks only when sent to the broadcast address or to the port.
+  bool arp = enabled(PUNT_ARP) && size >= 14 && read_be(frame, OFFSET_TYPE, 2) == 0x0806 &&
+             (da == config.port_mac[port] || da == BROADCAST);
   bool link_local = enabled(PUNT_LINK_LOCAL) && (da & ~0xFFull) == LINK_LOCAL_MAC;
 
   // Checks 1 and 2. ARP is captured to its target address, whatever byte 14 says.
@@ -147,11 +149,13 @@ std::vector<Outcome> decide(const Bytes& frame, int port, const Config& config, 
     return finish(local_group ? punt(PUNT_LINK_LOCAL) : drop(CNT_DROP_DEST));
   }
 
-  // Unicast. The TTL check stays in its place only while no reason after the lookup is enabled.
+  // Unicast. Only the lookup can turn an expired frame into a punt, so the TTL check keeps its place
+  // unless a reason after the lookup is enabled and checks 7 and 8 pass.
   bool expired = frame[OFFSET_TTL] <= 1;
   bool late_ttl = enabled(PUNT_LOCAL) || enabled(PUNT_TTL) || enabled(PUNT_NO_ROUTE);
-  if (expired && !late_ttl) return finish(drop(CNT_DROP_TTL));
-  if (destination == 0 || destination >= 0xE0000000u) return finish(drop(CNT_DROP_DEST));
+  bool destination_bad = destination == 0 || destination >= 0xE0000000u;
+  if (expired && (!late_ttl || destination_bad || !config.table_valid)) return finish(drop(CNT_DROP_TTL));
+  if (destination_bad) return finish(drop(CNT_DROP_DEST));
   if (!config.table_valid) return finish(drop(CNT_DROP_NO_TABLE));
 
   // Lookup

@@ -260,9 +260,9 @@ int main() {
   expect(decision(arp_request, ALL & ~1u) == dropped(CNT_DROP_DA), "ARP disabled: broadcast ARP is DROP_DA");
   expect(decision(arp_frame(port_mac, 0x0A010203), ALL & ~1u) == dropped(CNT_DROP_NOT_IPV4),
          "ARP disabled: unicast ARP is DROP_NOT_IPV4");
-  // A link-local MAC passes check 2 for ARP too, and the EtherType then decides
-  expect(decision(arp_frame(0x01005E000005ull, 0x0A010203), ALL) == punted(PUNT_ARP),
-         "ARP to a link-local MAC with both enabled is looked up");
+  // ARP takes its own checks only to the broadcast address or PORT_MAC, so at a link-local MAC the EtherType decides
+  expect(decision(arp_frame(0x01005E000005ull, 0x0A010203), ALL) == dropped(CNT_DROP_NOT_IPV4),
+         "ARP to a link-local MAC with both enabled is DROP_NOT_IPV4");
   expect(decision(arp_frame(0x01005E000005ull, 0x0A010203), ALL & ~1u) == dropped(CNT_DROP_NOT_IPV4),
          "ARP to a link-local MAC with ARP disabled is DROP_NOT_IPV4");
   expect(decision(arp_frame(0x01005E000005ull, 0x0A010203), ALL & ~2u) == dropped(CNT_DROP_DA),
@@ -328,11 +328,11 @@ int main() {
   expect(decision(with_fault(probe, "checksum"), ALL) == dropped(CNT_DROP_CHECKSUM), "TTL 1 with a bad checksum");
   expect(decision(with_fault(probe, "version"), ALL) == dropped(CNT_DROP_HEADER), "TTL 1 with version 6");
   expect(decision(with_fault(probe, "da"), ALL) == dropped(CNT_DROP_DA), "TTL 1 to another MAC");
-  expect(decision(sample_frame(random, 5, 1, 0xE0000001), ALL) == dropped(CNT_DROP_DEST),
-         "TTL 1 to a group address at PORT_MAC is DROP_DEST once the TTL check has moved");
+  expect(decision(sample_frame(random, 5, 1, 0xE0000001), ALL) == dropped(CNT_DROP_TTL),
+         "TTL 1 to a group address at PORT_MAC is DROP_TTL, since only the lookup can punt it");
   expect(decision(sample_frame(random, 5, 1, 0xE0000001), 0) == dropped(CNT_DROP_TTL),
          "TTL 1 to a group address is DROP_TTL with all disabled");
-  expect(decision(probe, ALL, false) == dropped(CNT_DROP_NO_TABLE), "TTL 1 without a table is DROP_NO_TABLE");
+  expect(decision(probe, ALL, false) == dropped(CNT_DROP_TTL), "TTL 1 without a table is DROP_TTL");
   expect(decision(probe, 1u << PUNT_LOCAL) == dropped(CNT_DROP_TTL), "TTL disabled: routed TTL 1 is DROP_TTL");
   expect(decision(probe, 0) == dropped(CNT_DROP_TTL), "all disabled: routed TTL 1 is DROP_TTL");
 

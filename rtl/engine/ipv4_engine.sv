@@ -114,6 +114,13 @@ module ipv4_engine
   assign sum_high = entry_index >= 5'd3 && entry_index != last_entry ? word_high : 16'd0;
   assign arp_type = data[15:0] == 16'h0608;
 
+  // An ARP frame takes the ARP checks only when sent to the broadcast
+  // address or to the port, and is otherwise decided as any frame that is
+  // not IPv4. The address registers are complete by entry 3.
+  logic arp_start;
+
+  assign arp_start = arp_type && punt_enable[PUNT_ARP] && (da_match || da_broadcast);
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       in_frame <= 1'b0;
@@ -148,11 +155,11 @@ module ipv4_engine
             end
             5'd3: begin
               type_match <= data[15:0] == 16'h0008;
-              arp_mode <= arp_type && punt_enable[PUNT_ARP];
+              arp_mode <= arp_start;
               version <= data[23:20];
               ihl <= data[19:16];
               capture_dscp <= data[31:26];
-              if (arp_type && punt_enable[PUNT_ARP])
+              if (arp_start)
                 last_entry <= 5'd10;
               else
                 last_entry <= data[19:16] < 4'd5 ? 5'd8 : 5'(data[19:16]) + 5'd3;
@@ -236,6 +243,12 @@ module ipv4_engine
   assign checksum_folded = {1'b0, checksum_sum[15:0]} + {12'd0, checksum_sum[20:16]};
 
   assign link_local = !da_match && da_link_local && punt_enable[PUNT_LINK_LOCAL];
+
+  // Only the lookup can turn a frame with TTL 0 or 1 into a punt, so one
+  // that fails check 7 or 8 counts as a TTL drop whatever is enabled.
+  logic destination_bad;
+
+  assign destination_bad = capture_destination == 32'd0 || capture_destination[31:28] >= 4'hE;
   assign tables_off = !table_valid;
   assign ttl_late = punt_enable[PUNT_LOCAL] || punt_enable[PUNT_TTL] || punt_enable[PUNT_NO_ROUTE];
 
@@ -259,9 +272,9 @@ module ipv4_engine
       back_outcome = tables_off ? drop_for(CNT_DROP_NO_TABLE) : PASS;
     else if (link_local)
       back_outcome = capture_destination[31:8] == 24'hE0_0000 ? punt_for(PUNT_LINK_LOCAL) : drop_for(CNT_DROP_DEST);
-    else if (!ttl_ok && !ttl_late)
+    else if (!ttl_ok && (!ttl_late || destination_bad || tables_off))
       back_outcome = drop_for(CNT_DROP_TTL);
-    else if (capture_destination == 32'd0 || capture_destination[31:28] >= 4'hE)
+    else if (destination_bad)
       back_outcome = drop_for(CNT_DROP_DEST);
     else if (tables_off)
       back_outcome = drop_for(CNT_DROP_NO_TABLE);

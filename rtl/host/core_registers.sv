@@ -329,8 +329,9 @@ module core_registers
   assign inject_descriptor   = data[16:0];
 
   // HOST PATH STATUS
-  // Every core reset sets the reset bit, and only the host clears it. A
-  // refusal in the cycle of a status read stays set for the next read.
+  // Every core reset sets the reset bit, and only the host clears it. The
+  // refused bit is the result of the last descriptor, which inject_path
+  // gives within two cycles of the write, long before the next access.
   logic inject_refused_seen;
 
   always_ff @(posedge clock)
@@ -340,7 +341,7 @@ module core_registers
     end else begin
       if (access_write && address == ADDRESS_HOST_PATH_STATUS && data[0])
         host_path_reset_seen <= 1'b0;
-      if (access == ACCESS_DECODE && !write && address == ADDRESS_HOST_PATH_STATUS)
+      if (access_write && address == ADDRESS_INJECT_DESCRIPTOR)
         inject_refused_seen <= 1'b0;
       if (inject_refused)
         inject_refused_seen <= 1'b1;

@@ -291,8 +291,14 @@ module engine_tb;
     logic          high_class;
   } decision_t;
 
+  // ARP takes its own checks only when sent to the broadcast address or to
+  // the port, and is otherwise decided as any frame that is not IPv4.
   function automatic bit arp_frame(Frame f, logic [PUNT_REASONS-1:0] mask);
-    return mask[PUNT_ARP] && f.bytes.size() >= 14 && f.bytes[12] == 8'h08 && f.bytes[13] == 8'h06;
+    logic [47:0] address;
+    if (!mask[PUNT_ARP] || f.bytes.size() < 14 || f.bytes[12] != 8'h08 || f.bytes[13] != 8'h06)
+      return 0;
+    address = {f.bytes[0], f.bytes[1], f.bytes[2], f.bytes[3], f.bytes[4], f.bytes[5]};
+    return address == port_mac[f.engine] || address == 48'hFFFF_FFFF_FFFF;
   endfunction
 
   // An ARP frame under its enable bit is decided once its target address has
@@ -389,9 +395,7 @@ module engine_tb;
 
     // ARP
     if (arp_frame(f, mask)) begin
-      if (address != mac && address != 48'hFFFF_FFFF_FFFF)
-        d.reason = CNT_DROP_DA;
-      else if (!tables_on)
+      if (!tables_on)
         d.reason = CNT_DROP_NO_TABLE;
       else begin
         d.lookup = 1;
@@ -425,7 +429,8 @@ module engine_tb;
         punt(d, PUNT_LINK_LOCAL, cost);
       else
         d.reason = CNT_DROP_DEST;
-    end else if (ttl_low && mask[PUNT_NO_ROUTE:PUNT_LOCAL] == 3'b000)
+    end else if (ttl_low && (mask[PUNT_NO_ROUTE:PUNT_LOCAL] == 3'b000 || !tables_on
+                             || destination == 32'd0 || destination >= 32'hE000_0000))
       d.reason = CNT_DROP_TTL;
     else if (destination == 32'd0 || destination >= 32'hE000_0000)
       d.reason = CNT_DROP_DEST;

@@ -153,7 +153,9 @@ if [ "${1:-}" = "--plants" ]; then
   # Host path registers
   plant status_clear_any "s/address == ADDRESS_HOST_PATH_STATUS \&\& data\[0\])/address == ADDRESS_HOST_PATH_STATUS)/" \
     host_path_status core_registers.sv
-  plant refused_kept "s/if (access == ACCESS_DECODE \&\& !write \&\& address == ADDRESS_HOST_PATH_STATUS)/if (1'b0)/" \
+  plant refused_kept "s/if (access_write \&\& address == ADDRESS_INJECT_DESCRIPTOR)$/if (1'b0)/" \
+    inject_refused core_registers.sv
+  plant refused_cleared_by_read "s/if (access_write \&\& address == ADDRESS_INJECT_DESCRIPTOR)$/if (access == ACCESS_DECODE \&\& address == ADDRESS_HOST_PATH_STATUS)/" \
     inject_refused core_registers.sv
   plant enable_shifted "s/punt_enable           <= data\[PUNT_REASONS-1:0\];/punt_enable <= data[PUNT_REASONS:1];/" \
     punt_control core_registers.sv

@@ -1078,9 +1078,11 @@ module tb_host;
     inject_refuse_next = 1'b1;
     write_register(INJECT_DESCRIPTOR, 32'h0000_603B);
     inject_refuse_next = 1'b0;
+    // The bit shows the last descriptor's result and a read leaves it.
     expect_register("inject_refused", HOST_PATH_STATUS, 32'd4);
-    expect_register("inject_refused", HOST_PATH_STATUS, 32'd0);
+    expect_register("inject_refused", HOST_PATH_STATUS, 32'd4);
     write_register(INJECT_DESCRIPTOR, 32'h0000_603C);
+    expect_register("inject_refused", HOST_PATH_STATUS, 32'd0);
     expect_register("inject_refused", HOST_PATH_STATUS, 32'd0);
     check_value("inject_descriptor", 64'(inject_descriptors.size()), 64'd3);
     expect_register("inject_descriptor", INJECT_DESCRIPTOR, 32'd0);
