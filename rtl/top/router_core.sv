@@ -62,6 +62,25 @@ module router_core
   logic [7:0]                    ecc_inject_second;
   logic                          ecc_inject_used;
   logic [W-1:0][47:0]            port_mac;
+  logic [PUNT_REASONS-1:0]       punt_enable;
+  logic [PUNT_REASONS-1:0][23:0] policer_rate;
+  logic [PUNT_REASONS-1:0][15:0] policer_burst;
+  logic                          punt_window_read;
+  logic [8:0]                    punt_window_index;
+  logic                          punt_window_valid;
+  logic [31:0]                   punt_window_data;
+  logic                          punt_release;
+  logic [31:0]                   punt_header;
+  logic                          punt_available;
+  logic                          inject_window_write;
+  logic [9:0]                    inject_window_index;
+  logic [31:0]                   inject_window_data;
+  logic                          inject_descriptor_write;
+  logic [16:0]                   inject_descriptor;
+  logic                          inject_refused;
+  logic [10:0]                   inject_room;
+  logic [2:0]                    inject_waiting;
+  logic                          host_path_reset_seen;
 
   // CORE RESET COPIES
   // Each unit takes its own registered copy of the core reset, so that no
@@ -74,6 +93,8 @@ module router_core
   logic store_reset;
   logic mac_table_reset;
   logic crossbar_reset;
+  logic punt_reset;
+  logic inject_reset;
 
   (* keep *) always_ff @(posedge core_clk) registers_reset <= core_reset;
   (* keep *) always_ff @(posedge core_clk) counters_reset  <= core_reset;
@@ -81,6 +102,8 @@ module router_core
   (* keep *) always_ff @(posedge core_clk) store_reset     <= core_reset;
   (* keep *) always_ff @(posedge core_clk) mac_table_reset <= core_reset;
   (* keep *) always_ff @(posedge core_clk) crossbar_reset  <= core_reset;
+  (* keep *) always_ff @(posedge core_clk) punt_reset      <= core_reset;
+  (* keep *) always_ff @(posedge core_clk) inject_reset    <= core_reset;
 
   core_registers registers (
     .clock                (core_clk),
@@ -122,11 +145,26 @@ module router_core
     .ecc_inject_second,
     .ecc_inject_used,
     .port_mac,
-    .punt_enable (), .policer_rate (), .policer_burst (), .punt_window_read (), .punt_window_index (),
-    .punt_window_valid (1'b1), .punt_window_data ('0), .punt_release (), .punt_head ('0), .punt_available (1'b0),
-    .punt_interrupt, .inject_window_write (), .inject_window_index (), .inject_window_data (),
-    .inject_descriptor_write (), .inject_descriptor (), .inject_refused (1'b0), .inject_room ('0),
-    .inject_waiting ('0), .host_path_reset_seen ()
+    .punt_enable,
+    .policer_rate,
+    .policer_burst,
+    .punt_window_read,
+    .punt_window_index,
+    .punt_window_valid,
+    .punt_window_data,
+    .punt_release,
+    .punt_head           (punt_header),
+    .punt_available,
+    .punt_interrupt,
+    .inject_window_write,
+    .inject_window_index,
+    .inject_window_data,
+    .inject_descriptor_write,
+    .inject_descriptor,
+    .inject_refused,
+    .inject_room,
+    .inject_waiting,
+    .host_path_reset_seen
   );
 
   // COUNTERS
@@ -156,6 +194,10 @@ module router_core
       count_event[port*PORT_COUNTERS +: PORT_COUNTERS] = port_events[port];
     count_event[CNT_ECC_CORRECTED]     = ecc_corrected;
     count_event[CNT_ECC_UNCORRECTABLE] = ecc_uncorrectable;
+    for (int port = 0; port < W; port++) begin
+      count_event[CNT_INJECTED + port]       = injected[port];
+      count_event[CNT_INJECT_REFUSED + port] = inject_refused_port[port];
+    end
   end
 
   // FREE LIST AND DRAIN
@@ -207,6 +249,39 @@ module router_core
   logic                         drain_grant;
   logic                         drain_return;
 
+  // host packet path on the free list and the store
+  logic                         host_admit_request;
+  logic [4:0]                   host_admit_count;
+  logic                         host_admit_done;
+  logic                         host_admit_ok;
+  logic                         host_alloc_valid;
+  logic                         host_alloc_ready;
+  logic                         punt_free_valid;
+  logic                         punt_free_ready;
+  logic [CHUNK_W-1:0]           punt_free_chunk;
+  logic                         punt_drop_valid;
+  logic                         punt_drop_ready;
+  logic [CHUNK_W-1:0]           punt_drop_head;
+  logic                         inject_write_valid;
+  logic                         inject_write_ready;
+  logic [CHUNK_W-1:0]           inject_write_chunk;
+  logic                         inject_write_word;
+  logic [WORD_W-1:0]            inject_write_data;
+  logic                         inject_write_partial;
+  logic [4:0]                   inject_write_bytes;
+  logic                         inject_write_done;
+  logic                         inject_link_valid;
+  logic                         inject_link_ready;
+  logic [CHUNK_W-1:0]           inject_link_chunk;
+  link_entry_t                  inject_link_entry;
+  logic                         punt_read_valid;
+  logic                         punt_read_link;
+  logic [CHUNK_W-1:0]           punt_read_chunk;
+  logic                         punt_read_word;
+  logic                         punt_read_grant;
+  logic                         punt_return_data_valid;
+  logic                         punt_return_link_valid;
+
   free_list free_chunks (
     .core_clk,
     .core_reset    (free_list_reset),
@@ -224,6 +299,18 @@ module router_core
     .drop_valid,
     .drop_ready,
     .drop_head,
+    .host_admit_request,
+    .host_admit_count,
+    .host_admit_done,
+    .host_admit_ok,
+    .host_alloc_valid,
+    .host_alloc_ready,
+    .punt_free_valid,
+    .punt_free_ready,
+    .punt_free_chunk,
+    .punt_drop_valid,
+    .punt_drop_ready,
+    .punt_drop_head,
     .read_valid    (read_valid[DRAIN_READER]),
     .read_link     (read_link[DRAIN_READER]),
     .read_chunk    (read_chunk[DRAIN_READER]),
@@ -285,6 +372,26 @@ module router_core
     .link_ready,
     .link_chunk,
     .link_entry,
+    .host_write_valid    (inject_write_valid),
+    .host_write_ready    (inject_write_ready),
+    .host_write_chunk    (inject_write_chunk),
+    .host_write_word     (inject_write_word),
+    .host_write_data     (inject_write_data),
+    .host_write_partial  (inject_write_partial),
+    .host_write_bytes    (inject_write_bytes),
+    .host_write_done     (inject_write_done),
+    .host_link_valid     (inject_link_valid),
+    .host_link_ready     (inject_link_ready),
+    .host_link_chunk     (inject_link_chunk),
+    .host_link_entry     (inject_link_entry),
+    .punt_read_valid,
+    .punt_read_link,
+    .punt_read_chunk,
+    .punt_read_word,
+    .punt_read_grant,
+    .punt_return_valid       (),
+    .punt_return_data_valid,
+    .punt_return_link_valid,
     .read_valid,
     .read_link,
     .read_open,
@@ -331,7 +438,7 @@ module router_core
   logic [W-1:0][40:0]             endpoint_data;
   logic [W-1:0]                   hop_class_read;
   logic [W-1:0][9:0]              hop_class_address;
-  logic [W-1:0][3:0]              hop_class_data;
+  logic [W-1:0][4:0]              hop_class_data;
   logic [W/2-1:0]                 table_hold;
 
   for (genvar copy = 0; copy < W / 2; copy++) begin : g_tables
@@ -383,6 +490,17 @@ module router_core
   logic [W-1:0]              egress_in_valid;
   logic [W-1:0]              egress_in_ready;
   descriptor_t [W-1:0]       egress_in_desc;
+  logic                      host_desc_valid;
+  logic                      host_desc_ready;
+  descriptor_t               host_desc;
+  logic [PORT_W-1:0]         host_desc_port;
+
+  // engines to the punt path
+  logic [W-1:0]              engine_punt_valid;
+  logic [W-1:0]              engine_punt_ready;
+  logic [W-1:0][CHUNK_W-1:0] engine_punt_head;
+  punt_reason_t [W-1:0]      engine_punt_reason;
+  logic [W-1:0][10:0]        engine_punt_cost;
 
   descriptor_crossbar crossbar (
     .core_clk,
@@ -391,9 +509,100 @@ module router_core
     .desc_ready,
     .desc,
     .desc_port,
+    .host_desc_valid,
+    .host_desc_ready,
+    .host_desc,
+    .host_desc_port,
     .in_valid  (egress_in_valid),
     .in_ready  (egress_in_ready),
     .in_desc   (egress_in_desc)
+  );
+
+  // HOST PACKET PATH
+  logic [W-1:0] punted;
+  logic [W-1:0] punt_policed;
+  logic [W-1:0] punt_full;
+  logic [W-1:0] punt_withdrawn;
+  logic [W-1:0] injected;
+  logic [W-1:0] inject_refused_port;
+
+  punt_path punt (
+    .core_clk,
+    .core_reset  (punt_reset),
+    .engine_punt_valid,
+    .engine_punt_ready,
+    .engine_punt_head,
+    .engine_punt_reason,
+    .engine_punt_cost,
+    .policer_rate,
+    .policer_burst,
+    .punt_window_read,
+    .punt_window_index,
+    .punt_window_valid,
+    .punt_window_data,
+    .punt_release,
+    .punt_head   (punt_header),
+    .punt_available,
+    .punted,
+    .punt_policed,
+    .punt_full,
+    .punt_withdrawn,
+    .punt_drop_valid,
+    .punt_drop_ready,
+    .punt_drop_head,
+    .punt_free_valid,
+    .punt_free_ready,
+    .punt_free_chunk,
+    .punt_read_valid,
+    .punt_read_link,
+    .punt_read_chunk,
+    .punt_read_word,
+    .punt_read_grant,
+    .punt_return_data_valid,
+    .punt_return_link_valid,
+    .return_data,
+    .return_bytes,
+    .return_link,
+    .return_ecc_fail
+  );
+
+  inject_path inject (
+    .core_clk,
+    .core_reset  (inject_reset),
+    .inject_window_write,
+    .inject_window_index,
+    .inject_window_data,
+    .inject_descriptor_write,
+    .inject_descriptor,
+    .host_path_reset_seen,
+    .inject_refused,
+    .inject_room,
+    .inject_waiting,
+    .injected,
+    .inject_refused_port,
+    .host_admit_request,
+    .host_admit_count,
+    .host_admit_done,
+    .host_admit_ok,
+    .host_alloc_valid,
+    .host_alloc_ready,
+    .alloc_chunk,
+    .host_write_valid    (inject_write_valid),
+    .host_write_ready    (inject_write_ready),
+    .host_write_chunk    (inject_write_chunk),
+    .host_write_word     (inject_write_word),
+    .host_write_data     (inject_write_data),
+    .host_write_partial  (inject_write_partial),
+    .host_write_bytes    (inject_write_bytes),
+    .host_write_done     (inject_write_done),
+    .host_link_valid     (inject_link_valid),
+    .host_link_ready     (inject_link_ready),
+    .host_link_chunk     (inject_link_chunk),
+    .host_link_entry     (inject_link_entry),
+    .host_desc_valid,
+    .host_desc_ready,
+    .host_desc,
+    .host_desc_port
   );
 
   // PORTS
@@ -572,6 +781,7 @@ module router_core
       .head_chunk        (engine_head_chunk),
       .head_tag          (engine_head_tag),
       .port_mac          (port_mac[port]),
+      .punt_enable,
       .table_valid,
       .active_bank,
       .endpoint_count,
@@ -589,6 +799,11 @@ module router_core
       .drop_valid        (drop_valid[port]),
       .drop_ready        (drop_ready[port]),
       .drop_head         (drop_head[port]),
+      .punt_valid        (engine_punt_valid[port]),
+      .punt_ready        (engine_punt_ready[port]),
+      .punt_head         (engine_punt_head[port]),
+      .punt_reason       (engine_punt_reason[port]),
+      .punt_cost         (engine_punt_cost[port]),
       .bank_acquire      (engine_acquire),
       .bank_release      (engine_release),
       .counter_pulse     (engine_events)
@@ -773,8 +988,13 @@ module router_core
 
     logic [PORT_COUNTERS-1:0] final_events;
 
+    // The punt counters have the punt path as their only source.
     always_comb begin
       final_events = merged_events;
+      final_events[CNT_PUNTED]         = punted[port];
+      final_events[CNT_PUNT_POLICED]   = punt_policed[port];
+      final_events[CNT_PUNT_FULL]      = punt_full[port];
+      final_events[CNT_PUNT_WITHDRAWN] = punt_withdrawn[port];
       final_events[CNT_RX_BYTES]  = writer_events[CNT_RX_BYTES];
       final_events[CNT_TX_FRAMES] = tx_frame;
       final_events[CNT_TX_BYTES]  = tx_frame;
