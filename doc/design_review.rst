@@ -19,8 +19,11 @@ its writer, the receive delay set by the host and the latency behind trains),
 given only the requirements and the changed plan. Row K12 was found by the G20
 schedule bench. Rows H1 to H8 come from a review of the host packet path,
 given the requirements, the whole plan and the specification and interface
-as built, and they stay open until the test named in each has run. The test names are the
-testbench case names, and the figures they rely on are in the specification.
+as built. Rows P1 to P10 come from a review of the decisions that the plan
+of the host packet path makes beyond the architecture, given only the
+requirements and the changed plan. Rows H1 to H8 and P1 to P10 stay open
+until the test named in each has run. The test names are the testbench case
+names, and the figures they rely on are in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -677,7 +680,7 @@ testbench case names, and the figures they rely on are in the specification.
      - minor
      - Fixed in the procedure. The first read comes at least 16 us after
        busy clears (one maximum frame time, 12.3 us, and the counter bank's
-       scan round, 2.9 us), and a tap is clean only with at least 80 good
+       scan round, 3.51 us), and a tap is clean only with at least 80 good
        frames, ``CNT_RX_FRAMES`` less the error counts, and no error count
        grown (interface note, *Finding the window on a board*).
      - none (procedure on a board)
@@ -827,22 +830,134 @@ testbench case names, and the figures they rely on are in the specification.
        writes a line of a visible frame (specification, *Punt ring*).
      - Burst reads that run past the last frame while a copy is writing, with
        the block RAM collision check of every case. Open, not yet run.
+   * - P1
+     - The drain's link read of a chain still arriving is held by the
+       scoreboard and stays on reader place 8 in every cycle of the hold. If
+       the drain always has priority there, a few 1518-byte frames dropped
+       at the queue limit keep a drain request present in every cycle, the
+       follower's first link read is never granted, its queue places stay
+       taken and every later punt, ARP included, is turned away as punt full.
+     - serious
+     - Place 8 alternates between the drain and the follower whenever both
+       ask, request by request, and a grant goes to the owner of the request
+       that was captured. Neither can keep the other off the place for more
+       than one held request (specification, *Arbitration and waits*).
+     - Store unit bench (place 8 shared by a held drain read and a follower
+       read), punt flood case beside queue-limit drops. Open, not yet run.
+   * - P2
+     - Frames A and B fill 760 inject ring words. The host writes frame C of
+       1518 bytes without reading ``INJECT_ROOM``, and its words past the room
+       are discarded. A's copy ends during the 1.95 ms burst, the descriptor
+       then finds room, and C leaves with 462 bytes of A and a good FCS. A
+       burst cut short by a reset of the host leaves the same gap.
+     - serious
+     - A descriptor is accepted only if words 0 to ceil(L / 4) - 1 were each
+       written, in order, since the last descriptor, core reset or discarded
+       window write (specification, *Inject*).
+     - Inject unit bench (gap, discarded word, reset in the middle of a
+       burst), injects of 59, 60, 1518 and 1519 bytes. Open, not yet run.
+   * - P3
+     - The policer charges the IPv4 total length plus 18. A 64-byte echo
+       request costs 46 tokens but takes five ring lines and about 116 us of
+       SPI, and a 1518-byte frame that claims a total length of 20 costs 38
+       tokens and takes 97 lines, so rates under the SPI read rate still fill
+       the ring and the host link.
+     - serious
+     - The IPv4 reasons count ring bytes. A punt needs and is charged the
+       largest record, 1552 bytes, at its head, and the unused part is given
+       back when its copy ends, the whole charge when it is withdrawn or
+       turned away for ring full. ARP still counts frames, and its share of
+       the limit is taken at 1552 bytes a frame (specification, *Policers*).
+     - Punt unit bench (policer model with refunds), ARP within its policer
+       beside long pings over theirs. Open, not yet run.
+   * - P4
+     - Five 1518-byte punts within a legal burst leave 27 free lines, below
+       the 97 that a copy needs. For about 2 ms, until the host releases a
+       frame, every ARP head meets a full ring, so the two ARP places of the
+       punt queue protect nothing.
+     - serious
+     - A copy for any reason other than ARP starts only with 194 free lines,
+       its own record and one kept for ARP. ARP needs 97 (specification,
+       *Punt copy*).
+     - Punt unit bench (copy start against the reserve by reason), ARP
+       within its policer beside long pings. Open, not yet run.
+   * - P5
+     - The judge requires every accepted inject on the wire, but the queue
+       limit may drop one, and frames in the rings or the punt queue vanish
+       at a core reset, so the required oversubscribed and reset cases fail
+       on legal outcomes.
+     - serious for the tests
+     - The judge accepts a missing inject where the egress port's
+       ``CNT_DROP_QUEUE_LIMIT`` counts it, and punts and injects in flight at
+       a core reset. The driver sees an inject dropped at the queue limit
+       only in that counter, which it shares with forwarded frames.
+     - Judge cases, host path full-size cases with the queue limit and
+       resets. Open, not yet run.
+   * - P6
+     - If the host writer admits its next frame while the previous
+       descriptor waits at the crossbar, it holds 48 chunks, and the refusal
+       floor at ``QUEUE_FRACTION`` 2 falls from 34 to 10 chunks.
+     - minor
+     - The host writer asks admission for the next frame only after the
+       crossbar has taken the descriptor before (unit interfaces, *Inject
+       path*).
+     - Inject unit bench assertion. Open, not yet run.
+   * - P7
+     - ``HOST_PATH_STATUS`` bit 2, set on a refusal and cleared by a read, is
+       cleared by a poll between a descriptor and its check, and a refusal of
+       one descriptor followed by an accepted one reads as a refusal of the
+       second, so the driver sends a frame twice.
+     - minor
+     - Bit 2 shows the result of the last descriptor written: set when it was
+       refused, cleared when one is accepted, and not changed by a read.
+     - Host unit bench. Open, not yet run.
+   * - P8
+     - With only the local reason enabled, a unicast frame with TTL 1 to
+       240.0.0.1 counts ``CNT_DROP_DEST``, and one before the tables are
+       loaded ``CNT_DROP_NO_TABLE``, where the decision without a host path
+       counts ``CNT_DROP_TTL``.
+     - minor
+     - A frame with TTL 0 or 1 that fails check 7 or 8 counts
+       ``CNT_DROP_TTL`` whatever is enabled. Only the lookup result can turn
+       such a frame into a punt (specification, *Forwarding decision*).
+     - Engine unit bench, reference model unit tests. Open, not yet run.
+   * - P9
+     - One bucket per reason is shared by all ports. A bridging loop on one
+       port that repeats an ARP request for the router at line rate takes
+       nearly every ARP token, and the neighbours on the other ports lose the
+       router.
+     - minor
+     - Not fixed. Per-port buckets for ARP and link-local multicast would take
+       about 500 flops, and the limit is listed among the known issues.
+     - None.
+   * - P10
+     - The follower's data reads are said to make an egress reader's longest
+       wait grow from 8 to 9 cycles and to take a ninth of the read port.
+     - none
+     - No change. The data read round robin already has nine places, of which
+       the drain's was unused, and the wait of 8 cycles and the read
+       bandwidth budget count all nine. The follower copies one frame at a
+       time behind its writer, at most one port's line rate.
+     - None.
 
 The plan of the host packet path decides more than its architecture did, and
-these decisions were not part of the review that gave rows H1 to H8:
+rows P1 to P10 come from a review of those decisions, given only the
+requirements and the changed plan. The decisions reviewed were these:
 
 * The TTL check keeps its place as check 6, before the lookup, while the
   local, TTL and no-route reasons are all disabled, so that with every reason
   disabled the decision is the one without a host path.
 * The punt follower reads a chunk's link before its words and reads the words
   closed, so that none of its reads waits on a word commit, and frees the
-  chunk after both.
+  chunk after both. It shares reader place 8 with the drain.
 * A punt that finds the punt queue full goes to the drain and counts in
   ``CNT_PUNT_FULL``, the counter of a full ring.
 * The ring holds a header line and ceil(L / 16) lines of 16 bytes for each
   frame, its first byte in the top bits of a line, and a copy starts only with
   97 free lines.
+* The policers charge an IPv4 punt its total length plus 18.
 * The host writer is admitted for exactly the chunks of its frame,
   ceil((L + 4) / 64), not for 24.
 
-They are reviewed in the rows that follow.
+The fixes of rows P1 to P4 and P6 to P8 are in the specification and the
+interface, which give each decision as it now stands.
