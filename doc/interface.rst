@@ -553,7 +553,11 @@ A frame stays in the ring until it is released, so a read that is cut short
 can be repeated. Release once per frame read, because a second release
 drops the next frame unread. The frames come oldest first, in the order in
 which their copies ended, which keeps the arrival order of each ingress port.
-Only good frames of 64 to 1522 bytes are shown.
+Only good frames of 64 to 1522 bytes are shown. An ARP frame to the
+broadcast address or to ``PORT_MAC`` is punted whenever its target address
+is a router address, request or reply, because the opcode, hardware type and
+protocol type are not checked, so the host checks them itself. An ARP frame
+to any other address is dropped as a frame that is not IPv4.
 
 Injecting a frame
 ~~~~~~~~~~~~~~~~~

@@ -103,8 +103,9 @@ A punt has one of five reasons, and each reason is enabled by its bit of
 ====  ====================  ==========  ================================================
 Code  Reason                Enable bit  Frame
 ====  ====================  ==========  ================================================
-0     ARP                   0           EtherType 0x0806 whose target address (bytes 38
-                                        to 41) finds a host route
+0     ARP                   0           EtherType 0x0806 to the broadcast address or
+                                        ``PORT_MAC`` whose target address (bytes 38 to
+                                        41) finds a host route
 1     link-local multicast  1           IPv4 to 224.0.0.0/24 with destination address
                                         01:00:5E:00:00:xx
 2     local                 2           unicast IPv4 whose route is a host route
@@ -127,7 +128,7 @@ is below 5 or the frame has fewer than 15 bytes. The checks use the header
 bytes and the length alone, so a frame with a bad status is decided like a
 good one and its status is handled at egress or in the punt copy.
 
-Every frame that is not an enabled ARP or link-local frame (below) is checked
+Every frame that does not take the ARP or link-local order (below) is checked
 in this order:
 
 =====  =========================================================  =========================
@@ -140,8 +141,9 @@ Order  Check fails when                                           Counter
        or the total length (bytes 16 and 17) is below 4 x IHL
 5      the ones' complement sum of the header words is not        ``CNT_DROP_CHECKSUM``
        0xFFFF
-6      TTL (byte 22) is 0 or 1, checked here only while the       ``CNT_DROP_TTL``
-       local, TTL and no-route reasons are all disabled
+6      TTL (byte 22) is 0 or 1, checked here while the local,     ``CNT_DROP_TTL``
+       TTL and no-route reasons are all disabled, and otherwise
+       when the frame fails check 7 or 8
 7      the destination address (bytes 30 to 33) is 0.0.0.0, or    ``CNT_DROP_DEST``
        224.0.0.0 or above
 8      ``table_valid`` is 0 when the lookup starts                ``CNT_DROP_NO_TABLE``
@@ -159,29 +161,36 @@ no route       any         punt no route if enabled, else ``CNT_DROP_TTL`` for
                            TTL 0 or 1 and ``CNT_DROP_NO_ROUTE`` above
 =============  ==========  ======================================================
 
-The TTL check moves behind the lookup as soon as one of the local, TTL and
-no-route reasons is enabled, because a frame to the router itself with TTL 1
-must reach the host. With all three disabled it keeps its place, so with
-every reason disabled the decision is the one of the router without a host
-path, except that a host route is dropped for no route instead of forwarded.
+The TTL check moves behind the lookup only when one of the local, TTL and
+no-route reasons is enabled and the frame passes checks 7 and 8, because a
+frame to the router itself with TTL 1 must reach the host. A frame with TTL 0
+or 1 that fails check 7 or 8 counts in ``CNT_DROP_TTL`` whatever is enabled,
+so only the lookup result can turn such a frame into a punt (review row P8).
+With all three reasons disabled the check keeps its place, so with every
+reason disabled the decision is the one of the router without a host path,
+except that a host route is dropped for no route instead of forwarded.
 
-An ARP frame (bytes 12 and 13 are 0x0806) takes its own order while the ARP
-reason is enabled, whatever its destination address:
+While the ARP reason is enabled, an ARP frame (bytes 12 and 13 are 0x0806)
+whose destination address is ff:ff:ff:ff:ff:ff or ``PORT_MAC`` of the
+ingress port takes its own order:
 
 =====  =========================================================  =========================
 Order  Check fails when                                           Outcome
 =====  =========================================================  =========================
 1      the frame has fewer than 42 bytes                          ``CNT_DROP_SHORT``
-2      bytes 0 to 5 are neither ``PORT_MAC`` nor                  ``CNT_DROP_DA``
-       ff:ff:ff:ff:ff:ff
 8      ``table_valid`` is 0 when the lookup starts                ``CNT_DROP_NO_TABLE``
 9      the lookup of the target address (bytes 38 to 41) finds    ``CNT_DROP_NOT_IPV4``
        no host route
 =====  =========================================================  =========================
 
-An ARP frame that passes all four is punted with the ARP reason. Its lookup
-latches a bank like any other. With the ARP reason disabled, an ARP frame is
-checked in the first order and dropped at check 2 or 3 as before.
+An ARP frame that passes all three is punted with the ARP reason. Its lookup
+latches a bank like any other. The opcode, hardware type and protocol type
+are not checked, so every ARP frame whose target is a router address is
+punted, and the host checks them. Any other ARP frame, and every ARP frame
+while the reason is disabled, is decided in the first order like any frame
+that is not IPv4. It counts in ``CNT_DROP_NOT_IPV4`` at check 3 when it passes
+checks 1 and 2, which includes a link-local multicast destination address while the
+link-local reason is enabled, and in ``CNT_DROP_DA`` otherwise.
 
 A frame whose destination address is 01:00:5E:00:00:xx (any xx) meets check 1
 as usual and passes check 2 while the link-local reason is enabled. It then
@@ -196,10 +205,11 @@ a descriptor, because it is dropped after its lookup or punted, takes one off
 that bank's in-flight count when the drain or the punt path takes it.
 
 A punt leaves the engine on its punt output with the head chunk, the reason
-and a policer cost. The cost of an IPv4 punt is the total length (bytes 16 and
-17) plus 18, at most 1522, which is the frame length of a frame without
-padding. An ARP punt costs 1. The engine counts no event for a punt, because
-the punt path counts its outcome (*Host packet path*).
+and a cost, the total length (bytes 16 and 17) plus 18, at most 1522, for an
+IPv4 punt and 1 for ARP. The policers use the cost of ARP alone, because they
+charge an IPv4 punt by the ring room of its record (*Policers*). The engine
+counts no event for a punt, because the punt path counts its outcome (*Host
+packet path*).
 
 The egress sends a forwarded frame with these changes, all within its first
 32 bytes:
