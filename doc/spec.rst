@@ -379,11 +379,13 @@ exhaustion testbench (*Verification*, *Buffer exhaustion*).
 The host packet path holds chunks outside the egress queues, which the floors
 above do not count:
 
-* the punt queue and the punt follower, at most 9 frames of 24 chunks, 216
-  chunks (a punted frame still arriving is already counted as its writer's
-  open frame),
+* the punt queue with the frame being copied, at most 8 frames of 24 chunks,
+  192 chunks (a punted frame still arriving is already counted as its
+  writer's open frame),
 * the host writer's frame, admitted for at most 24 chunks and held until the
-  crossbar takes its descriptor,
+  crossbar takes its descriptor. The host writer copies one frame at a time
+  and asks admission for the next frame only after the crossbar has taken
+  the descriptor before, so it never holds two frames (review row P6),
 * chunks that the follower has freed and the free list has not taken yet, at
   most 2,
 * an injected frame dropped at the queue limit. The host needs more than
@@ -393,25 +395,25 @@ above do not count:
 A head that a full ring sends from the punt queue to the drain leaves the
 queue as it joins the drain, and we count the two bounds side by side on that
 ground, which is as unproved as D itself. Together these lower every floor
-by 266 chunks, to 2280 - H1 and 2280 - H8, with
-2280 = 3072 - 24 - 314 - 23 - 168 - 23 - 24 - 216. The model does not know
-the host path, so its least V is taken less the same 266 chunks:
+by 192 + 24 + 2 + 24 = 242 chunks, to 2304 - H1 and 2304 - H8, with
+2304 = 3072 - 24 - 314 - 23 - 168 - 23 - 24 - 192. The model does not know
+the host path, so its least V is taken less the same 242 chunks:
 
 =====  ===============  ===============  ================  ==================
 k      floor of V,      floor of V,      least V in the    refusal with the
-       one count        any order        model, less 266   host path
+       one count        any order        model, less 242   host path
 =====  ===============  ===============  ================  ==================
-0      2088             2088             2564              cannot happen
-1      1064             809              1839              cannot happen
-2      552              10               1280              not ruled out
-3      242              none             963               not reached, open
-4      38               none             704               not reached, open
-5      none             none             554               not reached, open
-6      none             none             410               not reached, open
-7      none             none             288               not reached, open
-8      none             none             168               not reached, open
-9      none             none             75                not reached, open
-10     none             none             17                model below 24
+0      2112             2112             2588              cannot happen
+1      1088             833              1863              cannot happen
+2      576              34               1304              not ruled out
+3      266              none             987               not reached, open
+4      62               none             728               not reached, open
+5      none             none             578               not reached, open
+6      none             none             434               not reached, open
+7      none             none             312               not reached, open
+8      none             none             192               not reached, open
+9      none             none             99                not reached, open
+10     none             none             41                not reached, open
 11     none             none             none              model below 24
 12     none             none             none              model below 24
 13     none             none             none              model below 24
@@ -421,13 +423,15 @@ k      floor of V,      floor of V,      least V in the    refusal with the
 
 The refusal bound therefore does not hold as it stands. For k = 0 and 1 the
 floors stay more than 23 chunks above 24, so ``CNT_DROP_NO_BUFFER`` still
-cannot count. At k = 2 the floor over any schedule falls to 10 chunks, so a
-refusal there is no longer ruled out. From k = 10 on, the schedules of the
-model come below 24 once the punt path and the host writer hold their most
-at the same time, which needs the punt queue full of 1522-byte frames. With
-every punt reason disabled and no inject, the host path holds no chunk and
-the table above without it stands. The default ``QUEUE_FRACTION`` of 8 keeps
-168 chunks in the model.
+cannot count. At k = 2 the floor over any schedule is 276 - 242 = 34 chunks.
+That is above the 24 of a refusal but not by the 23 chunks that another
+writer's handover of its reservation can add for one cycle (above), which
+leaves 11, so a refusal at k = 2 is not ruled out. From k = 11 on, the
+schedules of the model come below 24 once the punt path and the host writer
+hold their most at the same time, which needs the punt queue full of
+1522-byte frames. With every punt reason disabled and no inject, the host
+path holds no chunk and the table above without it stands. The default
+``QUEUE_FRACTION`` of 8 keeps 192 chunks in the model.
 
 Scheduling and order
 ~~~~~~~~~~~~~~~~~~~~
@@ -710,7 +714,9 @@ so a punt waits for one round of the arbiter and the two cycles before each
 bucket fill, and longer only while a full drain queue holds back the punt
 path's drops. The policer of the punt's
 reason then passes it or turns it away (*Policers*). A punt that passes takes
-its tokens and goes to the punt queue, which has 8 places. A non-ARP punt
+its tokens and goes to the punt queue, which has 8 places. The frame being
+copied keeps its place, which is given back when its copy ends or its head
+goes to the drain, so the punt path holds at most 8 frames. A non-ARP punt
 needs at least 3 free places and an ARP punt one, so 2 places are kept for
 ARP. Every punt turned away goes to the drain and counts on its ingress port:
 
@@ -931,7 +937,7 @@ follower and the host writer in place, each in its own section:
   margin*).
 * The drain's budget of one chunk every three cycles does not hold while the
   follower keeps reader 8 on a frame still arriving (*Drain*).
-* The refusal floors fall by 266 chunks, and a refusal is ruled out only for
+* The refusal floors fall by 242 chunks, and a refusal is ruled out only for
   ``QUEUE_FRACTION`` 0 and 1 while the host path is in use (*Refusal at
   admission*).
 
