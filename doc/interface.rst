@@ -361,7 +361,8 @@ Address        Name                Type     Fields
 A MAC address a:b:c:d:e:f has ``a`` in bits 47:40. The punt reason codes
 are those of the specification (*Forwarding decision*): 0 ARP, 1 link-local
 multicast, 2 local, 3 TTL and 4 no route. A token of ``POLICER_RATE`` and
-``POLICER_BURST`` is a byte for reasons 1 to 4 and a frame for ARP. The use of
+``POLICER_BURST`` is a byte of punt ring room for reasons 1 to 4 and a frame
+for ARP. The use of
 the host path registers is given under *Host packet path for the driver*.
 
 Table entries
@@ -533,8 +534,10 @@ After every core reset, once the status byte shows core ready:
 #. Load the tables as before, with a /32 host route for each of the router's
    own addresses whose next hop has bit 52 set.
 #. Write ``POLICER_RATE`` r and ``POLICER_BURST`` r for every reason in use,
-   keeping the rates within the SPI read rate (specification, *Policers*). A
-   byte reason needs a burst of at least 1522.
+   keeping the rates within the SPI read rate (specification, *Policers*). An
+   IPv4 punt is charged 1552 bytes when it is decided and gets back what its
+   record does not use when its copy ends, so a byte reason needs a burst of
+   at least 1552. An ARP punt is charged one frame.
 #. Write ``PUNT_CONTROL`` with the reasons and, for the interrupt, bit 8.
 #. Write 1 to bit 0 of ``HOST_PATH_STATUS``. Injects are refused until then.
 

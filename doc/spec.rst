@@ -735,16 +735,28 @@ Policers
 ~~~~~~~~
 
 Each reason r has a token bucket with a rate (``POLICER_RATE`` r) and a burst
-(``POLICER_BURST`` r). A token is one byte for reasons 1 to 4 and one frame
-for ARP. The rate is in tokens per 1024 core cycles (13.1 us), with 8 integer
-and 16 fraction bits, so a rate of 1.0 is 76,294 tokens/s and the step is
-1.16 tokens/s. The burst is the bucket's ceiling in whole tokens. Every
-bucket is empty after a core reset and gains its rate once every 1024 cycles,
-capped at its burst. A punt passes when the whole tokens of its bucket are at
-least its cost (*Forwarding decision*), and the cost is then taken from the
-bucket. A burst below a frame's cost never passes that frame, so a byte
-reason in use needs a burst of at least 1522. A rate or burst of 0 polices
+(``POLICER_BURST`` r). A token is one byte of punt ring room for reasons 1 to
+4 and one frame for ARP. The rate is in tokens per 1024 core cycles
+(13.1 us), with 8 integer and 16 fraction bits, so a rate of 1.0 is 76,294
+tokens/s and the step is 1.16 tokens/s. The burst is the bucket's ceiling in
+whole tokens. Every bucket is empty after a core reset and gains its rate
+once every 1024 cycles, capped at its burst. A rate or burst of 0 polices
 every punt of its reason, which is the state after a core reset.
+
+An ARP punt passes when its bucket holds at least one whole token, and that
+token is taken. An IPv4 punt is decided at its header, before its length is
+known, so it needs and is charged 1552 bytes, the largest record (97 lines),
+when its head reaches the policer. The charge is corrected when the frame
+leaves the follower:
+
+* A frame that becomes visible gets back 1552 - 16 x n bytes, where n is the
+  number of lines of its record, 1 + ceil(L / 16).
+* A frame that is withdrawn, or whose head goes to the drain for ring full,
+  gets back the whole 1552.
+
+A bucket never holds more than its burst, a give-back included, so a burst
+below 1552 lets no IPv4 punt through and a byte reason in use needs a burst
+of at least 1552.
 
 The policers keep the punts within what the host can read over SPI. To read
 one frame the host reads ``PUNT_HEAD``, reads the frame's words in one window
@@ -765,58 +777,55 @@ total                   152 + 32w   107.56             1971.24
 ======================  ==========  =================  ===================
 
 The host therefore reads at most 9,297 frames of 64 bytes a second (595 kB/s)
-or 507 frames of 1518 bytes (770 kB/s), and nothing else in that time. Each
-window word crosses into the core in under 0.5 us, well inside the 5.12 us
-that its 32 bits take, so the burst runs at the full SCK rate. The figures
-assume that the interrupt tells the host of a frame. A host that polls
-``HOST_PATH_STATUS`` instead spends 10.68 us on every poll.
+or 507 frames of 1518 bytes (770 kB/s), and nothing else in that time. Every
+window word after the first has 4.96 us to cross into the core and back
+(*Interface*, *Window bursts*), far more than the 0.5 us it needs, so the
+burst runs at the full SCK rate. The figures assume that the interrupt tells
+the host of a frame. A host that polls ``HOST_PATH_STATUS`` instead spends
+10.68 us on every poll.
 
-A byte reason charges a frame its total length plus 18, which is the frame's
-length when it is 64 bytes or more and carries nothing after its IPv4 packet.
-Such a frame costs the host at most 1.68 us of SPI time a token (107.56 us
-for 64 bytes). A shorter packet is padded to 64 bytes by its sender but
-charged as little as 38 tokens (total length 20, the least that passes check
-4), which is 2.83 us a token. An ARP frame of 64 bytes costs 107.56 us, 38
-times the worst byte. With R_r the value of ``POLICER_RATE`` r, the punts stay
-within a share s of the SPI time (s at most 1, less whatever else the host
-reads and writes) when
+A visible frame of L bytes is charged the 16 x (1 + ceil(L / 16)) bytes of
+its record. A 64-byte frame is charged 80 bytes for 107.56 us of SPI time,
+1.345 us a byte, which is the most of any length (1.283 us at 1518 bytes), so
+a frame is charged what it costs the host however its sender pads it. An ARP
+frame counts one token, and its share of the SPI time is taken at 1552 bytes
+a frame, the record of the longest ARP frame. With R_r the value of
+``POLICER_RATE`` r, the punts stay within a share s of the SPI time (s at
+most 1, less whatever else the host reads and writes) when
 
-    R_1 + R_2 + R_3 + R_4 + 38 x R_0 <= 4.63 x s
+    R_1 + R_2 + R_3 + R_4 + 1552 x R_0 <= 9.74 x s
 
-This is the limit for the sum of the rates. With no padded packets the byte
-reasons could go to 7.80 x s.
+This is the limit for the sum of the rates (743,771 bytes/s at s = 1).
+Withdrawn frames and heads turned away for ring full cost the host nothing
+and are charged nothing.
 
-The limit does not hold for a sender that pads further. The charge comes from
-the total length, because the punt is decided at the header, before the
-frame's length is known. A frame that carries bytes after its IPv4 packet, or
-an ARP frame longer than 64 bytes, can cost up to 1.97 ms of SPI time for a
-charge of 38 tokens or one ARP token, and nothing charges the difference
-later. Such a sender can keep the ring fuller than the rates allow, and heads
-that then find no ring room go to the drain as ring full, ARP heads among
-them.
+The burst decides how much the ring must hold after an idle time. A copy for
+a reason other than ARP starts only with 194 free lines and an ARP copy with
+97 (*Punt copy*). In an empty ring the records of the byte reasons therefore
+always find room while they hold at most 318 lines (5088 bytes), and the 97
+lines that such a copy leaves free take one ARP record of any length or 19
+of 64 bytes. With B_r the value of ``POLICER_BURST`` r, the bursts of the
+byte reasons fit the ring when
 
-The burst decides how much the ring must hold after an idle time. A copy
-starts only with 97 free lines (*Punt ring*), so the ring holds 84 records of
-64-byte frames or 5 of 1518 bytes. A frame charged 38 tokens takes 5 lines,
-so the bursts of a full set of buckets fit the ring when
+    B_1 + B_2 + B_3 + B_4 <= 5088
 
-    B_1 + B_2 + B_3 + B_4 + 38 x B_0 <= 84 x 38 = 3192
-
-with B_r the value of ``POLICER_BURST`` r. Two byte reasons at a burst of 1522
-and an ARP burst of 3 meet it. Larger bursts are allowed, and a burst that the
-ring cannot hold loses its last frames as ring full, counted. A burst that
-arrives at line rate also meets the 8 queue places before the ring, which
-hold at most 6 heads other than ARP while the follower copies, and the rest
-count as punt full.
+Three byte reasons at the least burst of 1552 meet it. Larger bursts are
+allowed, and a burst that the ring cannot hold loses its last frames as ring
+full, counted, with their charge given back. A burst that arrives at line
+rate also meets the 8 queue places before the ring, which hold at most 6
+frames other than ARP, the one being copied included, and the rest count as
+punt full.
 
 Punt copy
 ~~~~~~~~~
 
-The punt follower takes the heads of the punt queue one at a time. It starts a
-copy only when the ring has room for a header line and 96 data lines (1552
-bytes). A head that finds less room goes to the drain and counts in
-``CNT_PUNT_FULL``, so a punted frame never holds chunks while the host is slow
-or stopped (review row H6).
+The punt follower takes the heads of the punt queue one at a time. It starts
+the copy of an ARP frame only with 97 free lines in the ring, room for a
+header line and 96 data lines (1552 bytes), and the copy of a frame of any
+other reason only with 194, its own record and one kept for ARP (review row
+P4). A head that finds less room goes to the drain and counts in
+``CNT_PUNT_FULL``, so a punted frame never holds chunks while the host is
+slow or stopped (review row H6).
 
 The follower reads each chunk's link first, then the chunk's data words with
 closed reads (``read_open`` 0), writes the words into the ring and frees the
@@ -867,7 +876,7 @@ past its length. With no visible frame, or for a word past the frame's last
 (i at least ceil(L / 4)), the read returns 0 without reading the ring, so a
 burst that runs on never reads a line that the follower is writing (review
 row H8). The follower writes only behind the newest record and starts only
-with 97 free lines, so it never writes a line of a visible frame. A frame
+with at least 97 free lines, so it never writes a line of a visible frame. A frame
 leaves the ring only when the host releases it, so an access that the host
 cuts short repeats the frame and never skips one.
 

@@ -552,7 +552,8 @@ Signal                       Dir   Meaning
 ``punt_ready[p]``            out   the punt is taken in this cycle
 ``punt_head[p]``             in    head chunk of the frame
 ``punt_reason[p]``           in    ``punt_reason_t``
-``punt_cost[p]``             in    11 bits: total length + 18 up to 1522, 1 for ARP
+``punt_cost[p]``             in    11 bits: total length + 18 up to 1522, 1 for ARP; only
+                                   the ARP cost is used, an IPv4 punt is charged 1552
 ``policer_rate[r]``          in    ``POLICER_RATE`` r, 24 bits
 ``policer_burst[r]``         in    ``POLICER_BURST`` r, 16 bits
 ``punt_window_read``         in    pulse: read of window word ``punt_window_index``
