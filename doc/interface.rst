@@ -711,7 +711,7 @@ Where two requests can meet on one address or resource, the outcome is:
      - Order free. A frame decided near the write may take each enable bit from the old or the new value.
    * - Chunk store reader 8
      - Punt follower and drain requests in one cycle
-     - The drain's request is taken. The follower's request is taken only in a cycle with no drain request on reader 8, and once captured it keeps the place until it is granted, so the drain's next request waits for it.
+     - Taken in turn, request by request, whenever both ask. A captured request keeps the place until it is granted, and the grant goes to its owner, so each waits for at most one request of the other, held or not.
    * - Punt ring line
      - Window read and the follower's write in one cycle
      - Never of one line. A window read reads only lines of the oldest visible frame, which the follower never writes, and a word past that frame is answered with 0 without a ring read.

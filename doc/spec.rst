@@ -849,10 +849,11 @@ therefore sees only good frames of 64 to 1522 bytes. The words that the
 follower reads are decoded and counted in ``CNT_ECC_CORRECTED`` and
 ``CNT_ECC_UNCORRECTABLE`` as any data read is.
 
-The follower shares reader place 8 of the chunk store with the drain, and the
-drain keeps priority. The follower's request is taken only in a cycle in which
-the drain presents none on reader 8, and once captured it keeps the place
-until it is decided. Its data reads go at place 8 of the data round robin,
+The follower shares reader place 8 of the chunk store with the drain. Whenever
+both ask, the place alternates between them request by request, and a grant
+goes to the owner of the request that was captured. A captured request keeps
+the place until it is decided, so neither keeps the other off place 8 for
+more than one held request (review row P1). Its data reads go at place 8 of the data round robin,
 which the drain does not use for data, and never take first-word priority.
 Its link reads take the drain's place of the link round robin. Its frees go to
 the free list as a tenth source at the lowest priority, and the heads that the
@@ -1100,14 +1101,18 @@ These are the waits the budgets below use:
   byte.
 * Drain link reads: the drain's two readers share the ninth place of the
   link round robin, so a drain link read waits at most 8 + 1 + 8 = 17 cycles
-  when the other drain reader goes first.
+  when the other drain reader goes first. On reader 8 a follower read can add
+  at most one place-8 turn to that wait (*Drain with the punt follower*).
 * Allocations, admissions and frees: one per cycle each, round robin.
-* Punt follower: its requests go on reader 8 in cycles in which the drain
-  presents none there. Its data reads take place 8 of the data round robin,
-  which no other reader uses for data and which the 8 cycles in turn above
-  already count, and never take first-word priority. Its link reads share the
-  drain's place of the link round robin and wait at most 17 cycles as the
-  drain's do. No egress read waits longer for them.
+* Punt follower: its requests go on reader 8, which alternates between the
+  drain and the follower request by request whenever both ask. A grant goes
+  to the owner of the captured request, and neither keeps the other off the
+  place for more than one held request. Its data reads take place 8 of the
+  data round robin, which no other reader uses for data and which the 8
+  cycles in turn above already count, and never take first-word priority.
+  Its link reads share the drain's place of the link round robin and wait at
+  most 17 cycles there as the drain's do, after at most one place-8 turn of
+  the drain. No egress read waits longer for them.
 * Host writer: admission, allocation, buffer word, link entry and descriptor
   are each granted only in a cycle in which no port request of the same kind
   is present (captured, for the write path and the link table), and it never
@@ -1482,17 +1487,21 @@ queue of 128 heads still covers the longest wait with them, 74 heads of the
 four free ports, one from each tied port and 8 from the punt queue, 86 in
 all.
 
-The follower takes reader 8 only in a cycle in which the drain presents no
-request on it, but a request of the follower that the store has captured
-keeps the place until it is decided, so the drain's next request on reader 8
-waits for one read of the follower. A data read of the follower is decided
-within 2 + 16 cycles and a link read of a complete chunk within 2 + 17. A link
-read of a chunk that its writer is still filling is one read too, but it
-lasts until the writer writes that link, up to the chunk's 40 cycles of
-arrival and its 20 cycles of link wait (*Arbitration and waits*). A punted
-frame is decided at its header, so the follower usually copies it while it
-arrives, and for most of that frame's arrival, up to 963.8 cycles at 1522
-bytes, the drain has only its second reader.
+Reader 8 alternates between the drain and the follower request by request
+whenever both ask, and a captured request keeps the place until it is
+decided, so a follower read adds at most one place-8 turn to a drain link
+read on reader 8. A data read of the follower is decided within 2 + 16
+cycles and a link read of a complete chunk within 2 + 17. A link read of a
+chunk that its writer is still filling is one read too, but it lasts until
+the writer writes that link, up to the chunk's 40 cycles of arrival and its
+20 cycles of link wait (*Arbitration and waits*). The drain's own held link
+reads delay the follower in the same way, one turn each, so neither reader
+is kept off the place for longer. A punted frame is decided at its header,
+so the follower copies it while it arrives or just after. While it follows
+an arriving frame, its link read of each chunk is held for most of that
+chunk's 40 cycles, and for most of that frame's arrival, up to 963.8 cycles
+at 1522 bytes, the drain has its second reader and one read on reader 8
+between two reads of the follower.
 
 The built drain has not been measured on one reader. With one reader and four
 chains, before the second reader was added, it freed a chunk every 3.12
@@ -1502,17 +1511,20 @@ while the follower holds reader 8 on an arriving frame the drain keeps up
 with seven ports of dropped 65-byte frames with 10 % of margin instead of
 26 %, and the budget of one chunk every three cycles does not hold as it
 stands. If a live chain of the drain holds the second reader in the same
-time, the drain frees nothing until one of the two links is written. This is
-the case of three live chains that the measurements above leave out.
+time, the drain frees chunks only in its turns on reader 8 between the
+follower's held reads, one read each, until one of the held links is written.
+This is the case of three live chains that the measurements above leave out.
 
-Over time the follower's share is small. It copies only into ring room, which
-only the host's releases and the withdrawn frames give back. At the read
-rates of *Policers* it holds reader 8 on arriving frames for about
-507 x 12.3 us = 6.2 ms a second with 1518-byte frames, and more while
-punted frames end bad and are withdrawn. The one-reader rate,
-3.44 cycles a chunk, still takes a backlog off faster than four free ports add
-to it (one chunk every 6.6 cycles), so D <= 314 of *Refusal at admission*
-stands. To keep the budget itself, the follower would have to give reader 8
+Over time the follower's share is small. It copies one frame at a time, and
+its copies are bounded by the policers and the ring. It copies only into ring
+room, which only the host's releases and the withdrawn frames give back. At
+the read rates of *Policers* it holds reader 8 on arriving frames for about
+507 x 12.3 us = 6.2 ms a second with 1518-byte frames. Withdrawn frames give
+back their charge and their room, so a port whose punted frames end bad can
+keep the follower on arriving frames for as long as it sends them. The
+one-reader rate, 3.44 cycles a chunk, still takes a backlog off faster than
+four free ports add to it (one chunk every 6.6 cycles), so D <= 314 of
+*Refusal at admission* stands. To keep the budget itself, the follower would have to give reader 8
 back while its link read is held, for example by asking for a chunk's link
 only once its writer's progress shows the next chunk begun.
 

@@ -611,10 +611,11 @@ Signal                       Dir   Meaning
 ``punt_return_link_valid``   in    pulse: a link on ``return_link``, 3 cycles after the grant
 ===========================  ====  ==========================================================
 
-The store keeps place 8 with the drain and gives it to the follower in the
-cycle after one in which the drain does not ask. A follower request then
-keeps the place until its grant, and the drain has it back in the next cycle.
-The place changes owner only when the store holds no undecided request of
+Whenever the drain and the follower both ask, the store gives place 8 to
+them in turn, request by request. A captured request keeps the place until
+its grant, and a grant goes to the owner of the captured request, so neither
+keeps the other off the place for more than one held request. The place
+changes owner only when the store holds no undecided request of
 the old owner in its capture or compare stage, so every grant and return of
 the place belongs to the owner of the cycle of its grant. A data read of the
 follower never has ``read_open`` or ``read_first`` set, because the follower
