@@ -338,8 +338,8 @@ Address        Name                Type     Fields
                                             [8] punt interrupt enable; reset 0
 0x1021         HOST_PATH_STATUS    R, W1C   [0] core reset seen, set by every core reset,
                                             cleared by writing 1; [1] a punted frame is
-                                            visible; [2] an inject descriptor was refused,
-                                            cleared by a read of this register
+                                            visible; [2] the last inject descriptor was
+                                            refused, cleared when one is accepted
 0x1022         PUNT_HEAD           R        header word of the oldest visible frame: [10:0]
                                             length with FCS, [14:12] ingress port, [18:16]
                                             reason, [31] 1; 0 when no frame is visible
@@ -569,15 +569,20 @@ Injecting a frame
    and bits 18:16 must be below 4.
 #. Write the frame without its FCS, 60 to 1518 bytes, padded by the host when
    shorter, in one burst from ``INJECT_WINDOW`` (0x1800). Word i holds bytes
-   4i to 4i + 3, the first in bits 31:24.
+   4i to 4i + 3, the first in bits 31:24. Words 0 to ceil(L / 4) - 1 must each
+   be written, in order, since the last descriptor, core reset or discarded
+   window write, or the descriptor is refused.
 #. Write ``INJECT_DESCRIPTOR`` with L, the egress port and the class.
-#. Read ``HOST_PATH_STATUS``. Bit 2 set means that the descriptor was
-   refused, and the read clears it.
+#. Read ``HOST_PATH_STATUS``. Bit 2 shows the result of the last descriptor
+   written: set when it was refused, clear when it was accepted. Reads do not
+   change it.
 
 The frame leaves exactly as written, with its FCS appended, so the host sets
 both addresses and every checksum of the frame itself. An accepted frame can
-still be dropped at the egress queue limit (``CNT_DROP_QUEUE_LIMIT``) or end
-with an inverted FCS on an uncorrectable buffer word (``CNT_TX_ECC``). Frames
+still be dropped at the egress queue limit or end with an inverted FCS on an
+uncorrectable buffer word (``CNT_TX_ECC``). A drop at the queue limit shows
+only in ``CNT_DROP_QUEUE_LIMIT`` of the egress port, which forwarded frames
+share. Frames
 injected for one egress port and class leave in the order of their
 descriptors.
 
@@ -589,7 +594,7 @@ Source                              Tells the host
 ==================================  ===========================================================
 ``HOST_PATH_STATUS`` bit 0          a core reset came since the host last cleared the bit
 ``HOST_PATH_STATUS`` bit 1          a punted frame is visible
-``HOST_PATH_STATUS`` bit 2          a descriptor was refused since the last read
+``HOST_PATH_STATUS`` bit 2          the last descriptor written was refused
 ``INJECT_ROOM``                     room in the inject ring and descriptors not yet copied
 ``CNT_PUNTED`` p                    frames of ingress port p that reached the ring
 ``CNT_PUNT_POLICED`` p              punts of port p over their policer
@@ -728,14 +733,14 @@ Where two requests can meet on one address or resource, the outcome is:
      - Host read as a frame becomes visible
      - Order free. The read shows the frame or not, and a read after it shows the frame.
    * - ``INJECT_DESCRIPTOR``
-     - Write while bit 0 of ``HOST_PATH_STATUS`` is set, with a length outside 60 to 1518, with more words than ``INJECT_ROOM``, or with 4 descriptors waiting
-     - Refused. ``CNT_INJECT_REFUSED`` of the descriptor's egress port counts, and bit 2 of ``HOST_PATH_STATUS`` is set before the next access.
+     - Write while bit 0 of ``HOST_PATH_STATUS`` is set, with a length outside 60 to 1518, with more words than ``INJECT_ROOM``, with a window word of the frame not written in order since the last descriptor, core reset or discarded window write, or with 4 descriptors waiting
+     - Refused. ``CNT_INJECT_REFUSED`` of the descriptor's egress port counts, and bit 2 of ``HOST_PATH_STATUS`` is set before the next access. An accepted descriptor clears the bit.
    * - ``INJECT_DESCRIPTOR``
      - Write as the host writer frees ring words
      - Order free. The room is taken before or after the frees of that cycle.
    * - ``INJECT_WINDOW``
      - Write of a word at or past the room, or of word 380 or above
-     - Discarded.
+     - Discarded, and the next descriptor is refused unless words 0 on are written again in order.
    * - Inject ring word
      - Window write and the host writer's read
      - Never of one word. The room leaves out the words of committed frames, which are the only words that the host writer reads.

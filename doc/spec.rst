@@ -894,12 +894,17 @@ is discarded. The descriptor is refused when
 
 * its length is outside 60 to 1518 bytes,
 * the core-reset bit of ``HOST_PATH_STATUS`` is set (review row H7),
-* the frame needs more words, ceil(L / 4), than the room, or
+* the frame needs more words, ceil(L / 4), than the room,
+* window words 0 to ceil(L / 4) - 1 were not each written, in order, since
+  the last descriptor, core reset or discarded window write (review row P2),
+  or
 * the descriptor FIFO already holds 4 descriptors.
 
 A refused descriptor counts in ``CNT_INJECT_REFUSED`` of its egress port and
-sets the refused bit of ``HOST_PATH_STATUS``. An accepted one commits the
-frame's words and moves the write pointer on by ceil(L / 4) words. The
+sets bit 2 of ``HOST_PATH_STATUS``. An accepted one clears that bit, commits
+the frame's words and moves the write pointer on by ceil(L / 4) words. The
+bit therefore shows the result of the last descriptor written, and a read
+does not change it (review row P7). The
 length range keeps every injected frame within 64 to 1522 bytes on the wire
 and within 24 chunks, the count that the egress queue gives a frame (review
 row H2).
@@ -928,7 +933,8 @@ after its last link.
 
 The egress port queues a raw descriptor under the queue limit like any other,
 counting it 24 chunks until its last link is read, and drops it to the drain
-with ``CNT_DROP_QUEUE_LIMIT`` over the limit. A raw frame is complete when it
+over the limit. Such a frame counts only in ``CNT_DROP_QUEUE_LIMIT`` of the
+egress port, beside its ``CNT_INJECTED``. A raw frame is complete when it
 is queued, so it starts as soon as it is picked and leaves the writer records
 of *Scheduling and order* as they are. It is sent as written, with no
 next-hop MAC read, no rewrite and no change of an in-flight count, and the
@@ -2588,8 +2594,9 @@ The host path is built so that such an access does no harm:
   frame can be punted before the host enables a reason again.
 * An inject burst cut by the reset can leave later words in the new ring
   behind missing ones. The descriptor that follows is refused, because bit 0
-  of ``HOST_PATH_STATUS`` is set until the host writes it, so the frame never
-  leaves with stale words (review row H7). The host clears the bit once it
+  of ``HOST_PATH_STATUS`` is set until the host writes it and because its
+  words were not all written in order since the reset, so the frame never
+  leaves with stale words (review rows H7 and P2). The host clears the bit once it
   has written its settings again and then writes the whole frame again.
 
 The first access after a core reset finds bit 0 of ``HOST_PATH_STATUS`` set,

@@ -680,7 +680,9 @@ Signal                         Dir   Meaning
 
 The free list admits the host writer only in a cycle with no port admission
 candidate and allocates to it only in a cycle with no port allocation
-request. The chunk store grants its word writes only in a cycle in which no
+request. It raises ``host_admit_request`` for a frame only after the crossbar
+has taken the descriptor of the frame before, so it never holds the chunks of
+two frames. The chunk store grants its word writes only in a cycle in which no
 port write request is captured, and its link writes at the lowest priority.
 The crossbar offers its descriptor to an egress port only in a cycle in which
 no engine offers one to that port. The host writer has no pointer-table
