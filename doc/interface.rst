@@ -127,13 +127,16 @@ Byte                          MOSI                                 MISO
 4 + 4n to 7 + 4n, read        ignored                              word n from address a + n
 ============================  ===================================  ================================
 
-A read burst issues the read of word n + 1 as soon as word n is loaded into
-the shift register, so each read has the 32 bits of the word before it to
-cross into the core and back (5.12 us at 6.25 MHz against the 497.6 ns of
-*SPI timing*), and only the first word needs the turnaround byte. A write
+A read burst issues the read of word n + 1 on the first bit of word n, so
+every read after the first has 31 bits, 4.96 us at 6.25 MHz, to cross into the
+core and back against the 497.6 ns of *SPI timing*. Word 1 is issued 1.44 us
+after word 0, and only the first word needs the turnaround byte. A write
 burst performs each word after its last data bit, like a single write. Each
 word is a core access of its own, decided when it is issued and refused like
-any other while the core is not ready. A burst that ends inside a word
+any other while the core is not ready. Refusals count per burst word: a
+refused write burst of N words adds N to ``REFUSED_COUNT``, and a refused read
+burst of N words adds N + 1, because the read of the word after the last has
+already been issued, unless the burst reaches the window's end. A burst that ends inside a word
 discards a write's partial word and loses a read's issued word. A burst
 stops at the last word of its window (0x15FF or 0x1BFF). Bytes after that
 word, like the bytes after the data of any other access, are ignored and read
@@ -144,9 +147,9 @@ Interrupt
 
 ``host_irq_n`` is low while a PHY interrupt enabled in ``IRQ_ENABLE`` is
 asserted, or while a punted frame is visible and bit 8 of ``PUNT_CONTROL`` is
-set. The punt level is formed in the core and reaches the pin through two
-synchronizer flops and the output register of the management domain, so it
-follows the core within four management cycles (160 ns). A release reaches
+set. The punt level is a core flop, which ``host_bus`` takes into the
+management domain through ``sync_bit`` and the output register, so the pin
+follows it within four management cycles (160 ns). A release reaches
 the core about 0.2 us after its last data bit, so the line can still be low
 for a moment after the transaction, and it may rise for a few cycles between
 two frames while the next header word is loaded. The host therefore learns
@@ -221,7 +224,8 @@ Address    Name             Type  Fields
                                   per port, 1 drives ``phy_reset_n`` low; reset 0
 0x0003     PHY_IRQ          R     [7:0] PHY interrupt inputs, 1 = asserted
 0x0004     IRQ_ENABLE       RW    [7:0] PHY interrupts passed to ``host_irq_n``
-0x0005     REFUSED_COUNT    R     refused accesses since the board reset
+0x0005     REFUSED_COUNT    R     refused accesses and burst words since the board
+                                  reset
 0x0010     MDIO_COMMAND     W     [31] side (0 left, 1 right), [30] 1 read, 0 write,
                                   [25:21] PHY address, [20:16] register, [15:0] data
 0x0011     MDIO_STATUS      R     [31] busy, [15:0] read data
@@ -282,7 +286,7 @@ is a single step up:
 #. Wait at least 16 us. A frame that was arriving during the step ends at
    most one maximum frame time (1522 bytes with preamble and SFD, 12.3 us)
    after it, and its count reaches the counter bank within one scan round
-   (3.5 us) and the pipeline.
+   of 274 cycles (3.51 us) and the pipeline.
 #. Read ``CNT_RX_FRAMES``, ``CNT_RX_FCS``, ``CNT_RX_PHY_ERROR``,
    ``CNT_RX_RUNT``, ``CNT_RX_GIANT``, ``CNT_RX_PREAMBLE_ERROR`` and
    ``CNT_RX_SFD_ERROR`` of the port, wait 1 ms, and read them again.
@@ -653,7 +657,7 @@ Where two requests can meet on one address or resource, the outcome is:
      - The write goes first and every MAC read waits that cycle.
    * - Counter
      - Event update and a host read of ``COUNTER_LOW``
-     - The read takes one slot of the counter scan, which waits a cycle, and events wait in the counter's accumulator. The read returns every change drained before it and none after, at most one scan round (3.5 us) behind the events, and all 64 bits are latched together.
+     - The read takes one slot of the counter scan, which waits a cycle, and events wait in the counter's accumulator. The read returns every change drained before it and none after, at most one scan round (274 cycles, 3.51 us) behind the events, and all 64 bits are latched together.
    * - Counter latch
      - ``COUNTER_LOW`` of one counter, then ``COUNTER_HIGH`` of another
      - ``COUNTER_HIGH`` returns bits 63:32 of the value latched last, whatever its address.

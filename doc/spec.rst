@@ -867,7 +867,8 @@ record of a header line and ceil(L / 16) data lines, in ring order, wrapping
 from line 511 to line 0. Byte b of the frame is in data line floor(b / 16),
 bits 127 - 8 x (b mod 16) down to 120 - 8 x (b mod 16), so the first byte of a
 line is in bits 127:120 and each 32-bit window word has its first byte in
-bits 31:24. The header line holds the header word that ``PUNT_HEAD`` shows. A
+bits 31:24. The header line holds the header word that ``PUNT_HEAD`` shows,
+in bits 127:96. A
 record takes 5 lines at 64 bytes, 96 at 1518 bytes and 97 at 1522 bytes.
 
 The host reads the oldest visible frame through ``PUNT_WINDOW`` and removes it
@@ -1591,7 +1592,7 @@ causes three (received frames and bytes and one punt outcome), and an
 injected frame at most three (``CNT_INJECTED`` and the transmit counters).
 With eight ports at minimum frame size that is 8 x 5 / 52.5 = 0.76 updates
 per cycle, plus the rare ECC events and one host read per SPI access. Events
-between two visits add up in the accumulator. A round takes 3.5 us, in which
+between two visits add up in the accumulator. A round takes 3.51 us, in which
 a port at line rate brings at most 6 frames and 439 bytes, against the 62
 events and 16,383 bytes that an accumulator holds, so none is lost. A
 preamble or SFD error can come every second receive cycle, at most 220 in a

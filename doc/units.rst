@@ -558,7 +558,7 @@ Signal                       Dir   Meaning
 ``policer_burst[r]``         in    ``POLICER_BURST`` r, 16 bits
 ``punt_window_read``         in    pulse: read of window word ``punt_window_index``
 ``punt_window_index``        in    9 bits
-``punt_window_valid``        out   pulse, at most 4 cycles after ``punt_window_read``, with
+``punt_window_valid``        out   pulse, 3 cycles after ``punt_window_read``, with
                                    ``punt_window_data``
 ``punt_window_data``         out   32 bits, 0 for a word past the frame or with none visible
 ``punt_release``             in    pulse: release of the oldest visible frame
