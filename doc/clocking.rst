@@ -194,6 +194,7 @@ soft reset to the core reset synchronizer      mgmt  core  reset_sync    3      
 soft reset to the transmit reset synchronizer  mgmt  tx    reset_sync    3      delay < 7.712 ns
 host acknowledge                               core  mgmt  sync_bit      1      delay < 39.996 ns
 core ready                                     core  mgmt  sync_bit      1      delay < 39.996 ns
+punt interrupt (level)                         core  mgmt  sync_bit      1      delay < 39.996 ns
 host read data                                 core  mgmt  held          32     delay < 92.791 ns
 receive delay controls of the DELAYF cells     mgmt  rx p  held          80     delay < 40 ns less setup
 =============================================  ====  ====  ============  =====  =============================

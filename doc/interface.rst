@@ -136,9 +136,9 @@ word is a core access of its own, decided when it is issued and refused like
 any other while the core is not ready. Refusals count per burst word: a
 refused write burst of N words adds N to ``REFUSED_COUNT``, and a refused read
 burst of N words adds N + 1, because the read of the word after the last has
-already been issued, unless the burst reaches the window's end. A burst that ends inside a word
-discards a write's partial word and loses a read's issued word. A burst
-stops at the last word of its window (0x15FF or 0x1BFF). Bytes after that
+already been issued, unless the burst reaches the window's end. A burst that
+ends inside a word discards a write's partial word and loses a read's issued
+word. A burst stops at the last word of its window (0x15FF or 0x1BFF). Bytes after that
 word, like the bytes after the data of any other access, are ignored and read
 as zero.
 

@@ -263,7 +263,7 @@ Counters
 Each frame adds a range to each counter it may touch: exactly one for what is
 certain, zero to one for what depends on timing. Counters are cleared by every
 core reset, so only frames after the last one count in full. A counter read
-after the end must lie in its range, and a reserved number must read zero. Drop
+after the end must lie in its range, and a number above 273 must read zero. Drop
 reasons, receive errors, congestion drops and ECC counts whose lower bound is
 above zero must be read. Where all their terms were read, the two counter
 identities of the specification are checked too.
