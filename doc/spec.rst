@@ -184,12 +184,12 @@ Order  Check fails when                                           Outcome
 =====  =========================================================  =========================
 
 An ARP frame that passes all three is punted with the ARP reason. Its lookup
-latches a bank like any other. The opcode, hardware type and protocol type
-are not checked, so every ARP frame whose target is a router address is
-punted, and the host checks them. Any other ARP frame, and every ARP frame
-while the reason is disabled, is decided in the first order like any frame
-that is not IPv4. It counts in ``CNT_DROP_NOT_IPV4`` at check 3 when it passes
-checks 1 and 2, which includes a link-local multicast destination address while the
+latches a bank like any other. The opcode, hardware type and protocol type are
+not checked, so every ARP frame whose target is a router address is punted,
+and the host checks them. Any other ARP frame, and every ARP frame while the
+reason is disabled, is decided in the first order like any frame that is not
+IPv4. It counts in ``CNT_DROP_NOT_IPV4`` at check 3 when it passes checks 1
+and 2, which includes a link-local multicast destination address while the
 link-local reason is enabled, and in ``CNT_DROP_DA`` otherwise.
 
 A frame whose destination address is 01:00:5E:00:00:xx (any xx) meets check 1
@@ -852,12 +852,13 @@ follower reads are decoded and counted in ``CNT_ECC_CORRECTED`` and
 The follower shares reader place 8 of the chunk store with the drain. Whenever
 both ask, the place alternates between them request by request, and a grant
 goes to the owner of the request that was captured. A captured request keeps
-the place until it is decided, so neither keeps the other off place 8 for
-more than one held request (review row P1). Its data reads go at place 8 of the data round robin,
-which the drain does not use for data, and never take first-word priority.
-Its link reads take the drain's place of the link round robin. Its frees go to
-the free list as a tenth source at the lowest priority, and the heads that the
-punt path turns away reach the drain as a seventeenth source.
+the place until it is decided, so neither keeps the other off place 8 for more
+than one held request (review row P1). Its data reads go at place 8 of the
+data round robin, which the drain does not use for data, and never take
+first-word priority. Its link reads take the drain's place of the link round
+robin. Its frees go to the free list as a tenth source at the lowest priority,
+and the heads that the punt path turns away reach the drain as a seventeenth
+source.
 
 Punt ring
 ~~~~~~~~~
@@ -866,19 +867,19 @@ The ring has 512 lines of 128 bits (8 KiB). A frame of L bytes is stored as a
 record of a header line and ceil(L / 16) data lines, in ring order, wrapping
 from line 511 to line 0. Byte b of the frame is in data line floor(b / 16),
 bits 127 - 8 x (b mod 16) down to 120 - 8 x (b mod 16), so the first byte of a
-line is in bits 127:120 and each 32-bit window word has its first byte in
-bits 31:24. The header line holds the header word that ``PUNT_HEAD`` shows,
-in bits 127:96. A
-record takes 5 lines at 64 bytes, 96 at 1518 bytes and 97 at 1522 bytes.
+line is in bits 127:120 and each 32-bit window word has its first byte in bits
+31:24. The header line holds the header word that ``PUNT_HEAD`` shows, in bits
+127:96. A record takes 5 lines at 64 bytes, 96 at 1518 bytes and 97 at 1522
+bytes.
 
 The host reads the oldest visible frame through ``PUNT_WINDOW`` and removes it
 with ``PUNT_RELEASE``, which frees its lines. A read of window word i returns
 bytes 4i to 4i + 3 of that frame, byte 4i in bits 31:24, with zeros for bytes
-past its length. With no visible frame, or for a word past the frame's last
-(i at least ceil(L / 4)), the read returns 0 without reading the ring, so a
-burst that runs on never reads a line that the follower is writing (review
-row H8). The follower writes only behind the newest record and starts only
-with at least 97 free lines, so it never writes a line of a visible frame. A frame
+past its length. With no visible frame, or for a word past the frame's last (i
+at least ceil(L / 4)), the read returns 0 without reading the ring, so a burst
+that runs on never reads a line that the follower is writing (review row H8).
+The follower writes only behind the newest record and starts only with at
+least 97 free lines, so it never writes a line of a visible frame. A frame
 leaves the ring only when the host releases it, so an access that the host
 cuts short repeats the frame and never skips one.
 
@@ -903,12 +904,11 @@ is discarded. The descriptor is refused when
 
 A refused descriptor counts in ``CNT_INJECT_REFUSED`` of its egress port and
 sets bit 2 of ``HOST_PATH_STATUS``. An accepted one clears that bit, commits
-the frame's words and moves the write pointer on by ceil(L / 4) words. The
-bit therefore shows the result of the last descriptor written, and a read
-does not change it (review row P7). The
-length range keeps every injected frame within 64 to 1522 bytes on the wire
-and within 24 chunks, the count that the egress queue gives a frame (review
-row H2).
+the frame's words and moves the write pointer on by ceil(L / 4) words. The bit
+therefore shows the result of the last descriptor written, and a read does not
+change it (review row P7). The length range keeps every injected frame within
+64 to 1522 bytes on the wire and within 24 chunks, the count that the egress
+queue gives a frame (review row H2).
 
 The host writer copies the committed frames into the chunk buffer one at a
 time, in the order of their descriptors:
