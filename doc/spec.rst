@@ -2543,7 +2543,8 @@ while ``CONTROL`` bit 0 is set, or while the core's ready flag, synchronized
 into the management domain, is low. It decides each core register access when
 it issues the request, after the last address bit. A refused access is a
 discarded write or a read of zero, sets the refused flag of the status byte
-and ``STATUS``, and adds one to ``REFUSED_COUNT``.
+and ``STATUS``, and adds one to ``REFUSED_COUNT``. Each word of a window burst
+counts as an access of its own (*Interface*, *Window bursts*).
 
 A core access crosses with a four-phase handshake. The management side raises
 ``request`` with the address and data held stable, the core performs the
