@@ -127,15 +127,18 @@ Byte                          MOSI                                 MISO
 4 + 4n to 7 + 4n, read        ignored                              word n from address a + n
 ============================  ===================================  ================================
 
-A read burst issues the read of word n + 1 as soon as word n is loaded into
-the shift register, so each read has the 32 bits of the word before it to
-cross into the core and back (5.12 us at 6.25 MHz against the 497.6 ns of
-*SPI timing*), and only the first word needs the turnaround byte. A write
+A read burst issues the read of word n + 1 on the first bit of word n, so
+every read after the first has 31 bits, 4.96 us at 6.25 MHz, to cross into the
+core and back against the 497.6 ns of *SPI timing*. Word 1 is issued 1.44 us
+after word 0, and only the first word needs the turnaround byte. A write
 burst performs each word after its last data bit, like a single write. Each
 word is a core access of its own, decided when it is issued and refused like
-any other while the core is not ready. A burst that ends inside a word
-discards a write's partial word and loses a read's issued word. A burst
-stops at the last word of its window (0x15FF or 0x1BFF). Bytes after that
+any other while the core is not ready. Refusals count per burst word: a
+refused write burst of N words adds N to ``REFUSED_COUNT``, and a refused read
+burst of N words adds N + 1, because the read of the word after the last has
+already been issued, unless the burst reaches the window's end. A burst that
+ends inside a word discards a write's partial word and loses a read's issued
+word. A burst stops at the last word of its window (0x15FF or 0x1BFF). Bytes after that
 word, like the bytes after the data of any other access, are ignored and read
 as zero.
 
@@ -144,9 +147,9 @@ Interrupt
 
 ``host_irq_n`` is low while a PHY interrupt enabled in ``IRQ_ENABLE`` is
 asserted, or while a punted frame is visible and bit 8 of ``PUNT_CONTROL`` is
-set. The punt level is formed in the core and reaches the pin through two
-synchronizer flops and the output register of the management domain, so it
-follows the core within four management cycles (160 ns). A release reaches
+set. The punt level is a core flop, which ``host_bus`` takes into the
+management domain through ``sync_bit`` and the output register, so the pin
+follows it within four management cycles (160 ns). A release reaches
 the core about 0.2 us after its last data bit, so the line can still be low
 for a moment after the transaction, and it may rise for a few cycles between
 two frames while the next header word is loaded. The host therefore learns
@@ -221,7 +224,8 @@ Address    Name             Type  Fields
                                   per port, 1 drives ``phy_reset_n`` low; reset 0
 0x0003     PHY_IRQ          R     [7:0] PHY interrupt inputs, 1 = asserted
 0x0004     IRQ_ENABLE       RW    [7:0] PHY interrupts passed to ``host_irq_n``
-0x0005     REFUSED_COUNT    R     refused accesses since the board reset
+0x0005     REFUSED_COUNT    R     refused accesses and burst words since the board
+                                  reset
 0x0010     MDIO_COMMAND     W     [31] side (0 left, 1 right), [30] 1 read, 0 write,
                                   [25:21] PHY address, [20:16] register, [15:0] data
 0x0011     MDIO_STATUS      R     [31] busy, [15:0] read data
@@ -282,7 +286,7 @@ is a single step up:
 #. Wait at least 16 us. A frame that was arriving during the step ends at
    most one maximum frame time (1522 bytes with preamble and SFD, 12.3 us)
    after it, and its count reaches the counter bank within one scan round
-   (3.5 us) and the pipeline.
+   of 274 cycles (3.51 us) and the pipeline.
 #. Read ``CNT_RX_FRAMES``, ``CNT_RX_FCS``, ``CNT_RX_PHY_ERROR``,
    ``CNT_RX_RUNT``, ``CNT_RX_GIANT``, ``CNT_RX_PREAMBLE_ERROR`` and
    ``CNT_RX_SFD_ERROR`` of the port, wait 1 ms, and read them again.
@@ -338,8 +342,8 @@ Address        Name                Type     Fields
                                             [8] punt interrupt enable; reset 0
 0x1021         HOST_PATH_STATUS    R, W1C   [0] core reset seen, set by every core reset,
                                             cleared by writing 1; [1] a punted frame is
-                                            visible; [2] an inject descriptor was refused,
-                                            cleared by a read of this register
+                                            visible; [2] the last inject descriptor was
+                                            refused, cleared when one is accepted
 0x1022         PUNT_HEAD           R        header word of the oldest visible frame: [10:0]
                                             length with FCS, [14:12] ingress port, [18:16]
                                             reason, [31] 1; 0 when no frame is visible
@@ -361,7 +365,8 @@ Address        Name                Type     Fields
 A MAC address a:b:c:d:e:f has ``a`` in bits 47:40. The punt reason codes
 are those of the specification (*Forwarding decision*): 0 ARP, 1 link-local
 multicast, 2 local, 3 TTL and 4 no route. A token of ``POLICER_RATE`` and
-``POLICER_BURST`` is a byte for reasons 1 to 4 and a frame for ARP. The use of
+``POLICER_BURST`` is a byte of punt ring room for reasons 1 to 4 and a frame
+for ARP. The use of
 the host path registers is given under *Host packet path for the driver*.
 
 Table entries
@@ -533,8 +538,10 @@ After every core reset, once the status byte shows core ready:
 #. Load the tables as before, with a /32 host route for each of the router's
    own addresses whose next hop has bit 52 set.
 #. Write ``POLICER_RATE`` r and ``POLICER_BURST`` r for every reason in use,
-   keeping the rates within the SPI read rate (specification, *Policers*). A
-   byte reason needs a burst of at least 1522.
+   keeping the rates within the SPI read rate (specification, *Policers*). An
+   IPv4 punt is charged 1552 bytes when it is decided and gets back what its
+   record does not use when its copy ends, so a byte reason needs a burst of
+   at least 1552. An ARP punt is charged one frame.
 #. Write ``PUNT_CONTROL`` with the reasons and, for the interrupt, bit 8.
 #. Write 1 to bit 0 of ``HOST_PATH_STATUS``. Injects are refused until then.
 
@@ -553,7 +560,11 @@ A frame stays in the ring until it is released, so a read that is cut short
 can be repeated. Release once per frame read, because a second release
 drops the next frame unread. The frames come oldest first, in the order in
 which their copies ended, which keeps the arrival order of each ingress port.
-Only good frames of 64 to 1522 bytes are shown.
+Only good frames of 64 to 1522 bytes are shown. An ARP frame to the
+broadcast address or to ``PORT_MAC`` is punted whenever its target address
+is a router address, request or reply, because the opcode, hardware type and
+protocol type are not checked, so the host checks them itself. An ARP frame
+to any other address is dropped as a frame that is not IPv4.
 
 Injecting a frame
 ~~~~~~~~~~~~~~~~~
@@ -562,15 +573,20 @@ Injecting a frame
    and bits 18:16 must be below 4.
 #. Write the frame without its FCS, 60 to 1518 bytes, padded by the host when
    shorter, in one burst from ``INJECT_WINDOW`` (0x1800). Word i holds bytes
-   4i to 4i + 3, the first in bits 31:24.
+   4i to 4i + 3, the first in bits 31:24. Words 0 to ceil(L / 4) - 1 must each
+   be written, in order, since the last descriptor, core reset or discarded
+   window write, or the descriptor is refused.
 #. Write ``INJECT_DESCRIPTOR`` with L, the egress port and the class.
-#. Read ``HOST_PATH_STATUS``. Bit 2 set means that the descriptor was
-   refused, and the read clears it.
+#. Read ``HOST_PATH_STATUS``. Bit 2 shows the result of the last descriptor
+   written: set when it was refused, clear when it was accepted. Reads do not
+   change it.
 
 The frame leaves exactly as written, with its FCS appended, so the host sets
 both addresses and every checksum of the frame itself. An accepted frame can
-still be dropped at the egress queue limit (``CNT_DROP_QUEUE_LIMIT``) or end
-with an inverted FCS on an uncorrectable buffer word (``CNT_TX_ECC``). Frames
+still be dropped at the egress queue limit or end with an inverted FCS on an
+uncorrectable buffer word (``CNT_TX_ECC``). A drop at the queue limit shows
+only in ``CNT_DROP_QUEUE_LIMIT`` of the egress port, which forwarded frames
+share. Frames
 injected for one egress port and class leave in the order of their
 descriptors.
 
@@ -582,7 +598,7 @@ Source                              Tells the host
 ==================================  ===========================================================
 ``HOST_PATH_STATUS`` bit 0          a core reset came since the host last cleared the bit
 ``HOST_PATH_STATUS`` bit 1          a punted frame is visible
-``HOST_PATH_STATUS`` bit 2          a descriptor was refused since the last read
+``HOST_PATH_STATUS`` bit 2          the last descriptor written was refused
 ``INJECT_ROOM``                     room in the inject ring and descriptors not yet copied
 ``CNT_PUNTED`` p                    frames of ingress port p that reached the ring
 ``CNT_PUNT_POLICED`` p              punts of port p over their policer
@@ -641,7 +657,7 @@ Where two requests can meet on one address or resource, the outcome is:
      - The write goes first and every MAC read waits that cycle.
    * - Counter
      - Event update and a host read of ``COUNTER_LOW``
-     - The read takes one slot of the counter scan, which waits a cycle, and events wait in the counter's accumulator. The read returns every change drained before it and none after, at most one scan round (3.5 us) behind the events, and all 64 bits are latched together.
+     - The read takes one slot of the counter scan, which waits a cycle, and events wait in the counter's accumulator. The read returns every change drained before it and none after, at most one scan round (274 cycles, 3.51 us) behind the events, and all 64 bits are latched together.
    * - Counter latch
      - ``COUNTER_LOW`` of one counter, then ``COUNTER_HIGH`` of another
      - ``COUNTER_HIGH`` returns bits 63:32 of the value latched last, whatever its address.
@@ -704,7 +720,7 @@ Where two requests can meet on one address or resource, the outcome is:
      - Order free. A frame decided near the write may take each enable bit from the old or the new value.
    * - Chunk store reader 8
      - Punt follower and drain requests in one cycle
-     - The drain's request is taken. The follower's request is taken only in a cycle with no drain request on reader 8, and once captured it keeps the place until it is granted, so the drain's next request waits for it.
+     - Taken in turn, request by request, whenever both ask. A captured request keeps the place until it is granted, and the grant goes to its owner, so each waits for at most one request of the other, held or not.
    * - Punt ring line
      - Window read and the follower's write in one cycle
      - Never of one line. A window read reads only lines of the oldest visible frame, which the follower never writes, and a word past that frame is answered with 0 without a ring read.
@@ -721,14 +737,14 @@ Where two requests can meet on one address or resource, the outcome is:
      - Host read as a frame becomes visible
      - Order free. The read shows the frame or not, and a read after it shows the frame.
    * - ``INJECT_DESCRIPTOR``
-     - Write while bit 0 of ``HOST_PATH_STATUS`` is set, with a length outside 60 to 1518, with more words than ``INJECT_ROOM``, or with 4 descriptors waiting
-     - Refused. ``CNT_INJECT_REFUSED`` of the descriptor's egress port counts, and bit 2 of ``HOST_PATH_STATUS`` is set before the next access.
+     - Write while bit 0 of ``HOST_PATH_STATUS`` is set, with a length outside 60 to 1518, with more words than ``INJECT_ROOM``, with a window word of the frame not written in order since the last descriptor, core reset or discarded window write, or with 4 descriptors waiting
+     - Refused. ``CNT_INJECT_REFUSED`` of the descriptor's egress port counts, and bit 2 of ``HOST_PATH_STATUS`` is set before the next access. An accepted descriptor clears the bit.
    * - ``INJECT_DESCRIPTOR``
      - Write as the host writer frees ring words
      - Order free. The room is taken before or after the frees of that cycle.
    * - ``INJECT_WINDOW``
      - Write of a word at or past the room, or of word 380 or above
-     - Discarded.
+     - Discarded, and the next descriptor is refused unless words 0 on are written again in order.
    * - Inject ring word
      - Window write and the host writer's read
      - Never of one word. The room leaves out the words of committed frames, which are the only words that the host writer reads.

@@ -103,8 +103,9 @@ A punt has one of five reasons, and each reason is enabled by its bit of
 ====  ====================  ==========  ================================================
 Code  Reason                Enable bit  Frame
 ====  ====================  ==========  ================================================
-0     ARP                   0           EtherType 0x0806 whose target address (bytes 38
-                                        to 41) finds a host route
+0     ARP                   0           EtherType 0x0806 to the broadcast address or
+                                        ``PORT_MAC`` whose target address (bytes 38 to
+                                        41) finds a host route
 1     link-local multicast  1           IPv4 to 224.0.0.0/24 with destination address
                                         01:00:5E:00:00:xx
 2     local                 2           unicast IPv4 whose route is a host route
@@ -127,7 +128,7 @@ is below 5 or the frame has fewer than 15 bytes. The checks use the header
 bytes and the length alone, so a frame with a bad status is decided like a
 good one and its status is handled at egress or in the punt copy.
 
-Every frame that is not an enabled ARP or link-local frame (below) is checked
+Every frame that does not take the ARP or link-local order (below) is checked
 in this order:
 
 =====  =========================================================  =========================
@@ -140,8 +141,9 @@ Order  Check fails when                                           Counter
        or the total length (bytes 16 and 17) is below 4 x IHL
 5      the ones' complement sum of the header words is not        ``CNT_DROP_CHECKSUM``
        0xFFFF
-6      TTL (byte 22) is 0 or 1, checked here only while the       ``CNT_DROP_TTL``
-       local, TTL and no-route reasons are all disabled
+6      TTL (byte 22) is 0 or 1, checked here while the local,     ``CNT_DROP_TTL``
+       TTL and no-route reasons are all disabled, and otherwise
+       when the frame fails check 7 or 8
 7      the destination address (bytes 30 to 33) is 0.0.0.0, or    ``CNT_DROP_DEST``
        224.0.0.0 or above
 8      ``table_valid`` is 0 when the lookup starts                ``CNT_DROP_NO_TABLE``
@@ -159,29 +161,36 @@ no route       any         punt no route if enabled, else ``CNT_DROP_TTL`` for
                            TTL 0 or 1 and ``CNT_DROP_NO_ROUTE`` above
 =============  ==========  ======================================================
 
-The TTL check moves behind the lookup as soon as one of the local, TTL and
-no-route reasons is enabled, because a frame to the router itself with TTL 1
-must reach the host. With all three disabled it keeps its place, so with
-every reason disabled the decision is the one of the router without a host
-path, except that a host route is dropped for no route instead of forwarded.
+The TTL check moves behind the lookup only when one of the local, TTL and
+no-route reasons is enabled and the frame passes checks 7 and 8, because a
+frame to the router itself with TTL 1 must reach the host. A frame with TTL 0
+or 1 that fails check 7 or 8 counts in ``CNT_DROP_TTL`` whatever is enabled,
+so only the lookup result can turn such a frame into a punt (review row P8).
+With all three reasons disabled the check keeps its place, so with every
+reason disabled the decision is the one of the router without a host path,
+except that a host route is dropped for no route instead of forwarded.
 
-An ARP frame (bytes 12 and 13 are 0x0806) takes its own order while the ARP
-reason is enabled, whatever its destination address:
+While the ARP reason is enabled, an ARP frame (bytes 12 and 13 are 0x0806)
+whose destination address is ff:ff:ff:ff:ff:ff or ``PORT_MAC`` of the
+ingress port takes its own order:
 
 =====  =========================================================  =========================
 Order  Check fails when                                           Outcome
 =====  =========================================================  =========================
 1      the frame has fewer than 42 bytes                          ``CNT_DROP_SHORT``
-2      bytes 0 to 5 are neither ``PORT_MAC`` nor                  ``CNT_DROP_DA``
-       ff:ff:ff:ff:ff:ff
 8      ``table_valid`` is 0 when the lookup starts                ``CNT_DROP_NO_TABLE``
 9      the lookup of the target address (bytes 38 to 41) finds    ``CNT_DROP_NOT_IPV4``
        no host route
 =====  =========================================================  =========================
 
-An ARP frame that passes all four is punted with the ARP reason. Its lookup
-latches a bank like any other. With the ARP reason disabled, an ARP frame is
-checked in the first order and dropped at check 2 or 3 as before.
+An ARP frame that passes all three is punted with the ARP reason. Its lookup
+latches a bank like any other. The opcode, hardware type and protocol type are
+not checked, so every ARP frame whose target is a router address is punted,
+and the host checks them. Any other ARP frame, and every ARP frame while the
+reason is disabled, is decided in the first order like any frame that is not
+IPv4. It counts in ``CNT_DROP_NOT_IPV4`` at check 3 when it passes checks 1
+and 2, which includes a link-local multicast destination address while the
+link-local reason is enabled, and in ``CNT_DROP_DA`` otherwise.
 
 A frame whose destination address is 01:00:5E:00:00:xx (any xx) meets check 1
 as usual and passes check 2 while the link-local reason is enabled. It then
@@ -196,10 +205,11 @@ a descriptor, because it is dropped after its lookup or punted, takes one off
 that bank's in-flight count when the drain or the punt path takes it.
 
 A punt leaves the engine on its punt output with the head chunk, the reason
-and a policer cost. The cost of an IPv4 punt is the total length (bytes 16 and
-17) plus 18, at most 1522, which is the frame length of a frame without
-padding. An ARP punt costs 1. The engine counts no event for a punt, because
-the punt path counts its outcome (*Host packet path*).
+and a cost, the total length (bytes 16 and 17) plus 18, at most 1522, for an
+IPv4 punt and 1 for ARP. The policers use the cost of ARP alone, because they
+charge an IPv4 punt by the ring room of its record (*Policers*). The engine
+counts no event for a punt, because the punt path counts its outcome (*Host
+packet path*).
 
 The egress sends a forwarded frame with these changes, all within its first
 32 bytes:
@@ -369,11 +379,13 @@ exhaustion testbench (*Verification*, *Buffer exhaustion*).
 The host packet path holds chunks outside the egress queues, which the floors
 above do not count:
 
-* the punt queue and the punt follower, at most 9 frames of 24 chunks, 216
-  chunks (a punted frame still arriving is already counted as its writer's
-  open frame),
+* the punt queue with the frame being copied, at most 8 frames of 24 chunks,
+  192 chunks (a punted frame still arriving is already counted as its
+  writer's open frame),
 * the host writer's frame, admitted for at most 24 chunks and held until the
-  crossbar takes its descriptor,
+  crossbar takes its descriptor. The host writer copies one frame at a time
+  and asks admission for the next frame only after the crossbar has taken
+  the descriptor before, so it never holds two frames (review row P6),
 * chunks that the follower has freed and the free list has not taken yet, at
   most 2,
 * an injected frame dropped at the queue limit. The host needs more than
@@ -383,25 +395,25 @@ above do not count:
 A head that a full ring sends from the punt queue to the drain leaves the
 queue as it joins the drain, and we count the two bounds side by side on that
 ground, which is as unproved as D itself. Together these lower every floor
-by 266 chunks, to 2280 - H1 and 2280 - H8, with
-2280 = 3072 - 24 - 314 - 23 - 168 - 23 - 24 - 216. The model does not know
-the host path, so its least V is taken less the same 266 chunks:
+by 192 + 24 + 2 + 24 = 242 chunks, to 2304 - H1 and 2304 - H8, with
+2304 = 3072 - 24 - 314 - 23 - 168 - 23 - 24 - 192. The model does not know
+the host path, so its least V is taken less the same 242 chunks:
 
 =====  ===============  ===============  ================  ==================
 k      floor of V,      floor of V,      least V in the    refusal with the
-       one count        any order        model, less 266   host path
+       one count        any order        model, less 242   host path
 =====  ===============  ===============  ================  ==================
-0      2088             2088             2564              cannot happen
-1      1064             809              1839              cannot happen
-2      552              10               1280              not ruled out
-3      242              none             963               not reached, open
-4      38               none             704               not reached, open
-5      none             none             554               not reached, open
-6      none             none             410               not reached, open
-7      none             none             288               not reached, open
-8      none             none             168               not reached, open
-9      none             none             75                not reached, open
-10     none             none             17                model below 24
+0      2112             2112             2588              cannot happen
+1      1088             833              1863              cannot happen
+2      576              34               1304              not ruled out
+3      266              none             987               not reached, open
+4      62               none             728               not reached, open
+5      none             none             578               not reached, open
+6      none             none             434               not reached, open
+7      none             none             312               not reached, open
+8      none             none             192               not reached, open
+9      none             none             99                not reached, open
+10     none             none             41                not reached, open
 11     none             none             none              model below 24
 12     none             none             none              model below 24
 13     none             none             none              model below 24
@@ -411,13 +423,15 @@ k      floor of V,      floor of V,      least V in the    refusal with the
 
 The refusal bound therefore does not hold as it stands. For k = 0 and 1 the
 floors stay more than 23 chunks above 24, so ``CNT_DROP_NO_BUFFER`` still
-cannot count. At k = 2 the floor over any schedule falls to 10 chunks, so a
-refusal there is no longer ruled out. From k = 10 on, the schedules of the
-model come below 24 once the punt path and the host writer hold their most
-at the same time, which needs the punt queue full of 1522-byte frames. With
-every punt reason disabled and no inject, the host path holds no chunk and
-the table above without it stands. The default ``QUEUE_FRACTION`` of 8 keeps
-168 chunks in the model.
+cannot count. At k = 2 the floor over any schedule is 276 - 242 = 34 chunks.
+That is above the 24 of a refusal but not by the 23 chunks that another
+writer's handover of its reservation can add for one cycle (above), which
+leaves 11, so a refusal at k = 2 is not ruled out. From k = 11 on, the
+schedules of the model come below 24 once the punt path and the host writer
+hold their most at the same time, which needs the punt queue full of
+1522-byte frames. With every punt reason disabled and no inject, the host
+path holds no chunk and the table above without it stands. The default
+``QUEUE_FRACTION`` of 8 keeps 192 chunks in the model.
 
 Scheduling and order
 ~~~~~~~~~~~~~~~~~~~~
@@ -700,7 +714,9 @@ so a punt waits for one round of the arbiter and the two cycles before each
 bucket fill, and longer only while a full drain queue holds back the punt
 path's drops. The policer of the punt's
 reason then passes it or turns it away (*Policers*). A punt that passes takes
-its tokens and goes to the punt queue, which has 8 places. A non-ARP punt
+its tokens and goes to the punt queue, which has 8 places. The frame being
+copied keeps its place, which is given back when its copy ends or its head
+goes to the drain, so the punt path holds at most 8 frames. A non-ARP punt
 needs at least 3 free places and an ARP punt one, so 2 places are kept for
 ARP. Every punt turned away goes to the drain and counts on its ingress port:
 
@@ -719,16 +735,28 @@ Policers
 ~~~~~~~~
 
 Each reason r has a token bucket with a rate (``POLICER_RATE`` r) and a burst
-(``POLICER_BURST`` r). A token is one byte for reasons 1 to 4 and one frame
-for ARP. The rate is in tokens per 1024 core cycles (13.1 us), with 8 integer
-and 16 fraction bits, so a rate of 1.0 is 76,294 tokens/s and the step is
-1.16 tokens/s. The burst is the bucket's ceiling in whole tokens. Every
-bucket is empty after a core reset and gains its rate once every 1024 cycles,
-capped at its burst. A punt passes when the whole tokens of its bucket are at
-least its cost (*Forwarding decision*), and the cost is then taken from the
-bucket. A burst below a frame's cost never passes that frame, so a byte
-reason in use needs a burst of at least 1522. A rate or burst of 0 polices
+(``POLICER_BURST`` r). A token is one byte of punt ring room for reasons 1 to
+4 and one frame for ARP. The rate is in tokens per 1024 core cycles
+(13.1 us), with 8 integer and 16 fraction bits, so a rate of 1.0 is 76,294
+tokens/s and the step is 1.16 tokens/s. The burst is the bucket's ceiling in
+whole tokens. Every bucket is empty after a core reset and gains its rate
+once every 1024 cycles, capped at its burst. A rate or burst of 0 polices
 every punt of its reason, which is the state after a core reset.
+
+An ARP punt passes when its bucket holds at least one whole token, and that
+token is taken. An IPv4 punt is decided at its header, before its length is
+known, so it needs and is charged 1552 bytes, the largest record (97 lines),
+when its head reaches the policer. The charge is corrected when the frame
+leaves the follower:
+
+* A frame that becomes visible gets back 1552 - 16 x n bytes, where n is the
+  number of lines of its record, 1 + ceil(L / 16).
+* A frame that is withdrawn, or whose head goes to the drain for ring full,
+  gets back the whole 1552.
+
+A bucket never holds more than its burst, a give-back included, so a burst
+below 1552 lets no IPv4 punt through and a byte reason in use needs a burst
+of at least 1552.
 
 The policers keep the punts within what the host can read over SPI. To read
 one frame the host reads ``PUNT_HEAD``, reads the frame's words in one window
@@ -749,58 +777,55 @@ total                   152 + 32w   107.56             1971.24
 ======================  ==========  =================  ===================
 
 The host therefore reads at most 9,297 frames of 64 bytes a second (595 kB/s)
-or 507 frames of 1518 bytes (770 kB/s), and nothing else in that time. Each
-window word crosses into the core in under 0.5 us, well inside the 5.12 us
-that its 32 bits take, so the burst runs at the full SCK rate. The figures
-assume that the interrupt tells the host of a frame. A host that polls
-``HOST_PATH_STATUS`` instead spends 10.68 us on every poll.
+or 507 frames of 1518 bytes (770 kB/s), and nothing else in that time. Every
+window word after the first has 4.96 us to cross into the core and back
+(*Interface*, *Window bursts*), far more than the 0.5 us it needs, so the
+burst runs at the full SCK rate. The figures assume that the interrupt tells
+the host of a frame. A host that polls ``HOST_PATH_STATUS`` instead spends
+10.68 us on every poll.
 
-A byte reason charges a frame its total length plus 18, which is the frame's
-length when it is 64 bytes or more and carries nothing after its IPv4 packet.
-Such a frame costs the host at most 1.68 us of SPI time a token (107.56 us
-for 64 bytes). A shorter packet is padded to 64 bytes by its sender but
-charged as little as 38 tokens (total length 20, the least that passes check
-4), which is 2.83 us a token. An ARP frame of 64 bytes costs 107.56 us, 38
-times the worst byte. With R_r the value of ``POLICER_RATE`` r, the punts stay
-within a share s of the SPI time (s at most 1, less whatever else the host
-reads and writes) when
+A visible frame of L bytes is charged the 16 x (1 + ceil(L / 16)) bytes of
+its record. A 64-byte frame is charged 80 bytes for 107.56 us of SPI time,
+1.345 us a byte, which is the most of any length (1.283 us at 1518 bytes), so
+a frame is charged what it costs the host however its sender pads it. An ARP
+frame counts one token, and its share of the SPI time is taken at 1552 bytes
+a frame, the record of the longest ARP frame. With R_r the value of
+``POLICER_RATE`` r, the punts stay within a share s of the SPI time (s at
+most 1, less whatever else the host reads and writes) when
 
-    R_1 + R_2 + R_3 + R_4 + 38 x R_0 <= 4.63 x s
+    R_1 + R_2 + R_3 + R_4 + 1552 x R_0 <= 9.74 x s
 
-This is the limit for the sum of the rates. With no padded packets the byte
-reasons could go to 7.80 x s.
+This is the limit for the sum of the rates (743,771 bytes/s at s = 1).
+Withdrawn frames and heads turned away for ring full cost the host nothing
+and are charged nothing.
 
-The limit does not hold for a sender that pads further. The charge comes from
-the total length, because the punt is decided at the header, before the
-frame's length is known. A frame that carries bytes after its IPv4 packet, or
-an ARP frame longer than 64 bytes, can cost up to 1.97 ms of SPI time for a
-charge of 38 tokens or one ARP token, and nothing charges the difference
-later. Such a sender can keep the ring fuller than the rates allow, and heads
-that then find no ring room go to the drain as ring full, ARP heads among
-them.
+The burst decides how much the ring must hold after an idle time. A copy for
+a reason other than ARP starts only with 194 free lines and an ARP copy with
+97 (*Punt copy*). In an empty ring the records of the byte reasons therefore
+always find room while they hold at most 318 lines (5088 bytes), and the 97
+lines that such a copy leaves free take one ARP record of any length or 19
+of 64 bytes. With B_r the value of ``POLICER_BURST`` r, the bursts of the
+byte reasons fit the ring when
 
-The burst decides how much the ring must hold after an idle time. A copy
-starts only with 97 free lines (*Punt ring*), so the ring holds 84 records of
-64-byte frames or 5 of 1518 bytes. A frame charged 38 tokens takes 5 lines,
-so the bursts of a full set of buckets fit the ring when
+    B_1 + B_2 + B_3 + B_4 <= 5088
 
-    B_1 + B_2 + B_3 + B_4 + 38 x B_0 <= 84 x 38 = 3192
-
-with B_r the value of ``POLICER_BURST`` r. Two byte reasons at a burst of 1522
-and an ARP burst of 3 meet it. Larger bursts are allowed, and a burst that the
-ring cannot hold loses its last frames as ring full, counted. A burst that
-arrives at line rate also meets the 8 queue places before the ring, which
-hold at most 6 heads other than ARP while the follower copies, and the rest
-count as punt full.
+Three byte reasons at the least burst of 1552 meet it. Larger bursts are
+allowed, and a burst that the ring cannot hold loses its last frames as ring
+full, counted, with their charge given back. A burst that arrives at line
+rate also meets the 8 queue places before the ring, which hold at most 6
+frames other than ARP, the one being copied included, and the rest count as
+punt full.
 
 Punt copy
 ~~~~~~~~~
 
-The punt follower takes the heads of the punt queue one at a time. It starts a
-copy only when the ring has room for a header line and 96 data lines (1552
-bytes). A head that finds less room goes to the drain and counts in
-``CNT_PUNT_FULL``, so a punted frame never holds chunks while the host is slow
-or stopped (review row H6).
+The punt follower takes the heads of the punt queue one at a time. It starts
+the copy of an ARP frame only with 97 free lines in the ring, room for a
+header line and 96 data lines (1552 bytes), and the copy of a frame of any
+other reason only with 194, its own record and one kept for ARP (review row
+P4). A head that finds less room goes to the drain and counts in
+``CNT_PUNT_FULL``, so a punted frame never holds chunks while the host is
+slow or stopped (review row H6).
 
 The follower reads each chunk's link first, then the chunk's data words with
 closed reads (``read_open`` 0), writes the words into the ring and frees the
@@ -824,14 +849,16 @@ therefore sees only good frames of 64 to 1522 bytes. The words that the
 follower reads are decoded and counted in ``CNT_ECC_CORRECTED`` and
 ``CNT_ECC_UNCORRECTABLE`` as any data read is.
 
-The follower shares reader place 8 of the chunk store with the drain, and the
-drain keeps priority. The follower's request is taken only in a cycle in which
-the drain presents none on reader 8, and once captured it keeps the place
-until it is decided. Its data reads go at place 8 of the data round robin,
-which the drain does not use for data, and never take first-word priority.
-Its link reads take the drain's place of the link round robin. Its frees go to
-the free list as a tenth source at the lowest priority, and the heads that the
-punt path turns away reach the drain as a seventeenth source.
+The follower shares reader place 8 of the chunk store with the drain. Whenever
+both ask, the place alternates between them request by request, and a grant
+goes to the owner of the request that was captured. A captured request keeps
+the place until it is decided, so neither keeps the other off place 8 for more
+than one held request (review row P1). Its data reads go at place 8 of the
+data round robin, which the drain does not use for data, and never take
+first-word priority. Its link reads take the drain's place of the link round
+robin. Its frees go to the free list as a tenth source at the lowest priority,
+and the heads that the punt path turns away reach the drain as a seventeenth
+source.
 
 Punt ring
 ~~~~~~~~~
@@ -840,18 +867,19 @@ The ring has 512 lines of 128 bits (8 KiB). A frame of L bytes is stored as a
 record of a header line and ceil(L / 16) data lines, in ring order, wrapping
 from line 511 to line 0. Byte b of the frame is in data line floor(b / 16),
 bits 127 - 8 x (b mod 16) down to 120 - 8 x (b mod 16), so the first byte of a
-line is in bits 127:120 and each 32-bit window word has its first byte in
-bits 31:24. The header line holds the header word that ``PUNT_HEAD`` shows. A
-record takes 5 lines at 64 bytes, 96 at 1518 bytes and 97 at 1522 bytes.
+line is in bits 127:120 and each 32-bit window word has its first byte in bits
+31:24. The header line holds the header word that ``PUNT_HEAD`` shows, in bits
+127:96. A record takes 5 lines at 64 bytes, 96 at 1518 bytes and 97 at 1522
+bytes.
 
 The host reads the oldest visible frame through ``PUNT_WINDOW`` and removes it
 with ``PUNT_RELEASE``, which frees its lines. A read of window word i returns
 bytes 4i to 4i + 3 of that frame, byte 4i in bits 31:24, with zeros for bytes
-past its length. With no visible frame, or for a word past the frame's last
-(i at least ceil(L / 4)), the read returns 0 without reading the ring, so a
-burst that runs on never reads a line that the follower is writing (review
-row H8). The follower writes only behind the newest record and starts only
-with 97 free lines, so it never writes a line of a visible frame. A frame
+past its length. With no visible frame, or for a word past the frame's last (i
+at least ceil(L / 4)), the read returns 0 without reading the ring, so a burst
+that runs on never reads a line that the follower is writing (review row H8).
+The follower writes only behind the newest record and starts only with at
+least 97 free lines, so it never writes a line of a visible frame. A frame
 leaves the ring only when the host releases it, so an access that the host
 cuts short repeats the frame and never skips one.
 
@@ -868,15 +896,19 @@ is discarded. The descriptor is refused when
 
 * its length is outside 60 to 1518 bytes,
 * the core-reset bit of ``HOST_PATH_STATUS`` is set (review row H7),
-* the frame needs more words, ceil(L / 4), than the room, or
+* the frame needs more words, ceil(L / 4), than the room,
+* window words 0 to ceil(L / 4) - 1 were not each written, in order, since
+  the last descriptor, core reset or discarded window write (review row P2),
+  or
 * the descriptor FIFO already holds 4 descriptors.
 
 A refused descriptor counts in ``CNT_INJECT_REFUSED`` of its egress port and
-sets the refused bit of ``HOST_PATH_STATUS``. An accepted one commits the
-frame's words and moves the write pointer on by ceil(L / 4) words. The
-length range keeps every injected frame within 64 to 1522 bytes on the wire
-and within 24 chunks, the count that the egress queue gives a frame (review
-row H2).
+sets bit 2 of ``HOST_PATH_STATUS``. An accepted one clears that bit, commits
+the frame's words and moves the write pointer on by ceil(L / 4) words. The bit
+therefore shows the result of the last descriptor written, and a read does not
+change it (review row P7). The length range keeps every injected frame within
+64 to 1522 bytes on the wire and within 24 chunks, the count that the egress
+queue gives a frame (review row H2).
 
 The host writer copies the committed frames into the chunk buffer one at a
 time, in the order of their descriptors:
@@ -902,7 +934,8 @@ after its last link.
 
 The egress port queues a raw descriptor under the queue limit like any other,
 counting it 24 chunks until its last link is read, and drops it to the drain
-with ``CNT_DROP_QUEUE_LIMIT`` over the limit. A raw frame is complete when it
+over the limit. Such a frame counts only in ``CNT_DROP_QUEUE_LIMIT`` of the
+egress port, beside its ``CNT_INJECTED``. A raw frame is complete when it
 is queued, so it starts as soon as it is picked and leaves the writer records
 of *Scheduling and order* as they are. It is sent as written, with no
 next-hop MAC read, no rewrite and no change of an in-flight count, and the
@@ -921,7 +954,7 @@ follower and the host writer in place, each in its own section:
   margin*).
 * The drain's budget of one chunk every three cycles does not hold while the
   follower keeps reader 8 on a frame still arriving (*Drain*).
-* The refusal floors fall by 266 chunks, and a refusal is ruled out only for
+* The refusal floors fall by 242 chunks, and a refusal is ruled out only for
   ``QUEUE_FRACTION`` 0 and 1 while the host path is in use (*Refusal at
   admission*).
 
@@ -1075,14 +1108,18 @@ These are the waits the budgets below use:
   byte.
 * Drain link reads: the drain's two readers share the ninth place of the
   link round robin, so a drain link read waits at most 8 + 1 + 8 = 17 cycles
-  when the other drain reader goes first.
+  when the other drain reader goes first. On reader 8 a follower read can add
+  at most one place-8 turn to that wait (*Drain with the punt follower*).
 * Allocations, admissions and frees: one per cycle each, round robin.
-* Punt follower: its requests go on reader 8 in cycles in which the drain
-  presents none there. Its data reads take place 8 of the data round robin,
-  which no other reader uses for data and which the 8 cycles in turn above
-  already count, and never take first-word priority. Its link reads share the
-  drain's place of the link round robin and wait at most 17 cycles as the
-  drain's do. No egress read waits longer for them.
+* Punt follower: its requests go on reader 8, which alternates between the
+  drain and the follower request by request whenever both ask. A grant goes
+  to the owner of the captured request, and neither keeps the other off the
+  place for more than one held request. Its data reads take place 8 of the
+  data round robin, which no other reader uses for data and which the 8
+  cycles in turn above already count, and never take first-word priority.
+  Its link reads share the drain's place of the link round robin and wait at
+  most 17 cycles there as the drain's do, after at most one place-8 turn of
+  the drain. No egress read waits longer for them.
 * Host writer: admission, allocation, buffer word, link entry and descriptor
   are each granted only in a cycle in which no port request of the same kind
   is present (captured, for the write path and the link table), and it never
@@ -1457,17 +1494,21 @@ queue of 128 heads still covers the longest wait with them, 74 heads of the
 four free ports, one from each tied port and 8 from the punt queue, 86 in
 all.
 
-The follower takes reader 8 only in a cycle in which the drain presents no
-request on it, but a request of the follower that the store has captured
-keeps the place until it is decided, so the drain's next request on reader 8
-waits for one read of the follower. A data read of the follower is decided
-within 2 + 16 cycles and a link read of a complete chunk within 2 + 17. A link
-read of a chunk that its writer is still filling is one read too, but it
-lasts until the writer writes that link, up to the chunk's 40 cycles of
-arrival and its 20 cycles of link wait (*Arbitration and waits*). A punted
-frame is decided at its header, so the follower usually copies it while it
-arrives, and for most of that frame's arrival, up to 963.8 cycles at 1522
-bytes, the drain has only its second reader.
+Reader 8 alternates between the drain and the follower request by request
+whenever both ask, and a captured request keeps the place until it is
+decided, so a follower read adds at most one place-8 turn to a drain link
+read on reader 8. A data read of the follower is decided within 2 + 16
+cycles and a link read of a complete chunk within 2 + 17. A link read of a
+chunk that its writer is still filling is one read too, but it lasts until
+the writer writes that link, up to the chunk's 40 cycles of arrival and its
+20 cycles of link wait (*Arbitration and waits*). The drain's own held link
+reads delay the follower in the same way, one turn each, so neither reader
+is kept off the place for longer. A punted frame is decided at its header,
+so the follower copies it while it arrives or just after. While it follows
+an arriving frame, its link read of each chunk is held for most of that
+chunk's 40 cycles, and for most of that frame's arrival, up to 963.8 cycles
+at 1522 bytes, the drain has its second reader and one read on reader 8
+between two reads of the follower.
 
 The built drain has not been measured on one reader. With one reader and four
 chains, before the second reader was added, it freed a chunk every 3.12
@@ -1477,17 +1518,20 @@ while the follower holds reader 8 on an arriving frame the drain keeps up
 with seven ports of dropped 65-byte frames with 10 % of margin instead of
 26 %, and the budget of one chunk every three cycles does not hold as it
 stands. If a live chain of the drain holds the second reader in the same
-time, the drain frees nothing until one of the two links is written. This is
-the case of three live chains that the measurements above leave out.
+time, the drain frees chunks only in its turns on reader 8 between the
+follower's held reads, one read each, until one of the held links is written.
+This is the case of three live chains that the measurements above leave out.
 
-Over time the follower's share is small. It copies only into ring room, which
-only the host's releases and the withdrawn frames give back. At the read
-rates of *Policers* it holds reader 8 on arriving frames for about
-507 x 12.3 us = 6.2 ms a second with 1518-byte frames, and more while
-punted frames end bad and are withdrawn. The one-reader rate,
-3.44 cycles a chunk, still takes a backlog off faster than four free ports add
-to it (one chunk every 6.6 cycles), so D <= 314 of *Refusal at admission*
-stands. To keep the budget itself, the follower would have to give reader 8
+Over time the follower's share is small. It copies one frame at a time, and
+its copies are bounded by the policers and the ring. It copies only into ring
+room, which only the host's releases and the withdrawn frames give back. At
+the read rates of *Policers* it holds reader 8 on arriving frames for about
+507 x 12.3 us = 6.2 ms a second with 1518-byte frames. Withdrawn frames give
+back their charge and their room, so a port whose punted frames end bad can
+keep the follower on arriving frames for as long as it sends them. The
+one-reader rate, 3.44 cycles a chunk, still takes a backlog off faster than
+four free ports add to it (one chunk every 6.6 cycles), so D <= 314 of
+*Refusal at admission* stands. To keep the budget itself, the follower would have to give reader 8
 back while its link read is held, for example by asking for a chunk's link
 only once its writer's progress shows the next chunk begun.
 
@@ -1548,7 +1592,7 @@ causes three (received frames and bytes and one punt outcome), and an
 injected frame at most three (``CNT_INJECTED`` and the transmit counters).
 With eight ports at minimum frame size that is 8 x 5 / 52.5 = 0.76 updates
 per cycle, plus the rare ECC events and one host read per SPI access. Events
-between two visits add up in the accumulator. A round takes 3.5 us, in which
+between two visits add up in the accumulator. A round takes 3.51 us, in which
 a port at line rate brings at most 6 frames and 439 bytes, against the 62
 events and 16,383 bytes that an accumulator holds, so none is lost. A
 preamble or SFD error can come every second receive cycle, at most 220 in a
@@ -2499,7 +2543,8 @@ while ``CONTROL`` bit 0 is set, or while the core's ready flag, synchronized
 into the management domain, is low. It decides each core register access when
 it issues the request, after the last address bit. A refused access is a
 discarded write or a read of zero, sets the refused flag of the status byte
-and ``STATUS``, and adds one to ``REFUSED_COUNT``.
+and ``STATUS``, and adds one to ``REFUSED_COUNT``. Each word of a window burst
+counts as an access of its own (*Interface*, *Window bursts*).
 
 A core access crosses with a four-phase handshake. The management side raises
 ``request`` with the address and data held stable, the core performs the
@@ -2551,8 +2596,9 @@ The host path is built so that such an access does no harm:
   frame can be punted before the host enables a reason again.
 * An inject burst cut by the reset can leave later words in the new ring
   behind missing ones. The descriptor that follows is refused, because bit 0
-  of ``HOST_PATH_STATUS`` is set until the host writes it, so the frame never
-  leaves with stale words (review row H7). The host clears the bit once it
+  of ``HOST_PATH_STATUS`` is set until the host writes it and because its
+  words were not all written in order since the reset, so the frame never
+  leaves with stale words (review rows H7 and P2). The host clears the bit once it
   has written its settings again and then writes the whole frame again.
 
 The first access after a core reset finds bit 0 of ``HOST_PATH_STATUS`` set,

@@ -552,12 +552,13 @@ Signal                       Dir   Meaning
 ``punt_ready[p]``            out   the punt is taken in this cycle
 ``punt_head[p]``             in    head chunk of the frame
 ``punt_reason[p]``           in    ``punt_reason_t``
-``punt_cost[p]``             in    11 bits: total length + 18 up to 1522, 1 for ARP
+``punt_cost[p]``             in    11 bits: total length + 18 up to 1522, 1 for ARP; only
+                                   the ARP cost is used, an IPv4 punt is charged 1552
 ``policer_rate[r]``          in    ``POLICER_RATE`` r, 24 bits
 ``policer_burst[r]``         in    ``POLICER_BURST`` r, 16 bits
 ``punt_window_read``         in    pulse: read of window word ``punt_window_index``
 ``punt_window_index``        in    9 bits
-``punt_window_valid``        out   pulse, at most 4 cycles after ``punt_window_read``, with
+``punt_window_valid``        out   pulse, 3 cycles after ``punt_window_read``, with
                                    ``punt_window_data``
 ``punt_window_data``         out   32 bits, 0 for a word past the frame or with none visible
 ``punt_release``             in    pulse: release of the oldest visible frame
@@ -610,10 +611,11 @@ Signal                       Dir   Meaning
 ``punt_return_link_valid``   in    pulse: a link on ``return_link``, 3 cycles after the grant
 ===========================  ====  ==========================================================
 
-The store keeps place 8 with the drain and gives it to the follower in the
-cycle after one in which the drain does not ask. A follower request then
-keeps the place until its grant, and the drain has it back in the next cycle.
-The place changes owner only when the store holds no undecided request of
+Whenever the drain and the follower both ask, the store gives place 8 to
+them in turn, request by request. A captured request keeps the place until
+its grant, and a grant goes to the owner of the captured request, so neither
+keeps the other off the place for more than one held request. The place
+changes owner only when the store holds no undecided request of
 the old owner in its capture or compare stage, so every grant and return of
 the place belongs to the owner of the cycle of its grant. A data read of the
 follower never has ``read_open`` or ``read_first`` set, because the follower
@@ -678,7 +680,9 @@ Signal                         Dir   Meaning
 
 The free list admits the host writer only in a cycle with no port admission
 candidate and allocates to it only in a cycle with no port allocation
-request. The chunk store grants its word writes only in a cycle in which no
+request. It raises ``host_admit_request`` for a frame only after the crossbar
+has taken the descriptor of the frame before, so it never holds the chunks of
+two frames. The chunk store grants its word writes only in a cycle in which no
 port write request is captured, and its link writes at the lowest priority.
 The crossbar offers its descriptor to an egress port only in a cycle in which
 no engine offers one to that port. The host writer has no pointer-table
