@@ -124,7 +124,7 @@ class HostBuilder(ms.Builder):
 
     # HOST PATH CONFIGURATION
     def host_path(self, enables=ALL_REASONS, arp_rate=20_000, arp_burst=8, byte_rate=1_000_000,
-                  byte_burst=4000, rates=None, at=0):
+                  byte_burst=16_000, rates=None, at=0):
         """Policers, PUNT_CONTROL and the reset-seen bit cleared; rates maps a reason to (rate, burst)."""
         settings = {ARP: (arp_rate, arp_burst)}
         settings.update({reason: (byte_rate, byte_burst) for reason in (LINK_LOCAL, LOCAL, TTL, NO_ROUTE)})
@@ -259,8 +259,10 @@ def case_tb_host_path(b):
     # A few ARP requests and pings answered on ports 0 and 1, one punt of
     # each other reason and a refused and two accepted injects, beside
     # flows from ports 2 and 3 to idle ports 6 and 7
-    start = b.configure_host(poll_ns=20_000, arp_rate=20_000, byte_rate=1_000_000)
-    at = start + 100_000
+    # The buckets start empty, and each IPv4 punt needs 1552 bytes of them at
+    # its head, so the punts wait until 300 us of the byte rate have filled them.
+    start = b.configure_host(poll_ns=20_000, arp_rate=20_000, byte_rate=15_000_000)
+    at = start + 300_000
     specials = {
         0: [(at, b.arp_request(0, router_address(0))),
             (at + 40_000, b.echo_request(0, router_address(0), 98)),
@@ -288,7 +290,7 @@ def case_tb_host_path(b):
 def case_host_answer_linerate(b):
     # Every port forwards at line rate to the next one and sends an ARP
     # request and a ping for its router address among its frames
-    start = b.configure_host(byte_rate=400_000, byte_burst=3100)
+    start = b.configure_host(byte_rate=400_000, byte_burst=16_000)
     stop = start + ms.scaled(b, 5000, 500)
     for port in range(NUM_PORTS):
         middle = (start + stop) // 2
@@ -307,7 +309,7 @@ def case_host_punt_reasons(b):
     # reason enabled, then with ARP and local alone, then with none, beside
     # flows to idle ports. A PUNT_CONTROL write can wait for the control
     # plane's answer to a frame, so the next phase's frames begin 1 ms after it.
-    start = b.configure_host(byte_rate=1_000_000, byte_burst=4000)
+    start = b.configure_host(byte_rate=1_000_000, byte_burst=40_000)
     phase = ms.scaled(b, 3000, 1500)
     rng = b.rng
 
@@ -577,7 +579,7 @@ def case_host_burst_past_end(b):
     # Frames without a route from ports 0 to 3, so that a copy is often
     # writing behind the frame that the host reads to four words past its
     # end, and ports 4 to 7 at line rate to each other
-    start = b.configure_host(poll_ns=2000, answer=0, byte_rate=4_000_000, byte_burst=6000)
+    start = b.configure_host(poll_ns=2000, answer=0, byte_rate=4_000_000, byte_burst=16_000)
     stop = start + ms.scaled(b, 6000, 1000)
     rng = b.rng
     for port in range(4):
