@@ -146,11 +146,31 @@ module inject_path
     .read_data    (ring_read_data)
   );
 
+  // WORD SEQUENCE
+  // A frame must be written as one run of words from index 0 since the last
+  // descriptor, so a descriptor never commits stale words of an earlier burst.
+  // A descriptor in the same cycle as a window write wins, and the word
+  // counts for no frame.
+  logic [9:0]          expected_index;     // words written in order
+  logic                broken;             // a gap, repeat or discarded word
+
+  always_ff @(posedge core_clk)
+    if (core_reset || offered) begin
+      expected_index <= '0;
+      broken         <= 1'b0;
+    end else if (window_valid) begin
+      if (ring_write && window_index == expected_index)
+        expected_index <= expected_index + 1'b1;
+      else
+        broken <= 1'b1;
+    end
+
   // DESCRIPTOR CHECKS
   logic                fifo_full;
   logic                refuse;
 
-  assign refuse = !length_ok || host_path_reset_seen || (RING_W+1)'(offered_words) > ring_room || fifo_full;
+  assign refuse = !length_ok || host_path_reset_seen || (RING_W+1)'(offered_words) > ring_room || fifo_full
+                  || broken || offered_words > expected_index;
   assign accept = offered && !refuse;
 
   always_ff @(posedge core_clk)

@@ -72,6 +72,11 @@ rtl_plants=(
   "refused_port lengths refused_count s/NUM_PORTS'(1) << offered_port : '0;/NUM_PORTS'(1) : '0;/"
   "read_past collision ram_collision s/assign ring_read         = state == H_GATHER \&\& !lane\[3\] \&\& lane_valid;/assign ring_read         = state == H_GATHER \&\& !lane[3];/"
   "reset_kept reset reset s/      state              <= H_IDLE;/      state              <= state_next;/"
+  "order_ignored stale stale s/if (ring_write \&\& window_index == expected_index)/if (ring_write)/"
+  "discard_counted stale stale s/if (ring_write \&\& window_index == expected_index)/if (window_index == expected_index)/"
+  "count_ignored stale stale s/ || broken || offered_words > expected_index;/ || broken;/"
+  "count_kept_on_refusal stale stale s/if (core_reset || offered) begin/if (core_reset || accept) begin/"
+  "count_kept_on_reset stale stale s/if (core_reset || offered) begin/if (offered) begin/"
 )
 started=0
 for line in "${rtl_plants[@]}"; do
@@ -90,7 +95,7 @@ done
 wait
 
 # RUNS
-tests=(lengths room reset collision)
+tests=(lengths room reset collision stale)
 {
   for test in "${tests[@]}"; do
     echo "$test obj +test=$test +verilator+seed+$seed"

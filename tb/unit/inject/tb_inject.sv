@@ -88,6 +88,8 @@ module tb_inject;
   int   injected_want [NUM_PORTS];
   int   refused_seen [NUM_PORTS];
   int   refused_want [NUM_PORTS];
+  int   host_next_index;       // window words written in order since the last descriptor
+  bit   host_broken;           // a write out of that order or past the window
 
   // STORE MODEL
   logic [WORD_W-1:0] store_data [NUM_CHUNKS][2];
@@ -364,6 +366,10 @@ module tb_inject;
   // writes a frame, as a driver would, then writes the words and the
   // descriptor and sees the refusal bit.
   task automatic host_write(input int index, input logic [31:0] data);
+    if (index == host_next_index && index < (INJECT_MAX_BYTES + 3) / 4)
+      host_next_index++;
+    else
+      host_broken = 1;
     @(negedge core_clk);
     inject_window_write = 1'b1;
     inject_window_index = 10'(index);
@@ -389,8 +395,6 @@ module tb_inject;
   // Writes the frame's words, the pad bytes of its last word at random, and
   // then its descriptor. want_refused: -1 no expectation, else the outcome.
   task automatic host_inject(input Frame frame, input int want_refused = -1, input bit wait_room = 1);
-    int  refusals = 0;
-    bit  rule_refuses;
     if (wait_room) begin
       int waited = 0;
       while ((int'(inject_room) < frame.words || inject_waiting == 3'd4) && waited < HOST_WAIT && !stuck) begin
@@ -401,14 +405,27 @@ module tb_inject;
       check("completion", waited < HOST_WAIT, $sformatf("no room for frame %0d of %0d words: room %0d, %0d waiting",
                                                          frame.id, frame.words, inject_room, inject_waiting));
     end
-    for (int i = 0; i < frame.words && i < RING_WORDS; i++) begin
-      logic [31:0] word = $urandom;
-      for (int b = 0; b < 4; b++)
-        if (4 * i + b < frame.length)
-          word[31 - 8 * b -: 8] = frame.bytes[4 * i + b];
-      host_write(i, word);
-    end
-    rule_refuses = frame.length < INJECT_MIN_BYTES || frame.length > INJECT_MAX_BYTES || host_path_reset_seen;
+    for (int i = 0; i < frame.words && i < RING_WORDS; i++)
+      host_write(i, frame_word(frame, i));
+    host_offer(frame, want_refused);
+  endtask
+
+  function automatic logic [31:0] frame_word(input Frame frame, input int index);
+    logic [31:0] word = $urandom;
+    for (int b = 0; b < 4; b++)
+      if (4 * index + b < frame.length)
+        word[31 - 8 * b -: 8] = frame.bytes[4 * index + b];
+    return word;
+  endfunction
+
+  // Writes the descriptor of a frame whose words are written.
+  task automatic host_offer(input Frame frame, input int want_refused = -1);
+    int  refusals = 0;
+    bit  out_of_order = host_broken || host_next_index < frame.words;
+    bit  rule_refuses = frame.length < INJECT_MIN_BYTES || frame.length > INJECT_MAX_BYTES || host_path_reset_seen
+                        || out_of_order;
+    host_next_index = 0;
+    host_broken = 0;
     @(negedge core_clk);
     inject_descriptor_write = 1'b1;
     inject_descriptor = {frame.high, 1'b0, 3'(frame.port), 1'b0, 11'(frame.length)};
@@ -426,7 +443,8 @@ module tb_inject;
     frame.refused = refusals != 0;
     if (rule_refuses)
       check("refusal", frame.refused, $sformatf("frame %0d of %0d bytes%s accepted", frame.id, frame.length,
-                                                 host_path_reset_seen ? " with the reset bit set" : ""));
+                                                 host_path_reset_seen ? " with the reset bit set"
+                                                 : out_of_order ? " with its words out of order" : ""));
     if (want_refused >= 0)
       check("refusal", frame.refused == want_refused,
             $sformatf("frame %0d of %0d bytes %s, room %0d, waiting %0d", frame.id, frame.length,
@@ -465,6 +483,8 @@ module tb_inject;
     accepted.delete();
     done_due.delete();
     admitted = 0;
+    host_next_index = 0;
+    host_broken = 0;
     writes_open = 0;
     last_link_seen = 0;
     admit_wait = -1;
@@ -536,6 +556,10 @@ module tb_inject;
     refuse_percent = 20;
     wait_delivered(100000);
 
+    // The lost words leave the run broken, so the next frame is refused
+    // however it is written.
+    host_inject(make_frame(60, 6, 0), 1);
+
     // FIFO FULL
     refuse_percent = 100;
     host_inject(make_frame(60, 6, 0), 0);
@@ -570,7 +594,91 @@ module tb_inject;
         @(negedge core_clk);
       end
       inject_window_write = 1'b0;
+      host_broken = 1;
+      host_offer(make_frame(60, n % NUM_PORTS, 0), 1);
     end
+    wait_delivered(100000);
+  endtask
+
+  // WORD RUNS
+  // Each broken run is followed by a descriptor that must be refused, and
+  // the next frame written from word 0 must be accepted.
+  task automatic stale_offer(input Frame frame, input bit want_refused, input string text);
+    host_offer(frame, -1);
+    check("stale", frame.refused == want_refused, $sformatf("frame %0d of %0d bytes %s: %s", frame.id, frame.length,
+                                                             frame.refused ? "refused" : "accepted", text));
+  endtask
+
+  task automatic stale_frame(input Frame frame, input string text);
+    for (int i = 0; i < frame.words; i++)
+      host_write(i, frame_word(frame, i));
+    stale_offer(frame, 0, text);
+  endtask
+
+  task automatic scenario_stale();
+    Frame frame;
+    set_pace(20, 30);
+
+    // GAP
+    frame = make_frame(100, 1, 0);
+    for (int i = 0; i <= frame.words; i++)
+      if (i != 7)
+        host_write(i, frame_word(frame, i));
+    stale_offer(frame, 1, "word 7 missing, word 25 written instead");
+    stale_frame(make_frame(100, 1, 0), "written in order after a refused run");
+
+    // REPEAT
+    frame = make_frame(120, 2, 1);
+    for (int i = 0; i < frame.words; i++) begin
+      host_write(i, frame_word(frame, i));
+      if (i == 10)
+        host_write(i, frame_word(frame, i));
+    end
+    stale_offer(frame, 1, "word 10 written twice");
+    stale_frame(make_frame(120, 2, 1), "written in order after a refused run");
+
+    // OUT OF ORDER
+    frame = make_frame(200, 3, 0);
+    for (int i = 0; i < frame.words; i++)
+      host_write(i == 5 ? 6 : i == 6 ? 5 : i, frame_word(frame, i == 5 ? 6 : i == 6 ? 5 : i));
+    stale_offer(frame, 1, "words 5 and 6 swapped");
+    stale_frame(make_frame(200, 3, 0), "written in order after a refused run");
+
+    // CUT SHORT
+    frame = make_frame(400, 4, 1);
+    for (int i = 0; i < frame.words - 30; i++)
+      host_write(i, frame_word(frame, i));
+    stale_offer(frame, 1, "burst ended 30 words early");
+    stale_frame(make_frame(400, 4, 1), "written in order after a refused run");
+    wait_delivered(100000);
+
+    // PAST THE ROOM
+    // Two frames held in admission leave a room of 264 words. The run goes on
+    // in order to word 264, which is lost, so the 60-byte frame before it is
+    // refused although its own 15 words are all in.
+    refuse_percent = 100;
+    host_inject(make_frame(1518, 5, 0), 0);
+    wait_admission();
+    host_inject(make_frame(1518, 6, 1), 0);
+    check("room", inject_room == 11'd264, $sformatf("room %0d, want 264", inject_room));
+    frame = make_frame(60, 7, 0);
+    for (int i = 0; i <= 264; i++)
+      host_write(i, frame_word(frame, i));
+    host_broken = 1;
+    stale_offer(frame, 1, "word 264 lost past the room");
+    stale_frame(make_frame(60, 7, 0), "written in order after the lost word");
+    refuse_percent = 20;
+    wait_delivered(100000);
+
+    // CORE RESET
+    // A run cut by a core reset counts for nothing after it.
+    for (int i = 0; i < 10; i++)
+      host_write(i, $urandom);
+    core_reset = 1'b1;
+    repeat (4) @(negedge core_clk);
+    clear_models();
+    core_reset = 1'b0;
+    stale_frame(make_frame(64, 0, 1), "written in order after a core reset");
     wait_delivered(100000);
   endtask
 
@@ -644,6 +752,8 @@ module tb_inject;
       scenario_reset();
     if (test == "all" || test == "collision")
       scenario_collision();
+    if (test == "all" || test == "stale")
+      scenario_stale();
 
     for (int p = 0; p < NUM_PORTS; p++) begin
       check("injected_count", injected_seen[p] == injected_want[p],
