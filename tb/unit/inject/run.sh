@@ -77,6 +77,7 @@ rtl_plants=(
   "count_ignored stale stale s/ || broken || offered_words > expected_index;/ || broken;/"
   "count_kept_on_refusal stale stale s/if (core_reset || offered) begin/if (core_reset || accept) begin/"
   "count_kept_on_reset stale stale s/if (core_reset || offered) begin/if (offered) begin/"
+  "admit_early lengths one_frame s/host_admit_request <= state_next == H_ADMIT;/host_admit_request <= state_next == H_ADMIT || state_next == H_DESCRIPTOR;/"
 )
 started=0
 for line in "${rtl_plants[@]}"; do

@@ -107,6 +107,7 @@ module tb_inject;
   int                writes_open;         // write_ready seen, write_done not yet
   bit                last_link_seen;
   int                chain_head;
+  int                chunks_held;         // allocated since the last descriptor taken
 
   // HANDSHAKE MODELS
   int  admit_wait, alloc_wait;
@@ -194,6 +195,8 @@ module tb_inject;
   task automatic step_admission();
     host_admit_done <= 1'b0;
     host_admit_ok   <= 1'b0;
+    check("one_frame", !host_admit_request || chunks_held == 0,
+          $sformatf("admission asked with %0d chunks of a frame whose descriptor is not taken", chunks_held));
     if (host_admit_request && !host_admit_done) begin
       if (admit_wait < 0)
         admit_wait = $urandom_range(0, admit_delay);
@@ -228,6 +231,7 @@ module tb_inject;
         check("chunk_count", admitted > 0, "allocation beyond the admitted chunks");
         admitted--;
         frame_allocs++;
+        chunks_held++;
         pool.delete(slot);
         chunk_used[chunk] = 1;
         store_written[chunk] = '{0, 0};
@@ -341,6 +345,7 @@ module tb_inject;
         end
       end
       last_link_seen = 0;
+      chunks_held = 0;
     end
     host_desc_ready <= 1'b0;
     if (host_desc_valid && !host_desc_ready) begin
@@ -483,6 +488,7 @@ module tb_inject;
     accepted.delete();
     done_due.delete();
     admitted = 0;
+    chunks_held = 0;
     host_next_index = 0;
     host_broken = 0;
     writes_open = 0;
