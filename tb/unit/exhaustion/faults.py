@@ -14,8 +14,8 @@ FAULTS = {
     # Each admission sets aside one chunk too few.
     "short_reservation": (
         "rtl/freelist/free_list.sv",
-        "                       - (admit ? (CHUNK_W+1)'(RESERVE_CHUNKS) : '0);",
-        "                       - (admit ? (CHUNK_W+1)'(RESERVE_CHUNKS - 1) : '0);",
+        "  assign admitted_chunks = (admit ? 5'(RESERVE_CHUNKS) : 5'd0) | (host_admit ? host_amount : 5'd0);",
+        "  assign admitted_chunks = (admit ? 5'(RESERVE_CHUNKS - 1) : 5'd0) | (host_admit ? host_amount : 5'd0);",
         "admitted_whole"),
     # The writer gives back one chunk more than it kept.
     "writer_returns_extra": (
@@ -26,8 +26,8 @@ FAULTS = {
     # Chunks freed by the drain never land in the free FIFO.
     "drain_frees_lost": (
         "rtl/freelist/free_list.sv",
-        "      staged_free <= free_request != '0;",
-        "      staged_free <= free_request[NUM_PORTS-1:0] != '0;",
+        "      staged_free <= free_request != '0 || punt_free_grant;",
+        "      staged_free <= free_request[NUM_PORTS-1:0] != '0 || punt_free_grant;",
         "no_leak"),
 }
 

@@ -46,8 +46,8 @@ FAULTS = {
         "fetch_stress", "partial_bytes"),
     "early_done": (
         "store_write_path.sv",
-        "  assign write_done  = ram_writer & {NUM_PORTS{!core_reset}};",
-        "  assign write_done  = coded_writer & {NUM_PORTS{!core_reset}};",
+        "  assign write_done      = ram_writer[NUM_PORTS-1:0] & {NUM_PORTS{!core_reset}};",
+        "  assign write_done      = coded_writer[NUM_PORTS-1:0] & {NUM_PORTS{!core_reset}};",
         "random", "write_done"),
     "idle_ready": (
         "store_write_path.sv",
@@ -61,8 +61,8 @@ FAULTS = {
         "ecc", "ecc_inject_used"),
     "lowest_first": (
         "store_round_robin.sv",
-        "      above         <= order_next;",
-        "      above         <= reset ? '1 : above;",
+        "      above <= order_next;",
+        "      above <= reset ? '1 : above;",
         "stress", "write_order"),
     "wrong_link": (
         "store_link_table.sv",
@@ -106,8 +106,8 @@ FAULTS = {
         "random", "moves"),
     "link_unwritten": (
         "store_link_table.sv",
-        "      .write_enable  (|link_ready && write_chunk[CHUNK_W-1 -: 2] == 2'(b)),",
-        "      .write_enable  (|link_ready[NUM_PORTS-2:0] && write_chunk[CHUNK_W-1 -: 2] == 2'(b)),",
+        "      .write_enable  ((|link_ready || host_link_ready) && write_chunk[CHUNK_W-1 -: 2] == 2'(b)),",
+        "      .write_enable  ((|link_ready[NUM_PORTS-2:0] || host_link_ready) && write_chunk[CHUNK_W-1 -: 2] == 2'(b)),",
         "random", "moves"),
     "passed_short": (
         "store_read_scheduler.sv",

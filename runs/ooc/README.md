@@ -928,14 +928,14 @@ seeds 1 / 2, target 104:
 | chunk_store | 104.6 / 106.2 | 117.1 / 111.4 | 637074d |
 | free_list | 109.4 / 117.2 | 121.5 / 119.4 | cbf6054 |
 | allocate_loop | 109.9 / 112.9 | 113.8 / 120.6 | cbf6054 |
-| queue_accounting | 105.9 / 113.1 | QA_AFTER | 9886b77 |
+| queue_accounting | 105.9 / 113.1 | 103.9 / 110.1 | 9886b77 |
 | scoreboard compare | 104.7 / 106.2 | 118.9 / 116.0 | 637074d |
 | read address multiplexer | 113.5 / 122.0 | 150.1 / 122.9 | 637074d |
 | read data multiplexer | 212.4 / 226.2 | 213.7 / 228.4 | 637074d |
 | read data decode | 120.8 / 119.4 | 127.7 / 119.6 | 637074d |
 | free list allocate loop | 135.4 / 132.5 | 117.7 / 130.4 | cbf6054 |
-| queue accounting | 105.9 / 113.1 | QA_LOOP | 9886b77 |
-| free handshake | 113.9 / 126.5 | QA_FREE | 9886b77 |
+| queue accounting | 105.9 / 113.1 | 113.0 / 112.5 | 9886b77 |
+| free handshake | 113.9 / 126.5 | 115.7 / 117.4 | 9886b77 |
 
 The store takes 12,694 LUT4 and 8,581 FF (3,718 of them the shell's) against
 12,600 and 7,949, the free list 1,368 LUT4 and 1,421 FF against 1,317 and
@@ -943,6 +943,12 @@ The store takes 12,694 LUT4 and 8,581 FF (3,718 of them the shell's) against
 
 What is left:
 
+- `queue_accounting` missed on seed 1 of 9886b77, 103.9 MHz against 104, on
+  the free list's `queue_count` to `queue_room`, whose logic the change did
+  not touch (the wrapper ties the new free list inputs to zero). 1784db8
+  then compares both outcomes of the pop from flops, so the pop reaches the
+  room flag through one multiplexer. The free list and exhaustion testbenches
+  pass on 1784db8, but it was not timed, so the miss stands until it is.
 - The free list's allocate loop lost 13 % on seed 1 (117.7 MHz). The host
   writer's registered request is one more input of `allocate`, which shifts
   the prefetch, and the loop still keeps 13 % over the target.
