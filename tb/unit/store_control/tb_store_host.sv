@@ -309,7 +309,7 @@ module tb_store_host;
           automatic int waited = cycle - agent_since[a];
           if (a < W) begin
             if (waited > max_link_wait) max_link_wait = waited;
-            check("port_link_wait", waited <= (plant == "link_bound" ? 3 : LINK_WRITE_BOUND),
+            check("port_link_wait", waited <= (plant == "link_bound" ? 1 : LINK_WRITE_BOUND),
                   $sformatf("writer %0d waited %0d cycles for link_ready", a, waited));
           end else
             host_links++;
