@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--rtl", type=int, default=0)
     parser.add_argument("--constraints", type=int, default=0)
+    parser.add_argument("--under", default="rtl", help="draw RTL lines only from files under this path")
     args = parser.parse_args()
 
     rows = []
@@ -51,7 +52,7 @@ def main():
     taken = {(row["file"], row["line"]) for row in rows}
     generator = random.Random(args.seed)
 
-    draws = [("rtl", args.rtl, tracked("rtl", ".sv"), RTL_OPERATORS, "sim"),
+    draws = [("rtl", args.rtl, tracked(args.under, ".sv"), RTL_OPERATORS, "sim"),
              ("constraints", args.constraints, tracked("constraints", ".lpf"),
               CONSTRAINT_OPERATORS, "constraints")]
     for _, count, files, operators, check in draws:

@@ -24,9 +24,13 @@ def checks(row):
     # unit testbenches of the changed unit and the top-level testbench
     if row["check"] == "constraints":
         return [["make", "-o", f"build/{SYNTH}/router_top.json", f"SPEED={SPEED}", "constraints", "pack"]]
+    # A unit bench goes with the folder of the file (tb/unit/store for
+    # rtl/store) or with the first word of its name (tb/unit/punt for
+    # rtl/host/punt_path.sv).
     unit = row["file"].split("/")[1]
+    stem = os.path.basename(row["file"]).split("_")[0].split(".")[0]
     runners = sorted(name for name in os.listdir(os.path.join(ROOT, "tb", "unit"))
-                     if name == unit or name.startswith(unit + "_"))
+                     if name == unit or name.startswith(unit + "_") or name == stem)
     return ([["make", "lint"]] + [["bash", f"tb/unit/{name}/run.sh"] for name in runners]
             + [["make", "sim-ci"]])
 
