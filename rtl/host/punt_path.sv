@@ -59,6 +59,8 @@ module punt_path
   localparam int REASON_W   = $bits(punt_reason_t);
   localparam int RECORD_BYTES = 1552;   // largest ring record, 97 lines of 16 bytes
 
+  localparam logic signed [17:0] RECORD_CHARGE = 18'(RECORD_BYTES);
+
   function automatic logic [NUM_PORTS-1:0] lowest_set(input logic [NUM_PORTS-1:0] bits);
     return bits & (~bits + 1'b1);
   endfunction
@@ -199,8 +201,8 @@ module punt_path
     apply_net     <= refund_net;
     apply_charged <= refund_charged;
     apply_full[0] <= $signed({2'b00, refund_base}) >= refund_limit;
-    apply_full[1] <= $signed({2'b00, refund_base}) >= refund_limit + 18'sd1552;
-    apply_full[2] <= $signed({2'b00, refund_base}) >= refund_limit + 18'sd3104;
+    apply_full[1] <= $signed({2'b00, refund_base}) >= refund_limit + RECORD_CHARGE;
+    apply_full[2] <= $signed({2'b00, refund_base}) >= refund_limit + 2 * RECORD_CHARGE;
     if (core_reset)
       refund_apply <= 1'b0;
     else
@@ -322,10 +324,8 @@ module punt_path
   // An IPv4 punt is charged the largest record at the head. The follower
   // gives back what its record left unused, or all of it when the frame is
   // withdrawn or turned away for ring room. ARP is charged a frame and keeps
-  // no refund.
-  // The limits are the burst less the refund, and less the refund net of a
-  // charge. Only IPv4 buckets take refunds, and their charge is always a
-  // record.
+  // no refund. The limit is the burst less the refund, and since only IPv4
+  // buckets take refunds, the charge beside it is always a record.
   punt_reason_t       copy_reason;
   logic [6:0]         copy_lines;       // record lines, 0 when withdrawn
   punt_reason_t       drop_reason;
@@ -335,8 +335,8 @@ module punt_path
   assign drop_reason = punt_reason_t'(queue_reason[queue_read]);
   assign copy_burst  = policer_burst[copy_reason];
   assign drop_burst  = policer_burst[drop_reason];
-  assign copy_limit  = $signed({2'b00, copy_burst}) - 18'sd1552 + $signed({7'd0, copy_lines, 4'd0});
-  assign drop_limit  = $signed({2'b00, drop_burst}) - 18'sd1552;
+  assign copy_limit  = $signed({2'b00, copy_burst}) - RECORD_CHARGE + $signed({7'd0, copy_lines, 4'd0});
+  assign drop_limit  = $signed({2'b00, drop_burst}) - RECORD_CHARGE;
 
   always_ff @(posedge core_clk) begin
     refund_reason      <= ring_drop ? drop_reason : copy_reason;

@@ -119,7 +119,7 @@ plant free_before_data rtl/host/punt_ring.sv random free_after_read \
 plant window_reads_ring rtl/host/punt_ring.sv random window_no_ring_read \
   "  assign ring_read         = head_fetch || (window_pending && window_inside);" \
   "  assign ring_read         = head_fetch || window_pending;"
-plant burst_uncapped rtl/host/punt_path.sv policer policed_pulse \
+plant burst_uncapped rtl/host/punt_path.sv policer bucket_tokens \
   "sum[32:16] >= {1'b0, policer_burst[r]}" "1'b0"
 plant arp_places_closed rtl/host/punt_path.sv queue full_pulse \
   "                       ? places < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH)" \
@@ -134,7 +134,9 @@ plant refunds_back_to_back rtl/host/punt_path.sv random bucket_tokens \
 plant refund_whole_record rtl/host/punt_path.sv random bucket_tokens \
   "    refund_amount      <= 11'(RECORD_BYTES) - (ring_drop ? 11'd0 : {copy_lines, 4'd0});" \
   "    refund_amount      <= 11'(RECORD_BYTES);"
-plant refund_before_fill rtl/host/punt_path.sv random bucket_tokens \
+plant refund_before_fill rtl/host/punt_path.sv basic bucket_tokens \
+  "      refund_quiet <= timer >= 10'd1019 && timer <= 10'd1021;" "      refund_quiet <= 1'b0;"
+plant ring_drop_before_fill rtl/host/punt_path.sv random bucket_tokens \
   "!decide_valid && !refund_quiet && !refund_valid && drop_count" "!decide_valid && !refund_valid && drop_count"
 plant place_back_at_pop rtl/host/punt_path.sv queue frames_held \
   "(QUEUE_W+1)'(copy_done || ring_drop)" "(QUEUE_W+1)'(queue_pop)"
