@@ -60,6 +60,7 @@ module punt_path
   localparam int RECORD_BYTES = 1552;   // largest ring record, 97 lines of 16 bytes
 
   localparam logic signed [17:0] RECORD_CHARGE = 18'(RECORD_BYTES);
+  localparam logic signed [17:0] TWO_CHARGES   = 18'(2 * RECORD_BYTES);
 
   function automatic logic [NUM_PORTS-1:0] lowest_set(input logic [NUM_PORTS-1:0] bits);
     return bits & (~bits + 1'b1);
@@ -202,7 +203,7 @@ module punt_path
     apply_charged <= refund_charged;
     apply_full[0] <= $signed({2'b00, refund_base}) >= refund_limit;
     apply_full[1] <= $signed({2'b00, refund_base}) >= refund_limit + RECORD_CHARGE;
-    apply_full[2] <= $signed({2'b00, refund_base}) >= refund_limit + 2 * RECORD_CHARGE;
+    apply_full[2] <= $signed({2'b00, refund_base}) >= refund_limit + TWO_CHARGES;
     if (core_reset)
       refund_apply <= 1'b0;
     else
