@@ -17,12 +17,12 @@ review of the changes of release 2.1 (the partial last word committed with its
 byte count, each chunk once in the passed list, the queued frame's record of
 its writer, the receive delay set by the host and the latency behind trains),
 given only the requirements and the changed plan. Row K12 was found by the G20
-schedule bench. Rows H1 to H8 come from a review of the host packet path,
-given the requirements, the whole plan and the specification and interface
-as built. Rows P1 to P10 come from a review of the decisions that the plan
-of the host packet path makes beyond the architecture, given only the
-requirements and the changed plan. Rows H1 to H8 and P1 to P10 stay open
-until the test named in each has run. The test names are the testbench case
+schedule bench. Rows H1 to H8 are the findings of the review of the host
+packet path's architecture. Rows P1 to P10 come from a review of the
+decisions that the plan of the host packet path makes beyond the
+architecture, given only the requirements and the changed plan, and row P11
+from the derivation of the refusal floors that followed. Rows H1 to H8 and
+P1 to P11 stay open until the test named in each has run. The test names are the testbench case
 names, and the figures they rely on are in the specification.
 
 .. list-table::
@@ -939,6 +939,18 @@ names, and the figures they rely on are in the specification.
        bandwidth budget count all nine. The follower copies one frame at a
        time behind its writer, at most one port's line rate.
      - None.
+   * - P11
+     - With 8 places that include the frame being copied, the punt path holds
+       192 chunks, and the refusal floor over any order at ``QUEUE_FRACTION``
+       2 falls to 34 chunks, less than 24 plus the 23 that a handover of a
+       reservation adds for one cycle. A refusal there is no longer ruled out.
+     - minor
+     - The punt queue has 7 places (``PUNT_PLACES``), 2 of them kept for ARP,
+       so the punt path holds at most 168 chunks and the floor at 2 is 58
+       (specification, *Refusal at admission*). Found by the derivation of
+       the refusal floors, not by the review.
+     - Punt unit bench (``queue_place``, ``frames_held``). Open until the
+       bench on the change has passed.
 
 The plan of the host packet path decides more than its architecture did, and
 rows P1 to P10 come from a review of those decisions, given only the

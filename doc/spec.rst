@@ -379,8 +379,8 @@ exhaustion testbench (*Verification*, *Buffer exhaustion*).
 The host packet path holds chunks outside the egress queues, which the floors
 above do not count:
 
-* the punt queue with the frame being copied, at most 8 frames of 24 chunks,
-  192 chunks (a punted frame still arriving is already counted as its
+* the punt queue with the frame being copied, at most 7 frames of 24 chunks,
+  168 chunks (a punted frame still arriving is already counted as its
   writer's open frame),
 * the host writer's frame, admitted for at most 24 chunks and held until the
   crossbar takes its descriptor. The host writer copies one frame at a time
@@ -395,43 +395,43 @@ above do not count:
 A head that a full ring sends from the punt queue to the drain leaves the
 queue as it joins the drain, and we count the two bounds side by side on that
 ground, which is as unproved as D itself. Together these lower every floor
-by 192 + 24 + 2 + 24 = 242 chunks, to 2304 - H1 and 2304 - H8, with
-2304 = 3072 - 24 - 314 - 23 - 168 - 23 - 24 - 192. The model does not know
-the host path, so its least V is taken less the same 242 chunks:
+by 168 + 24 + 2 + 24 = 218 chunks, to 2328 - H1 and 2328 - H8, with
+2328 = 3072 - 24 - 314 - 23 - 168 - 23 - 24 - 168. The model does not know
+the host path, so its least V is taken less the same 218 chunks:
 
 =====  ===============  ===============  ================  ==================
 k      floor of V,      floor of V,      least V in the    refusal with the
-       one count        any order        model, less 242   host path
+       one count        any order        model, less 218   host path
 =====  ===============  ===============  ================  ==================
-0      2112             2112             2588              cannot happen
-1      1088             833              1863              cannot happen
-2      576              34               1304              not ruled out
-3      266              none             987               not reached, open
-4      62               none             728               not reached, open
-5      none             none             578               not reached, open
-6      none             none             434               not reached, open
-7      none             none             312               not reached, open
-8      none             none             192               not reached, open
-9      none             none             99                not reached, open
-10     none             none             41                not reached, open
-11     none             none             none              model below 24
+0      2136             2136             2612              cannot happen
+1      1112             857              1887              cannot happen
+2      600              58               1328              cannot happen
+3      290              none             1011              not reached, open
+4      86               none             752               not reached, open
+5      none             none             602               not reached, open
+6      none             none             458               not reached, open
+7      none             none             336               not reached, open
+8      none             none             216               not reached, open
+9      none             none             123               not reached, open
+10     none             none             65                not reached, open
+11     none             none             1                 model below 24
 12     none             none             none              model below 24
 13     none             none             none              model below 24
 14     none             none             none              model below 24
 15     none             none             none              model below 24
 =====  ===============  ===============  ================  ==================
 
-The refusal bound therefore does not hold as it stands. For k = 0 and 1 the
-floors stay more than 23 chunks above 24, so ``CNT_DROP_NO_BUFFER`` still
-cannot count. At k = 2 the floor over any schedule is 276 - 242 = 34 chunks.
-That is above the 24 of a refusal but not by the 23 chunks that another
-writer's handover of its reservation can add for one cycle (above), which
-leaves 11, so a refusal at k = 2 is not ruled out. From k = 11 on, the
+With 8 places the punt path would hold 192 chunks and the floor at k = 2
+would be 34, above the 24 of a refusal but not by the 23 chunks that another
+writer's handover of its reservation can add for one cycle (above). The punt
+queue therefore has 7 places (review row P11). For k = 0 to 2 the floors
+stay more than 23 chunks above 24, so ``CNT_DROP_NO_BUFFER`` still cannot
+count, and the refusal bound holds as it stands. From k = 11 on, the
 schedules of the model come below 24 once the punt path and the host writer
 hold their most at the same time, which needs the punt queue full of
 1522-byte frames. With every punt reason disabled and no inject, the host
 path holds no chunk and the table above without it stands. The default
-``QUEUE_FRACTION`` of 8 keeps 192 chunks in the model.
+``QUEUE_FRACTION`` of 8 keeps 216 chunks in the model.
 
 Scheduling and order
 ~~~~~~~~~~~~~~~~~~~~
@@ -714,9 +714,9 @@ so a punt waits for one round of the arbiter and the two cycles before each
 bucket fill, and longer only while a full drain queue holds back the punt
 path's drops. The policer of the punt's
 reason then passes it or turns it away (*Policers*). A punt that passes takes
-its tokens and goes to the punt queue, which has 8 places. The frame being
+its tokens and goes to the punt queue, which has 7 places. The frame being
 copied keeps its place, which is given back when its copy ends or its head
-goes to the drain, so the punt path holds at most 8 frames. A non-ARP punt
+goes to the drain, so the punt path holds at most 7 frames. A non-ARP punt
 needs at least 3 free places and an ARP punt one, so 2 places are kept for
 ARP. Every punt turned away goes to the drain and counts on its ingress port:
 
@@ -954,8 +954,8 @@ follower and the host writer in place, each in its own section:
   margin*).
 * The drain's budget of one chunk every three cycles does not hold while the
   follower keeps reader 8 on a frame still arriving (*Drain*).
-* The refusal floors fall by 242 chunks, and a refusal is ruled out only for
-  ``QUEUE_FRACTION`` 0 and 1 while the host path is in use (*Refusal at
+* The refusal floors fall by 218 chunks, and a refusal is still ruled out for
+  ``QUEUE_FRACTION`` 0 to 2 with a punt queue of 7 places (*Refusal at
   admission*).
 
 Main sizes
@@ -1489,9 +1489,9 @@ Drain with the punt follower
 The punt path adds a seventeenth source, the heads that the policers, the
 punt queue or the ring turn away. They are frames of the eight ports, which
 the drain would otherwise have taken from the engines, except for the heads
-that a full ring sends on from the punt queue, at most 8 at a time. The
+that a full ring sends on from the punt queue, at most 7 at a time. The
 queue of 128 heads still covers the longest wait with them, 74 heads of the
-four free ports, one from each tied port and 8 from the punt queue, 86 in
+four free ports, one from each tied port and 7 from the punt queue, 85 in
 all.
 
 Reader 8 alternates between the drain and the follower request by request

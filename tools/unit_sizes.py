@@ -13,12 +13,15 @@ ENVIRONMENT = dict(os.environ, TMPDIR="/tmp")
 
 # REQUIREMENT ESTIMATES
 # line: (instances, LUTs each, block RAMs in all)
+# Line 9 is the host packet path, which the requirements leave out and the
+# plan puts at about 2,500 LUTs and 6 block RAMs.
 ESTIMATES = {1: (1, 1800, 2), 2: (8, 1800, 16), 3: (8, 700, 0), 4: (1, 1500, 6),
-             5: (1, 5500, 96), 6: (1, 4500, 0), 7: (8, 1300, 28), 8: (8, 800, 4)}
+             5: (1, 5500, 96), 6: (1, 4500, 0), 7: (8, 1300, 28), 8: (8, 800, 4),
+             9: (1, 2500, 6)}
 
 # The chunk store holds the link table of line 4 with the whole of lines 5 and
 # 6, so lines 4 to 6 are compared as one group.
-GROUPS = {"1": (1,), "2": (2,), "3": (3,), "4 to 6": (4, 5, 6), "7": (7,), "8": (8,), "none": ()}
+GROUPS = {"1": (1,), "2": (2,), "3": (3,), "4 to 6": (4, 5, 6), "7": (7,), "8": (8,), "9": (9,), "none": ()}
 
 # UNITS
 # (top module, instances, estimate group, top parameters, instance paths in
@@ -40,6 +43,8 @@ UNITS = [
     ("egress_port", 8, "8", {}, ["core.g_port[*].egress"]),
     ("nexthop_mac_table", 1, "8", {}, ["core.nexthop_macs"]),
     ("descriptor_crossbar", 1, "none", {}, ["core.crossbar"]),
+    ("punt_path", 1, "9", {}, ["core.punt"]),
+    ("inject_path", 1, "9", {}, ["core.inject"]),
     ("counter_merge", 8, "none", {"SOURCES": 5}, ["core.g_port[*].merge"]),
     ("clock_reset", 1, "none", {}, ["clocks"]),
 ]

@@ -98,8 +98,9 @@ package router_pkg;
     PUNT_NO_ROUTE   = 3'd4
   } punt_reason_t;
   localparam int PUNT_REASONS     = 5;
-  localparam int PUNT_QUEUE_DEPTH = 8;
-  localparam int PUNT_ARP_PLACES  = 2;    // queue places only ARP may take
+  localparam int PUNT_QUEUE_DEPTH = 8;    // storage; at most PUNT_PLACES - 1 wait in it
+  localparam int PUNT_PLACES      = 7;    // frames queued or being copied
+  localparam int PUNT_ARP_PLACES  = 2;    // places only ARP may take
   localparam int PUNT_RING_LINES  = 512;  // 128 bits each, 8 KiB
   localparam int INJECT_RING_WORDS = 1024; // 32 bits each, 4 KiB
   localparam int INJECT_MIN_BYTES = 60;   // FCS excluded

@@ -249,8 +249,9 @@ module punt_path
 
   // PUNT QUEUE
   // A frame holds its place until its copy ends or its head goes to the
-  // drain, so the frame being copied counts against the queue's depth. The
-  // last PUNT_ARP_PLACES places are kept for ARP.
+  // drain, so the frame being copied counts against the places. Seven
+  // places of at most 24 chunks keep the refusal floor of QUEUE_FRACTION 2
+  // above its margin. The last PUNT_ARP_PLACES places are kept for ARP.
   logic [PUNT_QUEUE_DEPTH-1:0][CHUNK_W-1:0] queue_head;
   logic [PUNT_QUEUE_DEPTH-1:0][PORT_W-1:0]  queue_port;
   logic [PUNT_QUEUE_DEPTH-1:0][REASON_W-1:0] queue_reason;
@@ -261,8 +262,8 @@ module punt_path
   logic                                     copy_done, ring_drop;
 
   assign queue_place = decide_reason == PUNT_ARP
-                       ? places < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH)
-                       : places < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES);
+                       ? places < (QUEUE_W+1)'(PUNT_PLACES)
+                       : places < (QUEUE_W+1)'(PUNT_PLACES - PUNT_ARP_PLACES);
   assign queue_push  = decide_valid && pass && queue_place;
 
   always_ff @(posedge core_clk)

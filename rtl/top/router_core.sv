@@ -81,6 +81,12 @@ module router_core
   logic [10:0]                   inject_room;
   logic [2:0]                    inject_waiting;
   logic                          host_path_reset_seen;
+  logic [W-1:0]                  punted;
+  logic [W-1:0]                  punt_policed;
+  logic [W-1:0]                  punt_full;
+  logic [W-1:0]                  punt_withdrawn;
+  logic [W-1:0]                  injected;
+  logic [W-1:0]                  inject_refused_port;
 
   // CORE RESET COPIES
   // Each unit takes its own registered copy of the core reset, so that no
@@ -519,13 +525,6 @@ module router_core
   );
 
   // HOST PACKET PATH
-  logic [W-1:0] punted;
-  logic [W-1:0] punt_policed;
-  logic [W-1:0] punt_full;
-  logic [W-1:0] punt_withdrawn;
-  logic [W-1:0] injected;
-  logic [W-1:0] inject_refused_port;
-
   punt_path punt (
     .core_clk,
     .core_reset  (punt_reset),

@@ -83,7 +83,9 @@ run "reset_seed2" +test=reset +seed=$((seed * 100 + 6))
 
 # PLANTED RTL FAULTS
 # Each fault goes into a copy of the unit, which must fail its test through
-# the check named with it.
+# the check named with it on one of four seeds. Some faults act only when a
+# refund or a full queue meets a decision in one cycle, which a single random
+# run does not always bring about.
 plant() {
   local name=$1 file=$2 test=$3 check=$4 text=$5 replacement=$6
   local directory="$out/plant_$name"
@@ -100,9 +102,15 @@ PYTHON
     build "$directory" $sources
   fi
   if [ -x "$directory/obj/tb_punt_path" ]; then
-    timeout 1800 "$directory/obj/tb_punt_path" +test=$test +seed=$seed > "$directory/run.log" 2>&1
-    grep -q '^RESULT .* FAIL' "$directory/run.log" && grep -q "^FAIL check $check:" "$directory/run.log"
-    result $? "planted RTL fault $name fails check $check" "$directory/run.log"
+    local caught=1 attempt
+    for attempt in 0 1 2 3; do
+      timeout 1800 "$directory/obj/tb_punt_path" +test=$test +seed=$((seed + attempt)) > "$directory/run.log" 2>&1
+      if grep -q '^RESULT .* FAIL' "$directory/run.log" && grep -q "^FAIL check $check:" "$directory/run.log"; then
+        caught=0
+        break
+      fi
+    done
+    result $caught "planted RTL fault $name fails check $check" "$directory/run.log"
   else
     result 1 "planted RTL fault $name (not built)" "$directory/build.log"
   fi
@@ -122,8 +130,8 @@ plant window_reads_ring rtl/host/punt_ring.sv random window_no_ring_read \
 plant burst_uncapped rtl/host/punt_path.sv policer bucket_tokens \
   "sum[32:16] >= {1'b0, policer_burst[r]}" "1'b0"
 plant arp_places_closed rtl/host/punt_path.sv queue full_pulse \
-  "                       ? places < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH)" \
-  "                       ? places < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES)"
+  "                       ? places < (QUEUE_W+1)'(PUNT_PLACES)" \
+  "                       ? places < (QUEUE_W+1)'(PUNT_PLACES - PUNT_ARP_PLACES)"
 plant refund_uncapped rtl/host/punt_path.sv policer bucket_tokens \
   "    assign capped         = full ?" "    assign capped         = 1'b0 ?"
 plant refund_charge_ahead rtl/host/punt_path.sv random bucket_tokens \
@@ -141,8 +149,8 @@ plant ring_drop_before_fill rtl/host/punt_path.sv random bucket_tokens \
 plant place_back_at_pop rtl/host/punt_path.sv queue frames_held \
   "(QUEUE_W+1)'(copy_done || ring_drop)" "(QUEUE_W+1)'(queue_pop)"
 plant copy_without_place rtl/host/punt_path.sv queue queue_place \
-  "                       : places < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES);" \
-  "                       : queue_count < (QUEUE_W+1)'(PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES);"
+  "                       : places < (QUEUE_W+1)'(PUNT_PLACES - PUNT_ARP_PLACES);" \
+  "                       : queue_count < (QUEUE_W+1)'(PUNT_PLACES - PUNT_ARP_PLACES);"
 
 echo "$passed passed, $failed failed"
 for miss in "${misses[@]}"; do

@@ -477,7 +477,7 @@ module tb_punt_path;
               $sformatf("frame %0d decided with reason %0d", f.id, reason));
         pass  = (bucket[f.reason] >>> 16) >= longint'(f.cost);
         // The frame being copied keeps its place until its copy ends.
-        place = f.reason == 0 ? held < PUNT_QUEUE_DEPTH : held < PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES;
+        place = f.reason == 0 ? held < PUNT_PLACES : held < PUNT_PLACES - PUNT_ARP_PLACES;
         spent        = pass;
         spent_reason = f.reason;
         spent_cost   = f.cost;
@@ -509,9 +509,9 @@ module tb_punt_path;
         end else begin
           f.state = QUEUED;
           queue_model.push_back(f.id);
-          if (f.reason == 0 && held >= PUNT_QUEUE_DEPTH - PUNT_ARP_PLACES)
+          if (f.reason == 0 && held >= PUNT_PLACES - PUNT_ARP_PLACES)
             arp_place_takes++;
-          if (held == PUNT_QUEUE_DEPTH - 1)
+          if (held == PUNT_PLACES - 1)
             last_place_takes++;
         end
       end
@@ -520,7 +520,7 @@ module tb_punt_path;
     apply_refund(spent, spent_reason, spent_cost);
 
     // frames held by the unit, counted from its own pushes and endings
-    check("frames_held", held_frames <= PUNT_QUEUE_DEPTH,
+    check("frames_held", held_frames <= PUNT_PLACES,
           $sformatf("%0d frames queued or copied", held_frames));
 
     // fill
