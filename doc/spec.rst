@@ -1629,9 +1629,10 @@ We measure every unit by synthesizing it alone with the settings of the flow
 (``read_slang -D SYNTHESIS`` with the unit's files and the ECP5 black boxes,
 ``synth_ecp5 -nowidelut``), and take the whole design from ``make synth``.
 The tables below are the output of
-``TMPDIR=/tmp python3 tools/unit_sizes.py --jobs 2`` on commit 5d1b824. They
-should be generated again whenever the RTL changes, and they do not yet
-contain the punt and inject paths or the units they changed.
+``TMPDIR=/tmp python3 tools/unit_sizes.py --jobs 3`` on commit ad70a05, with
+the host packet path as line 9 against the plan's estimate of about 2,500
+LUTs and 6 block RAMs. They should be generated again whenever the RTL
+changes.
 
 LUT4 counts each CCU2C carry cell as its two LUT4 halves. Line is the line of
 the requirement's estimates that the unit belongs to. The chunk store holds
@@ -1647,70 +1648,87 @@ named after the head stream nets.
 ==========================  ======  =====  =========  =======  ===========  ========  ======  ==========  ==============  ============
 Unit                        Line    Count  LUT4 each  FF each  DP16KD each  LUT4 all  FF all  DP16KD all  LUT4 in design  FF in design
 ==========================  ======  =====  =========  =======  ===========  ========  ======  ==========  ==============  ============
-``host_bus``                1       1      854        652      0            854       652     0           860             652
-``core_registers``          1       1      559        823      0            559       823     0           539             803
-``counter_bank``            1       1      1,602      4,651    2            1,602     4,651   2           1,572           4,643
-``rgmii_rx_mac``            2       8      239        140      0            1,912     1,120   0           1,876           1,112
-``rgmii_tx_mac``            2       8      453        227      0            3,624     1,816   0           3,866           1,816
-``async_fifo``              2       16     220        234      1            3,520     3,744   16          2,692           3,717
-``port_control``            2       8      49         36       0            392       288     0           470             304
+``host_bus``                1       1      940        656      0            940       656     0           928             656
+``core_registers``          1       1      854        1,046    0            854       1,046   0           689             1,011
+``counter_bank``            1       1      1,757      5,399    2            1,757     5,399   2           1,719           5,391
+``rgmii_rx_mac``            2       8      244        141      0            1,952     1,128   0           1,871           1,120
+``rgmii_tx_mac``            2       8      453        227      0            3,624     1,816   0           3,846           1,816
+``async_fifo``              2       16     220        234      1            3,520     3,744   16          2,633           3,716
+``port_control``            2       8      49         36       0            392       288     0           581             304
 ``tx_event_receiver``       2       8      8          49       0            64        392     0           144             392
-``chunk_writer``            3       8      615        719      0            4,920     5,752   0           5,364           5,704
-``free_list``               4 to 6  1      1,646      842      3            1,646     842     3           1,561           842
-``chunk_store``             4 to 6  1      11,762     4,438    99           11,762    4,438   99          11,048          4,310
-``ipv4_engine``             7       8      459        367      0            3,672     2,936   0           3,474           2,880
-``table_copy``              7       4      34         0        6            136       0       24          236             0
-``egress_port``             8       8      963        961      1            7,704     7,688   8           8,540           7,522
+``chunk_writer``            3       8      585        740      0            4,680     5,920   0           4,882           5,872
+``free_list``               4 to 6  1      1,710      878      3            1,710     878     3           1,589           879
+``chunk_store``             4 to 6  1      12,703     4,863    99           12,703    4,863   99          12,194          4,782
+``ipv4_engine``             7       8      578        433      0            4,624     3,464   0           3,991           3,144
+``table_copy``              7       4      34         0        6            136       0       24          235             0
+``egress_port``             8       8      981        962      1            7,848     7,696   8           8,422           7,530
 ``nexthop_mac_table``       8       1      167        33       2            167       33      2           83              25
-``descriptor_crossbar``     none    1      1,652      128      0            1,652     128     0           267             120
+``descriptor_crossbar``     none    1      1,930      136      0            1,930     136     0           584             128
+``punt_path``               9       1      2,315      1,175    4            2,315     1,175   4           2,244           1,191
+``inject_path``             9       1      568        496      2            568       496     2           516             480
 ``counter_merge``           none    8      416        128      0            3,328     1,024   0           1,440           800
 ``clock_reset``             none    1      2          9        0            2         9       0           2               9
-router_core and router_top  none    1                                                                     489             961
+router_core and router_top  none    1                                                                     758             964
 ==========================  ======  =====  =========  =======  ===========  ========  ======  ==========  ==============  ============
 
 ============  =============  =============  ==========  ==============  ========  ======
 Line          Estimate LUTs  Estimate RAMs  LUT4 alone  LUT4 in design  FF alone  DP16KD
 ============  =============  =============  ==========  ==============  ========  ======
-1             1,800          2              3,015       2,971           6,126     2
-2             14,400         16             9,512       9,048           7,360     16
-3             5,600          0              4,920       5,364           5,752     0
-4 to 6        11,500         102            13,408      12,609          5,280     102
-7             10,400         28             3,808       3,710           2,936     24
-8             6,400          4              7,871       8,623           7,721     10
-none          -              -              4,982       2,198           1,161     0
-all           50,100         152            47,516      44,523          36,336    154
-whole design                                            44,523          36,612    154
+1             1,800          2              3,551       3,336           7,101     2
+2             14,400         16             9,552       9,075           7,368     16
+3             5,600          0              4,680       4,882           5,920     0
+4 to 6        11,500         102            14,413      13,783          5,741     102
+7             10,400         28             4,760       4,226           3,464     24
+8             6,400          4              8,015       8,505           7,729     10
+9             2,500          6              2,883       2,760           1,671     6
+none          -              -              5,260       2,784           1,169     0
+all           52,600         158            53,114      49,351          40,163    160
+whole design                                            49,351          40,210    160
 ============  =============  =============  ==========  ==============  ========  ======
 
-TRELLIS_DPR16X4: 56 in the units alone, 56 in the design. MULT18X18D: 0 alone, 0 in the design.
+TRELLIS_DPR16X4: 63 in the units alone, 63 in the design. MULT18X18D: 0 alone, 0 in the design.
 
 Nothing has been padded or cut to meet the estimates. The whole design has
-44,523 LUT4 (carry cells counted as two), 36,612 flip-flops and 154 block
-RAMs, against the estimate of 50,100 LUTs and 152 block RAMs. Line by line:
+49,351 LUT4 (carry cells counted as two), 40,210 flip-flops and 160 block
+RAMs, against the estimate of 52,600 LUTs and 158 block RAMs with the host
+packet path. Line by line:
 
-* The host bus (line 1) takes 3,015 LUT4 against 1,800, about 67 % over,
-  mainly because the counter bank keeps an accumulator for every counter
-  (1,602 LUT4 and 4,651 flip-flops) and the bus now steps the 40 receive
-  delay cells (854 LUT4 alone).
-* The MACs with their FIFOs (line 2) take 1,189 LUT4 a port against 1,800,
-  9,512 in all against 14,400.
-* A chunk writer (line 3) takes 615 LUT4 against 700, 4,920 in all against
+* The host bus (line 1) takes 3,551 LUT4 against 1,800, about 97 % over,
+  mainly because the counter bank keeps an accumulator for every one of its
+  274 counters (1,757 LUT4 and 5,399 flip-flops), the bus steps the 40
+  receive delay cells and serves the window bursts (940 LUT4 alone), and the
+  core registers gained the host path's registers (854 LUT4).
+* The MACs with their FIFOs (line 2) take 1,194 LUT4 a port against 1,800,
+  9,552 in all against 14,400.
+* A chunk writer (line 3) takes 585 LUT4 against 700, 4,680 in all against
   5,600.
-* The free list and the chunk store (lines 4 to 6) take 13,408 LUT4 against
-  11,500, about 17 % over, and 12,609 in the design.
-* An engine (line 7) takes 459 LUT4 against 1,300, 3,808 in all with the
+* The free list and the chunk store (lines 4 to 6) take 14,413 LUT4 against
+  11,500, about 25 % over, and 13,783 in the design.
+* An engine (line 7) takes 578 LUT4 against 1,300, 4,760 in all with the
   table copies against 10,400. The four table copies use 24 block RAMs
   against 28.
-* The egress ports and the next-hop MAC table (line 8) take 7,871 LUT4
-  against 6,400, about 23 % over, and 8,623 in the design. They use 10 block
+* The egress ports and the next-hop MAC table (line 8) take 8,015 LUT4
+  against 6,400, about 25 % over, and 8,505 in the design. They use 10 block
   RAMs against 4, a queue block per port and two for the next-hop MAC table.
-* The descriptor crossbar has no line in the estimates. Alone it takes 1,652
-  LUT4. In the design its cell names give about 240, but its multiplexers
-  drive the egress inputs, and the egress ports show about 830 more in the
+* The host packet path (line 9) takes 2,883 LUT4 against 2,500, 2,760 in the
+  design, and 6 block RAMs, 4 for the punt ring and 2 for the inject ring, as
+  planned.
+* The descriptor crossbar has no line in the estimates. Alone it takes 1,930
+  LUT4. In the design its cell names give about 580, but its multiplexers
+  drive the egress inputs, and the egress ports show about 570 more in the
   design than alone.
 * The counter merges have no line either. Alone each takes 416 LUT4, while in
-  the design the eight take about 1,380, because each source drives only a few
+  the design the eight take about 1,440, because each source drives only a few
   of its 32 event bits there.
+
+Against 5d1b824 the whole design has grown by 4,828 LUT4 and 3,598
+flip-flops, and by 6 block RAMs. The host packet path's own units take 2,760
+LUT4 and 1,671 flip-flops of that. The chunk store grew by 1,146 LUT4 for the
+host writer, the follower's share of reader place 8 and the scheduler stages
+that kept them off the grade-7 loops, the engines by 517 LUT4 for the punt
+decision, the counter bank by 147 LUT4 and 748 flip-flops for 16 more
+counters and wider byte accumulators, the core registers by 150 LUT4, and
+the writers shrank by 482 LUT4 in the train change.
 
 Against dfda037 (release 2.0) the whole design has grown by 3,069 LUT4 and
 1,787 flip-flops. The chunk store grew by 1,730 LUT4 and 410 flip-flops for

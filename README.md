@@ -38,9 +38,9 @@ The test command, which CI runs, is
 
     make -j6 ci
 
-It lints the whole design, runs the eleven unit testbenches, the reference
-model's and tools' unit tests, the short top-level case `smoke_short` judged by
-the reference model, synthesizes the whole design, packs it for the device,
+It lints the whole design, runs the thirteen unit testbenches, the reference
+model's and tools' unit tests, the short top-level cases `smoke_short` and
+`tb_host_path` judged by the reference model, synthesizes the whole design, packs it for the device,
 checks every pin constraint against the top level, and runs the planted faults
 of `mutants/table.csv`, each of which must be caught, and the hold case
 (`flow/hold_case`), which must make nextpnr report a hold violation. A unit
@@ -50,7 +50,7 @@ testbench passes only when every check it misses is listed in
 | Target | What it does |
 |---|---|
 | `make ci` | the CI checks above, with the hold case (`make hold-check`) |
-| `make model` | the three Murphi protocol models and their eight planted faults, one after another (outside CI, about 12 minutes on three threads) |
+| `make model` | the four Murphi protocol models and their eleven planted faults, one after another (outside CI, about 15 minutes on three threads) |
 | `make ooc` | every unit placed and routed out of context at a third above its clock |
 | `make full-sim` | every testbench case at full size in Verilator |
 | `make coverage` | line coverage of the RTL over every case at full size |
@@ -72,42 +72,35 @@ Stages rerun when the content of their inputs changes, not their dates, so
 
 ## Status
 
-Release 2.1 is commit 285aea5. Its RTL is that of 5d1b824, on which
-`make release SPEED=7` ran once from a clean clone (`runs/release`), with the
-grade-8 seeds of the same commit beside it. Every part passed there except
-the crossing reports, whose list named the new receive delay controls by
-the RTL hierarchy. 285aea5 corrects that row of `flow/crossings.csv`, and
-`make crossings` on it, over the same routes, bounds every row on all eight
-seeds. Figures below come from that run unless a row names another. Release
-2.0 (dfda037) closed the image on grade 7, and release 1.0 (19057d3) on
-grade 8. The tables below give each release.
+Release 2.1 is commit 4e081af. `make release SPEED=7` ran once on a clean
+clone of it, with the grade-8 seeds of the same commit beside it
+(`runs/release`). Every part passed except `ci`, whose run under a load of
+25 to 38 on 15 cores had one planted-fault run of the store control bench
+killed by its 900 s time-out. `make -j6 SPEED=7 ci` then ran again in the
+same clone and passed. Figures below come from that run unless a row names
+another. Release 2.0 (dfda037) closed the image on grade 7, and release 1.0
+(19057d3) on grade 8. The tables below give each release.
 
 Release 2.1 commits the partial last word of a frame with its byte count, so
 that only the frame status waits for the last link (review row G20), lists a
 closed chunk once (G12), gives each egress port a record of every writer's
 newest queued frame so that a frame waiting past 16 frames of its writer
 still knows it is complete (G11), keeps the data read order still on
-first-word grants so that a read waits at most 16 cycles (K12), and makes the
+first-word grants so that a read waits at most 16 cycles (K12), makes the
 receive delay of every port settable by the host with capture counters to
-find the window on a board. Its review findings are rows K1 to K12 of the
-review table. The latency behind trains of short frames is still open in this
-release (known issues).
+find the window on a board, and bounds the latency behind trains of frames:
+the writer gathers the next frame's first word while the frame before
+closes and starts it before that frame's last link (G23, K11). Its review
+findings are rows K1 to K12 of the review table. An earlier candidate,
+285aea5 run on 5d1b824, had no train bound, and the train change on 95d3907
+missed a grade-7 receive clock on its committed seed. 4e081af registers the
+FIFO's active flag beside the receive MAC, which takes that path's longest
+route off the receive clock.
 
-The commits after 285aea5 change the RTL for the next release: the writer
-gathers the next frame's first word while the frame before closes and starts
-it before that frame's last link, the store keeps the closing chunk beside
-the new head chunk until its last link, and the engine takes the head chunk
-with the last header entry (review rows G23 and K11). On the unit benches a
-frame behind a train of 2 to 16 frames is then bounded at 1705.6 ns derived,
-as behind one frame, and the margin grows to 79.2 ns. This RTL has passed
-`make -j6 ci` (on beeab01, 19 minutes on an idle machine). `make release
-SPEED=7` on a clean clone of 95d3907 passed every part but one: CI, all 41
-full-size cases, 96.0 % coverage, the netlist and four-state runs, the
-crossings of all eight seeds, and all four grade-8 seeds. On grade 7 seeds 2
-to 4 meet every clock, but the committed seed 1 misses rgmii_rxc[7] by
-0.069 ns (123.93 MHz) on the receive MAC's SFD and room tests (`runs/pnr`),
-so that commit is not a release. None of the release figures above are of
-it.
+The commits after 4e081af build the host packet path of release 3.0
+(*Host packet path* below). It is built, integrated and passes CI's short
+case, but release 3.0 has not run: no full-size host path case, no route of
+the whole design with it and no coverage run are recorded.
 
 ### Release 1.0 on grade 8 (19057d3)
 
@@ -157,77 +150,81 @@ it.
 | Bitstream packs | met | `make bitstream SPEED=7` on seed 1; not committed |
 | CI | met | `make -j6 ci` in the release run, 1553 s beside eight routes; every unit bench, one listed miss (`passed_unique`), three planted faults caught |
 
-### Release 2.1 on grade 7 (285aea5, run on 5d1b824)
+### Release 2.1 on grade 7 (4e081af)
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Every clock met on grade 7, committed seed and one of three others, no allow-fail | met | release run: seeds 1, 3 and 4 meet every clock, core_clk 79.01 to 82.95 MHz over the four seeds, tx_clk 129.74 to 141.56 MHz on the three; seed 2 misses tx_clk at 116.16 MHz (`runs/pnr`) |
-| Same RTL on grade 8, four seeds | met | all four seeds meet every clock, core_clk 88.83 to 99.96 MHz, tx_clk 138.35 to 148.65 MHz |
-| Hold on every seed, same-clock margins against clock skew | met, on an assumed skew | no hold violation on any of the eight seeds; least same-clock margin 0.363 ns against an assumed 0.35 ns (grade 7) and 0.317 ns against 0.30 ns (grade 8) (known issues) |
-| Every crossing listed, synchronized and bounded in routed delays | met on 285aea5 | the release run failed on the list row of the receive delay controls; with it corrected, 758 crossing paths on all eight seeds, none unlisted, 30 of 30 rows bounded |
+| Every clock met on grade 7, committed seed and one of three others, no allow-fail | met | release run: all four seeds meet every clock, core_clk 80.76 to 85.37 MHz, tx_clk 125.14 to 136.02 MHz, receive clocks 131.42 MHz or more; the committed seed meets tx_clk by 0.009 ns (`runs/pnr`, known issues) |
+| Same RTL on grade 8, four seeds | met | all four seeds meet every clock, core_clk 84.10 to 96.52 MHz, tx_clk 140.21 to 157.73 MHz |
+| Hold on every seed, same-clock margins against clock skew | met, on an assumed skew | no hold violation on any of the eight seeds; least same-clock margin 0.394 ns against an assumed 0.35 ns (grade 7) and 0.359 ns against 0.30 ns (grade 8) (known issues) |
+| Every crossing listed, synchronized and bounded in routed delays | met | 758 crossing paths on all eight seeds, none unlisted, 30 of 30 rows bounded |
 | I/O budgets | written, drift open | `doc/io_timing.rst`: the receive delay set by the host through `RX_DELAY` (DELAYF, stepped up only), the window found on a board with the capture counters (interface note, *Finding the window on a board*); drift after the sweep on assumed figures (known issues); MDIO and SPI from grade-7 seed 1 |
-| All eight ports at line rate, every case at full size | met in simulation | 41 of 41 cases pass, five new (`partial_word_threshold`, `trains_short_idle`, `tag_wrap_congestion`, `rx_skew_window`, `rx_delay_window`); no underrun; read waits at most 13 and 6 cycles against 16 and 8 (`runs/sim`) |
-| First-byte latency at most 2 us, every length and IHL | met in simulation; derived behind one frame, open behind trains | worst measured 1517 ns (`linerate_1518`), 1429 ns from an idle ingress with IHL 15, 1408 ns over 20,000 frames of `trains_short_idle`; derived at most 1743.9 ns from an idle ingress and 1908.7 ns behind one frame (`latency_bound.sh` on 5d1b824); no bound behind two or more frames, 2072.8 to 4380.0 ns derived behind 2 to 16 (known issues) |
+| All eight ports at line rate, every case at full size | met in simulation | 41 of 41 cases pass (`partial_word_threshold`, `trains_short_idle`, `tag_wrap_congestion`, `rx_skew_window` and `rx_delay_window` among them); no underrun; read waits at most 13 and 5 cycles against 16 and 8 |
+| First-byte latency at most 2 us, every length and IHL | met in simulation and by derivation | worst measured 1517 ns (`linerate_1518`); derived at most 1705.5 ns from an idle ingress and 1705.6 ns behind one frame or a train of any length at the minimum gap, every length and IHL (`tb/unit/writer/latency_bound.sh` and `latency_trains.sh` on the train change) |
 | Partial last word of a copy on the threshold | met | committed with its byte count; G20 schedule bench: `bound` and `rotate` pass, `rotate` failed on dfda037 (`tb/unit/g20_schedule`) |
-| Underrun margin | 66.5 ns derived, every path | link path 66.5 ns, commit path and partial word 104.9 ns, status 200.9 ns, the mixed waits of row G22 85.6 ns (specification, *Start threshold and underrun margin*) |
+| Underrun margin | 79.2 ns derived, every path | specification, *Start threshold and underrun margin* |
 | Queued frames past 16 frames of their writer | met | writer record in each egress port; egress bench `tags`, which fails on dfda037; `tag_wrap_congestion` at full size |
 | Drain frees a chunk every 3 cycles | met, thinly beside two live chains | 2.87 cycles a chunk beside two live chains on seed 1, 2.99 on the worst of five seeds (specification, *Drain rate at the store's latency*) |
-| Each unit alone at a third above its clock | 13 of 14 units | `make ooc SPEED=7` on 5d1b824: the chunk store passes at 104.1 and 107.1 MHz; `allocate_loop` misses on seed 2 at 103.6 MHz (`runs/ooc`, known issues) |
+| Each unit alone at a third above its clock | met for the units that changed | out of context on 5a9422b, whose store and free list are those of 4e081af: chunk store 104.6 and 106.2 MHz, `allocate_loop` 109.9 and 112.9, free list 109.4 and 117.2, queue accounting 105.9 and 113.1 (`runs/ooc`); the other units are unchanged since `make ooc SPEED=7` on 5d1b824; a whole `make ooc SPEED=7` on 4e081af was not run |
 | Protocol models with the new commit rule | met | fetch model with byte counts in the pointer table and the passed list, seven planted faults caught (`runs/model`) |
-| Review of the release 2.1 changes | written | rows K1 to K12 of `doc/design_review.rst`, one open (K11, trains) and one on assumed figures (K10, drift) |
-| 90% line coverage | met | 96.0 % of 2377 lines (`runs/coverage`) |
+| Review of the release 2.1 changes | written | rows K1 to K12 of `doc/design_review.rst`, one on assumed figures (K10, drift) |
+| 90% line coverage | met | 96.1 % of 2411 lines (`runs/release`) |
 | Smoke test on the synthesized netlist | met | `smoke_short` on the grade-7 netlist: 1951 checks pass, no block RAM collision |
-| Four-state top-level run | met | 206,163 output changes judged, none unknown; the planted undriven output caught |
+| Four-state top-level run | met | no unknown control output; the planted undriven output caught |
 | Bitstream packs | met | `make bitstream SPEED=7` on seed 1; not committed |
-| CI | met | `make -j6 ci` in the release run, 1935 s beside eight routes; eleven unit benches, one listed miss (`link_after_closed`), three planted faults caught |
+| CI | met on the second run | `make -j6 ci` in the release run failed on one planted-fault run killed by its time-out under load; the second run in the same clone passed in about 21 minutes, every unit bench, one listed miss (`link_after_closed`), three planted faults caught |
+
+### Host packet path, release 3.0 in progress
+
+The punt path (ports to host) and the inject path (host to ports) over the
+SPI bus, with ARP and ICMP answered by the host: the engines' five punt
+reasons, five policers, a punt queue of 7 places, the punt follower and the
+8 KiB punt ring, the 4 KiB inject ring and the host writer, SPI bursts on
+the two windows, the interrupt, and the new counters (specification, *Host
+packet path*; interface note, *Host packet path for the driver*). The
+out-of-context figures are from `flow/ooc/run_ooc.py --speed 7` on ad70a05
+(`runs/ooc`), the rest from the unit benches and CI's short case on the
+commit that lands; none of them is from a release run.
+
+| Requirement | State | Evidence |
+|---|---|---|
+| Punt decision in the check order, each reason enabled by the host (H1, H5) | built, unit-tested | engine bench: every reason against every earlier check, each reason disabled giving the decision without a host path, in-flight counts back to zero; reference model unit tests of the same cases; engine pair 134.4 and 141.8 MHz alone on grade 7 |
+| Policers per reason, limit against the SPI read rate (H3) | built, unit-tested | punt bench with an exact bucket model; charged in ring bytes with refunds (review rows P3, P4); `punt_path` 105.1 and 109.2 MHz alone on grade 7 |
+| Punt queue, follower, ring, withdrawal, ring full (H6, H8) | built, unit-tested | punt bench: every chunk freed once after its link and words, window bytes, zero past the end, no block RAM collision, reset in mid-copy |
+| Inject ring, descriptor checks, host writer, raw descriptor (H2, H7) | built, unit-tested | inject bench: 59, 60, 1518 and 1519 bytes, room, reset status bit, words in order (review row P2), one frame at a time (P6); crossbar and egress benches for the raw descriptor; `inject_path` 113.5 and 118.6 MHz alone on grade 7 |
+| Free list and store requesters at the lowest priority | built, unit-tested | free list and store benches; chunk store 117.1 and 111.4 MHz alone on grade 7 (before the place-8 change) |
+| SPI bursts, registers, interrupt, counters (H4) | built, unit-tested | host bench with 19 planted faults; counter bank over 274 counters |
+| Protocol models with the follower and the host writer | met | `formal/host_path.m`: 10.9 M states, no error; three planted faults caught (`doc/protocol_models.rst`) |
+| Reference model judging punts and injects | met on judge cases | 11 judge cases, each planted fault failing as intended; `make model-unit` passes |
+| Short case in CI | met | `tb_host_path` in `make sim-ci`: ARP and pings answered on ports 0 and 1, a punt of each other reason, injects of 59, 60 and 1518 bytes, judged by the reference model |
+| Planted fault in the new path | drawn | row F004 of `mutants/table.csv`, in the punt queue's place check |
+| Budgets derived again | written | latency and underrun margin hold; the refusal bound holds with 7 punt places (review row P11); the drain budget does not hold as it stands while the follower holds reader place 8 on an arriving frame (specification, *Drain with the punt follower*) |
+| Sizes | measured | 49,351 LUT4, 40,210 flip-flops, 160 block RAMs in the whole design on ad70a05; the host path takes 2,760 LUT4 and 6 block RAMs against the plan's 2,500 and 6 (specification, *Logic per unit*) |
+| Review of the plan's decisions | written | rows P1 to P11 of `doc/design_review.rst`, each open until its test has run |
+| Full-size cases, release run, coverage with the new path | not run | the eleven host path cases of `tb/linerate_stimulus.py` are written and have not run at full size; no route, crossing report or coverage run with the host path is recorded |
 
 ## Known issues
 
-* **Latency and margin rest on the derivation of bec627c.** The single-writer
-  derivation (`JOBS=2 bash tb/unit/writer/latency_bound.sh`, every arbiter at
-  its longest wait: admission 2 + 7, chunk 11, buffer word 1 + 7, link 1 + 7)
-  gives, for 64, 65 to 95 and 96 to 1522 bytes, 1641.5, 1743.9 and 1743.9 ns
-  from an idle ingress and 1806.3, 1908.7 and 1908.7 ns behind one frame at
-  the minimum gap, every length and IHL below 2 us (specification,
-  *First-byte latency*). The underrun margin is 66.5 ns on the link path, and
-  every path to the TX FIFO is positive: the partial last word, now committed
-  with its byte count, keeps 104.9 ns, the status from the last link 200.9 ns,
-  and a frame whose first words meet the shortest waits behind a frame that
-  met the longest 85.6 ns (specification, *Start threshold and underrun
-  margin*, review rows G20 and G22). The writer benches still start a copy of
-  65 to 95 bytes only when the frame is complete, where the port now starts it
-  when its partial word commits, which makes the figures for those lengths
-  conservative. The egress stages are those of bec627c; the data read wait
-  they use, 16 cycles, holds on the release 2.1 RTL only since the data read
-  order no longer moves on first-word grants (review row K12), and the G20
-  schedule bench measures it.
-* **Latency behind trains of short frames.** In release 2.1 no bound under
-  2 us follows for a frame behind two or more frames at the minimum gap
-  (review rows G23 and K11). The round robins guarantee a writer of a train
-  nothing better than the longest wait on every request, and at those waits a
-  65-byte frame takes the writer 66.0 cycles against 53.1 on the wire. The
-  derived bound is 2072.8 ns behind 2 frames and 4380.0 ns behind 16. On the
-  real writers, free list and store, 11,280 in-step and staggered schedules
-  reach at most 1705.6 ns (`tb/unit/writer/latency_trains.sh`), and
-  `trains_short_idle` at full size measures at most 1408 ns. The change made
-  after the release (*Status*) takes a frame of a train to 51.0 cycles and
-  bounds every train at 1705.6 ns on the unit benches and passes every
-  full-size case, but its grade-7 committed seed misses a receive clock by
-  0.069 ns (*Status*).
+* **Latency and margin rest on a derivation.** The writer benches at every
+  arbiter's longest wait (`tb/unit/writer/latency_bound.sh` and
+  `latency_trains.sh`) give at most 1705.5 ns from an idle ingress and
+  1705.6 ns behind one frame or a train at the minimum gap, every length and
+  IHL, and the underrun margin is 79.2 ns on its tightest path
+  (specification, *First-byte latency*, *Start threshold and underrun
+  margin*). The egress stages in the derivation are taken from the RTL and
+  its waits, not measured as a whole, and the full-size cases measure at most
+  1517 ns.
 * **Latency under long bursts.** A continuous burst into an egress port whose
   transmit clock is slower than the receive clock makes the queue, and so the
   latency of the next frame that finds the port busy, grow by up to 200 ppm of
   the burst; past about 2.8 ms it would exceed 2 us. Such a frame does not
   find its port idle, and the cases run 2 ms.
 * **Thin timing margin on grade 7.** In the release 2.1 run core_clk keeps
-  0.143 to 0.744 ns of slack on grade 7, and grade-7 seed 2 misses tx_clk by
-  0.609 ns (116.16 MHz) on the TX FIFO's block output into the transmit MAC's
-  start register, so only three of four grade-7 seeds meet every clock. The
-  worst core paths end in the writers, mostly in routing. On grade 8 the core
-  slack is 1.54 to 2.80 ns and the tx slack 0.77 to 1.27 ns (`runs/pnr`).
-  With the train change after the release (95d3907) the grade-7 receive
-  clocks drop to 123.93 to 129.28 MHz, and the committed seed misses
-  rgmii_rxc[7] on the receive MAC's SFD and room tests into `write_end`.
+  0.417 to 1.086 ns of slack on grade 7, and the committed seed meets tx_clk
+  by 0.009 ns, on a path from the TX FIFO block RAM of port 4 placed far from
+  its MAC (`runs/pnr`). The floorplan does not place the TX FIFO blocks. On
+  grade 8 the core slack is 0.91 to 2.44 ns. The host packet path adds about
+  4,800 LUT4 to the design, and no route with it is recorded yet.
 * **Bad frames are ended, not discarded.** A frame whose bad `ENTRY_END` is
   already in the TX FIFO when the frame starts is sent with an inverted FCS,
   because the transmit MAC sees only the entry after `ENTRY_START`. Only a
@@ -246,9 +243,8 @@ it.
   no delay. The crossing report judges the hold margin of every same-clock
   register input against an assumed skew, 0.30 ns on grade 8 and 0.35 ns on
   grade 7, since no data sheet figure was found. In the release 2.1 run the
-  least margin is 0.363 ns on grade 7 (seed 4, 0.013 ns above the skew) and
-  0.317 ns on grade 8 (seeds 1 and 3, 0.017 ns above), and the DDR paths keep
-  0.696 ns or more.
+  least margin is 0.394 ns on grade 7 (0.044 ns above the skew) and
+  0.359 ns on grade 8 (0.059 ns above) on every seed.
 * **Receive capture window in service.** Each port's RXD and RX_CTL pass
   DELAYF cells that the host sets through `RX_DELAY`, stepped up only, so
   that the cell's limit flag and its late direction change never come into
@@ -264,25 +260,28 @@ it.
   0.316 ns (grade 7) to spare, and that figure is not shown (review row
   K10; `doc/io_timing.rst`, *Drift after the sweep*). Nothing was measured
   on a board.
-* **Sizes against the estimates.** On commit 5d1b824 the whole design is
-  44,523 LUT4 (carry cells counted as two), 36,612 flip-flops and 154 block
-  RAMs, against the estimate of 50,100 LUTs and 152 block RAMs. Nothing was
-  padded. The engines with their table copies take 3,808 LUT4 against 10,400
-  and the MACs with their FIFOs 9,512 against 14,400. Three lines are over:
-  the host bus with the counter bank and the receive delay stepping, 3,015
-  LUT4 against 1,800; the free list and chunk store, 13,408 against 11,500;
-  and the egress ports with the next-hop MAC table, 7,871 LUT4 against 6,400
-  and 10 block RAMs against 4. The descriptor crossbar, 1,652 LUT4 alone, has
-  no line in the estimates. Release 2.1 added 3,069 LUT4 to release 2.0,
-  most of it the byte counts in the chunk store's fetch path
-  (`tools/unit_sizes.py`; specification, *Logic per unit*).
+* **Sizes against the estimates.** On commit ad70a05, with the host packet
+  path, the whole design is 49,351 LUT4 (carry cells counted as two), 40,210
+  flip-flops and 160 block RAMs, against the estimate of 52,600 LUTs and 158
+  block RAMs with the plan's 2,500 LUTs and 6 block RAMs for the host path.
+  Nothing was padded. Three lines are over: the host bus with the counter
+  bank, the receive delay stepping and the host path registers, 3,551 LUT4
+  against 1,800; the free list and chunk store, 14,413 against 11,500; and
+  the egress ports with the next-hop MAC table, 8,015 LUT4 against 6,400 and
+  10 block RAMs against 4. The host path itself takes 2,883 LUT4 alone
+  against 2,500. The descriptor crossbar, 1,930 LUT4 alone, has no line in
+  the estimates (`tools/unit_sizes.py`; specification, *Logic per unit*).
 * **Protocol models are cut down.** Two writers, four chunks, frames of two
   chunks, one egress reader; no liveness check (`doc/protocol_models.rst`).
   The fetch model also has fixed writer pacing, one lost grant per request
   and a start threshold of one word, and models the byte count as two
   values. The message and pipeline models still hide the partial word as
   before. The message model took 269 s of its 300 s limit on three threads,
-  so `make model` can time out on a busier machine.
+  so `make model` can time out on a busier machine. The host path model has
+  one port writer beside the host writer, no policer, ring bytes or frame
+  status, and was run on its own (10.9 M states in 174 s on a loaded
+  machine) and with its three planted faults, but not yet inside
+  `make model`.
 * **Rules that the frame record relies on.** An egress port takes a frame
   as still being written only if it is its writer's newest queued frame and
   the writer's progress shows its tag (review row G11). This relies on a
@@ -310,4 +309,34 @@ it.
   on the worst of seeds 1 to 5, against the budget of 3, because both readers
   can wait on writers at once. Three or four live chains are not measured
   (review row G15).
-
+* **Release 3.0 has not run.** The host packet path is built, integrated
+  and judged on CI's short case `tb_host_path`, but the eleven full-size host
+  path cases of `tb/linerate_stimulus.py` (ARP and ping beside line rate, the
+  punt flood with the host reading and stopped, injects on every port under
+  the queue limit, the table flip with pings, resets in mid-punt and
+  mid-inject, bursts past the last frame) have not run, so rows H1 to H8 and
+  P1 to P11 of the review table stay open. No route, crossing report,
+  coverage or netlist run with the host path is recorded.
+* **Drain beside the punt follower.** The follower shares reader place 8
+  with the drain. While it follows an arriving punted frame its held link
+  reads take turns with the drain's reads there, and the drain's budget of
+  one chunk every three cycles does not hold as it stands in that time
+  (specification, *Drain with the punt follower*). The follower copies at
+  most the policers' rates, and the drain keeps its second reader.
+* **Policers are shared by all ports.** One bucket per reason serves the
+  eight ports, so one port that floods ARP for the router takes nearly every
+  ARP token, and neighbours on other ports can lose the router (review row
+  P9, not fixed). A punt that its policer passes but that finds no queue
+  place keeps its charge. An IPv4 punt needs 1552 bytes of its bucket at its
+  head, so a burst setting below 1552 lets none through.
+* **ARP is punted whatever its opcode.** Requests, replies and gratuitous
+  ARP to a router address all reach the host; HTYPE, PTYPE and opcode are
+  not checked.
+* **Listed misses in the host path benches.** The punt bench does not bring
+  about a refund in the cycle of a charge of the same bucket, so the planted
+  fault `refund_charge_ahead` is a listed miss, and the inject bench's
+  `room_plus_one` cannot fail once a descriptor needs its words written in
+  order (`tests/known_misses.txt`).
+* **A window read waits for its answer.** A `PUNT_WINDOW` read waits for the
+  punt path's answer with no time-out, which the punt path gives 3 cycles
+  after the read; a fault there would hold the host bus until a core reset.

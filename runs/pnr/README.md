@@ -572,7 +572,8 @@ routed again: 758 crossing paths on every seed of both grades, none unlisted,
 `make io-paths SPEED=7` and `make bitstream SPEED=7` ran on grade-7 seed 1;
 the bitstream is not committed.
 
-![placement, grade 7, release 2.1](placement_5d1b824_grade7_seed1.png)
+The picture of this run's placement was replaced by that of the final
+release 2.1 run (below), which looks the same at this scale.
 
 ## Train change after release 2.1: 95d3907
 
@@ -602,3 +603,45 @@ of placement around the larger core, and the path is the one to re-time
 next. Crossings on all eight seeds: 758 paths, none unlisted, 30 of 30 rows
 bounded, least same-clock hold margin 0.359 ns on both grades. Grade 8 meets
 every clock on all four seeds, core slack 1.08 to 2.61 ns.
+
+## Release 2.1 run: 4e081af, four seeds on each grade
+
+4e081af registers the RX FIFO's `write_active` flag once more beside the
+receive MAC, which takes the 2.25 ns route of the failing path above off the
+receive clock (the MAC runs one cycle after the flag). `make release SPEED=7`
+on a clean clone of 4e081af, 04:02 to 07:24, with eight other jobs of unit
+work on the machine for most of it (load 25 to 38 on 15 cores), so each route
+took about three hours.
+
+| Grade, seed | core_clk (78.125) | tx_clk (125) | rx clocks (125), lowest | clk_25m (25) | Hold |
+|---|---|---|---|---|---|
+| 7, 1 | 80.76 | 125.14 | 143.43 (rx3) | 116.56 | none |
+| 7, 2 | 82.07 | 132.49 | 141.20 (rx7) | 112.71 | none |
+| 7, 3 | 82.26 | 136.02 | 131.42 (rx0) | 108.52 | none |
+| 7, 4 | 85.37 | 129.65 | 137.59 (rx1) | 127.02 | none |
+| 8, 1 | 96.52 | 152.42 | 162.34 (rx5) | 129.57 | none |
+| 8, 2 | 93.76 | 140.21 | 153.52 (rx7) | 115.67 | none |
+| 8, 3 | 94.25 | 157.73 | 148.02 (rx1) | 135.21 | none |
+| 8, 4 | 84.10 | 156.94 | 139.00 (rx6) | 149.75 | none |
+
+`tools/timing_summary.py`, grade 7: "Committed seed seed1: meets every
+clock. Other seeds meeting every clock: seed2, seed3, seed4." Grade 8 gives
+the same. The receive clocks of grade 7 rise from 123.93 to 131.42 MHz or
+more. The committed grade-7 seed keeps only 0.009 ns on tx_clk, on a path
+from the TX FIFO block RAM of port 4 at (64,70) to its MAC at (117,25), 5.41 ns
+of routing:
+
+```
+clk-to-q  0.86  0.86 Source core.g_port[4].tx_fifo.u_ram.block.DOA2
+routing   5.41  6.26 Net core.g_port[4].tx_fifo.out_entry[2] (64,70) -> (117,25)
+setup     0.00  7.99 Source core.g_port[4].tx_mac.head_good_TRELLIS_FF_Q.DI
+1.48 ns logic, 6.51 ns routing
+```
+
+That is a placement of the FIFO's block far from its MAC, which the floorplan
+does not constrain, and it is the margin to watch on the next grade-7 runs.
+Crossings on all eight seeds: 758 paths, none unlisted, 30 of 30 rows
+bounded; least same-clock hold margin 0.394 ns on grade 7 against 0.35 ns of
+assumed skew, 0.359 ns on grade 8 against 0.30 ns.
+
+![placement, grade 7, release 2.1, seed 1](placement_4e081af_grade7_seed1.png)

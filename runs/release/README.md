@@ -1,6 +1,62 @@
 # Release run
 
-## Release 2.1: 5d1b824 with the crossing list of 285aea5
+## Release 2.1: 4e081af
+
+`make release SPEED=7` ran once on a clean clone of 4e081af, from 04:02 to
+07:24 (202 minutes), with `build/` a plain folder of the clone. For most of
+that time eight other jobs of unit work ran beside it (load 25 to 38 on 15
+cores), so each route took about three hours. Every part passed except `ci`.
+
+```
+commit 4e081af, speed grade 7
+part                     result  seconds
+synth                    pass        340
+ci                       FAIL       3729
+full-sim                 pass       3018
+coverage                 pass       3245
+netlist-sim              pass      10894
+four-state               pass        877
+pnr-seeds                pass      11460
+crossings-seed1          pass         39
+crossings-seed2          pass         35
+crossings-seed3          pass         36
+crossings-seed4          pass         35
+io-paths                 pass         23
+bitstream                pass          3
+synth-grade8             pass        337
+pnr-seeds-grade8         pass      10996
+crossings-seed1-grade8   pass         50
+crossings-seed2-grade8   pass         48
+crossings-seed3-grade8   pass         51
+crossings-seed4-grade8   pass         46
+```
+
+`ci` failed on one planted fault of the store control bench,
+`closing_unheld`, whose run was killed by the bench's time-out of 900 s with
+an empty log (exit 124). Every other check of `ci` passed, the other 63 of
+that bench among them. The same fault is caught in about a minute on an idle
+machine. Once the release run had ended, `make -j6 SPEED=7 ci` ran again in
+the same clone and passed in about 21 minutes, `closing_unheld` caught with
+the rest (`unit store_control: 64 passed, 0 failed`). The release therefore
+passes every part, with `ci` passing only on that second run, which reused
+the release's netlist.
+
+| Part | Result | What it showed |
+|---|---|---|
+| `ci` | FAIL in the run (time-out under load), pass on the second run | lint, eleven unit testbenches (the egress bench with its listed miss `link_after_closed`), the model and tool unit checks, `smoke_short`, packing, the constraint checks, the three planted faults of `mutants/table.csv` caught, the hold case |
+| `full-sim` | pass, 3018 s | all 41 cases at full size; worst first-byte latency 1517 ns; longest read waits 13 and 5 cycles against 16 and 8 |
+| `coverage` | pass, 3245 s | 96.1 % of 2411 RTL lines over the 41 cases, which all pass |
+| `netlist-sim` | pass | `smoke_short` on the grade-7 netlist, 1951 checks |
+| `four-state` | pass | no unknown control output after reset, and the planted undriven `host_irq_n` caught |
+| `pnr-seeds` | pass | grade 7: all four seeds meet every clock, core_clk 80.76 to 85.37 MHz, tx_clk 125.14 to 136.02 MHz, receive clocks 131.42 MHz or more, no hold violation (`runs/pnr`) |
+| `crossings-seed1` to `4` | pass | 758 crossing paths, none unlisted, 30 of 30 rows bounded; least same-clock hold margin 0.394 ns against the assumed 0.35 ns |
+| `pnr-seeds-grade8` | pass | grade 8: all four seeds meet every clock, core_clk 84.10 to 96.52 MHz, tx_clk 140.21 to 157.73 MHz, no hold violation |
+| `crossings-seed1-grade8` to `4` | pass | as on grade 7; least same-clock hold margin 0.359 ns against the assumed 0.30 ns |
+| `io-paths`, `bitstream` | pass | routed SPI and MDIO pin paths; the bitstream packs |
+
+The committed grade-7 seed meets tx_clk by 0.009 ns only (`runs/pnr`).
+
+## Earlier release 2.1 candidate: 5d1b824 with the crossing list of 285aea5
 
 `make release SPEED=7` ran once on a clean clone of 5d1b824, from 23:14 to
 01:25 (131 minutes), with `build/` a plain folder of the clone. The machine
