@@ -111,6 +111,7 @@ module egress_port
   logic [CHUNK_W+2:0]  limit_low;          // fraction bits 0 and 1
   logic [CHUNK_W+3:0]  limit_high;         // fraction bits 2 and 3
   logic [4:0]          chunk_return;       // chunks leaving the count this cycle
+  logic [4:0]          chunk_returned;     // the same a cycle later
   logic [CHUNK_W-1:0]  queued_kept;        // Q less the chunks returned now
   logic [CHUNK_W-1:0]  queued_grown;       // the same with a frame enqueued
 
@@ -238,7 +239,7 @@ module egress_port
   // chunks returned in that cycle are not seen yet, which only drops earlier.
   // Both sums are formed before the intake decides, so the decision, which
   // comes from the crossbar's descriptor, only picks one.
-  assign queued_kept  = queued_chunks - CHUNK_W'(chunk_return);
+  assign queued_kept  = queued_chunks - CHUNK_W'(chunk_returned);
   assign queued_grown = queued_kept + CHUNK_W'(RESERVE_CHUNKS);
   assign over_limit   = enqueued ? over_after_enqueue : over_base;
 
@@ -253,12 +254,14 @@ module egress_port
     if (core_reset) begin
       chunk_limit        <= '0;
       queued_chunks      <= '0;
+      chunk_returned     <= '0;
       over_base          <= 1'b0;
       over_after_enqueue <= 1'b0;
       enqueued           <= 1'b0;
     end else begin
       chunk_limit        <= CHUNK_W'(((CHUNK_W+4)'(limit_low) + limit_high) >> 4);
       queued_chunks      <= enqueue ? queued_grown : queued_kept;
+      chunk_returned     <= chunk_return;
       over_base          <= queued_chunks > chunk_limit;
       over_after_enqueue <= (CHUNK_W+1)'(queued_chunks) + (CHUNK_W+1)'(RESERVE_CHUNKS) > (CHUNK_W+1)'(chunk_limit);
       enqueued           <= enqueue;
@@ -486,9 +489,11 @@ module egress_port
 
   // QUEUED CHUNKS
   // Until its last link is read a frame counts 24 chunks, then the chunks
-  // whose links were read less those freed. A chunk leaves the count in the
-  // cycle after its free is posted, before the free list has taken it, so
-  // the count depends on no signal from the free list.
+  // whose links were read less those freed. A chunk leaves the count two
+  // cycles after its free is posted, before the free list has taken it, so
+  // the count depends on no signal from the free list. The return is
+  // registered to keep the link return out of the count's subtraction, and
+  // the later return only holds the count high for a cycle longer.
   always_comb begin
     chunk_return = '0;
     if (frame_tail)
