@@ -188,11 +188,11 @@ commit that lands; none of them is from a release run.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Punt decision in the check order, each reason enabled by the host (H1, H5) | built, unit-tested | engine bench: every reason against every earlier check, each reason disabled giving the decision without a host path, in-flight counts back to zero; reference model unit tests of the same cases; engine pair 134.4 and 141.8 MHz alone on grade 7 |
-| Policers per reason, limit against the SPI read rate (H3) | built, unit-tested | punt bench with an exact bucket model; charged in ring bytes with refunds (review rows P3, P4); `punt_path` 105.1 and 109.2 MHz alone on grade 7 |
+| Punt decision in the check order, each reason enabled by the host (H1, H5) | built, unit-tested | engine bench: every reason against every earlier check, each reason disabled giving the decision without a host path, in-flight counts back to zero; reference model unit tests of the same cases; engine pair 131.5 and 126.8 MHz alone on grade 7 |
+| Policers per reason, limit against the SPI read rate (H3) | built, unit-tested | punt bench with an exact bucket model; charged in ring bytes with refunds (review rows P3, P4); `punt_path` 106.1 and 105.0 MHz alone on grade 7 |
 | Punt queue, follower, ring, withdrawal, ring full (H6, H8) | built, unit-tested | punt bench: every chunk freed once after its link and words, window bytes, zero past the end, no block RAM collision, reset in mid-copy |
 | Inject ring, descriptor checks, host writer, raw descriptor (H2, H7) | built, unit-tested | inject bench: 59, 60, 1518 and 1519 bytes, room, reset status bit, words in order (review row P2), one frame at a time (P6); crossbar and egress benches for the raw descriptor; `inject_path` 113.5 and 118.6 MHz alone on grade 7 |
-| Free list and store requesters at the lowest priority | built, unit-tested | free list and store benches; chunk store 117.1 and 111.4 MHz alone on grade 7 (before the place-8 change) |
+| Free list and store requesters at the lowest priority | built, unit-tested | free list and store benches; free list 122.0 and 121.7 MHz, queue accounting 112.1 and 113.4 (dfd3a96), chunk store 117.1 and 111.4 (637074d, before the place-8 change) alone on grade 7 |
 | SPI bursts, registers, interrupt, counters (H4) | built, unit-tested | host bench with 19 planted faults; counter bank over 274 counters |
 | Protocol models with the follower and the host writer | met | `formal/host_path.m`: 10.9 M states, no error; three planted faults caught (`doc/protocol_models.rst`) |
 | Reference model judging punts and injects | met on judge cases | 11 judge cases, each planted fault failing as intended; `make model-unit` passes |
@@ -293,17 +293,14 @@ commit that lands; none of them is from a release run.
   `fetch_closed` answers only a word past the end of the frame, so the port's
   path that waits for the link and fetches again after a refusal is reached
   by no bench. Its check `link_after_closed` cannot fail and is listed.
-* **Units alone on grade 7.** `make ooc SPEED=7` on 5d1b824 passes 13 of 14
-  units at a third above their clocks. The chunk store passes at 104.1 and
-  107.1 MHz, only 0.04 ns above on seed 1 (the scoreboard compare).
-  `allocate_loop` misses on seed 2 at 103.6 MHz against 104 (105.4 on seed
-  1), on the allocation loop from a writer's `alloc_valid` through the free
-  list's pick into another writer's `current_chunk`. It passed at 114.9 and
-  109.9 MHz on 8f34760 with the same loop logic, after the wrapper was given
-  the core's reset copies and the allocation order was held in registers, so
-  the miss is one of placement. A registered allocation grant would cut the
-  loop at its cause at one cycle of allocation wait and is not made
-  (`runs/ooc`, *Release 2.1 on grade 7*).
+* **Units alone on grade 7.** With the host packet path every unit that it
+  added or changed passes alone on grade 7 at a third above its clock on
+  ad70a05 and dfd3a96, the punt path with about 1 % to spare (106.1 and
+  105.0 MHz). The queue accounting loop missed at 102.3 MHz on ad70a05 and
+  passes at 112.1 and 113.4 MHz since the egress port registers its returned
+  chunks (`runs/ooc`). The chunk store was last run before reader place 8
+  took turns between the drain and the follower. A whole `make ooc SPEED=7`
+  on one commit was not run.
 * **Drain beside two live chains.** Beside two chains tied to frames still
   arriving the drain frees a chunk every 2.87 cycles on seed 1 and every 2.99
   on the worst of seeds 1 to 5, against the budget of 3, because both readers

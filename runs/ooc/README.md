@@ -958,6 +958,42 @@ What is left:
 - The whole design was not routed with the new requesters, since the core
   does not wire them yet.
 
+## Host packet path units on grade 7: ad70a05
+
+With the host packet path merged, the units it added or changed ran alone on
+grade 7 on ad70a05:
+
+    python3 flow/ooc/run_ooc.py --speed 7 --only queue_accounting,free_list,allocate_loop,ipv4_engine,punt_path,inject_path,descriptor_crossbar,egress_port,core_registers --jobs 3
+
+| Unit | LUT4 | FF (wrapper) | DP16KD | Seed 1 MHz | Seed 2 MHz | Result | Worst path |
+|---|---|---|---|---|---|---|---|
+| free_list | 1380 | 1421 (543) | 3 | 122.0 | 121.7 | pass | `free_ready_all` to `free_above` |
+| ipv4_engine (pair) | 858 | 1330 (464) | 6 | 131.5 | 126.8 | pass | `entry` to the endpoint RAM address |
+| descriptor_crossbar | 1936 | 708 (572) | 0 | 169.0 | 168.4 | pass | |
+| egress_port | 912 | 1763 (768) | 3 | 123.8 | 121.8 | pass | `held` to `queued_chunks` |
+| core_registers (with the counters) | 1904 | 7566 (1136) | 2 | 138.1 | 136.6 | pass | counter bank stages |
+| inject_path | 330 | 920 (424) | 2 | 113.5 | 118.6 | pass | inject ring output to `host_write_data` |
+| allocate_loop | 6351 | 7610 (831) | 3 | 115.8 | 110.9 | pass | |
+| queue_accounting | 7489 | 9366 (1001) | 11 | **102.3** | 107.2 | fail | egress `link_pending` to `queued_chunks`, 16 levels |
+| punt_path | 1510 | 1925 (750) | 4 | 106.1 | 105.0 | pass | one bucket to its clock enable |
+
+The queue accounting miss is the egress port's chunk count: the last link's
+return gives the chunks to hand back (24 less those read, plus the free of
+the cycle), which was subtracted from the count in the same cycle. dfd3a96
+registers the returned chunks, so a chunk leaves the count a cycle later,
+which only holds the count high for a cycle longer. On dfd3a96
+(`--only queue_accounting,egress_port --jobs 2`):
+
+| Unit | Seed 1 MHz | Seed 2 MHz | Result |
+|---|---|---|---|
+| queue_accounting | 112.1 | 113.4 | pass |
+| egress_port | 124.5 | 124.8 | pass |
+
+The chunk store was not run on ad70a05. It passed at 117.1 and 111.4 MHz on
+637074d, before reader place 8 was changed to take turns between the drain
+and the follower, and that change has its own figure in the record of the
+change. `punt_path` keeps about 1 % on both seeds.
+
 ## Free list miss
 
 The free list reaches 64.0 to 67.0 MHz against 104 MHz. Its critical path runs from the release counts of the writers to `release_total`, through 22 logic levels (names shortened):
