@@ -67,7 +67,7 @@ module chunk_store
   output logic                                  drain_grant,
   output logic                                  drain_return,
 
-  // PUNT FOLLOWER, reader place 8 when the drain leaves it
+  // PUNT FOLLOWER, reader place 8 in turn with the drain
   input  logic                                  punt_read_valid,
   input  logic                                  punt_read_link,
   input  logic [CHUNK_W-1:0]                    punt_read_chunk,
@@ -186,14 +186,33 @@ module chunk_store
   );
 
   // READER PLACE 8
-  // The drain keeps the place, and the punt follower takes it in the cycle
-  // after one in which the drain does not ask. A follower request then keeps
-  // it until its grant, and the drain has it back in the next cycle. The
-  // place changes owner only when the scheduler holds no undecided request
-  // of the old owner in its capture or compare stage, so every grant and
-  // return of the place belongs to the owner of the cycle of the grant.
+  // The drain and the punt follower take the place in turn, request by
+  // request. A lone requester has it. When both ask, the owner gives it up
+  // after the grant of its own request, or after that request has been on
+  // the place for PLACE_HOLD cycles without one. A held request so loses the
+  // place for one request of the other and is then asked again. The
+  // scheduler grants a request two or more cycles after it is on its inputs,
+  // so the owner of the inputs goes through the capture and eligibility
+  // stages beside it, and every grant and closed answer of place 8 goes to
+  // the owner of the granted request. A request left in those stages at a
+  // switch can still be granted to its old owner, which holds it unchanged.
+  // That grant also cancels the new owner's capture in its cycle.
+  // A reader therefore waits behind the other for at most PLACE_HOLD + 1
+  // cycles more than alone: up to PLACE_HOLD cycles until its request is on
+  // the place, and one more when a request of the old owner is granted then.
+  // This holds for the drain behind a held follower link read and for the
+  // follower behind held drain link reads alike.
   // The follower reads closed and never with first-word priority.
-  logic                          punt_place;
+  localparam int PLACE_HOLD = 12;
+
+  logic                          punt_place;       // owner of the request inputs
+  logic                          captured_owner;   // owner of the capture stage
+  logic                          eligible_owner;   // owner of the eligibility stage and of its grant
+  logic [3:0]                    place_age;        // cycles of the owner's request on the place
+  logic                          owner_asks;
+  logic                          other_asks;
+  logic                          owner_granted;
+  logic                          place_expired;
   logic [NUM_READERS-1:0]        place_valid;
   logic [NUM_READERS-1:0]        place_link;
   logic [NUM_READERS-1:0]        place_open;
@@ -220,17 +239,37 @@ module chunk_store
     end
   end
 
-  always_ff @(posedge core_clk)
-    if (core_reset)
-      punt_place <= 1'b0;
-    else if (punt_place)
-      punt_place <= !place_grant[DRAIN_READER];
-    else
-      punt_place <= punt_read_valid && !read_valid[DRAIN_READER];
+  // Owner switch
+  assign owner_asks    = punt_place ? punt_read_valid : read_valid[DRAIN_READER];
+  assign other_asks    = punt_place ? read_valid[DRAIN_READER] : punt_read_valid;
+  assign owner_granted = place_grant[DRAIN_READER] && eligible_owner == punt_place;
+  assign place_expired = place_age == 4'(PLACE_HOLD - 1);
 
-  assign read_grant      = punt_place ? {1'b0, place_grant[DRAIN_READER-1:0]} : place_grant;
-  assign read_closed     = punt_place ? {1'b0, place_closed[DRAIN_READER-1:0]} : place_closed;
-  assign punt_read_grant = punt_place && place_grant[DRAIN_READER];
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      punt_place <= 1'b0;
+      place_age  <= '0;
+    end else if (other_asks && (!owner_asks || owner_granted || place_expired)) begin
+      punt_place <= !punt_place;
+      place_age  <= '0;
+    end else if (owner_granted || !owner_asks)
+      place_age <= '0;
+    else if (!place_expired)
+      place_age <= place_age + 4'd1;
+
+  // Owner stages
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      captured_owner <= 1'b0;
+      eligible_owner <= 1'b0;
+    end else begin
+      captured_owner <= punt_place;
+      eligible_owner <= captured_owner;
+    end
+
+  assign read_grant      = {place_grant[DRAIN_READER] && !eligible_owner, place_grant[DRAIN_READER-1:0]};
+  assign read_closed     = {place_closed[DRAIN_READER] && !eligible_owner, place_closed[DRAIN_READER-1:0]};
+  assign punt_read_grant = place_grant[DRAIN_READER] && eligible_owner;
 
   // READ SCHEDULER
   logic                   data_read_enable;
@@ -344,7 +383,7 @@ module chunk_store
   // RETURN TRACKING
   // Reader bits follow each read to its return, six cycles after the grant
   // for a data word and three for a link. Bit NUM_READERS is place 8 when
-  // the punt follower held it at the grant.
+  // the granted request was the punt follower's.
   localparam int OWNERS = NUM_READERS + 1;
 
   logic                                   punt_granted;
@@ -357,7 +396,7 @@ module chunk_store
   logic [NUM_READERS-1:0]                 returned;
 
   always_ff @(posedge core_clk)
-    punt_granted <= punt_place;
+    punt_granted <= eligible_owner;
 
   assign data_owner = {data_reader[DRAIN_READER] && punt_granted,
                        data_reader[DRAIN_READER] && !punt_granted, data_reader[DRAIN_READER-1:0]};

@@ -255,6 +255,15 @@ module store_read_scheduler
     compare_chunk <= capture_chunk;
   end
 
+  // Reader R - 1 is shared by the drain and the punt follower, and its
+  // request inputs can change owner in the cycle of a grant. Its link
+  // address is therefore taken from a register of the granted request, a
+  // stage behind compare_chunk, which by then holds the next request.
+  logic [CHUNK_W-1:0] granted_chunk;
+
+  always_ff @(posedge core_clk)
+    granted_chunk <= compare_chunk[R-1];
+
   always_ff @(posedge core_clk)
     if (core_reset) begin
       data_eligible  <= '0;
@@ -448,7 +457,8 @@ module store_read_scheduler
   // pairs of readers are combined after the grant and registered, and only
   // the OR of the pairs is left in front of the RAMs. The link address
   // multiplexer follows the registered grant in the cycle of the RAM read,
-  // when the compare stage still holds the granted request.
+  // when the compare stage still holds the granted request of a reader that
+  // is not shared.
   localparam int PAIRS = (R + 1) / 2;
 
   logic [2*PAIRS-1:0]              paired_grant;
@@ -513,9 +523,11 @@ module store_read_scheduler
       data_read_address = data_read_address | pair_address[p];
       data_read_rows    = data_read_rows | pair_rows[p];
     end
-    for (int r = 0; r < R; r++)
+    for (int r = 0; r < R - 1; r++)
       if (link_reader[r])
         link_read_chunk = link_read_chunk | compare_chunk[r];
+    if (link_reader[R-1])
+      link_read_chunk = link_read_chunk | granted_chunk;
     if (drain_reader)
       link_read_chunk = link_read_chunk | drain_compare_chunk;
   end
