@@ -197,10 +197,11 @@ module chunk_store
   // the owner of the granted request. A request left in those stages at a
   // switch can still be granted to its old owner, which holds it unchanged.
   // That grant also cancels the new owner's capture in its cycle.
-  // A reader therefore waits behind the other for at most PLACE_HOLD + 1
-  // cycles more than alone: up to PLACE_HOLD cycles until its request is on
-  // the place, and one more when a request of the old owner is granted then.
-  // This holds for the drain behind a held follower link read and for the
+  // A waiting request so loses at most PLACE_HOLD + 1 = 13 cycles to each
+  // turn of the other: up to PLACE_HOLD until it is on the place, and one
+  // when a request of the old owner is granted then. It loses a turn only
+  // after PLACE_HOLD cycles of its own on the place without a grant. This
+  // holds for the drain behind a held follower link read and for the
   // follower behind held drain link reads alike.
   // The follower reads closed and never with first-word priority.
   localparam int PLACE_HOLD = 12;
@@ -212,6 +213,10 @@ module chunk_store
   logic                          owner_asks;
   logic                          other_asks;
   logic                          owner_granted;
+  logic                          owner_was_granted; // in the cycle before, with no switch
+  logic                          punt_granted;     // eligible_owner of the cycle before
+  logic [NUM_READERS-1:0]        data_reader;
+  logic [NUM_READERS-1:0]        link_reader;
   logic                          place_expired;
   logic [NUM_READERS-1:0]        place_valid;
   logic [NUM_READERS-1:0]        place_link;
@@ -243,7 +248,12 @@ module chunk_store
   assign owner_asks    = punt_place ? punt_read_valid : read_valid[DRAIN_READER];
   assign other_asks    = punt_place ? read_valid[DRAIN_READER] : punt_read_valid;
   assign owner_granted = place_grant[DRAIN_READER] && eligible_owner == punt_place;
-  assign place_expired = place_age == 4'(PLACE_HOLD - 1);
+  assign place_expired = place_age == 4'(PLACE_HOLD - 1) && !owner_was_granted;
+
+  // The grant is late in its cycle, so it only drives the switch. The age
+  // restarts from the registered grant a cycle later, and the age left from
+  // the granted request is ignored in that cycle.
+  assign owner_was_granted = (data_reader[DRAIN_READER] || link_reader[DRAIN_READER]) && punt_granted == punt_place;
 
   always_ff @(posedge core_clk)
     if (core_reset) begin
@@ -252,8 +262,10 @@ module chunk_store
     end else if (other_asks && (!owner_asks || owner_granted || place_expired)) begin
       punt_place <= !punt_place;
       place_age  <= '0;
-    end else if (owner_granted || !owner_asks)
+    end else if (!owner_asks)
       place_age <= '0;
+    else if (owner_was_granted)
+      place_age <= 4'd1;
     else if (!place_expired)
       place_age <= place_age + 4'd1;
 
@@ -275,11 +287,9 @@ module chunk_store
   logic                   data_read_enable;
   logic [WADDR_W-1:0]     data_read_address;
   logic [2:0]             data_read_rows;
-  logic [NUM_READERS-1:0] data_reader;
   logic [4:0]             data_read_bytes;
   logic                   link_read_enable;
   logic [CHUNK_W-1:0]     link_read_chunk;
-  logic [NUM_READERS-1:0] link_reader;
   logic                   drain_reader;
 
   store_read_scheduler scheduler (
@@ -386,7 +396,6 @@ module chunk_store
   // the granted request was the punt follower's.
   localparam int OWNERS = NUM_READERS + 1;
 
-  logic                                   punt_granted;
   logic [OWNERS-1:0]                      data_owner;
   logic [OWNERS-1:0]                      link_owner;
   logic [DATA_TRACK-1:0][OWNERS-1:0]      data_track;
