@@ -838,12 +838,16 @@ names, and the figures they rely on are in the specification.
        follower's first link read is never granted, its queue places stay
        taken and every later punt, ARP included, is turned away as punt full.
      - serious
-     - Place 8 alternates between the drain and the follower whenever both
-       ask, request by request, and a grant goes to the owner of the request
-       that was captured. Neither can keep the other off the place for more
-       than one held request (specification, *Arbitration and waits*).
-     - Store unit bench (place 8 shared by a held drain read and a follower
-       read), punt flood case beside queue-limit drops. Open, not yet run.
+     - Place 8 passes between the drain and the follower request by request.
+       A request that has been on the place for 12 cycles without a grant
+       gives way to one request of the other, and every grant and return
+       goes to the owner of the granted request, so a waiting request loses
+       at most 13 cycles to each turn of the other (specification, *Drain
+       with the punt follower*).
+     - Store unit bench, cases ``held_follower`` and ``held_drain`` (link
+       reads held 64 cycles and more beside the other reader's waits) with
+       planted faults of the turns and of the grant and return owner. The
+       punt flood case beside queue-limit drops is open, not yet run.
    * - P2
      - Frames A and B fill 760 inject ring words. The host writes frame C of
        1518 bytes without reading ``INJECT_ROOM``, and its words past the room

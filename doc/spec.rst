@@ -849,11 +849,12 @@ therefore sees only good frames of 64 to 1522 bytes. The words that the
 follower reads are decoded and counted in ``CNT_ECC_CORRECTED`` and
 ``CNT_ECC_UNCORRECTABLE`` as any data read is.
 
-The follower shares reader place 8 of the chunk store with the drain. Whenever
-both ask, the place alternates between them request by request, and a grant
-goes to the owner of the request that was captured. A captured request keeps
-the place until it is decided, so neither keeps the other off place 8 for more
-than one held request (review row P1). Its data reads go at place 8 of the
+The follower shares reader place 8 of the chunk store with the drain. A lone
+requester has the place. When both ask, the owner gives it up after the grant
+of its own request, or after that request has been on the place for 12 cycles
+without a grant, and a request that gave way is asked again after one request
+of the other. Every grant and return of the place goes to the owner of the
+granted request (review row P1). Its data reads go at place 8 of the
 data round robin, which the drain does not use for data, and never take
 first-word priority. Its link reads take the drain's place of the link round
 robin. Its frees go to the free list as a tenth source at the lowest priority,
@@ -1108,18 +1109,18 @@ These are the waits the budgets below use:
   byte.
 * Drain link reads: the drain's two readers share the ninth place of the
   link round robin, so a drain link read waits at most 8 + 1 + 8 = 17 cycles
-  when the other drain reader goes first. On reader 8 a follower read can add
-  at most one place-8 turn to that wait (*Drain with the punt follower*).
+  when the other drain reader goes first. On reader 8 the follower can add
+  13 cycles to that wait for each turn that the drain's request loses
+  (*Drain with the punt follower*).
 * Allocations, admissions and frees: one per cycle each, round robin.
-* Punt follower: its requests go on reader 8, which alternates between the
-  drain and the follower request by request whenever both ask. A grant goes
-  to the owner of the captured request, and neither keeps the other off the
-  place for more than one held request. Its data reads take place 8 of the
+* Punt follower: its requests go on reader 8 in turn with the drain's, and
+  the drain can add 13 cycles to a follower wait for each turn that the
+  follower's request loses. Its data reads take place 8 of the
   data round robin, which no other reader uses for data and which the 8
   cycles in turn above already count, and never take first-word priority.
   Its link reads share the drain's place of the link round robin and wait at
-  most 17 cycles there as the drain's do, after at most one place-8 turn of
-  the drain. No egress read waits longer for them.
+  most 17 cycles there as the drain's do. No egress read waits longer for
+  them.
 * Host writer: admission, allocation, buffer word, link entry and descriptor
   are each granted only in a cycle in which no port request of the same kind
   is present (captured, for the write path and the link table), and it never
@@ -1494,21 +1495,33 @@ queue of 128 heads still covers the longest wait with them, 74 heads of the
 four free ports, one from each tied port and 8 from the punt queue, 86 in
 all.
 
-Reader 8 alternates between the drain and the follower request by request
-whenever both ask, and a captured request keeps the place until it is
-decided, so a follower read adds at most one place-8 turn to a drain link
-read on reader 8. A data read of the follower is decided within 2 + 16
-cycles and a link read of a complete chunk within 2 + 17. A link read of a
-chunk that its writer is still filling is one read too, but it lasts until
-the writer writes that link, up to the chunk's 40 cycles of arrival and its
-20 cycles of link wait (*Arbitration and waits*). The drain's own held link
-reads delay the follower in the same way, one turn each, so neither reader
-is kept off the place for longer. A punted frame is decided at its header,
-so the follower copies it while it arrives or just after. While it follows
-an arriving frame, its link read of each chunk is held for most of that
-chunk's 40 cycles, and for most of that frame's arrival, up to 963.8 cycles
-at 1522 bytes, the drain has its second reader and one read on reader 8
-between two reads of the follower.
+Reader 8 passes between the drain and the follower request by request. The
+scheduler grants a request two or more cycles after it reaches its inputs,
+so the owner travels beside the request through the capture and eligibility
+stages, and a grant goes to the owner of the granted request. A request
+that has been on the place for 12 cycles without a grant gives way to one
+request of the other and is then asked again. A request of the old owner
+that the scheduler still holds at a switch can be granted in the first two
+cycles of the other's turn, and that grant cancels the other's capture of
+the same cycle.
+
+A waiting request therefore loses at most 12 + 1 = 13 cycles to each turn
+of the other: up to 12 until it is on the place and one for the cancelled
+capture. This holds for the drain behind a held follower link read and for
+the follower behind held drain link reads alike. A request loses a turn only
+when the other has one and it has itself been on the place for 12 cycles
+without a grant. A data read of the follower is decided within 2 + 16
+cycles of being on the place and a link read of a complete chunk within
+2 + 17, so a request that waits longer than 10 cycles for its arbiter also
+gives way, and its wait grows by 13 cycles for that turn. A link read of a
+chunk that its writer is still filling lasts until the writer writes that
+link, up to the chunk's 40 cycles of arrival and its 20 cycles of link wait
+(*Arbitration and waits*), and the other reader is served in turns between.
+A punted frame is decided at its header, so the follower copies it while it
+arrives or just after. While it follows an arriving frame, its link read of
+each chunk is held for most of that chunk's 40 cycles, and for most of that
+frame's arrival, up to 963.8 cycles at 1522 bytes, the drain has its second
+reader and one read on reader 8 in every 12 cycles of the follower's hold.
 
 The built drain has not been measured on one reader. With one reader and four
 chains, before the second reader was added, it freed a chunk every 3.12

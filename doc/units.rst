@@ -611,13 +611,15 @@ Signal                       Dir   Meaning
 ``punt_return_link_valid``   in    pulse: a link on ``return_link``, 3 cycles after the grant
 ===========================  ====  ==========================================================
 
-Whenever the drain and the follower both ask, the store gives place 8 to
-them in turn, request by request. A captured request keeps the place until
-its grant, and a grant goes to the owner of the captured request, so neither
-keeps the other off the place for more than one held request. The place
-changes owner only when the store holds no undecided request of
-the old owner in its capture or compare stage, so every grant and return of
-the place belongs to the owner of the cycle of its grant. A data read of the
+A lone requester has place 8. When the drain and the follower both ask, the
+owner gives the place up after the grant of its own request, or after that
+request has been on the place for 12 cycles without one, and a request that
+gave way is asked again after one request of the other. The owner of the
+request inputs is carried beside each request through the scheduler's capture
+and eligibility stages, and every grant, closed answer and return of place 8
+goes to the owner of the granted request. A request of the old owner can so
+be granted in the first two cycles after a switch, and its requester must hold
+it unchanged until then as it does on the place. A data read of the
 follower never has ``read_open`` or ``read_first`` set, because the follower
 reads a chunk's words only after its link. Its link reads go at the lowest
 priority of the drain's place in the link round robin.

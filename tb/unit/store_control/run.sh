@@ -202,8 +202,10 @@ done < <(python3 tb/unit/store_control/faults.py list)
 # HOST WRITER AND PUNT FOLLOWER
 # A testbench of its own drives the ninth buffer and link writer and the
 # follower on reader place 8 beside busy port writers, the drain's two
-# link readers and egress reads. Each planted RTL fault lets a new
-# requester in beside a port or the drain, or misroutes a return.
+# link readers and egress reads. In held_follower the follower's link reads
+# wait 64 cycles and more on a slow writer, in held_drain those of the
+# drain. Each planted RTL fault lets a new requester in beside a port,
+# breaks the turns of place 8 or misroutes one of its grants or returns.
 host_out="$out/host"
 rm -rf "$host_out"
 mkdir -p "$host_out"
@@ -215,7 +217,7 @@ build_host() {
     > "$host_out/$name.build.log" 2>&1
 }
 build_host clean "$store"
-for test in mixed busy_ports host_only; do
+for test in mixed busy_ports host_only held_follower held_drain; do
   log="$host_out/test_$test.log"
   run "$host_out/clean/tb_store_host" "$log" +test=$test +verilator+seed+$seed
   result "host test $test" $? "$log"
@@ -259,9 +261,11 @@ PYTHON
 done <<'LIST'
 host_write_beside_writer|store_write_path.sv|busy_ports|host_write_slot|      host_grant <= host_asked && !host_grant && (write_valid & ~grant) == '0;|      host_grant <= host_asked && !host_grant;
 host_link_beside_writer|store_link_table.sv|busy_ports|host_link_slot|      host_grant <= host_asked && !host_grant && (link_valid & ~grant) == '0;|      host_grant <= host_asked && !host_grant;
-follower_takes_place|chunk_store.sv|mixed|place_share|      punt_place <= punt_read_valid && !read_valid[DRAIN_READER];|      punt_place <= punt_read_valid;
-follower_keeps_place|chunk_store.sv|mixed|place_return|      punt_place <= !place_grant[DRAIN_READER];|      punt_place <= !place_grant[DRAIN_READER] || punt_read_valid;
-returns_to_drain|chunk_store.sv|mixed|return_owner|    punt_granted <= punt_place;|    punt_granted <= 1'b0;
+grant_by_current_owner|chunk_store.sv|mixed|place_owner|  assign punt_read_grant = place_grant[DRAIN_READER] && eligible_owner;|  assign punt_read_grant = place_grant[DRAIN_READER] && punt_place;
+returns_by_current_owner|chunk_store.sv|mixed|return_owner|    punt_granted <= eligible_owner;|    punt_granted <= punt_place;
+no_switch_on_timeout|chunk_store.sv|held_follower|drain_wait|  assign place_expired = place_age == 4'(PLACE_HOLD - 1) && !owner_was_granted;|  assign place_expired = 1'b0;
+no_switch_after_grant|chunk_store.sv|mixed|place_turn|  assign owner_granted = place_grant[DRAIN_READER] && eligible_owner == punt_place;|  assign owner_granted = 1'b0;
+drain_keeps_held_place|chunk_store.sv|held_drain|follower_wait|  assign place_expired = place_age == 4'(PLACE_HOLD - 1) && !owner_was_granted;|  assign place_expired = punt_place && place_age == 4'(PLACE_HOLD - 1) && !owner_was_granted;
 follower_first|chunk_store.sv|mixed|follower_first|      place_first[DRAIN_READER] = 1'b0;|      place_first[DRAIN_READER] = punt_read_valid;
 host_done_early|store_write_path.sv|host_only|host_done|  assign host_write_done = ram_writer[NUM_PORTS] && !core_reset;|  assign host_write_done = coded_writer[NUM_PORTS] && !core_reset;
 host_word_lost|store_write_path.sv|host_only|data|    host_accepted_data    <= host_grant ? host_write_data : '0;|    host_accepted_data    <= '0;

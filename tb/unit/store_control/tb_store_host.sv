@@ -15,6 +15,13 @@ module tb_store_host;
   localparam int PORT_POOL        = 256; // chunks of each port writer, from 256 * w
   localparam int HOST_FIRST       = W * PORT_POOL;
   localparam int HOST_POOL        = NUM_CHUNKS - HOST_FIRST;
+  localparam int PLACE_HOLD       = 12;  // cycles of a request on place 8 before it gives way
+  localparam int OWNER_DELAY      = 2;   // request inputs to the grant of the eligibility stage
+  localparam int DRAIN_LINK_ALONE = 2 + 17;
+  localparam int PUNT_LINK_ALONE  = 2 + 17;
+  localparam int PUNT_DATA_ALONE  = 2 + 16;
+  localparam int SHARE_EXTRA      = PLACE_HOLD + 1;
+  localparam int SLOW_LINK        = 64;  // extra cycles before each link write of a slow writer
 
   // CLOCK
   logic core_clk = 1'b0;
@@ -126,7 +133,10 @@ module tb_store_host;
   int  port_gap_max      = 2;     // idle cycles between a writer's requests
   int  follower_percent  = 40;    // port frames the follower copies
   int  drain_percent     = 40;    // port frames the drain frees
+  int  slow_ports        = 0;     // ports 0 up to this one less keep each chunk current for SLOW_LINK cycles
+  string slow_reader     = "";    // the reader of every slow frame: follower or drain
   bit  egress_load       = 1;
+  int  first_share       = 50;    // egress reads with first-word priority, in percent
   int  timeout_cycles    = 300000;
 
   // BUFFER MODEL
@@ -145,6 +155,7 @@ module tb_store_host;
   frame_t frames[int];
   int     frame_count = 0;
   bit     chunk_busy [NUM_CHUNKS];
+  int     link_written [NUM_CHUNKS];    // cycle of the link write, -1 while unwritten
   int     pool_next [W+1];           // next chunk to try in each writer's region, the host last
 
   function automatic int region_first(input int writer);
@@ -171,6 +182,7 @@ module tb_store_host;
         pool_next[writer] = (pool_next[writer] + 1) % region_size(writer);
       end while (chunk_busy[c]);
       chunk_busy[c] = 1;
+      link_written[c] = -1;
       frames[id].chunks.push_back(c);
     end
     frames[id].unread = 0;
@@ -196,9 +208,13 @@ module tb_store_host;
   int drain_queue[2][$];
   int drain_turn = 0;
 
-  function automatic void hand_over(input int id, input bit host);
+  function automatic void hand_over(input int id, input int writer);
     int pick = $urandom_range(0, 99);
-    if (host || pick < follower_percent)
+    if (writer < slow_ports && slow_reader == "follower")
+      follower_queue.push_back(id);
+    else if (writer < slow_ports && slow_reader == "drain")
+      drain_queue[0].push_back(id);
+    else if (pick < follower_percent)
       follower_queue.push_back(id);
     else if (pick < follower_percent + drain_percent) begin
       drain_queue[drain_turn].push_back(id);
@@ -268,16 +284,35 @@ module tb_store_host;
 
   expect_t expected[$];
 
-  // Place 8 sharing: follower grants seen while a drain request on reader 8 waits
-  int  drain_since_place = -1;
-  int  follower_grants_in_wait = 0;
-  int  follower_asked_cycle = -1;
-  int  max_drain_wait = 0;
-  int  max_drain_wait_shared = 0;
+  // PLACE 8
+  // The bench keeps its own owner of the place by the switching rule and
+  // the owner of the request that each grant answers, OWNER_DELAY cycles
+  // back. A wait starts at the ask, or in the cycle after the link write for
+  // a link read asked earlier, so the scoreboard hold is not counted.
+  int  model_owner = 0;            // 1: the follower has the request inputs
+  int  model_age = 0;
+  int  owner_history[OWNER_DELAY];
+  string owner_name[2] = '{"drain", "follower"};
   int  follower_reads = 0;
   int  drain_reads = 0;
-  int  follower_held_cycles = 0;
-  bit  place_due_back = 0;
+  int  follower_place_cycles = 0;
+  int  residual_grants = 0;        // grants to the owner before a switch
+  int  max_drain_wait_alone = 0;
+  int  max_drain_wait_shared = 0;
+  int  max_follower_wait = 0;
+  int  drain_off_place = 0;        // cycles of the drain's current request without the place
+  int  max_follower_hold = 0;      // longest scoreboard hold of a granted link read
+  int  max_drain_hold = 0;
+
+  function automatic int held_for(input int since, input int chunk);
+    return link_written[chunk] >= since ? link_written[chunk] + 1 - since : 0;
+  endfunction
+
+  function automatic int wait_start(input int since, input bit link, input int chunk);
+    if (link && link_written[chunk] >= since)
+      return link_written[chunk] + 1;
+    return since;
+  endfunction
 
   // CHECKS OF ONE CYCLE
   always @(posedge core_clk) begin
@@ -303,7 +338,8 @@ module tb_store_host;
           end
           phase[a] = A_GAP;
           agent_next[a] = agent_word[a] == 0 ? NEXT_WORD : NEXT_LINK;
-          agent_resume[a] = cycle + 1 + $urandom_range(0, port_gap_max);
+          agent_resume[a] = cycle + 1 + $urandom_range(0, port_gap_max)
+                            + (a < slow_ports && agent_word[a] == 1 ? SLOW_LINK : 0);
         end else if (phase[a] == A_LINK && lready) begin
           automatic int id = agent_frame[a];
           automatic int waited = cycle - agent_since[a];
@@ -314,6 +350,7 @@ module tb_store_host;
           end else
             host_links++;
           links[agent_chunk(a)] = agent_link(a);
+          link_written[agent_chunk(a)] = cycle;
           if (a == W && agent_position[a] + 1 == frames[id].chunks.size())
             follower_queue.push_back(id);
           phase[a] = A_GAP;
@@ -328,39 +365,58 @@ module tb_store_host;
       end
 
       // PLACE 8
-      check("follower_first", !(dut.punt_place && dut.scheduler.first_eligible[DRAIN_READER]),
-            "follower data read eligible with first-word priority");
-      if (dut.punt_place) follower_held_cycles++;
-      if (place_due_back)
-        check("place_return", !dut.punt_place, "place 8 not back with the drain after the follower's grant");
-      place_due_back = punt_read_grant && read_valid[DRAIN_READER];
-      if (read_valid[DRAIN_READER] && drainer[0].asked) begin
-        if (drain_since_place < 0) begin
-          drain_since_place = drainer[0].since;
-          follower_grants_in_wait = 0;
-        end
-        if (punt_read_grant) begin
-          follower_grants_in_wait++;
-          check("place_share", follower_asked_cycle < drain_since_place,
-                "follower granted place 8 for a request raised after the drain's");
-        end
-        check("place_share", follower_grants_in_wait <= 1,
-              $sformatf("%0d follower grants while one drain request waits", follower_grants_in_wait));
-        if (read_grant[DRAIN_READER]) begin
-          automatic int waited = cycle - drain_since_place;
-          if (follower_grants_in_wait > 0 && waited > max_drain_wait_shared) max_drain_wait_shared = waited;
-          if (follower_grants_in_wait == 0 && waited > max_drain_wait) max_drain_wait = waited;
-          drain_since_place = -1;
-        end
+      begin
+        automatic int  request_owner = owner_history[OWNER_DELAY-1];
+        automatic int  input_owner = model_owner;
+        automatic bit  place_grant = dut.place_grant[DRAIN_READER];
+        automatic bit  owner_asks = model_owner ? punt_read_valid : read_valid[DRAIN_READER];
+        automatic bit  other_asks = model_owner ? read_valid[DRAIN_READER] : punt_read_valid;
+        automatic bit  owner_granted = place_grant && request_owner == model_owner;
+        automatic bit  expired = model_age == PLACE_HOLD - 1;
+        check("place_turn", dut.punt_place == model_owner,
+              $sformatf("place 8 with the %s, the rule gives it to the %s", owner_name[dut.punt_place],
+                        owner_name[model_owner]));
+        check("place_owner", punt_read_grant == (place_grant && request_owner == 1)
+                             && read_grant[DRAIN_READER] == (place_grant && request_owner == 0)
+                             && !(read_closed[DRAIN_READER] && request_owner == 1),
+              $sformatf("place 8 grant of a %s request reaches follower %0d drain %0d",
+                        owner_name[request_owner], punt_read_grant, read_grant[DRAIN_READER]));
+        check("follower_first", !(request_owner == 1 && dut.scheduler.first_eligible[DRAIN_READER]),
+              "follower data read eligible with first-word priority");
+        if (place_grant && request_owner != model_owner) residual_grants++;
+        if (model_owner == 1) follower_place_cycles++;
+        if (drainer[0].asked && read_valid[DRAIN_READER] && model_owner == 1) drain_off_place++;
+        if (other_asks && (!owner_asks || owner_granted || expired)) begin
+          model_owner = 1 - model_owner;
+          model_age = 0;
+        end else if (owner_granted || !owner_asks)
+          model_age = 0;
+        else if (!expired)
+          model_age++;
+        for (int k = OWNER_DELAY - 1; k > 0; k--)
+          owner_history[k] = owner_history[k-1];
+        owner_history[0] = input_owner;
       end
 
       // GRANTS
       check("return_owner", !(punt_read_grant && read_grant[DRAIN_READER]), "place 8 granted to both owners");
       check("return_owner", !punt_read_grant || (punt_read_valid && follower.asked), "follower grant without a request");
       if (punt_read_grant) begin
-        expected.push_back('{due: cycle + (follower.step == 0 ? LINK_RETURN : DATA_RETURN), owner: 0,
-                             link: follower.step == 0, chunk: frames[follower.frame].chunks[follower.position],
-                             word: follower.step - 1, reader: DRAIN_READER});
+        automatic bit link = follower.step == 0;
+        automatic int c = frames[follower.frame].chunks[follower.position];
+        automatic int waited = cycle - wait_start(follower.since, link, c);
+        automatic int limit = (link ? PUNT_LINK_ALONE : PUNT_DATA_ALONE) + SHARE_EXTRA;
+        if (waited > max_follower_wait) max_follower_wait = waited;
+        if (link && held_for(follower.since, c) > max_follower_hold) max_follower_hold = held_for(follower.since, c);
+        // First-word reads as frequent as those of the mixed load can keep
+        // a follower data read off the data round robin without end, so the
+        // bound holds only for egress loads without them.
+        if (first_share == 0)
+          check("follower_wait", waited <= limit,
+              $sformatf("follower %s read of chunk %0d waited %0d cycles, bound %0d", link ? "link" : "data", c,
+                        waited, limit));
+        expected.push_back('{due: cycle + (link ? LINK_RETURN : DATA_RETURN), owner: 0,
+                             link: link, chunk: c, word: follower.step - 1, reader: DRAIN_READER});
         follower.asked = 0;
         follower.granted++;
         follower_reads++;
@@ -368,9 +424,20 @@ module tb_store_host;
       for (int p = 0; p < 2; p++) begin
         automatic bit grant = p == 0 ? read_grant[DRAIN_READER] : drain_grant;
         if (grant) begin
+          automatic int c = frames[drainer[p].frame].chunks[drainer[p].position];
           check("return_owner", drainer[p].asked, "drain grant without a request");
+          if (p == 0) begin
+            automatic int waited = cycle - wait_start(drainer[0].since, 1, c);
+            if (held_for(drainer[0].since, c) > max_drain_hold) max_drain_hold = held_for(drainer[0].since, c);
+            if (drain_off_place == 0 && waited > max_drain_wait_alone) max_drain_wait_alone = waited;
+            if (drain_off_place > 0 && waited > max_drain_wait_shared) max_drain_wait_shared = waited;
+            check("drain_wait", waited <= DRAIN_LINK_ALONE + SHARE_EXTRA,
+                  $sformatf("drain link read of chunk %0d waited %0d cycles, %0d of them without place 8, bound %0d",
+                            c, waited, drain_off_place, DRAIN_LINK_ALONE + SHARE_EXTRA));
+            drain_off_place = 0;
+          end
           expected.push_back('{due: cycle + LINK_RETURN, owner: 1 + p, link: 1,
-                               chunk: frames[drainer[p].frame].chunks[drainer[p].position], word: 0, reader: DRAIN_READER});
+                               chunk: c, word: 0, reader: DRAIN_READER});
           drainer[p].asked = 0;
           drainer[p].granted++;
           drain_reads++;
@@ -471,7 +538,7 @@ module tb_store_host;
             start_valid[a] <= 1'b1;
             start_chunk[a] <= CHUNK_W'(frames[id].chunks[0]);
             start_tag[a]   <= TAG_W'(agent_tag[a]++);
-            hand_over(id, 0);
+            hand_over(id, a);
           end else begin
             host_frames_left--;
           end
@@ -527,7 +594,6 @@ module tb_store_host;
         if (follower.frame >= 0) begin
           follower.asked = 1;
           follower.since = cycle;
-          follower_asked_cycle = cycle;
         end
       end
       punt_read_valid <= follower.asked;
@@ -562,15 +628,15 @@ module tb_store_host;
       drain_chunk              <= drainer[1].frame >= 0 ? CHUNK_W'(frames[drainer[1].frame].chunks[drainer[1].position]) : '0;
 
       // EGRESS LOAD
-      // Closed reads of port chunks, about half with first-word priority, so
-      // the data round robin is busy. Their data is not checked.
+      // Closed reads of port chunks, first_share of them with first-word
+      // priority, so the data round robin is busy. Their data is not checked.
       for (int r = 0; r < W; r++)
         if (!read_valid[r] || read_grant[r]) begin
           automatic bit go = egress_load && $urandom_range(0, 3) == 0;
           read_valid[r] <= go;
           read_link[r]  <= 1'b0;
           read_open[r]  <= 1'b0;
-          read_first[r] <= go && $urandom_range(0, 1) == 0;
+          read_first[r] <= go && $urandom_range(0, 99) < first_share;
           read_chunk[r] <= CHUNK_W'($urandom_range(0, HOST_FIRST - 1));
           read_word[r]  <= 1'($urandom_range(0, 1));
         end
@@ -603,6 +669,24 @@ module tb_store_host;
         frames_per_writer = 0;
         egress_load = 0;
       end
+      "held_follower": begin
+        frames_per_writer = 60;
+        host_frames = 20;
+        slow_ports = 1;
+        slow_reader = "follower";
+        follower_percent = 0;
+        drain_percent = 90;
+        first_share = 0;
+      end
+      "held_drain": begin
+        frames_per_writer = 60;
+        host_frames = 20;
+        slow_ports = 2;
+        slow_reader = "drain";
+        follower_percent = 60;
+        drain_percent = 0;
+        first_share = 0;
+      end
       default: check("options", 0, $sformatf("unknown test %s", test));
     endcase
     for (int a = 0; a <= W; a++)
@@ -634,13 +718,23 @@ module tb_store_host;
     end
     check("traffic", host_words > 0 && host_links > 0 && follower_reads > 0 && (frames_per_writer == 0 || drain_reads > 0),
           "a requester was never served");
+    check("place_coverage", test == "host_only" || residual_grants > 0,
+          "no grant of place 8 came after its request's owner had given the place up");
+    check("place_coverage", test != "held_follower" || max_follower_hold >= SLOW_LINK - 4,
+          $sformatf("longest follower link hold %0d cycles", max_follower_hold));
+    check("place_coverage", test != "held_drain" || max_drain_hold >= SLOW_LINK - 4,
+          $sformatf("longest drain link hold %0d cycles", max_drain_hold));
     check("collisions", ram_check_pkg::collisions == 0,
           $sformatf("%0d block RAM read and write collisions", ram_check_pkg::collisions));
 
     $display("STATS write_wait %0d (bound %0d) link_write_wait %0d (bound %0d) host_words %0d host_links %0d",
              max_write_wait, WRITE_BUDGET, max_link_wait, LINK_WRITE_BOUND, host_words, host_links);
-    $display("STATS follower_reads %0d drain_reads %0d follower_place_cycles %0d drain_wait_alone %0d drain_wait_behind_follower %0d",
-             follower_reads, drain_reads, follower_held_cycles, max_drain_wait, max_drain_wait_shared);
+    $display("STATS follower_reads %0d drain_reads %0d follower_place_cycles %0d residual_grants %0d",
+             follower_reads, drain_reads, follower_place_cycles, residual_grants);
+    $display("STATS follower_link_hold %0d drain_link_hold %0d", max_follower_hold, max_drain_hold);
+    $display("STATS drain_wait_alone %0d drain_wait_behind_follower %0d (bound %0d) follower_wait %0d (bound %0d)",
+             max_drain_wait_alone, max_drain_wait_shared, DRAIN_LINK_ALONE + SHARE_EXTRA, max_follower_wait,
+             PUNT_LINK_ALONE + SHARE_EXTRA);
     foreach (checked[name])
       $display("check %-16s %0d evaluations, %0d failed", name, checked[name], failed.exists(name) ? failed[name] : 0);
     if (failures == 0)
