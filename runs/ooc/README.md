@@ -958,6 +958,38 @@ What is left:
 - The whole design was not routed with the new requesters, since the core
   does not wire them yet.
 
+## Reader place 8 turns on grade 7
+
+Reader place 8 of the store now passes between the drain and the punt
+follower request by request (specification, *Drain with the punt follower*).
+The owner of the request inputs is registered twice beside the scheduler's
+capture and eligibility stages, a 4-bit age counts the owner's request on
+the place, and the link address of place 8 comes from a register of the
+granted request. The first version restarted the age from the grant in the
+cycle of the grant. The store then missed on seed 2, on the scoreboard
+compare path from `scheduler.fetch_capture_chunk` through the data grant to
+`scheduler.fetch_first_eligible`, whose logic the change did not touch:
+
+```
+  routing 1.99 8.05 Net unit.place_grant_LUT4_Z_7_D_LUT4_Z_C_..._LUT4_Z_A_LUT4_D_Z[3] (77,20) -> (96,24)
+  setup 0.00 9.65 Source unit.scheduler.fetch_first_eligible_TRELLIS_FF_Q_2.DI
+  1.92 ns logic, 7.74 ns routing
+```
+
+The second version restarts the age a cycle later from the registered grant,
+so the late grant of place 8 drives only the owner flop, and the store
+passed again. Command: `python3 flow/ooc/run_ooc.py --speed 7 --only
+chunk_store --jobs 2 --build build/ooc_grade7`, Fmax in MHz, target 104:
+
+| Commit | Chunk store, seeds 1 / 2 | Scoreboard compare, seeds 1 / 2 | LUT4 | FF (shell) | Worst path of the slower seed |
+|---|---|---|---|---|---|
+| f967f3d (before) | 104.8 / 109.2 | 106.4 / 113.6 | 12,588 | 8,581 (3,718) | `scheduler.fetch_passed_chunk` to `scheduler.fetch_eligible` |
+| 896b857 | 105.8 / 103.6 (fail) | 110.1 / 103.6 | 12,666 | 8,599 (3,718) | `scheduler.fetch_capture_chunk` to `scheduler.fetch_first_eligible` |
+| e0fb63f | 107.3 / 104.7 | 107.3 / 105.8 | 12,599 | 8,599 (3,718) | `links.arbiter.ahead` to `scheduler.passed_bytes` (CE) |
+
+Seed 2 of e0fb63f keeps 0.7 % over the target, as seed 1 of f967f3d kept
+0.8 %. Only seeds 1 and 2 were run, and the whole design was not routed.
+
 ## Free list miss
 
 The free list reaches 64.0 to 67.0 MHz against 104 MHz. Its critical path runs from the release counts of the writers to `release_total`, through 22 logic levels (names shortened):
