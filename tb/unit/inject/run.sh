@@ -65,7 +65,7 @@ rtl_plants=(
   "long_accepted lengths refusal s/<= 11'(INJECT_MAX_BYTES)/<= 11'(INJECT_MAX_BYTES + 1)/"
   "reset_bit_ignored room refusal s/ || host_path_reset_seen//"
   "room_plus_one room refusal s/(RING_W+1)'(offered_words) > ring_room/(RING_W+1)'(offered_words) > ring_room + 1'b1/"
-  "fifo_overfilled room refusal s/ || fifo_full;/;/"
+  "fifo_overfilled room refusal s/ > ring_room || fifo_full$/ > ring_room/"
   "window_past_room room word_data s/\&\& (RING_W+1)'(window_index) < ring_room;/;/"
   "ring_kept room room s/ring_room <= ring_room + (ring_free ? (RING_W+1)'(ring_words) : '0)/ring_room <= ring_room/"
   "injected_port lengths injected_count s/NUM_PORTS'(1) << frame.port : '0;/NUM_PORTS'(1) : '0;/"
