@@ -422,3 +422,37 @@ case has such a stop.
 Both `CNT_TX_BAD_DISCARDED` and `CNT_RX_START_IN_FRAME` were then removed
 from the register map, so numbers 27 and 9 of each port are reserved and read
 zero.
+
+## Host packet path: the short case on 68ec1ff
+
+`make sim-ci` on 68ec1ff runs `tb_host_path` beside `smoke_short` (the
+working tree differed only in the inject bench's script). The stimulus is
+`tests/cases/tb_host_path.stim`, written by `tb/linerate_stimulus.py --case
+tb_host_path --seed 1 --scale ci`. Ports 2 and 3 send flows to idle ports 6
+and 7; ports 0 and 1 send ARP requests and pings to the router, and one
+frame of each other punt reason arrives on ports 1 to 3. The testbench's
+control plane polls `HOST_PATH_STATUS` every 20 us, reads each visible frame
+with one burst and answers ARP and echo requests for the router's addresses
+by injecting the reply on the ingress port.
+
+| Trace | Count | What |
+|---|---|---|
+| `punt`, reason 0 (ARP) | 2 | ARP requests for the router on ports 0 and 1, broadcast and to `PORT_MAC` |
+| `punt`, reason 1 (link-local multicast) | 1 | port 1 |
+| `punt`, reason 2 (local) | 2 | pings to the router on ports 0 and 1, one with TTL 1 |
+| `punt`, reason 3 (TTL) | 1 | port 2 |
+| `punt`, reason 4 (no route) | 1 | port 3 |
+| `inject`, accepted | 6 | two ARP replies, two echo replies, and the 60 and 1518-byte injects |
+| `inject`, refused | 1 | the 59-byte inject |
+
+The reference model matched every punt with its reason, ingress port and
+bytes as they arrived, every accepted inject with a frame on its port with a
+good FCS, the counter identities with the new counters, and the ARP request
+for another address with `CNT_DROP_NOT_IPV4`. Verdict PASS, 1232 checks;
+worst first-byte latency of the flows to the idle ports 1295 ns.
+
+An earlier run of the same case, with the policer settings written for
+charges of the IPv4 total length, saw every IPv4 punt turned away by its
+policer, since a bucket needs 1552 bytes at a punt's head and starts empty.
+The judge passed it, because a policed punt is counted, so the case now
+fills the buckets for 300 us at 15 MB/s before its punts arrive.
