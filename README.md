@@ -100,7 +100,12 @@ route off the receive clock.
 The commits after 4e081af build the host packet path of release 3.0
 (*Host packet path* below). It is built, integrated and passes CI's short
 case, but release 3.0 has not run: no full-size host path case, no route of
-the whole design with it and no coverage run are recorded.
+the whole design with it and no coverage run are recorded. On 894b50b every
+part of `make -j6 ci` passed, run in two pieces on a loaded machine (the
+thirteen unit benches, then lint, the model tests, `sim-ci`, synthesis,
+packing, the constraint checks, the four planted faults and the hold case in
+590 s). The two new unit benches and `tb_host_path` lengthen CI, and an
+undivided run on an idle machine was not timed.
 
 ### Release 1.0 on grade 8 (19057d3)
 
