@@ -626,9 +626,10 @@ Planted fault                  Check that fails                                 
 =============================  ============================================================  ===========
 
 The model itself passes with 10,855,901 states and 41,400,606 rules fired in
-174 s. These figures are from single runs of the model and its three plants
-on a loaded machine with two threads, before the model was added to
-``make model``.
+141 s under ``make model MODEL_THREADS=3`` on ad70a05, on a loaded machine,
+and each planted fault gives its counterexample there (run record of the
+models). The state counts of the plants in the table are from single runs
+before the model was added to ``make model`` and vary from run to run.
 
 What the host path model leaves out:
 

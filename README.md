@@ -199,7 +199,7 @@ commit that lands; none of them is from a release run.
 | Inject ring, descriptor checks, host writer, raw descriptor (H2, H7) | built, unit-tested | inject bench: 59, 60, 1518 and 1519 bytes, room, reset status bit, words in order (review row P2), one frame at a time (P6); crossbar and egress benches for the raw descriptor; `inject_path` 113.5 and 118.6 MHz alone on grade 7 |
 | Free list and store requesters at the lowest priority | built, unit-tested | free list and store benches; free list 122.0 and 121.7 MHz, queue accounting 112.1 and 113.4 (dfd3a96), chunk store 117.1 and 111.4 (637074d, before the place-8 change) alone on grade 7 |
 | SPI bursts, registers, interrupt, counters (H4) | built, unit-tested | host bench with 19 planted faults; counter bank over 274 counters |
-| Protocol models with the follower and the host writer | met | `formal/host_path.m`: 10.9 M states, no error; three planted faults caught (`doc/protocol_models.rst`) |
+| Protocol models with the follower and the host writer | met | `make model` on ad70a05: `formal/host_path.m` 10.9 M states, no error, three planted faults caught, the other models and their faults as before (`runs/model`) |
 | Reference model judging punts and injects | met on judge cases | 11 judge cases, each planted fault failing as intended; `make model-unit` passes |
 | Short case in CI | met | `tb_host_path` in `make sim-ci`: ARP and pings answered on ports 0 and 1, a punt of each other reason, injects of 59, 60 and 1518 bytes, judged by the reference model |
 | Planted fault in the new path | drawn | row F004 of `mutants/table.csv`, in the punt queue's place check |
@@ -284,9 +284,9 @@ commit that lands; none of them is from a release run.
   before. The message model took 269 s of its 300 s limit on three threads,
   so `make model` can time out on a busier machine. The host path model has
   one port writer beside the host writer, no policer, ring bytes or frame
-  status, and was run on its own (10.9 M states in 174 s on a loaded
-  machine) and with its three planted faults, but not yet inside
-  `make model`.
+  status (10.9 M states in 141 s in `make model` on ad70a05, its three
+  planted faults caught). In that run the fetch model took 286 s of its
+  300 s limit.
 * **Rules that the frame record relies on.** An egress port takes a frame
   as still being written only if it is its writer's newest queued frame and
   the writer's progress shows its tag (review row G11). This relies on a

@@ -405,3 +405,22 @@ rule leaves open, findings F8 to F10 of the note:
   link, and the store's count for a fetch that is not open are not in the
   model. Everything else the note lists under *What the fetch model leaves
   out* still applies.
+
+## make model with the host path model: ad70a05
+
+`make model MODEL_THREADS=3` on ad70a05 (`formal/` as on 324a43d), on a
+machine with other jobs running. Every model passes and every planted fault
+gives a counterexample:
+
+| Model or planted fault | Result | States | Time (s) |
+|---|---|---|---|
+| chunk_protocol | no error | 14,253,628 | 221 |
+| scoreboard_pipeline | no error | 3,942,383 | 166 |
+| fetch_pipeline | no error | 3,640,018 | 286 |
+| host_path | no error | 10,855,901 | 141 |
+| host_path `HOST_DESCRIPTOR_EARLY` | link read of an entry not written for the frame | 209 | 0 |
+| host_path `FOLLOWER_DATA_FIRST` | follower read of a word not written for the frame | 198 | 0 |
+| host_path `FOLLOWER_WAITS_FOR_RING` | deadlock | 3,289,779 | 40 |
+
+The eight earlier planted faults gave their counterexamples as before. The
+fetch model took 286 s of its 300 s limit on the loaded machine.
