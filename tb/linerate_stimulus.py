@@ -290,7 +290,7 @@ def case_tb_host_path(b):
 def case_host_answer_linerate(b):
     # Every port forwards at line rate to the next one and sends an ARP
     # request and a ping for its router address among its frames
-    start = b.configure_host(byte_rate=400_000, byte_burst=16_000)
+    start = b.configure_host(byte_rate=15_000_000, byte_burst=16_000)
     stop = start + ms.scaled(b, 5000, 500)
     for port in range(NUM_PORTS):
         middle = (start + stop) // 2
@@ -309,7 +309,7 @@ def case_host_punt_reasons(b):
     # reason enabled, then with ARP and local alone, then with none, beside
     # flows to idle ports. A PUNT_CONTROL write can wait for the control
     # plane's answer to a frame, so the next phase's frames begin 1 ms after it.
-    start = b.configure_host(byte_rate=1_000_000, byte_burst=40_000)
+    start = b.configure_host(byte_rate=15_000_000, byte_burst=40_000)
     phase = ms.scaled(b, 3000, 1500)
     rng = b.rng
 
@@ -518,8 +518,10 @@ def case_host_core_reset(b):
     reset_at = start + ms.scaled(b, 600, 200)
     b.core_reset(at=reset_at)
     b.waitready(estimate=ms.SOFT_READY_NS)
+    # The inject is refused, so the status shows the reset and the refusal,
+    # which stays until a descriptor is accepted.
     b.inject(5, 0, b.inject_frame(5, 60))
-    b.read(HOST_PATH_STATUS, 0x1)
+    b.read(HOST_PATH_STATUS, 0x5)
     b.reconfigure(table, rates={NO_ROUTE: (4_000_000, 4000)})
     b.inject(5, 0, b.inject_frame(5, 60))
     stop = b.host_time + ms.scaled(b, 600, 200)
