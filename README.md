@@ -206,7 +206,8 @@ commit that lands; none of them is from a release run.
 | Budgets derived again | written | latency and underrun margin hold; the refusal bound holds with 7 punt places (review row P11); the drain budget does not hold as it stands while the follower holds reader place 8 on an arriving frame (specification, *Drain with the punt follower*) |
 | Sizes | measured | 49,351 LUT4, 40,210 flip-flops, 160 block RAMs in the whole design on ad70a05; the host path takes 2,760 LUT4 and 6 block RAMs against the plan's 2,500 and 6 (specification, *Logic per unit*) |
 | Review of the plan's decisions | written | rows P1 to P11 of `doc/design_review.rst`, each open until its test has run |
-| Full-size cases, release run, coverage with the new path | not run | the eleven host path cases of `tb/linerate_stimulus.py` are written and have not run at full size; no route, crossing report or coverage run with the host path is recorded |
+| Full-size host path cases | 10 of 11 pass, one rerun pending | on 2c75881: ARP and ping answered beside line rate on every port, every reason with its overlaps, ARP within its policer beside long pings over theirs (H3), injects of 59, 60, 1518 and 1519 bytes (H2), the table flip with pings, probes and no-route frames (H1), the punt flood with the host stopped (H6), the PLL unlock mid-inject, injects under line rate and the queue limit, bursts past the last frame (H8); `host_core_reset` failed on the generator's expectation of the old refused bit and its rerun is recorded in `runs/sim` if it finished (`runs/sim`) |
+| Release run, routes and coverage with the new path | not run | no release run, crossing report or coverage run with the host path is recorded |
 
 ## Known issues
 
@@ -311,14 +312,13 @@ commit that lands; none of them is from a release run.
   on the worst of seeds 1 to 5, against the budget of 3, because both readers
   can wait on writers at once. Three or four live chains are not measured
   (review row G15).
-* **Release 3.0 has not run.** The host packet path is built, integrated
-  and judged on CI's short case `tb_host_path`, but the eleven full-size host
-  path cases of `tb/linerate_stimulus.py` (ARP and ping beside line rate, the
-  punt flood with the host reading and stopped, injects on every port under
-  the queue limit, the table flip with pings, resets in mid-punt and
-  mid-inject, bursts past the last frame) have not run, so rows H1 to H8 and
-  P1 to P11 of the review table stay open. No route, crossing report,
-  coverage or netlist run with the host path is recorded.
+* **Release 3.0 has not run.** The host packet path is built, integrated,
+  judged on CI's short case `tb_host_path` and on the full-size host path
+  cases, each run alone (`runs/sim`), but not in a release run from a clean
+  clone, so rows H1 to H8 and P1 to P11 of the review table stay open. No
+  crossing report, coverage or netlist run with the host path is recorded.
+  `make full-sim` runs the host path cases beside the others, but
+  `tb/run_coverage.sh` does not list them yet.
 * **Drain beside the punt follower.** The follower shares reader place 8
   with the drain. While it follows an arriving punted frame its held link
   reads take turns with the drain's reads there, and the drain's budget of

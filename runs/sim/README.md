@@ -456,3 +456,41 @@ charges of the IPv4 total length, saw every IPv4 punt turned away by its
 policer, since a bucket needs 1552 bytes at a punt's head and starts empty.
 The judge passed it, because a policed punt is counted, so the case now
 fills the buckets for 300 us at 15 MB/s before its punts arrive.
+
+## Host packet path cases at full size: 2c75881
+
+Each case ran alone, `CASE_DIR=build/tb_full_CASE bash tb/run_case.sh CASE
+--sim verilator --scale full`, on the RTL of 2c75881 and with its stimulus
+generator (the RTL is that of 68ec1ff; 2c75881 changes only the generator of
+`host_answer_linerate`, `host_punt_reasons` and `host_core_reset`, and those
+three ran on it). Every case is judged by the reference model: punts bit for
+bit with their reason and ingress, injects on the wire, order per source, the
+counter identities with the new counters, chunk accounting and the latency of
+the flows to idle ports.
+
+| Case | Frames | Punts read | Injects accepted | Counted instead | Read waits (data, first) | Checks | Result |
+|---|---|---|---|---|---|---|---|
+| `host_answer_linerate` | 6,190 | 16 (8 ARP, 8 pings) | 16 replies | none | 6, 0 | 12,786 | pass |
+| `host_punt_reasons` | 15,090 | 63 | 27 | 17 punt full | 6, 0 | 45,171 | pass |
+| `host_arp_policer` | 1,511 | 16 ARP | 16 replies | 1,479 policed (long pings) | 0, 0 | 1,917 | pass |
+| `host_inject_lengths` | 2,653 | 0 | 9 of 11 (59 and 1519 bytes refused) | 2 refused | 2, 0 | 5,564 | pass |
+| `host_table_flip` | 5,883 | 20 | 15 | 357 policed | 10, 1 | 11,888 | pass |
+| `host_punt_flood` | 2,699 | 2 | 2 | 1,346 policed | 5, 0 | 5,761 | pass |
+| `host_pll_unlock` | 2,368 | 1 | 2 of 5 | 1 policed, 1 refused | 2, 0 | 4,131 | pass |
+| `host_inject_linerate` | 7,132 | 0 | 20 | 371 queue limit | 9, 0 | 14,656 | pass |
+| `host_burst_past_end` | 3,737 | 31 | 0 | 4 policed, 11 punt full | 3, 0 | 11,457 | pass |
+
+The worst first-byte latency of the flows to idle ports was 1368 ns
+(`host_punt_reasons`, `host_punt_flood`), 1300 ns in `host_inject_linerate`
+and 1605 ns in `host_burst_past_end`. No case lost a chunk or collided on a
+block RAM.
+
+`host_answer_linerate` and `host_punt_reasons` first ran with byte rates of
+0.4 and 1 MB/s, at which a bucket, empty at reset, holds less than the 1552
+bytes a punt needs at its head: 6 of the 8 pings and many punts of every
+reason were policed, which the judge accepts, so the cases passed without
+showing what they are for. 2c75881 gives them 15 MB/s. `host_core_reset`
+failed on 68ec1ff: after the refused inject it read `HOST_PATH_STATUS` as
+0x5 where the generator expected 0x1, since the refused bit now shows the last
+descriptor's result until one is accepted (review row P7). 2c75881 expects
+0x5.
