@@ -206,8 +206,9 @@ commit that lands; none of them is from a release run.
 | Budgets derived again | written | latency and underrun margin hold; the refusal bound holds with 7 punt places (review row P11); the drain budget does not hold as it stands while the follower holds reader place 8 on an arriving frame (specification, *Drain with the punt follower*) |
 | Sizes | measured | 49,351 LUT4, 40,210 flip-flops, 160 block RAMs in the whole design on ad70a05; the host path takes 2,760 LUT4 and 6 block RAMs against the plan's 2,500 and 6 (specification, *Logic per unit*) |
 | Review of the plan's decisions | written | rows P1 to P11 of `doc/design_review.rst`, each open until its test has run |
-| Full-size host path cases | 10 of 11 pass, one rerun pending | on 2c75881: ARP and ping answered beside line rate on every port, every reason with its overlaps, ARP within its policer beside long pings over theirs (H3), injects of 59, 60, 1518 and 1519 bytes (H2), the table flip with pings, probes and no-route frames (H1), the punt flood with the host stopped (H6), the PLL unlock mid-inject, injects under line rate and the queue limit, bursts past the last frame (H8); `host_core_reset` failed on the generator's expectation of the old refused bit and its rerun is recorded in `runs/sim` if it finished (`runs/sim`) |
-| Release run, routes and coverage with the new path | not run | no release run, crossing report or coverage run with the host path is recorded |
+| Full-size host path cases | 11 of 11 pass, each run alone | on 2c75881: ARP and ping answered beside line rate on every port, every reason with its overlaps, ARP within its policer beside long pings over theirs (H3), injects of 59, 60, 1518 and 1519 bytes (H2), the table flip with pings, probes and no-route frames (H1), the punt flood with the host stopped (H6), the PLL unlock mid-inject, injects under line rate and the queue limit, bursts past the last frame (H8); a core reset mid-punt and mid-inject, whose first run failed on the generator's expectation of the old refused bit and passes with it corrected (`runs/sim`) |
+| Every clock with the new path | grade 8 met on seed 1, grade 7 not met | seed 1 on each grade on ad70a05: grade 8 meets every clock (core_clk 82.85 MHz, tx_clk 135.34); grade 7 misses core_clk at 72.18 MHz on a path from an egress ready through the inject path and the free list's host allocation, tx_clk at 111.05 and two receive clocks by up to 0.08 ns (`runs/pnr`, known issues) |
+| Release run, crossings and coverage with the new path | not run | no release run, crossing report or coverage run with the host path is recorded |
 
 ## Known issues
 
@@ -225,6 +226,14 @@ commit that lands; none of them is from a release run.
   latency of the next frame that finds the port busy, grow by up to 200 ppm of
   the burst; past about 2.8 ms it would exceed 2 us. Such a frame does not
   find its port idle, and the cases run 2 ms.
+* **The host packet path is not closed on grade 7.** Seed 1 of ad70a05
+  misses core_clk at 72.18 MHz, tx_clk at 111.05 MHz and two receive clocks
+  by up to 0.08 ns on grade 7, while grade 8 meets every clock on its seed 1
+  (`runs/pnr`). The core path runs from an egress port's ready through the
+  crossbar's host ready, the inject path's next state and the free list's
+  host allocation into the inject ring's word register; the host writer takes
+  its next state from both readies in one cycle. Registering them is the
+  next change. Only seed 1 of each grade was routed.
 * **Thin timing margin on grade 7.** In the release 2.1 run core_clk keeps
   0.417 to 1.086 ns of slack on grade 7, and the committed seed meets tx_clk
   by 0.009 ns, on a path from the TX FIFO block RAM of port 4 placed far from

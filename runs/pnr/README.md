@@ -645,3 +645,44 @@ bounded; least same-clock hold margin 0.394 ns on grade 7 against 0.35 ns of
 assumed skew, 0.359 ns on grade 8 against 0.30 ns.
 
 ![placement, grade 7, release 2.1, seed 1](placement_4e081af_grade7_seed1.png)
+
+## Host packet path: seed 1 on each grade, ad70a05
+
+`make SPEED=7 pnr SEED=1` and `make SPEED=8 pnr SEED=1` on a clean clone of
+ad70a05, side by side, 07:40 to about 10:00, on a machine with unit work and
+full-size cases running beside them. No other seed was routed and no crossing
+report was made.
+
+| Grade, seed | core_clk (78.125) | tx_clk (125) | rx clocks (125), lowest | clk_25m (25) |
+|---|---|---|---|---|
+| 8, 1 | 82.85 | 135.34 | 128.88 (rx4) | 135.17 |
+| 7, 1 | **72.18** | **111.05** | **123.84 (rx4)**, 124.60 (rx1) | 119.10 |
+
+The design uses 52,782 TRELLIS_COMB, 40,210 flip-flops and 160 of 208
+DP16KD. Grade 8 meets every clock on this seed. Grade 7 misses core_clk by
+1.05 ns, tx_clk by 1.00 ns and two receive clocks by up to 0.08 ns, so the
+image with the host path is not closed on grade 7. The worst core path runs
+through three units without a register between them, 2.27 ns of logic and
+11.58 ns of routing:
+
+```
+clk-to-q  0.46  0.46 Source core.g_port[5].transmit_reset_copy_TRELLIS_FF_Q.Q
+routing   1.61  2.07 Net core.g_port[5].transmit_reset_copy (72,64) -> (90,64)
+logic     0.21  2.27 Source core.g_port[5].egress.drop_waiting_LUT4_B.F
+logic     0.21  3.44 Source core.inject.host_desc_valid_LUT4_B_D_LUT4_Z_D_LUT4_Z_2.F
+routing   2.26  6.59 Net core.inject.host_desc_valid_LUT4_B_D[3] (86,60) -> (66,44)
+logic     0.21  7.59 Source core.free_chunks.host_alloc_asked_..._LUT4_C.F
+routing   2.79 11.14 Net core.inject.host_desc_valid_TRELLIS_FF_Q_DI_LUT4_Z_D[2] (66,45) -> (50,20)
+routing   2.15 13.50 Net core.inject.ring_read_..._Z (50,20) -> (33,3)
+setup     0.36 13.85 Source core.inject.host_write_data_TRELLIS_FF_Q_179.LSR
+```
+
+The egress port's ready reaches the crossbar's host ready, the inject path's
+next state, the free list's host allocation and the inject ring's read and
+word register in one cycle, across the device. The inject unit alone passes
+at 113.5 MHz because its wrapper registers its ports. The cause is the host
+writer's next state taken from `host_desc_ready` and `host_alloc_ready` in
+the same cycle; registering both (one cycle more per descriptor and per
+chunk of an inject, which is far below the SPI rate) removes the path, and is
+the first change for the next grade-7 run. The tx_clk miss is again the TX
+FIFO block output into its MAC, placed apart.

@@ -493,4 +493,5 @@ showing what they are for. 2c75881 gives them 15 MB/s. `host_core_reset`
 failed on 68ec1ff: after the refused inject it read `HOST_PATH_STATUS` as
 0x5 where the generator expected 0x1, since the refused bit now shows the last
 descriptor's result until one is accepted (review row P7). 2c75881 expects
-0x5.
+0x5, and the case then passed: 6,878 frames, 8,300 checks, every punt,
+inject and counter judged across the core reset.
