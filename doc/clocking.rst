@@ -30,6 +30,13 @@ within 100 ppm as well, since the transmit clock must be for Ethernet, and the
 PLL outputs inherit its tolerance. Every bound below uses the shortest period
 in the tolerance: 7.9992 ns for rx and tx, 12.7987 ns for core and 39.996 ns
 for mgmt. The machine-readable form of this table is ``flow/clocks.csv``.
+``constraints/router.lpf`` gives nextpnr each receive clock at 125.0125 MHz and
+the oscillator at 25.0025 MHz, the fastest legal rates, so nextpnr times
+``tx_clk`` at 125.0125 MHz and ``core_clk`` at 78.1328 MHz. nextpnr keeps each
+period in whole picoseconds, cut down, and times 7.999 ns for rx and tx,
+12.798 ns for core and 39.996 ns for mgmt. CI checks the constraint file
+against the clock list, and the timing summary checks the periods nextpnr
+reports.
 
 PLL
 ~~~

@@ -855,9 +855,10 @@ names, and the figures they rely on are in the specification.
        then finds room, and C leaves with 462 bytes of A and a good FCS. A
        burst cut short by a reset of the host leaves the same gap.
      - serious
-     - A descriptor is accepted only if words 0 to ceil(L / 4) - 1 were each
-       written, in order, since the last descriptor, core reset or discarded
-       window write (specification, *Inject*).
+     - Each window write of word 0 starts the frame's words again. A
+       descriptor is refused unless the writes since then were words 0, 1, 2
+       and on in order, up to at least ceil(L / 4) - 1, with none discarded
+       and no descriptor or core reset between (specification, *Inject*).
      - Inject unit bench (gap, discarded word, reset in the middle of a
        burst), injects of 59, 60, 1518 and 1519 bytes. Open, not yet run.
    * - P3

@@ -573,9 +573,10 @@ Injecting a frame
    and bits 18:16 must be below 4.
 #. Write the frame without its FCS, 60 to 1518 bytes, padded by the host when
    shorter, in one burst from ``INJECT_WINDOW`` (0x1800). Word i holds bytes
-   4i to 4i + 3, the first in bits 31:24. Words 0 to ceil(L / 4) - 1 must each
-   be written, in order, since the last descriptor, core reset or discarded
-   window write, or the descriptor is refused.
+   4i to 4i + 3, the first in bits 31:24. Each window write of word 0 starts
+   the frame's words again. The descriptor is refused unless the writes since
+   then were words 0, 1, 2 and on in order, up to at least ceil(L / 4) - 1,
+   with none discarded and no descriptor or core reset between.
 #. Write ``INJECT_DESCRIPTOR`` with L, the egress port and the class.
 #. Read ``HOST_PATH_STATUS``. Bit 2 shows the result of the last descriptor
    written: set when it was refused, clear when it was accepted. Reads do not
@@ -737,14 +738,14 @@ Where two requests can meet on one address or resource, the outcome is:
      - Host read as a frame becomes visible
      - Order free. The read shows the frame or not, and a read after it shows the frame.
    * - ``INJECT_DESCRIPTOR``
-     - Write while bit 0 of ``HOST_PATH_STATUS`` is set, with a length outside 60 to 1518, with more words than ``INJECT_ROOM``, with a window word of the frame not written in order since the last descriptor, core reset or discarded window write, or with 4 descriptors waiting
+     - Write while bit 0 of ``HOST_PATH_STATUS`` is set, with a length outside 60 to 1518, with more words than ``INJECT_ROOM``, with window writes since the last write of word 0 that were not words 0, 1, 2 and on in order up to at least ceil(L / 4) - 1, with none discarded and no descriptor or core reset between, or with 4 descriptors waiting
      - Refused. ``CNT_INJECT_REFUSED`` of the descriptor's egress port counts, and bit 2 of ``HOST_PATH_STATUS`` is set before the next access. An accepted descriptor clears the bit.
    * - ``INJECT_DESCRIPTOR``
      - Write as the host writer frees ring words
      - Order free. The room is taken before or after the frees of that cycle.
    * - ``INJECT_WINDOW``
      - Write of a word at or past the room, or of word 380 or above
-     - Discarded, and the next descriptor is refused unless words 0 on are written again in order.
+     - Discarded. Each window write of word 0 starts the frame's words again. The descriptor is refused unless the writes since then were words 0, 1, 2 and on in order, up to at least ceil(L / 4) - 1, with none discarded and no descriptor or core reset between.
    * - Inject ring word
      - Window write and the host writer's read
      - Never of one word. The room leaves out the words of committed frames, which are the only words that the host writer reads.

@@ -893,14 +893,15 @@ shorter frame itself, and commits it by writing ``INJECT_DESCRIPTOR`` with the
 length, the egress port and the class. Window word i lands in ring word
 (write pointer + i) mod 1024 with byte 4i in bits 31:24. A window write of a
 word at or past the room that ``INJECT_ROOM`` shows, or of word 380 or above,
-is discarded. The descriptor is refused when
+is discarded. Each window write of word 0 starts the frame's words again.
+The descriptor is refused when
 
 * its length is outside 60 to 1518 bytes,
 * the core-reset bit of ``HOST_PATH_STATUS`` is set (review row H7),
 * the frame needs more words, ceil(L / 4), than the room,
-* window words 0 to ceil(L / 4) - 1 were not each written, in order, since
-  the last descriptor, core reset or discarded window write (review row P2),
-  or
+* the window writes since the last write of word 0 were not words 0, 1, 2
+  and on in order, up to at least ceil(L / 4) - 1, with none discarded and no
+  descriptor or core reset between (review row P2), or
 * the descriptor FIFO already holds 4 descriptors.
 
 A refused descriptor counts in ``CNT_INJECT_REFUSED`` of its egress port and

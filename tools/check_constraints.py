@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 
 import argparse
+import csv
 import json
 import os
 import re
 import sys
 
-# Every clock of the design with its frequency in MHz, as the specification gives it
-CLOCK_PORTS = {"clk_25m": 25.0, **{f"rgmii_rxc[{phy}]": 125.0 for phy in range(8)}}
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CLOCKS = os.path.join(ROOT, "flow", "clocks.csv")
 BANK_VOLTAGE = {0: "3.3", 2: "2.5", 3: "2.5", 6: "2.5", 7: "2.5"}
 IO_TYPE_VOLTAGE = {"LVCMOS33": "3.3", "LVCMOS25": "2.5"}
 EXPECTED_PINS = 123
@@ -17,6 +18,32 @@ DEVICE = "LFE5U-85F"
 PACKAGE = "CABGA554"
 RECEIVE_REACH = 6
 RGMII_REACH = 27
+
+
+def clock_ports(path=CLOCKS):
+    """Every clock input with its fastest legal frequency in MHz: the nominal
+    rate of the clock list raised by its tolerance in ppm."""
+    ports = {}
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            for net in row["net"].split("|"):
+                net = net.strip()
+                if net == "clk_25m" or net.startswith("rgmii_rxc["):
+                    ports[net] = round(float(row["frequency_mhz"]) * (1 + float(row["ppm"]) * 1e-6), 6)
+    return ports
+
+
+def clock_errors(frequency, clocks):
+    """Each clock input must be constrained at its fastest legal rate, and
+    nothing else at all."""
+    errors = []
+    for port, mhz in clocks.items():
+        if port not in frequency or abs(frequency[port] - mhz) > 1e-6:
+            errors.append(f"clock {port} is constrained to {frequency.get(port)} MHz, not its fastest legal {mhz}")
+    for port in frequency:
+        if port not in clocks:
+            errors.append(f"frequency constraint on {port}, which is no clock input")
+    return errors
 
 
 def fail(message):
@@ -131,6 +158,7 @@ def main():
     parser.add_argument("--pinout", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="router_top")
+    parser.add_argument("--clocks", default=CLOCKS)
     args = parser.parse_args()
 
     locate, iobuf, frequency = parse_lpf(args.lpf)
@@ -168,12 +196,9 @@ def main():
     sites = list(locate.values())
     if len(set(sites)) != len(sites):
         errors += fail("two ports share a pin")
-    for port, mhz in CLOCK_PORTS.items():
-        if frequency.get(port) != mhz:
-            errors += fail(f"clock {port} is constrained to {frequency.get(port)} MHz, not {mhz}")
-    for port in frequency:
-        if port not in CLOCK_PORTS:
-            errors += fail(f"frequency constraint on {port}, which is no clock input")
+    clocks = clock_ports(args.clocks)
+    for message in clock_errors(frequency, clocks):
+        errors += fail(message)
 
     grouping_checks, failures, reach = grouping_errors(locate, database_pads())
     for line in reach:
@@ -181,7 +206,7 @@ def main():
     for message in failures:
         errors += fail(message)
 
-    checks = 5 * len(ports) + len(CLOCK_PORTS) + grouping_checks
+    checks = 5 * len(ports) + len(clocks) + grouping_checks
     print(f"{checks - errors} passed, {errors} failed")
     return 1 if errors else 0
 

@@ -24,6 +24,10 @@ VERBOSE_PIP = re.compile(r"^Info: +(-?\d+\.\d{3} \S+|prediction: .*)$")
 PATH_END = re.compile(r"^Info: (-?\d+\.\d+) ns logic, (-?\d+\.\d+) ns routing$")
 REPORT_END = re.compile(r"^(Info|Warning|ERROR): (Max frequency for |No Fmax available)")
 SHOWN_PATHS = 10
+# nextpnr keeps a clock period in whole picoseconds, cut down from the
+# constraint, so a constrained period may be up to 1 ps shorter than the
+# clock list's and never longer.
+PERIOD_STEP_NS = 0.001
 
 
 def clock_net_name(net):
@@ -37,11 +41,13 @@ def read_clocks(path):
     expected = {}
     with open(path, newline="") as handle:
         for number, row in enumerate(csv.DictReader(handle), start=2):
+            # Each clock is constrained at its fastest legal rate, the nominal
+            # rate raised by its tolerance.
             try:
-                frequency = float(row["frequency_mhz"])
+                frequency = float(row["frequency_mhz"]) * (1 + float(row["ppm"]) * 1e-6)
                 nets = row["net"].split("|")
             except (KeyError, TypeError, ValueError):
-                raise ValueError(f"{path}:{number}: needs clock, net and frequency_mhz")
+                raise ValueError(f"{path}:{number}: needs clock, net, frequency_mhz and ppm")
             for net in nets:
                 expected[net.strip()] = (row["clock"].strip(), frequency)
     if not expected:
@@ -237,9 +243,9 @@ def judge(seeds, expected):
             for net, entry in seed["clocks"].items():
                 if net not in expected:
                     failures.append(f"{seed['name']}: clock {net} is not in the clock list")
-                elif abs(entry["target"] - expected[net][1]) > 1e-3 * expected[net][1]:
-                    failures.append(f"{seed['name']}: {net} constrained at {entry['target']:.3f} MHz, "
-                                    f"listed at {expected[net][1]:.3f} MHz")
+                elif not PERIOD_STEP_NS > 1000.0 / expected[net][1] - 1000.0 / entry["target"] >= -1e-6:
+                    failures.append(f"{seed['name']}: {net} constrained at {entry['target']:.4f} MHz, "
+                                    f"its fastest legal rate is {expected[net][1]:.4f} MHz")
             for clock in sorted({value[0] for value in expected.values()}):
                 aliases = [net for net, value in expected.items() if value[0] == clock]
                 if not any(alias in seed["clocks"] for alias in aliases):

@@ -147,10 +147,12 @@ module inject_path
   );
 
   // WORD SEQUENCE
-  // A frame must be written as one run of words from index 0 since the last
-  // descriptor, so a descriptor never commits stale words of an earlier burst.
-  // A descriptor in the same cycle as a window write wins, and the word
-  // counts for no frame.
+  // Each window write of word 0 starts the frame's words again. A descriptor
+  // is taken only when the writes since then were words 0, 1, 2 and on in
+  // order, up to at least its last word, with none discarded and no
+  // descriptor or core reset between, so it never commits stale words of an
+  // earlier burst. A descriptor in the same cycle as a window write wins,
+  // and the word counts for no frame.
   logic [9:0]          expected_index;     // words written in order
   logic                broken;             // a gap, repeat or discarded word
 
@@ -159,7 +161,10 @@ module inject_path
       expected_index <= '0;
       broken         <= 1'b0;
     end else if (window_valid) begin
-      if (ring_write && window_index == expected_index)
+      if (ring_write && window_index == '0) begin
+        expected_index <= 10'd1;
+        broken         <= 1'b0;
+      end else if (ring_write && window_index == expected_index)
         expected_index <= expected_index + 1'b1;
       else
         broken <= 1'b1;

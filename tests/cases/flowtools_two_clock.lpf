@@ -1,6 +1,6 @@
 # CLOCKS
-FREQUENCY PORT "clk_25m" 25 MHZ;
-FREQUENCY PORT "rx_clk" 125 MHZ;
+FREQUENCY PORT "clk_25m" 25.0025 MHZ;
+FREQUENCY PORT "rx_clk" 125.0125 MHZ;
 
 # PINS
 LOCATE COMP "clk_25m" SITE "A12";

@@ -44,7 +44,7 @@ def crossings(capsys, netlist="flowtools_cdc.json", sdf=None, listing=CDC_LIST, 
 def test_summary_passes_with_committed_and_one_other_seed(capsys):
     status, out = summary(capsys, "good", "other")
     assert status == 0, out
-    assert re.search(r"flowtools_seed_good\s+rx \(rx_clk\)\s+125.000\s+168.61\s+\+2.069\s+pass", out)
+    assert re.search(r"flowtools_seed_good\s+rx \(rx_clk\)\s+125.016\s+168.61\s+\+2.068\s+pass", out)
     assert re.search(r"^flowtools_seed_other\s+none\s+pass$", out, re.M)
 
 
@@ -57,7 +57,7 @@ def test_summary_fails_without_another_seed(capsys):
 def test_summary_fails_when_the_committed_seed_misses(capsys):
     status, out = summary(capsys, "miss", "good")
     assert status == 1
-    assert "committed seed flowtools_seed_miss misses rx_clk: 118.40 MHz against 125.00 MHz" in out
+    assert "committed seed flowtools_seed_miss misses rx_clk: 118.40 MHz against 125.02 MHz" in out
 
 
 def test_summary_fails_when_the_only_other_seed_misses(capsys):
@@ -133,7 +133,16 @@ def test_summary_fails_on_hold_given_as_warnings(capsys):
 def test_summary_fails_on_a_clock_constrained_off_its_list(capsys):
     status, out = summary(capsys, "good", "wrong_target")
     assert status == 1
-    assert "rx_clk constrained at 12.000 MHz, listed at 125.000 MHz" in out
+    assert "rx_clk constrained at 12.0000 MHz, its fastest legal rate is 125.0125 MHz" in out
+
+
+def test_summary_fails_on_clocks_constrained_at_their_nominal_rate(capsys):
+    status, out = summary(capsys, "nominal", "good")
+    assert status == 1
+    for net, fastest in (("rx_clk", "125.0125"), ("tx_clk", "125.0125"), ("core_clk", "78.1328"),
+                         ("clk_25m", "25.0025")):
+        assert f"flowtools_seed_nominal: {net} constrained at" in out
+        assert f"its fastest legal rate is {fastest} MHz" in out
 
 
 def test_summary_writes_markdown(capsys, tmp_path):
@@ -142,7 +151,7 @@ def test_summary_writes_markdown(capsys, tmp_path):
     assert status == 1
     text = excerpt.read_text()
     assert text.startswith("| seed | clock |")
-    assert "| flowtools_seed_miss | rx (rx_clk) | 125.000 | 118.40 | -0.446 | FAIL |" in text
+    assert "| flowtools_seed_miss | rx (rx_clk) | 125.016 | 118.40 | -0.447 | FAIL |" in text
     assert "| flowtools_seed_miss | none | pass |" in text
     assert "- FAIL: no other seed meets every clock" in text
 

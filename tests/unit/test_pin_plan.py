@@ -52,3 +52,21 @@ def test_missing_database_fails(monkeypatch):
     with pytest.raises(SystemExit) as stop:
         check_constraints.database_pads()
     assert "FAIL" in str(stop.value)
+
+
+def test_committed_clocks_are_at_their_fastest_legal_rate():
+    _, _, frequency = check_constraints.parse_lpf(LPF)
+    clocks = check_constraints.clock_ports()
+    assert clocks["rgmii_rxc[3]"] == 125.0125 and clocks["clk_25m"] == 25.0025
+    assert len(clocks) == 9
+    assert check_constraints.clock_errors(frequency, clocks) == []
+
+
+def test_clock_at_its_nominal_rate_fails():
+    _, _, frequency = check_constraints.parse_lpf(LPF)
+    frequency["rgmii_rxc[5]"] = 125.0
+    frequency["clk_25m"] = 25.0
+    errors = check_constraints.clock_errors(frequency, check_constraints.clock_ports())
+    assert any(message.startswith("clock rgmii_rxc[5] is constrained to 125.0 MHz") for message in errors)
+    assert any(message.startswith("clock clk_25m is constrained to 25.0 MHz") for message in errors)
+    assert len(errors) == 2

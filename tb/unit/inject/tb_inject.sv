@@ -88,7 +88,7 @@ module tb_inject;
   int   injected_want [NUM_PORTS];
   int   refused_seen [NUM_PORTS];
   int   refused_want [NUM_PORTS];
-  int   host_next_index;       // window words written in order since the last descriptor
+  int   host_next_index;       // window words written in order since the last write of word 0
   bit   host_broken;           // a write out of that order or past the window
 
   // STORE MODEL
@@ -370,8 +370,12 @@ module tb_inject;
   // The host reads INJECT_ROOM and INJECT_ROOM's waiting count before it
   // writes a frame, as a driver would, then writes the words and the
   // descriptor and sees the refusal bit.
+  // Each window write of word 0 starts the frame's words again.
   task automatic host_write(input int index, input logic [31:0] data);
-    if (index == host_next_index && index < (INJECT_MAX_BYTES + 3) / 4)
+    if (index == 0) begin
+      host_next_index = 1;
+      host_broken     = 0;
+    end else if (index == host_next_index && index < (INJECT_MAX_BYTES + 3) / 4)
       host_next_index++;
     else
       host_broken = 1;
@@ -562,9 +566,10 @@ module tb_inject;
     refuse_percent = 20;
     wait_delivered(100000);
 
-    // The lost words leave the run broken, so the next frame is refused
-    // however it is written.
-    host_inject(make_frame(60, 6, 0), 1);
+    // The lost words leave the run broken, so a descriptor now is refused,
+    // and the frame written again from word 0 in order is accepted.
+    host_offer(make_frame(60, 6, 0), 1);
+    host_inject(make_frame(60, 6, 0), 0);
 
     // FIFO FULL
     refuse_percent = 100;
@@ -674,6 +679,31 @@ module tb_inject;
     stale_offer(frame, 1, "word 264 lost past the room");
     stale_frame(make_frame(60, 7, 0), "written in order after the lost word");
     refuse_percent = 20;
+    wait_delivered(100000);
+
+    // RUN GOES ON PAST A DESCRIPTOR
+    // A refused descriptor ends the run, so words written on after it
+    // without word 0 are refused.
+    frame = make_frame(100, 2, 0);
+    for (int i = 0; i < 10; i++)
+      host_write(i, frame_word(frame, i));
+    stale_offer(make_frame(1519, 2, 0), 1, "1519 bytes");
+    for (int i = 10; i < frame.words; i++)
+      host_write(i, frame_word(frame, i));
+    stale_offer(frame, 1, "words 10 on written after a refused descriptor");
+    stale_frame(make_frame(100, 2, 0), "written in order after a refused run");
+
+    // RUN GOES ON PAST A CORE RESET
+    frame = make_frame(100, 3, 1);
+    for (int i = 0; i < 10; i++)
+      host_write(i, frame_word(frame, i));
+    core_reset = 1'b1;
+    repeat (4) @(negedge core_clk);
+    clear_models();
+    core_reset = 1'b0;
+    for (int i = 10; i < frame.words; i++)
+      host_write(i, frame_word(frame, i));
+    stale_offer(frame, 1, "words 10 on written after a core reset");
     wait_delivered(100000);
 
     // CORE RESET
