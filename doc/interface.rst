@@ -23,7 +23,9 @@ Port                 Dir    Width  Function
 ``rgmii_rx_ctl``     in     8      RX_DV on the rising edge, RX_DV xor RX_ER on the falling
 ``rgmii_rxd``        in     8x4    receive data, low nibble on the rising edge
 ``rgmii_txc``        out    8      transmit clock per PHY, 125 MHz
-``rgmii_tx_ctl``     out    8      TX_EN on the rising edge, TX_EN xor TX_ER on the falling
+``rgmii_tx_ctl``     out    8      TX_EN on the rising edge, TX_EN xor TX_ER on the falling.
+                                   TX_ER is never asserted. A bad frame ends with an
+                                   inverted FCS.
 ``rgmii_txd``        out    8x4    transmit data, low nibble on the rising edge
 ``phy_reset_n``      out    8      PHY reset, low active
 ``phy_irq_n``        in     8      PHY interrupt, low active
@@ -107,7 +109,8 @@ issued completes in the core (a ``COUNTER_LOW`` read still latches) but its
 data is lost. Bytes after the last data byte are ignored and read as zero. A
 command other than 0x02 and 0x03 makes the rest of the transaction ignored.
 Addresses that no register uses read zero and ignore writes, and they are
-refused like core registers when they lie at 0x1000 or above.
+refused like core registers when they lie at 0x1000 or above. Writes to R
+registers are ignored, and W registers read zero.
 
 Window bursts
 ~~~~~~~~~~~~~
@@ -147,8 +150,13 @@ Interrupt
 
 ``host_irq_n`` is low while a PHY interrupt enabled in ``IRQ_ENABLE`` is
 asserted, or while a punted frame is visible and bit 8 of ``PUNT_CONTROL`` is
-set. The punt level is a core flop, which ``host_bus`` takes into the
-management domain through ``sync_bit`` and the output register, so the pin
+set. ``host_irq_n`` follows a ``phy_irq_n`` change within 160 ns, two synchronizer
+samples and the output register with one cycle for a sample missed at the
+synchronizer. A write of ``IRQ_ENABLE`` reaches the pin within 240 ns of the
+last rising SCK edge of the write. That is the SCK synchronizer, the command
+register, the enable register and the output register, with one cycle for a
+missed sample. The punt level is a core flop, which ``host_bus`` takes into
+the management domain through ``sync_bit`` and the output register, so the pin
 follows it within four management cycles (160 ns). A release reaches
 the core about 0.2 us after its last data bit, so the line can still be low
 for a moment after the transaction, and it may rise for a few cycles between
@@ -317,7 +325,9 @@ Core registers
 Address        Name                Type     Fields
 =============  ==================  =======  ==================================================
 0x1000         CORE_STATUS         R        [0] free list built, [1] table valid,
-                                            [2] active bank, [15:8] receive clock lost
+                                            [2] active bank, [15:8] receive clock lost,
+                                            set at the loss and clear once the clock
+                                            has run again for 1024 core cycles
 0x1001         FREE_COUNT          R        [11:0] chunks in the free FIFO
 0x1002         RESERVED_COUNT      R        [11:0] chunks reserved by open frames
 0x1003         QUEUE_FRACTION      RW       [3:0] queue limit, sixteenths of the free
@@ -452,9 +462,8 @@ own either. The chunk limit keeps every class queue below full, and the guard
 that remains counts in ``CNT_DROP_QUEUE_LIMIT``. Frames ended with
 ``STATUS_START_IN_FRAME`` and frames with a bad status discarded before their
 first byte have no counter, because neither can occur at the top level.
-``CNT_DROP_NO_BUFFER`` cannot count while ``QUEUE_FRACTION`` is 0 or 1, nor
-at 2 while every punt reason is disabled and no frame is injected. Above that
-the queue limit does not rule a refusal out, no schedule tried without the
+``CNT_DROP_NO_BUFFER`` cannot count while ``QUEUE_FRACTION`` is 2 or less.
+Above that the queue limit does not rule a refusal out, no schedule tried without the
 host path has made one, and the counter is kept as a guard (specification,
 *Refusal at admission*). The rules behind each counter are in the specification.
 
@@ -718,7 +727,7 @@ Where two requests can meet on one address or resource, the outcome is:
      - Order free. The new rate counts from the next fill, and a new burst caps the bucket at the next fill, so a bucket above a lowered burst keeps its tokens until then.
    * - ``PUNT_CONTROL``
      - Host write while frames are decided
-     - Order free. A frame decided near the write may take each enable bit from the old or the new value.
+     - Order free. For each enable bit, a frame whose first byte arrives at the receive pins 1 us or more after the last SCK edge of the write uses the new value, and one whose first byte arrived before its first SCK edge uses the old value.
    * - Chunk store reader 8
      - Punt follower and drain requests in one cycle
      - Taken in turn, request by request, whenever both ask. A captured request keeps the place until it is granted, and the grant goes to its owner, so each waits for at most one request of the other, held or not.
@@ -778,7 +787,7 @@ Where two requests can meet on one address or resource, the outcome is:
      - Both hold the port. The open frame ends with the status of the cause that came first, ``STATUS_CLOCK_LOSS`` if both came in one cycle. The port is released when both are clear.
    * - ``PORT_MAC``
      - Host write while frames arrive
-     - Order free. A frame checked near the write uses the old or the new value, and between the writes of ``PORT_MAC_LOW`` and ``PORT_MAC_HIGH`` the address is mixed.
+     - Order free. A frame whose first byte arrives at the receive pins 1 us or more after the last SCK edge of the write uses the new value, and one whose first byte arrived before its first SCK edge uses the old value. Between the writes of ``PORT_MAC_LOW`` and ``PORT_MAC_HIGH`` the address is mixed.
    * - ``QUEUE_FRACTION``
      - Host write while descriptors arrive
      - Order free. Descriptors checked after the write use the new value.

@@ -664,8 +664,8 @@ written before the first activation.
 Buffer protection
 -----------------
 
-Each 64-bit lane of a buffer word carries 8 check bits of a SECDED code. The
-chunk store encodes every word as it is written and decodes every data word it
+Each 64-bit lane of a buffer word carries 8 check bits of a SECDED code.
+Lane k holds bytes 8k to 8k + 7 of the word. The chunk store encodes every word as it is written and decodes every data word it
 returns:
 
 * A single-bit error in a lane, data or check bit, is corrected. The word is
@@ -796,8 +796,9 @@ most 1, less whatever else the host reads and writes) when
     R_1 + R_2 + R_3 + R_4 + 1552 x R_0 <= 9.74 x s
 
 This is the limit for the sum of the rates (743,771 bytes/s at s = 1).
-Withdrawn frames and heads turned away for ring full cost the host nothing
-and are charged nothing.
+Withdrawn IPv4 punts and IPv4 heads turned away for ring full cost the host
+nothing and are charged nothing. An ARP punt's token stays spent when the
+frame is withdrawn or turned away for ring full.
 
 The burst decides how much the ring must hold after an idle time. A copy for
 a reason other than ARP starts only with 194 free lines and an ARP copy with
@@ -812,7 +813,7 @@ byte reasons fit the ring when
 Three byte reasons at the least burst of 1552 meet it. Larger bursts are
 allowed, and a burst that the ring cannot hold loses its last frames as ring
 full, counted, with their charge given back. A burst that arrives at line
-rate also meets the 8 queue places before the ring, which hold at most 6
+rate also meets the 7 queue places before the ring, which hold at most 5
 frames other than ARP, the one being copied included, and the rest count as
 punt full.
 
@@ -2451,7 +2452,10 @@ On a loss the port control ends the open frame with ``STATUS_CLOCK_LOSS`` and
 holds the port in reset as described under *Resets*. ``CORE_STATUS`` shows the
 port's clock lost. The port is released once the clock has run again for 1024
 core cycles (13.1 us) without a gap of 64 cycles. A frame whose first preamble
-byte comes 14 us or more after the clock restarts is received.
+byte comes 14 us or more after the clock restarts is received. A receive clock
+that does not run after a core reset is declared lost 64 core cycles after the
+reset ends, so the port shows in ``CORE_STATUS`` and ``CNT_RX_CLOCK_LOSS``
+reads 1 once the core is ready.
 
 Resets
 ------
@@ -2471,7 +2475,7 @@ core            ``CONTROL`` bit 0, PLL       all core logic and registers cleare
                 unlock, board reset          the tx domain held in reset, host accesses to core
                                              registers refused
 mgmt            board reset                  SPI ignored and ``spi_miso`` not driven, MDIO idle,
-                                             ``host_irq_n`` high
+                                             ``host_irq_n`` high, ``phy_reset_n`` high
 ==============  ===========================  =====================================================
 
 Receive port alone
