@@ -20,9 +20,10 @@ given only the requirements and the changed plan. Row K12 was found by the G20
 schedule bench. Rows H1 to H8 are the findings of the review of the host
 packet path's architecture. Rows P1 to P10 come from a review of the
 decisions that the plan of the host packet path makes beyond the
-architecture, given only the requirements and the changed plan, and row P11
-from the derivation of the refusal floors that followed. Rows H1 to H8 and
-P1 to P11 stay open until the test named in each has run. The test names are the testbench case
+architecture, given only the requirements and the changed plan, row P11
+from the derivation of the refusal floors that followed and row P12 from the
+derivation of the punt visibility bound. Rows H1 to H8 and P1 to P12 stay
+open until the test named in each has run. The test names are the testbench case
 names, and the figures they rely on are in the specification.
 
 .. list-table::
@@ -956,6 +957,19 @@ names, and the figures they rely on are in the specification.
        the refusal floors, not by the review.
      - Punt unit bench (``queue_place``, ``frames_held``). Open until the
        bench on the change has passed.
+   * - P12
+     - The follower's request is on reader place 8 when the drain's turn
+       ends, and a leftover grant of the drain in the second cycle of the
+       follower's turn cancels two of the follower's captures. The follower
+       is granted two cycles late, so a turn costs it 14 cycles, not the 13
+       that *Drain with the punt follower* counts and the store bench checks
+       (``SHARE_EXTRA``).
+     - minor
+     - None yet. The visibility bound of *Punt copy* is given with 14 cycles
+       to a turn. Found by the derivation of that bound, in a simulation of
+       the store and punt ring outside the committed benches, not by the
+       review.
+     - Open. No committed bench reproduces the case.
 
 The plan of the host packet path decides more than its architecture did, and
 rows P1 to P10 come from a review of those decisions, given only the

@@ -832,10 +832,10 @@ The follower reads each chunk's link first, then the chunk's data words with
 closed reads (``read_open`` 0), writes the words into the ring and frees the
 chunk once its link and words are read. The store holds the link read while
 the chunk is its writer's current or closing chunk, and the writer writes a
-chunk's link only after every word of the chunk, so the follower keeps pace
-with a frame still arriving and none of its data reads waits on a word
-commit. It reads only the words that hold frame bytes, the last chunk's byte
-count coming from the last link.
+chunk's link only after every word of the chunk, so the follower can follow a
+frame still arriving and none of its data reads waits on a word commit. It
+reads only the words that hold frame bytes, the last chunk's byte count
+coming from the last link.
 
 At the last link the follower knows the frame's length and status:
 
@@ -849,6 +849,34 @@ The room that the record does not use returns at the end of either. The host
 therefore sees only good frames of 64 to 1522 bytes. The words that the
 follower reads are decoded and counted in ``CNT_ECC_CORRECTED`` and
 ``CNT_ECC_UNCORRECTABLE`` as any data read is.
+
+A frame becomes visible when the follower writes its header line, 10 cycles
+after its last grant. ``PUNT_HEAD`` shows it 4 cycles later, or up to 3
+cycles more while a refund waits for the policer, if no frame is visible
+before it, and the punt interrupt flop follows in the next cycle. A chunk
+takes the follower three requests on reader place 8 (its link and two data
+words) and 15 cycles of its own steps between them, 4 after the link's
+grant, 1 after the first word's and 10 after the second's. With the place
+to itself and the shortest grants of 2 cycles the follower copies a chunk in
+21 cycles and keeps pace with an arriving frame, whose chunk takes 40.
+
+Beside a drain that keeps each of its requests on the place for the full 12
+cycles, each follower request waits out the drain's turn first, so a chunk
+takes at least 45 cycles and the follower falls behind a frame that is still
+arriving. The time to visibility then grows with the frame's length. We
+bound it when no frame is visible and the punt queue ahead is empty, the
+ring has room and every follower request is decided as *Drain with the punt
+follower* accounts it: the drain's turn, 2 + 16 cycles for a data read or
+2 + 17 for a link read, and at most one further turn. A chunk then costs 154
+cycles. With 14 cycles to a turn (review row P12) a punted frame is visible
+at most 36.6 us (2858 core cycles) after its last byte at the receive pins,
+reached at 1505 bytes, and 34.7 us with the 13 cycles of *Drain with the punt
+follower*. ``host_irq_n`` follows within 173 ns. Frames of 64 bytes are
+visible within 2.7 us. Beyond those conditions the turn rules give no bound:
+a follower data read that first-word reads keep off the data round robin
+can give way again and again, a frame behind a visible one shows in
+``PUNT_HEAD`` only after the host has released those, and the punt path
+takes no punt while the drain's head queue is full.
 
 The follower shares reader place 8 of the chunk store with the drain. A lone
 requester has the place. When both ask, the owner gives it up after the grant
