@@ -77,6 +77,7 @@ rtl_plants=(
   "count_ignored stale stale s/ || broken || offered_words > expected_index;/ || broken;/"
   "count_kept_on_refusal stale stale s/if (core_reset || offered) begin/if (core_reset || accept) begin/"
   "count_kept_on_reset stale stale s/if (core_reset || offered) begin/if (offered) begin/"
+  "restart_ignored restart restart s/if (ring_write \&\& window_index == '0) begin/if (1'b0) begin/"
   "admit_early lengths one_frame s/host_admit_request <= state_next == H_ADMIT;/host_admit_request <= state_next == H_ADMIT || state_next == H_DESCRIPTOR;/"
 )
 started=0
@@ -96,7 +97,7 @@ done
 wait
 
 # RUNS
-tests=(lengths room reset collision stale)
+tests=(lengths room reset collision stale restart)
 {
   for test in "${tests[@]}"; do
     echo "$test obj +test=$test +verilator+seed+$seed"

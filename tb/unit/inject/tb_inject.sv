@@ -614,16 +614,16 @@ module tb_inject;
   // WORD RUNS
   // Each broken run is followed by a descriptor that must be refused, and
   // the next frame written from word 0 must be accepted.
-  task automatic stale_offer(input Frame frame, input bit want_refused, input string text);
+  task automatic stale_offer(input Frame frame, input bit want_refused, input string text, input string name = "stale");
     host_offer(frame, -1);
-    check("stale", frame.refused == want_refused, $sformatf("frame %0d of %0d bytes %s: %s", frame.id, frame.length,
-                                                             frame.refused ? "refused" : "accepted", text));
+    check(name, frame.refused == want_refused, $sformatf("frame %0d of %0d bytes %s: %s", frame.id, frame.length,
+                                                          frame.refused ? "refused" : "accepted", text));
   endtask
 
-  task automatic stale_frame(input Frame frame, input string text);
+  task automatic stale_frame(input Frame frame, input string text, input string name = "stale");
     for (int i = 0; i < frame.words; i++)
       host_write(i, frame_word(frame, i));
-    stale_offer(frame, 0, text);
+    stale_offer(frame, 0, text, name);
   endtask
 
   task automatic scenario_stale();
@@ -718,6 +718,76 @@ module tb_inject;
     wait_delivered(100000);
   endtask
 
+  // WORD 0 RESTARTS
+  // Words of an earlier run are junk, so an accepted frame that kept any of
+  // them fails the delivery checks.
+  task automatic junk_words(input int first, input int last);
+    for (int i = first; i <= last; i++)
+      host_write(i, $urandom);
+  endtask
+
+  task automatic scenario_restart();
+    Frame frame;
+    set_pace(20, 30);
+
+    // DISCARDED WORD, THEN WORD 0
+    host_write(380, $urandom);
+    stale_frame(make_frame(183, 6, 0), "written from word 0 after a write of word 380", "restart");
+    host_write(1023, $urandom);
+    stale_frame(make_frame(240, 2, 1), "written from word 0 after a write of word 1023", "restart");
+    junk_words(0, 5);
+    host_write(380, $urandom);
+    stale_frame(make_frame(183, 6, 0), "written from word 0 after words 0 to 5 and word 380", "restart");
+
+    // GAP, THEN WORD 0
+    frame = make_frame(300, 5, 1);
+    for (int i = 0; i < frame.words; i++)
+      if (i != 30)
+        host_write(i, $urandom);
+    stale_frame(frame, "written again from word 0 after a run without word 30", "restart");
+
+    // REPEAT WITHOUT WORD 0
+    frame = make_frame(160, 3, 0);
+    for (int i = 0; i <= 20; i++)
+      host_write(i, frame_word(frame, i));
+    host_write(7, frame_word(frame, 7));
+    for (int i = 21; i < frame.words; i++)
+      host_write(i, frame_word(frame, i));
+    stale_offer(frame, 1, "words 0 to 20, word 7 again, then words 21 on", "restart");
+
+    // WORD 0 AGAIN, RUN CUT SHORT
+    frame = make_frame(300, 4, 0);
+    for (int i = 0; i < frame.words; i++)
+      host_write(i, frame_word(frame, i));
+    for (int i = 0; i <= 40; i++)
+      host_write(i, frame_word(frame, i));
+    stale_offer(frame, 1, "all 75 words, then words 0 to 40 again", "restart");
+    stale_frame(make_frame(300, 4, 0), "written in order after a refused run", "restart");
+    wait_delivered(100000);
+
+    // WORD 0 DISCARDED
+    // Frames held in admission fill the ring, so word 0 is lost at room 0.
+    // The words after it land once the ring has drained, and must not make a
+    // run.
+    refuse_percent = 100;
+    host_inject(make_frame(1518, 0, 0), 0);
+    wait_admission();
+    host_inject(make_frame(1518, 1, 1), 0);
+    host_inject(make_frame(996, 2, 0), 0, 0);
+    host_inject(make_frame(60, 3, 1), 0, 0);
+    check("room", inject_room == 11'd0, $sformatf("room %0d, want 0", inject_room));
+    frame = make_frame(100, 7, 1);
+    host_write(0, frame_word(frame, 0));
+    host_broken = 1;
+    refuse_percent = 20;
+    wait_delivered(100000);
+    for (int i = 1; i < frame.words; i++)
+      host_write(i, frame_word(frame, i));
+    stale_offer(frame, 1, "word 0 lost at room 0, words 1 on written after the ring drained", "restart");
+    stale_frame(make_frame(100, 7, 1), "written in order after the lost word 0", "restart");
+    wait_delivered(100000);
+  endtask
+
   // A core reset in the middle of a copy, then accesses from the first
   // cycle after it.
   task automatic scenario_reset();
@@ -790,6 +860,8 @@ module tb_inject;
       scenario_collision();
     if (test == "all" || test == "stale")
       scenario_stale();
+    if (test == "all" || test == "restart")
+      scenario_restart();
 
     for (int p = 0; p < NUM_PORTS; p++) begin
       check("injected_count", injected_seen[p] == injected_want[p],
