@@ -860,7 +860,9 @@ names, and the figures they rely on are in the specification.
        and on in order, up to at least ceil(L / 4) - 1, with none discarded
        and no descriptor or core reset between (specification, *Inject*).
      - Inject unit bench (gap, discarded word, reset in the middle of a
-       burst), injects of 59, 60, 1518 and 1519 bytes. Open, not yet run.
+       burst, frame written again from word 0 after each), injects of 59,
+       60, 1518 and 1519 bytes, ``tb_host_path`` with window writes of word
+       380 before two accepted injects. Open, not yet run.
    * - P3
      - The policer charges the IPv4 total length plus 18. A 64-byte echo
        request costs 46 tokens but takes five ring lines and about 116 us of

@@ -579,7 +579,11 @@ Case                        Content                                         Full
                             and 1, ARP for another address, one TTL,
                             one no-route and one link-local punt, injects
                             of 59, 60 and 1518 bytes, ports 2 and 3 to
-                            idle ports ``lat``
+                            idle ports ``lat``. A window write of word 380
+                            comes before the 60-byte inject, and words 0
+                            to 5 and word 380 before the 1518-byte one,
+                            so both are accepted only because their own
+                            word 0 starts the run again
 ``host_answer_linerate``    every port at line rate to the next, with one   5 ms     500 us
                             ARP request and one ping for its router
                             address among its frames

@@ -15,6 +15,8 @@ PUNT_CONTROL = 0x1020
 HOST_PATH_STATUS = 0x1021
 POLICER_RATE = 0x1030
 POLICER_BURST = 0x1031
+INJECT_WINDOW = 0x1800
+DISCARDED_WORD = 380
 PUNT_INTERRUPT = 1 << 8
 
 # PUNT REASONS
@@ -258,7 +260,9 @@ def spread(b, start, stop, count):
 def case_tb_host_path(b):
     # A few ARP requests and pings answered on ports 0 and 1, one punt of
     # each other reason and a refused and two accepted injects, beside
-    # flows from ports 2 and 3 to idle ports 6 and 7
+    # flows from ports 2 and 3 to idle ports 6 and 7. The accepted injects
+    # follow window writes that break the word run, which their own word 0
+    # starts again.
     # The buckets start empty, and each IPv4 punt needs 1552 bytes of them at
     # its head, so the punts wait until 300 us of the byte rate have filled them.
     start = b.configure_host(poll_ns=20_000, arp_rate=20_000, byte_rate=15_000_000)
@@ -280,7 +284,11 @@ def case_tb_host_path(b):
         b.stream(port, egress, start, at + 200_000, lambda: b.rng.randint(64, 300), specials[port],
                  flags=("lat",), gap=3000)
     b.inject(4, 0, b.inject_frame(4, 59), at=at + 150_000)
+    b.write(INJECT_WINDOW + DISCARDED_WORD, 0x5A5A5A5A)
     b.inject(4, 0, b.inject_frame(4, 60))
+    for word in range(6):
+        b.write(INJECT_WINDOW + word, 0xA5A5A5A5)
+    b.write(INJECT_WINDOW + DISCARDED_WORD, 0x5A5A5A5A)
     b.inject(5, 1, b.inject_frame(5, 1518))
     b.need_host(ingress=range(4), egress=(0, 1, 4, 5, 6, 7))
     return b.finish()

@@ -196,7 +196,7 @@ commit that lands; none of them is from a release run.
 | Punt decision in the check order, each reason enabled by the host (H1, H5) | built, unit-tested | engine bench: every reason against every earlier check, each reason disabled giving the decision without a host path, in-flight counts back to zero; reference model unit tests of the same cases; engine pair 131.5 and 126.8 MHz alone on grade 7 |
 | Policers per reason, limit against the SPI read rate (H3) | built, unit-tested | punt bench with an exact bucket model; charged in ring bytes with refunds (review rows P3, P4); `punt_path` 106.1 and 105.0 MHz alone on grade 7 |
 | Punt queue, follower, ring, withdrawal, ring full (H6, H8) | built, unit-tested | punt bench: every chunk freed once after its link and words, window bytes, zero past the end, no block RAM collision, reset in mid-copy |
-| Inject ring, descriptor checks, host writer, raw descriptor (H2, H7) | built, unit-tested | inject bench: 59, 60, 1518 and 1519 bytes, room, reset status bit, words in order (review row P2), one frame at a time (P6); crossbar and egress benches for the raw descriptor; `inject_path` 113.5 and 118.6 MHz alone on grade 7 |
+| Inject ring, descriptor checks, host writer, raw descriptor (H2, H7) | built, unit-tested | inject bench: 59, 60, 1518 and 1519 bytes, room, reset status bit, words in order from the last write of word 0 (review row P2), one frame at a time (P6); crossbar and egress benches for the raw descriptor; `inject_path` 113.5 and 118.6 MHz alone on grade 7 |
 | Free list and store requesters at the lowest priority | built, unit-tested | free list and store benches; free list 122.0 and 121.7 MHz, queue accounting 112.1 and 113.4 (dfd3a96), chunk store 117.1 and 111.4 (637074d, before the place-8 change) alone on grade 7 |
 | SPI bursts, registers, interrupt, counters (H4) | built, unit-tested | host bench with 19 planted faults; counter bank over 274 counters |
 | Protocol models with the follower and the host writer | met | `make model` on ad70a05: `formal/host_path.m` 10.9 M states, no error, three planted faults caught, the other models and their faults as before (`runs/model`) |
