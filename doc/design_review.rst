@@ -22,8 +22,9 @@ packet path's architecture. Rows P1 to P10 come from a review of the
 decisions that the plan of the host packet path makes beyond the
 architecture, given only the requirements and the changed plan, row P11
 from the derivation of the refusal floors that followed and row P12 from the
-derivation of the punt visibility bound. Rows H1 to H8 and P1 to P12 stay
-open until the test named in each has run. The test names are the testbench case
+derivation of the punt visibility bound. The tests of rows H1 to H8 and P1
+to P11 passed in the release run of 602fe6a, except the part of P1 marked
+open. Row P12 is open. The test names are the testbench case
 names, and the figures they rely on are in the specification.
 
 .. list-table::
@@ -738,7 +739,7 @@ names, and the figures they rely on are in the specification.
      - A top-level case with pings, traceroute probes and no-route frames
        beside a table flip, in which the old bank's count reaches zero and the
        bank is reloaded, with an injected frame on every port during the flip.
-       Open, not yet run.
+       Passed in the release run of 602fe6a (``host_table_flip``).
    * - H2
      - A 4,000-byte inject fills 63 chunks while its egress queue counts 24, so
        the refusal bound at ``QUEUE_FRACTION`` 2 goes negative and the frame
@@ -749,8 +750,8 @@ names, and the figures they rely on are in the specification.
        descriptor outside that range is refused and counted in
        ``CNT_INJECT_REFUSED``, and the host writer admits exactly the frame's
        chunks, at most 24.
-     - Injects of 59, 60, 1518 and 1519 bytes at the top level, open, not yet
-       run. The refusal bound is derived again with the host path
+     - Injects of 59, 60, 1518 and 1519 bytes at the top level, passed in the
+       release run of 602fe6a (``host_inject_lengths``). The refusal bound is derived again with the host path
        (specification, *Refusal at admission*), and it rules a refusal out for
        ``QUEUE_FRACTION`` 0 and 1 and no longer for 2.
    * - H3
@@ -767,8 +768,8 @@ names, and the figures they rely on are in the specification.
        only when its target address finds a host route.
      - A case with long pings above their policer and ARP requests for the
        router on every port, in which every ARP request within its policer
-       reaches the host and ARP for other targets is dropped and counted. Open,
-       not yet run.
+       reaches the host and ARP for other targets is dropped and counted.
+       Passed in the release run of 602fe6a (``host_arp_policer``).
    * - H4
      - A punted ARP counts in its port's received frames but in no per-port
        outcome, and an injected frame counts in transmitted frames but not in
@@ -780,7 +781,7 @@ names, and the figures they rely on are in the specification.
        in 258 to 273, and both counter identities include them (specification,
        *Counter identities*).
      - The counter identities checked at the end of every case with punt and
-       inject traffic. Open, not yet run.
+       inject traffic. Passed in the release run of 602fe6a, in every host path case.
    * - H5
      - An ARP frame fails the version and checksum checks and is always
        dropped. An OSPF hello with TTL 1 matches both the link-local and the
@@ -793,8 +794,8 @@ names, and the figures they rely on are in the specification.
        unicast frames once a reason that needs it is enabled, and no route
        whatever the TTL (specification, *Forwarding decision*).
      - Reference model unit tests of each reason against each earlier check,
-       and a top-level case with every reason and every overlap above. Open,
-       not yet run.
+       and a top-level case with every reason and every overlap above.
+       Passed in the release run of 602fe6a (``make model-unit``, ``host_punt_reasons``).
    * - H6
      - While the host loads 1024 endpoints (27.5 ms of SPI) or is stopped, the
        punt queue holds 8 frames and up to 192 chunks, and forwarding depends
@@ -805,8 +806,8 @@ names, and the figures they rely on are in the specification.
        frees every chunk that it has read, so no punted frame holds chunks
        while the host does not read.
      - A case with the host not reading the ring under a punt flood, with no
-       chunk held past the copy and the flow to an idle port unaffected. Open,
-       not yet run.
+       chunk held past the copy and the flow to an idle port unaffected.
+       Passed in the release run of 602fe6a (``host_punt_flood``).
    * - H7
      - A PLL unlock during an inject burst refuses some of its words, the
        descriptor written after the rebuild is accepted, and the frame leaves
@@ -819,7 +820,8 @@ names, and the figures they rely on are in the specification.
        the ring is the one whose read the host cuts short itself
        (specification, *Host packet path in resets*).
      - A core reset and a PLL unlock in the middle of an inject burst and of a
-       punt read, and the first access after each reset. Open, not yet run.
+       punt read, and the first access after each reset. Passed in the release run of 602fe6a
+       (``host_core_reset``, ``host_pll_unlock``).
    * - H8
      - A burst read issues the read of word n + 1 before the host has clocked
        in word n. At the end of a frame it lands on the ring line that the
@@ -830,7 +832,8 @@ names, and the figures they rely on are in the specification.
        visible, answers 0 without reading the ring, and the follower never
        writes a line of a visible frame (specification, *Punt ring*).
      - Burst reads that run past the last frame while a copy is writing, with
-       the block RAM collision check of every case. Open, not yet run.
+       the block RAM collision check of every case. Passed in the release run of 602fe6a
+       (``host_burst_past_end``).
    * - P1
      - The drain's link read of a chain still arriving is held by the
        scoreboard and stays on reader place 8 in every cycle of the hold. If
@@ -847,8 +850,9 @@ names, and the figures they rely on are in the specification.
        with the punt follower*).
      - Store unit bench, cases ``held_follower`` and ``held_drain`` (link
        reads held 64 cycles and more beside the other reader's waits) with
-       planted faults of the turns and of the grant and return owner. The
-       punt flood case beside queue-limit drops is open, not yet run.
+       planted faults of the turns and of the grant and return owner, passed
+       in the release run of 602fe6a. No case runs a punt flood beside
+       queue-limit drops, so that part is open.
    * - P2
      - Frames A and B fill 760 inject ring words. The host writes frame C of
        1518 bytes without reading ``INJECT_ROOM``, and its words past the room
@@ -863,7 +867,7 @@ names, and the figures they rely on are in the specification.
      - Inject unit bench (gap, discarded word, reset in the middle of a
        burst, frame written again from word 0 after each), injects of 59,
        60, 1518 and 1519 bytes, ``tb_host_path`` with window writes of word
-       380 before two accepted injects. Open, not yet run.
+       380 before two accepted injects. Passed in the release run of 602fe6a.
    * - P3
      - The policer charges the IPv4 total length plus 18. A 64-byte echo
        request costs 46 tokens but takes five ring lines and about 116 us of
@@ -877,7 +881,8 @@ names, and the figures they rely on are in the specification.
        turned away for ring full. ARP still counts frames, and its share of
        the limit is taken at 1552 bytes a frame (specification, *Policers*).
      - Punt unit bench (policer model with refunds), ARP within its policer
-       beside long pings over theirs. Open, not yet run.
+       beside long pings over theirs. Passed in the release run of 602fe6a (``host_arp_policer``),
+       with the bench's listed miss ``refund_charge_ahead``.
    * - P4
      - Five 1518-byte punts within a legal burst leave 27 free lines, below
        the 97 that a copy needs. For about 2 ms, until the host releases a
@@ -888,7 +893,7 @@ names, and the figures they rely on are in the specification.
        its own record and one kept for ARP. ARP needs 97 (specification,
        *Punt copy*).
      - Punt unit bench (copy start against the reserve by reason), ARP
-       within its policer beside long pings. Open, not yet run.
+       within its policer beside long pings. Passed in the release run of 602fe6a.
    * - P5
      - The judge requires every accepted inject on the wire, but the queue
        limit may drop one, and frames in the rings or the punt queue vanish
@@ -900,7 +905,8 @@ names, and the figures they rely on are in the specification.
        a core reset. The driver sees an inject dropped at the queue limit
        only in that counter, which it shares with forwarded frames.
      - Judge cases, host path full-size cases with the queue limit and
-       resets. Open, not yet run.
+       resets. Passed in the release run of 602fe6a (``host_inject_linerate``,
+       ``host_core_reset``).
    * - P6
      - If the host writer admits its next frame while the previous
        descriptor waits at the crossbar, it holds 48 chunks, and the refusal
@@ -909,7 +915,7 @@ names, and the figures they rely on are in the specification.
      - The host writer asks admission for the next frame only after the
        crossbar has taken the descriptor before (unit interfaces, *Inject
        path*).
-     - Inject unit bench assertion. Open, not yet run.
+     - Inject unit bench assertion (``one_frame``). Passed in the release run of 602fe6a.
    * - P7
      - ``HOST_PATH_STATUS`` bit 2, set on a refusal and cleared by a read, is
        cleared by a poll between a descriptor and its check, and a refusal of
@@ -918,7 +924,7 @@ names, and the figures they rely on are in the specification.
      - minor
      - Bit 2 shows the result of the last descriptor written: set when it was
        refused, cleared when one is accepted, and not changed by a read.
-     - Host unit bench. Open, not yet run.
+     - Host unit bench. Passed in the release run of 602fe6a.
    * - P8
      - With only the local reason enabled, a unicast frame with TTL 1 to
        240.0.0.1 counts ``CNT_DROP_DEST``, and one before the tables are
@@ -928,7 +934,7 @@ names, and the figures they rely on are in the specification.
      - A frame with TTL 0 or 1 that fails check 7 or 8 counts
        ``CNT_DROP_TTL`` whatever is enabled. Only the lookup result can turn
        such a frame into a punt (specification, *Forwarding decision*).
-     - Engine unit bench, reference model unit tests. Open, not yet run.
+     - Engine unit bench, reference model unit tests. Passed in the release run of 602fe6a.
    * - P9
      - One bucket per reason is shared by all ports. A bridging loop on one
        port that repeats an ARP request for the router at line rate takes
@@ -957,8 +963,7 @@ names, and the figures they rely on are in the specification.
        so the punt path holds at most 168 chunks and the floor at 2 is 58
        (specification, *Refusal at admission*). Found by the derivation of
        the refusal floors, not by the review.
-     - Punt unit bench (``queue_place``, ``frames_held``). Open until the
-       bench on the change has passed.
+     - Punt unit bench (``queue_place``, ``frames_held``). Passed in the release run of 602fe6a.
    * - P12
      - The follower's request is on reader place 8 when the drain's turn
        ends, and a leftover grant of the drain in the second cycle of the

@@ -72,6 +72,21 @@ Stages rerun when the content of their inputs changes, not their dates, so
 
 ## Status
 
+The newest release run is that of 602fe6a, which carries the host packet
+path, restarts the inject word run on every window write of word 0, and
+constrains every clock at its fastest legal rate: each receive clock at
+125.0125 MHz and `clk_25m` at 25.0025 MHz, so `tx_clk` is timed at
+125.0125 MHz and `core_clk` at 78.1328 MHz. `make release SPEED=7` on a clean
+clone of 602fe6a did not pass (`runs/release`). Grade 8 meets every clock on
+the committed seed and one other, but grade 7 meets none of its four seeds,
+coverage is 87.9 % against 90 %, and every crossing report fails on hold
+margins into the inject descriptor register. The first table below gives
+that run. The commits after 602fe6a change tests, documents and run records
+only: the inject bench's `restart` test and the window writes in
+`tb_host_path`, both of which fail on the inject path before 602fe6a and
+pass on it (`make unit-inject` and `tb_host_path` on fcbc75d, whose RTL is
+that of 602fe6a).
+
 Release 2.1 is commit 4e081af. `make release SPEED=7` ran once on a clean
 clone of it, with the grade-8 seeds of the same commit beside it
 (`runs/release`). Every part passed except `ci`, whose run under a load of
@@ -106,6 +121,25 @@ thirteen unit benches, then lint, the model tests, `sim-ci`, synthesis,
 packing, the constraint checks, the four planted faults and the hold case in
 590 s). The two new unit benches and `tb_host_path` lengthen CI, and an
 undivided run on an idle machine was not timed.
+
+### Release run of 602fe6a, host packet path, both grades
+
+| Requirement | State | Evidence |
+|---|---|---|
+| Every clock at its fastest legal rate | constrained | `constraints/router.lpf` from `flow/clocks.csv` (nominal rate raised by 100 ppm), checked in CI by `tools/check_constraints.py`; `tools/timing_summary.py` fails a route whose reported period is longer than the shortest legal one (`doc/clocking.rst`) |
+| Every clock met on grade 8, committed seed and one of three others | met | seeds 1 and 2 meet every clock, core_clk 81.98 and 82.67 MHz against 78.137, tx_clk 139.78 and 156.86 MHz; seeds 3 and 4 miss core_clk at 76.59 and 78.11 MHz (`runs/pnr`) |
+| Every clock met on grade 7 | not met | no seed meets every clock: core_clk 62.27 to 71.50 MHz on all four, tx_clk 116.32 and 116.52 MHz on seeds 2 and 3, a receive clock on seeds 2 to 4 (117.79 to 124.84 MHz) (`runs/pnr`, known issues) |
+| Hold on every seed, same-clock margins against clock skew | not met | nextpnr reports no hold violation on any of the eight seeds; synchronizer margins 0.394 ns (grade 7) and 0.359 ns (grade 8); 25 margins into `core.inject.frame` of -0.164 and -0.134 ns on every seed, taken with a zero write-through delay of the distributed RAM that feeds them (known issues) |
+| Every crossing listed, synchronized and bounded in routed delays | met | 759 crossing paths on all eight seeds, none unlisted, 31 of 31 rows bounded; the crossing parts fail on the hold margins above |
+| All eight ports at line rate, every case at full size | met in simulation | 52 of 52 cases pass, the eleven host path cases among them; read waits at most 13 and 5 cycles against 16 and 8 (`runs/sim`) |
+| First-byte latency at most 2 us | met in simulation | worst measured 1605 ns (`host_burst_past_end`), 1517 ns in `linerate_1518` |
+| Inject descriptor after a discarded window word | met | inject bench `restart` (four frames written again from word 0 accepted, three broken runs refused, planted fault `restart_ignored` caught) and `tb_host_path` (two injects after writes of word 380 accepted and on the wire); both fail on the inject path of f4fa036 |
+| Time to a visible punted frame | derived, conditional | at most 36.6 us after the last byte beside a saturated drain with an empty punt queue ahead (specification, *Punt copy*); no bound without those conditions |
+| 90% line coverage | not met | 87.9 % of 3089 lines; the coverage list has no host path case, and the host group reaches 75.4 % (`runs/coverage`) |
+| Smoke test on the synthesized netlist | met | `smoke_short` on the grade-7 netlist: 1951 checks pass |
+| Four-state top-level run | met | no unknown control output; the planted undriven output caught |
+| I/O paths, bitstream | met | SPI and MDIO pin paths of grade-7 seed 1; the bitstream packs |
+| CI | met | `make -j6 ci` in the release run, 1734 s beside eight routes; every unit bench, listed misses `link_after_closed`, `room_plus_one` and `refund_charge_ahead`, four planted faults caught |
 
 ### Release 1.0 on grade 8 (19057d3)
 
@@ -189,7 +223,7 @@ the two windows, the interrupt, and the new counters (specification, *Host
 packet path*; interface note, *Host packet path for the driver*). The
 out-of-context figures are from `flow/ooc/run_ooc.py --speed 7` on ad70a05
 (`runs/ooc`), the rest from the unit benches and CI's short case on the
-commit that lands; none of them is from a release run.
+commit that lands, except the rows that name the release run of 602fe6a.
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -205,10 +239,10 @@ commit that lands; none of them is from a release run.
 | Planted fault in the new path | drawn | row F004 of `mutants/table.csv`, in the punt queue's place check |
 | Budgets derived again | written | latency and underrun margin hold; the refusal bound holds with 7 punt places (review row P11); the drain budget does not hold as it stands while the follower holds reader place 8 on an arriving frame (specification, *Drain with the punt follower*) |
 | Sizes | measured | 49,351 LUT4, 40,210 flip-flops, 160 block RAMs in the whole design on ad70a05; the host path takes 2,760 LUT4 and 6 block RAMs against the plan's 2,500 and 6 (specification, *Logic per unit*) |
-| Review of the plan's decisions | written | rows P1 to P11 of `doc/design_review.rst`, each open until its test has run |
-| Full-size host path cases | 11 of 11 pass, each run alone | on 2c75881: ARP and ping answered beside line rate on every port, every reason with its overlaps, ARP within its policer beside long pings over theirs (H3), injects of 59, 60, 1518 and 1519 bytes (H2), the table flip with pings, probes and no-route frames (H1), the punt flood with the host stopped (H6), the PLL unlock mid-inject, injects under line rate and the queue limit, bursts past the last frame (H8); a core reset mid-punt and mid-inject, whose first run failed on the generator's expectation of the old refused bit and passes with it corrected (`runs/sim`) |
-| Every clock with the new path | grade 8 met on seed 1, grade 7 not met | seed 1 on each grade on ad70a05: grade 8 meets every clock (core_clk 82.85 MHz, tx_clk 135.34); grade 7 misses core_clk at 72.18 MHz on a path from an egress ready through the inject path and the free list's host allocation, tx_clk at 111.05 and two receive clocks by up to 0.08 ns (`runs/pnr`, known issues) |
-| Release run, crossings and coverage with the new path | not run | no release run, crossing report or coverage run with the host path is recorded |
+| Review of the plan's decisions | written, tests run | rows P1 to P12 of `doc/design_review.rst`; the tests of H1 to H8 and P1 to P11 passed in the release run of 602fe6a, except a punt flood beside queue-limit drops (P1); P12 open |
+| Full-size host path cases | 11 of 11 pass | release run of 602fe6a, beside the 41 other cases: ARP and ping answered beside line rate on every port, every reason with its overlaps, ARP within its policer beside long pings over theirs (H3), injects of 59, 60, 1518 and 1519 bytes (H2), the table flip with pings, probes and no-route frames (H1), the punt flood with the host stopped (H6), the PLL unlock mid-inject, injects under line rate and the queue limit, bursts past the last frame (H8), a core reset mid-punt and mid-inject (`runs/sim`) |
+| Every clock with the new path | grade 8 met, grade 7 not met | release run of 602fe6a at the fastest legal rates: grade 8 seeds 1 and 2 meet every clock; no grade-7 seed does, core_clk 62.27 to 71.50 MHz on a path from a writer's chunk request or an egress port through the free list's host allocation into the inject path (`runs/pnr`, known issues) |
+| Release run, crossings and coverage with the new path | run, not passed | release run of 602fe6a: crossings bounded but hold margins into `core.inject.frame` fail; coverage 87.9 % without the host path cases in its list (known issues) |
 
 ## Known issues
 
@@ -220,26 +254,30 @@ commit that lands; none of them is from a release run.
   (specification, *First-byte latency*, *Start threshold and underrun
   margin*). The egress stages in the derivation are taken from the RTL and
   its waits, not measured as a whole, and the full-size cases measure at most
-  1517 ns.
+  1605 ns (`host_burst_past_end`, release run of 602fe6a).
 * **Latency under long bursts.** A continuous burst into an egress port whose
   transmit clock is slower than the receive clock makes the queue, and so the
   latency of the next frame that finds the port busy, grow by up to 200 ppm of
   the burst; past about 2.8 ms it would exceed 2 us. Such a frame does not
   find its port idle, and the cases run 2 ms.
-* **The host packet path is not closed on grade 7.** Seed 1 of ad70a05
-  misses core_clk at 72.18 MHz, tx_clk at 111.05 MHz and two receive clocks
-  by up to 0.08 ns on grade 7, while grade 8 meets every clock on its seed 1
-  (`runs/pnr`). The core path runs from an egress port's ready through the
-  crossbar's host ready, the inject path's next state and the free list's
-  host allocation into the inject ring's word register; the host writer takes
-  its next state from both readies in one cycle. Registering them is the
-  next change. Only seed 1 of each grade was routed.
-* **Thin timing margin on grade 7.** In the release 2.1 run core_clk keeps
-  0.417 to 1.086 ns of slack on grade 7, and the committed seed meets tx_clk
-  by 0.009 ns, on a path from the TX FIFO block RAM of port 4 placed far from
-  its MAC (`runs/pnr`). The floorplan does not place the TX FIFO blocks. On
-  grade 8 the core slack is 0.91 to 2.44 ns. The host packet path adds about
-  4,800 LUT4 to the design, and no route with it is recorded yet.
+* **Grade 7 is not closed with the host packet path.** In the release run of
+  602fe6a, at the fastest legal rates, no grade-7 seed meets every clock:
+  core_clk reaches 62.27 to 71.50 MHz against 78.137 MHz on all four seeds,
+  tx_clk 116.32 and 116.52 MHz on seeds 2 and 3, and rx4 or rx6 misses on
+  seeds 2 to 4 (117.79 to 124.84 MHz). On grade 8 seeds 3 and 4 miss
+  core_clk at 76.59 and 78.11 MHz, on the same path. That path runs from a
+  writer's `chunk_wanted`, or an egress port's transmit reset copy, through
+  the free list's port and host allocation and the host writer's next state
+  into the reset input of the inject path's word register, with no register
+  between the units, because the host writer takes its next state from
+  `host_alloc_ready` and `host_desc_ready` in the same cycle. Registering both
+  is the fix, and it is not made yet. The tx_clk misses are the TX FIFO block
+  RAM of port 4 placed far from its MAC, which the floorplan does not place,
+  and the receive misses are routes from the receive MAC to its FIFO write
+  entry (`runs/pnr`).
+* **Thin timing margin on grade 8.** The grade-8 seeds that meet every clock
+  in the release run of 602fe6a keep 0.60 and 0.70 ns on core_clk, and two
+  of four seeds miss it (above).
 * **Bad frames are ended, not discarded.** A frame whose bad `ENTRY_END` is
   already in the TX FIFO when the frame starts is sent with an inverted FCS,
   because the transmit MAC sees only the entry after `ENTRY_START`. Only a
@@ -257,9 +295,18 @@ commit that lands; none of them is from a release run.
 * **Hold and skew rest on assumed figures.** nextpnr gives global clock nets
   no delay. The crossing report judges the hold margin of every same-clock
   register input against an assumed skew, 0.30 ns on grade 8 and 0.35 ns on
-  grade 7, since no data sheet figure was found. In the release 2.1 run the
-  least margin is 0.394 ns on grade 7 (0.044 ns above the skew) and
-  0.359 ns on grade 8 (0.059 ns above) on every seed.
+  grade 7, since no data sheet figure was found. In the release run of
+  602fe6a the synchronizer margins are 0.394 ns on grade 7 (0.044 ns above
+  the skew) and 0.359 ns on grade 8 (0.059 ns above) on every seed.
+* **Hold into the inject descriptor register fails the crossing report.** On
+  every seed of both grades 25 inputs of `core.inject.frame` keep -0.164 ns
+  (grade 7) and -0.134 ns (grade 8). They take the output of the descriptor
+  FIFO, a distributed RAM in the same slice, and the SDF that nextpnr writes
+  gives that RAM no arc from its write clock to its output, so the report
+  takes a write in the same cycle as reaching the flop with no delay.
+  nextpnr reports no hold violation there, and whether the RAM's
+  write-through delay covers the hold time and the skew was not shown, so
+  the crossing parts of the release run fail (`runs/release`).
 * **Receive capture window in service.** Each port's RXD and RX_CTL pass
   DELAYF cells that the host sets through `RX_DELAY`, stepped up only, so
   that the cell's limit flag and its late direction change never come into
@@ -321,13 +368,18 @@ commit that lands; none of them is from a release run.
   on the worst of seeds 1 to 5, against the budget of 3, because both readers
   can wait on writers at once. Three or four live chains are not measured
   (review row G15).
-* **Release 3.0 has not run.** The host packet path is built, integrated,
-  judged on CI's short case `tb_host_path` and on the full-size host path
-  cases, each run alone (`runs/sim`), but not in a release run from a clean
-  clone, so rows H1 to H8 and P1 to P11 of the review table stay open. No
-  crossing report, coverage or netlist run with the host path is recorded.
-  `make full-sim` runs the host path cases beside the others, but
-  `tb/run_coverage.sh` does not list them yet.
+* **Coverage below 90 % with the host path.** The release run of 602fe6a
+  measured 87.9 % of 3089 lines, because `tb/run_coverage.sh` does not list
+  the eleven host path cases, and the host group reaches 75.4 %. The host
+  path cases pass in `make full-sim` beside the others.
+* **Visibility of a punted frame.** Beside a drain that holds each turn of
+  reader place 8 for 12 cycles, the follower falls behind an arriving frame,
+  and a punted frame is visible at most 36.6 us after its last byte only
+  with an empty punt queue ahead, ring room and every follower request
+  decided within the waits of *Drain with the punt follower*; without those
+  conditions the turn rules give no bound (specification, *Punt copy*). A
+  turn cost the follower 14 cycles, not 13, in a simulation outside the
+  committed benches (review row P12, open).
 * **Drain beside the punt follower.** The follower shares reader place 8
   with the drain. While it follows an arriving punted frame its held link
   reads take turns with the drain's reads there, and the drain's budget of

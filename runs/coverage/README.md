@@ -1,5 +1,32 @@
 # Line coverage of the RTL under the top-level testbench
 
+## Release run on 602fe6a, failed
+
+The release run of 602fe6a (`make release SPEED=7`, its `coverage` part,
+`bash tb/run_coverage.sh` with 5 jobs, 1129 s) ran the 41 cases of the
+coverage list at full size, and all 41 pass the judge. The RTL, now with the
+host packet path, has 87.9 % line coverage, 2714 of 3089 lines, below the
+release target of 90 %, so the part failed.
+
+| Unit | Lines | Covered | Coverage |
+|---|---|---|---|
+| common | 193 | 164 | 85.0% |
+| mac | 199 | 194 | 97.5% |
+| store | 470 | 447 | 95.1% |
+| writer | 253 | 234 | 92.5% |
+| freelist | 271 | 256 | 94.5% |
+| engine | 305 | 273 | 89.5% |
+| egress | 310 | 310 | 100.0% |
+| host | 1024 | 772 | 75.4% |
+| top | 64 | 64 | 100.0% |
+| **total** | **3089** | **2714** | **87.9%** |
+
+The coverage list does not yet hold the eleven host path cases, which
+`make full-sim` runs and which passed in the same release run, so the punt
+and inject units are reached only by `host_access_in_reset` and the frames
+that the other cases punt or drop. The unreached lines were not read. The
+first step is to add the host path cases to `tb/run_coverage.sh`.
+
 ## Release 2.1 run on 5d1b824
 
 The release run (`make release SPEED=7`, its `coverage` part, `bash

@@ -644,7 +644,7 @@ Crossings on all eight seeds: 758 paths, none unlisted, 30 of 30 rows
 bounded; least same-clock hold margin 0.394 ns on grade 7 against 0.35 ns of
 assumed skew, 0.359 ns on grade 8 against 0.30 ns.
 
-![placement, grade 7, release 2.1, seed 1](placement_4e081af_grade7_seed1.png)
+The picture of this seed was replaced by the one of 602fe6a below.
 
 ## Host packet path: seed 1 on each grade, ad70a05
 
@@ -686,3 +686,67 @@ the same cycle; registering both (one cycle more per descriptor and per
 chunk of an inject, which is far below the SPI rate) removes the path, and is
 the first change for the next grade-7 run. The tx_clk miss is again the TX
 FIFO block output into its MAC, placed apart.
+
+## Release run of 602fe6a: four seeds on each grade at the fastest legal rates
+
+602fe6a constrains every receive clock at 125.0125 MHz and `clk_25m` at
+25.0025 MHz, their nominal rates raised by 100 ppm, so nextpnr times
+`tx_clk` at 125.0125 MHz and `core_clk` at 78.1328 MHz. It reports the
+periods in whole picoseconds cut down, as targets of 125.016 and 78.137 MHz.
+Every setup check is now made at the shortest legal period, 0.8 ps shorter
+on a receive or transmit cycle and 1.28 ps on a core cycle than before. The
+routes are those of `make release SPEED=7` on a clean clone (`runs/release`),
+23:52 to 01:31, with the host packet path in the design.
+
+| Grade, seed | core_clk (78.137) | tx_clk (125.016) | rx clocks (125.016), lowest | clk_25m (25.003) | Hold |
+|---|---|---|---|---|---|
+| 7, 1 | **62.27** | 129.87 | 125.11 (rx3) | 105.20 | none |
+| 7, 2 | **68.05** | **116.52** | **122.80 (rx4)** | 102.63 | none |
+| 7, 3 | **71.50** | **116.32** | **117.79 (rx4)** | 103.69 | none |
+| 7, 4 | **66.69** | 133.56 | **124.84 (rx6)** | 103.71 | none |
+| 8, 1 | 81.98 | 139.78 | 142.21 (rx4) | 113.52 | none |
+| 8, 2 | 82.67 | 156.86 | 139.63 (rx3) | 114.97 | none |
+| 8, 3 | **76.59** | 130.41 | 132.36 (rx2) | 102.76 | none |
+| 8, 4 | **78.11** | 136.26 | 147.91 (rx5) | 113.28 | none |
+
+`tools/timing_summary.py`, grade 8: "Committed seed seed1: meets every
+clock. Other seeds meeting every clock: seed2." Grade 7: "Committed seed
+seed1: FAILS. Other seeds meeting every clock: none."
+
+Every failing core path is the one found on ad70a05. A writer's
+`chunk_wanted`, or an egress port's transmit reset copy, reaches the free
+list's port allocation, its host allocation answer, the host writer's next
+state and its lane count, and ends on the reset input of the inject path's
+word register, with no register between the units. Grade 7, seed 1:
+
+```
+clk-to-q  0.46  0.46 Source core.g_port[7].writer.chunk_wanted_TRELLIS_FF_Q.Q
+routing   5.27  5.73 Net core.g_port[7].writer.chunk_wanted (87,5) -> (33,55)
+routing   1.90  9.02 Net core.free_chunks.port_allocate_LUT4_Z_D[1] (33,55) -> (61,54)
+logic     0.21 10.23 Source core.inject.state_TRELLIS_FF_Q_DI_..._LUT4_Z_2.F
+routing   2.38 13.42 Net core.inject.lane_TRELLIS_FF_Q_LSR_LUT4_B_Z[2] (61,53) -> (59,19)
+routing   2.07 15.70 Net core.inject.lane_TRELLIS_FF_Q_LSR_LUT4_B_Z_LUT4_D_Z (59,19) -> (31,12)
+setup     0.36 16.06 Source core.inject.host_write_data_TRELLIS_FF_Q_229.LSR
+2.48 ns logic, 13.58 ns routing
+```
+
+Grade-8 seeds 3 and 4 miss on the same path, 13.06 and 12.80 ns. The
+transmit misses of grade-7 seeds 2 and 3 are again the TX FIFO block RAM of
+port 4 at (64,70) feeding its MAC at (115,13), 5.65 and 5.86 ns of routing
+in one net. The receive misses run from the receive MAC's `data_valid` to
+its FIFO write entry, 2.34 and 2.84 ns of routing from the MAC to the entry
+register (rx4, seeds 2 and 3), and from the RX FIFO's read pointer
+synchronizer to its binary copy on rx6 of seed 4 (0.011 ns short). None of
+these changed with 602fe6a, whose RTL change is one branch of the inject word
+count. The fix of the core path, registering `host_alloc_ready` and
+`host_desc_ready` in the inject path, is not made here.
+
+Crossings on all eight seeds: 759 paths, none unlisted, 31 of 31 rows
+bounded. The hold margins of the synchronizers are 0.394 ns (grade 7) and
+0.359 ns (grade 8). Each report fails on 25 same-clock hold margins into
+`core.inject.frame`, -0.164 ns (grade 7) and -0.134 ns (grade 8) on every
+seed, because the SDF gives the distributed RAM of the inject descriptor
+FIFO no write-clock-to-output arc and the report takes that delay as zero
+(`runs/release`).
+
+![placement, grade 7, 602fe6a, seed 1](placement_602fe6a_grade7_seed1.png)

@@ -1,5 +1,66 @@
 # Release run
 
+## 602fe6a: the inject word-run fix, every clock at its fastest legal rate
+
+`make release SPEED=7` ran once on a clean clone of 602fe6a, from 23:48 to
+01:36 (108 minutes), with `build/` a link to an empty folder. Two helpers'
+jobs of two cores each ran beside it for the first hour (load 13 to 24 on 15
+cores). 602fe6a restarts the inject word run on a write of word 0 and gives
+nextpnr each receive clock at 125.0125 MHz and `clk_25m` at 25.0025 MHz, so
+`tx_clk` is timed at 125.0125 MHz and `core_clk` at 78.1328 MHz (periods of
+7.999 and 12.798 ns as nextpnr keeps them). It carries the host packet path,
+so this is the first release run with it.
+
+```
+commit 602fe6a, speed grade 7
+part                     result  seconds
+synth                    pass        210
+ci                       pass       1734
+full-sim                 pass       1457
+coverage                 FAIL       1129
+netlist-sim              pass       2806
+four-state               pass        447
+pnr-seeds                FAIL       5951
+crossings-seed1          FAIL         20
+crossings-seed2          FAIL         19
+crossings-seed3          FAIL         20
+crossings-seed4          FAIL         21
+io-paths                 pass         15
+bitstream                pass          3
+synth-grade8             pass        211
+pnr-seeds-grade8         pass       5164
+crossings-seed1-grade8   FAIL         19
+crossings-seed2-grade8   FAIL         19
+crossings-seed3-grade8   FAIL         19
+crossings-seed4-grade8   FAIL         20
+```
+
+| Part | Result | What it showed |
+|---|---|---|
+| `ci` | pass, 1734 s beside eight routes | lint, thirteen unit testbenches (listed misses `link_after_closed`, `room_plus_one`, `refund_charge_ahead`), the model and tool unit checks, `smoke_short` and `tb_host_path`, packing, the constraint checks at the new rates, the four planted faults of `mutants/table.csv` caught, the hold case |
+| `full-sim` | pass | all 52 cases at full size, the eleven host path cases among them; worst first-byte latency 1605 ns (`host_burst_past_end`), 1517 ns in `linerate_1518`; longest read waits 13 and 5 cycles against 16 and 8 |
+| `coverage` | FAIL | 87.9 % of 3089 RTL lines against the minimum of 90 %, over the 41 cases of `tb/run_coverage.sh`, which all pass. That list has none of the host path cases, so the host unit group reaches only 75.4 % (772 of 1024 lines); every other group is at 85.0 % or more |
+| `netlist-sim` | pass | `smoke_short` on the grade-7 netlist, 1951 checks |
+| `four-state` | pass | no unknown control output after reset, and the planted undriven `host_irq_n` caught |
+| `pnr-seeds` | FAIL | grade 7: no seed meets every clock; core_clk 62.27 to 71.50 MHz on all four, tx_clk and one receive clock missed on two or three (`runs/pnr`) |
+| `pnr-seeds-grade8` | pass | grade 8: the committed seed 1 and seed 2 meet every clock (core_clk 81.98 and 82.67 MHz); seeds 3 and 4 miss core_clk at 76.59 and 78.11 MHz; no hold violation on any seed |
+| `crossings-seed1` to `4`, both grades | FAIL | 759 crossing paths, none unlisted, 31 of 31 rows bounded. Each report fails on 25 same-clock hold margins into the inject descriptor register `core.inject.frame`, -0.164 ns on grade 7 and -0.134 ns on grade 8 on every seed (below) |
+| `io-paths`, `bitstream` | pass | routed SPI and MDIO pin paths of grade-7 seed 1; the bitstream packs |
+
+The hold margins that fail all end on the flops of `frame`, which take the
+output of the inject descriptor FIFO, a distributed RAM packed into the same
+slice. The SDF that nextpnr writes gives that RAM no arc from its write
+clock to its output, so the crossing report takes a write at the same edge
+as reaching the output with no delay, and the margin is the short wire in
+the slice less the flop's hold time, the same on every seed. nextpnr's own
+hold check, which has no such arc either, reports no violation. Whether the
+RAM's write-through delay covers the hold time and the skew was not shown,
+so the failures stand. The synchronizer margins are 0.394 ns (grade 7) and
+0.359 ns (grade 8), as before.
+
+No other check was waived. The coverage list without the host path cases and
+the grade-7 core path were known before the run (README, known issues).
+
 ## Release 2.1: 4e081af
 
 `make release SPEED=7` ran once on a clean clone of 4e081af, from 04:02 to

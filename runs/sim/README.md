@@ -1,5 +1,22 @@
 # Top-level testbench at full size
 
+## Release run on 602fe6a
+
+`make full-sim` in the release run of 602fe6a ran all 52 cases at full size
+in Verilator with 5 jobs, 1457 s beside the eight routes, and all 52 pass:
+the 41 cases of release 2.1 and the eleven host path cases. The two injects
+of `tb_host_path` that follow a discarded window word are accepted and leave
+their ports. The worst first-byte latency is 1605 ns, in
+`host_burst_past_end`; `linerate_1518` gives 1517 ns as before. The longest
+read waits are 13 and 5 cycles against the limits of 16 and 8.
+
+```
+host_burst_past_end   pass  latency: 3691 frames flagged lat, worst 1605 ns, mean 1378 ns
+linerate_1518         pass  latency: 1296 frames flagged lat, worst 1517 ns, mean 1361 ns
+tb_host_path          pass  latency: 322 frames flagged lat, worst 1295 ns, mean 1267 ns; 1232 passed, 0 failed
+52 passed, 0 failed
+```
+
 ## Train change after release 2.1: 95d3907
 
 `make release SPEED=7` was started on a clean clone of 95d3907, whose RTL has
