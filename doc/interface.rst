@@ -150,15 +150,15 @@ Interrupt
 
 ``host_irq_n`` is low while a PHY interrupt enabled in ``IRQ_ENABLE`` is
 asserted, or while a punted frame is visible and bit 8 of ``PUNT_CONTROL`` is
-set. ``host_irq_n`` follows a ``phy_irq_n`` change within 160 ns, two synchronizer
-samples and the output register with one cycle for a sample missed at the
-synchronizer. A write of ``IRQ_ENABLE`` reaches the pin within 240 ns of the
-last rising SCK edge of the write. That is the SCK synchronizer, the command
-register, the enable register and the output register, with one cycle for a
-missed sample. The punt level is a core flop, which ``host_bus`` takes into
-the management domain through ``sync_bit`` and the output register, so the pin
-follows it within four management cycles (160 ns). A release reaches
-the core about 0.2 us after its last data bit, so the line can still be low
+set. The pin follows a ``phy_irq_n`` change within 160 ns, four management
+cycles for the two synchronizer flops, the output register and a sample
+missed at the synchronizer. A write of ``IRQ_ENABLE`` reaches the pin within
+240 ns of the last rising SCK edge of the write, six management cycles for
+the two SCK synchronizer flops, the command register, the enable register,
+the output register and a missed sample. The punt level is a core flop,
+which ``host_bus`` takes into the management domain through ``sync_bit`` and
+the output register, so the pin follows it within four management cycles
+(160 ns). A release reaches the core about 0.2 us after its last data bit, so the line can still be low
 for a moment after the transaction, and it may rise for a few cycles between
 two frames while the next header word is loaded. The host therefore learns
 from ``PUNT_HEAD``, not from the line, whether another frame waits. The punt
