@@ -112,15 +112,10 @@ missed a grade-7 receive clock on its committed seed. 4e081af registers the
 FIFO's active flag beside the receive MAC, which takes that path's longest
 route off the receive clock.
 
-The commits after 4e081af build the host packet path of release 3.0
-(*Host packet path* below). It is built, integrated and passes CI's short
-case, but release 3.0 has not run: no full-size host path case, no route of
-the whole design with it and no coverage run are recorded. On 894b50b every
-part of `make -j6 ci` passed, run in two pieces on a loaded machine (the
-thirteen unit benches, then lint, the model tests, `sim-ci`, synthesis,
-packing, the constraint checks, the four planted faults and the hold case in
-590 s). The two new unit benches and `tb_host_path` lengthen CI, and an
-undivided run on an idle machine was not timed.
+The commits after 4e081af build the host packet path (*Host packet path*
+below), whose first release run is that of 602fe6a above. `make -j6 ci` on
+a clean clone of fcbc75d (the RTL of 602fe6a with the new inject tests)
+passed in 1112 s with nothing else running on the machine.
 
 ### Release run of 602fe6a, host packet path, both grades
 
