@@ -128,7 +128,7 @@ passed in 1112 s with nothing else running on the machine.
 | Every crossing listed, synchronized and bounded in routed delays | met | 759 crossing paths on all eight seeds, none unlisted, 31 of 31 rows bounded; the crossing parts fail on the hold margins above |
 | All eight ports at line rate, every case at full size | met in simulation | 52 of 52 cases pass, the eleven host path cases among them; read waits at most 13 and 5 cycles against 16 and 8 (`runs/sim`) |
 | First-byte latency at most 2 us | met in simulation | worst measured 1605 ns (`host_burst_past_end`), 1517 ns in `linerate_1518` |
-| Inject descriptor after a discarded window word | met | inject bench `restart` (four frames written again from word 0 accepted, three broken runs refused, planted fault `restart_ignored` caught) and `tb_host_path` (two injects after writes of word 380 accepted and on the wire); both fail on the inject path of f4fa036 |
+| Inject descriptor after a discarded window word | met | run on fcbc75d, after the release run: inject bench `restart` (four frames written again from word 0 accepted, three broken runs refused, planted fault `restart_ignored` caught) and `tb_host_path` (two injects after writes of word 380 accepted and on the wire); both fail on the inject path of f4fa036 |
 | Time to a visible punted frame | derived, conditional | at most 36.6 us after the last byte beside a saturated drain with an empty punt queue ahead (specification, *Punt copy*); no bound without those conditions |
 | 90% line coverage | not met | 87.9 % of 3089 lines; the coverage list has no host path case, and the host group reaches 75.4 % (`runs/coverage`) |
 | Smoke test on the synthesized netlist | met | `smoke_short` on the grade-7 netlist: 1951 checks pass |
